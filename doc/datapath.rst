@@ -1,0 +1,328 @@
+Data path arithmetic
+====================
+
+Each lane turns 14-bit real samples at 73.0 MS/s into 24-bit complex samples
+at 2.28125 MS/s. The chain is a quarter-rate demodulator folded into the first
+halfband (HB1), a second halfband (HB2), the NCO mixer, three more halfbands
+(HB3, HB4, HB5) and the final channel filter. The LMS canceller and the framer
+follow. Every number in this document is produced by the reference model in
+``model/``, and every constant that the RTL needs is generated into the
+package ``ddc_pkg`` (``rtl/ddc_pkg.sv``) by ``model/gen_pkg.py``.
+
+.. table:: Stages of one lane
+
+   =============  ======  ============  =========  =====  ===========
+   Stage          Taps    Rate out      Width out  Shift  Gain
+   =============  ======  ============  =========  =====  ===========
+   ADC sample             73.0 MS/s     14
+   Demod and HB1  11      36.5 MS/s     18         13     16
+   HB2            11      18.25 MS/s    20         15     4
+   NCO mixer              18.25 MS/s    22         15     4
+   HB3            7       9.125 MS/s    24         15     4
+   HB4            11      4.5625 MS/s   24         17     1
+   HB5            23      2.28125 MS/s  24         17     1
+   Final filter   24      2.28125 MS/s  24         17     1
+   =============  ======  ============  =========  =====  ===========
+
+Arithmetic rules
+----------------
+
+All values are signed two's complement. Coefficients are 18-bit integers
+with a scale of 2^17, so 131072 stands for 1.0 and the halfband centre tap,
+65536, is exactly 0.5. Every filter forms its full sum of products without
+loss and then rounds once. Rounding by a shift S adds 2^(S-1) and shifts
+right arithmetically by S, so ties round towards plus infinity. The result
+is then saturated to the output width of the stage. The gain column above is
+2^(17-S), the factor by which a stage with unity DC gain scales its input.
+
+Note that any sign that the formulas below apply to a sum belongs to the sum
+before the rounding. Negating after the rounding gives a different result
+whenever the discarded bits are exactly one half.
+
+Demodulator and HB1
+-------------------
+
+The 3 T Larmor frequency, about 127.73 MHz, lies near 7 fs/4 with fs =
+73.0 MHz, in the fourth Nyquist zone. A real RF tone at 7 fs/4 + d aliases to
+-fs/4 + d, and its mirror image to +fs/4 - d, so the sampled spectrum is
+inverted. The demodulator therefore multiplies by e^{+j pi n/2}, which moves
+the -fs/4 image to d and gives an upright baseband. The polyphase structure
+and the folding of the mixer into coefficient signs follow "Polyphase Filter
+Approach for High Performance, FPGA-Based Quadrature Demodulation", sections
+II and III. Only the signs of the Q branch differ from the paper's, because
+the paper mixes with e^{-j pi n/2}.
+
+Sample index n counts the released samples of a lane from 0 at the restart,
+and every sample before the restart is zero. HB1 output m is formed when
+sample 2m arrives:
+
+.. math::
+
+   y[m] = \sum_{k=0}^{10} h_1[k]\, x[2m-k]\, j^{\,2m-k}
+
+Because the odd taps of HB1 are zero except the centre, h1[5] = 0.5, this
+folds into
+
+.. math::
+
+   I[m] &= (-1)^m \sum_{k \in \{0,2,4,6,8,10\}} h_1[k]\,(-1)^{k/2}\, x[2m-k] \\
+   Q[m] &= (-1)^{m+1}\, h_1[5]\, x[2m-5]
+
+Each of I and Q is rounded by HB1_SHIFT = 13 and saturated to 18 bits. The Q
+branch needs no multiplier: it is the sample five places back, times 8, with
+an alternating sign, and its rounding never discards a nonzero bit. An even
+sample reaches only I and an odd sample only Q.
+
+You can check the convention with a single tone. An RF tone at 127.77 MHz,
+20 kHz above 7 fs/4, must appear at +20 kHz at the output, and a tone at
+127.73 MHz must appear at -20 kHz. A mirrored design shows the opposite
+signs.
+
+Halfbands
+---------
+
+A halfband of N = 4q + 3 taps has its centre at c = (N - 1)/2, which is odd,
+and its only nonzero taps are the centre and the taps at odd distance from
+it, which fall on even k. Decimating by 2,
+
+.. math::
+
+   \mathrm{out}[m] = \sum_{k=0}^{N-1} h[k]\, \mathrm{in}[2m-k]
+
+and output m is formed when input 2m arrives. I and Q are filtered alike with
+real coefficients. The two samples of each pair (k, N-1-k) are added before
+the multiply, and the centre tap is a shift.
+
+NCO mixer
+---------
+
+The NCO runs at 18.25 MS/s, one step per HB2 output. Its sample index p
+counts from 0 at the restart and is common to the four lanes. It keeps a
+32-bit phase and a 48-bit frequency accumulator whose upper 32 bits are the
+phase step.
+
+.. table:: NCO state
+
+   ==========================  ============================================
+   Event                       Effect
+   ==========================  ============================================
+   restart                     phase = 0, freq_acc = {NCO_FREQ, 16'b0}
+   every sample p              sample p is mixed with phase[p], then
+                               phase += freq_acc[47:16] and
+                               freq_acc += sign-extended NCO_DRIFT
+   commit changing NCO_FREQ    at the next sample, freq_acc =
+   or NCO_DRIFT                {new NCO_FREQ, 16'b0} and the new drift
+                               applies, while the phase carries on
+   any other commit            no effect on phase or freq_acc
+   ==========================  ============================================
+
+The table index is phase[31:22], a = 0 to 1023. NCO_TABLE[i] holds
+round(131071 sin(2 pi i/1024)) for i = 0 to 256, and the other quadrants
+follow by symmetry: sin(a) is NCO_TABLE[a] for a below 256,
+NCO_TABLE[512 - a] below 512, -NCO_TABLE[a - 512] below 768 and
+-NCO_TABLE[1024 - a] above that. cos(a) is sin(a + 256). Every value then
+equals round(131071 cos(2 pi a/1024)) exactly. The mixer multiplies by
+cos - j sin:
+
+.. math::
+
+   I' = I \cos + Q \sin, \qquad Q' = Q \cos - I \sin
+
+Each sum is rounded by NCO_SHIFT = 15 and saturated to 22 bits. A tone at
++f moves to DC when you set NCO_FREQ = round(f / 18.25 MHz x 2^32), taken
+modulo 2^32 for a negative f. The 3 T Larmor offset of about -20 kHz, for
+example, needs NCO_FREQ = 0xFFB82E03. NCO_DRIFT is in units of 2^-16 of the
+NCO_FREQ step per sample, so a drift register of 1 changes the frequency by
+about 6.5e-5 Hz every sample.
+
+Filter array
+------------
+
+HB3, HB4 and HB5 decimate by 2 each as above. The final filter does not
+decimate:
+
+.. math::
+
+   y[k] = \sum_{i=0}^{T-1} h_f[i]\, \mathrm{hb5}[k-i]
+
+with T = FINAL_TAPS. It is symmetric with an even length, so its response is
+zero at half the output rate. Samples older than the restart read as zero in
+every line.
+
+LMS canceller
+-------------
+
+The canceller is bit-exact transparent while it is disabled. When it is on,
+it works per output k and per lane as follows, with every spur reference
+shared by the lanes.
+
+#. The reference angle of spur s is spur_phase[s] - nco_phase, where
+   spur_phase[s] steps by SPUR_FREQ[s] every output sample and free-runs from
+   the core reset, and nco_phase is the NCO phase at the output instant. The
+   reference is cos + j sin from NCO_TABLE at bits [31:22] of that angle.
+#. The estimate is the sum over the enabled spurs of w[s] times the
+   reference, rounded by LMS_ESTIMATE_SHIFT = 25. The weights are complex,
+   LMS_W_W = 32 bits with LMS_W_FRACTION = 8 fraction bits.
+#. The output is e = y - estimate, saturated to 24 bits.
+#. Unless updates are held, every enabled weight takes
+   w[s] += (e times the conjugate reference) >>> (LMS_UPDATE_SHIFT + mu),
+   with LMS_UPDATE_SHIFT = 9, mu from CTRL, and saturation to 32 bits.
+
+The step size is then 2^-mu of the error per output sample, and a weight
+converges with a time constant of about 2^mu output samples. Updates are held
+while the settling flag is set, while CTRL.lms_freeze is 1, and for disabled
+spurs.
+
+Note that the canceller acts as a notch about 2^-mu x 2.28125 MHz / (2 pi)
+wide at each spur, and that it changes the gain of a signal at an angular
+distance w from a spur (in radians per output sample) by about
+2^-mu / (2 sin(w/2)). The test case uses mu = 3 to converge within its short
+run, which suppresses its spurs by about 59 dB but moves the gain at DC by
+about 20%. In a scan you must choose a larger mu, such as 10, which keeps
+that error to a few tenths of a percent at the price of a time constant of
+about 0.45 ms.
+
+Framer words
+------------
+
+Each lane output is sent as three words: I[23:8], {I[7:0], Q[23:16]} and
+Q[15:0].
+
+Shifts and headroom
+-------------------
+
+The shifts are chosen so that a full-scale 14-bit tone in the passband
+leaves about one bit of headroom at every stage. A real tone of amplitude A
+gives a complex baseband amplitude of A/2, because the demodulator keeps only
+one of its two images. The gains of the table above multiply to 2^10, so a
+full-scale tone of 8191 reaches about 4.19 million at the output, half of the
+24-bit range.
+
+.. table:: Full-scale passband tone at each stage
+
+   =============  =================  ===============  ========
+   Stage          Tone amplitude     Full scale       Headroom
+   =============  =================  ===============  ========
+   HB1            65,528             131,071          1 bit
+   HB2            262,112            524,287          1 bit
+   NCO mixer      1,048,448          2,097,151        1 bit
+   HB3 to final   4,193,792          8,388,607        1 bit
+   =============  =================  ===============  ========
+
+HB1 gets 4 bits of gain because its input is 14 bits and its output 18. Its
+largest possible I sum, with every sample at full scale and the worst signs,
+is 0.70 of its output range, and Q never exceeds 0.5, so HB1 never
+saturates. HB2, the NCO and HB3 each take 2 more bits, matching their output
+widths. The NCO product is scaled by 131071/131072, so its gain is slightly
+under 4. HB4, HB5 and the final filter keep unity gain. Out-of-band signals
+near full scale can still saturate a stage, which is why every stage
+saturates rather than wraps. The model's full-scale tones at 0, 100, -400 and
+790 kHz saturate no stage and peak 6.0 dB below the output range.
+
+Coefficients
+------------
+
+``model/coefficients.py`` designs every filter with numpy. A halfband only
+needs to reject the band that folds onto the passband when it decimates,
+which is the band within 0.35 x 2.28125 MHz = 798 kHz of its output rate. For
+each halfband the model designs a maximally flat set and a minimax set by
+iteratively reweighted least squares over that band, quantizes both, and
+keeps the one with the larger attenuation. The final filter is a minimax
+design with its passband to 0.35 fs, its stopband from 0.45 fs and a
+stopband weight of 10. Quantization rounds every tap and then moves the
+taps with the largest rounding residue by one step, so that the coefficients
+of every filter sum to exactly 131072. The DC gain of each filter is
+therefore exactly 1.
+
+.. table:: Measured filter figures at FINAL_TAPS = 24
+
+   ======================  =================================  ========
+   Filter                  Figure                             Value
+   ======================  =================================  ========
+   HB1                     rejection of the folding band      155.7 dB
+   HB2                     rejection of the folding band      127.6 dB
+   HB3                     rejection of the folding band      74.6 dB
+   HB4                     rejection of the folding band      74.3 dB
+   HB5                     rejection of the folding band      62.8 dB
+   Final filter            ripple to 0.35 fs, peak to peak    0.079 dB
+   Final filter            rejection from 0.45 fs             46.9 dB
+   Final filter            -3 dB point                        883 kHz
+   Whole chain             ripple within 798 kHz              0.092 dB
+   Whole chain             worst alias onto the passband      63.6 dB
+   ======================  =================================  ========
+
+.. table:: Final filter length
+
+   ===========  =============  ============  ===========  =============
+   FINAL_TAPS   Ripple         Rejection     Group delay  SETTLE_FRAMES
+   ===========  =============  ============  ===========  =============
+   16           0.52 dB        30.4 dB       6.62 us      31
+   24           0.079 dB       46.9 dB       8.37 us      39
+   32           0.022 dB       58.0 dB       10.12 us     47
+   ===========  =============  ============  ===========  =============
+
+The tables below list the first half of every filter. The second half
+mirrors it.
+
+.. include:: datapath_coefficients.inc
+
+Which frame carries which sample
+--------------------------------
+
+Every decimator forms output m when input 2m arrives, and every phase
+restarts at the release. Output frame k of a lane therefore carries the
+final filter output whose newest input is ADC sample 32 k, with an offset D
+of zero. Frame 0 depends on sample 0 alone. The frame counted here is the
+output index from the restart. The pipeline latency that separates the
+release from the frame on the port is measured on the RTL.
+
+One output reaches back over every filter's span, counted in ADC samples:
+
+.. table:: Span of the impulse response
+
+   =============  ====  ============  ===================
+   Filter         Taps  Input step    Span
+   =============  ====  ============  ===================
+   HB1            11    1             10
+   HB2            11    2             20
+   HB3            7     4             24
+   HB4            11    8             80
+   HB5            23    16            352
+   Final filter   24    32            736
+   Total                              1222
+   =============  ====  ============  ===================
+
+Frame k thus depends on samples 32 k - 1222 to 32 k. It still reaches
+before the restart while 32 k < 1222, which holds for k = 0 to 38, so
+SETTLE_FRAMES = 39 at 24 taps. These frames carry the settling flag, and the
+canceller holds its weights while it sees them. In general SETTLE_FRAMES is
+ceil(span / 32) with span = 966 + 32 (FINAL_TAPS - 16).
+
+The group delay of the whole chain is the sum of each filter's half span,
+611 ADC samples or 8.37 us at 24 taps and 739 samples or 10.12 us at 32
+taps. An impulse at sample 32 k - 611 therefore peaks in frame k. The
+impulse case puts it at sample 829, and the peak lands in frame 45.
+
+Running the model
+-----------------
+
+.. table:: Model scripts
+
+   ========================  ==================================================
+   Script                    Purpose
+   ========================  ==================================================
+   ``model/gen_pkg.py``      writes ``rtl/ddc_pkg.sv`` and the coefficient
+                             tables, with ``--final-taps N`` for another length
+   ``model/check_model.py``  checks coefficients, filter figures, settling,
+                             the sign convention, the NCO, headroom and the
+                             canceller's passthrough, and exits non-zero on a
+                             failure. ``--bad`` runs it on a broken coefficient
+                             set, which must fail
+   ``model/gen_cases.py``    writes the test vectors in ``tests/cases/``
+   ``model/ddc_model.py``    the bit-true model itself, with integer
+                             arithmetic throughout
+   ========================  ==================================================
+
+The file formats of the vectors are described in ``tests/cases/README.rst``.
+When you change FINAL_TAPS, run ``gen_pkg.py`` and ``gen_cases.py`` with the
+same ``--final-taps`` value, so that the package and the vectors agree.

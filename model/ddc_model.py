@@ -1,0 +1,259 @@
+"""Bit-true model of the lane data path"""
+
+from dataclasses import dataclass, field
+
+import numpy as np
+
+import chain
+from coefficients import COEF_FRACTION, filter_coefficients
+
+# Output frame k carries the filter output whose newest ADC sample is 32 k + FRAME_SAMPLE_OFFSET
+FRAME_SAMPLE_OFFSET = 0
+
+MASK32 = (1 << 32) - 1
+MASK48 = (1 << 48) - 1
+
+
+@dataclass
+class NcoSettings:
+    freq: int = 0
+    drift: int = 0
+    # Commits as (NCO sample index, new freq, new drift)
+    commits: list = field(default_factory=list)
+
+
+@dataclass
+class LmsSettings:
+    enable: bool = False
+    freeze: bool = False
+    mu_shift: int = 0
+    spur_enable: tuple = (False, False, False)
+    spur_freq: tuple = (0, 0, 0)
+    spur_phase_start: tuple = (0, 0, 0)
+
+
+def round_shift(value, shift):
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def saturate(value, width, counter=None):
+    high = (1 << (width - 1)) - 1
+    low = -(1 << (width - 1))
+    clipped = np.clip(value, low, high)
+    if counter is not None:
+        counter[0] += int(np.count_nonzero(clipped != value))
+    return clipped
+
+
+def signed(value, width):
+    value &= (1 << width) - 1
+    return value - (1 << width) if value >> (width - 1) else value
+
+
+def decimate(data, coef, count):
+    # Output m is formed when input 2m arrives, older inputs than index 0 are zero
+    full = np.convolve(np.asarray(data, dtype=np.int64), np.asarray(coef, dtype=np.int64))
+    return full[0:2 * count:2]
+
+
+def filter_stage(data, coef, shift, width, counter, decimating=True):
+    data = np.asarray(data, dtype=np.int64)
+    if decimating:
+        sums = decimate(data, coef, (len(data) + 1) // 2)
+    else:
+        sums = np.convolve(data, np.asarray(coef, dtype=np.int64))[: len(data)]
+    return saturate(round_shift(sums, shift), width, counter)
+
+
+def demodulate(samples, coef, counter):
+    # Fold e^{+j pi n / 2} into the HB1 signs
+    samples = np.asarray(samples, dtype=np.int64)
+    count = (len(samples) + 1) // 2
+    centre = (len(coef) - 1) // 2
+    in_phase_coef = [c * (-1) ** (k // 2) if k % 2 == 0 else 0 for k, c in enumerate(coef)]
+    quadrature_coef = [coef[centre] if k == centre else 0 for k in range(len(coef))]
+    alternate = np.where(np.arange(count) % 2 == 0, 1, -1).astype(np.int64)
+    in_phase = alternate * decimate(samples, in_phase_coef, count)
+    quadrature = -alternate * decimate(samples, quadrature_coef, count)
+    shift = chain.STAGE_SHIFT["HB1"]
+    width = chain.STAGE_OUT_W["HB1"]
+    return (saturate(round_shift(in_phase, shift), width, counter),
+            saturate(round_shift(quadrature, shift), width, counter))
+
+
+def table_sin(index, table):
+    quarter = 1 << (chain.NCO_TABLE_INDEX_W - 2)
+    region = (index // quarter) % 4
+    offset = index % quarter
+    if region == 0:
+        return table[offset]
+    if region == 1:
+        return table[quarter - offset]
+    if region == 2:
+        return -table[offset]
+    return -table[quarter - offset]
+
+
+def table_cos_sin(phase, table):
+    index = (phase & MASK32) >> (chain.NCO_PHASE_W - chain.NCO_TABLE_INDEX_W)
+    quarter = 1 << (chain.NCO_TABLE_INDEX_W - 2)
+    return table_sin(index + quarter, table), table_sin(index, table)
+
+
+def nco_phases(count, settings):
+    # Phase of sample p is used for sample p, the accumulators then step
+    commits = {p: (freq, drift) for p, freq, drift in settings.commits}
+    phase = 0
+    freq_acc = (settings.freq & MASK32) << chain.NCO_FRACTION_W
+    drift = signed(settings.drift, 32)
+    phases = []
+    for p in range(count):
+        if p in commits:
+            freq, new_drift = commits[p]
+            freq_acc = (freq & MASK32) << chain.NCO_FRACTION_W
+            drift = signed(new_drift, 32)
+        phases.append(phase)
+        phase = (phase + (freq_acc >> chain.NCO_FRACTION_W)) & MASK32
+        freq_acc = (freq_acc + drift) & MASK48
+    return phases
+
+
+def nco_mix(in_phase, quadrature, phases, counter):
+    table = chain.nco_table()
+    cos_sin = np.array([table_cos_sin(p, table) for p in phases], dtype=np.int64)
+    cosine = cos_sin[: len(in_phase), 0]
+    sine = cos_sin[: len(in_phase), 1]
+    mixed_i = in_phase * cosine + quadrature * sine
+    mixed_q = quadrature * cosine - in_phase * sine
+    return (saturate(round_shift(mixed_i, chain.NCO_SHIFT), chain.NCO_OUT_W, counter),
+            saturate(round_shift(mixed_q, chain.NCO_SHIFT), chain.NCO_OUT_W, counter))
+
+
+def run_lane(samples, coefficients, phases, saturations):
+    stages = {}
+    in_phase, quadrature = demodulate(samples, coefficients["HB1"], saturations["HB1"])
+    stages["HB1"] = (in_phase, quadrature)
+
+    # Run the second halfband
+    name = "HB2"
+    in_phase, quadrature = (filter_stage(part, coefficients[name], chain.STAGE_SHIFT[name],
+                                         chain.STAGE_OUT_W[name], saturations[name])
+                            for part in (in_phase, quadrature))
+    stages[name] = (in_phase, quadrature)
+
+    in_phase, quadrature = nco_mix(in_phase, quadrature, phases, saturations["NCO"])
+    stages["NCO"] = (in_phase, quadrature)
+
+    # Run the array filters
+    for name in ("HB3", "HB4", "HB5", "FIN"):
+        in_phase, quadrature = (filter_stage(part, coefficients[name], chain.STAGE_SHIFT[name],
+                                             chain.STAGE_OUT_W[name], saturations[name],
+                                             decimating=name != "FIN")
+                                for part in (in_phase, quadrature))
+        stages[name] = (in_phase, quadrature)
+    return stages
+
+
+def output_frames(sample_count):
+    # Frame k needs ADC samples up to 32 k + FRAME_SAMPLE_OFFSET
+    return (sample_count - 1 - FRAME_SAMPLE_OFFSET) // chain.DECIMATION + 1
+
+
+def run_chain(samples, nco=None, final_taps=24, lms=None, coefficients=None):
+    # Take samples as (lanes, N) with index 0 at the restart
+    nco = nco or NcoSettings()
+    samples = np.asarray(samples, dtype=np.int64)
+    coefficients = coefficients or filter_coefficients(final_taps)
+    final_taps = len(coefficients["FIN"])
+    frames = output_frames(samples.shape[1])
+    phases = nco_phases((samples.shape[1] + 3) // 4, nco)
+    saturations = {name: [0] for name in ("HB1", "HB2", "NCO", "HB3", "HB4", "HB5", "FIN", "LMS")}
+    lanes = [run_lane(lane, coefficients, phases, saturations) for lane in samples]
+    out_i = np.array([lane["FIN"][0][:frames] for lane in lanes])
+    out_q = np.array([lane["FIN"][1][:frames] for lane in lanes])
+
+    # Sample the NCO phase at each output instant
+    frame_phases = [phases[chain.DECIMATION // 4 * k] for k in range(frames)]
+    settling = np.arange(frames) < chain.settle_frames(final_taps)
+    if lms is not None and lms.enable:
+        out_i, out_q = lms_cancel(out_i, out_q, frame_phases, settling, lms, saturations["LMS"])
+    return {
+        "i": out_i,
+        "q": out_q,
+        "settling": settling,
+        "stages": lanes,
+        "saturations": {name: count[0] for name, count in saturations.items()},
+        "nco_phases": phases,
+    }
+
+
+def lms_cancel(out_i, out_q, frame_phases, settling, settings, counter):
+    table = chain.nco_table()
+    lanes, frames = out_i.shape
+    weights = [[[0, 0] for _ in range(chain.LMS_SPURS)] for _ in range(lanes)]
+    spur_phase = list(settings.spur_phase_start)
+    result_i = np.zeros_like(out_i)
+    result_q = np.zeros_like(out_q)
+    high = (1 << (chain.LMS_W_W - 1)) - 1
+    low = -(1 << (chain.LMS_W_W - 1))
+    update_shift = chain.LMS_UPDATE_SHIFT + settings.mu_shift
+    for k in range(frames):
+        references = [table_cos_sin(spur_phase[s] - frame_phases[k], table) for s in range(chain.LMS_SPURS)]
+        update = not settings.freeze and not settling[k]
+        for lane in range(lanes):
+            # Subtract the spur estimate
+            estimate_i = 0
+            estimate_q = 0
+            for s in range(chain.LMS_SPURS):
+                if settings.spur_enable[s]:
+                    cosine, sine = references[s]
+                    weight_i, weight_q = weights[lane][s]
+                    estimate_i += weight_i * cosine - weight_q * sine
+                    estimate_q += weight_i * sine + weight_q * cosine
+            error = [int(out_i[lane, k]) - round_shift(estimate_i, chain.LMS_ESTIMATE_SHIFT),
+                     int(out_q[lane, k]) - round_shift(estimate_q, chain.LMS_ESTIMATE_SHIFT)]
+            error = [int(saturate(e, chain.LMS_OUT_W, counter)) for e in error]
+            result_i[lane, k], result_q[lane, k] = error
+
+            # Step the weights
+            if update:
+                for s in range(chain.LMS_SPURS):
+                    if settings.spur_enable[s]:
+                        cosine, sine = references[s]
+                        step_i = (error[0] * cosine + error[1] * sine) >> update_shift
+                        step_q = (error[1] * cosine - error[0] * sine) >> update_shift
+                        weights[lane][s][0] = min(max(weights[lane][s][0] + step_i, low), high)
+                        weights[lane][s][1] = min(max(weights[lane][s][1] + step_q, low), high)
+        spur_phase = [(spur_phase[s] + settings.spur_freq[s]) & MASK32 for s in range(chain.LMS_SPURS)]
+    return result_i, result_q
+
+
+def frame_words(in_phase, quadrature):
+    # Pack one lane as I[23:8], {I[7:0], Q[23:16]}, Q[15:0]
+    i_bits = int(in_phase) & 0xFFFFFF
+    q_bits = int(quadrature) & 0xFFFFFF
+    return [i_bits >> 8, ((i_bits & 0xFF) << 8) | (q_bits >> 16), q_bits & 0xFFFF]
+
+
+def frame_data(result, k):
+    words = []
+    for lane in range(result["i"].shape[0]):
+        words += frame_words(result["i"][lane, k], result["q"][lane, k])
+    return words
+
+
+def tone_frequency(in_phase, quadrature, rate):
+    # Estimate the frequency of one complex tone from its phase steps
+    signal = np.asarray(in_phase, dtype=float) + 1j * np.asarray(quadrature, dtype=float)
+    step = np.angle(np.sum(signal[1:] * np.conj(signal[:-1])))
+    return step / (2 * np.pi) * rate
+
+
+def whole_chain_response(coefficients):
+    # Convolve every stage at the ADC rate, ignoring rounding
+    response = np.array([1.0])
+    for name, step in chain.STAGE_INPUT_STEP.items():
+        upsampled = np.zeros((len(coefficients[name]) - 1) * step + 1)
+        upsampled[::step] = np.asarray(coefficients[name]) / (1 << COEF_FRACTION)
+        response = np.convolve(response, upsampled)
+    return response
