@@ -1,0 +1,183 @@
+Design review
+=============
+
+Before design work, reviewers who had no part in the specification worked
+concrete cases through it, recomputed its budgets and reported the faults
+that they could show. R1 to R12 are the findings of the first review, and S1
+to S5 come from a second review of the alignment, restart and reset rules.
+Every fix is part of the :doc:`specification` and the :doc:`interface`. The
+covering runs are the testbench runs and the reference model's checks named
+below. No run has been made yet, so each status says that the fix is in the
+specification and that its run is pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 27 18 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - If every lane puts sample index k in bank k mod 8, the aligned lanes hit
+       the same bank. In every eighth frame bank 0 then needs 72, 76 or 80
+       accesses at 16, 24 or 32 taps, against 64 cycles.
+     - major
+     - The bank is the index plus twice the lane, modulo 8. An 8-word write
+       queue, and a conflict check of the whole schedule.
+     - ``model/array_schedule.py`` at 16, 24 and 32 taps, ``workload``
+     - Fixed, run pending
+   * - R2
+     - 127.73 MHz lies in the fourth Nyquist zone, so mixing with
+       e^{-j pi n/2}, as for the first zone, takes the wrong image. An offset of
+       -18.4 kHz comes out at +18.4 kHz and the NCO doubles it.
+     - major
+     - Mix with e^{+j pi n/2}, so only the Q signs change. The frequency
+       convention is stated in the interface.
+     - ``offset``
+     - Fixed, run pending
+   * - R3
+     - A second sync N samples after the first, with N mod 4 = 1, leaves HB1
+       pairing other samples. The latency moves by 2 cycles and the output
+       turns by (-j)^N.
+     - major
+     - Every decimation phase and valid flag restarts at the release.
+     - ``resync``
+     - Fixed, run pending
+   * - R4
+     - An 8-entry buffer with a registered full flag needs about 9 core
+       cycles for the read pointer's round trip. At the worst phase a sample
+       is dropped and the lane moves by 2 cycles.
+     - minor
+     - Writes are never blocked. Overflow is detected in the core and is
+       sticky. The write side has 4 entries.
+     - ``resets``, ``raw``, ``lanes``
+     - Fixed, run pending
+   * - R5
+     - With lane 2's clock at 13.6 ns of phase, the core takes a sync at
+       14.7 ns while lane 2 is held in reset until 41.0 ns. Its framed sample
+       is lost and the lane is released one sample off.
+     - major
+     - Each lane's reset state is synchronized into the core, and a sync is
+       accepted only when every lane is ready. Per-lane aligned and sticky
+       bits.
+     - ``resets``, ``raw``, ``lanes``
+     - Fixed, run pending
+   * - R6
+     - A re-sync 1,000 output samples after convergence turns a restarted
+       spur reference by about 182 degrees, doubling the spur. An off-grid
+       sync cuts a frame after 10 words, and a second sync while aligning
+       overflows the early lane.
+     - major
+     - Spur references run free from the core reset and are taken relative to
+       the NCO phase. Syncs are ignored while aligning, an agreeing sync
+       changes nothing, and a frame in progress finishes.
+     - ``lms``, ``resync``
+     - Fixed, run pending
+   * - R7
+     - A commit during the core reset got OKAY and was lost. An AXI reset
+       alone cleared unshadowed lane soft resets. An AXI reset just before a
+       commit edge loaded a mix of old, new and metastable fields.
+     - major
+     - A commit during the core reset answers SLVERR and a status bit reports
+       reset values. The soft resets are shadowed, and the AXI reset is
+       synchronous.
+     - ``resets_alone``, ``axi``
+     - Fixed, run pending
+   * - R8
+     - A soft reset driven from a register onto reset pins clears lane flops
+       on chains 0 to 3 whenever a 1 shifts through.
+     - minor
+     - Soft resets are synchronous clears.
+     - Scan shift simulation of every chain
+     - Fixed, run pending
+   * - R9
+     - A 28 by 18 multiply-accumulate is about 1,900 cells without a
+       full-adder cell, so six units made the design about 49,500 cells.
+     - major
+     - Pre-adders halve the products, the array holds ceil(FINAL_TAPS / 8)
+       units, and FINAL_TAPS is chosen after the first synthesis.
+     - Cell count of the first synthesis in ``runs/``
+     - Fixed, run pending
+   * - R10
+     - At 16 taps with 4 units, HB3 to HB5 need 44 of 48 cycles, 64 with the
+       centre taps on the multipliers, and 60 with HB3 at 11 taps.
+     - major
+     - Centre taps by shift-add, and the 48-cycle rule on the halfband lengths
+       and FINAL_TAPS.
+     - ``model/array_schedule.py`` at 16, 24 and 32 taps
+     - Fixed, run pending
+   * - R11
+     - About 155 sinks behind the test select need two buffer levels, 0.85 ns
+       with the port's driver and the derate, over the 0.8 ns limit.
+     - major
+     - The write side is four entries and the pointer, about 65 sinks on one
+       buffer level, and the alignment storage is in the core.
+     - Insertion and skew report after the clock tree, lane pin hold at the
+       fast corner in sign-off
+     - Fixed, run pending
+   * - R12
+     - SRAM DIN holds 1.01 ns at the slow corner against 0.37 ns from a
+       register under the pin. All 512 DIN pins miss hold by 0.69 ns, and by
+       0.29 ns with an SRAM clock 0.4 ns early.
+     - minor
+     - The early SRAM clock branch, and about 600 hold cells budgeted in the
+       channels.
+     - Hold at both corners in sign-off, channel area after placement
+     - Fixed, run pending
+   * - S1
+     - Lane 2's clock misses an edge while its storage holds spare samples.
+       The lane is one sample late with no underflow, and every agreeing sync
+       leaves it so while it reads aligned.
+     - major
+     - An agreeing sync checks every lane's frame bit. A mismatch, overflow,
+       underflow, stopped clock or soft reset clears the aligned bit, and the
+       next sync realigns all lanes.
+     - ``lanes``, ``resync``
+     - Fixed, run pending
+   * - S2
+     - After a realignment the SRAM lines still hold old samples, so about 38
+       frames mix old and new data unflagged and the LMS adapts on them.
+       Random SRAM contents at power-up do the same.
+     - major
+     - Samples before a release read as zero. The first SETTLE_FRAMES frames
+       carry the settling bit, and the LMS holds its weights during them.
+     - ``resync``, ``lms``, with random SRAM contents at the start
+     - Fixed, run pending
+   * - S3
+     - ``rst_n`` falling just before an ``axi_clk`` edge clears core flops at
+       an arbitrary time, so AXI registers can see the core both running and
+       in reset during one commit.
+     - major
+     - The core reset asserts on a ``core_clk`` edge, and the paths through
+       the cleared flops to the AXI registers and the output are timed.
+     - ``resets_alone``, the four-state simulation after reset, recovery and
+       removal in sign-off
+     - Fixed, run pending
+   * - S4
+     - After 60 s of drift, a commit of an unrelated field either drops the
+       drift or, in another reading, adds it to a later commit of the
+       measured frequency.
+     - major
+     - Only a commit that changes NCO_FREQ or NCO_DRIFT reloads the frequency,
+       with continuous phase. Any other commit leaves the NCO alone.
+     - ``nco``
+     - Fixed, run pending
+   * - S5
+     - A one-cycle core event that falls between two ``axi_clk`` edges is
+       never seen by a sticky bit in the AXI domain.
+     - major
+     - The sticky bits are held in the core domain, and an event wins over a
+       simultaneous clear.
+     - ``axi``, with events at both phases of ``axi_clk``
+     - Fixed, run pending
+
+The review also recomputed the following and found them sound: the rates
+through the chain, the storage (352 of 512 words at 32 taps), the framer's 13
+words, the LMS's 96 of 128 multiplies per frame, the group delays, the SRAM
+pin sides for R0 and MX, the single-cycle AXI paths, the area, the pin counts
+per edge, the core tree's insertion, lane pin hold, IR drop, synchronizer
+resolution time, scan lockup, ``scan_out`` gating and the SRAM enables in
+shift.

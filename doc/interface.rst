@@ -1,0 +1,860 @@
+Interface
+=========
+
+Chubut-DDC takes four real ADC streams on its west edge, aligns them to the
+scanner's ``sync`` pulse, and sends 24-bit I and Q of every lane on a 16-bit
+output port on its east edge. It is controlled through an AXI4-Lite slave on
+its north edge. This document states what you see at each port and register,
+and it is written so that a testbench can be checked against it. The design
+behind the ports is described in the :doc:`specification`.
+
+All numbers are two's complement unless a field says otherwise. A core cycle
+is one period of ``core_clk`` (6.849 ns). Every rising edge of ``axi_clk``
+coincides with a rising edge of ``core_clk``, so an axi_clk cycle is two core
+cycles.
+
+Ports
+-----
+
+Every input is assumed to be driven by an ``sg13g2_buf_4`` cell and every
+output drives 15 fF. Input and output delays are given at the pin, relative to
+the named clock at its own pin. A minimum delay of 0 ns applies wherever only
+a maximum is given.
+
+Clocks, reset and sync
+~~~~~~~~~~~~~~~~~~~~~~
+
+These pins sit at the middle of the west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 16 56
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function and timing
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 146.0 MHz (6.849 ns).
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - Control clock, 73.0 MHz. It is ``core_clk`` divided by two in the same
+       clock block, with rising edges aligned at the pins.
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - Reset of the core and of the four lane write sides, active low. It
+       must be held low for at least 4 core cycles.
+   * - ``sync``
+     - in
+     - 1
+     - ``core_clk``
+     - Epoch pulse from the scanner, high for one core cycle. Input delay
+       2.7 ns maximum.
+
+ADC lanes
+~~~~~~~~~
+
+The lanes enter on the west edge, lane 0 at the north end and lane 3 at the
+south end. Each lane's clock pin sits in the middle of that lane's pins. N is
+0 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 16 56
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function and timing
+   * - ``laneN_clk``
+     - in
+     - 1
+     -
+     - Sample clock of ADC N, 73.0 MHz. It comes from the same reference as
+       ``core_clk`` but with unknown phase, so it is treated as asynchronous
+       to every other clock.
+   * - ``laneN_data``
+     - in
+     - 14
+     - ``laneN_clk``
+     - Sample, signed. It is launched on the rising edge and is captured on
+       the next rising edge. Input delay 1.0 ns minimum and 5.5 ns maximum.
+   * - ``laneN_frame``
+     - in
+     - 1
+     - ``laneN_clk``
+     - Marks the framed sample of an epoch (see `Sync window`_). Same timing
+       as ``laneN_data``.
+
+AXI4-Lite
+~~~~~~~~~
+
+The slave sits on the north edge above the west part of the block. Input delay
+is 6.8 ns maximum and output delay is 6.8 ns, both on ``axi_clk``. AxPROT is
+not a port, because the slave does not use it (see :doc:`integration`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 66
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``s_axi_aresetn``
+     - in
+     - 1
+     - ARESETn, active low, sampled on ``axi_clk``.
+   * - ``s_axi_awaddr``
+     - in
+     - 12
+     - Write address, in bytes.
+   * - ``s_axi_awvalid``, ``s_axi_awready``
+     - in, out
+     - 1, 1
+     - Write address handshake.
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - Write data.
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     - Byte strobes. A byte whose strobe is 0 keeps its old value.
+   * - ``s_axi_wvalid``, ``s_axi_wready``
+     - in, out
+     - 1, 1
+     - Write data handshake.
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - Write response, OKAY (00) or SLVERR (10).
+   * - ``s_axi_bvalid``, ``s_axi_bready``
+     - out, in
+     - 1, 1
+     - Write response handshake.
+   * - ``s_axi_araddr``
+     - in
+     - 12
+     - Read address, in bytes.
+   * - ``s_axi_arvalid``, ``s_axi_arready``
+     - in, out
+     - 1, 1
+     - Read address handshake.
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - Read data.
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     - Read response, always OKAY (00).
+   * - ``s_axi_rvalid``, ``s_axi_rready``
+     - out, in
+     - 1, 1
+     - Read data handshake.
+
+Output
+~~~~~~
+
+The output port sits at the middle of the east edge and feeds the optical
+serializer. Every output is launched from a register on the rising edge of
+``core_clk`` and has 3.1 ns of output delay, so it is valid at the pin
+3.75 ns after the clock edge at the latest and is held until the next edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 16 56
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``out_data``
+     - out
+     - 16
+     - ``core_clk``
+     - Output word. It is 0 whenever ``out_valid`` is 0.
+   * - ``out_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - The word on ``out_data`` is valid in this cycle.
+   * - ``out_frame``
+     - out
+     - 1
+     - ``core_clk``
+     - First word of a frame, or the frame bit of a raw sample.
+
+Test
+~~~~
+
+The test pins sit on the south edge below the west part of the block. In
+functional operation ``test_mode`` and ``scan_en`` must be held at 0, and the
+constraints budget these inputs at up to a quarter of the ``core_clk``
+period. In scan shift both are 1 and every chain shifts on ``scan_clk``, with
+10 ns of input and output delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 16 56
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - Shift clock, 25 MHz. It replaces all six functional clocks when
+       ``test_mode`` is 1.
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Selects ``scan_clk`` on every clock tree, holds every reset
+       synchronizer output inactive and disables the SRAMs.
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - Shift enable of every scan flop and clock gate.
+   * - ``scan_in``
+     - in
+     - 8
+     - ``scan_clk``
+     - Chain inputs.
+   * - ``scan_out``
+     - out
+     - 8
+     - ``scan_clk``
+     - Chain outputs. Each bit is gated by ``test_mode``, so it is 0 in
+       functional operation.
+
+Lane input
+----------
+
+Each lane writes every sample that it captures. Writes are never blocked, and
+a lane cannot be paused. Samples are dropped while the lane write side is in
+reset and while the lane is not aligned (see `Sync window`_). A lane whose
+clock stops, or whose samples overflow or run out in the core, is reported in
+STICKY, and its aligned bit in STATUS is cleared.
+
+Sync window
+-----------
+
+A sync epoch is 1024 core cycles, which is 512 samples of each lane. The sync
+capture edge is the rising edge of ``core_clk`` that first registers
+``sync`` high. The lanes must deliver their framed samples as follows:
+
+* Each lane sets ``laneN_frame`` on exactly one sample in every 512, the
+  framed sample of the epoch, and clears it on every other sample.
+* The ``laneN_clk`` edge that captures the framed sample at the pins lies
+  between the sync capture edge and 4 core cycles (27.4 ns) after it. The
+  window covers the unknown phase of each lane clock and up to one lane
+  period of skew between the lanes.
+
+When ``sync`` is accepted, the lanes are released together exactly
+RELEASE_COUNT core cycles after the sync capture edge. The value of
+RELEASE_COUNT, the latency from the pins to the deskewed sample, and the
+latency from the pins to the output are given in the specification's section
+:ref:`spec-latency`. A ``sync`` pulse longer than one core cycle is outside
+this specification.
+
+The outcome of a sync depends on the state at its capture edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - State at the sync capture edge
+     - Outcome
+   * - Core in reset.
+     - Nothing happens and nothing is recorded.
+   * - A ``lane_ready`` bit of STATUS is 0.
+     - The sync is ignored and STICKY.sync_ignored is set.
+   * - Aligning, which is from an accepted sync that realigns until its
+       release.
+     - The sync is ignored and STICKY.sync_ignored is set.
+   * - Running, every lane aligned, and exactly 1024 x k core cycles (k at
+       least 1) after the last accepted sync. This sync agrees.
+     - Nothing is realigned. RELEASE_COUNT core cycles after the capture
+       edge, every lane's released sample must carry its frame bit. A lane
+       whose sample does not loses its aligned bit and sets its
+       STICKY.align_error bit.
+   * - Any other state.
+     - The sync realigns all four lanes.
+
+A realignment proceeds as follows. The output of the deskew stops and every
+lane's alignment storage is emptied. Each lane then drops its samples up to
+its next framed sample, which is kept with the samples that follow it.
+RELEASE_COUNT core cycles after the capture edge, every lane releases its
+framed sample in the same core cycle, and then one sample every 2 core cycles.
+At this release the decimation phases, the NCO and the frame grid restart, and
+every filter treats the samples from before the release as zero. A lane that
+has no framed sample by the release stays not aligned, sets its
+STICKY.align_error bit and delivers zeros.
+
+A lane loses its aligned bit through overflow, underflow, a stopped clock,
+its soft reset or an align error. The next accepted sync then realigns all
+four lanes, even one that would otherwise agree. The spur references of the
+LMS canceller and its weights are never restarted by a sync.
+
+Output frames
+-------------
+
+While the lanes run and ``CTRL.out_enable`` is 1, the port sends one frame
+every 64 core cycles. A frame is 13 words in 13 consecutive cycles with
+``out_valid`` high, and ``out_frame`` is high on the first word only. The
+other 51 cycles are idle. The frame grid is fixed relative to the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Word
+     - ``out_data[15:0]``
+     - Content
+   * - 0
+     - header
+     - See the table below.
+   * - 1
+     - ``I0[23:8]``
+     - Lane 0, upper 16 bits of I.
+   * - 2
+     - ``{I0[7:0], Q0[23:16]}``
+     - Lane 0, lower byte of I and upper byte of Q.
+   * - 3
+     - ``Q0[15:0]``
+     - Lane 0, lower 16 bits of Q.
+   * - 4 to 6
+     - as words 1 to 3
+     - Lane 1.
+   * - 7 to 9
+     - as words 1 to 3
+     - Lane 2.
+   * - 10 to 12
+     - as words 1 to 3
+     - Lane 3.
+
+All four lanes in a frame are the same output instant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Header bits
+     - Name
+     - Meaning
+   * - [15:12]
+     - marker
+     - Always 1010.
+   * - [11]
+     - realigned
+     - 1 in the first frame of the data path after a restart. A restart
+       happens at every release, including the first one after the core
+       reset. If that frame is not sent, the flag is not repeated.
+   * - [10]
+     - settling
+     - 1 in the first SETTLE_FRAMES frames after a restart, whose impulse
+       responses still span the restart. Their samples are not valid, and
+       the LMS weights are not updated from them. SETTLE_FRAMES is given in
+       the :doc:`datapath` document for each final filter length.
+   * - [9]
+     - lms_active
+     - 1 when the canceller subtracted from the frame's samples, which is
+       when ``CTRL.lms_enable`` is 1 and at least one spur is enabled.
+   * - [8]
+     - reserved
+     - 0.
+   * - [7:0]
+     - sequence
+     - Counts every frame of the data path modulo 256, whether it is sent or
+       not, so a gap shows frames that were not sent. It is 0 in the first
+       frame after the core reset and is not restarted by a sync.
+
+The output frequency follows one convention for every lane. An input tone at
+frequency f at the ADC appears at the output at f - 127.75 MHz - f_NCO, where
+127.75 MHz is seven quarters of the sample rate and f_NCO is NCO_FREQ
+(signed) times 18.25 MHz / 2^32. The mixing of the demodulator that gives this
+upright spectrum is described in the :doc:`datapath`.
+
+Raw capture
+-----------
+
+With ``CTRL.raw_enable`` at 1, the port sends the deskewed samples of lane
+``CTRL.raw_lane`` instead of frames, one word for every sample, so a word
+every 2 core cycles while the lanes run. Each word leaves the deskew output
+register and reaches the port register exactly 2 core cycles later, which is
+the stage count to subtract when you measure the latency from the pins to the
+deskewed sample. A lane that is not aligned sends zero samples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - ``out_data[15]``
+     - The sample's frame bit.
+   * - ``out_data[14]``
+     - Copy of the sample's sign bit, ``x[13]``.
+   * - ``out_data[13:0]``
+     - The sample ``x[13:0]``.
+   * - ``out_frame``
+     - The sample's frame bit.
+
+A change of ``CTRL.out_enable``, ``CTRL.raw_enable`` or ``CTRL.raw_lane``
+takes effect at a frame boundary of the 64-cycle grid, and a frame in progress
+is always finished.
+
+AXI4-Lite transfers
+-------------------
+
+The slave takes one write and one read at a time. The read and write channels
+are independent, so a read and a write can complete at the same edge.
+
+* ``s_axi_awready`` is 1 in every cycle in which the slave is out of reset,
+  holds no write address and has no write response waiting.
+  ``s_axi_wready`` is 1 under the same conditions for write data.
+* AW and W can arrive in either order or together. The write is carried out
+  at the edge at which the later of the two handshakes completes, and
+  ``s_axi_bvalid`` is 1 from the next cycle until the response is taken.
+* ``s_axi_arready`` is 1 in every cycle in which the slave is out of reset
+  and has no read response waiting. The read data is the register's value
+  just before the edge of the AR handshake, and ``s_axi_rvalid`` is 1 from
+  the next cycle until the data is taken.
+
+A write therefore takes at least two ``axi_clk`` cycles, and so does a read.
+The low two address bits are ignored. Addresses from 0x040 to 0xFFC and the
+gaps in the map are unmapped, read 0 and ignore writes, with an OKAY
+response. Writes to read-only registers are ignored with an OKAY response.
+The only SLVERR is a COMMIT write while the core is in reset.
+
+Registers
+---------
+
+The control registers are staged. A write changes the staged copy in the AXI
+domain, and a read returns the staged copy. The core uses a shadow copy of
+every staged register, which a COMMIT write loads from the staged copies all
+at once. The reset value of each shadow is the staged register's reset value.
+The behaviour of each register in the data path is described in
+:doc:`registers`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 16 48
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ID
+     - RO
+     - 0x4348_4444
+     - The characters "CHDD".
+   * - 0x004
+     - BUILD
+     - RO
+     - 0x0100_1804
+     - [31:16] version 0x0100, [15:8] final filter taps (24 in this build),
+       [7:0] number of lanes (4).
+   * - 0x008
+     - CTRL
+     - RW, staged
+     - 0x0000_0001
+     - See below.
+   * - 0x00C
+     - COMMIT
+     - WO
+     -
+     - Any write loads every shadow. Reads return 0.
+   * - 0x010
+     - STATUS
+     - RO
+     -
+     - See below. The value follows the core.
+   * - 0x014
+     - STICKY
+     - RW1C
+     - 0x0000_0000
+     - See below. Held in the core domain and reset by the core reset.
+   * - 0x020
+     - NCO_FREQ
+     - RW, staged
+     - 0x0000_0000
+     - NCO phase increment per 18.25 MS/s sample. 2^32 is one turn.
+   * - 0x024
+     - NCO_DRIFT
+     - RW, staged
+     - 0x0000_0000
+     - Signed. Added to the 48-bit frequency accumulator every 18.25 MS/s
+       sample, in units of 2^-16 of the NCO_FREQ LSB.
+   * - 0x030
+     - SPUR_FREQ0
+     - RW, staged
+     - 0x0000_0000
+     - Phase increment of spur reference 0 per 2.28125 MS/s output sample.
+       2^32 is one turn.
+   * - 0x034
+     - SPUR_FREQ1
+     - RW, staged
+     - 0x0000_0000
+     - As SPUR_FREQ0, for spur 1.
+   * - 0x038
+     - SPUR_FREQ2
+     - RW, staged
+     - 0x0000_0000
+     - As SPUR_FREQ0, for spur 2.
+   * - 0x03C
+     - SPUR_CTRL
+     - RW, staged
+     - 0x0000_0000
+     - [2:0] spur_enable, one bit per spur. Other bits read 0.
+
+CTRL fields (0x008):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 60
+
+   * - Bits
+     - Field
+     - Reset
+     - Function
+   * - [0]
+     - out_enable
+     - 1
+     - Enables the output port.
+   * - [1]
+     - raw_enable
+     - 0
+     - Sends raw capture instead of frames.
+   * - [3:2]
+     - raw_lane
+     - 0
+     - Lane sent in raw capture.
+   * - [7:4]
+     - lane_reset
+     - 0
+     - Soft reset of lanes 3 to 0, held while the shadow bit is 1.
+   * - [8]
+     - lms_enable
+     - 0
+     - Enables the LMS canceller. With 0 the output equals its input exactly.
+   * - [9]
+     - lms_freeze
+     - 0
+     - Holds the LMS weights and keeps subtracting.
+   * - [11:10]
+     - reserved
+     - 0
+     - Read 0, writes ignored.
+   * - [15:12]
+     - lms_mu
+     - 0
+     - LMS step size as a right shift.
+   * - [31:16]
+     - reserved
+     - 0
+     - Read 0, writes ignored.
+
+STATUS fields (0x010). During the core reset STATUS reads 0x0000_0002.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [0]
+     - core_ready
+     - The core is out of reset. It rises one core cycle after the core
+       leaves reset and falls when the core enters reset.
+   * - [1]
+     - reset_config
+     - The core runs on reset values. Set by the core reset, cleared by a
+       COMMIT that loads the shadows.
+   * - [2]
+     - running
+     - The lanes have been released and deliver samples.
+   * - [3]
+     - reserved
+     - 0.
+   * - [7:4]
+     - aligned
+     - Lane 3 to 0 is aligned.
+   * - [11:8]
+     - lane_ready
+     - Lane 3 to 0 write side is out of reset.
+   * - [31:12]
+     - reserved
+     - 0.
+
+STICKY fields (0x014). A bit is set by its event and cleared by writing 1 to
+it. It reads 0 while the core is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Event
+   * - [3:0]
+     - overflow
+     - Lane 3 to 0 wrote over a sample that the core had not read.
+   * - [7:4]
+     - underflow
+     - Lane 3 to 0 had no sample in its alignment storage when one was due.
+   * - [11:8]
+     - stopped
+     - The write pointer of lane 3 to 0 did not move for 16 core cycles.
+   * - [15:12]
+     - align_error
+     - Lane 3 to 0 had no framed sample at a release, or a wrong one at an
+       agreeing sync.
+   * - [16]
+     - sync_ignored
+     - A sync was ignored.
+   * - [31:17]
+     - reserved
+     - 0.
+
+Overflow is not recorded while a lane is in soft reset, and underflow is
+recorded only for an aligned lane. Stopped is recorded for any lane, including
+one whose clock does not start after the core reset.
+
+Commit
+~~~~~~
+
+A COMMIT write accepted while STATUS.core_ready is 1 is answered OKAY. The
+shadows are loaded with the staged values as they stand after the COMMIT's
+handshake edge, so they contain every write completed before it and none
+after it. The load happens at the next ``core_clk`` edge, and it clears
+STATUS.reset_config. Its effects on the data path are as follows:
+
+* ``out_enable``, ``raw_enable`` and ``raw_lane`` take effect at the next
+  frame boundary.
+* ``lane_reset`` takes effect at the load.
+* If NCO_FREQ or NCO_DRIFT differs from its shadow, the NCO's frequency
+  accumulator is loaded with the new NCO_FREQ at the next 18.25 MS/s sample,
+  and the phase continues without a step. Drift then accumulates from the
+  new frequency. A COMMIT that changes neither leaves the NCO's phase,
+  frequency and accumulated drift untouched.
+* The LMS fields and the spur settings take effect from the next output
+  sample. The spur references keep their phase.
+
+Sticky bits
+~~~~~~~~~~~
+
+The sticky bits are held in the core domain, so an event of one core cycle is
+recorded at any phase of ``axi_clk``. An ignored sync is seen by every read of
+STICKY accepted 8 or more core cycles after its capture edge. A write to
+STICKY sends the mask of bits to clear, which is ``s_axi_wdata`` masked by the
+byte strobes, to the core domain. It is applied at the next ``core_clk`` edge
+after the write's handshake edge. An event in the same core cycle as the clear
+wins, and the bit stays 1.
+
+Resets
+------
+
+There are three resets, and each can be asserted while the other parts run.
+In every case the first cycle after a reset means the first cycle in which
+the logic behind a port is out of reset.
+
+Core reset (rst_n)
+~~~~~~~~~~~~~~~~~~
+
+``rst_n`` resets the core domain and the four lane write sides. The lane write
+sides enter reset as soon as ``rst_n`` falls. The core enters reset at the
+second or third ``core_clk`` rising edge after ``rst_n`` falls, and leaves it
+at the second or third edge after ``rst_n`` rises. A lane write side leaves
+reset at the second or third ``laneN_clk`` edge after ``rst_n`` rises, and the
+first sample that it keeps is captured at the next edge. Its ``lane_ready``
+bit follows 2 or 3 core cycles later. Because that bit's synchronizer is in
+the core domain, it never rises earlier than 2 core cycles after the core
+leaves reset. Until the core enters reset, the port continues the frame in
+progress.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Access
+     - During the core reset
+     - First cycle after
+   * - Output port
+     - Idle from the edge at which the core enters reset, even in mid frame.
+     - Idle. Frames start after the first release.
+   * - Lane samples
+     - Dropped.
+     - Dropped until the lane's first kept sample and then until a sync
+       realigns.
+   * - ``sync``
+     - Not seen, nothing recorded.
+     - Ignored because every ``lane_ready`` bit is still 0.
+       STICKY.sync_ignored is set.
+   * - Staged register write or read
+     - OKAY as usual.
+     - OKAY as usual.
+   * - COMMIT
+     - SLVERR, nothing loaded.
+     - SLVERR while core_ready is still 0, then OKAY and loaded.
+   * - STATUS read
+     - 0x0000_0002.
+     - 0x0000_0002, and 0x0000_0003 from the next core cycle, when
+       core_ready rises.
+   * - STICKY read
+     - 0.
+     - 0 unless an event has occurred since.
+   * - STICKY write
+     - OKAY, no effect.
+     - OKAY, clears as usual.
+
+The shadows, the NCO, the LMS weights, the spur references, the frame
+sequence number and the sticky bits all return to their reset values. The
+staged registers keep their values, so you must write COMMIT after the core
+leaves reset to run it on them.
+
+AXI reset (s_axi_aresetn)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``s_axi_aresetn`` resets the AXI domain, which holds the slave and the staged
+registers. It is asserted and released synchronously on ``axi_clk``. The slave
+enters reset after the second ``axi_clk`` edge at which ``s_axi_aresetn`` is
+sampled low, and leaves it after the second edge at which it is sampled high.
+It must be held low for at least 4 ``axi_clk`` cycles. You must hold every
+valid input low while ``s_axi_aresetn`` is low, as the AXI protocol requires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Access
+     - During the AXI reset
+     - First cycle after
+   * - Ready and valid outputs
+     - 0.
+     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 1, and a
+       request presented in this cycle is accepted at the next edge.
+   * - Response pending at entry
+     - Dropped. A write accepted before the reset has been carried out, and a
+       COMMIT accepted before it still loads the shadows.
+     - No response is pending.
+   * - Staged registers
+     - Return to their reset values.
+     - Read their reset values.
+   * - Shadows and data path
+     - Unchanged. An AXI reset never loads the shadows.
+     - Unchanged.
+   * - STATUS and STICKY
+     - Unchanged, held in the core domain.
+     - Read as before the reset.
+
+After an AXI reset alone the staged registers no longer show the
+configuration that the core runs on, and STATUS.reset_config stays 0. To make
+them agree again, write the configuration and COMMIT it.
+
+Lane soft reset (CTRL.lane_reset)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane soft reset is a synchronous clear of one lane's core-side buffer and
+alignment storage. It takes effect when a COMMIT loads the shadow bit as 1
+and lasts until a COMMIT loads it as 0. It does not touch the lane write side,
+the other lanes, the NCO or the LMS weights, and scan shift cannot trigger
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Access
+     - During the soft reset of lane N
+     - First cycle after
+   * - Lane N samples
+     - Dropped.
+     - Read again from the lane's current write position, then dropped until
+       a sync realigns.
+   * - Lane N output
+     - Zero samples.
+     - Zero samples until the next release.
+   * - Other lanes and the output port
+     - Unchanged.
+     - Unchanged.
+   * - STATUS.aligned[N]
+     - 0.
+     - 0 until the next release.
+   * - ``sync``
+     - An accepted sync realigns all lanes. Lane N has no framed sample, so
+       its align_error bit is set.
+     - The next accepted sync realigns all lanes, even one that would agree.
+   * - STICKY events of lane N
+     - Overflow and underflow are not recorded. Stopped is recorded as usual.
+     - Recorded as usual.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - AXI read and write handshakes at the same edge, on any addresses.
+     - Both complete. A read of the written register returns the value before
+       the write.
+   * - AW and W handshakes at the same edge, or in either order.
+     - The write is carried out once, at the later handshake.
+   * - A write to a staged register and a COMMIT.
+     - They cannot complete at the same edge. The COMMIT loads every write
+       completed before it.
+   * - A read of a staged register while a COMMIT loads.
+     - The read returns the staged value.
+   * - A STICKY event and its clear in the same core cycle.
+     - The event wins, and the bit reads 1.
+   * - A read of STICKY accepted at the handshake edge of a clear.
+     - The value before the clear.
+   * - A read of STICKY accepted one or more ``axi_clk`` cycles after a
+       clear.
+     - The cleared value, unless an event has occurred since.
+   * - A COMMIT while the core is in reset.
+     - SLVERR, nothing loaded, STATUS.reset_config stays 1.
+   * - A COMMIT answered OKAY and the core entering reset before the
+       shadows load.
+     - The core reset wins. The shadows hold reset values and
+       STATUS.reset_config reads 1.
+   * - A COMMIT that changes a lane soft reset, in the same core cycle as a
+       sync capture edge.
+     - The order is free. The sync either aligns the lane with the others or
+       leaves it not aligned with its align_error bit set.
+   * - A COMMIT that changes NCO_FREQ or NCO_DRIFT, in the same 18.25 MS/s
+       sample as a release.
+     - The phase restarts at 0. The order is free for that sample, and the
+       new frequency applies from the next.
+   * - A sync while aligning.
+     - Ignored, STICKY.sync_ignored is set.
+   * - A sync before every lane is out of reset.
+     - Ignored, STICKY.sync_ignored is set.
+   * - A sync during the core reset.
+     - Not seen, nothing recorded.
+   * - A release or a change of output mode in mid frame.
+     - The frame in progress is finished.
+   * - The core reset in mid frame.
+     - The frame is cut and the port is idle at once.

@@ -1,0 +1,701 @@
+Specification
+=============
+
+.. |release_count| replace:: RELEASE_COUNT
+
+Chubut-DDC is the digital core of a coil-side MRI receiver. Four ADCs
+undersample the coil signals at 73.0 MS/s with 14 bits, so the 3 T Larmor
+frequency of about 127.73 MHz falls near a quarter of the sample rate in the
+fourth Nyquist zone. The block moves each lane into one core clock, aligns the
+lanes to the scanner's sample epoch, demodulates and decimates every lane by
+32 to 2.28125 MS/s complex, removes the Larmor offset with a shared NCO,
+cancels up to three known spurs per lane, and frames 24-bit I and Q onto a
+16-bit output port. It is built in IHP SG13G2 at 146.0 MHz with eight
+single-port SRAM macros.
+
+The ports, registers and the outcome of every access are specified in the
+:doc:`interface` document. The arithmetic of every stage is given in the
+:doc:`datapath` document, the filter array's schedule in the
+:doc:`filter_array` document, the lane front end and the deskew in the
+:doc:`front_end` document, and the registers' behaviour in the
+:doc:`registers` document. Integration with the chip is covered in the
+:doc:`integration` notes.
+
+No layout run has been made yet. Every figure below that is not a limit of
+the specification is an estimate, derived from the planned cell counts and
+from the kit's Liberty and LEF files.
+
+Level
+-----
+
+The design is one block, ``chubut_ddc``, implemented flat. At about 32,000
+placed cells it lays out in minutes, and a hardened partition would add
+abstract views, partition budgets and antenna hazards at its edge without
+shortening a run. The sign-off configuration is ``signoff/chubut_ddc.toml``,
+which includes the locked ``signoff/chubut_ddc.limits.toml``. The whole
+IR-drop limit of 3% per rail is spent at this level, and there is no
+hierarchy to time flat.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 34 30
+
+   * - Clock
+     - Period
+     - Domain
+     - Tree target
+   * - ``core_clk``
+     - 6.849 ns
+     - Everything after the lanes' write sides, and the SRAMs.
+     - Insertion at most 2.7 ns, skew at most 0.6 ns.
+   * - ``axi_clk``
+     - 13.698 ns
+     - AXI4-Lite slave and the staged registers.
+     - Insertion within 0.6 ns of ``core_clk``.
+   * - ``lane0_clk`` to ``lane3_clk``
+     - 13.698 ns
+     - One lane's write side each, about 65 sinks.
+     - Insertion at most 0.8 ns, skew at most 0.5 ns.
+   * - ``scan_clk``
+     - 40.0 ns
+     - Every scan flop in shift.
+     - None beyond the functional trees.
+
+``axi_clk`` is ``core_clk`` divided by two in the clock block, with rising
+edges aligned at the ports. The two are timed as related clocks. Every path
+between them is a single-cycle path of ``core_clk``, and no synchronizer sits
+between them. Each lane clock comes from the same reference as the core but
+with unknown phase, so it is asynchronous to the core and to the other lanes.
+Every crossing from a lane into the core is bounded by a maximum delay of
+6.85 ns without clock latency, and its hold check is removed.
+
+There are two modes:
+
+* ``func``, with ``test_mode`` and ``scan_en`` at 0 by case analysis.
+* ``shift``, with both at 1. A test clock select at the root of each of the
+  six functional trees passes ``scan_clk``, every reset synchronizer output
+  is held inactive, and every SRAM has ``A_MEN`` held low.
+
+Capture is not a timed mode. The constraints are one file per mode under
+``constraints/``, arranged by clock and then by interface.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Reset
+     - Scope
+     - Behaviour
+   * - ``rst_n``, core
+     - Core domain.
+     - Asserted and released synchronously through a two-flop reset
+       synchronizer on ``core_clk``.
+   * - ``rst_n``, lanes
+     - The four lane write sides.
+     - Asserted asynchronously, released through a two-flop reset
+       synchronizer on each lane clock.
+   * - ``s_axi_aresetn``
+     - AXI domain.
+     - Asserted and released synchronously through a two-flop reset
+       synchronizer on ``axi_clk``.
+   * - Lane soft reset
+     - One lane's core-side buffer and alignment storage.
+     - A synchronous clear from a shadow bit, never a reset pin, so scan
+       shift cannot trigger it.
+
+Only the outputs of the reset synchronizers drive asynchronous reset pins.
+Every flop has a reset pin, because every IHP flop has one. The staged
+registers are reset by ``s_axi_aresetn`` alone, and the configuration reaches
+the core through shadow registers in the core domain that a COMMIT write
+loads. An AXI reset alone therefore leaves the data path running on the
+configuration that it last received. The outcome of every access during and
+after each reset is given in the :doc:`interface` document.
+
+The core reset is asserted on a ``core_clk`` edge, not directly from the pin.
+An asynchronous assertion would clear core flops at an arbitrary time, and
+the AXI registers and the output port, which read those flops without a
+synchronizer, could capture a metastable or partly cleared state. With a
+synchronous assertion the paths from the synchronizer through the cleared
+flops to the AXI registers and the output port are ordinary timed paths, and
+the recovery and removal checks at every reset pin cover the rest.
+``rst_n`` must therefore be held low for at least 4 core cycles.
+
+Each lane's reset synchronizer output is brought into the core through a
+two-flop synchronizer and appears as the lane's ``lane_ready`` bit.
+
+Ports by interface
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 10 48
+
+   * - Interface
+     - Edge
+     - Pins
+     - Ports
+   * - ADC lanes
+     - West, lane 0 north to lane 3 south
+     - 64
+     - ``laneN_clk``, ``laneN_data[13:0]``, ``laneN_frame``
+   * - Clocks, reset, sync
+     - West, middle
+     - 4
+     - ``core_clk``, ``axi_clk``, ``rst_n``, ``sync``
+   * - AXI4-Lite
+     - North, over the west strip
+     - 107
+     - ``s_axi_aresetn`` and the five AXI4-Lite channels
+   * - Output
+     - East, middle
+     - 18
+     - ``out_data[15:0]``, ``out_valid``, ``out_frame``
+   * - Test
+     - South, over the west strip
+     - 19
+     - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+
+Port timing is given in the :doc:`interface` document. Budgets other than the
+lanes' count from the mean clock arrival at the registers. The lane budgets
+count from the lane clock at the pin, because the lane trees are short and
+the minimum input delay has to cover them.
+
+Data path and rates
+-------------------
+
+The core runs one 64-cycle frame per output sample. Each lane delivers a
+sample every 2 core cycles, and every stage below halves the rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 22 50
+
+   * - Unit
+     - Copies
+     - Rate per lane, MS/s
+     - Function
+   * - ``lane_input``
+     - 4
+     - 73.0
+     - Write side of the elastic buffer. Four 15-bit entries written from the
+       pins and a 3-bit Gray write pointer.
+   * - ``elastic_buffer``
+     - 4
+     - 73.0
+     - Core side. Pointer synchronizers, read, overflow and stopped-clock
+       detection.
+   * - ``deskew``
+     - 1
+     - 4 x 73.0
+     - Eight samples of alignment storage per lane. Releases all lanes in one
+       core cycle.
+   * - ``polyphase_demod``
+     - 4
+     - 73.0 real to 36.5 complex
+     - Quarter-rate demodulator with HB1 (11 taps).
+   * - ``halfband_front``
+     - 4
+     - 36.5 to 18.25
+     - HB2 (11 taps).
+   * - ``nco_mixer``
+     - 1
+     - 4 x 18.25
+     - Phase accumulator with frequency and drift, sine and cosine table,
+       complex multiply.
+   * - ``filter_array``
+     - 1
+     - 18.25 to 2.28125
+     - HB3 (7), HB4 (11), HB5 (23) and the final filter (``FINAL_TAPS``) on
+       one multiplier array over eight SRAM banks.
+   * - ``lms_canceller``
+     - 1
+     - 4 x 2.28125
+     - Three spur references, complex weights per lane and spur, two shared
+       real multipliers.
+   * - ``framer``
+     - 1
+     - 4 x 2.28125
+     - 13 words per frame, or raw capture of one lane.
+   * - ``axi_regs``
+     - 1
+     -
+     - AXI4-Lite slave, staged and shadow registers, sticky bits.
+
+The demodulator follows the polyphase approach of "Polyphase Filter Approach
+for High Performance, FPGA-Based Quadrature Demodulation", sections II and
+III, with a halfband prototype. Mixing is folded into coefficient signs and
+constant multipliers are shift-add. Because the Larmor frequency lies in the
+fourth Nyquist zone, the sampled spectrum is inverted, and the demodulator
+mixes with e^{+j pi n/2} to give an upright baseband. Only the signs of the Q
+branch differ from the paper's. Every filter is linear phase and sums exactly
+before it rounds once. Coefficients are constants in the RTL, generated with
+the reference model into the package ``ddc_pkg``.
+
+Every decimation phase, the NCO and the frame grid restart at the deskew
+release. Wrappers hold every technology cell that the RTL names:
+``sram_64x64``, ``clock_gate``, ``clock_mux``, ``sync_2ff`` and
+``reset_sync``.
+
+Memories and the array
+----------------------
+
+``FINAL_TAPS`` sets the array's size. It is 24 as planned, and any even length
+from 16 to 32 is accepted with the throughput unchanged. The array holds
+ceil(``FINAL_TAPS`` / 8) complex units, so 24 taps give 3. Each unit has two
+real multipliers of a sample component of at most 28 bits by an 18-bit
+coefficient, with pre-adders for the symmetric tap pairs and accumulators.
+Halfband centre taps are added by shift-add beside the multipliers.
+
+The final filter of one lane output takes at most 4 array cycles at every
+length, so the four lanes take 16 cycles of the 64-cycle frame and the
+halfbands have the other 48. The halfband cycles, summed over the lanes with
+each output rounded up to whole array cycles, must come to at most 48. This
+rule binds both the halfband lengths and ``FINAL_TAPS``.
+
+Eight banks of 64 words by 64 bits (``RM_IHPSG13_1P_64x64_c2_bm_bist``) hold
+the delay lines of HB3, HB4, HB5 and the final filter for all lanes. A word
+holds one complex sample, I in the upper 32 bits and Q in the lower 32 bits.
+A halfband's line is stored as its two polyphase branches. The bank of a
+sample is its index in its line plus twice its lane number, modulo 8, so the
+aligned lanes do not pile onto one bank and the two samples of a tap pair lie
+in different banks. Each bank does one read or one write per cycle, and an
+8-word write queue holds writes that arrive while every bank is reading. The
+reference model checks the whole static schedule for bank conflicts over the
+eight-frame period at 16, 24 and 32 taps. At 32 taps the lines use 352 of the
+512 words.
+
+The read is single-cycle. DOUT is captured by a register placed under each
+DOUT pin with no logic in front of it, because the macro's clock-to-output is
+5.22 ns at the slow corner and 5.48 ns with the 5% derate, which leaves about
+0.75 ns of the 6.849 ns period. The SRAM clock pins take a tree branch about
+0.4 ns early, which the read path needs and which also eases hold on the
+write side. DIN holds about 1.0 ns and ADDR about 0.8 ns at the slow corner,
+so about 600 delay cells for hold repair are budgeted in the channels. These
+SRAM figures come from the macro's timing model and are estimates until a
+routed run confirms them.
+
+.. _spec-latency:
+
+Latency and alignment
+---------------------
+
+Latency runs from a sample at the pins to the output frame that carries the
+peak of its impulse response. It must be identical on every lane and after
+every reset, because the reconstruction combines coils sample by sample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Stage
+     - Budget
+   * - Pins to deskewed sample
+     - At most 14 core cycles, |release_count| at the early end of the window
+   * - Filter group delay at 24 taps (HB1 to final)
+     - 611 input samples, 8.37 us
+   * - Filter group delay at 32 taps
+     - 739 input samples, 10.12 us
+   * - Pipeline and frame alignment
+     - At most 1.0 us
+   * - Sample to output
+     - At most 12 us
+
+The group delays are derived in the :doc:`datapath` document.
+
+The deterministic part of the latency is counted in core cycles from the
+sync capture edge. The interface fixes the window in which each lane's framed
+sample reaches the pins, from the sync capture edge to 4 core cycles after
+it. That window covers the unknown phase of each lane clock and up to one
+lane period of skew. The release is the core edge at which the deskew output
+register takes the framed samples of all four lanes, and it comes exactly
+RELEASE_COUNT core cycles after the sync capture edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Parameter
+     - Value
+   * - RELEASE_COUNT
+     - |release_count| core cycles, the localparam in ``deskew.sv``
+
+RELEASE_COUNT covers the late end of the window plus the crossing. A framed
+sample captured 4 core cycles after the sync capture edge must have passed
+the pointer synchronizer and been stored by the release. A sample at the
+early end of the window then waits longest, so its latency from the pins to
+the deskewed sample is RELEASE_COUNT core cycles, which must not exceed 14.
+This figure is measured on the raw capture output, whose word reaches the
+port register exactly 2 core cycles after the deskew output register. Because
+all lanes release their framed samples in the same cycle at a fixed count
+after the sync, the latency from the scanner's epoch to every output is the
+same on every lane and after every reset.
+
+A sync that agrees with the running frame changes nothing, and one that
+disagrees realigns all lanes. Syncs are ignored while aligning and while any
+lane is in reset. The full table of outcomes is in the :doc:`interface`
+document, and the deskew's design is in the :doc:`front_end` document.
+
+Restart and reset rules
+-----------------------
+
+The following rules settle cases that an earlier version of this specification
+left open. Each is covered by a testbench run listed in the
+:doc:`design_review`.
+
+A lane that slips
+~~~~~~~~~~~~~~~~~
+
+A lane clock that misses an edge while the lane's storage holds spare samples
+delays every later sample of that lane by one sample, or 90 degrees at a
+quarter of the sample rate, without an underflow. To catch it, every agreeing
+sync checks each lane's frame bit on the sample released RELEASE_COUNT cycles
+later. A mismatch, an overflow, an underflow, a stopped clock or a lane soft
+reset clears that lane's aligned bit and sets its sticky bit. The next
+accepted sync then realigns all four lanes even if it agrees, and restarts
+the decimation phases and the NCO of all of them. No lane is ever realigned
+alone, because that would give it a different latency.
+
+.. _spec-settling:
+
+Settling frames
+~~~~~~~~~~~~~~~
+
+At a release, every filter treats the samples from before the release as
+zero, by masking with line fill counters in the array and by clearing the
+delay-line flops of HB1 and HB2. This also covers the random contents of the
+SRAMs after power-up. Even so, the first SETTLE_FRAMES output frames after a
+release are not valid, because the impulse response of the whole chain still
+spans the release. They carry the settling bit in their header, and the LMS
+canceller holds its weights while it sees them. SETTLE_FRAMES is derived for
+every final filter length in the :doc:`datapath` document and generated by
+the reference model into the package ``ddc_pkg``.
+
+Synchronous assertion of the core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core reset is asserted on a ``core_clk`` edge 2 or 3 cycles after
+``rst_n`` falls, as described under `Resets`_. A COMMIT is answered from the
+core's ready state at the COMMIT's handshake edge. If the core reset asserts
+before the shadows load, the reset wins and STATUS.reset_config reports that
+the core runs on reset values.
+
+The NCO at a commit
+~~~~~~~~~~~~~~~~~~~
+
+A COMMIT that changes NCO_FREQ or NCO_DRIFT loads the frequency accumulator
+with the new NCO_FREQ at the next 18.25 MS/s sample and keeps the phase
+continuous, so drift accumulates again from the new frequency. Any other
+COMMIT leaves the NCO's phase, frequency and accumulated drift untouched, so
+software can change a lane soft reset or the LMS settings at any time without
+disturbing the NCO. A release sets the phase to 0 and reloads the frequency
+accumulator from the shadow NCO_FREQ.
+
+Sticky bits in the core domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sticky bits for core events are held in the core domain, because the AXI
+domain samples core signals only at every second core edge and would miss
+half the phases of a one-cycle event. The AXI side reads them over the timed
+single-cycle paths between the related clocks and sends a clear mask, and an
+event in the same core cycle as the clear wins.
+
+Floorplan
+---------
+
+The core area is set from 52% utilization of standard cells and macros at the
+first synthesis, with an aspect ratio of 1.6 and the long side west to east.
+The data flows from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Item
+     - Count
+     - Area each
+     - Area
+   * - Flops (``sg13g2_sdfrbpq_1``, scan mux and reset pin)
+     - 9,000
+     - 63.5 um2
+     - 0.572 mm2
+   * - Other standard cells
+     - 30,000
+     - 9 um2
+     - 0.270 mm2
+   * - SRAM macros, 784.48 um by 64.36 um
+     - 8
+     - 50,489 um2
+     - 0.404 mm2
+   * - Total
+     -
+     -
+     - 1.246 mm2
+   * - Core at 52% utilization
+     -
+     -
+     - 2.396 mm2
+
+With an aspect ratio of 1.6, the core width is the square root of 1.6 times
+2.396 mm2, which is 1,958 um, and the height is 1,224 um. On the kit's
+placement grid (sites of 0.48 um by 3.78 um) this becomes 4,080 sites by 323
+rows, or 1,958.40 um by 1,220.94 um, with an aspect ratio of 1.60 and a
+utilization of 52.1%. The core is therefore about 1,960 um by 1,220 um.
+The outline is fixed at RTL freeze from the synthesized count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Region
+     - Contents
+   * - West strip, 587 um
+     - The four lane groups from north (lane 0) to south (lane 3), each next to
+       its pins with its write side within 50 um of the edge. ``deskew`` at
+       the middle, ``polyphase_demod`` and ``halfband_front`` east of their
+       lanes, ``nco_mixer`` against the SRAM column, ``axi_regs`` in the
+       north-west corner.
+   * - SRAM column, 785 um
+     - Eight macros in four facing pairs stacked north to south, centred in
+       the core.
+   * - East strip, 587 um
+     - The ``filter_array`` units, crossbar and scheduler against the column,
+       then ``lms_canceller``, then ``framer`` at the middle of the east edge.
+
+In each pair the upper macro is R0 with its pins facing south and the lower
+is MX with its pins facing north. The two face a channel of 100 um that holds
+the bank registers under the DOUT pins, the write queue and the hold cells.
+Pairs stand back to back 15 um apart, with a placement blockage in the gap.
+Macros are never rotated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Column dimension
+     - um
+   * - Width (macro width 784.48 plus placement rounding)
+     - 785
+   * - One pair (2 x 64.36 + 100)
+     - 228.72
+   * - Four pairs and three gaps (4 x 228.72 + 3 x 15)
+     - 959.88
+   * - Margin north and south of the column ((1,220.94 - 959.88) / 2)
+     - 130.5
+
+The strips on either side of the column are (1,958.40 - 785) / 2 = 587 um
+wide. The channels run west to east, which is the direction of the data.
+Write data enters them from the west and from the array on the east, and
+captured read data leaves east. Metal5 runs west to east over the macros for
+long data wires. The 212 signal pins need a pitch of about 18 um on the west
+edge and about 5.5 um for the 107 AXI pins over the west strip, both far above
+the kit's track pitch.
+
+Clock trees
+-----------
+
+The ``core_clk`` pin sits at the middle of the west edge with its test select
+beside it. A buffered trunk carries the clock to the block's centre, and
+equal-length branches feed the west strip, each channel and the east strip.
+The SRAM clock pins take an early branch. ``axi_clk`` enters beside
+``core_clk`` and is balanced to it. Each lane clock pin sits in the middle of
+its lane's pins and drives its own test select and one buffer level.
+
+The insertion estimates below use the slow-corner Liberty
+(``sg13g2_stdcell_slow_1p08V_125C``) with the port driven by
+``sg13g2_buf_4`` and about 0.15 fF/um of wire, which is the kit's LEF
+capacitance to ground with an allowance for coupling. Each delay is the
+larger of rise and fall at the listed load and input slew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Lane tree stage
+     - Load
+     - Delay, ns
+     - Sum, ns
+   * - Port driver ``sg13g2_buf_4``
+     - mux input and 30 um, 7 fF
+     - 0.14
+     - 0.14
+   * - Test select ``sg13g2_mux2_2``
+     - buffer input and 20 um, 19 fF
+     - 0.24
+     - 0.38
+   * - ``sg13g2_buf_16``
+     - 65 flop clock pins and 450 um, 246 fF
+     - 0.20
+     - 0.58
+
+With the 5% derate the lane insertion is about 0.61 ns, under the
+specification's 0.8 ns. One buffer level drives every sink, so the skew is
+set by the wire alone and stays far below 0.5 ns. The minimum input delay of
+1.0 ns at the pin covers this insertion plus the flop's hold time and the
+50 ps hold uncertainty, which is why the lane write side must stay small and
+near its pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Core tree stage
+     - Load
+     - Delay, ns
+     - Sum, ns
+   * - Port driver ``sg13g2_buf_4``
+     - 7 fF
+     - 0.14
+     - 0.14
+   * - Test select ``sg13g2_mux2_2``
+     - 19 fF
+     - 0.24
+     - 0.38
+   * - Trunk, two ``sg13g2_buf_16`` over 660 um
+     - 65 fF each
+     - 0.28
+     - 0.66
+   * - Three branch levels of ``sg13g2_buf_16``
+     - 78 fF to 117 fF
+     - 0.43
+     - 1.09
+   * - ``sg13g2_buf_8`` level
+     - 66 fF
+     - 0.15
+     - 1.24
+   * - Leaf ``sg13g2_buf_8`` or clock gate
+     - 24 flops and 150 um (89 fF), or 16 flops and 100 um for a gate
+     - 0.17 to 0.43
+     - 1.40 to 1.66
+
+With the derate the core insertion is about 1.5 ns through a leaf buffer and
+1.75 ns through a clock gate (``sg13g2_slgcp_1`` with 16 sinks). A tree
+builder commonly adds one or two levels and the detours of a real placement,
+which brings the estimate to about 2.0 ns to 2.3 ns, under the specification's
+2.7 ns. The SRAM clock pins are taken from the second branch level, about
+0.4 ns before the leaves. The ``axi_clk`` tree, with about 400 sinks, is
+built to the same insertion as ``core_clk`` within 0.6 ns.
+
+The Gray pointer bits of each lane launch from flops placed together, and
+their first synchronizer flops are placed together, so the spread of bit
+arrivals stays under the specification's 1.0 ns. A project script reports
+each pointer's spread after routing.
+
+Power grid
+----------
+
+Metal1 follow-pins feed the standard-cell rows. Metal5 straps run west to
+east, crossing each SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and
+``VSS!``, with ``VDDARRAY!`` on VDD), and TopMetal1 straps run north to south
+and carry the block's supply pins. TopMetal2 is left to the chip, and signals
+route on Metal1 to TopMetal1.
+
+The grid is sized for a static drop of at most 3% per rail at the workload's
+power, with the supply fed where the chip's TopMetal2 straps would cross the
+block's TopMetal1 straps. On an estimate of about 50 mW at 1.2 V (about
+42 mA, or 18 mA/mm2 over the core), the drop is set by the distance between
+feed points:
+
+* A Metal1 rail (0.44 um wide, 0.135 ohm/sq) between two TopMetal1 straps
+  100 um apart drops about 0.03 mV at its middle.
+* A TopMetal1 strap (4 um wide, 0.021 ohm/sq) at a pitch of 100 um, fed only
+  at the north and south edges of the core, drops about 1.7 mV at the
+  middle of the core.
+
+Both are far below the limit of 3%, which is about 32 mV at 1.08 V, so the
+straps are sized for current density, via count and the macros' pins rather
+than for static drop alone. TopMetal1 straps are 4 um wide in VDD and VSS
+pairs at a pitch of about 100 um, and Metal5 straps are placed so that every
+macro has at least two straps of each net across its Metal4 pins. The figure
+of 50 mW is an estimate from cell counts and typical SRAM models, and the
+sign-off static IR analysis on the workload's activity replaces it.
+
+Scan
+----
+
+Every flop is a scan flop, in eight chains balanced to within 10%. Chains 0 to
+3 start in lane write sides 0 to 3 and chain 4 starts in the AXI domain. Each
+of these crosses into the core domain through a lockup latch. No chain ends
+on the first stage of a synchronizer. Flops are swapped after the floorplan,
+and the chains are stitched by location after the first global placement.
+At about 1,125 flops per chain, one load takes 45 us at 25 MHz. A project
+script shifts a pattern through every chain on the routed netlist. In shift,
+``scan_out`` is the chain tails, and in ``func`` it is held at 0 by
+``test_mode``.
+
+Timing budgets
+--------------
+
+At the slow corner a core-clock stage has about 5.7 ns for logic. The period of
+6.849 ns loses 0.2 ns of setup uncertainty, about 0.42 ns of clock-to-output
+of ``sg13g2_sdfrbpq_1``, about 0.25 ns of setup and about 0.3 ns to the 5%
+derate. At about 0.3 ns per gate this is 18 levels. Multipliers are pipelined
+in two or three stages, no stage holds an adder wider than about 24 bits plus
+one more level, and long paths are fixed in the RTL before layout. The kit
+has no full-adder cell, so an adder bit costs about four cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Budget at the slow corner
+   * - ``sync`` pin to first register
+     - 6.849 - 2.7 - 0.2 = 3.95 ns
+   * - Register to ``out_*`` pin
+     - 6.849 - 3.1 - 0.2 = 3.55 ns, so the port registers sit at the east
+       edge
+   * - AXI pin to register, or register to AXI pin
+     - 13.698 - 6.8 - 0.4 = 6.5 ns
+   * - Lane pin to write-side register
+     - 13.698 - 5.5 - 0.4 = 7.8 ns plus the lane insertion
+   * - Lane crossing into the core
+     - At most 6.85 ns, and a pointer spread of at most 1.0 ns
+   * - SRAM DOUT to capture register
+     - About 0.75 ns with no logic
+
+Area budget
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Unit
+     - Planned cells
+   * - Lane write sides, elastic buffers, deskew
+     - 2,600
+   * - HB1 and HB2, four lanes
+     - 11,000
+   * - NCO mixer
+     - 4,500
+   * - Filter array at 24 taps (about 4,000 per complex unit and 4,500 for
+       banks, queue, crossbar and scheduler)
+     - 16,500
+   * - LMS canceller
+     - 5,000
+   * - Framer, AXI registers, clocking and test
+     - 3,000
+   * - Total before the clock tree and repair
+     - about 42,600
+
+The synthesized count is measured first, and ``FINAL_TAPS`` is then set
+within its range to come nearest 32,000 placed cells. Each step of 8 taps
+moves the count by about one complex unit. If the design is still above the
+estimate at 16 taps, the planned size is corrected and recorded, and neither
+function nor padding is used to meet it. The sign-off limit on cells is
+64,000, twice the estimate, because synthesis settings alone move the count
+by half.
+
+RTL freeze
+----------
+
+The RTL is not yet frozen. At freeze the outline is set from the first
+synthesis at 52% utilization and joins the locked limits, and coverage joins
+the continuous checks.
