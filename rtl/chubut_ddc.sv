@@ -168,6 +168,7 @@ module chubut_ddc (
   deskew u_deskew (
     .clk(core_clock), .rst_n(core_rst_n), .sync(sync), .lane_ready(lane_ready), .soft_reset(cfg_lane_reset),
     .sample_valid(buffer_valid), .sample_data(buffer_data), .sample_frame(buffer_frame),
+    .lane_overflow(ev_overflow), .lane_stopped(ev_stopped),
     .out_valid(deskew_valid), .out_data(deskew_data), .out_frame(deskew_frame),
     .restart(restart), .running(running), .aligned(aligned),
     .ev_sync_ignored(ev_sync_ignored), .ev_underflow(ev_underflow), .ev_align_error(ev_align_error)

@@ -1,0 +1,249 @@
+// Lane deskew and release
+
+module deskew (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        sync,
+  input  logic [3:0]  lane_ready,
+  input  logic [3:0]  soft_reset,
+  input  logic [3:0]  lane_overflow,
+  input  logic [3:0]  lane_stopped,
+  input  logic [3:0]  sample_valid,
+  input  logic [55:0] sample_data,
+  input  logic [3:0]  sample_frame,
+  output logic        out_valid,
+  output logic [55:0] out_data,
+  output logic [3:0]  out_frame,
+  output logic        restart,
+  output logic        running,
+  output logic [3:0]  aligned,
+  output logic        ev_sync_ignored,
+  output logic [3:0]  ev_underflow,
+  output logic [3:0]  ev_align_error
+);
+
+  // Count core cycles from the sync capture edge to the edge that loads the
+  // first released samples, which covers the late end of the capture window.
+  localparam int RELEASE_COUNT = 12;
+  localparam int COUNT_W       = $clog2(RELEASE_COUNT);
+  localparam int EPOCH_W       = 10;
+  localparam int DEPTH         = 8;
+
+  logic                 sync_capture;
+  logic [EPOCH_W-1:0]   epoch_count;
+  logic [COUNT_W-1:0]   release_count;
+  logic                 aligning;
+  logic                 check_pending;
+  logic                 pop_phase;
+  logic [3:0]           active;
+
+  logic                 sync_accept;
+  logic                 sync_agree;
+  logic                 realign_start;
+  logic                 release_due;
+  logic                 release_now;
+  logic                 check_now;
+  logic                 pop_now;
+
+  logic [14:0]          storage      [4][DEPTH];
+  logic [2:0]           storage_wr   [4];
+  logic [2:0]           storage_rd   [4];
+  logic [3:0]           storage_fill [4];
+
+  logic [14:0]          head         [4];
+  logic [3:0]           empty;
+  logic [3:0]           full;
+  logic [3:0]           hunt_hit;
+  logic [3:0]           push;
+  logic [3:0]           pop;
+  logic [3:0]           underflow;
+  logic [3:0]           frame_miss;
+  logic [3:0]           overrun;
+  logic [3:0]           no_frame;
+  logic [3:0]           lane_fault;
+
+  // Capture the sync pin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_capture <= 1'b0;
+    end else begin
+      sync_capture <= sync;
+    end
+  end
+
+  // Classify the sync
+  assign sync_accept   = sync_capture && (&lane_ready) && !aligning;
+  assign sync_agree    = sync_accept && running && (&active) && epoch_count == '0;
+  assign realign_start = sync_accept && !sync_agree;
+
+  // Time the release
+  assign release_due = release_count == COUNT_W'(RELEASE_COUNT - 1);
+  assign release_now = aligning && release_due;
+  assign check_now   = check_pending && release_due;
+  assign pop_now     = release_now || (running && pop_phase && !realign_start);
+
+  // Count the epoch from the last accepted sync
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch_count <= '0;
+    end else if (sync_accept) begin
+      epoch_count <= EPOCH_W'(1);
+    end else begin
+      epoch_count <= epoch_count + EPOCH_W'(1);
+    end
+  end
+
+  // Count cycles to the release or check
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_count <= '0;
+    end else if (sync_accept) begin
+      release_count <= COUNT_W'(1);
+    end else if (aligning || check_pending) begin
+      release_count <= release_count + COUNT_W'(1);
+    end
+  end
+
+  // Track the alignment state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligning      <= 1'b0;
+      check_pending <= 1'b0;
+      running       <= 1'b0;
+    end else begin
+      if (realign_start) begin
+        aligning <= 1'b1;
+      end else if (release_now) begin
+        aligning <= 1'b0;
+      end
+
+      if (sync_agree) begin
+        check_pending <= 1'b1;
+      end else if (realign_start || check_now) begin
+        check_pending <= 1'b0;
+      end
+
+      if (realign_start) begin
+        running <= 1'b0;
+      end else if (release_now) begin
+        running <= 1'b1;
+      end
+    end
+  end
+
+  // Pop every second cycle after the release
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop_phase <= 1'b0;
+    end else if (release_now || !running) begin
+      pop_phase <= 1'b0;
+    end else begin
+      pop_phase <= !pop_phase;
+    end
+  end
+
+  // Decide each lane's storage traffic
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      head[lane]       = storage[lane][storage_rd[lane]];
+      empty[lane]      = storage_fill[lane] == 4'd0;
+      full[lane]       = storage_fill[lane] == 4'(DEPTH);
+      hunt_hit[lane]   = aligning && !active[lane] && sample_valid[lane] && sample_frame[lane];
+      push[lane]       = sample_valid[lane] && (active[lane] || hunt_hit[lane]);
+      pop[lane]        = pop_now && active[lane] && !empty[lane];
+      underflow[lane]  = pop_now && active[lane] && empty[lane];
+      frame_miss[lane] = check_now && pop[lane] && !head[lane][14];
+      overrun[lane]    = push[lane] && full[lane] && !pop[lane];
+      no_frame[lane]   = release_now && !active[lane];
+      lane_fault[lane] = underflow[lane] || frame_miss[lane] || overrun[lane]
+                      || lane_overflow[lane] || lane_stopped[lane] || soft_reset[lane];
+    end
+  end
+
+  // Update the lane state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 4'd0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (realign_start || lane_fault[lane]) begin
+          active[lane] <= 1'b0;
+        end else if (hunt_hit[lane]) begin
+          active[lane] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Keep each lane's storage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        storage_wr[lane]   <= 3'd0;
+        storage_rd[lane]   <= 3'd0;
+        storage_fill[lane] <= 4'd0;
+        for (int slot = 0; slot < DEPTH; slot++) begin
+          storage[lane][slot] <= 15'd0;
+        end
+      end
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (realign_start || lane_fault[lane]) begin
+          storage_wr[lane]   <= 3'd0;
+          storage_rd[lane]   <= 3'd0;
+          storage_fill[lane] <= 4'd0;
+        end else begin
+          if (push[lane] && !overrun[lane]) begin
+            storage[lane][storage_wr[lane]] <= {sample_frame[lane], sample_data[lane*14 +: 14]};
+            storage_wr[lane] <= storage_wr[lane] + 3'd1;
+          end
+
+          if (pop[lane]) begin
+            storage_rd[lane] <= storage_rd[lane] + 3'd1;
+          end
+
+          if (push[lane] && !pop[lane] && !overrun[lane]) begin
+            storage_fill[lane] <= storage_fill[lane] + 4'd1;
+          end else if (pop[lane] && !push[lane]) begin
+            storage_fill[lane] <= storage_fill[lane] - 4'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // Register the released samples
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_data  <= 56'd0;
+      out_frame <= 4'd0;
+      restart   <= 1'b0;
+    end else begin
+      out_valid <= pop_now;
+      restart   <= release_now;
+      if (pop_now) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          out_data[lane*14 +: 14] <= pop[lane] ? head[lane][13:0] : 14'd0;
+          out_frame[lane]         <= pop[lane] && head[lane][14];
+        end
+      end
+    end
+  end
+
+  // Report events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_sync_ignored <= 1'b0;
+      ev_underflow    <= 4'd0;
+      ev_align_error  <= 4'd0;
+    end else begin
+      ev_sync_ignored <= sync_capture && !sync_accept;
+      ev_underflow    <= underflow;
+      ev_align_error  <= no_frame | frame_miss | overrun;
+    end
+  end
+
+  assign aligned = running ? active : 4'd0;
+
+endmodule

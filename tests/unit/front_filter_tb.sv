@@ -1,0 +1,215 @@
+// Demodulator and halfband testbench
+
+`timescale 1ps/1ps
+
+module front_filter_tb;
+
+  localparam int CORE_PERIOD = 6849;
+  localparam int SAMPLES     = 786;
+  localparam int HB1_OUTPUTS = 394;
+  localparam int HB2_OUTPUTS = 198;
+  localparam int DIRECT      = 161;
+  localparam int DIRECT_OUT  = 81;
+  localparam int SEGMENTS    = 4;
+  localparam int GAP_CYCLES  = 20;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+
+  logic        restart = 1'b0;
+  logic        in_valid = 1'b0;
+  logic [13:0] in_data = 14'd0;
+  logic        demod_valid;
+  logic [17:0] demod_i;
+  logic [17:0] demod_q;
+  logic        hb2_valid;
+  logic [19:0] hb2_i;
+  logic [19:0] hb2_q;
+
+  logic        direct_restart = 1'b0;
+  logic        direct_valid = 1'b0;
+  logic [17:0] direct_i = 18'd0;
+  logic [17:0] direct_q = 18'd0;
+  logic        direct_out_valid;
+  logic [19:0] direct_out_i;
+  logic [19:0] direct_out_q;
+
+  logic [17:0] stimulus        [0:2*SAMPLES-1];
+  logic [19:0] expect_hb1      [0:2*HB1_OUTPUTS-1];
+  logic [19:0] expect_hb2      [0:2*HB2_OUTPUTS-1];
+  logic [17:0] direct_stimulus [0:3*DIRECT-1];
+  logic [19:0] expect_direct   [0:2*DIRECT_OUT-1];
+  logic [15:0] segment_start   [0:2*SEGMENTS-1];
+  int          segment = -1;
+
+  int          passed = 0;
+  int          failed = 0;
+  int          hb1_index = 0;
+  int          hb2_index = 0;
+  int          direct_index = 0;
+  int          hb1_errors = 0;
+  int          hb2_errors = 0;
+  int          direct_errors = 0;
+  int          cycle = 0;
+  int          even_cycle = -1;
+  int          hb1_latency = -1;
+  int          hb2_latency = -1;
+
+  // Drive the flop model's reset, which the simulator leaves undriven
+  // because it ignores the $recrem check that should connect it.
+  bind sg13g2_dfrbpq_1 sim_flop_reset u_reset_hookup (.reset_in(RESET_B), .reset_out(delayed_RESET_B));
+
+  always #(CORE_PERIOD / 2) clk = ~clk;
+
+  polyphase_demod u_demod (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .restart   (restart),
+    .in_valid  (in_valid),
+    .in_data   (in_data),
+    .out_valid (demod_valid),
+    .out_i     (demod_i),
+    .out_q     (demod_q)
+  );
+
+  halfband_front u_halfband (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .restart   (restart),
+    .in_valid  (demod_valid),
+    .in_i      (demod_i),
+    .in_q      (demod_q),
+    .out_valid (hb2_valid),
+    .out_i     (hb2_i),
+    .out_q     (hb2_q)
+  );
+
+  halfband_front u_halfband_direct (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .restart   (direct_restart),
+    .in_valid  (direct_valid),
+    .in_i      (direct_i),
+    .in_q      (direct_q),
+    .out_valid (direct_out_valid),
+    .out_i     (direct_out_i),
+    .out_q     (direct_out_q)
+  );
+
+  // Compare every output with the model
+  always @(posedge clk) begin
+    cycle++;
+    if (restart && in_valid) begin
+      segment++;
+      if (even_cycle < 0) even_cycle = cycle;
+    end
+    if (restart && in_valid) begin
+      hb1_index = segment_start[2*segment];
+      hb2_index = segment_start[2*segment+1];
+    end
+    if (demod_valid) begin
+      if (hb1_latency < 0) hb1_latency = cycle - even_cycle;
+      if (demod_i != expect_hb1[2*hb1_index][17:0] || demod_q != expect_hb1[2*hb1_index+1][17:0]) begin
+        if (hb1_errors < 5) begin
+          $display("  HB1 output %0d: got %0d %0d, model %0d %0d", hb1_index, $signed(demod_i), $signed(demod_q),
+                   $signed(expect_hb1[2*hb1_index][17:0]), $signed(expect_hb1[2*hb1_index+1][17:0]));
+        end
+        hb1_errors++;
+      end
+      hb1_index++;
+    end
+    if (hb2_valid) begin
+      if (hb2_latency < 0) hb2_latency = cycle - even_cycle;
+      if (hb2_i != expect_hb2[2*hb2_index] || hb2_q != expect_hb2[2*hb2_index+1]) begin
+        if (hb2_errors < 5) begin
+          $display("  HB2 output %0d: got %0d %0d, model %0d %0d", hb2_index, $signed(hb2_i), $signed(hb2_q),
+                   $signed(expect_hb2[2*hb2_index]), $signed(expect_hb2[2*hb2_index+1]));
+        end
+        hb2_errors++;
+      end
+      hb2_index++;
+    end
+    if (direct_out_valid) begin
+      if (direct_out_i != expect_direct[2*direct_index] || direct_out_q != expect_direct[2*direct_index+1]) begin
+        if (direct_errors < 5) begin
+          $display("  direct HB2 output %0d: got %0d %0d, model %0d %0d", direct_index,
+                   $signed(direct_out_i), $signed(direct_out_q),
+                   $signed(expect_direct[2*direct_index]), $signed(expect_direct[2*direct_index+1]));
+        end
+        direct_errors++;
+      end
+      direct_index++;
+    end
+  end
+
+  task automatic check(input bit ok, input string what);
+    if (ok) begin
+      passed++;
+      $display("  pass: %s", what);
+    end else begin
+      failed++;
+      $display("  FAIL: %s", what);
+    end
+  endtask
+
+  initial begin
+    string cases;
+    if (!$value$plusargs("cases=%s", cases)) cases = ".";
+    $readmemh({cases, "/filter_stimulus.hex"}, stimulus);
+    $readmemh({cases, "/filter_hb1.hex"}, expect_hb1);
+    $readmemh({cases, "/filter_hb2.hex"}, expect_hb2);
+    $readmemh({cases, "/filter_direct.hex"}, direct_stimulus);
+    $readmemh({cases, "/filter_direct_hb2.hex"}, expect_direct);
+    $readmemh({cases, "/filter_segments.hex"}, segment_start);
+
+    repeat (3) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (3) @(posedge clk);
+
+    $display("demodulator and HB2: %0d samples in four restarted segments", SAMPLES);
+    for (int n = 0; n < SAMPLES; n++) begin
+      // Restart the last segment while results are still in flight
+      if (stimulus[2*n][0]) begin
+        repeat (segment == SEGMENTS - 2 ? 1 : GAP_CYCLES) @(posedge clk);
+      end
+      restart  <= stimulus[2*n][0];
+      in_valid <= 1'b1;
+      in_data  <= stimulus[2*n+1][13:0];
+      @(posedge clk);
+      restart  <= 1'b0;
+      in_valid <= 1'b0;
+      @(posedge clk);
+    end
+
+    $display("HB2 alone: %0d full-scale inputs", DIRECT);
+    for (int n = 0; n < DIRECT; n++) begin
+      if (direct_stimulus[3*n][0]) begin
+        repeat (GAP_CYCLES) @(posedge clk);
+      end
+      direct_restart <= direct_stimulus[3*n][0];
+      direct_valid   <= 1'b1;
+      direct_i       <= direct_stimulus[3*n+1];
+      direct_q       <= direct_stimulus[3*n+2];
+      @(posedge clk);
+      direct_restart <= 1'b0;
+      direct_valid   <= 1'b0;
+      repeat (3) @(posedge clk);
+    end
+    repeat (GAP_CYCLES) @(posedge clk);
+
+    check(segment == SEGMENTS - 1, "every segment restarted");
+    check(hb1_index == HB1_OUTPUTS && hb1_errors == 0,
+          $sformatf("HB1 %0d of %0d outputs, %0d differ from the model", hb1_index, HB1_OUTPUTS, hb1_errors));
+    check(hb2_index == HB2_OUTPUTS && hb2_errors == 0,
+          $sformatf("HB2 %0d of %0d outputs, %0d differ from the model", hb2_index, HB2_OUTPUTS, hb2_errors));
+    check(direct_index == DIRECT_OUT && direct_errors == 0,
+          $sformatf("HB2 alone %0d of %0d outputs, %0d differ from the model", direct_index, DIRECT_OUT,
+                    direct_errors));
+    $display("  latency from in_valid of the restart sample: demodulator %0d, HB2 %0d cycles", hb1_latency,
+             hb2_latency);
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
