@@ -1,0 +1,160 @@
+// Output framer
+
+module framer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        restart,
+  input  logic        out_enable,
+  input  logic        raw_enable,
+  input  logic [1:0]  raw_lane,
+  input  logic        in_valid,
+  input  logic [1:0]  in_lane,
+  input  logic [23:0] in_i,
+  input  logic [23:0] in_q,
+  input  logic        in_settling,
+  input  logic        frame_start,
+  input  logic        lms_active,
+  input  logic        raw_valid,
+  input  logic [55:0] raw_data,
+  input  logic [3:0]  raw_frame,
+  output logic [15:0] out_data,
+  output logic        out_valid,
+  output logic        out_frame
+);
+
+  logic       mode_frames;
+  logic       mode_raw;
+  logic [1:0] mode_lane;
+
+  logic [23:0] lane_i [4];
+  logic [23:0] lane_q [4];
+  logic [15:0] header;
+  logic        realign_pending;
+  logic [7:0]  sequence_count;
+
+  logic        sending;
+  logic [3:0]  word_index;
+  logic [15:0] frame_word;
+  logic [1:0]  word_lane;
+  logic [1:0]  word_part;
+
+  logic        raw_stage_valid;
+  logic        raw_stage_frame;
+  logic [15:0] raw_stage_data;
+  logic [13:0] raw_sample;
+
+  // Take the mode at each frame boundary
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode_frames <= 1'b0;
+      mode_raw <= 1'b0;
+      mode_lane <= '0;
+    end else if (frame_start) begin
+      mode_frames <= out_enable && !raw_enable;
+      mode_raw <= out_enable && raw_enable;
+      mode_lane <= raw_lane;
+    end
+  end
+
+  // Build the header at the frame start
+  // The sequence number counts every frame of the data path, sent or not.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header <= '0;
+      realign_pending <= 1'b0;
+      sequence_count <= '0;
+    end else begin
+      if (frame_start) begin
+        header <= {4'b1010, realign_pending || restart, in_settling, lms_active, 1'b0, sequence_count};
+        sequence_count <= sequence_count + 8'd1;
+      end
+
+      if (restart) begin
+        realign_pending <= 1'b1;
+      end else if (frame_start) begin
+        realign_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Store the four lanes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_i[lane] <= '0;
+        lane_q[lane] <= '0;
+      end
+    end else if (in_valid) begin
+      lane_i[in_lane] <= in_i;
+      lane_q[in_lane] <= in_q;
+    end
+  end
+
+  // Send 13 words after the last lane
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sending <= 1'b0;
+      word_index <= '0;
+    end else if (sending) begin
+      sending <= word_index != 4'd12;
+      word_index <= word_index + 4'd1;
+    end else if (in_valid && in_lane == 2'd3 && mode_frames) begin
+      sending <= 1'b1;
+      word_index <= '0;
+    end
+  end
+
+  // Pick the frame word
+  assign word_lane = 2'((word_index - 4'd1) / 4'd3);
+  assign word_part = 2'((word_index - 4'd1) % 4'd3);
+
+  always_comb begin
+    if (word_index == 4'd0) begin
+      frame_word = header;
+    end else begin
+      case (word_part)
+        2'd0: frame_word = lane_i[word_lane][23:8];
+        2'd1: frame_word = {lane_i[word_lane][7:0], lane_q[word_lane][23:16]};
+        default: frame_word = lane_q[word_lane][15:0];
+      endcase
+    end
+  end
+
+  // Register the raw sample of the chosen lane
+  assign raw_sample = raw_data[14*mode_lane +: 14];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raw_stage_valid <= 1'b0;
+      raw_stage_frame <= 1'b0;
+      raw_stage_data <= '0;
+    end else begin
+      raw_stage_valid <= raw_valid && mode_raw;
+      raw_stage_frame <= raw_frame[mode_lane];
+      raw_stage_data <= {raw_frame[mode_lane], raw_sample[13], raw_sample};
+    end
+  end
+
+  // Drive the port
+  // A frame being sent finishes before raw samples take the port.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data <= '0;
+      out_valid <= 1'b0;
+      out_frame <= 1'b0;
+    end else if (sending) begin
+      out_data <= frame_word;
+      out_valid <= 1'b1;
+      out_frame <= word_index == 4'd0;
+    end else if (raw_stage_valid) begin
+      out_data <= raw_stage_data;
+      out_valid <= 1'b1;
+      out_frame <= raw_stage_frame;
+    end else begin
+      out_data <= '0;
+      out_valid <= 1'b0;
+      out_frame <= 1'b0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,303 @@
+// NCO mixer
+
+module nco_mixer
+  import ddc_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 restart,
+  input  logic [31:0]          nco_freq,
+  input  logic [31:0]          nco_drift,
+  input  logic                 nco_load,
+  input  logic                 in_valid,
+  input  logic [79:0]          in_i,
+  input  logic [79:0]          in_q,
+  output logic                 out_valid,
+  output logic [1:0]           out_lane,
+  output logic [NCO_OUT_W-1:0] out_i,
+  output logic [NCO_OUT_W-1:0] out_q,
+  output logic [31:0]          nco_phase
+);
+
+  localparam int IN_W = 20;
+  localparam int PRODUCT_W = IN_W + 18;
+  localparam int HIGH_W = PRODUCT_W - NCO_SHIFT + 1;
+  localparam logic signed [HIGH_W-1:0] OUT_MAX = (HIGH_W)'(2 ** (NCO_OUT_W - 1) - 1);
+  localparam logic signed [HIGH_W-1:0] OUT_MIN = -(HIGH_W)'(2 ** (NCO_OUT_W - 1));
+
+  logic [31:0] phase;
+  logic [23:0] frequency_low;
+  logic [23:0] frequency_high;
+  logic        drift_carry;
+  logic        high_pending;
+
+  logic [IN_W-1:0] hold_i [4];
+  logic [IN_W-1:0] hold_q [4];
+  logic [IN_W-1:0] late_i [2];
+  logic [IN_W-1:0] late_q [2];
+  logic [IN_W-1:0] lane_i;
+  logic [IN_W-1:0] lane_q;
+  logic [9:0]      sample_angle;
+
+  logic [3:0]               lookup_stage;
+  logic [9:0]               table_angle;
+  logic signed [17:0]       table_value;
+  logic signed [17:0]       sine_hold;
+  logic signed [17:0]       cosine_use;
+  logic signed [17:0]       sine_use;
+  logic signed [17:0]       negative_sine_use;
+
+  logic       lane_active;
+  logic [2:0] lane_step;
+
+  logic signed [IN_W-1:0]   operand_data0;
+  logic signed [IN_W-1:0]   operand_data1;
+  logic signed [17:0]       operand_coef0;
+  logic signed [17:0]       operand_coef1;
+  logic signed [PRODUCT_W-1:0] product0;
+  logic signed [PRODUCT_W-1:0] product1;
+
+  logic [3:0] valid_pipe;
+  logic [3:0] pass_pipe;
+  logic [1:0] lane_pipe [4];
+
+  logic [NCO_SHIFT+1:0]     low_sum;
+  logic [1:0]               round_carry;
+  logic signed [HIGH_W-1:0] high_sum;
+  logic signed [HIGH_W-1:0] rounded;
+  logic [NCO_OUT_W-1:0]     saturated;
+  logic [NCO_OUT_W-1:0]     first_result;
+
+  assign nco_phase = phase;
+
+  // Advance phase and frequency
+  // The 48-bit frequency add is split over two cycles. Its upper half settles long before the next sample.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+      frequency_low <= '0;
+      frequency_high <= '0;
+      drift_carry <= 1'b0;
+      high_pending <= 1'b0;
+    end else begin
+      if (restart) begin
+        phase <= '0;
+      end else if (in_valid) begin
+        phase <= phase + {frequency_high, frequency_low[23:16]};
+      end
+
+      if (restart || nco_load) begin
+        frequency_high <= nco_freq[31:8];
+        frequency_low <= {nco_freq[7:0], 16'h0000};
+        drift_carry <= 1'b0;
+        high_pending <= 1'b0;
+      end else if (in_valid) begin
+        {drift_carry, frequency_low} <= {1'b0, frequency_low} + {1'b0, nco_drift[23:0]};
+        high_pending <= 1'b1;
+      end else if (high_pending) begin
+        frequency_high <= frequency_high + {{16{nco_drift[31]}}, nco_drift[31:24]} + {23'd0, drift_carry};
+        high_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Hold the four lanes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        hold_i[lane] <= '0;
+        hold_q[lane] <= '0;
+      end
+      sample_angle <= '0;
+    end else if (in_valid) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        hold_i[lane] <= in_i[IN_W*lane +: IN_W];
+        hold_q[lane] <= in_q[IN_W*lane +: IN_W];
+      end
+      sample_angle <= phase[31:22];
+    end
+  end
+
+  // Keep lanes 2 and 3 past the next sample
+  // The next input overwrites the hold registers while lanes 2 and 3 are still being mixed.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        late_i[lane] <= '0;
+        late_q[lane] <= '0;
+      end
+    end else if (lookup_stage[3]) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        late_i[lane] <= hold_i[lane+2];
+        late_q[lane] <= hold_q[lane+2];
+      end
+    end
+  end
+
+  // Look up sine, then cosine
+  assign table_angle = lookup_stage[1] ? sample_angle + 10'd256 : sample_angle;
+
+  sine_table u_table (
+    .clk(clk),
+    .rst_n(rst_n),
+    .angle(table_angle),
+    .value(table_value)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_stage <= '0;
+      sine_hold <= '0;
+      cosine_use <= '0;
+      sine_use <= '0;
+      negative_sine_use <= '0;
+    end else begin
+      if (restart) begin
+        lookup_stage <= '0;
+      end else begin
+        lookup_stage <= {lookup_stage[2:0], in_valid};
+      end
+
+      if (lookup_stage[2]) begin
+        sine_hold <= table_value;
+      end
+
+      if (lookup_stage[3]) begin
+        cosine_use <= table_value;
+        sine_use <= sine_hold;
+        negative_sine_use <= -sine_hold;
+      end
+    end
+  end
+
+  // Step through the lanes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_active <= 1'b0;
+      lane_step <= '0;
+    end else if (restart) begin
+      lane_active <= 1'b0;
+      lane_step <= '0;
+    end else if (lookup_stage[3]) begin
+      lane_active <= 1'b1;
+      lane_step <= '0;
+    end else if (lane_active) begin
+      lane_active <= lane_step != 3'd7;
+      lane_step <= lane_step + 3'd1;
+    end
+  end
+
+  // Select operands
+  // The first pass forms I cos + Q sin, the second Q cos - I sin.
+  assign lane_i = lane_step[2] ? late_i[lane_step[1]] : hold_i[lane_step[1]];
+  assign lane_q = lane_step[2] ? late_q[lane_step[1]] : hold_q[lane_step[1]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_data0 <= '0;
+      operand_data1 <= '0;
+      operand_coef0 <= '0;
+      operand_coef1 <= '0;
+    end else if (lane_active) begin
+      operand_data0 <= lane_step[0] ? lane_q : lane_i;
+      operand_data1 <= lane_step[0] ? lane_i : lane_q;
+      operand_coef0 <= cosine_use;
+      operand_coef1 <= lane_step[0] ? negative_sine_use : sine_use;
+    end
+  end
+
+  // Multiply
+  pipelined_multiplier #(
+    .A_WIDTH(IN_W),
+    .B_WIDTH(18)
+  ) u_multiplier0 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .a(operand_data0),
+    .b(operand_coef0),
+    .product(product0)
+  );
+
+  pipelined_multiplier #(
+    .A_WIDTH(IN_W),
+    .B_WIDTH(18)
+  ) u_multiplier1 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .a(operand_data1),
+    .b(operand_coef1),
+    .product(product1)
+  );
+
+  // Track valid, pass and lane
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_pipe <= '0;
+      pass_pipe <= '0;
+      for (int stage = 0; stage < 4; stage++) begin
+        lane_pipe[stage] <= '0;
+      end
+    end else begin
+      if (restart) begin
+        valid_pipe <= '0;
+      end else begin
+        valid_pipe <= {valid_pipe[2:0], lane_active};
+      end
+      pass_pipe <= {pass_pipe[2:0], lane_step[0]};
+      lane_pipe[0] <= lane_step[2:1];
+      for (int stage = 1; stage < 4; stage++) begin
+        lane_pipe[stage] <= lane_pipe[stage-1];
+      end
+    end
+  end
+
+  // Add the products in two parts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_carry <= '0;
+      high_sum <= '0;
+    end else begin
+      round_carry <= low_sum[NCO_SHIFT+1:NCO_SHIFT];
+      high_sum <= (HIGH_W)'(product0 >>> NCO_SHIFT) + (HIGH_W)'(product1 >>> NCO_SHIFT);
+    end
+  end
+
+  assign low_sum = {2'b00, product0[NCO_SHIFT-1:0]} + {2'b00, product1[NCO_SHIFT-1:0]}
+                   + (NCO_SHIFT+2)'(2 ** (NCO_SHIFT - 1));
+
+  // Round and saturate
+  assign rounded = high_sum + $signed({1'b0, round_carry});
+
+  always_comb begin
+    if (rounded > OUT_MAX) begin
+      saturated = OUT_MAX[NCO_OUT_W-1:0];
+    end else if (rounded < OUT_MIN) begin
+      saturated = OUT_MIN[NCO_OUT_W-1:0];
+    end else begin
+      saturated = rounded[NCO_OUT_W-1:0];
+    end
+  end
+
+  // Pair the two passes at the output
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_result <= '0;
+      out_valid <= 1'b0;
+      out_lane <= '0;
+      out_i <= '0;
+      out_q <= '0;
+    end else begin
+      if (valid_pipe[3] && !pass_pipe[3]) begin
+        first_result <= saturated;
+      end
+
+      out_valid <= valid_pipe[3] && pass_pipe[3] && !restart;
+      if (valid_pipe[3] && pass_pipe[3]) begin
+        out_lane <= lane_pipe[3];
+        out_i <= first_result;
+        out_q <= saturated;
+      end
+    end
+  end
+
+endmodule
