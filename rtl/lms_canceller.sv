@@ -44,7 +44,7 @@ module lms_canceller
   localparam logic signed [HIGH_W+1:0] DATA_MIN = -(HIGH_W+2)'(2 ** (DATA_W - 1));
 
   // Spur phases
-  logic [5:0]  sample_cycle;
+  logic [37:0] spur_phase_fine [3];
   logic [31:0] spur_phase [3];
 
   // Reference lookup
@@ -126,21 +126,25 @@ module lms_canceller
   logic [3:0] update_index [2];
   logic [3:0] product_index;
 
-  // Count output sample periods from reset
+  // Advance spur phases every core cycle
   // The spur phases never restart on sync, so a realignment moves the reference with the NCO phase only.
+  // They advance by a 64th of the per-sample step every core cycle, so that a frame grid moved by any
+  // number of cycles still samples the spur phase at the true output instant.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_cycle <= '0;
       for (int s = 0; s < 3; s++) begin
-        spur_phase[s] <= '0;
+        spur_phase_fine[s] <= '0;
       end
     end else begin
-      sample_cycle <= sample_cycle + 6'd1;
-      if (sample_cycle == 6'd63) begin
-        for (int s = 0; s < 3; s++) begin
-          spur_phase[s] <= spur_phase[s] + spur_freq[32*s +: 32];
-        end
+      for (int s = 0; s < 3; s++) begin
+        spur_phase_fine[s] <= spur_phase_fine[s] + {6'd0, spur_freq[32*s +: 32]};
       end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      spur_phase[s] = spur_phase_fine[s][37:6];
     end
   end
 

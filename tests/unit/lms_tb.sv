@@ -37,6 +37,8 @@ module lms_tb;
   longint reference_cos [3];
   longint reference_sin [3];
   longint spur_phase [3];
+  longint spur_fine [3];
+  longint frame_spur_phase [3];
   int     sample_cycle = 0;
   longint expected_i [$];
   longint expected_q [$];
@@ -81,11 +83,9 @@ module lms_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (rst_n) begin
-      sample_cycle <= (sample_cycle + 1) % 64;
-      if (sample_cycle == 63) begin
-        for (int s = 0; s < 3; s++) begin
-          spur_phase[s] <= (spur_phase[s] + longint'(spur_freq[32*s +: 32])) & 64'hFFFF_FFFF;
-        end
+      for (int s = 0; s < 3; s++) begin
+        spur_fine[s] <= (spur_fine[s] + longint'(spur_freq[32*s +: 32])) & 64'h3F_FFFF_FFFF;
+        spur_phase[s] <= ((spur_fine[s] + longint'(spur_freq[32*s +: 32])) & 64'h3F_FFFF_FFFF) >> 6;
       end
     end
   end
@@ -132,11 +132,14 @@ module lms_tb;
   task automatic run_frame(longint nco_step, bit settling);
     nco_phase = 32'(longint'(nco_phase) + nco_step);
     frame_start_in = 1'b1;
+    for (int s = 0; s < 3; s++) begin
+      frame_spur_phase[s] = spur_phase[s];
+    end
     @(posedge clk);
     #1;
     frame_start_in = 1'b0;
     for (int s = 0; s < 3; s++) begin
-      int index = int'(((spur_phase[s] - longint'(nco_phase)) & 64'hFFFF_FFFF) >> 22);
+      int index = int'(((frame_spur_phase[s] - longint'(nco_phase)) & 64'hFFFF_FFFF) >> 22);
       reference_cos[s] = table_sin(index + 256);
       reference_sin[s] = table_sin(index);
     end
@@ -150,7 +153,7 @@ module lms_tb;
       real angle;
       // Build the spurs at the reference angle of this frame
       for (int s = 0; s < 2; s++) begin
-        angle = 2.0 * 3.14159265358979 * real'((spur_phase[s] - longint'(nco_phase)) & 64'hFFFF_FFFF) / 4294967296.0
+        angle = 2.0 * 3.14159265358979 * real'((frame_spur_phase[s] - longint'(nco_phase)) & 64'hFFFF_FFFF) / 4294967296.0
                 + offset[lane][s];
         sample_i += longint'(amplitude[s] * $cos(angle));
         sample_q += longint'(amplitude[s] * $sin(angle));
@@ -237,6 +240,7 @@ module lms_tb;
     end
     for (int s = 0; s < 3; s++) begin
       spur_phase[s] = 0;
+      spur_fine[s] = 0;
       for (int lane = 0; lane < 4; lane++) begin
         weight[lane][s] = '{0, 0};
       end
