@@ -1,0 +1,203 @@
+// AXI4-Lite master
+`timescale 1ns/1ps
+
+module axi_master (
+  input  logic        axi_clk,
+  input  logic        aresetn,
+  output logic [11:0] awaddr,
+  output logic        awvalid,
+  input  logic        awready,
+  output logic [31:0] wdata,
+  output logic [3:0]  wstrb,
+  output logic        wvalid,
+  input  logic        wready,
+  input  logic [1:0]  bresp,
+  input  logic        bvalid,
+  output logic        bready,
+  output logic [11:0] araddr,
+  output logic        arvalid,
+  input  logic        arready,
+  input  logic [31:0] rdata,
+  input  logic [1:0]  rresp,
+  input  logic        rvalid,
+  output logic        rready
+);
+
+  localparam real DRIVE_NS = 2.0;
+  localparam int TIMEOUT_CYCLES = 200;
+
+  // Order of address and data
+  localparam int TOGETHER = 0;
+  localparam int ADDRESS_FIRST = 1;
+  localparam int DATA_FIRST = 2;
+
+  int errors = 0;
+  longint cycle = 0;
+  longint write_accept_cycle;
+  longint read_accept_cycle;
+  int ready_wait_cycles;
+
+  initial begin
+    awaddr = '0;
+    awvalid = 1'b0;
+    wdata = '0;
+    wstrb = '0;
+    wvalid = 1'b0;
+    bready = 1'b0;
+    araddr = '0;
+    arvalid = 1'b0;
+    rready = 1'b0;
+  end
+
+  always @(posedge axi_clk)
+    cycle <= cycle + 1;
+
+  task automatic report_error(string message);
+    errors++;
+    $display("BENCH FAIL axi: %s at %0t", message, $realtime);
+    $error("axi: %s", message);
+  endtask
+
+  // Check the response channels under back-pressure
+  logic hold_b = 1'b0;
+  logic hold_r = 1'b0;
+  logic [31:0] held_rdata;
+
+  always @(posedge axi_clk) begin
+    if (aresetn === 1'b1 && bvalid === 1'b1 && bready !== 1'b1)
+      hold_b <= 1'b1;
+    else
+      hold_b <= 1'b0;
+    if (hold_b && bvalid !== 1'b1)
+      report_error("bvalid dropped before bready");
+    if (aresetn === 1'b1 && rvalid === 1'b1 && rready !== 1'b1) begin
+      hold_r <= 1'b1;
+      held_rdata <= rdata;
+    end else begin
+      hold_r <= 1'b0;
+    end
+    if (hold_r && (rvalid !== 1'b1 || rdata !== held_rdata))
+      report_error("rvalid or rdata changed before rready");
+  end
+
+  // Write one register
+  task automatic write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                       input int order, input int b_delay, output logic [1:0] response);
+    bit address_done;
+    bit data_done;
+    int waited;
+    address_done = 0;
+    data_done = 0;
+    waited = 0;
+    @(posedge axi_clk);
+    #(DRIVE_NS);
+    awaddr = address;
+    wdata = data;
+    wstrb = strobe;
+    awvalid = order != DATA_FIRST;
+    wvalid = order != ADDRESS_FIRST;
+    bready = b_delay == 0;
+
+    // Hand over address and data
+    while (!(address_done && data_done)) begin
+      @(posedge axi_clk);
+      if (awvalid && awready === 1'b1)
+        address_done = 1;
+      if (wvalid && wready === 1'b1)
+        data_done = 1;
+      if (address_done && data_done)
+        write_accept_cycle = cycle;
+      #(DRIVE_NS);
+      if (address_done)
+        awvalid = 1'b0;
+      if (data_done)
+        wvalid = 1'b0;
+      if (order == ADDRESS_FIRST && address_done && !data_done)
+        wvalid = 1'b1;
+      if (order == DATA_FIRST && data_done && !address_done)
+        awvalid = 1'b1;
+      if (++waited > TIMEOUT_CYCLES) begin
+        report_error($sformatf("write to 0x%03h not accepted", address));
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+        response = 2'bxx;
+        return;
+      end
+    end
+    ready_wait_cycles = waited;
+
+    // Take the response after the chosen delay
+    waited = 0;
+    forever begin
+      @(posedge axi_clk);
+      if (bready && bvalid === 1'b1) begin
+        response = bresp;
+        break;
+      end
+      #(DRIVE_NS);
+      if (++waited >= b_delay)
+        bready = 1'b1;
+      if (waited > TIMEOUT_CYCLES) begin
+        report_error($sformatf("no write response from 0x%03h", address));
+        response = 2'bxx;
+        break;
+      end
+    end
+    #(DRIVE_NS);
+    bready = 1'b0;
+  endtask
+
+  // Read one register
+  task automatic read(input logic [11:0] address, input int r_delay,
+                      output logic [31:0] data, output logic [1:0] response);
+    int waited;
+    waited = 0;
+    @(posedge axi_clk);
+    #(DRIVE_NS);
+    araddr = address;
+    arvalid = 1'b1;
+    rready = r_delay == 0;
+
+    // Hand over the address
+    forever begin
+      @(posedge axi_clk);
+      if (arready === 1'b1) begin
+        read_accept_cycle = cycle;
+        break;
+      end
+      if (++waited > TIMEOUT_CYCLES) begin
+        report_error($sformatf("read of 0x%03h not accepted", address));
+        #(DRIVE_NS);
+        arvalid = 1'b0;
+        data = 'x;
+        response = 2'bxx;
+        return;
+      end
+    end
+    #(DRIVE_NS);
+    arvalid = 1'b0;
+
+    // Take the data after the chosen delay
+    waited = 0;
+    forever begin
+      @(posedge axi_clk);
+      if (rready && rvalid === 1'b1) begin
+        data = rdata;
+        response = rresp;
+        break;
+      end
+      #(DRIVE_NS);
+      if (++waited >= r_delay)
+        rready = 1'b1;
+      if (waited > TIMEOUT_CYCLES) begin
+        report_error($sformatf("no read data from 0x%03h", address));
+        data = 'x;
+        response = 2'bxx;
+        break;
+      end
+    end
+    #(DRIVE_NS);
+    rready = 1'b0;
+  endtask
+
+endmodule
