@@ -2,6 +2,7 @@
   "top": "chubut_ddc",
   "files": [
     "rtl/ddc_pkg.sv",
+    "rtl/array_schedule_pkg.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_mux.sv",
@@ -15,6 +16,8 @@
     "rtl/nco_mixer.sv",
     "rtl/sine_table.sv",
     "rtl/pipelined_multiplier.sv",
+    "rtl/array_unit.sv",
+    "rtl/write_queue.sv",
     "rtl/filter_array.sv",
     "rtl/lms_canceller.sv",
     "rtl/framer.sv",

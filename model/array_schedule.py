@@ -13,9 +13,15 @@ FILTERS = ["HB3", "HB4", "HB5", "FIN"]
 STEPS = {"HB3": 1, "HB4": 2, "HB5": 3, "FIN": 4}
 OUTPUTS_PER_FRAME = {"HB3": 4, "HB4": 2, "HB5": 1, "FIN": 1}
 
-# Line of each filter: length in samples and word offset within a lane's 16 words
-LINE_LENGTH = {"HB3": 8, "HB4": 16, "HB5": 32, "FIN": 32}
-LINE_BASE = {"HB3": 0, "HB4": 2, "HB5": 4, "FIN": 8}
+# Lines of each filter as (length in samples, word offset within a lane's 16 words)
+# per branch; a halfband line keeps its even and odd samples as two branches
+LINES = {
+    "HB3": [(8, 0), (8, 1)],
+    "HB4": [(8, 2), (8, 3)],
+    "HB5": [(16, 4), (8, 6)],
+    "FIN": [(32, 8)],
+}
+ODD_BRANCH_BANK_OFFSET = 4
 NEXT_LINE = {"HB3": "HB4", "HB4": "HB5", "HB5": "FIN"}
 
 # Pipeline of the RTL, counted from the slot whose reads load the bank ports
@@ -23,6 +29,10 @@ RESULT_ENQUEUE = 11
 OUTPUT_DELAY = 11
 RETIRE_PER_CYCLE = 2
 FIRST_SLOT = 3
+SLACK = 8
+
+# One block of 16 slots, repeated four times per frame
+BLOCK = {0: "HB3", 1: "HB3", 2: "HB3", 3: "HB3", 4: "HB4", 6: "FIN", 10: "HB5", 13: "HB4"}
 
 # Newest input sample of a lane arrives 2*lane cycles into its group of 8
 INPUT_SPACING = 8
@@ -30,14 +40,11 @@ INPUT_SPACING = 8
 # Halfband taps per step and unit; the partner of tap k is taps-1-k
 HALFBAND_STEPS = {
     "HB3": [[0, 2]],
-    "HB4": [[0, 4], [2, None]],
-    "HB5": [[0, 2], [4, 6], [8, 10]],
-}
-BAD_HALFBAND_STEPS = {
-    "HB3": [[0, 2]],
     "HB4": [[0, 2], [4, None]],
-    "HB5": [[0, 2], [4, 6], [8, 10]],
+    "HB5": [[0, 2], [6, 4], [8, 10]],
 }
+CENTRE_STEP = {"HB3": 0, "HB4": 0, "HB5": 2}
+BAD_HALFBAND_STEPS = dict(HALFBAND_STEPS, HB5=[[0, 6], [2, 4], [8, 10]])
 
 
 def units_for(final_taps):
@@ -85,17 +92,18 @@ def tap_steps(name, final_taps, bad):
 
 
 def build_slots():
-    # Place the operations of one data frame in the order of their dependencies
+    block = BLOCK
+    starts = {name: [] for name in FILTERS}
+    for base in range(0, FRAME, 16):
+        for offset, name in block.items():
+            starts[name].append(base + offset)
     slots = [None] * FRAME
     done = {}
 
     def place(name, lane, sub, earliest):
         steps = STEPS[name]
-        start = earliest
-        while True:
-            if all(slots[(start + s) % FRAME] is None for s in range(steps)):
-                break
-            start += 1
+        start = min(s + FRAME * lag for lag in range(3) for s in starts[name]
+                    if s + FRAME * lag >= earliest and slots[s] is None)
         for step in range(steps):
             time = start + step
             slots[time % FRAME] = dict(filter=name, lane=lane, sub=sub, step=step,
@@ -109,7 +117,7 @@ def build_slots():
     for name, source in (("HB4", "HB3"), ("HB5", "HB4"), ("FIN", "HB5")):
         for sub in range(OUTPUTS_PER_FRAME[name]):
             for lane in range(LANES):
-                ready = done[(source, lane, 2 * sub)] + RESULT_ENQUEUE + 2
+                ready = done[(source, lane, 2 * sub)] + RESULT_ENQUEUE + 2 + SLACK
                 place(name, lane, sub, ready)
     return slots
 
@@ -125,9 +133,11 @@ def output_index(name, frame, sub):
 
 
 def location(name, lane, index):
-    position = index % LINE_LENGTH[name]
-    bank = (position + 2 * lane) % BANKS
-    address = 16 * lane + LINE_BASE[name] + position // BANKS
+    branch, place = (index & 1, index >> 1) if name != "FIN" else (0, index)
+    length, base = LINES[name][branch]
+    position = place % length
+    bank = (position + ODD_BRANCH_BANK_OFFSET * branch + 2 * lane) % BANKS
+    address = 16 * lane + base + position // BANKS
     return bank, address
 
 
@@ -139,7 +149,7 @@ def slot_reads(slot, frame, final_taps, bad):
     for tap in tap_steps(name, final_taps, bad)[slot["step"]]:
         if tap is not None:
             distances += [tap, taps - 1 - tap]
-    if name != "FIN" and slot["step"] == 0:
+    if name != "FIN" and slot["step"] == CENTRE_STEP[name]:
         distances.append((taps - 1) // 2)
     return [(newest - distance, location(name, slot["lane"], newest - distance))
             for distance in distances]
@@ -149,7 +159,7 @@ def check(final_taps, frames, bad, verbose=True):
     slots = build_slots()
     failures = []
     memory = {}
-    queue = []
+    queue = [None] * QUEUE_DEPTH
     pending = {}
     outputs = {}
     peak = 0
@@ -193,26 +203,33 @@ def check(final_taps, frames, bad, verbose=True):
                     pending.setdefault(cycle + RESULT_ENQUEUE, []).append(write)
 
         # Retire the queue head in order while banks are free
+        # Retire the lowest queue entries whose banks are free
         retired = 0
-        while queue and retired < RETIRE_PER_CYCLE:
-            line, lane, index = queue[0]
+        for entry in range(QUEUE_DEPTH):
+            if queue[entry] is None or retired == RETIRE_PER_CYCLE:
+                continue
+            line, lane, index = queue[entry]
             bank, address = location(line, lane, index)
             if bank in busy:
-                break
+                continue
             busy.add(bank)
             memory[(bank, address)] = (line, lane, index)
-            queue.pop(0)
+            queue[entry] = None
             retired += 1
 
-        # Enqueue the input sample, then a result
+        # Enqueue the input sample, then a result, into the lowest free entries
+        arrivals = []
         for lane in range(LANES):
             offset = time - 2 * lane
             if offset >= 0 and offset % INPUT_SPACING == 0:
-                queue.append(("HB3", lane, INPUT_SPACING * frame + offset // INPUT_SPACING))
-        queue += pending.pop(cycle, [])
-        peak = max(peak, len(queue))
-        if len(queue) > QUEUE_DEPTH:
-            fail(f"frame {frame} slot {time}: write queue holds {len(queue)}")
+                arrivals.append(("HB3", lane, INPUT_SPACING * frame + offset // INPUT_SPACING))
+        arrivals += pending.pop(cycle, [])
+        for write in arrivals:
+            if None not in queue:
+                fail(f"frame {frame} slot {time}: write queue overflows")
+                continue
+            queue[queue.index(None)] = write
+        peak = max(peak, QUEUE_DEPTH - queue.count(None))
 
         if verbose and time == FRAME - 1 and (frame + 1) % 8 == 0:
             print(f"  {final_taps} taps: frame {frame + 1} of {frames}, "
@@ -273,6 +290,27 @@ def package_text(slots):
     lines += array("SLOT_LAG", 2, fields["lag"])
     lines += array("SLOT_LAST", 1, fields["last"])
 
+    lines += ["  // Line words per lane, per filter and branch",
+              f"  localparam int ODD_BRANCH_BANK_OFFSET = {ODD_BRANCH_BANK_OFFSET};",
+              "  function automatic int line_length(int filter, int branch);",
+              "    case ({filter[1:0], branch[0]})"]
+    for number, name in enumerate(FILTERS):
+        for branch, (length, base) in enumerate(LINES[name]):
+            lines.append(f"      3'b{number:02b}_{branch}: return {length};")
+    lines += ["      default: return 0;", "    endcase", "  endfunction", "",
+              "  function automatic int line_base(int filter, int branch);",
+              "    case ({filter[1:0], branch[0]})"]
+    for number, name in enumerate(FILTERS):
+        for branch, (length, base) in enumerate(LINES[name]):
+            lines.append(f"      3'b{number:02b}_{branch}: return {base};")
+    lines += ["      default: return 0;", "    endcase", "  endfunction", "",
+              "  // Step that adds the halfband centre tap",
+              "  function automatic int centre_step(int filter);",
+              "    case (filter)"]
+    for number, name in enumerate(FILTERS[:3]):
+        lines.append(f"      {number}: return {CENTRE_STEP[name]};")
+    lines += ["      default: return -1;", "    endcase", "  endfunction", ""]
+
     lines += ["  // Tap of each unit per filter and step, -1 when the unit rests",
               "  function automatic int halfband_tap(int filter, int step, int unit);"]
     lines += ["    case ({filter[1:0], step[1:0], unit[1:0]})"]
@@ -303,7 +341,7 @@ def package_text(slots):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--frames", type=int, default=72)
-    parser.add_argument("--bad", action="store_true", help="pair HB4 taps that share a bank")
+    parser.add_argument("--bad", action="store_true", help="put two HB5 pairs that share banks into one step")
     parser.add_argument("--package", help="write the SystemVerilog schedule package here")
     parser.add_argument("--table", action="store_true", help="print the slot table")
     args = parser.parse_args()

@@ -1,0 +1,128 @@
+// Complex multiply-accumulate unit of the filter array
+module array_unit #(
+  parameter int SAMPLE_W = 24,
+  parameter int COEF_W = 18,
+  parameter int ACC_W = 48,
+  parameter int CENTRE_SHIFT = 16
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic signed [SAMPLE_W-1:0] a_i,
+  input  logic signed [SAMPLE_W-1:0] a_q,
+  input  logic signed [SAMPLE_W-1:0] b_i,
+  input  logic signed [SAMPLE_W-1:0] b_q,
+  input  logic signed [SAMPLE_W-1:0] centre_i,
+  input  logic signed [SAMPLE_W-1:0] centre_q,
+  input  logic signed [COEF_W-1:0]   coefficient,
+  input  logic                       first,
+  input  logic signed [ACC_W-1:0]    init,
+  output logic signed [ACC_W-1:0]    acc_i,
+  output logic signed [ACC_W-1:0]    acc_q
+);
+
+  localparam int SUM_W = SAMPLE_W + 1;
+  localparam int LOW_W = COEF_W / 2;
+  localparam int HIGH_W = COEF_W - LOW_W;
+  localparam int PART_W = SUM_W + LOW_W + 1;
+
+  // Pre-add the tap pair
+  logic signed [SUM_W-1:0]  sum_i;
+  logic signed [SUM_W-1:0]  sum_q;
+  logic signed [COEF_W-1:0] coefficient_1;
+  logic signed [SAMPLE_W-1:0] centre_i_1;
+  logic signed [SAMPLE_W-1:0] centre_q_1;
+  logic                     first_1;
+  logic signed [ACC_W-1:0]  init_1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_i <= '0;
+      sum_q <= '0;
+      coefficient_1 <= '0;
+      centre_i_1 <= '0;
+      centre_q_1 <= '0;
+      first_1 <= 1'b0;
+      init_1 <= '0;
+    end else begin
+      sum_i <= SUM_W'(a_i) + SUM_W'(b_i);
+      sum_q <= SUM_W'(a_q) + SUM_W'(b_q);
+      coefficient_1 <= coefficient;
+      centre_i_1 <= centre_i;
+      centre_q_1 <= centre_q;
+      first_1 <= first;
+      init_1 <= init;
+    end
+  end
+
+  // Multiply by the two halves of the coefficient
+  logic signed [LOW_W:0]    coefficient_low;
+  logic signed [HIGH_W-1:0] coefficient_high;
+  logic signed [PART_W-1:0] low_i;
+  logic signed [PART_W-1:0] low_q;
+  logic signed [PART_W-1:0] high_i;
+  logic signed [PART_W-1:0] high_q;
+  logic signed [SAMPLE_W-1:0] centre_i_2;
+  logic signed [SAMPLE_W-1:0] centre_q_2;
+  logic                     first_2;
+  logic signed [ACC_W-1:0]  init_2;
+
+  assign coefficient_low = $signed({1'b0, coefficient_1[LOW_W-1:0]});
+  assign coefficient_high = coefficient_1[COEF_W-1:LOW_W];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_i <= '0;
+      low_q <= '0;
+      high_i <= '0;
+      high_q <= '0;
+      centre_i_2 <= '0;
+      centre_q_2 <= '0;
+      first_2 <= 1'b0;
+      init_2 <= '0;
+    end else begin
+      low_i <= sum_i * coefficient_low;
+      low_q <= sum_q * coefficient_low;
+      high_i <= sum_i * coefficient_high;
+      high_q <= sum_q * coefficient_high;
+      centre_i_2 <= centre_i_1;
+      centre_q_2 <= centre_q_1;
+      first_2 <= first_1;
+      init_2 <= init_1;
+    end
+  end
+
+  // Combine the halves and add the centre tap as a shift
+  logic signed [ACC_W-1:0] product_i;
+  logic signed [ACC_W-1:0] product_q;
+  logic                    first_3;
+  logic signed [ACC_W-1:0] init_3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_i <= '0;
+      product_q <= '0;
+      first_3 <= 1'b0;
+      init_3 <= '0;
+    end else begin
+      product_i <= (ACC_W'(high_i) <<< LOW_W) + ACC_W'(low_i) + (ACC_W'(centre_i_2) <<< CENTRE_SHIFT);
+      product_q <= (ACC_W'(high_q) <<< LOW_W) + ACC_W'(low_q) + (ACC_W'(centre_q_2) <<< CENTRE_SHIFT);
+      first_3 <= first_2;
+      init_3 <= init_2;
+    end
+  end
+
+  // Accumulate over the steps of one output
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_i <= '0;
+      acc_q <= '0;
+    end else if (first_3) begin
+      acc_i <= init_3 + product_i;
+      acc_q <= init_3 + product_q;
+    end else begin
+      acc_i <= acc_i + product_i;
+      acc_q <= acc_q + product_q;
+    end
+  end
+
+endmodule

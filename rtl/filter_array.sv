@@ -1,0 +1,562 @@
+// Shared filter array for HB3, HB4, HB5 and the final filter
+module filter_array
+  import array_schedule_pkg::*;
+#(
+  parameter int FINAL_TAPS = ddc_pkg::FINAL_TAPS,
+  parameter logic signed [17:0] FINAL_COEF [0:FINAL_TAPS-1] = ddc_pkg::FIN_COEF
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        restart,
+  input  logic        test_mode,
+  input  logic        in_valid,
+  input  logic [1:0]  in_lane,
+  input  logic [21:0] in_i,
+  input  logic [21:0] in_q,
+  output logic        out_valid,
+  output logic [1:0]  out_lane,
+  output logic [23:0] out_i,
+  output logic [23:0] out_q,
+  output logic        out_settling,
+  output logic        frame_start
+);
+
+  localparam int UNITS = (FINAL_TAPS + 7) / 8;
+  localparam int READS = 2 * UNITS + 1;
+  localparam int CENTRE = READS - 1;
+  localparam int SAMPLE_W = 24;
+  localparam int WORD_W = 2 * SAMPLE_W;
+  localparam int ACC_W = 48;
+  localparam int TOTAL_W = ACC_W + 2;
+  localparam int FILTER_FIN = 3;
+  localparam int LOOKAHEAD = 2;
+  localparam int RESULT_STAGE = RESULT_ENQUEUE;
+  localparam int FILL_MAX = 255;
+
+  typedef int filter_int_t [4];
+  typedef int read_int_t [16 * READS];
+  typedef logic signed [17:0] coef_table_t [16 * UNITS];
+
+  // Filter constants in the order HB3, HB4, HB5, final
+  function automatic filter_int_t filter_taps();
+    filter_int_t taps;
+    taps[0] = ddc_pkg::HB3_TAPS;
+    taps[1] = ddc_pkg::HB4_TAPS;
+    taps[2] = ddc_pkg::HB5_TAPS;
+    taps[3] = FINAL_TAPS;
+    return taps;
+  endfunction
+
+  function automatic filter_int_t filter_shift();
+    filter_int_t shift;
+    shift[0] = ddc_pkg::HB3_SHIFT;
+    shift[1] = ddc_pkg::HB4_SHIFT;
+    shift[2] = ddc_pkg::HB5_SHIFT;
+    shift[3] = ddc_pkg::FIN_SHIFT;
+    return shift;
+  endfunction
+
+  localparam filter_int_t TAPS = filter_taps();
+  localparam filter_int_t SHIFT = filter_shift();
+
+  function automatic int unit_tap(int filter, int step, int unit);
+    if (filter == FILTER_FIN) begin
+      return final_tap(FINAL_TAPS, step, unit);
+    end
+    return halfband_tap(filter, step, unit);
+  endfunction
+
+  // Sample distance read by each operand, -1 when unused
+  function automatic read_int_t read_distances();
+    read_int_t distance;
+    for (int filter = 0; filter < 4; filter++) begin
+      for (int step = 0; step < 4; step++) begin
+        for (int unit = 0; unit < UNITS; unit++) begin
+          int tap;
+          tap = unit_tap(filter, step, unit);
+          distance[(4 * filter + step) * READS + 2 * unit] = tap;
+          distance[(4 * filter + step) * READS + 2 * unit + 1] = (tap < 0) ? -1 : TAPS[filter] - 1 - tap;
+        end
+        distance[(4 * filter + step) * READS + CENTRE] = (step == centre_step(filter)) ? (TAPS[filter] - 1) / 2 : -1;
+      end
+    end
+    return distance;
+  endfunction
+
+  function automatic logic signed [17:0] filter_coef(int filter, int tap);
+    case (filter)
+      0: return ddc_pkg::HB3_COEF[tap];
+      1: return ddc_pkg::HB4_COEF[tap];
+      2: return ddc_pkg::HB5_COEF[tap];
+      default: return FINAL_COEF[tap];
+    endcase
+  endfunction
+
+  function automatic coef_table_t unit_coefficients();
+    coef_table_t coefficient;
+    for (int filter = 0; filter < 4; filter++) begin
+      for (int step = 0; step < 4; step++) begin
+        for (int unit = 0; unit < UNITS; unit++) begin
+          int tap;
+          tap = unit_tap(filter, step, unit);
+          coefficient[(4 * filter + step) * UNITS + unit] = (tap < 0) ? 18'sd0 : filter_coef(filter, tap);
+        end
+      end
+    end
+    return coefficient;
+  endfunction
+
+  localparam read_int_t DISTANCE = read_distances();
+  localparam coef_table_t COEFFICIENT = unit_coefficients();
+
+  // Find the bank and word of a sample in a line from its index modulo 64
+  function automatic logic [8:0] locate(logic [1:0] filter, logic [1:0] lane, logic [5:0] index);
+    logic       branch;
+    logic [4:0] place;
+    logic [3:0] word;
+    logic [2:0] bank;
+    if (filter == 2'(FILTER_FIN)) begin
+      place = index[4:0];
+      word = 4'(line_base(3, 0)) + {2'b00, place[4:3]};
+      bank = place[2:0] + {lane, 1'b0};
+    end else begin
+      branch = index[0];
+      place = index[5:1];
+      word = 4'(line_base(int'(filter), int'(branch)));
+      if (line_length(int'(filter), int'(branch)) > 8) begin
+        word = word + {3'b000, place[3]};
+      end
+      bank = place[2:0] + {lane, 1'b0} + (branch ? 3'(ODD_BRANCH_BANK_OFFSET) : 3'd0);
+    end
+    return {bank, lane, word};
+  endfunction
+
+  // Start the frame at the first sample after a restart
+  logic       running;
+  logic       start;
+  logic [5:0] cycle;
+  logic [4:0] frame;
+  logic [5:0] slot;
+  logic [4:0] slot_frame;
+  logic [7:0] slot_fill;
+
+  assign start = in_valid && !running && !restart;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      cycle <= '0;
+      frame <= '0;
+      slot <= '0;
+      slot_frame <= '0;
+      slot_fill <= '0;
+    end else if (restart) begin
+      running <= 1'b0;
+    end else if (start) begin
+      running <= 1'b1;
+      cycle <= 6'd1;
+      frame <= '0;
+      slot <= 6'(LOOKAHEAD + 1);
+      slot_frame <= '0;
+      slot_fill <= '0;
+    end else if (running) begin
+      cycle <= cycle + 6'd1;
+      slot <= slot + 6'd1;
+      if (cycle == 6'd63) begin
+        frame <= frame + 5'd1;
+      end
+      if (slot == 6'd63) begin
+        slot_frame <= slot_frame + 5'd1;
+        if (slot_fill != 8'(FILL_MAX)) begin
+          slot_fill <= slot_fill + 8'd1;
+        end
+      end
+    end
+  end
+
+  // Look up the operation two cycles ahead of its bank access
+  logic       op_valid;
+  logic [1:0] op_filter;
+  logic [1:0] op_lane;
+  logic [1:0] op_sub;
+  logic [1:0] op_step;
+  logic       op_last;
+  logic [4:0] op_frame;
+  logic signed [8:0] op_fill;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_valid <= 1'b0;
+      op_filter <= '0;
+      op_lane <= '0;
+      op_sub <= '0;
+      op_step <= '0;
+      op_last <= 1'b0;
+      op_frame <= '0;
+      op_fill <= '0;
+    end else begin
+      op_valid <= running && !restart && SLOT_VALID[slot] == 1'b1 && slot_fill >= 8'(SLOT_LAG[slot]);
+      op_filter <= SLOT_FILTER[slot];
+      op_lane <= SLOT_LANE[slot];
+      op_sub <= SLOT_SUB[slot];
+      op_step <= SLOT_STEP[slot];
+      op_last <= SLOT_LAST[slot] == 1'b1;
+      op_frame <= slot_frame - 5'(SLOT_LAG[slot]);
+      op_fill <= $signed({1'b0, slot_fill}) - 9'(SLOT_LAG[slot]);
+    end
+  end
+
+  // Compute the newest sample index of the operation
+  logic [5:0]         newest;
+  logic signed [11:0] newest_fill;
+  logic [5:0]         output_index;
+
+  always_comb begin
+    case (op_filter)
+      2'd0: begin
+        newest = {op_frame[2:0], op_sub, 1'b0};
+        newest_fill = 12'(op_fill) * 12'sd8 + 12'({op_sub, 1'b0});
+        output_index = {op_frame[3:0], op_sub};
+      end
+      2'd1: begin
+        newest = {op_frame[3:0], 2'b00} + {3'b000, op_sub, 1'b0};
+        newest_fill = 12'(op_fill) * 12'sd4 + 12'({op_sub, 1'b0});
+        output_index = {op_frame, 1'b0} + {5'd0, op_sub[0]};
+      end
+      2'd2: begin
+        newest = {op_frame, 1'b0};
+        newest_fill = 12'(op_fill) * 12'sd2;
+        output_index = {1'b0, op_frame};
+      end
+      default: begin
+        newest = {1'b0, op_frame};
+        newest_fill = 12'(op_fill);
+        output_index = {1'b0, op_frame};
+      end
+    endcase
+  end
+
+  // Address every operand and mask samples older than the restart
+  logic [2:0] read_bank [READS];
+  logic [5:0] read_addr [READS];
+  logic       read_used [READS];
+  logic       read_masked [READS];
+
+  always_comb begin
+    for (int operand = 0; operand < READS; operand++) begin
+      int distance;
+      logic [8:0] location;
+      distance = DISTANCE[({op_filter, op_step}) * READS + operand];
+      location = locate(op_filter, op_lane, newest - 6'(distance));
+      read_bank[operand] = location[8:6];
+      read_addr[operand] = location[5:0];
+      read_used[operand] = op_valid && distance >= 0;
+      read_masked[operand] = newest_fill < 12'(distance);
+    end
+  end
+
+  // Carry the operation down the pipeline
+  typedef struct packed {
+    logic       valid;
+    logic       last;
+    logic       first;
+    logic [1:0] filter;
+    logic [1:0] step;
+    logic [1:0] lane;
+    logic       settling;
+    logic [2:0] dest_bank;
+    logic [5:0] dest_addr;
+  } control_t;
+
+  control_t control [RESULT_STAGE + 1];
+  logic [2:0] operand_bank [4][READS];
+  logic       operand_used [4][READS];
+  logic       operand_masked [4][READS];
+  logic [5:0] operand_addr [READS];
+  logic [8:0] destination;
+
+  assign destination = locate(op_filter + 2'd1, op_lane, output_index);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage <= RESULT_STAGE; stage++) begin
+        control[stage] <= '0;
+      end
+      for (int operand = 0; operand < READS; operand++) begin
+        operand_addr[operand] <= '0;
+        for (int stage = 0; stage < 4; stage++) begin
+          operand_bank[stage][operand] <= '0;
+          operand_used[stage][operand] <= 1'b0;
+          operand_masked[stage][operand] <= 1'b0;
+        end
+      end
+    end else begin
+      control[0].valid <= op_valid && !restart;
+      control[0].last <= op_last;
+      control[0].first <= op_step == 2'd0;
+      control[0].filter <= op_filter;
+      control[0].step <= op_step;
+      control[0].lane <= op_lane;
+      control[0].settling <= op_fill < 9'(ddc_pkg::SETTLE_FRAMES);
+      control[0].dest_bank <= destination[8:6];
+      control[0].dest_addr <= destination[5:0];
+      for (int stage = 1; stage <= RESULT_STAGE; stage++) begin
+        control[stage] <= control[stage - 1];
+        if (restart) begin
+          control[stage].valid <= 1'b0;
+        end
+      end
+      for (int operand = 0; operand < READS; operand++) begin
+        operand_addr[operand] <= read_addr[operand];
+        operand_bank[0][operand] <= read_bank[operand];
+        operand_used[0][operand] <= read_used[operand] && !restart;
+        operand_masked[0][operand] <= read_masked[operand];
+        for (int stage = 1; stage < 4; stage++) begin
+          operand_bank[stage][operand] <= operand_bank[stage - 1][operand];
+          operand_used[stage][operand] <= operand_used[stage - 1][operand];
+          operand_masked[stage][operand] <= operand_masked[stage - 1][operand];
+        end
+      end
+    end
+  end
+
+  // Claim the banks that this slot reads
+  logic [7:0] bank_read;
+  logic [5:0] bank_read_addr [8];
+
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      bank_read[bank] = 1'b0;
+      bank_read_addr[bank] = '0;
+      for (int operand = 0; operand < READS; operand++) begin
+        if (operand_used[0][operand] && operand_bank[0][operand] == 3'(bank)) begin
+          bank_read[bank] = 1'b1;
+          bank_read_addr[bank] = bank_read_addr[bank] | operand_addr[operand];
+        end
+      end
+    end
+  end
+
+  // Queue the input samples and the halfband results
+  logic [8:0]        sample_location;
+  logic [5:0]        sample_index;
+  logic              sample_write;
+  logic [WORD_W-1:0] sample_word;
+  logic              result_valid;
+  logic              result_write;
+  logic [23:0]       result_i;
+  logic [23:0]       result_q;
+  logic [7:0]        queue_valid;
+  logic [5:0]        queue_addr [8];
+  logic [WORD_W-1:0] queue_data [8];
+
+  assign sample_index = running ? {frame[2:0], cycle[5:3]} : 6'd0;
+  assign sample_location = locate(2'd0, in_lane, sample_index);
+  assign sample_write = in_valid && !restart && (running || start);
+  assign sample_word = {{2{in_i[21]}}, in_i, {2{in_q[21]}}, in_q};
+  assign result_write = result_valid && control[RESULT_STAGE].filter != 2'(FILTER_FIN);
+
+  write_queue #(
+    .DEPTH(8),
+    .DATA_W(WORD_W)
+  ) u_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(restart),
+    .sample_valid(sample_write),
+    .sample_bank(sample_location[8:6]),
+    .sample_addr(sample_location[5:0]),
+    .sample_data(sample_word),
+    .result_valid(result_write),
+    .result_bank(control[RESULT_STAGE].dest_bank),
+    .result_addr(control[RESULT_STAGE].dest_addr),
+    .result_data({result_i, result_q}),
+    .bank_busy(bank_read),
+    .write_valid(queue_valid),
+    .write_addr(queue_addr),
+    .write_data(queue_data)
+  );
+
+  // Register every bank input under its pins
+  logic              bank_enable [8];
+  logic              bank_write [8];
+  logic [5:0]        bank_addr [8];
+  logic [WORD_W-1:0] bank_din [8];
+  logic [63:0]       bank_dout [8];
+  logic [WORD_W-1:0] bank_data [8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        bank_enable[bank] <= 1'b0;
+        bank_write[bank] <= 1'b0;
+        bank_addr[bank] <= '0;
+        bank_din[bank] <= '0;
+      end
+    end else begin
+      for (int bank = 0; bank < 8; bank++) begin
+        bank_enable[bank] <= bank_read[bank] || queue_valid[bank];
+        bank_write[bank] <= !bank_read[bank] && queue_valid[bank];
+        bank_addr[bank] <= bank_read[bank] ? bank_read_addr[bank] : queue_addr[bank];
+        bank_din[bank] <= queue_data[bank];
+      end
+    end
+  end
+
+  // Capture read data with no logic in front
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        bank_data[bank] <= '0;
+      end
+    end else begin
+      for (int bank = 0; bank < 8; bank++) begin
+        bank_data[bank] <= {bank_dout[bank][55:32], bank_dout[bank][23:0]};
+      end
+    end
+  end
+
+  sram_64x64 u_bank0 (.clk(clk), .enable(bank_enable[0]), .write(bank_write[0]), .addr(bank_addr[0]),
+    .din({{8{bank_din[0][47]}}, bank_din[0][47:24], {8{bank_din[0][23]}}, bank_din[0][23:0]}),
+    .dout(bank_dout[0]), .test_mode(test_mode));
+  sram_64x64 u_bank1 (.clk(clk), .enable(bank_enable[1]), .write(bank_write[1]), .addr(bank_addr[1]),
+    .din({{8{bank_din[1][47]}}, bank_din[1][47:24], {8{bank_din[1][23]}}, bank_din[1][23:0]}),
+    .dout(bank_dout[1]), .test_mode(test_mode));
+  sram_64x64 u_bank2 (.clk(clk), .enable(bank_enable[2]), .write(bank_write[2]), .addr(bank_addr[2]),
+    .din({{8{bank_din[2][47]}}, bank_din[2][47:24], {8{bank_din[2][23]}}, bank_din[2][23:0]}),
+    .dout(bank_dout[2]), .test_mode(test_mode));
+  sram_64x64 u_bank3 (.clk(clk), .enable(bank_enable[3]), .write(bank_write[3]), .addr(bank_addr[3]),
+    .din({{8{bank_din[3][47]}}, bank_din[3][47:24], {8{bank_din[3][23]}}, bank_din[3][23:0]}),
+    .dout(bank_dout[3]), .test_mode(test_mode));
+  sram_64x64 u_bank4 (.clk(clk), .enable(bank_enable[4]), .write(bank_write[4]), .addr(bank_addr[4]),
+    .din({{8{bank_din[4][47]}}, bank_din[4][47:24], {8{bank_din[4][23]}}, bank_din[4][23:0]}),
+    .dout(bank_dout[4]), .test_mode(test_mode));
+  sram_64x64 u_bank5 (.clk(clk), .enable(bank_enable[5]), .write(bank_write[5]), .addr(bank_addr[5]),
+    .din({{8{bank_din[5][47]}}, bank_din[5][47:24], {8{bank_din[5][23]}}, bank_din[5][23:0]}),
+    .dout(bank_dout[5]), .test_mode(test_mode));
+  sram_64x64 u_bank6 (.clk(clk), .enable(bank_enable[6]), .write(bank_write[6]), .addr(bank_addr[6]),
+    .din({{8{bank_din[6][47]}}, bank_din[6][47:24], {8{bank_din[6][23]}}, bank_din[6][23:0]}),
+    .dout(bank_dout[6]), .test_mode(test_mode));
+  sram_64x64 u_bank7 (.clk(clk), .enable(bank_enable[7]), .write(bank_write[7]), .addr(bank_addr[7]),
+    .din({{8{bank_din[7][47]}}, bank_din[7][47:24], {8{bank_din[7][23]}}, bank_din[7][23:0]}),
+    .dout(bank_dout[7]), .test_mode(test_mode));
+
+  // Select each operand from its bank
+  logic signed [SAMPLE_W-1:0] operand_i [READS];
+  logic signed [SAMPLE_W-1:0] operand_q [READS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int operand = 0; operand < READS; operand++) begin
+        operand_i[operand] <= '0;
+        operand_q[operand] <= '0;
+      end
+    end else begin
+      for (int operand = 0; operand < READS; operand++) begin
+        if (operand_used[3][operand] && !operand_masked[3][operand]) begin
+          operand_i[operand] <= bank_data[operand_bank[3][operand]][47:24];
+          operand_q[operand] <= bank_data[operand_bank[3][operand]][23:0];
+        end else begin
+          operand_i[operand] <= '0;
+          operand_q[operand] <= '0;
+        end
+      end
+    end
+  end
+
+  // Multiply and accumulate
+  logic signed [ACC_W-1:0] round_init;
+  logic signed [ACC_W-1:0] acc_i [UNITS];
+  logic signed [ACC_W-1:0] acc_q [UNITS];
+
+  assign round_init = ACC_W'(1) <<< (SHIFT[control[4].filter] - 1);
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
+    array_unit #(
+      .SAMPLE_W(SAMPLE_W),
+      .ACC_W(ACC_W)
+    ) u_unit (
+      .clk(clk),
+      .rst_n(rst_n),
+      .a_i(operand_i[2 * unit]),
+      .a_q(operand_q[2 * unit]),
+      .b_i(operand_i[2 * unit + 1]),
+      .b_q(operand_q[2 * unit + 1]),
+      .centre_i(unit == 0 ? operand_i[CENTRE] : '0),
+      .centre_q(unit == 0 ? operand_q[CENTRE] : '0),
+      .coefficient(COEFFICIENT[({control[4].filter, control[4].step}) * UNITS + unit]),
+      .first(control[4].first),
+      .init(unit == 0 ? round_init : '0),
+      .acc_i(acc_i[unit]),
+      .acc_q(acc_q[unit])
+    );
+  end
+
+  // Sum the units in two stages
+  logic signed [TOTAL_W-1:0] pair_i [2];
+  logic signed [TOTAL_W-1:0] pair_q [2];
+  logic signed [TOTAL_W-1:0] total_i;
+  logic signed [TOTAL_W-1:0] total_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_i[0] <= '0;
+      pair_q[0] <= '0;
+      pair_i[1] <= '0;
+      pair_q[1] <= '0;
+      total_i <= '0;
+      total_q <= '0;
+    end else begin
+      pair_i[0] <= TOTAL_W'(acc_i[0]) + TOTAL_W'(acc_i[1]);
+      pair_q[0] <= TOTAL_W'(acc_q[0]) + TOTAL_W'(acc_q[1]);
+      pair_i[1] <= (UNITS > 2 ? TOTAL_W'(acc_i[UNITS > 2 ? 2 : 0]) : '0)
+                 + (UNITS > 3 ? TOTAL_W'(acc_i[UNITS > 3 ? 3 : 0]) : '0);
+      pair_q[1] <= (UNITS > 2 ? TOTAL_W'(acc_q[UNITS > 2 ? 2 : 0]) : '0)
+                 + (UNITS > 3 ? TOTAL_W'(acc_q[UNITS > 3 ? 3 : 0]) : '0);
+      total_i <= pair_i[0] + pair_i[1];
+      total_q <= pair_q[0] + pair_q[1];
+    end
+  end
+
+  // Round by the filter's shift and saturate to 24 bits
+  localparam logic signed [TOTAL_W-1:0] RESULT_MAX = TOTAL_W'(24'sh7fffff);
+  localparam logic signed [TOTAL_W-1:0] RESULT_MIN = TOTAL_W'(24'sh800000);
+
+  function automatic logic [23:0] saturate(logic signed [TOTAL_W-1:0] total, logic [1:0] filter);
+    logic signed [TOTAL_W-1:0] shifted;
+    case (filter)
+      2'd0: shifted = total >>> SHIFT[0];
+      2'd1: shifted = total >>> SHIFT[1];
+      2'd2: shifted = total >>> SHIFT[2];
+      default: shifted = total >>> SHIFT[3];
+    endcase
+    if (shifted > RESULT_MAX) begin
+      return 24'h7fffff;
+    end
+    if (shifted < RESULT_MIN) begin
+      return 24'h800000;
+    end
+    return shifted[23:0];
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+      result_i <= '0;
+      result_q <= '0;
+    end else begin
+      result_valid <= control[RESULT_STAGE - 1].valid && control[RESULT_STAGE - 1].last && !restart;
+      result_i <= saturate(total_i, control[RESULT_STAGE - 1].filter);
+      result_q <= saturate(total_q, control[RESULT_STAGE - 1].filter);
+    end
+  end
+
+  // Drive the final filter results out
+  assign out_valid = result_valid && control[RESULT_STAGE].filter == 2'(FILTER_FIN);
+  assign out_lane = control[RESULT_STAGE].lane;
+  assign out_i = result_i;
+  assign out_q = result_q;
+  assign out_settling = control[RESULT_STAGE].settling;
+  assign frame_start = out_valid && control[RESULT_STAGE].lane == 2'd0;
+
+endmodule
