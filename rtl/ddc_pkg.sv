@@ -7,8 +7,8 @@ package ddc_pkg;
   localparam int FRAME_CYCLES = 64;
   localparam int ADC_W = 14;
   localparam int COEF_W = 18;
-  localparam int FINAL_TAPS = 24;
-  localparam int SETTLE_FRAMES = 39;
+  localparam int FINAL_TAPS = 16;
+  localparam int SETTLE_FRAMES = 31;
 
   // Demodulator folded into HB1, m counts HB1 outputs from the restart
   //   I[m] = (-1)^m     * sum over even k of HB1_COEF[k] * (-1)^(k/2) * x[2m-k]
@@ -61,13 +61,12 @@ package ddc_pkg;
   };
 
   // FIN
-  localparam int FIN_TAPS = 24;
+  localparam int FIN_TAPS = 16;
   localparam int FIN_SHIFT = 17;
   localparam int FIN_OUT_W = 24;
   localparam logic signed [17:0] FIN_COEF [0:FIN_TAPS-1] = '{
-    -18'sd357, 18'sd1183, -18'sd1403, 18'sd1215, 18'sd95, -18'sd2525, 18'sd5264, -18'sd7132,
-    18'sd6028, 18'sd127, -18'sd16139, 18'sd79180, 18'sd79180, -18'sd16139, 18'sd127, 18'sd6028,
-    -18'sd7132, 18'sd5264, -18'sd2525, 18'sd95, 18'sd1215, -18'sd1403, 18'sd1183, -18'sd357
+    -18'sd1019, -18'sd2228, 18'sd4938, -18'sd6227, 18'sd6079, 18'sd270, -18'sd15594, 18'sd79317,
+    18'sd79317, -18'sd15594, 18'sd270, 18'sd6079, -18'sd6227, 18'sd4938, -18'sd2228, -18'sd1019
   };
 
   // NCO

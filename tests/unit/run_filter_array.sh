@@ -26,7 +26,7 @@ for taps in ${TAPS:-16 24 32}; do
     }
   echo "running the filter array test at $taps taps"
   "$build/obj_$taps/Vfilter_array_tb" | tee "$build/run_$taps.log"
-  if ! tail -1 "$build/run_$taps.log" | grep -q " 0 failed"; then
+  if ! grep -Eq '^[0-9]+ passed, 0 failed$' "$build/run_$taps.log"; then
     status=1
   fi
 done
