@@ -43,35 +43,41 @@ module framer (
   logic [15:0] raw_stage_data;
   logic [13:0] raw_sample;
 
-  // Take the mode at each frame boundary
+  // Take the frame mode at each frame boundary
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mode_frames <= 1'b0;
-      mode_raw <= 1'b0;
-      mode_lane <= '0;
     end else if (frame_start) begin
       mode_frames <= out_enable && !raw_enable;
+    end
+  end
+
+  // Take the raw mode at once
+  // Raw capture must see the first released sample, which comes long before the first frame.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode_raw <= 1'b0;
+      mode_lane <= '0;
+    end else begin
       mode_raw <= out_enable && raw_enable;
       mode_lane <= raw_lane;
     end
   end
 
   // Build the header at the frame start
-  // The sequence number counts every frame of the data path, sent or not.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header <= '0;
       realign_pending <= 1'b0;
-      sequence_count <= '0;
     end else begin
       if (frame_start) begin
-        header <= {4'b1010, realign_pending || restart, in_settling, lms_active, 1'b0, sequence_count};
-        sequence_count <= sequence_count + 8'd1;
+        header <= {4'b1010, 1'b0, in_settling, lms_active, 1'b0, 8'd0};
       end
 
+      // Flag the first frame sent after a restart
       if (restart) begin
         realign_pending <= 1'b1;
-      end else if (frame_start) begin
+      end else if (sending && word_index == 4'd0) begin
         realign_pending <= 1'b0;
       end
     end
@@ -91,13 +97,18 @@ module framer (
   end
 
   // Send 13 words after the last lane
+  // The sequence number counts the frames sent since the core reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sending <= 1'b0;
       word_index <= '0;
+      sequence_count <= '0;
     end else if (sending) begin
       sending <= word_index != 4'd12;
       word_index <= word_index + 4'd1;
+      if (word_index == 4'd0) begin
+        sequence_count <= sequence_count + 8'd1;
+      end
     end else if (in_valid && in_lane == 2'd3 && mode_frames) begin
       sending <= 1'b1;
       word_index <= '0;
@@ -110,7 +121,7 @@ module framer (
 
   always_comb begin
     if (word_index == 4'd0) begin
-      frame_word = header;
+      frame_word = {header[15:12], realign_pending, header[10:8], sequence_count};
     end else begin
       case (word_part)
         2'd0: frame_word = lane_i[word_lane][23:8];
