@@ -187,45 +187,91 @@ Demodulator and halfbands
 
 The demodulator forms one complex output from every two samples, with the
 mixing by e^{+j pi n/2} folded into the signs of the first halfband's
-coefficients. The sample that comes with ``restart`` is n = 0, older samples
-count as zero, and output m is formed when sample 2m arrives. The second
-halfband decimates the complex stream by two in the same way, and its
-restart also clears its delay lines and its decimation phase. Both units
-share one multiplier per coefficient pair, and the second halfband computes I
-and Q in consecutive cycles on the same multipliers. Each constant is split
-into a high and a low half, so that a product takes two stages.
+coefficients. Its Q output is only the centre tap, which is exactly one half,
+so it is the delayed sample with a sign and a shift. The second halfband
+decimates the complex stream by two in the same way. The sample that comes
+with ``restart`` is n = 0, older samples count as zero, and output m is formed
+when sample 2m arrives.
+
+One ``polyphase_demod`` and one ``halfband_front`` serve all four lanes in
+turn, with one pre-adder per coefficient pair and one constant multiplier per
+pair constant each. The demodulator computes the I output of one lane per core
+cycle. The second halfband computes one real output per core cycle: I of lanes
+0 to 3 as the even inputs arrive, then Q of lanes 0 to 3 four cycles later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Unit
+     - Width
+     - Meaning
+   * - ``in_data``
+     - ``polyphase_demod``
+     - 56
+     - the deskewed samples of lanes 0 to 3, lane 0 in bits 13 to 0
+   * - ``out_valid``, ``out_lane``
+     - ``polyphase_demod``
+     - 1, 2
+     - one output per cycle, lanes 0, 1, 2, 3 in consecutive cycles
+   * - ``out_i``, ``out_q``
+     - ``polyphase_demod``
+     - 18 each
+     - I and Q of the lane in ``out_lane``
+   * - ``in_valid``, ``in_lane``, ``in_i``, ``in_q``
+     - ``halfband_front``
+     - 1, 2, 18, 18
+     - the demodulator's outputs
+   * - ``out_valid``
+     - ``halfband_front``
+     - 1
+     - one pulse every 8 cycles
+   * - ``out_i``, ``out_q``
+     - ``halfband_front``
+     - 80 each
+     - I and Q of lanes 0 to 3, lane 0 in bits 19 to 0
+
+Note that ``out_i`` and ``out_q`` of ``halfband_front`` are valid only in the
+cycle of ``out_valid``, because they are the taps of the shift register that
+collects the eight results. The NCO mixer loads them in that cycle.
+
+Each lane keeps its own delay line of 10 samples in flops. The lines of a
+unit form rings that turn by one lane every cycle, so that the lane at the
+head is the one being filtered and the lines need neither an enable nor a
+read multiplexer. The demodulator has two rings, lanes 0 and 1 and lanes 2
+and 3, because the deskew delivers all four lanes in one cycle. Lanes 2 and 3
+are filtered two cycles after their sample arrives, so their lines are one
+sample deeper. In the second halfband, the Q line is one sample deeper for
+the same reason. A line is not cleared at ``restart``. A count of outputs
+since the restart instead masks every tap older than the restart when it is
+read.
+
+Both units have four pipeline stages.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - ``polyphase_demod``
-     - ``halfband_front``
+     - Register contents
    * - 1
-     - pre-add of tap pairs with the mixing signs
-     - pre-add of tap pairs, I and Q
+     - tap pairs pre-added, with the mixing signs in the demodulator
    * - 2
-     - products with the constant halves
-     - products with the constant halves, I then Q
+     - products with the pair constants
    * - 3
-     - products joined
-     - products joined
+     - sum of the products and, in the second halfband, the centre tap
    * - 4
-     - first two products added
-     - products added in pairs, centre tap by shift
-   * - 5
-     - sum completed, centre tap by shift
-     - sum completed
-   * - 6
-     - rounded and saturated
-     - rounded and saturated, I held for Q
-   * - 7
-     -
-     - I and Q output together
-   * - ``in_valid`` to ``out_valid``
-     - 6 cycles
-     - 7 cycles
+     - rounded and saturated result
 
-``restart`` may come with the first new sample or before it. It also drops
-every result still in the pipeline, so nothing computed from older samples
-leaves a unit after a restart.
+.. list-table::
+   :header-rows: 1
+
+   * - Latency, from the ``restart`` sample at the demodulator input
+     - Core cycles
+   * - demodulator output of lane 0 (lane j follows j cycles later)
+     - 4
+   * - second halfband ``out_valid`` with all four lanes
+     - 15
+
+These latencies are the same after every restart. ``restart`` comes with the
+first new sample. It drops every result still in either pipeline, so nothing
+computed from older samples leaves a unit after a restart.

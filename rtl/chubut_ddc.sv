@@ -174,25 +174,27 @@ module chubut_ddc (
     .ev_sync_ignored(ev_sync_ignored), .ev_underflow(ev_underflow), .ev_align_error(ev_align_error)
   );
 
-  // Demodulator and HB1
-  logic [3:0]  demod_valid;
-  logic [71:0] demod_i;
-  logic [71:0] demod_q;
+  // Demodulator and HB1, four lanes in turn
+  logic        demod_valid;
+  logic [1:0]  demod_lane;
+  logic [17:0] demod_i;
+  logic [17:0] demod_q;
 
-  polyphase_demod u_demod0 (.clk(core_clock), .rst_n(core_rst_n), .restart(restart), .in_valid(deskew_valid), .in_data(deskew_data[13:0]),  .out_valid(demod_valid[0]), .out_i(demod_i[17:0]),  .out_q(demod_q[17:0]));
-  polyphase_demod u_demod1 (.clk(core_clock), .rst_n(core_rst_n), .restart(restart), .in_valid(deskew_valid), .in_data(deskew_data[27:14]), .out_valid(demod_valid[1]), .out_i(demod_i[35:18]), .out_q(demod_q[35:18]));
-  polyphase_demod u_demod2 (.clk(core_clock), .rst_n(core_rst_n), .restart(restart), .in_valid(deskew_valid), .in_data(deskew_data[41:28]), .out_valid(demod_valid[2]), .out_i(demod_i[53:36]), .out_q(demod_q[53:36]));
-  polyphase_demod u_demod3 (.clk(core_clock), .rst_n(core_rst_n), .restart(restart), .in_valid(deskew_valid), .in_data(deskew_data[55:42]), .out_valid(demod_valid[3]), .out_i(demod_i[71:54]), .out_q(demod_q[71:54]));
+  polyphase_demod u_demod (
+    .clk(core_clock), .rst_n(core_rst_n), .restart(restart), .in_valid(deskew_valid), .in_data(deskew_data),
+    .out_valid(demod_valid), .out_lane(demod_lane), .out_i(demod_i), .out_q(demod_q)
+  );
 
-  // HB2
-  logic [3:0]  front_valid;
+  // HB2, four lanes in turn, all four presented together
+  logic        front_valid;
   logic [79:0] front_i;
   logic [79:0] front_q;
 
-  halfband_front u_hbf0 (.clk(core_clock), .rst_n(core_rst_n), .restart(restart), .in_valid(demod_valid[0]), .in_i(demod_i[17:0]),  .in_q(demod_q[17:0]),  .out_valid(front_valid[0]), .out_i(front_i[19:0]),  .out_q(front_q[19:0]));
-  halfband_front u_hbf1 (.clk(core_clock), .rst_n(core_rst_n), .restart(restart), .in_valid(demod_valid[1]), .in_i(demod_i[35:18]), .in_q(demod_q[35:18]), .out_valid(front_valid[1]), .out_i(front_i[39:20]), .out_q(front_q[39:20]));
-  halfband_front u_hbf2 (.clk(core_clock), .rst_n(core_rst_n), .restart(restart), .in_valid(demod_valid[2]), .in_i(demod_i[53:36]), .in_q(demod_q[53:36]), .out_valid(front_valid[2]), .out_i(front_i[59:40]), .out_q(front_q[59:40]));
-  halfband_front u_hbf3 (.clk(core_clock), .rst_n(core_rst_n), .restart(restart), .in_valid(demod_valid[3]), .in_i(demod_i[71:54]), .in_q(demod_q[71:54]), .out_valid(front_valid[3]), .out_i(front_i[79:60]), .out_q(front_q[79:60]));
+  halfband_front u_hbf (
+    .clk(core_clock), .rst_n(core_rst_n), .restart(restart),
+    .in_valid(demod_valid), .in_lane(demod_lane), .in_i(demod_i), .in_q(demod_q),
+    .out_valid(front_valid), .out_i(front_i), .out_q(front_q)
+  );
 
   // NCO mixer
   logic        mix_valid;
@@ -204,7 +206,7 @@ module chubut_ddc (
   nco_mixer u_nco (
     .clk(core_clock), .rst_n(core_rst_n), .restart(restart),
     .nco_freq(cfg_nco_freq), .nco_drift(cfg_nco_drift), .nco_load(cfg_nco_load),
-    .in_valid(front_valid[0]), .in_i(front_i), .in_q(front_q),
+    .in_valid(front_valid), .in_i(front_i), .in_q(front_q),
     .out_valid(mix_valid), .out_lane(mix_lane), .out_i(mix_i), .out_q(mix_q), .nco_phase(nco_phase)
   );
 

@@ -5,71 +5,139 @@ module polyphase_demod (
   input  logic        rst_n,
   input  logic        restart,
   input  logic        in_valid,
-  input  logic [13:0] in_data,
+  input  logic [55:0] in_data,
   output logic        out_valid,
+  output logic [1:0]  out_lane,
   output logic [17:0] out_i,
   output logic [17:0] out_q
 );
 
   import ddc_pkg::*;
 
-  localparam int IN_W      = 14;
+  // Find the power of two that the pair constants share
+  function automatic int shared_zeros();
+    logic [COEF_W-1:0] merged;
+    int                zeros;
+    merged = HB1_COEF[0] | HB1_COEF[2] | HB1_COEF[4];
+    zeros  = 0;
+    for (int bit_index = COEF_W - 1; bit_index >= 0; bit_index--) begin
+      if (merged[bit_index]) begin
+        zeros = bit_index;
+      end
+    end
+    return zeros;
+  endfunction
+
+  // Leave the shared power of two out of the products and the rounding shift
+  localparam int SCALE     = shared_zeros();
+  localparam int SHIFT     = HB1_SHIFT - SCALE;
+
+  localparam int IN_W      = ADC_W;
+  localparam int DEPTH     = HB1_TAPS - 1;
   localparam int PAIR_W    = IN_W + 1;
-  localparam int PRODUCT_W = PAIR_W + COEF_W;
+  localparam int PRODUCT_W = PAIR_W + COEF_W - SCALE;
   localparam int SUM_W     = PRODUCT_W + 2;
   localparam int OUT_W     = HB1_OUT_W;
   localparam int CENTRE    = (HB1_TAPS - 1) / 2;
+  localparam int FULL      = DEPTH / 2;
 
-  localparam logic signed [COEF_W-1:0] COEF_0 = HB1_COEF[0];
-  localparam logic signed [COEF_W-1:0] COEF_2 = HB1_COEF[2];
-  localparam logic signed [COEF_W-1:0] COEF_4 = HB1_COEF[4];
+  // The centre tap is exactly one half, so Q is a plain shift that never rounds or saturates
+  localparam int CENTRE_SHIFT = COEF_W - 2 - HB1_SHIFT;
 
-  // Split each constant so that a product takes two short stages
-  localparam int SPLIT       = COEF_W / 2;
-  localparam int HIGH_W      = COEF_W - SPLIT;
-  localparam int LOW_W       = SPLIT + 1;
-  localparam int HIGH_PART_W = PAIR_W + HIGH_W;
-  localparam int LOW_PART_W  = PAIR_W + LOW_W;
-
-  localparam logic signed [HIGH_W-1:0] HIGH_0 = HIGH_W'(COEF_0 >>> SPLIT);
-  localparam logic signed [HIGH_W-1:0] HIGH_2 = HIGH_W'(COEF_2 >>> SPLIT);
-  localparam logic signed [HIGH_W-1:0] HIGH_4 = HIGH_W'(COEF_4 >>> SPLIT);
-  localparam logic signed [LOW_W-1:0]  LOW_0  = LOW_W'({1'b0, COEF_0[SPLIT-1:0]});
-  localparam logic signed [LOW_W-1:0]  LOW_2  = LOW_W'({1'b0, COEF_2[SPLIT-1:0]});
-  localparam logic signed [LOW_W-1:0]  LOW_4  = LOW_W'({1'b0, COEF_4[SPLIT-1:0]});
-
-  localparam logic signed [SUM_W-1:0] ROUND_HALF = SUM_W'(1) <<< (HB1_SHIFT - 1);
+  localparam logic signed [SUM_W-1:0] ROUND_HALF = SUM_W'(1) <<< (SHIFT - 1);
   localparam logic signed [SUM_W-1:0] OUT_MAX    = (SUM_W'(1) <<< (OUT_W - 1)) - SUM_W'(1);
   localparam logic signed [SUM_W-1:0] OUT_MIN    = -(SUM_W'(1) <<< (OUT_W - 1));
 
-  logic signed [IN_W-1:0]      line        [1:HB1_TAPS-1];
-  logic signed [IN_W-1:0]      tap         [0:HB1_TAPS-1];
+  logic signed [IN_W-1:0]      early_line    [2][1:DEPTH];
+  logic signed [IN_W-1:0]      late_line     [2][1:DEPTH+1];
+  logic signed [IN_W-1:0]      held_lane1;
+  logic signed [IN_W-1:0]      held_lane3;
+  logic signed [IN_W-1:0]      early_input;
+  logic signed [IN_W-1:0]      late_input;
+
   logic                        next_even;
   logic                        sample_even;
-  logic                        output_odd;
+  logic                        window_start;
+  logic [2:0]                  next_window;
+  logic [2:0]                  start_window;
+  logic [2:0]                  held_window;
+  logic                        next_odd;
+  logic                        start_odd;
+  logic                        held_odd;
+  logic [3:1]                  slot;
+
+  logic                        active;
+  logic [1:0]                  lane;
+  logic                        late;
+  logic [2:0]                  window;
+  logic                        odd;
+  logic signed [IN_W-1:0]      tap           [0:DEPTH];
+  logic signed [IN_W-1:0]      live          [0:DEPTH];
+  logic signed [IN_W-1:0]      plus          [3];
+  logic signed [IN_W-1:0]      minus         [3];
 
   logic                        pair_valid;
-  logic signed [PAIR_W-1:0]    pair        [3];
-  logic signed [PAIR_W-1:0]    centre;
-  logic                        half_valid;
-  logic signed [HIGH_PART_W-1:0] part_high  [3];
-  logic signed [LOW_PART_W-1:0]  part_low   [3];
-  logic signed [PAIR_W-1:0]    half_centre;
+  logic [1:0]                  pair_lane;
+  logic signed [PAIR_W-1:0]    pair          [3];
+  logic signed [PAIR_W-1:0]    pair_centre;
   logic                        product_valid;
-  logic signed [PRODUCT_W-1:0] product     [3];
+  logic [1:0]                  product_lane;
+  logic signed [PRODUCT_W-1:0] product       [3];
   logic signed [PAIR_W-1:0]    product_centre;
-  logic                        partial_valid;
-  logic signed [SUM_W-1:0]     partial;
-  logic signed [PRODUCT_W-1:0] partial_rest;
-  logic signed [PAIR_W-1:0]    partial_centre;
   logic                        total_valid;
-  logic signed [SUM_W-1:0]     total_i;
-  logic signed [SUM_W-1:0]     total_q;
-  logic signed [SUM_W-1:0]     rounded_i;
-  logic signed [SUM_W-1:0]     rounded_q;
+  logic [1:0]                  total_lane;
+  logic signed [SUM_W-1:0]     total;
+  logic signed [PAIR_W-1:0]    total_centre;
+  logic signed [SUM_W-1:0]     rounded;
+  logic signed [PAIR_W-1:0]    out_centre;
 
-  // Find the sample parity
-  assign sample_even = restart || next_even;
+  // Feed lanes 0 and 2 at once and lanes 1 and 3 a cycle later
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_lane1 <= '0;
+      held_lane3 <= '0;
+    end else begin
+      held_lane1 <= in_data[2*IN_W-1:IN_W];
+      held_lane3 <= in_data[4*IN_W-1:3*IN_W];
+    end
+  end
+
+  assign early_input = in_valid ? in_data[IN_W-1:0] : held_lane1;
+  assign late_input  = in_valid ? in_data[3*IN_W-1:2*IN_W] : held_lane3;
+
+  // Rotate the delay lines, one ring for lanes 0 and 1, one for lanes 2 and 3
+  //
+  // Each ring turns every cycle and a lane's line takes one sample each time
+  // it passes the head, so the lines need no enable. A line is not cleared,
+  // because taps older than the restart are masked when they are read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int slot_index = 0; slot_index < 2; slot_index++) begin
+        for (int k = 1; k <= DEPTH; k++) begin
+          early_line[slot_index][k] <= '0;
+        end
+        for (int k = 1; k <= DEPTH + 1; k++) begin
+          late_line[slot_index][k] <= '0;
+        end
+      end
+    end else begin
+      early_line[0] <= early_line[1];
+      early_line[1][1] <= early_input;
+      for (int k = 2; k <= DEPTH; k++) begin
+        early_line[1][k] <= early_line[0][k-1];
+      end
+
+      late_line[0] <= late_line[1];
+      late_line[1][1] <= late_input;
+      for (int k = 2; k <= DEPTH + 1; k++) begin
+        late_line[1][k] <= late_line[0][k-1];
+      end
+    end
+  end
+
+  // Find the even samples
+  assign sample_even  = restart || next_even;
+  assign window_start = in_valid && sample_even;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -81,171 +149,146 @@ module polyphase_demod (
     end
   end
 
-  // Read the taps, with older samples as zero at the restart
+  // Count outputs since the restart, saturating when every tap is live
+  assign start_window = restart ? 3'd0 : next_window;
+  assign start_odd    = restart ? 1'b0 : next_odd;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_window <= '0;
+      next_odd    <= 1'b0;
+      held_window <= '0;
+      held_odd    <= 1'b0;
+    end else if (window_start) begin
+      next_window <= (start_window == 3'(FULL)) ? start_window : start_window + 3'd1;
+      next_odd    <= !start_odd;
+      held_window <= start_window;
+      held_odd    <= start_odd;
+    end else if (restart) begin
+      next_window <= '0;
+      next_odd    <= 1'b0;
+    end
+  end
+
+  // Step through the four lanes of a window
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= '0;
+    end else begin
+      slot[1] <= window_start;
+      slot[2] <= slot[1] && !restart;
+      slot[3] <= slot[2] && !restart;
+    end
+  end
+
+  assign active = window_start || (slot != 3'b000 && !restart);
+  assign lane    = window_start ? 2'd0 : {slot[2] || slot[3], slot[1] || slot[3]};
+  assign late    = !window_start && (slot[2] || slot[3]);
+  assign window  = window_start ? start_window : held_window;
+  assign odd     = window_start ? start_odd : held_odd;
+
+  // Read the taps, one sample deeper in the late ring
   always_comb begin
-    tap[0] = in_data;
-    for (int k = 1; k < HB1_TAPS; k++) begin
-      tap[k] = restart ? '0 : line[k];
+    tap[0] = late ? late_line[0][1] : early_input;
+    for (int k = 1; k <= DEPTH; k++) begin
+      tap[k] = late ? late_line[0][k+1] : early_line[0][k];
     end
   end
 
-  // Shift the delay line
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 1; k < HB1_TAPS; k++) begin
-        line[k] <= '0;
-      end
-    end else if (in_valid) begin
-      for (int k = 1; k < HB1_TAPS; k++) begin
-        line[k] <= tap[k-1];
-      end
-    end else if (restart) begin
-      for (int k = 1; k < HB1_TAPS; k++) begin
-        line[k] <= '0;
-      end
+  // Mask taps older than the restart
+  always_comb begin
+    for (int k = 0; k <= DEPTH; k++) begin
+      live[k] = (2 * int'(window) >= k) ? tap[k] : '0;
     end
   end
 
-  // Track the output parity
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      output_odd <= 1'b0;
-    end else if (restart) begin
-      output_odd <= in_valid;
-    end else if (in_valid && sample_even) begin
-      output_odd <= !output_odd;
-    end
+  // Order each pair by its mixing signs, reversed on odd outputs
+  always_comb begin
+    plus[0]  = odd ? live[10] : live[0];
+    minus[0] = odd ? live[0] : live[10];
+    plus[1]  = odd ? live[2] : live[8];
+    minus[1] = odd ? live[8] : live[2];
+    plus[2]  = odd ? live[6] : live[4];
+    minus[2] = odd ? live[4] : live[6];
   end
 
-  // Pre-add the tap pairs with the mixing signs
+  // Pre-add the tap pairs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_valid <= 1'b0;
-      pair[0]    <= '0;
-      pair[1]    <= '0;
-      pair[2]    <= '0;
-      centre     <= '0;
-    end else begin
-      pair_valid <= in_valid && sample_even;
-      if (in_valid && sample_even) begin
-        if (output_odd && !restart) begin
-          pair[0] <= PAIR_W'(tap[10]) - PAIR_W'(tap[0]);
-          pair[1] <= PAIR_W'(tap[2]) - PAIR_W'(tap[8]);
-          pair[2] <= PAIR_W'(tap[6]) - PAIR_W'(tap[4]);
-          centre  <= PAIR_W'(tap[CENTRE]);
-        end else begin
-          pair[0] <= PAIR_W'(tap[0]) - PAIR_W'(tap[10]);
-          pair[1] <= PAIR_W'(tap[8]) - PAIR_W'(tap[2]);
-          pair[2] <= PAIR_W'(tap[4]) - PAIR_W'(tap[6]);
-          centre  <= -PAIR_W'(tap[CENTRE]);
-        end
-      end
-    end
-  end
-
-  // Multiply by the constant halves
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      half_valid  <= 1'b0;
+      pair_valid  <= 1'b0;
+      pair_lane   <= '0;
       for (int p = 0; p < 3; p++) begin
-        part_high[p] <= '0;
-        part_low[p]  <= '0;
+        pair[p] <= '0;
       end
-      half_centre <= '0;
+      pair_centre <= '0;
     end else begin
-      half_valid <= pair_valid && !restart;
-      if (pair_valid) begin
-        part_high[0] <= pair[0] * HIGH_0;
-        part_high[1] <= pair[1] * HIGH_2;
-        part_high[2] <= pair[2] * HIGH_4;
-        part_low[0]  <= pair[0] * LOW_0;
-        part_low[1]  <= pair[1] * LOW_2;
-        part_low[2]  <= pair[2] * LOW_4;
-        half_centre  <= centre;
+      pair_valid <= active;
+      pair_lane  <= lane;
+      for (int p = 0; p < 3; p++) begin
+        pair[p] <= PAIR_W'(plus[p]) - PAIR_W'(minus[p]);
       end
+      pair_centre <= odd ? PAIR_W'(live[CENTRE]) : -PAIR_W'(live[CENTRE]);
     end
   end
 
-  // Join the halves
+  // Multiply by the constants
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid  <= 1'b0;
+      product_lane   <= '0;
       for (int p = 0; p < 3; p++) begin
         product[p] <= '0;
       end
       product_centre <= '0;
     end else begin
-      product_valid <= half_valid && !restart;
-      if (half_valid) begin
-        for (int p = 0; p < 3; p++) begin
-          product[p] <= (PRODUCT_W'(part_high[p]) <<< SPLIT) + PRODUCT_W'(part_low[p]);
-        end
-        product_centre <= half_centre;
+      product_valid  <= pair_valid && !restart;
+      product_lane   <= pair_lane;
+      for (int p = 0; p < 3; p++) begin
+        product[p] <= PRODUCT_W'(pair[p]) * PRODUCT_W'(HB1_COEF[2*p] >>> SCALE);
       end
+      product_centre <= pair_centre;
     end
   end
 
-  // Add the first two products
+  // Add the products
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial_valid  <= 1'b0;
-      partial        <= '0;
-      partial_rest   <= '0;
-      partial_centre <= '0;
+      total_valid  <= 1'b0;
+      total_lane   <= '0;
+      total        <= '0;
+      total_centre <= '0;
     end else begin
-      partial_valid <= product_valid && !restart;
-      if (product_valid) begin
-        partial        <= SUM_W'(product[0]) + SUM_W'(product[1]);
-        partial_rest   <= product[2];
-        partial_centre <= product_centre;
-      end
-    end
-  end
-
-  // Complete the sums, the centre tap being half by a shift
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      total_valid <= 1'b0;
-      total_i     <= '0;
-      total_q     <= '0;
-    end else begin
-      total_valid <= partial_valid && !restart;
-      if (partial_valid) begin
-        total_i <= partial + SUM_W'(partial_rest);
-        total_q <= SUM_W'(partial_centre) <<< (COEF_W - 2);
-      end
+      total_valid  <= product_valid && !restart;
+      total_lane   <= product_lane;
+      total        <= SUM_W'(product[0]) + SUM_W'(product[1]) + SUM_W'(product[2]);
+      total_centre <= product_centre;
     end
   end
 
   // Round and saturate
-  assign rounded_i = (total_i + ROUND_HALF) >>> HB1_SHIFT;
-  assign rounded_q = (total_q + ROUND_HALF) >>> HB1_SHIFT;
+  assign rounded = (total + ROUND_HALF) >>> SHIFT;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
-      out_i     <= '0;
-      out_q     <= '0;
+      out_valid  <= 1'b0;
+      out_lane   <= '0;
+      out_i      <= '0;
+      out_centre <= '0;
     end else begin
-      out_valid <= total_valid && !restart;
-      if (total_valid) begin
-        if (rounded_i > OUT_MAX) begin
-          out_i <= OUT_MAX[OUT_W-1:0];
-        end else if (rounded_i < OUT_MIN) begin
-          out_i <= OUT_MIN[OUT_W-1:0];
-        end else begin
-          out_i <= rounded_i[OUT_W-1:0];
-        end
-
-        if (rounded_q > OUT_MAX) begin
-          out_q <= OUT_MAX[OUT_W-1:0];
-        end else if (rounded_q < OUT_MIN) begin
-          out_q <= OUT_MIN[OUT_W-1:0];
-        end else begin
-          out_q <= rounded_q[OUT_W-1:0];
-        end
+      out_valid  <= total_valid && !restart;
+      out_lane   <= total_lane;
+      if (rounded > OUT_MAX) begin
+        out_i <= OUT_MAX[OUT_W-1:0];
+      end else if (rounded < OUT_MIN) begin
+        out_i <= OUT_MIN[OUT_W-1:0];
+      end else begin
+        out_i <= rounded[OUT_W-1:0];
       end
+      out_centre <= total_centre;
     end
   end
+
+  // Scale the centre tap
+  assign out_q = OUT_W'(out_centre) <<< CENTRE_SHIFT;
 
 endmodule

@@ -4,7 +4,7 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/front/unit"
+build="${FRONT_BUILD:-$root/build/front/unit}"
 cells="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 mkdir -p "$build"
 
