@@ -71,13 +71,15 @@ module framer (
       realign_pending <= 1'b0;
     end else begin
       if (frame_start) begin
-        header <= {4'b1010, 1'b0, in_settling, lms_active, 1'b0, 8'd0};
+        header <= {4'b1010, realign_pending || restart, in_settling, lms_active, 1'b0, 8'd0};
       end
 
-      // Flag the first frame sent after a restart
+      // Flag the first frame started and sent after a restart
+      // A frame started before the restart finishes without the flag, and one cut by the
+      // restart is never sent, so the flag waits for a frame that carries it out.
       if (restart) begin
         realign_pending <= 1'b1;
-      end else if (sending && word_index == 4'd0) begin
+      end else if (sending && word_index == 4'd0 && header[11]) begin
         realign_pending <= 1'b0;
       end
     end
@@ -121,7 +123,7 @@ module framer (
 
   always_comb begin
     if (word_index == 4'd0) begin
-      frame_word = {header[15:12], realign_pending, header[10:8], sequence_count};
+      frame_word = {header[15:8], sequence_count};
     end else begin
       case (word_part)
         2'd0: frame_word = lane_i[word_lane][23:8];
