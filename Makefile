@@ -1,0 +1,123 @@
+# Chubut-DDC block build
+
+DESIGN := chubut_ddc
+THREADS ?= 4
+BUILD := build/$(DESIGN)
+HASHES := build/hashes
+SYNTH_DIR := $(BUILD)/synth
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+export DESIGN THREADS PDK_ROOT FLOW_HOME
+export BUILD_DIR := $(abspath $(BUILD))
+export FLOW_DIR := $(abspath flow)
+export SDC_FILE := $(abspath constraints/func.sdc)
+export NETLIST := $(abspath $(SYNTH_DIR)/$(DESIGN).v)
+export SYNTH_DIR := $(abspath $(SYNTH_DIR))
+export RTL_FILES
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place cts route eco finish check check-bad equivalence early image ci-layout versions clean FORCE
+all: place
+
+# Content hashes
+# A hash file changes only when its source's content does, so stages follow content, not dates.
+$(HASHES)/%.sha256: FORCE
+	@mkdir -p $(dir $@)
+	@hash=$$(sha256sum $*) || exit 1; echo "$${hash%% *}" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+hashes = $(addprefix $(HASHES)/,$(addsuffix .sha256,$(1)))
+FLOW_COMMON := flow/common.tcl constraints/func.sdc Makefile tools/tools.mk
+
+# Stage stamps
+# A stamp holds the hash of its stage's saved layout, so a stage that reruns to the same
+# result leaves the stages after it alone.
+define stamp
+	@sha256sum $(1) | cut -d' ' -f1 > $@
+endef
+
+# Synthesis
+synth: $(SYNTH_DIR)/stamp
+$(SYNTH_DIR)/stamp: $(call hashes,$(RTL_FILES) design.json tools/synth.tcl constraints/func.sdc)
+	@mkdir -p $(SYNTH_DIR)
+	@echo "make: synthesis"
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	@grep -E "^(cells|registers|area|wns|tns)" $(SYNTH_DIR)/synth.log
+	$(call stamp,$(SYNTH_DIR)/$(DESIGN).v)
+
+# Layout stages
+# Each runs one script on the saved layout of the stage before it.
+define layout_stage
+$(HASHES)/$(3).sha256: $(3)
+$(BUILD)/$(1)/stamp: $(call hashes,flow/$(2).tcl $(FLOW_COMMON) $(3))
+	@mkdir -p $(BUILD)/$(1)
+	@echo "make: $(1)"
+	$(PNR_RUN) flow/$(2).tcl > $(BUILD)/$(1)/$(1).log 2>&1 || (tail -30 $(BUILD)/$(1)/$(1).log; exit 1)
+	@grep -E "^(floorplan|scan|pins|grid|macros|timing|flow):" $(BUILD)/$(1)/$(1).log | grep -v "flow: loaded"
+	$$(call stamp,$(BUILD)/$(1)/$(DESIGN).def)
+endef
+$(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_DIR)/stamp))
+$(eval $(call layout_stage,scan_swap,scan_swap,$(BUILD)/floorplan/stamp))
+$(eval $(call layout_stage,pins,pins,$(BUILD)/scan_swap/stamp))
+$(eval $(call layout_stage,power_grid,power_grid,$(BUILD)/pins/stamp))
+$(eval $(call layout_stage,global_place,global_place,$(BUILD)/power_grid/stamp))
+$(eval $(call layout_stage,scan_stitch,scan_stitch,$(BUILD)/global_place/stamp))
+$(eval $(call layout_stage,place,detail_place,$(BUILD)/scan_stitch/stamp))
+
+floorplan: $(BUILD)/power_grid/stamp
+place: $(BUILD)/place/stamp
+
+
+# Floorplan and scan targets
+check: place
+	python3 scripts/check_floorplan.py $(BUILD)/place/placed.def
+
+# Show the check failing on a bad floorplan
+# The case turns one SRAM bank and moves a lane clock pin east in a copy of the placed layout.
+check-bad: place
+	@mkdir -p $(BUILD)/check_bad
+	sed -f tests/cases/bad_floorplan.sed $(BUILD)/place/placed.def > $(BUILD)/check_bad/placed.def
+	@if python3 scripts/check_floorplan.py $(BUILD)/check_bad/placed.def > $(BUILD)/check_bad/check.log; then \
+		cat $(BUILD)/check_bad/check.log; echo "make: the check passed a bad floorplan"; exit 1; \
+	else grep FAIL $(BUILD)/check_bad/check.log; echo "make: the check failed on the bad floorplan, as it must"; fi
+
+# Equivalence of the placed netlist
+equivalence: place
+	$(EQUIV_RUN) $(BUILD)/place/$(DESIGN).v
+
+# Early sign-off on the placed layout
+early: place
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/placed.def
+
+# Placement picture
+image: place
+	IMAGE=$(abspath doc/images/placement.png) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(BUILD)/place/image.log 2>&1 || (tail $(BUILD)/place/image.log; exit 1)
+
+# Layout part of CI
+ci-layout: place check check-bad equivalence early
+
+# Function part of CI
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+
+# Model checks
+ci-model:
+	@mkdir -p $(BUILD)
+	python3 model/check_model.py
+	@if python3 model/check_model.py --bad > $(BUILD)/check_model_bad.log 2>&1; then \
+		echo "make: the model check passed a bad coefficient set"; exit 1; \
+	else echo "make: the model check failed on a bad coefficient set, as it must"; fi
+	python3 model/array_schedule.py
+	@if python3 model/array_schedule.py --bad > $(BUILD)/array_schedule_bad.log 2>&1; then \
+		echo "make: the schedule check passed a schedule with a conflict"; exit 1; \
+	else echo "make: the schedule check failed on a schedule with a conflict, as it must"; fi
+
+# Continuous integration
+ci: ci-model ci-function ci-layout
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD) $(HASHES)
+
+include flow/backend.mk

@@ -1,0 +1,86 @@
+# Clock tree, routing and hand-off views
+
+.PHONY: global_route detail_route gds views gray_spread gray_spread_bad clock_report scan_shift scan_shift_bad
+
+# Layout stages
+$(eval $(call layout_stage,cts,cts,$(BUILD)/place/stamp))
+$(eval $(call layout_stage,global_route,global_route,$(BUILD)/cts/stamp))
+$(eval $(call layout_stage,detail_route,detail_route,$(BUILD)/global_route/stamp))
+$(eval $(call layout_stage,eco,eco,$(BUILD)/detail_route/stamp))
+$(eval $(call layout_stage,final,finish,$(BUILD)/eco/stamp))
+
+cts: $(BUILD)/cts/stamp
+	@:
+global_route: $(BUILD)/global_route/stamp
+	@:
+detail_route: $(BUILD)/detail_route/stamp
+	@:
+route: $(BUILD)/detail_route/stamp
+	@:
+eco: $(BUILD)/eco/stamp
+	@:
+finish: $(BUILD)/final/stamp
+	@:
+
+# GDS merge
+gds: $(BUILD)/final/$(DESIGN).gds
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/stamp flow/gds.py
+	@echo "make: gds"
+	klayout -zz -r flow/gds.py > $(BUILD)/final/gds.log 2>&1 || (tail -20 $(BUILD)/final/gds.log; exit 1)
+	@grep "^gds:" $(BUILD)/final/gds.log
+
+# Hand-off views
+# Each corner's timing model and each mode's constraints are written in a session of
+# their own.
+VIEWS := slow fast func shift abstract
+views: $(BUILD)/views/stamp
+$(BUILD)/views/stamp: $(BUILD)/final/stamp $(BUILD)/final/$(DESIGN).gds $(call hashes,flow/views.tcl $(FLOW_COMMON) constraints/shift.sdc)
+	@mkdir -p $(BUILD)/views
+	@echo "make: views"
+	@for view in $(VIEWS); do \
+		VIEW=$$view $(PNR_RUN) flow/views.tcl > $(BUILD)/views/$$view.log 2>&1 || { tail -20 $(BUILD)/views/$$view.log; exit 1; }; \
+		grep "^views: wrote" $(BUILD)/views/$$view.log; \
+	done
+	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/views/$(DESIGN).gds
+	$(call stamp,$(BUILD)/views/$(DESIGN).lef)
+
+# Gray pointer spread on the routed layout
+gray_spread: $(BUILD)/final/stamp
+	@mkdir -p $(BUILD)/gray_spread
+	@$(PNR_RUN) scripts/gray_spread.tcl > $(BUILD)/gray_spread/gray_spread.log 2>&1; status=$$?; \
+		grep -E "^(gray:|lane |[0-3] )" $(BUILD)/gray_spread/gray_spread.log || tail -20 $(BUILD)/gray_spread/gray_spread.log; \
+		exit $$status
+
+# Show the spread check failing on a doctored layout
+# The copy renames one first synchronizer flop, so its pointer bit has no path to check.
+gray_spread_bad: $(BUILD)/final/stamp
+	@mkdir -p $(BUILD)/gray_spread_bad
+	sed 's/u_sync_gray1\.u_stage1/u_sync_gray1.u_renamed/g' $(BUILD)/final/$(DESIGN).def > $(BUILD)/gray_spread_bad/$(DESIGN).def
+	@if GRAY_LAYOUT=$(abspath $(BUILD)/gray_spread_bad/$(DESIGN).def) $(PNR_RUN) scripts/gray_spread.tcl \
+			> $(BUILD)/gray_spread_bad/gray_spread.log 2>&1; then \
+		echo "make: the spread check passed a doctored layout"; exit 1; \
+	else grep FAIL $(BUILD)/gray_spread_bad/gray_spread.log; echo "make: the spread check failed on the doctored layout, as it must"; fi
+
+# Clock tree insertion and skew on the routed layout
+clock_report: $(BUILD)/final/stamp
+	@mkdir -p $(BUILD)/clock_report
+	@$(PNR_RUN) scripts/clock_report.tcl > $(BUILD)/clock_report/clock_report.log 2>&1; status=$$?; \
+		grep -E "^(clock|core_clk|axi_clk|lane[0-3]_clk) " $(BUILD)/clock_report/clock_report.log || tail -20 $(BUILD)/clock_report/clock_report.log; \
+		grep "^clock:" $(BUILD)/clock_report/clock_report.log; \
+		exit $$status
+
+# Scan shift through every chain of the routed netlist
+scan_shift: $(BUILD)/final/stamp
+	scripts/scan_shift/run.sh $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).def $(BUILD)/scan_shift \
+		$(BUILD)/scan_stitch/scan_stitch.log
+
+# Show the shift failing on a broken chain
+# A copy of the netlist ties the scan input of chain 5's middle flop low.
+scan_shift_bad: $(BUILD)/final/stamp
+	@mkdir -p $(BUILD)/scan_shift_bad
+	python3 scripts/scan_shift/chains.py $(BUILD)/final/$(DESIGN).def $(BUILD)/scan_shift_bad/unused.svh \
+		--break-chain 5 --netlist $(BUILD)/final/$(DESIGN).v --broken $(BUILD)/scan_shift_bad/$(DESIGN).v
+	@if scripts/scan_shift/run.sh $(BUILD)/scan_shift_bad/$(DESIGN).v $(BUILD)/final/$(DESIGN).def \
+			$(BUILD)/scan_shift_bad > $(BUILD)/scan_shift_bad/scan_shift.log 2>&1; then \
+		echo "make: the shift passed a broken chain"; exit 1; \
+	else grep -E "FAIL|chain 5," $(BUILD)/scan_shift_bad/scan_shift.log; echo "make: the shift failed on the broken chain, as it must"; fi

@@ -1,0 +1,155 @@
+# Shared stage setup
+
+set design $::env(DESIGN)
+set build_dir $::env(BUILD_DIR)
+set stdcell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_cell RM_IHPSG13_1P_64x64_c2_bm_bist
+set platform_lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set_thread_count $::env(THREADS)
+
+# Read layers and cells
+# The platform's technology LEF is the one that sign-off reads. The kit's copy names a
+# TopVia1 array rule that the platform's lacks, and a DEF whose grid uses it cannot be read
+# there.
+proc read_physical {} {
+    read_lef $::platform_lef_dir/sg13g2_tech.lef
+    read_lef $::platform_lef_dir/sg13g2_stdcell.lef
+    read_lef $::platform_lef_dir/$::sram_cell.lef
+}
+
+# Read both timing corners
+# The SRAM's fast view is characterized at -55 C, the nearest to the cells' -40 C.
+proc read_corners {} {
+    define_corners slow fast
+    read_liberty -corner slow $::stdcell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty -corner slow $::sram_dir/lib/${::sram_cell}_slow_1p08V_125C.lib
+    read_liberty -corner fast $::stdcell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    read_liberty -corner fast $::sram_dir/lib/${::sram_cell}_fast_1p32V_m55C.lib
+}
+
+# Load a saved stage
+proc load_stage {stage} {
+    read_physical
+    read_corners
+    read_db $::build_dir/$stage/$::design.odb
+    puts "flow: loaded $stage"
+}
+
+# Save a stage
+proc save_stage {stage} {
+    file mkdir $::build_dir/$stage
+    write_db $::build_dir/$stage/$::design.odb
+    write_def $::build_dir/$stage/$::design.def
+    puts "flow: saved $stage"
+}
+
+# Read constraints, failing on names that match nothing
+proc read_constraints {file} {
+    utl::redirectStringBegin
+    set failed [catch {read_sdc $file} message]
+    set log [utl::redirectStringEnd]
+    puts -nonewline $log
+    if {$failed} {
+        error "constraints: $file stopped: $message"
+    }
+    set unmatched [regexp -all -line -inline {^.*not found.*$} $log]
+    if {[llength $unmatched]} {
+        error "constraints: [llength $unmatched] names in $file match nothing, first: [lindex $unmatched 0]"
+    }
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+# Fail on untimed endpoints and inputs
+proc check_constraints {} {
+    utl::redirectStringBegin
+    check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops
+    set log [utl::redirectStringEnd]
+    puts -nonewline $log
+    if {[string match "*Warning*" $log]} {
+        error "constraints: check_setup found gaps"
+    }
+    puts "flow: constraints complete"
+}
+
+# Report slow corner slack by path group
+proc report_group_slack {} {
+    foreach group [sta::path_group_names] {
+        if {$group eq "unconstrained"} {
+            continue
+        }
+        set worst [find_timing_paths -path_group [list $group] -path_delay max -corner slow -group_path_count 1]
+        if {![llength $worst]} {
+            continue
+        }
+        set total 0.0
+        set failing [find_timing_paths -path_group [list $group] -path_delay max -corner slow \
+            -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+        foreach path $failing {
+            set total [expr {$total + [get_property $path slack]}]
+        }
+        puts [format "timing: %-14s WNS %8.3f ns  TNS %10.3f ns  failing endpoints %d" \
+            $group [get_property [lindex $worst 0] slack] $total [llength $failing]]
+    }
+}
+
+# Check SRAM placement
+# Each bank must be fixed inside the core, on the manufacturing grid, unturned or mirrored
+# about the x axis only, and clear of the others.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            error "macros: $name is not fixed"
+        }
+        if {[$inst getOrient] ni {R0 MX}} {
+            error "macros: $name is turned to [$inst getOrient]"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+                || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macros: $name lies outside the core"
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} {
+            error "macros: $name is off the manufacturing grid"
+        }
+        foreach other $macros {
+            set near [$other getBBox]
+            if {$other ne $inst && [$box xMin] < [$near xMax] && [$near xMin] < [$box xMax]
+                    && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+                error "macros: $name overlaps [$other getName]"
+            }
+        }
+    }
+    puts "macros: [llength $macros] macros legal"
+}
+
+# Check supply connections
+proc check_supplies {} {
+    global_connect
+    foreach net {VDD VSS} {
+        check_power_grid -net $net
+    }
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                puts "grid: [$inst getName]/[[$iterm getMTerm] getName] has no supply"
+                incr open
+            }
+        }
+    }
+    if {$open} {
+        error "grid: $open supply pins are unconnected"
+    }
+    puts "grid: every supply pin connected"
+}

@@ -1,0 +1,101 @@
+# Timing repair on the routed layout
+source $::env(FLOW_DIR)/common.tcl
+load_stage detail_route
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set block [ord::get_db_block]
+set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set_thread_count 8
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set report_dir $build_dir/eco
+file mkdir $report_dir
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Read a layout's parasitics into both corners
+# Capacitance is scaled by 1.12 for the slow corner and 0.88 for the fast one, the spread
+# of the kit's extraction corners around these nominal rules.
+proc read_extracted {name} {
+    extract_parasitics -ext_model_file $::rules
+    write_spef $::report_dir/$name.spef
+    set spef [open $::report_dir/$name.spef]
+    set nominal [read $spef]
+    close $spef
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF" scaled
+        set spef [open $::report_dir/${name}_$corner.spef w]
+        puts -nonewline $spef $scaled
+        close $spef
+        read_spef -corner $corner $::report_dir/${name}_$corner.spef
+    }
+}
+
+# Record each net's pins and places
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation] \
+                [[$iterm getInst] getOrient]
+        }]]
+    }
+    return $pins
+}
+
+# Time the routed layout
+define_process_corner -ext_model_index 0 X
+read_extracted routed
+report_group_slack
+report_worst_slack -min
+set before [net_pins]
+
+# Repair slew, setup and hold
+# Hold keeps the tree stage's margin for the SRAM write pins.
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.1
+global_connect
+
+# Legalize the new and resized cells
+detailed_placement
+check_placement -verbose
+
+# Reroute the changed nets
+# A net whose pins changed or moved loses its wires, and global routing then gives it new
+# guides for the detailed router.
+set after [net_pins]
+set changed 0
+dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+        continue
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+}
+global_route -end_incremental
+puts "flow: $changed nets changed by repair"
+set violations 0
+if {$changed} {
+    detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1
+    set violations [detailed_route_num_drvs]
+}
+puts "flow: $violations routing violations left"
+check_antennas -report_file $report_dir/antenna.rpt
+global_connect
+
+# Save before extraction
+save_stage eco
+
+# Time the repaired layout
+read_extracted repaired
+report_group_slack
+report_worst_slack -min
+if {$violations > 0} {
+    error "flow: routing after repair left $violations violations"
+}

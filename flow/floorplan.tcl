@@ -1,0 +1,185 @@
+# Floorplan and macro placement
+source $::env(FLOW_DIR)/common.tcl
+
+# Read netlist
+read_physical
+read_corners
+read_verilog $::env(NETLIST)
+link_design $design
+read_constraints $::env(SDC_FILE)
+check_constraints
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Sum cell and macro area
+# Flops count at the size of their scan twins, since every flop is swapped before placement.
+set cell_area 0.0
+set macro_area 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[regexp {^sg13g2_(dfrbpq?_\d)$} [$master getName] -> flop]} {
+        set twin [[ord::get_db] findMaster sg13g2_s$flop]
+        set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+        incr flop_count
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+
+# Derive the outline
+set utilization 0.52
+set aspect 1.6
+set site_width 0.48
+set row_height 3.78
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
+set core_height [expr {$row_height * round($core_width / $aspect / $row_height)}]
+puts [format "floorplan: cells %.0f um2 (%d flops as scan flops), macros %.0f um2" $cell_area $flop_count $macro_area]
+puts [format "floorplan: core %.0f um2 at %.0f%% utilization, %.2f x %.2f um at %.1f:1" \
+    $core_area [expr {100 * $utilization}] $core_width $core_height $aspect]
+
+# Make die and rows
+# The margin between die and core leaves room for the pins and their first wires.
+set margin_x [expr {24 * $site_width}]
+set margin_y [expr {3 * $row_height}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
+    -core_area [list $margin_x $margin_y [expr {$core_width + $margin_x}] [expr {$core_height + $margin_y}]]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# Make routing tracks
+# The cells' pins sit on 0.48 um columns and 0.42 um rows, so every layer up to Metal5
+# takes those pitches rather than the LEF's.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+# Collect SRAM banks north to south
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_cell} {
+        regexp {bank\D*(\d+)} [$inst getName] -> number
+        lappend banks [list $number $inst]
+    }
+}
+set banks [lmap entry [lsort -integer -index 0 $banks] { lindex $entry 1 }]
+if {[llength $banks] != 8} {
+    error "floorplan: expected 8 SRAM banks, found [llength $banks]"
+}
+
+# Size the SRAM column
+# A pair faces across its channel, the upper bank R0 with pins south and the lower MX with
+# pins north. Channel and gap are whole rows so that rows stay aligned with the macros.
+set master [[lindex $banks 0] getMaster]
+set macro_width [expr {[$master getWidth] / double($dbu)}]
+set macro_height [expr {[$master getHeight] / double($dbu)}]
+set channel [expr {26 * $row_height}]
+set pair_gap [expr {4 * $row_height}]
+set pair_height [expr {2 * $macro_height + $channel}]
+set column_height [expr {4 * $pair_height + 3 * $pair_gap}]
+if {$column_height > $core_height - 2 * $row_height} {
+    error [format "floorplan: SRAM column %.1f um does not fit the core height %.1f um" $column_height $core_height]
+}
+set column_left [expr {$core_left + $site_width * round(($core_width - $macro_width) / 2 / $site_width)}]
+set column_top [expr {$core_top - $row_height * round(($core_height - $column_height) / 2 / $row_height)}]
+puts [format "floorplan: SRAM column %.1f x %.1f um, channel %.2f um, pair gap %.2f um" \
+    $macro_width $column_height $channel $pair_gap]
+
+# Place SRAM pairs
+set pair_top $column_top
+for {set pair 0} {$pair < 4} {incr pair} {
+    set upper [lindex $banks [expr {2 * $pair}]]
+    set lower [lindex $banks [expr {2 * $pair + 1}]]
+    set upper_bottom [expr {$pair_top - $macro_height}]
+    set lower_bottom [expr {$pair_top - $pair_height}]
+    place_macro -macro_name [$upper getName] -location [list $column_left $upper_bottom] -orientation R0 -exact
+    place_macro -macro_name [$lower getName] -location [list $column_left $lower_bottom] -orientation MX -exact
+    $upper setPlacementStatus FIRM
+    $lower setPlacementStatus FIRM
+    set pair_top [expr {$lower_bottom - $pair_gap}]
+}
+
+# Cut rows under the macros
+cut_rows
+
+# Block pair gaps and macro ends
+# Keep cells out of the 15 um gaps, where they could reach no pin, and 10 um off the ends
+# and backs of the column. The channels stay open for the bank registers.
+proc block_area {name x1 y1 x2 y2} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    odb::dbBlockage_create [ord::get_db_block] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    puts [format "floorplan: blockage %-12s %.1f %.1f %.1f %.1f" $name $x1 $y1 $x2 $y2]
+}
+set halo 10.0
+set column_right [expr {$column_left + $macro_width}]
+set column_bottom [expr {$column_top - $column_height}]
+set pair_top $column_top
+for {set pair 0} {$pair < 4} {incr pair} {
+    set pair_bottom [expr {$pair_top - $pair_height}]
+    block_area west_end$pair [expr {$column_left - $halo}] $pair_bottom $column_left $pair_top
+    block_area east_end$pair $column_right $pair_bottom [expr {$column_right + $halo}] $pair_top
+    if {$pair < 3} {
+        block_area gap$pair [expr {$column_left - $halo}] [expr {$pair_bottom - $pair_gap}] \
+            [expr {$column_right + $halo}] $pair_bottom
+    }
+    set pair_top [expr {$pair_bottom - $pair_gap}]
+}
+block_area north_back [expr {$column_left - $halo}] $column_top [expr {$column_right + $halo}] [expr {$column_top + $halo}]
+block_area south_back [expr {$column_left - $halo}] [expr {$column_bottom - $halo}] [expr {$column_right + $halo}] $column_bottom
+
+# Fence lane groups by the west pins
+# Lane 0 is north. Each write side stays within 50 um of the west edge, and its core side
+# sits just east of it, so the Gray pointer bits reach their first synchronizers together.
+proc fence {name x1 y1 x2 y2 patterns} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach pattern $patterns {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr found
+            }
+        }
+        if {$found == 0} {
+            error "floorplan: fence $name holds no instance of $pattern"
+        }
+        incr count $found
+    }
+    puts [format "floorplan: fence %-8s %5d cells in %.1f %.1f %.1f %.1f" $name $count $x1 $y1 $x2 $y2]
+}
+set band [expr {$core_height / 4}]
+for {set lane 0} {$lane < 4} {incr lane} {
+    set band_top [expr {$core_top - $lane * $band}]
+    set band_bottom [expr {$band_top - $band}]
+    fence lane$lane $core_left $band_bottom [expr {$core_left + 50.0}] $band_top \
+        [list u_lane$lane.* u_lane${lane}_reset_sync.*]
+    fence ebuf$lane [expr {$core_left + 50.0}] $band_bottom [expr {$core_left + 150.0}] $band_top \
+        [list u_ebuf$lane.* u_lane${lane}_ready_sync.*]
+}
+
+# Fence the register file north-west
+fence regs [expr {$core_left + 150.0}] [expr {$core_top - 0.3 * $core_height}] \
+    [expr {$column_left - $halo}] $core_top u_regs.*
+
+# Check macro legality
+check_macros
+
+save_stage floorplan

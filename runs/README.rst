@@ -1,0 +1,51 @@
+Runs
+====
+
+One line for each run of the flow that decided something. Timing is the slow corner setup
+slack after detailed placement, with placement parasitics, scan flops, the 5% derates and
+the clock uncertainties. Hold, overflow and DRC count only once the tree and the routing
+exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `first_synthesis.rst <first_synthesis.rst>`_
+     - synthesis
+     - -1.02 (estimate)
+     - -181
+     - n/a
+     - n/a
+     - n/a
+     - 1,321,844
+   * - `first_placement.rst <first_placement.rst>`_
+     - detailed placement
+     - +0.361 (core_clk)
+     - 0
+     - not built
+     - n/a
+     - n/a
+     - 1,527,045
+   * - `grid_sizing.rst <grid_sizing.rst>`_
+     - power grid
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `cts_global_route.rst <cts_global_route.rst>`_
+     - global route
+     - +0.128
+     - 0.000
+     - +0.10
+     - 1,637 tracks on 1,405 edges
+     - n/a
+     - 2,213,859

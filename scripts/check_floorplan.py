@@ -1,0 +1,311 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of a placed layout"""
+
+import os
+import re
+import sys
+from collections import defaultdict
+
+FLOW = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow")
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+LEFS = [f"{KIT}/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+        f"{KIT}/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef"]
+SRAM = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+ALLOWED_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"}
+
+failures = []
+
+
+def check(condition, text):
+    print(("pass " if condition else "FAIL ") + text)
+    if not condition:
+        failures.append(text)
+
+
+def read_sizes():
+    sizes = {}
+    for path in LEFS:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif words[:1] == ["SIZE"] and name:
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path):
+    text = open(path).read()
+    layout = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "regions": {},
+              "groups": {}, "rows": [], "special_layers": set()}
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    layout["scale"] = scale
+    die = [float(v) / scale for v in re.search(r"DIEAREA\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", text).groups()]
+    layout["die"] = die
+    for match in re.finditer(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY (\d+) STEP (\S+) (\S+)", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (float(v) for v in match.groups())
+        layout["rows"].append((x / scale, y / scale, (x + count_x * max(step_x, 480)) / scale))
+
+    def section(name):
+        found = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+        return found.group(1) if found else ""
+
+    for entry in section("COMPONENTS").split(";"):
+        words = entry.split()
+        if len(words) < 3 or words[0] != "-":
+            continue
+        placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \) (\S+)", entry)
+        layout["components"][words[1]] = {
+            "master": words[2],
+            "status": placed.group(1) if placed else "UNPLACED",
+            "x": float(placed.group(2)) / scale if placed else None,
+            "y": float(placed.group(3)) / scale if placed else None,
+            "orient": placed.group(4) if placed else None}
+    for entry in section("PINS").split(";"):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        layer = re.search(r"\+ LAYER (\S+)", entry)
+        placed = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", entry)
+        use = re.search(r"\+ USE (\S+)", entry)
+        layout["pins"][words[1]] = {
+            "layer": layer.group(1) if layer else None,
+            "use": use.group(1) if use else "SIGNAL",
+            "x": float(placed.group(1)) / scale if placed else None,
+            "y": float(placed.group(2)) / scale if placed else None}
+    for match in re.finditer(r"- PLACEMENT[^;]*?RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", section("BLOCKAGES")):
+        layout["blockages"].append([float(v) / scale for v in match.groups()])
+    for entry in section("NETS").split(";"):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        layout["nets"][words[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
+    for match in re.finditer(r"^\s*- (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", section("REGIONS"), re.M):
+        layout["regions"][match.group(1)] = [float(v) / scale for v in match.groups()[1:]]
+    for entry in section("GROUPS").split(";"):
+        words = entry.split()
+        if len(words) >= 2 and words[0] == "-":
+            region = re.search(r"\+ REGION (\S+)", entry)
+            members = [w for w in words[2:] if not w.startswith("+") and w != (region.group(1) if region else "")
+                       and w != "REGION"]
+            layout["groups"][words[1]] = (region.group(1) if region else None, members)
+    for match in re.finditer(r"(?:ROUTED|NEW|FIXED)\s+(\S+)", section("SPECIALNETS")):
+        layout["special_layers"].add(match.group(1))
+    return layout
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: check_floorplan.py PLACED.def")
+    print(f"check: reading {sys.argv[1]}")
+    sizes = read_sizes()
+    layout = read_def(sys.argv[1])
+    components = layout["components"]
+    die_left, die_bottom, die_right, die_top = layout["die"]
+    core_left = min(row[0] for row in layout["rows"])
+    core_bottom = min(row[1] for row in layout["rows"])
+    core_right = max(row[2] for row in layout["rows"])
+    core_top = max(row[1] for row in layout["rows"]) + 3.78
+    core_width = core_right - core_left
+    core_height = core_top - core_bottom
+
+    # Check outline and utilization
+    aspect = core_width / core_height
+    check(abs(aspect - 1.6) < 0.02, f"core {core_width:.1f} x {core_height:.1f} um, aspect {aspect:.3f} (1.6 wanted)")
+    area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in components.values()
+               if c["master"] in sizes and not c["master"].startswith(("sg13g2_fill", "sg13g2_decap")))
+    utilization = area / (core_width * core_height)
+    check(0.47 <= utilization <= 0.65, f"utilization {100 * utilization:.1f}% (52% at the floorplan, 65% at most after repair)")
+    unplaced = [n for n, c in components.items() if c["status"] == "UNPLACED"]
+    check(not unplaced, f"{len(unplaced)} unplaced instances")
+
+    # Check SRAM column
+    banks = sorted(((c["y"], n, c) for n, c in components.items() if c["master"] == SRAM), reverse=True)
+    check(len(banks) == 8, f"{len(banks)} SRAM banks (8 wanted)")
+    width, height = sizes[SRAM]
+    for index, (y, name, bank) in enumerate(banks):
+        wanted = "N" if index % 2 == 0 else "FS"
+        check(bank["orient"] == wanted and bank["status"] in ("FIXED", "FIRM", "COVER"),
+              f"{unescape(name)} {bank['status']} {bank['orient']} ({'R0' if wanted == 'N' else 'MX'} fixed wanted)")
+        centre = bank["x"] + width / 2
+        check(abs(centre - (core_left + core_right) / 2) < 5.0, f"{unescape(name)} centred in the core")
+    for pair in range(len(banks) // 2):
+        upper, lower = banks[2 * pair][0], banks[2 * pair + 1][0]
+        channel = upper - (lower + height)
+        check(90.0 <= channel <= 110.0, f"pair {pair} channel {channel:.2f} um (about 100 wanted)")
+        if pair < 3:
+            gap = lower - (banks[2 * pair + 2][0] + height)
+            check(abs(gap - 15.0) < 0.5, f"pair {pair} back-to-back gap {gap:.2f} um (15 wanted)")
+            blocked = any(b[0] <= banks[0][2]["x"] and b[2] >= banks[0][2]["x"] + width
+                          and b[1] <= banks[2 * pair + 2][0] + height + 0.01 and b[3] >= lower - 0.01
+                          for b in layout["blockages"])
+            check(blocked, f"pair {pair} gap is a placement blockage")
+
+    # Check keep-outs
+    inside = []
+    for name, c in components.items():
+        if c["master"] == SRAM or c["master"] not in sizes or c["x"] is None:
+            continue
+        cell_width, cell_height = sizes[c["master"]]
+        for left, bottom, right, top in layout["blockages"]:
+            if c["x"] < right - 0.001 and c["x"] + cell_width > left + 0.001 and c["y"] < top - 0.001 and c["y"] + cell_height > bottom + 0.001:
+                inside.append(name)
+                break
+    check(not inside, f"{len(inside)} cells inside placement blockages")
+
+    # Check lane fences
+    for lane in range(4):
+        region = layout["regions"].get(f"lane{lane}")
+        check(region is not None and region[2] - core_left <= 50.01,
+              f"lane {lane} write side fenced within 50 um of the west edge")
+        members = [n for n in components if unescape(n).startswith((f"u_lane{lane}.", f"u_lane{lane}_reset_sync."))]
+        far = [n for n in members if components[n]["x"] + sizes[components[n]["master"]][0] - core_left > 50.01]
+        check(members and not far, f"lane {lane}: {len(members)} write side cells, {len(far)} beyond 50 um")
+        ordered = region is not None and region[1] >= core_top - (lane + 1) * core_height / 4 - 1
+        check(ordered, f"lane {lane} fence in band {lane} from the north")
+
+    # Check pin sides
+    pins = layout["pins"]
+    strip_right = banks[0][2]["x"] if banks else core_right
+
+    def side(pin):
+        p = pins[pin]
+        distances = {"west": p["x"] - die_left, "east": die_right - p["x"],
+                     "south": p["y"] - die_bottom, "north": die_top - p["y"]}
+        return min(distances, key=distances.get)
+
+    wrong = []
+    for pin, p in pins.items():
+        if p["use"] in ("POWER", "GROUND"):
+            continue
+        name = unescape(pin)
+        if p["x"] is None:
+            wrong.append(f"{name} unplaced")
+            continue
+        if p["layer"] not in ALLOWED_LAYERS:
+            wrong.append(f"{name} on {p['layer']}")
+        if re.match(r"lane\d_|core_clk|axi_clk|rst_n$|sync$", name):
+            wanted = "west"
+        elif name.startswith("s_axi_"):
+            wanted = "north"
+        elif name.startswith("out_"):
+            wanted = "east"
+        else:
+            wanted = "south"
+        if side(pin) != wanted:
+            wrong.append(f"{name} on the {side(pin)} edge, not {wanted}")
+        if wanted in ("north", "south") and not core_left <= p["x"] <= strip_right:
+            wrong.append(f"{name} outside the west strip")
+    for lane in range(4):
+        group = sorted(pins[n]["y"] for n in pins if unescape(n).startswith(f"lane{lane}_"))
+        clock = pins.get(f"lane{lane}_clk", {}).get("y")
+        band_top = core_top - lane * core_height / 4
+        if group and clock is not None:
+            if abs(group.index(clock) - (len(group) - 1) / 2) > 1:
+                wrong.append(f"lane{lane}_clk not in the middle of its pins")
+            if not band_top - core_height / 4 <= group[0] and group[-1] <= band_top:
+                wrong.append(f"lane {lane} pins outside band {lane}")
+    check(not wrong, "pin sides" + ("".join(f"\n    {w}" for w in wrong[:20])))
+
+    # Check routing layers
+    check(layout["special_layers"] <= ALLOWED_LAYERS | {"Via1", "Via2", "Via3", "Via4", "TopVia1"}
+          or all(not l.startswith("TopMetal2") and l != "TopVia2" for l in layout["special_layers"]),
+          f"supply wiring on {sorted(l for l in layout['special_layers'] if 'Metal' in l)}, none on TopMetal2")
+    settings = open(os.path.join(FLOW, "floorplan.tcl")).read()
+    layers = re.search(r"set_routing_layers -signal (\S+)-(\S+) -clock (\S+)-(\S+)", settings)
+    check(layers is not None and layers.group(2) == "TopMetal1" and layers.group(4) == "TopMetal1",
+          "signal and clock routing up to TopMetal1 in the floorplan settings")
+    grid = open(os.path.join(FLOW, "power_grid.tcl")).read()
+    check("TopMetal2" not in grid and "-pins TopMetal1" in grid, "grid pins on TopMetal1 and no TopMetal2 in the grid settings")
+
+    # Check scan chains
+    pin_net = {}
+    loads = defaultdict(list)
+    for net, terms in layout["nets"].items():
+        for inst, pin in terms:
+            pin_net[(inst, pin)] = net
+            loads[net].append((inst, pin))
+    drivers = {}
+    for net, terms in layout["nets"].items():
+        for inst, pin in terms:
+            if pin in ("X", "Y", "Q") or inst == "PIN":
+                drivers.setdefault(net, (inst, pin))
+
+    def source(net):
+        inverted = False
+        for _ in range(32):
+            inst, pin = drivers.get(net, (None, None))
+            if inst == "PIN" or inst is None:
+                return None if inverted else pin
+            master = components.get(inst, {}).get("master", "")
+            if master.startswith("sg13g2_inv_"):
+                inverted = not inverted
+            elif not master.startswith("sg13g2_buf_"):
+                return inst
+            net = pin_net.get((inst, "A"))
+        return None
+
+    flops = [n for n, c in components.items() if re.match(r"sg13g2_s?dfrbp", c["master"])]
+    plain = [n for n in flops if not components[n]["master"].startswith("sg13g2_sdf")]
+    check(not plain, f"{len(flops)} flops, {len(plain)} without scan")
+    seen = set()
+    lengths = []
+    for chain in range(8):
+        net = pin_net.get(("PIN", f"scan_in[{chain}]"))
+        order = []
+        latches = 0
+        tail_gate = None
+        while net is not None and len(order) < 100000:
+            next_net = None
+            pending = [net]
+            visited = set()
+            while pending and next_net is None:
+                current = pending.pop()
+                visited.add(current)
+                for inst, pin in loads[current]:
+                    master = components.get(inst, {}).get("master", "")
+                    if pin == "SCD":
+                        order.append(inst)
+                        next_net = pin_net.get((inst, "Q"))
+                    elif master.startswith("sg13g2_dllrq") and pin == "D":
+                        latches += 1
+                        next_net = pin_net.get((inst, "Q"))
+                    elif master.startswith("sg13g2_and2") and pin == "B":
+                        tail_gate = inst
+                    elif re.match(r"sg13g2_(buf|inv)_", master) and pin == "A":
+                        out = pin_net.get((inst, "X")) or pin_net.get((inst, "Y"))
+                        if out and out not in visited:
+                            pending.append(out)
+            if next_net is None:
+                break
+            net = next_net
+        seen.update(order)
+        lengths.append(len(order))
+        out_net = pin_net.get((tail_gate, "X")) if tail_gate else None
+        gated = out_net is not None and ("PIN", f"scan_out[{chain}]") in loads[out_net] \
+            and source(pin_net.get((tail_gate, "A"))) == "test_mode"
+        head = unescape(order[0]) if order else ""
+        wanted_head = {0: "u_lane0", 1: "u_lane1", 2: "u_lane2", 3: "u_lane3", 4: "u_"}.get(chain)
+        text = f"chain {chain}: {len(order)} flops, {latches} lockup latches, head {head}"
+        ok = bool(order) and gated and not unescape(order[-1]).endswith("u_stage1")
+        if chain < 4:
+            ok = ok and head.startswith(wanted_head) and latches == 1
+        if chain == 4:
+            ok = ok and latches == 1
+        check(ok, text + ("" if gated else ", scan_out not gated by test_mode"))
+    check(len(seen) == len(flops), f"{len(seen)} of {len(flops)} flops on a chain")
+    if lengths and max(lengths):
+        spread = (max(lengths) - min(lengths)) / max(lengths)
+        check(spread <= 0.10, f"chains {min(lengths)} to {max(lengths)} flops, spread {100 * spread:.1f}% (10% at most)")
+
+    print(f"check: {len(failures)} failed")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
