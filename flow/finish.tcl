@@ -21,15 +21,6 @@ set antenna_faults [check_antennas -report_file $report_dir/antenna.rpt]
 check_supplies
 puts "flow: $routing_faults wiring faults, $antenna_faults antenna faults"
 
-# Rename nets that share a cell's name
-# A netlist in which a net and a cell have one name is not legal Verilog.
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        puts "flow: net [$net getName] renamed [$net getName]_net"
-        $net rename [$net getName]_net
-    }
-}
-
 # Write layout and netlists
 # The DEF is what sign-off reads. Extraction below drops the router's patches, so the
 # layout is written first.

@@ -132,7 +132,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     if {[llength $head_flops] && [llength $tail_flops]} {
         set lockup [odb::dbInst_create $block $lockup_master scan_lockup_$chain]
-        set high [odb::dbInst_create $block $high_master scan_lockup_high_$chain]
+        set high [odb::dbInst_create $block $high_master scan_lockup_tie_$chain]
         set high_net [odb::dbNet_create $block scan_lockup_high_$chain]
         [$high findITerm L_HI] connect $high_net
         [$lockup findITerm RESET_B] connect $high_net
