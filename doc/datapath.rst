@@ -21,8 +21,11 @@ package ``ddc_pkg`` (``rtl/ddc_pkg.sv``) by ``model/gen_pkg.py``.
    HB3            7       9.125 MS/s    24         15     4
    HB4            11      4.5625 MS/s   24         17     1
    HB5            23      2.28125 MS/s  24         17     1
-   Final filter   24      2.28125 MS/s  24         17     1
+   Final filter   16      2.28125 MS/s  24         17     1
    =============  ======  ============  =========  =====  ===========
+
+The final filter has FINAL_TAPS taps, 16 in this build. Any even length
+from 16 to 32 is accepted.
 
 Arithmetic rules
 ----------------
@@ -157,9 +160,13 @@ it works per output k and per lane as follows, with every spur reference
 shared by the lanes.
 
 #. The reference angle of spur s is spur_phase[s] - nco_phase, where
-   spur_phase[s] steps by SPUR_FREQ[s] every output sample and free-runs from
-   the core reset, and nco_phase is the NCO phase at the output instant. The
-   reference is cos + j sin from NCO_TABLE at bits [31:22] of that angle.
+   nco_phase is the NCO phase at the output instant. spur_phase[s] is the
+   upper 32 bits of a 38-bit accumulator that adds SPUR_FREQ[s] every core
+   cycle from the core reset, so it advances by SPUR_FREQ[s] every 64 core
+   cycles, and it is taken in the core cycle of the output instant. A frame
+   grid that a realignment moves by any number of core cycles therefore
+   still samples the reference at the true output instant. The reference is
+   cos + j sin from NCO_TABLE at bits [31:22] of that angle.
 #. The estimate is the sum over the enabled spurs of w[s] times the
    reference, rounded by LMS_ESTIMATE_SHIFT = 25. The weights are complex,
    LMS_W_W = 32 bits with LMS_W_FRACTION = 8 fraction bits.
@@ -217,7 +224,7 @@ widths. The NCO product is scaled by 131071/131072, so its gain is slightly
 under 4. HB4, HB5 and the final filter keep unity gain. Out-of-band signals
 near full scale can still saturate a stage, which is why every stage
 saturates rather than wraps. The model's full-scale tones at 0, 100, -400 and
-790 kHz saturate no stage and peak 6.0 dB below the output range.
+790 kHz saturate no stage and peak 5.8 dB below the output range at 16 taps.
 
 Coefficients
 ------------
@@ -234,7 +241,7 @@ taps with the largest rounding residue by one step, so that the coefficients
 of every filter sum to exactly 131072. The DC gain of each filter is
 therefore exactly 1.
 
-.. table:: Measured filter figures at FINAL_TAPS = 24
+.. table:: Measured filter figures at FINAL_TAPS = 16
 
    ======================  =================================  ========
    Filter                  Figure                             Value
@@ -244,11 +251,11 @@ therefore exactly 1.
    HB3                     rejection of the folding band      74.6 dB
    HB4                     rejection of the folding band      74.3 dB
    HB5                     rejection of the folding band      62.8 dB
-   Final filter            ripple to 0.35 fs, peak to peak    0.079 dB
-   Final filter            rejection from 0.45 fs             46.9 dB
-   Final filter            -3 dB point                        883 kHz
-   Whole chain             ripple within 798 kHz              0.092 dB
-   Whole chain             worst alias onto the passband      63.6 dB
+   Final filter            ripple to 0.35 fs, peak to peak    0.52 dB
+   Final filter            rejection from 0.45 fs             30.4 dB
+   Final filter            -3 dB point                        872 kHz
+   Whole chain             ripple within 798 kHz              0.54 dB
+   Whole chain             worst alias onto the passband      63.2 dB
    ======================  =================================  ========
 
 .. table:: Final filter length
@@ -288,20 +295,21 @@ One output reaches back over every filter's span, counted in ADC samples:
    HB3            7     4             24
    HB4            11    8             80
    HB5            23    16            352
-   Final filter   24    32            736
-   Total                              1222
+   Final filter   16    32            480
+   Total                              966
    =============  ====  ============  ===================
 
-Frame k thus depends on samples 32 k - 1222 to 32 k. It still reaches
-before the restart while 32 k < 1222, which holds for k = 0 to 38, so
-SETTLE_FRAMES = 39 at 24 taps. These frames carry the settling flag, and the
+Frame k thus depends on samples 32 k - 966 to 32 k. It still reaches
+before the restart while 32 k < 966, which holds for k = 0 to 30, so
+SETTLE_FRAMES = 31 at 16 taps. These frames carry the settling flag, and the
 canceller holds its weights while it sees them. In general SETTLE_FRAMES is
 ceil(span / 32) with span = 966 + 32 (FINAL_TAPS - 16).
 
 The group delay of the whole chain is the sum of each filter's half span,
-611 ADC samples or 8.37 us at 24 taps and 739 samples or 10.12 us at 32
-taps. An impulse at sample 32 k - 611 therefore peaks in frame k. The
-impulse case puts it at sample 829, and the peak lands in frame 45.
+483 ADC samples or 6.62 us at 16 taps, 611 samples or 8.37 us at 24 taps
+and 739 samples or 10.12 us at 32 taps. An impulse at sample 32 k - 483
+therefore peaks in frame k at 16 taps. The impulse case puts it at sample
+957, and the peak lands in frame 45.
 
 Running the model
 -----------------
@@ -323,6 +331,7 @@ Running the model
                              arithmetic throughout
    ========================  ==================================================
 
-The file formats of the vectors are described in ``tests/cases/README.rst``.
+The file formats of the vectors are described in the README of the test
+cases.
 When you change FINAL_TAPS, run ``gen_pkg.py`` and ``gen_cases.py`` with the
 same ``--final-taps`` value, so that the package and the vectors agree.

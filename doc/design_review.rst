@@ -5,14 +5,16 @@ Before design work, reviewers who had no part in the specification worked
 concrete cases through it, recomputed its budgets and reported the faults
 that they could show. R1 to R12 are the findings of the first review, and S1
 to S5 come from a second review of the alignment, restart and reset rules.
-Every fix is part of the :doc:`specification` and the :doc:`interface`. The
-covering runs are the testbench runs and the reference model's checks named
-below. No run has been made yet, so each status says that the fix is in the
-specification and that its run is pending.
+A1 is a change of the architecture made after the first synthesis, and it
+has not yet had the same review. Every fix is part of the
+:doc:`specification` and the :doc:`interface`. The covering runs are the
+testbench runs, the reference model's checks and the unit tests named below.
+A run marked as not yet passing has been run and is being corrected. Layout
+checks wait for the first full sign-off run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 7 27 18 10
+   :widths: 5 30 7 24 16 18
 
    * - Case
      - Failing case
@@ -27,8 +29,9 @@ specification and that its run is pending.
      - major
      - The bank is the index plus twice the lane, modulo 8. An 8-word write
        queue, and a conflict check of the whole schedule.
-     - ``model/array_schedule.py`` at 16, 24 and 32 taps, ``workload``
-     - Fixed, run pending
+     - The model's schedule check at 16, 24 and 32 taps, ``workload``
+     - Fixed. The schedule check passes at all three lengths and fails
+       on a bad schedule, and ``workload`` passes.
    * - R2
      - 127.73 MHz lies in the fourth Nyquist zone, so mixing with
        e^{-j pi n/2}, as for the first zone, takes the wrong image. An offset of
@@ -37,7 +40,7 @@ specification and that its run is pending.
      - Mix with e^{+j pi n/2}, so only the Q signs change. The frequency
        convention is stated in the interface.
      - ``offset``
-     - Fixed, run pending
+     - Fixed in the design. ``offset`` run, not yet passing.
    * - R3
      - A second sync N samples after the first, with N mod 4 = 1, leaves HB1
        pairing other samples. The latency moves by 2 cycles and the output
@@ -45,7 +48,7 @@ specification and that its run is pending.
      - major
      - Every decimation phase and valid flag restarts at the release.
      - ``resync``
-     - Fixed, run pending
+     - Fixed. ``resync`` passes.
    * - R4
      - An 8-entry buffer with a registered full flag needs about 9 core
        cycles for the read pointer's round trip. At the worst phase a sample
@@ -54,7 +57,8 @@ specification and that its run is pending.
      - Writes are never blocked. Overflow is detected in the core and is
        sticky. The write side has 4 entries.
      - ``resets``, ``raw``, ``lanes``
-     - Fixed, run pending
+     - Fixed in the design. ``resets`` passes. ``raw`` and ``lanes``
+       run, not yet passing.
    * - R5
      - With lane 2's clock at 13.6 ns of phase, the core takes a sync at
        14.7 ns while lane 2 is held in reset until 41.0 ns. Its framed sample
@@ -64,7 +68,8 @@ specification and that its run is pending.
        accepted only when every lane is ready. Per-lane aligned and sticky
        bits.
      - ``resets``, ``raw``, ``lanes``
-     - Fixed, run pending
+     - Fixed in the design. ``resets`` passes. ``raw`` and ``lanes``
+       run, not yet passing.
    * - R6
      - A re-sync 1,000 output samples after convergence turns a restarted
        spur reference by about 182 degrees, doubling the spur. An off-grid
@@ -75,7 +80,8 @@ specification and that its run is pending.
        the NCO phase. Syncs are ignored while aligning, an agreeing sync
        changes nothing, and a frame in progress finishes.
      - ``lms``, ``resync``
-     - Fixed, run pending
+     - Fixed in the design. ``resync`` passes. ``lms`` run, not yet
+       passing.
    * - R7
      - A commit during the core reset got OKAY and was lost. An AXI reset
        alone cleared unshadowed lane soft resets. An AXI reset just before a
@@ -85,30 +91,34 @@ specification and that its run is pending.
        reset values. The soft resets are shadowed, and the AXI reset is
        synchronous.
      - ``resets_alone``, ``axi``
-     - Fixed, run pending
+     - Fixed in the design. ``axi`` passes. ``resets_alone`` run, not
+       yet passing.
    * - R8
      - A soft reset driven from a register onto reset pins clears lane flops
        on chains 0 to 3 whenever a 1 shifts through.
      - minor
      - Soft resets are synchronous clears.
      - Scan shift simulation of every chain
-     - Fixed, run pending
+     - Fixed in the design. Pending the first full sign-off run.
    * - R9
      - A 28 by 18 multiply-accumulate is about 1,900 cells without a
        full-adder cell, so six units made the design about 49,500 cells.
      - major
      - Pre-adders halve the products, the array holds ceil(FINAL_TAPS / 8)
-       units, and FINAL_TAPS is chosen after the first synthesis.
-     - Cell count of the first synthesis in ``runs/``
-     - Fixed, run pending
+       units, and FINAL_TAPS is chosen after the first synthesis. It is 16,
+       the shortest accepted length, so the array holds 2 units.
+     - Cell count of the first synthesis, in the run record "First synthesis
+       and outline"
+     - Measured. 97,712 cells at 24 taps, 54,451 at 16 taps with A1.
+       The planned size is corrected.
    * - R10
      - At 16 taps with 4 units, HB3 to HB5 need 44 of 48 cycles, 64 with the
        centre taps on the multipliers, and 60 with HB3 at 11 taps.
      - major
      - Centre taps by shift-add, and the 48-cycle rule on the halfband lengths
        and FINAL_TAPS.
-     - ``model/array_schedule.py`` at 16, 24 and 32 taps
-     - Fixed, run pending
+     - The model's schedule check at 16, 24 and 32 taps
+     - Fixed. The schedule check passes at all three lengths.
    * - R11
      - About 155 sinks behind the test select need two buffer levels, 0.85 ns
        with the port's driver and the derate, over the 0.8 ns limit.
@@ -117,7 +127,7 @@ specification and that its run is pending.
        buffer level, and the alignment storage is in the core.
      - Insertion and skew report after the clock tree, lane pin hold at the
        fast corner in sign-off
-     - Fixed, run pending
+     - Fixed in the design. Pending the first full sign-off run.
    * - R12
      - SRAM DIN holds 1.01 ns at the slow corner against 0.37 ns from a
        register under the pin. All 512 DIN pins miss hold by 0.69 ns, and by
@@ -126,7 +136,7 @@ specification and that its run is pending.
      - The early SRAM clock branch, and about 600 hold cells budgeted in the
        channels.
      - Hold at both corners in sign-off, channel area after placement
-     - Fixed, run pending
+     - Fixed in the design. Pending the first full sign-off run.
    * - S1
      - Lane 2's clock misses an edge while its storage holds spare samples.
        The lane is one sample late with no underflow, and every agreeing sync
@@ -136,7 +146,8 @@ specification and that its run is pending.
        underflow, stopped clock or soft reset clears the aligned bit, and the
        next sync realigns all lanes.
      - ``lanes``, ``resync``
-     - Fixed, run pending
+     - Fixed in the design. ``resync`` passes. ``lanes`` run, not yet
+       passing.
    * - S2
      - After a realignment the SRAM lines still hold old samples, so about 38
        frames mix old and new data unflagged and the LMS adapts on them.
@@ -145,7 +156,8 @@ specification and that its run is pending.
      - Samples before a release read as zero. The first SETTLE_FRAMES frames
        carry the settling bit, and the LMS holds its weights during them.
      - ``resync``, ``lms``, with random SRAM contents at the start
-     - Fixed, run pending
+     - Fixed in the design. ``resync`` passes. ``lms`` run, not yet
+       passing.
    * - S3
      - ``rst_n`` falling just before an ``axi_clk`` edge clears core flops at
        an arbitrary time, so AXI registers can see the core both running and
@@ -155,7 +167,8 @@ specification and that its run is pending.
        the cleared flops to the AXI registers and the output are timed.
      - ``resets_alone``, the four-state simulation after reset, recovery and
        removal in sign-off
-     - Fixed, run pending
+     - Fixed in the design. ``resets_alone`` run, not yet passing. The
+       rest is pending the first full sign-off run.
    * - S4
      - After 60 s of drift, a commit of an unrelated field either drops the
        drift or, in another reading, adds it to a later commit of the
@@ -164,7 +177,7 @@ specification and that its run is pending.
      - Only a commit that changes NCO_FREQ or NCO_DRIFT reloads the frequency,
        with continuous phase. Any other commit leaves the NCO alone.
      - ``nco``
-     - Fixed, run pending
+     - Fixed. ``nco`` passes.
    * - S5
      - A one-cycle core event that falls between two ``axi_clk`` edges is
        never seen by a sticky bit in the AXI domain.
@@ -172,7 +185,20 @@ specification and that its run is pending.
      - The sticky bits are held in the core domain, and an event wins over a
        simultaneous clear.
      - ``axi``, with events at both phases of ``axi_clk``
-     - Fixed, run pending
+     - Fixed. ``axi`` passes.
+   * - A1
+     - Four copies of the demodulator with HB1 and of HB2 took about 35,000
+       cells at the first synthesis, against the plan's 11,000, and the
+       design counted 97,712 cells against about 42,600. Most of it was wide
+       pipeline registers and constant multipliers busy one cycle in four or
+       eight.
+     - major
+     - One shared demodulator (``u_demod``) and one shared HB2 (``u_hbf``)
+       filter the four lanes in turn from per-lane delay-line rings, one
+       real output per core cycle, in 5,767 cells.
+     - Bit-exact unit tests of both shared units against the model across
+       restarts at odd and even sample counts, ``workload``
+     - Unit tests and ``workload`` pass. Review pending.
 
 The review also recomputed the following and found them sound: the rates
 through the chain, the storage (352 of 512 words at 32 taps), the framer's 13
@@ -180,4 +206,5 @@ words, the LMS's 96 of 128 multiplies per frame, the group delays, the SRAM
 pin sides for R0 and MX, the single-cycle AXI paths, the area, the pin counts
 per edge, the core tree's insertion, lane pin hold, IR drop, synchronizer
 resolution time, scan lockup, ``scan_out`` gating and the SRAM enables in
-shift.
+shift. The first synthesis later showed the area to be short, as R9 and A1
+record.

@@ -167,4 +167,5 @@ The Makefile builds the hand-off views from the routed database:
    * - SDC
      - The block's constraints, one file for ``func`` and one for ``shift``.
 
-The tools that run each step are listed in ``tools/README.rst``.
+The tools that run each step, and their versions, are listed in the README
+of the ``tools`` folder.

@@ -315,8 +315,8 @@ LMS canceller and its weights are never restarted by a sync.
 Output frames
 -------------
 
-While the lanes run and ``CTRL.out_enable`` is 1, the port sends one frame
-every 64 core cycles. A frame is 13 words in 13 consecutive cycles with
+While the lanes run, ``CTRL.out_enable`` is 1 and ``CTRL.raw_enable`` is 0,
+the port sends one frame every 64 core cycles. A frame is 13 words in 13 consecutive cycles with
 ``out_valid`` high, and ``out_frame`` is high on the first word only. The
 other 51 cycles are idle. The frame grid is fixed relative to the release.
 
@@ -363,9 +363,11 @@ All four lanes in a frame are the same output instant.
      - Always 1010.
    * - [11]
      - realigned
-     - 1 in the first frame of the data path after a restart. A restart
-       happens at every release, including the first one after the core
-       reset. If that frame is not sent, the flag is not repeated.
+     - 1 in the first frame started after a restart. A restart happens at
+       every release, including the first one after the core reset. A frame
+       already in progress at the restart finishes without the flag. If a
+       flagged frame is not sent, every later frame carries the flag until
+       one is sent.
    * - [10]
      - settling
      - 1 in the first SETTLE_FRAMES frames after a restart, whose impulse
@@ -381,9 +383,9 @@ All four lanes in a frame are the same output instant.
      - 0.
    * - [7:0]
      - sequence
-     - Counts every frame of the data path modulo 256, whether it is sent or
-       not, so a gap shows frames that were not sent. It is 0 in the first
-       frame after the core reset and is not restarted by a sync.
+     - Counts the frames sent since the core reset, modulo 256. It is 0 in
+       the first frame sent after the core reset and is not restarted by a
+       sync, so consecutive frames on the port always differ by 1.
 
 The output frequency follows one convention for every lane. An input tone at
 frequency f at the ADC appears at the output at f - 127.75 MHz - f_NCO, where
@@ -416,9 +418,15 @@ deskewed sample. A lane that is not aligned sends zero samples.
    * - ``out_frame``
      - The sample's frame bit.
 
-A change of ``CTRL.out_enable``, ``CTRL.raw_enable`` or ``CTRL.raw_lane``
-takes effect at a frame boundary of the 64-cycle grid, and a frame in progress
-is always finished.
+Raw capture takes effect at once. The new ``CTRL.raw_enable`` and
+``CTRL.raw_lane`` apply to every sample loaded into the deskew output
+register from the core edge after the shadows load, so raw capture shows the
+first sample released after a sync. The frame mode, which is
+``CTRL.out_enable`` at 1 and ``CTRL.raw_enable`` at 0, is taken at each frame
+start of the 64-cycle grid, and a frame in progress always finishes. A raw
+word that falls while a frame is being sent is not sent. With
+``CTRL.out_enable`` at 0 no raw word is sent, and no frame is sent after the
+next frame start.
 
 AXI4-Lite transfers
 -------------------
@@ -470,8 +478,8 @@ The behaviour of each register in the data path is described in
    * - 0x004
      - BUILD
      - RO
-     - 0x0100_1804
-     - [31:16] version 0x0100, [15:8] final filter taps (24 in this build),
+     - 0x0100_1004
+     - [31:16] version 0x0100, [15:8] final filter taps (16 in this build),
        [7:0] number of lanes (4).
    * - 0x008
      - CTRL
@@ -508,8 +516,8 @@ The behaviour of each register in the data path is described in
      - SPUR_FREQ0
      - RW, staged
      - 0x0000_0000
-     - Phase increment of spur reference 0 per 2.28125 MS/s output sample.
-       2^32 is one turn.
+     - Phase increment of spur reference 0 per 2.28125 MS/s output sample,
+       applied as a 64th of it every core cycle. 2^32 is one turn.
    * - 0x034
      - SPUR_FREQ1
      - RW, staged
@@ -649,8 +657,9 @@ handshake edge, so they contain every write completed before it and none
 after it. The load happens at the next ``core_clk`` edge, and it clears
 STATUS.reset_config. Its effects on the data path are as follows:
 
-* ``out_enable``, ``raw_enable`` and ``raw_lane`` take effect at the next
-  frame boundary.
+* ``raw_enable`` and ``raw_lane`` take effect at once for raw capture, and
+  the frame mode at the next frame start, as described under
+  `Raw capture`_.
 * ``lane_reset`` takes effect at the load.
 * If NCO_FREQ or NCO_DRIFT differs from its shadow, the NCO's frequency
   accumulator is loaded with the new NCO_FREQ at the next 18.25 MS/s sample,
@@ -856,5 +865,10 @@ Requests that meet
      - Not seen, nothing recorded.
    * - A release or a change of output mode in mid frame.
      - The frame in progress is finished.
+   * - A raw word while a frame is being sent.
+     - The frame wins, and the raw word is not sent.
+   * - A restart while a frame is being sent.
+     - The frame finishes without the realigned flag, which goes to the
+       next frame started.
    * - The core reset in mid frame.
      - The frame is cut and the port is idle at once.

@@ -1,8 +1,6 @@
 Specification
 =============
 
-.. |release_count| replace:: RELEASE_COUNT
-
 Chubut-DDC is the digital core of a coil-side MRI receiver. Four ADCs
 undersample the coil signals at 73.0 MS/s with 14 bits, so the 3 T Larmor
 frequency of about 127.73 MHz falls near a quarter of the sample rate in the
@@ -21,15 +19,16 @@ The ports, registers and the outcome of every access are specified in the
 :doc:`registers` document. Integration with the chip is covered in the
 :doc:`integration` notes.
 
-No layout run has been made yet. Every figure below that is not a limit of
-the specification is an estimate, derived from the planned cell counts and
-from the kit's Liberty and LEF files.
+The design has been synthesized, placed and globally routed. It has not yet
+been detail routed or signed off. The tree, SRAM and power figures below
+were derived before layout from the kit's Liberty and LEF files and are
+estimates. The measured figures are kept in the run records.
 
 Level
 -----
 
-The design is one block, ``chubut_ddc``, implemented flat. At about 32,000
-placed cells it lays out in minutes, and a hardened partition would add
+The design is one block, ``chubut_ddc``, implemented flat. At about 62,000
+placed instances it is placed in about a minute, and a hardened partition would add
 abstract views, partition budgets and antenna hazards at its edge without
 shortening a run. The sign-off configuration is ``signoff/chubut_ddc.toml``,
 which includes the locked ``signoff/chubut_ddc.limits.toml``. The whole
@@ -197,13 +196,15 @@ sample every 2 core cycles, and every stage below halves the rate.
      - Eight samples of alignment storage per lane. Releases all lanes in one
        core cycle.
    * - ``polyphase_demod``
-     - 4
-     - 73.0 real to 36.5 complex
-     - Quarter-rate demodulator with HB1 (11 taps).
+     - 1
+     - 4 x 73.0 real to 4 x 36.5 complex
+     - Quarter-rate demodulator with HB1 (11 taps). Filters the four lanes in
+       turn from per-lane delay-line rings.
    * - ``halfband_front``
-     - 4
-     - 36.5 to 18.25
-     - HB2 (11 taps).
+     - 1
+     - 4 x 36.5 to 4 x 18.25
+     - HB2 (11 taps). Filters the four lanes in turn, one real output per
+       core cycle.
    * - ``nco_mixer``
      - 1
      - 4 x 18.25
@@ -246,9 +247,10 @@ release. Wrappers hold every technology cell that the RTL names:
 Memories and the array
 ----------------------
 
-``FINAL_TAPS`` sets the array's size. It is 24 as planned, and any even length
-from 16 to 32 is accepted with the throughput unchanged. The array holds
-ceil(``FINAL_TAPS`` / 8) complex units, so 24 taps give 3. Each unit has two
+``FINAL_TAPS`` sets the array's size. It is 16, and any even length from 16
+to 32 is accepted with the throughput unchanged. The array holds
+ceil(``FINAL_TAPS`` / 8) complex units, so 16 taps give 2. The length was set
+after the first synthesis, as described under `Area`_. Each unit has two
 real multipliers of a sample component of at most 28 bits by an 18-bit
 coefficient, with pre-adders for the symmetric tap pairs and accumulators.
 Halfband centre taps are added by shift-add beside the multipliers.
@@ -292,22 +294,31 @@ every reset, because the reconstruction combines coils sample by sample.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 45
+   :widths: 46 27 27
 
    * - Stage
-     - Budget
+     - Design
+     - Measured at 16 taps
    * - Pins to deskewed sample
-     - At most 14 core cycles, |release_count| at the early end of the window
-   * - Filter group delay at 24 taps (HB1 to final)
-     - 611 input samples, 8.37 us
-   * - Filter group delay at 32 taps
-     - 739 input samples, 10.12 us
+     - At most 12 core cycles, limit 14
+     - 11.67 core cycles at worst
+   * - Filter group delay (HB1 to final)
+     - 483 input samples, 6.62 us
+     -
    * - Pipeline and frame alignment
-     - At most 1.0 us
-   * - Sample to output
-     - At most 12 us
+     -
+     - About 1.41 us
+   * - Sample to output frame carrying the impulse peak
+     - Limit 12 us
+     - 8,026.8 ns
 
-The group delays are derived in the :doc:`datapath` document.
+The group delay is 739 input samples or 10.12 us at 32 taps, and it is
+derived for every length in the :doc:`datapath` document. The plan allowed
+about 1.0 us for the pipeline and frame alignment. With the measured 1.41 us
+a 32-tap filter would come to about 11.5 us, still under the limit. The output figure
+is measured by the testbench's workload run from the impulse at the pins to
+the frame that carries its peak. The pins-to-deskew figure is measured on the
+raw capture output over the lane phases and skews of the sync window.
 
 The deterministic part of the latency is counted in core cycles from the
 sync capture edge. The interface fixes the window in which each lane's framed
@@ -315,27 +326,21 @@ sample reaches the pins, from the sync capture edge to 4 core cycles after
 it. That window covers the unknown phase of each lane clock and up to one
 lane period of skew. The release is the core edge at which the deskew output
 register takes the framed samples of all four lanes, and it comes exactly
-RELEASE_COUNT core cycles after the sync capture edge.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Parameter
-     - Value
-   * - RELEASE_COUNT
-     - |release_count| core cycles, the localparam in ``deskew.sv``
+RELEASE_COUNT core cycles after the sync capture edge. RELEASE_COUNT is 12,
+a local parameter of ``deskew``.
 
 RELEASE_COUNT covers the late end of the window plus the crossing. A framed
-sample captured 4 core cycles after the sync capture edge must have passed
-the pointer synchronizer and been stored by the release. A sample at the
-early end of the window then waits longest, so its latency from the pins to
-the deskewed sample is RELEASE_COUNT core cycles, which must not exceed 14.
-This figure is measured on the raw capture output, whose word reaches the
-port register exactly 2 core cycles after the deskew output register. Because
-all lanes release their framed samples in the same cycle at a fixed count
-after the sync, the latency from the scanner's epoch to every output is the
-same on every lane and after every reset.
+sample captured 4 core cycles after the sync capture edge has passed the
+pointer synchronizer, with one cycle for a late resolution, and been stored
+by edge 10, which leaves two cycles of margin. A sample at the early end of
+the window waits longest, so its latency from the pins to the deskewed
+sample is at most 12 core cycles. It is measured on the raw capture output,
+whose word reaches the port register exactly 2 core cycles after the deskew
+output register. Because all lanes release their framed samples in the same
+cycle at a fixed count after the sync, the latency from the scanner's epoch
+to every output is the same on every lane and after every reset. The
+testbench measured a spread of 0 core cycles over 16 resets with random lane
+phases and skew.
 
 A sync that agrees with the running frame changes nothing, and one that
 disagrees realigns all lanes. Syncs are ignored while aligning and while any
@@ -357,9 +362,10 @@ delays every later sample of that lane by one sample, or 90 degrees at a
 quarter of the sample rate, without an underflow. To catch it, every agreeing
 sync checks each lane's frame bit on the sample released RELEASE_COUNT cycles
 later. A mismatch, an overflow, an underflow, a stopped clock or a lane soft
-reset clears that lane's aligned bit and sets its sticky bit. The next
-accepted sync then realigns all four lanes even if it agrees, and restarts
-the decimation phases and the NCO of all of them. No lane is ever realigned
+reset clears that lane's aligned bit and sets its sticky bit. The deskew unit
+takes each lane's overflow and stopped-clock events from its elastic buffer
+for this purpose. The next accepted sync then realigns all four lanes even if
+it agrees, and restarts the decimation phases and the NCO of all of them. No lane is ever realigned
 alone, because that would give it a different latency.
 
 .. _spec-settling:
@@ -368,14 +374,38 @@ Settling frames
 ~~~~~~~~~~~~~~~
 
 At a release, every filter treats the samples from before the release as
-zero, by masking with line fill counters in the array and by clearing the
-delay-line flops of HB1 and HB2. This also covers the random contents of the
+zero. The array masks them with line fill counters, and the demodulator and
+HB2 mask every tap older than the release with a count of outputs since the
+release. This also covers the random contents of the
 SRAMs after power-up. Even so, the first SETTLE_FRAMES output frames after a
 release are not valid, because the impulse response of the whole chain still
 spans the release. They carry the settling bit in their header, and the LMS
-canceller holds its weights while it sees them. SETTLE_FRAMES is derived for
-every final filter length in the :doc:`datapath` document and generated by
-the reference model into the package ``ddc_pkg``.
+canceller holds its weights while it sees them. SETTLE_FRAMES is 31 at 16
+taps. It is derived for every final filter length in the :doc:`datapath`
+document and generated by the reference model into the package ``ddc_pkg``.
+
+Spur references
+~~~~~~~~~~~~~~~
+
+The spur references of the LMS canceller run free from the core reset and
+are never restarted by a sync. Each spur phase advances by a 64th of its
+per-sample step (SPUR_FREQ) every core cycle, not by the whole step once per
+frame. A realignment can move the frame grid by any number of core cycles,
+and the reference is then still sampled at the true output instant. The
+reference is taken relative to the NCO phase, so a realignment moves the
+reference and the spur together and the converged weights stay valid.
+
+Frames after a restart
+~~~~~~~~~~~~~~~~~~~~~~
+
+The framer takes the frame mode at each frame start, and a frame in progress
+always finishes. Raw capture is switched at once instead, because it must
+show the first released sample, which comes long before the first frame. The
+realigned flag goes to the first frame started after a restart and stays
+pending until a flagged frame is sent, so a frame that was already running at
+the restart never carries it. The sequence number counts the frames sent
+since the core reset, so the receiver sees no gap when a realignment cuts a
+frame.
 
 Synchronous assertion of the core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -409,45 +439,30 @@ event in the same core cycle as the clear wins.
 Floorplan
 ---------
 
-The core area is set from 52% utilization of standard cells and macros at the
-first synthesis, with an aspect ratio of 1.6 and the long side west to east.
-The data flows from west to east.
+The core area is set from 52% utilization of standard cells and macros, with
+an aspect ratio of 1.6 and the long side west to east. The data flows from
+west to east. The floorplan script derives the outline from the synthesized
+netlist at every run, with each flop counted at the size of its scan twin.
+The figures below are those of the latest synthesis at 16 taps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 60 40
 
    * - Item
-     - Count
-     - Area each
      - Area
-   * - Flops (``sg13g2_sdfrbpq_1``, scan mux and reset pin)
-     - 9,000
-     - 63.5 um2
-     - 0.572 mm2
-   * - Other standard cells
-     - 30,000
-     - 9 um2
-     - 0.270 mm2
-   * - SRAM macros, 784.48 um by 64.36 um
-     - 8
-     - 50,489 um2
-     - 0.404 mm2
-   * - Total
-     -
-     -
-     - 1.246 mm2
+   * - Standard cells, 10,343 flops counted as scan flops
+     - 1,068,377 um2
+   * - SRAM macros, 8 of 784.48 um by 64.36 um
+     - 403,913 um2
    * - Core at 52% utilization
-     -
-     -
-     - 2.396 mm2
+     - 2,831,327 um2
 
 With an aspect ratio of 1.6, the core width is the square root of 1.6 times
-2.396 mm2, which is 1,958 um, and the height is 1,224 um. On the kit's
-placement grid (sites of 0.48 um by 3.78 um) this becomes 4,080 sites by 323
-rows, or 1,958.40 um by 1,220.94 um, with an aspect ratio of 1.60 and a
-utilization of 52.1%. The core is therefore about 1,960 um by 1,220 um.
-The outline is fixed at RTL freeze from the synthesized count.
+2,831,327 um2, which rounds to 2,128.32 um on the 0.48 um site, and the
+height is 2,128.32 / 1.6 rounded to the 3.78 um row, which is 1,330.56 um
+(352 rows). The plan had estimated 1,958 um by 1,221 um from the planned
+cell count. The outline is frozen at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -455,24 +470,26 @@ The outline is fixed at RTL freeze from the synthesized count.
 
    * - Region
      - Contents
-   * - West strip, 587 um
+   * - West strip, 672 um
      - The four lane groups from north (lane 0) to south (lane 3), each next to
-       its pins with its write side within 50 um of the edge. ``deskew`` at
-       the middle, ``polyphase_demod`` and ``halfband_front`` east of their
-       lanes, ``nco_mixer`` against the SRAM column, ``axi_regs`` in the
+       its pins with its write side fenced within 50 um of the edge and its
+       elastic buffer in the next 100 um. ``deskew``, the shared
+       ``polyphase_demod`` and ``halfband_front``, and ``nco_mixer`` between
+       the lane groups and the SRAM column, and ``axi_regs`` fenced in the
        north-west corner.
-   * - SRAM column, 785 um
+   * - SRAM column, 784.5 um
      - Eight macros in four facing pairs stacked north to south, centred in
        the core.
-   * - East strip, 587 um
+   * - East strip, 672 um
      - The ``filter_array`` units, crossbar and scheduler against the column,
        then ``lms_canceller``, then ``framer`` at the middle of the east edge.
 
 In each pair the upper macro is R0 with its pins facing south and the lower
-is MX with its pins facing north. The two face a channel of 100 um that holds
-the bank registers under the DOUT pins, the write queue and the hold cells.
-Pairs stand back to back 15 um apart, with a placement blockage in the gap.
-Macros are never rotated.
+is MX with its pins facing north. The two face a channel of 26 rows
+(98.28 um) that holds the bank registers under the DOUT pins, the write queue
+and the hold cells. Pairs stand back to back 4 rows (15.12 um) apart, with a
+placement blockage in the gap. Channel and gap are whole rows, so the rows
+stay aligned with the macros. Macros are never rotated.
 
 .. list-table::
    :header-rows: 1
@@ -480,22 +497,21 @@ Macros are never rotated.
 
    * - Column dimension
      - um
-   * - Width (macro width 784.48 plus placement rounding)
-     - 785
-   * - One pair (2 x 64.36 + 100)
-     - 228.72
-   * - Four pairs and three gaps (4 x 228.72 + 3 x 15)
-     - 959.88
-   * - Margin north and south of the column ((1,220.94 - 959.88) / 2)
-     - 130.5
+   * - Width (macro width 784.48 on the site grid)
+     - 784.5
+   * - One pair (2 x 64.36 + 98.28)
+     - 227.0
+   * - Four pairs and three gaps (4 x 227.0 + 3 x 15.12)
+     - 953.4
+   * - Margin north and south of the column ((1,330.56 - 953.4) / 2)
+     - 188.6
 
-The strips on either side of the column are (1,958.40 - 785) / 2 = 587 um
+The strips on either side of the column are (2,128.32 - 784.5) / 2 = 672 um
 wide. The channels run west to east, which is the direction of the data.
 Write data enters them from the west and from the array on the east, and
 captured read data leaves east. Metal5 runs west to east over the macros for
-long data wires. The 212 signal pins need a pitch of about 18 um on the west
-edge and about 5.5 um for the 107 AXI pins over the west strip, both far above
-the kit's track pitch.
+long data wires. The 68 west pins need a pitch of about 20 um and the 107 AXI
+pins about 6 um over the west strip, both far above the kit's track pitch.
 
 Clock trees
 -----------
@@ -505,41 +521,25 @@ beside it. A buffered trunk carries the clock to the block's centre, and
 equal-length branches feed the west strip, each channel and the east strip.
 The SRAM clock pins take an early branch. ``axi_clk`` enters beside
 ``core_clk`` and is balanced to it. Each lane clock pin sits in the middle of
-its lane's pins and drives its own test select and one buffer level.
+its lane's pins and drives its own test select. The lane trees are built by
+hand inside the lane fences, because the tree builder placed their buffers
+up to 150 um from the sinks.
 
-The insertion estimates below use the slow-corner Liberty
+Each lane's 65 to 69 sinks are cut by height into groups of 8, the kit's
+fanout limit, and each group is driven by an ``sg13g2_buf_8`` in the fence.
+Two ``sg13g2_buf_16`` in the middle of their groups feed those from the test
+select. The lane insertion measured 0.59 ns to 0.64 ns at the slow
+corner after global routing, under the specification's 0.8 ns, and the
+skew is far below 0.5 ns because the groups are short. The minimum input
+delay of 1.0 ns at the pin covers this insertion plus the flop's hold time
+and the 50 ps hold uncertainty, which is why the lane write side must stay
+small and near its pins.
+
+The core tree estimates below use the slow-corner Liberty
 (``sg13g2_stdcell_slow_1p08V_125C``) with the port driven by
 ``sg13g2_buf_4`` and about 0.15 fF/um of wire, which is the kit's LEF
 capacitance to ground with an allowance for coupling. Each delay is the
 larger of rise and fall at the listed load and input slew.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 30 18 18
-
-   * - Lane tree stage
-     - Load
-     - Delay, ns
-     - Sum, ns
-   * - Port driver ``sg13g2_buf_4``
-     - mux input and 30 um, 7 fF
-     - 0.14
-     - 0.14
-   * - Test select ``sg13g2_mux2_2``
-     - buffer input and 20 um, 19 fF
-     - 0.24
-     - 0.38
-   * - ``sg13g2_buf_16``
-     - 65 flop clock pins and 450 um, 246 fF
-     - 0.20
-     - 0.58
-
-With the 5% derate the lane insertion is about 0.61 ns, under the
-specification's 0.8 ns. One buffer level drives every sink, so the skew is
-set by the wire alone and stays far below 0.5 ns. The minimum input delay of
-1.0 ns at the pin covers this insertion plus the flop's hold time and the
-50 ps hold uncertainty, which is why the lane write side must stay small and
-near its pins.
 
 .. list-table::
    :header-rows: 1
@@ -578,9 +578,13 @@ With the derate the core insertion is about 1.5 ns through a leaf buffer and
 1.75 ns through a clock gate (``sg13g2_slgcp_1`` with 16 sinks). A tree
 builder commonly adds one or two levels and the detours of a real placement,
 which brings the estimate to about 2.0 ns to 2.3 ns, under the specification's
-2.7 ns. The SRAM clock pins are taken from the second branch level, about
-0.4 ns before the leaves. The ``axi_clk`` tree, with about 400 sinks, is
-built to the same insertion as ``core_clk`` within 0.6 ns.
+2.7 ns. The SRAM clock pins of each channel get a driver of their own, hung
+on the tree net that arrives nearest to 0.4 ns before the mean register
+arrival. The ``axi_clk`` tree, with about 400 sinks, is built to the same
+insertion as ``core_clk`` within 0.6 ns. After global routing the core
+insertion measured 1.15 ns to 1.73 ns at the slow corner, the SRAM clock
+ran 0.39 ns to 0.40 ns ahead of the registers on every channel, and ``axi_clk`` arrived 0.29 ns before
+``core_clk`` on average.
 
 The Gray pointer bits of each lane launch from flops placed together, and
 their first synchronizer flops are placed together, so the spread of bit
@@ -590,30 +594,22 @@ each pointer's spread after routing.
 Power grid
 ----------
 
-Metal1 follow-pins feed the standard-cell rows. Metal5 straps run west to
-east, crossing each SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and
-``VSS!``, with ``VDDARRAY!`` on VDD), and TopMetal1 straps run north to south
-and carry the block's supply pins. TopMetal2 is left to the chip, and signals
-route on Metal1 to TopMetal1.
+Metal1 follow-pins feed the standard-cell rows, and TopMetal1 straps run
+north to south and carry the block's supply pins. TopMetal1 straps are 4 um
+wide in VDD and VSS pairs at a pitch of 100 um. Each SRAM has its own Metal5
+straps, 2 um wide and 20 um apart, which cross its Metal4 supply pins
+(``VDD!``, ``VDDARRAY!`` and ``VSS!``, with ``VDDARRAY!`` on VDD) in either
+orientation and connect up to TopMetal1. Metal5 carries no straps over the
+cell rows, because the rails between such straps could not be joined by the
+grid generator and need no help at these currents. TopMetal2 is left to the
+chip, and signals route on Metal1 to TopMetal1.
 
-The grid is sized for a static drop of at most 3% per rail at the workload's
-power, with the supply fed where the chip's TopMetal2 straps would cross the
-block's TopMetal1 straps. On an estimate of about 50 mW at 1.2 V (about
-42 mA, or 18 mA/mm2 over the core), the drop is set by the distance between
-feed points:
-
-* A Metal1 rail (0.44 um wide, 0.135 ohm/sq) between two TopMetal1 straps
-  100 um apart drops about 0.03 mV at its middle.
-* A TopMetal1 strap (4 um wide, 0.021 ohm/sq) at a pitch of 100 um, fed only
-  at the north and south edges of the core, drops about 1.7 mV at the
-  middle of the core.
-
-Both are far below the limit of 3%, which is about 32 mV at 1.08 V, so the
-straps are sized for current density, via count and the macros' pins rather
-than for static drop alone. TopMetal1 straps are 4 um wide in VDD and VSS
-pairs at a pitch of about 100 um, and Metal5 straps are placed so that every
-macro has at least two straps of each net across its Metal4 pins. The figure
-of 50 mW is an estimate from cell counts and typical SRAM models, and the
+The grid is sized for the specification's static drop of 3% per rail. On an
+estimate of 100 mW at 1.2 V spread over the core, the drop from the Metal1
+rails, the via stacks, the TopMetal1 straps and the SRAM straps stays under
+4.2 mV, or 0.35%, even when the chip feeds each TopMetal1 strap only at its
+north and south ends. The straps are therefore set by routing room and the
+SRAM pins rather than by the drop. The power figure is an estimate, and the
 sign-off static IR analysis on the workload's activity replaces it.
 
 Scan
@@ -624,7 +620,8 @@ Every flop is a scan flop, in eight chains balanced to within 10%. Chains 0 to
 of these crosses into the core domain through a lockup latch. No chain ends
 on the first stage of a synchronizer. Flops are swapped after the floorplan,
 and the chains are stitched by location after the first global placement.
-At about 1,125 flops per chain, one load takes 45 us at 25 MHz. A project
+The placed design has 1,292 or 1,293 flops per chain, so one load takes
+about 52 us at 25 MHz. A project
 script shifts a pattern through every chain on the routed netlist. In shift,
 ``scan_out`` is the chain tails, and in ``func`` it is held at 0 by
 ``test_mode``.
@@ -660,42 +657,53 @@ has no full-adder cell, so an adder bit costs about four cells.
    * - SRAM DOUT to capture register
      - About 0.75 ns with no logic
 
-Area budget
------------
+Area
+----
+
+The plan estimated about 42,600 cells before the clock tree and repair, and
+a placed design near 32,000 cells. ``FINAL_TAPS`` was to be set within its
+range after the first synthesis to come nearest that target. The first
+synthesis counted 97,712 cells (15,637 registers) at 24 taps. Each step of
+8 taps moves the count by one complex unit of about 5,400 cells, against
+about 4,000 planned, so ``FINAL_TAPS`` was set to 16, the low end of its
+range. Four copies of the demodulator and of HB2 took about 35,000 cells
+against the planned 11,000, mostly in wide pipeline registers and constant
+multipliers that were busy one cycle in four or eight. One shared instance
+of each now serves the four lanes in 5,767 cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 50 25 25
 
-   * - Unit
-     - Planned cells
-   * - Lane write sides, elastic buffers, deskew
-     - 2,600
-   * - HB1 and HB2, four lanes
+   * - Figure
+     - Plan
+     - Measured
+   * - Cells before the clock tree, SRAMs included
+     - about 42,600 at 24 taps
+     - 54,451 at 16 taps
+   * - Registers
+     - about 9,000
+     - 10,343
+   * - One complex unit of the array
+     - about 4,000
+     - about 5,400
+   * - Demodulator with HB1 and HB2, all lanes
      - 11,000
-   * - NCO mixer
-     - 4,500
-   * - Filter array at 24 taps (about 4,000 per complex unit and 4,500 for
-       banks, queue, crossbar and scheduler)
-     - 16,500
-   * - LMS canceller
-     - 5,000
-   * - Framer, AXI registers, clocking and test
-     - 3,000
-   * - Total before the clock tree and repair
-     - about 42,600
+     - 5,767
+   * - Placed instances, with repair buffers
+     - near 32,000
+     - 61,728
 
-The synthesized count is measured first, and ``FINAL_TAPS`` is then set
-within its range to come nearest 32,000 placed cells. Each step of 8 taps
-moves the count by about one complex unit. If the design is still above the
-estimate at 16 taps, the planned size is corrected and recorded, and neither
-function nor padding is used to meet it. The sign-off limit on cells is
-64,000, twice the estimate, because synthesis settings alone move the count
-by half.
+The design is still 1.7 times the planned 32,000 cells at the shortest
+accepted filter, so the planned size is corrected to the measured count.
+Neither function nor padding was used to meet the plan. The sign-off limit
+on cells is 64,000, twice the original estimate, because synthesis settings
+alone move the count by half.
 
 RTL freeze
 ----------
 
-The RTL is not yet frozen. At freeze the outline is set from the first
-synthesis at 52% utilization and joins the locked limits, and coverage joins
-the continuous checks.
+The RTL is not yet frozen. Until freeze the floorplan script derives the
+outline from each synthesis, so it moves with the RTL's size. At freeze the
+outline is fixed from the synthesized count at 52% utilization and joins the
+locked limits, and coverage joins the continuous checks.
