@@ -45,7 +45,6 @@ module nco_mixer
   logic signed [17:0]       sine_hold;
   logic signed [17:0]       cosine_use;
   logic signed [17:0]       sine_use;
-  logic signed [17:0]       negative_sine_use;
 
   logic       lane_active;
   logic [2:0] lane_step;
@@ -57,9 +56,9 @@ module nco_mixer
   logic signed [PRODUCT_W-1:0] product0;
   logic signed [PRODUCT_W-1:0] product1;
 
-  logic [3:0] valid_pipe;
-  logic [3:0] pass_pipe;
-  logic [1:0] lane_pipe [4];
+  logic [2:0] valid_pipe;
+  logic [2:0] pass_pipe;
+  logic [1:0] lane_pipe [3];
 
   logic [NCO_SHIFT+1:0]     low_sum;
   logic [1:0]               round_carry;
@@ -150,7 +149,6 @@ module nco_mixer
       sine_hold <= '0;
       cosine_use <= '0;
       sine_use <= '0;
-      negative_sine_use <= '0;
     end else begin
       if (restart) begin
         lookup_stage <= '0;
@@ -165,7 +163,6 @@ module nco_mixer
       if (lookup_stage[3]) begin
         cosine_use <= table_value;
         sine_use <= sine_hold;
-        negative_sine_use <= -sine_hold;
       end
     end
   end
@@ -202,50 +199,39 @@ module nco_mixer
       operand_data0 <= lane_step[0] ? lane_q : lane_i;
       operand_data1 <= lane_step[0] ? lane_i : lane_q;
       operand_coef0 <= cosine_use;
-      operand_coef1 <= lane_step[0] ? negative_sine_use : sine_use;
+      operand_coef1 <= lane_step[0] ? -sine_use : sine_use;
     end
   end
 
   // Multiply
-  pipelined_multiplier #(
-    .A_WIDTH(IN_W),
-    .B_WIDTH(18)
-  ) u_multiplier0 (
-    .clk(clk),
-    .rst_n(rst_n),
-    .a(operand_data0),
-    .b(operand_coef0),
-    .product(product0)
-  );
-
-  pipelined_multiplier #(
-    .A_WIDTH(IN_W),
-    .B_WIDTH(18)
-  ) u_multiplier1 (
-    .clk(clk),
-    .rst_n(rst_n),
-    .a(operand_data1),
-    .b(operand_coef1),
-    .product(product1)
-  );
+  // Both operands come straight from registers, so one stage holds the whole 20 x 18 array.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product0 <= '0;
+      product1 <= '0;
+    end else begin
+      product0 <= operand_data0 * operand_coef0;
+      product1 <= operand_data1 * operand_coef1;
+    end
+  end
 
   // Track valid, pass and lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_pipe <= '0;
       pass_pipe <= '0;
-      for (int stage = 0; stage < 4; stage++) begin
+      for (int stage = 0; stage < 3; stage++) begin
         lane_pipe[stage] <= '0;
       end
     end else begin
       if (restart) begin
         valid_pipe <= '0;
       end else begin
-        valid_pipe <= {valid_pipe[2:0], lane_active};
+        valid_pipe <= {valid_pipe[1:0], lane_active};
       end
-      pass_pipe <= {pass_pipe[2:0], lane_step[0]};
+      pass_pipe <= {pass_pipe[1:0], lane_step[0]};
       lane_pipe[0] <= lane_step[2:1];
-      for (int stage = 1; stage < 4; stage++) begin
+      for (int stage = 1; stage < 3; stage++) begin
         lane_pipe[stage] <= lane_pipe[stage-1];
       end
     end
@@ -287,13 +273,13 @@ module nco_mixer
       out_i <= '0;
       out_q <= '0;
     end else begin
-      if (valid_pipe[3] && !pass_pipe[3]) begin
+      if (valid_pipe[2] && !pass_pipe[2]) begin
         first_result <= saturated;
       end
 
-      out_valid <= valid_pipe[3] && pass_pipe[3] && !restart;
-      if (valid_pipe[3] && pass_pipe[3]) begin
-        out_lane <= lane_pipe[3];
+      out_valid <= valid_pipe[2] && pass_pipe[2] && !restart;
+      if (valid_pipe[2] && pass_pipe[2]) begin
+        out_lane <= lane_pipe[2];
         out_i <= first_result;
         out_q <= saturated;
       end

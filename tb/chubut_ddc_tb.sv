@@ -24,6 +24,9 @@ module chubut_ddc_tb;
   localparam int WORDS = 13;
   localparam int RAW_STAGES = 2;
   localparam int CAPTURE_FRAMES = 48;
+  localparam int OFFSET_FRAMES = 456;
+  localparam real IMAGE_RATIO = 1000.0;
+  localparam int RESYNC_WINDOW = 128;
 
   // Placement of a framed sample in the sync window
   localparam int RANDOM = 0;
@@ -470,6 +473,10 @@ module chubut_ddc_tb;
     return (sum_i * sum_i + sum_q * sum_q) / (real'(count) * real'(count));
   endfunction
 
+  function automatic real max_real(real first, real second);
+    return first > second ? first : second;
+  endfunction
+
   function automatic real decibels(real ratio);
     return 10.0 * $log10(ratio > 1.0e-30 ? ratio : 1.0e-30);
   endfunction
@@ -569,22 +576,27 @@ module chubut_ddc_tb;
   endtask
 
   // Amplitude of a lane at a phase step per frame, 2^32 a turn
-  function automatic real line_amplitude(int lane, int first, int count, logic [31:0] step);
+  function automatic real line_amplitude(int lane, int first, int count, logic [31:0] step, bit hann = 0);
     real sum_i;
     real sum_q;
     real angle;
+    real weight;
+    real weights;
     real value_i;
     real value_q;
     sum_i = 0.0;
     sum_q = 0.0;
+    weights = 0.0;
     for (int index = 0; index < count; index++) begin
       angle = -2.0 * 3.14159265358979 * real'(32'(step * index)) / 4294967296.0;
-      value_i = real'(sample_i(response_words[first + index], lane));
-      value_q = real'(sample_q(response_words[first + index], lane));
+      weight = hann ? 0.5 - 0.5 * $cos(2.0 * 3.14159265358979 * (real'(index) + 0.5) / real'(count)) : 1.0;
+      value_i = weight * real'(sample_i(response_words[first + index], lane));
+      value_q = weight * real'(sample_q(response_words[first + index], lane));
       sum_i += value_i * $cos(angle) - value_q * $sin(angle);
       sum_q += value_i * $sin(angle) + value_q * $cos(angle);
+      weights += weight;
     end
-    return $sqrt(sum_i * sum_i + sum_q * sum_q) / real'(count);
+    return $sqrt(sum_i * sum_i + sum_q * sum_q) / weights;
   endfunction
 
   // ---------------------------------------------------------------- workload
@@ -704,6 +716,7 @@ module chubut_ddc_tb;
 
   task automatic run_raw();
     longint sync_cycle;
+    longint commit_cycle;
     longint release_cycle[2];
     real latency;
     real worst;
@@ -711,13 +724,14 @@ module chubut_ddc_tb;
     power_up();
     worst = 0.0;
     for (int lane = 0; lane < 4; lane++) begin
+      u_monitor.mode = u_monitor.ANY;
       write_register(CTRL, 32'h0000_0003 | (lane << 2));
       commit();
       wait_cycles(3 * FRAME_CYCLES);
+      u_monitor.mode = u_monitor.RAW;
       for (int placement = EARLY; placement <= LATE; placement++) begin
 
         // Sync and find the framed sample on the raw port
-        u_monitor.mode = u_monitor.RAW;
         sync_cycle = core_cycle + 40 + placement;
         align_uniform(sync_cycle, placement);
         wait_cycles(120);
@@ -749,9 +763,19 @@ module chubut_ddc_tb;
     check(worst <= 14.0, $sformatf("pins to deskewed sample at most 14 cycles (%0.2f)", worst));
 
     // Return to frames
+    // Frames sent while the port changes mode still count in the sequence, so the monitor keeps
+    // decoding them and checks the sequence from 0.
+    $display("[%0d] back to frames", core_cycle);
+    u_monitor.mode = u_monitor.ANY;
+    u_monitor.clear();
     write_register(CTRL, 32'h0000_0001);
     commit();
+    commit_cycle = core_cycle;
     wait_cycles(3 * FRAME_CYCLES);
+    check(u_monitor.frame_cycle.size() >= 2 && header(u_monitor.frame_words[0])[7:0] == 8'd0,
+          $sformatf("first frame after raw capture carries sequence 0 (%0d frames)", u_monitor.frame_cycle.size()));
+    check(u_monitor.raw_cycle.size() == 0 || u_monitor.raw_cycle[u_monitor.raw_cycle.size() - 1] <= commit_cycle + FRAME_CYCLES,
+          "raw capture stops after the commit");
     u_monitor.clear();
     u_monitor.mode = u_monitor.FRAMES;
     wait_cycles(4 * FRAME_CYCLES);
@@ -802,6 +826,18 @@ module chubut_ddc_tb;
       if (u_monitor.frame_cycle[index] - u_monitor.frame_cycle[index - 1] != FRAME_CYCLES)
         fail("frame gap during the AXI reset");
 
+    // End the soft reset of lane 1
+    // The lane stays not aligned until the next release, so a sync must realign it before each
+    // lane is reset alone.
+    write_register(CTRL, 32'h0000_0001);
+    commit();
+    wait_cycles(16);
+    expect_register(STATUS, 32'h0000_00f0, 32'h0000_00d0, "lane 1 not aligned after its soft reset ends");
+    sync_cycle = core_cycle + 40;
+    align_uniform(sync_cycle, RANDOM);
+    capture_response(sync_cycle, 6);
+    expect_register(STATUS, 32'h0000_00f0, 32'h0000_00f0, "every lane aligned after the sync");
+
     // Each lane soft reset alone
     for (int lane = 0; lane < 4; lane++) begin
       $display("[%0d] soft reset of lane %0d", core_cycle, lane);
@@ -826,8 +862,10 @@ module chubut_ddc_tb;
     rst_n = 1'b0;
     wait_cycles(8);
     write_register(CTRL, 32'h0000_0101);
+    write_register(SPUR_CTRL, 32'h0000_0001);
     commit(SLVERR);
     expect_register(CTRL, 32'hffff_ffff, 32'h0000_0101, "staged CTRL written during the core reset");
+    expect_register(SPUR_CTRL, 32'hffff_ffff, 32'h0000_0001, "staged SPUR_CTRL written during the core reset");
     expect_register(STATUS, 32'h0000_0001, 32'h0000_0000, "core_ready low during the core reset");
     expect_register(STICKY, 32'hffff_ffff, 32'h0, "STICKY reads 0 during the core reset");
     wait_cycles(8);
@@ -843,7 +881,7 @@ module chubut_ddc_tb;
     sync_cycle = core_cycle + 40;
     align_uniform(sync_cycle, RANDOM);
     capture_response(sync_cycle, 4);
-    check(response_words.size() > 0 && header(response_words[0])[9] === 1'b1, "LMS active after the committed CTRL");
+    check(response_words.size() > 0 && header(response_words[0])[9] === 1'b1, "LMS active after the committed CTRL and SPUR_CTRL");
   endtask
 
   // ---------------------------------------------------------------- AXI
@@ -994,6 +1032,9 @@ module chubut_ddc_tb;
     longint sync_cycle;
     int window_start;
     int window_frames;
+    int settle_frames;
+    int converge_frames;
+    int resync_epochs;
     real residual;
     power_up();
     load_case("spurs");
@@ -1017,22 +1058,41 @@ module chubut_ddc_tb;
     end
 
     // Realign during cancellation on the same grid
+    // The weights are held through the settling frames while the wanted tone moves on, and they
+    // converge again with a time constant of 2^mu frames, so the window starts 8 time constants
+    // after settling. A Hann window keeps the wanted tone out of the spur lines in 128 frames.
+    settle_frames = case_config[CASE_SETTLE_FRAMES];
+    converge_frames = 8 << case_config[CASE_CTRL][15:12];
+    resync_epochs = (case_config[CASE_SAMPLES] / 32 - settle_frames - converge_frames - RESYNC_WINDOW) /
+                    (EPOCH_CYCLES / FRAME_CYCLES);
+    if (resync_epochs < 1) begin
+      fail($sformatf("spurs case too short for a window after a re-sync (%0d samples)", case_config[CASE_SAMPLES]));
+      return;
+    end
     core_reset(8);
     wait_cycles(40);
     configure_case(case_config[CASE_CTRL]);
     sync_cycle = core_cycle + 40;
     align_uniform(sync_cycle, EARLY);
-    wait_until_cycle(sync_cycle + 6 * EPOCH_CYCLES - 200);
+    wait_until_cycle(sync_cycle + resync_epochs * EPOCH_CYCLES - 200);
     write_register(CTRL, case_config[CASE_CTRL] | 32'h10);
     commit();
     write_register(CTRL, case_config[CASE_CTRL]);
     commit();
-    $display("[%0d] re-sync during cancellation", core_cycle);
+    $display("[%0d] re-sync during cancellation, %0d epochs after the first sync", core_cycle, resync_epochs);
     u_monitor.clear();
-    send_sync(sync_cycle + 6 * EPOCH_CYCLES);
-    capture_response(sync_cycle + 6 * EPOCH_CYCLES, case_config[CASE_SETTLE_FRAMES] + 96);
-    if (response_words.size() >= case_config[CASE_SETTLE_FRAMES] + 96) begin
-      residual = spur_amplitude(case_config[CASE_SETTLE_FRAMES], 96);
+    send_sync(sync_cycle + resync_epochs * EPOCH_CYCLES);
+    capture_response(sync_cycle + resync_epochs * EPOCH_CYCLES, settle_frames + converge_frames + RESYNC_WINDOW);
+    check(settling_frames() == settle_frames,
+          $sformatf("%0d frames flagged settling after the re-sync, all before the window", settling_frames()));
+    if (response_words.size() >= settle_frames + converge_frames + RESYNC_WINDOW) begin
+      residual = 0.0;
+      for (int spur = 0; spur < 3; spur++)
+        for (int lane = 0; lane < 4; lane++)
+          residual = max_real(residual, line_amplitude(lane, settle_frames + converge_frames, RESYNC_WINDOW,
+                                                       case_config[CASE_SPUR_FREQ0 + spur] - 8 * case_config[CASE_NCO_FREQ], 1));
+      $display("  spur amplitude after the re-sync %0.1f LSB in frames %0d to %0d", residual, settle_frames + converge_frames,
+               settle_frames + converge_frames + RESYNC_WINDOW - 1);
       check(residual <= real'(case_config[CASE_SPUR_BEFORE]) / 10.0,
             $sformatf("residual %0.1f LSB after the re-sync stays 20 dB below %0d", residual, case_config[CASE_SPUR_BEFORE]));
     end
@@ -1042,6 +1102,7 @@ module chubut_ddc_tb;
 
   task automatic run_offset();
     longint sync_cycle;
+    int placements[4] = '{RANDOM, RANDOM, RANDOM, RANDOM};
     int first;
     real upper;
     real lower;
@@ -1056,13 +1117,32 @@ module chubut_ddc_tb;
     capture_response(sync_cycle, case_frames);
     compare_case("offset tone", case_frames);
 
-    // Check the sign of the baseband tone
+    // Repeat the tone for a longer record
+    // The case holds less than one turn of the tone after settling, where +20 and -20 kHz cannot
+    // be told apart. OFFSET_FRAMES holds four turns, and a Hann window keeps the tone out of its image.
+    $display("[%0d] tone 20 kHz above 7 fs/4 for %0d frames", core_cycle, OFFSET_FRAMES);
+    u_lanes.use_file = 0;
+    u_lanes.tone_count = 1;
+    u_lanes.tone_amplitude[0] = 4000.0;
+    u_lanes.tone_cycles[0] = 1.75 + 20.0e3 / 73.0e6;
+    u_lanes.tone_phase[0] = 0.1;
+    sync_cycle = core_cycle + 2 * FRAME_CYCLES + 5;
+    $display("[%0d] sync captured at cycle %0d", core_cycle, sync_cycle);
+    place_lanes(sync_cycle, placements);
+    u_lanes.impulse_index = -1;
+    u_monitor.clear();
+    send_sync(sync_cycle);
     first = case_config[CASE_SETTLE_FRAMES];
+    capture_response(sync_cycle, first + OFFSET_FRAMES);
+    check(settling_frames() == first, $sformatf("%0d frames flagged settling before the record", settling_frames()));
+
+    // Check the sign of the baseband tone
     step = 32'(longint'(20.0e3 / (73.0e6 / 32.0) * 4294967296.0));
-    for (int lane = 0; lane < 4; lane++) begin
-      upper = line_amplitude(lane, first, case_frames - first, step);
-      lower = line_amplitude(lane, first, case_frames - first, -step);
-      check(upper > 10.0 * lower, $sformatf("lane %0d: %0.1f LSB at +20 kHz, %0.1f LSB at -20 kHz", lane, upper, lower));
+    for (int lane = 0; lane < 4 && response_words.size() >= first + OFFSET_FRAMES; lane++) begin
+      upper = line_amplitude(lane, first, OFFSET_FRAMES, step, 1);
+      lower = line_amplitude(lane, first, OFFSET_FRAMES, -step, 1);
+      check(upper > IMAGE_RATIO * lower, $sformatf("lane %0d: %0.1f LSB at +20 kHz, %0.3f LSB at -20 kHz, %0.1f dB apart",
+                                                 lane, upper, lower, decibels((upper * upper) / (lower * lower))));
     end
   endtask
 
@@ -1174,7 +1254,10 @@ module chubut_ddc_tb;
     add_tone(2000.0, 4.0, 0.0);
     write_register(STICKY, 32'h0001_ffff);
     placements = '{RANDOM, RANDOM, EARLY, RANDOM};
-    sync_cycle = sync_cycle + 2 * EPOCH_CYCLES;
+
+    // Realign off the epoch grid
+    // A sync on the grid would agree and keep the old placement, so lane 2 would not start early.
+    sync_cycle = sync_cycle + ((core_cycle - sync_cycle) / EPOCH_CYCLES + 2) * EPOCH_CYCLES + 5;
     wait_until_cycle(sync_cycle - 30);
     u_lanes.tone_count = 0;
     align(sync_cycle, placements);

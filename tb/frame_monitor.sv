@@ -12,10 +12,10 @@ module frame_monitor (
 
   localparam int WORDS = 13;
 
-  // Modes of the output port
+  // Words that the bench expects on the port
   localparam int FRAMES = 0;
   localparam int RAW = 1;
-  localparam int IGNORE = 2;
+  localparam int ANY = 2;
 
   int mode = FRAMES;
   int errors = 0;
@@ -24,16 +24,24 @@ module frame_monitor (
   // Frames seen
   longint frame_cycle[$];
   logic [WORDS*16-1:0] frame_words[$];
+  int frame_total = 0;
   bit sequence_restart = 1;
   logic [7:0] last_sequence;
 
   // Raw samples seen
   longint raw_cycle[$];
   logic [15:0] raw_word[$];
+  int raw_total = 0;
 
   int word_index = WORDS;
   logic [WORDS*16-1:0] words;
   longint header_cycle;
+
+  // Word with out_frame high, kind known one cycle later
+  bit held = 0;
+  logic [15:0] held_word;
+  longint held_cycle;
+  bit taken;
 
   task automatic report_error(string message);
     errors++;
@@ -46,6 +54,31 @@ module frame_monitor (
     frame_words.delete();
     raw_cycle.delete();
     raw_word.delete();
+  endtask
+
+  task automatic take_raw(longint word_cycle, logic [15:0] word);
+    if (mode == FRAMES)
+      report_error($sformatf("raw word 0x%04h while frames are expected", word));
+    raw_cycle.push_back(word_cycle);
+    raw_word.push_back(word);
+    raw_total++;
+  endtask
+
+  task automatic open_frame(longint word_cycle, logic [15:0] word);
+    if (mode == RAW)
+      report_error($sformatf("frame header 0x%04h during raw capture", word));
+    if (word[15:12] !== 4'b1010 || word[8] !== 1'b0)
+      report_error($sformatf("header 0x%04h", word));
+    if (!sequence_restart && word[7:0] !== 8'(last_sequence + 1))
+      report_error($sformatf("sequence %0d after %0d", word[7:0], last_sequence));
+    if (sequence_restart && word[7:0] !== 8'd0)
+      report_error($sformatf("first sequence after reset %0d", word[7:0]));
+    sequence_restart = 0;
+    last_sequence = word[7:0];
+    words = '0;
+    words[(WORDS-1)*16 +: 16] = word;
+    word_index = 1;
+    header_cycle = word_cycle;
   endtask
 
   always @(posedge core_clk) begin
@@ -64,47 +97,49 @@ module frame_monitor (
     if (reset_cycles > 0)
       sequence_restart = 1;
 
-    // Collect frames
     if (rst_n !== 1'b1) begin
       word_index = WORDS;
-    end else if (mode == FRAMES) begin
+      held = 0;
+    end else begin
+
+      // Decide the held word
+      // A raw framed sample and a header both carry out_frame, and only a header is followed by
+      // a valid word in the next cycle, because raw samples come every second cycle.
+      if (held) begin
+        held = 0;
+        if (out_valid === 1'b1 && out_frame === 1'b0)
+          open_frame(held_cycle, held_word);
+        else
+          take_raw(held_cycle, held_word);
+      end
+
+      // Collect frame words
+      taken = 0;
       if (word_index < WORDS) begin
-        if (out_valid !== 1'b1 || out_frame !== 1'b0) begin
-          report_error($sformatf("frame cut after %0d words", word_index));
-          word_index = WORDS;
-        end else begin
+        if (out_valid === 1'b1 && out_frame === 1'b0) begin
           words[(WORDS-1-word_index)*16 +: 16] = out_data;
           word_index++;
+          taken = 1;
           if (word_index == WORDS) begin
             frame_cycle.push_back(header_cycle);
             frame_words.push_back(words);
+            frame_total++;
           end
+        end else begin
+          report_error($sformatf("frame cut after %0d words", word_index));
+          word_index = WORDS;
         end
-      end else if (out_frame === 1'b1) begin
-        if (out_data[15:12] !== 4'b1010 || out_data[8] !== 1'b0)
-          report_error($sformatf("header 0x%04h", out_data));
-        if (!sequence_restart && out_data[7:0] !== 8'(last_sequence + 1))
-          report_error($sformatf("sequence %0d after %0d", out_data[7:0], last_sequence));
-        if (sequence_restart && out_data[7:0] !== 8'd0)
-          report_error($sformatf("first sequence after reset %0d", out_data[7:0]));
-        sequence_restart = 0;
-        last_sequence = out_data[7:0];
-        words = '0;
-        words[(WORDS-1)*16 +: 16] = out_data;
-        word_index = 1;
-        header_cycle = cycle;
-      end else if (out_valid === 1'b1) begin
-        report_error("word outside a frame");
+      end
+
+      // Hold a word with out_frame, take others as raw samples
+      if (!taken && out_valid === 1'b1 && out_frame === 1'b1) begin
+        held = 1;
+        held_word = out_data;
+        held_cycle = cycle;
+      end else if (!taken && out_valid === 1'b1) begin
+        take_raw(cycle, out_data);
       end
     end
-
-    // Collect raw samples
-    if (mode == RAW && out_valid === 1'b1) begin
-      raw_cycle.push_back(cycle);
-      raw_word.push_back(out_data);
-    end
-    if (mode != FRAMES)
-      word_index = WORDS;
   end
 
 endmodule
