@@ -45,7 +45,6 @@ module deskew (
   logic                 check_now;
   logic                 pop_now;
 
-  logic [14:0]          storage      [4][DEPTH];
   logic [2:0]           storage_wr   [4];
   logic [2:0]           storage_rd   [4];
   logic [3:0]           storage_fill [4];
@@ -145,7 +144,6 @@ module deskew (
   // Decide each lane's storage traffic
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      head[lane]       = storage[lane][storage_rd[lane]];
       empty[lane]      = storage_fill[lane] == 4'd0;
       full[lane]       = storage_fill[lane] == 4'(DEPTH);
       hunt_hit[lane]   = aligning && !active[lane] && sample_valid[lane] && sample_frame[lane];
@@ -182,9 +180,6 @@ module deskew (
         storage_wr[lane]   <= 3'd0;
         storage_rd[lane]   <= 3'd0;
         storage_fill[lane] <= 4'd0;
-        for (int slot = 0; slot < DEPTH; slot++) begin
-          storage[lane][slot] <= 15'd0;
-        end
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -194,7 +189,6 @@ module deskew (
           storage_fill[lane] <= 4'd0;
         end else begin
           if (push[lane] && !overrun[lane]) begin
-            storage[lane][storage_wr[lane]] <= {sample_frame[lane], sample_data[lane*14 +: 14]};
             storage_wr[lane] <= storage_wr[lane] + 3'd1;
           end
 
@@ -210,6 +204,25 @@ module deskew (
         end
       end
     end
+  end
+
+  // Write each lane's samples
+  // Each lane keeps its own array, so that no reader of the source has to agree on the order of
+  // two unpacked dimensions under a variable index.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_storage
+    logic [14:0] slots [DEPTH];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int slot = 0; slot < DEPTH; slot++) begin
+          slots[slot] <= 15'd0;
+        end
+      end else if (!(realign_start || lane_fault[lane]) && push[lane] && !overrun[lane]) begin
+        slots[storage_wr[lane]] <= {sample_frame[lane], sample_data[lane*14 +: 14]};
+      end
+    end
+
+    assign head[lane] = slots[storage_rd[lane]];
   end
 
   // Register the released samples

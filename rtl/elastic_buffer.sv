@@ -56,9 +56,17 @@ module elastic_buffer (
   assign available = occupancy != 3'd0;
   assign overflow  = occupancy > 3'd4;
 
+  // Select the entry at the read pointer
   // The entry is read two or more core cycles after the lane wrote it, so the
   // data bits are stable here once the synchronized pointer shows the entry.
-  assign entry = entry_data_async[rd_ptr[1:0]*15 +: 15];
+  always_comb begin
+    case (rd_ptr[1:0])
+      2'd0: entry = entry_data_async[14:0];
+      2'd1: entry = entry_data_async[29:15];
+      2'd2: entry = entry_data_async[44:30];
+      default: entry = entry_data_async[59:45];
+    endcase
+  end
 
   // Advance the read pointer
   always_ff @(posedge clk or negedge rst_n) begin

@@ -133,9 +133,17 @@ module framer (
     end
   end
 
-  // Register the raw sample of the chosen lane
-  assign raw_sample = raw_data[14*mode_lane +: 14];
+  // Pick the raw lane
+  always_comb begin
+    case (mode_lane)
+      2'd0: raw_sample = raw_data[13:0];
+      2'd1: raw_sample = raw_data[27:14];
+      2'd2: raw_sample = raw_data[41:28];
+      default: raw_sample = raw_data[55:42];
+    endcase
+  end
 
+  // Register the raw sample
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       raw_stage_valid <= 1'b0;

@@ -34,7 +34,11 @@ module lane_input (
     if (!rst_n) begin
       entry_reg <= 60'd0;
     end else begin
-      entry_reg[wr_binary[1:0]*15 +: 15] <= {frame_in, data_in};
+      for (int slot = 0; slot < 4; slot++) begin
+        if (wr_binary[1:0] == 2'(slot)) begin
+          entry_reg[slot*15 +: 15] <= {frame_in, data_in};
+        end
+      end
     end
   end
 
