@@ -239,8 +239,8 @@ module filter_array
   // Address every operand and mask samples older than the restart
   logic [2:0] read_bank [READS];
   logic [5:0] read_addr [READS];
-  logic       read_used [READS];
-  logic       read_masked [READS];
+  logic [READS-1:0] read_used;
+  logic [READS-1:0] read_masked;
 
   always_comb begin
     for (int operand = 0; operand < READS; operand++) begin
@@ -270,8 +270,8 @@ module filter_array
 
   control_t control [RESULT_STAGE + 1];
   logic [2:0] operand_bank [4][READS];
-  logic       operand_used [4][READS];
-  logic       operand_masked [4][READS];
+  logic [3:0][READS-1:0] operand_used;
+  logic [3:0][READS-1:0] operand_masked;
   logic [5:0] operand_addr [READS];
   logic [8:0] destination;
 
@@ -378,8 +378,8 @@ module filter_array
   );
 
   // Register every bank input under its pins
-  logic              bank_enable [8];
-  logic              bank_write [8];
+  logic [7:0]        bank_enable;
+  logic [7:0]        bank_write;
   logic [5:0]        bank_addr [8];
   logic [WORD_W-1:0] bank_din [8];
   logic [63:0]       bank_dout [8];

@@ -20,7 +20,7 @@ module write_queue #(
   output logic [DATA_W-1:0] write_data [8]
 );
 
-  logic              entry_valid [DEPTH];
+  logic [DEPTH-1:0]  entry_valid;
   logic [2:0]        entry_bank [DEPTH];
   logic [5:0]        entry_addr [DEPTH];
   logic [DATA_W-1:0] entry_data [DEPTH];
