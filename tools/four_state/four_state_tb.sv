@@ -84,9 +84,15 @@ module four_state_tb;
     if (fault == "unknown_input")
       arvalid = 1'bx;
 
+    // Leave the resets unknown when asked, which the check must catch
+    if (fault == "unknown_reset") begin
+      rst_n = 1'bx;
+      s_axi_aresetn = 1'bx;
+    end
+
     // Hold both resets for 16 core cycles
     repeat (16) @(posedge core_clk);
-    if (fault != "late_reset") begin
+    if (fault != "late_reset" && fault != "unknown_reset") begin
       rst_n = 1'b1;
       s_axi_aresetn = 1'b1;
     end
