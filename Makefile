@@ -111,8 +111,25 @@ ci-model:
 		echo "make: the schedule check passed a schedule with a conflict"; exit 1; \
 	else echo "make: the schedule check failed on a schedule with a conflict, as it must"; fi
 
+.PHONY: ci ci-function ci-model four-state four-state-bad unit
+
+# Four-state reset check and its failing case
+four-state:
+	bash tools/four_state/run.sh
+four-state-bad:
+	@mkdir -p $(BUILD)
+	@if bash tools/four_state/run.sh +fault=unknown_reset > $(BUILD)/four_state_bad.log 2>&1; then \
+		echo "make: the four-state check passed unknown resets"; exit 1; \
+	else grep "FOUR-STATE FAIL" $(BUILD)/four_state_bad.log; echo "make: the four-state check failed on unknown resets, as it must"; fi
+
+# Unit tests
+unit:
+	sh tests/unit/run_front.sh
+	sh tests/unit/run_back.sh
+	sh tests/unit/run_filter_array.sh
+
 # Continuous integration
-ci: ci-model ci-function ci-layout
+ci: ci-model unit four-state four-state-bad ci-function ci-layout
 
 versions:
 	@$(TOOL_VERSIONS)
