@@ -72,3 +72,9 @@ from = ["rst_n"]
 to = ["u_core_reset_sync.u_stage1"]
 modes = ["func"]
 reason = "rst_n enters the core through a two-flop synchronizer that asserts and releases the core reset on core_clk edges"
+
+# Deck rules
+# Over 10,000 cells the kit's extra rules are left out, as at a release; they take most
+# of an hour on one core at this size.
+[decks]
+extra_rules = false
