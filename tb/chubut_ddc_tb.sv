@@ -1008,6 +1008,36 @@ module chubut_ddc_tb;
                  2 * u_axi.write_accept_cycle + 1, data[16]);
       write_register(STICKY, 32'h0001_ffff);
     end
+
+    // Raise align errors on every lane
+    // The sources drop the frame bit, so no lane has a framed sample at the release.
+    $display("[%0d] sync with no framed sample on any lane", core_cycle);
+    u_lanes.epoch_frames = 0;
+    for (int lane = 0; lane < 4; lane++)
+      u_lanes.origin_ps[lane] = cycle_ps(core_cycle) - 4096 * u_lanes.period_ps;
+    sync_cycle = core_cycle + 40;
+    send_sync(sync_cycle);
+    send_sync(sync_cycle + 3);
+    wait_cycles(40);
+    expect_register(STICKY, 32'h0001_ffff, 32'h0001_f000, "align_error on every lane and sync_ignored");
+    expect_register(STATUS, 32'h0000_00f0, 32'h0, "no lane aligned");
+
+    // Stop every lane clock
+    $display("[%0d] every lane clock stopped for 40 cycles", core_cycle);
+    for (int lane = 0; lane < 4; lane++)
+      u_lanes.halted[lane] = 1;
+    wait_cycles(40);
+    for (int lane = 0; lane < 4; lane++)
+      u_lanes.halted[lane] = 0;
+    wait_cycles(20);
+    expect_register(STICKY, 32'h0001_ffff, 32'h0001_ff00, "stopped on every lane as well");
+
+    // Clear byte 1 alone, then the rest
+    u_axi.write(STICKY, 32'hffff_ffff, 4'b0010, 0, 0, response);
+    expect_register(STICKY, 32'h0001_ffff, 32'h0001_0000, "strobe 0010 clears stopped and align_error only");
+    write_register(STICKY, 32'h0001_ffff);
+    expect_register(STICKY, 32'hffff_ffff, 32'h0, "write of all ones clears every sticky bit");
+    u_lanes.epoch_frames = 1;
   endtask
 
   // ---------------------------------------------------------------- LMS
@@ -1277,6 +1307,16 @@ module chubut_ddc_tb;
     capture_response(sync_cycle, CAPTURE_FRAMES);
     compare_reference("next agreeing sync realigns after the slip");
     expect_register(STATUS, 32'h0000_00f0, 32'h0000_00f0, "every lane aligned again");
+
+    // Run lane 1 five percent fast
+    // Its storage gains one sample every 20 pops until a write finds it full.
+    write_register(STICKY, 32'h0001_ffff);
+    $display("[%0d] lane 1 clock 5 %% fast", core_cycle);
+    u_lanes.speedup_ps[1] = u_lanes.period_ps / 20;
+    wait_cycles(800);
+    expect_register(STICKY, 32'h0001_ffff, 32'h0000_2000, "write into full storage is an align error of lane 1 alone");
+    expect_register(STATUS, 32'h0000_00f0, 32'h0000_00d0, "lane 1 not aligned after its storage filled");
+    u_lanes.speedup_ps[1] = 0;
   endtask
 
   // ---------------------------------------------------------------- NCO

@@ -13,6 +13,7 @@ module lane_sources #(
 
   // Clock and launch settings per lane
   longint period_ps = 13698;
+  longint speedup_ps[4];
   longint edge_ps[4];
   longint origin_ps[4];
   longint launch_delay_ps[4];
@@ -35,6 +36,7 @@ module lane_sources #(
 
   initial begin
     for (int lane = 0; lane < 4; lane++) begin
+      speedup_ps[lane] = 0;
       edge_ps[lane] = 0;
       origin_ps[lane] = 0;
       launch_delay_ps[lane] = 3000;
@@ -45,13 +47,20 @@ module lane_sources #(
     end
   end
 
+  // Clock period of one lane
+  function automatic longint lane_period(int lane);
+    return period_ps - speedup_ps[lane];
+  endfunction
+
   // Sample index from the capture edge
   function automatic longint sample_index(int lane, longint capture_ps);
     longint offset;
+    longint period;
+    period = lane_period(lane);
     offset = capture_ps - origin_ps[lane];
     if (offset >= 0)
-      return (offset + period_ps / 2) / period_ps;
-    return -((-offset + period_ps / 2) / period_ps);
+      return (offset + period / 2) / period;
+    return -((-offset + period / 2) / period);
   endfunction
 
   // Sample value from index and edge count
@@ -78,12 +87,14 @@ module lane_sources #(
   // Next edge of a lane at or after a time
   function automatic longint next_edge(int lane, longint now_ps);
     longint phase;
-    phase = (now_ps - edge_ps[lane]) % period_ps;
+    longint period;
+    period = lane_period(lane);
+    phase = (now_ps - edge_ps[lane]) % period;
     if (phase < 0)
-      phase += period_ps;
+      phase += period;
     if (phase == 0)
       return now_ps;
-    return now_ps + period_ps - phase;
+    return now_ps + period - phase;
   endfunction
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -103,7 +114,7 @@ module lane_sources #(
         now_ps = longint'($realtime * 1000.0 + 0.5);
         edge_time_ps = next_edge(lane, now_ps + 1);
         #((edge_time_ps - now_ps) / 1000.0);
-        high_ps = period_ps / 2;
+        high_ps = lane_period(lane) / 2;
         edge_count[lane]++;
 
         // Drop an edge or hold a stopped clock low
@@ -119,7 +130,7 @@ module lane_sources #(
 
         // Raise the clock and launch the next sample
         lane_clk[lane] = 1'b1;
-        index = sample_index(lane, edge_time_ps + period_ps);
+        index = sample_index(lane, edge_time_ps + lane_period(lane));
         #(launch_delay_ps[lane] / 1000.0);
         lane_data[lane] = sample_value(lane, index, edge_count[lane]);
         lane_frame[lane] = index >= 0 && (index % EPOCH_SAMPLES == 0) && (epoch_frames || index == 0);
