@@ -97,7 +97,7 @@ ci-layout: place check check-bad equivalence early
 
 # Function part of CI
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
 # Model checks
 ci-model:
