@@ -90,7 +90,8 @@ early: place
 
 # Placement picture
 image: place
-	IMAGE=$(abspath doc/images/placement.png) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(BUILD)/place/image.log 2>&1 || (tail $(BUILD)/place/image.log; exit 1)
+	IMAGE=$(abspath doc/images/placement.png) IMAGE_LAYOUT=$(abspath $(BUILD)/place/placed.def) QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init flow/image.tcl > $(BUILD)/place/image.log 2>&1 || (tail $(BUILD)/place/image.log; exit 1)
 
 # Layout part of CI
 ci-layout: place check check-bad equivalence early

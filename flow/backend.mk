@@ -1,6 +1,6 @@
 # Clock tree, routing and hand-off views
 
-.PHONY: global_route detail_route gds views gray_spread gray_spread_bad clock_report scan_shift scan_shift_bad
+.PHONY: global_route detail_route gds views layout_image gray_spread gray_spread_bad clock_report scan_shift scan_shift_bad
 
 # Layout stages
 $(eval $(call layout_stage,cts,cts,$(BUILD)/place/stamp))
@@ -43,6 +43,13 @@ $(BUILD)/views/stamp: $(BUILD)/final/stamp $(BUILD)/final/$(DESIGN).gds $(call h
 	done
 	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/views/$(DESIGN).gds
 	$(call stamp,$(BUILD)/views/$(DESIGN).lef)
+
+# Routed layout picture
+layout_image: $(BUILD)/final/stamp
+	IMAGE=$(abspath doc/images/layout.png) IMAGE_LAYOUT=$(abspath $(BUILD)/final/$(DESIGN).def) IMAGE_ROUTED=1 \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(BUILD)/final/image.log 2>&1 \
+		|| (tail $(BUILD)/final/image.log; exit 1)
+	@grep "^image:" $(BUILD)/final/image.log
 
 # Gray pointer spread on the routed layout
 gray_spread: $(BUILD)/final/stamp

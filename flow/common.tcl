@@ -60,6 +60,21 @@ proc read_constraints {file} {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 }
 
+# Add shift mode
+# Shift mode is timed on its own at sign-off. scan_clk reaches every register through the
+# functional trees, and its ports count from its mean arrival over all of them, so the
+# AXI outputs, launched from a tree 0.3 ns ahead of that mean, can miss hold there and not
+# in functional mode. Its constraints are read as a second mode, with scenes of its own,
+# so that hold repair sees both modes.
+proc read_shift_mode {} {
+    set_mode shift
+    define_scene shift_slow -mode shift -liberty [list $::stdcell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+        $::sram_dir/lib/${::sram_cell}_slow_1p08V_125C.lib]
+    define_scene shift_fast -mode shift -liberty [list $::stdcell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+        $::sram_dir/lib/${::sram_cell}_fast_1p32V_m55C.lib]
+    read_constraints [file dirname $::env(SDC_FILE)]/shift.sdc
+}
+
 # Fail on untimed endpoints and inputs
 proc check_constraints {} {
     utl::redirectStringBegin

@@ -1,6 +1,7 @@
 # Clock tree synthesis
 source $::env(FLOW_DIR)/common.tcl
 load_stage place
+set_mode func
 read_constraints $::env(SDC_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -334,6 +335,14 @@ global_connect
 # estimate is optimistic there.
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.1
+global_connect
+
+# Repair hold in shift mode
+read_shift_mode
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.05
+report_worst_slack -min
+set_mode func
 global_connect
 
 # Legalize

@@ -4,9 +4,187 @@ load_stage scan_stitch
 read_constraints $::env(SDC_FILE)
 set block [ord::get_db_block]
 
-# Repair slew, load and fanout
-# The kit's cells allow a fanout of 8, which also builds the scan enable tree.
+# Bar unwanted cells
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+
+# Find the fence at a place
+# A cell outside a fence's group cannot be legalized into its region, so a new cell at a
+# place that a fence covers has to join that fence.
+proc fence_at {x y} {
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - 1))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - 1))}]
+    foreach group [[ord::get_db_block] getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} {
+            continue
+        }
+        foreach box [$region getBoundaries] {
+            if {[$box xMin] <= $x && $x < [$box xMax] && [$box yMin] <= $y && $y < [$box yMax]} {
+                return $group
+            }
+        }
+    }
+    return "NULL"
+}
+
+# Move the scan output gates to their pins
+# Each gate is constant in functional mode, so repair passes over the net that it drives.
+# Beside the chain's tail that net crossed the block, and one was over its load limit in
+# shift mode. At the pin it is short, and the tail's own net, which repair sees, is long.
+proc pin_place {port} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set pin_box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+    set x [expr {max([$core xMin], min(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMax] - 1))}]
+    set y [expr {max([$core yMin], min(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMax] - 1))}]
+    return [list $x $y]
+}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set gate [$block findInst scan_out_gate_$chain]
+    $gate setLocation {*}[pin_place "scan_out\[$chain\]"]
+}
+
+# Buffer every port
+# Clock ports keep their test clock select as the only load. The test controls and scan
+# outputs are constant in functional mode, which the port buffering passes over, so they
+# get one each.
+buffer_ports -inputs -outputs
+set dbu [$block getDbUnitsPerMicron]
+set case_ports [list test_mode scan_en {*}[lmap chain {0 1 2 3 4 5 6 7} { string cat "scan_out\[$chain\]" }]]
+foreach port $case_ports {
+    set location [lmap coordinate [pin_place $port] { expr {$coordinate / double($dbu)} }]
+    set name [string map {[ _ ] {}} $port]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [[[$block findBTerm $port] getNet] getName] -location $location \
+        -buffer_name ${name}_buffer -net_name ${name}_buffered
+}
+
+# Move port cells into the fences at their pins
+set port_cells [lmap chain {0 1 2 3 4 5 6 7} { $block findInst scan_out_gate_$chain }]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] ne "NULL" && [$bterm getSigType] ni {POWER GROUND}} {
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                lappend port_cells [$iterm getInst]
+            }
+        }
+    }
+}
+set joined 0
+foreach inst $port_cells {
+    set group [fence_at {*}[$inst getLocation]]
+    if {[$inst getGroup] eq "NULL" && $group ne "NULL"} {
+        $group addInst $inst
+        incr joined
+    }
+}
+puts "flow: [llength $port_cells] port buffers and scan output gates, $joined joined fences"
+
+# Find the core reset sinks
+# The reset synchronizer's output passes one gate, which holds it inactive in test mode,
+# and then reaches every core register through the buffers of global placement, which
+# are taken out.
+set synchronizer_net [[[$block findInst u_core_reset_sync.u_stage2] findITerm Q] getNet]
+foreach iterm [$synchronizer_net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^sg13g2_s?dfrbp} [[[$iterm getInst] getMaster] getName]]} {
+        set reset_net [[[$iterm getInst] getFirstOutput] getNet]
+    }
+}
+set sinks {}
+set removed {}
+set pending [list $reset_net]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend pending [[$inst getFirstOutput] getNet]
+            lappend removed $inst
+            continue
+        }
+        lappend sinks [list {*}[$inst getLocation] $iterm]
+    }
+}
+foreach inst $removed {
+    set net [[$inst getFirstOutput] getNet]
+    foreach iterm [$inst getITerms] {
+        $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+puts "flow: [llength $sinks] core reset sinks behind [$reset_net getName], [llength $removed] buffers removed"
+
+# Build the core reset tree
+# Left to repair, this net became a chain of about 25 buffers, whose last registers had
+# the worst recovery slack. The sinks are instead cut in halves across the longer side of
+# their spread until each part fits under one buffer of the next level, so every level
+# takes at most the kit's fanout of 8 and the tree stays about five levels deep. Buffers
+# are sized by the spread of their loads and kept from resizing, because setup repair
+# does not weigh recovery and shrank them to the smallest buffer.
+proc split_sinks {sinks parts} {
+    if {$parts == 1} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks { lindex $sink 0 }]
+    set ys [lmap sink $sinks { lindex $sink 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set first [expr {$parts / 2}]
+    set cut [expr {round([llength $sinks] * $first / double($parts))}]
+    return [concat [split_sinks [lrange $sinks 0 [expr {$cut - 1}]] $first] \
+        [split_sinks [lrange $sinks $cut end] [expr {$parts - $first}]]]
+}
+proc build_reset_tree {sinks} {
+    set block [ord::get_db_block]
+    if {[llength $sinks] > 8} {
+        set reach 8
+        while {$reach * 8 < [llength $sinks]} {
+            set reach [expr {$reach * 8}]
+        }
+        set sinks [lmap part [split_sinks $sinks [expr {int(ceil([llength $sinks] / double($reach)))}]] {
+            build_reset_tree $part
+        }]
+    }
+    set xs [lmap sink $sinks { lindex $sink 0 }]
+    set ys [lmap sink $sinks { lindex $sink 1 }]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $sinks]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $sinks]))}]
+    set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+        - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+    set master [expr {$spread < 100 ? "sg13g2_buf_4" : $spread < 400 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+    set number [llength $::reset_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] core_reset_buffer_$number]
+    set net [odb::dbNet_create $block core_reset_$number]
+    foreach sink $sinks {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm X] connect $net
+    set group [fence_at $x $y]
+    if {$group ne "NULL"} {
+        $group addInst $buffer
+    }
+    lappend ::reset_buffers $buffer
+    return [list $x $y [$buffer findITerm A]]
+}
+set reset_buffers {}
+set root [build_reset_tree $sinks]
+[lindex $root 2] connect $reset_net
+foreach buffer $reset_buffers {
+    $buffer setDoNotTouch 1
+}
+puts "flow: core reset tree of [llength $reset_buffers] buffers"
+
+# Repair slew, load and fanout
+# The kit's cells allow a fanout of 8.
 set_max_fanout 8 [current_design]
 estimate_parasitics -placement
 repair_design

@@ -2,6 +2,7 @@
 source $::env(FLOW_DIR)/common.tcl
 load_stage detail_route
 set ::clock_tree_built 1
+set_mode func
 read_constraints $::env(SDC_FILE)
 set block [ord::get_db_block]
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
@@ -11,7 +12,7 @@ set report_dir $build_dir/eco
 file mkdir $report_dir
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-# Read a layout's parasitics into both corners
+# Read a layout's parasitics into both corners of both modes
 # Capacitance is scaled by 1.12 for the slow corner and 0.88 for the fast one, the spread
 # of the kit's extraction corners around these nominal rules.
 proc read_extracted {name} {
@@ -26,6 +27,7 @@ proc read_extracted {name} {
         puts -nonewline $spef $scaled
         close $spef
         read_spef -corner $corner $::report_dir/${name}_$corner.spef
+        read_spef -corner shift_$corner $::report_dir/${name}_$corner.spef
     }
 }
 
@@ -44,6 +46,10 @@ proc net_pins {} {
     return $pins
 }
 
+# Load shift mode
+read_shift_mode
+set_mode func
+
 # Time the routed layout
 define_process_corner -ext_model_index 0 X
 read_extracted routed
@@ -57,6 +63,14 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.1
+global_connect
+
+# Repair hold in shift mode
+set_mode shift
+report_worst_slack -min
+repair_timing -hold -hold_margin 0.05
+report_worst_slack -min
+set_mode func
 global_connect
 
 # Legalize the new and resized cells
@@ -92,10 +106,14 @@ global_connect
 # Save before extraction
 save_stage eco
 
-# Time the repaired layout
+# Time the repaired layout in both modes
 read_extracted repaired
 report_group_slack
 report_worst_slack -min
+set_mode shift
+puts "timing: shift mode"
+report_worst_slack -min
+set_mode func
 if {$violations > 0} {
     error "flow: routing after repair left $violations violations"
 }

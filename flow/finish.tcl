@@ -6,6 +6,57 @@ read_constraints $::env(SDC_FILE)
 set block [ord::get_db_block]
 set report_dir $build_dir/final
 file mkdir $report_dir
+set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set_thread_count 8
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+# Record each net's pins and places
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+                list [[$iterm getInst] getName] [[$iterm getInst] getLocation] [[$iterm getInst] getOrient]
+            }]]
+        }
+    }
+    return $pins
+}
+
+# Repair slew after the repair's rerouting
+# Rerouting the nets that repair changed also moves some of their neighbours, and a few
+# of those went round the SRAM column instead of over it, past the slew limit. The
+# rerouted layout's parasitics are read, those nets are buffered, and only the nets that
+# changed are routed again. Repair keeps no margin here, since every net that it changes
+# can move more neighbours. Extraction would drop the router's patches, so this is done
+# on the saved layout rather than in the repair stage.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/eco/repaired_$corner.spef
+}
+report_check_types -max_slew -max_capacitance -violators
+set before [net_pins]
+global_route -start_incremental
+repair_design
+global_connect
+detailed_placement
+check_placement -verbose
+set changed 0
+dict for {name pins} [net_pins] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr changed
+    }
+}
+global_route -end_incremental
+puts "flow: $changed nets changed by slew repair"
+if {$changed} {
+    detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1
+    puts "flow: [detailed_route_num_drvs] routing violations left"
+}
+global_connect
 
 # Fill empty sites
 # Plain fill cells only, since the kit's decap cells break rule M1.b.
@@ -49,6 +100,7 @@ unset nominal scaled
 # Report final timing
 report_group_slack
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 report_clock_latency
 report_design_area
 

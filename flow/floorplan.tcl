@@ -11,37 +11,34 @@ check_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Sum cell and macro area
+# Report starting utilization
 # Flops count at the size of their scan twins, since every flop is swapped before placement.
 set cell_area 0.0
 set macro_area 0.0
-set flop_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-        continue
-    }
     if {[regexp {^sg13g2_(dfrbpq?_\d)$} [$master getName] -> flop]} {
-        set twin [[ord::get_db] findMaster sg13g2_s$flop]
-        set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
-        incr flop_count
+        set master [[ord::get_db] findMaster sg13g2_s$flop]
     }
-    set cell_area [expr {$cell_area + $area}]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[[$inst getMaster] isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
 }
 
-# Derive the outline
-set utilization 0.52
-set aspect 1.6
+# Set the frozen outline
+# Fixed at RTL freeze from the synthesis of that day: 1,128,940 um2 of cells (flops as
+# scan flops) and 403,913 um2 of SRAMs over 52% gave 2,947,794 um2, which at 1.6:1 is
+# 2171.52 um (4524 sites) by 1357.02 um (359 rows).
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $aspect / $row_height)}]
-puts [format "floorplan: cells %.0f um2 (%d flops as scan flops), macros %.0f um2" $cell_area $flop_count $macro_area]
-puts [format "floorplan: core %.0f um2 at %.0f%% utilization, %.2f x %.2f um at %.1f:1" \
-    $core_area [expr {100 * $utilization}] $core_width $core_height $aspect]
+set core_width 2171.52
+set core_height 1357.02
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, %.1f%% of the %.2f x %.2f um core" \
+    $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+    $core_width $core_height]
 
 # Make die and rows
 # The margin between die and core leaves room for the pins and their first wires.

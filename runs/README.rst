@@ -49,3 +49,11 @@ exist.
      - 1,637 tracks on 1,405 edges
      - n/a
      - 2,213,859
+   * - `layout_closure.rst <layout_closure.rst>`_
+     - views, full sign-off
+     - +0.146 (sign-off)
+     - 0.000
+     - +0.131
+     - 1,598 tracks on 1,375 edges
+     - 0
+     - 1,656,145

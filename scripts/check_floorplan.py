@@ -286,7 +286,14 @@ def main():
             net = next_net
         seen.update(order)
         lengths.append(len(order))
+        # Follow the port buffer from the gate to scan_out
         out_net = pin_net.get((tail_gate, "X")) if tail_gate else None
+        for _ in range(8):
+            if out_net is None or ("PIN", f"scan_out[{chain}]") in loads[out_net]:
+                break
+            repeaters = [inst for inst, pin in loads[out_net] if pin == "A"
+                         and components.get(inst, {}).get("master", "").startswith("sg13g2_buf_")]
+            out_net = pin_net.get((repeaters[0], "X")) if len(repeaters) == 1 else None
         gated = out_net is not None and ("PIN", f"scan_out[{chain}]") in loads[out_net] \
             and source(pin_net.get((tail_gate, "A"))) == "test_mode"
         head = unescape(order[0]) if order else ""

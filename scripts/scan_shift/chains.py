@@ -81,8 +81,13 @@ def trace(masters, nets, chain):
             sys.exit(f"scan: chain {chain} splits or stops after {len(flops)} flops at net {net}: {found}")
         kind, inst, inverted = found[0]
         if kind == "gate":
-            if pin_net.get((inst, "X")) != pin_net.get(("PIN", f"scan_out[{chain}]")):
-                sys.exit(f"scan: chain {chain} ends at {inst}, which does not drive scan_out[{chain}]")
+            # Follow the port buffer to the scan output
+            out = pin_net.get((inst, "X"))
+            while out != pin_net.get(("PIN", f"scan_out[{chain}]")):
+                repeaters = [load for load, pin in nets.get(out, []) if pin == "A" and REPEATERS.match(masters.get(load, ""))]
+                if len(repeaters) != 1:
+                    sys.exit(f"scan: chain {chain} ends at {inst}, which does not drive scan_out[{chain}]")
+                out = pin_net.get((repeaters[0], "X"))
             return flops, inverted
         if kind == "flop":
             flops.append(inst)
