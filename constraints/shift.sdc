@@ -37,10 +37,11 @@ set_output_delay {*}$outside -min 0.0 [all_outputs]
 set_case_analysis 1 [get_ports rst_n]
 
 # Functional crossings during shift
-# scan_en holds every scan flop on its scan input, so the functional D pins behind the lane to
-# core crossings capture nothing in this mode. Their hold checks are dropped, pin by pin, while
-# the scan inputs of the same flops and the lockup latches between the trees stay timed. The scan
-# shift simulation shifts every chain with these flops in it.
+# scan_en holds SCE at 1 on every scan flop, whose next state in the kit's Liberty is
+# (SCE*SCD)+(!SCE*D), so the functional D pins behind the lane to core crossings capture nothing
+# in this mode. Their hold checks are dropped, pin by pin, while the scan inputs of the same flops
+# and the lockup latches between the trees stay timed. The scan shift simulation shifts every
+# chain with these flops in it.
 foreach lane {0 1 2 3} {
     set capture [get_cells [list u_ebuf${lane}.u_sync_gray*.u_stage1 u_ebuf${lane}.sample_*]]
     set_false_path -hold -from [get_cells u_lane${lane}.*] -to [get_pins -of_objects $capture -filter "name == D"]
