@@ -112,7 +112,7 @@ ci-model:
 		echo "make: the schedule check passed a schedule with a conflict"; exit 1; \
 	else echo "make: the schedule check failed on a schedule with a conflict, as it must"; fi
 
-.PHONY: ci ci-function ci-model four-state four-state-bad unit
+.PHONY: ci ci-function ci-model four-state four-state-bad unit signoff
 
 # Four-state reset check and its failing case
 four-state:
@@ -139,3 +139,10 @@ clean:
 	rm -rf $(BUILD) $(HASHES)
 
 include flow/backend.mk
+
+# Whole sign-off
+# Builds the layout and hand-off views, runs the sign-off command, then the project's own
+# checks and their failing cases. The sign-off verdict is the command's last line.
+signoff: views
+	signoff run signoff/$(DESIGN).toml
+	$(MAKE) gray_spread gray_spread_bad clock_report scan_shift scan_shift_bad four-state four-state-bad
