@@ -26,7 +26,7 @@ $(HASHES)/%.sha256: FORCE
 	@hash=$$(sha256sum $*) || exit 1; echo "$${hash%% *}" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 hashes = $(addprefix $(HASHES)/,$(addsuffix .sha256,$(1)))
-FLOW_COMMON := flow/common.tcl constraints/func.sdc Makefile tools/tools.mk
+FLOW_COMMON := flow/common.tcl constraints/func.sdc constraints/shift.sdc Makefile tools/tools.mk
 
 # Stage stamps
 # A stamp holds the hash of its stage's saved layout, so a stage that reruns to the same
