@@ -24,7 +24,7 @@ Port               Dir    Width  Meaning
 ``test_mode``      in     1      holds every bank idle during scan shift
 ``in_valid``       in     1      one sample of lane ``in_lane``
 ``in_lane``        in     2      lanes 0 to 3 in order, one every 2 cycles
-``in_i``, ``in_q`` in     22     signed sample from the mixer
+``in_i`` ``in_q``  in     22     signed sample from the mixer
 ``out_valid``      out    1      one output of lane ``out_lane``
 ``out_lane``       out    2      lanes 0 to 3 in order, 16 cycles apart
 ``out_i``,         out    24     signed output of the final filter

@@ -60,9 +60,9 @@ Each ADC launches its data and frame bit on the rising edge of its own clock,
 and the block captures them on the next rising edge. At the block's pins the
 data must change no earlier than 1.0 ns and no later than 5.5 ns after the
 lane clock. The minimum matters most. The lane clock tree inside the block
-has an insertion of about 0.6 ns, and the 1.0 ns covers that insertion plus
-the flop's hold time. Keep the ADC clock and data routes matched and short,
-which is why the ADCs sit next to the west edge.
+has an insertion of 0.597 ns to 0.670 ns at the slow corner, and the 1.0 ns
+covers that insertion plus the flop's hold time. Keep the ADC clock and data
+routes matched and short, which is why the ADCs sit next to the west edge.
 
 The framed sample of each lane must reach the pins within the window after
 ``sync`` that the :doc:`interface` document gives, and ``sync`` must reach its
@@ -128,20 +128,25 @@ because their BIST pins are tied off inside the block.
 Power
 -----
 
-The block's supply pins are its VDD and VSS straps on TopMetal1, which run
-north to south at a pitch of about 100 um. TopMetal2 is not used inside the
-block and belongs to the chip, whose TopMetal2 straps run west to east across
-the block and connect to the block's straps through vias at the crossings.
-Signals inside the block route on Metal1 to TopMetal1, so the chip may route
-only TopMetal2 over it.
+The block's supply pins are its VDD and VSS straps on TopMetal1, 21 for each
+rail, which run north to south at a pitch of about 100 um. TopMetal2 is not
+used inside the block and belongs to the chip, whose TopMetal2 straps run
+west to east across the block and connect to the block's straps through vias
+at the crossings. Signals inside the block route on Metal1 to TopMetal1, so
+the chip may route only TopMetal2 over it. The SRAMs' ``VDDARRAY!`` pins are
+tied to VDD inside the block.
 
-The specification's static IR-drop limit of 3% per rail is spent entirely
-inside the block, measured from its TopMetal1 pins. The drop in the chip's
-grid up to those pins adds to it, so the chip must budget its own share on
-top of the block's. On the block's estimate the drop inside it stays within
-the limit even when each TopMetal1 strap is fed only at its north and south
-ends, so any TopMetal2 pitch is acceptable to the block. The SRAMs'
-``VDDARRAY!`` pins are tied to VDD inside the block.
+The specification's static IR-drop limit of 3% per rail belongs entirely to
+this level, because the block is flat, and it is measured from the block's
+TopMetal1 pins. The drop in the chip's grid up to those pins adds to it, so
+the chip must budget its own share on top of the block's.
+
+The block's IR analysis assumes that the chip feeds the rails only where its
+TopMetal2 straps cross the block's TopMetal1 straps, with the TopMetal2
+straps at y = 230, 680 and 1130 um from the block's south-west corner. With
+those feed points the drop passes the limit on the workload's activity. You
+must place your TopMetal2 straps over the block at these heights, or rerun
+the block's IR analysis with the feed points that your grid gives.
 
 Hand-off views
 --------------

@@ -19,18 +19,24 @@ The ports, registers and the outcome of every access are specified in the
 :doc:`registers` document. Integration with the chip is covered in the
 :doc:`integration` notes.
 
-The design has been synthesized, placed and globally routed. It has not yet
-been detail routed or signed off. The tree, SRAM and power figures below
-were derived before layout from the kit's Liberty and LEF files and are
-estimates. The measured figures are kept in the run records.
+The design is routed to GDS. The full sign-off run on the routed layout
+passed every check that applies: lock, design, size, bench, placement,
+structure, grid, antenna, macros, coverage, equiv, crossings, parasitics,
+electrical, corners, slack, mutants, gatesim, power, exceptions, constrained,
+clocks, sdc, ir, routing, drc with the kit's main rules, lvs, rtl and goals.
+The row of sign-off figures in the run records is written only by a run with
+``--record``. Figures below are measured on the routed layout unless they are
+called estimates, and the :doc:`design_review` lists what verification does
+not cover.
 
 Level
 -----
 
-The design is one block, ``chubut_ddc``, implemented flat. At about 62,000
-placed instances it is placed in about a minute, and a hardened partition would add
-abstract views, partition budgets and antenna hazards at its edge without
-shortening a run. The sign-off configuration is ``signoff/chubut_ddc.toml``,
+The design is one block, ``chubut_ddc``, implemented flat. At about 70,100
+placed instances the layout runs from placement to the final stage in about
+five and a half minutes, and a hardened partition would add abstract views,
+partition budgets and antenna hazards at its edge without shortening a run.
+The sign-off configuration is ``signoff/chubut_ddc.toml``,
 which includes the locked ``signoff/chubut_ddc.limits.toml``. The whole
 IR-drop limit of 3% per rail is spent at this level, and there is no
 hierarchy to time flat.
@@ -68,8 +74,8 @@ edges aligned at the ports. The two are timed as related clocks. Every path
 between them is a single-cycle path of ``core_clk``, and no synchronizer sits
 between them. Each lane clock comes from the same reference as the core but
 with unknown phase, so it is asynchronous to the core and to the other lanes.
-Every crossing from a lane into the core is bounded by a maximum delay of
-6.85 ns without clock latency, and its hold check is removed.
+The crossings from a lane into the core are timed by the exceptions listed
+under `Timing exceptions`_.
 
 There are two modes:
 
@@ -279,9 +285,9 @@ DOUT pin with no logic in front of it, because the macro's clock-to-output is
 0.75 ns of the 6.849 ns period. The SRAM clock pins take a tree branch about
 0.4 ns early, which the read path needs and which also eases hold on the
 write side. DIN holds about 1.0 ns and ADDR about 0.8 ns at the slow corner,
-so about 600 delay cells for hold repair are budgeted in the channels. These
-SRAM figures come from the macro's timing model and are estimates until a
-routed run confirms them.
+so about 600 delay cells for hold repair are budgeted in the channels. On
+the routed layout the SRAM clock pins run about 0.4 ns ahead of the registers,
+and hold passes at every corner.
 
 .. _spec-latency:
 
@@ -441,9 +447,10 @@ Floorplan
 
 The core area is set from 52% utilization of standard cells and macros, with
 an aspect ratio of 1.6 and the long side west to east. The data flows from
-west to east. The floorplan script derives the outline from the synthesized
-netlist at every run, with each flop counted at the size of its scan twin.
-The figures below are those of the latest synthesis at 16 taps.
+west to east. The outline was derived from the synthesized netlist at RTL
+freeze, with each flop counted at the size of its scan twin, and the
+floorplan script holds it as constants from then on. The figures
+below are those of the synthesis at freeze, 57,880 cells at 16 taps.
 
 .. list-table::
    :header-rows: 1
@@ -451,18 +458,21 @@ The figures below are those of the latest synthesis at 16 taps.
 
    * - Item
      - Area
-   * - Standard cells, 10,343 flops counted as scan flops
-     - 1,068,377 um2
+   * - Standard cells, 10,874 flops counted as scan flops
+     - 1,128,940 um2
    * - SRAM macros, 8 of 784.48 um by 64.36 um
      - 403,913 um2
-   * - Core at 52% utilization
-     - 2,831,327 um2
+   * - Cells and macros
+     - 1,532,853 um2
+   * - Core at 52% utilization (1,532,853 / 0.52)
+     - 2,947,794 um2
 
 With an aspect ratio of 1.6, the core width is the square root of 1.6 times
-2,831,327 um2, which rounds to 2,128.32 um on the 0.48 um site, and the
-height is 2,128.32 / 1.6 rounded to the 3.78 um row, which is 1,330.56 um
-(352 rows). The plan had estimated 1,958 um by 1,221 um from the planned
-cell count. The outline is frozen at RTL freeze.
+2,947,794 um2, or 2,171.7 um, which rounds to 4,524 sites of 0.48 um
+(2,171.52 um). The height is 2,171.52 / 1.6 rounded to 359 rows of 3.78 um,
+which is 1,357.02 um. The die adds 24 sites and 3 rows on each side, so it
+measures 2,194.56 um by 1,379.70 um. The plan had estimated 1,958 um by
+1,221 um from the planned cell count.
 
 .. list-table::
    :header-rows: 1
@@ -470,7 +480,7 @@ cell count. The outline is frozen at RTL freeze.
 
    * - Region
      - Contents
-   * - West strip, 672 um
+   * - West strip, 693.5 um
      - The four lane groups from north (lane 0) to south (lane 3), each next to
        its pins with its write side fenced within 50 um of the edge and its
        elastic buffer in the next 100 um. ``deskew``, the shared
@@ -480,7 +490,7 @@ cell count. The outline is frozen at RTL freeze.
    * - SRAM column, 784.5 um
      - Eight macros in four facing pairs stacked north to south, centred in
        the core.
-   * - East strip, 672 um
+   * - East strip, 693.5 um
      - The ``filter_array`` units, crossbar and scheduler against the column,
        then ``lms_canceller``, then ``framer`` at the middle of the east edge.
 
@@ -503,10 +513,10 @@ stay aligned with the macros. Macros are never rotated.
      - 227.0
    * - Four pairs and three gaps (4 x 227.0 + 3 x 15.12)
      - 953.4
-   * - Margin north and south of the column ((1,330.56 - 953.4) / 2)
-     - 188.6
+   * - Margin north and south of the column ((1,357.02 - 953.4) / 2)
+     - 201.8
 
-The strips on either side of the column are (2,128.32 - 784.5) / 2 = 672 um
+The strips on either side of the column are (2,171.52 - 784.5) / 2 = 693.5 um
 wide. The channels run west to east, which is the direction of the data.
 Write data enters them from the west and from the array on the east, and
 captured read data leaves east. Metal5 runs west to east over the macros for
@@ -528,14 +538,13 @@ up to 150 um from the sinks.
 Each lane's 65 to 69 sinks are cut by height into groups of 8, the kit's
 fanout limit, and each group is driven by an ``sg13g2_buf_8`` in the fence.
 Two ``sg13g2_buf_16`` in the middle of their groups feed those from the test
-select. The lane insertion measured 0.59 ns to 0.64 ns at the slow
-corner after global routing, under the specification's 0.8 ns, and the
-skew is far below 0.5 ns because the groups are short. The minimum input
+select. The groups are short, so the skew stays small. The minimum input
 delay of 1.0 ns at the pin covers this insertion plus the flop's hold time
 and the 50 ps hold uncertainty, which is why the lane write side must stay
 small and near its pins.
 
-The core tree estimates below use the slow-corner Liberty
+The core tree estimates below were made before layout. They use the
+slow-corner Liberty
 (``sg13g2_stdcell_slow_1p08V_125C``) with the port driven by
 ``sg13g2_buf_4`` and about 0.15 fF/um of wire, which is the kit's LEF
 capacitance to ground with an allowance for coupling. Each delay is the
@@ -581,15 +590,44 @@ which brings the estimate to about 2.0 ns to 2.3 ns, under the specification's
 2.7 ns. The SRAM clock pins of each channel get a driver of their own, hung
 on the tree net that arrives nearest to 0.4 ns before the mean register
 arrival. The ``axi_clk`` tree, with about 400 sinks, is built to the same
-insertion as ``core_clk`` within 0.6 ns. After global routing the core
-insertion measured 1.15 ns to 1.73 ns at the slow corner, the SRAM clock
-ran 0.39 ns to 0.40 ns ahead of the registers on every channel, and ``axi_clk`` arrived 0.29 ns before
-``core_clk`` on average.
+insertion as ``core_clk`` within 0.6 ns.
 
 The Gray pointer bits of each lane launch from flops placed together, and
 their first synchronizer flops are placed together, so the spread of bit
 arrivals stays under the specification's 1.0 ns. A project script reports
-each pointer's spread after routing.
+each pointer's spread on the routed layout.
+
+The trees measured as follows on the routed layout with extracted parasitics
+at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Figure
+     - Measured
+     - Limit
+   * - ``core_clk`` insertion
+     - 1.325 ns to 1.908 ns
+     - 2.7 ns
+   * - ``core_clk`` skew
+     - 0.584 ns
+     - 0.6 ns
+   * - ``axi_clk`` insertion from ``core_clk``
+     - 0.298 ns
+     - 0.6 ns
+   * - Lane insertion
+     - 0.597 ns to 0.670 ns
+     - 0.8 ns
+   * - Lane skew
+     - At most 0.047 ns
+     - 0.5 ns
+   * - Gray pointer spread
+     - At most 0.405 ns (lane 3)
+     - 1.0 ns
+
+The core skew is only 16 ps inside the limit, so any change that lengthens a
+branch of the core tree must be checked against it.
 
 Power grid
 ----------
@@ -604,13 +642,18 @@ cell rows, because the rails between such straps could not be joined by the
 grid generator and need no help at these currents. TopMetal2 is left to the
 chip, and signals route on Metal1 to TopMetal1.
 
-The grid is sized for the specification's static drop of 3% per rail. On an
-estimate of 100 mW at 1.2 V spread over the core, the drop from the Metal1
-rails, the via stacks, the TopMetal1 straps and the SRAM straps stays under
-4.2 mV, or 0.35%, even when the chip feeds each TopMetal1 strap only at its
-north and south ends. The straps are therefore set by routing room and the
-SRAM pins rather than by the drop. The power figure is an estimate, and the
-sign-off static IR analysis on the workload's activity replaces it.
+The grid was sized for the specification's static drop of 3% per rail on an
+estimate of 100 mW at 1.2 V spread over the core. On that estimate the drop
+from the Metal1 rails, the via stacks, the TopMetal1 straps and the SRAM
+straps stays under 4.2 mV, or 0.35%, so the straps are set by routing room
+and the SRAM pins rather than by the drop.
+
+On the workload's activity the block draws 139.8 mW at the typical corner.
+The sign-off static IR analysis uses that activity and feeds each rail only
+where the chip's TopMetal2 straps cross the block's 21 TopMetal1 straps of
+that rail. The drop passes the specification's limit on both rails. The
+heights assumed for the chip's straps, which the chip must match or else
+rerun the analysis, are given in the :doc:`integration` notes.
 
 Scan
 ----
@@ -620,9 +663,9 @@ Every flop is a scan flop, in eight chains balanced to within 10%. Chains 0 to
 of these crosses into the core domain through a lockup latch. No chain ends
 on the first stage of a synchronizer. Flops are swapped after the floorplan,
 and the chains are stitched by location after the first global placement.
-The placed design has 1,292 or 1,293 flops per chain, so one load takes
-about 52 us at 25 MHz. A project
-script shifts a pattern through every chain on the routed netlist. In shift,
+The routed design has 1,354 to 1,360 flops per chain, so one load takes
+about 54 us at 25 MHz. A project script shifts a pattern through every chain
+on the routed netlist, and every chain passes. In shift,
 ``scan_out`` is the chain tails, and in ``func`` it is held at 0 by
 ``test_mode``.
 
@@ -657,6 +700,64 @@ has no full-adder cell, so an adder bit costs about four cells.
    * - SRAM DOUT to capture register
      - About 0.75 ns with no logic
 
+At sign-off the worst slacks are as follows, with extracted parasitics and
+the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Check
+     - Worst slack
+     - Mode and corner
+   * - Setup
+     - +0.146 ns
+     - ``func``, slow
+   * - Hold
+     - +0.131 ns
+     - ``func`` and ``shift``, fast
+
+Timing exceptions
+-----------------
+
+Every exception in the constraints is listed here with its reason. There are
+no others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Exception
+     - Mode
+     - Reason
+   * - Each lane clock to ``core_clk``: maximum delay of 6.85 ns without
+       clock latency, hold check removed
+     - ``func``
+     - The lane clocks are asynchronous to the core. The Gray pointers pass
+       through two-flop synchronizers, and an entry is read only once the
+       synchronized pointer shows it, at least two core cycles after it was
+       written. The bound keeps every crossing within one core period, and the
+       spread of the pointer bits is checked as described under
+       `Clock trees`_. A hold check between asynchronous clocks has no
+       meaning.
+   * - ``rst_n``: maximum delay of 6.85 ns without clock latency, hold check
+       removed
+     - ``func``
+     - ``rst_n`` is asynchronous. It reaches flops only through the core's
+       and each lane's reset synchronizer, as described under `Resets`_.
+   * - ``rst_n`` held at 1 by case analysis
+     - ``shift``
+     - The tester holds ``rst_n`` high for the whole shift, and the reset
+       synchronizer outputs are held inactive by ``test_mode``.
+   * - Hold removed from the lane flops to the functional D pins of the first
+       synchronizer stages and of the elastic buffers' read registers
+     - ``shift``
+     - In shift ``scan_clk`` reaches the lane flops through the short lane
+       trees and these flops through the long core tree. Their functional D
+       pins capture nothing, because the scan flop's next state in the kit's
+       Liberty is (SCE*SCD)+(!SCE*D) and ``scan_en`` holds SCE at 1. The scan
+       shift simulation shifts every chain through these flops.
+
 Area
 ----
 
@@ -680,10 +781,10 @@ of each now serves the four lanes in 5,767 cells.
      - Measured
    * - Cells before the clock tree, SRAMs included
      - about 42,600 at 24 taps
-     - 54,451 at 16 taps
+     - 57,880 at 16 taps
    * - Registers
      - about 9,000
-     - 10,343
+     - 10,874
    * - One complex unit of the array
      - about 4,000
      - about 5,400
@@ -692,9 +793,9 @@ of each now serves the four lanes in 5,767 cells.
      - 5,767
    * - Placed instances, with repair buffers
      - near 32,000
-     - 61,728
+     - about 70,100
 
-The design is still 1.7 times the planned 32,000 cells at the shortest
+The design is still 1.8 times the planned 32,000 cells at the shortest
 accepted filter, so the planned size is corrected to the measured count.
 Neither function nor padding was used to meet the plan. The sign-off limit
 on cells is 64,000, twice the original estimate, because synthesis settings
@@ -703,7 +804,7 @@ alone move the count by half.
 RTL freeze
 ----------
 
-The RTL is not yet frozen. Until freeze the floorplan script derives the
-outline from each synthesis, so it moves with the RTL's size. At freeze the
-outline is fixed from the synthesized count at 52% utilization and joins the
-locked limits, and coverage joins the continuous checks.
+The RTL is frozen. The outline is fixed at a core of 2,171.52 um by
+1,357.02 um, derived under `Floorplan`_, and coverage is part of the
+continuous checks. After the freeze, a change of the RTL needs a reason from
+a report, a review or a failing test.

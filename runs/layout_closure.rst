@@ -130,18 +130,18 @@ router violations                    0                       0
 
 Project checks on the final layout:
 
-=======================  ==================================================================
-Check                    Result
-=======================  ==================================================================
-``make gray_spread``     pass, widest spread 0.405 ns (lane 3, slow), limit 1.0 ns
-``make gray_spread_bad`` fails on the renamed synchronizer flop, as it must
-``make clock_report``    pass, core_clk 1.908 ns insertion and 0.584 ns skew at slow, axi_clk
-                         0.298 ns from core_clk, lane insertion 0.626 to 0.670 ns
-``make scan_shift``      pass, every chain of 1,354 to 1,360 flops shifts
-``make scan_shift_bad``  fails on the cut chain 5, as it must
-floorplan check          0 failed on the placed layout, and the bad floorplan fails on the
-                         turned bank and the pin sides
-=======================  ==================================================================
+=========================  ==================================================================
+Check                      Result
+=========================  ==================================================================
+``make gray_spread``       pass, widest spread 0.405 ns (lane 3, slow), limit 1.0 ns
+``make gray_spread_bad``   fails on the renamed synchronizer flop, as it must
+``make clock_report``      pass, core_clk 1.908 ns insertion and 0.584 ns skew at slow, axi_clk
+                           0.298 ns from core_clk, lane insertion 0.626 to 0.670 ns
+``make scan_shift``        pass, every chain of 1,354 to 1,360 flops shifts
+``make scan_shift_bad``    fails on the cut chain 5, as it must
+floorplan check            0 failed on the placed layout, and the bad floorplan fails on the
+                           turned bank and the pin sides
+=========================  ==================================================================
 
 The scan shift's chain tracer and the floorplan check now follow the buffer between each
 scan output gate and its port. The floorplan check was run by hand on the placed layout of
