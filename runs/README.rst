@@ -3,8 +3,9 @@ Runs
 
 One line for each run of the flow that decided something. Timing is the slow corner setup
 slack after detailed placement, with placement parasitics, scan flops, the 5% derates and
-the clock uncertainties. Hold, overflow and DRC count only once the tree and the routing
-exist.
+the clock uncertainties, or sign-off's own slack where the row says so. Hold, overflow and
+DRC count only once the tree and the routing exist. Area is that of the standard cells and
+the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -49,11 +50,27 @@ exist.
      - 1,637 tracks on 1,405 edges
      - n/a
      - 2,213,859
+   * - `first_signoff.rst <first_signoff.rst>`_
+     - full sign-off
+     - +0.147 (sign-off)
+     - 0.000
+     - -0.612 (shift, slow)
+     - n/a
+     - 0 (main and extra rules)
+     - 1,649,381
    * - `layout_closure.rst <layout_closure.rst>`_
      - views, full sign-off
      - +0.146 (sign-off)
      - 0.000
      - +0.131
      - 1,598 tracks on 1,375 edges
+     - 0
+     - 1,656,145
+   * - `signoff_pass.rst <signoff_pass.rst>`_
+     - full sign-off, SIGNOFF PASS
+     - +0.146 (sign-off)
+     - 0.000
+     - +0.131
+     - 1,598 tracks on 1,375 edges (global route)
      - 0
      - 1,656,145
