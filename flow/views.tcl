@@ -35,7 +35,7 @@ if {$view in {slow fast}} {
 }
 
 # Constraints of one mode
-# The committed constraints place port budgets with a helper. The hand-off copy holds
+# The committed constraints place port budgets through at_mean_arrival. The hand-off copy holds
 # the values they resolve to on the routed block, with the tree built.
 if {$view in {func shift}} {
     read_corners

@@ -69,7 +69,7 @@ module filter_array_tb #(
     .frame_start(frame_start)
   );
 
-  // Reference of the contract arithmetic: exact sums, one rounding per filter
+  // Reference of the specified arithmetic: exact sums, one rounding per filter
   longint x_i [LANES][MAX_SAMPLES];
   longint x_q [LANES][MAX_SAMPLES];
   int     x_count [LANES];
