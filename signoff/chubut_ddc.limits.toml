@@ -96,3 +96,7 @@ max = 14.0
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 3028000.0
