@@ -133,19 +133,27 @@ Cycle       Step
 ==========  =====================================================
 t - 2       slot table read two cycles ahead
 t - 1       sample indices, banks, words and masks
-t           bank inputs registered (reads, or queue writes)
-t + 1       bank access
-t + 2       read data registered under the bank outputs
-t + 3       operands selected and masked
-t + 4       pre-add
-t + 5       products of the two coefficient halves
-t + 6       products combined, centre tap added
-t + 7       accumulate
-t + 8       units summed in pairs
-t + 9       total
-t + 10      rounded and saturated
+t           issue registers loaded (reads, or queue writes)
+t + 1       bank registers in the bank's channel loaded
+t + 2       bank access
+t + 3       read data registered in the bank's channel
+t + 4       operands selected and masked
+t + 5       pre-add
+t + 6       products of the two coefficient halves
+t + 7       products combined, centre tap added
+t + 8       accumulate
+t + 9       units summed in pairs
+t + 10      total, rounded and saturated
 t + 11      ``out_valid``, or the result enters the write queue
 ==========  =====================================================
+
+The issue logic (bank claims, the write queue's choice and the read addresses) is about
+35 cells deep and serves all eight banks, so it has a cycle of its own before the channel
+registers, which stand between each pair of facing banks. Reads and writes pass both
+registers, so the banks see them in the same order as the schedule, one cycle later. The
+pair sums are added, rounded and saturated in one stage, so a result still leaves the
+pipeline 11 cycles after its last slot and the schedule and the latencies below are the
+same as with one register stage.
 
 Here ``t`` is the slot of the last step of an output. A result can be read back at the earliest
 2 cycles after it enters the queue, and the schedule leaves 8 more cycles of margin for queue

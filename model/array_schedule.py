@@ -24,7 +24,10 @@ LINES = {
 ODD_BRANCH_BANK_OFFSET = 4
 NEXT_LINE = {"HB3": "HB4", "HB4": "HB5", "HB5": "FIN"}
 
-# Pipeline of the RTL, counted from the slot whose reads load the bank ports
+# Pipeline of the RTL, counted from the slot whose reads and writes load the issue
+# registers; the registers in each bank's channel delay reads and writes alike, and the
+# sum of the units is rounded in the same stage, so the result still enters the queue
+# 11 cycles after the slot
 RESULT_ENQUEUE = 11
 OUTPUT_DELAY = 11
 RETIRE_PER_CYCLE = 2

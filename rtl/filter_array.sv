@@ -31,6 +31,9 @@ module filter_array
   localparam int FILTER_FIN = 3;
   localparam int LOOKAHEAD = 2;
   localparam int RESULT_STAGE = RESULT_ENQUEUE;
+  // Issue registers, bank registers in the channel, bank access, read data capture
+  localparam int SELECT_STAGE = 4;
+  localparam int MAC_STAGE = SELECT_STAGE + 1;
   localparam int FILL_MAX = 255;
 
   typedef int filter_int_t [4];
@@ -269,9 +272,9 @@ module filter_array
   } control_t;
 
   control_t control [RESULT_STAGE + 1];
-  logic [2:0] operand_bank [4][READS];
-  logic [3:0][READS-1:0] operand_used;
-  logic [3:0][READS-1:0] operand_masked;
+  logic [2:0] operand_bank [SELECT_STAGE + 1][READS];
+  logic [SELECT_STAGE:0][READS-1:0] operand_used;
+  logic [SELECT_STAGE:0][READS-1:0] operand_masked;
   logic [5:0] operand_addr [READS];
   logic [8:0] destination;
 
@@ -284,7 +287,7 @@ module filter_array
       end
       for (int operand = 0; operand < READS; operand++) begin
         operand_addr[operand] <= '0;
-        for (int stage = 0; stage < 4; stage++) begin
+        for (int stage = 0; stage <= SELECT_STAGE; stage++) begin
           operand_bank[stage][operand] <= '0;
           operand_used[stage][operand] <= 1'b0;
           operand_masked[stage][operand] <= 1'b0;
@@ -311,7 +314,7 @@ module filter_array
         operand_bank[0][operand] <= read_bank[operand];
         operand_used[0][operand] <= read_used[operand] && !restart;
         operand_masked[0][operand] <= read_masked[operand];
-        for (int stage = 1; stage < 4; stage++) begin
+        for (int stage = 1; stage <= SELECT_STAGE; stage++) begin
           operand_bank[stage][operand] <= operand_bank[stage - 1][operand];
           operand_used[stage][operand] <= operand_used[stage - 1][operand];
           operand_masked[stage][operand] <= operand_masked[stage - 1][operand];
@@ -377,7 +380,33 @@ module filter_array
     .write_data(queue_data)
   );
 
-  // Register every bank input under its pins
+  // Register every bank input at issue
+  logic [7:0]        issue_enable;
+  logic [7:0]        issue_write;
+  logic [5:0]        issue_addr [8];
+  logic [WORD_W-1:0] issue_din [8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        issue_enable[bank] <= 1'b0;
+        issue_write[bank] <= 1'b0;
+        issue_addr[bank] <= '0;
+        issue_din[bank] <= '0;
+      end
+    end else begin
+      for (int bank = 0; bank < 8; bank++) begin
+        issue_enable[bank] <= bank_read[bank] || queue_valid[bank];
+        issue_write[bank] <= !bank_read[bank] && queue_valid[bank];
+        issue_addr[bank] <= bank_read[bank] ? bank_read_addr[bank] : queue_addr[bank];
+        issue_din[bank] <= queue_data[bank];
+      end
+    end
+  end
+
+  // Register them again under each bank's pins
+  // These registers stand in the bank's own channel, so that the issue logic reaches
+  // every channel with a whole cycle. Reads and writes are delayed alike.
   logic [7:0]        bank_enable;
   logic [7:0]        bank_write;
   logic [5:0]        bank_addr [8];
@@ -395,10 +424,10 @@ module filter_array
       end
     end else begin
       for (int bank = 0; bank < 8; bank++) begin
-        bank_enable[bank] <= bank_read[bank] || queue_valid[bank];
-        bank_write[bank] <= !bank_read[bank] && queue_valid[bank];
-        bank_addr[bank] <= bank_read[bank] ? bank_read_addr[bank] : queue_addr[bank];
-        bank_din[bank] <= queue_data[bank];
+        bank_enable[bank] <= issue_enable[bank];
+        bank_write[bank] <= issue_write[bank];
+        bank_addr[bank] <= issue_addr[bank];
+        bank_din[bank] <= issue_din[bank];
       end
     end
   end
@@ -453,9 +482,9 @@ module filter_array
       end
     end else begin
       for (int operand = 0; operand < READS; operand++) begin
-        if (operand_used[3][operand] && !operand_masked[3][operand]) begin
-          operand_i[operand] <= bank_data[operand_bank[3][operand]][47:24];
-          operand_q[operand] <= bank_data[operand_bank[3][operand]][23:0];
+        if (operand_used[SELECT_STAGE][operand] && !operand_masked[SELECT_STAGE][operand]) begin
+          operand_i[operand] <= bank_data[operand_bank[SELECT_STAGE][operand]][47:24];
+          operand_q[operand] <= bank_data[operand_bank[SELECT_STAGE][operand]][23:0];
         end else begin
           operand_i[operand] <= '0;
           operand_q[operand] <= '0;
@@ -469,7 +498,7 @@ module filter_array
   logic signed [ACC_W-1:0] acc_i [UNITS];
   logic signed [ACC_W-1:0] acc_q [UNITS];
 
-  assign round_init = ACC_W'(1) <<< (SHIFT[control[4].filter] - 1);
+  assign round_init = ACC_W'(1) <<< (SHIFT[control[MAC_STAGE].filter] - 1);
 
   for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
     array_unit #(
@@ -484,19 +513,22 @@ module filter_array
       .b_q(operand_q[2 * unit + 1]),
       .centre_i(unit == 0 ? operand_i[CENTRE] : '0),
       .centre_q(unit == 0 ? operand_q[CENTRE] : '0),
-      .coefficient(COEFFICIENT[({control[4].filter, control[4].step}) * UNITS + unit]),
-      .first(control[4].first),
+      .coefficient(COEFFICIENT[({control[MAC_STAGE].filter, control[MAC_STAGE].step}) * UNITS + unit]),
+      .first(control[MAC_STAGE].first),
       .init(unit == 0 ? round_init : '0),
       .acc_i(acc_i[unit]),
       .acc_q(acc_q[unit])
     );
   end
 
-  // Sum the units in two stages
+  // Sum the units in pairs, then in the rounding stage
   logic signed [TOTAL_W-1:0] pair_i [2];
   logic signed [TOTAL_W-1:0] pair_q [2];
   logic signed [TOTAL_W-1:0] total_i;
   logic signed [TOTAL_W-1:0] total_q;
+
+  assign total_i = pair_i[0] + pair_i[1];
+  assign total_q = pair_q[0] + pair_q[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -504,8 +536,6 @@ module filter_array
       pair_q[0] <= '0;
       pair_i[1] <= '0;
       pair_q[1] <= '0;
-      total_i <= '0;
-      total_q <= '0;
     end else begin
       pair_i[0] <= TOTAL_W'(acc_i[0]) + TOTAL_W'(acc_i[1]);
       pair_q[0] <= TOTAL_W'(acc_q[0]) + TOTAL_W'(acc_q[1]);
@@ -513,8 +543,6 @@ module filter_array
                  + (UNITS > 3 ? TOTAL_W'(acc_i[UNITS > 3 ? 3 : 0]) : '0);
       pair_q[1] <= (UNITS > 2 ? TOTAL_W'(acc_q[UNITS > 2 ? 2 : 0]) : '0)
                  + (UNITS > 3 ? TOTAL_W'(acc_q[UNITS > 3 ? 3 : 0]) : '0);
-      total_i <= pair_i[0] + pair_i[1];
-      total_q <= pair_q[0] + pair_q[1];
     end
   end
 
