@@ -6,7 +6,6 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_mux.sv",
-    "rtl/clock_gate.sv",
     "rtl/sram_64x64.sv",
     "rtl/lane_input.sv",
     "rtl/elastic_buffer.sv",

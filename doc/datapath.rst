@@ -71,7 +71,8 @@ folds into
    I[m] &= (-1)^m \sum_{k \in \{0,2,4,6,8,10\}} h_1[k]\,(-1)^{k/2}\, x[2m-k] \\
    Q[m] &= (-1)^{m+1}\, h_1[5]\, x[2m-5]
 
-Each of I and Q is rounded by HB1_SHIFT = 13 and saturated to 18 bits. The Q
+Each of I and Q is rounded by HB1_SHIFT = 13 and fits 18 bits for every
+input, so neither is saturated (:doc:`front_end` gives the bound of I). The Q
 branch needs no multiplier: it is the sample five places back, times 8, with
 an alternating sign, and its rounding never discards a nonzero bit. An even
 sample reaches only I and an odd sample only Q.

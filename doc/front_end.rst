@@ -260,7 +260,12 @@ Both units have four pipeline stages.
    * - 3
      - sum of the products and, in the second halfband, the centre tap
    * - 4
-     - rounded and saturated result
+     - rounded result, saturated in the second halfband
+
+The demodulator's I output needs no saturation. Each of its three pair
+constants multiplies the difference of two 14-bit samples, at most 16,383, so
+the rounded sum stays within +/-91,130 for every input, against 131,071 for
+18 bits. An assertion in the unit checks this bound in simulation.
 
 .. list-table::
    :header-rows: 1
@@ -274,4 +279,5 @@ Both units have four pipeline stages.
 
 These latencies are the same after every restart. ``restart`` comes with the
 first new sample. It drops every result still in either pipeline, so nothing
-computed from older samples leaves a unit after a restart.
+computed from older samples leaves a unit after a restart. The demodulator
+relies on ``restart`` arriving only together with ``in_valid`` and asserts it.

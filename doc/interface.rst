@@ -230,7 +230,7 @@ period. In scan shift both are 1 and every chain shifts on ``scan_clk``, with
      - in
      - 1
      - ``scan_clk``
-     - Shift enable of every scan flop and clock gate.
+     - Shift enable of every scan flop.
    * - ``scan_in``
      - in
      - 8

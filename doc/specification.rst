@@ -247,8 +247,7 @@ the reference model into the package ``ddc_pkg``.
 
 Every decimation phase, the NCO and the frame grid restart at the deskew
 release. Wrappers hold every technology cell that the RTL names:
-``sram_64x64``, ``clock_gate``, ``clock_mux``, ``sync_2ff`` and
-``reset_sync``.
+``sram_64x64``, ``clock_mux``, ``sync_2ff`` and ``reset_sync``.
 
 Memories and the array
 ----------------------
@@ -578,16 +577,15 @@ larger of rise and fall at the listed load and input slew.
      - 66 fF
      - 0.15
      - 1.24
-   * - Leaf ``sg13g2_buf_8`` or clock gate
-     - 24 flops and 150 um (89 fF), or 16 flops and 100 um for a gate
-     - 0.17 to 0.43
-     - 1.40 to 1.66
+   * - Leaf ``sg13g2_buf_8``
+     - 24 flops and 150 um (89 fF)
+     - 0.17
+     - 1.40
 
-With the derate the core insertion is about 1.5 ns through a leaf buffer and
-1.75 ns through a clock gate (``sg13g2_slgcp_1`` with 16 sinks). A tree
-builder commonly adds one or two levels and the detours of a real placement,
-which brings the estimate to about 2.0 ns to 2.3 ns, under the specification's
-2.7 ns. The SRAM clock pins of each channel get a driver of their own, hung
+With the derate the core insertion is about 1.5 ns. A tree builder commonly
+adds one or two levels and the detours of a real placement, which brings the
+estimate to about 2.0 ns, under the specification's 2.7 ns. The SRAM clock
+pins of each channel get a driver of their own, hung
 on the tree net that arrives nearest to 0.4 ns before the mean register
 arrival. The ``axi_clk`` tree, with about 400 sinks, is built to the same
 insertion as ``core_clk`` within 0.6 ns.

@@ -48,7 +48,7 @@ def package_text(final_taps):
         "  // Demodulator folded into HB1, m counts HB1 outputs from the restart",
         "  //   I[m] = (-1)^m     * sum over even k of HB1_COEF[k] * (-1)^(k/2) * x[2m-k]",
         "  //   Q[m] = (-1)^(m+1) * HB1_COEF[5] * x[2m-5]",
-        "  // Each is rounded by HB1_SHIFT and saturated to HB1_OUT_W bits.",
+        "  // Each is rounded by HB1_SHIFT and fits HB1_OUT_W bits for every input.",
     ]
     for name in FILTER_NAMES:
         coef = coefficients[name]

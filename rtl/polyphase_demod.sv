@@ -44,9 +44,21 @@ module polyphase_demod (
   // The centre tap is exactly one half, so Q is a plain shift that never rounds or saturates
   localparam int CENTRE_SHIFT = COEF_W - 2 - HB1_SHIFT;
 
+  // Find the largest rounded I, each pair spanning at most 2^ADC_W - 1
+  function automatic int peak_output();
+    int weight;
+    weight = 0;
+    for (int p = 0; p < 3; p++) begin
+      weight += (HB1_COEF[2*p] < 0) ? -int'(HB1_COEF[2*p]) : int'(HB1_COEF[2*p]);
+    end
+    return (weight * ((1 << ADC_W) - 1) + (1 << (HB1_SHIFT - 1))) >>> HB1_SHIFT;
+  endfunction
+
+  // I never leaves +/-OUT_PEAK (91,130), well inside the 18-bit output, so it is not saturated
+  localparam int OUT_PEAK = peak_output();
+  localparam int OUT_MAX  = (1 << (OUT_W - 1)) - 1;
+
   localparam logic signed [SUM_W-1:0] ROUND_HALF = SUM_W'(1) <<< (SHIFT - 1);
-  localparam logic signed [SUM_W-1:0] OUT_MAX    = (SUM_W'(1) <<< (OUT_W - 1)) - SUM_W'(1);
-  localparam logic signed [SUM_W-1:0] OUT_MIN    = -(SUM_W'(1) <<< (OUT_W - 1));
 
   logic signed [IN_W-1:0]      early_line    [2][1:DEPTH];
   logic signed [IN_W-1:0]      late_line     [2][1:DEPTH+1];
@@ -144,8 +156,6 @@ module polyphase_demod (
       next_even <= 1'b1;
     end else if (in_valid) begin
       next_even <= !sample_even;
-    end else if (restart) begin
-      next_even <= 1'b1;
     end
   end
 
@@ -164,9 +174,14 @@ module polyphase_demod (
       next_odd    <= !start_odd;
       held_window <= start_window;
       held_odd    <= start_odd;
-    end else if (restart) begin
-      next_window <= '0;
-      next_odd    <= 1'b0;
+    end
+  end
+
+  // Check that a restart comes with a sample
+  // The two counters above have no restart branch of their own and rely on this.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!restart || in_valid);
     end
   end
 
@@ -265,7 +280,7 @@ module polyphase_demod (
     end
   end
 
-  // Round and saturate
+  // Round
   assign rounded = (total + ROUND_HALF) >>> SHIFT;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -277,14 +292,15 @@ module polyphase_demod (
     end else begin
       out_valid  <= total_valid && !restart;
       out_lane   <= total_lane;
-      if (rounded > OUT_MAX) begin
-        out_i <= OUT_MAX[OUT_W-1:0];
-      end else if (rounded < OUT_MIN) begin
-        out_i <= OUT_MIN[OUT_W-1:0];
-      end else begin
-        out_i <= rounded[OUT_W-1:0];
-      end
+      out_i      <= rounded[OUT_W-1:0];
       out_centre <= total_centre;
+    end
+  end
+
+  // Check that I stays within its bound
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (rounded >= -OUT_PEAK && rounded <= OUT_PEAK && OUT_PEAK <= OUT_MAX);
     end
   end
 
