@@ -168,3 +168,139 @@ proc check_supplies {} {
     }
     puts "grid: every supply pin connected"
 }
+
+# Find a bank's channel cells
+# These are the cells that drive the bank's inputs, back to the registers and through any
+# buffers or gates that serve this bank alone, and the cells that take its read data, on
+# through buffers to the registers. The clock pin is left to the tree.
+proc sequential_master {master} {
+    return [regexp {^sg13g2_(s?df|dl)} [$master getName]]
+}
+proc repeater_master {master} {
+    return [regexp {^sg13g2_(buf|inv|dly)} [$master getName]]
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return "NULL"
+}
+proc bank_cells {macro} {
+    set members [dict create]
+    set backward {}
+    set forward {}
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] eq "A_CLK"} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            set driver [net_driver $net]
+            if {$driver ne "NULL" && ![dict exists $members $driver]} {
+                dict set members $driver 1
+                lappend backward $driver
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
+                    dict set members [$load getInst] 1
+                    lappend forward [$load getInst]
+                }
+            }
+        }
+    }
+
+    # Follow the read data through repeaters
+    while {[llength $forward]} {
+        set forward [lassign $forward inst]
+        if {![repeater_master [$inst getMaster]]} {
+            continue
+        }
+        foreach load [[[$inst getFirstOutput] getNet] getITerms] {
+            if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
+                dict set members [$load getInst] 1
+                lappend forward [$load getInst]
+            }
+        }
+    }
+
+    # Follow the inputs back to cells that serve this bank alone
+    while {[llength $backward]} {
+        set backward [lassign $backward inst]
+        if {[sequential_master [$inst getMaster]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || [dict exists $members $driver] || [[$driver getMaster] isBlock]} {
+                continue
+            }
+            set alone 1
+            foreach load [[[$driver getFirstOutput] getNet] getITerms] {
+                if {[$load isInputSignal] && [$load getInst] ne $macro && ![dict exists $members [$load getInst]]} {
+                    set alone 0
+                    break
+                }
+            }
+            if {$alone} {
+                dict set members $driver 1
+                lappend backward $driver
+            }
+        }
+    }
+    return [dict keys $members]
+}
+
+# Keep channel cells in their fences
+# Repair adds buffers and gates between the channel registers and the banks, and a cell
+# outside a fence's group is legalized out of an exclusive region, which can take it to
+# the channel's end. Each such cell joins the fence of its bank's channel before
+# legalizing, and so does a repeater that repair placed inside a channel.
+proc join_channels {} {
+    set block [ord::get_db_block]
+    set joined 0
+    set total 0
+    foreach group [$block getGroups] {
+        if {![string match channel* [$group getName]]} {
+            continue
+        }
+        set box [lindex [[$group getRegion] getBoundaries] 0]
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} {
+                continue
+            }
+            set bank [$inst getBBox]
+            if {abs([$bank yMax] - [$box yMin]) > 10 && abs([$bank yMin] - [$box yMax]) > 10} {
+                continue
+            }
+            foreach cell [bank_cells $inst] {
+                incr total
+                set current [$cell getGroup]
+                if {$current eq "NULL"} {
+                    $group addInst $cell
+                    incr joined
+                } elseif {[$current getName] ne [$group getName]} {
+                    error "floorplan: [$cell getName] serves [$inst getName] but is fenced in [$current getName]"
+                }
+            }
+        }
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || ![repeater_master [$inst getMaster]]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            if {[$box xMin] <= $x && $x < [$box xMax] && [$box yMin] <= $y && $y < [$box yMax]} {
+                $group addInst $inst
+                incr joined
+                incr total
+            }
+        }
+    }
+    puts "floorplan: $total channel cells, $joined joined their fences"
+}

@@ -142,6 +142,7 @@ while {$moved} {
         }
     }
 }
+join_channels
 detailed_placement
 puts "flow: $joined tree cells moved into fences"
 
@@ -346,6 +347,7 @@ set_mode func
 global_connect
 
 # Legalize
+join_channels
 detailed_placement
 check_placement -verbose
 

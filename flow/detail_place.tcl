@@ -195,6 +195,7 @@ repair_timing -setup -repair_tns 100
 global_connect
 
 # Legalize
+join_channels
 detailed_placement
 optimize_mirroring
 check_placement -verbose

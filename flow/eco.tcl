@@ -74,6 +74,7 @@ set_mode func
 global_connect
 
 # Legalize the new and resized cells
+join_channels
 detailed_placement
 check_placement -verbose
 

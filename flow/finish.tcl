@@ -38,6 +38,7 @@ set before [net_pins]
 global_route -start_incremental
 repair_design
 global_connect
+join_channels
 detailed_placement
 check_placement -verbose
 set changed 0

@@ -136,6 +136,52 @@ for {set pair 0} {$pair < 4} {incr pair} {
 block_area north_back [expr {$column_left - $halo}] $column_top [expr {$column_right + $halo}] [expr {$column_top + $halo}]
 block_area south_back [expr {$column_left - $halo}] [expr {$column_bottom - $halo}] [expr {$column_right + $halo}] $column_bottom
 
+# Give each bank its own tie cells
+# Synthesis ties the constant pins of all eight banks to one cell per value. Each bank
+# gets its own pair, so that everything that drives a bank can stand in its channel.
+set tie_masters {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
+foreach bank $banks {
+    set ties [dict create]
+    foreach iterm [$bank getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [set master [[$driver getMaster] getName]] ni {sg13g2_tiehi sg13g2_tielo}} {
+            continue
+        }
+        if {![dict exists $ties $master]} {
+            set suffix [expr {$master eq "sg13g2_tiehi" ? "high" : "low"}]
+            set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] [$bank getName]_tie_$suffix]
+            set tie_net [odb::dbNet_create $block [$bank getName]_tie_$suffix]
+            [$tie findITerm [dict get $tie_masters $master]] connect $tie_net
+            dict set ties $master $tie_net
+        }
+        $iterm disconnect
+        $iterm connect [dict get $ties $master]
+    }
+}
+
+# Fence each channel's bank cells
+# A pair's channel holds only the registers under its two banks' pins, their read data
+# registers and the gates and ties that serve those banks. Nets between the array logic
+# and a bank then leave the channel at its ends, and no other logic crowds it.
+set pair_top $column_top
+for {set pair 0} {$pair < 4} {incr pair} {
+    set channel_top [expr {$pair_top - $macro_height}]
+    set channel_bottom [expr {$channel_top - $channel}]
+    set region [odb::dbRegion_create $block channel$pair]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {round($column_left * $dbu)}] [expr {round($channel_bottom * $dbu)}] \
+        [expr {round($column_right * $dbu)}] [expr {round($channel_top * $dbu)}]
+    odb::dbGroup_create $region channel$pair
+    puts [format "floorplan: fence %-8s channel of banks %d and %d, %.1f %.1f %.1f %.1f" channel$pair \
+        [expr {2 * $pair}] [expr {2 * $pair + 1}] $column_left $channel_bottom $column_right $channel_top]
+    set pair_top [expr {$channel_bottom - $macro_height - $pair_gap}]
+}
+join_channels
+
 # Fence lane groups by the west pins
 # Lane 0 is north. Each write side stays within 50 um of the west edge, and its core side
 # sits just east of it, so the Gray pointer bits reach their first synchronizers together.
@@ -172,9 +218,27 @@ for {set lane 0} {$lane < 4} {incr lane} {
         [list u_ebuf$lane.* u_lane${lane}_ready_sync.*]
 }
 
-# Fence the register file north-west
-fence regs [expr {$core_left + 150.0}] [expr {$core_top - 0.3 * $core_height}] \
-    [expr {$column_left - $halo}] $core_top u_regs.*
+# Fence the register file under the AXI pins
+# The AXI pins span the north edge of the west strip, and so does the fence. Its depth
+# holds the register file's registers, as scan flops, at half density in whole rows. The
+# read multiplexer and the rest of its logic carry no register names and are placed
+# freely beside it.
+set regs_left [expr {$core_left + 150.0}]
+set regs_right [expr {$column_left - $halo}]
+set regs_area 0.0
+foreach inst [$block getInsts] {
+    if {[string match u_regs.* [$inst getName]]} {
+        set master [$inst getMaster]
+        if {[regexp {^sg13g2_(dfrbpq?_\d)$} [$master getName] -> flop]} {
+            set master [[ord::get_db] findMaster sg13g2_s$flop]
+        }
+        set regs_area [expr {$regs_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+}
+set regs_depth [expr {$row_height * ceil($regs_area / 0.5 / ($regs_right - $regs_left) / $row_height)}]
+puts [format "floorplan: register file %.0f um2 of registers, fence %.1f x %.1f um" \
+    $regs_area [expr {$regs_right - $regs_left}] $regs_depth]
+fence regs $regs_left [expr {$core_top - $regs_depth}] $regs_right $core_top u_regs.*
 
 # Check macro legality
 check_macros

@@ -47,6 +47,7 @@ repair_timing -hold -hold_margin 0.1
 global_connect
 
 # Legalize and route the changes
+join_channels
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/congestion_final.rpt

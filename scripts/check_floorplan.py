@@ -35,6 +35,26 @@ def read_sizes():
     return sizes
 
 
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO", "PIN"}
+REPEATER = re.compile(r"sg13g2_(buf|inv|dly)")
+
+
+def read_sram_pins():
+    directions = {}
+    name = None
+    for line in open(LEFS[1]):
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            name = words[1]
+        elif words[:1] == ["DIRECTION"] and name:
+            directions[name] = words[1]
+        elif words[:1] == ["USE"] and name and words[1] in ("POWER", "GROUND"):
+            directions.pop(name, None)
+    if not directions:
+        sys.exit(f"check: no pins read from {LEFS[1]}")
+    return directions
+
+
 def read_def(path):
     text = open(path).read()
     layout = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "regions": {},
@@ -145,6 +165,84 @@ def main():
                           and b[1] <= banks[2 * pair + 2][0] + height + 0.01 and b[3] >= lower - 0.01
                           for b in layout["blockages"])
             check(blocked, f"pair {pair} gap is a placement blockage")
+
+    # Check SRAM channels
+    # Every input pin of a bank must be driven, and every read data pin taken, by cells in
+    # the channel that the bank faces. The clock pin is left to the tree.
+    directions = read_sram_pins()
+    pin_net = {}
+    net_terms = defaultdict(list)
+    for net, terms in layout["nets"].items():
+        for inst, pin in terms:
+            pin_net[(inst, pin)] = net
+            net_terms[net].append((inst, pin))
+    groups = {name: set(members) for name, (region, members) in layout["groups"].items()}
+    for index, (y, name, bank) in enumerate(banks):
+        pair = index // 2
+        if index % 2 == 0:
+            bottom, top = banks[index + 1][0] + height if index + 1 < len(banks) else y, y
+        else:
+            bottom, top = y + height, banks[index - 1][0]
+        left, right = bank["x"], bank["x"] + width
+
+        def inside(inst):
+            c = components.get(inst)
+            if c is None or c["x"] is None or c["master"] not in sizes:
+                return False
+            cell_width, cell_height = sizes[c["master"]]
+            return (left - 0.001 <= c["x"] and c["x"] + cell_width <= right + 0.001
+                    and bottom - 0.001 <= c["y"] and c["y"] + cell_height <= top + 0.001)
+
+        open_pins = []
+        outside = []
+        driven = 0
+        taken = 0
+        for pin, direction in directions.items():
+            if pin == "A_CLK":
+                continue
+            net = pin_net.get((name, pin))
+            if direction == "INPUT":
+                sources = [i for i, p in net_terms.get(net, []) if (i, p) != (name, pin) and p in OUTPUT_PINS]
+                if not sources:
+                    open_pins.append(pin)
+                    continue
+                driven += 1
+                # Follow repeaters back to the cell that makes the value
+                chain = list(sources)
+                while chain and REPEATER.match(components.get(chain[-1], {}).get("master", "")):
+                    before = [i for i, p in net_terms.get(pin_net.get((chain[-1], "A")), []) if p in OUTPUT_PINS]
+                    if not before or before[0] in chain:
+                        break
+                    chain.append(before[0])
+                outside += [f"{unescape(i)} drives {pin}" for i in chain if not inside(i)]
+            elif direction == "OUTPUT" and net is not None:
+                # Follow repeaters on to the cells that take the value
+                loads = []
+                pending = [i for i, p in net_terms[net] if (i, p) != (name, pin)]
+                while pending:
+                    inst = pending.pop()
+                    loads.append(inst)
+                    if REPEATER.match(components.get(inst, {}).get("master", "")):
+                        out = pin_net.get((inst, "X")) or pin_net.get((inst, "Y"))
+                        pending += [i for i, p in net_terms.get(out, []) if i != inst and i not in loads]
+                taken += 1
+                outside += [f"{unescape(i)} takes {pin}" for i in loads if not inside(i)]
+        check(not open_pins and not outside,
+              f"{unescape(name)}: {driven} inputs driven and {taken} outputs taken in channel {pair}"
+              + (f", {len(open_pins)} inputs undriven" if open_pins else "")
+              + "".join(f"\n    {o}" for o in outside[:10]))
+    for pair in range(len(banks) // 2):
+        top = banks[2 * pair][0]
+        bottom = banks[2 * pair + 1][0] + height
+        members = groups.get(f"channel{pair}", set())
+        strangers = [n for n, c in components.items()
+                     if c["x"] is not None and c["master"] in sizes and c["master"] != SRAM
+                     and not c["master"].startswith(("sg13g2_fill", "sg13g2_decap"))
+                     and banks[0][2]["x"] <= c["x"] < banks[0][2]["x"] + width and bottom <= c["y"] < top
+                     and n not in members]
+        check(members and not strangers,
+              f"channel {pair}: {len(members)} fenced cells, {len(strangers)} other cells"
+              + "".join(f"\n    {unescape(n)}" for n in strangers[:10]))
 
     # Check keep-outs
     inside = []
