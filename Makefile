@@ -16,7 +16,7 @@ export RTL_FILES
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route eco finish check check-bad equivalence early image ci-layout versions clean FORCE
+.PHONY: all synth unit-area floorplan place cts route eco finish check check-bad equivalence early image ci-layout versions clean FORCE
 all: place
 
 # Content hashes
@@ -43,6 +43,17 @@ $(SYNTH_DIR)/stamp: $(call hashes,$(RTL_FILES) design.json tools/synth.tcl const
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -E "^(cells|registers|area|wns|tns)" $(SYNTH_DIR)/synth.log
 	$(call stamp,$(SYNTH_DIR)/$(DESIGN).v)
+
+# Cells and area by unit
+# A second synthesis with the same settings keeps the module borders, so that every
+# cell is counted in its unit. Its total differs a little from the flat synthesis.
+UNIT_AREA_DIR := $(BUILD)/unit_area
+unit-area:
+	@mkdir -p $(UNIT_AREA_DIR)
+	@echo "make: cells and area by unit"
+	$(UNIT_AREA_RUN) $(abspath $(UNIT_AREA_DIR)) > $(UNIT_AREA_DIR)/unit_area.log 2>&1 || (tail -20 $(UNIT_AREA_DIR)/unit_area.log; exit 1)
+	@grep -E "^(cells|registers|area|unit_area:)" $(UNIT_AREA_DIR)/unit_area.log
+	@cat $(UNIT_AREA_DIR)/unit_area.txt
 
 # Layout stages
 # Each runs one script on the saved layout of the stage before it.
