@@ -495,8 +495,12 @@ measures 2,194.56 um by 1,379.70 um. The plan had estimated 1,958 um by
 
 In each pair the upper macro is R0 with its pins facing south and the lower
 is MX with its pins facing north. The two face a channel of 26 rows
-(98.28 um) that holds the bank registers under the DOUT pins, the write queue
-and the hold cells. Pairs stand back to back 4 rows (15.12 um) apart, with a
+(98.28 um). The channel is an exclusive fence that holds only the cells that
+serve its two banks: the bank registers under the input pins, the read data
+registers under the DOUT pins, the enable gates, the tie cells of the unused
+pins, and the hold, reset and clock buffers of those registers. The issue
+logic and the write queue stand outside the column, and their registers reach
+every channel with a whole cycle (see :doc:`filter_array`). Pairs stand back to back 4 rows (15.12 um) apart, with a
 placement blockage in the gap. Channel and gap are whole rows, so the rows
 stay aligned with the macros. Macros are never rotated.
 
@@ -517,8 +521,9 @@ stay aligned with the macros. Macros are never rotated.
 
 The strips on either side of the column are (2,171.52 - 784.5) / 2 = 693.5 um
 wide. The channels run west to east, which is the direction of the data.
-Write data enters them from the west and from the array on the east, and
-captured read data leaves east. Metal5 runs west to east over the macros for
+Each bank's Q half lies on the west half of its pins and its I half on the
+east half, so Q data enters and leaves the channels mostly at their west ends
+and I data at their east ends. Metal5 runs west to east over the macros for
 long data wires. The 68 west pins need a pitch of about 20 um and the 107 AXI
 pins about 6 um over the west strip, both far above the kit's track pitch.
 

@@ -1,6 +1,6 @@
 # Clock tree, routing and hand-off views
 
-.PHONY: global_route detail_route gds views layout_image gray_spread gray_spread_bad clock_report scan_shift scan_shift_bad
+.PHONY: global_route detail_route gds views layout_image congestion_image gray_spread gray_spread_bad clock_report scan_shift scan_shift_bad
 
 # Layout stages
 $(eval $(call layout_stage,cts,cts,$(BUILD)/place/stamp))
@@ -50,6 +50,13 @@ layout_image: $(BUILD)/final/stamp
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(BUILD)/final/image.log 2>&1 \
 		|| (tail $(BUILD)/final/image.log; exit 1)
 	@grep "^image:" $(BUILD)/final/image.log
+
+# Congestion picture of global routing
+congestion_image: $(BUILD)/global_route/stamp
+	IMAGE=$(abspath doc/images/congestion.png) IMAGE_LAYOUT=$(abspath $(BUILD)/global_route/$(DESIGN).def) \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/congestion_image.tcl > $(BUILD)/global_route/image.log 2>&1 \
+		|| (tail $(BUILD)/global_route/image.log; exit 1)
+	@grep "^image:" $(BUILD)/global_route/image.log
 
 # Gray pointer spread on the routed layout
 gray_spread: $(BUILD)/final/stamp

@@ -57,7 +57,21 @@ proc read_constraints {file} {
     if {[llength $unmatched]} {
         error "constraints: [llength $unmatched] names in $file match nothing, first: [lindex $unmatched 0]"
     }
+    set cuts {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+            lappend cuts [$layer getName] [$layer getResistance]
+        }
+    }
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+    # Keep the vias' resistance from the technology LEF
+    # The platform's settings give the via layers a tenth of the LEF's resistance, which
+    # sign-off's extraction does not. Flow timing then read the reset tree 0.16 ns faster
+    # than sign-off, so the LEF's values are put back.
+    foreach {name resistance} $cuts {
+        set_layer_rc -via $name -resistance [expr {$resistance / 1000.0}]
+    }
 }
 
 # Add shift mode
@@ -169,12 +183,38 @@ proc check_supplies {} {
     puts "grid: every supply pin connected"
 }
 
+# Fence cells by name
+proc fence {name x1 y1 x2 y2 patterns} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach pattern $patterns {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr found
+            }
+        }
+        if {$found == 0} {
+            error "floorplan: fence $name holds no instance of $pattern"
+        }
+        incr count $found
+    }
+    puts [format "floorplan: fence %-8s %5d cells in %.1f %.1f %.1f %.1f" $name $count $x1 $y1 $x2 $y2]
+}
+
 # Find a bank's channel cells
 # These are the cells that drive the bank's inputs, back to the registers and through any
 # buffers or gates that serve this bank alone, and the cells that take its read data, on
-# through buffers to the registers. The clock pin is left to the tree.
+# through buffers to the registers. The clock pin is left to the tree, and scan data
+# inputs, which the chains join by place, do not count as loads.
 proc sequential_master {master} {
-    return [regexp {^sg13g2_(s?df|dl)} [$master getName]]
+    return [regexp {^sg13g2_(s?df|dl[hl])} [$master getName]]
 }
 proc repeater_master {master} {
     return [regexp {^sg13g2_(buf|inv|dly)} [$master getName]]
@@ -243,6 +283,9 @@ proc bank_cells {macro} {
             }
             set alone 1
             foreach load [[[$driver getFirstOutput] getNet] getITerms] {
+                if {[[$load getMTerm] getName] eq "SCD"} {
+                    continue
+                }
                 if {[$load isInputSignal] && [$load getInst] ne $macro && ![dict exists $members [$load getInst]]} {
                     set alone 0
                     break
@@ -259,48 +302,146 @@ proc bank_cells {macro} {
 
 # Keep channel cells in their fences
 # Repair adds buffers and gates between the channel registers and the banks, and a cell
-# outside a fence's group is legalized out of an exclusive region, which can take it to
-# the channel's end. Each such cell joins the fence of its bank's channel before
-# legalizing, and so does a repeater that repair placed inside a channel.
+# outside a fence's group is legalized out of an exclusive region, as far as the channel's
+# end. Repair also puts a new cell into the group of the region where it lands. Before
+# each legalization a channel's fence is therefore set anew: the bank cells, a cell whose
+# loads all serve the channel (a hold, reset or clock buffer of its registers), and a
+# repeater inside the channel that is driven from it. Any other cell leaves the fence and
+# is legalized out of the channel. A bank cell found in another fence stops the flow.
 proc join_channels {} {
     set block [ord::get_db_block]
-    set joined 0
-    set total 0
+    set channels {}
+    set serving [dict create]
     foreach group [$block getGroups] {
-        if {![string match channel* [$group getName]]} {
-            continue
-        }
-        set box [lindex [[$group getRegion] getBoundaries] 0]
-        foreach inst [$block getInsts] {
-            if {![[$inst getMaster] isBlock]} {
-                continue
-            }
-            set bank [$inst getBBox]
-            if {abs([$bank yMax] - [$box yMin]) > 10 && abs([$bank yMin] - [$box yMax]) > 10} {
-                continue
-            }
-            foreach cell [bank_cells $inst] {
-                incr total
-                set current [$cell getGroup]
-                if {$current eq "NULL"} {
-                    $group addInst $cell
-                    incr joined
-                } elseif {[$current getName] ne [$group getName]} {
-                    error "floorplan: [$cell getName] serves [$inst getName] but is fenced in [$current getName]"
-                }
-            }
-        }
-        foreach inst [$block getInsts] {
-            if {[$inst getGroup] ne "NULL" || ![repeater_master [$inst getMaster]]} {
-                continue
-            }
-            lassign [$inst getLocation] x y
-            if {[$box xMin] <= $x && $x < [$box xMax] && [$box yMin] <= $y && $y < [$box yMax]} {
-                $group addInst $inst
-                incr joined
-                incr total
-            }
+        if {[string match channel* [$group getName]]} {
+            lappend channels $group
         }
     }
-    puts "floorplan: $total channel cells, $joined joined their fences"
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set group [bank_channel $inst $channels]
+        foreach cell [bank_cells $inst] {
+            set current [$cell getGroup]
+            if {$current ne "NULL" && [$current getName] ne [$group getName]} {
+                error "floorplan: [$cell getName] serves [$inst getName] but is fenced in [$current getName]"
+            }
+            dict set serving $cell $group
+        }
+    }
+
+    # Follow cells at the channels' edges
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set group [$inst getGroup]
+        if {[dict exists $serving $inst] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {($group ne "NULL" && [string match channel* [$group getName]])
+                || ($group eq "NULL" && [repeater_master [$inst getMaster]])} {
+            lappend candidates $inst
+        }
+    }
+    set changed 1
+    while {$changed} {
+        set changed 0
+        set left {}
+        foreach inst $candidates {
+            set target [loads_channel $inst $serving $channels]
+            if {$target eq "NULL" && [repeater_master [$inst getMaster]]} {
+                set target [driver_channel $inst $serving]
+            }
+            if {$target ne "NULL"} {
+                dict set serving $inst $target
+                set changed 1
+            } else {
+                lappend left $inst
+            }
+        }
+        set candidates $left
+    }
+
+    # Set each fence anew
+    set joined 0
+    set dropped 0
+    foreach inst $candidates {
+        set group [$inst getGroup]
+        if {$group ne "NULL"} {
+            $group removeInst $inst
+            incr dropped
+        }
+    }
+    dict for {inst group} $serving {
+        if {[$inst getGroup] eq "NULL"} {
+            $group addInst $inst
+            incr joined
+        } elseif {[[$inst getGroup] getName] ne [$group getName]} {
+            [$inst getGroup] removeInst $inst
+            $group addInst $inst
+            incr joined
+        }
+    }
+    puts "floorplan: [dict size $serving] channel cells, $joined joined their fences, $dropped left them"
+}
+
+# Find the one channel that all loads of a cell serve
+proc loads_channel {inst serving channels} {
+    set target "NULL"
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$output getNet] getITerms] {
+            if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SCD"} {
+                continue
+            }
+            set cell [$load getInst]
+            if {[[$cell getMaster] isBlock]} {
+                set group [bank_channel $cell $channels]
+            } elseif {[dict exists $serving $cell]} {
+                set group [dict get $serving $cell]
+            } else {
+                return "NULL"
+            }
+            if {$target ne "NULL" && [$group getName] ne [$target getName]} {
+                return "NULL"
+            }
+            set target $group
+        }
+    }
+    return $target
+}
+
+# Find the channel that drives a repeater standing inside it
+proc driver_channel {inst serving} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq "NULL" || ![dict exists $serving $driver]} {
+            return "NULL"
+        }
+        set group [dict get $serving $driver]
+        set box [lindex [[$group getRegion] getBoundaries] 0]
+        lassign [$inst getLocation] x y
+        if {[$box xMin] <= $x && $x < [$box xMax] && [$box yMin] <= $y && $y < [$box yMax]} {
+            return $group
+        }
+        return "NULL"
+    }
+    return "NULL"
+}
+
+# Find the channel that a bank faces
+proc bank_channel {bank channels} {
+    set box [$bank getBBox]
+    foreach group $channels {
+        set region [lindex [[$group getRegion] getBoundaries] 0]
+        if {abs([$box yMax] - [$region yMin]) <= 10 || abs([$box yMin] - [$region yMax]) <= 10} {
+            return $group
+        }
+    }
+    return "NULL"
 }

@@ -168,15 +168,35 @@ proc build_reset_tree {sinks} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm X] connect $net
-    set group [fence_at $x $y]
-    if {$group ne "NULL"} {
-        $group addInst $buffer
+    set groups [lsort -unique [lmap sink $sinks { [[lindex $sink 2] getInst] getGroup }]]
+    if {[llength $groups] == 1 && $groups ne "NULL"} {
+        $groups addInst $buffer
     }
     lappend ::reset_buffers $buffer
     return [list $x $y [$buffer findITerm A]]
 }
+
+# Give each channel a subtree of its own
+# A buffer whose loads straddle a channel's edge stood in one channel while it served
+# another, and reset reached some channel registers from 400 um away. Each channel's
+# registers now get their own subtree, whose buffers join the channel's fence, and the
+# subtree roots join the other sinks. A buffer joins a fence only when all its loads
+# stand in it.
+set channel_sinks [dict create]
+set other_sinks {}
+foreach sink $sinks {
+    set group [[[lindex $sink 2] getInst] getGroup]
+    if {$group ne "NULL" && [string match channel* [$group getName]]} {
+        dict lappend channel_sinks [$group getName] $sink
+    } else {
+        lappend other_sinks $sink
+    }
+}
 set reset_buffers {}
-set root [build_reset_tree $sinks]
+dict for {name part} $channel_sinks {
+    lappend other_sinks [build_reset_tree $part]
+}
+set root [build_reset_tree $other_sinks]
 [lindex $root 2] connect $reset_net
 foreach buffer $reset_buffers {
     $buffer setDoNotTouch 1
@@ -195,6 +215,15 @@ repair_timing -setup -repair_tns 100
 global_connect
 
 # Legalize
+join_channels
+detailed_placement
+
+# Repair setup again after legalizing
+# Legalizing moves a cell that repair left inside a channel, and that does not serve it,
+# to the channel's end. Paths through such cells are repaired once more.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+global_connect
 join_channels
 detailed_placement
 optimize_mirroring

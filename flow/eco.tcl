@@ -29,6 +29,14 @@ proc read_extracted {name} {
         read_spef -corner $corner $::report_dir/${name}_$corner.spef
         read_spef -corner shift_$corner $::report_dir/${name}_$corner.spef
     }
+
+    # Read the constraints again on the extracted tree
+    # Port budgets count from the tree's mean arrival, taken when the constraints are
+    # read. Read before the parasitics, they came out 45 ps optimistic at the lane ports.
+    set_mode shift
+    read_constraints [file dirname $::env(SDC_FILE)]/shift.sdc
+    set_mode func
+    read_constraints $::env(SDC_FILE)
 }
 
 # Record each net's pins and places

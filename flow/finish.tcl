@@ -99,6 +99,8 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 unset nominal scaled
 
 # Report final timing
+# The constraints are read again, so that port budgets count from the extracted tree.
+read_constraints $::env(SDC_FILE)
 report_group_slack
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators

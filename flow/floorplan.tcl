@@ -185,29 +185,6 @@ join_channels
 # Fence lane groups by the west pins
 # Lane 0 is north. Each write side stays within 50 um of the west edge, and its core side
 # sits just east of it, so the Gray pointer bits reach their first synchronizers together.
-proc fence {name x1 y1 x2 y2 patterns} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
-    set group [odb::dbGroup_create $region $name]
-    set count 0
-    foreach pattern $patterns {
-        set found 0
-        foreach inst [$block getInsts] {
-            if {[string match $pattern [$inst getName]]} {
-                $group addInst $inst
-                incr found
-            }
-        }
-        if {$found == 0} {
-            error "floorplan: fence $name holds no instance of $pattern"
-        }
-        incr count $found
-    }
-    puts [format "floorplan: fence %-8s %5d cells in %.1f %.1f %.1f %.1f" $name $count $x1 $y1 $x2 $y2]
-}
 set band [expr {$core_height / 4}]
 for {set lane 0} {$lane < 4} {incr lane} {
     set band_top [expr {$core_top - $lane * $band}]
@@ -220,9 +197,11 @@ for {set lane 0} {$lane < 4} {incr lane} {
 
 # Fence the register file under the AXI pins
 # The AXI pins span the north edge of the west strip, and so does the fence. Its depth
-# holds the register file's registers, as scan flops, at half density in whole rows. The
-# read multiplexer and the rest of its logic carry no register names and are placed
-# freely beside it.
+# holds the register file's registers, as scan flops, at 30% density in whole rows. Their
+# outputs, the configuration of the NCO, the canceller and the lanes, leave the fence
+# through its south and east edges, and at half density global routing overflowed along
+# them. The read multiplexer and the rest of its logic carry no register names and are
+# placed freely beside it.
 set regs_left [expr {$core_left + 150.0}]
 set regs_right [expr {$column_left - $halo}]
 set regs_area 0.0
@@ -235,10 +214,32 @@ foreach inst [$block getInsts] {
         set regs_area [expr {$regs_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     }
 }
-set regs_depth [expr {$row_height * ceil($regs_area / 0.5 / ($regs_right - $regs_left) / $row_height)}]
+set regs_depth [expr {$row_height * ceil($regs_area / 0.3 / ($regs_right - $regs_left) / $row_height)}]
 puts [format "floorplan: register file %.0f um2 of registers, fence %.1f x %.1f um" \
     $regs_area [expr {$regs_right - $regs_left}] $regs_depth]
 fence regs $regs_left [expr {$core_top - $regs_depth}] $regs_right $core_top u_regs.*
+
+# Leave a routing band under the register file
+# Three rows without cells give the wires that leave the fence southward room.
+block_area regs_band $regs_left [expr {$core_top - $regs_depth - 3 * $row_height}] $regs_right \
+    [expr {$core_top - $regs_depth}]
+
+# Keep cells off the column's outer corners
+# Wires that turn round the column crowd its corners, where global routing overflowed.
+# Each corner gets an L of keep-out, 20 um wide, along both halos.
+set corner 20.0
+foreach {x side_x} [list [expr {$column_left - $halo}] -1 [expr {$column_right + $halo}] 1] {
+    foreach {y side_y} [list [expr {$column_bottom - $halo}] -1 [expr {$column_top + $halo}] 1] {
+        set far_x [expr {$x + $side_x * $corner}]
+        set far_y [expr {$y + $side_y * $corner}]
+        set near_x [expr {$x - $side_x * $corner}]
+        set near_y [expr {$y - $side_y * $corner}]
+        block_area corner [expr {min($x, $far_x)}] [expr {min($near_y, $far_y)}] \
+            [expr {max($x, $far_x)}] [expr {max($near_y, $far_y)}]
+        block_area corner [expr {min($near_x, $far_x)}] [expr {min($y, $far_y)}] \
+            [expr {max($near_x, $far_x)}] [expr {max($y, $far_y)}]
+    }
+}
 
 # Check macro legality
 check_macros

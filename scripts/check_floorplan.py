@@ -100,7 +100,9 @@ def read_def(path):
         words = entry.split()
         if len(words) < 2 or words[0] != "-":
             continue
-        layout["nets"][words[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
+        # Take the connections only, ahead of any wiring
+        connections = re.split(r"\s\+\s", entry, maxsplit=1)[0]
+        layout["nets"][words[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
     for match in re.finditer(r"^\s*- (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", section("REGIONS"), re.M):
         layout["regions"][match.group(1)] = [float(v) / scale for v in match.groups()[1:]]
     for entry in section("GROUPS").split(";"):
@@ -177,6 +179,7 @@ def main():
             pin_net[(inst, pin)] = net
             net_terms[net].append((inst, pin))
     groups = {name: set(members) for name, (region, members) in layout["groups"].items()}
+    bank_paths = defaultdict(set)
     for index, (y, name, bank) in enumerate(banks):
         pair = index // 2
         if index % 2 == 0:
@@ -195,6 +198,7 @@ def main():
 
         open_pins = []
         outside = []
+        chain_cells = set()
         driven = 0
         taken = 0
         for pin, direction in directions.items():
@@ -214,6 +218,7 @@ def main():
                     if not before or before[0] in chain:
                         break
                     chain.append(before[0])
+                chain_cells.update(chain)
                 outside += [f"{unescape(i)} drives {pin}" for i in chain if not inside(i)]
             elif direction == "OUTPUT" and net is not None:
                 # Follow repeaters on to the cells that take the value
@@ -226,23 +231,51 @@ def main():
                         out = pin_net.get((inst, "X")) or pin_net.get((inst, "Y"))
                         pending += [i for i, p in net_terms.get(out, []) if i != inst and i not in loads]
                 taken += 1
+                chain_cells.update(loads)
                 outside += [f"{unescape(i)} takes {pin}" for i in loads if not inside(i)]
+        bank_paths[pair].update(chain_cells)
         check(not open_pins and not outside,
               f"{unescape(name)}: {driven} inputs driven and {taken} outputs taken in channel {pair}"
               + (f", {len(open_pins)} inputs undriven" if open_pins else "")
               + "".join(f"\n    {o}" for o in outside[:10]))
+    # Check that each channel holds only cells that serve its banks
+    # A cell serves the channel when it drives or takes a bank pin through repeaters and
+    # gates, when all its loads serve the channel (hold, reset and clock buffers of the
+    # channel registers), or when it is a repeater fed from the channel.
     for pair in range(len(banks) // 2):
         top = banks[2 * pair][0]
         bottom = banks[2 * pair + 1][0] + height
+        left = banks[0][2]["x"]
+        pair_banks = {banks[2 * pair][1], banks[2 * pair + 1][1]}
+        boxed = [n for n, c in components.items()
+                 if c["x"] is not None and c["master"] in sizes and c["master"] != SRAM
+                 and not c["master"].startswith(("sg13g2_fill", "sg13g2_decap"))
+                 and left <= c["x"] < left + width and bottom <= c["y"] < top]
+        serving = set(n for n in boxed if n in bank_paths[pair])
+        outputs = defaultdict(list)
+        inputs = defaultdict(list)
+        for net, terms in layout["nets"].items():
+            for inst, pin in terms:
+                (outputs if pin in OUTPUT_PINS else inputs)[inst].append(net)
+        changed = True
+        while changed:
+            changed = False
+            for name in boxed:
+                if name in serving:
+                    continue
+                loads = [i for net in outputs[name] for i, p in net_terms[net] if i != name]
+                fed = REPEATER.match(components[name]["master"]) and any(
+                    i in serving for net in inputs[name] for i, p in net_terms[net] if p in OUTPUT_PINS)
+                if (loads and all(i in serving or i in pair_banks for i in loads)) or fed:
+                    serving.add(name)
+                    changed = True
+        strangers = [n for n in boxed if n not in serving]
         members = groups.get(f"channel{pair}", set())
-        strangers = [n for n, c in components.items()
-                     if c["x"] is not None and c["master"] in sizes and c["master"] != SRAM
-                     and not c["master"].startswith(("sg13g2_fill", "sg13g2_decap"))
-                     and banks[0][2]["x"] <= c["x"] < banks[0][2]["x"] + width and bottom <= c["y"] < top
-                     and n not in members]
-        check(members and not strangers,
-              f"channel {pair}: {len(members)} fenced cells, {len(strangers)} other cells"
-              + "".join(f"\n    {unescape(n)}" for n in strangers[:10]))
+        unfenced = [n for n in boxed if n not in members]
+        check(boxed and not strangers and not unfenced,
+              f"channel {pair}: {len(boxed)} cells, {len(strangers)} serve no bank of the channel, "
+              f"{len(unfenced)} outside its fence"
+              + "".join(f"\n    {unescape(n)}" for n in (strangers + unfenced)[:10]))
 
     # Check keep-outs
     inside = []
