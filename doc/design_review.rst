@@ -6,8 +6,8 @@ concrete cases through it, recomputed its budgets and reported the faults
 that they could show. R1 to R12 are the findings of the first review, and S1
 to S5 come from a second review of the alignment, restart and reset rules.
 A1 is a change of the architecture made after the first synthesis, and it
-was reviewed against the requirements and the plan by an engineer who had not
-made it. V1 is a fault that the mutation check found later. Every fix is part
+was reviewed against the requirements and the plan in a review held apart
+from its design. V1 and V2 are faults that the mutation check found later. Every fix is part
 of the :doc:`specification` and the :doc:`interface`. The covering runs are
 the testbench runs, the reference model's checks, the unit tests and the
 sign-off checks named below. All ten testbench runs pass, coverage passes,
@@ -78,11 +78,11 @@ and every layout check passes in the full sign-off run on the routed layout.
      - Spur references run free from the core reset and are taken relative to
        the NCO phase. Syncs are ignored while aligning, an agreeing sync
        changes nothing, and a frame in progress finishes.
-     - ``lms``, ``resync``, the canceller's unit test with an NCO phase
-       jump
-     - Fixed. All three pass. The ``lms`` run cannot tell a restarted spur
-       reference from the normal reconvergence after a re-sync, so the spur
-       case rests on the unit test, which is a weakness.
+     - ``lms``, which compares every frame before and after a re-sync off
+       the epoch grid bit for bit with the model, ``resync``, the
+       canceller's unit test with an NCO phase jump
+     - Fixed. All three pass, and ``lms`` fails on a copy of the RTL whose
+       spur references restart at the release (``make lms-bad``).
    * - R7
      - A commit during the core reset got OKAY and was lost. An AXI reset
        alone cleared unshadowed lane soft resets. An AXI reset just before a
@@ -201,6 +201,21 @@ and every layout check passes in the full sign-off run on the routed layout.
        restarts at odd and even sample counts, ``workload``, the review
      - Unit tests and ``workload`` pass. The review found no functional
        fault and two minor ones, listed below.
+   * - A2
+     - After detailed routing, nets from the bank issue logic (about 35 cells
+       deep, serving all eight banks) to registers in another SRAM channel
+       detoured round the column, -0.646 ns with an 834 um net of 3.16 ns
+       slew, and global routing overflowed by 1,598 tracks at the channel
+       mouths.
+     - major
+     - Every bank input is registered at issue and again in the bank's own
+       channel, and the pair sums are rounded in the stage that adds them, so
+       the schedule and the latency stay as they were. Each channel is an
+       exclusive fence for the cells that serve its two banks.
+     - Schedule check at 16, 24 and 32 taps, the array unit test,
+       ``workload``, ``resets``, equivalence, the floorplan check, the review
+       below
+     - Fixed. See the review of A2 below for its findings.
    * - V1
      - The mutation check's front end read the variable part-selects of the
        lane entries and the two-dimensional deskew storage differently from
@@ -209,6 +224,19 @@ and every layout check passes in the full sign-off run on the routed layout.
      - Explicit selects, and one storage array per lane.
      - The mutation check's run with no mutant on, gate-level simulation
      - Fixed. Both pass.
+   * - V2
+     - The mutation check's mutant on the negative saturation of HB1's I
+       output survived. Each of the three pair constants multiplies the
+       difference of two 14-bit samples, at most 16,383, so the sum is at
+       most 45,568 x 16,383 = 746,540,544 in magnitude, and I rounded by 2^13
+       stays within +/-91,130 for every input, against -131,072 to 131,071
+       for 18 bits. The saturation served no input.
+     - minor
+     - Both saturations are removed, and an assertion checks the bound.
+     - The assertion in the demodulator's unit tests and in every testbench
+       run. A worst-sign input reaches exactly +/-91,130, and a forced sum
+       beyond the bound fails it.
+     - Fixed. The unit tests stay bit-exact and all ten testbench runs pass.
 
 The review also recomputed the following and found them sound: the rates
 through the chain, the storage (352 of 512 words at 32 taps), the framer's 13
@@ -233,37 +261,111 @@ minor faults:
      - Status
    * - The demodulator's restart terms can never act, because a restart
        always arrives with ``in_valid``, so they serve no function.
-     - Remove them and assert that a restart implies ``in_valid``.
-     - Open
+     - The restart branches of the even-sample and window counters are
+       removed, and an assertion checks that ``restart`` comes with
+       ``in_valid``. It fails on a restart without ``in_valid``.
+     - Fixed
    * - The plan's documents still showed a demodulator and an HB2 per lane.
      - The specification describes the shared units.
+     - Fixed
+
+The review of A2 ran the old and new RTL side by side over 137,000 to 164,000
+bank accesses per run, five seeds at 16 and 32 taps: every bank access of the
+new design equals the old one a cycle later, and the outputs match cycle by
+cycle. It also worked 1,680 restarts in mid-traffic, 280 resets, scan shift
+with the banks held idle, the latency of each lane, the merged add, round and
+saturate stage (about 4.8 ns of the 6.849 ns period at the slow corner by
+hand, +0.87 ns after layout) and the added area (406 registers, 52.9% starting
+utilization of the frozen core). It found no functional fault. The faults it
+found are in the layout of the channels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 35 15
+
+   * - Fault
+     - Fix
+     - Status
+   * - Reset buffers placed by geometry stood in one channel's fence while
+       serving another, and reset climbed over three banks to some channel
+       registers. Recovery at sign-off fell from +0.931 ns to +0.025 ns.
+     - Each channel's registers get a reset subtree of their own, and a
+       buffer joins a fence only when all its loads stand in it.
+     - Fixed
+   * - core_clk skew rose to 0.623 ns, over the specification's 0.6 ns, with
+       the channel 3 registers latest and the SRAM clock pins earliest.
+     - The core tree is rebuilt for the fenced channel registers (see the
+       run record of this change).
+     - See `Status`_
+   * - Delay cells of hold repair were taken for registers when a channel's
+       cells were collected, so a delay cell ahead of another stayed outside
+       the fence, and the floorplan check misread a routed layout.
+     - Latches and flops are told apart from delay cells by name, and the
+       check reads only the connections of a routed net.
+     - Fixed
+   * - Repeaters that serve no bank were fenced into the channels because
+       they stood inside them, and the floorplan check counted every fenced
+       cell as serving.
+     - A fence is set anew before each legalization from what its cells
+       drive, and the check fails on a channel cell that serves no bank of
+       the channel.
+     - Fixed
+   * - The specification still placed the write queue in the channels and
+       gave the register and chain counts of the earlier netlist.
+     - The specification describes the channel fences and the counts of
+       this netlist.
      - Fixed
 
 Surviving mutants
 -----------------
 
-The mutation check catches 27 of 30 mutants over all modules and 16 of 20 in
-the control logic. The survivors are listed below as weaknesses of the
-testbench or the RTL.
+The last mutation check, on the RTL without HB1's saturation and with the
+second register stage under each bank, caught 28 of 30 mutants over all
+modules and 17 of 20 in the control logic. The deskew fill mutant of the run
+before is caught now. The write-queue and ``pair_valid`` mutants below change
+no output for any input at the package's 16 taps, as their readings show, so
+no test can kill them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 35 65
 
    * - Mutant
      - Reading
-   * - Negative saturation of the HB1 output in ``polyphase_demod``
-     - Believed unreachable. The HB1 even taps sum to 91,136, so with a
-       14-bit input and the shift of 13 the output stays within +/-91,136,
-       inside the 18-bit limit. The saturation logic therefore serves no
-       input.
+   * - Deskew storage fill of lane 3, bit 3 set on an increment
+     - Caught by ``axi``. The count then stays 8 above the samples held, so
+       the storage never reads empty, a drained lane pops old samples and no
+       underflow is recorded. A full storage still shows at the right sample,
+       which is why the fast lane of ``lanes`` missed it, and no run drained
+       an aligned lane before. ``axi`` now stops every lane clock while the
+       lanes run and requires the underflow and stopped bits of all four
+       lanes, and ``lanes`` requires both bits of lane 1 alone.
+   * - Write-queue data bit 154, inverted where the first pick is read
+     - No input reaches it. The selector is the inverted pick index, so the
+       bit is bit 10 of entry 4, not of entry 3. The queue's traffic depends
+       only on the cycles since the array's restart, because samples arrive
+       every 2 cycles in lane order, results follow the static schedule and a
+       restart empties the queue. Over every restart point the queue holds at
+       most 4 entries at 16 taps, as the schedule check finds, so entries 4 to
+       7 are never written. The array's unit test sweeps the restart point and
+       checks that peak.
+   * - Write-queue entry 7 never taken as the first pick (``first_found``)
+     - No input reaches it. The term acts only while entry 7 holds a write,
+       and at 16 taps the queue never holds more than 4 entries, as above.
+   * - Write-queue entry 2 never taken as the second pick (``second_found``)
+     - No output shows it. The term acts often, but it only keeps a write in
+       the queue for another cycle, and the schedule leaves 8 cycles of
+       margin before a queued word is read. An array with this change beside
+       the original, over every restart point in twelve frames and gaps of up
+       to 40 cycles in the input before the restart, gave the same outputs in
+       every cycle. That simulation was run once and is not part of the
+       continuous checks.
+   * - Lost reset on ``u_demod.pair_valid``
+     - No input reaches it. The register loads ``active``, which is 0 in
+       every cycle of the core reset, because its terms come from the
+       deskew's valid output and the demodulator's lane steps, which that
+       reset clears. The core reset is asserted on a ``core_clk`` edge and
+       holds over at least one more edge, at which the register takes 0, the
+       value its own reset would give.
    * - Lost reset on ``u_hbf.product``
      - The register is loaded before it is read.
-   * - Write-queue entry 3, data bit 10
-     - Not explained.
-   * - Deskew storage fill, bit 3
-     - Not explained.
-   * - Lost reset on ``u_demod.pair_valid``
-     - Not explained.
-   * - Two write-queue selection terms
-     - Not explained.

@@ -26,7 +26,6 @@ module chubut_ddc_tb;
   localparam int CAPTURE_FRAMES = 48;
   localparam int OFFSET_FRAMES = 456;
   localparam real IMAGE_RATIO = 1000.0;
-  localparam int RESYNC_WINDOW = 128;
 
   // Placement of a framed sample in the sync window
   localparam int RANDOM = 0;
@@ -473,10 +472,6 @@ module chubut_ddc_tb;
     return (sum_i * sum_i + sum_q * sum_q) / (real'(count) * real'(count));
   endfunction
 
-  function automatic real max_real(real first, real second);
-    return first > second ? first : second;
-  endfunction
-
   function automatic real decibels(real ratio);
     return 10.0 * $log10(ratio > 1.0e-30 ? ratio : 1.0e-30);
   endfunction
@@ -527,10 +522,16 @@ module chubut_ddc_tb;
     end
     $fclose(file);
     $readmemh({"tests/cases/case_", name, "/config.hex"}, case_config);
+    if (case_config[CASE_SAMPLES] > u_lanes.MAX_SAMPLES || case_config[CASE_FRAMES] > $size(case_expected)) begin
+      fail($sformatf("case %s holds %0d samples and %0d frames, more than the sources and the bench take", name,
+                     case_config[CASE_SAMPLES], case_config[CASE_FRAMES]));
+      case_loaded = 0;
+      return;
+    end
     $readmemh({"tests/cases/case_", name, "/stimulus.hex"}, case_stimulus);
     $readmemh({"tests/cases/case_", name, "/expected.hex"}, case_expected);
     case_frames = case_config[CASE_FRAMES];
-    for (int index = 0; index < case_config[CASE_SAMPLES] && index < u_lanes.MAX_SAMPLES; index++)
+    for (int index = 0; index < case_config[CASE_SAMPLES]; index++)
       for (int lane = 0; lane < 4; lane++)
         u_lanes.file_samples[lane][index] = case_stimulus[index][14*lane +: 14];
     u_lanes.file_length = case_config[CASE_SAMPLES];
@@ -1009,6 +1010,20 @@ module chubut_ddc_tb;
       write_register(STICKY, 32'h0001_ffff);
     end
 
+    // Stop every lane clock while the lanes run
+    // Every lane underflows before its clock is reported stopped, as in the lanes run.
+    $display("[%0d] every lane clock stopped for 40 cycles while aligned", core_cycle);
+    expect_register(STATUS, 32'h0000_00f4, 32'h0000_00f4, "every lane aligned and running before the stop");
+    for (int lane = 0; lane < 4; lane++)
+      u_lanes.halted[lane] = 1;
+    wait_cycles(40);
+    for (int lane = 0; lane < 4; lane++)
+      u_lanes.halted[lane] = 0;
+    wait_cycles(20);
+    expect_register(STICKY, 32'h0001_ffff, 32'h0000_0ff0, "underflow and stopped on every aligned lane");
+    expect_register(STATUS, 32'h0000_00f0, 32'h0, "no lane aligned after the stop");
+    write_register(STICKY, 32'h0001_ffff);
+
     // Raise align errors on every lane
     // The sources drop the frame bit, so no lane has a framed sample at the release.
     $display("[%0d] sync with no framed sample on any lane", core_cycle);
@@ -1042,6 +1057,12 @@ module chubut_ddc_tb;
 
   // ---------------------------------------------------------------- LMS
 
+  localparam real PI = 3.141592653589793;
+  localparam int CALIBRATION_FRAMES = 8;
+  localparam int NCO_LEAD_MAX = 32;
+  localparam int RESYNC_EPOCHS = 8;
+  localparam int RESYNC_SHIFT = 37;
+
   // Worst spur amplitude over the lanes in a window of frames
   function automatic real spur_amplitude(int first, int count);
     real worst;
@@ -1058,74 +1079,296 @@ module chubut_ddc_tb;
     return worst;
   endfunction
 
+  // Sine of the NCO table, 1024 steps a turn
+  // The quarter wave is rounded as the data path arithmetic document states, and the other quarters
+  // follow by symmetry.
+  longint sine_quarter [257];
+
+  task automatic model_sine_table();
+    for (int offset = 0; offset <= 256; offset++)
+      sine_quarter[offset] = longint'($floor(131071.0 * $sin(2.0 * PI * real'(offset) / 1024.0) + 0.5));
+  endtask
+
+  function automatic longint table_sine(int index);
+    int offset;
+    int quarter;
+    offset = index % 256;
+    quarter = (index / 256) % 4;
+    if (quarter == 1 || quarter == 3)
+      offset = 256 - offset;
+    return quarter >= 2 ? -sine_quarter[offset] : sine_quarter[offset];
+  endfunction
+
+  function automatic longint clip(longint value, int width);
+    longint high;
+    high = (64'sd1 <<< (width - 1)) - 1;
+    if (value > high)
+      return high;
+    if (value < -high - 1)
+      return -high - 1;
+    return value;
+  endfunction
+
+  // Canceller model
+  longint model_weight [4][3][2];
+  logic [31:0] nco_sample_phase [8 * 512];
+
+  // NCO phase of every sample since the release
+  task automatic model_nco_phases();
+    logic [31:0] phase;
+    logic [47:0] frequency;
+    phase = '0;
+    frequency = {case_config[CASE_NCO_FREQ], 16'h0};
+    for (int sample = 0; sample < 8 * 512; sample++) begin
+      nco_sample_phase[sample] = phase;
+      phase += frequency[47:16];
+      frequency += 48'($signed(case_config[CASE_NCO_DRIFT]));
+    end
+  endtask
+
+  // Run one frame of the case through the canceller model
+  // The spur phases have run for spur_cycles core cycles, the NCO phase is that of sample
+  // 8 frame + nco_lead, and only the first lanes of the frame update their weights.
+  task automatic model_frame(int frame, longint spur_cycles, int nco_lead, int lanes,
+                             output logic [WORDS*16-1:0] words);
+    logic [WORDS*16-1:0] source;
+    logic [31:0] angle;
+    logic [23:0] error_i;
+    logic [23:0] error_q;
+    longint cosine [3];
+    longint sine [3];
+    longint estimate_i;
+    longint estimate_q;
+    longint step_i;
+    longint step_q;
+    bit update;
+    source = {16'h0, case_expected[frame][191:0]};
+    words = '0;
+    words[(WORDS-1)*16 + 10] = case_expected[frame][192];
+    update = case_config[CASE_CTRL][8] && !case_config[CASE_CTRL][9] && !case_expected[frame][192];
+
+    // Look up the references
+    for (int spur = 0; spur < 3; spur++) begin
+      angle = 32'((spur_cycles * longint'(case_config[CASE_SPUR_FREQ0 + spur])) >>> 6) - nco_sample_phase[8 * frame + nco_lead];
+      cosine[spur] = table_sine(int'(angle[31:22]) + 256);
+      sine[spur] = table_sine(int'(angle[31:22]));
+    end
+
+    for (int lane = 0; lane < 4; lane++) begin
+
+      // Subtract the estimate
+      estimate_i = 0;
+      estimate_q = 0;
+      for (int spur = 0; spur < 3; spur++) begin
+        if (case_config[CASE_CTRL][8] && case_config[CASE_SPUR_CTRL][spur]) begin
+          estimate_i += model_weight[lane][spur][0] * cosine[spur] - model_weight[lane][spur][1] * sine[spur];
+          estimate_q += model_weight[lane][spur][0] * sine[spur] + model_weight[lane][spur][1] * cosine[spur];
+        end
+      end
+      error_i = 24'(clip(longint'(sample_i(source, lane)) - ((estimate_i + (64'sd1 <<< 24)) >>> 25), 24));
+      error_q = 24'(clip(longint'(sample_q(source, lane)) - ((estimate_q + (64'sd1 <<< 24)) >>> 25), 24));
+      words[(WORDS-2-3*lane)*16 +: 16] = error_i[23:8];
+      words[(WORDS-3-3*lane)*16 +: 16] = {error_i[7:0], error_q[23:16]};
+      words[(WORDS-4-3*lane)*16 +: 16] = error_q[15:0];
+
+      // Step the weights
+      for (int spur = 0; spur < 3 && update && lane < lanes; spur++) begin
+        if (case_config[CASE_SPUR_CTRL][spur]) begin
+          step_i = (longint'($signed(error_i)) * cosine[spur] + longint'($signed(error_q)) * sine[spur])
+                   >>> (9 + case_config[CASE_CTRL][15:12]);
+          step_q = (longint'($signed(error_q)) * cosine[spur] - longint'($signed(error_i)) * sine[spur])
+                   >>> (9 + case_config[CASE_CTRL][15:12]);
+          model_weight[lane][spur][0] = clip(model_weight[lane][spur][0] + step_i, 32);
+          model_weight[lane][spur][1] = clip(model_weight[lane][spur][1] + step_q, 32);
+        end
+      end
+    end
+  endtask
+
+  // Frames of the two alignments of the LMS run, with their header cycles
+  longint first_cycle[$];
+  logic [WORDS*16-1:0] first_words[$];
+  longint second_cycle[$];
+  logic [WORDS*16-1:0] second_words[$];
+
+  // Count the frames that differ from the model
+  // The weights start at zero at the first release, the canceller takes cut_steps lane outputs of
+  // the first alignment, and the spur phases count from spur_origin. Frames from compare_from to
+  // compare_to of the first alignment are compared, in data and the settling flag, and every frame
+  // of the second when second is set. Settling frames before compare_from are skipped, because
+  // they leave the weights alone.
+  task automatic model_compare(longint spur_origin, int nco_lead, int cut_steps, int compare_from, int compare_to,
+                               bit second, output int mismatches, output string report);
+    logic [WORDS*16-1:0] expected;
+    logic [WORDS*16-1:0] mask;
+    longint header_cycle;
+    mismatches = 0;
+    report = "";
+    mask = {16'h0400, {(WORDS-1)*16{1'b1}}};
+    for (int lane = 0; lane < 4; lane++)
+      for (int spur = 0; spur < 3; spur++)
+        model_weight[lane][spur] = '{0, 0};
+
+    // Run the first alignment to the cut
+    for (int frame = 0; 4 * frame < cut_steps; frame++) begin
+      if (frame < compare_from && case_expected[frame][192])
+        continue;
+      header_cycle = frame < first_cycle.size() ? first_cycle[frame] : first_cycle[0] + FRAME_CYCLES * frame;
+      model_frame(frame, header_cycle - spur_origin, nco_lead, cut_steps - 4 * frame, expected);
+      if (frame >= compare_from && frame < compare_to && (first_words[frame] & mask) !== expected) begin
+        mismatches++;
+        if (mismatches == 1)
+          report = $sformatf("first alignment, frame %0d\n  seen     %h\n  expected %h", frame,
+                             first_words[frame] & mask, expected);
+      end
+    end
+
+    // Carry the weights into the second alignment
+    for (int frame = 0; second && frame < second_cycle.size(); frame++) begin
+      model_frame(frame, second_cycle[frame] - spur_origin, nco_lead, 4, expected);
+      if ((second_words[frame] & mask) !== expected) begin
+        mismatches++;
+        if (mismatches == 1)
+          report = $sformatf("second alignment, frame %0d\n  seen     %h\n  expected %h", frame,
+                             second_words[frame] & mask, expected);
+      end
+    end
+  endtask
+
+  // Take every frame since the first realigned one
+  task automatic collect_response(longint sync_cycle);
+    int first;
+    response_offset.delete();
+    response_words.delete();
+    first = -1;
+    foreach (u_monitor.frame_cycle[index])
+      if (first < 0 && u_monitor.frame_cycle[index] > sync_cycle && header(u_monitor.frame_words[index])[11])
+        first = index;
+    for (int index = first; first >= 0 && index < u_monitor.frame_cycle.size(); index++) begin
+      response_offset.push_back(u_monitor.frame_cycle[index] - sync_cycle);
+      response_words.push_back(u_monitor.frame_words[index]);
+    end
+  endtask
+
   task automatic run_lms();
     longint sync_cycle;
-    int window_start;
-    int window_frames;
+    longint resync_cycle;
+    longint configure_cycle;
+    longint origins[$];
+    int leads[$];
+    longint kept_origins[$];
+    int kept_leads[$];
     int settle_frames;
-    int converge_frames;
-    int resync_epochs;
+    int mismatches;
+    int best;
+    int cut;
+    string report;
+    string best_report;
     real residual;
     power_up();
     load_case("spurs");
-    window_start = case_config[CASE_WINDOW_START];
-    window_frames = case_config[CASE_WINDOW_FRAMES];
+    model_sine_table();
+    model_nco_phases();
+    settle_frames = case_config[CASE_SETTLE_FRAMES];
 
-    // Cancel from the first frame
+    // Cancel from the first release with the weights at zero
+    configure_cycle = core_cycle;
     configure_case(case_config[CASE_CTRL]);
     sync_cycle = core_cycle + 40;
     align_uniform(sync_cycle, RANDOM);
-    capture_response(sync_cycle, window_start + window_frames);
-    compare_case("spurs while settling, weights at zero", case_config[CASE_SETTLE_FRAMES]);
+
+    // Realign off the epoch grid once the weights have converged
+    // The lanes are placed for the new sync only 3 cycles before it, so that every frame of the
+    // first alignment that leaves the filters comes from the case's samples.
+    resync_cycle = sync_cycle + RESYNC_EPOCHS * EPOCH_CYCLES + RESYNC_SHIFT;
+    wait_until_cycle(resync_cycle - 3);
+    collect_response(sync_cycle);
+    foreach (response_offset[index]) begin
+      first_cycle.push_back(sync_cycle + response_offset[index]);
+      first_words.push_back(response_words[index]);
+    end
+    $display("[%0d] re-sync %0d cycles after the first, %0d frames before it", core_cycle, resync_cycle - sync_cycle,
+             first_cycle.size());
+    if (first_cycle.size() < settle_frames + CALIBRATION_FRAMES) begin
+      fail($sformatf("%0d frames before the re-sync", first_cycle.size()));
+      return;
+    end
+    align_uniform(resync_cycle, RANDOM);
+    capture_response(resync_cycle, case_frames);
+    foreach (response_offset[index]) begin
+      second_cycle.push_back(resync_cycle + response_offset[index]);
+      second_words.push_back(response_words[index]);
+    end
+    check(settling_frames() == settle_frames,
+          $sformatf("%0d frames flagged settling after the re-sync", settling_frames()));
     check(response_words.size() > 0 && header(response_words[response_words.size() - 1])[9] === 1'b1,
           "header shows the LMS active");
-    if (response_words.size() >= window_start + window_frames) begin
-      residual = spur_amplitude(window_start, window_frames);
+    if (response_words.size() >= case_config[CASE_WINDOW_START] + case_config[CASE_WINDOW_FRAMES]) begin
+      residual = spur_amplitude(case_config[CASE_WINDOW_START], case_config[CASE_WINDOW_FRAMES]);
       $display("  spur amplitude %0.1f LSB, %0d without cancellation, limit %0d", residual,
                case_config[CASE_SPUR_BEFORE], case_config[CASE_SPUR_LIMIT]);
       check(residual <= real'(case_config[CASE_SPUR_LIMIT]),
             $sformatf("residual spurs %0.1f LSB within the limit of %0d", residual, case_config[CASE_SPUR_LIMIT]));
     end
 
-    // Realign during cancellation on the same grid
-    // The weights are held through the settling frames while the wanted tone moves on, and they
-    // converge again with a time constant of 2^mu frames, so the window starts 8 time constants
-    // after settling. A Hann window keeps the wanted tone out of the spur lines in 128 frames.
-    settle_frames = case_config[CASE_SETTLE_FRAMES];
-    converge_frames = 8 << case_config[CASE_CTRL][15:12];
-    resync_epochs = (case_config[CASE_SAMPLES] / 32 - settle_frames - converge_frames - RESYNC_WINDOW) /
-                    (EPOCH_CYCLES / FRAME_CYCLES);
-    if (resync_epochs < 1) begin
-      fail($sformatf("spurs case too short for a window after a re-sync (%0d samples)", case_config[CASE_SAMPLES]));
-      return;
+    // Fit the spur origin and the NCO sample of the references
+    // The cycle at which the canceller takes the spur phases and the NCO sample whose phase it takes
+    // are not specified, so both are fitted to the first frames that update the weights and then
+    // held. The second frame after settling screens each pair, because the first has zero weights.
+    for (int lead = 0; lead < NCO_LEAD_MAX; lead++)
+      for (longint origin = configure_cycle; origin <= first_cycle[0]; origin++) begin
+        model_compare(origin, lead, 4 * (settle_frames + 2), settle_frames + 1, settle_frames + 2, 0,
+                      mismatches, report);
+        if (mismatches == 0)
+          model_compare(origin, lead, 4 * (settle_frames + CALIBRATION_FRAMES), settle_frames,
+                        settle_frames + CALIBRATION_FRAMES, 0, mismatches, report);
+        if (mismatches == 0) begin
+          origins.push_back(origin);
+          leads.push_back(lead);
+        end
+      end
+    check(origins.size() > 0, $sformatf("spur phases fitted from %0d cycles before the first header, NCO phase of sample 8 k + %0d",
+                                       origins.size() > 0 ? first_cycle[0] - origins[0] : -1,
+                                       leads.size() > 0 ? leads[0] : -1));
+
+    // Compare the first alignment
+    best = -1;
+    foreach (origins[index]) begin
+      model_compare(origins[index], leads[index], 4 * first_cycle.size(), 0, first_cycle.size(), 0, mismatches, report);
+      if (mismatches == 0) begin
+        kept_origins.push_back(origins[index]);
+        kept_leads.push_back(leads[index]);
+      end else if (best < 0 || mismatches < best) begin
+        best = mismatches;
+        best_report = report;
+      end
     end
-    core_reset(8);
-    wait_cycles(40);
-    configure_case(case_config[CASE_CTRL]);
-    sync_cycle = core_cycle + 40;
-    align_uniform(sync_cycle, EARLY);
-    wait_until_cycle(sync_cycle + resync_epochs * EPOCH_CYCLES - 200);
-    write_register(CTRL, case_config[CASE_CTRL] | 32'h10);
-    commit();
-    write_register(CTRL, case_config[CASE_CTRL]);
-    commit();
-    $display("[%0d] re-sync during cancellation, %0d epochs after the first sync", core_cycle, resync_epochs);
-    u_monitor.clear();
-    send_sync(sync_cycle + resync_epochs * EPOCH_CYCLES);
-    capture_response(sync_cycle + resync_epochs * EPOCH_CYCLES, settle_frames + converge_frames + RESYNC_WINDOW);
-    check(settling_frames() == settle_frames,
-          $sformatf("%0d frames flagged settling after the re-sync, all before the window", settling_frames()));
-    if (response_words.size() >= settle_frames + converge_frames + RESYNC_WINDOW) begin
-      residual = 0.0;
-      for (int spur = 0; spur < 3; spur++)
-        for (int lane = 0; lane < 4; lane++)
-          residual = max_real(residual, line_amplitude(lane, settle_frames + converge_frames, RESYNC_WINDOW,
-                                                       case_config[CASE_SPUR_FREQ0 + spur] - 8 * case_config[CASE_NCO_FREQ], 1));
-      $display("  spur amplitude after the re-sync %0.1f LSB in frames %0d to %0d", residual, settle_frames + converge_frames,
-               settle_frames + converge_frames + RESYNC_WINDOW - 1);
-      check(residual <= real'(case_config[CASE_SPUR_BEFORE]) / 10.0,
-            $sformatf("residual %0.1f LSB after the re-sync stays 20 dB below %0d", residual, case_config[CASE_SPUR_BEFORE]));
+    if (kept_origins.size() == 0 && best > 0)
+      fail(best_report);
+    check(kept_origins.size() > 0, $sformatf("first alignment: %0d frames bit-exact against the model while the weights converge",
+                                            first_cycle.size()));
+
+    // Compare the second alignment
+    // Which lanes of the frame in progress the canceller still takes at the re-sync is not
+    // specified, so every cut near the last frame sent is tried. A spur reference that restarted
+    // at the release fits none of them.
+    cut = -1;
+    best = -1;
+    foreach (kept_origins[index]) begin
+      for (int steps = 4 * (first_cycle.size() - 1); cut < 0 && steps <= 4 * (first_cycle.size() + 3); steps++) begin
+        model_compare(kept_origins[index], kept_leads[index], steps, 0, 0, 1, mismatches, report);
+        if (mismatches == 0)
+          cut = steps;
+        else if (best < 0 || mismatches < best) begin
+          best = mismatches;
+          best_report = report;
+        end
+      end
     end
+    if (cut < 0 && best > 0)
+      fail(best_report);
+    check(cut >= 0, $sformatf("re-sync: %0d frames bit-exact against the model with the weights and spur phases carried over (%0d lane outputs taken before it)",
+                              second_cycle.size(), cut));
   endtask
 
   // ---------------------------------------------------------------- offset tone
@@ -1264,6 +1507,9 @@ module chubut_ddc_tb;
     compare_reference("sync once the lanes are out of reset");
 
     // Stopped lane clock
+    // The lane's storage holds at most five samples, so it runs dry about 10 cycles after the
+    // clock stops, before the 16 cycles that report a stopped clock, and the lane underflows
+    // while it is still aligned.
     add_tone(2000.0, 4.0, 0.0);
     write_register(STICKY, 32'h0001_ffff);
     $display("[%0d] lane 1 clock stopped for 40 cycles", core_cycle);
@@ -1271,8 +1517,8 @@ module chubut_ddc_tb;
     wait_cycles(40);
     u_lanes.halted[1] = 0;
     wait_cycles(20);
-    expect_register(STICKY, 32'h0000_0200, 32'h0000_0200, "stopped flag of lane 1");
-    expect_register(STATUS, 32'h0000_0020, 32'h0, "lane 1 not aligned after its clock stopped");
+    expect_register(STICKY, 32'h0001_ffff, 32'h0000_0220, "underflow and stopped flags of lane 1 alone");
+    expect_register(STATUS, 32'h0000_00f0, 32'h0000_00d0, "only lane 1 not aligned after its clock stopped");
     sync_cycle = sync_cycle + ((core_cycle - sync_cycle) / EPOCH_CYCLES + 2) * EPOCH_CYCLES;
     wait_until_cycle(sync_cycle - 30);
     u_lanes.tone_count = 0;

@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 
 module lane_sources #(
-  parameter int MAX_SAMPLES = 8192
+  parameter int MAX_SAMPLES = 16384
 ) (
   output logic [3:0]        lane_clk,
   output logic [3:0] [13:0] lane_data,

@@ -237,6 +237,46 @@ module filter_array_tb #(
     end
   end
 
+  // Follow the write queue's occupancy
+  // The write queue section of the filter array document finds at most 4, 5 and 6 entries in use
+  // at 16, 24 and 32 taps.
+  localparam int QUEUE_PEAK = FINAL_TAPS <= 16 ? 4 : FINAL_TAPS <= 24 ? 5 : 6;
+  int queue_peak = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && $countones(dut.u_queue.entry_valid) > queue_peak) begin
+      queue_peak = $countones(dut.u_queue.entry_valid);
+    end
+  end
+
+  // Restart after every number of samples in the schedule's period, then after a gap
+  // The queue's traffic depends only on the samples since the restart, not on their values, so
+  // these runs reach every queue state that any input can. Twelve frames cover the first frames
+  // after a restart and the eight-frame period of the bank pattern.
+  localparam int SWEEP_SAMPLES = LANES * 8 * 12;
+  localparam int SWEEP_GAPS [8] = '{0, 1, 2, 3, 5, 8, 13, 21};
+
+  task automatic restart_sweep();
+    for (int samples = 0; samples <= SWEEP_SAMPLES; samples++) begin
+      foreach (SWEEP_GAPS[gap]) begin
+        restart = 1'b1;
+        @(negedge clk);
+        restart = 1'b0;
+        repeat (3) @(negedge clk);
+        for (int sample = 0; sample < samples; sample++) begin
+          in_valid = 1'b1;
+          in_lane = 2'(sample % LANES);
+          in_i = 22'($urandom);
+          in_q = 22'($urandom);
+          @(negedge clk);
+          in_valid = 1'b0;
+          @(negedge clk);
+        end
+        repeat (SWEEP_GAPS[gap]) @(negedge clk);
+      end
+    end
+  endtask
+
   task automatic start_run();
     for (int lane = 0; lane < LANES; lane++) begin
       x_count[lane] = 0;
@@ -289,6 +329,17 @@ module filter_array_tb #(
     if (out_count[0] < SECOND_RUN_FRAMES - 3) begin
       failed++;
       $display("FAIL only %0d outputs on lane 0 after the restart", out_count[0]);
+    end
+
+    // Sweep the restart point and check the queue's peak
+    start_run();
+    restart_sweep();
+    $display("restart sweep: write queue peak %0d of 8 entries, document %0d", queue_peak, QUEUE_PEAK);
+    if (queue_peak > QUEUE_PEAK) begin
+      failed++;
+      $display("FAIL write queue holds %0d entries", queue_peak);
+    end else begin
+      passed++;
     end
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
