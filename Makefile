@@ -153,7 +153,37 @@ include flow/backend.mk
 
 # Whole sign-off
 # Builds the layout and hand-off views, runs the sign-off command, then the project's own
-# checks and their failing cases. The sign-off verdict is the command's last line.
+# checks and their failing cases. The sign-off verdict is the command's last line, and
+# SIGNOFF_FLAGS=--record writes its figures to runs/signoff.csv.
 signoff: views
-	signoff run signoff/$(DESIGN).toml
-	$(MAKE) gray_spread gray_spread_bad clock_report scan_shift scan_shift_bad four-state four-state-bad
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
+	$(MAKE) gray_spread gray_spread_bad clock_report clock_report_bad check_routed scan_shift scan_shift_bad \
+		four-state four-state-bad lms-bad
+
+# Show the lms run failing on a restarted spur reference
+# A copy of the RTL whose canceller restarts its spur phases at every release must fail the
+# run's comparison with the model after the re-sync.
+LMS_BAD := $(BUILD)/lms_bad
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+.PHONY: lms-bad
+lms-bad:
+	@rm -rf $(LMS_BAD)
+	@mkdir -p $(LMS_BAD)/rtl
+	cp $(RTL_FILES) $(LMS_BAD)/rtl/
+	sed -f tests/cases/restarted_spur_reference.sed rtl/lms_canceller.sv > $(LMS_BAD)/rtl/lms_canceller.sv
+	@if cmp -s rtl/lms_canceller.sv $(LMS_BAD)/rtl/lms_canceller.sv; then \
+		echo "make: the case changed nothing in the canceller"; exit 1; fi
+	@echo "make: building the testbench on the changed copy"
+	@verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+		--output-split 20000 --output-split-cfuncs 1000 --top-module chubut_ddc_tb --Mdir $(LMS_BAD)/obj -o bench \
+		$(KIT_CELLS)/sg13g2_stdcell.v $(KIT_CELLS)/sg13g2_udp.v tests/unit/sim_flop_reset.sv tests/unit/flop_reset_bind.sv \
+		$(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+		$(addprefix $(LMS_BAD)/,$(RTL_FILES)) $(BENCH_FILES) > $(LMS_BAD)/build.log 2>&1 \
+		|| (tail -20 $(LMS_BAD)/build.log; echo "make: the testbench did not build"; exit 1)
+	@if $(LMS_BAD)/obj/bench +test=lms > $(LMS_BAD)/lms.log 2>&1 && grep -q "^BENCH PASS" $(LMS_BAD)/lms.log; then \
+		echo "make: the lms run passed a restarted spur reference"; exit 1; \
+	elif grep "BENCH FAIL lms: second alignment" $(LMS_BAD)/lms.log; then \
+		echo "make: the lms run failed on a restarted spur reference, as it must"; \
+	else tail -5 $(LMS_BAD)/lms.log; echo "make: the lms run failed before its comparison after the re-sync"; exit 1; fi

@@ -1,6 +1,6 @@
 # Clock tree, routing and hand-off views
 
-.PHONY: global_route detail_route gds views layout_image congestion_image gray_spread gray_spread_bad clock_report scan_shift scan_shift_bad
+.PHONY: global_route detail_route gds views layout_image congestion_image check_routed gray_spread gray_spread_bad clock_report clock_report_bad scan_shift scan_shift_bad
 
 # Layout stages
 $(eval $(call layout_stage,cts,cts,$(BUILD)/place/stamp))
@@ -51,6 +51,13 @@ layout_image: $(BUILD)/final/stamp
 		|| (tail $(BUILD)/final/image.log; exit 1)
 	@grep "^image:" $(BUILD)/final/image.log
 
+# Floorplan and scan check on the routed layouts
+# The channel rule holds on the layout that detailed routing leaves, ahead of the ECO
+# stage, and on the final layout.
+check_routed: $(BUILD)/final/stamp
+	python3 scripts/check_floorplan.py $(BUILD)/detail_route/$(DESIGN).def
+	python3 scripts/check_floorplan.py $(BUILD)/final/$(DESIGN).def
+
 # Congestion picture of global routing
 congestion_image: $(BUILD)/global_route/stamp
 	IMAGE=$(abspath doc/images/congestion.png) IMAGE_LAYOUT=$(abspath $(BUILD)/global_route/$(DESIGN).def) \
@@ -82,6 +89,18 @@ clock_report: $(BUILD)/final/stamp
 		grep -E "^(clock|core_clk|axi_clk|lane[0-3]_clk) " $(BUILD)/clock_report/clock_report.log || tail -20 $(BUILD)/clock_report/clock_report.log; \
 		grep "^clock:" $(BUILD)/clock_report/clock_report.log; \
 		exit $$status
+
+# Show the clock report failing on a sink without an arrival
+# The copy takes one framer register off its clock net, so no clock reaches it.
+clock_report_bad: $(BUILD)/final/stamp
+	@mkdir -p $(BUILD)/clock_report_bad
+	sed -f tests/cases/unclocked_register.sed $(BUILD)/final/$(DESIGN).def > $(BUILD)/clock_report_bad/$(DESIGN).def
+	@if CLOCK_LAYOUT=$(abspath $(BUILD)/clock_report_bad/$(DESIGN).def) CLOCK_WORK=$(abspath $(BUILD)/clock_report_bad) \
+			$(PNR_RUN) scripts/clock_report.tcl > $(BUILD)/clock_report_bad/clock_report.log 2>&1; then \
+		echo "make: the clock report passed a register without a clock"; exit 1; \
+	elif grep "^clock: FAIL" $(BUILD)/clock_report_bad/clock_report.log; then \
+		echo "make: the clock report failed on the register without a clock, as it must"; \
+	else tail -20 $(BUILD)/clock_report_bad/clock_report.log; echo "make: the clock report stopped without a verdict"; exit 1; fi
 
 # Scan shift through every chain of the routed netlist
 scan_shift: $(BUILD)/final/stamp

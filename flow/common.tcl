@@ -209,10 +209,10 @@ proc fence {name x1 y1 x2 y2 patterns} {
 }
 
 # Find a bank's channel cells
-# These are the cells that drive the bank's inputs, back to the registers and through any
-# buffers or gates that serve this bank alone, and the cells that take its read data, on
-# through buffers to the registers. The clock pin is left to the tree, and scan data
-# inputs, which the chains join by place, do not count as loads.
+# These are the cells that drive the bank's inputs, back through repeaters to the
+# registers and through gates that serve this bank alone, and the cells that take its read
+# data, on through repeaters to the registers. The clock pin is left to the tree, and scan
+# data inputs, which the chains join by place, do not count as loads.
 proc sequential_master {master} {
     return [regexp {^sg13g2_(s?df|dl[hl])} [$master getName]]
 }
@@ -240,7 +240,7 @@ proc bank_cells {macro} {
             set driver [net_driver $net]
             if {$driver ne "NULL" && ![dict exists $members $driver]} {
                 dict set members $driver 1
-                lappend backward $driver
+                lappend backward $driver 1
             }
         } elseif {[$iterm isOutputSignal]} {
             foreach load [$net getITerms] {
@@ -266,12 +266,16 @@ proc bank_cells {macro} {
         }
     }
 
-    # Follow the inputs back to cells that serve this bank alone
+    # Follow the inputs back
+    # Repeaters that drive a bank pin lead straight back to a register or a tie cell. The
+    # inputs of a gate, such as an enable gate, are taken only when they serve this bank
+    # alone.
     while {[llength $backward]} {
-        set backward [lassign $backward inst]
+        set backward [lassign $backward inst direct]
         if {[sequential_master [$inst getMaster]]} {
             continue
         }
+        set through [expr {$direct && [repeater_master [$inst getMaster]]}]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
@@ -279,6 +283,11 @@ proc bank_cells {macro} {
             }
             set driver [net_driver $net]
             if {$driver eq "NULL" || [dict exists $members $driver] || [[$driver getMaster] isBlock]} {
+                continue
+            }
+            if {$through} {
+                dict set members $driver 1
+                lappend backward $driver 1
                 continue
             }
             set alone 1
@@ -293,7 +302,7 @@ proc bank_cells {macro} {
             }
             if {$alone} {
                 dict set members $driver 1
-                lappend backward $driver
+                lappend backward $driver 0
             }
         }
     }
@@ -307,7 +316,8 @@ proc bank_cells {macro} {
 # each legalization a channel's fence is therefore set anew: the bank cells, a cell whose
 # loads all serve the channel (a hold, reset or clock buffer of its registers), and a
 # repeater inside the channel that is driven from it. Any other cell leaves the fence and
-# is legalized out of the channel. A bank cell found in another fence stops the flow.
+# is legalized out of the channel. A repeater of a bank found in another fence moves to
+# the channel's, and any other bank cell found there stops the flow.
 proc join_channels {} {
     set block [ord::get_db_block]
     set channels {}
@@ -324,7 +334,8 @@ proc join_channels {} {
         set group [bank_channel $inst $channels]
         foreach cell [bank_cells $inst] {
             set current [$cell getGroup]
-            if {$current ne "NULL" && [$current getName] ne [$group getName]} {
+            if {$current ne "NULL" && [$current getName] ne [$group getName]
+                    && ![repeater_master [$cell getMaster]]} {
                 error "floorplan: [$cell getName] serves [$inst getName] but is fenced in [$current getName]"
             }
             dict set serving $cell $group
@@ -336,6 +347,12 @@ proc join_channels {} {
     foreach inst [$block getInsts] {
         set group [$inst getGroup]
         if {[dict exists $serving $inst] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+
+        # Leave clock tree cells to the tree stage, which fences them by their loads
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
             continue
         }
         if {($group ne "NULL" && [string match channel* [$group getName]])

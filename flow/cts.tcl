@@ -96,15 +96,154 @@ foreach lane {0 1 2 3} {
     puts "flow: lane${lane}_clk tree of [llength $sinks] sinks, [llength $leaves] leaf and [llength $drivers] upper buffers"
 }
 
+# Find the SRAM pairs
+# Banks are stacked in facing pairs, so taken north to south each pair shares a channel.
+# The channel spans the pair's width between the facing edges.
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_cell} {
+        lappend banks [list [[$inst getBBox] yMin] $inst]
+    }
+}
+set banks [lmap entry [lsort -integer -decreasing -index 0 $banks] { lindex $entry 1 }]
+set channels {}
+for {set pair 0} {$pair < [llength $banks] / 2} {incr pair} {
+    set upper [[lindex $banks [expr {2 * $pair}]] getBBox]
+    set lower [[lindex $banks [expr {2 * $pair + 1}]] getBBox]
+    lappend channels [list [expr {min([$upper xMin], [$lower xMin])}] [$lower yMax] \
+        [expr {max([$upper xMax], [$lower xMax])}] [$upper yMin]]
+}
+
+# Join a cell to the fence under it
+proc join_fence {inst} {
+    lassign [$inst getLocation] x y
+    foreach group [[ord::get_db_block] getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} {
+            continue
+        }
+        foreach box [$region getBoundaries] {
+            if {[$box xMin] <= $x && $x < [$box xMax] && [$box yMin] <= $y && $y < [$box yMax]} {
+                $group addInst $inst
+                return
+            }
+        }
+    }
+}
+
+# Drive loads in groups along x
+# The loads come in x order. A group closes at 8 loads, or where the next load would
+# stretch it a quarter beyond the mean span of a full group, so that sparse stretches
+# get shorter groups and the wires under the drivers stay alike.
+proc drive_groups {prefix master loads} {
+    set xs [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 0 }]
+    set limit [expr {1.25 * ([lindex $xs end] - [lindex $xs 0]) * 8 / [llength $loads]}]
+    set drivers {}
+    set group {}
+    foreach iterm $loads x $xs {
+        if {[llength $group] == 8 || ([llength $group] && $x - $start > $limit)} {
+            lappend drivers [place_driver ${prefix}_[llength $drivers] $master $group]
+            set group {}
+        }
+        if {![llength $group]} {
+            set start $x
+        }
+        lappend group $iterm
+    }
+    lappend drivers [place_driver ${prefix}_[llength $drivers] $master $group]
+    foreach driver $drivers {
+        join_fence $driver
+    }
+    return $drivers
+}
+
+# Build a branch for each SRAM channel
+# The tree builder fed the channel registers across the banks through weak leaves, so
+# they came out among the latest registers of the block, and the SRAM clocks, set against
+# the mean of all registers, led them by up to 0.55 ns. Each channel's registers now get
+# a branch of their own, cut by x into leaves of at most 8 under levels of at most 8 up
+# to one top buffer, with a lead buffer and an entry buffer above it. The SRAM clocks are
+# tapped between entry and lead buffer once the tree is built, and leave it until then.
+set core_select [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
+set core_root [[$core_select findITerm X] getNet]
+set branches {}
+set channel_registers [dict create]
+for {set pair 0} {$pair < [llength $channels]} {incr pair} {
+    lassign [lindex $channels $pair] left bottom right top
+    set sinks {}
+    foreach iterm [$core_root getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {$left <= $x && $x < $right && $bottom <= $y && $y < $top} {
+            lappend sinks [list $x $iterm]
+        }
+    }
+    foreach bank [lrange $banks [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+        [$bank findITerm A_CLK] disconnect
+    }
+    if {![llength $sinks]} {
+        error "flow: channel $pair holds no core_clk register"
+    }
+    set loads [lmap entry [lsort -integer -index 0 $sinks] { lindex $entry 1 }]
+    dict set channel_registers $pair [lmap iterm $loads { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    set master sg13g2_buf_8
+    set level 0
+    while {[llength $loads] > 1} {
+        set drivers [drive_groups channel${pair}_clock_${level} $master $loads]
+        set loads [lmap driver $drivers { $driver findITerm A }]
+        set master sg13g2_buf_16
+        incr level
+    }
+    set lead [place_driver channel${pair}_clock_lead sg13g2_buf_8 $loads]
+    set entry [place_driver channel${pair}_clock_entry sg13g2_buf_16 [list [$lead findITerm A]]]
+    join_fence $lead
+    join_fence $entry
+    lappend branches $entry
+    puts "flow: channel $pair clock branch of [llength $sinks] registers, $level levels under its lead and entry"
+}
+
+# Feed the channel entries from one trunk
+# The tree builder reached the four entries by paths of their own, whose delays grew
+# apart by up to 0.1 ns from the placement estimate to the global routes. A trunk 20 um
+# west of the column, clear of the keep-out at its ends, feeds them instead, each buffer
+# at the middle height of the two it drives, so that every entry is reached through
+# equal lengths of wire. The trunk's root is the one sink that the tree builder sees for
+# all channels.
+set column_left [tcl::mathfunc::min {*}[lmap box $channels { lindex $box 0 }]]
+set trunk_x [expr {$column_left - round(20.0 * $dbu)}]
+set loads [lmap entry $branches { $entry findITerm A }]
+set level 0
+while {[llength $loads] > 1} {
+    set drivers {}
+    for {set first 0} {$first < [llength $loads]} {incr first 2} {
+        set pair_loads [lrange $loads $first [expr {$first + 1}]]
+        set driver [place_driver channel_trunk_${level}_[llength $drivers] sg13g2_buf_16 $pair_loads]
+        set y [expr {[tcl::mathop::+ {*}[lmap iterm $pair_loads { lindex [[$iterm getInst] getLocation] 1 }]] / [llength $pair_loads]}]
+        $driver setLocation $trunk_x $y
+        join_fence $driver
+        lappend drivers $driver
+    }
+    set loads [lmap driver $drivers { $driver findITerm A }]
+    incr level
+}
+[lindex $loads 0] connect $core_root
+puts "flow: channel trunk of $level levels at x [format %.1f [expr {$trunk_x / double($dbu)}]] um"
+
 # Build the core and AXI trees
 # The kit's fanout limit of 8 holds on clock nets too, so no cluster is larger. The skew
-# bound keeps the tree from spending skew on data paths.
+# bound keeps the tree from spending skew on data paths. The builder is given the strong
+# cells only, because its sg13g2_buf_4 leaves and an sg13g2_buf_1 level grew slower than
+# the rest from the placement estimate to the routed wires, by up to 0.14 ns.
 set tree_roots {}
 foreach port {core_clk axi_clk} {
     set select [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
     lappend tree_roots [[[$select findITerm X] getNet] getName]
 }
-clock_tree_synthesis -clk_nets $tree_roots -sink_clustering_size 8 -max_skew 0.25
+clock_tree_synthesis -clk_nets $tree_roots -buf_list {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16} \
+    -sink_clustering_size 8 -max_skew 0.25
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
@@ -167,124 +306,118 @@ foreach port $clock_ports {
     }
 }
 
-# Find the SRAM channels
-# Banks are stacked in facing pairs, so taken north to south each pair shares a channel.
-set banks {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $sram_cell} {
-        lappend banks [list [[$inst getBBox] yMin] $inst]
-    }
-}
-set banks [lmap entry [lsort -integer -decreasing -index 0 $banks] { lindex $entry 1 }]
-
 # Measure the core registers' mean clock arrival
+estimate_parasitics -placement
 set register_arrival [mean_clock_arrival core_clk slow]
 puts [format "timing: core_clk mean register arrival %.3f ns at the slow corner" $register_arrival]
 
-# Read a pin's clock arrival at the slow corner
-# The arrival is taken midway between its early and late values, as the port budgets are.
+# Read a pin's late clock arrival at the slow corner
+# Arrivals are the late ones, as the clock report counts them.
 proc clock_arrival {pin} {
     with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
-    regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
-    return [expr {($early + $late) / 2}]
+    if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        error "flow: no rising clock arrival at $pin"
+    }
+    return $late
 }
 
-# Hang the SRAM clocks on an early branch
-# The read data leave a macro 5.2 ns after its clock, so the read path needs the macro
-# clock about 0.4 ns ahead of the registers, which also eases hold at the write pins.
-# Each channel's two clock pins get a driver of their own, whose input climbs the tree.
-# On each net a driver alone and a driver behind one more buffer are tried, and the
-# nearest to the target arrival is kept. The driver is a buffer on nets of the leaf's
-# polarity and an inverter on the others. A net whose driver already has the kit's
-# fanout of 8 is passed over.
-set sram_lead 0.4
-set target [expr {$register_arrival - $sram_lead}]
-proc hang_sram_clock {pair net inverted delayed sram_net x y} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster [expr {$inverted ? "sg13g2_inv_8" : "sg13g2_buf_8"}]]
-    set driver [odb::dbInst_create $block $master sram_clock_driver_$pair]
-    $driver setLocation $x $y
-    $driver setPlacementStatus PLACED
-    [$driver findITerm [expr {$inverted ? "Y" : "X"}]] connect $sram_net
-    set cells [list $driver]
-    if {$delayed} {
-        set delay_net [odb::dbNet_create $block sram_clock_delay_$pair]
-        $delay_net setSigType CLOCK
-        set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] sram_clock_delay_driver_$pair]
-        $delay setLocation $x $y
-        $delay setPlacementStatus PLACED
-        [$delay findITerm X] connect $delay_net
-        [$delay findITerm A] connect $net
-        [$driver findITerm A] connect $delay_net
-        lappend cells $delay $delay_net
-    } else {
-        [$driver findITerm A] connect $net
-    }
-    return $cells
+# Find the latest register outside the channels
+set channel_pins {}
+dict for {pair registers} $channel_registers {
+    lappend channel_pins {*}$registers
 }
-proc unhang_sram_clock {cells} {
-    foreach object $cells {
-        if {[$object getTypeName] eq "dbInst"} {
-            odb::dbInst_destroy $object
-        } else {
-            odb::dbNet_destroy $object
+set channel_pins [lsort $channel_pins]
+set latest 0.0
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[lsearch -sorted $channel_pins $name] < 0
+            && ![[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
+        set latest [expr {max($latest, [clock_arrival $name])}]
+    }
+}
+puts [format "timing: core_clk latest register outside the channels %.3f ns at the slow corner" $latest]
+
+# Size the channel entries
+# The SRAM clocks lead their channel registers, so the core skew, the SRAM pins included,
+# is that lead plus the spread of the registers above the channel registers. Each entry
+# buffer drives only the lead buffer next to it, so its size sets the branch's delay in
+# small steps without long wires. The size that brings the channel registers' mean
+# arrival nearest to the latest register outside the channels is kept, which puts every
+# channel at the late end of the tree and all four together.
+set channel_arrivals {}
+for {set pair 0} {$pair < [llength $branches]} {incr pair} {
+    set entry [lindex $branches $pair]
+    set sum 0.0
+    foreach pin [dict get $channel_registers $pair] {
+        set sum [expr {$sum + [clock_arrival $pin]}]
+    }
+    set mean [expr {$sum / [llength [dict get $channel_registers $pair]]}]
+    foreach iterm [[[$entry findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set top_input [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
         }
     }
+    set base [clock_arrival $top_input]
+    set tried {}
+    foreach size {16 8 4 2} {
+        $entry swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
+        estimate_parasitics -placement
+        lappend tried [list $size [expr {abs($mean + [clock_arrival $top_input] - $base - $latest)}]]
+    }
+    set size [lindex [lsort -real -index 1 $tried] 0 0]
+    $entry swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
+    estimate_parasitics -placement
+    lappend channel_arrivals [expr {$mean + [clock_arrival $top_input] - $base}]
+    puts [format "timing: channel %d registers at %.3f ns behind a sg13g2_buf_%d entry, %d of them" \
+        $pair [lindex $channel_arrivals end] $size [llength [dict get $channel_registers $pair]]]
 }
-for {set pair 0} {$pair < [llength $banks] / 2} {incr pair} {
+
+# Hang the SRAM clocks on the channel entries
+# The read data leave a macro 5.2 ns after its clock, so the read path needs the macro
+# clock about 0.4 ns ahead of the channel registers that capture the data, which also
+# eases hold at the write pins fed from that channel. Each channel's two clock pins get a
+# driver of their own at their middle, on the entry's output beside the lead buffer, so
+# that the lead buffer and the branch's levels lie between them and the registers. Every
+# pair aims 0.4 ns ahead of the latest channel's mean arrival, so that no SRAM pin leads
+# the latest registers by more than that. Each size of driver is tried, and the nearest
+# is kept.
+set sram_lead 0.4
+set target [expr {[tcl::mathfunc::max {*}$channel_arrivals] - $sram_lead}]
+for {set pair 0} {$pair < [llength $branches]} {incr pair} {
     set clock_pins [lmap inst [lrange $banks [expr {2 * $pair}] [expr {2 * $pair + 1}]] { $inst findITerm A_CLK }]
     set pin_name [[[lindex $clock_pins 0] getInst] getName]/A_CLK
-    set leaf [[lindex $clock_pins 0] getNet]
     set sram_net [odb::dbNet_create $block sram_clock_$pair]
     $sram_net setSigType CLOCK
     set x 0
     set y 0
     foreach iterm $clock_pins {
-        $iterm disconnect
         $iterm connect $sram_net
         lassign [$iterm getAvgXY] found pin_x pin_y
         set x [expr {$x + $pin_x / 2}]
         set y [expr {$y + $pin_y / 2}]
     }
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] sram_clock_driver_$pair]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    join_fence $driver
+    [$driver findITerm X] connect $sram_net
+    [$driver findITerm A] connect [[[lindex $branches $pair] findITerm X] getNet]
 
-    # Try each net up the tree
+    # Try each size of driver
     set tried {}
-    set net $leaf
-    set inverted 0
-    set early 0
-    while {!$early} {
-        if {[llength [$net getITerms]] <= 8 || $net eq $leaf} {
-            foreach delayed {0 1} {
-                set cells [hang_sram_clock $pair $net $inverted $delayed $sram_net $x $y]
-                estimate_parasitics -placement
-                set arrival [clock_arrival $pin_name]
-                lappend tried [list $net $inverted $delayed [expr {abs($arrival - $target)}]]
-                unhang_sram_clock $cells
-                if {!$delayed && $arrival < $target} {
-                    set early 1
-                }
-            }
-        }
-        set upper [$net getFirstOutput]
-        if {$upper eq "NULL"} {
-            break
-        }
-        set master [[[$upper getInst] getMaster] getName]
-        if {[string match sg13g2_inv* $master]} {
-            set inverted [expr {!$inverted}]
-        } elseif {![string match sg13g2_buf* $master]} {
-            break
-        }
-        set net [[[$upper getInst] findITerm A] getNet]
+    foreach size {16 8 4 2 1} {
+        $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
+        estimate_parasitics -placement
+        lappend tried [list $size [expr {abs([clock_arrival $pin_name] - $target)}]]
     }
 
     # Keep the nearest
-    lassign [lindex [lsort -real -index 3 $tried] 0] net inverted delayed
-    hang_sram_clock $pair $net $inverted $delayed $sram_net $x $y
+    set size [lindex [lsort -real -index 1 $tried] 0 0]
+    $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
     estimate_parasitics -placement
     set arrival [clock_arrival $pin_name]
-    puts [format "timing: SRAM channel %d clock %.3f ns, %.3f ns ahead of the registers, fed from %s%s" \
-        $pair $arrival [expr {$register_arrival - $arrival}] [$net getName] [expr {$delayed ? " through one more buffer" : ""}]]
+    puts [format "timing: SRAM channel %d clock %.3f ns by a sg13g2_buf_%d, %.3f ns ahead of its registers" \
+        $pair $arrival $size [expr {[lindex $channel_arrivals $pair] - $arrival}]]
 }
 
 # Delay the AXI tree toward the core tree
@@ -350,6 +483,23 @@ global_connect
 join_channels
 detailed_placement
 check_placement -verbose
+
+# Check the channel branches
+# A branch cell that lost its channel fence is legalized out of it, far from its loads,
+# which spreads the channel registers and the SRAM lead.
+for {set pair 0} {$pair < [llength $channels]} {incr pair} {
+    lassign [lindex $channels $pair] left bottom right top
+    foreach inst [$block getInsts] {
+        if {![string match channel${pair}_clock_* [$inst getName]] && [$inst getName] ne "sram_clock_driver_$pair"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x < $left || $x >= $right || $y < $bottom || $y >= $top} {
+            error "flow: [$inst getName] was placed out of channel $pair"
+        }
+    }
+}
+puts "flow: every channel branch cell in its channel"
 
 # Check the clock tree stage
 check_supplies

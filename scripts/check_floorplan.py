@@ -241,7 +241,8 @@ def main():
     # Check that each channel holds only cells that serve its banks
     # A cell serves the channel when it drives or takes a bank pin through repeaters and
     # gates, when all its loads serve the channel (hold, reset and clock buffers of the
-    # channel registers), or when it is a repeater fed from the channel.
+    # channel registers), or when it is a repeater fed from the channel. Scan data inputs
+    # do not count as loads, since the chains are stitched by place.
     for pair in range(len(banks) // 2):
         top = banks[2 * pair][0]
         bottom = banks[2 * pair + 1][0] + height
@@ -263,7 +264,7 @@ def main():
             for name in boxed:
                 if name in serving:
                     continue
-                loads = [i for net in outputs[name] for i, p in net_terms[net] if i != name]
+                loads = [i for net in outputs[name] for i, p in net_terms[net] if i != name and p != "SCD"]
                 fed = REPEATER.match(components[name]["master"]) and any(
                     i in serving for net in inputs[name] for i, p in net_terms[net] if p in OUTPUT_PINS)
                 if (loads and all(i in serving or i in pair_banks for i in loads)) or fed:
@@ -376,7 +377,7 @@ def main():
             master = components.get(inst, {}).get("master", "")
             if master.startswith("sg13g2_inv_"):
                 inverted = not inverted
-            elif not master.startswith("sg13g2_buf_"):
+            elif not master.startswith(("sg13g2_buf_", "sg13g2_dly")):
                 return inst
             net = pin_net.get((inst, "A"))
         return None
@@ -408,7 +409,7 @@ def main():
                         next_net = pin_net.get((inst, "Q"))
                     elif master.startswith("sg13g2_and2") and pin == "B":
                         tail_gate = inst
-                    elif re.match(r"sg13g2_(buf|inv)_", master) and pin == "A":
+                    elif re.match(r"sg13g2_(buf|inv|dly)", master) and pin == "A":
                         out = pin_net.get((inst, "X")) or pin_net.get((inst, "Y"))
                         if out and out not in visited:
                             pending.append(out)
