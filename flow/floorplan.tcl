@@ -153,8 +153,9 @@ foreach bank $banks {
         }
         if {![dict exists $ties $master]} {
             set suffix [expr {$master eq "sg13g2_tiehi" ? "high" : "low"}]
-            set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] [$bank getName]_tie_$suffix]
-            set tie_net [odb::dbNet_create $block [$bank getName]_tie_$suffix]
+            set wrapper [regsub {\.[^.]*$} [$bank getName] ""]
+            set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] $wrapper.tie_$suffix]
+            set tie_net [odb::dbNet_create $block $wrapper.tied_$suffix]
             [$tie findITerm [dict get $tie_masters $master]] connect $tie_net
             dict set ties $master $tie_net
         }
