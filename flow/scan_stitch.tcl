@@ -71,6 +71,16 @@ dict for {domain flops} $domains {
     incr total [llength $flops]
 }
 
+# Keep synchronizer first stages off the end of a segment
+# A segment that ended on one would pass its metastable bit to the lockup latch or to
+# scan_out, and the first stage must feed its second stage alone.
+proc stage_off_end {flops} {
+    if {[llength $flops] > 1 && [string match *u_stage1 [[lindex $flops end] getName]]} {
+        set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
+    }
+    return $flops
+}
+
 # Plan chain heads
 # Chains 0 to 3 begin in lanes 0 to 3 and chain 4 in the AXI domain. Each then continues
 # in the core domain, and chains 5 to 7 hold core flops only.
@@ -85,13 +95,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set size [expr {$chain == $chain_count - 1 ? [llength $core_flops] - $start : max(0, $target - [llength $head_flops])}]
     set tail_flops [lrange $core_flops $start [expr {$start + $size - 1}]]
     incr start $size
-
-    # Keep synchronizer first stages off the tail
-    # A chain that ended on one would show its metastable bit at scan_out.
-    if {[string match *u_stage1 [lindex $tail_flops end]]} {
-        set tail_flops [lreplace $tail_flops end-1 end [lindex $tail_flops end] [lindex $tail_flops end-1]]
-    }
-    lappend chains [list $head_flops $tail_flops]
+    lappend chains [list [stage_off_end $head_flops] [stage_off_end $tail_flops]]
 }
 
 # Connect a scan input
