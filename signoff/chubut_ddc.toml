@@ -83,3 +83,8 @@ reason = "rst_n enters the core through a two-flop synchronizer that asserts and
 # of an hour on one core at this size.
 [decks]
 extra_rules = false
+
+# Lane write sides
+[[timing.offset]]
+name = ["u_lane*"]
+reason = "each lane's write side is clocked by its own short tree, kept short for the 1.0 ns minimum input delay at the lane pins; in shift mode scan_clk reaches those registers through the lane trees, about 1.2 ns ahead of the core tree"
