@@ -589,11 +589,18 @@ larger of rise and fall at the listed load and input slew.
 
 With the derate the core insertion is about 1.5 ns. A tree builder commonly
 adds one or two levels and the detours of a real placement, which brings the
-estimate to about 2.0 ns, under the specification's 2.7 ns. The SRAM clock
-pins of each channel get a driver of their own, hung
-on the tree net that arrives nearest to 0.4 ns before the mean register
-arrival. The ``axi_clk`` tree, with about 400 sinks, is built to the same
-insertion as ``core_clk`` within 0.6 ns.
+estimate to about 2.0 ns, under the specification's 2.7 ns.
+
+Each SRAM channel's registers get a branch of their own, built by hand: leaves
+of at most 8 registers cut along the channel, under a lead and an entry
+buffer. A trunk 20 um west of the column feeds the four entries with equal
+wires, so the tree builder sees it as a single sink. Once the tree is built,
+each entry is sized so that its channel arrives with the latest of the other
+registers, because the channel registers exchange data with the banks, and
+each pair's SRAM clock driver hangs on its channel's entry and is sized to
+lead that channel by 0.4 ns. The read path needs that lead, and it also eases
+hold at the banks' write pins. The ``axi_clk`` tree, with about 300 sinks, is
+delayed to within 0.3 ns of ``core_clk``, inside the specification's 0.6 ns.
 
 The Gray pointer bits of each lane launch from flops placed together, and
 their first synchronizer flops are placed together, so the spread of bit
@@ -663,11 +670,12 @@ Scan
 
 Every flop is a scan flop, in eight chains balanced to within 10%. Chains 0 to
 3 start in lane write sides 0 to 3 and chain 4 starts in the AXI domain. Each
-of these crosses into the core domain through a lockup latch. No chain ends
-on the first stage of a synchronizer. Flops are swapped after the floorplan,
-and the chains are stitched by location after the first global placement.
-The routed design has 1,354 to 1,360 flops per chain, so one load takes
-about 54 us at 25 MHz. A project script shifts a pattern through every chain
+of these crosses into the core domain through a lockup latch. No chain, and
+no lane or AXI segment ahead of a lockup latch, ends on the first stage of a
+synchronizer, which must feed its second stage alone. Flops are swapped after
+the floorplan, and the chains are stitched by location after the first global
+placement. The routed design has 1,407 to 1,409 flops per chain, so one load takes
+about 56 us at 25 MHz. A project script shifts a pattern through every chain
 on the routed netlist, and every chain passes. In shift,
 ``scan_out`` is the chain tails, and in ``func`` it is held at 0 by
 ``test_mode``.
@@ -761,6 +769,13 @@ no others.
        Liberty is (SCE*SCD)+(!SCE*D) and ``scan_en`` holds SCE at 1. The scan
        shift simulation shifts every chain through these flops.
 
+The sign-off configuration also lists the lane write sides as registers
+clocked apart for pin timing, so that they are not held to the mean clock
+arrival of the port registers. In shift, ``scan_clk`` reaches them through the
+short lane trees about 1.2 ns ahead of the core tree, and those trees are
+short for the 1.0 ns minimum input delay at the lane pins. This is no
+constraint, and every path through them stays timed.
+
 Area
 ----
 
@@ -768,38 +783,90 @@ The plan estimated about 42,600 cells before the clock tree and repair, and
 a placed design near 32,000 cells. ``FINAL_TAPS`` was to be set within its
 range after the first synthesis to come nearest that target. The first
 synthesis counted 97,712 cells (15,637 registers) at 24 taps. Each step of
-8 taps moves the count by one complex unit of about 5,400 cells, against
+8 taps moves the count by one complex unit of about 5,800 cells, against
 about 4,000 planned, so ``FINAL_TAPS`` was set to 16, the low end of its
 range. Four copies of the demodulator and of HB2 took about 35,000 cells
 against the planned 11,000, mostly in wide pipeline registers and constant
 multipliers that were busy one cycle in four or eight. One shared instance
-of each now serves the four lanes in 5,767 cells.
+of each now serves the four lanes.
+
+The table gives cells by unit from ``make unit-area``, a second synthesis with
+the flow's settings that keeps each unit's border. Its totals lie about 300
+cells above the flat synthesis, because the kept borders add buffers, most of
+them on the tied pins inside the SRAM wrappers. The freeze column is the RTL
+of the freeze, and the current column adds the second register stage under
+each bank and removes the demodulator's saturation. The filter array's area
+includes its eight SRAMs (405,916 um2).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 18 14 14 14
 
-   * - Figure
-     - Plan
-     - Measured
-   * - Cells before the clock tree, SRAMs included
-     - about 42,600 at 24 taps
-     - 57,880 at 16 taps
-   * - Registers
-     - about 9,000
-     - 10,874
-   * - One complex unit of the array
-     - about 4,000
-     - about 5,400
+   * - Unit
+     - Plan (cells)
+     - At freeze
+     - Current
+     - Current area (um2)
+   * - Lane write sides, elastic buffers, deskew
+     - 2,600
+     - 4,207
+     - 4,194
+     - 75,659
    * - Demodulator with HB1 and HB2, all lanes
      - 11,000
-     - 5,767
+     - 6,299
+     - 6,225
+     - 169,148
+   * - NCO mixer
+     - 4,500
+     - 6,344
+     - 6,406
+     - 86,714
+   * - Filter array at 16 taps
+     - 12,500
+     - 21,921
+     - 22,347
+     - 771,853
+   * - One complex unit of the array
+     - about 4,000
+     - 5,852
+     - 5,846
+     - 81,766
+   * - LMS canceller
+     - 5,000
+     - 16,246
+     - 16,289
+     - 234,920
+   * - Framer, register file, clocking and test
+     - 3,000
+     - 3,167
+     - 3,175
+     - 59,167
+   * - Total by unit
+     - 38,600
+     - 58,184
+     - 58,636
+     - 1,397,462
+   * - Flat synthesis
+     - about 42,600 at 24 taps
+     - 57,880
+     - 58,331
+     - 1,395,256
+   * - Registers, flat synthesis
+     - about 9,000
+     - 10,874
+     - 11,270
+     -
    * - Placed instances, with repair buffers
      - near 32,000
      - about 70,100
+     - @PLACED@
+     -
 
-The design is still 1.8 times the planned 32,000 cells at the shortest
-accepted filter, so the planned size is corrected to the measured count.
+The plan's total at 16 taps is its 42,600 less one complex unit. The design is
+1.8 times the planned 32,000 cells at the shortest accepted filter, so the
+planned size is corrected to the measured count. The LMS canceller and the
+array's crossbar, queue and schedule are the units furthest over their plan.
 Neither function nor padding was used to meet the plan. The sign-off limit
 on cells is 64,000, twice the original estimate, because synthesis settings
 alone move the count by half.
