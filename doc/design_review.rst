@@ -5,9 +5,9 @@ Before design work, reviewers who had no part in the specification worked
 concrete cases through it, recomputed its budgets and reported the faults
 that they could show. R1 to R12 are the findings of the first review, and S1
 to S5 come from a second review of the alignment, restart and reset rules.
-A1 is a change of the architecture made after the first synthesis, and it
-was reviewed against the requirements and the plan in a review held apart
-from its design. V1 and V2 are faults that the mutation check found later. Every fix is part
+A1 and A2 are changes of the architecture, made after the first synthesis
+and after the first routed layout, and each was reviewed against the
+requirements and the specification by reviewers who had no part in it. V1 and V2 are faults that the mutation check found later. Every fix is part
 of the :doc:`specification` and the :doc:`interface`. The covering runs are
 the testbench runs, the reference model's checks, the unit tests and the
 sign-off checks named below. All ten testbench runs pass, coverage passes,
@@ -215,7 +215,8 @@ and every layout check passes in the full sign-off run on the routed layout.
      - Schedule check at 16, 24 and 32 taps, the array unit test,
        ``workload``, ``resets``, equivalence, the floorplan check, the review
        below
-     - Fixed. See the review of A2 below for its findings.
+     - Fixed. All of these pass, and sign-off reads +0.284 ns of setup on
+       the final layout. The review's findings are below.
    * - V1
      - The mutation check's front end read the variable part-selects of the
        lane entries and the two-dimensional deskew storage differently from
@@ -294,9 +295,10 @@ found are in the layout of the channels:
      - Fixed
    * - core_clk skew rose to 0.623 ns, over the specification's 0.6 ns, with
        the channel 3 registers latest and the SRAM clock pins earliest.
-     - The core tree is rebuilt for the fenced channel registers (see the
-       run record of this change).
-     - See `Status`_
+     - Each channel's registers get a branch of their own, sized to arrive
+       with the latest of the other registers, and each pair's SRAM clock
+       leads its own channel by 0.4 ns.
+     - Fixed. 0.478 ns slow and 0.215 ns fast on the final layout
    * - Delay cells of hold repair were taken for registers when a channel's
        cells were collected, so a delay cell ahead of another stayed outside
        the fence, and the floorplan check misread a routed layout.

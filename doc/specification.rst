@@ -608,35 +608,39 @@ arrivals stays under the specification's 1.0 ns. A project script reports
 each pointer's spread on the routed layout.
 
 The trees measured as follows on the routed layout with extracted parasitics
-at the slow corner.
+(``make clock_report``). The SRAM clock pins are counted with the registers,
+and they are the earliest sinks by design.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 30 24
 
    * - Figure
-     - Measured
+     - Measured, slow and fast
      - Limit
    * - ``core_clk`` insertion
-     - 1.325 ns to 1.908 ns
+     - 1.624 ns to 2.102 ns, 0.720 ns to 0.935 ns
      - 2.7 ns
    * - ``core_clk`` skew
-     - 0.584 ns
+     - 0.478 ns, 0.215 ns
      - 0.6 ns
+   * - SRAM clock pins ahead of their channel's registers
+     - 0.453 ns to 0.459 ns, about 0.20 ns
+     - about 0.4 ns at the slow corner
    * - ``axi_clk`` insertion from ``core_clk``
-     - 0.298 ns
+     - 0.269 ns, 0.146 ns
      - 0.6 ns
    * - Lane insertion
-     - 0.597 ns to 0.670 ns
+     - 0.587 ns to 0.630 ns, 0.250 ns to 0.268 ns
      - 0.8 ns
    * - Lane skew
-     - At most 0.047 ns
+     - At most 0.037 ns, at most 0.016 ns
      - 0.5 ns
    * - Gray pointer spread
-     - At most 0.405 ns (lane 3)
+     - At most 0.313 ns (lane 2), at most 0.115 ns
      - 1.0 ns
 
-The core skew is only 16 ps inside the limit, so any change that lengthens a
+The core skew keeps 0.12 ns to the limit, so any change that lengthens a
 branch of the core tree must be checked against it.
 
 Power grid
@@ -860,7 +864,7 @@ includes its eight SRAMs (405,916 um2).
    * - Placed instances, with repair buffers
      - near 32,000
      - about 70,100
-     - @PLACED@
+     - 71,092
      -
 
 The plan's total at 16 taps is its 42,600 less one complex unit. The design is

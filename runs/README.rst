@@ -74,3 +74,43 @@ the SRAMs.
      - 1,598 tracks on 1,375 edges (global route)
      - 0
      - 1,656,145
+   * - `closure_at_cause.rst <closure_at_cause.rst>`_, run gr1
+     - global route
+     - +0.528 (global route estimate)
+     - 0.000
+     - n/a
+     - 85 tracks, 69 after repair
+     - n/a
+     - n/a
+   * - `closure_at_cause.rst <closure_at_cause.rst>`_, run gr7
+     - global route
+     - +0.504 (global route estimate)
+     - 0.000
+     - n/a
+     - 57 tracks, 29 after repair
+     - n/a
+     - n/a
+   * - `closure_at_cause.rst <closure_at_cause.rst>`_, run 10
+     - final, sign-off slack, clocks and electrical only
+     - +0.372 (sign-off)
+     - 0.000
+     - +0.117 (func, fast)
+     - 34 tracks, 40 after repair
+     - 0 (router)
+     - n/a
+   * - `closure_at_cause.rst <closure_at_cause.rst>`_, run final2
+     - full sign-off, SIGNOFF FAIL (crossings, clocks)
+     - +0.251 (sign-off)
+     - 0.000
+     - +0.047 (func, fast)
+     - n/a
+     - 0
+     - n/a
+   * - `closure_at_cause.rst <closure_at_cause.rst>`_, run final4
+     - full sign-off from an empty build, SIGNOFF PASS
+     - +0.284 (sign-off)
+     - 0.000
+     - +0.077 (func, fast)
+     - 32 tracks, 33 after repair
+     - 0
+     - 1,700,592

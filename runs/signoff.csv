@@ -3,16 +3,16 @@ chubut_ddc,bench_deskew_latency_cycles,11.67
 chubut_ddc,bench_latency_ns,8026.8
 chubut_ddc,bench_latency_spread_cycles,0
 chubut_ddc,bench_output_interval_cycles,64
-chubut_ddc,cell_area_um2,1.25223e+06
+chubut_ddc,cell_area_um2,1.29668e+06
 chubut_ddc,core_area_um2,2.9468e+06
 chubut_ddc,die_area_um2,3.02783e+06
 chubut_ddc,excepted_endpoints,250
 chubut_ddc,exceptions,10
-chubut_ddc,hold_slack_ns,0.131031
+chubut_ddc,hold_slack_ns,0.077
 chubut_ddc,max_delays_ns,6.85
 chubut_ddc,period_ns,6.849
-chubut_ddc,power_mw,139.812
-chubut_ddc,setup_slack_ns,0.145822
-chubut_ddc,synth_cells,57872
-chubut_ddc,timed_endpoints,54575
-chubut_ddc,wire_length_um,4.29029e+06
+chubut_ddc,power_mw,152.833
+chubut_ddc,setup_slack_ns,0.283993
+chubut_ddc,synth_cells,58323
+chubut_ddc,timed_endpoints,56555
+chubut_ddc,wire_length_um,4.00661e+06
