@@ -158,7 +158,13 @@ include flow/backend.mk
 signoff: views
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 	$(MAKE) gray_spread gray_spread_bad clock_report clock_report_bad check_routed scan_shift scan_shift_bad \
-		four-state four-state-bad lms-bad
+		four-state four-state-bad lms-bad views_check_bad
+
+# Release run
+# The same as signoff, under the release bars, where nothing may be open.
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # Show the lms run failing on a restarted spur reference
 # A copy of the RTL whose canceller restarts its spur phases at every release must fail the

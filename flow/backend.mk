@@ -1,6 +1,6 @@
 # Clock tree, routing and hand-off views
 
-.PHONY: global_route detail_route gds views layout_image congestion_image check_routed gray_spread gray_spread_bad clock_report clock_report_bad scan_shift scan_shift_bad
+.PHONY: global_route detail_route gds views views_check_bad layout_image congestion_image check_routed gray_spread gray_spread_bad clock_report clock_report_bad scan_shift scan_shift_bad
 
 # Layout stages
 $(eval $(call layout_stage,cts,cts,$(BUILD)/place/stamp))
@@ -43,6 +43,44 @@ $(BUILD)/views/stamp: $(BUILD)/final/stamp $(BUILD)/final/$(DESIGN).gds $(call h
 	done
 	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/views/$(DESIGN).gds
 	$(call stamp,$(BUILD)/views/$(DESIGN).lef)
+
+# Read the views back
+# The abstract and the slow model in a small chip, routed to its edge; each mode's resolved
+# constraints on the netlist with each corner's parasitics; each corner's model against the
+# flat block at every port. Each check is a session of its own, and the model's check reads
+# the flat block's slacks.
+VIEW_CHECKS := abstract sdc_func_slow sdc_func_fast sdc_shift_slow sdc_shift_fast flat_slow model_slow flat_fast model_fast
+views: $(BUILD)/views/check/stamp
+$(BUILD)/views/check/stamp: $(BUILD)/views/stamp $(call hashes,flow/views_check.tcl)
+	@mkdir -p $(BUILD)/views/check
+	@echo "make: views check"
+	@for check in $(VIEW_CHECKS); do \
+		VIEW_CHECK=$$check $(PNR_RUN) flow/views_check.tcl > $(BUILD)/views/check/$$check.log 2>&1 \
+			|| { grep "^views check: FAIL" $(BUILD)/views/check/$$check.log | head -20; tail -5 $(BUILD)/views/check/$$check.log; exit 1; }; \
+		grep "^views check: " $(BUILD)/views/check/$$check.log | grep -v "^views check: [a-z_]*$$"; \
+	done
+	$(call stamp,$(BUILD)/views/check/abstract.log)
+
+# Show the views check failing on damaged views
+# A copy of the views with out_valid's pin on TopMetal2, a constraint on a port that does not
+# exist, and a clock-to-output arc a nanosecond short. Each of the three checks must fail.
+VIEWS_BAD := $(BUILD)/views_bad
+views_check_bad: $(BUILD)/views/stamp
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	@for file in $(DESIGN).v $(DESIGN)_slow.spef $(DESIGN)_fast.spef func_no_driver.sdc $(DESIGN)_fast.lib; do \
+		ln -s $(abspath $(BUILD))/views/$$file $(VIEWS_BAD)/$$file; done
+	sed -f tests/cases/views_bad_lef.sed $(BUILD)/views/$(DESIGN).lef > $(VIEWS_BAD)/$(DESIGN).lef
+	sed -f tests/cases/views_bad_func_sdc.sed $(BUILD)/views/$(DESIGN)_func.sdc > $(VIEWS_BAD)/$(DESIGN)_func.sdc
+	sed -f tests/cases/views_bad_slow_lib.sed $(BUILD)/views/$(DESIGN)_slow.lib > $(VIEWS_BAD)/$(DESIGN)_slow.lib
+	@VIEW_DIR=$(abspath $(VIEWS_BAD)) VIEW_CHECK=flat_slow $(PNR_RUN) flow/views_check.tcl > $(VIEWS_BAD)/flat_slow.log 2>&1 \
+		|| { tail -5 $(VIEWS_BAD)/flat_slow.log; exit 1; }
+	@for check in abstract sdc_func_slow model_slow; do \
+		if VIEW_DIR=$(abspath $(VIEWS_BAD)) VIEW_CHECK=$$check $(PNR_RUN) flow/views_check.tcl > $(VIEWS_BAD)/$$check.log 2>&1; then \
+			echo "make: the views check $$check passed damaged views"; exit 1; \
+		elif grep -m 3 "^views check: FAIL" $(VIEWS_BAD)/$$check.log; then \
+			echo "make: the views check $$check failed on damaged views, as it must"; \
+		else tail -5 $(VIEWS_BAD)/$$check.log; echo "make: the views check $$check stopped without a verdict"; exit 1; fi; \
+	done
 
 # Routed layout picture
 layout_image: $(BUILD)/final/stamp

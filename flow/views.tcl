@@ -45,7 +45,18 @@ if {$view in {func shift}} {
     read_spef -corner slow $build_dir/final/${design}_slow.spef
     read_spef -corner fast $build_dir/final/${design}_fast.spef
     write_sdc $view_dir/${design}_$view.sdc
-    puts "views: wrote ${design}_$view.sdc"
+
+    # Name the driving cell without a library
+    # The timer writes the driving cell with the slow library's name, which a session of
+    # the fast corner alone cannot find; without it the cell is taken from the loaded corner.
+    set channel [open $view_dir/${design}_$view.sdc]
+    set text [read $channel]
+    close $channel
+    set count [regsub -all {set_driving_cell -library \S+ } $text {set_driving_cell } text]
+    set channel [open $view_dir/${design}_$view.sdc w]
+    puts -nonewline $channel $text
+    close $channel
+    puts "views: wrote ${design}_$view.sdc, $count driving cells without a library"
 }
 
 # Abstract, netlist and parasitics
