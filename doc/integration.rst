@@ -1,28 +1,145 @@
 Integration notes
 =================
 
-Chubut-DDC is placed on the chip with its west edge towards the four ADCs and
-its east edge towards the optical serializer. These notes list what you must
-provide around the block and what you receive from it. The ports and their
-timing are specified in the :doc:`interface` document, and the block's
-design in the :doc:`specification`.
+These notes tell you what you need to place, route, power and time
+Chubut-DDC on a chip, and what the block expects from you in return. The
+ports are specified in the :doc:`interface` document and the design in the
+:doc:`specification`. Every figure here comes from the release run named in
+the README's Release section, unless a row names another run.
 
-Placement
----------
+Hand-off views
+--------------
 
-The block is placed without rotation or mirroring, because its pin sides
-follow the data flow. The ADC lanes, the clocks, ``rst_n`` and ``sync`` are on
-the west edge, the output on the east edge, AXI4-Lite on the north edge and
-the test pins on the south edge. Every input is timed as if driven by an
-``sg13g2_buf_4`` cell and every output as if loaded with 15 fF. A stronger
-load or a weaker driver at the chip level must be timed by the chip.
+``make views`` builds every view from the routed layout, and ``make signoff``
+builds them as its first step. The views are built, never committed. You find
+them in ``build/chubut_ddc/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``chubut_ddc.gds``
+     - Layout with the SRAM macros' layout merged in.
+   * - ``chubut_ddc.lef``
+     - Abstract with every signal pin, the TopMetal1 supply straps as pins,
+       antenna areas on each pin, and obstructions over the whole block on
+       Metal1 to TopMetal1.
+   * - ``chubut_ddc_slow.lib``, ``chubut_ddc_fast.lib``
+     - Timing models of the ``func`` mode at the slow corner (1.08 V, 125 C)
+       and the fast corner (1.32 V, -40 C), each written in a session with
+       only its own corner loaded.
+   * - ``chubut_ddc.v``
+     - Netlist of the routed block without fill cells.
+   * - ``chubut_ddc_slow.spef``, ``chubut_ddc_fast.spef``
+     - Parasitics of the routed block, with capacitance scaled by 1.12 for the
+       slow corner and 0.88 for the fast one.
+   * - ``chubut_ddc_func.sdc``, ``chubut_ddc_shift.sdc``
+     - The constraints of each mode, resolved on the routed block, so that
+       every port budget names its reference register and no script is
+       needed to read them.
+
+``make views`` reads each view back before it succeeds, each check in a
+session of its own, and fails on any error, warning or unmatched name. The
+table gives what the release run read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - Abstract in the router
+     - The LEF and the slow model are read into a chip 60 um larger than the
+       block on each side. Its 212 signal pins sit on the sides that the
+       specification gives, on Metal2 and Metal3, and the 43 supply straps on
+       TopMetal1. No shape of the abstract is on TopMetal2. Every pin is routed
+       to a port on the chip's edge with no violation.
+   * - Constraints on the netlist
+     - Each mode's resolved constraints on the netlist, with each corner's
+       parasitics. ``func`` reads +0.003 ns of setup at the slow corner and
+       +0.058 ns of hold at the fast corner. ``shift`` reads +17.247 ns and
+       +0.104 ns.
+   * - Models against the block
+     - Each model is timed in the chip and compared with the flat block at
+       every port, both against the clock pins. Of 380 port checks per corner,
+       none is optimistic and the worst is 7 ps pessimistic at the slow corner
+       and 4 ps at the fast one. ``rst_n`` is not compared, as the
+       `Port timing`_ section explains.
+
+``make views_check_bad`` runs the same checks on damaged copies of the views
+and passes only when each of them fails.
+
+The constraints and the models come from the flow's own extraction and its
+copy of the cells' Liberty, which is more pessimistic than sign-off's. The
+flow reads +0.003 ns of setup where sign-off reads +0.284 ns, and +0.058 ns
+of hold where sign-off reads +0.077 ns. The run record of the closure at the
+cause gives the reasons.
+
+Placement and pins
+------------------
+
+Place the block without rotation or mirroring, because its pin sides follow
+the data flow. The ADC lanes, the clocks, ``rst_n`` and ``sync`` are on the
+west edge, the east output on the east edge, AXI4-Lite on the north edge and
+the test pins on the south edge. The block measures 2194.56 um by 1379.70 um.
+Positions count from its south-west corner. Signal pins on the west and east
+edges are on Metal3 and those on the north and south edges on Metal2, each
+0.72 um deep and 0.20 um wide at the edge.
+
+.. include:: integration_pins.inc
+
+Power and TopMetal2
+-------------------
+
+The block's supply pins are its TopMetal1 straps, which run north to south
+over the full height of the core. Signals inside the block route on Metal1 to
+TopMetal1, so TopMetal2 is free over the whole block and belongs to you. The
+SRAMs' ``VDDARRAY!`` pins are tied to VDD inside the block. There is one
+supply, 1.2 V nominal.
+
+Your TopMetal2 straps run west to east over the block and join its TopMetal1
+straps through vias where they cross. The sign-off IR analysis takes your
+straps to cross the block at three heights and feeds each rail only at those
+crossings. Each VDD strap and the 21 VSS straps east of x = 100 um are fed
+there. The westmost VSS strap at x = 36.52 um is left unfed, which errs on
+the high side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Assumption or result
+     - VDD
+     - VSS
+   * - TopMetal2 strap heights (um from the south edge)
+     - 230, 680, 1130
+     - 230, 680, 1130
+   * - Feed points
+     - 63
+     - 63
+   * - Worst static drop on the workload, typical corner
+     - 2.46 mV (0.205%)
+     - 2.04 mV (0.170%)
+   * - Where
+     - (2163.81, 1330.73) um
+     - (1356.92, 1341.60) um
+   * - The specification's limit
+     - 3%
+     - 3%
+
+The limit of 3% per rail applies from the block's TopMetal1 pins, so the
+drop in your grid up to those pins adds to it. Place your TopMetal2 straps
+at these heights, or rerun the block's IR analysis with the feed points that
+your grid gives.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 18 64
+   :widths: 16 16 68
 
    * - Clock
      - Frequency
@@ -32,67 +149,171 @@ Clocks
      - From the clock block on the west side.
    * - ``axi_clk``
      - 73.0 MHz
-     - ``core_clk`` divided by two in the same clock block, with its rising
+     - ``core_clk`` divided by two in the same clock block, with rising
        edges aligned with those of ``core_clk`` at the block's pins.
-   * - ``laneN_clk``
+   * - ``lane0_clk`` to ``lane3_clk``
      - 73.0 MHz
-     - ADC N's own sample clock, from the same reference as ``core_clk``.
-       Its phase is free.
+     - Each ADC's own sample clock, from the same reference as ``core_clk``,
+       with any phase. Each must run continuously, because the block reports
+       a lane whose write pointer stops.
    * - ``scan_clk``
      - 25 MHz
      - From the test port on the south side, for scan shift only.
 
-The block times ``axi_clk`` and ``core_clk`` as related clocks with no
-synchronizer between them, and its constraints assume that their rising edges
-coincide at the pins. Route both from the clock block with matched delays,
-because any offset between them at the pins adds directly to the skew of
-every path between the two domains and is not covered inside the block.
+The insertion delay of each tree, from the clock pin to the clock pins of its
+registers, latches and SRAMs, is what you balance your own tree against. The
+Liberty models hold the same delays as their clock tree path arcs.
 
-The lane clocks are treated as asynchronous inside the block, so their phases
-are free. A lane clock must run
-continuously, because the block reports a lane whose write pointer stops for
-16 core cycles.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 18 18 18 18
 
-Lane input timing
------------------
+   * - Clock
+     - Sinks
+     - Slow, min to max (ns)
+     - Slow, mean (ns)
+     - Fast, min to max (ns)
+     - Fast, mean (ns)
+   * - ``core_clk``
+     - 10,716
+     - 1.624 to 2.102
+     - 2.008
+     - 0.720 to 0.935
+     - 0.872
+   * - ``axi_clk``
+     - 303
+     - 1.724 to 1.748
+     - 1.739
+     - 0.717 to 0.732
+     - 0.726
+   * - ``lane0_clk``
+     - 66
+     - 0.597 to 0.629
+     - 0.618
+     - 0.252 to 0.268
+     - 0.262
+   * - ``lane1_clk``
+     - 66
+     - 0.595 to 0.630
+     - 0.617
+     - 0.252 to 0.268
+     - 0.262
+   * - ``lane2_clk``
+     - 66
+     - 0.592 to 0.627
+     - 0.614
+     - 0.251 to 0.267
+     - 0.261
+   * - ``lane3_clk``
+     - 66
+     - 0.587 to 0.625
+     - 0.608
+     - 0.250 to 0.265
+     - 0.258
 
-Each ADC launches its data and frame bit on the rising edge of its own clock,
-and the block captures them on the next rising edge. At the block's pins the
-data must change no earlier than 1.0 ns and no later than 5.5 ns after the
-lane clock. The minimum matters most. The lane clock tree inside the block
-has an insertion of 0.597 ns to 0.670 ns at the slow corner, and the 1.0 ns
-covers that insertion plus the flop's hold time. Keep the ADC clock and data
-routes matched and short, which is why the ADCs sit next to the west edge.
+The earliest ``core_clk`` sinks are the SRAMs' clock pins, which the tree
+clocks about 0.45 ns ahead of the registers that capture their read data.
+``axi_clk``'s registers sit 0.269 ns from ``core_clk``'s mean at the slow
+corner, within the specification's 0.6 ns.
 
-The framed sample of each lane must reach the pins within the window after
-``sync`` that the :doc:`interface` document gives, and ``sync`` must reach its
-pin within 2.7 ns of ``core_clk``.
+``core_clk`` and ``axi_clk`` are timed as related clocks with no
+synchronizer between them, and the constraints take their rising edges to
+coincide at the pins. Your clock block must therefore deliver them with
+matched delays, because any offset between them at the pins adds to the skew
+of every path between the two domains and is not covered inside the block.
+The block's timing allows for clock jitter and your skew in its setup
+uncertainty of 0.2 ns on ``core_clk`` and 0.4 ns on ``axi_clk`` and the lane
+clocks, and in its hold uncertainty of 0.05 ns. Any larger jitter, or any
+offset between ``core_clk`` and ``axi_clk`` beyond that, needs the block's
+timing rerun. The models give each clock's minimum pulse width, 0.53 to
+0.64 ns for ``core_clk`` at the slow corner.
 
-Output timing
--------------
+Port timing
+-----------
 
-``out_data``, ``out_valid`` and ``out_frame`` are launched from registers on
-the rising edge of ``core_clk`` and are valid at the pins 3.75 ns after the
-clock edge at the latest, which is the 3.1 ns output delay. The minimum
-output delay is 0 ns. The serializer must capture them on the next rising
-edge of the same ``core_clk``, with its clock balanced to the block's
-``core_clk`` pin, and the chip must time this path with its own clock tree.
+Every input is timed as if driven by an ``sg13g2_buf_4`` cell and every
+output as loaded with 15 fF. A stronger load or a weaker driver must be
+timed by you. The specification's budgets count from the clock's mean
+arrival at the block's registers for ``sync``, the east output and
+AXI4-Lite, as at a chip whose tree is balanced to the block's insertion
+delay. The lane budgets count from the lane clock at its own pin.
 
-Reset sequencing
-----------------
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 18 18 20
+
+   * - Ports
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+     - Counted from
+   * - ``laneN_data``, ``laneN_frame``
+     - ``laneN_clk``
+     - 1.0 to 5.5
+     -
+     - Clock pin
+   * - ``sync``
+     - ``core_clk``
+     - 0 to 2.7
+     -
+     - Mean register arrival
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 0 to 6.8
+     - 0 to 6.8
+     - Mean register arrival
+   * - ``out_data``, ``out_valid``, ``out_frame``
+     - ``core_clk``
+     -
+     - 0 to 3.1
+     - Mean register arrival
+   * - ``scan_*``, ``test_mode`` in ``func``
+     - ``core_clk``
+     - 0 to 1.712
+     - 0 to 1.712
+     - Mean register arrival
+   * - Every port in ``shift``
+     - ``scan_clk``
+     - 0 to 10.0
+     - 0 to 10.0
+     - Mean register arrival
+
+The next table gives what the block needs at each group of pins, counted from
+the clock edge at the block's clock pin, over both corners and with the
+clock uncertainty counted. A new input value must not reach the pin before
+the earliest time and must reach it by the latest. An output changes no
+earlier than the earliest time and is valid by the latest, so your capture
+register must meet its own setup and hold within that window.
+
+.. include:: integration_ports.inc
+
+``rst_n`` is asynchronous. The block samples it through two-flop
+synchronizers and bounds its internal paths to one core period from the pin,
+without clock latency, a bound that no Liberty arc can hold. Treat
+``rst_n`` as an asynchronous input at the chip and do not time its arc in
+the models against ``core_clk``, which reads 0.52 ns more slack than the
+block's own bound at the slow corner. Its assertion and release need only
+the sequence below.
+
+The models describe the ``func`` mode only. They hold no arc at
+``scan_out``, which ``test_mode`` holds at 0, and none for ``shift``. Time
+shift with the netlist, the parasitics and ``chubut_ddc_shift.sdc``.
+
+Reset and test sequences
+------------------------
 
 The block has two reset pins, and each can be used alone.
 
 * ``rst_n`` resets the core and the four lane write sides. Hold it low for
-  at least 4 core cycles with ``core_clk`` running. The lane write sides
-  leave reset only on edges of their own clocks, so the lane clocks must run
-  as well.
+  at least 4 core cycles with ``core_clk`` and the lane clocks running. The
+  core leaves reset on a ``core_clk`` edge and each lane on an edge of its
+  own clock.
 * ``s_axi_aresetn`` resets the AXI slave and the staged registers. It is
   sampled on ``axi_clk``. Hold it low for at least 4 ``axi_clk`` cycles.
 
-A power-up sequence that you can use is:
+A power-up sequence that you can use follows.
 
-1. Start every clock.
+1. Hold ``test_mode`` and ``scan_en`` at 0 and start every clock.
 2. Release ``rst_n`` and ``s_axi_aresetn``, in either order.
 3. Wait until STATUS shows ``core_ready`` and every ``lane_ready`` bit.
 4. Write the configuration and then COMMIT.
@@ -104,73 +325,133 @@ alone, the core keeps running on its last committed configuration, so
 software must rewrite and commit the configuration before it relies on read
 back.
 
-AXI4-Lite
----------
+For scan, set ``test_mode`` to 1 with the functional clocks stopped, so that
+the test select at the root of each tree switches without a short pulse.
+``scan_clk`` then clocks every flop through the test select at the root of
+each of the six functional trees, every reset synchronizer output is held
+inactive and every SRAM is disabled. Set ``scan_en`` to 1 to shift and to 0
+for a capture pulse. Shift is timed at 25 MHz with 10 ns of input and output
+delay, and capture is not timed. Return ``test_mode`` to 0 and pulse
+``rst_n`` before functional use. ``scan_out`` is held at 0 while
+``test_mode`` is 0.
 
-The slave has no AxPROT inputs, because it treats every access alike. The
-interconnect must drop AWPROT and ARPROT or tie them off. The slave takes
-one write and one read at a time and answers every access within one cycle of
-its handshake, so no timeout is needed. The only error response is SLVERR for
-a COMMIT while the core is in reset.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 18 36
 
-Scan
-----
+   * - Chain
+     - Scan in
+     - Scan out
+     - Flops
+     - Starts in
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 1,409
+     - Lane 0 write side
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 1,409
+     - Lane 1 write side
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 1,409
+     - Lane 2 write side
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 1,409
+     - Lane 3 write side
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - 1,409
+     - AXI domain
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - 1,409
+     - Core domain
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 1,409
+     - Core domain
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 1,407
+     - Core domain
 
-The block has eight scan chains with ``scan_in[7:0]`` and ``scan_out[7:0]`` on
-the south edge. With ``test_mode`` at 1, ``scan_clk`` replaces all six
-functional clocks, every reset synchronizer output is held inactive and the
-SRAMs are disabled. ``scan_en`` selects shift. Shift is timed at 25 MHz with
-10 ns of input and output delay at the pins, and capture is not timed.
-``scan_out`` is held at 0 while ``test_mode`` is 0, so it needs no gating on
-the chip. The SRAMs have no built-in self-test at the block's boundary,
-because their BIST pins are tied off inside the block.
+Chains 0 to 4 pass into the core domain through a lockup latch. One load of
+1,409 bits takes about 56 us at 25 MHz. The SRAMs have no built-in self-test
+at the block's boundary, because their BIST pins are tied off inside the
+block.
 
 Power
 -----
 
-The block's supply pins are its VDD and VSS straps on TopMetal1, 21 for each
-rail, which run north to south at a pitch of about 100 um. TopMetal2 is not
-used inside the block and belongs to the chip, whose TopMetal2 straps run
-west to east across the block and connect to the block's straps through vias
-at the crossings. Signals inside the block route on Metal1 to TopMetal1, so
-the chip may route only TopMetal2 over it. The SRAMs' ``VDDARRAY!`` pins are
-tied to VDD inside the block.
-
-The specification's static IR-drop limit of 3% per rail belongs entirely to
-this level, because the block is flat, and it is measured from the block's
-TopMetal1 pins. The drop in the chip's grid up to those pins adds to it, so
-the chip must budget its own share on top of the block's.
-
-The block's IR analysis assumes that the chip feeds the rails only where its
-TopMetal2 straps cross the block's TopMetal1 straps, with the TopMetal2
-straps at y = 230, 680 and 1130 um from the block's south-west corner. With
-those feed points the drop passes the limit on the workload's activity. You
-must place your TopMetal2 straps over the block at these heights, or rerun
-the block's IR analysis with the feed points that your grid gives.
-
-Hand-off views
---------------
-
-The Makefile builds the hand-off views from the routed database:
+The sign-off power analysis reads the activity of the testbench's
+``workload`` run on the routed netlist, at the typical corner (1.2 V, 25 C)
+in the ``func`` mode. That run lasts 78.2 us with every clock at its
+specified frequency. It carries a tone on all four lanes and then an impulse,
+each through the whole data path to the output port. The activity comes from a simulation without cell delays, so glitch
+power is left out.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 50 25 25
 
-   * - View
-     - Use
-   * - GDS
-     - Layout for the chip's merge, with the SRAM macros' layout merged in.
-   * - LEF
-     - Abstract with the pins, the TopMetal1 supply straps and the blockages.
-   * - Liberty
-     - Timing model of the block's ports at the slow and fast corners.
-   * - Netlist
-     - Verilog netlist of the routed block, with power pins.
-   * - SPEF
-     - Parasitics of the routed block, for timing at the chip level.
-   * - SDC
-     - The block's constraints, one file for ``func`` and one for ``shift``.
+   * - Group
+     - Power (mW)
+     - Share
+   * - Sequential cells
+     - 82.44
+     - 53.9%
+   * - Clock trees
+     - 33.38
+     - 21.8%
+   * - SRAMs
+     - 19.43
+     - 12.7%
+   * - Combinational cells
+     - 17.58
+     - 11.5%
+   * - Total
+     - 152.83
+     - 100%
 
-The tools that run each step, and their versions, are listed in the README
-of the ``tools`` folder.
+Of the total, 121.0 mW is internal power, 31.8 mW switching power and
+0.017 mW leakage.
+
+What is not signed off
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Why, and what was done instead
+   * - The kit's extra DRC rules
+     - A release of over 10,000 cells leaves them out of sign-off. They were
+       run once with sign-off's DRC on the final layout of run final4, which
+       this release repeats, and passed with no marker.
+   * - Metal and active density
+     - Sign-off does not check density on the block. Fill belongs to the chip.
+   * - The SRAMs' interiors
+     - DRC and LVS read the kit's SRAM macros as black boxes.
+   * - Glitch power
+     - The activity comes from a simulation without cell delays.
+   * - ``rst_n`` in the models
+     - The models cannot hold the block's bound on ``rst_n``, as the
+       `Port timing`_ section explains.
+   * - Scan capture
+     - Capture is not a timed mode, and the models hold no ``shift`` arcs.
+   * - The IR drop at your grid
+     - The figure holds only for the TopMetal2 strap heights given above.
+
+The README lists the project's open items. None of them changes a view or a
+figure in these notes.

@@ -17,9 +17,12 @@ Ports
 -----
 
 Every input is assumed to be driven by an ``sg13g2_buf_4`` cell and every
-output drives 15 fF. Input and output delays are given at the pin, relative to
-the named clock at its own pin. A minimum delay of 0 ns applies wherever only
-a maximum is given.
+output drives 15 fF. Input and output delays are given at the pin. The lane
+delays count from the lane clock at its own pin. Those of ``sync``, the east
+output and AXI4-Lite count from the clock's mean arrival at the block's
+registers, as at a chip whose tree is balanced to the block's insertion
+delay, and the :doc:`integration` notes give the same windows from the clock
+pins. A minimum delay of 0 ns applies wherever only a maximum is given.
 
 Clocks, reset and sync
 ~~~~~~~~~~~~~~~~~~~~~~

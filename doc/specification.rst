@@ -662,10 +662,10 @@ from the Metal1 rails, the via stacks, the TopMetal1 straps and the SRAM
 straps stays under 4.2 mV, or 0.35%, so the straps are set by routing room
 and the SRAM pins rather than by the drop.
 
-On the workload's activity the block draws 139.8 mW at the typical corner.
+On the workload's activity the block draws 152.8 mW at the typical corner.
 The sign-off static IR analysis uses that activity and feeds each rail only
-where the chip's TopMetal2 straps cross the block's 21 TopMetal1 straps of
-that rail. The drop passes the specification's limit on both rails. The
+where the chip's TopMetal2 straps cross the block's TopMetal1 straps of that
+rail, the 21 VDD straps and the 21 VSS straps east of x = 100 um. The drop passes the specification's limit on both rails. The
 heights assumed for the chip's straps, which the chip must match or else
 rerun the analysis, are given in the :doc:`integration` notes.
 
