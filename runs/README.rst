@@ -1,11 +1,19 @@
 Runs
 ====
 
-One line for each run of the flow that decided something. Timing is the slow corner setup
-slack after detailed placement, with placement parasitics, scan flops, the 5% derates and
-the clock uncertainties, or sign-off's own slack where the row says so. Hold, overflow and
-DRC count only once the tree and the routing exist. Area is that of the standard cells and
-the SRAMs.
+One row for each run that decided something, in order of time as far as the records and
+commit messages tell it. Failed and abandoned runs are listed too. The Record cell links to
+the run record, with the run's name from that record after a comma where it has one, or
+gives the commit whose message describes the run. WNS is the slow corner setup slack after
+detailed placement, with placement parasitics, scan flops, the 5% derates and the clock
+uncertainties, unless the cell names another point (global routing, the flow's own figure
+on the routed layout, or sign-off). TNS is 0 where the record shows no failing setup
+endpoint. Hold, overflow and DRC count only once the tree and the routing exist. Overflow
+is in tracks over the adjusted capacity of global routing, and a second figure is the one
+after global routing's repairs. Area is that of the standard cells and the SRAMs. A cell
+reads "not recorded" where neither the record nor the commit gives the figure, and "n/a"
+where the run has no such figure. Decided says what the run settled or why it failed, and
+you find the reports and the fixes in the record.
 
 .. list-table::
    :header-rows: 1
@@ -18,22 +26,109 @@ the SRAMs.
      - Overflow
      - DRC
      - Area (um2)
-   * - `first_synthesis.rst <first_synthesis.rst>`_
+     - Decided
+   * - `cts_global_route.rst <cts_global_route.rst>`_, first runs
+     - clock tree, extracted wires
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - The tree builder's lane trees reached 0.78 ns of insertion against the
+       specification's 0.8 ns on an earlier synthesis of 25,565 cells. Each lane tree has
+       been built by hand since.
+   * - `first_synthesis.rst <first_synthesis.rst>`_, first run
+     - synthesis
+     - -1.43 (estimate)
+     - not recorded
+     - n/a
+     - n/a
+     - n/a
+     - 1,930,797
+     - The whole design came to 97,712 cells at 24 taps against a placed target near 32,000.
+       ``FINAL_TAPS`` went to 16, and the four lanes came to share one demodulator and one
+       HB2.
+   * - `first_synthesis.rst <first_synthesis.rst>`_, second run
+     - synthesis
+     - -1.44 (estimate)
+     - not recorded
+     - n/a
+     - n/a
+     - n/a
+     - 1,834,383
+     - The design still had 91,068 cells at 24 taps. This netlist went on to the placement,
+       equivalence and tree runs that follow.
+   * - `first_placement.rst <first_placement.rst>`_
+     - detailed placement
+     - +0.721 (core_clk)
+     - not recorded
+     - not built
+     - n/a
+     - n/a
+     - not recorded
+     - The 91,068 cell netlist placed in 1 minute 23 seconds with core_clk met.
+   * - `first_placement.rst <first_placement.rst>`_
+     - equivalence of the placed netlist, failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - The proof failed after 11 minutes at an SRAM write enable, because it required the
+       netlist to match values that the RTL leaves open. Those values may now take any
+       value.
+   * - `cts_global_route.rst <cts_global_route.rst>`_, lead 0.4 ns
+     - global route
+     - +0.128 (global route)
+     - 0
+     - +0.10
+     - 1,637 tracks on 1,405 edges
+     - n/a
+     - 2,213,859
+     - With the SRAM clock 0.4 ns ahead of the registers, repair on the global routes closed
+       core_clk and reset recovery with 1,057 buffers.
+   * - `cts_global_route.rst <cts_global_route.rst>`_, lead 0.3 ns
+     - global route
+     - -0.135 (core_clk, global route)
+     - -0.247
+     - not recorded
+     - not recorded
+     - n/a
+     - not recorded
+     - A 0.3 ns lead gave the channels 0.22 to 0.44 ns and failed two core_clk endpoints,
+       and the lead went back to 0.4 ns.
+   * - commit ``e604bde``
+     - synthesis of the shared units
+     - not recorded
+     - not recorded
+     - n/a
+     - n/a
+     - n/a
+     - not recorded
+     - One shared demodulator and HB2 took 5,767 cells, where four copies of each had taken
+       35,000, with the clock met by the synthesis estimate. The four lanes now share them.
+   * - `first_synthesis.rst <first_synthesis.rst>`_, latest run
      - synthesis
      - -1.02 (estimate)
-     - -181
+     - not recorded
      - n/a
      - n/a
      - n/a
      - 1,321,844
-   * - `first_placement.rst <first_placement.rst>`_
-     - detailed placement
-     - +0.361 (core_clk)
-     - 0
-     - not built
+     - The design came to 54,451 cells at 16 taps, still 1.7 times the planned 32,000. The
+       planned size is corrected, and the outline is derived from this netlist.
+   * - `grid_sizing.rst <grid_sizing.rst>`_
+     - power grid, failed
      - n/a
      - n/a
-     - 1,527,045
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - With Metal5 straps over the standard cell rows the grid generator could not join the
+       Metal1 rails between the straps. Those straps were dropped.
    * - `grid_sizing.rst <grid_sizing.rst>`_
      - power grid
      - n/a
@@ -42,75 +137,364 @@ the SRAMs.
      - n/a
      - n/a
      - n/a
-   * - `cts_global_route.rst <cts_global_route.rst>`_
-     - global route
-     - +0.128
-     - 0.000
-     - +0.10
-     - 1,637 tracks on 1,405 edges
+     - The estimated static drop stays under 4.2 mV (0.35%), so routing room and the SRAM
+       pins set the straps rather than the drop.
+   * - `first_placement.rst <first_placement.rst>`_
+     - detailed placement
+     - +0.361 (core_clk)
+     - 0
+     - not built
      - n/a
-     - 2,213,859
+     - n/a
+     - 1,527,045
+     - The latest netlist placed in about a minute with every path group met and eight
+       balanced scan chains, and it proved equivalent to the RTL.
+   * - commit ``8d84b25``
+     - sign-off, netlist reader stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - The sign-off netlist reader stopped on lockup latch tie cells that had the names of
+       their nets. The tie cells now have names of their own.
    * - `first_signoff.rst <first_signoff.rst>`_
-     - full sign-off
-     - +0.147 (sign-off)
-     - 0.000
+     - full sign-off, ten checks missed
+     - +0.147 (sign-off, core_clk)
+     - not recorded
      - -0.612 (shift, slow)
+     - 1,637 tracks, from the layout closure record
+     - 0 (router)
+     - not recorded
+     - Ten checks missed, among them the testbench, the RTL check, crossings, port buffers
+       and shift-mode hold, and each led to a fix. The extra DRC rules ran for most of an
+       hour and were left out of later runs.
+   * - commit ``059cee3``
+     - CI, placement and early sign-off
+     - not recorded
+     - not recorded
+     - not built
      - n/a
-     - 0 (main and extra rules)
-     - 1,649,381
+     - n/a
+     - not recorded
+     - A clean clone with an empty home ran CI to the end in about 15 minutes, with CI
+       setting the kit and flow folders that the environment lacked.
    * - `layout_closure.rst <layout_closure.rst>`_
-     - views, full sign-off
+     - capacitance check, failed
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - A scan output gate beside its chain's tail drove a net across the block to 302.1 fF
+       against 300 fF in shift mode. The gates now stand at their pins.
+   * - `layout_closure.rst <layout_closure.rst>`_
+     - placement, recovery failed
+     - not recorded
+     - not recorded
+     - not built
+     - n/a
+     - n/a
+     - not recorded
+     - Setup repair shrank every reset tree buffer to the smallest size, and recovery failed
+       by 1.887 ns. The tree buffers are now sized by their loads and kept from resizing.
+   * - `layout_closure.rst <layout_closure.rst>`_
+     - sign-off, slew check failed
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - Rerouting after the ECO stage stretched a neighbour net from 247 um to 1,038 um, and
+       two pins went over the slew limit. The finish stage now repairs slew and load once
+       more and reroutes only the changed nets.
+   * - `layout_closure.rst <layout_closure.rst>`_
+     - finish stage, abandoned
+     - -0.199 (flow)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - A finish stage with 10% margins and up to four rounds moved new neighbours in each
+       round and left new violators. It was dropped.
+   * - `layout_closure.rst <layout_closure.rst>`_
+     - views, full sign-off, SIGNOFF FAIL (record)
      - +0.146 (sign-off)
-     - 0.000
+     - 0
      - +0.131
-     - 1,598 tracks on 1,375 edges
+     - 1,598 tracks on 1,375 edges, 2,484 after repair
      - 0
      - 1,656,145
+     - Port buffers, shift-mode hold repair, the reset tree and the frozen outline passed
+       every check that applies. Only the record failed, because the run was made without
+       ``--record``.
    * - `signoff_pass.rst <signoff_pass.rst>`_
      - full sign-off, SIGNOFF PASS
      - +0.146 (sign-off)
-     - 0.000
+     - 0
      - +0.131
-     - 1,598 tracks on 1,375 edges (global route)
+     - 1,598 tracks on 1,375 edges, 2,484 after repair
      - 0
      - 1,656,145
+     - The same layout passed all 29 checks with the IR drop fed at 63 points per rail, and
+       the run wrote the figures of record.
+   * - `closure_at_cause.rst <closure_at_cause.rst>`_
+     - clock report of the signed-off layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - The SRAM clock pins led their own channel's registers by 0.46 to 0.58 ns, and the
+       report had counted each SRAM pin twice. The core tree got a branch per channel, and
+       the report now counts every sink.
+   * - `closure_at_cause.rst <closure_at_cause.rst>`_
+     - timing of the signed-off layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Timing with one input changed at a time traced the flow's distance from sign-off to
+       the kit's Liberty, the cut via resistance and the extractor. The flow now keeps the
+       LEF's via resistance and reads the constraints again after extraction.
+   * - commit ``8fb1633``
+     - placement
+     - +0.460 (core_clk)
+     - not recorded
+     - not built
+     - n/a
+     - n/a
+     - not recorded
+     - Exclusive fences for the bank cells kept core_clk met at placement (+0.449 ns
+       before), and the floorplan check found every bank pin served from inside its channel.
    * - `closure_at_cause.rst <closure_at_cause.rst>`_, run gr1
      - global route
-     - +0.528 (global route estimate)
-     - 0.000
-     - n/a
+     - not recorded
+     - not recorded
+     - not recorded
      - 85 tracks, 69 after repair
      - n/a
+     - not recorded
+     - The register stage and exclusive channels cut overflow from 1,598 tracks to 85. The
+       rest sat at the column's south-west corner and the register file fence's edge.
+   * - `closure_at_cause.rst <closure_at_cause.rst>`_
+     - sign-off
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - Review A2 of its layout found reset buffers fenced in the wrong channel (recovery
+       +0.025 ns at sign-off), core_clk skew of 0.623 ns, delay cells outside the fences and
+       unrelated repeaters inside them. The fences are now set anew before every
+       legalization.
+   * - `closure_at_cause.rst <closure_at_cause.rst>`_, run gr2
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 262 tracks, 194 after repair
      - n/a
+     - not recorded
+     - Routability-driven placement with the register file fence under its pins at half
+       density raised overflow to 262 tracks, 140 of them at the fence's east edge.
+   * - `closure_at_cause.rst <closure_at_cause.rst>`_, run gr3
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 91 tracks, 25 after repair
+     - n/a
+     - not recorded
+     - A fence along the strip with a three-row band under it, 20 um corner keep-outs and
+       the LEF via resistance left 91 tracks at the fence edges and the south-west corner.
+   * - `closure_at_cause.rst <closure_at_cause.rst>`_, run gr4
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 119 tracks, 109 after repair
+     - n/a
+     - not recorded
+     - 40 um corners and the band on the fence's east side left 119 tracks, 77 of them at
+       the fence's south edge. With gr2 it showed that a fence at half density crowds its
+       edges.
+   * - `closure_at_cause.rst <closure_at_cause.rst>`_, run x1
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 60 tracks, 60 after repair
+     - n/a
+     - not recorded
+     - 20 um halos round the column without corner keep-outs left 60 tracks at the fence's
+       south edge and the south-west corner. It ran on 4 threads.
+   * - `closure_at_cause.rst <closure_at_cause.rst>`_, run x3
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 84 tracks, 36 after repair
+     - n/a
+     - not recorded
+     - Without the register file fence 84 tracks remained, at the south-east corner and the
+       east mouths. It ran on 4 threads.
+   * - `closure_at_cause.rst <closure_at_cause.rst>`_, run x4
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 64 tracks, 11 after repair
+     - n/a
+     - not recorded
+     - The register file fence at 30% density left 64 tracks, 11 after repair, at the
+       south-west corner and the east mouths. It ran on 4 threads.
    * - `closure_at_cause.rst <closure_at_cause.rst>`_, run gr7
      - global route
-     - +0.504 (global route estimate)
-     - 0.000
-     - n/a
+     - not recorded
+     - not recorded
+     - not recorded
      - 57 tracks, 29 after repair
      - n/a
+     - not recorded
+     - The x4 configuration on 8 threads left 57 tracks, 29 after repair, and it was kept.
+   * - `closure_at_cause.rst <closure_at_cause.rst>`_, run x5
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 58 tracks, 26 after repair
      - n/a
+     - not recorded
+     - Swapping I and Q on odd banks in the RTL left 58 tracks at the column's south edge.
+       The RTL change was not kept.
+   * - `closure_at_cause.rst <closure_at_cause.rst>`_, run x6
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 158 tracks, 239 after repair
+     - n/a
+     - not recorded
+     - 30% partial blockages north and south of the column raised overflow to 158 tracks,
+       239 after repair, all round the column.
    * - `closure_at_cause.rst <closure_at_cause.rst>`_, run 10
-     - final, sign-off slack, clocks and electrical only
-     - +0.372 (sign-off)
-     - 0.000
-     - +0.117 (func, fast)
-     - 34 tracks, 40 after repair
-     - 0 (router)
-     - n/a
+     - detailed routing
+     - +0.125 (flow, routed, ahead of the ECO stage)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - With the earlier core tree the flow's own core_clk figure ahead of the ECO stage was
+       met, which the new tree later lost.
+   * - commit ``29d78eb``
+     - detailed routing
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - The core tree with a branch per SRAM channel gave a routed skew of 0.470 ns slow and
+       0.196 ns fast, from 0.584 and 0.235 ns.
+   * - `closure_at_cause.rst <closure_at_cause.rst>`_
+     - sign-off, failed (netlist)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - A bank's tie cell and its net had the same name, which stopped the netlist reader.
+       The tie cells and their nets are now named apart.
    * - `closure_at_cause.rst <closure_at_cause.rst>`_, run final2
-     - full sign-off, SIGNOFF FAIL (crossings, clocks)
-     - +0.251 (sign-off)
-     - 0.000
-     - +0.047 (func, fast)
+     - sign-off, failed (crossings, clocks)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - A lane's chain segment ended on a reset synchronizer's first stage, and shift-mode
+       port skew reached 1.265 ns against 1.2 ns. The stitch now keeps first stages off
+       segment ends, and the lane registers are listed as clocked apart.
+   * - commit ``888f292``
+     - sign-off clock check
      - n/a
-     - 0
      - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - With the 268 lane registers listed as clocked apart, the clock check passed on the
+       layout that had failed it.
    * - `closure_at_cause.rst <closure_at_cause.rst>`_, run final4
      - full sign-off from an empty build, SIGNOFF PASS
      - +0.284 (sign-off)
-     - 0.000
+     - 0
      - +0.077 (func, fast)
      - 32 tracks, 33 after repair
      - 0
      - 1,700,592
+     - Every check passed at ``888f292``, with overflow and the flow's figure ahead of the
+       ECO stage (-0.095 ns) still open. This run is the reference.
+   * - `closure_at_cause.rst <closure_at_cause.rst>`_, run x7
+     - detailed routing, from the tree stage
+     - -0.025 (flow, routed), +0.342 (global route)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - Setup repair with a 0.3 ns margin at global routing left the routed figure below
+       zero. It was not kept.
+   * - `closure_at_cause.rst <closure_at_cause.rst>`_, run x8
+     - detailed routing, from the tree stage
+     - -0.079 (flow, routed), +0.404 (global route)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - A 0.75 ns slew limit for repair on top of x7 left the routed figure below zero. It
+       was not kept.
+   * - `closure_at_cause.rst <closure_at_cause.rst>`_
+     - DRC with the kit's extra rules
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (extra rules included)
+     - n/a
+     - Every part of the deck found no violation on the layout of final4 in 64 minutes.
+       Density was not checked.
+   * - commit ``d4c60e8``
+     - hand-off views read back
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - The resolved constraints named the slow library for the driving cell, which a session
+       with the fast corner alone could not read. They name the cell alone, and the views
+       are now read back whenever they are made.
+   * - `release.rst <release.rst>`_, run rel1
+     - release run from a clean clone, views read back, SIGNOFF PASS under the release bars
+     - +0.284 (sign-off)
+     - 0.000
+     - +0.077 (func, fast)
+     - 32 tracks
+     - 0
+     - 1,700,592
+     - Release 1.0. The layout equals that of final4, every view reads back clean, and
+       nothing is open.

@@ -14,7 +14,7 @@ Outline goal
 ------------
 
 The locked limits now hold the frozen outline as a goal, ``die_area_um2`` at most
-3,028,000 um2. The die is 2,194.56 um by 1,379.70 um, 3,027,842 um2, and sign-off's goal
+3,028,000 um2. The die is 2,194.56 um by 1,379.70 um, 3,027,834 um2, and sign-off's goal
 check reads it from the final layout.
 
 Paths between SRAM channels
