@@ -4,8 +4,9 @@ Integration notes
 These notes tell you what you need to place, route, power and time
 Chubut-DDC on a chip, and what the block expects from you in return. The
 ports are specified in the :doc:`interface` document and the design in the
-:doc:`specification`. Every figure here comes from the release run named in
-the README's Release section, unless a row names another run.
+:doc:`specification`. Every figure here comes from run rel1, the release run
+of Chubut-DDC 1.0, whose record is the Release 1.0 run, unless a row names
+another run.
 
 Hand-off views
 --------------
@@ -86,7 +87,12 @@ west edge, the east output on the east edge, AXI4-Lite on the north edge and
 the test pins on the south edge. The block measures 2194.56 um by 1379.70 um.
 Positions count from its south-west corner. Signal pins on the west and east
 edges are on Metal3 and those on the north and south edges on Metal2, each
-0.72 um deep and 0.20 um wide at the edge.
+0.72 um deep and 0.20 um wide at the edge. Their centres lie on multiples of
+0.42 um in y and 0.48 um in x from the block's origin, the track pitches
+that the block is routed on. Place the origin on a multiple of 3.36 um in both
+directions, so that every pin lies on your tracks. The read-back check places
+the block 60 um in from its chip's edges, off that grid, and routes every pin
+with no violation all the same.
 
 .. include:: integration_pins.inc
 
