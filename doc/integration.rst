@@ -168,7 +168,10 @@ Clocks
 
 The insertion delay of each tree, from the clock pin to the clock pins of its
 registers, latches and SRAMs, is what you balance your own tree against. The
-Liberty models hold the same delays as their clock tree path arcs.
+Liberty models carry the insertion as clock tree path arcs, which the timer
+uses once your clocks are propagated. With ideal clocks it takes that
+insertion off every arc of the model, so time the block with propagated
+clocks.
 
 .. list-table::
    :header-rows: 1
