@@ -235,7 +235,13 @@ uncertainty of 0.2 ns on ``core_clk`` and 0.4 ns on ``axi_clk`` and the lane
 clocks, and in its hold uncertainty of 0.05 ns. Any larger jitter, or any
 offset between ``core_clk`` and ``axi_clk`` beyond that, needs the block's
 timing rerun. The models give each clock's minimum pulse width, 0.53 to
-0.64 ns for ``core_clk`` at the slow corner.
+0.64 ns for ``core_clk`` at the slow corner, and a minimum period. The slow
+model's minimum period of ``core_clk`` is 6.846 ns, the flow's own worst
+internal path, which leaves 3 ps under the 6.849 ns period. Sign-off reads
++0.284 ns of setup on the same layout, so a check of the model's minimum
+period at the chip shows the flow's pessimism, not a fault. The lane clocks'
+minimum periods are 3.25 to 3.78 ns and that of ``axi_clk`` 6.667 ns, far
+under their 13.698 ns.
 
 Port timing
 -----------
