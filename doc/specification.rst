@@ -783,97 +783,301 @@ constraint, and every path through them stays timed.
 Area
 ----
 
-The plan estimated about 42,600 cells before the clock tree and repair, and
-a placed design near 32,000 cells. ``FINAL_TAPS`` was to be set within its
-range after the first synthesis to come nearest that target. The first
-synthesis counted 97,712 cells (15,637 registers) at 24 taps. Each step of
-8 taps moves the count by one complex unit of about 5,800 cells, against
-about 4,000 planned, so ``FINAL_TAPS`` was set to 16, the low end of its
-range. Four copies of the demodulator and of HB2 took about 35,000 cells
-against the planned 11,000, mostly in wide pipeline registers and constant
-multipliers that were busy one cycle in four or eight. One shared instance
-of each now serves the four lanes.
+The planned size of the block is 58,331 synthesized cells and 71,092 placed
+cells at ``FINAL_TAPS`` 16, the shortest accepted final filter. These are the
+figures of release 1.0, and you read the size of every later release against
+them, unit by unit with ``make unit-area``. The synthesized count includes the
+eight SRAM macros. The placed count does not, nor does the sign-off count of
+synthesized cells (58,323).
 
-The table gives cells by unit from ``make unit-area``, a second synthesis with
-the flow's settings that keeps each unit's border. Its totals lie about 300
-cells above the flat synthesis, because the kept borders add buffers, most of
-them on the tied pins inside the SRAM wrappers. The freeze column is the RTL
-of the freeze, and the current column adds the second register stage under
-each bank and removes the demodulator's saturation. The filter array's area
-includes its eight SRAMs (405,916 um2).
+The first plan (Chubut-DDC architecture, Timing and area budgets) estimated
+about 42,600 cells at 24 taps before the clock tree and repair, and about
+32,000 placed cells. The 32,000 was an estimate of that first plan, below even
+its own sum by unit. The first synthesis counted 97,712 cells at 24 taps, and
+each step of 8 taps moves the count by one complex unit of about 5,800 cells,
+so ``FINAL_TAPS`` was set to 16, the low end of its range. Since the design
+was still off the estimate at 16 taps, the planned size is corrected to the
+measured count. Neither function nor padding was used to meet the estimate.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The table gives cells, registers and area by unit for the RTL of release 1.0
+at ``FINAL_TAPS`` 16. It comes from ``make unit-area``, a second synthesis with
+the flow's settings that keeps each unit's border. Its total is 305 cells and
+2,206 um2 above the flat synthesis, because the kept borders add buffers, 256
+of them on the tied pins inside the SRAM wrappers. Every register matches the
+flat netlist. The area is that of synthesis, with plain flops of 49.0 um2.
+
+The plan gave figures for groups of units only, so a unit inside a group shows
+none. Its figures are for 24 taps, and at 16 taps its array is one complex unit
+of about 4,000 cells smaller, so its total is 38,600 cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 18 14 14 14
+   :widths: 36 14 10 10 14 10
 
    * - Unit
      - Plan (cells)
-     - At freeze
-     - Current
-     - Current area (um2)
-   * - Lane write sides, elastic buffers, deskew
-     - 2,600
-     - 4,207
-     - 4,194
-     - 75,659
-   * - Demodulator with HB1 and HB2, all lanes
-     - 11,000
-     - 6,299
-     - 6,225
-     - 169,148
-   * - NCO mixer
-     - 4,500
-     - 6,344
-     - 6,406
-     - 86,714
-   * - Filter array at 16 taps
-     - 12,500
-     - 21,921
-     - 22,347
-     - 771,853
-   * - One complex unit of the array
-     - about 4,000
-     - 5,852
-     - 5,846
-     - 81,766
-   * - LMS canceller
-     - 5,000
-     - 16,246
-     - 16,289
-     - 234,920
-   * - Framer, register file, clocking and test
-     - 3,000
-     - 3,167
-     - 3,175
-     - 59,167
-   * - Total by unit
-     - 38,600
-     - 58,184
-     - 58,636
-     - 1,397,462
-   * - Flat synthesis
-     - about 42,600 at 24 taps
-     - 57,880
-     - 58,331
-     - 1,395,256
-   * - Registers, flat synthesis
-     - about 9,000
-     - 10,874
-     - 11,270
+     - Cells
+     - Registers
+     - Area (um2)
+     - Ratio to plan
+   * - Lane write sides, 4
+     - none
+     - 841
+     - 252
+     - 17,210
      -
-   * - Placed instances, with repair buffers
-     - near 32,000
-     - about 70,100
-     - 71,092
+   * - Elastic buffers, 4
+     - none
+     - 630
+     - 128
+     - 10,796
+     -
+   * - Deskew
+     - none
+     - 2,723
+     - 614
+     - 47,653
+     -
+   * - **Lane write sides, elastic buffers, deskew**
+     - **2,600**
+     - **4,194**
+     - **994**
+     - **75,659**
+     - **1.61**
+   * - Demodulator with HB1
+     - none
+     - 2,086
+     - 851
+     - 53,673
+     -
+   * - HB2
+     - none
+     - 4,139
+     - 1,920
+     - 115,476
+     -
+   * - **Demodulator with HB1 and HB2, all lanes**
+     - **11,000**
+     - **6,225**
+     - **2,771**
+     - **169,148**
+     - **0.57**
+   * - **NCO mixer**
+     - **4,500**
+     - **6,406**
+     - **689**
+     - **86,714**
+     - **1.42**
+   * - Complex units of the array, 2
+     - 8,000
+     - 11,685
+     - 1,286
+     - 163,405
+     - 1.46
+   * - SRAM banks with their wrappers, 8
+     - none
+     - 280
+     - 0
+     - 405,916
+     -
+   * - Write queue
+     - none
+     - 1,861
+     - 464
+     - 35,069
+     -
+   * - Bank registers, crossbar and schedule
+     - none
+     - 8,521
+     - 2,183
+     - 167,464
+     -
+   * - Banks, queue, crossbar and schedule
+     - 4,500
+     - 10,662
+     - 2,647
+     - 608,449
+     - 2.37
+   * - **Filter array at 16 taps**
+     - **12,500**
+     - **22,347**
+     - **3,933**
+     - **771,853**
+     - **1.79**
+   * - Multipliers, 2
+     - none
+     - 5,482
+     - 266
+     - 62,650
+     -
+   * - Sine table
+     - none
+     - 662
+     - 36
+     - 7,389
+     -
+   * - Weights, references, accumulators and control
+     - none
+     - 10,145
+     - 1,808
+     - 164,882
+     -
+   * - **LMS canceller**
+     - **5,000**
+     - **16,289**
+     - **2,110**
+     - **234,920**
+     - **3.26**
+   * - Framer
+     - none
+     - 1,017
+     - 254
+     - 19,311
+     -
+   * - AXI register file
+     - none
+     - 2,041
+     - 499
+     - 38,159
+     -
+   * - Clock muxes, synchronizers and glue at the top
+     - none
+     - 117
+     - 20
+     - 1,697
+     -
+   * - **Framer, register file, clocking and test**
+     - **3,000**
+     - **3,175**
+     - **773**
+     - **59,167**
+     - **1.06**
+   * - **Total by unit**
+     - **38,600**
+     - **58,636**
+     - **11,270**
+     - **1,397,462**
+     - **1.52**
+   * - Flat synthesis
+     -
+     - 58,331
+     - 11,270
+     - 1,395,256
      -
 
-The plan's total at 16 taps is its 42,600 less one complex unit. The design is
-1.8 times the planned 32,000 cells at the shortest accepted filter, so the
-planned size is corrected to the measured count. The LMS canceller and the
-array's crossbar, queue and schedule are the units furthest over their plan.
-Neither function nor padding was used to meet the plan. The sign-off limit
-on cells is 64,000, twice the original estimate, because synthesis settings
-alone move the count by half.
+The demodulator with HB1 and HB2 is about half its plan, because one shared
+instance of each serves the four lanes. The NCO mixer and the complex units
+are within 1.5 times their plan. The plan's floorplan (Chubut-DDC
+architecture, Floorplan) took about 9,000 flops, and release 1.0 has 11,270.
+
+Units far over their plan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three groups are more than 1.5 times their plan. The counts below are read
+from the RTL of release 1.0 and from its netlist by unit. Two facts apply to
+all three. The kit has no flop with an enable and release 1.0 has
+no clock gate, so every register bit that holds its value has an AND-OR-invert
+gate and an inverter beside its flop. Synthesis keeps every register as
+written, constant and duplicate ones included, so that the equivalence check
+can pair each register by name.
+
+The LMS canceller has 16,289 cells against 5,000 planned. It contains:
+
+* Two multipliers of a 32-bit weight by an 18-bit reference. Each is split
+  into two 32 by 9 bit partial products and registered in two stages for the
+  6.849 ns period (146 MHz) at the slow corner, which gives 133 registers.
+  The kit has no full-adder cell, so the 50-bit shift and add of each
+  multiplier takes 2,741 cells.
+* 24 weights of 32 bits, the real and imaginary parts for three spurs in four
+  lanes. Their 768 registers hold between updates. Two 12-to-1 selections
+  read them for the multipliers, and a 24-to-1 selection for the update.
+* Three 38-bit spur phase accumulators that advance every core cycle (114
+  registers), four lane buffers (200), the current and next references
+  (216), two estimate accumulators (110) and the multiplier operands (100).
+* A quarter-wave sine table of its own (662 cells, 36 registers).
+
+The array's banks, queue, crossbar and schedule have 10,662 cells against
+4,500 planned. They contain:
+
+* The bank channel registers. Every bank's inputs (48 data bits, 6 address
+  bits, enable and write) are registered at issue and again in the bank's own
+  channel, and the 48 used bits of its read data are captured under the
+  macro. That is 8 x (56 + 56 + 48) = 1,280 registers.
+* The write queue of 8 entries of 58 bits (464 registers, 1,861 cells). Each
+  cycle it picks two entries whose banks are free and routes them to any of
+  the eight banks.
+* The operand pipeline. The five operands keep their bank, use and mask bits
+  for five stages and their address for one (155 registers), the control
+  word runs through 12 stages (208 registers), and each of the five selected
+  operands takes 48 registers and is chosen from eight banks.
+* The pair sums, four of 50 bits (200 registers). At 16 taps the second pair
+  is constant zero, and its 100 registers stay under the register policy.
+* The eight macros and 272 cells in their wrappers.
+
+The lane write sides, elastic buffers and deskew have 4,194 cells against
+2,600 planned. They contain:
+
+* The deskew's store for each lane, eight entries of 15 bits held in flops,
+  which is 480 of its 614 registers. Each lane reads its store through an
+  8-to-1 selection. The unit has 784 AND-OR-invert gates and 849 inverters,
+  most of them in the hold and read paths of the store, and its 2,723 cells
+  are about the plan of the whole group.
+* Each lane write side holds four 15-bit entries in flops (60 of its 63
+  registers), with 60 AND-OR-invert gates and 64 inverters beside them, in
+  210 cells.
+
+Placed size
+~~~~~~~~~~~
+
+The placed count adds the trees, the repair and the scan logic to the
+synthesized standard cells. The table takes each addition from the layout of
+release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cells
+   * - Synthesized standard cells, without the eight SRAMs
+     - 58,323
+   * - Tie cells for the SRAM pins, 16 at the floorplan and 1,625 at
+       placement
+     - +1,641
+   * - Scan output gates and buffers, lockup latches with their tie cells,
+       ``scan_en`` and ``test_mode`` buffers
+     - +27
+   * - Clock trees
+     - +1,727
+   * - Core reset tree
+     - +1,669
+   * - Hold repair
+     - +1,565
+   * - Timing, slew and port repair, with one antenna diode
+     - +10,399
+   * - Synthesized cells taken out by the reset tree and the repair, mostly
+       buffers and inverters
+     - -4,259
+   * - **Placed cells**
+     - **71,092**
+
+The standard-cell area grows from 991,343 um2 synthesized to 1,296,679 um2
+placed, 57.7% of the core with the macros. The swap to scan flops after the
+floorplan accounts for about 163,800 um2 of it, because each of the 11,270
+flops grows from 49.0 um2 to 63.5 um2. The plan's floorplan had already taken
+64 um2 per flop.
+
+The table by unit is of the RTL of release 1.0. Release 1.1 adds clock gates
+and their subtrees, a few dozen gates and a few hundred buffers, which are
+not in these figures.
+
+The sign-off configuration plans 64,000 cells, twice the first estimate,
+because synthesis settings alone move the count by half. Its size check
+counts the synthesized logic without buffers and ties, 56,209 cells in
+release 1.0, and passes up to 96,000.
 
 RTL freeze
 ----------
