@@ -3,6 +3,7 @@
   "files": [
     "rtl/ddc_pkg.sv",
     "rtl/array_schedule_pkg.sv",
+    "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_mux.sv",

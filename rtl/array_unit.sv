@@ -7,6 +7,7 @@ module array_unit #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_enable,
   input  logic signed [SAMPLE_W-1:0] a_i,
   input  logic signed [SAMPLE_W-1:0] a_q,
   input  logic signed [SAMPLE_W-1:0] b_i,
@@ -42,7 +43,6 @@ module array_unit #(
       centre_i_1 <= '0;
       centre_q_1 <= '0;
       first_1 <= 1'b0;
-      init_1 <= '0;
     end else begin
       sum_i <= SUM_W'(a_i) + SUM_W'(b_i);
       sum_q <= SUM_W'(a_q) + SUM_W'(b_q);
@@ -50,7 +50,6 @@ module array_unit #(
       centre_i_1 <= centre_i;
       centre_q_1 <= centre_q;
       first_1 <= first;
-      init_1 <= init;
     end
   end
 
@@ -78,7 +77,6 @@ module array_unit #(
       centre_i_2 <= '0;
       centre_q_2 <= '0;
       first_2 <= 1'b0;
-      init_2 <= '0;
     end else begin
       low_i <= sum_i * coefficient_low;
       low_q <= sum_q * coefficient_low;
@@ -87,7 +85,6 @@ module array_unit #(
       centre_i_2 <= centre_i_1;
       centre_q_2 <= centre_q_1;
       first_2 <= first_1;
-      init_2 <= init_1;
     end
   end
 
@@ -102,11 +99,64 @@ module array_unit #(
       product_i <= '0;
       product_q <= '0;
       first_3 <= 1'b0;
-      init_3 <= '0;
     end else begin
       product_i <= (ACC_W'(high_i) <<< LOW_W) + ACC_W'(low_i) + (ACC_W'(centre_i_2) <<< CENTRE_SHIFT);
       product_q <= (ACC_W'(high_q) <<< LOW_W) + ACC_W'(low_q) + (ACC_W'(centre_q_2) <<< CENTRE_SHIFT);
       first_3 <= first_2;
+    end
+  end
+
+  // Gate the rounding constant
+  // The accumulator takes the constant only on a first step, so each stage loads it only when
+  // the first flag moves in beside it.
+  logic init_clock_1;
+  logic init_clock_2;
+  logic init_clock_3;
+
+  clock_gate u_init_gate_1 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (first),
+    .test_enable (test_enable),
+    .gated_clk   (init_clock_1)
+  );
+
+  clock_gate u_init_gate_2 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (first_1),
+    .test_enable (test_enable),
+    .gated_clk   (init_clock_2)
+  );
+
+  clock_gate u_init_gate_3 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (first_2),
+    .test_enable (test_enable),
+    .gated_clk   (init_clock_3)
+  );
+
+  always_ff @(posedge init_clock_1 or negedge rst_n) begin
+    if (!rst_n) begin
+      init_1 <= '0;
+    end else begin
+      init_1 <= init;
+    end
+  end
+
+  always_ff @(posedge init_clock_2 or negedge rst_n) begin
+    if (!rst_n) begin
+      init_2 <= '0;
+    end else begin
+      init_2 <= init_1;
+    end
+  end
+
+  always_ff @(posedge init_clock_3 or negedge rst_n) begin
+    if (!rst_n) begin
+      init_3 <= '0;
+    end else begin
       init_3 <= init_2;
     end
   end

@@ -3,6 +3,7 @@
 module axi_regs (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
+  input  logic        test_enable,
   input  logic [11:0] s_axi_awaddr,
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -78,9 +79,14 @@ module axi_regs (
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
   logic [31:0] byte_mask;
+  logic        hold_data;
+  logic        held_data_clock;
 
   // Staged registers
   logic [31:0] staged_ctrl;
+  logic        staged_out_enable;
+  logic [31:1] staged_ctrl_upper;
+  logic [31:0] ctrl_next;
   logic [31:0] staged_nco_freq;
   logic [31:0] staged_nco_drift;
   logic [31:0] staged_spur_freq [3];
@@ -88,6 +94,18 @@ module axi_regs (
   logic        commit_toggle;
   logic        clear_toggle;
   logic [16:0] clear_mask;
+  logic        write_ctrl;
+  logic        write_nco_freq;
+  logic        write_nco_drift;
+  logic        write_spur_freq;
+  logic        write_sticky;
+  logic        ctrl_clock;
+  logic        nco_freq_clock;
+  logic        nco_drift_clock;
+  logic        spur_freq_clock;
+  logic        clear_clock;
+  logic        read_update;
+  logic        read_clock;
 
   // Core-side state
   logic        core_ready;
@@ -100,6 +118,9 @@ module axi_regs (
   logic [16:0] events;
   logic [31:0] read_value;
   logic [31:0] status_value;
+  logic        shadow_clock;
+  logic        sticky_update;
+  logic        sticky_clock;
 
   // Accept address and data in either order
   assign s_axi_awready = axi_rst_n && !address_held && !s_axi_bvalid;
@@ -122,8 +143,6 @@ module axi_regs (
       address_held <= 1'b0;
       held_address <= '0;
       data_held <= 1'b0;
-      held_data <= '0;
-      held_strobe <= '0;
     end else if (write_now) begin
       address_held <= 1'b0;
       data_held <= 1'b0;
@@ -134,41 +153,127 @@ module axi_regs (
       end
       if (data_accept) begin
         data_held <= 1'b1;
-        held_data <= s_axi_wdata;
-        held_strobe <= s_axi_wstrb;
       end
     end
   end
 
-  // Write the staged registers
+  // Gate the held write data
+  assign hold_data = data_accept && !write_now;
+
+  clock_gate u_held_data_gate (
+    .clk(axi_clk), .rst_n(axi_rst_n), .enable(hold_data), .test_enable(test_enable), .gated_clk(held_data_clock)
+  );
+
+  always_ff @(posedge held_data_clock or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      held_data <= '0;
+      held_strobe <= '0;
+    end else begin
+      held_data <= s_axi_wdata;
+      held_strobe <= s_axi_wstrb;
+    end
+  end
+
+  // Write the small staged registers
+  // The control bit that resets to one stays on the free clock, because a simulation that starts in reset
+  // gives a gated flop no reset edge.
+  assign ctrl_next = merge(staged_ctrl, write_data, byte_mask & CTRL_MASK);
+  assign staged_ctrl = {staged_ctrl_upper, staged_out_enable};
+
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
-      staged_ctrl <= CTRL_RESET;
+      staged_out_enable <= CTRL_RESET[0];
+      staged_spur_enable <= '0;
+      commit_toggle <= 1'b0;
+    end else if (write_now) begin
+      case (write_address)
+        ADDR_CTRL: staged_out_enable <= ctrl_next[0];
+        ADDR_SPUR_CTRL: staged_spur_enable <= 3'(merge(32'(staged_spur_enable), write_data, byte_mask));
+        ADDR_COMMIT: commit_toggle <= commit_toggle ^ core_ready;
+        default: ;
+      endcase
+    end
+  end
+
+  // Decode the gated words
+  assign write_ctrl = write_now && write_address == ADDR_CTRL;
+  assign write_nco_freq = write_now && write_address == ADDR_NCO_FREQ;
+  assign write_nco_drift = write_now && write_address == ADDR_NCO_DRIFT;
+  assign write_spur_freq = write_now && (write_address == ADDR_SPUR_FREQ0 || write_address == ADDR_SPUR_FREQ1
+                                          || write_address == ADDR_SPUR_FREQ2);
+  assign write_sticky = write_now && write_address == ADDR_STICKY;
+
+  // Gate the control word
+  clock_gate u_ctrl_gate (
+    .clk(axi_clk), .rst_n(axi_rst_n), .enable(write_ctrl), .test_enable(test_enable), .gated_clk(ctrl_clock)
+  );
+
+  always_ff @(posedge ctrl_clock or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      staged_ctrl_upper <= CTRL_RESET[31:1];
+    end else begin
+      staged_ctrl_upper <= ctrl_next[31:1];
+    end
+  end
+
+  // Gate the NCO frequency
+  clock_gate u_nco_freq_gate (
+    .clk(axi_clk), .rst_n(axi_rst_n), .enable(write_nco_freq), .test_enable(test_enable), .gated_clk(nco_freq_clock)
+  );
+
+  always_ff @(posedge nco_freq_clock or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
       staged_nco_freq <= '0;
+    end else begin
+      staged_nco_freq <= merge(staged_nco_freq, write_data, byte_mask);
+    end
+  end
+
+  // Gate the NCO drift
+  clock_gate u_nco_drift_gate (
+    .clk(axi_clk), .rst_n(axi_rst_n), .enable(write_nco_drift), .test_enable(test_enable), .gated_clk(nco_drift_clock)
+  );
+
+  always_ff @(posedge nco_drift_clock or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
       staged_nco_drift <= '0;
+    end else begin
+      staged_nco_drift <= merge(staged_nco_drift, write_data, byte_mask);
+    end
+  end
+
+  // Gate the spur frequencies
+  clock_gate u_spur_freq_gate (
+    .clk(axi_clk), .rst_n(axi_rst_n), .enable(write_spur_freq), .test_enable(test_enable), .gated_clk(spur_freq_clock)
+  );
+
+  always_ff @(posedge spur_freq_clock or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
       for (int s = 0; s < 3; s++) begin
         staged_spur_freq[s] <= '0;
       end
-      staged_spur_enable <= '0;
-      commit_toggle <= 1'b0;
-      clear_toggle <= 1'b0;
-      clear_mask <= '0;
-    end else if (write_now) begin
+    end else begin
       case (write_address)
-        ADDR_CTRL: staged_ctrl <= merge(staged_ctrl, write_data, byte_mask & CTRL_MASK);
-        ADDR_NCO_FREQ: staged_nco_freq <= merge(staged_nco_freq, write_data, byte_mask);
-        ADDR_NCO_DRIFT: staged_nco_drift <= merge(staged_nco_drift, write_data, byte_mask);
         ADDR_SPUR_FREQ0: staged_spur_freq[0] <= merge(staged_spur_freq[0], write_data, byte_mask);
         ADDR_SPUR_FREQ1: staged_spur_freq[1] <= merge(staged_spur_freq[1], write_data, byte_mask);
         ADDR_SPUR_FREQ2: staged_spur_freq[2] <= merge(staged_spur_freq[2], write_data, byte_mask);
-        ADDR_SPUR_CTRL: staged_spur_enable <= 3'(merge(32'(staged_spur_enable), write_data, byte_mask));
-        ADDR_COMMIT: commit_toggle <= commit_toggle ^ core_ready;
-        ADDR_STICKY: begin
-          clear_toggle <= !clear_toggle;
-          clear_mask <= write_data[16:0] & byte_mask[16:0];
-        end
         default: ;
       endcase
+    end
+  end
+
+  // Gate the sticky clear request
+  clock_gate u_clear_gate (
+    .clk(axi_clk), .rst_n(axi_rst_n), .enable(write_sticky), .test_enable(test_enable), .gated_clk(clear_clock)
+  );
+
+  always_ff @(posedge clear_clock or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      clear_toggle <= 1'b0;
+      clear_mask <= '0;
+    end else begin
+      clear_toggle <= !clear_toggle;
+      clear_mask <= write_data[16:0] & byte_mask[16:0];
     end
   end
 
@@ -209,7 +314,15 @@ module axi_regs (
     endcase
   end
 
-  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+  // Gate the read response
+  // A ready with no read pending rewrites zeros that are already held, so that cycle is skipped.
+  assign read_update = (s_axi_arvalid && s_axi_arready) || (s_axi_rvalid && s_axi_rready);
+
+  clock_gate u_read_gate (
+    .clk(axi_clk), .rst_n(axi_rst_n), .enable(read_update), .test_enable(test_enable), .gated_clk(read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       s_axi_rvalid <= 1'b0;
       s_axi_rdata <= '0;
@@ -249,10 +362,30 @@ module axi_regs (
     end
   end
 
-  // Load the shadows
+  // Pulse the NCO load and load the flops that reset to one
+  // The two flops that reset to one stay on the free clock, for the same reason as the staged control bit.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      cfg_nco_load <= 1'b0;
       cfg_out_enable <= CTRL_RESET[0];
+      reset_config <= 1'b1;
+    end else begin
+      cfg_nco_load <= commit_load
+                      && (staged_nco_freq != cfg_nco_freq || staged_nco_drift != cfg_nco_drift);
+      if (commit_load) begin
+        cfg_out_enable <= staged_ctrl[0];
+        reset_config <= 1'b0;
+      end
+    end
+  end
+
+  // Gate the shadows
+  clock_gate u_shadow_gate (
+    .clk(core_clk), .rst_n(core_rst_n), .enable(commit_load), .test_enable(test_enable), .gated_clk(shadow_clock)
+  );
+
+  always_ff @(posedge shadow_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       cfg_raw_enable <= CTRL_RESET[1];
       cfg_raw_lane <= CTRL_RESET[3:2];
       cfg_lane_reset <= CTRL_RESET[7:4];
@@ -263,25 +396,17 @@ module axi_regs (
       cfg_nco_drift <= '0;
       cfg_spur_freq <= '0;
       cfg_spur_enable <= '0;
-      cfg_nco_load <= 1'b0;
-      reset_config <= 1'b1;
     end else begin
-      cfg_nco_load <= commit_load
-                      && (staged_nco_freq != cfg_nco_freq || staged_nco_drift != cfg_nco_drift);
-      if (commit_load) begin
-        cfg_out_enable <= staged_ctrl[0];
-        cfg_raw_enable <= staged_ctrl[1];
-        cfg_raw_lane <= staged_ctrl[3:2];
-        cfg_lane_reset <= staged_ctrl[7:4];
-        cfg_lms_enable <= staged_ctrl[8];
-        cfg_lms_freeze <= staged_ctrl[9];
-        cfg_lms_mu <= staged_ctrl[15:12];
-        cfg_nco_freq <= staged_nco_freq;
-        cfg_nco_drift <= staged_nco_drift;
-        cfg_spur_freq <= {staged_spur_freq[2], staged_spur_freq[1], staged_spur_freq[0]};
-        cfg_spur_enable <= staged_spur_enable;
-        reset_config <= 1'b0;
-      end
+      cfg_raw_enable <= staged_ctrl[1];
+      cfg_raw_lane <= staged_ctrl[3:2];
+      cfg_lane_reset <= staged_ctrl[7:4];
+      cfg_lms_enable <= staged_ctrl[8];
+      cfg_lms_freeze <= staged_ctrl[9];
+      cfg_lms_mu <= staged_ctrl[15:12];
+      cfg_nco_freq <= staged_nco_freq;
+      cfg_nco_drift <= staged_nco_drift;
+      cfg_spur_freq <= {staged_spur_freq[2], staged_spur_freq[1], staged_spur_freq[0]};
+      cfg_spur_enable <= staged_spur_enable;
     end
   end
 
@@ -289,7 +414,15 @@ module axi_regs (
   // An event in the cycle of a clear is kept.
   assign events = {ev_sync_ignored, ev_align_error, ev_stopped, ev_underflow, ev_overflow};
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // Gate the sticky bits
+  // With no event and no clear the bits only hold, so the gate opens on either one alone.
+  assign sticky_update = clear_now || (|events);
+
+  clock_gate u_sticky_gate (
+    .clk(core_clk), .rst_n(core_rst_n), .enable(sticky_update), .test_enable(test_enable), .gated_clk(sticky_clock)
+  );
+
+  always_ff @(posedge sticky_clock or negedge core_rst_n) begin
     if (!core_rst_n) begin
       sticky <= '0;
     end else if (clear_now) begin

@@ -166,7 +166,7 @@ module chubut_ddc (
   logic        restart;
 
   deskew u_deskew (
-    .clk(core_clock), .rst_n(core_rst_n), .sync(sync), .lane_ready(lane_ready), .soft_reset(cfg_lane_reset),
+    .clk(core_clock), .rst_n(core_rst_n), .test_enable(scan_en), .sync(sync), .lane_ready(lane_ready), .soft_reset(cfg_lane_reset),
     .sample_valid(buffer_valid), .sample_data(buffer_data), .sample_frame(buffer_frame),
     .lane_overflow(ev_overflow), .lane_stopped(ev_stopped),
     .out_valid(deskew_valid), .out_data(deskew_data), .out_frame(deskew_frame),
@@ -181,7 +181,7 @@ module chubut_ddc (
   logic [17:0] demod_q;
 
   polyphase_demod u_demod (
-    .clk(core_clock), .rst_n(core_rst_n), .restart(restart), .in_valid(deskew_valid), .in_data(deskew_data),
+    .clk(core_clock), .rst_n(core_rst_n), .test_enable(scan_en), .restart(restart), .in_valid(deskew_valid), .in_data(deskew_data),
     .out_valid(demod_valid), .out_lane(demod_lane), .out_i(demod_i), .out_q(demod_q)
   );
 
@@ -191,7 +191,7 @@ module chubut_ddc (
   logic [79:0] front_q;
 
   halfband_front u_hbf (
-    .clk(core_clock), .rst_n(core_rst_n), .restart(restart),
+    .clk(core_clock), .rst_n(core_rst_n), .test_enable(scan_en), .restart(restart),
     .in_valid(demod_valid), .in_lane(demod_lane), .in_i(demod_i), .in_q(demod_q),
     .out_valid(front_valid), .out_i(front_i), .out_q(front_q)
   );
@@ -204,7 +204,7 @@ module chubut_ddc (
   logic [31:0] nco_phase;
 
   nco_mixer u_nco (
-    .clk(core_clock), .rst_n(core_rst_n), .restart(restart),
+    .clk(core_clock), .rst_n(core_rst_n), .test_enable(scan_en), .restart(restart),
     .nco_freq(cfg_nco_freq), .nco_drift(cfg_nco_drift), .nco_load(cfg_nco_load),
     .in_valid(front_valid), .in_i(front_i), .in_q(front_q),
     .out_valid(mix_valid), .out_lane(mix_lane), .out_i(mix_i), .out_q(mix_q), .nco_phase(nco_phase)
@@ -219,7 +219,7 @@ module chubut_ddc (
   logic        fir_frame_start;
 
   filter_array u_array (
-    .clk(core_clock), .rst_n(core_rst_n), .restart(restart), .test_mode(test_mode),
+    .clk(core_clock), .rst_n(core_rst_n), .test_enable(scan_en), .restart(restart), .test_mode(test_mode),
     .in_valid(mix_valid), .in_lane(mix_lane), .in_i(mix_i), .in_q(mix_q),
     .out_valid(fir_valid), .out_lane(fir_lane), .out_i(fir_i), .out_q(fir_q),
     .out_settling(fir_settling), .frame_start(fir_frame_start)
@@ -235,7 +235,7 @@ module chubut_ddc (
   logic        lms_active;
 
   lms_canceller u_lms (
-    .clk(core_clock), .rst_n(core_rst_n), .restart(restart),
+    .clk(core_clock), .rst_n(core_rst_n), .test_enable(scan_en), .restart(restart),
     .enable(cfg_lms_enable), .update_freeze(cfg_lms_freeze), .mu_shift(cfg_lms_mu),
     .spur_enable(cfg_spur_enable), .spur_freq(cfg_spur_freq), .nco_phase(nco_phase),
     .in_valid(fir_valid), .in_lane(fir_lane), .in_i(fir_i), .in_q(fir_q),
@@ -246,7 +246,7 @@ module chubut_ddc (
 
   // Output framer
   framer u_framer (
-    .clk(core_clock), .rst_n(core_rst_n), .restart(restart),
+    .clk(core_clock), .rst_n(core_rst_n), .test_enable(scan_en), .restart(restart),
     .out_enable(cfg_out_enable), .raw_enable(cfg_raw_enable), .raw_lane(cfg_raw_lane),
     .in_valid(lms_valid), .in_lane(lms_lane), .in_i(lms_i), .in_q(lms_q),
     .in_settling(lms_settling), .frame_start(lms_frame_start), .lms_active(lms_active),
@@ -256,7 +256,7 @@ module chubut_ddc (
 
   // Register file
   axi_regs u_regs (
-    .axi_clk(axi_clock), .axi_rst_n(axi_rst_n),
+    .axi_clk(axi_clock), .axi_rst_n(axi_rst_n), .test_enable(scan_en),
     .s_axi_awaddr(s_axi_awaddr), .s_axi_awvalid(s_axi_awvalid), .s_axi_awready(s_axi_awready),
     .s_axi_wdata(s_axi_wdata), .s_axi_wstrb(s_axi_wstrb), .s_axi_wvalid(s_axi_wvalid), .s_axi_wready(s_axi_wready),
     .s_axi_bresp(s_axi_bresp), .s_axi_bvalid(s_axi_bvalid), .s_axi_bready(s_axi_bready),

@@ -3,6 +3,7 @@
 module deskew (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        sync,
   input  logic [3:0]  lane_ready,
   input  logic [3:0]  soft_reset,
@@ -44,6 +45,8 @@ module deskew (
   logic                 release_now;
   logic                 check_now;
   logic                 pop_now;
+  logic                 output_enable;
+  logic                 output_clock;
 
   logic [2:0]           storage_wr   [4];
   logic [2:0]           storage_rd   [4];
@@ -211,8 +214,18 @@ module deskew (
   // two unpacked dimensions under a variable index.
   for (genvar lane = 0; lane < 4; lane++) begin : g_storage
     logic [14:0] slots [DEPTH];
+    logic        storage_clock;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Gate the storage clock
+    clock_gate u_storage_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (push[lane]),
+      .test_enable (test_enable),
+      .gated_clk   (storage_clock)
+    );
+
+    always_ff @(posedge storage_clock or negedge rst_n) begin
       if (!rst_n) begin
         for (int slot = 0; slot < DEPTH; slot++) begin
           slots[slot] <= 15'd0;
@@ -225,21 +238,39 @@ module deskew (
     assign head[lane] = slots[storage_rd[lane]];
   end
 
-  // Register the released samples
+  // Register the release strobes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_data  <= 56'd0;
-      out_frame <= 4'd0;
       restart   <= 1'b0;
     end else begin
       out_valid <= pop_now;
       restart   <= release_now;
-      if (pop_now) begin
-        for (int lane = 0; lane < 4; lane++) begin
-          out_data[lane*14 +: 14] <= pop[lane] ? head[lane][13:0] : 14'd0;
-          out_frame[lane]         <= pop[lane] && head[lane][14];
-        end
+    end
+  end
+
+  // Gate the output clock
+  // The enable is the pop without its realign term, which keeps the sync decode off the gate's
+  // path. The load itself still waits for the pop.
+  assign output_enable = release_now || (running && pop_phase);
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (output_enable),
+    .test_enable (test_enable),
+    .gated_clk   (output_clock)
+  );
+
+  // Register the released samples
+  always_ff @(posedge output_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data  <= 56'd0;
+      out_frame <= 4'd0;
+    end else if (pop_now) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        out_data[lane*14 +: 14] <= pop[lane] ? head[lane][13:0] : 14'd0;
+        out_frame[lane]         <= pop[lane] && head[lane][14];
       end
     end
   end

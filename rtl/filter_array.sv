@@ -7,6 +7,7 @@ module filter_array
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        restart,
   input  logic        test_mode,
   input  logic        in_valid,
@@ -352,6 +353,7 @@ module filter_array
   logic [7:0]        queue_valid;
   logic [5:0]        queue_addr [8];
   logic [WORD_W-1:0] queue_data [8];
+  logic [7:0]        queue_pending;
 
   assign sample_index = running ? {frame[2:0], cycle[5:3]} : 6'd0;
   assign sample_location = locate(2'd0, in_lane, sample_index);
@@ -365,6 +367,7 @@ module filter_array
   ) u_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .clear(restart),
     .sample_valid(sample_write),
     .sample_bank(sample_location[8:6]),
@@ -377,7 +380,8 @@ module filter_array
     .bank_busy(bank_read),
     .write_valid(queue_valid),
     .write_addr(queue_addr),
-    .write_data(queue_data)
+    .write_data(queue_data),
+    .bank_pending(queue_pending)
   );
 
   // Register every bank input at issue
@@ -392,16 +396,44 @@ module filter_array
         issue_enable[bank] <= 1'b0;
         issue_write[bank] <= 1'b0;
         issue_addr[bank] <= '0;
-        issue_din[bank] <= '0;
       end
     end else begin
       for (int bank = 0; bank < 8; bank++) begin
         issue_enable[bank] <= bank_read[bank] || queue_valid[bank];
         issue_write[bank] <= !bank_read[bank] && queue_valid[bank];
         issue_addr[bank] <= bank_read[bank] ? bank_read_addr[bank] : queue_addr[bank];
-        issue_din[bank] <= queue_data[bank];
       end
     end
+  end
+
+  // Gate the issued write data
+  // The data only matters with a write issue, which needs a queue entry waiting for the bank and
+  // no read of it. Both terms come from registers, not from the queue's choice of entries.
+  logic [7:0] issue_load;
+
+  assign issue_load = queue_pending & ~bank_read;
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_issue
+    logic              issue_clock;
+    logic [WORD_W-1:0] din;
+
+    clock_gate u_issue_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (issue_load[bank]),
+      .test_enable (test_enable),
+      .gated_clk   (issue_clock)
+    );
+
+    always_ff @(posedge issue_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        din <= '0;
+      end else begin
+        din <= queue_data[bank];
+      end
+    end
+
+    assign issue_din[bank] = din;
   end
 
   // Register them again under each bank's pins
@@ -420,29 +452,74 @@ module filter_array
         bank_enable[bank] <= 1'b0;
         bank_write[bank] <= 1'b0;
         bank_addr[bank] <= '0;
-        bank_din[bank] <= '0;
       end
     end else begin
       for (int bank = 0; bank < 8; bank++) begin
         bank_enable[bank] <= issue_enable[bank];
         bank_write[bank] <= issue_write[bank];
         bank_addr[bank] <= issue_addr[bank];
-        bank_din[bank] <= issue_din[bank];
       end
     end
   end
 
-  // Capture read data with no logic in front
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int bank = 0; bank < 8; bank++) begin
-        bank_data[bank] <= '0;
-      end
-    end else begin
-      for (int bank = 0; bank < 8; bank++) begin
-        bank_data[bank] <= {bank_dout[bank][55:32], bank_dout[bank][23:0]};
+  // Find the banks to capture
+  logic [7:0] bank_capture;
+
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      bank_capture[bank] = 1'b0;
+      for (int operand = 0; operand < READS; operand++) begin
+        if (operand_used[SELECT_STAGE - 1][operand] && operand_bank[SELECT_STAGE - 1][operand] == 3'(bank)) begin
+          bank_capture[bank] = 1'b1;
+        end
       end
     end
+  end
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_channel
+    logic              channel_clock;
+    logic              capture_clock;
+    logic [WORD_W-1:0] din;
+    logic [WORD_W-1:0] data;
+
+    // Gate the channel's write data
+    clock_gate u_channel_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (issue_write[bank]),
+      .test_enable (test_enable),
+      .gated_clk   (channel_clock)
+    );
+
+    always_ff @(posedge channel_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        din <= '0;
+      end else begin
+        din <= issue_din[bank];
+      end
+    end
+
+    // Gate the read capture
+    // Only operand reads reach the select, and their flags one stage ahead of it mark the banks.
+    // The read data still enters the flops with no logic in front.
+    clock_gate u_capture_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (bank_capture[bank]),
+      .test_enable (test_enable),
+      .gated_clk   (capture_clock)
+    );
+
+    always_ff @(posedge capture_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        data <= '0;
+      end else begin
+        data <= {bank_dout[bank][55:32], bank_dout[bank][23:0]};
+      end
+    end
+
+    assign bank_din[bank] = din;
+    assign bank_data[bank] = data;
   end
 
   sram_64x64 u_bank0 (.clk(clk), .enable(bank_enable[0]), .write(bank_write[0]), .addr(bank_addr[0]),
@@ -507,6 +584,7 @@ module filter_array
     ) u_unit (
       .clk(clk),
       .rst_n(rst_n),
+      .test_enable(test_enable),
       .a_i(operand_i[2 * unit]),
       .a_q(operand_q[2 * unit]),
       .b_i(operand_i[2 * unit + 1]),

@@ -3,6 +3,7 @@
 module framer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        restart,
   input  logic        out_enable,
   input  logic        raw_enable,
@@ -86,16 +87,32 @@ module framer (
   end
 
   // Store the four lanes
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        lane_i[lane] <= '0;
-        lane_q[lane] <= '0;
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic        lane_clock;
+    logic [23:0] sample_i;
+    logic [23:0] sample_q;
+
+    // Gate by the lane of the input
+    clock_gate u_lane_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (in_valid && in_lane == 2'(lane)),
+      .test_enable (test_enable),
+      .gated_clk   (lane_clock)
+    );
+
+    always_ff @(posedge lane_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        sample_i <= '0;
+        sample_q <= '0;
+      end else begin
+        sample_i <= in_i;
+        sample_q <= in_q;
       end
-    end else if (in_valid) begin
-      lane_i[in_lane] <= in_i;
-      lane_q[in_lane] <= in_q;
     end
+
+    assign lane_i[lane] = sample_i;
+    assign lane_q[lane] = sample_q;
   end
 
   // Send 13 words after the last lane
@@ -147,18 +164,49 @@ module framer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       raw_stage_valid <= 1'b0;
+    end else begin
+      raw_stage_valid <= raw_valid && mode_raw;
+    end
+  end
+
+  // Gate by the raw valid
+  // The staged word reaches the port only in the cycle after a load, when raw_stage_valid is set.
+  logic raw_clock;
+
+  clock_gate u_raw_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (raw_valid && mode_raw),
+    .test_enable (test_enable),
+    .gated_clk   (raw_clock)
+  );
+
+  always_ff @(posedge raw_clock or negedge rst_n) begin
+    if (!rst_n) begin
       raw_stage_frame <= 1'b0;
       raw_stage_data <= '0;
     end else begin
-      raw_stage_valid <= raw_valid && mode_raw;
       raw_stage_frame <= raw_frame[mode_lane];
       raw_stage_data <= {raw_frame[mode_lane], raw_sample[13], raw_sample};
     end
   end
 
+  // Gate the port registers
+  // The port is already idle and zero whenever out_valid is clear, so it needs a clock only
+  // to load a word or to clear the last one.
+  logic port_clock;
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (sending || raw_stage_valid || out_valid),
+    .test_enable (test_enable),
+    .gated_clk   (port_clock)
+  );
+
   // Drive the port
   // A frame being sent finishes before raw samples take the port.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clock or negedge rst_n) begin
     if (!rst_n) begin
       out_data <= '0;
       out_valid <= 1'b0;

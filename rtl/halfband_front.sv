@@ -3,6 +3,7 @@
 module halfband_front (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        restart,
   input  logic        in_valid,
   input  logic [1:0]  in_lane,
@@ -30,6 +31,7 @@ module halfband_front (
 
   logic signed [IN_W-1:0]      line_i        [LANES][1:DEPTH];
   logic signed [IN_W-1:0]      line_q        [LANES][1:DEPTH+1];
+  logic [1:0]                  turn;
 
   logic                        odd_input;
   logic [2:0]                  window;
@@ -55,36 +57,59 @@ module halfband_front (
   logic signed [SUM_W-1:0]     rounded;
   logic signed [OUT_W-1:0]     result        [2*LANES];
 
-  // Rotate the delay lines, one ring for I and one for Q
-  //
-  // The lanes arrive in turn every cycle, so each ring turns every cycle and
-  // a lane's line takes its sample at the head without an enable. A line is
-  // not cleared, because taps older than the restart are masked when read.
+  // Count the turns
+  // The count runs free, also while no input arrives, so that the lines keep the schedule of a ring
+  // turning every cycle. Lines are not cleared, because taps older than the restart are masked.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int slot = 0; slot < LANES; slot++) begin
+      turn <= '0;
+    end else begin
+      turn <= turn + 2'd1;
+    end
+  end
+
+  for (genvar slot = 0; slot < LANES; slot++) begin : g_line
+    logic                   line_clock;
+    logic signed [IN_W-1:0] delay_i [1:DEPTH];
+    logic signed [IN_W-1:0] delay_q [1:DEPTH+1];
+
+    // Gate the line clock
+    // A line changes only on its turn, the one cycle in four in which it is read at the head.
+    clock_gate u_line_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (turn == 2'(slot)),
+      .test_enable (test_enable),
+      .gated_clk   (line_clock)
+    );
+
+    // Shift the sample in at the head
+    always_ff @(posedge line_clock or negedge rst_n) begin
+      if (!rst_n) begin
         for (int k = 1; k <= DEPTH; k++) begin
-          line_i[slot][k] <= '0;
+          delay_i[k] <= '0;
         end
         for (int k = 1; k <= DEPTH + 1; k++) begin
-          line_q[slot][k] <= '0;
+          delay_q[k] <= '0;
+        end
+      end else begin
+        delay_i[1] <= in_i;
+        for (int k = 2; k <= DEPTH; k++) begin
+          delay_i[k] <= delay_i[k-1];
+        end
+
+        delay_q[1] <= in_q;
+        for (int k = 2; k <= DEPTH + 1; k++) begin
+          delay_q[k] <= delay_q[k-1];
         end
       end
-    end else begin
-      for (int slot = 0; slot < LANES - 1; slot++) begin
-        line_i[slot] <= line_i[slot+1];
-        line_q[slot] <= line_q[slot+1];
-      end
+    end
 
-      line_i[LANES-1][1] <= in_i;
-      for (int k = 2; k <= DEPTH; k++) begin
-        line_i[LANES-1][k] <= line_i[0][k-1];
-      end
-
-      line_q[LANES-1][1] <= in_q;
-      for (int k = 2; k <= DEPTH + 1; k++) begin
-        line_q[LANES-1][k] <= line_q[0][k-1];
-      end
+    for (genvar k = 1; k <= DEPTH; k++) begin : g_tap_i
+      assign line_i[slot][k] = delay_i[k];
+    end
+    for (genvar k = 1; k <= DEPTH + 1; k++) begin : g_tap_q
+      assign line_q[slot][k] = delay_q[k];
     end
   end
 
@@ -132,9 +157,9 @@ module halfband_front (
 
   // Read the taps, Q one sample deeper
   always_comb begin
-    tap[0] = quadrature_slot ? line_q[0][1] : in_i;
+    tap[0] = quadrature_slot ? line_q[turn][1] : in_i;
     for (int k = 1; k <= DEPTH; k++) begin
-      tap[k] = quadrature_slot ? line_q[0][k+1] : line_i[0][k];
+      tap[k] = quadrature_slot ? line_q[turn][k+1] : line_i[turn][k];
     end
   end
 

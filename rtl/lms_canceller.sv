@@ -5,6 +5,7 @@ module lms_canceller
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        restart,
   input  logic        enable,
   input  logic        update_freeze,
@@ -62,7 +63,7 @@ module lms_canceller
   // Input buffer
   logic [DATA_W-1:0] buffer_i [4];
   logic [DATA_W-1:0] buffer_q [4];
-  logic [3:0]        buffer_settling;
+  logic              buffer_settling [4];
   logic [3:0]        pending;
 
   // Lane slot
@@ -149,12 +150,22 @@ module lms_canceller
   end
 
   // Take reference angles at the frame start
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic angle_clock;
+
+  clock_gate u_angle_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (frame_start_in),
+    .test_enable (test_enable),
+    .gated_clk   (angle_clock)
+  );
+
+  always_ff @(posedge angle_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 3; s++) begin
         reference_angle[s] <= '0;
       end
-    end else if (frame_start_in) begin
+    end else begin
       for (int s = 0; s < 3; s++) begin
         reference_angle[s] <= 10'((spur_phase[s] - nco_phase) >> 22);
       end
@@ -196,8 +207,21 @@ module lms_canceller
     endcase
   end
 
+  // Gate the table clock
+  // Every angle is read while busy, and busy holds for two steps after the last one,
+  // so both table stages have loaded before the table clock stops.
+  logic table_clock;
+
+  clock_gate u_table_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (lookup_busy),
+    .test_enable (test_enable),
+    .gated_clk   (table_clock)
+  );
+
   sine_table u_table (
-    .clk(clk),
+    .clk(table_clock),
     .rst_n(rst_n),
     .angle(table_angle),
     .value(table_value)
@@ -214,42 +238,88 @@ module lms_canceller
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < 3; s++) begin
-        next_cosine[s] <= '0;
-        next_sine[s] <= '0;
-      end
-    end else begin
-      for (int s = 0; s < 3; s++) begin
-        if (table_ready[2*s]) begin
-          next_cosine[s] <= table_value;
-        end
-        if (table_ready[2*s+1]) begin
-          next_sine[s] <= table_value;
-        end
+  for (genvar s = 0; s < 3; s++) begin : g_next
+    logic                    cosine_clock;
+    logic                    sine_clock;
+    logic signed [REF_W-1:0] cosine_value;
+    logic signed [REF_W-1:0] sine_value;
+
+    // Gate the next cosine
+    clock_gate u_cosine_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (table_ready[2*s]),
+      .test_enable (test_enable),
+      .gated_clk   (cosine_clock)
+    );
+
+    always_ff @(posedge cosine_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        cosine_value <= '0;
+      end else begin
+        cosine_value <= table_value;
       end
     end
+
+    // Gate the next sine
+    clock_gate u_sine_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (table_ready[2*s+1]),
+      .test_enable (test_enable),
+      .gated_clk   (sine_clock)
+    );
+
+    always_ff @(posedge sine_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        sine_value <= '0;
+      end else begin
+        sine_value <= table_value;
+      end
+    end
+
+    assign next_cosine[s] = cosine_value;
+    assign next_sine[s] = sine_value;
   end
 
   // Buffer each lane until its slot
+  for (genvar lane = 0; lane < 4; lane++) begin : g_buffer
+    logic              buffer_clock;
+    logic [DATA_W-1:0] sample_i;
+    logic [DATA_W-1:0] sample_q;
+    logic              sample_settling;
+
+    // Gate by the lane of the input
+    clock_gate u_buffer_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (in_valid && in_lane == 2'(lane)),
+      .test_enable (test_enable),
+      .gated_clk   (buffer_clock)
+    );
+
+    always_ff @(posedge buffer_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        sample_i <= '0;
+        sample_q <= '0;
+        sample_settling <= 1'b0;
+      end else begin
+        sample_i <= in_i;
+        sample_q <= in_q;
+        sample_settling <= in_settling;
+      end
+    end
+
+    assign buffer_i[lane] = sample_i;
+    assign buffer_q[lane] = sample_q;
+    assign buffer_settling[lane] = sample_settling;
+  end
+
+  // Mark the lanes waiting for a slot
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        buffer_i[lane] <= '0;
-        buffer_q[lane] <= '0;
-      end
-      buffer_settling <= '0;
       pending <= '0;
     end else begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (in_valid && in_lane == 2'(lane)) begin
-          buffer_i[lane] <= in_i;
-          buffer_q[lane] <= in_q;
-          buffer_settling[lane] <= in_settling;
-        end
-      end
-
       if (restart) begin
         pending <= '0;
       end else begin
@@ -274,28 +344,12 @@ module lms_canceller
     if (!rst_n) begin
       slot_running <= 1'b0;
       slot_step <= '0;
-      slot_lane <= '0;
       next_lane <= '0;
-      work_i <= '0;
-      work_q <= '0;
-      work_settling <= 1'b0;
-      work_spur_on <= '0;
-      work_update <= 1'b0;
-      for (int s = 0; s < 3; s++) begin
-        cosine[s] <= '0;
-        sine[s] <= '0;
-      end
     end else begin
       if (slot_start) begin
         slot_running <= 1'b1;
         slot_step <= '0;
-        slot_lane <= next_lane;
         next_lane <= next_lane + 2'd1;
-        work_i <= buffer_i[next_lane];
-        work_q <= buffer_q[next_lane];
-        work_settling <= buffer_settling[next_lane];
-        work_spur_on <= enable ? spur_enable : 3'b000;
-        work_update <= enable && !update_freeze && !buffer_settling[next_lane];
       end else if (slot_running) begin
         slot_running <= slot_step != 4'd15;
         slot_step <= slot_step + 4'd1;
@@ -304,11 +358,58 @@ module lms_canceller
       if (restart) begin
         next_lane <= '0;
       end
+    end
+  end
 
-      if (slot_start && next_lane == 2'd0) begin
-        cosine <= next_cosine;
-        sine <= next_sine;
+  // Gate the work registers
+  logic work_clock;
+
+  clock_gate u_work_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (slot_start),
+    .test_enable (test_enable),
+    .gated_clk   (work_clock)
+  );
+
+  always_ff @(posedge work_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_lane <= '0;
+      work_i <= '0;
+      work_q <= '0;
+      work_settling <= 1'b0;
+      work_spur_on <= '0;
+      work_update <= 1'b0;
+    end else begin
+      slot_lane <= next_lane;
+      work_i <= buffer_i[next_lane];
+      work_q <= buffer_q[next_lane];
+      work_settling <= buffer_settling[next_lane];
+      work_spur_on <= enable ? spur_enable : 3'b000;
+      work_update <= enable && !update_freeze && !buffer_settling[next_lane];
+    end
+  end
+
+  // Gate the frame references
+  logic reference_clock;
+
+  clock_gate u_reference_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (slot_start && next_lane == 2'd0),
+    .test_enable (test_enable),
+    .gated_clk   (reference_clock)
+  );
+
+  always_ff @(posedge reference_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 3; s++) begin
+        cosine[s] <= '0;
+        sine[s] <= '0;
       end
+    end else begin
+      cosine <= next_cosine;
+      sine <= next_sine;
     end
   end
 
@@ -404,18 +505,36 @@ module lms_canceller
                       + HIGH_W'($signed(product1_signed[PRODUCT_W-1:ROUND_SHIFT]))
                       + HIGH_W'(base_carry);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int part = 0; part < 2; part++) begin
-        accumulator_low[part] <= '0;
-        accumulator_carry[part] <= '0;
-        accumulator_high[part] <= '0;
+  for (genvar part = 0; part < 2; part++) begin : g_accumulator
+    logic                     accumulator_clock;
+    logic [ROUND_SHIFT-1:0]   sum_low;
+    logic [1:0]               sum_carry;
+    logic signed [HIGH_W-1:0] sum_high;
+
+    // Gate by the estimate part
+    clock_gate u_accumulator_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (tag_estimate[2] && estimate_imaginary == 1'(part)),
+      .test_enable (test_enable),
+      .gated_clk   (accumulator_clock)
+    );
+
+    always_ff @(posedge accumulator_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        sum_low <= '0;
+        sum_carry <= '0;
+        sum_high <= '0;
+      end else begin
+        sum_low <= low_total[ROUND_SHIFT-1:0];
+        sum_carry <= low_total[ROUND_SHIFT+1:ROUND_SHIFT];
+        sum_high <= high_total;
       end
-    end else if (tag_estimate[2]) begin
-      accumulator_low[estimate_imaginary] <= low_total[ROUND_SHIFT-1:0];
-      accumulator_carry[estimate_imaginary] <= low_total[ROUND_SHIFT+1:ROUND_SHIFT];
-      accumulator_high[estimate_imaginary] <= high_total;
     end
+
+    assign accumulator_low[part] = sum_low;
+    assign accumulator_carry[part] = sum_carry;
+    assign accumulator_high[part] = sum_high;
   end
 
   // Subtract the estimate and saturate
@@ -434,22 +553,37 @@ module lms_canceller
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_lane <= '0;
-      out_i <= '0;
-      out_q <= '0;
-      out_settling <= 1'b0;
       frame_start_out <= 1'b0;
       active <= 1'b0;
     end else begin
       out_valid <= slot_running && slot_step == 4'd9;
       frame_start_out <= slot_running && slot_step == 4'd9 && slot_lane == 2'd0;
-      if (slot_running && slot_step == 4'd9) begin
-        out_lane <= slot_lane;
-        out_i <= saturate_data(difference_i);
-        out_q <= saturate_data(difference_q);
-        out_settling <= work_settling;
-      end
       active <= enable && spur_enable != 3'b000;
+    end
+  end
+
+  // Gate the output sample
+  logic output_clock;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (slot_running && slot_step == 4'd9),
+    .test_enable (test_enable),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      out_lane <= '0;
+      out_i <= '0;
+      out_q <= '0;
+      out_settling <= 1'b0;
+    end else begin
+      out_lane <= slot_lane;
+      out_i <= saturate_data(difference_i);
+      out_q <= saturate_data(difference_q);
+      out_settling <= work_settling;
     end
   end
 
@@ -458,18 +592,14 @@ module lms_canceller
   assign error_product1 = product1_signed[ERROR_PRODUCT_W-1:0];
   assign product_index = 4'(tag_lane[2] * 3 + tag_spur[2]);
 
+  // Delay the update tags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_low <= '0;
-      step_high <= '0;
       update_stage <= '0;
       update_imaginary <= '0;
       update_index[0] <= '0;
       update_index[1] <= '0;
     end else begin
-      step_low <= {1'b0, error_product0[SPLIT-1:0]} + {1'b0, error_product1[SPLIT-1:0]} + (SPLIT+1)'(subtract);
-      step_high <= (ERROR_PRODUCT_W-SPLIT+1)'($signed(error_product0[ERROR_PRODUCT_W-1:SPLIT]))
-                   + (ERROR_PRODUCT_W-SPLIT+1)'($signed(error_product1[ERROR_PRODUCT_W-1:SPLIT]));
       update_stage <= {update_stage[0], tag_update[2]};
       update_imaginary <= {update_imaginary[0], tag_imaginary[2]};
       update_index[0] <= product_index;
@@ -477,10 +607,45 @@ module lms_canceller
     end
   end
 
+  // Gate the step sums
+  // A sum is read only in the next cycle, and only when that cycle scales an update.
+  logic step_clock;
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (tag_update[2]),
+    .test_enable (test_enable),
+    .gated_clk   (step_clock)
+  );
+
+  always_ff @(posedge step_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      step_low <= '0;
+      step_high <= '0;
+    end else begin
+      step_low <= {1'b0, error_product0[SPLIT-1:0]} + {1'b0, error_product1[SPLIT-1:0]} + (SPLIT+1)'(subtract);
+      step_high <= (ERROR_PRODUCT_W-SPLIT+1)'($signed(error_product0[ERROR_PRODUCT_W-1:SPLIT]))
+                   + (ERROR_PRODUCT_W-SPLIT+1)'($signed(error_product1[ERROR_PRODUCT_W-1:SPLIT]));
+    end
+  end
+
   // Scale the step and fetch the old weight
+  logic scale_clock;
+
   assign step_sum = {step_high + $signed({1'b0, step_low[SPLIT]}), step_low[SPLIT-1:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate by the update stage
+  // Both registers are read only by the weight write one cycle later.
+  clock_gate u_scale_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (update_stage[0]),
+    .test_enable (test_enable),
+    .gated_clk   (scale_clock)
+  );
+
+  always_ff @(posedge scale_clock or negedge rst_n) begin
     if (!rst_n) begin
       weight_step <= '0;
       weight_old <= '0;
@@ -503,19 +668,48 @@ module lms_canceller
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int index = 0; index < WEIGHTS; index++) begin
-        weight_re[index] <= '0;
-        weight_im[index] <= '0;
-      end
-    end else if (update_stage[1]) begin
-      if (update_imaginary[1]) begin
-        weight_im[update_index[1]] <= weight_new;
+  for (genvar index = 0; index < WEIGHTS; index++) begin : g_weight
+    logic                       real_clock;
+    logic                       imaginary_clock;
+    logic signed [WEIGHT_W-1:0] real_value;
+    logic signed [WEIGHT_W-1:0] imaginary_value;
+
+    // Gate the real weight
+    clock_gate u_real_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (update_stage[1] && !update_imaginary[1] && update_index[1] == 4'(index)),
+      .test_enable (test_enable),
+      .gated_clk   (real_clock)
+    );
+
+    always_ff @(posedge real_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        real_value <= '0;
       end else begin
-        weight_re[update_index[1]] <= weight_new;
+        real_value <= weight_new;
       end
     end
+
+    // Gate the imaginary weight
+    clock_gate u_imaginary_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (update_stage[1] && update_imaginary[1] && update_index[1] == 4'(index)),
+      .test_enable (test_enable),
+      .gated_clk   (imaginary_clock)
+    );
+
+    always_ff @(posedge imaginary_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        imaginary_value <= '0;
+      end else begin
+        imaginary_value <= weight_new;
+      end
+    end
+
+    assign weight_re[index] = real_value;
+    assign weight_im[index] = imaginary_value;
   end
 
 endmodule

@@ -5,6 +5,7 @@ module nco_mixer
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_enable,
   input  logic                 restart,
   input  logic [31:0]          nco_freq,
   input  logic [31:0]          nco_drift,
@@ -25,6 +26,10 @@ module nco_mixer
   localparam logic signed [HIGH_W-1:0] OUT_MAX = (HIGH_W)'(2 ** (NCO_OUT_W - 1) - 1);
   localparam logic signed [HIGH_W-1:0] OUT_MIN = -(HIGH_W)'(2 ** (NCO_OUT_W - 1));
 
+  logic        phase_enable;
+  logic        phase_clock;
+  logic        frequency_enable;
+  logic        frequency_clock;
   logic [31:0] phase;
   logic [23:0] frequency_low;
   logic [23:0] frequency_high;
@@ -38,6 +43,9 @@ module nco_mixer
   logic [IN_W-1:0] lane_i;
   logic [IN_W-1:0] lane_q;
   logic [9:0]      sample_angle;
+  logic            sample_clock;
+  logic            mixing_clock;
+  logic            sine_clock;
 
   logic [3:0]               lookup_stage;
   logic [9:0]               table_angle;
@@ -66,25 +74,56 @@ module nco_mixer
   logic signed [HIGH_W-1:0] rounded;
   logic [NCO_OUT_W-1:0]     saturated;
   logic [NCO_OUT_W-1:0]     first_result;
+  logic                     first_enable;
+  logic                     second_enable;
+  logic                     first_clock;
+  logic                     second_clock;
 
   assign nco_phase = phase;
 
-  // Advance phase and frequency
-  // The 48-bit frequency add is split over two cycles. Its upper half settles long before the next sample.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the phase clock
+  assign phase_enable = restart || in_valid;
+
+  clock_gate u_phase_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (phase_enable),
+    .test_enable (test_enable),
+    .gated_clk   (phase_clock)
+  );
+
+  // Advance the phase
+  always_ff @(posedge phase_clock or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
+    end else if (restart) begin
+      phase <= '0;
+    end else if (in_valid) begin
+      phase <= phase + {frequency_high, frequency_low[23:16]};
+    end
+  end
+
+  // Gate the frequency clock
+  // The enable also covers the cycle after each input, in which the upper half of the add is stored.
+  assign frequency_enable = restart || nco_load || in_valid || high_pending;
+
+  clock_gate u_frequency_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (frequency_enable),
+    .test_enable (test_enable),
+    .gated_clk   (frequency_clock)
+  );
+
+  // Advance the frequency
+  // The 48-bit frequency add is split over two cycles. Its upper half settles long before the next sample.
+  always_ff @(posedge frequency_clock or negedge rst_n) begin
+    if (!rst_n) begin
       frequency_low <= '0;
       frequency_high <= '0;
       drift_carry <= 1'b0;
       high_pending <= 1'b0;
     end else begin
-      if (restart) begin
-        phase <= '0;
-      end else if (in_valid) begin
-        phase <= phase + {frequency_high, frequency_low[23:16]};
-      end
-
       if (restart || nco_load) begin
         frequency_high <= nco_freq[31:8];
         frequency_low <= {nco_freq[7:0], 16'h0000};
@@ -100,15 +139,24 @@ module nco_mixer
     end
   end
 
+  // Gate the sample clock
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (in_valid),
+    .test_enable (test_enable),
+    .gated_clk   (sample_clock)
+  );
+
   // Hold the four lanes
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sample_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int lane = 0; lane < 4; lane++) begin
         hold_i[lane] <= '0;
         hold_q[lane] <= '0;
       end
       sample_angle <= '0;
-    end else if (in_valid) begin
+    end else begin
       for (int lane = 0; lane < 4; lane++) begin
         hold_i[lane] <= in_i[IN_W*lane +: IN_W];
         hold_q[lane] <= in_q[IN_W*lane +: IN_W];
@@ -117,15 +165,24 @@ module nco_mixer
     end
   end
 
+  // Gate the mixing clock
+  clock_gate u_mixing_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (lookup_stage[3]),
+    .test_enable (test_enable),
+    .gated_clk   (mixing_clock)
+  );
+
   // Keep lanes 2 and 3 past the next sample
   // The next input overwrites the hold registers while lanes 2 and 3 are still being mixed.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge mixing_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int lane = 0; lane < 2; lane++) begin
         late_i[lane] <= '0;
         late_q[lane] <= '0;
       end
-    end else if (lookup_stage[3]) begin
+    end else begin
       for (int lane = 0; lane < 2; lane++) begin
         late_i[lane] <= hold_i[lane+2];
         late_q[lane] <= hold_q[lane+2];
@@ -146,24 +203,39 @@ module nco_mixer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lookup_stage <= '0;
+    end else if (restart) begin
+      lookup_stage <= '0;
+    end else begin
+      lookup_stage <= {lookup_stage[2:0], in_valid};
+    end
+  end
+
+  // Gate the sine clock
+  clock_gate u_sine_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (lookup_stage[2]),
+    .test_enable (test_enable),
+    .gated_clk   (sine_clock)
+  );
+
+  // Hold the sine
+  always_ff @(posedge sine_clock or negedge rst_n) begin
+    if (!rst_n) begin
       sine_hold <= '0;
+    end else begin
+      sine_hold <= table_value;
+    end
+  end
+
+  // Take both values for the mixing
+  always_ff @(posedge mixing_clock or negedge rst_n) begin
+    if (!rst_n) begin
       cosine_use <= '0;
       sine_use <= '0;
     end else begin
-      if (restart) begin
-        lookup_stage <= '0;
-      end else begin
-        lookup_stage <= {lookup_stage[2:0], in_valid};
-      end
-
-      if (lookup_stage[2]) begin
-        sine_hold <= table_value;
-      end
-
-      if (lookup_stage[3]) begin
-        cosine_use <= table_value;
-        sine_use <= sine_hold;
-      end
+      cosine_use <= table_value;
+      sine_use <= sine_hold;
     end
   end
 
@@ -264,25 +336,56 @@ module nco_mixer
     end
   end
 
+  // Gate the first pass
+  assign first_enable  = valid_pipe[2] && !pass_pipe[2];
+
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (first_enable),
+    .test_enable (test_enable),
+    .gated_clk   (first_clock)
+  );
+
+  // Gate the output pair
+  assign second_enable = valid_pipe[2] && pass_pipe[2];
+
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (second_enable),
+    .test_enable (test_enable),
+    .gated_clk   (second_clock)
+  );
+
   // Pair the two passes at the output
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge first_clock or negedge rst_n) begin
     if (!rst_n) begin
       first_result <= '0;
+    end else begin
+      first_result <= saturated;
+    end
+  end
+
+  // Flag the pair
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       out_valid <= 1'b0;
+    end else begin
+      out_valid <= second_enable && !restart;
+    end
+  end
+
+  // Present the pair
+  always_ff @(posedge second_clock or negedge rst_n) begin
+    if (!rst_n) begin
       out_lane <= '0;
       out_i <= '0;
       out_q <= '0;
     end else begin
-      if (valid_pipe[2] && !pass_pipe[2]) begin
-        first_result <= saturated;
-      end
-
-      out_valid <= valid_pipe[2] && pass_pipe[2] && !restart;
-      if (valid_pipe[2] && pass_pipe[2]) begin
-        out_lane <= lane_pipe[2];
-        out_i <= first_result;
-        out_q <= saturated;
-      end
+      out_lane <= lane_pipe[2];
+      out_i <= first_result;
+      out_q <= saturated;
     end
   end
 

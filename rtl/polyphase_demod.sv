@@ -3,6 +3,7 @@
 module polyphase_demod (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        restart,
   input  logic        in_valid,
   input  logic [55:0] in_data,
@@ -62,6 +63,7 @@ module polyphase_demod (
 
   logic signed [IN_W-1:0]      early_line    [2][1:DEPTH];
   logic signed [IN_W-1:0]      late_line     [2][1:DEPTH+1];
+  logic                        turn;
   logic signed [IN_W-1:0]      held_lane1;
   logic signed [IN_W-1:0]      held_lane3;
   logic signed [IN_W-1:0]      early_input;
@@ -117,33 +119,60 @@ module polyphase_demod (
   assign early_input = in_valid ? in_data[IN_W-1:0] : held_lane1;
   assign late_input  = in_valid ? in_data[3*IN_W-1:2*IN_W] : held_lane3;
 
-  // Rotate the delay lines, one ring for lanes 0 and 1, one for lanes 2 and 3
-  //
-  // Each ring turns every cycle and a lane's line takes one sample each time
-  // it passes the head, so the lines need no enable. A line is not cleared,
-  // because taps older than the restart are masked when they are read.
+  // Count the turns
+  // The turn flips every cycle, also while no input arrives, so that the lines keep the schedule
+  // of a ring turning every cycle. Lines are not cleared, because taps older than the restart are
+  // masked when they are read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int slot_index = 0; slot_index < 2; slot_index++) begin
+      turn <= 1'b0;
+    end else begin
+      turn <= !turn;
+    end
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_line
+    logic                   line_clock;
+    logic signed [IN_W-1:0] delay_early [1:DEPTH];
+    logic signed [IN_W-1:0] delay_late  [1:DEPTH+1];
+
+    // Gate the line clock
+    // A line pair changes only on its turn, every second cycle, when it is read at the head.
+    clock_gate u_line_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (turn == 1'(slot)),
+      .test_enable (test_enable),
+      .gated_clk   (line_clock)
+    );
+
+    // Shift the samples in at the head
+    always_ff @(posedge line_clock or negedge rst_n) begin
+      if (!rst_n) begin
         for (int k = 1; k <= DEPTH; k++) begin
-          early_line[slot_index][k] <= '0;
+          delay_early[k] <= '0;
         end
         for (int k = 1; k <= DEPTH + 1; k++) begin
-          late_line[slot_index][k] <= '0;
+          delay_late[k] <= '0;
+        end
+      end else begin
+        delay_early[1] <= early_input;
+        for (int k = 2; k <= DEPTH; k++) begin
+          delay_early[k] <= delay_early[k-1];
+        end
+
+        delay_late[1] <= late_input;
+        for (int k = 2; k <= DEPTH + 1; k++) begin
+          delay_late[k] <= delay_late[k-1];
         end
       end
-    end else begin
-      early_line[0] <= early_line[1];
-      early_line[1][1] <= early_input;
-      for (int k = 2; k <= DEPTH; k++) begin
-        early_line[1][k] <= early_line[0][k-1];
-      end
+    end
 
-      late_line[0] <= late_line[1];
-      late_line[1][1] <= late_input;
-      for (int k = 2; k <= DEPTH + 1; k++) begin
-        late_line[1][k] <= late_line[0][k-1];
-      end
+    for (genvar k = 1; k <= DEPTH; k++) begin : g_tap_early
+      assign early_line[slot][k] = delay_early[k];
+    end
+    for (genvar k = 1; k <= DEPTH + 1; k++) begin : g_tap_late
+      assign late_line[slot][k] = delay_late[k];
     end
   end
 
@@ -204,9 +233,9 @@ module polyphase_demod (
 
   // Read the taps, one sample deeper in the late ring
   always_comb begin
-    tap[0] = late ? late_line[0][1] : early_input;
+    tap[0] = late ? late_line[turn][1] : early_input;
     for (int k = 1; k <= DEPTH; k++) begin
-      tap[k] = late ? late_line[0][k+1] : early_line[0][k];
+      tap[k] = late ? late_line[turn][k+1] : early_line[turn][k];
     end
   end
 

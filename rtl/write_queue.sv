@@ -5,6 +5,7 @@ module write_queue #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
   input  logic              clear,
   input  logic              sample_valid,
   input  logic [2:0]        sample_bank,
@@ -17,7 +18,8 @@ module write_queue #(
   input  logic [7:0]        bank_busy,
   output logic [7:0]        write_valid,
   output logic [5:0]        write_addr [8],
-  output logic [DATA_W-1:0] write_data [8]
+  output logic [DATA_W-1:0] write_data [8],
+  output logic [7:0]        bank_pending
 );
 
   logic [DEPTH-1:0]  entry_valid;
@@ -91,34 +93,93 @@ module write_queue #(
     end
   end
 
-  // Update the entries
+  // Mark the banks that valid entries wait for
+  always_comb begin
+    bank_pending = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (entry_valid[entry]) begin
+        bank_pending[entry_bank[entry]] = 1'b1;
+      end
+    end
+  end
+
+  // Update the valid flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int entry = 0; entry < DEPTH; entry++) begin
         entry_valid[entry] <= 1'b0;
-        entry_bank[entry] <= '0;
-        entry_addr[entry] <= '0;
-        entry_data[entry] <= '0;
       end
     end else begin
       for (int entry = 0; entry < DEPTH; entry++) begin
         if (clear) begin
           entry_valid[entry] <= 1'b0;
-        end else if (sample_slot[entry]) begin
+        end else if (sample_slot[entry] || result_slot[entry]) begin
           entry_valid[entry] <= 1'b1;
-          entry_bank[entry] <= sample_bank;
-          entry_addr[entry] <= sample_addr;
-          entry_data[entry] <= sample_data;
-        end else if (result_slot[entry]) begin
-          entry_valid[entry] <= 1'b1;
-          entry_bank[entry] <= result_bank;
-          entry_addr[entry] <= result_addr;
-          entry_data[entry] <= result_data;
         end else if (retired[entry]) begin
           entry_valid[entry] <= 1'b0;
         end
       end
     end
+  end
+
+  // Find the entries writes can reach
+  // A valid entry whose bank is busy cannot retire, and writes fill the lowest free entries, so
+  // an entry with at least as many empty entries below it as writes keeps its contents. Both
+  // bounds leave out the choice of retiring entries, so they can open a gate too often but
+  // never too rarely.
+  logic [DEPTH-1:0] entry_load;
+
+  always_comb begin
+    logic one_empty;
+    logic two_empty;
+    one_empty = 1'b0;
+    two_empty = 1'b0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      entry_load[entry] = (((sample_valid || result_valid) && !one_empty)
+                           || (sample_valid && result_valid && !two_empty))
+                       && (!entry_valid[entry] || !bank_busy[entry_bank[entry]]);
+      two_empty = two_empty || (one_empty && !entry_valid[entry]);
+      one_empty = one_empty || !entry_valid[entry];
+    end
+  end
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic              entry_clock;
+    logic [2:0]        bank;
+    logic [5:0]        addr;
+    logic [DATA_W-1:0] data;
+
+    // Gate the entry clock
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (entry_load[entry]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clock)
+    );
+
+    // Load the entry
+    always_ff @(posedge entry_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        bank <= '0;
+        addr <= '0;
+        data <= '0;
+      end else if (!clear) begin
+        if (sample_slot[entry]) begin
+          bank <= sample_bank;
+          addr <= sample_addr;
+          data <= sample_data;
+        end else if (result_slot[entry]) begin
+          bank <= result_bank;
+          addr <= result_addr;
+          data <= result_data;
+        end
+      end
+    end
+
+    assign entry_bank[entry] = bank;
+    assign entry_addr[entry] = addr;
+    assign entry_data[entry] = data;
   end
 
   // Check that the schedule never fills the queue

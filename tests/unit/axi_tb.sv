@@ -6,6 +6,7 @@ module axi_tb;
   logic        core_clk = 1'b0;
   logic        axi_rst_n = 1'b0;
   logic        core_rst_n = 1'b0;
+  logic        test_enable = 1'b0;
   logic [11:0] s_axi_awaddr = '0;
   logic        s_axi_awvalid = 1'b0;
   logic        s_axi_awready;

@@ -55,6 +55,7 @@ module filter_array_tb #(
   ) dut (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(1'b0),
     .restart(restart),
     .test_mode(1'b0),
     .in_valid(in_valid),

@@ -4,6 +4,7 @@ module framer_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        test_enable = 1'b0;
   logic        restart = 1'b0;
   logic        out_enable = 1'b1;
   logic        raw_enable = 1'b0;

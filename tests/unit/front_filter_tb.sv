@@ -69,41 +69,44 @@ module front_filter_tb;
   always #(CORE_PERIOD / 2) clk = ~clk;
 
   polyphase_demod u_demod (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .restart   (restart),
-    .in_valid  (in_valid),
-    .in_data   (in_data),
-    .out_valid (demod_valid),
-    .out_lane  (demod_lane),
-    .out_i     (demod_i),
-    .out_q     (demod_q)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (1'b0),
+    .restart     (restart),
+    .in_valid    (in_valid),
+    .in_data     (in_data),
+    .out_valid   (demod_valid),
+    .out_lane    (demod_lane),
+    .out_i       (demod_i),
+    .out_q       (demod_q)
   );
 
   halfband_front u_halfband (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .restart   (restart),
-    .in_valid  (demod_valid),
-    .in_lane   (demod_lane),
-    .in_i      (demod_i),
-    .in_q      (demod_q),
-    .out_valid (hb2_valid),
-    .out_i     (hb2_i),
-    .out_q     (hb2_q)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (1'b0),
+    .restart     (restart),
+    .in_valid    (demod_valid),
+    .in_lane     (demod_lane),
+    .in_i        (demod_i),
+    .in_q        (demod_q),
+    .out_valid   (hb2_valid),
+    .out_i       (hb2_i),
+    .out_q       (hb2_q)
   );
 
   halfband_front u_halfband_direct (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .restart   (direct_restart),
-    .in_valid  (direct_valid),
-    .in_lane   (direct_lane),
-    .in_i      (direct_i),
-    .in_q      (direct_q),
-    .out_valid (direct_out_valid),
-    .out_i     (direct_out_i),
-    .out_q     (direct_out_q)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (1'b0),
+    .restart     (direct_restart),
+    .in_valid    (direct_valid),
+    .in_lane     (direct_lane),
+    .in_i        (direct_i),
+    .in_q        (direct_q),
+    .out_valid   (direct_out_valid),
+    .out_i       (direct_out_i),
+    .out_q       (direct_out_q)
   );
 
   // Compare every output with the model

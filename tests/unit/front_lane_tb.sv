@@ -152,6 +152,7 @@ module front_lane_tb;
   deskew u_deskew (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .test_enable     (1'b0),
     .sync            (sync),
     .lane_ready      (lane_ready),
     .soft_reset      (soft_reset),

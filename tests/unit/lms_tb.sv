@@ -4,6 +4,7 @@ module lms_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        test_enable = 1'b0;
   logic        restart = 1'b0;
   logic        enable = 1'b0;
   logic        update_freeze = 1'b0;

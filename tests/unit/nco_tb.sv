@@ -4,6 +4,7 @@ module nco_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        test_enable = 1'b0;
   logic        restart = 1'b0;
   logic [31:0] nco_freq = '0;
   logic [31:0] nco_drift = '0;

@@ -5,16 +5,18 @@ set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build="$root/build/array"
 sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+cells="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 mkdir -p "$build"
 
 status=0
 for taps in ${TAPS:-16 24 32}; do
   echo "building the filter array test at $taps taps"
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
     +define+FUNCTIONAL \
     --top-module filter_array_tb -GFINAL_TAPS="$taps" \
     --Mdir "$build/obj_$taps" \
-    "$root/rtl/ddc_pkg.sv" "$root/rtl/array_schedule_pkg.sv" \
+    "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
+    "$root/rtl/ddc_pkg.sv" "$root/rtl/array_schedule_pkg.sv" "$root/rtl/clock_gate.sv" \
     "$root/rtl/sram_64x64.sv" "$root/rtl/array_unit.sv" "$root/rtl/write_queue.sv" \
     "$root/rtl/filter_array.sv" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \

@@ -25,7 +25,7 @@ run_bench() {
 run_bench front_lane_tb \
   "$root/tests/unit/sim_flop_reset.sv" \
   "$root/rtl/sync_2ff.sv" "$root/rtl/reset_sync.sv" \
-  "$root/rtl/lane_input.sv" "$root/rtl/elastic_buffer.sv" "$root/rtl/deskew.sv" \
+  "$root/rtl/lane_input.sv" "$root/rtl/elastic_buffer.sv" "$root/rtl/clock_gate.sv" "$root/rtl/deskew.sv" \
   "$root/tests/unit/front_lane_tb.sv" \
   "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v"
 
@@ -34,7 +34,7 @@ echo "== model cases"
 python3 "$root/tests/unit/front_filter_cases.py" "$build" || status=1
 run_bench front_filter_tb \
   "$root/tests/unit/sim_flop_reset.sv" "$root/rtl/ddc_pkg.sv" \
-  "$root/rtl/polyphase_demod.sv" "$root/rtl/halfband_front.sv" \
+  "$root/rtl/clock_gate.sv" "$root/rtl/polyphase_demod.sv" "$root/rtl/halfband_front.sv" \
   "$root/tests/unit/front_filter_tb.sv" \
   "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v"
 

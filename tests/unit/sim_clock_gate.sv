@@ -1,0 +1,22 @@
+// Clock gate cell for simulation
+
+// Cell models made from the kit's Liberty file leave the integrated clock gate out,
+// so this one stands in for it. The enable is latched while the clock is low.
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK,
+  input  logic SCE
+);
+
+  logic enabled;
+
+  always_latch begin
+    if (!CLK) begin
+      enabled = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enabled;
+
+endmodule
