@@ -150,6 +150,7 @@ clean:
 	rm -rf $(BUILD) $(HASHES)
 
 include flow/backend.mk
+include tests/lockstep.mk
 
 # Whole sign-off
 # Builds the layout and hand-off views, runs the sign-off command, then the project's own
@@ -158,7 +159,7 @@ include flow/backend.mk
 signoff: views
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 	$(MAKE) gray_spread gray_spread_bad clock_report clock_report_bad check_routed scan_shift scan_shift_bad \
-		four-state four-state-bad lms-bad views_check_bad
+		four-state four-state-bad lms-bad views_check_bad gating-lockstep gating-lockstep-bad
 
 # Release run
 # The same as signoff, under the release bars, where nothing may be open.

@@ -1,0 +1,234 @@
+#!/usr/bin/env python3
+"""Lockstep of the gated RTL against release 1.0."""
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+HERE = Path(__file__).resolve().parent
+RELEASE = "57976d0"
+PREFIX = "released_"
+GATED_TOP = "gated_chubut_ddc"
+SHARED_PREFIXES = ("sg13g2_", "RM_")
+
+
+def say(message):
+    print(f"lockstep: {message}", flush=True)
+
+
+def stop(message):
+    say(f"error: {message}")
+    sys.exit(1)
+
+
+def git(*arguments, **options):
+    return subprocess.run(["git", "-C", str(ROOT), *arguments], check=False, capture_output=True, **options)
+
+
+def declared(text, keyword):
+    return re.findall(rf"^\s*{keyword}\s+(?:automatic\s+|static\s+)?(\w+)", text, re.MULTILINE)
+
+
+def port_list(text, module):
+    match = re.search(rf"^\s*module\s+{module}\s*\((.*?)\);", text, re.MULTILINE | re.DOTALL)
+    if not match:
+        return None
+    lines = [re.sub(r"//.*", "", line) for line in match.group(1).splitlines()]
+    return [" ".join(line.replace(",", " ").split()) for line in lines if line.strip()]
+
+
+parser = argparse.ArgumentParser(description="Run the testbench on the gated RTL and release 1.0 in lockstep.")
+parser.add_argument("--work", required=True, help="build folder, outside the repository")
+parser.add_argument("--current", default=str(ROOT), help="folder holding the current rtl/ (default: the repository)")
+parser.add_argument("--tests", help="comma-separated runs (default: every run of design.json)")
+parser.add_argument("--threads", type=int, default=4, help="threads for the build and parallel runs")
+parser.add_argument("--timeout", type=int, default=1800, help="wall seconds allowed per run")
+options = parser.parse_args()
+
+work = Path(options.work).resolve()
+current = Path(options.current).resolve()
+design = json.loads((ROOT / "design.json").read_text())
+runs = [plusarg.split("=", 1)[1] for plusarg in design["bench"]["plusargs"]]
+if options.tests:
+    runs = options.tests.split(",")
+    unknown = [name for name in runs if f"+test={name}" not in design["bench"]["plusargs"]]
+    if unknown:
+        stop(f"no such run in design.json: {', '.join(unknown)}")
+
+# Find the release in the history
+if git("cat-file", "-e", f"{RELEASE}^{{commit}}").returncode != 0:
+    stop(f"release 1.0 commit {RELEASE} is not in the repository")
+if git("merge-base", "--is-ancestor", RELEASE, "HEAD").returncode != 0:
+    stop(f"release 1.0 commit {RELEASE} is not in the history of HEAD")
+say(f"release 1.0 is {RELEASE}, current RTL from {current}")
+
+# Start from an empty build folder
+if work == ROOT or ROOT in work.parents and not work.is_relative_to(ROOT / "build"):
+    stop(f"build folder {work} lies in the repository")
+shutil.rmtree(work, ignore_errors=True)
+(work / "released").mkdir(parents=True)
+(work / "gated").mkdir()
+(work / "logs").mkdir()
+
+# Extract release 1.0
+archive = git("archive", "--format=tar", RELEASE, "rtl", "design.json")
+if archive.returncode != 0:
+    stop(f"git archive failed: {archive.stderr.decode().strip()}")
+source = work / "release_1.0"
+source.mkdir()
+subprocess.run(["tar", "-x", "-C", str(source)], input=archive.stdout, check=True)
+released_files = json.loads((source / "design.json").read_text())["files"]
+say(f"extracted {len(released_files)} RTL files of release 1.0")
+
+# Collect the release's modules and packages
+released_text = {name: (source / name).read_text() for name in released_files}
+modules = set()
+packages = set()
+for text in released_text.values():
+    modules.update(declared(text, "module"))
+    packages.update(declared(text, "package"))
+modules = {name for name in modules if not name.startswith(SHARED_PREFIXES)}
+if "chubut_ddc" not in modules:
+    stop("release 1.0 has no module chubut_ddc")
+
+# Share the packages that did not change
+current_files = design["files"]
+current_text = {}
+for name in current_files:
+    path = current / name
+    if not path.is_file():
+        stop(f"missing current RTL file {path}")
+    current_text[name] = path.read_text()
+shared_files = set()
+for package in sorted(packages):
+    released_file = next(name for name, text in released_text.items() if package in declared(text, "package"))
+    current_file = next((name for name, text in current_text.items() if package in declared(text, "package")), None)
+    if current_file and current_text[current_file] == released_text[released_file]:
+        shared_files.add(released_file)
+        say(f"package {package} is unchanged and shared")
+    else:
+        modules.add(package)
+        say(f"package {package} changed and is renamed {PREFIX}{package}")
+
+# Rename every module of the release
+# Whole-word replacement also renames comments and any signal that shares a module's name,
+# which is harmless because every file of the copy is renamed alike.
+pattern = re.compile(r"\b(" + "|".join(sorted(modules, key=len, reverse=True)) + r")\b")
+released_paths = []
+for name in released_files:
+    if name in shared_files:
+        continue
+    text, count = pattern.subn(lambda match: PREFIX + match.group(1), released_text[name])
+    path = work / "released" / Path(name).name
+    path.write_text(text)
+    released_paths.append(path)
+left = [name for path in released_paths for name in declared(path.read_text(), "module") if not name.startswith(PREFIX)]
+if left:
+    stop(f"modules left without the prefix: {', '.join(left)}")
+say(f"renamed {len(modules)} names of release 1.0 with the prefix {PREFIX}")
+
+# Rename the current top
+gated_paths = []
+renamed = 0
+for name in current_files:
+    text, count = re.subn(r"^(\s*module\s+)chubut_ddc\b", rf"\g<1>{GATED_TOP}", current_text[name], flags=re.MULTILINE)
+    renamed += count
+    path = work / "gated" / Path(name).name
+    path.write_text(text)
+    gated_paths.append(path)
+if renamed != 1:
+    stop(f"expected one module chubut_ddc in the current RTL, found {renamed}")
+say(f"copied {len(gated_paths)} current RTL files with the top renamed {GATED_TOP}")
+
+# Match the shim's ports to the block's
+shim = HERE / "lockstep_top.sv"
+shim_ports = port_list(shim.read_text(), "chubut_ddc")
+block_ports = port_list(current_text[next(name for name in current_files if "chubut_ddc" in declared(current_text[name], "module"))], "chubut_ddc")
+if not shim_ports or shim_ports != block_ports:
+    stop("the shim's port list differs from the current block's")
+say(f"the shim has the block's {len(shim_ports)} ports")
+
+# Build the testbench around the shim
+# The cells that the RTL instantiates are modelled from the kit's typical Liberty file,
+# since the kit's own flop models fail the lanes run in Verilator whatever the RTL. That
+# leaves the clock gate out, and the project's own model of it stands in.
+pdk = os.environ.get("PDK_ROOT", "")
+liberty = Path(pdk) / "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+sram = Path(pdk) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+kit = [liberty, sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v", sram / "RM_IHPSG13_1P_64x64_c2_bm_bist.v"]
+missing = [str(path) for path in kit if not path.is_file()]
+if missing:
+    stop(f"missing kit files (is PDK_ROOT set?): {', '.join(missing)}")
+for tool in ("verilator", "yosys"):
+    if not shutil.which(tool):
+        stop(f"{tool} is not on PATH")
+say("making cell models from the Liberty file")
+cell_models = work / "cells.v"
+made = subprocess.run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {cell_models}"],
+                      stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+if made.returncode != 0 or not cell_models.is_file():
+    print(made.stdout[-2000:], end="")
+    stop("the cell models could not be made")
+sources = [cell_models, ROOT / "tests/unit/sim_clock_gate.sv"] + kit[1:] \
+    + gated_paths + released_paths + [shim] + [ROOT / name for name in design["bench"]["files"]]
+command = ["verilator", "--binary", "--timing", "--timescale", design["bench"]["timescale"], "-j", str(options.threads),
+           "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
+           "--output-split", "20000", "--output-split-cfuncs", "1000",
+           "--top-module", design["bench"]["top"], "--Mdir", str(work / "obj"), "-o", "bench"] + [str(path) for path in sources]
+say(f"building the testbench with both copies ({options.threads} threads)")
+start = time.monotonic()
+with open(work / "logs/build.log", "w") as log:
+    built = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+build_seconds = time.monotonic() - start
+if built.returncode != 0:
+    print("".join((work / "logs/build.log").read_text().splitlines(keepends=True)[-20:]), end="")
+    stop(f"the build failed after {build_seconds:.0f} s, see {work / 'logs/build.log'}")
+say(f"built in {build_seconds:.0f} s")
+
+
+# Run one bench run and read its verdicts
+def run(name):
+    log_path = work / "logs" / f"{name}.log"
+    start = time.monotonic()
+    # Let the run go on past the testbench's first error, so that the shim's verdict is printed.
+    with open(log_path, "w") as log:
+        try:
+            finished = subprocess.run([str(work / "obj/bench"), f"+test={name}", "+verilator+error+limit+1000"],
+                                      cwd=ROOT, stdout=log, stderr=subprocess.STDOUT, timeout=options.timeout)
+            code = finished.returncode
+        except subprocess.TimeoutExpired:
+            code = "timeout"
+    seconds = time.monotonic() - start
+    lines = log_path.read_text(errors="replace").splitlines()
+    bench = [line for line in lines if re.match(r"^BENCH (PASS|FAIL)", line)]
+    lockstep = [line for line in lines if re.match(rf"^LOCKSTEP (PASS|FAIL) {re.escape(name)}: ", line)]
+    passed = code == 0 and "BENCH PASS" in bench and not any(line.startswith("BENCH FAIL") for line in bench) \
+        and len(lockstep) == 1 and lockstep[0].startswith("LOCKSTEP PASS")
+    verdict = lockstep[0] if lockstep else f"LOCKSTEP line missing in {name}"
+    bench_verdict = "BENCH PASS" if "BENCH PASS" in bench else (bench[0] if bench else "BENCH line missing")
+    say(f"{name}: {'pass' if passed else 'FAIL'} in {seconds:.1f} s, exit {code}, {bench_verdict}, {verdict}")
+    if not passed:
+        for line in [line for line in lines if line.startswith("LOCKSTEP MISMATCH")][:5]:
+            print(f"  {line}", flush=True)
+    return name, passed, seconds
+
+
+# Run the bench runs side by side
+say(f"running {len(runs)} runs, {options.threads} at a time")
+start = time.monotonic()
+with ThreadPoolExecutor(max_workers=options.threads) as pool:
+    results = list(pool.map(run, runs))
+failed = [name for name, passed, _ in results if not passed]
+say(f"build {build_seconds:.0f} s, runs {time.monotonic() - start:.0f} s of wall time, logs in {work / 'logs'}")
+if failed:
+    say(f"FAIL: {len(failed)} of {len(runs)} runs: {', '.join(failed)}")
+    sys.exit(1)
+say(f"PASS: all {len(runs)} runs match release 1.0")
