@@ -19,8 +19,9 @@ read_lef $stdcell/lef/sg13g2_stdcell.lef $sram/lef/${macro}.lef
 
 # Bar unwanted cells
 # Scan flops come from the swap after the floorplan, latches only from scan stitching, and
-# delay cells only from hold repair. The design has no clock gate.
-set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sdf* sg13g2_dfrbp_2
+# delay cells only from hold repair. Clock gates come only from the RTL's wrapper, since
+# no gates are inferred without --clock-gating.
+set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_sdf* sg13g2_dfrbp_2
     sg13g2_dlygate* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp
     sg13g2_decap* sg13g2_fill*}
 

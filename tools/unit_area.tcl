@@ -14,7 +14,7 @@ read_lef -tech $stdcell/lef/sg13g2_tech.lef
 read_lef $stdcell/lef/sg13g2_stdcell.lef $sram/lef/${macro}.lef
 
 # Take the settings of the block synthesis
-set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sdf* sg13g2_dfrbp_2
+set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_sdf* sg13g2_dfrbp_2
     sg13g2_dlygate* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp
     sg13g2_decap* sg13g2_fill*}
 set_thread_count $::env(THREADS)
