@@ -32,6 +32,13 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from a lane or AXI tree into the core tree"
 
+# Power goal of release 1.1
+# Clock gating brings the workload's power at the typical corner to at most 110 mW,
+# from 152.8 mW in release 1.0.
+[[goal]]
+figure = "power_mw"
+max = 110.0
+
 [power]
 workload = "test=workload"
 mode = "func"
