@@ -5,6 +5,7 @@ set build_dir $::env(BUILD_DIR)
 set stdcell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_cell RM_IHPSG13_1P_64x64_c2_bm_bist
+set clock_gate_cell sg13g2_slgcp_1
 set platform_lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set_thread_count $::env(THREADS)
 

@@ -157,6 +157,94 @@ proc drive_groups {prefix master loads} {
     return $drivers
 }
 
+# Cut loads into groups of at most 8
+# The loads are halved along the longer side of their spread until no part holds more
+# than 8, with the parts sized so that as few groups as possible come out.
+proc cut_loads {loads} {
+    if {[llength $loads] <= 8} {
+        return [list $loads]
+    }
+    set points [lmap iterm $loads { concat [[$iterm getInst] getLocation] [list $iterm] }]
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set groups [expr {int(ceil([llength $loads] / 8.0))}]
+    set first [expr {int(round([llength $loads] * ($groups / 2) / double($groups)))}]
+    set ordered [lmap point $points { lindex $point 2 }]
+    return [concat [cut_loads [lrange $ordered 0 [expr {$first - 1}]]] [cut_loads [lrange $ordered $first end]]]
+}
+
+# Join the fence that holds every load
+# A subtree cell joins a fence only when all its loads lie in that fence's group, so a
+# gate whose registers straddle a channel's edge is legalized outside the channel.
+proc join_loads_fence {inst loads} {
+    set groups [lsort -unique [lmap iterm $loads { [$iterm getInst] getGroup }]]
+    if {[llength $groups] == 1 && $groups ne "NULL"} {
+        $groups addInst $inst
+    }
+}
+
+# Build a subtree under each clock gate
+# The kit's gate comes in one drive strength, about that of sg13g2_buf_1, and its delay
+# grew to 0.6 ns at the slow corner with six leaves on its output. A gate with more than
+# 8 registers therefore drives one sg13g2_buf_16 beside it, which drives the subtree. The
+# registers are cut into nearby groups of at most 8, each under a sg13g2_buf_8 at the
+# group's middle, and the leaves are grouped again under sg13g2_buf_16 cells until 8 or
+# fewer remain for the gate's buffer. A gate with 8 registers or fewer drives them
+# directly. The gate moves to the middle of what it drives. The tree builder times each
+# gate with the subtree behind it when it balances the core tree.
+set gate_registers [dict create]
+set gate_count 0
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne $clock_gate_cell} {
+        continue
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    $gated_net setSigType CLOCK
+    set loads [lmap iterm [$gated_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
+    set registers $loads
+    dict set gate_registers [$gate getName] [lmap iterm $loads { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    set level 0
+    set master sg13g2_buf_8
+    set cells {}
+    if {[llength $loads] > 8} {
+        while {[llength $loads] > 8} {
+            set drivers {}
+            foreach group [cut_loads $loads] {
+                lappend drivers [place_driver [$gate getName]_clock_${level}_[llength $drivers] $master $group]
+            }
+            lappend cells {*}$drivers
+            set loads [lmap driver $drivers { $driver findITerm A }]
+            set master sg13g2_buf_16
+            incr level
+        }
+        set driver [place_driver [$gate getName]_clock_driver sg13g2_buf_16 $loads]
+        lappend cells $driver
+        set loads [list [$driver findITerm A]]
+    }
+    foreach iterm $loads {
+        $iterm connect $gated_net
+    }
+    set x 0
+    set y 0
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+    }
+    $gate setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+    $gate setPlacementStatus PLACED
+    foreach cell [concat $cells [list $gate]] {
+        join_loads_fence $cell $registers
+    }
+    incr gate_count
+    puts [format "flow: gate %s clocks %d registers through %d levels and %s" [$gate getName] \
+        [llength $registers] $level [expr {[llength $cells] ? "a driver" : "no driver"}]]
+}
+puts "flow: $gate_count clock gates with subtrees"
+
 # Build a branch for each SRAM channel
 # The tree builder fed the channel registers across the banks through weak leaves, so
 # they came out among the latest registers of the block, and the SRAM clocks, set against
@@ -176,6 +264,12 @@ for {set pair 0} {$pair < [llength $channels]} {incr pair} {
         if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
             continue
         }
+        if {[dict exists $gate_registers [$inst getName]]} {
+            set group [$inst getGroup]
+            if {$group eq "NULL" || [$group getName] ne "channel$pair"} {
+                continue
+            }
+        }
         lassign [$inst getLocation] x y
         if {$left <= $x && $x < $right && $bottom <= $y && $y < $top} {
             lappend sinks [list $x $iterm]
@@ -188,7 +282,36 @@ for {set pair 0} {$pair < [llength $channels]} {incr pair} {
         error "flow: channel $pair holds no core_clk register"
     }
     set loads [lmap entry [lsort -integer -index 0 $sinks] { lindex $entry 1 }]
-    dict set channel_registers $pair [lmap iterm $loads { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    set registers {}
+    set gates {}
+    set free {}
+    foreach iterm $loads {
+        set name [[$iterm getInst] getName]
+        if {[dict exists $gate_registers $name]} {
+            lappend registers {*}[dict get $gate_registers $name]
+            lappend gates $iterm
+        } else {
+            lappend registers $name/[[$iterm getMTerm] getName]
+            lappend free $iterm
+        }
+    }
+    dict set channel_registers $pair $registers
+
+    # Balance the ungated channel registers against the gated ones
+    # The bank's enable, write and address registers are not gated, and they drive the
+    # same macro pins as the gated data registers, so they must be clocked with them.
+    # They get the same subtree as a gate's registers, with a sg13g2_buf_1 standing in
+    # for the gate, whose drive is alike.
+    if {[llength $gates] && [llength $free]} {
+        set leaves [lmap group [cut_loads $free] { place_driver channel${pair}_clock_free_[incr leaf_count($pair)] sg13g2_buf_8 $group }]
+        set driver [place_driver channel${pair}_clock_free_driver sg13g2_buf_16 [lmap leaf $leaves { $leaf findITerm A }]]
+        set balance [place_driver channel${pair}_clock_balance sg13g2_buf_1 [list [$driver findITerm A]]]
+        foreach cell [concat $leaves [list $driver $balance]] {
+            join_fence $cell
+        }
+        set loads [lsort -command {apply {{a b} {expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} \
+            [concat $gates [list [$balance findITerm A]]]]
+    }
     set master sg13g2_buf_8
     set level 0
     while {[llength $loads] > 1} {
@@ -202,7 +325,7 @@ for {set pair 0} {$pair < [llength $channels]} {incr pair} {
     join_fence $lead
     join_fence $entry
     lappend branches $entry
-    puts "flow: channel $pair clock branch of [llength $sinks] registers, $level levels under its lead and entry"
+    puts "flow: channel $pair clock branch of [llength $registers] registers behind [llength $gates] gates and a balance buffer, $level levels under its lead and entry"
 }
 
 # Feed the channel entries from one trunk
@@ -403,21 +526,55 @@ for {set pair 0} {$pair < [llength $branches]} {incr pair} {
     [$driver findITerm X] connect $sram_net
     [$driver findITerm A] connect [[[lindex $branches $pair] findITerm X] getNet]
 
-    # Try each size of driver
+    # Try each size of driver, behind more delay buffers while it stays early
+    # With the channel's gated registers behind their gates, even the weakest driver
+    # left the banks over 1 ns ahead of them. Buffers in front of the driver, beside
+    # it, delay the banks in steps of about 0.1 ns until the smallest size is no
+    # longer early, and the nearest of all the tries is kept.
     set tried {}
-    foreach size {16 8 4 2 1} {
-        $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
-        estimate_parasitics -placement
-        lappend tried [list $size [expr {abs([clock_arrival $pin_name] - $target)}]]
+    set delays {}
+    set input_net [[$driver findITerm A] getNet]
+    while {1} {
+        foreach size {16 8 4 2 1} {
+            $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
+            estimate_parasitics -placement
+            lappend tried [list [llength $delays] $size [expr {abs([clock_arrival $pin_name] - $target)}] \
+                [expr {[clock_arrival $pin_name] - $target}]]
+        }
+        if {[lindex $tried end 3] >= 0.0 || [llength $delays] >= 8} {
+            break
+        }
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] sram_clock_delay_${pair}_[llength $delays]]
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        join_fence $delay
+        set delay_net [odb::dbNet_create $block sram_clock_delay_${pair}_[llength $delays]]
+        $delay_net setSigType CLOCK
+        [$driver findITerm A] disconnect
+        [$delay findITerm A] connect $input_net
+        [$delay findITerm X] connect $delay_net
+        [$driver findITerm A] connect $delay_net
+        set input_net $delay_net
+        lappend delays $delay
     }
 
     # Keep the nearest
-    set size [lindex [lsort -real -index 1 $tried] 0 0]
+    lassign [lindex [lsort -real -index 2 $tried] 0] count size
+    while {[llength $delays] > $count} {
+        set delay [lindex $delays end]
+        set delays [lrange $delays 0 end-1]
+        set upstream [[$delay findITerm A] getNet]
+        set downstream [[$delay findITerm X] getNet]
+        [$driver findITerm A] disconnect
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $downstream
+        [$driver findITerm A] connect $upstream
+    }
     $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
     estimate_parasitics -placement
     set arrival [clock_arrival $pin_name]
-    puts [format "timing: SRAM channel %d clock %.3f ns by a sg13g2_buf_%d, %.3f ns ahead of its registers" \
-        $pair $arrival $size [expr {[lindex $channel_arrivals $pair] - $arrival}]]
+    puts [format "timing: SRAM channel %d clock %.3f ns by a sg13g2_buf_%d behind %d delay buffers, %.3f ns ahead of its registers" \
+        $pair $arrival $size [llength $delays] [expr {[lindex $channel_arrivals $pair] - $arrival}]]
 }
 
 # Delay the AXI tree toward the core tree

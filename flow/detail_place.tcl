@@ -82,14 +82,57 @@ foreach inst $port_cells {
 puts "flow: [llength $port_cells] port buffers and scan output gates, $joined joined fences"
 
 # Find the core reset sinks
-# The reset synchronizer's output passes one gate, which holds it inactive in test mode,
+# The reset synchronizer's output passes the gate that holds it inactive in test mode,
 # and then reaches every core register through the buffers of global placement, which
-# are taken out.
-set synchronizer_net [[[$block findInst u_core_reset_sync.u_stage2] findITerm Q] getNet]
-foreach iterm [$synchronizer_net getITerms] {
-    if {[$iterm isInputSignal] && ![regexp {^sg13g2_s?dfrbp} [[[$iterm getInst] getMaster] getName]]} {
-        set reset_net [[[$iterm getInst] getFirstOutput] getNet]
+# are taken out. Synthesis may build that gate as a NOR with inverters behind it, since
+# the clock gates' enables take the reset's complement, so the reset net is the net
+# within three cells of the synchronizer that reaches the most register reset pins.
+proc reset_pins {net} {
+    set count 0
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                lappend pending [[[$iterm getInst] getFirstOutput] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "RESET_B"} {
+                incr count
+            }
+        }
     }
+    return $count
+}
+set frontier [list [[[$block findInst u_core_reset_sync.u_stage2] findITerm Q] getNet]]
+set reset_net NULL
+set reset_count 0
+for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach net $frontier {
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![$iterm isInputSignal] || [regexp {^sg13g2_(s?dfrbp|slgcp|dll|dlh)} $master]} {
+                continue
+            }
+            set output [[$iterm getInst] getFirstOutput]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            set output [$output getNet]
+            lappend next $output
+            set count [reset_pins $output]
+            if {$count > $reset_count} {
+                set reset_net $output
+                set reset_count $count
+            }
+        }
+    }
+    set frontier $next
+}
+if {$reset_net eq "NULL"} {
+    error "flow: no core reset net found behind the reset synchronizer"
 }
 set sinks {}
 set removed {}
