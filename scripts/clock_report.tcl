@@ -131,13 +131,107 @@ dict for {clock corners} $latency {
     }
 }
 
-# Name the earliest and latest sinks
+# Find the sinks behind each clock gate
+# A gate's sinks are found from the netlist, forward from its output through the
+# buffers and inverters of its subtree, so that every sink is counted once under the
+# gate that clocks it.
+set gate_of [dict create]
+set gate_sinks [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+        continue
+    }
+    set gate [$inst getName]
+    dict set gate_sinks $gate {}
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]]} {
+                lappend nets [[$load getFirstOutput] getNet]
+                continue
+            }
+            set name [$load getName]/[[$iterm getMTerm] getName]
+            if {![dict exists $kinds $name]} {
+                puts "clock: FAIL, gate $gate drives $name, which is no register clock pin"
+                incr unread
+                continue
+            }
+            dict set gate_of $name $gate
+            dict lappend gate_sinks $gate $name
+        }
+    }
+    if {![llength [dict get $gate_sinks $gate]]} {
+        puts "clock: FAIL, gate $gate clocks no register"
+        incr unread
+    }
+}
+puts "clock: [dict size $gate_sinks] clock gates clock [dict size $gate_of] sinks"
+
+# Name the earliest and latest sinks and their gates
+proc gate_name {pin} {
+    if {[dict exists $::gate_of $pin]} {
+        return "behind [dict get $::gate_of $pin]"
+    }
+    return "on no gate"
+}
 foreach clock $clocks {
     foreach corner {slow fast} {
         set sorted [lsort -real -stride 2 -index 1 [dict get $arrivals $clock $corner]]
-        puts [format "%-10s %-5s earliest %7.3f %s" $clock $corner [lindex $sorted 1] [lindex $sorted 0]]
-        puts [format "%-10s %-5s latest   %7.3f %s" $clock $corner [lindex $sorted end] [lindex $sorted end-1]]
+        puts [format "%-10s %-5s earliest %7.3f %s, %s" $clock $corner [lindex $sorted 1] [lindex $sorted 0] [gate_name [lindex $sorted 0]]]
+        puts [format "%-10s %-5s latest   %7.3f %s, %s" $clock $corner [lindex $sorted end] [lindex $sorted end-1] [gate_name [lindex $sorted end-1]]]
     }
+}
+
+# Report each gate's sinks
+# The earliest and latest gate are those whose own earliest and latest sinks lie
+# furthest out at the slow corner.
+puts [format "%-60s %5s %-5s %7s %7s" gate sinks corner "min ns" "max ns"]
+set gate_spread [dict create]
+dict for {gate pins} $gate_sinks {
+    foreach corner {slow fast} {
+        set times {}
+        foreach pin $pins {
+            dict for {clock corners} $arrivals {
+                if {[dict exists $corners $corner $pin]} {
+                    lappend times [dict get $corners $corner $pin]
+                }
+            }
+        }
+        if {[llength $times] != [llength $pins]} {
+            puts "clock: FAIL, gate $gate has [expr {[llength $pins] - [llength $times]}] sinks without an arrival at the $corner corner"
+            incr unread
+            continue
+        }
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        dict set gate_spread $gate $corner [list $low $high]
+        puts [format "%-60s %5d %-5s %7.3f %7.3f" $gate [llength $pins] $corner $low $high]
+    }
+}
+set early_gate ""
+set late_gate ""
+dict for {gate corners} $gate_spread {
+    lassign [dict get $corners slow] low high
+    if {$early_gate eq "" || $low < $early_time} {
+        set early_gate $gate
+        set early_time $low
+    }
+    if {$late_gate eq "" || $high > $late_time} {
+        set late_gate $gate
+        set late_time $high
+    }
+}
+if {$early_gate ne ""} {
+    puts [format "clock: gate with the earliest sink %s at %.3f ns, with the latest sink %s at %.3f ns, slow corner" \
+        $early_gate $early_time $late_gate $late_time]
 }
 
 # Measure the SRAM lead
