@@ -175,8 +175,7 @@ module axi_regs (
   end
 
   // Write the small staged registers
-  // The control bit that resets to one stays on the free clock, because a simulation that starts in reset
-  // gives a gated flop no reset edge.
+  // The control bit that resets to one is a single flop and stays on the free clock.
   assign ctrl_next = merge(staged_ctrl, write_data, byte_mask & CTRL_MASK);
   assign staged_ctrl = {staged_ctrl_upper, staged_out_enable};
 
@@ -363,7 +362,7 @@ module axi_regs (
   end
 
   // Pulse the NCO load and load the flops that reset to one
-  // The two flops that reset to one stay on the free clock, for the same reason as the staged control bit.
+  // The two flops that reset to one are too few for a gate and stay on the free clock.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cfg_nco_load <= 1'b0;
