@@ -240,7 +240,7 @@ foreach gate [$block getInsts] {
         join_loads_fence $cell $registers
     }
     incr gate_count
-    puts [format "flow: gate %s clocks %d registers through %d levels and %s" [$gate getName] \
+    puts [format "gate: %s clocks %d registers through %d levels and %s" [$gate getName] \
         [llength $registers] $level [expr {[llength $cells] ? "a driver" : "no driver"}]]
 }
 puts "flow: $gate_count clock gates with subtrees"
@@ -544,7 +544,7 @@ for {set pair 0} {$pair < [llength $branches]} {incr pair} {
         if {[lindex $tried end 3] >= 0.0 || [llength $delays] >= 8} {
             break
         }
-        set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] sram_clock_delay_${pair}_[llength $delays]]
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] sram_clock_delay_${pair}_[llength $delays]_buffer]
         $delay setLocation $x $y
         $delay setPlacementStatus PLACED
         join_fence $delay

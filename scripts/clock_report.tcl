@@ -141,7 +141,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $clock_gate_cell} {
         continue
     }
-    set gate [$inst getName]
+    set gate [string map {\\ {}} [$inst getName]]
     dict set gate_sinks $gate {}
     set nets [list [[$inst findITerm GCLK] getNet]]
     while {[llength $nets]} {
@@ -158,7 +158,7 @@ foreach inst [$block getInsts] {
                 lappend nets [[$load getFirstOutput] getNet]
                 continue
             }
-            set name [$load getName]/[[$iterm getMTerm] getName]
+            set name [string map {\\ {}} [$load getName]/[[$iterm getMTerm] getName]]
             if {![dict exists $kinds $name]} {
                 puts "clock: FAIL, gate $gate drives $name, which is no register clock pin"
                 incr unread
