@@ -22,6 +22,7 @@ Port               Dir    Width  Meaning
 ``rst_n``          in     1      asynchronous reset, active low
 ``restart``        in     1      one-cycle pulse at the deskew release
 ``test_mode``      in     1      holds every bank idle during scan shift
+``test_enable``    in     1      holds every clock gate of the array open (``scan_en``)
 ``in_valid``       in     1      one sample of lane ``in_lane``
 ``in_lane``        in     2      lanes 0 to 3 in order, one every 2 cycles
 ``in_i`` ``in_q``  in     22     signed sample from the mixer

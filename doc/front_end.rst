@@ -235,16 +235,20 @@ Note that ``out_i`` and ``out_q`` of ``halfband_front`` are valid only in the
 cycle of ``out_valid``, because they are the taps of the shift register that
 collects the eight results. The NCO mixer loads them in that cycle.
 
-Each lane keeps its own delay line of 10 samples in flops. The lines of a
-unit form rings that turn by one lane every cycle, so that the lane at the
-head is the one being filtered and the lines need neither an enable nor a
-read multiplexer. The demodulator has two rings, lanes 0 and 1 and lanes 2
-and 3, because the deskew delivers all four lanes in one cycle. Lanes 2 and 3
-are filtered two cycles after their sample arrives, so their lines are one
-sample deeper. In the second halfband, the Q line is one sample deeper for
-the same reason. A line is not cleared at ``restart``. A count of outputs
-since the restart instead masks every tap older than the restart when it is
-read.
+Each lane keeps its own delay line of 10 samples in flops. The lanes take
+their turns by a count that runs free from the end of reset, one line per turn,
+and the line whose turn it is gives the taps and takes the new sample at its
+head. Each line is clocked only on its turn, behind its own clock gate, so a
+line of the second halfband is clocked one cycle in four and a line of the
+demodulator one cycle in two. A read multiplexer picks the line of the turn.
+The demodulator has two lines, lanes 0 and 1 and lanes 2 and 3, because the
+deskew delivers all four lanes in one cycle. Lanes 2 and 3 are filtered two
+cycles after their sample arrives, so their lines are one sample deeper. In
+the second halfband, the Q line is one sample deeper for the same reason. A
+line is not cleared at ``restart``, and the turn count does not restart with
+it. A count of outputs since the restart instead masks every tap older than
+the restart when it is read. Release 1.0 kept the lines as rings that turned
+by one lane every cycle. Every output is the same in every cycle.
 
 Both units have four pipeline stages.
 

@@ -205,7 +205,7 @@ sample every 2 core cycles, and every stage below halves the rate.
      - 1
      - 4 x 73.0 real to 4 x 36.5 complex
      - Quarter-rate demodulator with HB1 (11 taps). Filters the four lanes in
-       turn from per-lane delay-line rings.
+       turn from per-lane delay lines, each clocked on its turn.
    * - ``halfband_front``
      - 1
      - 4 x 36.5 to 4 x 18.25
@@ -780,6 +780,413 @@ short lane trees about 1.2 ns ahead of the core tree, and those trees are
 short for the 1.0 ns minimum input delay at the lane pins. This is no
 constraint, and every path through them stays timed.
 
+Power
+-----
+
+Release 1.1 gates the clocks of most registers in the data path and the
+register file. There are 114 gates, each the kit's latch-based integrated
+clock gate with test enable (``sg13g2_slgcp_1``) behind the wrapper
+``clock_gate``. A gate passes the clock only in cycles in which its enable is
+high, so its registers draw no clock power while they hold their values. Of
+the 11,273 registers in the synthesized netlist, 7,254 are behind a gate and
+4,019 stay on the free clocks.
+
+Gating plan
+~~~~~~~~~~~
+
+The table lists the gates by unit, one row for each gate or group of like
+gates. The count is the number of registers that the gates clock in the
+synthesized netlist. The last column is the fraction of core cycles in which
+the enable is high on the testbench's workload run. For the gates on
+``axi_clk`` it is a fraction of ``axi_clk`` cycles, and it depends on the
+accesses that software makes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 24 9 17
+
+   * - Gates
+     - Enable
+     - Registers
+     - Count
+     - Enable high
+   * - Deskew lane stores, 4
+     - The lane's push (``push``)
+     - 8 entries of 15 bits per lane
+     - 480
+     - 49.3%
+   * - Deskew output, 1
+     - Release or pop phase (``output_enable``)
+     - Released samples and frame bits
+     - 60
+     - 49.2%
+   * - Demodulator line pairs, 2
+     - The pair's turn of a free turn count (``turn``)
+     - Early and late lines, 294 per pair
+     - 588
+     - 50%
+   * - HB2 lines, 4
+     - The lane's turn of a free turn count (``turn``)
+     - I and Q lines, 378 per lane
+     - 1,512
+     - 25%
+   * - NCO phase, 1
+     - Restart or input (``phase_enable``)
+     - Phase accumulator
+     - 32
+     - 12.3%
+   * - NCO frequency, 1
+     - Restart, commit load, input or upper half pending
+       (``frequency_enable``)
+     - Frequency accumulator and its carry
+     - 50
+     - 24.6%
+   * - NCO sample, 1
+     - Input (``in_valid``)
+     - I and Q of four lanes and the table angle
+     - 170
+     - 12.3%
+   * - NCO sine, 1
+     - Third lookup stage (``lookup_stage[2]``)
+     - Held sine
+     - 18
+     - 12.3%
+   * - NCO mixing, 1
+     - Fourth lookup stage (``lookup_stage[3]``)
+     - Lanes 2 and 3 kept, cosine and sine in use
+     - 116
+     - 12.3%
+   * - NCO first pass, 1
+     - First pass at the adder output (``first_enable``)
+     - First result
+     - 22
+     - 49.1%
+   * - NCO output, 1
+     - Second pass at the adder output (``second_enable``)
+     - Output lane, I and Q
+     - 46
+     - 49.1%
+   * - Array issued write data, 8
+     - A queued write waits for the bank and no read claims it
+       (``issue_load``)
+     - 48 per bank
+     - 384
+     - 11.7% to 13.1%
+   * - Array channel write data, 8
+     - Write issued to the bank (``issue_write``)
+     - 48 per bank
+     - 384
+     - 11.7%
+   * - Array read capture, 8
+     - An operand reads the bank, seen one stage ahead (``bank_capture``)
+     - 48 per bank, under the DOUT pins
+     - 384
+     - 49.2%
+   * - Write queue entries, 8
+     - A write can reach the entry (``entry_load``)
+     - Bank, word and data, 57 per entry
+     - 456
+     - 50.8%, 54.5%, 33.6%, 16.6%, 7.6%, 0.2%, 0 and 0 for entries 0 to 7
+   * - Array rounding constants, 6
+     - First-step flag beside each stage (``first``, ``first_1``,
+       ``first_2``)
+     - Three stages of 48 per unit
+     - 288
+     - 56.25%
+   * - Canceller reference angles, 1
+     - Frame start (``frame_start_in``)
+     - Three spur angles
+     - 30
+     - 1/64
+   * - Canceller sine table, 1
+     - Lookup busy (``lookup_busy``)
+     - Both table stages
+     - 36
+     - 8/64
+   * - Canceller next cosine and sine, 6
+     - Table output of that value ready (``table_ready``)
+     - 18 each
+     - 108
+     - 1/64 each
+   * - Canceller lane buffers, 4
+     - Input of the lane
+     - I, Q and settling flag, 49 per lane
+     - 196
+     - 1/64 each
+   * - Canceller work registers, 1
+     - Slot start (``slot_start``)
+     - Lane, sample and controls of the slot
+     - 55
+     - 4/64
+   * - Canceller frame references, 1
+     - Slot start of lane 0
+     - Cosine and sine of three spurs
+     - 108
+     - 1/64
+   * - Canceller estimate accumulators, 2
+     - Estimate step of the real or imaginary part (``tag_estimate``)
+     - 55 per part
+     - 110
+     - 12/64 each
+   * - Canceller output, 1
+     - Step 9 of a running slot
+     - Lane, I, Q and settling flag
+     - 51
+     - 4/64
+   * - Canceller step sums, 1
+     - Update tag (``tag_update``)
+     - Low and high step sums
+     - 36
+     - Up to 24/64, 0 with the canceller frozen or off
+   * - Canceller step scale, 1
+     - Update stage (``update_stage[0]``)
+     - Weight step and old weight
+     - 66
+     - Up to 24/64, 0 with the canceller frozen or off
+   * - Canceller weights, 24
+     - Write of that weight (``update_stage[1]`` with its part and index)
+     - 32 per weight
+     - 768
+     - Up to 1/64 each
+   * - Framer lanes, 4
+     - Input of the lane
+     - I and Q, 48 per lane
+     - 192
+     - 1/64 each
+   * - Framer raw stage, 1
+     - Raw sample in raw mode
+     - Raw word and frame bit
+     - 17
+     - 0 in frame mode
+   * - Framer port, 1
+     - Sending, raw word staged or port valid
+     - ``out_data``, ``out_valid`` and ``out_frame``
+     - 18
+     - 14/64 in frame mode
+   * - Register file staged words, 4 on ``axi_clk``
+     - Write decode of the word (``write_ctrl``, ``write_nco_freq``,
+       ``write_nco_drift``, ``write_spur_freq``)
+     - CTRL bits 31 to 1, NCO_FREQ, NCO_DRIFT and SPUR_FREQ0 to 2
+     - 191
+     - About 1 cycle in 5,700
+   * - Register file held write data, 1 on ``axi_clk``
+     - Data accepted before its address (``hold_data``)
+     - Data and strobes
+     - 36
+     - One cycle for each such write
+   * - Register file clear request, 1 on ``axi_clk``
+     - Write decode of STICKY (``write_sticky``)
+     - Clear toggle and mask
+     - 18
+     - One cycle for each STICKY write
+   * - Register file read channel, 1 on ``axi_clk``
+     - Read accepted or response taken (``read_update``)
+     - ``s_axi_rvalid``, ``s_axi_rdata`` and ``s_axi_rresp``
+     - 35
+     - Two cycles for each read
+   * - Register file shadows, 1
+     - Commit (``commit_load``)
+     - The shadows except ``cfg_out_enable``
+     - 176
+     - One cycle for each COMMIT
+   * - Register file sticky bits, 1
+     - Event or clear (``sticky_update``)
+     - STICKY
+     - 17
+     - Cycles with an event or a clear
+   * - **Total, 114 gates**
+     -
+     -
+     - **7,254**
+     -
+
+Synthesis removes the eight low bits of the canceller's low step sum
+(``step_low[7:0]``), which no shift of the weight step reaches, so that gate
+clocks 36 of the 44 bits in the RTL. The other counts are the RTL's.
+
+The 4,019 registers on the free clocks are of three kinds:
+
+* The lane write sides (252 registers) and the synchronizer flops (44),
+  which are not gated. A write side loads on every lane clock edge, and its
+  tree must stay short for the minimum input delay at the lane pins. A synchronizer
+  must sample each edge.
+* Groups of fewer than about 16 registers, where a gate would save less than
+  it costs. These are counters, state and valid flags, the elastic buffers'
+  sample registers, and the register file's handshake state, toggles and
+  flops that reset to one.
+* Groups whose enable would be high in most cycles. These are the array's
+  multiply-accumulate pipeline, its operands, pair sums and operand and
+  control pipelines, the pair, product and result stages of the demodulator
+  and HB2, the NCO's operands, products and sums, the canceller's multipliers
+  and operands, which work in 48 of the 64 cycles of a frame, and its spur
+  phase accumulators, which advance every cycle.
+
+Enables
+~~~~~~~
+
+Each enable is built from the design's valid and strobe terms, such as an
+input valid, a pipeline stage flag or a register write decode. The lines of
+the demodulator and HB2 are the exception. Each line is clocked on its turn
+of a free count, which also selects the line to be read.
+
+An enable must be high in every cycle in which its registers load a value that
+can later reach an output. This includes the terms that restart, clear or
+start a unit. The NCO's phase gate therefore opens on ``restart`` as well as
+on an input, its frequency gate on the commit's ``nco_load`` and on the cycle
+after an input that stores the upper half of the add, and the deskew output
+gate on the release. An enable may be high more often than that, which costs
+only power. The write queue's entry enables are bounds of this kind, and the
+deskew output gate leaves out the realign term so that the sync decode stays
+off the gate's path, while the load itself still waits for the pop.
+
+The gated RTL is checked against the RTL of release 1.0 with
+``make gating-lockstep``. Both run side by side on all ten runs of the
+testbench, and their output ports are compared after each edge of
+``core_clk`` and ``axi_clk``. With the restart term taken out of the NCO phase
+gate's enable (``make gating-lockstep-bad``), the comparison fails.
+
+The gate latches its enable while its clock is low. The enable must therefore
+meet the gate's setup time at the gate's clock pin, which is reached earlier
+than the registers behind it by the delay of the gate and its subtree. The
+enable has that much less of the period than a path to those registers. Where
+an enable would come from deep logic, it is formed from registered terms
+instead. The array's issued write data, for example, opens on the queue's
+pending banks and the read claims rather than on the queue's choice of
+entries. The reset term that the wrapper adds is timed in the same way, from
+the reset synchronizer to the gate.
+
+Test enable
+~~~~~~~~~~~
+
+``scan_en`` drives the test enable of all 114 gates. In scan shift it holds
+them open, so all registers are clocked by ``scan_clk`` and the chains shift
+through gated and free registers alike. In capture (``test_mode`` at 1 and
+``scan_en`` at 0) the reset synchronizers are held inactive and each gate
+follows its functional enable. A gated register then captures only if the
+shifted-in state raises its enable. In ``func`` mode ``scan_en`` is 0 by case
+analysis.
+
+Resets of gated registers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wrapper ORs the inverted reset of the gate's domain into the enable, so a
+gate is open while that reset is asserted. Its registers are clocked, and
+their asynchronous reset holds them at their reset values, as it holds the
+free registers. This matters only to simulation, where a register held in
+reset from time zero takes its reset value at its first clock edge. In the
+first cycle after the reset ends, each gate follows its enable. Most enables
+are valid or strobe terms that are low after a reset, so those gates stay
+closed until data arrives. Two kinds of gate open in the first cycles after
+the core reset. The line gates of the demodulator and HB2 follow turn counts
+that run from the reset, and the array's rounding-constant gates follow
+first-step flags that are high while the array waits for its first sample.
+Their registers take values that no valid output uses, because the taps
+older than the next release are masked and the rounding constants are
+loaded again beside the first step of each output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - While asserted
+     - First cycles after
+   * - ``s_axi_aresetn`` alone
+     - The gates on ``axi_clk`` are open, and the held write data, staged
+       words, clear request and read channel hold their reset values. The
+       shadow gate stays closed, because ``commit_load`` contains
+       ``axi_rst_n``, so the core keeps the last committed configuration. The
+       sticky gate opens on events only, because ``clear_now`` contains
+       ``axi_rst_n`` as well, and the sticky bits keep recording.
+     - The gates on ``axi_clk`` follow their enables. The commit and clear
+       toggles agree with the core's copies, so no commit or clear starts.
+   * - Core reset alone
+     - The gates on ``core_clk`` are open, and the shadows, the sticky bits
+       and the gated data-path registers hold their reset values. The gates
+       on ``axi_clk`` follow their enables.
+     - ``commit_load`` stays low until a COMMIT, which is accepted once
+       ``core_ready`` has risen. The shadow gate stays closed until then, and
+       the shadows keep their reset values. The sticky gate opens
+       on the first event.
+   * - ``rst_n``, lane write sides
+     - The write sides are not gated and reset as in release 1.0. The lane
+       sends no samples, so its deskew store gate stays closed.
+     - The store gate opens with the lane's first push after a sync.
+   * - Lane soft reset
+     - The shadow bit is loaded through the shadow gate at the COMMIT. The
+       elastic buffer holds its sample valid low, so the lane's deskew store
+       gate stays closed. The store keeps entries that its cleared pointers
+       no longer read. The deskew output gate keeps running for the other
+       lanes and loads zeros for this one.
+     - The store gate stays closed until the next realignment finds the
+       lane's framed sample.
+
+Power by group
+~~~~~~~~~~~~~~
+
+The figures are sign-off's power analysis at the typical corner, on the
+testbench's workload run in the ``func`` mode, over the whole run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Group
+     - Release 1.0 (mW)
+     - Release 1.1 target (mW)
+     - Release 1.1 measured (mW)
+   * - Sequential
+     - 82.4
+     - 49.5
+     - 47.2
+   * - Clock tree
+     - 33.4
+     - 23.5
+     - 19.6
+   * - SRAM
+     - 19.4
+     - 19.4
+     - 16.9
+   * - Combinational
+     - 17.6
+     - 17.6
+     - 17.9
+   * - Total
+     - 152.8
+     - 110.0
+     - 101.6
+
+The measured figures are those of run gating1, the first routed layout of
+release 1.1, recorded in the run record of the clock gating. The total target
+is the power goal in the sign-off configuration. Its split is an estimate. On release 1.0's run, a core-clock register that only holds its
+value draws about 6.4 uW in its flop and about 3 uW as its share of the clock
+tree. Scaled by the enable fractions above, the gated registers save about
+33 mW of sequential power and about 10 mW of clock-tree power. The tree
+saves less than its share, because the trunk and the branches above the
+gates still run in each cycle and the gates themselves are clocked. SRAM and
+combinational power are taken as unchanged.
+
+The SRAMs came out 2.5 mW lower than in release 1.0, because the gated write
+data registers hold their value between writes, and the toggles at the macros'
+data inputs fell from 18.8 to 3.0 per nanosecond over the eight banks. What
+keeps the total from falling further is the registers that still load in most
+cycles: the filter array's multiply-accumulate pipeline, operands, control
+and pair sums (about 2,000 registers), the arithmetic stages of HB2, the
+demodulator and the NCO, the canceller's multipliers and spur phases, and the
+clock tree above the gates, which runs in every cycle.
+
+SRAM enables
+~~~~~~~~~~~~
+
+The SRAM banks need no clock gate. Each macro's ``A_MEN`` is the channel copy
+of the bank's issue enable, which is high only in a cycle that reads the bank
+or writes a queued word into it, and the wrapper holds ``A_MEN`` low in
+``test_mode``. One waste remains. The read claim of an operand looks at its
+use and not at its mask, so a read whose sample is masked after a restart
+still enables its bank, and the read capture gate opens for it as well. This
+happens only in the first frames after a restart, until the lines have
+filled.
+
 Area
 ----
 
@@ -1070,9 +1477,10 @@ floorplan accounts for about 163,800 um2 of it, because each of the 11,270
 flops grows from 49.0 um2 to 63.5 um2. The plan's floorplan had already taken
 64 um2 per flop.
 
-The table by unit is of the RTL of release 1.0. Release 1.1 adds clock gates
-and their subtrees, a few dozen gates and a few hundred buffers, which are
-not in these figures.
+The table by unit is of the RTL of release 1.0. Release 1.1 adds 114 clock
+gates and their subtrees, and the gates take the place of the hold
+multiplexers in front of the registers that they clock, so its synthesized
+count is lower. The run record of release 1.1 gives its figures.
 
 The sign-off configuration plans 64,000 cells, twice the first estimate,
 because synthesis settings alone move the count by half. Its size check
