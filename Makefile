@@ -167,6 +167,31 @@ signoff: views
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
+# Register activity and power by group
+# The testbench's workload run, built with a trace of the registers that the last
+# sign-off's power lists, gives each register group's load fraction. The table adds the
+# power of the group's registers and its share of the clock trees from that sign-off.
+ACTIVITY := $(BUILD)/activity
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+.PHONY: register-activity
+register-activity:
+	@rm -rf $(ACTIVITY)
+	@mkdir -p $(ACTIVITY)/tests
+	python3 scripts/register_activity.py trace-setup $(SIGNOFF_OUT) $(ACTIVITY)
+	yosys -q -p "read_liberty -ignore_miss_func $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $(ACTIVITY)/cells.v"
+	@echo "make: building the traced testbench"
+	@verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+		--trace-vcd --trace-max-array 65536 --trace-max-width 65536 --output-split 20000 --output-split-cfuncs 1000 \
+		--top-module chubut_ddc_tb --Mdir $(ACTIVITY)/obj -o bench $(ACTIVITY)/cells.v tests/unit/sim_clock_gate.sv \
+		$(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+		$(ACTIVITY)/registers.vlt $(RTL_FILES) $(BENCH_FILES) $(ACTIVITY)/trace_registers.sv > $(ACTIVITY)/build.log 2>&1 \
+		|| (tail -20 $(ACTIVITY)/build.log; echo "make: the traced testbench did not build"; exit 1)
+	@echo "make: running the workload with the trace"
+	@ln -s $(abspath tests/cases) $(ACTIVITY)/tests/cases
+	@cd $(ACTIVITY) && ./obj/bench +test=workload > workload.log 2>&1 && grep -q "^BENCH PASS" workload.log \
+		|| (tail -5 workload.log; echo "make: the traced workload run failed"; exit 1)
+	python3 scripts/register_activity.py table $(SIGNOFF_OUT) $(ACTIVITY)/registers.vcd -o $(ACTIVITY)/activity.rst
+
 # Show the lms run failing on a restarted spur reference
 # A copy of the RTL whose canceller restarts its spur phases at every release must fail the
 # run's comparison with the model after the re-sync.
