@@ -35,7 +35,7 @@ def read_sizes():
     return sizes
 
 
-OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO", "PIN"}
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO", "PIN", "GCLK"}
 REPEATER = re.compile(r"sg13g2_(buf|inv|dly)")
 
 
@@ -240,8 +240,8 @@ def main():
               + "".join(f"\n    {o}" for o in outside[:10]))
     # Check that each channel holds only cells that serve its banks
     # A cell serves the channel when it drives or takes a bank pin through repeaters and
-    # gates, when all its loads serve the channel (hold, reset and clock buffers of the
-    # channel registers), or when it is a repeater fed from the channel. Scan data inputs
+    # gates, when all its loads serve the channel (hold, reset and clock buffers and clock
+    # gates of the channel registers), or when it is a repeater fed from the channel. Scan data inputs
     # do not count as loads, since the chains are stitched by place.
     for pair in range(len(banks) // 2):
         top = banks[2 * pair][0]
