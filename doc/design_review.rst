@@ -6,8 +6,9 @@ concrete cases through it, recomputed its budgets and reported the faults
 that they could show. R1 to R12 are the findings of the first review, and S1
 to S5 come from a second review of the alignment, restart and reset rules.
 A1 and A2 are changes of the architecture, made after the first synthesis
-and after the first routed layout, and each was reviewed against the
-requirements and the specification by reviewers who had no part in it. V1 and V2 are faults that the mutation check found later. Every fix is part
+and after the first routed layout, and A3 is the clock gating of release 1.1.
+Each was reviewed against the requirements and the specification by reviewers
+who had no part in it. V1 and V2 are faults that the mutation check found later. Every fix is part
 of the :doc:`specification` and the :doc:`interface`. The covering runs are
 the testbench runs, the reference model's checks, the unit tests and the
 sign-off checks named below. All ten testbench runs pass, coverage passes,
@@ -217,6 +218,18 @@ and every layout check passes in the full sign-off run on the routed layout.
        below
      - Fixed. All of these pass, and sign-off reads +0.284 ns of setup on
        the final layout. The review's findings are below.
+   * - A3
+     - Release 1.0 clocked all 11,270 registers on every edge, and register
+       clock pins and the clock tree drew 115.8 of its 152.8 mW, while most
+       groups load one cycle in two to one in 64.
+     - major
+     - 114 clock gates with test enable, on the design's valid and strobe
+       terms, each with a planned subtree, and a power goal of at most
+       110 mW.
+     - ``make gating-lockstep`` and its failing case, the ten testbench
+       runs, the unit tests, the clock report, sign-off, the review below
+     - Fixed. Power 101.6 mW, every output equal to release 1.0 in every
+       cycle of the ten runs. The review's findings are below.
    * - V1
      - The mutation check's front end read the variable part-selects of the
        lane entries and the two-dimensional deskew storage differently from
@@ -317,6 +330,53 @@ found are in the layout of the channels:
      - The specification describes the channel fences and the counts of
        this netlist.
      - Fixed
+
+The review of A3 worked the enable of each of the 114 gates against the
+conditions under which the release 1.0 register loaded, including restart,
+clear, start, soft lane reset, sync realignment, the NCO load and commit, the
+canceller's enable, freeze and spur enables and the register file's
+handshakes, and found every enable complete. It showed by the cycle count
+from the end of reset that the fixed lines of HB2 and the demodulator hold
+what the rings held in every cycle, also after a reset and a restart. It
+worked scan shift and capture with the gates, a reset of each domain alone,
+the gating setup at the gates and the power estimate (103 to 106 mW from the
+enable fractions), and ran the lockstep of all ten runs. The faults it found
+are in the clock tree and one gate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 35 15
+
+   * - Fault
+     - Fix
+     - Status
+   * - The channels' ungated enable, write and address registers shared the
+       channel branch with the gates, so they were clocked about 0.58 ns
+       before the gated data registers, and the SRAM clocks, set 0.4 ns
+       ahead of the channel's mean, came after the registers that drive
+       the macros' address and enable pins.
+     - The ungated channel registers get the same subtree as a gate's, behind
+       a sg13g2_buf_1 that stands in for the gate, and the SRAM drivers take
+       delay buffers until they are no longer early.
+     - Fixed. SRAM pairs lead their channels by 0.374 to 0.470 ns slow
+   * - The core tree's skew rose to 0.649 ns at the tree stage, over the
+       specification's 0.6 ns, with gated branches behind a weak gate and
+       the channels' ungated registers earliest.
+     - Each gate with more than 8 registers drives one sg13g2_buf_16, and
+       the channel fix above.
+     - Fixed. 0.566 ns slow and 0.235 ns fast, insertion 2.414 ns, on the
+       routed layout
+   * - Chains stitched before the tree can step between a gated and an
+       ungated neighbour, a hold risk in shift mode at the fast corner.
+     - Hold repair in shift mode, as for every chain.
+     - Covered by sign-off's shift-mode hold and the scan shift simulation
+   * - The rounding-constant registers of the second array unit hold zero,
+       yet their three gates open on every first step (144 registers, about
+       1 mW).
+     - None in release 1.1. The registers are kept by the synthesis policy,
+       and building them only in the first unit changes the array unit's
+       structure.
+     - Open, listed in the README
 
 Surviving mutants
 -----------------

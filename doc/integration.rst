@@ -4,9 +4,9 @@ Integration notes
 These notes tell you what you need to place, route, power and time
 Chubut-DDC on a chip, and what the block expects from you in return. The
 ports are specified in the :doc:`interface` document and the design in the
-:doc:`specification`. Every figure here comes from run rel1, the release run
-of Chubut-DDC 1.0, whose record is the Release 1.0 run, unless a row names
-another run.
+:doc:`specification`. Every figure here comes from run gating1, the routed
+layout and sign-off of Chubut-DDC 1.1, whose record is the Clock gating run
+record, unless a row names another run.
 
 Hand-off views
 --------------
@@ -43,7 +43,7 @@ them in ``build/chubut_ddc/views``.
 
 ``make views`` reads each view back before it succeeds, each check in a
 session of its own, and fails on any error, warning or unmatched name. The
-table gives what the release run read.
+table gives what run gating1 read.
 
 .. list-table::
    :header-rows: 1
@@ -59,14 +59,14 @@ table gives what the release run read.
        to a port on the chip's edge with no violation.
    * - Constraints on the netlist
      - Each mode's resolved constraints on the netlist, with each corner's
-       parasitics. ``func`` reads +0.003 ns of setup at the slow corner and
-       +0.058 ns of hold at the fast corner. ``shift`` reads +17.247 ns and
-       +0.104 ns.
+       parasitics. ``func`` reads +0.095 ns of setup at the slow corner and
+       +0.004 ns of hold at the fast corner. ``shift`` reads +17.153 ns and
+       +0.100 ns.
    * - Models against the block
      - Each model is timed in the chip and compared with the flat block at
        every port, both against the clock pins. Of 380 port checks per corner,
-       none is optimistic and the worst is 7 ps pessimistic at the slow corner
-       and 4 ps at the fast one. ``rst_n`` is not compared, as the
+       none is optimistic and the worst is 10 ps pessimistic at the slow corner
+       and 8 ps at the fast one. ``rst_n`` is not compared, as the
        `Port timing`_ section explains.
 
 ``make views_check_bad`` runs the same checks on damaged copies of the views
@@ -74,8 +74,8 @@ and passes only when each of them fails.
 
 The constraints and the models come from the flow's own extraction and its
 copy of the cells' Liberty, which is more pessimistic than sign-off's. The
-flow reads +0.003 ns of setup where sign-off reads +0.284 ns, and +0.058 ns
-of hold where sign-off reads +0.077 ns. The run record of the closure at the
+flow reads +0.095 ns of setup where sign-off reads +0.247 ns, and +0.004 ns
+of hold where sign-off reads +0.028 ns. The run record of the closure at the
 cause gives the reasons.
 
 Placement and pins
@@ -126,11 +126,11 @@ the high side.
      - 63
      - 63
    * - Worst static drop on the workload, typical corner
-     - 2.46 mV (0.205%)
-     - 2.04 mV (0.170%)
+     - 2.00 mV (0.166%)
+     - 1.53 mV (0.128%)
    * - Where
-     - (2163.81, 1330.73) um
-     - (1356.92, 1341.60) um
+     - (1537.60, 218.75) um
+     - (1581.08, 397.20) um
    * - The specification's limit
      - 3%
      - 3%
@@ -184,46 +184,87 @@ clocks.
      - Fast, min to max (ns)
      - Fast, mean (ns)
    * - ``core_clk``
-     - 10,716
-     - 1.624 to 2.102
-     - 2.008
-     - 0.720 to 0.935
-     - 0.872
+     - 10,719
+     - 1.847 to 2.414
+     - 2.201
+     - 0.797 to 1.032
+     - 0.952
    * - ``axi_clk``
      - 303
-     - 1.724 to 1.748
-     - 1.739
-     - 0.717 to 0.732
-     - 0.726
+     - 1.835 to 1.915
+     - 1.882
+     - 0.766 to 0.799
+     - 0.787
    * - ``lane0_clk``
      - 66
-     - 0.597 to 0.629
-     - 0.618
-     - 0.252 to 0.268
+     - 0.594 to 0.632
+     - 0.617
+     - 0.251 to 0.270
      - 0.262
    * - ``lane1_clk``
      - 66
-     - 0.595 to 0.630
-     - 0.617
-     - 0.252 to 0.268
-     - 0.262
+     - 0.590 to 0.625
+     - 0.613
+     - 0.249 to 0.267
+     - 0.261
    * - ``lane2_clk``
      - 66
-     - 0.592 to 0.627
-     - 0.614
-     - 0.251 to 0.267
-     - 0.261
+     - 0.597 to 0.633
+     - 0.620
+     - 0.253 to 0.268
+     - 0.263
    * - ``lane3_clk``
      - 66
-     - 0.587 to 0.625
-     - 0.608
-     - 0.250 to 0.265
-     - 0.258
+     - 0.591 to 0.625
+     - 0.611
+     - 0.250 to 0.266
+     - 0.259
 
 The earliest ``core_clk`` sinks are the SRAMs' clock pins, which the tree
-clocks about 0.45 ns ahead of the registers that capture their read data.
-``axi_clk``'s registers sit 0.269 ns from ``core_clk``'s mean at the slow
+clocks 0.37 to 0.47 ns ahead of the registers that capture their read data
+at the slow corner, and 0.16 to 0.21 ns ahead at the fast one.
+``axi_clk``'s registers sit 0.318 ns from ``core_clk``'s mean at the slow
 corner, within the specification's 0.6 ns.
+
+Most registers of the data path and the register file are clocked through
+one of 114 integrated clock gates (``sg13g2_slgcp_1``). The gates sit inside
+the ``core_clk`` and ``axi_clk`` trees, and their sinks are counted in the
+insertion delays above. The lane clocks have no gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 16 28 28
+
+   * - Clock
+     - Gates
+     - Gated sinks
+     - Slow, earliest to latest (ns)
+     - Fast, earliest to latest (ns)
+   * - ``core_clk``
+     - 107
+     - 6,974
+     - 2.092 to 2.414
+     - 0.901 to 1.032
+   * - ``axi_clk``
+     - 7
+     - 280
+     - 1.855 to 1.915
+     - 0.776 to 0.799
+
+On ``core_clk`` the earliest gated sink is behind
+``u_array.g_issue[4].u_issue_gate.u_gate`` at both corners, level at the slow
+corner with one behind ``u_nco.u_sample_gate.u_gate``. The latest is behind
+``u_array.g_issue[0].u_issue_gate.u_gate``, and it is also the latest sink of
+the whole tree. On ``axi_clk`` the earliest gated sink is behind
+``u_regs.u_clear_gate.u_gate``, and the latest is behind
+``u_regs.u_nco_freq_gate.u_gate`` at the slow corner and
+``u_regs.u_held_data_gate.u_gate`` at the fast one.
+
+The test enable of all 114 gates is ``scan_en``. In scan shift it holds the
+gates open, so all registers are clocked and the chains shift through gated
+and ungated registers alike. In capture each gate follows its functional
+enable. The Liberty models and the block's timing include the gates, so you
+have nothing to add for them.
 
 ``core_clk`` and ``axi_clk`` are timed as related clocks with no
 synchronizer between them, and the constraints take their rising edges to
@@ -234,13 +275,13 @@ The block's timing allows for clock jitter and your skew in its setup
 uncertainty of 0.2 ns on ``core_clk`` and 0.4 ns on ``axi_clk`` and the lane
 clocks, and in its hold uncertainty of 0.05 ns. Any larger jitter, or any
 offset between ``core_clk`` and ``axi_clk`` beyond that, needs the block's
-timing rerun. The models give each clock's minimum pulse width, 0.53 to
-0.64 ns for ``core_clk`` at the slow corner, and a minimum period. The slow
-model's minimum period of ``core_clk`` is 6.846 ns, the flow's own worst
-internal path, which leaves 3 ps under the 6.849 ns period. Sign-off reads
-+0.284 ns of setup on the same layout, so a check of the model's minimum
+timing rerun. The models give each clock's minimum pulse width, 0.61 to
+0.80 ns for ``core_clk`` at the slow corner, and a minimum period. The slow
+model's minimum period of ``core_clk`` is 6.754 ns, the flow's own worst
+internal path, which leaves 95 ps under the 6.849 ns period. Sign-off reads
++0.247 ns of setup on the same layout, so a check of the model's minimum
 period at the chip shows the flow's pessimism, not a fault. The lane clocks'
-minimum periods are 3.25 to 3.78 ns and that of ``axi_clk`` 6.667 ns, far
+minimum periods are 3.58 to 4.06 ns and that of ``axi_clk`` 5.422 ns, far
 under their 13.698 ns.
 
 Port timing
@@ -306,7 +347,7 @@ register must meet its own setup and hold within that window.
 synchronizers and bounds its internal paths to one core period from the pin,
 without clock latency, a bound that no Liberty arc can hold. Treat
 ``rst_n`` as an asynchronous input at the chip and do not time its arc in
-the models against ``core_clk``, which reads 0.52 ns more slack than the
+the models against ``core_clk``, which reads 0.49 ns more slack than the
 block's own bound at the slow corner. Its assertion and release need only
 the sequence below.
 
@@ -362,46 +403,46 @@ delay, and capture is not timed. Return ``test_mode`` to 0 and pulse
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 1,409
+     - 1,410
      - Lane 0 write side
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 1,409
+     - 1,410
      - Lane 1 write side
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 1,409
+     - 1,410
      - Lane 2 write side
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 1,409
+     - 1,410
      - Lane 3 write side
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 1,409
+     - 1,410
      - AXI domain
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 1,409
+     - 1,410
      - Core domain
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 1,409
+     - 1,410
      - Core domain
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 1,407
+     - 1,403
      - Core domain
 
 Chains 0 to 4 pass into the core domain through a lockup latch. One load of
-1,409 bits takes about 56 us at 25 MHz. The SRAMs have no built-in self-test
+1,410 bits takes about 56 us at 25 MHz. The SRAMs have no built-in self-test
 at the block's boundary, because their BIST pins are tied off inside the
 block.
 
@@ -423,23 +464,28 @@ power is left out.
      - Power (mW)
      - Share
    * - Sequential cells
-     - 82.44
-     - 53.9%
+     - 47.20
+     - 46.5%
    * - Clock trees
-     - 33.38
-     - 21.8%
-   * - SRAMs
-     - 19.43
-     - 12.7%
+     - 19.58
+     - 19.3%
    * - Combinational cells
-     - 17.58
-     - 11.5%
+     - 17.94
+     - 17.7%
+   * - SRAMs
+     - 16.88
+     - 16.6%
    * - Total
-     - 152.83
+     - 101.61
      - 100%
 
-Of the total, 121.0 mW is internal power, 31.8 mW switching power and
-0.017 mW leakage.
+Of the total, 76.4 mW is internal power, 25.2 mW switching power and
+0.017 mW leakage. Release 1.0 drew 152.8 mW on the same workload run, and the
+sign-off goal is at most 110 mW.
+
+The figure holds for the activity of the ``workload`` run only. The
+canceller's weights do not change on that run, so a run with the canceller
+adapting draws more in its gated groups.
 
 What is not signed off
 ----------------------
@@ -452,8 +498,9 @@ What is not signed off
      - Why, and what was done instead
    * - The kit's extra DRC rules
      - A release of over 10,000 cells leaves them out of sign-off. They were
-       run once with sign-off's DRC on the final layout of run final4, which
-       this release repeats, and passed with no marker.
+       run once with sign-off's DRC on the final layout of run final4, the
+       layout of release 1.0, and passed with no marker. They have not been
+       run on the layout of this release.
    * - Metal and active density
      - Sign-off does not check density on the block. Fill belongs to the chip.
    * - The SRAMs' interiors
