@@ -498,3 +498,84 @@ you find the reports and the fixes in the record.
      - 1,700,592
      - Release 1.0. The layout equals that of final4, every view reads back clean, and
        nothing is open.
+   * - `clock_gating.rst <clock_gating.rst>`_
+     - register activity of release 1.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Register clock pins and the clock tree drew 115.8 of 152.8 mW. The gates were chosen
+       from the groups' enables and sizes.
+   * - `clock_gating.rst <clock_gating.rst>`_, run trial1
+     - clock tree stage, 4 threads
+     - not recorded
+     - not recorded
+     - not recorded
+     - n/a
+     - n/a
+     - not recorded
+     - Gates driving their leaves directly gave subtrees of up to 1.8 ns, and the tree
+       builder pushed the latest register to 4.03 ns. Each gate of more than 8 registers
+       now drives one sg13g2_buf_16.
+   * - `clock_gating.rst <clock_gating.rst>`_, run trial2
+     - clock tree stage, 4 threads
+     - -0.357 (tree stage)
+     - -2.084 (tree stage)
+     - not recorded
+     - n/a
+     - n/a
+     - not recorded
+     - Mean arrival 1.82 ns, but recovery -0.994 ns: the placement stage's reset tree took
+       the wrong net behind the synchronizer's test-mode gate.
+   * - `clock_gating.rst <clock_gating.rst>`_, run trial3
+     - clock tree stage, 4 threads
+     - not recorded
+     - not recorded
+     - not recorded
+     - n/a
+     - n/a
+     - not recorded
+     - Picking the net with the most sinks still found the wrong one. The reset net is now
+       the one within three cells that reaches the most reset pins.
+   * - `clock_gating.rst <clock_gating.rst>`_, run trial4
+     - clock tree stage, 4 threads
+     - +0.190 (tree stage)
+     - 0
+     - not recorded
+     - n/a
+     - n/a
+     - not recorded
+     - Recovery +1.003 ns. The channels' ungated registers came 0.7 ns ahead of their gated
+       neighbours, and the builder's skew was 0.637 ns.
+   * - `clock_gating.rst <clock_gating.rst>`_, run trial5
+     - clock tree stage, 4 threads
+     - +0.196 (tree stage)
+     - 0
+     - not recorded
+     - n/a
+     - n/a
+     - not recorded
+     - With the ungated channel registers behind a balance buffer, the builder's skew fell
+       to 0.215 ns. This plan was kept.
+   * - `clock_gating.rst <clock_gating.rst>`_, run gating1
+     - full flow and sign-off, 8 threads, SIGNOFF FAIL on the record alone
+     - +0.247 (sign-off)
+     - 0
+     - +0.028 (func, fast)
+     - 29 tracks, 24 after repair
+     - 0
+     - 1,695,748
+     - Release 1.1's layout: 101.61 mW, clock targets met with the gates, the flow's
+       routed figure ahead of the ECO stage +0.097 ns. The views check and the power
+       check first stopped on a net named like a cell, fixed from the tree stage.
+   * - `clock_gating.rst <clock_gating.rst>`_, run gating2
+     - sign-off with ``--record`` on the layout of gating1
+     - +0.247 (sign-off)
+     - 0
+     - +0.028 (func, fast)
+     - 29 tracks, 24 after repair
+     - 0
+     - 1,695,748
+     - Recorded the moved figures (power, synthesized cells, wire length).

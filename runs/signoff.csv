@@ -3,16 +3,16 @@ chubut_ddc,bench_deskew_latency_cycles,11.67
 chubut_ddc,bench_latency_ns,8026.8
 chubut_ddc,bench_latency_spread_cycles,0
 chubut_ddc,bench_output_interval_cycles,64
-chubut_ddc,cell_area_um2,1.29668e+06
+chubut_ddc,cell_area_um2,1.29183e+06
 chubut_ddc,core_area_um2,2.9468e+06
 chubut_ddc,die_area_um2,3.02783e+06
 chubut_ddc,excepted_endpoints,250
 chubut_ddc,exceptions,10
-chubut_ddc,hold_slack_ns,0.077
+chubut_ddc,hold_slack_ns,0.028494
 chubut_ddc,max_delays_ns,6.85
 chubut_ddc,period_ns,6.849
-chubut_ddc,power_mw,152.833
-chubut_ddc,setup_slack_ns,0.283993
-chubut_ddc,synth_cells,58323
-chubut_ddc,timed_endpoints,56555
-chubut_ddc,wire_length_um,4.00661e+06
+chubut_ddc,power_mw,101.611
+chubut_ddc,setup_slack_ns,0.246881
+chubut_ddc,synth_cells,54260
+chubut_ddc,timed_endpoints,56780
+chubut_ddc,wire_length_um,4.11478e+06
