@@ -6,7 +6,9 @@ Chubut-DDC on a chip, and what the block expects from you in return. The
 ports are specified in the :doc:`interface` document and the design in the
 :doc:`specification`. Every figure here comes from run gating1, the routed
 layout and sign-off of Chubut-DDC 1.1, whose record is the Clock gating run
-record, unless a row names another run.
+record, unless a row names another run. Run rel2, the release run of
+Chubut-DDC 1.1, rebuilt the same layout, netlist and views, and its sign-off
+under the release bars passed with the same figures.
 
 Hand-off views
 --------------

@@ -579,3 +579,13 @@ you find the reports and the fixes in the record.
      - 0
      - 1,695,748
      - Recorded the moved figures (power, synthesized cells, wire length).
+   * - `release_1v1.rst <release_1v1.rst>`_, run rel2
+     - release run from a clean clone, views read back, SIGNOFF PASS under the release bars
+     - +0.247 (sign-off)
+     - 0
+     - +0.028 (func, fast)
+     - 29 tracks, 24 after repair
+     - 0
+     - 1,695,748
+     - Release 1.1. The layout equals that of gating1, every view reads back clean, the
+       power goal passes at 101.61 mW, and nothing is open.

@@ -1,0 +1,29 @@
+Releases
+========
+
+Each release is named by its commit on branch ``main``. Its release run was made on a
+clean clone with an empty build folder by ``make release``, at the commit given as the
+run's commit, and the commits between that and the release commit change only documents
+and run records. The repository holds no tags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 12 50
+
+   * - Release
+     - Release commit
+     - Run's commit
+     - Run
+     - Content
+   * - 1.0
+     - ``57976d0``
+     - ``d4c60e8``
+     - rel1
+     - The signed-off block with its hand-off views and integration notes.
+       The run record is ``release.rst``.
+   * - 1.1
+     - the commit that adds this row
+     - ``8d30efc``
+     - rel2
+     - Clock gating: 114 gates, 101.6 mW on the workload run against 152.8 mW. The run
+       record is ``release_1v1.rst``, and the gating's is ``clock_gating.rst``.
