@@ -598,8 +598,20 @@ wires, so the tree builder sees it as a single sink. Once the tree is built,
 each entry is sized so that its channel arrives with the latest of the other
 registers, because the channel registers exchange data with the banks, and
 each pair's SRAM clock driver hangs on its channel's entry and is sized to
-lead that channel by 0.4 ns. The read path needs that lead, and it also eases
-hold at the banks' write pins. The ``axi_clk`` tree, with about 300 sinks, is
+lead that channel by 0.4 ns, behind delay buffers where even its smallest size
+would lead by more. The read path needs that lead, and it also eases hold at
+the banks' write pins.
+
+Each clock gate gets a subtree planned by the tree script. The gate's
+registers are cut into nearby groups of at most 8 under ``sg13g2_buf_8``
+leaves, ``sg13g2_buf_16`` levels take the leaves where a gate has more than
+64 registers, and a gate with more than 8 registers drives a single
+``sg13g2_buf_16`` beside it, because the kit's gate has about the drive of a
+``sg13g2_buf_1``. The gate sits at the middle of what it drives. The tree
+builder then balances the core tree with the delay behind each gate. In a
+channel, the bank's enable, write and address registers are not gated but
+drive the same macros as the gated data registers, so they get the same
+subtree behind a ``sg13g2_buf_1`` that stands in for a gate. The ``axi_clk`` tree, with about 300 sinks, is
 delayed to within 0.3 ns of ``core_clk``, inside the specification's 0.6 ns.
 
 The Gray pointer bits of each lane launch from flops placed together, and
@@ -607,8 +619,8 @@ their first synchronizer flops are placed together, so the spread of bit
 arrivals stays under the specification's 1.0 ns. A project script reports
 each pointer's spread on the routed layout.
 
-The trees measured as follows on the routed layout with extracted parasitics
-(``make clock_report``). The SRAM clock pins are counted with the registers,
+The trees measured as follows on the routed layout of run gating1 with
+extracted parasitics (``make clock_report``). The SRAM clock pins are counted with the registers,
 and they are the earliest sinks by design.
 
 .. list-table::
@@ -619,29 +631,31 @@ and they are the earliest sinks by design.
      - Measured, slow and fast
      - Limit
    * - ``core_clk`` insertion
-     - 1.624 ns to 2.102 ns, 0.720 ns to 0.935 ns
+     - 1.847 ns to 2.414 ns, 0.797 ns to 1.032 ns
      - 2.7 ns
    * - ``core_clk`` skew
-     - 0.478 ns, 0.215 ns
+     - 0.566 ns, 0.235 ns
      - 0.6 ns
    * - SRAM clock pins ahead of their channel's registers
-     - 0.453 ns to 0.459 ns, about 0.20 ns
+     - 0.374 ns to 0.470 ns, 0.162 ns to 0.205 ns
      - about 0.4 ns at the slow corner
    * - ``axi_clk`` insertion from ``core_clk``
-     - 0.269 ns, 0.146 ns
+     - 0.318 ns, 0.165 ns
      - 0.6 ns
    * - Lane insertion
-     - 0.587 ns to 0.630 ns, 0.250 ns to 0.268 ns
+     - 0.590 ns to 0.633 ns, 0.249 ns to 0.270 ns
      - 0.8 ns
    * - Lane skew
-     - At most 0.037 ns, at most 0.016 ns
+     - At most 0.038 ns, at most 0.020 ns
      - 0.5 ns
    * - Gray pointer spread
-     - At most 0.313 ns (lane 2), at most 0.115 ns
+     - At most 0.291 ns (lane 3), at most 0.106 ns
      - 1.0 ns
 
-The core skew keeps 0.12 ns to the limit, so any change that lengthens a
-branch of the core tree must be checked against it.
+The core skew keeps 0.034 ns to the limit, so any change that lengthens a
+branch of the core tree must be checked against it. The latest sinks sit
+behind the issue gates of the filter array, whose registers spread between
+the write queue and the channels.
 
 Power grid
 ----------
@@ -662,7 +676,8 @@ from the Metal1 rails, the via stacks, the TopMetal1 straps and the SRAM
 straps stays under 4.2 mV, or 0.35%, so the straps are set by routing room
 and the SRAM pins rather than by the drop.
 
-On the workload's activity the block draws 152.8 mW at the typical corner.
+On the workload's activity the block draws 101.6 mW at the typical corner
+(152.8 mW in release 1.0).
 The sign-off static IR analysis uses that activity and feeds each rail only
 where the chip's TopMetal2 straps cross the block's TopMetal1 straps of that
 rail, the 21 VDD straps and the 21 VSS straps east of x = 100 um. The drop passes the specification's limit on both rails. The
@@ -678,8 +693,9 @@ of these crosses into the core domain through a lockup latch. No chain, and
 no lane or AXI segment ahead of a lockup latch, ends on the first stage of a
 synchronizer, which must feed its second stage alone. Flops are swapped after
 the floorplan, and the chains are stitched by location after the first global
-placement. The routed design has 1,407 to 1,409 flops per chain, so one load takes
-about 56 us at 25 MHz. A project script shifts a pattern through every chain
+placement. The routed design has 1,403 to 1,410 flops per chain, so one load takes
+about 56 us at 25 MHz. Every gate's test enable is ``scan_en``, so the gated
+registers are clocked in shift like the others. A project script shifts a pattern through every chain
 on the routed netlist, and every chain passes. In shift,
 ``scan_out`` is the chain tails, and in ``func`` it is held at 0 by
 ``test_mode``.
