@@ -22,7 +22,7 @@ and run records. The repository holds no tags.
      - The signed-off block with its hand-off views and integration notes.
        The run record is ``release.rst``.
    * - 1.1
-     - the commit that adds this row
+     - ``f877be0``
      - ``8d30efc``
      - rel2
      - Clock gating: 114 gates, 101.6 mW on the workload run against 152.8 mW. The run
