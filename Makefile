@@ -194,7 +194,7 @@ register-activity:
 
 # Show the lms run failing on a restarted spur reference
 # A copy of the RTL whose canceller restarts its spur phases at every release must fail the
-# run's comparison with the model after the re-sync.
+# run's comparison with the model, which takes the phases from the COMMIT that loads them.
 LMS_BAD := $(BUILD)/lms_bad
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -216,6 +216,6 @@ lms-bad:
 		|| (tail -20 $(LMS_BAD)/build.log; echo "make: the testbench did not build"; exit 1)
 	@if $(LMS_BAD)/obj/bench +test=lms > $(LMS_BAD)/lms.log 2>&1 && grep -q "^BENCH PASS" $(LMS_BAD)/lms.log; then \
 		echo "make: the lms run passed a restarted spur reference"; exit 1; \
-	elif grep "BENCH FAIL lms: second alignment" $(LMS_BAD)/lms.log; then \
+	elif grep "BENCH FAIL lms: first alignment" $(LMS_BAD)/lms.log; then \
 		echo "make: the lms run failed on a restarted spur reference, as it must"; \
-	else tail -5 $(LMS_BAD)/lms.log; echo "make: the lms run failed before its comparison after the re-sync"; exit 1; fi
+	else tail -5 $(LMS_BAD)/lms.log; echo "make: the lms run failed before its comparison with the model"; exit 1; fi

@@ -160,14 +160,17 @@ The canceller is bit-exact transparent while it is disabled. When it is on,
 it works per output k and per lane as follows, with every spur reference
 shared by the lanes.
 
-#. The reference angle of spur s is spur_phase[s] - nco_phase, where
-   nco_phase is the NCO phase at the output instant. spur_phase[s] is the
-   upper 32 bits of a 38-bit accumulator that adds SPUR_FREQ[s] every core
-   cycle from the core reset, so it advances by SPUR_FREQ[s] every 64 core
-   cycles, and it is taken in the core cycle of the output instant. A frame
-   grid that a realignment moves by any number of core cycles therefore
-   still samples the reference at the true output instant. The reference is
-   cos + j sin from NCO_TABLE at bits [31:22] of that angle.
+#. The reference angle of spur s for output k is
+   spur_phase[s] - phase[8k + 14], where phase[p] is the NCO phase with which
+   sample p is mixed. spur_phase[s] is the upper 32 bits of a 38-bit
+   accumulator that adds the SPUR_FREQ[s] shadow every core cycle, so it
+   advances by SPUR_FREQ[s] every 64 core cycles. Output k takes it at a core
+   edge fixed to the frame grid, 69 core cycles before the edge that launches
+   its header. A frame grid that a realignment moves by any number of core
+   cycles therefore still takes the spur phase at the same point of its
+   output. The :doc:`interface` gives that edge and the origin of the
+   accumulator. The reference is cos + j sin from NCO_TABLE at bits [31:22]
+   of that angle.
 #. The estimate is the sum over the enabled spurs of w[s] times the
    reference, rounded by LMS_ESTIMATE_SHIFT = 25. The weights are complex,
    LMS_W_W = 32 bits with LMS_W_FRACTION = 8 fraction bits.
@@ -189,6 +192,20 @@ run, which suppresses its spurs by about 59 dB but moves the gain at DC by
 about 20%. In a scan you must choose a larger mu, such as 10, which keeps
 that error to a few tenths of a percent at the price of a time constant of
 about 0.45 ms.
+
+The newest NCO sample in output k is 8k, and the filters after the NCO
+centre their delay on sample 8k - 117 at 16 taps, whose NCO phase the spur
+carries in output k. The reference takes the NCO phase 131 samples later
+than that. At a constant NCO frequency f this adds only the constant phase
+131 f, which the weights absorb. A change of frequency by d turns every
+reference against its spur by 131 d, and the weights must converge again. A
+COMMIT that moves NCO_FREQ by 1 kHz turns the references by about
+2.6 degrees, which leaves about 4.5% of each spur (-27 dB) until then. A
+realignment restarts the NCO at NCO_FREQ, so after a drift the references
+turn by 131 times the frequency change accumulated since the last restart.
+While the NCO drifts, the references turn by 131 x 8 x NCO_DRIFT / 2^16
+(2^32 a turn) every output sample, and the weights follow with a lag of about
+2^mu times that angle.
 
 Framer words
 ------------

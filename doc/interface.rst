@@ -670,7 +670,64 @@ STATUS.reset_config. Its effects on the data path are as follows:
   new frequency. A COMMIT that changes neither leaves the NCO's phase,
   frequency and accumulated drift untouched.
 * The LMS fields and the spur settings take effect from the next output
-  sample. The spur references keep their phase.
+  sample. The spur references keep their phase, as described under
+  `Spur references`_.
+
+Spur references
+~~~~~~~~~~~~~~~
+
+Each spur reference of the LMS canceller has a 38-bit phase accumulator,
+whose upper 32 bits are the spur phase. The core reset clears it, and it adds
+the SPUR_FREQ shadow at every ``core_clk`` edge, whether the lanes run or not
+and whether the canceller is enabled or not. The shadow holds 0 from the core
+reset until a COMMIT loads it. No sync touches the accumulators.
+
+The canceller takes the references of each output frame at one core edge.
+There it takes each spur phase as it stands before that edge and the phase of
+one NCO sample, and their difference is the reference angle of the
+:doc:`datapath` document. The table counts core edges from the handshake
+edge H of the COMMIT and from the capture edge S of the sync whose release
+started the frame grid. The frames are counted from 0 after that release,
+so frame 0 carries the realigned flag. The counts hold for 16 final taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Event
+     - Core edge
+   * - The shadows load from the COMMIT
+     - H + 1
+   * - The accumulators first add the loaded SPUR_FREQ
+     - H + 2
+   * - The lanes are released
+     - S + 12
+   * - Frame k takes its references
+     - S + 138 + 64 k
+   * - Lane l of frame k starts its slot in the canceller
+     - S + 147 + 64 k + 16 l
+   * - The header of frame k is launched on ``out_data``
+     - S + 207 + 64 k
+
+With one COMMIT since the core reset that loaded SPUR_FREQ[s] = F at edge
+L = H + 1, frame k therefore takes the spur phase floor(n F / 64) mod 2^32,
+with n = S + 137 + 64 k - L. A later COMMIT that changes SPUR_FREQ[s] keeps
+the phase and adds the new value from the edge after its own load. A COMMIT
+that loads the same value changes nothing.
+
+Frame k takes the phase of NCO sample 8 k + 14, where the samples are counted
+from the release and sample 0 is mixed with phase 0. The newest NCO sample
+that reaches frame k is 8 k, so the reference follows the NCO phase of a
+sample 14 samples later than the newest data it is subtracted from. With a
+constant NCO frequency this adds a fixed phase, which the weights absorb. The
+:doc:`datapath` document gives the effect of a change of frequency.
+
+A sync that realigns restarts the chain at edge S' + 13, where S' is its
+capture edge. Every lane output of the old frame grid whose slot starts at or
+before that edge is processed to the end, with its weight update, whether or
+not its frame is sent. The lane outputs whose slots would start later are
+dropped and never change the weights. The weights then carry over into the
+new frame grid.
 
 Sticky bits
 ~~~~~~~~~~~

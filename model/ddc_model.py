@@ -13,6 +13,17 @@ FRAME_SAMPLE_OFFSET = 0
 MASK32 = (1 << 32) - 1
 MASK48 = (1 << 48) - 1
 
+# Canceller timing in core cycles from the sync capture edge of a realigning sync, at 16 final taps
+# The references of output frame k are taken at edge SYNC_TO_REFERENCE + 64 k, from the spur phases as
+# they stand before it and from the NCO phase of sample 8 k + LMS_NCO_LEAD. Lane l of frame k has its
+# slot at edge SYNC_TO_REFERENCE + REFERENCE_TO_SLOT + 64 k + 16 l, and a re-sync drops every lane whose
+# slot would start after its restart edge, SYNC_TO_RESTART after the new sync.
+SYNC_TO_REFERENCE = 138
+REFERENCE_TO_SLOT = 9
+SLOT_CYCLES = 16
+SYNC_TO_RESTART = 13
+LMS_NCO_LEAD = 14
+
 
 @dataclass
 class NcoSettings:
@@ -29,7 +40,12 @@ class LmsSettings:
     mu_shift: int = 0
     spur_enable: tuple = (False, False, False)
     spur_freq: tuple = (0, 0, 0)
-    spur_phase_start: tuple = (0, 0, 0)
+    # Core cycles that the spur phases have run with spur_freq when frame 0 takes them
+    spur_cycles: int = 0
+    # Weights at the release as [lane][spur] = [re, im], zero if None
+    weights: list = None
+    # Lane outputs that reach the canceller, counted from lane 0 of frame 0, all if None
+    lane_outputs: int = None
 
 
 def round_shift(value, shift):
@@ -154,6 +170,22 @@ def run_lane(samples, coefficients, phases, saturations):
     return stages
 
 
+def spur_cycles(sync_edge, load_edge):
+    # The spur phases add a loaded SPUR_FREQ from the edge after its COMMIT load edge on
+    return sync_edge + SYNC_TO_REFERENCE - 1 - load_edge
+
+
+def lane_outputs_before(sync_edge, next_sync_edge):
+    # Count the lane slots that start no later than the restart of the next sync
+    last_start = next_sync_edge + SYNC_TO_RESTART - (sync_edge + SYNC_TO_REFERENCE + REFERENCE_TO_SLOT)
+    return max(last_start // SLOT_CYCLES + 1, 0)
+
+
+def spur_phase(cycles, freq):
+    # Take the upper 32 bits of the 38-bit accumulator
+    return ((cycles * freq) >> 6) & MASK32
+
+
 def output_frames(sample_count):
     # Frame k needs ADC samples up to 32 k + FRAME_SAMPLE_OFFSET
     return (sample_count - 1 - FRAME_SAMPLE_OFFSET) // chain.DECIMATION + 1
@@ -166,24 +198,26 @@ def run_chain(samples, nco=None, final_taps=24, lms=None, coefficients=None):
     coefficients = coefficients or filter_coefficients(final_taps)
     final_taps = len(coefficients["FIN"])
     frames = output_frames(samples.shape[1])
-    phases = nco_phases((samples.shape[1] + 3) // 4, nco)
+    phases = nco_phases((samples.shape[1] + 3) // 4 + LMS_NCO_LEAD, nco)
     saturations = {name: [0] for name in ("HB1", "HB2", "NCO", "HB3", "HB4", "HB5", "FIN", "LMS")}
     lanes = [run_lane(lane, coefficients, phases, saturations) for lane in samples]
     out_i = np.array([lane["FIN"][0][:frames] for lane in lanes])
     out_q = np.array([lane["FIN"][1][:frames] for lane in lanes])
 
-    # Sample the NCO phase at each output instant
-    frame_phases = [phases[chain.DECIMATION // 4 * k] for k in range(frames)]
+    # Take the NCO phase of a later sample than the newest one in each output
+    frame_phases = [phases[chain.DECIMATION // 4 * k + LMS_NCO_LEAD] for k in range(frames)]
     settling = np.arange(frames) < chain.settle_frames(final_taps)
+    weights = None
     if lms is not None and lms.enable:
-        out_i, out_q = lms_cancel(out_i, out_q, frame_phases, settling, lms, saturations["LMS"])
+        out_i, out_q, weights = lms_cancel(out_i, out_q, frame_phases, settling, lms, saturations["LMS"])
     return {
         "i": out_i,
         "q": out_q,
         "settling": settling,
         "stages": lanes,
         "saturations": {name: count[0] for name, count in saturations.items()},
-        "nco_phases": phases,
+        "nco_phases": phases[: (samples.shape[1] + 3) // 4],
+        "lms_weights": weights,
     }
 
 
@@ -191,16 +225,20 @@ def lms_cancel(out_i, out_q, frame_phases, settling, settings, counter):
     table = chain.nco_table()
     lanes, frames = out_i.shape
     weights = [[[0, 0] for _ in range(chain.LMS_SPURS)] for _ in range(lanes)]
-    spur_phase = list(settings.spur_phase_start)
+    if settings.weights is not None:
+        weights = [[list(pair) for pair in lane] for lane in settings.weights]
+    taken = lanes * frames if settings.lane_outputs is None else settings.lane_outputs
     result_i = np.zeros_like(out_i)
     result_q = np.zeros_like(out_q)
     high = (1 << (chain.LMS_W_W - 1)) - 1
     low = -(1 << (chain.LMS_W_W - 1))
     update_shift = chain.LMS_UPDATE_SHIFT + settings.mu_shift
     for k in range(frames):
-        references = [table_cos_sin(spur_phase[s] - frame_phases[k], table) for s in range(chain.LMS_SPURS)]
+        cycles = settings.spur_cycles + chain.FRAME_CYCLES * k
+        references = [table_cos_sin(spur_phase(cycles, settings.spur_freq[s]) - frame_phases[k], table)
+                      for s in range(chain.LMS_SPURS)]
         update = not settings.freeze and not settling[k]
-        for lane in range(lanes):
+        for lane in range(min(lanes, taken - lanes * k)):
             # Subtract the spur estimate
             estimate_i = 0
             estimate_q = 0
@@ -224,8 +262,7 @@ def lms_cancel(out_i, out_q, frame_phases, settling, settings, counter):
                         step_q = (error[1] * cosine - error[0] * sine) >> update_shift
                         weights[lane][s][0] = min(max(weights[lane][s][0] + step_i, low), high)
                         weights[lane][s][1] = min(max(weights[lane][s][1] + step_q, low), high)
-        spur_phase = [(spur_phase[s] + settings.spur_freq[s]) & MASK32 for s in range(chain.LMS_SPURS)]
-    return result_i, result_q
+    return result_i, result_q, weights
 
 
 def frame_words(in_phase, quadrature):

@@ -38,6 +38,9 @@ SPUR_SIGNAL_BIN = 2
 SPUR_BINS = (37, -21, 53)
 SPUR_MU_SHIFT = 3
 
+# Core cycles from the COMMIT load edge to the sync capture edge, as in the testbench's lms run
+SPUR_COMMIT_LEAD = 41
+
 
 def lfsr_noise(count, seed):
     # Draw small triangular noise from a 16-bit Galois LFSR
@@ -184,7 +187,7 @@ def case_spurs(count, final_taps):
     result = ddc_model.run_chain(samples, nco=nco, final_taps=final_taps)
     clean_result = ddc_model.run_chain(np.array(clean), nco=nco, final_taps=final_taps)
     lms = ddc_model.LmsSettings(enable=True, mu_shift=SPUR_MU_SHIFT, spur_enable=(True, True, True),
-                                spur_freq=spur_freq, spur_phase_start=(0x12345678, 0x9ABCDEF0, 0x0F1E2D3C))
+                                spur_freq=spur_freq, spur_cycles=ddc_model.spur_cycles(SPUR_COMMIT_LEAD, 0))
     cancelled = ddc_model.run_chain(samples, nco=nco, final_taps=final_taps, lms=lms)
 
     # Compare the spur lines with and without the canceller

@@ -1058,10 +1058,20 @@ module chubut_ddc_tb;
   // ---------------------------------------------------------------- LMS
 
   localparam real PI = 3.141592653589793;
-  localparam int CALIBRATION_FRAMES = 8;
-  localparam int NCO_LEAD_MAX = 32;
+  localparam int ADAPT_FRAMES = 8;
   localparam int RESYNC_EPOCHS = 8;
   localparam int RESYNC_SHIFT = 37;
+
+  // Canceller timing from the sync capture edge, in core cycles
+  // Frame k takes its references at edge sync + SYNC_TO_REFERENCE + 64 k, from the NCO phase of
+  // sample 8 k + NCO_LEAD. Lane l of frame k starts its slot REFERENCE_TO_SLOT + 16 l cycles later.
+  // The monitor takes the header one edge after the edge that launches it.
+  localparam int SYNC_TO_REFERENCE = 138;
+  localparam int REFERENCE_TO_SLOT = 9;
+  localparam int SLOT_CYCLES = 16;
+  localparam int SYNC_TO_RESTART = 13;
+  localparam int SYNC_TO_HEADER = 208;
+  localparam int NCO_LEAD = 14;
 
   // Worst spur amplitude over the lanes in a window of frames
   function automatic real spur_amplitude(int first, int count);
@@ -1128,9 +1138,8 @@ module chubut_ddc_tb;
 
   // Run one frame of the case through the canceller model
   // The spur phases have run for spur_cycles core cycles, the NCO phase is that of sample
-  // 8 frame + nco_lead, and only the first lanes of the frame update their weights.
-  task automatic model_frame(int frame, longint spur_cycles, int nco_lead, int lanes,
-                             output logic [WORDS*16-1:0] words);
+  // 8 frame + NCO_LEAD, and only the first lanes of the frame reach the canceller and update the weights.
+  task automatic model_frame(int frame, longint spur_cycles, int lanes, output logic [WORDS*16-1:0] words);
     logic [WORDS*16-1:0] source;
     logic [31:0] angle;
     logic [23:0] error_i;
@@ -1149,7 +1158,7 @@ module chubut_ddc_tb;
 
     // Look up the references
     for (int spur = 0; spur < 3; spur++) begin
-      angle = 32'((spur_cycles * longint'(case_config[CASE_SPUR_FREQ0 + spur])) >>> 6) - nco_sample_phase[8 * frame + nco_lead];
+      angle = 32'((spur_cycles * longint'(case_config[CASE_SPUR_FREQ0 + spur])) >>> 6) - nco_sample_phase[8 * frame + NCO_LEAD];
       cosine[spur] = table_sine(int'(angle[31:22]) + 256);
       sine[spur] = table_sine(int'(angle[31:22]));
     end
@@ -1191,46 +1200,45 @@ module chubut_ddc_tb;
   longint second_cycle[$];
   logic [WORDS*16-1:0] second_words[$];
 
-  // Count the frames that differ from the model
-  // The weights start at zero at the first release, the canceller takes cut_steps lane outputs of
-  // the first alignment, and the spur phases count from spur_origin. Frames from compare_from to
-  // compare_to of the first alignment are compared, in data and the settling flag, and every frame
-  // of the second when second is set. Settling frames before compare_from are skipped, because
-  // they leave the weights alone.
-  task automatic model_compare(longint spur_origin, int nco_lead, int cut_steps, int compare_from, int compare_to,
-                               bit second, output int mismatches, output string report);
+  // Compare both alignments with the canceller model
+  // The weights start at zero at the first release and carry over the re-sync, which keeps the first
+  // cut_steps lane outputs of the first alignment. Frame k of an alignment synced at edge s takes the
+  // spur phases after s + SYNC_TO_REFERENCE + 64 k - 1 - load_cycle core cycles of SPUR_FREQ, since the
+  // COMMIT load edge itself adds nothing. Every frame is compared in data, settling flag and header cycle.
+  task automatic model_compare(longint load_cycle, longint sync_cycle, longint resync_cycle, int cut_steps,
+                               output int first_mismatches, output int second_mismatches);
     logic [WORDS*16-1:0] expected;
     logic [WORDS*16-1:0] mask;
     longint header_cycle;
-    mismatches = 0;
-    report = "";
+    first_mismatches = 0;
+    second_mismatches = 0;
     mask = {16'h0400, {(WORDS-1)*16{1'b1}}};
     for (int lane = 0; lane < 4; lane++)
       for (int spur = 0; spur < 3; spur++)
         model_weight[lane][spur] = '{0, 0};
 
     // Run the first alignment to the cut
-    for (int frame = 0; 4 * frame < cut_steps; frame++) begin
-      if (frame < compare_from && case_expected[frame][192])
-        continue;
-      header_cycle = frame < first_cycle.size() ? first_cycle[frame] : first_cycle[0] + FRAME_CYCLES * frame;
-      model_frame(frame, header_cycle - spur_origin, nco_lead, cut_steps - 4 * frame, expected);
-      if (frame >= compare_from && frame < compare_to && (first_words[frame] & mask) !== expected) begin
-        mismatches++;
-        if (mismatches == 1)
-          report = $sformatf("first alignment, frame %0d\n  seen     %h\n  expected %h", frame,
-                             first_words[frame] & mask, expected);
+    for (int frame = 0; 4 * frame < cut_steps || frame < first_cycle.size(); frame++) begin
+      model_frame(frame, sync_cycle + SYNC_TO_REFERENCE + FRAME_CYCLES * frame - 1 - load_cycle,
+                  cut_steps - 4 * frame, expected);
+      header_cycle = sync_cycle + SYNC_TO_HEADER + FRAME_CYCLES * frame;
+      if (frame < first_cycle.size() && ((first_words[frame] & mask) !== expected || first_cycle[frame] != header_cycle)) begin
+        first_mismatches++;
+        if (first_mismatches == 1)
+          fail($sformatf("first alignment, frame %0d, header at cycle %0d, expected %0d\n  seen     %h\n  expected %h",
+                         frame, first_cycle[frame], header_cycle, first_words[frame] & mask, expected));
       end
     end
 
     // Carry the weights into the second alignment
-    for (int frame = 0; second && frame < second_cycle.size(); frame++) begin
-      model_frame(frame, second_cycle[frame] - spur_origin, nco_lead, 4, expected);
-      if ((second_words[frame] & mask) !== expected) begin
-        mismatches++;
-        if (mismatches == 1)
-          report = $sformatf("second alignment, frame %0d\n  seen     %h\n  expected %h", frame,
-                             second_words[frame] & mask, expected);
+    for (int frame = 0; frame < second_cycle.size(); frame++) begin
+      model_frame(frame, resync_cycle + SYNC_TO_REFERENCE + FRAME_CYCLES * frame - 1 - load_cycle, 4, expected);
+      header_cycle = resync_cycle + SYNC_TO_HEADER + FRAME_CYCLES * frame;
+      if ((second_words[frame] & mask) !== expected || second_cycle[frame] != header_cycle) begin
+        second_mismatches++;
+        if (second_mismatches == 1)
+          fail($sformatf("second alignment, frame %0d, header at cycle %0d, expected %0d\n  seen     %h\n  expected %h",
+                         frame, second_cycle[frame], header_cycle, second_words[frame] & mask, expected));
       end
     end
   endtask
@@ -1253,17 +1261,11 @@ module chubut_ddc_tb;
   task automatic run_lms();
     longint sync_cycle;
     longint resync_cycle;
-    longint configure_cycle;
-    longint origins[$];
-    int leads[$];
-    longint kept_origins[$];
-    int kept_leads[$];
+    longint load_cycle;
     int settle_frames;
-    int mismatches;
-    int best;
+    int first_mismatches;
+    int second_mismatches;
     int cut;
-    string report;
-    string best_report;
     real residual;
     power_up();
     load_case("spurs");
@@ -1272,8 +1274,9 @@ module chubut_ddc_tb;
     settle_frames = case_config[CASE_SETTLE_FRAMES];
 
     // Cancel from the first release with the weights at zero
-    configure_cycle = core_cycle;
+    // The shadows load at the core edge after the COMMIT handshake, and AXI edge n is core edge 2 n + 1.
     configure_case(case_config[CASE_CTRL]);
+    load_cycle = 2 * u_axi.write_accept_cycle + 2;
     sync_cycle = core_cycle + 40;
     align_uniform(sync_cycle, RANDOM);
 
@@ -1289,7 +1292,7 @@ module chubut_ddc_tb;
     end
     $display("[%0d] re-sync %0d cycles after the first, %0d frames before it", core_cycle, resync_cycle - sync_cycle,
              first_cycle.size());
-    if (first_cycle.size() < settle_frames + CALIBRATION_FRAMES) begin
+    if (first_cycle.size() < settle_frames + ADAPT_FRAMES) begin
       fail($sformatf("%0d frames before the re-sync", first_cycle.size()));
       return;
     end
@@ -1311,64 +1314,16 @@ module chubut_ddc_tb;
             $sformatf("residual spurs %0.1f LSB within the limit of %0d", residual, case_config[CASE_SPUR_LIMIT]));
     end
 
-    // Fit the spur origin and the NCO sample of the references
-    // The cycle at which the canceller takes the spur phases and the NCO sample whose phase it takes
-    // are not specified, so both are fitted to the first frames that update the weights and then
-    // held. The second frame after settling screens each pair, because the first has zero weights.
-    for (int lead = 0; lead < NCO_LEAD_MAX; lead++)
-      for (longint origin = configure_cycle; origin <= first_cycle[0]; origin++) begin
-        model_compare(origin, lead, 4 * (settle_frames + 2), settle_frames + 1, settle_frames + 2, 0,
-                      mismatches, report);
-        if (mismatches == 0)
-          model_compare(origin, lead, 4 * (settle_frames + CALIBRATION_FRAMES), settle_frames,
-                        settle_frames + CALIBRATION_FRAMES, 0, mismatches, report);
-        if (mismatches == 0) begin
-          origins.push_back(origin);
-          leads.push_back(lead);
-        end
-      end
-    check(origins.size() > 0, $sformatf("spur phases fitted from %0d cycles before the first header, NCO phase of sample 8 k + %0d",
-                                       origins.size() > 0 ? first_cycle[0] - origins[0] : -1,
-                                       leads.size() > 0 ? leads[0] : -1));
-
-    // Compare the first alignment
-    best = -1;
-    foreach (origins[index]) begin
-      model_compare(origins[index], leads[index], 4 * first_cycle.size(), 0, first_cycle.size(), 0, mismatches, report);
-      if (mismatches == 0) begin
-        kept_origins.push_back(origins[index]);
-        kept_leads.push_back(leads[index]);
-      end else if (best < 0 || mismatches < best) begin
-        best = mismatches;
-        best_report = report;
-      end
-    end
-    if (kept_origins.size() == 0 && best > 0)
-      fail(best_report);
-    check(kept_origins.size() > 0, $sformatf("first alignment: %0d frames bit-exact against the model while the weights converge",
-                                            first_cycle.size()));
-
-    // Compare the second alignment
-    // Which lanes of the frame in progress the canceller still takes at the re-sync is not
-    // specified, so every cut near the last frame sent is tried. A spur reference that restarted
-    // at the release fits none of them.
-    cut = -1;
-    best = -1;
-    foreach (kept_origins[index]) begin
-      for (int steps = 4 * (first_cycle.size() - 1); cut < 0 && steps <= 4 * (first_cycle.size() + 3); steps++) begin
-        model_compare(kept_origins[index], kept_leads[index], steps, 0, 0, 1, mismatches, report);
-        if (mismatches == 0)
-          cut = steps;
-        else if (best < 0 || mismatches < best) begin
-          best = mismatches;
-          best_report = report;
-        end
-      end
-    end
-    if (cut < 0 && best > 0)
-      fail(best_report);
-    check(cut >= 0, $sformatf("re-sync: %0d frames bit-exact against the model with the weights and spur phases carried over (%0d lane outputs taken before it)",
-                              second_cycle.size(), cut));
+    // Compare every frame of both alignments with the model
+    // The re-sync keeps the lane outputs whose slots start no later than its restart edge.
+    cut = int'((resync_cycle + SYNC_TO_RESTART - (sync_cycle + SYNC_TO_REFERENCE + REFERENCE_TO_SLOT)) / SLOT_CYCLES) + 1;
+    model_compare(load_cycle, sync_cycle, resync_cycle, cut, first_mismatches, second_mismatches);
+    check(first_mismatches == 0,
+          $sformatf("first alignment: %0d frames bit-exact against the model from frame 0, spur phases %0d core cycles after the COMMIT load at frame 0, NCO phase of sample 8 k + %0d (%0d differ)",
+                    first_cycle.size(), sync_cycle + SYNC_TO_REFERENCE - 1 - load_cycle, NCO_LEAD, first_mismatches));
+    check(second_mismatches == 0,
+          $sformatf("re-sync: %0d frames bit-exact against the model with the weights and spur phases carried over (%0d lane outputs taken before it, %0d differ)",
+                    second_cycle.size(), cut, second_mismatches));
   endtask
 
   // ---------------------------------------------------------------- offset tone
