@@ -98,7 +98,8 @@
       "+test=offset",
       "+test=resync",
       "+test=lanes",
-      "+test=nco"
+      "+test=nco",
+      "+test=axi_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -810,6 +810,17 @@ enters reset after the second ``axi_clk`` edge at which ``s_axi_aresetn`` is
 sampled low, and leaves it after the second edge at which it is sampled high.
 It must be held low for at least 4 ``axi_clk`` cycles. You must hold every
 valid input low while ``s_axi_aresetn`` is low, as the AXI protocol requires.
+Until the slave enters reset it runs as usual, so a pending response keeps
+``s_axi_bvalid`` or ``s_axi_rvalid`` at 1 for up to two ``axi_clk`` cycles
+after ``s_axi_aresetn`` falls.
+
+A COMMIT accepted while STATUS.core_ready is 1 is never lost to the AXI
+reset. The shadows load at the ``core_clk`` edge after its handshake edge,
+and when ``s_axi_aresetn`` falls after that handshake edge, at any phase, the
+slave enters reset two ``axi_clk`` edges after the handshake edge at the
+earliest. A handshake could only be lost at the edge at which the slave
+enters reset, which would need a valid input high while ``s_axi_aresetn`` is
+low.
 
 .. list-table::
    :header-rows: 1
@@ -823,15 +834,34 @@ valid input low while ``s_axi_aresetn`` is low, as the AXI protocol requires.
      - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 1, and a
        request presented in this cycle is accepted at the next edge.
    * - Response pending at entry
-     - Dropped. A write accepted before the reset has been carried out, and a
-       COMMIT accepted before it still loads the shadows.
+     - Dropped. The access behind it has been carried out.
      - No response is pending.
+   * - COMMIT accepted before the reset
+     - Loads the shadows at the ``core_clk`` edge after its handshake edge,
+       whether or not its response is taken.
+     - The core runs on the committed values, and STATUS.reset_config reads
+       0.
+   * - Staged write accepted before the reset, with no COMMIT
+     - Written to the staged copy, which the reset then clears. It never
+       reaches the shadows.
+     - The register reads its reset value, and the core runs on the shadows
+       as before.
    * - Staged registers
      - Return to their reset values.
      - Read their reset values.
    * - Shadows and data path
      - Unchanged. An AXI reset never loads the shadows.
      - Unchanged.
+   * - COMMIT with ``rst_n`` also low in the same window
+     - The core reset wins. The COMMIT is answered SLVERR if
+       STATUS.core_ready is already 0 at its handshake edge, and OKAY
+       otherwise, unless the AXI reset drops the response. In both cases the
+       shadows hold their reset values once the core has entered reset, even
+       when it enters reset at the handshake edge or at the next ``core_clk``
+       edge.
+     - STATUS.reset_config reads 1 and the staged registers read their reset
+       values. Write the configuration and COMMIT it once STATUS.core_ready is
+       1.
    * - STATUS and STICKY
      - Unchanged, held in the core domain.
      - Read as before the reset.

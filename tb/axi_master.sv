@@ -200,4 +200,80 @@ module axi_master (
     rready = 1'b0;
   endtask
 
+  // Handshake edges of write_across_reset
+  int write_handshakes = 0;
+  realtime write_handshake_time;
+
+  // Write one register while aresetn may fall
+  // The master clears its valid inputs and bready as soon as aresetn falls, as a master in reset
+  // does, so a response still pending then is never taken.
+  task automatic write_across_reset(input logic [11:0] address, input logic [31:0] data,
+                                    output bit response_taken, output logic [1:0] response);
+    int waited;
+    waited = 0;
+    response_taken = 0;
+    response = 2'bxx;
+    @(posedge axi_clk);
+    #(DRIVE_NS);
+    awaddr = address;
+    wdata = data;
+    wstrb = 4'hf;
+    awvalid = 1'b1;
+    wvalid = 1'b1;
+    bready = 1'b1;
+
+    // Hand over address and data together
+    forever begin
+      @(posedge axi_clk);
+      if (awready === 1'b1 && wready === 1'b1)
+        break;
+      if (awready === 1'b1 || wready === 1'b1) begin
+        report_error($sformatf("write to 0x%03h: address and data not taken together", address));
+        break;
+      end
+      if (++waited > TIMEOUT_CYCLES) begin
+        report_error($sformatf("write to 0x%03h not accepted", address));
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+        bready = 1'b0;
+        return;
+      end
+    end
+    write_handshake_time = $realtime;
+    write_handshakes++;
+
+    // Clear the valid inputs after the drive delay, or at once in reset
+    fork
+      #(DRIVE_NS);
+      wait (aresetn !== 1'b1);
+    join_any
+    disable fork;
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+
+    // Take the response unless aresetn falls first
+    waited = 0;
+    while (aresetn === 1'b1) begin
+      fork
+        @(posedge axi_clk);
+        wait (aresetn !== 1'b1);
+      join_any
+      disable fork;
+      if (aresetn !== 1'b1)
+        break;
+      if (bvalid === 1'b1) begin
+        response = bresp;
+        response_taken = 1;
+        break;
+      end
+      if (++waited > TIMEOUT_CYCLES) begin
+        report_error($sformatf("no write response from 0x%03h", address));
+        break;
+      end
+    end
+    if (aresetn === 1'b1)
+      #(DRIVE_NS);
+    bready = 1'b0;
+  endtask
+
 endmodule

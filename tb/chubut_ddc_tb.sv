@@ -1547,6 +1547,348 @@ module chubut_ddc_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------- AXI reset
+
+  localparam logic [31:0] LMS_CTRL = 32'h0000_0101;
+
+  longint axi_reset_fall_ps;
+  longint axi_reset_entry_ps = -1;
+
+  // Take the time through a variable
+  // The simulator truncates $realtime to whole nanoseconds inside a wider expression.
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // Check the lms_active flag of the frames that start in a range of cycles
+  task automatic check_lms_active(longint first_cycle, longint last_cycle, bit expected, string what);
+    int matching;
+    int differing;
+    matching = 0;
+    differing = 0;
+    foreach (u_monitor.frame_cycle[index])
+      if (u_monitor.frame_cycle[index] >= first_cycle && u_monitor.frame_cycle[index] < last_cycle) begin
+        if (header(u_monitor.frame_words[index])[9] === expected)
+          matching++;
+        else
+          differing++;
+      end
+    check(matching > 0 && differing == 0,
+          $sformatf("%s: %0d frames with lms_active %b, %0d without", what, matching, expected, differing));
+  endtask
+
+  // Check that no frame was lost since the monitor was cleared
+  task automatic check_frame_grid(string what);
+    int gaps;
+    gaps = 0;
+    for (int index = 1; index < u_monitor.frame_cycle.size(); index++)
+      if (u_monitor.frame_cycle[index] - u_monitor.frame_cycle[index - 1] != FRAME_CYCLES)
+        gaps++;
+    check(u_monitor.frame_cycle.size() > 1 && gaps == 0,
+          $sformatf("%s: %0d frames %0d cycles apart, %0d gaps", what, u_monitor.frame_cycle.size(), FRAME_CYCLES, gaps));
+  endtask
+
+  // Stage the canceller on spur 0, which sets lms_active in every frame once committed
+  task automatic stage_lms();
+    write_register(SPUR_FREQ0, 32'h0400_0000);
+    write_register(SPUR_CTRL, 32'h0000_0001);
+    write_register(CTRL, LMS_CTRL);
+  endtask
+
+  // Time the slave's entry into reset
+  // No read is pending when the bench lowers s_axi_aresetn, so s_axi_arready falls only with the slave's reset.
+  always @(negedge s_axi_arready)
+    if (s_axi_aresetn === 1'b0 && axi_reset_entry_ps < 0)
+      axi_reset_entry_ps = now_ps();
+
+  // Lower s_axi_aresetn at an offset from the next handshake of write_across_reset
+  task automatic axi_reset_after_handshake(int handshakes_before, longint offset_ps, output longint handshake_ps,
+                                           output longint handshake_cycle);
+    wait (u_axi.write_handshakes != handshakes_before);
+    handshake_ps = now_ps();
+    handshake_cycle = core_cycle;
+    #(offset_ps / 1000.0);
+    axi_reset_entry_ps = -1;
+    s_axi_aresetn = 1'b0;
+    axi_reset_fall_ps = now_ps();
+  endtask
+
+  // Hold the AXI reset for six axi_clk edges, then write and read in the first cycle after it
+  task automatic hold_axi_reset(longint handshake_ps, logic [31:0] drift);
+    longint first_cycle;
+    int outputs_high;
+    logic [31:0] data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    outputs_high = 0;
+
+    // Hold for six axi_clk edges
+    for (int count = 1; count <= 6; count++) begin
+      @(posedge axi_clk);
+      #1.0;
+      if (axi_reset_entry_ps >= 0 && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
+        outputs_high++;
+    end
+    $display("  slave in reset from handshake + %0.3f ns, s_axi_aresetn + %0.3f ns",
+             (axi_reset_entry_ps - handshake_ps) / 1000.0, (axi_reset_entry_ps - axi_reset_fall_ps) / 1000.0);
+    check(axi_reset_entry_ps >= 0, "slave enters reset");
+    check(axi_reset_entry_ps > handshake_ps + core_ps, "slave out of reset at the core_clk edge after the handshake");
+    check(axi_reset_entry_ps >= axi_reset_fall_ps + 2 * core_ps && axi_reset_entry_ps <= axi_reset_fall_ps + 4 * core_ps,
+          "slave enters reset at the second axi_clk edge that samples s_axi_aresetn low");
+    check(outputs_high == 0, "ready and valid outputs 0 while the slave is in reset");
+    #1.0;
+    s_axi_aresetn = 1'b1;
+
+    // Present a write and a read in the first cycle after the reset
+    @(posedge axi_clk);
+    #1.0;
+    check({s_axi_awready, s_axi_wready, s_axi_arready} === 3'b000, "slave still in reset one edge after the release");
+    first_cycle = -1;
+    fork
+      u_axi.write(NCO_DRIFT, drift, 4'hf, 0, 0, write_response);
+      u_axi.read(CTRL, 0, data, read_response);
+      begin
+        @(posedge axi_clk);
+        #1.0;
+        first_cycle = u_axi.cycle;
+        check({s_axi_awready, s_axi_wready, s_axi_arready} === 3'b111, "ready outputs 1 in the first cycle after the AXI reset");
+      end
+    join
+    check(u_axi.write_accept_cycle == first_cycle && u_axi.read_accept_cycle == first_cycle,
+          "write and read presented in the first cycle after the AXI reset are accepted at its end");
+    check(write_response === OKAY && read_response === OKAY && data === 32'h0000_0001,
+          $sformatf("first cycle after the AXI reset: write %b, read %b, CTRL 0x%08h, its reset value", write_response,
+                    read_response, data));
+    expect_register(NCO_DRIFT, 32'hffff_ffff, drift, "NCO_DRIFT holds the write of the first cycle");
+  endtask
+
+  // COMMIT with s_axi_aresetn falling at an offset after its handshake edge
+  task automatic commit_across_axi_reset(int index, longint offset_ps);
+    longint sync_cycle;
+    longint handshake_ps;
+    longint commit_cycle;
+    int handshakes;
+    bit taken;
+    logic [1:0] response;
+    $display("[%0d] COMMIT %0d: s_axi_aresetn falls %0d ps (%0.3f ns) after the handshake edge", core_cycle, index + 1,
+             offset_ps, offset_ps / 1000.0);
+
+    // Start from the reset configuration with frames flowing
+    core_reset(8);
+    wait_cycles(40);
+    sync_cycle = core_cycle + 40;
+    align_uniform(sync_cycle, EARLY);
+    capture_response(sync_cycle, 2);
+    expect_register(STATUS, 32'h0000_0fff, 32'h0000_0ff7, "reset configuration, lanes aligned and running");
+    stage_lms();
+    write_register(NCO_FREQ, 32'h0100_0000 * (index + 1));
+
+    // Commit while the reset falls
+    handshakes = u_axi.write_handshakes;
+    fork
+      u_axi.write_across_reset(COMMIT, 32'h1, taken, response);
+      axi_reset_after_handshake(handshakes, offset_ps, handshake_ps, commit_cycle);
+    join
+    if (taken)
+      check(response === OKAY, $sformatf("COMMIT response %b taken before the reset", response));
+    else
+      $display("  COMMIT response dropped by the reset");
+    hold_axi_reset(handshake_ps, 32'h0000_1000 + index);
+
+    // Check the shadows through STATUS and the frames
+    expect_register(NCO_FREQ, 32'hffff_ffff, 32'h0, "staged NCO_FREQ back to its reset value");
+    expect_register(STATUS, 32'h0000_0fff, 32'h0000_0ff5, "COMMIT loaded the shadows, reset_config 0");
+    wait_cycles(4 * FRAME_CYCLES);
+    check_lms_active(0, commit_cycle, 0, "frames before the COMMIT");
+    check_lms_active(commit_cycle + 2 * FRAME_CYCLES, core_cycle, 1, "frames after the COMMIT and the AXI reset");
+    check_frame_grid("frames through the COMMIT and the AXI reset");
+  endtask
+
+  // Staged write and no COMMIT before the AXI reset
+  // The write stages a soft reset of lane 3 with the canceller off, so a load would show in STATUS and in
+  // the frames.
+  task automatic staged_write_across_axi_reset(int index, longint offset_ps);
+    longint handshake_ps;
+    longint write_cycle;
+    int handshakes;
+    bit taken;
+    logic [1:0] response;
+    $display("[%0d] staged write %0d: CTRL written with no COMMIT, s_axi_aresetn falls %0d ps (%0.3f ns) after the handshake edge",
+             core_cycle, index + 1, offset_ps, offset_ps / 1000.0);
+    u_monitor.clear();
+    handshakes = u_axi.write_handshakes;
+    fork
+      u_axi.write_across_reset(CTRL, 32'h0000_0081, taken, response);
+      axi_reset_after_handshake(handshakes, offset_ps, handshake_ps, write_cycle);
+    join
+    if (taken)
+      check(response === OKAY, $sformatf("CTRL write response %b taken before the reset", response));
+    else
+      $display("  CTRL write response dropped by the reset");
+    hold_axi_reset(handshake_ps, 32'h0000_2000 + index);
+    expect_register(STATUS, 32'h0000_0fff, 32'h0000_0ff5, "staged soft reset of lane 3 not loaded, lane 3 aligned");
+    wait_cycles(4 * FRAME_CYCLES);
+    check_lms_active(0, core_cycle, 1, "frames keep the committed canceller");
+    check_frame_grid("frames through the staged write and the AXI reset");
+  endtask
+
+  // COMMIT with rst_n falling at an offset from its handshake edge
+  // The parity of the index places the first core cycle after the reset in either half of an axi_clk
+  // cycle.
+  task automatic commit_across_core_reset(int index, longint offset_ps);
+    longint sync_cycle;
+    longint commit_cycle;
+    longint handshake_ps;
+    longint fall_ps;
+    longint entry_ps;
+    longint start_count;
+    longint release_count;
+    bit commit_ok;
+    bit first_ok;
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [1:0] read_response;
+
+    // Place the handshake two axi_clk edges ahead
+    @(posedge axi_clk);
+    handshake_ps = now_ps() + 4 * core_ps;
+    #0.5;
+    start_count = u_axi.cycle;
+    fall_ps = handshake_ps + offset_ps;
+    entry_ps = (fall_ps / core_ps + 2) * core_ps;
+    commit_ok = entry_ps >= handshake_ps;
+    $display("[%0d] core reset %0d: rst_n falls %0d ps (%0.3f ns) from the COMMIT's handshake edge, core in reset from %0.3f ns",
+             core_cycle, index + 1, offset_ps, offset_ps / 1000.0, (entry_ps - handshake_ps) / 1000.0);
+    fork
+      u_axi.write(COMMIT, 32'h1, 4'hf, 0, 0, response);
+      begin
+        #((fall_ps - now_ps()) / 1000.0);
+        rst_n = 1'b0;
+      end
+    join
+    check(u_axi.write_accept_cycle == start_count + 1, "COMMIT handshake at the planned edge");
+    check(response === (commit_ok ? OKAY : SLVERR),
+          $sformatf("COMMIT answered %b, expected %b as core_ready is %0d at its handshake edge", response,
+                    commit_ok ? OKAY : SLVERR, commit_ok));
+
+    // Release one edge after a chosen core edge parity
+    wait_cycles(8);
+    if (core_cycle % 2 != index % 2)
+      wait_cycles(1);
+    first_ok = core_cycle % 2 == 1;
+    #1.0;
+    rst_n = 1'b1;
+    u_monitor.sequence_restart = 1;
+    release_count = u_axi.cycle;
+
+    // COMMIT and STATUS read in the first cycle after the core reset
+    fork
+      u_axi.write(COMMIT, 32'h1, 4'hf, 0, 0, response);
+      u_axi.read(STATUS, 0, data, read_response);
+    join
+    check(u_axi.write_accept_cycle == release_count + 1 && u_axi.read_accept_cycle == release_count + 1,
+          "COMMIT and STATUS read accepted at the first axi_clk edge after the core leaves reset");
+    check(response === (first_ok ? OKAY : SLVERR) && read_response === OKAY && data[2:0] === (first_ok ? 3'b011 : 3'b010),
+          $sformatf("first cycle after the core reset, handshake %0d core cycles after the core left reset: COMMIT %b, STATUS 0x%08h, reset_config 1",
+                    first_ok ? 2 : 1, response, data));
+
+    // Realign and read the shadows through the frames
+    wait_cycles(40);
+    sync_cycle = core_cycle + 40;
+    align_uniform(sync_cycle, EARLY);
+    capture_response(sync_cycle, 3);
+    if (first_ok) begin
+      check_lms_active(sync_cycle, core_cycle, 1, "COMMIT in the first cycle after the core reset loaded the staged values");
+      expect_register(STATUS, 32'h0000_0fff, 32'h0000_0ff5, "reset_config 0 after that COMMIT");
+    end else begin
+      check_lms_active(sync_cycle, core_cycle, 0, "core reset won over the COMMIT, canceller off");
+      expect_register(STATUS, 32'h0000_0fff, 32'h0000_0ff7, "core reset won over the COMMIT, reset_config 1");
+      commit_cycle = core_cycle;
+      commit();
+      wait_cycles(4 * FRAME_CYCLES);
+      check_lms_active(commit_cycle + 2 * FRAME_CYCLES, core_cycle, 1, "next COMMIT loads the staged values");
+    end
+  endtask
+
+  // COMMIT with both resets falling after its handshake edge
+  task automatic commit_across_both_resets(int index, longint axi_offset_ps, longint core_offset_ps);
+    longint sync_cycle;
+    longint commit_cycle;
+    longint handshake_ps;
+    int handshakes;
+    bit taken;
+    logic [1:0] response;
+    $display("[%0d] both resets %0d: s_axi_aresetn falls %0.3f ns and rst_n %0.3f ns after the COMMIT's handshake edge",
+             core_cycle, index + 1, axi_offset_ps / 1000.0, core_offset_ps / 1000.0);
+    handshakes = u_axi.write_handshakes;
+    fork
+      u_axi.write_across_reset(COMMIT, 32'h1, taken, response);
+      begin
+        axi_reset_after_handshake(handshakes, axi_offset_ps, handshake_ps, commit_cycle);
+        hold_axi_reset(handshake_ps, 32'h0000_3000 + index);
+      end
+      begin
+        wait (u_axi.write_handshakes != handshakes);
+        #(core_offset_ps / 1000.0);
+        rst_n = 1'b0;
+        wait_cycles(8);
+        #1.0;
+        rst_n = 1'b1;
+        u_monitor.sequence_restart = 1;
+      end
+    join
+    if (taken)
+      check(response === OKAY, $sformatf("COMMIT response %b taken before the resets", response));
+    else
+      $display("  COMMIT response dropped by the AXI reset");
+    expect_register(STATUS, 32'h0000_0003, 32'h0000_0003, "core reset won over the COMMIT, reset_config 1");
+
+    // Realign on the reset configuration, then commit the staged canceller again
+    wait_cycles(40);
+    sync_cycle = core_cycle + 40;
+    align_uniform(sync_cycle, EARLY);
+    capture_response(sync_cycle, 3);
+    check_lms_active(sync_cycle, core_cycle, 0, "canceller off after both resets");
+    stage_lms();
+    commit_cycle = core_cycle;
+    commit();
+    wait_cycles(4 * FRAME_CYCLES);
+    check_lms_active(commit_cycle + 2 * FRAME_CYCLES, core_cycle, 1, "COMMIT after both resets loads the staged values");
+  endtask
+
+  task automatic run_axi_reset();
+    longint commit_offsets[14];
+    longint staged_offsets[3];
+    longint core_offsets[9];
+    power_up();
+
+    // s_axi_aresetn after a COMMIT, over two axi_clk periods
+    commit_offsets = '{1, 1000, 2000, core_ps - 1, core_ps, core_ps + 1, 2 * core_ps - 1, 2 * core_ps, 2 * core_ps + 1,
+                       3 * core_ps - 1, 3 * core_ps, 3 * core_ps + 1, 4 * core_ps - 1, 4 * core_ps};
+    foreach (commit_offsets[index])
+      commit_across_axi_reset(index, commit_offsets[index]);
+
+    // s_axi_aresetn after a staged write
+    staged_offsets = '{1, 2 * core_ps, 4 * core_ps - 1};
+    foreach (staged_offsets[index])
+      staged_write_across_axi_reset(index, staged_offsets[index]);
+
+    // rst_n around a COMMIT
+    $display("[%0d] canceller staged and committed before the core resets", core_cycle);
+    stage_lms();
+    commit();
+    core_offsets = '{-3 * core_ps - 1, -2 * core_ps - core_ps / 2, -2 * core_ps + 1, -core_ps - 1, -core_ps + 1, -1, 1,
+                     core_ps + 1, 2 * core_ps + 1};
+    foreach (core_offsets[index])
+      commit_across_core_reset(index, core_offsets[index]);
+
+    // Both resets after a COMMIT
+    commit_across_both_resets(0, 1, 1);
+    commit_across_both_resets(1, 4 * core_ps - 1, core_ps + 1);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1576,6 +1918,7 @@ module chubut_ddc_tb;
       "resync": run_resync();
       "lanes": run_lanes();
       "nco": run_nco();
+      "axi_reset": run_axi_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
