@@ -3,6 +3,7 @@
 DESIGN := chubut_ddc
 THREADS ?= 4
 BUILD := build/$(DESIGN)
+TREE := .
 HASHES := build/hashes
 SYNTH_DIR := $(BUILD)/synth
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -127,21 +128,21 @@ ci-model:
 
 # Four-state reset check and its failing case
 four-state:
-	bash tools/four_state/run.sh
+	bash $(TREE)/tools/four_state/run.sh
 four-state-bad:
 	@mkdir -p $(BUILD)
-	@if bash tools/four_state/run.sh +fault=unknown_reset > $(BUILD)/four_state_bad.log 2>&1; then \
+	@if bash $(TREE)/tools/four_state/run.sh +fault=unknown_reset > $(BUILD)/four_state_bad.log 2>&1; then \
 		echo "make: the four-state check passed unknown resets"; exit 1; \
 	else grep "FOUR-STATE FAIL" $(BUILD)/four_state_bad.log; echo "make: the four-state check failed on unknown resets, as it must"; fi
 
 # Unit tests
 unit:
-	sh tests/unit/run_front.sh
-	sh tests/unit/run_back.sh
-	sh tests/unit/run_filter_array.sh
+	sh $(TREE)/tests/unit/run_front.sh
+	sh $(TREE)/tests/unit/run_back.sh
+	sh $(TREE)/tests/unit/run_filter_array.sh
 
 # Continuous integration
-ci: ci-model unit four-state four-state-bad ci-function ci-layout
+ci: ci-model unit four-state four-state-bad ci-function ci-eco ci-layout
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -152,14 +153,14 @@ clean:
 include flow/backend.mk
 include tests/lockstep.mk
 
+include eco/eco.mk
+
 # Whole sign-off
-# Builds the layout and hand-off views, runs the sign-off command, then the project's own
-# checks and their failing cases. The sign-off verdict is the command's last line, and
-# SIGNOFF_FLAGS=--record writes its figures to runs/signoff.csv.
-signoff: views
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
-	$(MAKE) gray_spread gray_spread_bad clock_report clock_report_bad check_routed scan_shift scan_shift_bad \
-		four-state four-state-bad lms-bad views_check_bad gating-lockstep gating-lockstep-bad
+# Builds the released layout, the ECO on it and the ECO's hand-off views, runs the sign-off
+# command on the ECO's configuration, then the project's own checks and their failing cases
+# on the ECO's layout and the patched sources. The sign-off verdict is the command's last
+# line, and SIGNOFF_FLAGS=--record writes its figures to runs/signoff.csv.
+signoff: eco-signoff
 
 # Release run
 # The same as signoff, under the release bars, where nothing may be open.
@@ -204,15 +205,15 @@ lms-bad:
 	@rm -rf $(LMS_BAD)
 	@mkdir -p $(LMS_BAD)/rtl
 	cp $(RTL_FILES) $(LMS_BAD)/rtl/
-	sed -f tests/cases/restarted_spur_reference.sed rtl/lms_canceller.sv > $(LMS_BAD)/rtl/lms_canceller.sv
-	@if cmp -s rtl/lms_canceller.sv $(LMS_BAD)/rtl/lms_canceller.sv; then \
+	sed -f tests/cases/restarted_spur_reference.sed $(TREE)/rtl/lms_canceller.sv > $(LMS_BAD)/rtl/lms_canceller.sv
+	@if cmp -s $(TREE)/rtl/lms_canceller.sv $(LMS_BAD)/rtl/lms_canceller.sv; then \
 		echo "make: the case changed nothing in the canceller"; exit 1; fi
 	@echo "make: building the testbench on the changed copy"
 	@verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 		--output-split 20000 --output-split-cfuncs 1000 --top-module chubut_ddc_tb --Mdir $(LMS_BAD)/obj -o bench \
 		$(KIT_CELLS)/sg13g2_stdcell.v $(KIT_CELLS)/sg13g2_udp.v tests/unit/sim_flop_reset.sv tests/unit/flop_reset_bind.sv \
 		$(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
-		$(addprefix $(LMS_BAD)/,$(RTL_FILES)) $(BENCH_FILES) > $(LMS_BAD)/build.log 2>&1 \
+		$(addprefix $(LMS_BAD)/rtl/,$(notdir $(RTL_FILES))) $(BENCH_FILES) > $(LMS_BAD)/build.log 2>&1 \
 		|| (tail -20 $(LMS_BAD)/build.log; echo "make: the testbench did not build"; exit 1)
 	@if $(LMS_BAD)/obj/bench +test=lms > $(LMS_BAD)/lms.log 2>&1 && grep -q "^BENCH PASS" $(LMS_BAD)/lms.log; then \
 		echo "make: the lms run passed a restarted spur reference"; exit 1; \

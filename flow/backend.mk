@@ -7,7 +7,10 @@ $(eval $(call layout_stage,cts,cts,$(BUILD)/place/stamp))
 $(eval $(call layout_stage,global_route,global_route,$(BUILD)/cts/stamp))
 $(eval $(call layout_stage,detail_route,detail_route,$(BUILD)/global_route/stamp))
 $(eval $(call layout_stage,eco,eco,$(BUILD)/detail_route/stamp))
+# The ECO's build (ECO=1) makes its final layout from the released one instead.
+ifndef ECO
 $(eval $(call layout_stage,final,finish,$(BUILD)/eco/stamp))
+endif
 
 cts: $(BUILD)/cts/stamp
 	@:
@@ -92,9 +95,10 @@ layout_image: $(BUILD)/final/stamp
 # Floorplan and scan check on the routed layouts
 # The channel rule holds on the layout that detailed routing leaves, ahead of the ECO
 # stage, and on the final layout.
+ROUTED_STAGES ?= detail_route final
 check_routed: $(BUILD)/final/stamp
-	python3 scripts/check_floorplan.py $(BUILD)/detail_route/$(DESIGN).def
-	python3 scripts/check_floorplan.py $(BUILD)/final/$(DESIGN).def
+	@for stage in $(ROUTED_STAGES); do \
+		python3 scripts/check_floorplan.py $(BUILD)/$$stage/$(DESIGN).def || exit 1; done
 
 # Congestion picture of global routing
 congestion_image: $(BUILD)/global_route/stamp
@@ -141,9 +145,10 @@ clock_report_bad: $(BUILD)/final/stamp
 	else tail -20 $(BUILD)/clock_report_bad/clock_report.log; echo "make: the clock report stopped without a verdict"; exit 1; fi
 
 # Scan shift through every chain of the routed netlist
+STITCH_LOG ?= $(BUILD)/scan_stitch/scan_stitch.log
 scan_shift: $(BUILD)/final/stamp
 	scripts/scan_shift/run.sh $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).def $(BUILD)/scan_shift \
-		$(BUILD)/scan_stitch/scan_stitch.log
+		$(STITCH_LOG)
 
 # Show the shift failing on a broken chain
 # A copy of the netlist ties the scan input of chain 5's middle flop low.

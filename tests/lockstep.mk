@@ -6,7 +6,7 @@ LOCKSTEP_BAD := $(BUILD)/lockstep_bad
 
 # Run every testbench run on both copies
 gating-lockstep:
-	python3 tests/lockstep/run.py --work $(LOCKSTEP) --threads $(THREADS)
+	python3 tests/lockstep/run.py --current $(TREE) --work $(LOCKSTEP) --threads $(THREADS)
 
 # Show the lockstep failing on a gate that misses a load
 # The case takes one term out of a gate's enable in a copy of the RTL. The lms run re-syncs
@@ -17,8 +17,8 @@ gating-lockstep-bad:
 	@rm -rf $(LOCKSTEP_BAD)
 	@mkdir -p $(LOCKSTEP_BAD)/rtl
 	cp $(RTL_FILES) $(LOCKSTEP_BAD)/rtl/
-	sed -f tests/cases/gating_missed_load.sed $(GATING_BAD_FILE) > $(LOCKSTEP_BAD)/$(GATING_BAD_FILE)
-	@if cmp -s $(GATING_BAD_FILE) $(LOCKSTEP_BAD)/$(GATING_BAD_FILE); then \
+	sed -f tests/cases/gating_missed_load.sed $(TREE)/$(GATING_BAD_FILE) > $(LOCKSTEP_BAD)/$(GATING_BAD_FILE)
+	@if cmp -s $(TREE)/$(GATING_BAD_FILE) $(LOCKSTEP_BAD)/$(GATING_BAD_FILE); then \
 		echo "make: the case changed nothing in $(GATING_BAD_FILE)"; exit 1; fi
 	@echo "make: running the lockstep on the changed copy"
 	@if python3 tests/lockstep/run.py --current $(LOCKSTEP_BAD) --work $(LOCKSTEP_BAD)/work --tests $(GATING_BAD_TESTS) \

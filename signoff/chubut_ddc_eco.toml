@@ -1,0 +1,393 @@
+include = "signoff/chubut_ddc.limits.toml"
+
+# Release 1.2 ECO
+# The ECO's design is the patched copy of the sources that make builds, and its layout is
+# the released one with the constant registers removed.
+design = "build/chubut_ddc_eco/design.json"
+
+# Clocks timed together
+# axi_clk is core_clk divided by two outside the block, with rising edges aligned.
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/chubut_ddc_eco/synth/chubut_ddc.v"
+def = "build/chubut_ddc_eco/final/chubut_ddc.def"
+gds = "build/chubut_ddc_eco/final/chubut_ddc.gds"
+
+# Released layout
+# The ECO keeps the block's pins, their order, its outline and the place of every cell
+# that it does not remove.
+[frozen]
+start = "build/chubut_ddc/final/chubut_ddc.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+except = [
+    "u_array.g_unit[1].u_unit.init_*",
+    "u_array.g_unit[1].u_unit.centre_*",
+    "u_array.g_unit[1].u_unit.u_init_gate_*",
+    "u_array.pair_i[1]*",
+    "u_array.pair_q[1]*",
+    "u_array.pair_i[0][0]$_DFF_PP0_",
+    "u_array.pair_i[0][10]$_DFF_PP0_",
+    "u_array.pair_i[0][11]$_DFF_PP0_",
+    "u_array.pair_i[0][12]$_DFF_PP0_",
+    "u_array.pair_i[0][13]$_DFF_PP0_",
+    "u_array.pair_i[0][14]$_DFF_PP0_",
+    "u_array.pair_i[0][1]$_DFF_PP0_",
+    "u_array.pair_i[0][2]$_DFF_PP0_",
+    "u_array.pair_i[0][3]$_DFF_PP0_",
+    "u_array.pair_i[0][4]$_DFF_PP0_",
+    "u_array.pair_i[0][5]$_DFF_PP0_",
+    "u_array.pair_i[0][6]$_DFF_PP0_",
+    "u_array.pair_i[0][7]$_DFF_PP0_",
+    "u_array.pair_i[0][8]$_DFF_PP0_",
+    "u_array.pair_i[0][9]$_DFF_PP0_",
+    "u_array.pair_q[0][0]$_DFF_PP0_",
+    "u_array.pair_q[0][10]$_DFF_PP0_",
+    "u_array.pair_q[0][11]$_DFF_PP0_",
+    "u_array.pair_q[0][12]$_DFF_PP0_",
+    "u_array.pair_q[0][13]$_DFF_PP0_",
+    "u_array.pair_q[0][14]$_DFF_PP0_",
+    "u_array.pair_q[0][1]$_DFF_PP0_",
+    "u_array.pair_q[0][2]$_DFF_PP0_",
+    "u_array.pair_q[0][3]$_DFF_PP0_",
+    "u_array.pair_q[0][4]$_DFF_PP0_",
+    "u_array.pair_q[0][5]$_DFF_PP0_",
+    "u_array.pair_q[0][6]$_DFF_PP0_",
+    "u_array.pair_q[0][7]$_DFF_PP0_",
+    "u_array.pair_q[0][8]$_DFF_PP0_",
+    "u_array.pair_q[0][9]$_DFF_PP0_",
+    "u_framer.header[12]$_DFFE_PP0P_",
+    "u_framer.header[14]$_DFFE_PP0P_",
+    "u_framer.header[8]$_DFFE_PP0P_",
+    "u_regs.s_axi_bresp[0]$_DFFE_PP0P_",
+    "u_regs.s_axi_rresp[0]$_DFFE_PP0P_",
+    "u_regs.s_axi_rresp[1]$_DFFE_PP0P_",
+    "u_regs.staged_ctrl_upper[10]$_DFFE_PP0P_",
+    "u_regs.staged_ctrl_upper[11]$_DFFE_PP0P_",
+    "u_regs.staged_ctrl_upper[16]$_DFFE_PP0P_",
+    "u_regs.staged_ctrl_upper[17]$_DFFE_PP0P_",
+    "u_regs.staged_ctrl_upper[18]$_DFFE_PP0P_",
+    "u_regs.staged_ctrl_upper[19]$_DFFE_PP0P_",
+    "u_regs.staged_ctrl_upper[20]$_DFFE_PP0P_",
+    "u_regs.staged_ctrl_upper[21]$_DFFE_PP0P_",
+    "u_regs.staged_ctrl_upper[22]$_DFFE_PP0P_",
+    "u_regs.staged_ctrl_upper[23]$_DFFE_PP0P_",
+    "u_regs.staged_ctrl_upper[24]$_DFFE_PP0P_",
+    "u_regs.staged_ctrl_upper[25]$_DFFE_PP0P_",
+    "u_regs.staged_ctrl_upper[26]$_DFFE_PP0P_",
+    "u_regs.staged_ctrl_upper[27]$_DFFE_PP0P_",
+    "u_regs.staged_ctrl_upper[28]$_DFFE_PP0P_",
+    "u_regs.staged_ctrl_upper[29]$_DFFE_PP0P_",
+    "u_regs.staged_ctrl_upper[30]$_DFFE_PP0P_",
+    "u_regs.staged_ctrl_upper[31]$_DFFE_PP0P_",
+    "_044074_",
+    "_044083_",
+    "_044339_",
+    "_044345_",
+    "_044346_",
+    "_044821_",
+    "_044827_",
+    "_044829_",
+    "_047052_",
+    "_047055_",
+    "_047056_",
+    "_047059_",
+    "_047061_",
+    "_047064_",
+    "_047066_",
+    "_047069_",
+    "_047071_",
+    "_047074_",
+    "_047076_",
+    "_047079_",
+    "_047081_",
+    "_047084_",
+    "_047086_",
+    "_047089_",
+    "_047092_",
+    "_047097_",
+    "_047098_",
+    "_047102_",
+    "_047104_",
+    "_047116_",
+    "_047117_",
+    "_047118_",
+    "_047119_",
+    "_047120_",
+    "_047123_",
+    "_047288_",
+    "_047291_",
+    "_047292_",
+    "_047295_",
+    "_047297_",
+    "_047300_",
+    "_047302_",
+    "_047305_",
+    "_047306_",
+    "_047307_",
+    "_047310_",
+    "_047312_",
+    "_047315_",
+    "_047316_",
+    "_047317_",
+    "_047320_",
+    "_047322_",
+    "_047325_",
+    "_047327_",
+    "_047331_",
+    "_047332_",
+    "_047334_",
+    "_047336_",
+    "_047337_",
+    "_047338_",
+    "_047341_",
+    "_047343_",
+    "_047344_",
+    "_047349_",
+    "_047351_",
+    "_047355_",
+    "_047356_",
+    "_047361_",
+    "_047364_",
+    "_063640_",
+    "_063642_",
+    "_063643_",
+    "_063645_",
+    "clkbuf_leaf_148__000532_",
+    "clkbuf_leaf_313__000532_",
+    "clkbuf_leaf_315__000532_",
+    "clkbuf_leaf_317__000532_",
+    "clkbuf_leaf_318__000532_",
+    "core_reset_buffer_1210",
+    "core_reset_buffer_1215",
+    "core_reset_buffer_1216",
+    "core_reset_buffer_1217",
+    "core_reset_buffer_1223",
+    "core_reset_buffer_1347",
+    "core_reset_buffer_1350",
+    "core_reset_buffer_1362",
+    "core_reset_buffer_1478",
+    "fanout16408",
+    "hold28726",
+    "hold28762",
+    "hold28801",
+    "hold28805",
+    "hold28808",
+    "hold28839",
+    "hold28857",
+    "hold28886",
+    "hold28904",
+    "hold28920",
+    "hold30534",
+    "hold30902",
+    "hold30911",
+    "hold30953",
+    "hold30959",
+    "hold30965",
+    "hold30983",
+    "hold30988",
+    "hold31001",
+    "hold31011",
+    "hold31020",
+    "hold31024",
+    "hold31035",
+    "hold31060",
+    "hold31062",
+    "hold31069",
+    "hold31072",
+    "hold31082",
+    "hold31085",
+    "hold31091",
+    "hold31099",
+    "hold31101",
+    "hold31107",
+    "hold31441",
+    "hold31445",
+    "hold31461",
+    "hold31464",
+    "hold31466",
+    "hold31474",
+    "hold31481",
+    "hold31486",
+    "hold31499",
+    "hold31507",
+    "hold31519",
+    "hold31566",
+    "hold31576",
+    "hold31598",
+    "hold31608",
+    "hold31639",
+    "hold31656",
+    "hold31674",
+    "hold31750",
+    "hold31754",
+    "hold31794",
+    "hold31813",
+    "hold31821",
+    "hold31877",
+    "hold31973",
+    "hold31977",
+    "hold31978",
+    "hold32148",
+    "hold32160",
+    "hold32228",
+    "input13938",
+    "input13939",
+    "input13940",
+    "load_slew15645",
+    "load_slew15646",
+    "load_slew15697",
+    "load_slew15704",
+    "load_slew15736",
+    "load_slew15840",
+    "load_slew15941",
+    "load_slew15943",
+    "max_cap15912",
+    "max_cap15942",
+    "rebuffer16796",
+    "rebuffer16797",
+    "rebuffer16808",
+    "rebuffer171",
+    "rebuffer17320",
+    "rebuffer17525",
+    "rebuffer17526",
+    "rebuffer176",
+    "rebuffer195",
+    "rebuffer21",
+    "rebuffer213",
+    "rebuffer23970",
+    "rebuffer23971",
+    "rebuffer23972",
+    "rebuffer23973",
+    "rebuffer23974",
+    "rebuffer23975",
+    "rebuffer23976",
+    "rebuffer23977",
+    "rebuffer23978",
+    "rebuffer23979",
+    "rebuffer23980",
+    "rebuffer23981",
+    "rebuffer23982",
+    "rebuffer23983",
+    "rebuffer23984",
+    "rebuffer23985",
+    "rebuffer24",
+    "rebuffer24047",
+    "rebuffer24065",
+    "rebuffer24362",
+    "rebuffer24363",
+    "rebuffer24394",
+    "rebuffer24395",
+    "rebuffer25163",
+    "rebuffer27",
+    "rebuffer29",
+    "rebuffer342",
+    "rebuffer389",
+    "rebuffer8",
+    "u_regs.u_ctrl_gate.u_gate_clock_0_2_buffer",
+    "u_regs.u_ctrl_gate.u_gate_clock_0_3_buffer",
+    "hold30500"
+]
+reason = "the ECO removes the constant and unread registers, their clock gates and tree buffers and the cells that only they read, as build/chubut_ddc_eco/edit/removed_cells.txt lists, and its timing repair resizes hold30500, which legalization then moves"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains, lockup latches and the scan output gates are added by the layout flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from a lane or AXI tree into the core tree"
+
+# Power goal of release 1.1
+# Clock gating brings the workload's power at the typical corner to at most 110 mW,
+# from 152.8 mW in release 1.0.
+[[goal]]
+figure = "power_mw"
+max = 110.0
+
+# Goals of the ECO
+# The ECO removes at least the 394 constant and unread registers, and the workload's power
+# falls below release 1.1's 101.6 mW.
+[[goal]]
+figure = "cells_removed"
+min = 394
+
+[[goal]]
+figure = "power_mw"
+max = 101.6
+
+[power]
+workload = "test=workload"
+mode = "func"
+# Feed points
+# The chip's TopMetal2 supply straps are taken to cross the block at y = 230, 680 and
+# 1130 um, so each rail is fed where those cross the block's 21 TopMetal1 straps.
+sources.VDD = [["TopMetal1", 2086.52, 230.0], ["TopMetal1", 2086.52, 680.0], ["TopMetal1", 2086.52, 1130.0], ["TopMetal1", 1986.52, 230.0], ["TopMetal1", 1986.52, 680.0], ["TopMetal1", 1986.52, 1130.0], ["TopMetal1", 1886.52, 230.0], ["TopMetal1", 1886.52, 680.0], ["TopMetal1", 1886.52, 1130.0], ["TopMetal1", 1786.52, 230.0], ["TopMetal1", 1786.52, 680.0], ["TopMetal1", 1786.52, 1130.0], ["TopMetal1", 1686.52, 230.0], ["TopMetal1", 1686.52, 680.0], ["TopMetal1", 1686.52, 1130.0], ["TopMetal1", 1586.52, 230.0], ["TopMetal1", 1586.52, 680.0], ["TopMetal1", 1586.52, 1130.0], ["TopMetal1", 1486.52, 230.0], ["TopMetal1", 1486.52, 680.0], ["TopMetal1", 1486.52, 1130.0], ["TopMetal1", 1386.52, 230.0], ["TopMetal1", 1386.52, 680.0], ["TopMetal1", 1386.52, 1130.0], ["TopMetal1", 1286.52, 230.0], ["TopMetal1", 1286.52, 680.0], ["TopMetal1", 1286.52, 1130.0], ["TopMetal1", 1186.52, 230.0], ["TopMetal1", 1186.52, 680.0], ["TopMetal1", 1186.52, 1130.0], ["TopMetal1", 1086.52, 230.0], ["TopMetal1", 1086.52, 680.0], ["TopMetal1", 1086.52, 1130.0], ["TopMetal1", 986.52, 230.0], ["TopMetal1", 986.52, 680.0], ["TopMetal1", 986.52, 1130.0], ["TopMetal1", 886.52, 230.0], ["TopMetal1", 886.52, 680.0], ["TopMetal1", 886.52, 1130.0], ["TopMetal1", 786.52, 230.0], ["TopMetal1", 786.52, 680.0], ["TopMetal1", 786.52, 1130.0], ["TopMetal1", 686.52, 230.0], ["TopMetal1", 686.52, 680.0], ["TopMetal1", 686.52, 1130.0], ["TopMetal1", 586.52, 230.0], ["TopMetal1", 586.52, 680.0], ["TopMetal1", 586.52, 1130.0], ["TopMetal1", 486.52, 230.0], ["TopMetal1", 486.52, 680.0], ["TopMetal1", 486.52, 1130.0], ["TopMetal1", 386.52, 230.0], ["TopMetal1", 386.52, 680.0], ["TopMetal1", 386.52, 1130.0], ["TopMetal1", 286.52, 230.0], ["TopMetal1", 286.52, 680.0], ["TopMetal1", 286.52, 1130.0], ["TopMetal1", 186.52, 230.0], ["TopMetal1", 186.52, 680.0], ["TopMetal1", 186.52, 1130.0], ["TopMetal1", 86.52, 230.0], ["TopMetal1", 86.52, 680.0], ["TopMetal1", 86.52, 1130.0]]
+sources.VSS = [["TopMetal1", 2136.52, 230.0], ["TopMetal1", 2136.52, 680.0], ["TopMetal1", 2136.52, 1130.0], ["TopMetal1", 2036.52, 230.0], ["TopMetal1", 2036.52, 680.0], ["TopMetal1", 2036.52, 1130.0], ["TopMetal1", 1936.52, 230.0], ["TopMetal1", 1936.52, 680.0], ["TopMetal1", 1936.52, 1130.0], ["TopMetal1", 1836.52, 230.0], ["TopMetal1", 1836.52, 680.0], ["TopMetal1", 1836.52, 1130.0], ["TopMetal1", 1736.52, 230.0], ["TopMetal1", 1736.52, 680.0], ["TopMetal1", 1736.52, 1130.0], ["TopMetal1", 1636.52, 230.0], ["TopMetal1", 1636.52, 680.0], ["TopMetal1", 1636.52, 1130.0], ["TopMetal1", 1536.52, 230.0], ["TopMetal1", 1536.52, 680.0], ["TopMetal1", 1536.52, 1130.0], ["TopMetal1", 1436.52, 230.0], ["TopMetal1", 1436.52, 680.0], ["TopMetal1", 1436.52, 1130.0], ["TopMetal1", 1336.52, 230.0], ["TopMetal1", 1336.52, 680.0], ["TopMetal1", 1336.52, 1130.0], ["TopMetal1", 1236.52, 230.0], ["TopMetal1", 1236.52, 680.0], ["TopMetal1", 1236.52, 1130.0], ["TopMetal1", 1136.52, 230.0], ["TopMetal1", 1136.52, 680.0], ["TopMetal1", 1136.52, 1130.0], ["TopMetal1", 1036.52, 230.0], ["TopMetal1", 1036.52, 680.0], ["TopMetal1", 1036.52, 1130.0], ["TopMetal1", 936.52, 230.0], ["TopMetal1", 936.52, 680.0], ["TopMetal1", 936.52, 1130.0], ["TopMetal1", 836.52, 230.0], ["TopMetal1", 836.52, 680.0], ["TopMetal1", 836.52, 1130.0], ["TopMetal1", 736.52, 230.0], ["TopMetal1", 736.52, 680.0], ["TopMetal1", 736.52, 1130.0], ["TopMetal1", 636.52, 230.0], ["TopMetal1", 636.52, 680.0], ["TopMetal1", 636.52, 1130.0], ["TopMetal1", 536.52, 230.0], ["TopMetal1", 536.52, 680.0], ["TopMetal1", 536.52, 1130.0], ["TopMetal1", 436.52, 230.0], ["TopMetal1", 436.52, 680.0], ["TopMetal1", 436.52, 1130.0], ["TopMetal1", 336.52, 230.0], ["TopMetal1", 336.52, 680.0], ["TopMetal1", 336.52, 1130.0], ["TopMetal1", 236.52, 230.0], ["TopMetal1", 236.52, 680.0], ["TopMetal1", 236.52, 1130.0], ["TopMetal1", 136.52, 230.0], ["TopMetal1", 136.52, 680.0], ["TopMetal1", 136.52, 1130.0]]
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rresp[1]"]
+reason = "AXI4-Lite responses that never vary: the write response is OKAY or SLVERR, whose low bit is 0, and every read answers OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit and word aligned, so the two byte-address bits of AXI4-Lite are ignored"
+
+# Lane to core crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.wr_gray_reg"]
+reason = "Gray write pointer of each lane's write side, one bit changes per lane edge, taken through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.entry_reg"]
+to = ["u_ebuf*.sample_data", "u_ebuf*.sample_frame"]
+reason = "an entry is read only once the synchronized Gray pointer shows it, at least two core cycles after it was written, and it is not written again before it is read"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_lane*_reset_sync.u_stage*"]
+reason = "each lane's synchronized reset is taken into the core through a two-flop synchronizer so that deskew accepts a sync only when every lane is out of reset"
+
+# Reset input
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_lane*_reset_sync.u_stage*"]
+modes = ["func"]
+reason = "rst_n asserts each lane's reset asynchronously and is released through the lane's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_stage1"]
+modes = ["func"]
+reason = "rst_n enters the core through a two-flop synchronizer that asserts and releases the core reset on core_clk edges"
+
+# Deck rules
+# Over 10,000 cells the kit's extra rules are left out, as at a release; they take most
+# of an hour on one core at this size.
+[decks]
+extra_rules = false
+
+# Lane write sides
+[[timing.offset]]
+name = ["u_lane*"]
+reason = "each lane's write side is clocked by its own short tree, kept short for the 1.0 ns minimum input delay at the lane pins; in shift mode scan_clk reaches those registers through the lane trees, about 1.2 ns ahead of the core tree"
