@@ -14,7 +14,7 @@ ECO_MAKE = $(MAKE) ECO=1 BUILD=$(ECO_BUILD) TREE=$(ECO_TREE) RTL_FILES="$(addpre
 ECO_CHECKS := gray_spread gray_spread_bad clock_report clock_report_bad check_routed scan_shift scan_shift_bad \
 	unit four-state four-state-bad lms-bad views_check_bad gating-lockstep gating-lockstep-bad
 
-.PHONY: eco-tree eco-layout eco-signoff signoff-1v1 ci-eco constant-registers
+.PHONY: eco-tree eco-layout eco-signoff signoff-1v1 ci-eco constant-registers extra-drc
 
 ifndef ECO
 
@@ -62,6 +62,15 @@ constant-registers: eco-layout
 		echo "make: the constant check passed a register that is not constant"; exit 1; \
 	else grep "FAIL" $(CONSTANT_DIR)/constants_bad.txt; echo "make: the constant check failed on a register that is not constant, as it must"; fi
 
+# Kit's extra DRC rules on the ECO's layout
+# The release sign-off leaves them out, since they take about an hour on one core at this
+# size, so they run once for each release on a copy of the configuration.
+extra-drc: eco-layout
+	@mkdir -p build/signoff
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DESIGN)_eco.toml > $(ECO_BUILD)/extra_rules.toml
+	@grep -q "^extra_rules = true" $(ECO_BUILD)/extra_rules.toml || (echo "make: the copy does not turn the extra rules on"; exit 1)
+	signoff run $(ECO_BUILD)/extra_rules.toml --only drc --out build/signoff/$(DESIGN)_eco_extra_rules
+
 signoff-1v1: views
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 
@@ -79,7 +88,7 @@ $(HASHES)/$(BUILD)/edit/stamp.sha256: $(BUILD)/edit/stamp
 # Remove the registers
 # The patched netlist names the registers that stay. The script removes the others, their
 # clock gates and every cell left without a load, and stitches the scan chains anew.
-$(BUILD)/edit/stamp: $(call hashes,eco/remove_registers.tcl $(FLOW_COMMON) $(SYNTH_DIR)/stamp $(RELEASE_BUILD)/final/stamp)
+$(BUILD)/edit/stamp: $(call hashes,eco/remove_registers.tcl eco/eco.mk $(FLOW_COMMON) $(SYNTH_DIR)/stamp $(RELEASE_BUILD)/final/stamp)
 	@mkdir -p $(BUILD)/edit
 	@echo "make: ECO edit"
 	ECO_START=$(abspath $(RELEASE_BUILD)/final/$(DESIGN).odb) ECO_NETLIST=$(NETLIST) \
@@ -88,7 +97,7 @@ $(BUILD)/edit/stamp: $(call hashes,eco/remove_registers.tcl $(FLOW_COMMON) $(SYN
 	$(call stamp,$(BUILD)/edit/$(DESIGN).def)
 
 # Repair timing and finish
-$(BUILD)/final/stamp: $(call hashes,eco/repair_timing.tcl $(FLOW_COMMON) $(BUILD)/edit/stamp)
+$(BUILD)/final/stamp: $(call hashes,eco/repair_timing.tcl eco/eco.mk $(FLOW_COMMON) $(BUILD)/edit/stamp)
 	@mkdir -p $(BUILD)/final
 	@echo "make: ECO timing repair and finish"
 	$(PNR_RUN) eco/repair_timing.tcl > $(BUILD)/final/final.log 2>&1 || (tail -30 $(BUILD)/final/final.log; exit 1)

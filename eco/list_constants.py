@@ -55,7 +55,10 @@ if arguments.removed:
     missing = [name for name in names if name not in constants and name not in unread]
     for name in missing[:10]:
         print(f"constants: FAIL {name} is removed but neither constant nor unread")
-    if missing:
-        sys.exit(f"constants: {len(missing)} removed register bits are neither constant nor unread")
+    high = [name for name in names if constants.get(name) == "1"]
+    for name in high[:10]:
+        print(f"constants: FAIL {name} is constant 1, but the ECO ties removed registers low")
+    if missing or high:
+        sys.exit(f"constants: {len(missing) + len(high)} removed register bits are not constant 0 or unread")
     count = sum(name in constants for name in names)
     print(f"constants: of the {len(names)} removed register bits, {count} are constant and {len(names) - count} unread")

@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set report_dir $build_dir/edit
 file mkdir $report_dir
+# Route on 8 threads whatever THREADS is, so that the result repeats
 set_thread_count 8
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set chain_count 8
@@ -172,8 +173,10 @@ set gates {}
 set snake {}
 set old_lengths {}
 set latch_nets {}
+set entry_nets {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set order [trace_chain $chain]
+    lappend entry_nets [[[scan_input [lindex $order 0]] getNet] getName]
     set flops [lrange $order 0 end-1]
     set latch ""
     foreach inst $flops {
@@ -276,7 +279,9 @@ proc scan_source {iterm} {
 
 # Stitch the planned chains
 # A cell whose scan input is not fed from the one planned before it is joined straight to
-# that cell's output. Repeaters left without a load go with the sweep below.
+# that cell's output. The first cell of a chain is joined behind the scan input port's
+# buffers, to the net that fed the chain's first cell before. Repeaters left without a load
+# go with the sweep below.
 set touched $latch_nets
 set rejoined 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -293,7 +298,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
                 lappend touched [$old getName]
             }
             if {[string match scan_in* [$source getName]]} {
-                $input connect [$source getNet]
+                $input connect [$block findNet [lindex $entry_nets $chain]]
             } else {
                 $input connect [scan_output $source]
             }
@@ -324,52 +329,52 @@ foreach inst $removed {
 # go, and the clock gates left must be as many as it holds.
 set swept [dict create]
 set swept_names {}
-while {[llength $touched]} {
-    set touched [lassign $touched name]
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        continue
-    }
-    if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 0} {
-        odb::dbNet_destroy $net
-        continue
-    }
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
-        continue
-    }
-    set read 0
-    foreach iterm [$driver getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            set out [$iterm getNet]
-            if {[llength [$out getBTerms]] || [llength [$out getITerms]] > 1} {
-                set read 1
+proc sweep {touched} {
+    set block [ord::get_db_block]
+    while {[llength $touched]} {
+        set touched [lassign $touched name]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 0} {
+            odb::dbNet_destroy $net
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
+            continue
+        }
+        set read 0
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set out [$iterm getNet]
+                if {[llength [$out getBTerms]] || [llength [$out getITerms]] > 1} {
+                    set read 1
+                }
             }
         }
+        if {$read} {
+            continue
+        }
+        set master [[$driver getMaster] getName]
+        set driver_name [$driver getName]
+        if {[regexp {^sg13g2_(s?dfrbp|dllrq)} $master]} {
+            error "eco: $driver_name is left without a load but the patched netlist keeps it"
+        }
+        dict incr ::swept $master
+        if {![string match eco_* $driver_name]} {
+            lappend ::swept_names $driver_name
+        }
+        lappend touched {*}[disconnect_cell $driver]
+        if {[string match sg13g2_slgcp* $master]} {
+            incr ::layout_gates -1
+            puts "eco: remove gate $driver_name"
+        }
+        odb::dbInst_destroy $driver
     }
-    if {$read} {
-        continue
-    }
-    set master [[$driver getMaster] getName]
-    set driver_name [$driver getName]
-    if {[regexp {^sg13g2_(s?dfrbp|dllrq)} $master]} {
-        error "eco: $driver_name is left without a load but the patched netlist keeps it"
-    }
-    dict incr swept $master
-    lappend swept_names $driver_name
-    lappend touched {*}[disconnect_cell $driver]
-    if {[string match sg13g2_slgcp* $master]} {
-        incr layout_gates -1
-        puts "eco: remove gate $driver_name"
-    }
-    odb::dbInst_destroy $driver
 }
-if {$layout_gates != $patched_gates} {
-    error "eco: $layout_gates clock gates are left, and the patched netlist holds $patched_gates"
-}
-dict for {master count} $swept {
-    puts [format "eco: swept %5d %s" $count $master]
-}
+sweep $touched
 
 # Tie the readers of each removed register
 # A removed register either resets to 0 and holds it, or its value reaches no output, so a
@@ -391,6 +396,182 @@ dict for {name place} $places {
 }
 puts "eco: [llength $removed_names] registers removed, $ties tie cells drive their readers"
 
+# Carry the constants through the readers of the ties
+# A cell that a tie cell feeds is evaluated from its Liberty function over its other
+# inputs. One whose output is constant becomes a tie cell, one that passes an input
+# unchanged goes and its loads take that input's net, and one that inverts an input
+# becomes an inverter. Its readers are then evaluated in turn, and cells left without a
+# load are swept.
+proc tie_value {net} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    switch -glob [[$driver getMaster] getName] {
+        sg13g2_tielo {return 0}
+        sg13g2_tiehi {return 1}
+    }
+    return ""
+}
+proc cell_function {master} {
+    if {![dict exists $::functions $master]} {
+        set pins [dict create]
+        foreach pin [get_lib_pins -quiet */$master/*] {
+            set name [get_property $pin name]
+            if {![dict exists $pins $name]} {
+                dict set pins $name [list [get_property $pin direction] [get_property $pin function]]
+            }
+        }
+        set outputs {}
+        set inputs {}
+        dict for {name pin} $pins {
+            lassign $pin direction function
+            if {$direction eq "output"} {
+                lappend outputs $name $function
+            } elseif {$direction eq "input"} {
+                lappend inputs $name
+            }
+        }
+        if {[llength $outputs] == 2} {
+            dict set ::functions $master [list {*}$outputs $inputs]
+        } else {
+            dict set ::functions $master [list "" "" $inputs]
+        }
+    }
+    return [dict get $::functions $master]
+}
+proc evaluate {function values} {
+    set expression [string map {* " && " + " || "} $function]
+    regsub -all {[A-Za-z_][A-Za-z0-9_]*} $expression {[dict get $values &]} expression
+    return [expr [subst $expression]]
+}
+proc place_at {inst old} {
+    lassign [$old getLocation] x y
+    $inst setOrient [$old getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+set functions [dict create]
+set carried [dict create]
+set carried_names {}
+set added 0
+set pending [lmap name [dict keys $places] {expr {[$block findNet $name] eq "NULL" ? [continue] : $name}}]
+while {[llength $pending]} {
+    set pending [lassign $pending name]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(s?dfrbp|dllrq|slgcp|tie|antenna|fill)} $master] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [cell_function $master] output function inputs
+        if {$function eq ""} {
+            continue
+        }
+        set out [[$inst findITerm $output] getNet]
+        if {$out eq "NULL"} {
+            continue
+        }
+
+        # Evaluate over the free inputs
+        set values [dict create]
+        set free {}
+        foreach pin $inputs {
+            set value [tie_value [[$inst findITerm $pin] getNet]]
+            if {$value eq ""} {
+                lappend free $pin
+            } else {
+                dict set values $pin $value
+            }
+        }
+        if {[llength $free] > 6} {
+            continue
+        }
+        set results {}
+        for {set code 0} {$code < (1 << [llength $free])} {incr code} {
+            foreach pin $free bit [lrange [split [format %06b $code] ""] end-[expr {[llength $free] - 1}] end] {
+                if {$pin ne ""} {
+                    dict set values $pin $bit
+                }
+            }
+            lappend results [evaluate $function $values]
+        }
+        set action ""
+        if {[llength [lsort -unique $results]] == 1} {
+            set action [list tie [lindex $results 0]]
+        }
+        foreach pin $free {
+            set index [lsearch -exact $free $pin]
+            set same 1
+            set inverse 1
+            for {set code 0} {$code < (1 << [llength $free])} {incr code} {
+                set bit [expr {($code >> ([llength $free] - 1 - $index)) & 1}]
+                set result [lindex $results $code]
+                if {$result != $bit} {
+                    set same 0
+                }
+                if {$result == $bit} {
+                    set inverse 0
+                }
+            }
+            if {$action eq "" && $same} {
+                set action [list pass $pin]
+            } elseif {$action eq "" && $inverse} {
+                set action [list invert $pin]
+            }
+        }
+        if {$action eq ""} {
+            continue
+        }
+
+        # Replace the cell
+        lassign $action kind argument
+        set source [expr {$kind eq "tie" ? "" : [[$inst findITerm $argument] getNet]}]
+        set name [$inst getName]
+        set touched [disconnect_cell $inst]
+        if {$kind eq "pass" && [llength [$out getBTerms]] == 0} {
+            foreach load [$out getITerms] {
+                $load disconnect
+                $load connect $source
+            }
+        } else {
+            set replacement [dict get {tie0 sg13g2_tielo tie1 sg13g2_tiehi pass sg13g2_buf_1 invert sg13g2_inv_1} \
+                [expr {$kind eq "tie" ? "tie$argument" : $kind}]]
+            set cell [odb::dbInst_create $block [$db findMaster $replacement] eco_[incr added]]
+            place_at $cell $inst
+            if {$kind eq "tie"} {
+                [$cell findITerm [expr {$argument ? "L_HI" : "L_LO"}]] connect $out
+                lappend pending [$out getName]
+            } else {
+                [$cell findITerm A] connect $source
+                [$cell getFirstOutput] connect $out
+            }
+        }
+        dict incr carried "$master to $kind"
+        lappend carried_names $name
+        odb::dbInst_destroy $inst
+        sweep $touched
+        lappend pending $name
+        break
+    }
+}
+dict for {change count} $carried {
+    puts [format "eco: carried %5d %s" $count $change]
+}
+if {$layout_gates != $patched_gates} {
+    error "eco: $layout_gates clock gates are left, and the patched netlist holds $patched_gates"
+}
+dict for {master count} $swept {
+    puts [format "eco: swept %5d %s" $count $master]
+}
+
 # List the removed cells
 set list [open $report_dir/removed_registers.txt w]
 foreach name $removed_names {
@@ -398,17 +579,17 @@ foreach name $removed_names {
 }
 close $list
 set list [open $report_dir/removed_cells.txt w]
-foreach name [concat $removed_names $swept_names] {
+foreach name [concat $removed_names $swept_names $carried_names] {
     puts $list [plain_name $name]
 }
 close $list
-puts "eco: [expr {[llength $removed_names] + [llength $swept_names]}] cells removed in all"
+puts "eco: [expr {[llength $removed_names] + [llength $swept_names] + [llength $carried_names]}] cells removed in all"
 
 # Legalize the new cells
-# Every cell of the released layout is locked, so only the tie cells may move.
+# Every cell of the released layout is locked, so only the ECO's own cells may move.
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_tie_* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 set report_dir $build_dir/final
 file mkdir $report_dir
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+# Route on 8 threads whatever THREADS is, so that the result repeats
 set_thread_count 8
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -120,6 +121,17 @@ set_mode shift
 report_worst_slack -min
 set_mode func
 
+# Hold the released cells
+# Repair may only add cells, so that every cell of the released layout keeps its master
+# and its place.
+set released {}
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend released $inst
+    }
+}
+
 # Repair slew, setup and hold
 # Hold is repaired without margin. The released layout reads 0.00 ns of hold slack here
 # and +0.028 ns at sign-off, and the released flow's margins would buffer over a thousand
@@ -151,6 +163,11 @@ global_connect
 place_changed $masters
 reroute $before slew
 global_connect
+
+# Free the released cells
+foreach inst $released {
+    $inst setDoNotTouch 0
+}
 
 # Repair antennas
 # Rerouted long nets can break the antenna rule again, so diodes are added and the router

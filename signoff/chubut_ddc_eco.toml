@@ -85,9 +85,170 @@ except = [
     "_044339_",
     "_044345_",
     "_044346_",
+    "_044491_",
+    "_044495_",
     "_044821_",
     "_044827_",
     "_044829_",
+    "_045979_",
+    "_045981_",
+    "_045982_",
+    "_045983_",
+    "_045984_",
+    "_045985_",
+    "_045986_",
+    "_045987_",
+    "_045988_",
+    "_045989_",
+    "_045990_",
+    "_045991_",
+    "_045992_",
+    "_045993_",
+    "_045997_",
+    "_046001_",
+    "_046002_",
+    "_046003_",
+    "_046004_",
+    "_046005_",
+    "_046006_",
+    "_046007_",
+    "_046008_",
+    "_046009_",
+    "_046010_",
+    "_046011_",
+    "_046013_",
+    "_046017_",
+    "_046020_",
+    "_046021_",
+    "_046023_",
+    "_046027_",
+    "_046029_",
+    "_046031_",
+    "_046032_",
+    "_046033_",
+    "_046034_",
+    "_046036_",
+    "_046040_",
+    "_046044_",
+    "_046047_",
+    "_046049_",
+    "_046050_",
+    "_046051_",
+    "_046052_",
+    "_046053_",
+    "_046054_",
+    "_046056_",
+    "_046057_",
+    "_046059_",
+    "_046062_",
+    "_046063_",
+    "_046064_",
+    "_046066_",
+    "_046068_",
+    "_046072_",
+    "_046083_",
+    "_046094_",
+    "_046096_",
+    "_046097_",
+    "_046098_",
+    "_046101_",
+    "_046107_",
+    "_046109_",
+    "_046112_",
+    "_046117_",
+    "_046119_",
+    "_046120_",
+    "_046122_",
+    "_046125_",
+    "_046126_",
+    "_046128_",
+    "_046129_",
+    "_046133_",
+    "_046134_",
+    "_046137_",
+    "_046138_",
+    "_046139_",
+    "_046140_",
+    "_046141_",
+    "_046143_",
+    "_046768_",
+    "_046770_",
+    "_046771_",
+    "_046772_",
+    "_046773_",
+    "_046774_",
+    "_046775_",
+    "_046776_",
+    "_046777_",
+    "_046778_",
+    "_046779_",
+    "_046780_",
+    "_046781_",
+    "_046782_",
+    "_046783_",
+    "_046784_",
+    "_046785_",
+    "_046786_",
+    "_046787_",
+    "_046788_",
+    "_046789_",
+    "_046790_",
+    "_046792_",
+    "_046793_",
+    "_046794_",
+    "_046795_",
+    "_046796_",
+    "_046797_",
+    "_046798_",
+    "_046799_",
+    "_046800_",
+    "_046801_",
+    "_046802_",
+    "_046803_",
+    "_046804_",
+    "_046805_",
+    "_046806_",
+    "_046807_",
+    "_046809_",
+    "_046812_",
+    "_046814_",
+    "_046815_",
+    "_046819_",
+    "_046824_",
+    "_046826_",
+    "_046828_",
+    "_046829_",
+    "_046831_",
+    "_046835_",
+    "_046838_",
+    "_046841_",
+    "_046844_",
+    "_046845_",
+    "_046848_",
+    "_046857_",
+    "_046859_",
+    "_046861_",
+    "_046863_",
+    "_046866_",
+    "_046870_",
+    "_046873_",
+    "_046877_",
+    "_046882_",
+    "_046885_",
+    "_046888_",
+    "_046897_",
+    "_046898_",
+    "_046901_",
+    "_046905_",
+    "_046906_",
+    "_046907_",
+    "_046908_",
+    "_046909_",
+    "_046910_",
+    "_046911_",
+    "_046912_",
+    "_046913_",
+    "_046914_",
     "_047052_",
     "_047055_",
     "_047056_",
@@ -149,10 +310,117 @@ except = [
     "_047356_",
     "_047361_",
     "_047364_",
+    "_048000_",
+    "_048008_",
+    "_048013_",
+    "_048022_",
+    "_048027_",
+    "_048035_",
+    "_048042_",
+    "_048049_",
+    "_048057_",
+    "_048062_",
+    "_048071_",
+    "_048074_",
+    "_048078_",
+    "_048083_",
+    "_048087_",
+    "_048091_",
+    "_048095_",
+    "_048096_",
+    "_048100_",
+    "_048101_",
+    "_048105_",
+    "_048108_",
+    "_048112_",
+    "_048116_",
+    "_048120_",
+    "_048123_",
+    "_048138_",
+    "_048139_",
+    "_048146_",
+    "_048147_",
+    "_048152_",
+    "_048156_",
+    "_048697_",
+    "_048702_",
+    "_048706_",
+    "_048707_",
+    "_048708_",
+    "_048712_",
+    "_048720_",
+    "_048729_",
+    "_048735_",
+    "_048746_",
+    "_048754_",
+    "_048758_",
+    "_048766_",
+    "_048770_",
+    "_048779_",
+    "_048782_",
+    "_048785_",
+    "_048788_",
+    "_048792_",
+    "_048793_",
+    "_048797_",
+    "_048800_",
+    "_048804_",
+    "_048808_",
+    "_048812_",
+    "_048815_",
+    "_048819_",
+    "_048827_",
+    "_048828_",
+    "_048835_",
+    "_048836_",
+    "_048840_",
+    "_048842_",
+    "_053296_",
+    "_053796_",
+    "_053805_",
+    "_053867_",
+    "_055214_",
+    "_055215_",
+    "_055216_",
+    "_055217_",
+    "_055218_",
+    "_055219_",
+    "_055228_",
+    "_055247_",
+    "_055249_",
+    "_055250_",
+    "_055268_",
+    "_055324_",
+    "_055332_",
+    "_055797_",
+    "_055799_",
+    "_055800_",
+    "_056300_",
+    "_056455_",
+    "_056456_",
+    "_056849_",
+    "_058017_",
+    "_059645_",
+    "_063613_",
+    "_063614_",
+    "_063615_",
+    "_063616_",
+    "_063618_",
+    "_063626_",
+    "_063629_",
     "_063640_",
     "_063642_",
     "_063643_",
     "_063645_",
+    "_068057_",
+    "_071770_",
+    "_073237_",
+    "_073239_",
+    "_073240_",
+    "_078745_",
+    "_078781_",
+    "_078788_",
+    "_082656_",
     "clkbuf_leaf_148__000532_",
     "clkbuf_leaf_313__000532_",
     "clkbuf_leaf_315__000532_",
@@ -167,6 +435,8 @@ except = [
     "core_reset_buffer_1350",
     "core_reset_buffer_1362",
     "core_reset_buffer_1478",
+    "eco_170",
+    "eco_51",
     "fanout16408",
     "hold28726",
     "hold28762",
@@ -231,11 +501,6 @@ except = [
     "hold32148",
     "hold32160",
     "hold32228",
-    "input13938",
-    "input13939",
-    "input13940",
-    "load_slew15645",
-    "load_slew15646",
     "load_slew15697",
     "load_slew15704",
     "load_slew15736",
@@ -244,11 +509,13 @@ except = [
     "load_slew15943",
     "max_cap15912",
     "max_cap15942",
+    "output13962",
+    "output13997",
+    "output13998",
     "rebuffer16796",
     "rebuffer16797",
     "rebuffer16808",
     "rebuffer171",
-    "rebuffer17320",
     "rebuffer17525",
     "rebuffer17526",
     "rebuffer176",
@@ -284,11 +551,21 @@ except = [
     "rebuffer342",
     "rebuffer389",
     "rebuffer8",
+    "rebuffer9576",
+    "remap18454",
+    "remap18456",
+    "remap19328",
+    "remap19329",
+    "remap19330",
+    "remap21084",
+    "remap21085",
+    "remap21109",
+    "remap21110",
+    "remap21111",
     "u_regs.u_ctrl_gate.u_gate_clock_0_2_buffer",
-    "u_regs.u_ctrl_gate.u_gate_clock_0_3_buffer",
-    "hold30500"
+    "u_regs.u_ctrl_gate.u_gate_clock_0_3_buffer"
 ]
-reason = "the ECO removes the constant and unread registers, their clock gates and tree buffers and the cells that only they read, as build/chubut_ddc_eco/edit/removed_cells.txt lists, and its timing repair resizes hold30500, which legalization then moves"
+reason = "the ECO removes the constant and unread registers, their clock gates and tree buffers, the cells that only they read and the cells that their constants make redundant, as build/chubut_ddc_eco/edit/removed_cells.txt lists"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
