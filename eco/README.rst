@@ -16,9 +16,21 @@ zero. Those units now hold no registers for either, and the three clock gates of
 constant go with them. A new parameter of the unit, ``LEAD_UNIT``, is set for unit 0 only. The
 second pair sum of the array exists only where units 2 and 3 do. The framer no longer stores
 the header bits that never change, and the register file no longer stores the reserved CTRL
-bits and the response bits that never change. Every remaining register keeps its name, and
-the ports stay as they are. The three rounding-constant clock gates of unit 0 move into the
-generate block ``g_init``, so their instance names gain that level.
+bits and the response bits that never change.
+
+Other registers are held at zero by the package constants. The patch finds them from those
+constants, so the RTL stays correct for any coefficient set and any final filter of 16 to 32
+taps. Unit 0 stores only the rounding-constant bits that one of the
+filter shifts sets (parameter ``INIT_MASK``), and every unit stores only the coefficient bits
+that are set in at least one of its coefficients (``COEF_MASK``). Both masks are computed in
+the array from its shift and coefficient tables. The Q lines of HB2 leave out the low bits
+that the demodulator's scaling clears (``Q_ZEROS``, a new parameter of the second halfband).
+The demodulator and HB2 do not store the trailing zero bits of a product whose constant is
+even.
+
+Every remaining register keeps its name, and the ports stay as they are. The three
+rounding-constant clock gates of unit 0 move into the generate block ``g_init``, so their
+instance names gain that level.
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +86,37 @@ generate block ``g_init``, so their instance names gain that level.
      - none
      - Not constant. Without the second pair sum they carry into no bit of the total, and
        every filter shifts by 15 or more, so nothing reads them.
+   * - ``u_array.g_unit[0].u_unit``
+     - ``init_1``, ``init_2``, ``init_3``, all bits but 14 and 16
+     - 3 x 46
+     - 0
+     - none
+     - The rounding constant is 2^(S-1) for the shift S of each filter, 15 or 17 at present.
+   * - ``u_array.g_unit[1].u_unit``
+     - ``coefficient_1[11]``
+     - 1
+     - 0
+     - none
+     - Zero in every coefficient that unit 1 takes at 16 taps.
+   * - ``u_hbf.g_line[0]`` to ``[3]``
+     - ``delay_q[1]`` to ``[11]``, bits 2:0
+     - 132
+     - 0
+     - none
+     - The demodulator's Q output is its centre sample shifted up by COEF_W - 2 - HB1_SHIFT
+       bits, 3 at present.
+   * - ``u_hbf``
+     - ``product[2]``, bit 0
+     - 1
+     - 0
+     - none
+     - HB2_COEF[4] (38,434) is even.
+   * - ``u_demod``
+     - ``product[2]``, bit 0
+     - 1
+     - 0
+     - none
+     - HB1_COEF[4] after the shared scale (150) is even.
    * - ``u_regs``
      - ``staged_ctrl_upper[11:10]``, ``[31:16]``
      - 18
@@ -94,80 +137,36 @@ generate block ``g_init``, so their instance names gain that level.
      - Read response, always OKAY.
 
 At 16 taps the array has one unit besides unit 0. At 24 and 32 taps units 2 and 3 lose the
-same registers and gates, and the second pair sum stays with all its bits.
+same registers and gates, and the second pair sum stays with all its bits. Which coefficient
+bits a unit leaves out then depends on the coefficient set.
 
 The outputs ``s_axi_bresp[0]``, ``s_axi_rresp[0]`` and ``s_axi_rresp[1]`` are driven from a
 tie cell instead of a register. Their values at the port do not change.
 
-At 16 taps the patch removes 372 constant RTL register bits, of which 364 had cells, and 3
-clock gates. Synthesis drops the 30 low bits of the first pair sum as well, so 394 registers
+At 16 taps the patch removes 645 constant RTL register bits, of which 637 had cells, and 3
+clock gates. Synthesis drops the 30 low bits of the first pair sum as well, so 667 registers
 leave the layout. Synthesis of the patched copy with the release settings gives these figures.
 
 ==============  ===========  ===========  ==========
 Figure          Release 1.1  Patched      Change
 ==============  ===========  ===========  ==========
-Cells           54,268       52,810       -1,458
-Registers       11,273       10,879       -394
+Cells           54,268       52,466       -1,802
+Registers       11,273       10,606       -667
 Clock gates     114          111          -3
-Area (um2)      1,369,226.3  1,337,768.0  -31,458.3
+Area (um2)      1,369,226.3  1,324,872.6  -44,353.8
 ==============  ===========  ===========  ==========
 
-The 1,061 other cells are the logic that only fed the removed registers: the adders of the
-rounding constant and the centre tap in unit 1 with the framer's fixed header bits (304), the
-adder of the two pair sums (587), and the write and read-back logic of the removed register
-file bits (170).
+Of the 1,132 other cells, 1,061 are the logic that only fed the removed registers: the adders
+of the rounding constant and the centre tap in unit 1 with the framer's fixed header bits
+(304), the adder of the two pair sums (587), and the write and read-back logic of the removed
+register file bits (170). The other 71 are the net change in the logic that reads the bits
+now tied to zero.
 
 Constant registers that stay
 ----------------------------
 
-A synthesis that may drop registers finds 645 constant register bits in release 1.1. The
-patch takes 372 of them. The other 273 stay, because their value is not fixed by the
-construction of the RTL alone.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 28 10 8 18 32
-
-   * - Instance
-     - Register
-     - Bits
-     - Value
-     - Clock gate
-     - Reason
-   * - ``u_array.g_unit[0].u_unit``
-     - ``init_1``, ``init_2``, ``init_3``, all bits but 14 and 16
-     - 3 x 46
-     - 0
-     - ``u_init_gate_1`` to ``_3``
-     - The registers carry 2^(S-1) for the shift S of each filter. Only the present shifts,
-       15 and 17, leave the other bits at zero.
-   * - ``u_array.g_unit[1].u_unit``
-     - ``coefficient_1[11]``
-     - 1
-     - 0
-     - none
-     - Bit 11 happens to be zero in every coefficient that unit 1 takes with the present
-       coefficient sets at 16 taps.
-   * - ``u_hbf.g_line[0]`` to ``[3]``
-     - ``delay_q[1]`` to ``[11]``, bits 2:0
-     - 132
-     - 0
-     - ``u_line_gate``
-     - The demodulator's Q output is its centre sample shifted by COEF_W - 2 - HB1_SHIFT
-       bits, 3 at present. The line stores the full HB1 output width.
-   * - ``u_hbf``
-     - ``product[2]``, bit 0
-     - 1
-     - 0
-     - none
-     - HB2_COEF[4] (38,434) is even.
-   * - ``u_demod``
-     - ``product[2]``, bit 0
-     - 1
-     - 0
-     - none
-     - HB1_COEF[4] after the shared scale (150) is even.
-
-The same synthesis also drops 81 register bits that nothing reads. Only the 30 low bits of the
-first pair sum among them had cells in release 1.1, and the patch removes those as above. It
+None stay. A synthesis that may drop registers finds 645 constant register bits in release
+1.1, and the patch removes all of them. The same synthesis of the patched copy finds no
+constant register bit. It drops 81 register bits that nothing reads, of which only the 30 low
+bits of the first pair sum had cells in release 1.1, and the patch removes those as above. It
 also joins 129 bits that equal others. These are not constant and are outside this ECO.

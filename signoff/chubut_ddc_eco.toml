@@ -26,6 +26,145 @@ except = [
     "u_array.g_unit[1].u_unit.u_init_gate_*",
     "u_array.pair_i[1]*",
     "u_array.pair_q[1]*",
+    "u_array.g_unit[0].u_unit.init_1[0]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[10]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[11]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[12]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[13]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[15]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[17]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[18]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[19]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[1]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[20]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[21]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[22]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[23]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[24]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[25]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[26]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[27]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[28]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[29]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[2]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[30]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[31]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[32]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[33]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[34]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[35]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[36]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[37]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[38]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[39]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[3]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[40]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[41]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[42]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[43]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[44]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[45]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[46]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[47]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[4]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[5]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[6]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[7]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[8]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_1[9]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[0]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[10]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[11]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[12]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[13]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[15]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[17]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[18]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[19]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[1]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[20]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[21]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[22]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[23]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[24]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[25]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[26]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[27]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[28]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[29]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[2]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[30]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[31]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[32]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[33]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[34]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[35]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[36]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[37]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[38]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[39]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[3]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[40]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[41]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[42]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[43]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[44]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[45]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[46]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[47]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[4]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[5]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[6]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[7]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[8]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_2[9]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[0]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[10]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[11]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[12]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[13]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[15]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[17]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[18]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[19]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[1]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[20]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[21]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[22]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[23]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[24]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[25]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[26]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[27]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[28]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[29]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[2]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[30]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[31]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[32]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[33]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[34]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[35]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[36]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[37]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[38]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[39]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[3]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[40]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[41]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[42]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[43]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[44]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[45]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[46]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[47]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[4]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[5]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[6]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[7]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[8]$_DFF_PP0_",
+    "u_array.g_unit[0].u_unit.init_3[9]$_DFF_PP0_",
+    "u_array.g_unit[1].u_unit.coefficient_1[11]$_DFF_PP0_",
     "u_array.pair_i[0][0]$_DFF_PP0_",
     "u_array.pair_i[0][10]$_DFF_PP0_",
     "u_array.pair_i[0][11]$_DFF_PP0_",
@@ -56,9 +195,143 @@ except = [
     "u_array.pair_q[0][7]$_DFF_PP0_",
     "u_array.pair_q[0][8]$_DFF_PP0_",
     "u_array.pair_q[0][9]$_DFF_PP0_",
+    "u_demod.product[2][0]$_DFF_PP0_",
     "u_framer.header[12]$_DFFE_PP0P_",
     "u_framer.header[14]$_DFFE_PP0P_",
     "u_framer.header[8]$_DFFE_PP0P_",
+    "u_hbf.g_line[0].delay_q[10][0]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[10][1]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[10][2]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[11][0]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[11][1]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[11][2]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[1][0]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[1][1]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[1][2]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[2][0]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[2][1]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[2][2]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[3][0]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[3][1]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[3][2]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[4][0]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[4][1]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[4][2]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[5][0]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[5][1]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[5][2]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[6][0]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[6][1]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[6][2]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[7][0]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[7][1]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[7][2]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[8][0]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[8][1]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[8][2]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[9][0]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[9][1]$_DFF_PP0_",
+    "u_hbf.g_line[0].delay_q[9][2]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[10][0]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[10][1]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[10][2]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[11][0]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[11][1]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[11][2]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[1][0]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[1][1]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[1][2]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[2][0]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[2][1]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[2][2]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[3][0]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[3][1]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[3][2]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[4][0]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[4][1]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[4][2]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[5][0]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[5][1]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[5][2]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[6][0]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[6][1]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[6][2]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[7][0]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[7][1]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[7][2]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[8][0]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[8][1]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[8][2]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[9][0]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[9][1]$_DFF_PP0_",
+    "u_hbf.g_line[1].delay_q[9][2]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[10][0]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[10][1]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[10][2]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[11][0]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[11][1]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[11][2]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[1][0]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[1][1]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[1][2]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[2][0]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[2][1]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[2][2]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[3][0]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[3][1]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[3][2]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[4][0]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[4][1]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[4][2]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[5][0]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[5][1]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[5][2]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[6][0]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[6][1]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[6][2]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[7][0]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[7][1]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[7][2]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[8][0]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[8][1]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[8][2]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[9][0]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[9][1]$_DFF_PP0_",
+    "u_hbf.g_line[2].delay_q[9][2]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[10][0]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[10][1]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[10][2]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[11][0]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[11][1]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[11][2]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[1][0]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[1][1]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[1][2]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[2][0]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[2][1]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[2][2]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[3][0]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[3][1]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[3][2]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[4][0]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[4][1]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[4][2]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[5][0]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[5][1]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[5][2]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[6][0]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[6][1]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[6][2]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[7][0]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[7][1]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[7][2]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[8][0]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[8][1]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[8][2]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[9][0]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[9][1]$_DFF_PP0_",
+    "u_hbf.g_line[3].delay_q[9][2]$_DFF_PP0_",
+    "u_hbf.product[2][0]$_DFF_PP0_",
     "u_regs.s_axi_bresp[0]$_DFFE_PP0P_",
     "u_regs.s_axi_rresp[0]$_DFFE_PP0P_",
     "u_regs.s_axi_rresp[1]$_DFFE_PP0P_",
@@ -375,7 +648,10 @@ except = [
     "_048836_",
     "_048840_",
     "_048842_",
+    "_052878_",
     "_053296_",
+    "_053377_",
+    "_053379_",
     "_053796_",
     "_053805_",
     "_053867_",
@@ -401,6 +677,49 @@ except = [
     "_056849_",
     "_058017_",
     "_059645_",
+    "_060744_",
+    "_060757_",
+    "_060761_",
+    "_060762_",
+    "_060768_",
+    "_060769_",
+    "_060773_",
+    "_060774_",
+    "_060782_",
+    "_060783_",
+    "_060787_",
+    "_060788_",
+    "_060944_",
+    "_060945_",
+    "_060949_",
+    "_060950_",
+    "_060957_",
+    "_060958_",
+    "_060962_",
+    "_060963_",
+    "_060971_",
+    "_060972_",
+    "_060977_",
+    "_060978_",
+    "_061012_",
+    "_061016_",
+    "_061017_",
+    "_061022_",
+    "_061023_",
+    "_061024_",
+    "_061027_",
+    "_061028_",
+    "_061036_",
+    "_061037_",
+    "_061038_",
+    "_061041_",
+    "_061042_",
+    "_061187_",
+    "_061188_",
+    "_061192_",
+    "_061193_",
+    "_061197_",
+    "_061198_",
     "_063613_",
     "_063614_",
     "_063615_",
@@ -412,6 +731,7 @@ except = [
     "_063642_",
     "_063643_",
     "_063645_",
+    "_065490_",
     "_068057_",
     "_071770_",
     "_073237_",
@@ -421,6 +741,7 @@ except = [
     "_078781_",
     "_078788_",
     "_082656_",
+    "_086394_",
     "clkbuf_leaf_148__000532_",
     "clkbuf_leaf_313__000532_",
     "clkbuf_leaf_315__000532_",
@@ -431,76 +752,212 @@ except = [
     "core_reset_buffer_1216",
     "core_reset_buffer_1217",
     "core_reset_buffer_1223",
+    "core_reset_buffer_1254",
+    "core_reset_buffer_1267",
     "core_reset_buffer_1347",
     "core_reset_buffer_1350",
     "core_reset_buffer_1362",
     "core_reset_buffer_1478",
-    "eco_170",
+    "eco_181",
+    "eco_214",
     "eco_51",
     "fanout16408",
+    "hold28718",
     "hold28726",
+    "hold28730",
+    "hold28740",
+    "hold28744",
     "hold28762",
     "hold28801",
     "hold28805",
     "hold28808",
+    "hold28818",
     "hold28839",
     "hold28857",
+    "hold28879",
     "hold28886",
     "hold28904",
     "hold28920",
     "hold30534",
+    "hold30715",
+    "hold30863",
+    "hold30900",
     "hold30902",
     "hold30911",
+    "hold30946",
     "hold30953",
     "hold30959",
     "hold30965",
+    "hold30981",
+    "hold30982",
     "hold30983",
     "hold30988",
     "hold31001",
     "hold31011",
+    "hold31013",
     "hold31020",
+    "hold31023",
     "hold31024",
+    "hold31028",
     "hold31035",
+    "hold31041",
+    "hold31054",
     "hold31060",
     "hold31062",
     "hold31069",
     "hold31072",
+    "hold31075",
     "hold31082",
+    "hold31084",
     "hold31085",
+    "hold31090",
     "hold31091",
     "hold31099",
     "hold31101",
     "hold31107",
+    "hold31116",
+    "hold31121",
+    "hold31225",
+    "hold31235",
+    "hold31246",
+    "hold31276",
+    "hold31319",
+    "hold31440",
     "hold31441",
     "hold31445",
+    "hold31451",
+    "hold31458",
     "hold31461",
     "hold31464",
     "hold31466",
+    "hold31473",
     "hold31474",
+    "hold31475",
     "hold31481",
     "hold31486",
     "hold31499",
+    "hold31506",
     "hold31507",
+    "hold31508",
+    "hold31513",
+    "hold31516",
     "hold31519",
+    "hold31524",
+    "hold31525",
+    "hold31530",
+    "hold31535",
+    "hold31536",
+    "hold31540",
+    "hold31541",
+    "hold31546",
+    "hold31547",
+    "hold31548",
+    "hold31549",
+    "hold31552",
+    "hold31560",
+    "hold31561",
     "hold31566",
+    "hold31567",
+    "hold31568",
+    "hold31570",
+    "hold31571",
     "hold31576",
+    "hold31577",
+    "hold31580",
+    "hold31582",
+    "hold31583",
+    "hold31584",
+    "hold31588",
+    "hold31591",
+    "hold31593",
+    "hold31596",
     "hold31598",
+    "hold31600",
+    "hold31601",
+    "hold31607",
     "hold31608",
+    "hold31609",
+    "hold31611",
+    "hold31614",
+    "hold31615",
+    "hold31621",
+    "hold31630",
     "hold31639",
     "hold31656",
+    "hold31660",
+    "hold31666",
     "hold31674",
+    "hold31687",
+    "hold31691",
+    "hold31694",
+    "hold31696",
+    "hold31698",
+    "hold31700",
+    "hold31702",
+    "hold31724",
+    "hold31732",
+    "hold31738",
+    "hold31749",
     "hold31750",
-    "hold31754",
+    "hold31765",
+    "hold31769",
+    "hold31772",
+    "hold31773",
+    "hold31782",
+    "hold31789",
+    "hold31792",
     "hold31794",
     "hold31813",
+    "hold31816",
     "hold31821",
+    "hold31825",
+    "hold31828",
+    "hold31835",
+    "hold31838",
+    "hold31839",
+    "hold31840",
+    "hold31842",
+    "hold31843",
+    "hold31844",
+    "hold31851",
+    "hold31859",
+    "hold31861",
+    "hold31874",
     "hold31877",
+    "hold31889",
+    "hold31898",
+    "hold31902",
+    "hold31919",
+    "hold31920",
+    "hold31923",
+    "hold31928",
+    "hold31931",
+    "hold31935",
+    "hold31962",
     "hold31973",
     "hold31977",
     "hold31978",
+    "hold31988",
+    "hold32025",
+    "hold32026",
+    "hold32039",
+    "hold32053",
+    "hold32059",
+    "hold32063",
+    "hold32086",
+    "hold32099",
+    "hold32106",
+    "hold32122",
     "hold32148",
+    "hold32152",
     "hold32160",
+    "hold32170",
+    "hold32171",
+    "hold32198",
+    "hold32220",
     "hold32228",
+    "hold32245",
+    "hold32409",
     "load_slew15697",
     "load_slew15704",
     "load_slew15736",
@@ -512,16 +969,27 @@ except = [
     "output13962",
     "output13997",
     "output13998",
+    "rebuffer11",
+    "rebuffer16",
+    "rebuffer16795",
     "rebuffer16796",
     "rebuffer16797",
+    "rebuffer16799",
+    "rebuffer16800",
+    "rebuffer16803",
+    "rebuffer16806",
+    "rebuffer16807",
     "rebuffer16808",
     "rebuffer171",
     "rebuffer17525",
     "rebuffer17526",
     "rebuffer176",
     "rebuffer195",
+    "rebuffer20012",
     "rebuffer21",
     "rebuffer213",
+    "rebuffer23968",
+    "rebuffer23969",
     "rebuffer23970",
     "rebuffer23971",
     "rebuffer23972",
@@ -538,6 +1006,8 @@ except = [
     "rebuffer23983",
     "rebuffer23984",
     "rebuffer23985",
+    "rebuffer23986",
+    "rebuffer23987",
     "rebuffer24",
     "rebuffer24047",
     "rebuffer24065",
@@ -545,23 +1015,53 @@ except = [
     "rebuffer24363",
     "rebuffer24394",
     "rebuffer24395",
+    "rebuffer25",
+    "rebuffer25109",
     "rebuffer25163",
+    "rebuffer26",
     "rebuffer27",
     "rebuffer29",
+    "rebuffer33",
     "rebuffer342",
+    "rebuffer36",
+    "rebuffer38",
     "rebuffer389",
+    "rebuffer39",
+    "rebuffer40",
+    "rebuffer41",
+    "rebuffer44",
+    "rebuffer45",
+    "rebuffer52",
+    "rebuffer54",
+    "rebuffer7",
     "rebuffer8",
+    "rebuffer9",
     "rebuffer9576",
     "remap18454",
     "remap18456",
     "remap19328",
     "remap19329",
     "remap19330",
+    "remap19398",
+    "remap19399",
+    "remap19400",
     "remap21084",
     "remap21085",
     "remap21109",
     "remap21110",
     "remap21111",
+    "u_array.g_unit[0].u_unit.u_init_gate_1.u_gate_clock_0_0_buffer",
+    "u_array.g_unit[0].u_unit.u_init_gate_1.u_gate_clock_0_1_buffer",
+    "u_array.g_unit[0].u_unit.u_init_gate_1.u_gate_clock_0_2_buffer",
+    "u_array.g_unit[0].u_unit.u_init_gate_1.u_gate_clock_0_5_buffer",
+    "u_array.g_unit[0].u_unit.u_init_gate_2.u_gate_clock_0_0_buffer",
+    "u_array.g_unit[0].u_unit.u_init_gate_2.u_gate_clock_0_1_buffer",
+    "u_array.g_unit[0].u_unit.u_init_gate_2.u_gate_clock_0_2_buffer",
+    "u_array.g_unit[0].u_unit.u_init_gate_2.u_gate_clock_0_5_buffer",
+    "u_array.g_unit[0].u_unit.u_init_gate_3.u_gate_clock_0_0_buffer",
+    "u_array.g_unit[0].u_unit.u_init_gate_3.u_gate_clock_0_1_buffer",
+    "u_array.g_unit[0].u_unit.u_init_gate_3.u_gate_clock_0_2_buffer",
+    "u_array.g_unit[0].u_unit.u_init_gate_3.u_gate_clock_0_5_buffer",
     "u_regs.u_ctrl_gate.u_gate_clock_0_2_buffer",
     "u_regs.u_ctrl_gate.u_gate_clock_0_3_buffer"
 ]
@@ -597,11 +1097,11 @@ figure = "power_mw"
 max = 110.0
 
 # Goals of the ECO
-# The ECO removes at least the 394 constant and unread registers, and the workload's power
+# The ECO removes at least the 667 constant and unread registers, and the workload's power
 # falls below release 1.1's 101.6 mW.
 [[goal]]
 figure = "cells_removed"
-min = 394
+min = 667
 
 [[goal]]
 figure = "power_mw"
