@@ -82,6 +82,10 @@ else
 
 ROUTED_STAGES := edit final
 STITCH_LOG := $(BUILD)/edit/edit.log
+
+# Outputs that a tie cell drives
+# The patch makes these AXI response bits constant, so the timing models give them no arc.
+export UNTIMED_OUTPUTS := s_axi_bresp[0] s_axi_rresp[0] s_axi_rresp[1]
 $(HASHES)/$(SYNTH_DIR)/stamp.sha256: $(SYNTH_DIR)/stamp
 $(HASHES)/$(BUILD)/edit/stamp.sha256: $(BUILD)/edit/stamp
 

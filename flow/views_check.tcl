@@ -22,7 +22,17 @@ proc fail {message} {
     puts "views check: FAIL $message"
 }
 
+# Outputs without an arc
+# The model has no arc at scan_out, which test_mode holds at 0 in the functional mode that it
+# is written for, nor at an output that a tie cell drives (UNTIMED_OUTPUTS).
+set untimed_outputs [lmap chain {0 1 2 3 4 5 6 7} {string cat "scan_out\[" $chain "\]"}]
+if {[info exists ::env(UNTIMED_OUTPUTS)]} {
+    lappend untimed_outputs {*}$::env(UNTIMED_OUTPUTS)
+}
+
 # Run a command, failing on any warning or error that it prints
+# The timer names one output without an arc and counts the others, so the count must not
+# exceed the outputs that may have none.
 proc quiet {args} {
     utl::redirectStringBegin
     set failed [catch {uplevel 1 $args} message]
@@ -33,9 +43,14 @@ proc quiet {args} {
         return
     }
     foreach line [split $log "\n"] {
-        # The model has no arc at scan_out, which test_mode holds at 0 in the functional
-        # mode that it is written for
-        if {[regexp {STA-9716.* pin scan_out\[[0-7]\] of } $line]} continue
+        if {[regexp {STA-9716.* pin (\S+) of .*no timing group} $line -> pin]
+                && $pin in $::untimed_outputs} {
+            set more 0
+            regexp {holds in (\d+) more} $line -> more
+            if {$more < [llength $::untimed_outputs]} {
+                continue
+            }
+        }
         if {[regexp {WARNING|ERROR|Warning|Error|not found} $line]} {
             fail "[lindex $args 0]: $line"
         }
