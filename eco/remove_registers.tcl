@@ -555,7 +555,9 @@ while {[llength $pending]} {
             }
         }
         dict incr carried "$master to $kind"
-        lappend carried_names $name
+        if {![string match eco_* $name]} {
+            lappend carried_names $name
+        }
         odb::dbInst_destroy $inst
         sweep $touched
         lappend pending $name

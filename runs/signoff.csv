@@ -16,3 +16,20 @@ chubut_ddc,setup_slack_ns,0.246881
 chubut_ddc,synth_cells,54260
 chubut_ddc,timed_endpoints,56780
 chubut_ddc,wire_length_um,4.11478e+06
+chubut_ddc_eco,bench_deskew_latency_cycles,11.67
+chubut_ddc_eco,bench_latency_ns,8026.8
+chubut_ddc_eco,bench_latency_spread_cycles,0
+chubut_ddc_eco,bench_output_interval_cycles,64
+chubut_ddc_eco,cell_area_um2,1.24519e+06
+chubut_ddc_eco,core_area_um2,2.9468e+06
+chubut_ddc_eco,die_area_um2,3.02783e+06
+chubut_ddc_eco,excepted_endpoints,250
+chubut_ddc_eco,exceptions,10
+chubut_ddc_eco,hold_slack_ns,0.050928
+chubut_ddc_eco,max_delays_ns,6.85
+chubut_ddc_eco,period_ns,6.849
+chubut_ddc_eco,power_mw,97.8668
+chubut_ddc_eco,setup_slack_ns,0.250433
+chubut_ddc_eco,synth_cells,52458
+chubut_ddc_eco,timed_endpoints,53947
+chubut_ddc_eco,wire_length_um,4.055e+06

@@ -758,9 +758,6 @@ except = [
     "core_reset_buffer_1350",
     "core_reset_buffer_1362",
     "core_reset_buffer_1478",
-    "eco_181",
-    "eco_214",
-    "eco_51",
     "fanout16408",
     "hold28718",
     "hold28726",
