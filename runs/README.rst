@@ -589,3 +589,52 @@ you find the reports and the fixes in the record.
      - 1,695,748
      - Release 1.1. The layout equals that of gating1, every view reads back clean, the
        power goal passes at 101.61 mW, and nothing is open.
+   * - `eco_constant_registers.rst <eco_constant_registers.rst>`_, run eco1
+     - first patch (243 registers), ECO and whole sign-off, SIGNOFF FAIL on frozen and record
+     - +0.246 (sign-off)
+     - 0
+     - +0.051 (func, fast)
+     - 29 tracks, 24 after repair (released layout)
+     - 0
+     - not recorded
+     - The ECO's flow works on the released database; power 99.95 mW. Frozen failed on a
+       resized and moved hold buffer and on tie cells that the ECO made and swept.
+   * - `eco_constant_registers.rst <eco_constant_registers.rst>`_, run eco2
+     - ECO edit, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - The second patch removes AXI-domain flops ahead of a lockup latch, on which the edit
+       stopped. Removed flops now leave the chain heads too.
+   * - `eco_constant_registers.rst <eco_constant_registers.rst>`_, run eco3
+     - second patch (394 registers), ECO to the final layout, review
+     - +0.089 (flow)
+     - 0
+     - +0.03 (flow)
+     - as eco1
+     - 0
+     - not recorded
+     - 624 cells removed. The review found the scan input buffers swept, logic left behind
+       the tie cells, a resized cell moved and 273 constant bits kept without cause.
+   * - `eco_constant_registers.rst <eco_constant_registers.rst>`_, run eco4
+     - constants carried through, port buffers kept, released cells held in repair
+     - +0.077 (flow)
+     - 0
+     - +0.03 (flow)
+     - as eco1
+     - 0
+     - not recorded
+     - 902 cells removed and none moved or resized; sign-off's equiv passed.
+   * - `eco_constant_registers.rst <eco_constant_registers.rst>`_, run eco5
+     - third patch (667 registers), ECO, views and whole sign-off with ``--record``
+     - +0.250 (sign-off)
+     - 0
+     - +0.051 (func, fast)
+     - as eco1
+     - 0
+     - 1,649,107
+     - Release 1.2's layout: 97.87 mW, 1,399 cells removed. Frozen failed only on three
+       ECO-made names in its except list and then passed on the same layout.
