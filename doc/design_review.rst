@@ -7,11 +7,13 @@ that they could show. R1 to R12 are the findings of the first review, and S1
 to S5 come from a second review of the alignment, restart and reset rules.
 A1 and A2 are changes of the architecture, made after the first synthesis
 and after the first routed layout, and A3 is the clock gating of release 1.1.
+E1 to E3 were found while release 1.2 was specified and verified, and the
+ECO that fixes E1 was reviewed in turn.
 Each was reviewed against the requirements and the specification by reviewers
 who had no part in it. V1 and V2 are faults that the mutation check found later. Every fix is part
 of the :doc:`specification` and the :doc:`interface`. The covering runs are
 the testbench runs, the reference model's checks, the unit tests and the
-sign-off checks named below. All ten testbench runs pass, coverage passes,
+sign-off checks named below. All eleven testbench runs pass, coverage passes,
 and every layout check passes in the full sign-off run on the routed layout.
 
 .. list-table::
@@ -251,6 +253,40 @@ and every layout check passes in the full sign-off run on the routed layout.
        run. A worst-sign input reaches exactly +/-91,130, and a forced sum
        beyond the bound fails it.
      - Fixed. The unit tests stay bit-exact and all ten testbench runs pass.
+   * - E1
+     - Release 1.1 holds 394 register bits that never change or that no
+       output reads, among them the second array unit's rounding-constant and
+       centre-tap pipelines and their three gates, the second pair sum at 16
+       taps, fixed header bits, reserved CTRL bits and constant AXI response
+       bits.
+     - minor
+     - Release 1.2 removes them by an ECO on the released layout, with the RTL
+       change as a patch. The ECO's README lists what stays and why.
+     - The ECO's sign-off (frozen, equiv, rtl), ``make constant-registers``,
+       ``make gating-lockstep`` on the patched RTL, the eleven testbench runs
+     - Fixed in release 1.2.
+   * - E2
+     - The canceller takes the NCO phase of sample 8 k + 14 for output k,
+       while the filters centre output k on sample 8 k - 117. A change of NCO
+       frequency by d turns every reference by 131 d. After a 1 kHz retune
+       about 4.5% of each spur (-27 dB) remains until the weights converge
+       again, and a drift leaves a lag.
+     - minor
+     - None yet. The interface and the data path document state the sample
+       exactly, and changing it is a change of the canceller's design.
+     - The ``lms`` run, which compares every frame with the model that takes
+       the same sample
+     - Open, listed in the README.
+   * - E3
+     - ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high for up to two
+       ``axi_clk`` cycles after ``s_axi_aresetn`` falls, because the slave
+       enters reset through its synchronizer, while the AXI protocol wants
+       them low during reset.
+     - minor
+     - None yet. The interface's AXI reset section states the behaviour.
+     - The ``axi_reset`` run, which checks every ready and valid output low
+       once the slave is in reset
+     - Open, listed in the README.
 
 The review also recomputed the following and found them sound: the rates
 through the chain, the storage (352 of 512 words at 32 taps), the framer's 13
@@ -375,8 +411,62 @@ are in the clock tree and one gate:
        1 mW).
      - None in release 1.1. The registers are kept by the synthesis policy,
        and building them only in the first unit changes the array unit's
-       structure.
-     - Open, listed in the README
+       structure. Release 1.2 removes them by ECO (E1).
+     - Fixed in release 1.2
+
+The review of E1 worked the ECO through its patch, its scripts, its make
+rules and its built layouts. It found every removed register constant 0 or
+unread in a synthesis without the keep policy, every flop on exactly one
+chain with the heads in their own domain and no chain ending on a
+synchronizer's first stage, no gate left without a register and no net left
+undriven, and the release rebuilt bit for bit. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 35 15
+
+   * - Fault
+     - Fix
+     - Status
+   * - The first flops of chains 5 to 7 were joined straight to their scan
+       input ports, so the port buffers were swept and ``scan_in[6]`` drove
+       about 2 mm of wire (0.25 pF in the model against 0.004 pF).
+     - A chain's first flop is joined to the net that fed the chain before,
+       behind the port's buffers.
+     - Fixed
+   * - The scan tables of the integration notes and the specification kept
+       release 1.1's chain lengths.
+     - Both give release 1.2's.
+     - Fixed
+   * - 447 cells read the ECO's tie cells, 45 of them with every input tied.
+     - The ECO carries the constants through each reader by its Liberty
+       function. 433 cells still read a tie cell, mostly AND-OR gates with
+       one product held at 0.
+     - Partly fixed, listed in the README
+   * - The timing repair resized a released hold buffer, which legalization
+       then moved.
+     - Released cells are ``dont_touch`` during repair, so it only adds
+       cells.
+     - Fixed, no cell moved or resized
+   * - The constant check took a register that is constant 1 as removable,
+       though the ECO ties every removed register low.
+     - The check fails on it.
+     - Fixed
+   * - 273 constant bits were kept as not fixed by the RTL's construction,
+       though the package's constants fix them as FINAL_TAPS fixes the second
+       pair sum.
+     - The patch removes them, written from those constants.
+     - Fixed
+   * - The ECO's stages did not follow the content of ``eco/eco.mk``, and an
+       edit of the Makefile or ``tools/tools.mk`` reruns the released layout.
+     - The ECO's stages hash ``eco/eco.mk``. The released stages keep
+       following the make settings, and their rerun gives the same database.
+     - Fixed in part
+   * - The ECO's scripts run the router on 8 threads whatever ``THREADS``
+       is.
+     - None. The released flow does the same, so that a routed result repeats
+       whatever the thread count.
+     - Kept
 
 Surviving mutants
 -----------------
