@@ -4,18 +4,20 @@ Integration notes
 These notes tell you what you need to place, route, power and time
 Chubut-DDC on a chip, and what the block expects from you in return. The
 ports are specified in the :doc:`interface` document and the design in the
-:doc:`specification`. Every figure here comes from run gating1, the routed
-layout and sign-off of Chubut-DDC 1.1, whose record is the Clock gating run
-record, unless a row names another run. Run rel2, the release run of
-Chubut-DDC 1.1, rebuilt the same layout, netlist and views, and its sign-off
-under the release bars passed with the same figures.
+:doc:`specification`. Every figure here comes from run eco5, the routed
+layout and sign-off of Chubut-DDC 1.2, whose record is the Constant register
+ECO run record, unless a row names another run. Release 1.2 is release 1.1's
+layout with the registers that hold a constant removed by an ECO, and
+`Changes in release 1.2`_ lists what that changes for you. Run rel3, the
+release run of Chubut-DDC 1.2, rebuilt the same layout, netlist and views, and
+its sign-off under the release bars passed with the same figures.
 
 Hand-off views
 --------------
 
 ``make views`` builds every view from the routed layout, and ``make signoff``
-builds them as its first step. The views are built, never committed. You find
-them in ``build/chubut_ddc/views``.
+builds those of the ECO's layout after the ECO. The views are built, never
+committed. You find them in ``build/chubut_ddc_eco/views``.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +47,7 @@ them in ``build/chubut_ddc/views``.
 
 ``make views`` reads each view back before it succeeds, each check in a
 session of its own, and fails on any error, warning or unmatched name. The
-table gives what run gating1 read.
+table gives what run eco5 read.
 
 .. list-table::
    :header-rows: 1
@@ -61,23 +63,24 @@ table gives what run gating1 read.
        to a port on the chip's edge with no violation.
    * - Constraints on the netlist
      - Each mode's resolved constraints on the netlist, with each corner's
-       parasitics. ``func`` reads +0.095 ns of setup at the slow corner and
-       +0.004 ns of hold at the fast corner. ``shift`` reads +17.153 ns and
-       +0.100 ns.
+       parasitics. ``func`` reads +0.096 ns of setup at the slow corner and
+       +0.029 ns of hold at the fast corner. ``shift`` reads +17.550 ns and
+       +0.099 ns.
    * - Models against the block
      - Each model is timed in the chip and compared with the flat block at
-       every port, both against the clock pins. Of 380 port checks per corner,
+       every port, both against the clock pins. Of 374 port checks per corner,
        none is optimistic and the worst is 10 ps pessimistic at the slow corner
        and 8 ps at the fast one. ``rst_n`` is not compared, as the
-       `Port timing`_ section explains.
+       `Port timing`_ section explains, and the three constant AXI response
+       outputs have no arc to compare.
 
 ``make views_check_bad`` runs the same checks on damaged copies of the views
 and passes only when each of them fails.
 
 The constraints and the models come from the flow's own extraction and its
 copy of the cells' Liberty, which is more pessimistic than sign-off's. The
-flow reads +0.095 ns of setup where sign-off reads +0.247 ns, and +0.004 ns
-of hold where sign-off reads +0.028 ns. The run record of the closure at the
+flow reads +0.096 ns of setup where sign-off reads +0.250 ns, and +0.029 ns
+of hold where sign-off reads +0.051 ns. The run record of the closure at the
 cause gives the reasons.
 
 Placement and pins
@@ -128,8 +131,8 @@ the high side.
      - 63
      - 63
    * - Worst static drop on the workload, typical corner
-     - 2.00 mV (0.166%)
-     - 1.53 mV (0.128%)
+     - 1.99 mV (0.166%)
+     - 1.41 mV (0.118%)
    * - Where
      - (1537.60, 218.75) um
      - (1581.08, 397.20) um
@@ -186,14 +189,14 @@ clocks.
      - Fast, min to max (ns)
      - Fast, mean (ns)
    * - ``core_clk``
-     - 10,719
-     - 1.847 to 2.414
-     - 2.201
-     - 0.797 to 1.032
-     - 0.952
+     - 10,073
+     - 1.851 to 2.416
+     - 2.202
+     - 0.798 to 1.033
+     - 0.953
    * - ``axi_clk``
-     - 303
-     - 1.835 to 1.915
+     - 282
+     - 1.836 to 1.917
      - 1.882
      - 0.766 to 0.799
      - 0.787
@@ -225,11 +228,11 @@ clocks.
 The earliest ``core_clk`` sinks are the SRAMs' clock pins, which the tree
 clocks 0.37 to 0.47 ns ahead of the registers that capture their read data
 at the slow corner, and 0.16 to 0.21 ns ahead at the fast one.
-``axi_clk``'s registers sit 0.318 ns from ``core_clk``'s mean at the slow
+``axi_clk``'s registers sit 0.320 ns from ``core_clk``'s mean at the slow
 corner, within the specification's 0.6 ns.
 
 Most registers of the data path and the register file are clocked through
-one of 114 integrated clock gates (``sg13g2_slgcp_1``). The gates sit inside
+one of 111 integrated clock gates (``sg13g2_slgcp_1``). The gates sit inside
 the ``core_clk`` and ``axi_clk`` trees, and their sinks are counted in the
 insertion delays above. The lane clocks have no gates.
 
@@ -243,26 +246,27 @@ insertion delays above. The lane clocks have no gates.
      - Slow, earliest to latest (ns)
      - Fast, earliest to latest (ns)
    * - ``core_clk``
-     - 107
-     - 6,974
-     - 2.092 to 2.414
-     - 0.901 to 1.032
+     - 104
+     - 6,560
+     - 2.094 to 2.416
+     - 0.903 to 1.033
    * - ``axi_clk``
      - 7
-     - 280
-     - 1.855 to 1.915
-     - 0.776 to 0.799
+     - 260
+     - 1.856 to 1.917
+     - 0.775 to 0.799
 
 On ``core_clk`` the earliest gated sink is behind
-``u_array.g_issue[4].u_issue_gate.u_gate`` at both corners, level at the slow
-corner with one behind ``u_nco.u_sample_gate.u_gate``. The latest is behind
+``u_nco.u_sample_gate.u_gate`` at the slow corner and
+``u_array.g_issue[4].u_issue_gate.u_gate`` at the fast one. The latest is behind
 ``u_array.g_issue[0].u_issue_gate.u_gate``, and it is also the latest sink of
 the whole tree. On ``axi_clk`` the earliest gated sink is behind
-``u_regs.u_clear_gate.u_gate``, and the latest is behind
+``u_regs.u_clear_gate.u_gate`` at the slow corner and
+``u_regs.u_ctrl_gate.u_gate`` at the fast one, and the latest is behind
 ``u_regs.u_nco_freq_gate.u_gate`` at the slow corner and
 ``u_regs.u_held_data_gate.u_gate`` at the fast one.
 
-The test enable of all 114 gates is ``scan_en``. In scan shift it holds the
+The test enable of all 111 gates is ``scan_en``. In scan shift it holds the
 gates open, so all registers are clocked and the chains shift through gated
 and ungated registers alike. In capture each gate follows its functional
 enable. The Liberty models and the block's timing include the gates, so you
@@ -279,11 +283,11 @@ clocks, and in its hold uncertainty of 0.05 ns. Any larger jitter, or any
 offset between ``core_clk`` and ``axi_clk`` beyond that, needs the block's
 timing rerun. The models give each clock's minimum pulse width, 0.61 to
 0.80 ns for ``core_clk`` at the slow corner, and a minimum period. The slow
-model's minimum period of ``core_clk`` is 6.754 ns, the flow's own worst
-internal path, which leaves 95 ps under the 6.849 ns period. Sign-off reads
-+0.247 ns of setup on the same layout, so a check of the model's minimum
+model's minimum period of ``core_clk`` is 6.753 ns, the flow's own worst
+internal path, which leaves 96 ps under the 6.849 ns period. Sign-off reads
++0.250 ns of setup on the same layout, so a check of the model's minimum
 period at the chip shows the flow's pessimism, not a fault. The lane clocks'
-minimum periods are 3.58 to 4.06 ns and that of ``axi_clk`` 5.422 ns, far
+minimum periods are 3.58 to 4.06 ns and that of ``axi_clk`` 5.405 ns, far
 under their 13.698 ns.
 
 Port timing
@@ -354,7 +358,9 @@ block's own bound at the slow corner. Its assertion and release need only
 the sequence below.
 
 The models describe the ``func`` mode only. They hold no arc at
-``scan_out``, which ``test_mode`` holds at 0, and none for ``shift``. Time
+``scan_out``, which ``test_mode`` holds at 0, none at ``s_axi_bresp[0]``,
+``s_axi_rresp[0]`` and ``s_axi_rresp[1]``, which tie cells hold at 0, and
+none for ``shift``. Time
 shift with the netlist, the parasitics and ``chubut_ddc_shift.sdc``.
 
 Reset and test sequences
@@ -405,46 +411,46 @@ delay, and capture is not timed. Return ``test_mode`` to 0 and pulse
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 1,410
+     - 1,326
      - Lane 0 write side
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 1,410
+     - 1,326
      - Lane 1 write side
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 1,410
+     - 1,326
      - Lane 2 write side
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 1,410
+     - 1,326
      - Lane 3 write side
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 1,410
+     - 1,326
      - AXI domain
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 1,410
+     - 1,326
      - Core domain
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 1,410
+     - 1,326
      - Core domain
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 1,403
+     - 1,324
      - Core domain
 
 Chains 0 to 4 pass into the core domain through a lockup latch. One load of
-1,410 bits takes about 56 us at 25 MHz. The SRAMs have no built-in self-test
+1,326 bits takes about 53 us at 25 MHz. The SRAMs have no built-in self-test
 at the block's boundary, because their BIST pins are tied off inside the
 block.
 
@@ -466,28 +472,70 @@ power is left out.
      - Power (mW)
      - Share
    * - Sequential cells
-     - 47.20
-     - 46.5%
+     - 44.45
+     - 45.4%
    * - Clock trees
-     - 19.58
-     - 19.3%
+     - 18.76
+     - 19.2%
    * - Combinational cells
-     - 17.94
-     - 17.7%
+     - 17.77
+     - 18.2%
    * - SRAMs
      - 16.88
-     - 16.6%
+     - 17.2%
    * - Total
-     - 101.61
+     - 97.87
      - 100%
 
-Of the total, 76.4 mW is internal power, 25.2 mW switching power and
-0.017 mW leakage. Release 1.0 drew 152.8 mW on the same workload run, and the
-sign-off goal is at most 110 mW.
+Of the total, 73.3 mW is internal power, 24.5 mW switching power and
+0.017 mW leakage. Release 1.0 drew 152.8 mW on the same workload run and
+release 1.1 101.6 mW, and the sign-off goals are at most 110 mW and, for the
+ECO, below 101.6 mW.
 
 The figure holds for the activity of the ``workload`` run only. The
 canceller's weights do not change on that run, so a run with the canceller
 adapting draws more in its gated groups.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 removes, by an ECO on release 1.1's routed layout, the 667
+registers that hold a constant or that no output reads, their three clock
+gates and the logic that only they fed or that their constants made
+redundant. Every port keeps its function. The table gives what changes for
+you against release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - Pins, outline and abstract
+     - None. Sign-off's frozen check finds the pin shapes, their order on
+       each edge and the outline unchanged, and the pin tables above are the
+       same.
+   * - ``s_axi_bresp[0]``, ``s_axi_rresp[0]``, ``s_axi_rresp[1]``
+     - Driven at 0 from tie cells in place of registers, the values they
+       always had. The models hold no arc at them.
+   * - Port windows
+     - Rebuilt from the ECO's layout. The latest ``sync`` input moved from
+       6.972 to 6.984 ns and the latest AXI input from 10.926 to 11.345 ns,
+       both later, so your budget gains. The AXI outputs are valid by
+       5.012 ns in place of 5.017 ns.
+   * - Timing models, netlist, parasitics, constraints
+     - Rebuilt from the ECO's layout and read back as before.
+   * - Cells
+     - 67,342 placed cells in place of 68,319, with 10,606 registers in place
+       of 11,273 and 111 clock gates in place of 114. The standard-cell area
+       fell from 1,291,835 to 1,245,194 um2.
+   * - Power on the workload run
+     - 97.87 mW in place of 101.61 mW. Sequential cells 44.45 mW (47.20),
+       clock trees 18.76 mW (19.58), combinational cells 17.77 mW (17.94),
+       SRAMs 16.88 mW (16.88).
+   * - Scan chains
+     - 1,324 to 1,326 flops in place of 1,403 to 1,410, with the junctions
+       between chains moved. The scan ports and the sequences are unchanged.
 
 What is not signed off
 ----------------------

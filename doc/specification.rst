@@ -693,8 +693,9 @@ of these crosses into the core domain through a lockup latch. No chain, and
 no lane or AXI segment ahead of a lockup latch, ends on the first stage of a
 synchronizer, which must feed its second stage alone. Flops are swapped after
 the floorplan, and the chains are stitched by location after the first global
-placement. The routed design has 1,403 to 1,410 flops per chain, so one load takes
-about 56 us at 25 MHz. Every gate's test enable is ``scan_en``, so the gated
+placement. The release 1.2 ECO takes the removed flops out of the chains and moves the
+junctions between chains so that they stay balanced. The routed design has 1,324 to 1,326
+flops per chain, so one load takes about 53 us at 25 MHz. Every gate's test enable is ``scan_en``, so the gated
 registers are clocked in shift like the others. A project script shifts a pattern through every chain
 on the routed netlist, and every chain passes. In shift,
 ``scan_out`` is the chain tails, and in ``func`` it is held at 0 by
@@ -800,12 +801,12 @@ Power
 -----
 
 Release 1.1 gates the clocks of most registers in the data path and the
-register file. There are 114 gates, each the kit's latch-based integrated
-clock gate with test enable (``sg13g2_slgcp_1``) behind the wrapper
-``clock_gate``. A gate passes the clock only in cycles in which its enable is
-high, so its registers draw no clock power while they hold their values. Of
-the 11,273 registers in the synthesized netlist, 7,254 are behind a gate and
-4,019 stay on the free clocks.
+register file, and release 1.2 removes the registers that hold a constant.
+There are 111 gates, each the kit's latch-based integrated clock gate with
+test enable (``sg13g2_slgcp_1``) behind the wrapper ``clock_gate``. A gate
+passes the clock only in cycles in which its enable is high, so its registers
+draw no clock power while they hold their values. Of the 10,606 registers of
+release 1.2, 6,820 are behind a gate and 3,786 stay on the free clocks.
 
 Gating plan
 ~~~~~~~~~~~
@@ -843,8 +844,8 @@ accesses that software makes.
      - 50%
    * - HB2 lines, 4
      - The lane's turn of a free turn count (``turn``)
-     - I and Q lines, 378 per lane
-     - 1,512
+     - I and Q lines, 345 per lane
+     - 1,380
      - 25%
    * - NCO phase, 1
      - Restart or input (``phase_enable``)
@@ -903,11 +904,12 @@ accesses that software makes.
      - Bank, word and data, 57 per entry
      - 456
      - 50.8%, 54.5%, 33.6%, 16.6%, 7.6%, 0.2%, 0 and 0 for entries 0 to 7
-   * - Array rounding constants, 6
+   * - Array rounding constants, 3
      - First-step flag beside each stage (``first``, ``first_1``,
        ``first_2``)
-     - Three stages of 48 per unit
-     - 288
+     - Three stages of the two bits that the filters' shifts set, first
+       unit only
+     - 6
      - 56.25%
    * - Canceller reference angles, 1
      - Frame start (``frame_start_in``)
@@ -982,8 +984,9 @@ accesses that software makes.
    * - Register file staged words, 4 on ``axi_clk``
      - Write decode of the word (``write_ctrl``, ``write_nco_freq``,
        ``write_nco_drift``, ``write_spur_freq``)
-     - CTRL bits 31 to 1, NCO_FREQ, NCO_DRIFT and SPUR_FREQ0 to 2
-     - 191
+     - CTRL bits 15 to 12 and 9 to 1, NCO_FREQ, NCO_DRIFT and SPUR_FREQ0
+       to 2
+     - 173
      - About 1 cycle in 5,700
    * - Register file held write data, 1 on ``axi_clk``
      - Data accepted before its address (``hold_data``)
@@ -997,8 +1000,8 @@ accesses that software makes.
      - One cycle for each STICKY write
    * - Register file read channel, 1 on ``axi_clk``
      - Read accepted or response taken (``read_update``)
-     - ``s_axi_rvalid``, ``s_axi_rdata`` and ``s_axi_rresp``
-     - 35
+     - ``s_axi_rvalid`` and ``s_axi_rdata``
+     - 33
      - Two cycles for each read
    * - Register file shadows, 1
      - Commit (``commit_load``)
@@ -1010,17 +1013,17 @@ accesses that software makes.
      - STICKY
      - 17
      - Cycles with an event or a clear
-   * - **Total, 114 gates**
+   * - **Total, 111 gates**
      -
      -
-     - **7,254**
+     - **6,820**
      -
 
 Synthesis removes the eight low bits of the canceller's low step sum
 (``step_low[7:0]``), which no shift of the weight step reaches, so that gate
 clocks 36 of the 44 bits in the RTL. The other counts are the RTL's.
 
-The 4,019 registers on the free clocks are of three kinds:
+The 3,786 registers on the free clocks are of three kinds:
 
 * The lane write sides (252 registers) and the synchronizer flops (44),
   which are not gated. A write side loads on every lane clock edge, and its
@@ -1074,7 +1077,7 @@ the reset synchronizer to the gate.
 Test enable
 ~~~~~~~~~~~
 
-``scan_en`` drives the test enable of all 114 gates. In scan shift it holds
+``scan_en`` drives the test enable of all 111 gates. In scan shift it holds
 them open, so all registers are clocked by ``scan_clk`` and the chains shift
 through gated and free registers alike. In capture (``test_mode`` at 1 and
 ``scan_en`` at 0) the reset synchronizers are held inactive and each gate
@@ -1145,35 +1148,45 @@ testbench's workload run in the ``func`` mode, over the whole run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 24 19 19 19 19
 
    * - Group
      - Release 1.0 (mW)
      - Release 1.1 target (mW)
      - Release 1.1 measured (mW)
+     - Release 1.2 measured (mW)
    * - Sequential
      - 82.4
      - 49.5
      - 47.2
+     - 44.4
    * - Clock tree
      - 33.4
      - 23.5
      - 19.6
+     - 18.8
    * - SRAM
      - 19.4
      - 19.4
+     - 16.9
      - 16.9
    * - Combinational
      - 17.6
      - 17.6
      - 17.9
+     - 17.8
    * - Total
      - 152.8
      - 110.0
      - 101.6
+     - 97.9
 
-The measured figures are those of run gating1, the first routed layout of
-release 1.1, recorded in the run record of the clock gating. The total target
+The measured figures of release 1.1 are those of run gating1, the first routed
+layout of release 1.1, recorded in the run record of the clock gating. Those of
+release 1.2 are from run eco5, the ECO's layout, which the ECO's run record
+describes. The ECO removed 667 registers that hold a constant or that no output
+reads, 434 of them behind gates, with their three gates and the logic that
+only they fed, and the workload's power fell by 3.7 mW. The total target
 is the power goal in the sign-off configuration. Its split is an estimate. On release 1.0's run, a core-clock register that only holds its
 value draws about 6.4 uW in its flop and about 3 uW as its share of the clock
 tree. Scaled by the enable fractions above, the gated registers save about
