@@ -14,7 +14,7 @@ ECO_MAKE = $(MAKE) ECO=1 BUILD=$(ECO_BUILD) TREE=$(ECO_TREE) RTL_FILES="$(addpre
 ECO_CHECKS := gray_spread gray_spread_bad clock_report clock_report_bad check_routed scan_shift scan_shift_bad \
 	unit four-state four-state-bad lms-bad views_check_bad gating-lockstep gating-lockstep-bad
 
-.PHONY: eco-tree eco-layout eco-signoff eco-checks signoff-1v1 ci-eco constant-registers extra-drc
+.PHONY: eco-tree eco-layout eco-signoff eco-checks eco-image signoff-1v1 ci-eco constant-registers extra-drc
 
 ifndef ECO
 
@@ -42,6 +42,10 @@ eco-signoff: $(ECO_TREE)/stamp $(BUILD)/final/stamp
 	$(ECO_MAKE) views
 	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS)
 	$(MAKE) eco-checks
+
+# Picture of the ECO's layout
+eco-image: $(ECO_TREE)/stamp $(BUILD)/final/stamp
+	$(ECO_MAKE) layout_image
 
 # Own checks on the ECO's layout and the patched sources
 eco-checks: $(ECO_TREE)/stamp $(BUILD)/final/stamp
