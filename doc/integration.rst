@@ -548,9 +548,8 @@ What is not signed off
      - Why, and what was done instead
    * - The kit's extra DRC rules
      - A release of over 10,000 cells leaves them out of sign-off. They were
-       run once with sign-off's DRC on the final layout of run final4, the
-       layout of release 1.0, and passed with no marker. They have not been
-       run on the layout of this release.
+       run once with sign-off's DRC on the layout of this release (run eco5's
+       layout, ``make extra-drc``), and all 862 rules passed with no marker.
    * - Metal and active density
      - Sign-off does not check density on the block. Fill belongs to the chip.
    * - The SRAMs' interiors

@@ -638,3 +638,35 @@ you find the reports and the fixes in the record.
      - 1,649,107
      - Release 1.2's layout: 97.87 mW, 1,399 cells removed. Frozen failed only on three
        ECO-made names in its except list and then passed on the same layout.
+   * - `release_1v2.rst <release_1v2.rst>`_, extra DRC rules
+     - the kit's extra DRC rules on the layout of run eco5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 1,649,107
+     - All 862 rules passed with no marker in 68 minutes on one core, the first run of
+       the extra rules since release 1.0's layout.
+   * - `release_1v2.rst <release_1v2.rst>`_, first attempt at ``d87979c``
+     - release run from a clean clone, cut off in the project's own checks
+     - +0.250 (sign-off)
+     - 0
+     - +0.051 (func, fast)
+     - 29 tracks, 24 after repair
+     - 0
+     - 1,649,107
+     - Its sign-off passed under the release bars with every figure as run eco5's, but
+       the machine shut down during the own checks and its logs were lost, so the run was
+       made again as rel3.
+   * - `release_1v2.rst <release_1v2.rst>`_, run rel3
+     - release run from a clean clone, views read back, SIGNOFF PASS under the release bars
+     - +0.250 (sign-off)
+     - 0
+     - +0.051 (func, fast)
+     - 29 tracks, 24 after repair
+     - 0
+     - 1,649,107
+     - Release 1.2, at ``3305d07`` in 55 minutes: SIGNOFF PASS under the release bars
+       with nothing open, every view read back, every own check and failing case as
+       it must be, and the ECO's final DEF as eco5's.
