@@ -27,3 +27,10 @@ and run records. The repository holds no tags.
      - rel2
      - Clock gating: 114 gates, 101.6 mW on the workload run against 152.8 mW. The run
        record is ``release_1v1.rst``, and the gating's is ``clock_gating.rst``.
+   * - 1.2
+     - ``e068b5b``
+     - ``3305d07``
+     - rel3
+     - Constant register ECO on release 1.1's layout: 667 registers, 3 clock gates and
+       1,399 cells in all removed, 97.9 mW on the workload run against 101.6 mW. The run
+       record is ``release_1v2.rst``, and the ECO's is ``eco_constant_registers.rst``.
