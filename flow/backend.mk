@@ -33,9 +33,9 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/stamp flow/gds.py
 	@grep "^gds:" $(BUILD)/final/gds.log
 
 # Hand-off views
-# Each corner's timing model and each mode's constraints are written in a session of
-# their own.
-VIEWS := slow fast func shift abstract
+# Each timing model, one for each mode and corner, and each mode's constraints are written
+# in a session of their own.
+VIEWS := slow fast shift_slow shift_fast func shift abstract
 views: $(BUILD)/views/stamp
 $(BUILD)/views/stamp: $(BUILD)/final/stamp $(BUILD)/final/$(DESIGN).gds $(call hashes,flow/views.tcl $(FLOW_COMMON) constraints/shift.sdc)
 	@mkdir -p $(BUILD)/views
@@ -49,10 +49,11 @@ $(BUILD)/views/stamp: $(BUILD)/final/stamp $(BUILD)/final/$(DESIGN).gds $(call h
 
 # Read the views back
 # The abstract and the slow model in a small chip, routed to its edge; each mode's resolved
-# constraints on the netlist with each corner's parasitics; each corner's model against the
-# flat block at every port. Each check is a session of its own, and the model's check reads
-# the flat block's slacks.
-VIEW_CHECKS := abstract sdc_func_slow sdc_func_fast sdc_shift_slow sdc_shift_fast flat_slow model_slow flat_fast model_fast
+# constraints on the netlist with each corner's parasitics; each model against the flat
+# block in its mode at every port. Each check is a session of its own, and the model's check
+# reads the flat block's slacks.
+VIEW_CHECKS := abstract sdc_func_slow sdc_func_fast sdc_shift_slow sdc_shift_fast flat_slow model_slow flat_fast model_fast \
+	flat_shift_slow model_shift_slow flat_shift_fast model_shift_fast
 views: $(BUILD)/views/check/stamp
 $(BUILD)/views/check/stamp: $(BUILD)/views/stamp $(call hashes,flow/views_check.tcl)
 	@mkdir -p $(BUILD)/views/check
@@ -66,18 +67,22 @@ $(BUILD)/views/check/stamp: $(BUILD)/views/stamp $(call hashes,flow/views_check.
 
 # Show the views check failing on damaged views
 # A copy of the views with out_valid's pin on TopMetal2, a constraint on a port that does not
-# exist, and a clock-to-output arc a nanosecond short. Each of the three checks must fail.
+# exist, and a clock-to-output arc a nanosecond short in the slow model of each mode. Each of
+# the four checks must fail.
 VIEWS_BAD := $(BUILD)/views_bad
 views_check_bad: $(BUILD)/views/stamp
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
-	@for file in $(DESIGN).v $(DESIGN)_slow.spef $(DESIGN)_fast.spef func_no_driver.sdc $(DESIGN)_fast.lib; do \
+	@for file in $(DESIGN).v $(DESIGN)_slow.spef $(DESIGN)_fast.spef func_no_driver.sdc shift_no_driver.sdc $(DESIGN)_fast.lib; do \
 		ln -s $(abspath $(BUILD))/views/$$file $(VIEWS_BAD)/$$file; done
 	sed -f tests/cases/views_bad_lef.sed $(BUILD)/views/$(DESIGN).lef > $(VIEWS_BAD)/$(DESIGN).lef
 	sed -f tests/cases/views_bad_func_sdc.sed $(BUILD)/views/$(DESIGN)_func.sdc > $(VIEWS_BAD)/$(DESIGN)_func.sdc
 	sed -f tests/cases/views_bad_slow_lib.sed $(BUILD)/views/$(DESIGN)_slow.lib > $(VIEWS_BAD)/$(DESIGN)_slow.lib
-	@VIEW_DIR=$(abspath $(VIEWS_BAD)) VIEW_CHECK=flat_slow $(PNR_RUN) flow/views_check.tcl > $(VIEWS_BAD)/flat_slow.log 2>&1 \
-		|| { tail -5 $(VIEWS_BAD)/flat_slow.log; exit 1; }
-	@for check in abstract sdc_func_slow model_slow; do \
+	sed -f tests/cases/views_bad_shift_slow_lib.sed $(BUILD)/views/$(DESIGN)_shift_slow.lib > $(VIEWS_BAD)/$(DESIGN)_shift_slow.lib
+	@for check in flat_slow flat_shift_slow; do \
+		VIEW_DIR=$(abspath $(VIEWS_BAD)) VIEW_CHECK=$$check $(PNR_RUN) flow/views_check.tcl > $(VIEWS_BAD)/$$check.log 2>&1 \
+			|| { tail -5 $(VIEWS_BAD)/$$check.log; exit 1; }; \
+	done
+	@for check in abstract sdc_func_slow model_slow model_shift_slow; do \
 		if VIEW_DIR=$(abspath $(VIEWS_BAD)) VIEW_CHECK=$$check $(PNR_RUN) flow/views_check.tcl > $(VIEWS_BAD)/$$check.log 2>&1; then \
 			echo "make: the views check $$check passed damaged views"; exit 1; \
 		elif grep -m 3 "^views check: FAIL" $(VIEWS_BAD)/$$check.log; then \

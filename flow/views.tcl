@@ -6,20 +6,24 @@ file mkdir $view_dir
 read_physical
 puts "views: writing the $view view"
 
-# Timing model of one corner
+# Timing model of one mode at one corner
 # Each corner is written in a session of its own, because with both loaded the fast
 # model takes the slow clock-to-output and hides hold at the top. The constraints leave
-# out the input driver, which the model would count into every arc.
-if {$view in {slow fast}} {
+# out the input driver, which the model would count into every arc. The func models are
+# named by corner alone (slow), the shift models by mode and corner (shift_slow).
+if {[regexp {^(?:(shift)_)?(slow|fast)$} $view -> mode corner]} {
+    if {$mode eq ""} {
+        set mode func
+    }
     set corner_libraries [dict create \
         slow [list $stdcell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram_cell}_slow_1p08V_125C.lib] \
         fast [list $stdcell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_cell}_fast_1p32V_m55C.lib]]
-    foreach library [dict get $corner_libraries $view] {
+    foreach library [dict get $corner_libraries $corner] {
         read_liberty $library
     }
     read_db $build_dir/final/$design.odb
-    set source [open $::env(SDC_FILE)]
-    set sink [open $view_dir/func_no_driver.sdc w]
+    set source [open [file dirname $::env(SDC_FILE)]/$mode.sdc]
+    set sink [open $view_dir/${mode}_no_driver.sdc w]
     while {[gets $source line] >= 0} {
         if {![string match "set_driving_cell*" [string trim $line]]} {
             puts $sink $line
@@ -28,8 +32,8 @@ if {$view in {slow fast}} {
     close $source
     close $sink
     set ::clock_tree_built 1
-    read_sdc $view_dir/func_no_driver.sdc
-    read_spef $build_dir/final/${design}_$view.spef
+    read_sdc $view_dir/${mode}_no_driver.sdc
+    read_spef $build_dir/final/${design}_$corner.spef
     write_timing_model -library_name ${design}_$view $view_dir/${design}_$view.lib
     puts "views: wrote ${design}_$view.lib"
 }

@@ -4,12 +4,16 @@
 #                 and layers, TopMetal2 free, every pin routed to the chip's edge
 #   sdc_MODE_CORNER  the resolved constraints of a mode on the hand-off netlist with that
 #                 corner's parasitics: no unmatched name, no warning, slacks printed
-#   flat_CORNER   the hand-off netlist and parasitics, timed at its ports against the clock
-#                 pins, one corner loaded; writes the slack of every port
-#   model_CORNER  the corner's Liberty model in the same chip, timed alike, compared port by
+#   flat_CORNER   the hand-off netlist and parasitics in the func mode, timed at its ports
+#                 against the clock pins, one corner loaded; writes the slack of every port
+#   model_CORNER  the corner's func model in the same chip, timed alike, compared port by
 #                 port with flat_CORNER
+#   flat_shift_CORNER, model_shift_CORNER  the same in the shift mode, with the shift models
 source $::env(FLOW_DIR)/common.tcl
 set check $::env(VIEW_CHECK)
+if {![regexp {^(abstract|sdc_(func|shift)_(slow|fast)|(flat|model)_(shift_)?(slow|fast))$} $check]} {
+    error "views check: there is no check $check"
+}
 # VIEW_DIR points the check at another copy of the views, such as a damaged one
 set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build_dir/views"}]
 set check_dir $view_dir/check
@@ -23,9 +27,12 @@ proc fail {message} {
 }
 
 # Outputs without an arc
-# The model has no arc at scan_out, which test_mode holds at 0 in the functional mode that it
-# is written for, nor at an output that a tie cell drives (UNTIMED_OUTPUTS).
-set untimed_outputs [lmap chain {0 1 2 3 4 5 6 7} {string cat "scan_out\[" $chain "\]"}]
+# The func models have no arc at scan_out, which test_mode holds at 0 in that mode, and no
+# model has one at an output that a tie cell drives (UNTIMED_OUTPUTS).
+set untimed_outputs {}
+if {![string match *shift* $check]} {
+    set untimed_outputs [lmap chain {0 1 2 3 4 5 6 7} {string cat "scan_out\[" $chain "\]"}]
+}
 if {[info exists ::env(UNTIMED_OUTPUTS)]} {
     lappend untimed_outputs {*}$::env(UNTIMED_OUTPUTS)
 }
@@ -116,12 +123,44 @@ proc write_chip {master file} {
 # Constraints at the ports
 # The mode's own constraints with the port budgets against the clock pins, since the chip
 # sees only those, and without the input driver, which the model counts into every arc.
-proc read_port_constraints {propagated} {
+proc read_port_constraints {file propagated} {
     set ::clock_tree_built 0
-    quiet read_sdc $::view_dir/func_no_driver.sdc
+    quiet read_sdc $file
     if {$propagated} {
         set_propagated_clock [all_clocks]
     }
+}
+
+# Constraints of the chip
+# Commands that name the block's cells or pins are left out. The chip holds none of them,
+# and they act on paths inside the model (the shift mode's hold exceptions between the lanes
+# and the core).
+proc chip_constraints {mode} {
+    set channel [open $::view_dir/${mode}_no_driver.sdc]
+    set text [read $channel]
+    close $channel
+    set kept ""
+    set left_out 0
+    set command ""
+    foreach line [split [string trimright $text "\n"] "\n"] {
+        append command $line "\n"
+        if {![info complete $command]} continue
+        if {[regexp {get_cells|get_pins} $command]} {
+            incr left_out
+        } else {
+            append kept $command
+        }
+        set command ""
+    }
+    if {$command ne ""} {
+        fail "the $mode constraints end inside a command"
+    }
+    set file $::check_dir/chip_$mode.sdc
+    set channel [open $file w]
+    puts -nonewline $channel $kept
+    close $channel
+    puts "views check: $left_out of the $mode commands name cells or pins of the block and are left out in the chip"
+    return $file
 }
 
 # Worst slack over every path group
@@ -332,47 +371,49 @@ if {[regexp {^sdc_(func|shift)_(slow|fast)$} $check -> mode corner]} {
 }
 
 # The block flat, at its ports
-if {[regexp {^flat_(slow|fast)$} $check -> corner]} {
+if {[regexp {^flat_((?:shift_)?(slow|fast))$} $check -> view corner]} {
+    set mode [expr {[string match shift_* $view] ? "shift" : "func"}]
     read_physical
     foreach library [dict get $corner_libraries $corner] {
         read_liberty $library
     }
     quiet read_verilog $view_dir/$design.v
     quiet link_design $design
-    read_port_constraints 1
+    read_port_constraints $view_dir/${mode}_no_driver.sdc 1
     quiet read_spef $view_dir/${design}_$corner.spef
     set slacks [port_slacks]
     if {[info exists ::env(VIEW_CHECK_PORT)]} {
         report_checks -through [get_ports $::env(VIEW_CHECK_PORT)] -path_delay min_max -format full_clock_expanded -fields {slew cap input_pins}
     }
-    set channel [open $check_dir/flat_$corner.txt w]
+    set channel [open $check_dir/flat_$view.txt w]
     dict for {key slack} $slacks {
         puts $channel "$key $slack"
     }
     close $channel
-    puts "views check: [dict size $slacks] port slacks of the flat block at $corner"
+    puts "views check: [dict size $slacks] port slacks of the flat block in $mode at $corner"
 }
 
 # The Liberty model in the chip, against the flat block
 # The chip keeps the block's derates, which the timer applies to the model's delay arcs. The
 # chip's clocks are propagated, as after the chip's own tree; with ideal clocks the timer
 # takes the model's clock tree path off every arc.
-if {[regexp {^model_(slow|fast)$} $check -> corner]} {
+if {[regexp {^model_((?:shift_)?(slow|fast))$} $check -> view corner]} {
+    set mode [expr {[string match shift_* $view] ? "shift" : "func"}]
     read_lef $platform_lef_dir/sg13g2_tech.lef
     quiet read_lef $view_dir/$design.lef
-    quiet read_liberty $view_dir/${design}_$corner.lib
+    quiet read_liberty $view_dir/${design}_$view.lib
     set master [[ord::get_db] findMaster $design]
-    write_chip $master $check_dir/chip_$corner.v
-    quiet read_verilog $check_dir/chip_$corner.v
+    write_chip $master $check_dir/chip_$view.v
+    quiet read_verilog $check_dir/chip_$view.v
     quiet link_design chip
-    read_port_constraints 1
+    read_port_constraints [chip_constraints $mode] 1
     set slacks [port_slacks]
     # VIEW_CHECK_PORT names a port whose paths are printed in full
     if {[info exists ::env(VIEW_CHECK_PORT)]} {
         report_checks -through [get_ports $::env(VIEW_CHECK_PORT)] -path_delay min_max -format full_clock_expanded -fields {slew cap input_pins}
     }
     set flat [dict create]
-    set channel [open $check_dir/flat_$corner.txt]
+    set channel [open $check_dir/flat_$view.txt]
     while {[gets $channel line] >= 0} {
         dict set flat "[lindex $line 0] [lindex $line 1]" [lindex $line 2]
     }
@@ -380,7 +421,7 @@ if {[regexp {^model_(slow|fast)$} $check -> corner]} {
     set compared 0
     set worst_optimism 0.0
     set worst_pessimism 0.0
-    set report [open $check_dir/model_$corner.txt w]
+    set report [open $check_dir/model_$view.txt w]
     dict for {key slack} $slacks {
         if {![dict exists $flat $key]} {
             fail "port $key is not in the flat block's timing"
@@ -414,7 +455,7 @@ if {[regexp {^model_(slow|fast)$} $check -> corner]} {
     if {$compared == 0} {
         fail "no port was compared"
     }
-    puts "views check: $compared port slacks compared at $corner, model at most [format %+.3f $worst_optimism] ns optimistic, [format %+.3f $worst_pessimism] ns pessimistic"
+    puts "views check: $compared port slacks compared in $mode at $corner, model at most [format %+.3f $worst_optimism] ns optimistic, [format %+.3f $worst_pessimism] ns pessimistic"
 }
 
 if {$failures} {
