@@ -161,10 +161,13 @@ it works per output k and per lane as follows, with every spur reference
 shared by the lanes.
 
 #. The reference angle of spur s for output k is
-   spur_phase[s] - phase[8k + 14], where phase[p] is the NCO phase with which
-   sample p is mixed. spur_phase[s] is the upper 32 bits of a 38-bit
-   accumulator that adds the SPUR_FREQ[s] shadow every core cycle, so it
-   advances by SPUR_FREQ[s] every 64 core cycles. Output k takes it at a core
+   spur_phase[s] - centre[k]. centre[k] stands for phase[c(k)], where
+   phase[p] is the NCO phase with which sample p is mixed and
+   c(k) = 8k - 57 - 4 (FINAL_TAPS - 1) is the output's centre sample. It is
+   computed from the NCO's state at sample 8k + 14 as described below.
+   spur_phase[s] is the upper 32 bits of a 38-bit accumulator that adds the
+   SPUR_FREQ[s] shadow every core cycle, so it advances by SPUR_FREQ[s] every
+   64 core cycles. Output k takes it at a core
    edge fixed to the frame grid, 69 core cycles before the edge that launches
    its header. A frame grid that a realignment moves by any number of core
    cycles therefore still takes the spur phase at the same point of its
@@ -194,18 +197,42 @@ that error to a few tenths of a percent at the price of a time constant of
 about 0.45 ms.
 
 The newest NCO sample in output k is 8k, and the filters after the NCO
-centre their delay on sample 8k - 117 at 16 taps, whose NCO phase the spur
-carries in output k. The reference takes the NCO phase 131 samples later
-than that. At a constant NCO frequency f this adds only the constant phase
-131 f, which the weights absorb. A change of frequency by d turns every
-reference against its spur by 131 d, and the weights must converge again. A
-COMMIT that moves NCO_FREQ by 1 kHz turns the references by about
-2.6 degrees, which leaves about 4.5% of each spur (-27 dB) until then. A
-realignment restarts the NCO at NCO_FREQ, so after a drift the references
-turn by 131 times the frequency change accumulated since the last restart.
-While the NCO drifts, the references turn by 131 x 8 x NCO_DRIFT / 2^16
-(2^32 a turn) every output sample, and the weights follow with a lag of about
-2^mu times that angle.
+centre their delay on sample c(k), 8k - 117 at 16 taps, whose NCO phase the
+spur carries in output k. When the canceller takes the references of output
+k, the NCO holds the phase of sample 8k + 14, L = 4 FINAL_TAPS + 67 samples
+after the centre (131 at 16 taps). The canceller steps that phase back by
+the L steps between the two samples. Going back, each step is smaller by the
+drift d / 2^16, so the L steps before sample 8k + 14 sum to
+L F - DS d / 2^16, with F the step after that sample and
+DS = L (L + 1) / 2 (8,646 at 16 taps). The drift term is taken from
+d >>> 16. The exact formula and the core edges at which its inputs are taken
+are given in the :doc:`interface`.
+
+With no drift the centre phase is exact at a constant frequency for every
+output whose span from c(k) to sample 8k + 14 holds no retune, because a
+restart or a COMMIT that changes NCO_FREQ or NCO_DRIFT loads the accumulator
+with NCO_FREQ and 16 zero bits, so every step is then F. An output whose
+span holds a retune takes the new frequency for the whole span. The span is
+L NCO samples, about L/8 = 16.4 output samples at 16 taps, so after a retune
+about 16 outputs take a reference that is off by up to L times the change of
+frequency (about 2.6 degrees for 1 kHz at 16 taps), and then the centre
+phase is exact again. With a drift the centre phase is within about L + DS
+LSBs of 2^32 of the NCO's own phase, which at 16 taps is 8,777 LSBs, less
+than 2^-18 of a turn (less than 2^-17 at 32 taps). That is far below the
+2^-10 of a turn of one step of the 10-bit reference angle. A realignment
+restarts the NCO at NCO_FREQ and is a retune in this sense. The settling
+outputs whose centre sample lies before the restart take the phase that the
+NCO would have had at the restart's frequency and drift, as the
+:doc:`interface` states.
+
+A correction was chosen over a delay line of NCO phases because it needs
+fewer cells and registers. A delay line needs 16 or more entries of the
+32-bit phase, one per output over the span, and its entries from before a
+restart would need the same computation. The correction takes 828 cells of
+the layout, 32 of them the registers of the centre phase. For every output whose
+span holds no retune it gets the phase that a delay line would give, exactly
+without a drift and within the bound above with one, so the two differ only
+in the outputs whose span holds a retune.
 
 Framer words
 ------------

@@ -116,7 +116,9 @@ not a port, because the slave does not use it (see :doc:`integration`).
    * - ``s_axi_aresetn``
      - in
      - 1
-     - ARESETn, active low, sampled on ``axi_clk``.
+     - ARESETn, active low, sampled on ``axi_clk``. It also clears
+       ``s_axi_bvalid`` and ``s_axi_rvalid`` at once (see
+       `AXI reset (s_axi_aresetn)`_).
    * - ``s_axi_awaddr``
      - in
      - 12
@@ -683,8 +685,8 @@ and whether the canceller is enabled or not. The shadow holds 0 from the core
 reset until a COMMIT loads it. No sync touches the accumulators.
 
 The canceller takes the references of each output frame at one core edge.
-There it takes each spur phase as it stands before that edge and the phase of
-one NCO sample, and their difference is the reference angle of the
+There it takes each spur phase as it stands before that edge and the centre
+phase described below, and their difference is the reference angle of the
 :doc:`datapath` document. The table counts core edges from the handshake
 edge H of the COMMIT and from the capture edge S of the sync whose release
 started the frame grid. The frames are counted from 0 after that release,
@@ -702,6 +704,8 @@ so frame 0 carries the realigned flag. The counts hold for 16 final taps.
      - H + 2
    * - The lanes are released
      - S + 12
+   * - The canceller registers the centre phase of frame k
+     - S + 137 + 64 k
    * - Frame k takes its references
      - S + 138 + 64 k
    * - Lane l of frame k starts its slot in the canceller
@@ -709,18 +713,49 @@ so frame 0 carries the realigned flag. The counts hold for 16 final taps.
    * - The header of frame k is launched on ``out_data``
      - S + 207 + 64 k
 
-With one COMMIT since the core reset that loaded SPUR_FREQ[s] = F at edge
-L = H + 1, frame k therefore takes the spur phase floor(n F / 64) mod 2^32,
-with n = S + 137 + 64 k - L. A later COMMIT that changes SPUR_FREQ[s] keeps
+With one COMMIT since the core reset that loaded SPUR_FREQ[s], frame k
+therefore takes the spur phase floor(n SPUR_FREQ[s] / 64) mod 2^32, with
+n = S + 136 + 64 k - H. A later COMMIT that changes SPUR_FREQ[s] keeps
 the phase and adds the new value from the edge after its own load. A COMMIT
 that loads the same value changes nothing.
 
-Frame k takes the phase of NCO sample 8 k + 14, where the samples are counted
-from the release and sample 0 is mixed with phase 0. The newest NCO sample
-that reaches frame k is 8 k, so the reference follows the NCO phase of a
-sample 14 samples later than the newest data it is subtracted from. With a
-constant NCO frequency this adds a fixed phase, which the weights absorb. The
-:doc:`datapath` document gives the effect of a change of frequency.
+The NCO samples are counted from the release, and sample 0 is mixed with
+phase 0. The filters after the NCO centre frame k on NCO sample
+c(k) = 8 k - 57 - 4 (FINAL_TAPS - 1), which is 8 k - 117 at 16 taps, and
+the references of frame k follow the NCO phase of that sample, the centre
+phase. The canceller keeps no past phases. It computes the centre phase from
+the NCO's state at sample 8 k + 14, which is L = 4 FINAL_TAPS + 67 samples
+later (131 at 16 taps, 195 at 32). These formulas hold for every FINAL_TAPS
+of 16 to 32.
+
+The canceller registers the centre phase at edge S + 137 + 64 k, the edge
+before the references are taken. It uses the phase of NCO sample 8 k + 14,
+the NCO's 32-bit phase step F (the upper 32 bits of its frequency
+accumulator, which is the step from sample 8 k + 14 to 8 k + 15) and the
+NCO_DRIFT shadow d (signed 32 bits), all as they stand before that edge.
+With DS = L (L + 1) / 2 (8,646 at 16 taps), the centre phase and the
+reference angle of spur s are as follows, where d >>> 16 is an arithmetic
+shift.
+
+.. code-block:: text
+
+   correction = (L F - DS (d >>> 16)) mod 2^32
+   centre     = (phase[8 k + 14] - correction) mod 2^32
+   angle[s]   = ((spur_phase[s] - centre) mod 2^32) >> 22
+
+A COMMIT that changes NCO_FREQ or NCO_DRIFT loads the shadow at edge H + 1
+and the NCO's step at edge H + 2. A frame whose centre phase is registered at
+edge H + 2 therefore takes the new drift with the old step.
+
+The centre sample of a settling frame can lie before the restart
+(c(k) < 0, which is frames 0 to 14 at 16 taps). The formula then takes the
+NCO phase of sample n < 0 to be the one that the NCO would have had, which is
+n times the NCO_FREQ shadow at the restart, modulo 2^32, extended by the
+restart's drift through the DS term. The references of these frames are
+therefore those of an NCO that had run at the restart's frequency and drift
+before the restart. Settling frames never update the weights. The :doc:`datapath`
+document gives the accuracy of the centre phase and the effect of a change
+of frequency.
 
 A sync that realigns restarts the chain at edge S' + 13, where S' is its
 capture edge. Every lane output of the old frame grid whose slot starts at or
@@ -810,9 +845,26 @@ enters reset after the second ``axi_clk`` edge at which ``s_axi_aresetn`` is
 sampled low, and leaves it after the second edge at which it is sampled high.
 It must be held low for at least 4 ``axi_clk`` cycles. You must hold every
 valid input low while ``s_axi_aresetn`` is low, as the AXI protocol requires.
-Until the slave enters reset it runs as usual, so a pending response keeps
-``s_axi_bvalid`` or ``s_axi_rvalid`` at 1 for up to two ``axi_clk`` cycles
-after ``s_axi_aresetn`` falls.
+Until the slave enters reset it runs as usual, apart from the two valid
+outputs described below.
+
+``s_axi_bvalid`` and ``s_axi_rvalid`` are driven by port copies of the
+slave's two response registers, which ``s_axi_aresetn`` clears directly. Both
+outputs fall as soon as ``s_axi_aresetn`` falls, at any phase of
+``axi_clk``, and stay low while it is low and until the slave answers a new
+request after the release. ``s_axi_aresetn`` is therefore an asynchronous
+input at these two outputs. Their path from ``s_axi_aresetn`` is not timed,
+because the master is in reset while it is low and samples neither output.
+The exception is listed under Timing exceptions in the :doc:`specification`,
+and the sign-off configuration's crossing list declares the path beside the
+reset crossing into the slave's synchronizer. With ``test_mode`` at 1, as in
+scan shift, the copies are held out of reset like every other flop.
+
+The copies need ``s_axi_aresetn`` low across at least two rising edges of
+``axi_clk``, which the 4 cycles above cover. The release then lands while
+the synchronized reset still holds the slave, so each copy's next state is 0
+when it leaves reset. A shorter pulse could release a copy before the slave
+enters reset, and a pending response would then show on its output again.
 
 A COMMIT accepted while STATUS.core_ready is 1 is never lost to the AXI
 reset. The shadows load at the ``core_clk`` edge after its handshake edge,
@@ -829,8 +881,11 @@ low.
    * - Access
      - During the AXI reset
      - First cycle after
-   * - Ready and valid outputs
-     - 0.
+   * - ``s_axi_bvalid`` and ``s_axi_rvalid``
+     - 0 from the fall of ``s_axi_aresetn``, at any phase of ``axi_clk``.
+     - 0 until the slave answers a new request.
+   * - Ready outputs
+     - 0 from the edge at which the slave enters reset.
      - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 1, and a
        request presented in this cycle is accepted at the next edge.
    * - Response pending at entry

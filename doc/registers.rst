@@ -40,10 +40,11 @@ Resets
      - set to 1
 
 reset_config stays 1 until a commit loads the shadows, so it tells you that the core runs on reset values.
-A commit accepted in the cycle in which the core reset asserts is lost, and reset_config shows it. During
-``s_axi_aresetn`` every ready and valid output is 0. The first cycle after either reset accepts a transfer
-normally. STATUS.core_ready becomes 1 one core cycle after the core reset is released, and a COMMIT
-decided before then is refused.
+A commit accepted in the cycle in which the core reset asserts is lost, and reset_config shows it.
+``s_axi_bvalid`` and ``s_axi_rvalid`` fall as soon as ``s_axi_aresetn`` falls and stay 0 until a new request
+is answered after the release. The ready outputs are 0 while the slave is held by its synchronized reset.
+The first cycle after either reset accepts a transfer normally. STATUS.core_ready becomes 1 one core cycle
+after the core reset is released, and a COMMIT decided before then is refused.
 
 Sticky status
 -------------
@@ -65,9 +66,9 @@ LMS canceller settings
 ----------------------
 
 Each lane and spur has a complex weight of 32 bits, 8 of them below the output LSB. The spur references
-come from the NCO's 1024-point sine table, indexed by the spur phase minus the NCO phase at the frame.
-The estimate is the sum of weight times reference over the enabled spurs, rounded by 25 bits. The
-weight step is the error times the conjugate reference, shifted right by 9 + CTRL.lms_mu with the result
+come from the NCO's 1024-point sine table, indexed by the spur phase minus the NCO phase of the output's
+centre sample. The estimate is the sum of weight times reference over the enabled spurs, rounded by 25 bits.
+The weight step is the error times the conjugate reference, shifted right by 9 + CTRL.lms_mu with the result
 rounded towards minus infinity, and the weight saturates at 32 bits. The time constant is about
 2^lms_mu output samples. Use lms_mu of at least 1 when two or three spurs are enabled, because the sum of
 the steps must stay below 2.

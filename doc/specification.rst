@@ -109,18 +109,35 @@ Resets
      - AXI domain.
      - Asserted and released synchronously through a two-flop reset
        synchronizer on ``axi_clk``.
+   * - ``s_axi_aresetn``, response ports
+     - The port copies of ``s_axi_bvalid`` and ``s_axi_rvalid``.
+     - Asserted asynchronously, so both outputs fall at once. The release
+       lands while the synchronized AXI reset still holds the slave, where
+       each copy's next state is 0.
    * - Lane soft reset
      - One lane's core-side buffer and alignment storage.
      - A synchronous clear from a shadow bit, never a reset pin, so scan
        shift cannot trigger it.
 
-Only the outputs of the reset synchronizers drive asynchronous reset pins.
-Every flop has a reset pin, because every IHP flop has one. The staged
-registers are reset by ``s_axi_aresetn`` alone, and the configuration reaches
-the core through shadow registers in the core domain that a COMMIT write
-loads. An AXI reset alone therefore leaves the data path running on the
-configuration that it last received. The outcome of every access during and
-after each reset is given in the :doc:`interface` document.
+Only the outputs of the reset synchronizers drive asynchronous reset pins,
+apart from the two port copies of the AXI response valids. Every flop has a
+reset pin, because every IHP flop has one. The staged registers are reset
+by ``s_axi_aresetn`` alone, and the configuration reaches the core through
+shadow registers in the core domain that a COMMIT write loads. An AXI reset
+alone therefore leaves the data path running on the configuration that it
+last received. The outcome of every access during and after each reset is
+given in the :doc:`interface` document.
+
+The port copies of ``s_axi_bvalid`` and ``s_axi_rvalid`` have the clock and
+the next state of the slave's two response registers and take
+``s_axi_aresetn`` at their reset pins, so the master sees both valids low
+for as long as it holds its reset. ``test_mode`` holds that reset inactive,
+as it does every other. ``s_axi_aresetn`` must stay low across at least two
+rising edges of ``axi_clk``, so that its release lands while the
+synchronized reset still holds the slave. The sign-off configuration's
+crossing list declares this path apart from the reset crossing into the AXI
+reset synchronizer, and its timing exceptions are listed under
+`Timing exceptions`_.
 
 The core reset is asserted on a ``core_clk`` edge, not directly from the pin.
 An asynchronous assertion would clear core flops at an arbitrary time, and
@@ -777,6 +794,19 @@ no others.
      - ``func``
      - ``rst_n`` is asynchronous. It reaches flops only through the core's
        and each lane's reset synchronizer, as described under `Resets`_.
+   * - ``s_axi_aresetn`` to ``s_axi_bvalid`` and ``s_axi_rvalid``: false
+       path
+     - ``func``
+     - ``s_axi_aresetn`` clears the port copies of both outputs as soon as it
+       falls. While it is low the master is in reset and samples neither
+       output.
+   * - ``s_axi_aresetn`` to the reset pins of those two port copies: false
+       path
+     - ``func``
+     - The release reaches the copies at any phase of ``axi_clk``. The
+       synchronized AXI reset still holds the slave at every edge where it
+       can land, so each copy's next state is 0, its reset value, and a
+       recovery or removal miss cannot change it.
    * - ``rst_n`` held at 1 by case analysis
      - ``shift``
      - The tester holds ``rst_n`` high for the whole shift, and the reset
@@ -1000,8 +1030,8 @@ accesses that software makes.
      - One cycle for each STICKY write
    * - Register file read channel, 1 on ``axi_clk``
      - Read accepted or response taken (``read_update``)
-     - ``s_axi_rvalid`` and ``s_axi_rdata``
-     - 33
+     - The read response, its port copy ``s_axi_rvalid`` and ``s_axi_rdata``
+     - 34
      - Two cycles for each read
    * - Register file shadows, 1
      - Commit (``commit_load``)
@@ -1113,8 +1143,11 @@ loaded again beside the first step of each output.
    * - ``s_axi_aresetn`` alone
      - The gates on ``axi_clk`` are open, and the held write data, staged
        words, clear request and read channel hold their reset values. The
-       shadow gate stays closed, because ``commit_load`` contains
-       ``axi_rst_n``, so the core keeps the last committed configuration. The
+       port copies of ``s_axi_bvalid`` and ``s_axi_rvalid``, the latter on
+       the read channel's gated clock, are held at 0 by ``s_axi_aresetn``
+       itself from the moment it falls. The shadow gate stays closed,
+       because ``commit_load`` contains ``axi_rst_n``, so the core keeps the
+       last committed configuration. The
        sticky gate opens on events only, because ``clear_now`` contains
        ``axi_rst_n`` as well, and the sticky bits keep recording.
      - The gates on ``axi_clk`` follow their enables. The commit and clear
