@@ -855,9 +855,10 @@ outputs fall as soon as ``s_axi_aresetn`` falls, at any phase of
 request after the release. ``s_axi_aresetn`` is therefore an asynchronous
 input at these two outputs. Their path from ``s_axi_aresetn`` is not timed,
 because the master is in reset while it is low and samples neither output.
-The exception is listed under Timing exceptions in the :doc:`specification`,
-and the sign-off configuration's crossing list declares the path beside the
-reset crossing into the slave's synchronizer. With ``test_mode`` at 1, as in
+The release at the copies' reset pins carries a timing exception, listed under
+Timing exceptions in the :doc:`specification`, and the sign-off
+configuration's crossing list declares the copies beside the reset crossing
+into the slave's synchronizer. With ``test_mode`` at 1, as in
 scan shift, the copies are held out of reset like every other flop.
 
 The copies need ``s_axi_aresetn`` low across at least two rising edges of

@@ -794,19 +794,17 @@ no others.
      - ``func``
      - ``rst_n`` is asynchronous. It reaches flops only through the core's
        and each lane's reset synchronizer, as described under `Resets`_.
-   * - ``s_axi_aresetn`` to ``s_axi_bvalid`` and ``s_axi_rvalid``: false
-       path
-     - ``func``
-     - ``s_axi_aresetn`` clears the port copies of both outputs as soon as it
-       falls. While it is low the master is in reset and samples neither
-       output.
-   * - ``s_axi_aresetn`` to the reset pins of those two port copies: false
-       path
+   * - ``s_axi_aresetn`` to the reset pins of the port copies of
+       ``s_axi_bvalid`` and ``s_axi_rvalid``: false path
      - ``func``
      - The release reaches the copies at any phase of ``axi_clk``. The
        synchronized AXI reset still holds the slave at every edge where it
        can land, so each copy's next state is 0, its reset value, and a
-       recovery or removal miss cannot change it.
+       recovery or removal miss cannot change it. The path from
+       ``s_axi_aresetn`` through the copies' clear to the two outputs needs
+       no exception, because the timer does not propagate clear arcs, and
+       while the reset is low the master is in reset and samples neither
+       output.
    * - ``rst_n`` held at 1 by case analysis
      - ``shift``
      - The tester holds ``rst_n`` high for the whole shift, and the reset

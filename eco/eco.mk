@@ -14,7 +14,7 @@ ECO_MAKE = $(MAKE) ECO=1 BUILD=$(ECO_BUILD) TREE=$(ECO_TREE) RTL_FILES="$(addpre
 ECO_CHECKS := gray_spread gray_spread_bad clock_report clock_report_bad check_routed scan_shift scan_shift_bad \
 	unit four-state four-state-bad lms-bad views_check_bad gating-lockstep gating-lockstep-bad
 
-.PHONY: eco-tree eco-layout eco-signoff eco-checks eco-image signoff-1v1 ci-eco constant-registers extra-drc
+.PHONY: eco-tree eco-layout eco-signoff signoff-1v2 eco-checks eco-image signoff-1v1 ci-eco ci-1v2 constant-registers extra-drc
 
 ifndef ECO
 
@@ -36,9 +36,10 @@ $(ECO_TREE)/stamp: $(call hashes,$(ECO_PATCH) $(ECO_SOURCES))
 eco-layout: $(ECO_TREE)/stamp $(BUILD)/final/stamp
 	$(ECO_MAKE) eco-layout
 
-# Sign off the ECO's layout
-# The release 1.1 configuration is kept as signoff-1v1, on the released layout.
-eco-signoff: $(ECO_TREE)/stamp $(BUILD)/final/stamp
+# Sign off release 1.2's layout
+# make signoff signs off the latest ECO, and release 1.1's configuration is kept as
+# signoff-1v1, on its own layout.
+signoff-1v2: $(ECO_TREE)/stamp $(BUILD)/final/stamp
 	$(ECO_MAKE) views
 	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS)
 	$(MAKE) eco-checks
@@ -83,10 +84,12 @@ signoff-1v1: views
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 
 # Function part of CI on the patched sources
-ci-eco: $(ECO_TREE)/stamp
+# CI runs it on the latest ECO's sources.
+ci-eco: ci-1v3
+ci-1v2: $(ECO_TREE)/stamp
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/signoff/$(DESIGN)_eco_function
 
-else
+else ifeq ($(ECO),1)
 
 ROUTED_STAGES := edit final
 STITCH_LOG := $(BUILD)/edit/edit.log
@@ -119,3 +122,5 @@ $(BUILD)/final/stamp: $(call hashes,eco/repair_timing.tcl eco/eco.mk $(FLOW_COMM
 eco-layout: $(BUILD)/final/stamp $(BUILD)/final/$(DESIGN).gds
 
 endif
+
+include eco/canceller_axi_reset.mk
