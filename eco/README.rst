@@ -170,3 +170,41 @@ None stay. A synthesis that may drop registers finds 645 constant register bits 
 constant register bit. It drops 81 register bits that nothing reads, of which only the 30 low
 bits of the first pair sum had cells in release 1.1, and the patch removes those as above. It
 also joins 129 bits that equal others. These are not constant and are outside this ECO.
+
+Canceller centre phase and AXI response ports
+=============================================
+
+Release 1.3 changes two things that release 1.2's review left open, as a second ECO on
+release 1.2's layout. Its RTL, model and test changes are ``canceller_axi_reset.patch``, a
+unified diff against the copy of the sources that ``constant_registers.patch`` makes. make
+applies both, in that order, to a copy, and ``rtl/``, ``model/``, ``tb/``, ``tests/`` and
+the first patch stay as released.
+
+========================  ===================================================================
+File                      Change
+========================  ===================================================================
+``rtl/phase_centre.sv``   New. The NCO phase of the filters' centre sample, computed from the
+                          phase, step and drift at the reference sample and registered on the
+                          free core clock (32 registers).
+``rtl/lms_canceller.sv``  The reference angle takes the centre phase instead of the NCO
+                          phase. New inputs ``nco_step`` and ``nco_drift``.
+``rtl/nco_mixer.sv``      New output ``nco_step``, the upper 32 bits of the frequency
+                          accumulator.
+``rtl/axi_regs.sv``       The response registers become ``write_response`` and
+                          ``read_response``. The ports ``s_axi_bvalid`` and ``s_axi_rvalid``
+                          are copies on the same clock and next state, cleared by
+                          ``port_rst_n``.
+``rtl/chubut_ddc.sv``     ``port_rst_n`` is ``s_axi_aresetn`` or ``test_mode``.
+``design.json``           ``rtl/phase_centre.sv``, the ``lms_tracking`` run, and
+                          ``s_axi_aresetn`` declared asynchronous.
+``model/``, ``tb/``       The reference model and the testbench's own model of the canceller
+                          take the centre phase. New run ``lms_tracking``, and the
+                          ``axi_reset`` run checks both valids from the fall of the reset.
+``tests/unit/``           The unit benches connect the new ports.
+========================  ===================================================================
+
+The ECO adds cells and moves pins, and it removes no cell. ``add_cells.tcl`` adds the
+centre phase module's cells from its own synthesis, moves the angle subtraction's NCO phase
+inputs to the centre phase, and splits each response register into the released cell, which
+keeps driving its port and now takes ``port_rst_n``, and a new twin that feeds every other
+reader. ``runs/eco_canceller_axi_reset.rst`` gives the runs.

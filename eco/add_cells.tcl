@@ -637,7 +637,7 @@ for {set group 0} {$group * 8 < [llength $ordered]} {incr group} {
         error "eco: no leaf buffer of the core clock has room on its parent net"
     }
     set parent [[$sibling findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$sibling getMaster] "u_lms.u_centre.clock_leaf_$group"]
+    set buffer [odb::dbInst_create $block [$sibling getMaster] "u_lms.u_centre.clock_leaf_buffer_$group"]
     set leaf [odb::dbNet_create $block "u_lms.u_centre.clock_leaf_$group"]
     move_pin [$buffer findITerm A] $parent
     [$buffer getFirstOutput] connect $leaf

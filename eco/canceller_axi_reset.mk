@@ -105,6 +105,12 @@ $(BLOCK_DIR)/stamp: $(call hashes,$(TREE)/rtl/ddc_pkg.sv $(TREE)/rtl/phase_centr
 	@grep -E "^(area|wns)" $(BLOCK_DIR)/block.log | sort -u
 	$(call stamp,$(BLOCK_DIR)/phase_centre.v)
 
+# Synthesize the doubly patched copy
+# The centre phase module enters as its own netlist, the one that the ECO adds to the
+# layout, so that the equivalence check meets the same cells in both.
+$(SYNTH_DIR)/stamp: override RTL_FILES := $(filter-out %/phase_centre.sv,$(RTL_FILES)) $(abspath $(BLOCK_DIR)/phase_centre.v)
+$(SYNTH_DIR)/stamp: $(HASHES)/$(BLOCK_DIR)/stamp.sha256 $(call hashes,eco/canceller_axi_reset.mk)
+
 # Add the cells
 $(BUILD)/edit/stamp: $(call hashes,eco/add_cells.tcl eco/canceller_axi_reset.mk $(FLOW_COMMON) $(BLOCK_DIR)/stamp $(START_BUILD)/final/stamp)
 	@mkdir -p $(BUILD)/edit
