@@ -668,8 +668,10 @@ STATUS.reset_config. Its effects on the data path are as follows:
 * ``lane_reset`` takes effect at the load.
 * If NCO_FREQ or NCO_DRIFT differs from its shadow, the NCO's frequency
   accumulator is loaded with the new NCO_FREQ at the next 18.25 MS/s sample,
-  and the phase continues without a step. Drift then accumulates from the
-  new frequency. A COMMIT that changes neither leaves the NCO's phase,
+  and the phase continues without a step. If the NCO holds the phase of
+  sample p at the load edge, the step from p to p + 1 still takes the old
+  frequency, and the new one steps sample p + 1 and every sample after it.
+  Drift then accumulates from the new frequency. A COMMIT that changes neither leaves the NCO's phase,
   frequency and accumulated drift untouched.
 * The LMS fields and the spur settings take effect from the next output
   sample. The spur references keep their phase, as described under
