@@ -24,7 +24,7 @@ ifndef ECO
 
 # Copy and patch the sources
 # The copy takes release 1.2's patch and then this one. Its design file names the copy's
-# RTL.
+# RTL, testbench, test data and model, since the second patch changes all of them.
 V13_SOURCES := $(shell git ls-files 2>/dev/null | grep -v '^build$$')
 v13-tree: $(V13_TREE)/stamp
 $(V13_TREE)/stamp: $(call hashes,$(ECO_PATCH) $(V13_PATCH) $(V13_SOURCES))
@@ -33,7 +33,9 @@ $(V13_TREE)/stamp: $(call hashes,$(ECO_PATCH) $(V13_PATCH) $(V13_SOURCES))
 	@tar -cf - $(V13_SOURCES) | tar -xf - -C $(V13_TREE)
 	patch -p1 --no-backup-if-mismatch -d $(V13_TREE) < $(ECO_PATCH)
 	patch -p1 --no-backup-if-mismatch -d $(V13_TREE) < $(V13_PATCH)
-	python3 -c "import json; d = json.load(open('$(V13_TREE)/design.json')); d['files'] = ['$(V13_TREE)/' + f for f in d['files']]; \
+	python3 -c "import json; d = json.load(open('$(V13_TREE)/design.json')); t = '$(V13_TREE)/'; \
+		d['files'] = [t + f for f in d['files']]; d['bench']['files'] = [t + f for f in d['bench']['files']]; \
+		d['bench']['data'] = [t + f for f in d['bench']['data']]; d['model'] = t + d['model']; \
 		json.dump(d, open('$(V13_BUILD)/design.json', 'w'), indent=2)"
 	@cat $(V13_TREE)/rtl/*.sv | sha256sum | cut -d' ' -f1 > $@
 
