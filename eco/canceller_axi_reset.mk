@@ -16,7 +16,7 @@ V13_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(V1
 V13_MAKE = $(MAKE) ECO=2 BUILD=$(V13_BUILD) TREE=$(V13_TREE) RTL_FILES="$(V13_FILES)" \
 	SDC_FILE=$(abspath $(V13_BUILD)/constraints/func.sdc)
 V13_CHECKS := gray_spread gray_spread_bad clock_report clock_report_bad check_routed scan_shift scan_shift_bad \
-	unit four-state four-state-bad lms-bad views_check_bad
+	unit four-state four-state-bad lms-bad views_check_bad gating-lockstep lockstep-1v0-bad lockstep-1v2 lockstep-1v2-bad
 
 .PHONY: v13-tree v13-layout v13-checks v13-image signoff-1v3 ci-1v3
 
@@ -76,6 +76,11 @@ else ifeq ($(ECO),2)
 
 ROUTED_STAGES := edit final
 STITCH_LOG := $(BUILD)/edit/edit.log
+
+# Testbench of the copy
+# make lms-bad builds the copy's testbench, whose model takes the centre phase.
+override BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(TREE)/design.json'))['bench']['files']))" | \
+	sed 's|[^ ]*|$(TREE)/&|g')
 START_BUILD := build/$(DESIGN)_eco
 BLOCK_DIR := $(BUILD)/block
 
@@ -136,3 +141,5 @@ $(BUILD)/final/stamp: $(call hashes,eco/repair_timing.tcl eco/canceller_axi_rese
 v13-layout: $(SYNTH_DIR)/stamp $(BUILD)/final/stamp $(BUILD)/final/$(DESIGN).gds
 
 endif
+
+include eco/lockstep_1v3.mk

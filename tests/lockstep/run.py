@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Lockstep of the gated RTL against release 1.0."""
+"""Lockstep of the gated RTL against an earlier release."""
 
 import argparse
 import json
@@ -14,10 +14,18 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
-RELEASE = "57976d0"
 PREFIX = "released_"
 GATED_TOP = "gated_chubut_ddc"
 SHARED_PREFIXES = ("sg13g2_", "RM_")
+
+# Releases to compare with
+# Release 1.2 is its commit with its own patch applied, both as that commit holds them. Its
+# shim masks the comparisons that release 1.3 alters, and every run must report each mask.
+RELEASES = {
+    "1.0": {"commit": "57976d0", "patch": None, "shim": "lockstep_top.sv", "masks": ()},
+    "1.2": {"commit": "e068b5b", "patch": "eco/constant_registers.patch", "shim": "lockstep_1v2_top.sv",
+            "masks": ("axi_valid_in_reset", "cancelled_frame_data")},
+}
 
 
 def say(message):
@@ -45,30 +53,51 @@ def port_list(text, module):
     return [" ".join(line.replace(",", " ").split()) for line in lines if line.strip()]
 
 
-parser = argparse.ArgumentParser(description="Run the testbench on the gated RTL and release 1.0 in lockstep.")
+parser = argparse.ArgumentParser(description="Run the testbench on the gated RTL and an earlier release in lockstep.")
 parser.add_argument("--work", required=True, help="build folder, outside the repository")
 parser.add_argument("--current", default=str(ROOT), help="folder holding the current rtl/ (default: the repository)")
-parser.add_argument("--tests", help="comma-separated runs (default: every run of design.json)")
+parser.add_argument("--release", choices=sorted(RELEASES), default="1.0", help="release to compare with (default: 1.0)")
+parser.add_argument("--design", help="design file naming the RTL, the testbench and its runs, each relative to the "
+                                      "file's folder (default: $LOCKSTEP_DESIGN, else the repository's)")
+parser.add_argument("--tests", help="comma-separated runs (default: $LOCKSTEP_RUNS, else every run of the design file)")
 parser.add_argument("--threads", type=int, default=4, help="threads for the build and parallel runs")
 parser.add_argument("--timeout", type=int, default=1800, help="wall seconds allowed per run")
 options = parser.parse_args()
 
+# Take the design file and the runs from the environment unless given
+# A build can narrow the lockstep this way without a change to the make target.
+if options.design is None and os.environ.get("LOCKSTEP_DESIGN"):
+    options.design = os.environ["LOCKSTEP_DESIGN"]
+    say(f"design file from LOCKSTEP_DESIGN: {options.design}")
+if options.tests is None and os.environ.get("LOCKSTEP_RUNS"):
+    options.tests = os.environ["LOCKSTEP_RUNS"]
+    say(f"runs from LOCKSTEP_RUNS: {options.tests}")
+
 work = Path(options.work).resolve()
 current = Path(options.current).resolve()
-design = json.loads((ROOT / "design.json").read_text())
+label = f"release {options.release}"
+release = RELEASES[options.release]
+design_file = Path(options.design).resolve() if options.design else ROOT / "design.json"
+if not design_file.is_file():
+    stop(f"missing design file {design_file}")
+design_root = design_file.parent
+design = json.loads(design_file.read_text())
 runs = [plusarg.split("=", 1)[1] for plusarg in design["bench"]["plusargs"]]
 if options.tests:
     runs = options.tests.split(",")
     unknown = [name for name in runs if f"+test={name}" not in design["bench"]["plusargs"]]
     if unknown:
         stop(f"no such run in design.json: {', '.join(unknown)}")
+if options.design:
+    say(f"design file {design_file} lists {len(design['bench']['plusargs'])} runs")
 
 # Find the release in the history
+RELEASE = release["commit"]
 if git("cat-file", "-e", f"{RELEASE}^{{commit}}").returncode != 0:
-    stop(f"release 1.0 commit {RELEASE} is not in the repository")
+    stop(f"{label} commit {RELEASE} is not in the repository")
 if git("merge-base", "--is-ancestor", RELEASE, "HEAD").returncode != 0:
-    stop(f"release 1.0 commit {RELEASE} is not in the history of HEAD")
-say(f"release 1.0 is {RELEASE}, current RTL from {current}")
+    stop(f"{label} commit {RELEASE} is not in the history of HEAD")
+say(f"{label} is {RELEASE}, current RTL from {current}")
 
 # Start from an empty build folder
 if work == ROOT or ROOT in work.parents and not work.is_relative_to(ROOT / "build"):
@@ -78,15 +107,28 @@ shutil.rmtree(work, ignore_errors=True)
 (work / "gated").mkdir()
 (work / "logs").mkdir()
 
-# Extract release 1.0
+# Extract the release
 archive = git("archive", "--format=tar", RELEASE, "rtl", "design.json")
 if archive.returncode != 0:
     stop(f"git archive failed: {archive.stderr.decode().strip()}")
-source = work / "release_1.0"
+source = work / f"release_{options.release}"
 source.mkdir()
 subprocess.run(["tar", "-x", "-C", str(source)], input=archive.stdout, check=True)
 released_files = json.loads((source / "design.json").read_text())["files"]
-say(f"extracted {len(released_files)} RTL files of release 1.0")
+say(f"extracted {len(released_files)} RTL files of {label}")
+
+# Apply the release's patch as its commit holds it
+if release["patch"]:
+    patch_text = git("show", f"{RELEASE}:{release['patch']}")
+    if patch_text.returncode != 0:
+        stop(f"{release['patch']} is not in commit {RELEASE}")
+    patched = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "-d", str(source)], input=patch_text.stdout,
+                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT)
+    if patched.returncode != 0:
+        print(patched.stdout.decode(errors="replace")[-2000:], end="")
+        stop(f"{release['patch']} does not apply to commit {RELEASE}")
+    changed = [line.split()[-1] for line in patched.stdout.decode().splitlines() if line.startswith("patching file")]
+    say(f"applied {release['patch']} of {RELEASE} to {len(changed)} files")
 
 # Collect the release's modules and packages
 released_text = {name: (source / name).read_text() for name in released_files}
@@ -97,7 +139,7 @@ for text in released_text.values():
     packages.update(declared(text, "package"))
 modules = {name for name in modules if not name.startswith(SHARED_PREFIXES)}
 if "chubut_ddc" not in modules:
-    stop("release 1.0 has no module chubut_ddc")
+    stop(f"{label} has no module chubut_ddc")
 
 # Share the packages that did not change
 current_files = design["files"]
@@ -133,7 +175,7 @@ for name in released_files:
 left = [name for path in released_paths for name in declared(path.read_text(), "module") if not name.startswith(PREFIX)]
 if left:
     stop(f"modules left without the prefix: {', '.join(left)}")
-say(f"renamed {len(modules)} names of release 1.0 with the prefix {PREFIX}")
+say(f"renamed {len(modules)} names of {label} with the prefix {PREFIX}")
 
 # Rename the current top
 gated_paths = []
@@ -149,7 +191,7 @@ if renamed != 1:
 say(f"copied {len(gated_paths)} current RTL files with the top renamed {GATED_TOP}")
 
 # Match the shim's ports to the block's
-shim = HERE / "lockstep_top.sv"
+shim = HERE / release["shim"]
 shim_ports = port_list(shim.read_text(), "chubut_ddc")
 block_ports = port_list(current_text[next(name for name in current_files if "chubut_ddc" in declared(current_text[name], "module"))], "chubut_ddc")
 if not shim_ports or shim_ports != block_ports:
@@ -178,7 +220,7 @@ if made.returncode != 0 or not cell_models.is_file():
     print(made.stdout[-2000:], end="")
     stop("the cell models could not be made")
 sources = [cell_models, ROOT / "tests/unit/sim_clock_gate.sv"] + kit[1:] \
-    + gated_paths + released_paths + [shim] + [ROOT / name for name in design["bench"]["files"]]
+    + gated_paths + released_paths + [shim] + [design_root / name for name in design["bench"]["files"]]
 command = ["verilator", "--binary", "--timing", "--timescale", design["bench"]["timescale"], "-j", str(options.threads),
            "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
            "--output-split", "20000", "--output-split-cfuncs", "1000",
@@ -202,7 +244,7 @@ def run(name):
     with open(log_path, "w") as log:
         try:
             finished = subprocess.run([str(work / "obj/bench"), f"+test={name}", "+verilator+error+limit+1000"],
-                                      cwd=ROOT, stdout=log, stderr=subprocess.STDOUT, timeout=options.timeout)
+                                      cwd=design_root, stdout=log, stderr=subprocess.STDOUT, timeout=options.timeout)
             code = finished.returncode
         except subprocess.TimeoutExpired:
             code = "timeout"
@@ -214,21 +256,48 @@ def run(name):
         and len(lockstep) == 1 and lockstep[0].startswith("LOCKSTEP PASS")
     verdict = lockstep[0] if lockstep else f"LOCKSTEP line missing in {name}"
     bench_verdict = "BENCH PASS" if "BENCH PASS" in bench else (bench[0] if bench else "BENCH line missing")
+    masks = {}
+    for line in lines:
+        match = re.match(rf"^LOCKSTEP MASK {re.escape(name)}: (\w+) masked (\d+) compares, (\d+) of them differed", line)
+        if match:
+            masks[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+        match = re.match(rf"^lockstep {re.escape(name)}: mask (\w+): (.*)", line)
+        if match:
+            reasons.setdefault(match.group(1), match.group(2))
+    unreported = [mask for mask in release["masks"] if mask not in masks]
+    if unreported:
+        passed = False
+        verdict += f", no count of mask {', '.join(unreported)}"
     say(f"{name}: {'pass' if passed else 'FAIL'} in {seconds:.1f} s, exit {code}, {bench_verdict}, {verdict}")
+    for mask, (masked, differed) in masks.items():
+        print(f"  mask {mask}: {masked} compares masked, {differed} of them differed", flush=True)
     if not passed:
         for line in [line for line in lines if line.startswith("LOCKSTEP MISMATCH")][:5]:
             print(f"  {line}", flush=True)
-    return name, passed, seconds
+    return name, passed, seconds, masks
 
 
 # Run the bench runs side by side
+reasons = {}
 say(f"running {len(runs)} runs, {options.threads} at a time")
 start = time.monotonic()
 with ThreadPoolExecutor(max_workers=options.threads) as pool:
     results = list(pool.map(run, runs))
-failed = [name for name, passed, _ in results if not passed]
+failed = [name for name, passed, _, _ in results if not passed]
 say(f"build {build_seconds:.0f} s, runs {time.monotonic() - start:.0f} s of wall time, logs in {work / 'logs'}")
+
+# Sum each mask over the runs
+totals = {}
+for _, _, _, masks in results:
+    for mask, (masked, differed) in masks.items():
+        total = totals.setdefault(mask, [0, 0, 0])
+        total[0] += masked
+        total[1] += differed
+        total[2] += differed > 0
+for mask, (masked, differed, reached) in totals.items():
+    say(f"mask {mask}: {reasons.get(mask, 'no description printed')}")
+    say(f"mask {mask}: {masked} compares masked in all, {differed} of them differed, in {reached} runs")
 if failed:
     say(f"FAIL: {len(failed)} of {len(runs)} runs: {', '.join(failed)}")
     sys.exit(1)
-say(f"PASS: all {len(runs)} runs match release 1.0")
+say(f"PASS: all {len(runs)} runs match {label}{' outside the masks' if release['masks'] else ''}")
