@@ -16,6 +16,25 @@ chubut_ddc,setup_slack_ns,0.246881
 chubut_ddc,synth_cells,54260
 chubut_ddc,timed_endpoints,56780
 chubut_ddc,wire_length_um,4.11478e+06
+chubut_ddc_1v3,bench_deskew_latency_cycles,11.67
+chubut_ddc_1v3,bench_drift_residual_db,-55.4
+chubut_ddc_1v3,bench_latency_ns,8026.8
+chubut_ddc_1v3,bench_latency_spread_cycles,0
+chubut_ddc_1v3,bench_output_interval_cycles,64
+chubut_ddc_1v3,bench_retune_residual_db,-54.6
+chubut_ddc_1v3,cell_area_um2,1.25579e+06
+chubut_ddc_1v3,core_area_um2,2.9468e+06
+chubut_ddc_1v3,die_area_um2,3.02783e+06
+chubut_ddc_1v3,excepted_endpoints,252
+chubut_ddc_1v3,exceptions,11
+chubut_ddc_1v3,hold_slack_ns,0.085785
+chubut_ddc_1v3,max_delays_ns,6.85
+chubut_ddc_1v3,period_ns,6.849
+chubut_ddc_1v3,power_mw,98.2038
+chubut_ddc_1v3,setup_slack_ns,0.250434
+chubut_ddc_1v3,synth_cells,53488
+chubut_ddc_1v3,timed_endpoints,54115
+chubut_ddc_1v3,wire_length_um,4.10393e+06
 chubut_ddc_eco,bench_deskew_latency_cycles,11.67
 chubut_ddc_eco,bench_latency_ns,8026.8
 chubut_ddc_eco,bench_latency_spread_cycles,0
