@@ -8,12 +8,13 @@ to S5 come from a second review of the alignment, restart and reset rules.
 A1 and A2 are changes of the architecture, made after the first synthesis
 and after the first routed layout, and A3 is the clock gating of release 1.1.
 E1 to E3 were found while release 1.2 was specified and verified, and the
-ECO that fixes E1 was reviewed in turn.
+ECO that fixes E1 was reviewed in turn. A4 is the release 1.3 change that
+fixes E2 and E3, and E4 to E7 were found while it was put into the layout.
 Each was reviewed against the requirements and the specification by reviewers
 who had no part in it. V1 and V2 are faults that the mutation check found later. Every fix is part
 of the :doc:`specification` and the :doc:`interface`. The covering runs are
 the testbench runs, the reference model's checks, the unit tests and the
-sign-off checks named below. All eleven testbench runs pass, coverage passes,
+sign-off checks named below. All twelve testbench runs pass, coverage passes,
 and every layout check passes in the full sign-off run on the routed layout.
 
 .. list-table::
@@ -272,21 +273,72 @@ and every layout check passes in the full sign-off run on the routed layout.
        about 4.5% of each spur (-27 dB) remains until the weights converge
        again, and a drift leaves a lag.
      - minor
-     - None yet. The interface and the data path document state the sample
-       exactly, and changing it is a change of the canceller's design.
-     - The ``lms`` run, which compares every frame with the model that takes
-       the same sample
-     - Open, listed in the README.
+     - Release 1.3 takes the NCO phase of the centre sample, stepped back
+       from sample 8 k + 14 by the step and the drift and registered one core
+       edge ahead of the references (A4).
+     - ``lms_tracking`` (retune and drift on frozen weights), the ``lms`` run
+       bit for bit with the model, the model's check of the centre phase
+     - Fixed in release 1.3. -54.6 dB after the retune and -55.4 dB over the
+       drift, against -26.6 and -21.9 dB on release 1.2's RTL.
    * - E3
      - ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high for up to two
        ``axi_clk`` cycles after ``s_axi_aresetn`` falls, because the slave
        enters reset through its synchronizer, while the AXI protocol wants
        them low during reset.
      - minor
-     - None yet. The interface's AXI reset section states the behaviour.
-     - The ``axi_reset`` run, which checks every ready and valid output low
-       once the slave is in reset
-     - Open, listed in the README.
+     - Release 1.3 drives both ports from copies of the response registers
+       that ``s_axi_aresetn`` clears at once (A4).
+     - The ``axi_reset`` run, which checks both valids from the fall of the
+       reset at each of its 14 phases with a read and a write response
+       pending
+     - Fixed in release 1.3. The run fails on release 1.2's RTL (8 of 25
+       samples high at the first phase).
+   * - A4
+     - Release 1.3 changes the canceller's reference and the AXI response
+       ports as an ECO on release 1.2's layout.
+     - minor
+     - A second patch in a copy of the sources, a new module for the centre
+       phase, and an ECO script that adds 876 cells without moving any.
+     - Its own sign-off, ``make lockstep-1v2`` and its failing cases, the
+       twelve testbench runs, the review below
+     - Fixed. The review's findings are below.
+   * - E4
+     - The ECO's first form put the correction's adders, about 4.2 ns,
+       ahead of the released angle subtraction, about 4.3 ns, so the 30 angle
+       registers missed the core period by 2.96 ns in the flow's timing.
+     - major
+     - The centre phase is registered on the free core clock, which the
+       frame edge allows (its inputs settle at least five cycles ahead), and
+       the module is mapped against a 2.6 ns input delay.
+     - Sign-off's setup at every corner
+     - Fixed. Setup +0.250 ns at sign-off, the same worst path as in
+       release 1.2.
+   * - E5
+     - The 32 new registers on the nearest leaf nets of the core tree drove
+       10 leaf buffers past the kit's fanout limit of 8 (14 at worst).
+     - minor
+     - Four new leaf buffers, each a copy of a sibling on a parent net with
+       room, drive 8 registers each.
+     - Sign-off's electrical check, the ECO's clock check (within 50 ps of a
+       sibling's register)
+     - Fixed. Within 16 ps of the siblings.
+   * - E6
+     - The false path from ``s_axi_aresetn`` to the two valid ports matched
+       no path, because the timer does not propagate the copies' clear arcs.
+     - minor
+     - Removed. Only the false path to the copies' reset pins stays, with
+       its proof.
+     - Sign-off's exceptions check
+     - Fixed
+   * - E7
+     - The equivalence check left 24 to 53 registers undecided, the centre
+       phase registers among them, when the doubly patched copy was
+       synthesized whole and its adders mapped differently from the ECO's.
+     - minor
+     - The synthesis of the copy links the centre module's own netlist, the
+       one that the ECO adds.
+     - Sign-off's equivalence check
+     - Fixed. It passes in 64 s.
 
 The review also recomputed the following and found them sound: the rates
 through the chain, the storage (352 of 512 words at 32 taps), the framer's 13
@@ -413,6 +465,47 @@ are in the clock tree and one gate:
        and building them only in the first unit changes the array unit's
        structure. Release 1.2 removes them by ECO (E1).
      - Fixed in release 1.2
+
+The review of A4 worked the centre phase at 16, 24 and 32 taps in
+simulation with a monitor on the core (the frame edge six cycles after the
+NCO's last sample edge, the phase of sample 8 k + 14 in the NCO's register,
+the centre register equal to the formula in every frame), against the NCO's
+true phase (exact without a drift, within L + DS with one, 16, 20 and 24
+frames off by up to 2.5, 3.1 and 3.7 degrees after a retune), at a restart
+and for a COMMIT on the cycle ahead of a frame edge. It swept the AXI reset
+over 40 fall phases, two to four edges low, 40 release phases and four
+combinations of pending responses, and found no valid high while
+``s_axi_aresetn`` was low and no copy apart from its response while it was
+high. It read the ECO's edited database pin by pin and traced the eight
+chains to 10,640 flops. It found three faults, all in the documents:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 35 15
+
+   * - Fault
+     - Fix
+     - Status
+   * - The documents asked for ``s_axi_aresetn`` low across two rising edges
+       of ``axi_clk``, but the synchronizer can miss the first edge, so the
+       slave can enter reset at the third. With the fall 0.1 ns ahead of an
+       edge and the release after the second, ``s_axi_bvalid`` showed a
+       response for one cycle after the reset.
+     - The documents ask for three edges, which the interface's 4 cycles
+       cover. The reasons in the constraints and the crossing list hold
+       under that minimum.
+     - Fixed
+   * - The documents said that a shorter pulse brings a pending response
+       back, but a pending read response stays hidden instead, since its
+       copy's clock is gated.
+     - The interface says that a shorter pulse is not supported and gives
+       both outcomes.
+     - Fixed
+   * - The interface said that a COMMIT's new frequency first steps the
+       sample after the one held at the load, but the first sample edge after
+       the load already takes it.
+     - The interface gives the load edge and the sample edges after it.
+     - Fixed
 
 The review of E1 worked the ECO through its patch, its scripts, its make
 rules and its built layouts. It found every removed register constant 0 or

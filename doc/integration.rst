@@ -4,13 +4,16 @@ Integration notes
 These notes tell you what you need to place, route, power and time
 Chubut-DDC on a chip, and what the block expects from you in return. The
 ports are specified in the :doc:`interface` document and the design in the
-:doc:`specification`. Every figure here comes from run eco5, the routed
-layout and sign-off of Chubut-DDC 1.2, whose record is the Constant register
-ECO run record, unless a row names another run. Release 1.2 is release 1.1's
-layout with the registers that hold a constant removed by an ECO, and
-`Changes in release 1.2`_ lists what that changes for you. Run rel3, the
-release run of Chubut-DDC 1.2, rebuilt the same layout, netlist and views, and
-its sign-off under the release bars passed with the same figures.
+:doc:`specification`. Release 1.3 is release 1.2's layout with the canceller's
+centre phase and the AXI response port copies added by a second ECO, and
+`Changes in release 1.3`_ lists what that changes for you. The power table and
+that section come from run v13rec, the sign-off of Chubut-DDC 1.3, whose
+record is the Canceller centre phase and AXI response port ECO run record.
+Every other figure comes from run eco5, the routed layout and sign-off of
+Chubut-DDC 1.2, unless a row names another run, and holds for release 1.3
+where that section names no change. Release 1.2 removed the registers that
+hold a constant from release 1.1's layout, and `Changes in release 1.2`_ lists
+what that changed.
 
 Hand-off views
 --------------
@@ -357,11 +360,13 @@ the models against ``core_clk``, which reads 0.49 ns more slack than the
 block's own bound at the slow corner. Its assertion and release need only
 the sequence below.
 
-The models describe the ``func`` mode only. They hold no arc at
-``scan_out``, which ``test_mode`` holds at 0, none at ``s_axi_bresp[0]``,
-``s_axi_rresp[0]`` and ``s_axi_rresp[1]``, which tie cells hold at 0, and
-none for ``shift``. Time
-shift with the netlist, the parasitics and ``chubut_ddc_shift.sdc``.
+Release 1.3 adds models of the ``shift`` mode at both corners,
+``chubut_ddc_shift_slow.lib`` and ``chubut_ddc_shift_fast.lib``, read back
+like the others against the flat block at 390 port checks each, none
+optimistic and at most 10 ps pessimistic. The ``func`` models hold no arc at
+``scan_out``, which ``test_mode`` holds at 0, and none of the models holds an
+arc at ``s_axi_bresp[0]``, ``s_axi_rresp[0]`` and ``s_axi_rresp[1]``, which
+tie cells hold at 0.
 
 Reset and test sequences
 ------------------------
@@ -472,25 +477,25 @@ power is left out.
      - Power (mW)
      - Share
    * - Sequential cells
-     - 44.45
-     - 45.4%
+     - 44.65
+     - 45.5%
    * - Clock trees
-     - 18.76
+     - 18.89
      - 19.2%
    * - Combinational cells
-     - 17.77
-     - 18.2%
+     - 17.78
+     - 18.1%
    * - SRAMs
      - 16.88
      - 17.2%
    * - Total
-     - 97.87
+     - 98.20
      - 100%
 
-Of the total, 73.3 mW is internal power, 24.5 mW switching power and
-0.017 mW leakage. Release 1.0 drew 152.8 mW on the same workload run and
-release 1.1 101.6 mW, and the sign-off goals are at most 110 mW and, for the
-ECO, below 101.6 mW.
+Of the total, 73.6 mW is internal power, 24.6 mW switching power and
+0.017 mW leakage. Release 1.0 drew 152.8 mW on the same workload run, release
+1.1 101.6 mW and release 1.2 97.87 mW, and the sign-off goal is at most
+110 mW.
 
 The figure holds for the activity of the ``workload`` run only. The
 canceller's weights do not change on that run, so a run with the canceller
@@ -537,6 +542,52 @@ you against release 1.1.
      - 1,324 to 1,326 flops in place of 1,403 to 1,410, with the junctions
        between chains moved. The scan ports and the sequences are unchanged.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 adds, by an ECO on release 1.2's routed layout, the canceller's
+centre phase and the port copies of the two AXI response valids. It removes
+and moves no cell. The table gives what changes for you against release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - Pins, outline and abstract
+     - None. Sign-off's frozen check finds the pin shapes, their order on
+       each edge, the outline and every cell of release 1.2 unchanged.
+   * - ``s_axi_bvalid``, ``s_axi_rvalid`` in an AXI reset
+     - Both fall as soon as ``s_axi_aresetn`` falls, at any phase of
+       ``axi_clk``, and stay low until the slave answers a new request after
+       the release. ``s_axi_aresetn`` must stay low across at least three rising
+       edges of ``axi_clk``, which the four cycles asked for under
+       `Reset and test sequences`_ cover. It is therefore an asynchronous input
+       at these two outputs. Its release at the copies' reset pins is a false
+       path, and the timer does not propagate the copies' clear to the
+       outputs. With ``test_mode`` at 1 the copies stay out of reset.
+   * - Canceller
+     - Its references follow the NCO phase of each output's centre sample,
+       so a retune or a drift no longer turns them against the spurs. Nothing
+       changes at the ports while the canceller is off.
+   * - Timing models
+     - Models of the ``shift`` mode at both corners are new. Every view is
+       rebuilt from the ECO's layout and read back as before.
+   * - Cells
+     - 68,218 placed cells in place of 67,342: the centre phase module (815
+       cells, 32 of them registers), 13 inverters, four clock leaf buffers, two
+       registers and an OR gate, and 41 cells of timing repair and antenna
+       protection. 10,640 registers in place of 10,606.
+   * - Power on the workload run
+     - 98.20 mW in place of 97.87 mW. Sequential cells 44.65 mW (44.45),
+       clock trees 18.89 mW (18.76), combinational cells 17.78 mW (17.77),
+       SRAMs 16.88 mW (16.88).
+   * - Scan chains
+     - 1,324 to 1,353 flops in place of 1,324 to 1,326, with each new register
+       behind a neighbour on its chain. The scan ports and the sequences are
+       unchanged.
+
 What is not signed off
 ----------------------
 
@@ -548,8 +599,8 @@ What is not signed off
      - Why, and what was done instead
    * - The kit's extra DRC rules
      - A release of over 10,000 cells leaves them out of sign-off. They were
-       run once with sign-off's DRC on the layout of this release (run eco5's
-       layout, ``make extra-drc``), and all 862 rules passed with no marker.
+       run once with sign-off's DRC on the layout of this release
+       (``make extra-drc-1v3``), and they passed with no violation in 79 minutes.
    * - Metal and active density
      - Sign-off does not check density on the block. Fill belongs to the chip.
    * - The SRAMs' interiors

@@ -668,10 +668,11 @@ STATUS.reset_config. Its effects on the data path are as follows:
 * ``lane_reset`` takes effect at the load.
 * If NCO_FREQ or NCO_DRIFT differs from its shadow, the NCO's frequency
   accumulator is loaded with the new NCO_FREQ at the next 18.25 MS/s sample,
-  and the phase continues without a step. If the NCO holds the phase of
-  sample p at the load edge, the step from p to p + 1 still takes the old
-  frequency, and the new one steps sample p + 1 and every sample after it.
-  Drift then accumulates from the new frequency. A COMMIT that changes neither leaves the NCO's phase,
+  and the phase continues without a step. The accumulator loads at the
+  ``core_clk`` edge after the shadows load, and every sample edge after that
+  edge steps the phase with the new frequency. A sample edge that falls on
+  the load edge itself still takes the old one. Drift then accumulates from
+  the new frequency. A COMMIT that changes neither leaves the NCO's phase,
   frequency and accumulated drift untouched.
 * The LMS fields and the spur settings take effect from the next output
   sample. The spur references keep their phase, as described under
@@ -863,11 +864,14 @@ configuration's crossing list declares the copies beside the reset crossing
 into the slave's synchronizer. With ``test_mode`` at 1, as in
 scan shift, the copies are held out of reset like every other flop.
 
-The copies need ``s_axi_aresetn`` low across at least two rising edges of
-``axi_clk``, which the 4 cycles above cover. The release then lands while
-the synchronized reset still holds the slave, so each copy's next state is 0
-when it leaves reset. A shorter pulse could release a copy before the slave
-enters reset, and a pending response would then show on its output again.
+The copies need ``s_axi_aresetn`` low across at least three rising edges of
+``axi_clk``, which the 4 cycles above cover, because the slave can enter reset
+as late as the third edge when the first one misses the fall. The release
+then lands while the synchronized reset still holds the slave, so each copy's
+next state is 0 when it leaves reset. A shorter pulse is not supported. It
+can release a copy before the slave enters reset, after which the port no
+longer follows the response: a pending write response can show again for a
+cycle, and a pending read response can stay hidden.
 
 A COMMIT accepted while STATUS.core_ready is 1 is never lost to the AXI
 reset. The shadows load at the ``core_clk`` edge after its handshake edge,

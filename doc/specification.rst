@@ -132,9 +132,9 @@ The port copies of ``s_axi_bvalid`` and ``s_axi_rvalid`` have the clock and
 the next state of the slave's two response registers and take
 ``s_axi_aresetn`` at their reset pins, so the master sees both valids low
 for as long as it holds its reset. ``test_mode`` holds that reset inactive,
-as it does every other. ``s_axi_aresetn`` must stay low across at least two
-rising edges of ``axi_clk``, so that its release lands while the
-synchronized reset still holds the slave. The sign-off configuration's
+as it does every other. ``s_axi_aresetn`` must stay low for the 4 ``axi_clk``
+cycles that the interface asks for, at least three rising edges, so that its
+release lands while the synchronized reset still holds the slave. The sign-off configuration's
 crossing list declares this path apart from the reset crossing into the AXI
 reset synchronizer, and its timing exceptions are listed under
 `Timing exceptions`_.

@@ -670,3 +670,97 @@ you find the reports and the fixes in the record.
      - Release 1.2, at ``3305d07`` in 55 minutes: SIGNOFF PASS under the release bars
        with nothing open, every view read back, every own check and failing case as
        it must be, and the ECO's final DEF as eco5's.
+   * - `eco_canceller_axi_reset.rst <eco_canceller_axi_reset.rst>`_, run c1
+     - release 1.3 ECO, timing repair on the edited layout
+     - -2.887 (flow, routed)
+     - -57.635
+     - not recorded
+     - n/a
+     - 0
+     - not recorded
+     - The correction computed between the NCO's registers and the released angle
+       subtraction missed the core period at the 30 angle registers, and repair could not
+       mend it (E4). The centre phase is registered since.
+   * - `eco_canceller_axi_reset.rst <eco_canceller_axi_reset.rst>`_, run c2
+     - release 1.3 ECO with the centre phase registered, final layout
+     - +0.055 (flow, routed)
+     - 0
+     - +0.03 (flow)
+     - n/a
+     - 0
+     - not recorded
+     - Mapped against a 2.6 ns input delay in place of 1.2 ns, the module met the core
+       period once placed (815 cells in place of 752).
+   * - `eco_canceller_axi_reset.rst <eco_canceller_axi_reset.rst>`_, run c3
+     - sign-off logic and timing groups on run c2's layout
+     - passed (sign-off)
+     - 0
+     - passed (sign-off)
+     - n/a
+     - n/a
+     - not recorded
+     - Three faults: 10 core leaf buffers over the fanout limit with the new registers
+       (E5), the false path to the valid ports matching no path (E6), and 53 registers
+       undecided in the equivalence check (E7). Frozen, crossings and slack passed.
+   * - `eco_canceller_axi_reset.rst <eco_canceller_axi_reset.rst>`_, run c4
+     - release 1.3 ECO with its own leaf buffers, final layout
+     - +0.090 (flow, routed)
+     - 0
+     - +0.06 (flow)
+     - n/a
+     - 0
+     - not recorded
+     - Four new leaf buffers on parents with room, within 16 ps of their siblings. The
+       equivalence check then could not read the netlist, since each buffer had the name
+       of its net, and the buffers were renamed.
+   * - `eco_canceller_axi_reset.rst <eco_canceller_axi_reset.rst>`_, run c5
+     - sign-off equivalence with four times the time-outs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - The array's registers were proved, and 24 of the 32 centre phase registers stayed
+       undecided against a second mapping of the module, so the synthesis of the copy now
+       links the module's own netlist.
+   * - `eco_canceller_axi_reset.rst <eco_canceller_axi_reset.rst>`_, run c6
+     - sign-off logic, timing and layout groups on the final layout
+     - +0.250 (sign-off)
+     - 0
+     - +0.086 (func, fast)
+     - n/a
+     - n/a
+     - 1,659,699
+     - 21 checks passed, equivalence in 64 s. The function and deck groups were left to
+       the next run.
+   * - `eco_canceller_axi_reset.rst <eco_canceller_axi_reset.rst>`_, first record attempt
+     - whole sign-off with --record, stopped
+     - passed (sign-off)
+     - 0
+     - passed (sign-off)
+     - n/a
+     - n/a
+     - 1,659,699
+     - The bench came from the project root, release 1.2's testbench, so lms and
+       lms_tracking failed. The copy's design file now names its own testbench, data and
+       model.
+   * - `eco_canceller_axi_reset.rst <eco_canceller_axi_reset.rst>`_, run v13rec
+     - whole sign-off with --record
+     - +0.250 (sign-off)
+     - 0
+     - +0.086 (func, fast)
+     - n/a
+     - 0
+     - 1,659,699
+     - SIGNOFF PASS chubut_ddc_1v3, 30 passed, goals 8 of 8, frozen (876 cells added, none
+       removed, moved or resized), figures written to signoff.csv.
+   * - `release_1v3.rst <release_1v3.rst>`_, extra DRC rules
+     - sign-off DRC with the kit's extra rules on release 1.3's layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 1,659,699
+     - Passed with no violation in 79 minutes on one core.
