@@ -363,7 +363,10 @@ the sequence below.
 Release 1.3 adds models of the ``shift`` mode at both corners,
 ``chubut_ddc_shift_slow.lib`` and ``chubut_ddc_shift_fast.lib``, read back
 like the others against the flat block at 390 port checks each, none
-optimistic and at most 10 ps pessimistic. The ``func`` models hold no arc at
+optimistic and at most 10 ps pessimistic. The ``func`` models of release 1.3
+give ``s_axi_aresetn``'s setup check 0.224 ns (slow) and 0.065 ns (fast) less
+slack than the flat block, and every other port is within 10 ps. The cause of
+that pessimism was not traced. The ``func`` models hold no arc at
 ``scan_out``, which ``test_mode`` holds at 0, and none of the models holds an
 arc at ``s_axi_bresp[0]``, ``s_axi_rresp[0]`` and ``s_axi_rresp[1]``, which
 tie cells hold at 0.

@@ -764,3 +764,14 @@ you find the reports and the fixes in the record.
      - 0
      - 1,659,699
      - Passed with no violation in 79 minutes on one core.
+   * - `release_1v3.rst <release_1v3.rst>`_, run rel4
+     - release run from a clean clone, views read back, SIGNOFF PASS under the release bars
+     - +0.250 (sign-off)
+     - 0
+     - +0.086 (func, fast)
+     - 29 tracks, 24 after repair
+     - 0
+     - 1,659,699
+     - Release 1.3, at ``aa9882b`` in 107 minutes: SIGNOFF PASS under the release bars
+       with nothing open, every view read back, every own check and failing case as it
+       must be, and all three layouts' final DEFs as recorded.

@@ -34,3 +34,11 @@ and run records. The repository holds no tags.
      - Constant register ECO on release 1.1's layout: 667 registers, 3 clock gates and
        1,399 cells in all removed, 97.9 mW on the workload run against 101.6 mW. The run
        record is ``release_1v2.rst``, and the ECO's is ``eco_constant_registers.rst``.
+   * - 1.3
+     - named in the next commit
+     - ``aa9882b``
+     - rel4
+     - Canceller centre phase and AXI response port copies, an ECO on release 1.2's
+       layout: 876 cells added, none removed or moved, -54.6 and -55.4 dB of each spur
+       after a retune and over a drift against -26.6 and -21.9 dB, 98.2 mW. The run
+       record is ``release_1v3.rst``, and the ECO's is ``eco_canceller_axi_reset.rst``.
