@@ -66,6 +66,13 @@ Sign-off
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS chubut_ddc_1v3: 30 passed; not applicable: lock, rebuilt, levels, faults
 
+The clone has no locked tree beside it, so the lock check was not applicable there. Run
+from the project beside the locked tree on the same commit's configuration, it passed:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+
 Views read back
 ---------------
 
