@@ -35,7 +35,7 @@ and run records. The repository holds no tags.
        1,399 cells in all removed, 97.9 mW on the workload run against 101.6 mW. The run
        record is ``release_1v2.rst``, and the ECO's is ``eco_constant_registers.rst``.
    * - 1.3
-     - ``d74687d``
+     - ``c8f4e12``
      - ``aa9882b``
      - rel4
      - Canceller centre phase and AXI response port copies, an ECO on release 1.2's
