@@ -15,6 +15,10 @@ export NETLIST := $(abspath $(SYNTH_DIR)/$(DESIGN).v)
 export SYNTH_DIR := $(abspath $(SYNTH_DIR))
 export RTL_FILES
 
+# Outputs that a tie cell drives
+# The AXI response bits that never vary have no timing arc in the models.
+export UNTIMED_OUTPUTS := s_axi_bresp[0] s_axi_rresp[0] s_axi_rresp[1]
+
 include tools/tools.mk
 
 .PHONY: all synth unit-area floorplan place cts route eco finish check check-bad equivalence early image ci-layout versions clean FORCE
@@ -142,7 +146,7 @@ unit:
 	sh $(TREE)/tests/unit/run_filter_array.sh
 
 # Continuous integration
-ci: ci-model unit four-state four-state-bad ci-function ci-eco ci-layout
+ci: ci-model unit four-state four-state-bad ci-function ci-layout
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -153,20 +157,48 @@ clean:
 include flow/backend.mk
 include tests/lockstep.mk
 
-include eco/eco.mk
 
 # Whole sign-off
-# Builds the released layout, the ECO on it and the ECO's hand-off views, runs the sign-off
-# command on the ECO's configuration, then the project's own checks and their failing cases
-# on the ECO's layout and the patched sources. The sign-off verdict is the command's last
-# line, and SIGNOFF_FLAGS=--record writes its figures to runs/signoff.csv.
-signoff: eco-signoff
+# Builds the layout and hand-off views, runs the sign-off command, then the project's own
+# checks and their failing cases. The sign-off verdict is the command's last line, and
+# SIGNOFF_FLAGS=--record writes its figures to runs/signoff.csv.
+OWN_CHECKS := gray_spread gray_spread_bad clock_report clock_report_bad check_routed scan_shift scan_shift_bad \
+	unit four-state four-state-bad lms-bad views_check_bad lockstep-1v3 lockstep-1v3-bad
+signoff: views
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
+	$(MAKE) $(OWN_CHECKS)
 
 # Release run
 # The same as signoff, under the release bars, where nothing may be open.
 .PHONY: release
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+# Release 1.3, rebuilt from its commit
+# Release 1.3 is two ECOs on release 1.1's layout, whose patches and scripts stay in its
+# commit. A checkout of that commit under the build folder runs the commit's own sign-off,
+# and the three final layouts must hash as release 1.3's run recorded them. The thread
+# count is pinned to that run's.
+RELEASE_1V3 := c8f4e12
+RELEASE_1V3_TREE := build/release_1v3/tree
+RELEASE_1V3_DEFS := \
+	9d70f977c4329323723d79396af580a439d94651bd4dc045c93341949f8f0340:build/chubut_ddc/final/chubut_ddc.def \
+	f6c8e7db3452bdad9aab689521452b1f3637e743493e50f62bbee2370993f691:build/chubut_ddc_eco/final/chubut_ddc.def \
+	d7dd9e3cb849d7d78b198e78b17e1e2423f868406471b448086c100c19ce3a4d:build/chubut_ddc_1v3/final/chubut_ddc.def
+.PHONY: release-1v3
+release-1v3:
+	@git cat-file -e $(RELEASE_1V3)^{commit} 2>/dev/null || \
+		{ echo "make: this checkout does not hold release 1.3's commit $(RELEASE_1V3); fetch the full history"; exit 1; }
+	@rm -rf $(RELEASE_1V3_TREE) && git worktree prune
+	@mkdir -p $(dir $(RELEASE_1V3_TREE))
+	git worktree add --detach $(RELEASE_1V3_TREE) $(RELEASE_1V3)
+	$(MAKE) -C $(RELEASE_1V3_TREE) signoff THREADS=8
+	@status=0; for pair in $(RELEASE_1V3_DEFS); do \
+		want=$${pair%%:*}; file=$(RELEASE_1V3_TREE)/$${pair#*:}; \
+		got=$$(sha256sum $$file 2>/dev/null | cut -d' ' -f1); \
+		if [ "$$got" = "$$want" ]; then echo "release 1.3: $${pair#*:} $$got equal"; \
+		else echo "release 1.3: FAIL $${pair#*:} $${got:-missing}, recorded $$want"; status=1; fi; \
+	done; exit $$status
 
 # Register activity and power by group
 # The testbench's workload run, built with a trace of the registers that the last

@@ -19,6 +19,7 @@
     "rtl/array_unit.sv",
     "rtl/write_queue.sv",
     "rtl/filter_array.sv",
+    "rtl/phase_centre.sv",
     "rtl/lms_canceller.sv",
     "rtl/framer.sv",
     "rtl/axi_regs.sv",
@@ -71,7 +72,7 @@
     {
       "port": "s_axi_aresetn",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {
@@ -99,7 +100,8 @@
       "+test=resync",
       "+test=lanes",
       "+test=nco",
-      "+test=axi_reset"
+      "+test=axi_reset",
+      "+test=lms_tracking"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,10 +7,7 @@ $(eval $(call layout_stage,cts,cts,$(BUILD)/place/stamp))
 $(eval $(call layout_stage,global_route,global_route,$(BUILD)/cts/stamp))
 $(eval $(call layout_stage,detail_route,detail_route,$(BUILD)/global_route/stamp))
 $(eval $(call layout_stage,eco,eco,$(BUILD)/detail_route/stamp))
-# The ECO's build (ECO=1) makes its final layout from the released one instead.
-ifndef ECO
 $(eval $(call layout_stage,final,finish,$(BUILD)/eco/stamp))
-endif
 
 cts: $(BUILD)/cts/stamp
 	@:

@@ -16,6 +16,10 @@ STAGE_OUT_W = {"HB1": 18, "HB2": 20, "HB3": 24, "HB4": 24, "HB5": 24, "FIN": 24}
 # ADC samples per input sample of each filter
 STAGE_INPUT_STEP = {"HB1": 1, "HB2": 2, "HB3": 4, "HB4": 8, "HB5": 16, "FIN": 32}
 
+# Filters after the NCO, and ADC samples per NCO sample
+ARRAY_STAGES = ("HB3", "HB4", "HB5", "FIN")
+NCO_INPUT_STEP = 4
+
 NCO_PHASE_W = 32
 NCO_FRACTION_W = 16
 NCO_TABLE_INDEX_W = 10
@@ -48,6 +52,17 @@ def impulse_span(final_taps):
     # Count ADC samples from the newest to the oldest that reach one output
     taps = stage_taps(final_taps)
     return sum((taps[name] - 1) * STAGE_INPUT_STEP[name] for name in STAGE_INPUT_STEP)
+
+
+def nco_span(final_taps):
+    # Count NCO samples from the newest to the oldest that reach one output
+    taps = stage_taps(final_taps)
+    return sum((taps[name] - 1) * STAGE_INPUT_STEP[name] // NCO_INPUT_STEP for name in ARRAY_STAGES)
+
+
+def nco_centre_lag(final_taps):
+    # Count NCO samples from the newest one in an output to its centre
+    return nco_span(final_taps) // 2
 
 
 def settle_frames(final_taps):

@@ -163,6 +163,30 @@ def check_nco():
           f"commit restarts the frequency with continuous phase (steps {steps})")
 
 
+def check_centre_phase(final_taps):
+    # Compare the canceller's centre phase with the NCO phase of the centre sample
+    # The run retunes at sample 400 and starts a drift of each sign at samples 800 and 1600.
+    lag = ddc_model.LMS_NCO_LEAD + chain.nco_centre_lag(final_taps)
+    double_sum = lag * (lag + 1) // 2
+    retuned = 0x00D875DD + 235343
+    settings = ddc_model.NcoSettings(freq=0x00D875DD, commits=[(400, retuned, 0), (800, retuned, 0x008FA5C3),
+                                                               (1600, retuned, 0xFF705A3D)])
+    phases, accumulators, drifts = ddc_model.nco_states(2400, settings)
+    check(lag == 4 * final_taps + 67, f"references step back {lag} NCO samples from sample 8 k + {ddc_model.LMS_NCO_LEAD}")
+    steady = []
+    drifting = []
+    for p in range(lag, 2400):
+        error = ddc_model.signed(ddc_model.centre_phase(phases[p], accumulators[p], drifts[p], final_taps)
+                                 - phases[p - lag], 32)
+        if any(p - lag < commit <= p for commit, _, _ in settings.commits):
+            continue
+        (drifting if drifts[p] else steady).append(abs(error))
+    check(steady and max(steady) == 0, f"centre phase exact at a steady frequency ({len(steady)} samples)")
+    check(drifting and max(drifting) < lag + double_sum,
+          f"centre phase within {max(drifting, default=-1)} LSB while drifting, bound {lag + double_sum} "
+          f"({len(drifting)} samples)")
+
+
 def check_lms_passthrough(table):
     samples = tone_samples(ADC_RATE / 4 - 200e3)
     plain = ddc_model.run_chain(samples, coefficients=table)
@@ -203,6 +227,7 @@ def main():
     print("check_model: sign convention and NCO")
     check_signs(table)
     check_nco()
+    check_centre_phase(arguments.final_taps)
     print("check_model: headroom and canceller")
     check_headroom(table)
     check_lms_passthrough(table)

@@ -15,9 +15,10 @@ MASK48 = (1 << 48) - 1
 
 # Canceller timing in core cycles from the sync capture edge of a realigning sync, at 16 final taps
 # The references of output frame k are taken at edge SYNC_TO_REFERENCE + 64 k, from the spur phases as
-# they stand before it and from the NCO phase of sample 8 k + LMS_NCO_LEAD. Lane l of frame k has its
-# slot at edge SYNC_TO_REFERENCE + REFERENCE_TO_SLOT + 64 k + 16 l, and a re-sync drops every lane whose
-# slot would start after its restart edge, SYNC_TO_RESTART after the new sync.
+# they stand before it and from the NCO state of sample 8 k + LMS_NCO_LEAD, stepped back to the centre
+# sample of the output. Lane l of frame k has its slot at edge SYNC_TO_REFERENCE + REFERENCE_TO_SLOT +
+# 64 k + 16 l, and a re-sync drops every lane whose slot would start after its restart edge,
+# SYNC_TO_RESTART after the new sync.
 SYNC_TO_REFERENCE = 138
 REFERENCE_TO_SLOT = 9
 SLOT_CYCLES = 16
@@ -116,22 +117,40 @@ def table_cos_sin(phase, table):
     return table_sin(index + quarter, table), table_sin(index, table)
 
 
-def nco_phases(count, settings):
+def nco_states(count, settings):
     # Phase of sample p is used for sample p, the accumulators then step
+    # Entry p also holds the frequency accumulator and the drift that take the phase from p to p + 1.
     commits = {p: (freq, drift) for p, freq, drift in settings.commits}
     phase = 0
     freq_acc = (settings.freq & MASK32) << chain.NCO_FRACTION_W
     drift = signed(settings.drift, 32)
     phases = []
+    accumulators = []
+    drifts = []
     for p in range(count):
         if p in commits:
             freq, new_drift = commits[p]
             freq_acc = (freq & MASK32) << chain.NCO_FRACTION_W
             drift = signed(new_drift, 32)
         phases.append(phase)
+        accumulators.append(freq_acc)
+        drifts.append(drift)
         phase = (phase + (freq_acc >> chain.NCO_FRACTION_W)) & MASK32
         freq_acc = (freq_acc + drift) & MASK48
-    return phases
+    return phases, accumulators, drifts
+
+
+def nco_phases(count, settings):
+    return nco_states(count, settings)[0]
+
+
+def centre_phase(phase, freq_acc, drift, final_taps):
+    # Step the phase of sample p back to the centre sample of its output, L samples earlier
+    # The L steps before p sum to L F - DS d / 2^16, and the drift term is taken from d >>> 16.
+    lag = LMS_NCO_LEAD + chain.nco_centre_lag(final_taps)
+    double_sum = lag * (lag + 1) // 2
+    correction = (lag * (freq_acc >> chain.NCO_FRACTION_W) - double_sum * (drift >> chain.NCO_FRACTION_W)) & MASK32
+    return (phase - correction) & MASK32
 
 
 def nco_mix(in_phase, quadrature, phases, counter):
@@ -198,14 +217,15 @@ def run_chain(samples, nco=None, final_taps=24, lms=None, coefficients=None):
     coefficients = coefficients or filter_coefficients(final_taps)
     final_taps = len(coefficients["FIN"])
     frames = output_frames(samples.shape[1])
-    phases = nco_phases((samples.shape[1] + 3) // 4 + LMS_NCO_LEAD, nco)
+    phases, accumulators, drifts = nco_states((samples.shape[1] + 3) // 4 + LMS_NCO_LEAD, nco)
     saturations = {name: [0] for name in ("HB1", "HB2", "NCO", "HB3", "HB4", "HB5", "FIN", "LMS")}
     lanes = [run_lane(lane, coefficients, phases, saturations) for lane in samples]
     out_i = np.array([lane["FIN"][0][:frames] for lane in lanes])
     out_q = np.array([lane["FIN"][1][:frames] for lane in lanes])
 
-    # Take the NCO phase of a later sample than the newest one in each output
-    frame_phases = [phases[chain.DECIMATION // 4 * k + LMS_NCO_LEAD] for k in range(frames)]
+    # Take the NCO phase of each output's centre sample from the state of a later sample
+    references = [chain.DECIMATION // 4 * k + LMS_NCO_LEAD for k in range(frames)]
+    frame_phases = [centre_phase(phases[p], accumulators[p], drifts[p], final_taps) for p in references]
     settling = np.arange(frames) < chain.settle_frames(final_taps)
     weights = None
     if lms is not None and lms.enable:

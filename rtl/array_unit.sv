@@ -3,7 +3,10 @@ module array_unit #(
   parameter int SAMPLE_W = 24,
   parameter int COEF_W = 18,
   parameter int ACC_W = 48,
-  parameter int CENTRE_SHIFT = 16
+  parameter int CENTRE_SHIFT = 16,
+  parameter bit LEAD_UNIT = 1'b1,
+  parameter logic [COEF_W-1:0] COEF_MASK = '1,
+  parameter logic [ACC_W-1:0] INIT_MASK = '1
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -39,17 +42,27 @@ module array_unit #(
     if (!rst_n) begin
       sum_i <= '0;
       sum_q <= '0;
-      coefficient_1 <= '0;
-      centre_i_1 <= '0;
-      centre_q_1 <= '0;
       first_1 <= 1'b0;
     end else begin
       sum_i <= SUM_W'(a_i) + SUM_W'(b_i);
       sum_q <= SUM_W'(a_q) + SUM_W'(b_q);
-      coefficient_1 <= coefficient;
-      centre_i_1 <= centre_i;
-      centre_q_1 <= centre_q;
       first_1 <= first;
+    end
+  end
+
+  // Store the coefficient bits that the unit's table can set
+  // A bit that is zero in every coefficient that the unit takes is tied low instead.
+  for (genvar index = 0; index < COEF_W; index++) begin : g_coefficient
+    if (COEF_MASK[index]) begin : g_stored
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          coefficient_1[index] <= 1'b0;
+        end else begin
+          coefficient_1[index] <= coefficient[index];
+        end
+      end
+    end else begin : g_zero
+      assign coefficient_1[index] = 1'b0;
     end
   end
 
@@ -74,18 +87,36 @@ module array_unit #(
       low_q <= '0;
       high_i <= '0;
       high_q <= '0;
-      centre_i_2 <= '0;
-      centre_q_2 <= '0;
       first_2 <= 1'b0;
     end else begin
       low_i <= sum_i * coefficient_low;
       low_q <= sum_q * coefficient_low;
       high_i <= sum_i * coefficient_high;
       high_q <= sum_q * coefficient_high;
-      centre_i_2 <= centre_i_1;
-      centre_q_2 <= centre_q_1;
       first_2 <= first_1;
     end
+  end
+
+  // Delay the centre tap
+  // Only the lead unit adds the centre tap and the rounding constant. The other units are
+  // given zero for both, so they hold neither.
+  if (LEAD_UNIT) begin : g_centre
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        centre_i_1 <= '0;
+        centre_q_1 <= '0;
+        centre_i_2 <= '0;
+        centre_q_2 <= '0;
+      end else begin
+        centre_i_1 <= centre_i;
+        centre_q_1 <= centre_q;
+        centre_i_2 <= centre_i_1;
+        centre_q_2 <= centre_q_1;
+      end
+    end
+  end else begin : g_no_centre
+    assign centre_i_2 = '0;
+    assign centre_q_2 = '0;
   end
 
   // Combine the halves and add the centre tap as a shift
@@ -109,56 +140,68 @@ module array_unit #(
   // Gate the rounding constant
   // The accumulator takes the constant only on a first step, so each stage loads it only when
   // the first flag moves in beside it.
-  logic init_clock_1;
-  logic init_clock_2;
-  logic init_clock_3;
+  if (LEAD_UNIT) begin : g_init
+    logic init_clock_1;
+    logic init_clock_2;
+    logic init_clock_3;
 
-  clock_gate u_init_gate_1 (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .enable      (first),
-    .test_enable (test_enable),
-    .gated_clk   (init_clock_1)
-  );
+    clock_gate u_init_gate_1 (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (first),
+      .test_enable (test_enable),
+      .gated_clk   (init_clock_1)
+    );
 
-  clock_gate u_init_gate_2 (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .enable      (first_1),
-    .test_enable (test_enable),
-    .gated_clk   (init_clock_2)
-  );
+    clock_gate u_init_gate_2 (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (first_1),
+      .test_enable (test_enable),
+      .gated_clk   (init_clock_2)
+    );
 
-  clock_gate u_init_gate_3 (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .enable      (first_2),
-    .test_enable (test_enable),
-    .gated_clk   (init_clock_3)
-  );
+    clock_gate u_init_gate_3 (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (first_2),
+      .test_enable (test_enable),
+      .gated_clk   (init_clock_3)
+    );
 
-  always_ff @(posedge init_clock_1 or negedge rst_n) begin
-    if (!rst_n) begin
-      init_1 <= '0;
-    end else begin
-      init_1 <= init;
+    // Store the bits that a rounding constant can set
+    // The other bits are zero in every constant that the array gives, so they are tied low.
+    for (genvar index = 0; index < ACC_W; index++) begin : g_bit
+      if (INIT_MASK[index]) begin : g_stored
+        always_ff @(posedge init_clock_1 or negedge rst_n) begin
+          if (!rst_n) begin
+            init_1[index] <= 1'b0;
+          end else begin
+            init_1[index] <= init[index];
+          end
+        end
+
+        always_ff @(posedge init_clock_2 or negedge rst_n) begin
+          if (!rst_n) begin
+            init_2[index] <= 1'b0;
+          end else begin
+            init_2[index] <= init_1[index];
+          end
+        end
+
+        always_ff @(posedge init_clock_3 or negedge rst_n) begin
+          if (!rst_n) begin
+            init_3[index] <= 1'b0;
+          end else begin
+            init_3[index] <= init_2[index];
+          end
+        end
+      end else begin : g_zero
+        assign init_3[index] = 1'b0;
+      end
     end
-  end
-
-  always_ff @(posedge init_clock_2 or negedge rst_n) begin
-    if (!rst_n) begin
-      init_2 <= '0;
-    end else begin
-      init_2 <= init_1;
-    end
-  end
-
-  always_ff @(posedge init_clock_3 or negedge rst_n) begin
-    if (!rst_n) begin
-      init_3 <= '0;
-    end else begin
-      init_3 <= init_2;
-    end
+  end else begin : g_no_init
+    assign init_3 = '0;
   end
 
   // Accumulate over the steps of one output

@@ -3,6 +3,7 @@
 module axi_regs (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
+  input  logic        port_rst_n,
   input  logic        test_enable,
   input  logic [11:0] s_axi_awaddr,
   input  logic        s_axi_awvalid,
@@ -107,6 +108,12 @@ module axi_regs (
   logic        read_update;
   logic        read_clock;
 
+  // Response state
+  logic        write_response;
+  logic        write_response_next;
+  logic        read_response;
+  logic        read_response_next;
+
   // Core-side state
   logic        core_ready;
   logic        reset_config;
@@ -123,8 +130,8 @@ module axi_regs (
   logic        sticky_clock;
 
   // Accept address and data in either order
-  assign s_axi_awready = axi_rst_n && !address_held && !s_axi_bvalid;
-  assign s_axi_wready = axi_rst_n && !data_held && !s_axi_bvalid;
+  assign s_axi_awready = axi_rst_n && !address_held && !write_response;
+  assign s_axi_wready = axi_rst_n && !data_held && !write_response;
   assign address_accept = s_axi_awvalid && s_axi_awready;
   assign data_accept = s_axi_wvalid && s_axi_wready;
   assign write_now = (address_held || address_accept) && (data_held || data_accept);
@@ -207,11 +214,17 @@ module axi_regs (
     .clk(axi_clk), .rst_n(axi_rst_n), .enable(write_ctrl), .test_enable(test_enable), .gated_clk(ctrl_clock)
   );
 
+  // Tie the reserved control bits
+  assign staged_ctrl_upper[31:16] = '0;
+  assign staged_ctrl_upper[11:10] = '0;
+
   always_ff @(posedge ctrl_clock or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
-      staged_ctrl_upper <= CTRL_RESET[31:1];
+      staged_ctrl_upper[15:12] <= CTRL_RESET[15:12];
+      staged_ctrl_upper[9:1] <= CTRL_RESET[9:1];
     end else begin
-      staged_ctrl_upper <= ctrl_next[31:1];
+      staged_ctrl_upper[15:12] <= ctrl_next[15:12];
+      staged_ctrl_upper[9:1] <= ctrl_next[9:1];
     end
   end
 
@@ -277,22 +290,40 @@ module axi_regs (
   end
 
   // Answer the write
+  // OKAY and SLVERR share a zero low bit, so only the high bit is stored.
+  assign s_axi_bresp[0] = 1'b0;
+
+  assign write_response_next = write_now || (write_response && !s_axi_bready);
+
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
+      write_response <= 1'b0;
+      s_axi_bresp[1] <= OKAY[1];
+    end else begin
+      write_response <= write_response_next;
+      if (write_now) begin
+        s_axi_bresp[1] <= (write_address == ADDR_COMMIT && !core_ready) ? SLVERR[1] : OKAY[1];
+      end else if (s_axi_bready) begin
+        s_axi_bresp[1] <= OKAY[1];
+      end
+    end
+  end
+
+  // Copy the write response to its port
+  // s_axi_aresetn clears the copy as soon as it falls, at any phase of axi_clk, so the port
+  // is low through the AXI reset. The release lands while the synchronized reset still holds
+  // the slave, where the next state is 0.
+  always_ff @(posedge axi_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       s_axi_bvalid <= 1'b0;
-      s_axi_bresp <= OKAY;
-    end else if (write_now) begin
-      s_axi_bvalid <= 1'b1;
-      s_axi_bresp <= (write_address == ADDR_COMMIT && !core_ready) ? SLVERR : OKAY;
-    end else if (s_axi_bready) begin
-      s_axi_bvalid <= 1'b0;
-      s_axi_bresp <= OKAY;
+    end else begin
+      s_axi_bvalid <= write_response_next;
     end
   end
 
   // Read
   // A read accepted in the same cycle as a write sees the register before that write.
-  assign s_axi_arready = axi_rst_n && !s_axi_rvalid;
+  assign s_axi_arready = axi_rst_n && !read_response;
 
   assign status_value = {20'd0, lane_ready, aligned, 1'b0, running, reset_config, core_ready};
 
@@ -315,24 +346,39 @@ module axi_regs (
 
   // Gate the read response
   // A ready with no read pending rewrites zeros that are already held, so that cycle is skipped.
-  assign read_update = (s_axi_arvalid && s_axi_arready) || (s_axi_rvalid && s_axi_rready);
+  assign read_update = (s_axi_arvalid && s_axi_arready) || (read_response && s_axi_rready);
 
   clock_gate u_read_gate (
     .clk(axi_clk), .rst_n(axi_rst_n), .enable(read_update), .test_enable(test_enable), .gated_clk(read_clock)
   );
 
+  // Answer every read with OKAY
+  assign s_axi_rresp = OKAY;
+
+  assign read_response_next = (s_axi_arvalid && s_axi_arready) || (read_response && !s_axi_rready);
+
   always_ff @(posedge read_clock or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
-      s_axi_rvalid <= 1'b0;
+      read_response <= 1'b0;
       s_axi_rdata <= '0;
-      s_axi_rresp <= OKAY;
-    end else if (s_axi_arvalid && s_axi_arready) begin
-      s_axi_rvalid <= 1'b1;
-      s_axi_rdata <= read_value;
-      s_axi_rresp <= OKAY;
-    end else if (s_axi_rready) begin
+    end else begin
+      read_response <= read_response_next;
+      if (s_axi_arvalid && s_axi_arready) begin
+        s_axi_rdata <= read_value;
+      end else if (s_axi_rready) begin
+        s_axi_rdata <= '0;
+      end
+    end
+  end
+
+  // Copy the read response to its port
+  // The copy takes the read response's gated clock and next state, and s_axi_aresetn clears
+  // it at once, as for the write response.
+  always_ff @(posedge read_clock or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       s_axi_rvalid <= 1'b0;
-      s_axi_rdata <= '0;
+    end else begin
+      s_axi_rvalid <= read_response_next;
     end
   end
 

@@ -76,6 +76,13 @@ module chubut_ddc (
   reset_sync #(.SYNC_ASSERT(1)) u_core_reset_sync (.clk(core_clock), .rst_n_in(rst_n),         .test_mode(test_mode), .rst_n_out(core_rst_n));
   reset_sync #(.SYNC_ASSERT(1)) u_axi_reset_sync  (.clk(axi_clock),  .rst_n_in(s_axi_aresetn), .test_mode(test_mode), .rst_n_out(axi_rst_n));
 
+  // Clear the AXI response ports at once
+  // Only the port copies of the two responses take s_axi_aresetn unsynchronized. Scan shift
+  // keeps them out of reset, as every other register.
+  logic axi_port_rst_n;
+
+  assign axi_port_rst_n = s_axi_aresetn | test_mode;
+
   reset_sync #(.SYNC_ASSERT(0)) u_lane0_reset_sync (.clk(lane0_clock), .rst_n_in(rst_n), .test_mode(test_mode), .rst_n_out(lane0_rst_n));
   reset_sync #(.SYNC_ASSERT(0)) u_lane1_reset_sync (.clk(lane1_clock), .rst_n_in(rst_n), .test_mode(test_mode), .rst_n_out(lane1_rst_n));
   reset_sync #(.SYNC_ASSERT(0)) u_lane2_reset_sync (.clk(lane2_clock), .rst_n_in(rst_n), .test_mode(test_mode), .rst_n_out(lane2_rst_n));
@@ -190,7 +197,11 @@ module chubut_ddc (
   logic [79:0] front_i;
   logic [79:0] front_q;
 
-  halfband_front u_hbf (
+  // The demodulator's Q output is its centre sample shifted up by COEF_W - 2 - HB1_SHIFT
+  // bits, so HB2 does not store those bits.
+  halfband_front #(
+    .Q_ZEROS(ddc_pkg::COEF_W - 2 - ddc_pkg::HB1_SHIFT)
+  ) u_hbf (
     .clk(core_clock), .rst_n(core_rst_n), .test_enable(scan_en), .restart(restart),
     .in_valid(demod_valid), .in_lane(demod_lane), .in_i(demod_i), .in_q(demod_q),
     .out_valid(front_valid), .out_i(front_i), .out_q(front_q)
@@ -202,12 +213,14 @@ module chubut_ddc (
   logic [21:0] mix_i;
   logic [21:0] mix_q;
   logic [31:0] nco_phase;
+  logic [31:0] nco_step;
 
   nco_mixer u_nco (
     .clk(core_clock), .rst_n(core_rst_n), .test_enable(scan_en), .restart(restart),
     .nco_freq(cfg_nco_freq), .nco_drift(cfg_nco_drift), .nco_load(cfg_nco_load),
     .in_valid(front_valid), .in_i(front_i), .in_q(front_q),
-    .out_valid(mix_valid), .out_lane(mix_lane), .out_i(mix_i), .out_q(mix_q), .nco_phase(nco_phase)
+    .out_valid(mix_valid), .out_lane(mix_lane), .out_i(mix_i), .out_q(mix_q), .nco_phase(nco_phase),
+    .nco_step(nco_step)
   );
 
   // Shared filter array
@@ -238,6 +251,7 @@ module chubut_ddc (
     .clk(core_clock), .rst_n(core_rst_n), .test_enable(scan_en), .restart(restart),
     .enable(cfg_lms_enable), .update_freeze(cfg_lms_freeze), .mu_shift(cfg_lms_mu),
     .spur_enable(cfg_spur_enable), .spur_freq(cfg_spur_freq), .nco_phase(nco_phase),
+    .nco_step(nco_step), .nco_drift(cfg_nco_drift),
     .in_valid(fir_valid), .in_lane(fir_lane), .in_i(fir_i), .in_q(fir_q),
     .in_settling(fir_settling), .frame_start_in(fir_frame_start),
     .out_valid(lms_valid), .out_lane(lms_lane), .out_i(lms_i), .out_q(lms_q),
@@ -256,7 +270,7 @@ module chubut_ddc (
 
   // Register file
   axi_regs u_regs (
-    .axi_clk(axi_clock), .axi_rst_n(axi_rst_n), .test_enable(scan_en),
+    .axi_clk(axi_clock), .axi_rst_n(axi_rst_n), .port_rst_n(axi_port_rst_n), .test_enable(scan_en),
     .s_axi_awaddr(s_axi_awaddr), .s_axi_awvalid(s_axi_awvalid), .s_axi_awready(s_axi_awready),
     .s_axi_wdata(s_axi_wdata), .s_axi_wstrb(s_axi_wstrb), .s_axi_wvalid(s_axi_wvalid), .s_axi_wready(s_axi_wready),
     .s_axi_bresp(s_axi_bresp), .s_axi_bvalid(s_axi_bvalid), .s_axi_bready(s_axi_bready),

@@ -577,10 +577,35 @@ module filter_array
 
   assign round_init = ACC_W'(1) <<< (SHIFT[control[MAC_STAGE].filter] - 1);
 
+  // Find the bits that a rounding constant can set
+  function automatic logic [ACC_W-1:0] round_mask();
+    logic [ACC_W-1:0] mask;
+    mask = '0;
+    for (int filter = 0; filter < 4; filter++) begin
+      mask |= ACC_W'(1) << (SHIFT[filter] - 1);
+    end
+    return mask;
+  endfunction
+
+  // Find the coefficient bits that a unit's table can set
+  function automatic logic [17:0] coefficient_mask(int unit);
+    logic [17:0] mask;
+    mask = '0;
+    for (int entry = 0; entry < 16; entry++) begin
+      mask |= COEFFICIENT[entry * UNITS + unit];
+    end
+    return mask;
+  endfunction
+
+  localparam logic [ACC_W-1:0] ROUND_MASK = round_mask();
+
   for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
     array_unit #(
       .SAMPLE_W(SAMPLE_W),
-      .ACC_W(ACC_W)
+      .ACC_W(ACC_W),
+      .LEAD_UNIT(unit == 0),
+      .COEF_MASK(coefficient_mask(unit)),
+      .INIT_MASK(ROUND_MASK)
     ) u_unit (
       .clk(clk),
       .rst_n(rst_n),
@@ -612,16 +637,26 @@ module filter_array
     if (!rst_n) begin
       pair_i[0] <= '0;
       pair_q[0] <= '0;
-      pair_i[1] <= '0;
-      pair_q[1] <= '0;
     end else begin
       pair_i[0] <= TOTAL_W'(acc_i[0]) + TOTAL_W'(acc_i[1]);
       pair_q[0] <= TOTAL_W'(acc_q[0]) + TOTAL_W'(acc_q[1]);
-      pair_i[1] <= (UNITS > 2 ? TOTAL_W'(acc_i[UNITS > 2 ? 2 : 0]) : '0)
-                 + (UNITS > 3 ? TOTAL_W'(acc_i[UNITS > 3 ? 3 : 0]) : '0);
-      pair_q[1] <= (UNITS > 2 ? TOTAL_W'(acc_q[UNITS > 2 ? 2 : 0]) : '0)
-                 + (UNITS > 3 ? TOTAL_W'(acc_q[UNITS > 3 ? 3 : 0]) : '0);
     end
+  end
+
+  // Sum units 2 and 3 where they exist
+  if (UNITS > 2) begin : g_upper_pair
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pair_i[1] <= '0;
+        pair_q[1] <= '0;
+      end else begin
+        pair_i[1] <= TOTAL_W'(acc_i[2]) + (UNITS > 3 ? TOTAL_W'(acc_i[UNITS > 3 ? 3 : 0]) : '0);
+        pair_q[1] <= TOTAL_W'(acc_q[2]) + (UNITS > 3 ? TOTAL_W'(acc_q[UNITS > 3 ? 3 : 0]) : '0);
+      end
+    end
+  end else begin : g_no_upper_pair
+    assign pair_i[1] = '0;
+    assign pair_q[1] = '0;
   end
 
   // Round by the filter's shift and saturate to 24 bits

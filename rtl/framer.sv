@@ -29,7 +29,7 @@ module framer (
 
   logic [23:0] lane_i [4];
   logic [23:0] lane_q [4];
-  logic [15:0] header;
+  logic [15:8] header;
   logic        realign_pending;
   logic [7:0]  sequence_count;
 
@@ -65,14 +65,23 @@ module framer (
     end
   end
 
+  // Tie the fixed header bits
+  assign header[14] = 1'b0;
+  assign header[12] = 1'b0;
+  assign header[8] = 1'b0;
+
   // Build the header at the frame start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      header <= '0;
+      header[15] <= 1'b0;
+      header[13] <= 1'b0;
+      header[11:9] <= '0;
       realign_pending <= 1'b0;
     end else begin
       if (frame_start) begin
-        header <= {4'b1010, realign_pending || restart, in_settling, lms_active, 1'b0, 8'd0};
+        header[15] <= 1'b1;
+        header[13] <= 1'b1;
+        header[11:9] <= {realign_pending || restart, in_settling, lms_active};
       end
 
       // Flag the first frame started and sent after a restart
@@ -140,7 +149,7 @@ module framer (
 
   always_comb begin
     if (word_index == 4'd0) begin
-      frame_word = {header[15:8], sequence_count};
+      frame_word = {header, sequence_count};
     end else begin
       case (word_part)
         2'd0: frame_word = lane_i[word_lane][23:8];

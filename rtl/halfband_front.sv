@@ -1,6 +1,8 @@
 // Second halfband
 
-module halfband_front (
+module halfband_front #(
+  parameter int Q_ZEROS = 0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
@@ -28,6 +30,18 @@ module halfband_front (
   localparam logic signed [SUM_W-1:0] ROUND_HALF = SUM_W'(1) <<< (HB2_SHIFT - 1);
   localparam logic signed [SUM_W-1:0] OUT_MAX    = (SUM_W'(1) <<< (OUT_W - 1)) - SUM_W'(1);
   localparam logic signed [SUM_W-1:0] OUT_MIN    = -(SUM_W'(1) <<< (OUT_W - 1));
+
+  // Find the trailing zeros of a constant
+  function automatic int trailing_zeros(logic [COEF_W-1:0] value);
+    int zeros;
+    zeros = COEF_W;
+    for (int bit_index = COEF_W - 1; bit_index >= 0; bit_index--) begin
+      if (value[bit_index]) begin
+        zeros = bit_index;
+      end
+    end
+    return zeros;
+  endfunction
 
   logic signed [IN_W-1:0]      line_i        [LANES][1:DEPTH];
   logic signed [IN_W-1:0]      line_q        [LANES][1:DEPTH+1];
@@ -71,7 +85,8 @@ module halfband_front (
   for (genvar slot = 0; slot < LANES; slot++) begin : g_line
     logic                   line_clock;
     logic signed [IN_W-1:0] delay_i [1:DEPTH];
-    logic signed [IN_W-1:0] delay_q [1:DEPTH+1];
+    // The low Q_ZEROS bits of Q are zero at the source, so the Q line leaves them out
+    logic signed [IN_W-1:Q_ZEROS] delay_q [1:DEPTH+1];
 
     // Gate the line clock
     // A line changes only on its turn, the one cycle in four in which it is read at the head.
@@ -98,7 +113,7 @@ module halfband_front (
           delay_i[k] <= delay_i[k-1];
         end
 
-        delay_q[1] <= in_q;
+        delay_q[1] <= in_q[IN_W-1:Q_ZEROS];
         for (int k = 2; k <= DEPTH + 1; k++) begin
           delay_q[k] <= delay_q[k-1];
         end
@@ -109,7 +124,7 @@ module halfband_front (
       assign line_i[slot][k] = delay_i[k];
     end
     for (genvar k = 1; k <= DEPTH + 1; k++) begin : g_tap_q
-      assign line_q[slot][k] = delay_q[k];
+      assign line_q[slot][k] = IN_W'(delay_q[k]) <<< Q_ZEROS;
     end
   end
 
@@ -194,17 +209,31 @@ module halfband_front (
     if (!rst_n) begin
       product_valid  <= 1'b0;
       product_last   <= 1'b0;
-      for (int p = 0; p < 3; p++) begin
-        product[p] <= '0;
-      end
       product_centre <= '0;
     end else begin
       product_valid  <= pair_valid && !restart;
       product_last   <= pair_last;
-      for (int p = 0; p < 3; p++) begin
-        product[p] <= PRODUCT_W'(pair[p]) * PRODUCT_W'(HB2_COEF[2*p]);
-      end
       product_centre <= pair_centre;
+    end
+  end
+
+  // Store each product above the trailing zeros of its constant
+  for (genvar p = 0; p < 3; p++) begin : g_product
+    localparam int ZEROS = trailing_zeros(HB2_COEF[2*p]);
+    logic signed [PRODUCT_W-1:0] full_product;
+
+    assign full_product = PRODUCT_W'(pair[p]) * PRODUCT_W'(HB2_COEF[2*p]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        product[p][PRODUCT_W-1:ZEROS] <= '0;
+      end else begin
+        product[p][PRODUCT_W-1:ZEROS] <= full_product[PRODUCT_W-1:ZEROS];
+      end
+    end
+
+    if (ZEROS > 0) begin : g_zeros
+      assign product[p][ZEROS-1:0] = '0;
     end
   end
 

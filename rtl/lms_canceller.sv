@@ -13,6 +13,8 @@ module lms_canceller
   input  logic [2:0]  spur_enable,
   input  logic [95:0] spur_freq,
   input  logic [31:0] nco_phase,
+  input  logic [31:0] nco_step,
+  input  logic [31:0] nco_drift,
   input  logic        in_valid,
   input  logic [1:0]  in_lane,
   input  logic [23:0] in_i,
@@ -149,6 +151,18 @@ module lms_canceller
     end
   end
 
+  // Step the NCO phase back to the filters' centre
+  logic [31:0] centre_phase;
+
+  phase_centre u_centre (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .phase     (nco_phase),
+    .step      (nco_step),
+    .drift     (nco_drift),
+    .centre    (centre_phase)
+  );
+
   // Take reference angles at the frame start
   logic angle_clock;
 
@@ -167,7 +181,7 @@ module lms_canceller
       end
     end else begin
       for (int s = 0; s < 3; s++) begin
-        reference_angle[s] <= 10'((spur_phase[s] - nco_phase) >> 22);
+        reference_angle[s] <= 10'((spur_phase[s] - centre_phase) >> 22);
       end
     end
   end

@@ -17,7 +17,8 @@ module nco_mixer
   output logic [1:0]           out_lane,
   output logic [NCO_OUT_W-1:0] out_i,
   output logic [NCO_OUT_W-1:0] out_q,
-  output logic [31:0]          nco_phase
+  output logic [31:0]          nco_phase,
+  output logic [31:0]          nco_step
 );
 
   localparam int IN_W = 20;
@@ -80,6 +81,7 @@ module nco_mixer
   logic                     second_clock;
 
   assign nco_phase = phase;
+  assign nco_step = {frequency_high, frequency_low[23:16]};
 
   // Gate the phase clock
   assign phase_enable = restart || in_valid;

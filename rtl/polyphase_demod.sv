@@ -15,14 +15,12 @@ module polyphase_demod (
 
   import ddc_pkg::*;
 
-  // Find the power of two that the pair constants share
-  function automatic int shared_zeros();
-    logic [COEF_W-1:0] merged;
-    int                zeros;
-    merged = HB1_COEF[0] | HB1_COEF[2] | HB1_COEF[4];
-    zeros  = 0;
+  // Find the trailing zeros of a constant
+  function automatic int trailing_zeros(logic [COEF_W-1:0] value);
+    int zeros;
+    zeros = COEF_W;
     for (int bit_index = COEF_W - 1; bit_index >= 0; bit_index--) begin
-      if (merged[bit_index]) begin
+      if (value[bit_index]) begin
         zeros = bit_index;
       end
     end
@@ -30,7 +28,7 @@ module polyphase_demod (
   endfunction
 
   // Leave the shared power of two out of the products and the rounding shift
-  localparam int SCALE     = shared_zeros();
+  localparam int SCALE     = trailing_zeros(HB1_COEF[0] | HB1_COEF[2] | HB1_COEF[4]);
   localparam int SHIFT     = HB1_SHIFT - SCALE;
 
   localparam int IN_W      = ADC_W;
@@ -280,17 +278,31 @@ module polyphase_demod (
     if (!rst_n) begin
       product_valid  <= 1'b0;
       product_lane   <= '0;
-      for (int p = 0; p < 3; p++) begin
-        product[p] <= '0;
-      end
       product_centre <= '0;
     end else begin
       product_valid  <= pair_valid && !restart;
       product_lane   <= pair_lane;
-      for (int p = 0; p < 3; p++) begin
-        product[p] <= PRODUCT_W'(pair[p]) * PRODUCT_W'(HB1_COEF[2*p] >>> SCALE);
-      end
       product_centre <= pair_centre;
+    end
+  end
+
+  // Store each product above the trailing zeros of its scaled constant
+  for (genvar p = 0; p < 3; p++) begin : g_product
+    localparam int ZEROS = trailing_zeros(HB1_COEF[2*p] >>> SCALE);
+    logic signed [PRODUCT_W-1:0] full_product;
+
+    assign full_product = PRODUCT_W'(pair[p]) * PRODUCT_W'(HB1_COEF[2*p] >>> SCALE);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        product[p][PRODUCT_W-1:ZEROS] <= '0;
+      end else begin
+        product[p][PRODUCT_W-1:ZEROS] <= full_product[PRODUCT_W-1:ZEROS];
+      end
+    end
+
+    if (ZEROS > 0) begin : g_zeros
+      assign product[p][ZEROS-1:0] = '0;
     end
   end
 

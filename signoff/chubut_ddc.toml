@@ -39,6 +39,24 @@ reason = "lockup latches where a scan chain passes from a lane or AXI tree into 
 figure = "power_mw"
 max = 110.0
 
+# Die goal of release 2.0
+# The respin recovers standard-cell area in the RTL and sets the outline from the freeze
+# netlist at 52% starting utilization and 1.6:1.
+[[goal]]
+figure = "die_area_um2"
+max = 2700000.0
+
+# Goals of release 1.3
+# The canceller leaves at most -40 dB of each spur after a 1 kHz retune and over a drift
+# of 1 kHz, on frozen weights.
+[[goal]]
+figure = "bench_retune_residual_db"
+max = -40.0
+
+[[goal]]
+figure = "bench_drift_residual_db"
+max = -40.0
+
 [power]
 workload = "test=workload"
 mode = "func"
@@ -47,6 +65,11 @@ mode = "func"
 # 1130 um, so each rail is fed where those cross the block's 21 TopMetal1 straps.
 sources.VDD = [["TopMetal1", 2086.52, 230.0], ["TopMetal1", 2086.52, 680.0], ["TopMetal1", 2086.52, 1130.0], ["TopMetal1", 1986.52, 230.0], ["TopMetal1", 1986.52, 680.0], ["TopMetal1", 1986.52, 1130.0], ["TopMetal1", 1886.52, 230.0], ["TopMetal1", 1886.52, 680.0], ["TopMetal1", 1886.52, 1130.0], ["TopMetal1", 1786.52, 230.0], ["TopMetal1", 1786.52, 680.0], ["TopMetal1", 1786.52, 1130.0], ["TopMetal1", 1686.52, 230.0], ["TopMetal1", 1686.52, 680.0], ["TopMetal1", 1686.52, 1130.0], ["TopMetal1", 1586.52, 230.0], ["TopMetal1", 1586.52, 680.0], ["TopMetal1", 1586.52, 1130.0], ["TopMetal1", 1486.52, 230.0], ["TopMetal1", 1486.52, 680.0], ["TopMetal1", 1486.52, 1130.0], ["TopMetal1", 1386.52, 230.0], ["TopMetal1", 1386.52, 680.0], ["TopMetal1", 1386.52, 1130.0], ["TopMetal1", 1286.52, 230.0], ["TopMetal1", 1286.52, 680.0], ["TopMetal1", 1286.52, 1130.0], ["TopMetal1", 1186.52, 230.0], ["TopMetal1", 1186.52, 680.0], ["TopMetal1", 1186.52, 1130.0], ["TopMetal1", 1086.52, 230.0], ["TopMetal1", 1086.52, 680.0], ["TopMetal1", 1086.52, 1130.0], ["TopMetal1", 986.52, 230.0], ["TopMetal1", 986.52, 680.0], ["TopMetal1", 986.52, 1130.0], ["TopMetal1", 886.52, 230.0], ["TopMetal1", 886.52, 680.0], ["TopMetal1", 886.52, 1130.0], ["TopMetal1", 786.52, 230.0], ["TopMetal1", 786.52, 680.0], ["TopMetal1", 786.52, 1130.0], ["TopMetal1", 686.52, 230.0], ["TopMetal1", 686.52, 680.0], ["TopMetal1", 686.52, 1130.0], ["TopMetal1", 586.52, 230.0], ["TopMetal1", 586.52, 680.0], ["TopMetal1", 586.52, 1130.0], ["TopMetal1", 486.52, 230.0], ["TopMetal1", 486.52, 680.0], ["TopMetal1", 486.52, 1130.0], ["TopMetal1", 386.52, 230.0], ["TopMetal1", 386.52, 680.0], ["TopMetal1", 386.52, 1130.0], ["TopMetal1", 286.52, 230.0], ["TopMetal1", 286.52, 680.0], ["TopMetal1", 286.52, 1130.0], ["TopMetal1", 186.52, 230.0], ["TopMetal1", 186.52, 680.0], ["TopMetal1", 186.52, 1130.0], ["TopMetal1", 86.52, 230.0], ["TopMetal1", 86.52, 680.0], ["TopMetal1", 86.52, 1130.0]]
 sources.VSS = [["TopMetal1", 2136.52, 230.0], ["TopMetal1", 2136.52, 680.0], ["TopMetal1", 2136.52, 1130.0], ["TopMetal1", 2036.52, 230.0], ["TopMetal1", 2036.52, 680.0], ["TopMetal1", 2036.52, 1130.0], ["TopMetal1", 1936.52, 230.0], ["TopMetal1", 1936.52, 680.0], ["TopMetal1", 1936.52, 1130.0], ["TopMetal1", 1836.52, 230.0], ["TopMetal1", 1836.52, 680.0], ["TopMetal1", 1836.52, 1130.0], ["TopMetal1", 1736.52, 230.0], ["TopMetal1", 1736.52, 680.0], ["TopMetal1", 1736.52, 1130.0], ["TopMetal1", 1636.52, 230.0], ["TopMetal1", 1636.52, 680.0], ["TopMetal1", 1636.52, 1130.0], ["TopMetal1", 1536.52, 230.0], ["TopMetal1", 1536.52, 680.0], ["TopMetal1", 1536.52, 1130.0], ["TopMetal1", 1436.52, 230.0], ["TopMetal1", 1436.52, 680.0], ["TopMetal1", 1436.52, 1130.0], ["TopMetal1", 1336.52, 230.0], ["TopMetal1", 1336.52, 680.0], ["TopMetal1", 1336.52, 1130.0], ["TopMetal1", 1236.52, 230.0], ["TopMetal1", 1236.52, 680.0], ["TopMetal1", 1236.52, 1130.0], ["TopMetal1", 1136.52, 230.0], ["TopMetal1", 1136.52, 680.0], ["TopMetal1", 1136.52, 1130.0], ["TopMetal1", 1036.52, 230.0], ["TopMetal1", 1036.52, 680.0], ["TopMetal1", 1036.52, 1130.0], ["TopMetal1", 936.52, 230.0], ["TopMetal1", 936.52, 680.0], ["TopMetal1", 936.52, 1130.0], ["TopMetal1", 836.52, 230.0], ["TopMetal1", 836.52, 680.0], ["TopMetal1", 836.52, 1130.0], ["TopMetal1", 736.52, 230.0], ["TopMetal1", 736.52, 680.0], ["TopMetal1", 736.52, 1130.0], ["TopMetal1", 636.52, 230.0], ["TopMetal1", 636.52, 680.0], ["TopMetal1", 636.52, 1130.0], ["TopMetal1", 536.52, 230.0], ["TopMetal1", 536.52, 680.0], ["TopMetal1", 536.52, 1130.0], ["TopMetal1", 436.52, 230.0], ["TopMetal1", 436.52, 680.0], ["TopMetal1", 436.52, 1130.0], ["TopMetal1", 336.52, 230.0], ["TopMetal1", 336.52, 680.0], ["TopMetal1", 336.52, 1130.0], ["TopMetal1", 236.52, 230.0], ["TopMetal1", 236.52, 680.0], ["TopMetal1", 236.52, 1130.0], ["TopMetal1", 136.52, 230.0], ["TopMetal1", 136.52, 680.0], ["TopMetal1", 136.52, 1130.0]]
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rresp[1]"]
+reason = "AXI4-Lite responses that never vary: the write response is OKAY or SLVERR, whose low bit is 0, and every read answers OKAY"
 
 [[allow]]
 what = "unread_input"
@@ -84,6 +107,21 @@ from = ["rst_n"]
 to = ["u_core_reset_sync.u_stage1"]
 modes = ["func"]
 reason = "rst_n enters the core through a two-flop synchronizer that asserts and releases the core reset on core_clk edges"
+
+# AXI reset input
+[[crossing]]
+scheme = "reset"
+from = ["s_axi_aresetn"]
+to = ["u_axi_reset_sync.u_stage1"]
+modes = ["func"]
+reason = "s_axi_aresetn enters the AXI slave through a two-flop synchronizer that asserts and releases the slave's reset on axi_clk edges"
+
+[[crossing]]
+scheme = "other"
+from = ["s_axi_aresetn"]
+to = ["u_regs.s_axi_bvalid*", "u_regs.s_axi_rvalid*"]
+modes = ["func"]
+reason = "s_axi_aresetn clears the port copies of the two AXI responses asynchronously, so both outputs fall at once; the release lands while the synchronized reset still holds the slave, where each copy's next state is 0, its reset value"
 
 # Deck rules
 # Over 10,000 cells the kit's extra rules are left out, as at a release; they take most

@@ -68,7 +68,7 @@ module axi_master (
       hold_b <= 1'b1;
     else
       hold_b <= 1'b0;
-    if (hold_b && bvalid !== 1'b1)
+    if (hold_b && aresetn === 1'b1 && bvalid !== 1'b1)
       report_error("bvalid dropped before bready");
     if (aresetn === 1'b1 && rvalid === 1'b1 && rready !== 1'b1) begin
       hold_r <= 1'b1;
@@ -76,7 +76,7 @@ module axi_master (
     end else begin
       hold_r <= 1'b0;
     end
-    if (hold_r && (rvalid !== 1'b1 || rdata !== held_rdata))
+    if (hold_r && aresetn === 1'b1 && (rvalid !== 1'b1 || rdata !== held_rdata))
       report_error("rvalid or rdata changed before rready");
   end
 
@@ -200,15 +200,18 @@ module axi_master (
     rready = 1'b0;
   endtask
 
-  // Handshake edges of write_across_reset
+  // Handshake edges of write_across_reset and read_across_reset
   int write_handshakes = 0;
   realtime write_handshake_time;
+  int read_handshakes = 0;
 
   // Write one register while aresetn may fall
   // The master clears its valid inputs and bready as soon as aresetn falls, as a master in reset
-  // does, so a response still pending then is never taken.
+  // does, so a response still pending then is never taken. With hold_response it keeps bready low,
+  // so the response stays pending until aresetn falls.
   task automatic write_across_reset(input logic [11:0] address, input logic [31:0] data,
-                                    output bit response_taken, output logic [1:0] response);
+                                    output bit response_taken, output logic [1:0] response,
+                                    input bit hold_response = 0);
     int waited;
     waited = 0;
     response_taken = 0;
@@ -220,7 +223,7 @@ module axi_master (
     wstrb = 4'hf;
     awvalid = 1'b1;
     wvalid = 1'b1;
-    bready = 1'b1;
+    bready = !hold_response;
 
     // Hand over address and data together
     forever begin
@@ -253,6 +256,11 @@ module axi_master (
 
     // Take the response unless aresetn falls first
     waited = 0;
+    if (hold_response) begin
+      wait_for_reset(address);
+      bready = 1'b0;
+      return;
+    end
     while (aresetn === 1'b1) begin
       fork
         @(posedge axi_clk);
@@ -271,9 +279,64 @@ module axi_master (
         break;
       end
     end
+    // Drop bready after any clock edge of the same instant
+    // A reset that falls on an axi_clk edge would otherwise race the slave's sample of bready.
     if (aresetn === 1'b1)
       #(DRIVE_NS);
+    else
+      #0.001;
     bready = 1'b0;
+  endtask
+
+  // Wait with a response pending until aresetn falls
+  task automatic wait_for_reset(input logic [11:0] address);
+    int waited;
+    waited = 0;
+    while (aresetn === 1'b1) begin
+      fork
+        @(posedge axi_clk);
+        wait (aresetn !== 1'b1);
+      join_any
+      disable fork;
+      waited++;
+      if (aresetn === 1'b1 && waited > TIMEOUT_CYCLES) begin
+        report_error($sformatf("aresetn did not fall with a response from 0x%03h pending", address));
+        break;
+      end
+    end
+  endtask
+
+  // Read one register and leave its response pending until aresetn falls
+  // rready stays low throughout, and arvalid drops after the handshake or at once in reset.
+  task automatic read_across_reset(input logic [11:0] address);
+    int waited;
+    waited = 0;
+    @(posedge axi_clk);
+    #(DRIVE_NS);
+    araddr = address;
+    arvalid = 1'b1;
+    rready = 1'b0;
+
+    // Hand over the address
+    forever begin
+      @(posedge axi_clk);
+      if (arready === 1'b1)
+        break;
+      if (++waited > TIMEOUT_CYCLES) begin
+        report_error($sformatf("read of 0x%03h not accepted", address));
+        arvalid = 1'b0;
+        return;
+      end
+    end
+    read_accept_cycle = cycle;
+    read_handshakes++;
+    fork
+      #(DRIVE_NS);
+      wait (aresetn !== 1'b1);
+    join_any
+    disable fork;
+    arvalid = 1'b0;
+    wait_for_reset(address);
   endtask
 
 endmodule

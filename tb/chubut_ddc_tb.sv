@@ -1063,7 +1063,7 @@ module chubut_ddc_tb;
   localparam int RESYNC_SHIFT = 37;
 
   // Canceller timing from the sync capture edge, in core cycles
-  // Frame k takes its references at edge sync + SYNC_TO_REFERENCE + 64 k, from the NCO phase of
+  // Frame k takes its references at edge sync + SYNC_TO_REFERENCE + 64 k, from the NCO state of
   // sample 8 k + NCO_LEAD. Lane l of frame k starts its slot REFERENCE_TO_SLOT + 16 l cycles later.
   // The monitor takes the header one edge after the edge that launches it.
   localparam int SYNC_TO_REFERENCE = 138;
@@ -1119,29 +1119,87 @@ module chubut_ddc_tb;
     return value;
   endfunction
 
-  // Canceller model
-  longint model_weight [4][3][2];
-  logic [31:0] nco_sample_phase [8 * 512];
+  // NCO samples that reach one output through HB3, HB4, HB5 and the final filter
+  function automatic int nco_span(int taps);
+    return (7 - 1) + (11 - 1) * 2 + (23 - 1) * 4 + (taps - 1) * 8;
+  endfunction
 
-  // NCO phase of every sample since the release
+  // Canceller model
+  localparam int MODEL_NCO_SAMPLES = 8 * 2048;
+  longint model_weight [4][3][2];
+  logic [31:0] nco_sample_phase [MODEL_NCO_SAMPLES];
+  logic [31:0] nco_sample_step [MODEL_NCO_SAMPLES];
+  logic [31:0] nco_sample_drift [MODEL_NCO_SAMPLES];
+  int final_taps;
+  int centre_lag;
+
+  // NCO commits of the model, each at the sample from which its frequency steps the phase
+  int nco_commit_sample[$];
+  logic [31:0] nco_commit_freq[$];
+  logic [31:0] nco_commit_drift[$];
+
+  // Take the final filter length from BUILD
+  // Frame k is centred on NCO sample 8 k - nco_span / 2, so the references step back centre_lag
+  // samples from sample 8 k + NCO_LEAD.
+  task automatic model_final_taps();
+    logic [31:0] data;
+    read_register(BUILD, data);
+    final_taps = data[15:8];
+    centre_lag = NCO_LEAD + nco_span(final_taps) / 2;
+    $display("  %0d final taps, references step back %0d NCO samples to the centre sample", final_taps, centre_lag);
+  endtask
+
+  // NCO phase, phase step and drift of every sample since the release
   task automatic model_nco_phases();
     logic [31:0] phase;
     logic [47:0] frequency;
+    logic [31:0] drift;
     phase = '0;
     frequency = {case_config[CASE_NCO_FREQ], 16'h0};
-    for (int sample = 0; sample < 8 * 512; sample++) begin
+    drift = case_config[CASE_NCO_DRIFT];
+    for (int sample = 0; sample < MODEL_NCO_SAMPLES; sample++) begin
+      foreach (nco_commit_sample[index])
+        if (nco_commit_sample[index] == sample) begin
+          frequency = {nco_commit_freq[index], 16'h0};
+          drift = nco_commit_drift[index];
+        end
       nco_sample_phase[sample] = phase;
+      nco_sample_step[sample] = frequency[47:16];
+      nco_sample_drift[sample] = drift;
       phase += frequency[47:16];
-      frequency += 48'($signed(case_config[CASE_NCO_DRIFT]));
+      frequency += 48'($signed(drift));
     end
   endtask
 
-  // Run one frame of the case through the canceller model
-  // The spur phases have run for spur_cycles core cycles, the NCO phase is that of sample
-  // 8 frame + NCO_LEAD, and only the first lanes of the frame reach the canceller and update the weights.
-  task automatic model_frame(int frame, longint spur_cycles, int lanes, output logic [WORDS*16-1:0] words);
-    logic [WORDS*16-1:0] source;
+  // NCO phase of the centre sample of a frame
+  // The centre_lag steps before sample 8 k + NCO_LEAD sum to L F - L (L + 1) / 2 d / 2^16, and the drift
+  // term is taken from d >>> 16.
+  function automatic logic [31:0] centre_phase(int frame);
+    int sample;
+    longint lag;
+    longint correction;
+    sample = 8 * frame + NCO_LEAD;
+    lag = centre_lag;
+    correction = lag * longint'(nco_sample_step[sample]) -
+                 lag * (lag + 1) / 2 * longint'($signed(nco_sample_drift[sample]) >>> 16);
+    return nco_sample_phase[sample] - 32'(correction);
+  endfunction
+
+  // Frame of a case as the canceller's input, with its settling flag in the header
+  function automatic logic [WORDS*16-1:0] case_frame(int frame);
+    logic [WORDS*16-1:0] words;
+    words = {16'h0, case_expected[frame][191:0]};
+    words[(WORDS-1)*16 + 10] = case_expected[frame][192];
+    return words;
+  endfunction
+
+  // Run one frame through the canceller model
+  // The spur phases have run for spur_cycles core cycles, the NCO phase is that of the frame's centre
+  // sample, and only the first lanes of the frame update the weights.
+  task automatic model_frame(logic [WORDS*16-1:0] source, int frame, longint spur_cycles, int lanes,
+                             output logic [WORDS*16-1:0] words);
     logic [31:0] angle;
+    logic [31:0] centre;
     logic [23:0] error_i;
     logic [23:0] error_q;
     longint cosine [3];
@@ -1151,14 +1209,14 @@ module chubut_ddc_tb;
     longint step_i;
     longint step_q;
     bit update;
-    source = {16'h0, case_expected[frame][191:0]};
     words = '0;
-    words[(WORDS-1)*16 + 10] = case_expected[frame][192];
-    update = case_config[CASE_CTRL][8] && !case_config[CASE_CTRL][9] && !case_expected[frame][192];
+    words[(WORDS-1)*16 + 10] = header(source)[10];
+    update = case_config[CASE_CTRL][8] && !case_config[CASE_CTRL][9] && !header(source)[10];
 
     // Look up the references
+    centre = centre_phase(frame);
     for (int spur = 0; spur < 3; spur++) begin
-      angle = 32'((spur_cycles * longint'(case_config[CASE_SPUR_FREQ0 + spur])) >>> 6) - nco_sample_phase[8 * frame + NCO_LEAD];
+      angle = 32'((spur_cycles * longint'(case_config[CASE_SPUR_FREQ0 + spur])) >>> 6) - centre;
       cosine[spur] = table_sine(int'(angle[31:22]) + 256);
       sine[spur] = table_sine(int'(angle[31:22]));
     end
@@ -1219,7 +1277,7 @@ module chubut_ddc_tb;
 
     // Run the first alignment to the cut
     for (int frame = 0; 4 * frame < cut_steps || frame < first_cycle.size(); frame++) begin
-      model_frame(frame, sync_cycle + SYNC_TO_REFERENCE + FRAME_CYCLES * frame - 1 - load_cycle,
+      model_frame(case_frame(frame), frame, sync_cycle + SYNC_TO_REFERENCE + FRAME_CYCLES * frame - 1 - load_cycle,
                   cut_steps - 4 * frame, expected);
       header_cycle = sync_cycle + SYNC_TO_HEADER + FRAME_CYCLES * frame;
       if (frame < first_cycle.size() && ((first_words[frame] & mask) !== expected || first_cycle[frame] != header_cycle)) begin
@@ -1232,7 +1290,8 @@ module chubut_ddc_tb;
 
     // Carry the weights into the second alignment
     for (int frame = 0; frame < second_cycle.size(); frame++) begin
-      model_frame(frame, resync_cycle + SYNC_TO_REFERENCE + FRAME_CYCLES * frame - 1 - load_cycle, 4, expected);
+      model_frame(case_frame(frame), frame, resync_cycle + SYNC_TO_REFERENCE + FRAME_CYCLES * frame - 1 - load_cycle, 4,
+                  expected);
       header_cycle = resync_cycle + SYNC_TO_HEADER + FRAME_CYCLES * frame;
       if ((second_words[frame] & mask) !== expected || second_cycle[frame] != header_cycle) begin
         second_mismatches++;
@@ -1269,6 +1328,7 @@ module chubut_ddc_tb;
     real residual;
     power_up();
     load_case("spurs");
+    model_final_taps();
     model_sine_table();
     model_nco_phases();
     settle_frames = case_config[CASE_SETTLE_FRAMES];
@@ -1319,11 +1379,376 @@ module chubut_ddc_tb;
     cut = int'((resync_cycle + SYNC_TO_RESTART - (sync_cycle + SYNC_TO_REFERENCE + REFERENCE_TO_SLOT)) / SLOT_CYCLES) + 1;
     model_compare(load_cycle, sync_cycle, resync_cycle, cut, first_mismatches, second_mismatches);
     check(first_mismatches == 0,
-          $sformatf("first alignment: %0d frames bit-exact against the model from frame 0, spur phases %0d core cycles after the COMMIT load at frame 0, NCO phase of sample 8 k + %0d (%0d differ)",
-                    first_cycle.size(), sync_cycle + SYNC_TO_REFERENCE - 1 - load_cycle, NCO_LEAD, first_mismatches));
+          $sformatf("first alignment: %0d frames bit-exact against the model from frame 0, spur phases %0d core cycles after the COMMIT load at frame 0, NCO phase of sample 8 k + %0d less %0d steps (%0d differ)",
+                    first_cycle.size(), sync_cycle + SYNC_TO_REFERENCE - 1 - load_cycle, NCO_LEAD, centre_lag,
+                    first_mismatches));
     check(second_mismatches == 0,
           $sformatf("re-sync: %0d frames bit-exact against the model with the weights and spur phases carried over (%0d lane outputs taken before it, %0d differ)",
                     second_cycle.size(), cut, second_mismatches));
+  endtask
+
+  // ---------------------------------------------------------------- LMS tracking
+
+  // Settings of the tracking run
+  // Frequencies are register values, the spur and signal ones being the step per output sample before
+  // the NCO, as SPUR_FREQ is. Levels are the amplitudes of the real tones at the converter in LSB.
+  localparam int TRACKING_SEED = 13;
+  localparam logic [31:0] TRACKING_CTRL = 32'h0000_6101;
+  localparam int TRACKING_FREEZE_FRAME = 544;
+  localparam int TRACKING_RESYNC_SHIFT = 38;
+  localparam int TRACKING_WINDOW = 256;
+  localparam logic [31:0] TRACKING_NCO_FREQ = 32'h00D8_75DD;
+  localparam logic [31:0] TRACKING_RETUNE = 32'd235343;
+  localparam logic [31:0] TRACKING_DRIFT = 32'h0090_0000;
+  localparam logic [31:0] TRACKING_SPUR_FREQ [3] = '{32'hC197_DB25, 32'h27F7_B3D2, 32'h4BD5_6A3D};
+  localparam real TRACKING_SPUR_LEVEL [3] = '{300.0, 200.0, 400.0};
+  localparam logic [31:0] TRACKING_SIGNAL_FREQ = 32'hF77B_2F1C;
+  localparam real TRACKING_SIGNAL_LEVEL = 20.0;
+  localparam real TRACKING_LIMIT_DB = -40.0;
+  localparam real NCO_RATE_HZ = 73.0e6 / 4.0;
+  localparam real OUTPUT_RATE_HZ = 73.0e6 / 32.0;
+
+  // Frames of the two passes and of the model
+  logic [WORDS*16-1:0] plain_words[$];
+  logic [WORDS*16-1:0] cancelled_words[$];
+  logic [WORDS*16-1:0] model_words[$];
+
+  // Edges of the COMMIT loads of a pass, from the sync capture edge
+  localparam int SETUP_LOAD = 0;
+  localparam int ENABLE_LOAD = 1;
+  localparam int FREEZE_LOAD = 2;
+  localparam int RETUNE_LOAD = 3;
+  localparam int DRIFT_LOAD = 4;
+
+  function automatic real frequency_hz(logic [31:0] step, real rate);
+    return real'($signed(step)) / 4294967296.0 * rate;
+  endfunction
+
+  // NCO sample that a COMMIT loaded at an edge applies from
+  // The phase register holds sample 8 k + NCO_LEAD at the frame edge of frame k and steps every 8 core
+  // cycles. The frequency accumulator loads at the sample after the one held at the load edge, and its
+  // step out of that sample is the first at the new frequency. A load within a few cycles of a step can
+  // land one sample off, which the run's loads, 11 or more cycles after a frame edge, stay clear of.
+  function automatic int commit_sample(longint sync_cycle, longint load_cycle);
+    return int'((load_cycle - sync_cycle - SYNC_TO_REFERENCE + 8 * NCO_LEAD) / 8) + 1;
+  endfunction
+
+  // First frame whose filter span starts at or after an NCO sample
+  function automatic int first_frame_after(int sample);
+    return (sample + 1 + nco_span(final_taps) + 7) / 8;
+  endfunction
+
+  // Write a register and COMMIT it at a set cycle, and return the load edge from the sync
+  task automatic commit_at(longint cycle, logic [11:0] address, logic [31:0] value, longint sync_cycle,
+                           output longint load_offset);
+    wait_until_cycle(cycle);
+    write_register(address, value);
+    commit();
+    load_offset = 2 * u_axi.write_accept_cycle + 2 - sync_cycle;
+  endtask
+
+  // One pass of the tracking run
+  // Both passes write every register at the same cycle from their sync, so the pass with the canceller
+  // off carries the canceller's input of the other, frame for frame. The tones count samples from the
+  // framed one for the same reason. The canceller is enabled while the frames settle, so the weights
+  // are still 0 when the second pass realigns.
+  task automatic tracking_pass(bit cancel, longint sync_cycle, output longint load_offset[5], output int frames);
+    int retune_sample;
+    int drift_sample;
+    int last_frame;
+    logic [31:0] ctrl;
+    if (cancel)
+      $display("[%0d] pass with the canceller enabled, sync at cycle %0d", core_cycle, sync_cycle);
+    else
+      $display("[%0d] pass with the canceller disabled, sync at cycle %0d", core_cycle, sync_cycle);
+
+    // Configure and realign
+    wait_until_cycle(sync_cycle - 200);
+    write_register(NCO_FREQ, TRACKING_NCO_FREQ);
+    write_register(NCO_DRIFT, 32'h0);
+    for (int spur = 0; spur < 3; spur++)
+      write_register(SPUR_FREQ0 + 4 * spur, TRACKING_SPUR_FREQ[spur]);
+    write_register(SPUR_CTRL, 32'h0);
+    write_register(CTRL, TRACKING_CTRL & ~32'h100);
+    commit();
+    load_offset[SETUP_LOAD] = 2 * u_axi.write_accept_cycle + 2 - sync_cycle;
+    align_uniform(sync_cycle, EARLY);
+
+    // Enable the canceller while the frames settle
+    ctrl = cancel ? TRACKING_CTRL : TRACKING_CTRL & ~32'h100;
+    wait_until_cycle(sync_cycle + SYNC_TO_REFERENCE + FRAME_CYCLES * 8);
+    write_register(SPUR_CTRL, cancel ? 32'h7 : 32'h0);
+    commit_at(core_cycle, CTRL, ctrl, sync_cycle, load_offset[ENABLE_LOAD]);
+
+    // Freeze the weights, then retune the NCO
+    commit_at(sync_cycle + SYNC_TO_REFERENCE + FRAME_CYCLES * TRACKING_FREEZE_FRAME, CTRL, ctrl | 32'h200, sync_cycle,
+              load_offset[FREEZE_LOAD]);
+    commit_at(core_cycle + 2 * FRAME_CYCLES, NCO_FREQ, TRACKING_NCO_FREQ + TRACKING_RETUNE, sync_cycle,
+              load_offset[RETUNE_LOAD]);
+    retune_sample = commit_sample(sync_cycle, sync_cycle + load_offset[RETUNE_LOAD]);
+
+    // Start the drift once the last frame of the first window has taken its references
+    last_frame = first_frame_after(retune_sample) + TRACKING_WINDOW - 1;
+    commit_at(sync_cycle + SYNC_TO_REFERENCE + FRAME_CYCLES * last_frame + 1, NCO_DRIFT, TRACKING_DRIFT, sync_cycle,
+              load_offset[DRIFT_LOAD]);
+    drift_sample = commit_sample(sync_cycle, sync_cycle + load_offset[DRIFT_LOAD]);
+
+    // Take every frame to the end of the second window
+    frames = first_frame_after(drift_sample) + TRACKING_WINDOW;
+    wait_until_cycle(sync_cycle + SYNC_TO_HEADER + FRAME_CYCLES * frames + 16);
+    collect_response(sync_cycle);
+    $display("  %0d frames, COMMIT loads at sync %0d, %0d, %0d, %0d and %0d cycles", response_words.size(),
+             load_offset[SETUP_LOAD], load_offset[ENABLE_LOAD], load_offset[FREEZE_LOAD], load_offset[RETUNE_LOAD],
+             load_offset[DRIFT_LOAD]);
+  endtask
+
+  // Phase of a spur line in frame k, 2^32 a turn
+  // The line carries the spur's reference phase less the NCO phase of the frame's centre sample.
+  function automatic logic [31:0] line_phase(int spur, int frame, longint spur_cycles);
+    longint cycles;
+    cycles = spur_cycles + FRAME_CYCLES * frame;
+    return 32'((cycles * longint'(TRACKING_SPUR_FREQ[spur])) >>> 6) - nco_sample_phase[8 * frame - nco_span(final_taps) / 2];
+  endfunction
+
+  function automatic logic [WORDS*16-1:0] tracking_frame(int source, int frame);
+    case (source)
+      0: return plain_words[frame];
+      1: return cancelled_words[frame];
+      default: return model_words[frame];
+    endcase
+  endfunction
+
+  // Amplitude of a spur line in a window of frames, by correlation with its phase
+  // A Hann window keeps the signal and the other spurs out of the sum.
+  function automatic real tracking_line(int source, int lane, int spur, int first, longint spur_cycles);
+    real sum_i;
+    real sum_q;
+    real angle;
+    real weight;
+    real weights;
+    real value_i;
+    real value_q;
+    logic [WORDS*16-1:0] words;
+    sum_i = 0.0;
+    sum_q = 0.0;
+    weights = 0.0;
+    for (int index = 0; index < TRACKING_WINDOW; index++) begin
+      words = tracking_frame(source, first + index);
+      angle = -2.0 * PI * real'(line_phase(spur, first + index, spur_cycles)) / 4294967296.0;
+      weight = 0.5 - 0.5 * $cos(2.0 * PI * (real'(index) + 0.5) / real'(TRACKING_WINDOW));
+      value_i = weight * real'(sample_i(words, lane));
+      value_q = weight * real'(sample_q(words, lane));
+      sum_i += value_i * $cos(angle) - value_q * $sin(angle);
+      sum_q += value_i * $sin(angle) + value_q * $cos(angle);
+      weights += weight;
+    end
+    return $sqrt(sum_i * sum_i + sum_q * sum_q) / weights;
+  endfunction
+
+  // Worst spur residual of a window in dB of the spur, for the port and for the model
+  task automatic tracking_residual(string what, int first, longint spur_cycles, output real port_db, output real model_db);
+    real plain;
+    real port;
+    real model;
+    real worst_port;
+    real worst_model;
+    port_db = -1000.0;
+    model_db = -1000.0;
+    for (int spur = 0; spur < 3; spur++) begin
+      worst_port = -1000.0;
+      worst_model = -1000.0;
+      for (int lane = 0; lane < 4; lane++) begin
+        plain = tracking_line(0, lane, spur, first, spur_cycles);
+        port = decibels((tracking_line(1, lane, spur, first, spur_cycles) / plain) ** 2);
+        model = decibels((tracking_line(2, lane, spur, first, spur_cycles) / plain) ** 2);
+        worst_port = port > worst_port ? port : worst_port;
+        worst_model = model > worst_model ? model : worst_model;
+        if (lane == 0)
+          $display("  %s window, spur %0d: %0.0f LSB without the canceller on lane 0", what, spur, plain);
+      end
+      $display("  %s window, spur %0d: worst lane %0.1f dB, model %0.1f dB", what, spur, worst_port, worst_model);
+      port_db = worst_port > port_db ? worst_port : port_db;
+      model_db = worst_model > model_db ? worst_model : model_db;
+    end
+  endtask
+
+  task automatic run_lms_tracking();
+    longint plain_sync;
+    longint cancelled_sync;
+    longint plain_load[5];
+    longint cancelled_load[5];
+    longint spur_cycles;
+    int frames;
+    int plain_frames;
+    int retune_sample;
+    int drift_sample;
+    int freeze_lanes;
+    int retune_first;
+    int drift_first;
+    int settle_frames;
+    int grid_crossings;
+    int agree;
+    int first_difference;
+    int same_input;
+    real retune_db;
+    real retune_model_db;
+    real drift_db;
+    real drift_model_db;
+    real drift_hz;
+    longint slot_start;
+    logic [WORDS*16-1:0] expected;
+    logic [31:0] first_step;
+
+    // Seed the lanes
+    seed = TRACKING_SEED;
+    void'($urandom(seed));
+    randomize_lanes();
+    $display("lms_tracking: seed %0d, CTRL 0x%08h (mu %0d), freeze at frame %0d, windows of %0d frames",
+             seed, TRACKING_CTRL, TRACKING_CTRL[15:12], TRACKING_FREEZE_FRAME, TRACKING_WINDOW);
+    $display("lms_tracking: NCO_FREQ 0x%08h (%0.1f Hz), retune by %0d (%0.1f Hz), then NCO_DRIFT 0x%08h",
+             TRACKING_NCO_FREQ, frequency_hz(TRACKING_NCO_FREQ, NCO_RATE_HZ), TRACKING_RETUNE,
+             frequency_hz(TRACKING_RETUNE, NCO_RATE_HZ), TRACKING_DRIFT);
+    for (int spur = 0; spur < 3; spur++)
+      $display("lms_tracking: spur %0d SPUR_FREQ 0x%08h (%0.1f Hz before the NCO, line at %0.1f Hz), %0.0f LSB", spur,
+               TRACKING_SPUR_FREQ[spur], frequency_hz(TRACKING_SPUR_FREQ[spur], OUTPUT_RATE_HZ),
+               frequency_hz(TRACKING_SPUR_FREQ[spur] - 8 * TRACKING_NCO_FREQ, OUTPUT_RATE_HZ), TRACKING_SPUR_LEVEL[spur]);
+    $display("lms_tracking: signal at %0.1f Hz before the NCO, %0.0f LSB, limit %0.1f dB of each spur",
+             frequency_hz(TRACKING_SIGNAL_FREQ, OUTPUT_RATE_HZ), TRACKING_SIGNAL_LEVEL, TRACKING_LIMIT_DB);
+    power_up();
+
+    // Spurs and signal as tones that land on their frequencies before the NCO
+    // A step of F per output sample is F / 2^37 cycles per converter sample, and a real tone below fs/4
+    // by that much lands at +F.
+    u_lanes.use_file = 0;
+    u_lanes.impulse_index = -1;
+    u_lanes.tone_from_origin = 1;
+    u_lanes.tone_count = 4;
+    for (int tone = 0; tone < 4; tone++) begin
+      u_lanes.tone_amplitude[tone] = tone < 3 ? TRACKING_SPUR_LEVEL[tone] : TRACKING_SIGNAL_LEVEL;
+      u_lanes.tone_cycles[tone] = 0.25 - real'($signed(tone < 3 ? TRACKING_SPUR_FREQ[tone] : TRACKING_SIGNAL_FREQ)) /
+                                  137438953472.0;
+      u_lanes.tone_phase[tone] = 0.17 * tone;
+    end
+
+    // Model settings
+    model_final_taps();
+    model_sine_table();
+    case_config[CASE_NCO_FREQ] = TRACKING_NCO_FREQ;
+    case_config[CASE_NCO_DRIFT] = 32'h0;
+    case_config[CASE_CTRL] = TRACKING_CTRL;
+    for (int spur = 0; spur < 3; spur++)
+      case_config[CASE_SPUR_FREQ0 + spur] = TRACKING_SPUR_FREQ[spur];
+    case_config[CASE_SPUR_CTRL] = 32'h7;
+
+    // Pass without the canceller, then with it
+    // The second sync lands 38 cycles off the epoch grid of the first, an even count that keeps the
+    // phases of axi_clk and the lane clocks, so that it realigns.
+    plain_sync = core_cycle + 240;
+    tracking_pass(0, plain_sync, plain_load, plain_frames);
+    plain_words = response_words;
+    settle_frames = settling_frames();
+    cancelled_sync = plain_sync + EPOCH_CYCLES * ((core_cycle + 240 - plain_sync) / EPOCH_CYCLES + 1) + TRACKING_RESYNC_SHIFT;
+    tracking_pass(1, cancelled_sync, cancelled_load, frames);
+    cancelled_words = response_words;
+    same_input = plain_frames == frames;
+    foreach (plain_load[index])
+      if (plain_load[index] != cancelled_load[index])
+        same_input = 0;
+    check(same_input == 1, "both passes load every COMMIT at the same edge from their sync");
+    if (plain_words.size() < frames || cancelled_words.size() < frames) begin
+      fail($sformatf("%0d and %0d frames for %0d", plain_words.size(), cancelled_words.size(), frames));
+      return;
+    end
+
+    // Check that both passes carry the same input
+    // The weights are still 0 while the frames settle, so the canceller passes them unchanged.
+    same_input = 0;
+    for (int frame = 0; frame < settle_frames; frame++)
+      if (plain_words[frame][(WORDS-1)*16-1:0] === cancelled_words[frame][(WORDS-1)*16-1:0])
+        same_input++;
+    check(settle_frames > 0 && same_input == settle_frames,
+          $sformatf("%0d settling frames of both passes identical (%0d differ)", settle_frames, settle_frames - same_input));
+
+    // Place the retune, the drift and the windows
+    retune_sample = commit_sample(cancelled_sync, cancelled_sync + cancelled_load[RETUNE_LOAD]);
+    drift_sample = commit_sample(cancelled_sync, cancelled_sync + cancelled_load[DRIFT_LOAD]);
+    retune_first = first_frame_after(retune_sample);
+    drift_first = first_frame_after(drift_sample);
+    $display("  filters after the NCO span %0d NCO samples, %0.2f output samples", nco_span(final_taps),
+             real'(nco_span(final_taps)) / 8.0);
+    $display("  retune from NCO sample %0d, the newest of frame %0d, first window from frame %0d, %0d output samples later",
+             retune_sample, retune_sample / 8, retune_first, retune_first - retune_sample / 8);
+    $display("  drift from NCO sample %0d, the newest of frame %0d, second window from frame %0d, %0d output samples later",
+             drift_sample, drift_sample / 8, drift_first, drift_first - drift_sample / 8);
+
+    // Run the model on the input of the canceller
+    nco_commit_sample.push_back(retune_sample);
+    nco_commit_freq.push_back(TRACKING_NCO_FREQ + TRACKING_RETUNE);
+    nco_commit_drift.push_back(32'h0);
+    nco_commit_sample.push_back(drift_sample);
+    nco_commit_freq.push_back(TRACKING_NCO_FREQ + TRACKING_RETUNE);
+    nco_commit_drift.push_back(TRACKING_DRIFT);
+    model_nco_phases();
+    for (int lane = 0; lane < 4; lane++)
+      for (int spur = 0; spur < 3; spur++)
+        model_weight[lane][spur] = '{0, 0};
+    spur_cycles = cancelled_sync + SYNC_TO_REFERENCE - 1 - (plain_sync + plain_load[SETUP_LOAD]);
+    model_words.delete();
+    agree = 0;
+    first_difference = -1;
+    for (int frame = 0; frame < frames; frame++) begin
+
+      // Count the lanes that start their slot before the freeze loads
+      freeze_lanes = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        slot_start = SYNC_TO_REFERENCE + REFERENCE_TO_SLOT + FRAME_CYCLES * frame + SLOT_CYCLES * lane;
+        if (slot_start <= cancelled_load[FREEZE_LOAD])
+          freeze_lanes++;
+      end
+      model_frame(plain_words[frame], frame, spur_cycles + FRAME_CYCLES * frame, freeze_lanes, expected);
+      model_words.push_back(expected);
+      if ((cancelled_words[frame] & {16'h0400, {(WORDS-1)*16{1'b1}}}) === expected)
+        agree++;
+      else if (first_difference < 0)
+        first_difference = frame;
+    end
+    if (first_difference >= 0)
+      $display("  model equals the port in %0d of %0d frames, first difference in frame %0d", agree, frames, first_difference);
+    else
+      $display("  model equals the port in all %0d frames", frames);
+
+    // Check the NCO and spur frequencies against the 2^22 grid
+    grid_crossings = 0;
+    for (int sample = 8 * retune_first - nco_span(final_taps); sample <= 8 * (drift_first + TRACKING_WINDOW) + NCO_LEAD; sample++)
+      if (nco_sample_step[sample][21:0] == 22'd0 || nco_sample_step[sample][31:22] != TRACKING_NCO_FREQ[31:22])
+        grid_crossings++;
+    for (int spur = 0; spur < 3; spur++)
+      if (TRACKING_SPUR_FREQ[spur][21:0] == 22'd0)
+        grid_crossings++;
+    check(grid_crossings == 0, $sformatf("NCO_FREQ from 0x%08h to 0x%08h and every SPUR_FREQ off multiples of 2^22",
+                                         nco_sample_step[8 * retune_first - nco_span(final_taps)],
+                                         nco_sample_step[8 * (drift_first + TRACKING_WINDOW) + NCO_LEAD]));
+    first_step = nco_sample_step[8 * drift_first - nco_span(final_taps) / 2];
+    drift_hz = frequency_hz(nco_sample_step[8 * (drift_first + TRACKING_WINDOW - 1) - nco_span(final_taps) / 2] - first_step,
+                            NCO_RATE_HZ);
+    check(drift_hz >= 1000.0, $sformatf("NCO drifts by %0.1f Hz over the second window", drift_hz));
+
+    // Measure the spurs after the retune and during the drift
+    tracking_residual("retune", retune_first, spur_cycles, retune_db, retune_model_db);
+    $display("FIGURE retune_residual_db %0.1f", retune_db);
+    $display("  model for the same input: retune_residual_db %0.1f", retune_model_db);
+    tracking_residual("drift", drift_first, spur_cycles, drift_db, drift_model_db);
+    $display("FIGURE drift_residual_db %0.1f", drift_db);
+    $display("  model for the same input: drift_residual_db %0.1f", drift_model_db);
+    check(retune_model_db <= TRACKING_LIMIT_DB && drift_model_db <= TRACKING_LIMIT_DB,
+          $sformatf("model keeps every spur at or below %0.1f dB in both windows", TRACKING_LIMIT_DB));
+    check(retune_db <= TRACKING_LIMIT_DB,
+          $sformatf("frozen weights after a 1 kHz retune: worst spur %0.1f dB, limit %0.1f dB", retune_db, TRACKING_LIMIT_DB));
+    check(drift_db <= TRACKING_LIMIT_DB,
+          $sformatf("frozen weights during a %0.0f Hz drift: worst spur %0.1f dB, limit %0.1f dB", drift_hz, drift_db,
+                    TRACKING_LIMIT_DB));
+    check(agree == frames, $sformatf("%0d frames bit-exact against the model through the freeze, the retune and the drift (%0d differ)",
+                                     frames, frames - agree));
   endtask
 
   // ---------------------------------------------------------------- offset tone
@@ -1553,6 +1978,7 @@ module chubut_ddc_tb;
 
   longint axi_reset_fall_ps;
   longint axi_reset_entry_ps = -1;
+  longint entry_delay_ps = -1;
 
   // Take the time through a variable
   // The simulator truncates $realtime to whole nanoseconds inside a wider expression.
@@ -1598,10 +2024,41 @@ module chubut_ddc_tb;
   endtask
 
   // Time the slave's entry into reset
-  // No read is pending when the bench lowers s_axi_aresetn, so s_axi_arready falls only with the slave's reset.
+  // s_axi_arready is the output that times it. With no read pending it is 1 until the slave enters
+  // reset, and it keeps the synchronized reset, whereas a pending response clears s_axi_bvalid and
+  // s_axi_rvalid at the fall and a pending read or write holds the readies low before it.
   always @(negedge s_axi_arready)
     if (s_axi_aresetn === 1'b0 && axi_reset_entry_ps < 0)
       axi_reset_entry_ps = now_ps();
+
+  // Response valids from the fall of s_axi_aresetn
+  // The fall and every core_clk edge while s_axi_aresetn is low each start a sample 1 ps later, so the
+  // valids are seen right after the fall and after both edges of every axi_clk cycle.
+  bit valid_watch = 0;
+  int valid_samples;
+  int valids_high;
+  logic bvalid_at_fall;
+  logic rvalid_at_fall;
+  logic [1:0] bresp_at_fall;
+
+  task automatic sample_valids();
+    #0.001;
+    if (valid_watch && s_axi_aresetn === 1'b0) begin
+      valid_samples++;
+      if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
+        valids_high++;
+        if (valids_high == 1)
+          $display("  s_axi_bvalid %b s_axi_rvalid %b at s_axi_aresetn + %0.3f ns", s_axi_bvalid, s_axi_rvalid,
+                   (now_ps() - axi_reset_fall_ps) / 1000.0);
+      end
+    end
+  endtask
+
+  always @(negedge s_axi_aresetn or posedge core_clk or negedge core_clk)
+    if (valid_watch && s_axi_aresetn === 1'b0)
+      fork
+        sample_valids();
+      join_none
 
   // Lower s_axi_aresetn at an offset from the next handshake of write_across_reset
   task automatic axi_reset_after_handshake(int handshakes_before, longint offset_ps, output longint handshake_ps,
@@ -1610,35 +2067,56 @@ module chubut_ddc_tb;
     handshake_ps = now_ps();
     handshake_cycle = core_cycle;
     #(offset_ps / 1000.0);
+    bvalid_at_fall = s_axi_bvalid;
+    rvalid_at_fall = s_axi_rvalid;
+    bresp_at_fall = s_axi_bresp;
     axi_reset_entry_ps = -1;
+    valid_samples = 0;
+    valids_high = 0;
+    valid_watch = 1;
     s_axi_aresetn = 1'b0;
     axi_reset_fall_ps = now_ps();
   endtask
 
   // Hold the AXI reset for six axi_clk edges, then write and read in the first cycle after it
-  task automatic hold_axi_reset(longint handshake_ps, logic [31:0] drift);
+  // With a response pending at the fall the readies are low already, so the entry into reset is taken
+  // as entry_delay_ps after the fall, which a run of the same phase without a pending response measured.
+  task automatic hold_axi_reset(longint handshake_ps, logic [31:0] drift, bit pending = 0);
     longint first_cycle;
     int outputs_high;
     logic [31:0] data;
     logic [1:0] write_response;
     logic [1:0] read_response;
     outputs_high = 0;
+    if (pending)
+      axi_reset_entry_ps = axi_reset_fall_ps + entry_delay_ps;
 
     // Hold for six axi_clk edges
     for (int count = 1; count <= 6; count++) begin
       @(posedge axi_clk);
       #1.0;
-      if (axi_reset_entry_ps >= 0 && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
+      if (axi_reset_entry_ps >= 0 && now_ps() > axi_reset_entry_ps &&
+          {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
         outputs_high++;
     end
-    $display("  slave in reset from handshake + %0.3f ns, s_axi_aresetn + %0.3f ns",
-             (axi_reset_entry_ps - handshake_ps) / 1000.0, (axi_reset_entry_ps - axi_reset_fall_ps) / 1000.0);
-    check(axi_reset_entry_ps >= 0, "slave enters reset");
-    check(axi_reset_entry_ps > handshake_ps + core_ps, "slave out of reset at the core_clk edge after the handshake");
-    check(axi_reset_entry_ps >= axi_reset_fall_ps + 2 * core_ps && axi_reset_entry_ps <= axi_reset_fall_ps + 4 * core_ps,
-          "slave enters reset at the second axi_clk edge that samples s_axi_aresetn low");
+    if (pending) begin
+      $display("  slave in reset from handshake + %0.3f ns, s_axi_aresetn + %0.3f ns, as timed without a pending response",
+               (axi_reset_entry_ps - handshake_ps) / 1000.0, (axi_reset_entry_ps - axi_reset_fall_ps) / 1000.0);
+    end else begin
+      $display("  slave in reset from handshake + %0.3f ns, s_axi_aresetn + %0.3f ns",
+               (axi_reset_entry_ps - handshake_ps) / 1000.0, (axi_reset_entry_ps - axi_reset_fall_ps) / 1000.0);
+      check(axi_reset_entry_ps >= 0, "slave enters reset");
+      check(axi_reset_entry_ps > handshake_ps + core_ps, "slave out of reset at the core_clk edge after the handshake");
+      check(axi_reset_entry_ps >= axi_reset_fall_ps + 2 * core_ps && axi_reset_entry_ps <= axi_reset_fall_ps + 4 * core_ps,
+            "slave enters reset at the second axi_clk edge that samples s_axi_aresetn low");
+      entry_delay_ps = axi_reset_entry_ps - axi_reset_fall_ps;
+    end
     check(outputs_high == 0, "ready and valid outputs 0 while the slave is in reset");
+    check(valid_samples > 0 && valids_high == 0,
+          $sformatf("s_axi_bvalid and s_axi_rvalid 0 from the fall of s_axi_aresetn (bvalid %b, rvalid %b before it, %0d of %0d samples high)",
+                    bvalid_at_fall, rvalid_at_fall, valids_high, valid_samples));
     #1.0;
+    valid_watch = 0;
     s_axi_aresetn = 1'b1;
 
     // Present a write and a read in the first cycle after the reset
@@ -1665,15 +2143,28 @@ module chubut_ddc_tb;
   endtask
 
   // COMMIT with s_axi_aresetn falling at an offset after its handshake edge
+  // Each phase runs twice. The first run takes the COMMIT's response if it comes before the fall and
+  // times the slave's entry into reset. The second holds a read response (s_axi_rready low) and the
+  // COMMIT's write response (s_axi_bready low) pending across the fall.
   task automatic commit_across_axi_reset(int index, longint offset_ps);
+    commit_phase_across_axi_reset(index, offset_ps, 0);
+    commit_phase_across_axi_reset(index, offset_ps, 1);
+  endtask
+
+  task automatic commit_phase_across_axi_reset(int index, longint offset_ps, bit pending);
     longint sync_cycle;
     longint handshake_ps;
     longint commit_cycle;
     int handshakes;
+    int read_handshakes;
     bit taken;
     logic [1:0] response;
-    $display("[%0d] COMMIT %0d: s_axi_aresetn falls %0d ps (%0.3f ns) after the handshake edge", core_cycle, index + 1,
-             offset_ps, offset_ps / 1000.0);
+    string held;
+    held = "";
+    if (pending)
+      held = " again, read and write responses pending";
+    $display("[%0d] COMMIT %0d%s: s_axi_aresetn falls %0d ps (%0.3f ns) after the handshake edge", core_cycle, index + 1,
+             held, offset_ps, offset_ps / 1000.0);
 
     // Start from the reset configuration with frames flowing
     core_reset(8);
@@ -1686,16 +2177,28 @@ module chubut_ddc_tb;
     write_register(NCO_FREQ, 32'h0100_0000 * (index + 1));
 
     // Commit while the reset falls
+    // In the second run a read of STATUS is accepted first and its response is never taken.
     handshakes = u_axi.write_handshakes;
+    read_handshakes = u_axi.read_handshakes;
     fork
-      u_axi.write_across_reset(COMMIT, 32'h1, taken, response);
+      if (pending)
+        u_axi.read_across_reset(STATUS);
+      begin
+        if (pending)
+          wait (u_axi.read_handshakes != read_handshakes);
+        u_axi.write_across_reset(COMMIT, 32'h1, taken, response, pending);
+      end
       axi_reset_after_handshake(handshakes, offset_ps, handshake_ps, commit_cycle);
     join
-    if (taken)
+    if (pending)
+      check(bvalid_at_fall === 1'b1 && bresp_at_fall === OKAY && rvalid_at_fall === 1'b1,
+            $sformatf("COMMIT response %b and a read response pending at the fall (bvalid %b, rvalid %b)", bresp_at_fall,
+                      bvalid_at_fall, rvalid_at_fall));
+    else if (taken)
       check(response === OKAY, $sformatf("COMMIT response %b taken before the reset", response));
     else
       $display("  COMMIT response dropped by the reset");
-    hold_axi_reset(handshake_ps, 32'h0000_1000 + index);
+    hold_axi_reset(handshake_ps, 32'h0000_1000 + index, pending);
 
     // Check the shadows through STATUS and the frames
     expect_register(NCO_FREQ, 32'hffff_ffff, 32'h0, "staged NCO_FREQ back to its reset value");
@@ -1914,6 +2417,7 @@ module chubut_ddc_tb;
       "resets_alone": run_resets_alone();
       "axi": run_axi();
       "lms": run_lms();
+      "lms_tracking": run_lms_tracking();
       "offset": run_offset();
       "resync": run_resync();
       "lanes": run_lanes();

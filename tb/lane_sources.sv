@@ -30,6 +30,7 @@ module lane_sources #(
   int file_length = 0;
   logic [13:0] file_samples[4][MAX_SAMPLES];
   int tone_count = 0;
+  bit tone_from_origin = 0;
   real tone_amplitude[4];
   real tone_cycles[4];
   real tone_phase[4];
@@ -64,12 +65,16 @@ module lane_sources #(
   endfunction
 
   // Sample value from index and edge count
+  // Tones count lane clock edges, so they run on across a realignment, unless tone_from_origin makes them
+  // count samples from the framed one and repeat exactly after each realignment.
   function automatic logic [13:0] sample_value(int lane, longint index, longint count);
     real sum;
     int value;
+    longint tone_sample;
     sum = 0.0;
+    tone_sample = tone_from_origin ? index : count;
     for (int tone = 0; tone < tone_count; tone++)
-      sum += tone_amplitude[tone] * $cos(2.0 * 3.14159265358979 * (tone_cycles[tone] * count + tone_phase[tone]));
+      sum += tone_amplitude[tone] * $cos(2.0 * 3.14159265358979 * (tone_cycles[tone] * tone_sample + tone_phase[tone]));
     value = $rtoi(sum < 0.0 ? sum - 0.5 : sum + 0.5);
     if (use_file && index >= 0 && index < file_length)
       value += $signed(file_samples[lane][index]);

@@ -5,6 +5,7 @@ module axi_tb;
   logic        axi_clk = 1'b0;
   logic        core_clk = 1'b0;
   logic        axi_rst_n = 1'b0;
+  logic        port_rst_n;
   logic        core_rst_n = 1'b0;
   logic        test_enable = 1'b0;
   logic [11:0] s_axi_awaddr = '0;
@@ -47,6 +48,9 @@ module axi_tb;
 
   int passed = 0;
   int failed = 0;
+
+  // Clear the response ports with the slave's own reset
+  assign port_rst_n = axi_rst_n;
 
   axi_regs dut (.*);
 

@@ -12,6 +12,8 @@ module lms_tb;
   logic [2:0]  spur_enable = 3'b000;
   logic [95:0] spur_freq = '0;
   logic [31:0] nco_phase = '0;
+  logic [31:0] nco_step = '0;
+  logic [31:0] nco_drift = '0;
   logic        in_valid = 1'b0;
   logic [1:0]  in_lane = '0;
   logic [23:0] in_i = '0;
@@ -130,8 +132,12 @@ module lms_tb;
   end
 
   // Run one frame through the model and the unit
-  task automatic run_frame(longint nco_step, bit settling);
-    nco_phase = 32'(longint'(nco_phase) + nco_step);
+  // The canceller registers the phase for one cycle, and with no step or drift the centre
+  // phase is the phase itself.
+  task automatic run_frame(longint phase_step, bit settling);
+    nco_phase = 32'(longint'(nco_phase) + phase_step);
+    @(posedge clk);
+    #1;
     frame_start_in = 1'b1;
     for (int s = 0; s < 3; s++) begin
       frame_spur_phase[s] = spur_phase[s];

@@ -17,6 +17,7 @@ module nco_tb;
   logic [21:0] out_i;
   logic [21:0] out_q;
   logic [31:0] nco_phase;
+  logic [31:0] nco_step;
 
   int passed = 0;
   int failed = 0;

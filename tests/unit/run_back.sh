@@ -35,7 +35,8 @@ run_unit() {
 rtl="$root/rtl"
 run_unit nco "$rtl/ddc_pkg.sv" "$rtl/sine_table.sv" "$rtl/pipelined_multiplier.sv" "$rtl/clock_gate.sv" "$rtl/nco_mixer.sv" \
   "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v"
-run_unit lms "$rtl/ddc_pkg.sv" "$rtl/sine_table.sv" "$rtl/pipelined_multiplier.sv" "$rtl/clock_gate.sv" "$rtl/lms_canceller.sv" \
+run_unit lms "$rtl/ddc_pkg.sv" "$rtl/sine_table.sv" "$rtl/pipelined_multiplier.sv" "$rtl/clock_gate.sv" "$rtl/phase_centre.sv" \
+  "$rtl/lms_canceller.sv" \
   "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v"
 run_unit framer "$rtl/clock_gate.sv" "$rtl/framer.sv" \
   "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v"
