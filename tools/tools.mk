@@ -4,7 +4,6 @@
 
 SYNTH_RUN = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
 UNIT_AREA_RUN = gatesyn tools/unit_area.tcl
-CONSTANT_RUN = gatesyn tools/constant_registers.tcl
 PNR_RUN = laypnr -exit
 REF_RUN = gatesyn ref
 EQUIV_RUN = tools/eqcheck.sh
