@@ -1,4 +1,4 @@
-// Lockstep of the gated block against release 1.0
+// Lockstep of the block against release 1.3
 
 module chubut_ddc (
   input  logic        core_clk,
@@ -54,9 +54,9 @@ module chubut_ddc (
   localparam int REPORT_LIMIT = 10;
 
   // Gated block, which drives the ports
-  gated_chubut_ddc u_gated (.*);
+  current_chubut_ddc u_current (.*);
 
-  // Release 1.0 on the same inputs
+  // Release 1.3 on the same inputs
   logic        released_s_axi_awready;
   logic        released_s_axi_wready;
   logic [1:0]  released_s_axi_bresp;
@@ -99,13 +99,13 @@ module chubut_ddc (
              test_name, SETTLE_NS);
   end
 
-  task automatic compare_port(string clock_edge, string port, logic [31:0] gated, logic [31:0] released);
+  task automatic compare_port(string clock_edge, string port, logic [31:0] current, logic [31:0] released);
     compares++;
-    if (gated !== released) begin
+    if (current !== released) begin
       mismatches++;
       if (mismatches <= REPORT_LIMIT)
-        $display("LOCKSTEP MISMATCH %s: %s at %0.3f ns (%s), gated 0x%0h released 0x%0h",
-                 test_name, port, $realtime, clock_edge, gated, released);
+        $display("LOCKSTEP MISMATCH %s: %s at %0.3f ns (%s), current 0x%0h released 0x%0h",
+                 test_name, port, $realtime, clock_edge, current, released);
       if (mismatches == REPORT_LIMIT)
         $display("lockstep %s: further mismatches are counted only", test_name);
     end

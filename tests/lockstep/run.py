@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Lockstep of the gated RTL against an earlier release."""
+"""Lockstep of the current RTL against release 1.3."""
 
 import argparse
 import json
@@ -15,16 +15,15 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
 PREFIX = "released_"
-GATED_TOP = "gated_chubut_ddc"
+CURRENT_TOP = "current_chubut_ddc"
 SHARED_PREFIXES = ("sg13g2_", "RM_")
 
-# Releases to compare with
-# Release 1.2 is its commit with its own patch applied, both as that commit holds them. Its
-# shim masks the comparisons that release 1.3 alters, and every run must report each mask.
+# Release to compare with
+# Release 1.3 is its commit with both of its patches applied in order, as that commit holds
+# them. Nothing is masked.
 RELEASES = {
-    "1.0": {"commit": "57976d0", "patch": None, "shim": "lockstep_top.sv", "masks": ()},
-    "1.2": {"commit": "e068b5b", "patch": "eco/constant_registers.patch", "shim": "lockstep_1v2_top.sv",
-            "masks": ("axi_valid_in_reset", "cancelled_frame_data")},
+    "1.3": {"commit": "c8f4e12", "patches": ("eco/constant_registers.patch", "eco/canceller_axi_reset.patch"),
+            "shim": "lockstep_top.sv", "masks": ()},
 }
 
 
@@ -53,10 +52,10 @@ def port_list(text, module):
     return [" ".join(line.replace(",", " ").split()) for line in lines if line.strip()]
 
 
-parser = argparse.ArgumentParser(description="Run the testbench on the gated RTL and an earlier release in lockstep.")
+parser = argparse.ArgumentParser(description="Run the testbench on the current RTL and release 1.3 in lockstep.")
 parser.add_argument("--work", required=True, help="build folder, outside the repository")
 parser.add_argument("--current", default=str(ROOT), help="folder holding the current rtl/ (default: the repository)")
-parser.add_argument("--release", choices=sorted(RELEASES), default="1.0", help="release to compare with (default: 1.0)")
+parser.add_argument("--release", choices=sorted(RELEASES), default="1.3", help="release to compare with (default: 1.3)")
 parser.add_argument("--design", help="design file naming the RTL, the testbench and its runs, each relative to the "
                                       "file's folder (default: $LOCKSTEP_DESIGN, else the repository's)")
 parser.add_argument("--tests", help="comma-separated runs (default: $LOCKSTEP_RUNS, else every run of the design file)")
@@ -104,31 +103,31 @@ if work == ROOT or ROOT in work.parents and not work.is_relative_to(ROOT / "buil
     stop(f"build folder {work} lies in the repository")
 shutil.rmtree(work, ignore_errors=True)
 (work / "released").mkdir(parents=True)
-(work / "gated").mkdir()
+(work / "current").mkdir()
 (work / "logs").mkdir()
 
 # Extract the release
-archive = git("archive", "--format=tar", RELEASE, "rtl", "design.json")
+archive = git("archive", "--format=tar", RELEASE)
 if archive.returncode != 0:
     stop(f"git archive failed: {archive.stderr.decode().strip()}")
 source = work / f"release_{options.release}"
 source.mkdir()
 subprocess.run(["tar", "-x", "-C", str(source)], input=archive.stdout, check=True)
-released_files = json.loads((source / "design.json").read_text())["files"]
-say(f"extracted {len(released_files)} RTL files of {label}")
 
-# Apply the release's patch as its commit holds it
-if release["patch"]:
-    patch_text = git("show", f"{RELEASE}:{release['patch']}")
+# Apply the release's patches as its commit holds them
+for patch in release["patches"]:
+    patch_text = git("show", f"{RELEASE}:{patch}")
     if patch_text.returncode != 0:
-        stop(f"{release['patch']} is not in commit {RELEASE}")
+        stop(f"{patch} is not in commit {RELEASE}")
     patched = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "-d", str(source)], input=patch_text.stdout,
                              stdout=subprocess.PIPE, stderr=subprocess.STDOUT)
     if patched.returncode != 0:
         print(patched.stdout.decode(errors="replace")[-2000:], end="")
-        stop(f"{release['patch']} does not apply to commit {RELEASE}")
+        stop(f"{patch} does not apply to commit {RELEASE}")
     changed = [line.split()[-1] for line in patched.stdout.decode().splitlines() if line.startswith("patching file")]
-    say(f"applied {release['patch']} of {RELEASE} to {len(changed)} files")
+    say(f"applied {patch} of {RELEASE} to {len(changed)} files")
+released_files = json.loads((source / "design.json").read_text())["files"]
+say(f"extracted {len(released_files)} RTL files of {label}")
 
 # Collect the release's modules and packages
 released_text = {name: (source / name).read_text() for name in released_files}
@@ -178,17 +177,17 @@ if left:
 say(f"renamed {len(modules)} names of {label} with the prefix {PREFIX}")
 
 # Rename the current top
-gated_paths = []
+current_paths = []
 renamed = 0
 for name in current_files:
-    text, count = re.subn(r"^(\s*module\s+)chubut_ddc\b", rf"\g<1>{GATED_TOP}", current_text[name], flags=re.MULTILINE)
+    text, count = re.subn(r"^(\s*module\s+)chubut_ddc\b", rf"\g<1>{CURRENT_TOP}", current_text[name], flags=re.MULTILINE)
     renamed += count
-    path = work / "gated" / Path(name).name
+    path = work / "current" / Path(name).name
     path.write_text(text)
-    gated_paths.append(path)
+    current_paths.append(path)
 if renamed != 1:
     stop(f"expected one module chubut_ddc in the current RTL, found {renamed}")
-say(f"copied {len(gated_paths)} current RTL files with the top renamed {GATED_TOP}")
+say(f"copied {len(current_paths)} current RTL files with the top renamed {CURRENT_TOP}")
 
 # Match the shim's ports to the block's
 shim = HERE / release["shim"]
@@ -220,7 +219,7 @@ if made.returncode != 0 or not cell_models.is_file():
     print(made.stdout[-2000:], end="")
     stop("the cell models could not be made")
 sources = [cell_models, ROOT / "tests/unit/sim_clock_gate.sv"] + kit[1:] \
-    + gated_paths + released_paths + [shim] + [design_root / name for name in design["bench"]["files"]]
+    + current_paths + released_paths + [shim] + [design_root / name for name in design["bench"]["files"]]
 command = ["verilator", "--binary", "--timing", "--timescale", design["bench"]["timescale"], "-j", str(options.threads),
            "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
            "--output-split", "20000", "--output-split-cfuncs", "1000",
