@@ -232,9 +232,113 @@ restart would need the same computation. The correction takes 828 cells of
 the layout, 32 of them the registers of the centre phase. For every output whose
 span holds no retune it gets the phase that a delay line would give, exactly
 without a drift and within the bound above with one, so the two differ only
-in the outputs whose span holds a retune.
+in the outputs whose span holds a retune. The centre phase register loads in
+every core cycle, for the reasons that the :doc:`specification` gives under
+Gating plan.
+
+Each lane takes a slot of 16 core cycles, with the estimate in steps 0 to 5,
+the output at step 9 and the six weight steps in steps 10 to 15, and lane 0
+waits eight cycles after each frame start. Every step adds two products of a
+32-bit weight part and an 18-bit reference, so one two-stage unit forms that
+sum. Its first stage adds the products of the low 10 bits of both references,
+and its second stage adds the products of the high 8 bits to that sum and
+registers the 51-bit result. Where a sum subtracts its second product, the
+second reference is negated instead, which gives the same integer. The table's
+values lie within +/-131,071, so a negated value fits the 18-bit operand.
+
+The sum of the two products of a weight step fits in 43 bits, and its bits 42
+to 9 are registered, which is the fixed shift of LMS_UPDATE_SHIFT. In the
+next cycle the shift by mu, the old weight, the addition and the saturation
+form the new weight, which is registered and written one cycle later. The
+weights are read through one 12-to-1 selection of the real parts and one of
+the imaginary parts. The estimate reads both in its even steps and reuses the
+operands in the odd steps, which read the same two weights. A weight step
+reads its old weight one cycle early, unless the estimate reads in that
+cycle, and consecutive weight steps alternate between a real and an imaginary
+part, so an early and a late read never need the same selection.
+
+The sine table gives one value per cycle, two cycles after its angle, and an
+18-bit register holds each cosine until its sine leaves the table. Each odd
+step reuses the references of the even step before it. The estimate's sines
+are read half a turn on, which the table returns negated. The operands of
+the two products of spur k (k from 0 to 2) are as follows, where the weights
+are those of the slot's lane and spur k and the errors are the slot's output
+at step 9.
+
+.. list-table:: Operands of the product unit
+   :header-rows: 1
+   :widths: 10 12 18 12 18 30
+
+   * - Slot step
+     - Weight a0
+     - Reference b0
+     - Weight a1
+     - Reference b1
+     - Sum of products
+   * - 2k
+     - Re w
+     - cos
+     - Im w
+     - -sin from the table
+     - Real estimate, Re w cos - Im w sin
+   * - 2k + 1
+     - Re w, kept
+     - sin, the b1 of step 2k negated
+     - Im w, kept
+     - cos, the b0 of step 2k
+     - Imaginary estimate, Re w sin + Im w cos
+   * - 10 + 2k
+     - Error I
+     - cos
+     - Error Q
+     - sin from the table
+     - Real weight step, eI cos + eQ sin
+   * - 11 + 2k
+     - Error Q
+     - cos, kept
+     - Error I
+     - -sin, the b1 of step 10 + 2k negated
+     - Imaginary weight step, eQ cos - eI sin
+
+The canceller keeps the three spur angles of the new frame, taken at the
+frame start, and those of the running frame, copied from them when lane 0
+starts its slot. The table is read in this order within each slot:
+
+.. table:: Table reads of one slot
+
+   ==========  ===============================================  ================
+   Slot steps  Angles given to the table                        Set of angles
+   ==========  ===============================================  ================
+   0 to 2      sine of spur 1, cosine and sine of spur 2        running frame
+   7 to 9      cosine and sine of spur 0, cosine of spur 1      running frame
+   10 to 12    sine of spur 1, cosine and sine of spur 2        running frame
+   13 to 15    cosine and sine of spur 0, cosine of spur 1      next slot's frame
+   ==========  ===============================================  ================
+
+The three steps with spur 0 and spur 1 prime the table for steps 0 and 10.
+The table's clock gate opens only for these reads, so a primed table holds
+its state until the next slot starts. A restart, or a frame start while lane
+0 is next, changes the next slot's angles, so each primes the table again
+unless a slot is before its step 13. Step 0 of a slot is the cycle after its
+start. A restart in cycle R starts the table steps itself, in cycles R to
+R + 2. It clears the waiting inputs, and an input in R + 1 is seen in R + 2,
+so the next slot starts in R + 2 at the earliest and first reads the table
+in its step 0, in R + 3, with no spare cycle. After a frame start, lane 0
+waits eight cycles, and a counter keeps that wait, so the slot starts do not
+move.
+
+The sample of a lane is read from the lane's buffer at step 9, and the
+buffer is written again only by the lane's next input. An input of the lane
+in the cycle of its slot start or in the nine cycles after it would change
+the sample read, and a lane 0 slot that starts in step 15 of the lane 0 slot
+before it would change the imaginary estimate, because the odd estimate
+steps reuse the weights that the even steps read. Neither happens in the
+block, where a lane's slot starts 9 cycles after its input and 55 cycles
+before its next one, and where the filter array's next output after a
+restart comes at least 100 cycles after its next input.
 
 Framer words
+------------Framer words
 ------------
 
 Each lane output is sent as three words: I[23:8], {I[7:0], Q[23:16]} and

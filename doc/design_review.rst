@@ -17,6 +17,24 @@ the testbench runs, the reference model's checks, the unit tests and the
 sign-off checks named below. All twelve testbench runs pass, coverage passes,
 and every layout check passes in the full sign-off run on the routed layout.
 
+Release 2.0 moves the block to a die of at most 2,700,000 um2. A5 is the
+recovery of standard-cell area in the RTL, with a row for each unit that
+changes, and A6 is the floorplan and power grid of the smaller outline. Every
+output of release 2.0 equals release 1.3's on every cycle, and ``make
+lockstep-1v3`` passes on all twelve testbench runs with no mask. Each unit's
+change was first written as a section of the specification and reviewed by
+reviewers who had no part in it and got only the requirements and that
+section. Each built change was then read against release 1.3 by an engineer
+who had not written it, who worked the review's findings through the built
+design and added findings of the reading. B1 to B68 are those findings, by
+unit: the filter array (B1 to B16), the deskew (B17 to B31), the register
+policy with the demodulator, HB2, the NCO mixer and the framer (B32 to B37
+from the review, B38 to B43 from the reading), the LMS canceller (B44 to
+B49 from the review, B50 to B61 from the reading) and the floorplan (B62 to
+B68). These reviews grade a finding high, medium, low or none, and
+each status is that of the built design. Release 2.0 has not been placed on
+its outline, routed or signed off, so no B row is yet covered by sign-off.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 7 24 16 18
@@ -339,6 +357,765 @@ and every layout check passes in the full sign-off run on the routed layout.
        one that the ECO adds.
      - Sign-off's equivalence check
      - Fixed. It passes in 64 s.
+   * - A5
+     - Release 1.3's sources come to 1,089,449 um2 of standard cells with every
+       flop counted as its scan twin, 13.7% over the 958,490 um2 that a die of
+       at most 2,700,000 um2 allows at 52% utilization.
+     - major
+     - Area is recovered in the RTL of six units (A5.1 to A5.5) with every
+       output unchanged, and synthesis keeps its register policy. 926,753 um2
+       and 8,697 registers at 16 taps.
+     - ``make lockstep-1v3`` on all twelve runs with no mask, ``make
+       unit-area``, the unit tests, ``make four-state``
+     - Met at synthesis, 3.3% under the target, and the lockstep passes.
+       Placement, routing, power and sign-off of release 2.0 not run.
+   * - A5.1
+     - The deskew's store of 480 flops held its value through a hold
+       multiplexer on every bit, and the deskew's 2,751 cells alone came to
+       more than the plan's whole lane group.
+     - minor
+     - A shift register read by the fill count, the output register gated on
+       the pop, and two control registers that repeat others removed. 614 to
+       585 registers, 13,197 um2 saved.
+     - The deskew's unit test beside release 1.3's deskew, with its two failing
+       copies, and the lockstep
+     - Done. Its findings are B17 to B31.
+   * - A5.2
+     - Synthesis kept the duplicated sign bits of the products and sums of HB2
+       and the demodulator (27 bits) and the demodulator's turn bit, and every
+       delay line held five odd samples of which only one is read.
+     - minor
+     - Even and odd branches of each line, products and sums sized from their
+       least and greatest values. 2,640 to 2,265 registers, 25,013 um2 saved.
+     - Compare benches of both units and of the chain behind the real lanes
+       against release 1.3, the schedule checks in simulation, the lockstep
+     - Done. Its findings are B32 to B43.
+   * - A5.3
+     - The NCO mixer copied the table's output and HB2's lanes 2 and 3 into
+       registers while the values were still held where it could read them, and
+       the framer stored three header and raw bits twice.
+     - minor
+     - The sine held behind the mixing gate, lanes 2 and 3 read later from
+       HB2's register, the first pass driving the I output, and the framer's
+       bits stored once. 940 to 819 registers, 7,963 um2 saved.
+     - The mixer's compare bench with a restart and a core reset in each of 16
+       cycle positions, the lockstep
+     - Done. Its findings are B32 to B43.
+   * - A5.4
+     - The filter array registered every bank input twice, at issue and in the
+       channel, split each product into two partial products and carried its
+       control word and operand flags through every stage.
+     - major
+     - Two write ports with valid flags and each bank input registered once in
+       its channel, a whole-coefficient multiply-accumulate in one stage, and
+       control carried only as far as it is read. 3,424 to 2,333 registers,
+       84,563 um2 saved.
+     - The schedule check at every even length from 16 to 32, the array's unit
+       test with its bank write check and resets, the lockstep
+     - Done, with routed timing of the multiply-accumulate and the port paths
+       open (B3, B12). Its findings are B1 to B16.
+   * - A5.5
+     - The LMS canceller had two 32 by 18 bit multipliers with 50-bit adds
+       behind them, 216 reference registers, 49 work registers and three
+       selections of its 768 weight flops, 2.7 times its planned cells.
+     - major
+     - One two-stage unit for the sum of two products, references read from the
+       table within each slot, the sample read from the lane buffer, a
+       registered weight step and new weight, and two shared weight selections.
+       2,142 to 1,815 registers, 32,040 um2 saved.
+     - The canceller's unit test, the lockstep (``lms``, ``lms_tracking`` among
+       the twelve runs)
+     - Done. Its findings are B44 to B61.
+   * - A6
+     - Release 1.3's core of 4,524 sites by 359 rows gives a die of about
+       3,027,800 um2, over the 2,700,000 um2 goal of release 2.0.
+     - major
+     - A core of 4,265 sites by 338 rows, the widest whose die meets the goal,
+       with macros and channels on the row grid, the canceller fence round the
+       framer, fences sized from the netlist, and ``make outline`` as a freeze
+       gate.
+     - ``make check`` and ``make check-bad``, ``make density``, ``make
+       outline`` and ``make outline-bad``, placement, clock tree and global
+       routing of the release 1.3 sources in the provisional core
+     - Provisional until the freeze. Global routing overflows by 41 tracks
+       after repair, and detailed routing and IR drop were not run. Its
+       findings are B62 to B68.
+   * - B1
+     - A gated write port still names bank 3 after its entry is written. If the
+       bank number alone decided, bank 3 would be written again two cycles
+       later, over a read of bank 3.
+     - high
+     - None needed in the built design. Each port has a valid flag, reset and
+       clocked in every cycle, and a channel writes only on the flag and its
+       bank compare. The two ports never name one bank.
+     - The array's unit test checks every bank write against the queue's choice
+       (about 1.09 million per length) with four resets while a port holds an
+       entry. Without the flag the check and the read-and-write assertion fail.
+     - Not a fault. Text fixed.
+   * - B2
+     - The first draft gave two timings for the bank reads and checked 16, 24
+       and 32 taps only, with 7 of 8 queue entries in use at 32 taps.
+     - medium
+     - Reads reach the banks three cycles later than in release 1.3, writes at
+       the same time. Every even length from 16 to 32 is checked. Peaks of 6
+       below 32 taps and 7 at 32.
+     - Schedule check and its bad case at all nine lengths, the unit test at
+       all nine, a comparison with release 1.3 at all nine run outside the
+       project's tests
+     - Fixed.
+   * - B3
+     - The write ports drive every channel across the column through the bank
+       compares and an address selection of three sources, and the channel
+       write gate's enable passes the compare. No slack was given.
+     - medium
+     - Placed slack of every changed path given, at least +0.69 ns for the port
+       data and +0.80 ns for the bank address at 32 taps (slow corner, scan
+       flops, repair, ideal clocks).
+     - Placement at 16 and 32 taps on release 1.3's outline
+     - Open until a clock tree and routing. If the paths fail, the port
+       registers are duplicated for each half of the column.
+   * - B4
+     - With the slot table read after the slot, the first cycles after a reset
+       might issue slots of a frame that never ran and a spurious
+       ``out_valid``.
+     - medium
+     - None needed. The table issues only while the array runs, the first
+       sample sets the cycle count to 1, slots 0 to 2 are held back by the fill
+       count, and slot 63 is idle.
+     - The unit test with restarts and four resets in mid-traffic at all nine
+       lengths, ``resets`` and ``resets_alone`` in the lockstep
+     - Not a fault. Text fixed.
+   * - B5
+     - If the first-step flag ended at the units' input, the first step of one
+       output would add onto the sum of the output before.
+     - low
+     - None needed. The flag enters each unit beside the pre-added pair, and on
+       a first step the accumulator loads the rounding constant plus the
+       product.
+     - Back-to-back outputs on every unit in every frame, the unit test, the
+       lockstep
+     - Not a fault. Text fixed.
+   * - B6
+     - The first draft's area rows gave 194 port registers for 192 and did not
+       sum to their total.
+     - low
+     - Rows rebuilt. 302, 631, 146 and 12 registers, 1,091 in all, 87,535 um2
+       scan-counted. The port registers are 116 with their valid flags.
+     - ``make unit-area`` of the array, 2,333 registers
+     - Fixed in the text. Only the totals and the first row were measured
+       again.
+   * - B7
+     - Release 2.0 relies on the queue having seen the banks that a slot reads,
+       and its address selection does not drop a write to a bank being read. An
+       edit that broke this would write into the word being read with no
+       message.
+     - low
+     - An assertion beside the channel routing checks that no bank is read and
+       written in one cycle.
+     - The unit test at all nine lengths and the lockstep. The assertion fails
+       on the design without the port valid flag.
+     - Fixed.
+   * - B8
+     - A comment counted the second table read from the first one instead of
+       from the slot.
+     - low
+     - The comment counts 10 cycles from the slot.
+     - Reading
+     - Fixed.
+   * - B9
+     - The unit test's limit on the queue let 26 to 30 taps reach 7 entries
+       where the schedule check finds 6.
+     - low
+     - The limit is 6 below 32 taps and 7 at 32.
+     - The unit test at all nine lengths
+     - Fixed.
+   * - B10
+     - The lockstep runs 16 taps only, and the unit test ran 16, 24 and 32 taps
+       with no reset in mid-traffic, so six lengths and resets with writes in
+       flight rested on the schedule check alone.
+     - medium
+     - The unit test gains the bank write check and four resets and was run at
+       all nine lengths. A comparison with release 1.3 at all nine lengths was
+       run outside the project's tests.
+     - The unit test, which still runs 16, 24 and 32 taps unless ``TAPS`` names
+       others
+     - Fixed for the unit test. Open whether a comparison with release 1.3 at
+       every length joins the project's tests.
+   * - B11
+     - With the pipeline three stages longer than the schedule allows, the
+       array's elaboration error is a warning under the unit test's simulator
+       options, and the build goes on.
+     - low
+     - None. The unit test then fails on every output.
+     - The unit test
+     - Open. The behaviour in synthesis was not tried.
+   * - B12
+     - A 25 by 18 bit product and the accumulate share one stage, -0.89 ns by
+       ideal clocks before repair, the latest path of the block.
+     - medium
+     - None yet. After placement with repair it keeps +0.59 ns at 16 taps and
+       +0.45 ns at 32. One more stage fits the schedule at all nine lengths, at
+       about 86 registers per unit.
+     - Routed timing of release 2.0
+     - Open.
+   * - B13
+     - With ``out_valid`` low, the array's ``out_lane``, ``out_i``, ``out_q``
+       and ``out_settling`` differ from release 1.3 (2,707 of 68,211 cycles in
+       one comparison run).
+     - low
+     - None needed. The canceller loads them only with the lane's input valid,
+       and the :doc:`filter_array` document says so.
+     - The lockstep
+     - Not a fault.
+   * - B14
+     - In the frame in which the fill count reaches 255, slot 63 is given 255
+       where release 1.3 gave 254.
+     - low
+     - None needed. Slot 63 is idle, and SETTLE_FRAMES is at most 47.
+     - A comparison run of 270 frames outside the project's tests
+     - Not a fault.
+   * - B15
+     - At 32 taps the queue holds 7 of its 8 entries. A write that found it
+       full would be lost in silicon, and only a simulation assertion sees it.
+     - low
+     - None. The margin of one entry is stated.
+     - The schedule check at every length
+     - Not a fault.
+   * - B16
+     - A change of this kind could leave a gated register clocked in every
+       cycle, a gate without its scan enable or a register without reset.
+     - low
+     - None needed. The new ungated registers are 35 operand address and use
+       flags and 2 port valid flags, and 64 ungated issue registers are gone.
+       The new gates take ``scan_en`` and every new register has a reset.
+     - ``make four-state``, the gate count of the synthesis (103)
+     - Not a fault. The power of release 2.0 is not measured.
+   * - B17
+     - The first draft's power estimate used 146 M pushes/s over four lanes,
+       where they push 292 M/s, and left out the read multiplexers, whose eight
+       inputs all change on a push.
+     - medium
+     - The estimate uses the workload run's counts, 869,776 store bit changes
+       against 86,754, about 0.4 mW, or about 1.2 mW if the read multiplexers
+       triple the cost.
+     - The workload run with a count of the store's bit changes in both
+       releases. No power analysis of a layout.
+     - Not a fault of the design. The figure stays an estimate until sign-off's
+       power analysis.
+   * - B18
+     - The read selects entry fill - 1, which does not exist at fill 0. A lane
+       that faults in a push cycle shifts the sample in where release 1.3
+       dropped it, so a later pop at fill 0 might release other stale data.
+     - medium
+     - None needed in the design. A lane pops only above fill 0, and the output
+       register takes a lane's field only from a pop, so both releases send
+       zeros with ``ev_underflow``. The text covers the overrun and the pop at
+       fill 0.
+     - The deskew's unit test, with 747 underflows and 1,847 pops at fill 0
+       after a flush and no mismatch. A copy that sends the entry read at fill
+       0 mismatches.
+     - Not a fault. Text fixed.
+   * - B19
+     - The 420 paths between entries and the 60 paths into entry 0 lost their
+       AND-OR-invert gate and inverter, so hold was not budgeted, and setup was
+       judged with ideal clocks.
+     - medium
+     - Measured at the clock tree stage. Worst hold 0.108 ns into entry 0
+       (0.237 ns in release 1.3) and 0.148 ns into the others, no hold cell on
+       a functional path, 1.46 to 3.24 ns of setup at the gate enables. At most
+       60 delay cells if routing needs them.
+     - The clock tree stage of both releases on release 1.3's outline. Routing
+       and sign-off timing not run.
+     - Open until a routed sign-off.
+   * - B20
+     - The first draft's saving rows summed to 10,980 um2, and its expected
+       area matched neither basis.
+     - medium
+     - Estimate and measurement on one basis. Deskew 48,027 to 35,274 um2 with
+       plain flops, 614 to 585 registers.
+     - ``make unit-area``
+     - Fixed in the text.
+   * - B21
+     - The first draft's four new elastic buffer gates had no stated scan or
+       reset behaviour.
+     - low
+     - None needed. The built design adds no gate to the elastic buffers, which
+       equal release 1.3's.
+     - File comparison with release 1.3, ``make four-state``
+     - Not a fault of the design.
+   * - B22
+     - The store's depth of 8 is not pinned by the testbench. A copy whose full
+       flag rises at 7 entries passed the lockstep on ``lanes`` and ``resync``.
+     - medium
+     - The deskew's unit test drives a fast lane in both lane phases to an
+       overrun.
+     - The unit test. The seven-entry copy fails at cycle 162, and a nine-entry
+       copy fails too.
+     - Fixed (covered).
+   * - B23
+     - A copy whose output gate leaves out the realign term loads zeros where
+       release 1.3 holds the output register, and it passed all twelve runs.
+     - medium
+     - The unit test captures a sync in each output phase, 202 realignments in
+       a pop phase and 759 in the other.
+     - The unit test. The copy fails at cycle 207.
+     - Fixed (covered).
+   * - B24
+     - The specification allowed an enable to be high more often than its
+       registers load, at a cost in power only, which no longer holds for the
+       deskew's store and output gates.
+     - low
+     - Comments at both gates, and the specification's Enables names the
+       exception.
+     - The unit test. A store gate that also opens on a pop fails from cycle
+       43.
+     - Fixed (documented).
+   * - B25
+     - ``release_count`` and ``pop_phase`` are replaced by other registers,
+       which would be wrong if read outside the windows that the section names.
+     - low
+     - None needed. Both counts are set to 1 by every accepted sync and both
+       windows end at count 11. The phase is read only while the output runs.
+     - The unit test, with 80 passed and 21 failed frame checks. Copies with
+       the release a cycle early or the phase inverted fail.
+     - Not a fault.
+   * - B26
+     - Resets of each domain alone and in mid-traffic, and a sync in the first
+       cycle after a core reset.
+     - low
+     - None needed. Both gates follow their enables after a reset, and those
+       are low.
+     - The unit test with 16 core resets at random clock phases and a sync at
+       the first edge after each, 22 more in random traffic, 16 lane and soft
+       resets, and ``resets`` and ``resets_alone`` in the lockstep
+     - Not a fault.
+   * - B27
+     - The change could lose clock gating.
+     - low
+     - None. The store gates open on the same pushes (5,644 edges per lane in
+       the workload), and the output gate opens one edge fewer in each
+       realignment in a pop phase.
+     - A count of the store's clock edges on the workload run
+     - Not a fault.
+   * - B28
+     - With the new deskew, global placement puts a buffer between the reset
+       synchronizer and the test-mode gate, and the detailed placement script,
+       which looks three cells from the synchronizer, stops with no core reset
+       net found.
+     - high
+     - Not fixed in the flow. A copy of the script that looks eight cells deep
+       finds the net (3,102 sinks) and places the block.
+     - ``make cts`` on 2 threads, failing twice on the new sources and passing
+       with release 1.3's deskew
+     - Open. The script must follow buffers or look further before release 2.0
+       is placed.
+   * - B29
+     - The full flag (bit 3 of the fill count) and the read index (the fill
+       count less one in three bits) hold only for ``DEPTH`` of 8, while
+       ``DEPTH`` stays a parameter.
+     - low
+     - None. The depth is fixed by the release count and the latency, and a
+       comment at the full flag gives the rule.
+     - None
+     - Open (style).
+   * - B30
+     - Synthesis notes that a netlist run from power-up gives an unknown enable
+       at lane 2's store gate where the RTL has a value.
+     - low
+     - None. The gate is open during reset and every register behind it has an
+       asynchronous reset.
+     - ``make four-state`` on the RTL. A four-state run of the netlist was not
+       made.
+     - Open, to be watched in sign-off's netlist runs.
+   * - B31
+     - Style of the changed deskew source.
+     - low
+     - ``pop_phase`` moved to the combinational declarations, since it is no
+       longer a register.
+     - Reading
+     - Fixed.
+   * - B32
+     - The duplicate table's rows summed to 126 bits against 129 merged and 118
+       net, and its area column mixed scan-counted figures with synthesis
+       noise.
+     - medium
+     - The table is rebuilt by name from the register records of both
+       syntheses. 96, 18, 10, 3 and 2 bits merged, 3 and 8 kept only by the
+       default policy, 118 net.
+     - A script that sums the records per unit. It passes on release 1.3's
+       records and fails on the changed copy's, on a short and on an empty
+       record.
+     - Fixed (text).
+   * - B33
+     - The framer's 251 registers at 63.5 um2 came to more than its 15,629 um2
+       unit area, which counts plain flops, so the savings used a basis other
+       than the areas.
+     - medium
+     - Every area is given with plain flops and with flops counted as scan
+       flops.
+     - ``make unit-area``
+     - Fixed (text).
+   * - B34
+     - If lane 0 had no input at turn 13, release 1.3's line would still shift
+       while the branches count inputs, and the tap of age 5 would read another
+       sample.
+     - medium
+     - No input can be missing in either release. The deskew pops every second
+       cycle from the release until a realignment, and a failing lane reads
+       zero. The demodulator and HB2 check that schedule in simulation.
+     - A chain bench of the real lanes and deskew with release 1.3's units
+       beside (119 runs: soft resets at all 32 combinations of lane, parity and
+       turn, a lane domain reset alone, stopped and slipped clocks,
+       realignments, core resets at eight phases, no difference), the unit
+       compare benches, the lockstep with both checks
+     - Not a fault of the design. Text fixed, and the schedule is checked in
+       every simulation.
+   * - B35
+     - Between valid cycles the mixer's I output shows the first-pass register,
+       and no schedule showed what holds the fourth lookup stage or whether the
+       next lookup reaches it first.
+     - medium
+     - A cycle table of one set, the hold's enable, the places of HB2's
+       register that the mixer reads, and the I output defined only with
+       ``out_valid``. The array loads it only with its sample write.
+     - The mixer's compare bench with a restart and a core reset in each of 16
+       cycle positions (25,674 outputs, no difference). A mutant that reads the
+       wrong place fails. The lockstep.
+     - Not a fault of the design. Text fixed. No assertion in the array.
+   * - B36
+     - The width rule gave one bit too many for a constant of +2^k, and the sum
+       rule left out the sign bit.
+     - low
+     - Every product and sum is sized from its least and greatest value, with
+       the rounding constant in the sum. The netlist is unchanged.
+     - A synthesis without the keep policy merges no bit in these units.
+       Full-scale samples of both signs, and a product one bit short fails.
+     - Fixed.
+   * - B37
+     - Duplicates stay in the filter array (96 bits) and the canceller (2 bits,
+       and ``step_low[7:0]`` that only the default policy keeps).
+     - low
+     - Listed by name for those units. The control word, pair sums, partial
+       products, later first-step flags, ``partial_low`` and ``step_low`` no
+       longer exist in release 2.0, while ``operand_addr``, ``operand_used``
+       and ``coefficient_1`` remain.
+     - A synthesis of release 2.0 without the keep policy, which is not
+       recorded
+     - Open for the filter array and the canceller.
+   * - B38
+     - HB2 gets lanes 0 to 3 of a set, no input for one to four cycles, then
+       lane 0 without ``restart``. Its check allows lane 0 after any cycle
+       without an input, and the next output differs from release 1.3 (I of
+       lane 3 is -180,157 against 76,384 after a one-cycle pause).
+     - medium
+     - The block cannot produce this input, because the demodulator's check
+       rejects it and HB2's inputs resume only with a restart of both units.
+       The check is to be split in two, so that a run can resume only with a
+       restart.
+     - A pause bench of release 1.3's HB2 beside the changed one, on a review
+       copy. All 6 pause cases differ with no check firing, and all 6 stop with
+       the split check, which passes the legal cases, the compare and chain
+       benches and the front end's unit tests.
+     - Open. The split check is not in the release 2.0 sources.
+   * - B39
+     - Synthesized alone, the demodulator's sum goes from -0.02 ns to -0.43 ns
+       before repair and its product from -0.07 ns to -0.33 ns. Release 1.3's
+       product widths bring the sum back only to -0.22 ns, and HB2's sum alone
+       does not move. The mixer's frequency add and rounding moved as well
+       (-0.52 to -0.59 ns, -0.19 to -0.55 ns).
+     - medium
+     - Give the worst endpoints of each unit, and take the sign copies back in
+       the demodulator if its sum or product fails in the placed block with
+       scan flops.
+     - Syntheses of the demodulator alone in four variants. Placed timing of
+       release 2.0 was not run.
+     - Open.
+   * - B40
+     - The demodulator holds all four lanes (56 registers) on the free clock
+       where release 1.3 held two, so 28 more registers are clocked in every
+       cycle, between runs too.
+     - low
+     - State them, or gate the held lanes on ``in_valid``, which keeps every
+       output and halves their clocking for one gate cell.
+     - The gated form passes the demodulator's compare bench, the chain bench
+       and the four-state check on a review copy, and a gate that opens only at
+       a window start fails.
+     - Open. The specification states the 28 registers, and the gate is not in
+       the release 2.0 sources.
+   * - B41
+     - The new property lines run to 120 and 111 characters where the files
+       keep to 100, their comments defend routine facts, and the demodulator
+       names a lane pair ``side`` and indexes its held lanes with ``l``.
+     - low
+     - Break the lines, keep a label and the sentence on the hazard, and name
+       the pair ``lane_pair`` and the index ``lane``.
+     - Reading
+     - Open.
+   * - B42
+     - The mixer reads lane 2 and Q of lane 3 two and four cycles after the
+       input from lower places of HB2's result register, and nothing checks
+       that the register moves down one place every cycle. A copy of HB2 that
+       holds the register between results passes the front end's unit tests and
+       the lockstep, yet the mixer then mixes wrong words for the last set
+       before each stop.
+     - low
+     - Two properties in the mixer beside the reads, and a comment at HB2's
+       result register.
+     - On a review copy with the properties the mixer's tests and the chain
+       bench pass, and the holding copy of HB2 fails at the first property.
+       Without them it gives 1,696 differences in the chain bench and none in
+       the project's tests.
+     - Open. The properties are not in the release 2.0 sources.
+   * - B43
+     - The branches at restarts, resets, slipping lanes and full scale, the
+       product and sum widths, the mixer's schedule, frequency loads and I
+       output, the framer's header and raw word, reset values and gates, and
+       the demodulator's tap select.
+     - none
+     - None needed. A restart that cancels a pending Q puts one more old sample
+       into HB2's odd branch, which is never read, and the tap select's 0.02 ns
+       is synthesis variation.
+     - The legal cases of the pause bench, the compare and chain benches, the
+       four-state check, and a scratch copy with another tap select
+     - Not a fault.
+   * - B44
+     - The product unit's slacks were given without saying what they include,
+       and with scan flops and the derate they might reach about -1.2 ns.
+     - medium
+     - None in the design. Synthesis includes the 0.2 ns uncertainty and the 5%
+       derate, with ideal clocks and plain flops. The two stages are at -0.81
+       and -0.60 ns, about -0.99 and -0.78 ns with scan flops, against -0.90 ns
+       (-1.08 ns) on the block's worst path in HB2. Registering the high
+       products in the first stage would not shorten that stage, which sets the
+       canceller's worst path.
+     - Synthesis and a timing report of every endpoint. Placed timing not run.
+     - Not a fault at synthesis. Placed slack open until the layout of release
+       2.0.
+   * - B45
+     - The draft's second area row removes 133 registers, where its text names
+       100.
+     - medium
+     - Counted by name in both netlists: 91 in the product unit (92 with the
+       split at bit 10), 36 in the weight step and 6 constant, duplicate and
+       carry registers, 133 in all.
+     - The netlists of ``make unit-area`` of both releases
+     - Not a fault of the design. Text fixed.
+   * - B46
+     - Read as written, the swap and negation of the odd estimate step gives
+       the imaginary estimate the wrong sign, and the imaginary weight step's
+       errors were not swapped.
+     - low
+     - None in the design. The RTL negates the even step's second reference
+       into the first operand, moves the first into the second and swaps the
+       errors in the odd weight step, as release 1.3 does. The :doc:`datapath`
+       document gives both operands of every step.
+     - An angle test at 0 and 90 degrees in a testbench of both releases'
+       cancellers, run outside the project's tests: 32 checks, no failure. A
+       copy without the negation fails 12.
+     - Not a fault of the design. Text fixed.
+   * - B47
+     - A restart at R primes the table in R + 1 to R + 3, and a lane 0 input in
+       R + 1 could start a slot before the cosine of spur 0 is held.
+     - low
+     - None needed. The restart starts the table steps in its own cycle, R to R
+       + 2, and the earliest slot reads the table in R + 3, with no spare cycle
+       (B53).
+     - The restart test of the same testbench, with 14 slots started two cycles
+       after a restart. A copy whose priming starts a cycle later fails.
+     - Not a fault of the design. Text fixed.
+   * - B48
+     - A slot starts 9 cycles after its input, so the cycle before a frame
+       start would be step 6 in the block, not 5, and 7 in the unit test, not
+       6.
+     - low
+     - None needed. Step 0 is the cycle after the slot start, so lane 3, which
+       starts 57 cycles after a frame start, is in step 5 in the cycle before
+       the next one (6 with the unit test's 65-cycle frames).
+     - A monitor of the step in the block's testbench and in the unit test,
+       whose results are not recorded
+     - Not a fault. Text fixed.
+   * - B49
+     - The table works in most cycles of a frame instead of 8, and the change
+       of power was not stated.
+     - low
+     - Counted in clock edges on the workload run: about 1,940 more at the
+       table and held cosine and 7,060 fewer at the product unit, the control
+       and the removed references in every 64 cycles, about 0.7 mW less. The
+       table logic's switching is not estimated.
+     - Enable fractions on the workload run. No power analysis.
+     - Not a fault. Power stays an estimate until the next sign-off.
+   * - B50
+     - A lane 0 slot with no frame start since the core reset uses the table
+       entries of angle 0, where release 1.3 used zero references.
+     - low
+     - None. The block never gives it, because the array's frame start comes
+       with its lane 0 output and the core reset resets both units.
+     - Unit traffic of the testbench of both cancellers, 1,103 to 1,191 such
+       cases a run, all explained
+     - Not a fault at the block.
+   * - B51
+     - An input of a lane in the cycle of its slot start or in the nine cycles
+       after it changes the sample and settling flag at step 9.
+     - low
+     - None. In the block a lane's slot starts 9 cycles after its input and 55
+       cycles before its next one. The bound is exact, because with eight
+       cycles the unit traffic leaves unexplained differences.
+     - Unit traffic of the same testbench
+     - Not a fault at the block.
+   * - B52
+     - The odd estimate steps' reuse of the weights differs for a lane 0 slot
+       that starts in step 15 of the lane 0 slot before it.
+     - low
+     - None. Only a restart allows two lane 0 slots in a row, and the block's
+       next input comes at least 100 cycles after a restart.
+     - Unit traffic, 4 to 7 such cases a run, no unexplained difference
+     - Not a fault at the block.
+   * - B53
+     - The restart's table steps end exactly when the earliest slot after it
+       reads the table, so any delay added on ``restart`` would give wrong
+       references at the canceller's ports.
+     - low
+     - None now. The :doc:`datapath` document states the zero margin, so that a
+       later change keeps the restart in the start condition.
+     - A copy with the priming one cycle late fails the restart test
+     - Open as a hazard for later changes.
+   * - B54
+     - Only the table gate was said to have an enable that must not be widened,
+       but the accumulator, held cosine, early weight and weight gates are
+       functional in the same way.
+     - low
+     - The specification's Enables names them all.
+     - Reading
+     - Fixed (text).
+   * - B55
+     - Gating the centre phase register was said to save 0.05 mW, where the
+       specification's per-register figures give about 0.2 to 0.3 mW.
+     - low
+     - Figure corrected.
+     - Reading
+     - Fixed (text).
+   * - B56
+     - ``frame_start_out`` now comes from ``out_valid`` and ``out_lane``
+       through two gates instead of its own register.
+     - low
+     - None. It equals release 1.3's register on every cycle and feeds only the
+       framer.
+     - The lockstep and the testbench of both cancellers
+     - Not a fault.
+   * - B57
+     - New paths: the slot step through the shared weight selection and the
+       addition into the new weight (-0.44 ns), the slot step and ``restart``
+       through the angle selection into the table (-0.60 ns), and the tags into
+       the accumulators (-0.46 ns).
+     - low
+     - None. Each lies between the block's worst path (-0.90 ns) and the
+       product unit's. The write into the 24 weights now starts at a register.
+     - Timing report of every endpoint at synthesis
+     - Not a fault at synthesis. Placed slack open.
+   * - B58
+     - The module ``pipelined_multiplier`` now forms the sum of two products,
+       so its name no longer says what it does.
+     - low
+     - None yet. A new name touches the file lists of the design and the
+       scripts.
+     - Lint of the canceller, with no unused or undriven signal
+     - Open.
+   * - B59
+     - Changes of the controls at every cycle position: restarts on every slot
+       step and frame cycle, core resets in mid-frame, COMMITs of the NCO step
+       and drift, ``mu_shift``, ``spur_enable``, ``enable``, ``update_freeze``
+       and ``spur_freq``.
+     - low
+     - None. Each is sampled on the same edge as in release 1.3.
+     - Array-like traffic of the testbench of both cancellers: no difference in
+       1.0 million cycles with 2,800 restarts, 28 core resets and 3,900 NCO
+       changes
+     - Not a fault.
+   * - B60
+     - ``FINAL_TAPS`` from 16 to 32 could move the array's outputs and so the
+       canceller's inputs.
+     - low
+     - None. The array's output timing does not depend on the length, and the
+       canceller depends on it only through the centre lag, which is unchanged.
+     - The filter array's unit test with a monitor at 16, 24 and 32 taps, and
+       the testbench of both cancellers at every even length
+     - Not a fault.
+   * - B61
+     - Could the centre phase register load only in the cycle whose value is
+       used?
+     - low
+     - No. No signal of the canceller marks the cycle before a frame start, and
+       the enables that would load more often either add an input sequence that
+       differs at the canceller's ports or cost a 32-bit comparison on a -0.67
+       ns path. The specification's Gating plan gives the reasons.
+     - Reading
+     - Not changed, reason stated.
+   * - B62
+     - Release 1.3's sources (1,087,865 um2 of cells) give a die of 2,946,513
+       um2 and are 129,375 um2 (13.5%) over the cell budget of 958,490 um2.
+     - high
+     - A fault of the netlist. The budget is a freeze gate: ``make outline``
+       fails when the rule's die exceeds the goal. The sources are reduced by
+       A5.
+     - ``make outline``, which fails on release 1.3's sources, and ``make
+       outline-bad``, which fails on a missing netlist
+     - Open until ``make outline`` passes on the freeze netlist. By the
+       synthesis by unit, release 2.0 has 926,753 um2.
+   * - B63
+     - 4,265 sites by 338 rows gives a die of 2,691,974 um2, so the draft's
+       4,259 sites and budget were not the largest that meets the goal.
+     - medium
+     - ``scripts/outline.py`` finds the widest whole-site core within the goal,
+       4,265 sites, and prints the budget, below 958,490 um2.
+     - ``make outline``, and run 6 placed the 4,265-site core. The boundary of
+       the budget was computed with the rule's formulas, not run on such
+       netlists.
+     - Fixed.
+   * - B64
+     - Every bank origin lay off the row grid, and each channel fence held 25
+       whole rows, because the rows stop 2 um short of each macro.
+     - medium
+     - Every bank on the site and row grid, 18 rows each, and a pair of 63 rows
+       round its 26-row channel. The margins shrink from 162 um to 147 um.
+     - ``make check`` (run 5 failed at 25 rows, run 6 passes) and ``make
+       check-bad``, which moves a bank and a channel edge 5 nm
+     - Fixed.
+   * - B65
+     - The two pockets beside the framer held 58,897 um2 of cells at 62.6%,
+       among them 407 array registers 338 um from the array.
+     - medium
+     - The canceller fence takes the east edge above and below the framer, the
+       array's strip grows to 274.00 um, and the fences are sized against the
+       room less the blockages.
+     - ``make check``, ``make density`` and ``make check-bad``
+     - Fixed.
+   * - B66
+     - The draft's drop figures were strap arithmetic, while release 1.3
+       measured 1.99 mV with most of it from rails, vias and macros.
+     - medium
+     - The estimates are taken out. Sign-off's IR check stopped on a globally
+       routed layout with no routed net found.
+     - Sign-off's IR check on the routed layout with the workload's activity
+     - Open. No measured drop until the layout is routed.
+   * - B67
+     - The block's share of the chip's IR-drop limit had no figure, so the
+       sign-off limit could not be read from it.
+     - medium
+     - The block's limit is the specification's 3% per rail (36 mV at 1.2 V)
+       from its feed points, and the drop in the chip's network is the chip's
+       share.
+     - Sign-off's IR check at ``ir_drop_pct = 3``
+     - Not a fault. Wording fixed.
+   * - B68
+     - Lane bands of 84.5 rows split two rows between fences, the 100 um framer
+       put the canceller's edge at 3,346.67 sites, and 16 lane pins have no
+       middle pin for the clock.
+     - low
+     - Bands of 85, 84, 84 and 85 rows, a framer 208 sites deep, and the lane
+       clock as the eighth pin from the south.
+     - ``make check`` and ``make check-bad``, which moves a lane fence's edge 5
+       nm
+     - Fixed.
 
 The review also recomputed the following and found them sound: the rates
 through the chain, the storage (352 of 512 words at 32 taps), the framer's 13
@@ -570,6 +1347,15 @@ modules and 17 of 20 in the control logic. The deskew fill mutant of the run
 before is caught now. The write-queue and ``pair_valid`` mutants below change
 no output for any input at the package's 16 taps, as their readings show, so
 no test can kill them.
+
+The readings are of release 1.3's RTL, and release 2.0 changes four of them.
+Its deskew's fill count also selects the entry that is read, with bit 3 as
+the full flag, so the fill mutant changes the read entry and the full flag
+together. Its write queue holds up to 6 entries at 16 taps and passes its
+choice to two write ports, and a queued word has 11 cycles of margin before
+it is read, so the readings of the three write-queue mutants no longer hold
+as written. These four readings must be taken again from the next mutation
+check.
 
 .. list-table::
    :header-rows: 1

@@ -44,7 +44,12 @@ Deskew
 
 The deskew unit captures the ``sync`` pin in a register. The core edge at
 which that register takes the pulse is called the sync capture edge in the
-rest of this section. Each lane has storage for eight samples.
+rest of this section. Each lane has storage for eight samples, kept as a
+shift register of eight 15-bit entries behind the lane's clock gate. A push
+shifts the sample into entry 0 and moves every other entry up by one, and a
+pop reads the oldest sample, which sits in the entry one below the lane's
+fill count. A flush only clears the fill count, and entries at or above it
+are never read.
 
 A sync is accepted only when every lane's ``lane_ready`` bit is 1 and no
 alignment is in progress. Otherwise it is ignored and ``ev_sync_ignored``
@@ -79,6 +84,16 @@ The ``aligned`` bit of a lane is cleared by:
 - its soft reset
 - an align error (no framed sample at the release, a missed frame check, or a
   write into full storage)
+
+The deskew's unit test runs the deskew beside release 1.3's, taken from that
+release's commit, and compares every output after every core edge. It drives
+a lane through fill 8 to an overrun, a lane fault in a push cycle and a later
+pop at fill 0, a realigning sync in each output phase, agreeing syncs, core
+resets at random clock phases with a sync at the first edge after each, lane
+and soft resets, and a million cycles of random traffic. It fails when one of
+these cases is reached too rarely. It must fail on a copy whose full flag
+rises at seven entries and on a copy whose output gate leaves out the realign
+term, and ``tests/unit/run_front.sh`` checks both.
 
 Window and release count
 ------------------------
@@ -231,24 +246,52 @@ cycle. The second halfband computes one real output per core cycle: I of lanes
      - 80 each
      - I and Q of lanes 0 to 3, lane 0 in bits 19 to 0
 
-Note that ``out_i`` and ``out_q`` of ``halfband_front`` are valid only in the
-cycle of ``out_valid``, because they are the taps of the shift register that
-collects the eight results. The NCO mixer loads them in that cycle.
+Note that ``out_i`` and ``out_q`` of ``halfband_front`` are the taps of the
+shift register that collects the eight results. In the cycle of
+``out_valid`` it holds all eight, and in each later cycle the words move down
+by one place. The NCO mixer loads lanes 0 and 1 and I of lane 3 in the cycle
+of ``out_valid``, lane 2 two cycles later from the lowest places, and Q of
+lane 3 four cycles later from the place of I of lane 3.
 
-Each lane keeps its own delay line of 10 samples in flops. The lanes take
-their turns by a count that runs free from the end of reset, one line per turn,
-and the line whose turn it is gives the taps and takes the new sample at its
-head. Each line is clocked only on its turn, behind its own clock gate, so a
-line of the second halfband is clocked one cycle in four and a line of the
-demodulator one cycle in two. A read multiplexer picks the line of the turn.
-The demodulator has two lines, lanes 0 and 1 and lanes 2 and 3, because the
-deskew delivers all four lanes in one cycle. Lanes 2 and 3 are filtered two
-cycles after their sample arrives, so their lines are one sample deeper. In
-the second halfband, the Q line is one sample deeper for the same reason. A
-line is not cleared at ``restart``, and the turn count does not restart with
-it. A count of outputs since the restart instead masks every tap older than
-the restart when it is read. Release 1.0 kept the lines as rings that turned
-by one lane every cycle. Every output is the same in every cycle.
+Each lane keeps its own delay line in flops, split into an even branch and an
+odd branch. The even branch takes the samples that form an I output as they
+arrive, and the odd branch the others. An output reads the even-age samples
+and the sample of age 5, because the other odd taps are zero, so the odd
+branch holds only the three samples up to that age.
+
+In the second halfband the lanes take their turns by a count that runs free
+from the end of reset, and the line whose turn it is gives the taps. The odd
+branch of a lane is clocked on the turn that computes its Q output and the
+even branch on the lane's other turns, each behind its own clock gate. A
+branch is therefore clocked one cycle in eight while inputs arrive. The Q
+line's even branch is one sample deeper, because Q is computed one turn after
+I.
+
+The demodulator keeps one line pair for lanes 0 and 2 and one for lanes 1 and
+3, because the deskew delivers all four lanes in one cycle, and reads the
+pair of the lane it filters. Every lane enters its line one cycle after it
+arrives, from a register that holds the four lanes. The even branches are
+clocked one cycle after a sample that starts a window and the odd branches
+one cycle after the other samples, so each branch is clocked one cycle in
+four. Lanes 2 and 3 are filtered two cycles after their sample arrives, so
+their even branches are one sample deeper.
+
+Every gate enable of the lines comes from registers. A line is not cleared at
+``restart``. A count of outputs since the restart instead masks every tap
+older than the restart when it is read. Every tap that the mask leaves open
+reads a sample that arrived after the restart, because the deskew sends a
+sample set every second cycle from the restart until a realignment stops it,
+so the inputs alternate between even and odd until they stop. A lane that
+fails reads zero and keeps its turns. The demodulator checks in simulation
+that every sample set without ``restart`` follows the one before by exactly
+two cycles, and HB2 that every input without ``restart`` carries the next
+lane after an input in the cycle before, or lane 0. HB2's check therefore
+also accepts lane 0 after a pause without ``restart``, which the block
+cannot produce because the demodulator's check rejects the pause first.
+Release 1.3 kept every
+line whole and clocked it on every turn, and release 1.0 kept the lines as
+rings that turned by one lane every cycle. Every output is the same in every
+cycle.
 
 Both units have four pipeline stages.
 
@@ -260,9 +303,11 @@ Both units have four pipeline stages.
    * - 1
      - tap pairs pre-added, with the mixing signs in the demodulator
    * - 2
-     - products with the pair constants
+     - products with the pair constants, each as wide as its least and
+       greatest value need
    * - 3
-     - sum of the products and, in the second halfband, the centre tap
+     - sum of the products and, in the second halfband, the centre tap, as
+       wide as its least and greatest value with the rounding constant need
    * - 4
      - rounded result, saturated in the second halfband
 

@@ -29,6 +29,17 @@ The row of sign-off figures in the run records is written only by a run with
 called estimates, and the :doc:`design_review` lists what verification does
 not cover.
 
+Release 2.0 moves the block to a die of at most 2,700,000 um2. It recovers
+the standard-cell area in the RTL, and every output port carries the same
+value as in release 1.3 on every cycle. ``make lockstep-1v3`` checks this. It
+runs release 1.3's RTL beside the current RTL in all twelve testbench runs
+and compares the 12 output ports of the two 0.5 ns after every edge of
+``core_clk`` and ``axi_clk``, with no mask. The release 2.0 sources are
+synthesized but not yet placed or routed on the new outline. The layout,
+timing, power and sign-off figures in this document are therefore those of
+release 1.3 unless they are given as release 2.0's, and the changes are
+described under `Area`_.
+
 Level
 -----
 
@@ -216,18 +227,19 @@ sample every 2 core cycles, and every stage below halves the rate.
    * - ``deskew``
      - 1
      - 4 x 73.0
-     - Eight samples of alignment storage per lane. Releases all lanes in one
-       core cycle.
+     - Eight samples of alignment storage per lane, kept as a shift register.
+       Releases all lanes in one core cycle.
    * - ``polyphase_demod``
      - 1
      - 4 x 73.0 real to 4 x 36.5 complex
      - Quarter-rate demodulator with HB1 (11 taps). Filters the four lanes in
-       turn from per-lane delay lines, each clocked on its turn.
+       turn from per-lane delay lines, each split into an even and an odd
+       branch that are clocked a cycle after their samples arrive.
    * - ``halfband_front``
      - 1
      - 4 x 36.5 to 4 x 18.25
-     - HB2 (11 taps). Filters the four lanes in turn, one real output per
-       core cycle.
+     - HB2 (11 taps). Filters the four lanes in turn from per-lane delay lines
+       split into even and odd branches, one real output per core cycle.
    * - ``nco_mixer``
      - 1
      - 4 x 18.25
@@ -237,12 +249,12 @@ sample every 2 core cycles, and every stage below halves the rate.
      - 1
      - 18.25 to 2.28125
      - HB3 (7), HB4 (11), HB5 (23) and the final filter (``FINAL_TAPS``) on
-       one multiplier array over eight SRAM banks.
+       one array of multiply-accumulate units over eight SRAM banks.
    * - ``lms_canceller``
      - 1
      - 4 x 2.28125
-     - Three spur references, complex weights per lane and spur, two shared
-       real multipliers.
+     - Three spur references, complex weights per lane and spur, one shared
+       unit that adds two real products per cycle.
    * - ``framer``
      - 1
      - 4 x 2.28125
@@ -272,10 +284,11 @@ Memories and the array
 ``FINAL_TAPS`` sets the array's size. It is 16, and any even length from 16
 to 32 is accepted with the throughput unchanged. The array holds
 ceil(``FINAL_TAPS`` / 8) complex units, so 16 taps give 2. The length was set
-after the first synthesis, as described under `Area`_. Each unit has two
-real multipliers of a sample component of at most 28 bits by an 18-bit
-coefficient, with pre-adders for the symmetric tap pairs and accumulators.
-Halfband centre taps are added by shift-add beside the multipliers.
+after the first synthesis, as described under `Area`_. Each unit pre-adds
+the two samples of a symmetric tap pair, multiplies the pair (at most 25 bits)
+by the whole 18-bit coefficient for I and for Q and adds the products to its
+45-bit accumulators in one stage. Halfband centre taps are added by shift-add
+in the same stage of the first unit.
 
 The final filter of one lane output takes at most 4 array cycles at every
 length, so the four lanes take 16 cycles of the 64-cycle frame and the
@@ -291,9 +304,11 @@ sample is its index in its line plus twice its lane number, modulo 8, so the
 aligned lanes do not pile onto one bank and the two samples of a tap pair lie
 in different banks. Each bank does one read or one write per cycle, and an
 8-word write queue holds writes that arrive while every bank is reading. The
-reference model checks the whole static schedule for bank conflicts over the
-eight-frame period at 16, 24 and 32 taps. At 32 taps the lines use 352 of the
-512 words.
+queue passes at most two words per cycle to the banks through two write port
+registers, and each bank's inputs are registered once, in the bank's channel.
+The reference model checks the whole static schedule for bank conflicts over
+the eight-frame period at every even length from 16 to 32 taps. At 32 taps the
+lines use 352 of the 512 words.
 
 The read is single-cycle. DOUT is captured by a register placed under each
 DOUT pin with no logic in front of it, because the macro's clock-to-output is
@@ -463,10 +478,20 @@ Floorplan
 
 The core area is set from 52% utilization of standard cells and macros, with
 an aspect ratio of 1.6 and the long side west to east. The data flows from
-west to east. The outline was derived from the synthesized netlist at RTL
+west to east. The outline is derived from the synthesized netlist at RTL
 freeze, with each flop counted at the size of its scan twin, and the
-floorplan script holds it as constants from then on. The figures
-below are those of the synthesis at freeze, 57,880 cells at 16 taps.
+floorplan script holds the core width and height as constants from then on.
+``scripts/outline.py`` applies the rule below to a netlist and prints both
+constants. Release 2.0 must also keep the die within 2,700,000 um2, and
+``make outline`` fails when the rule's die for the synthesized netlist is
+larger. Neither the 52% nor the die goal is relaxed, so the cells must fit
+the budget below.
+
+The core width is the square root of 1.6 times the core area, rounded to
+whole sites of 0.48 um. The height is the width divided by 1.6, rounded to
+whole rows of 3.78 um. The die adds 24 sites and 3 rows on each side. The
+widest core that the rule gives within the die goal is 4,265 sites by 338
+rows. One more site would round to 339 rows and a die of 2,700,426 um2.
 
 .. list-table::
    :header-rows: 1
@@ -474,21 +499,30 @@ below are those of the synthesis at freeze, 57,880 cells at 16 taps.
 
    * - Item
      - Area
-   * - Standard cells, 10,874 flops counted as scan flops
-     - 1,128,940 um2
+   * - Core, 4,265 sites (2,047.20 um) by 338 rows (1,277.64 um)
+     - 2,615,585 um2
+   * - Die, 2,070.24 um by 1,300.32 um
+     - 2,691,974 um2
+   * - Largest core area that rounds to 4,265 sites
+     - below 2,620,006 um2
+   * - Cells and macros at 52% of that
+     - below 1,362,403 um2
    * - SRAM macros, 8 of 784.48 um by 64.36 um
      - 403,913 um2
-   * - Cells and macros
-     - 1,532,853 um2
-   * - Core at 52% utilization (1,532,853 / 0.52)
-     - 2,947,794 um2
+   * - Cell budget, flops counted as scan flops
+     - below 958,490 um2
 
-With an aspect ratio of 1.6, the core width is the square root of 1.6 times
-2,947,794 um2, or 2,171.7 um, which rounds to 4,524 sites of 0.48 um
-(2,171.52 um). The height is 2,171.52 / 1.6 rounded to 359 rows of 3.78 um,
-which is 1,357.02 um. The die adds 24 sites and 3 rows on each side, so it
-measures 2,194.56 um by 1,379.70 um. The plan had estimated 1,958 um by
-1,221 um from the planned cell count.
+The RTL freeze of release 2.0 is still to come. Until then the floorplan uses
+this largest outline, and every figure marked *(provisional)* below is a
+provisional figure of the 4,265-site by 338-row outline, taken with the
+release 1.3 sources. The freeze sets the outline from the freeze netlist by
+the rule above, and every provisional figure with it. Release 1.3's core was
+4,524 sites by 359 rows (2,171.52 um by 1,357.02 um). Its sources come to
+1,087,865 um2 of cells in the flat synthesis, 129,375 um2 (13.5%) over the
+budget, so the rule
+would give them a die of 2,946,513 um2, and ``make outline`` fails on them.
+The release 2.0 sources come to about 926,800 um2 by the synthesis by unit
+(see `Area`_), under the budget.
 
 .. list-table::
    :header-rows: 1
@@ -496,53 +530,200 @@ measures 2,194.56 um by 1,379.70 um. The plan had estimated 1,958 um by
 
    * - Region
      - Contents
-   * - West strip, 693.5 um
-     - The four lane groups from north (lane 0) to south (lane 3), each next to
-       its pins with its write side fenced within 50 um of the edge and its
-       elastic buffer in the next 100 um. ``deskew``, the shared
-       ``polyphase_demod`` and ``halfband_front``, and ``nco_mixer`` between
-       the lane groups and the SRAM column, and ``axi_regs`` fenced in the
-       north-west corner.
-   * - SRAM column, 784.5 um
+   * - West strip, 631.20 um *(provisional)*
+     - The four lane groups from north (lane 0) to south (lane 3), each in a
+       band of whole rows next to its pins. A lane's write side is fenced
+       within 50 um of the edge over the whole band, and its core side
+       (``elastic_buffer`` and the ready synchronizer) in the next 100 um, in
+       a fence centred on the band. ``deskew``, ``polyphase_demod``,
+       ``halfband_front`` and ``nco_mixer`` are placed freely between the
+       lane groups and the SRAM column. ``axi_regs`` is fenced in the
+       north-west corner under the AXI pins.
+   * - SRAM column, 784.48 um
      - Eight macros in four facing pairs stacked north to south, centred in
-       the core.
-   * - East strip, 693.5 um
+       the core. The margins north and south of the column hold the write
+       queue and its write ports, which reach every channel from there.
+   * - East strip, 631.52 um *(provisional)*
      - The ``filter_array`` units, crossbar and scheduler against the column,
-       then ``lms_canceller``, then ``framer`` at the middle of the east edge.
+       then the ``lms_canceller`` fence over the full core height, which
+       also takes the east edge above and below the ``framer`` fence at the
+       middle of the east edge, in front of the output pins.
+
+SRAM column
+~~~~~~~~~~~
+
+Every macro stands on the row and site grid. Its origin lies a whole number
+of sites east and a whole number of rows north of the core's south-west
+corner. A macro is 64.36 um high, so it covers 18 rows, the last of them by
+0.10 um. The rows stop 2 um short of every macro, because the macro's Metal1
+obstruction covers its whole outline, so the row under a macro's south edge
+is cut too.
 
 In each pair the upper macro is R0 with its pins facing south and the lower
-is MX with its pins facing north. The two face a channel of 26 rows
-(98.28 um). The channel is an exclusive fence that holds only the cells that
-serve its two banks: the bank registers under the input pins, the read data
+is MX with its pins facing north. Between them lie the row under the upper
+macro, the channel of 26 whole rows (98.28 um) and the lower macro's 18th
+row, so the two macros face each other 105.74 um apart. The channel is an
+exclusive fence of exactly those 26 rows and holds only the cells that serve
+its two banks: the bank registers under the input pins, the read data
 registers under the DOUT pins, the enable gates, the tie cells of the unused
-pins, and the hold, reset and clock buffers of those registers. The issue
-logic and the write queue stand outside the column, and their registers reach
-every channel with a whole cycle (see :doc:`filter_array`). Pairs stand back to back 4 rows (15.12 um) apart, with a
-placement blockage in the gap. Channel and gap are whole rows, so the rows
-stay aligned with the macros. Macros are never rotated.
+pins, and the hold, reset and clock buffers of those registers. The write
+queue and its choice stand outside the column, and its two write port
+registers reach every channel with a whole cycle (see :doc:`filter_array`).
+Pairs stand back to back, and the next upper macro's row span starts 3 rows
+under the lower macro's origin, so the macros are 15.02 um apart with a placement
+blockage in the gap. Macros are never rotated.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Column dimension
-     - um
-   * - Width (macro width 784.48 on the site grid)
-     - 784.5
-   * - One pair (2 x 64.36 + 98.28)
-     - 227.0
-   * - Four pairs and three gaps (4 x 227.0 + 3 x 15.12)
-     - 953.4
-   * - Margin north and south of the column ((1,357.02 - 953.4) / 2)
-     - 201.8
+     - Rows or um
+   * - One macro
+     - 18 rows
+   * - One pair (18 + 1 + 26 + 18)
+     - 63 rows
+   * - Four pairs and three gaps (4 x 63 + 3 x 3)
+     - 261 rows, 986.58 um
+   * - Macro edges, north to south (986.58 - 3.68)
+     - 982.90 um
+   * - Margin north of the column, 38 rows and 3.68 um *(provisional)*
+     - 147.32 um
+   * - Margin south of the column, 39 rows *(provisional)*
+     - 147.42 um
+   * - West edge of the column from the core's west edge, 1,315 sites
+       *(provisional)*
+     - 631.20 um
 
-The strips on either side of the column are (2,171.52 - 784.5) / 2 = 693.5 um
-wide. The channels run west to east, which is the direction of the data.
-Each bank's Q half lies on the west half of its pins and its I half on the
-east half, so Q data enters and leaves the channels mostly at their west ends
-and I data at their east ends. Metal5 runs west to east over the macros for
-long data wires. The 68 west pins need a pitch of about 20 um and the 107 AXI
-pins about 6 um over the west strip, both far above the kit's track pitch.
+The column is centred on the macros' edges, which leaves 147 um above and
+below it *(provisional)*, against 202 um in release 1.3. That is still more than the 10 um
+halo and the 20 um corner keep-outs need, and one margin holds the write
+queue. The macro's width is 1,634.33 sites, so its east edge and the halo
+beyond it are the only edges of the floorplan off the site grid. The channels
+run west to east, which is the direction of the data. Each bank's Q half lies
+on the west half of its pins and its I half on the east half, so Q data
+enters and leaves the channels mostly at their west ends and I data at their
+east ends. Metal5 runs west to east over the macros for long data wires.
+
+Fences
+~~~~~~
+
+The placer keeps cells that a fence does not hold out of it while it spreads
+the design, so a fence is sized for what it holds and no larger. Each fence
+is computed in the floorplan script from the netlist, and the figures below
+are those of the release 1.3 sources in the provisional core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Fence
+     - Size *(provisional)*
+     - Holds and sizing rule
+   * - ``lane0`` to ``lane3``
+     - 50 um by 85, 84, 84 and 85 rows
+     - The lane's write side and its reset synchronizer, over the lane's
+       band. The 338 rows are cut into four bands of whole rows, and the
+       outer bands take the rows that do not divide by four.
+   * - ``ebuf0`` to ``ebuf3``
+     - 100 um by 75.60 um
+     - The elastic buffer's registers and the lane's ready synchronizer, at
+       30% density in whole rows, centred on the lane's band.
+   * - ``regs``
+     - 471.20 um by 219.24 um
+     - The register file's registers at 30% density in whole rows, under
+       the AXI pins, with a band of 3 rows without cells below it for the
+       configuration wires that leave it.
+   * - ``canceller``
+     - 247.68 um by 1,277.64 um, and 99.84 um by 476.28 um and 480.06 um
+     - The canceller's registers and every cell whose loads all belong to
+       the canceller (13,594 cells, 247,900 um2). One box spans the core
+       height in whole sites west of the framer, and two more take the east
+       edge above and below the framer, 411,927 um2 in all.
+   * - ``framer``
+     - 99.84 um by 321.30 um
+     - The framer's registers and the logic that serves it alone (577 cells,
+       19,278 um2), 208 sites deep and in whole rows, centred on the output
+       pins.
+   * - ``channel0`` to ``channel3``
+     - 784.48 um by 98.28 um
+     - Exclusive, 26 whole rows, as described above.
+
+After synthesis only the registers carry their unit's name, so a unit's logic
+is found by growing the unit back from its registers. A combinational cell
+joins when every load that it drives already belongs to the unit. The
+canceller and framer fences are filled to the density that the cells outside
+all fences have over the room outside the fences, macros and blockages,
+60.2% *(provisional)*, so that neither the fences nor the rest of the core is
+crowded. No part of the east edge lies outside both fences, because a cell
+placed there could reach the rest of the design only across the canceller.
+The strip left between the canceller fence and the column's halo is
+274.00 um wide *(provisional)* and holds the array units and the crossbar.
+
+After global placement of the release 1.3 sources in the provisional core,
+``make density`` reports these densities, with cells counted where their
+centres lie.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Region *(provisional)*
+     - Cells (um2)
+     - Room (um2)
+     - Density
+   * - ``canceller``
+     - 250,302
+     - 411,927
+     - 60.8%
+   * - ``framer``
+     - 19,276
+     - 32,079
+     - 60.1%
+   * - West strip outside fences
+     - 392,977
+     - 590,099
+     - 66.6%
+   * - North margin
+     - 70,352
+     - 109,671
+     - 64.1%
+   * - South margin
+     - 67,430
+     - 109,752
+     - 61.4%
+   * - East strip outside fences
+     - 221,085
+     - 348,473
+     - 63.4%
+   * - All of the core outside fences
+     - 751,844
+     - 1,157,995
+     - 64.9%
+
+The core outside the fences ends about 4 points denser than the canceller
+and framer fences, because placement's repair adds its buffers mostly to the
+logic outside them. Global routing of the same layout still overflows by 41
+tracks on 38 gcell edges after its repair, where every edge still has free
+tracks, over the north edge of the top bank, round the column's north
+corners, in the north margin east of the write queue and at the east end of
+channel 1. The target of no overflow ahead of detailed routing stays open,
+as it was in release 1.3 (33 tracks there).
+
+Pins
+~~~~
+
+The pins stay on the sides and in the order of release 1.3, and each group
+is placed from the core outline, so the pins follow the outline at freeze.
+Each lane's 16 pins are centred on its band at a pitch of 4.2 um. The lane
+clock is the eighth pin from the south, half a pitch (2.1 um) south of the
+band's centre. ``sync``, ``rst_n``, ``axi_clk`` and ``core_clk`` sit at the
+middle of the west edge and the 18 output pins at the middle of the east
+edge, both at 4.2 um. The 107 AXI pins are placed at 4.8 um from 20 um east
+of the core's west edge, which takes 513.6 um of the 591.20 um
+*(provisional)* between that edge and the column less 40 um. The 19 test pins
+are placed at 9.6 um on the south edge from 40 um east of the core's west
+edge. All of these pitches are far above the kit's track pitch.
 
 Clock trees
 -----------
@@ -670,36 +851,52 @@ and they are the earliest sinks by design.
      - 1.0 ns
 
 The core skew keeps 0.034 ns to the limit, so any change that lengthens a
-branch of the core tree must be checked against it. The latest sinks sit
-behind the issue gates of the filter array, whose registers spread between
-the write queue and the channels.
+branch of the core tree must be checked against it. The latest sinks of
+release 1.3 sat behind the issue gates of the filter array, which release 2.0
+removes, and the latest sinks of release 2.0 will be found on its own layout.
+Its trees have not been built yet. In the floorplan runs of the release 1.3
+sources in the provisional core, the clock tree stage ended with a worst hold
+slack of -0.03 ns, which the repair of global routing raised to +0.03 ns.
 
 Power grid
 ----------
 
 Metal1 follow-pins feed the standard-cell rows, and TopMetal1 straps run
-north to south and carry the block's supply pins. TopMetal1 straps are 4 um
-wide in VDD and VSS pairs at a pitch of 100 um. Each SRAM has its own Metal5
-straps, 2 um wide and 20 um apart, which cross its Metal4 supply pins
+north to south over the full core height and carry the block's supply pins.
+TopMetal1 straps are 4 um wide in VDD and VSS pairs at a pitch of 100 um,
+with the VSS straps centred 25 um and the VDD straps 75 um east of the core's
+west edge and every 100 um from there. The provisional core holds 21 VSS
+straps (36.52 um to 2,036.52 um) and 20 VDD straps (86.52 um to
+1,986.52 um), each 1,278.08 um long *(provisional)*. Each SRAM has its own
+Metal5 straps, 2 um wide and 20 um apart, which cross its Metal4 supply pins
 (``VDD!``, ``VDDARRAY!`` and ``VSS!``, with ``VDDARRAY!`` on VDD) in either
 orientation and connect up to TopMetal1. Metal5 carries no straps over the
 cell rows, because the rails between such straps could not be joined by the
 grid generator and need no help at these currents. TopMetal2 is left to the
 chip, and signals route on Metal1 to TopMetal1.
 
-The grid was sized for the specification's static drop of 3% per rail on an
-estimate of 100 mW at 1.2 V spread over the core. On that estimate the drop
-from the Metal1 rails, the via stacks, the TopMetal1 straps and the SRAM
-straps stays under 4.2 mV, or 0.35%, so the straps are set by routing room
-and the SRAM pins rather than by the drop.
+The chip's TopMetal2 straps run west to east over the block and feed it where
+they cross its TopMetal1 straps. The block assumes three of them, one across
+the middle of each third of the die's height, rounded to whole microns. They
+lie 217 um, 650 um and 1,084 um from the south edge of the 1,300.32 um die
+*(provisional)*. The sign-off IR analysis feeds each rail only at those
+crossings, on every TopMetal1 strap of that rail, which is 60 feed points on
+VDD and 63 on VSS *(provisional)*. ``scripts/outline.py --grid`` prints the
+heights and the feed-point lists of the sign-off configuration from the
+layout's grid, and the freeze sets both again. The chip must place its straps
+at the heights that the :doc:`integration` notes give, or rerun the analysis
+with its own feed points.
 
-On the workload's activity the block draws 101.6 mW at the typical corner
-(152.8 mW in release 1.0).
-The sign-off static IR analysis uses that activity and feeds each rail only
-where the chip's TopMetal2 straps cross the block's TopMetal1 straps of that
-rail, the 21 VDD straps and the 21 VSS straps east of x = 100 um. The drop passes the specification's limit on both rails. The
-heights assumed for the chip's straps, which the chip must match or else
-rerun the analysis, are given in the :doc:`integration` notes.
+The block's limit is the specification's static drop of 3% per rail, 36 mV
+at 1.2 V, measured from those feed points on the block's TopMetal1 straps,
+and the sign-off configuration holds it as ``ir_drop_pct = 3``. The drop in
+the chip's own supply network, from its pads to the TopMetal2 straps, is the
+chip's share and is not part of this figure. Release 1.3 passed the limit on
+both rails with the workload's activity (98.2 mW at the typical corner). The
+drop of release 2.0 is measured by sign-off on its routed layout with the
+workload's activity. It has not been measured yet, because the sign-off IR
+check needs the extracted wires of a routed layout and stops on a globally
+routed one.
 
 Scan
 ----
@@ -710,9 +907,10 @@ of these crosses into the core domain through a lockup latch. No chain, and
 no lane or AXI segment ahead of a lockup latch, ends on the first stage of a
 synchronizer, which must feed its second stage alone. Flops are swapped after
 the floorplan, and the chains are stitched by location after the first global
-placement. The release 1.2 ECO takes the removed flops out of the chains and moves the
-junctions between chains so that they stay balanced. The routed design has 1,324 to 1,326
-flops per chain, so one load takes about 53 us at 25 MHz. Every gate's test enable is ``scan_en``, so the gated
+placement. Release 1.3's routed design has 1,324 to 1,353 flops per chain, so
+one load takes about 54 us at 25 MHz. Release 2.0 has 8,697 flops, about 1,087
+per chain, so a load will take about 44 us once its chains are stitched on its
+own layout. Every gate's test enable is ``scan_en``, so the gated
 registers are clocked in shift like the others. A project script shifts a pattern through every chain
 on the routed netlist, and every chain passes. In shift,
 ``scan_out`` is the chain tails, and in ``func`` it is held at 0 by
@@ -725,9 +923,12 @@ At the slow corner a core-clock stage has about 5.7 ns for logic. The period of
 6.849 ns loses 0.2 ns of setup uncertainty, about 0.42 ns of clock-to-output
 of ``sg13g2_sdfrbpq_1``, about 0.25 ns of setup and about 0.3 ns to the 5%
 derate. At about 0.3 ns per gate this is 18 levels. Multipliers are pipelined
-in two or three stages, no stage holds an adder wider than about 24 bits plus
-one more level, and long paths are fixed in the RTL before layout. The kit
-has no full-adder cell, so an adder bit costs about four cells.
+in two or three stages, and long paths are fixed in the RTL before layout.
+The kit has no full-adder cell, so an adder bit costs about four cells. The
+array units of release 2.0 are the one exception. Each multiplies a 25-bit
+pair by an 18-bit coefficient and accumulates in one stage, which is the
+latest path of release 2.0 in synthesis and has not yet been timed with a
+clock tree and routing (see `Area recovery in release 2.0`_).
 
 .. list-table::
    :header-rows: 1
@@ -749,8 +950,8 @@ has no full-adder cell, so an adder bit costs about four cells.
    * - SRAM DOUT to capture register
      - About 0.75 ns with no logic
 
-At sign-off the worst slacks are as follows, with extracted parasitics and
-the 5% derate.
+At the sign-off of release 1.3 the worst slacks are as follows, with
+extracted parasitics and the 5% derate. Release 2.0 has not been signed off.
 
 .. list-table::
    :header-rows: 1
@@ -760,11 +961,14 @@ the 5% derate.
      - Worst slack
      - Mode and corner
    * - Setup
-     - +0.146 ns
+     - +0.250 ns
      - ``func``, slow
    * - Hold
-     - +0.131 ns
-     - ``func`` and ``shift``, fast
+     - +0.086 ns
+     - Worst corner and mode
+   * - Hold in shift
+     - +0.110 ns
+     - ``shift``
 
 Timing exceptions
 -----------------
@@ -830,21 +1034,25 @@ Power
 
 Release 1.1 gates the clocks of most registers in the data path and the
 register file, and release 1.2 removes the registers that hold a constant.
-There are 111 gates, each the kit's latch-based integrated clock gate with
-test enable (``sg13g2_slgcp_1``) behind the wrapper ``clock_gate``. A gate
-passes the clock only in cycles in which its enable is high, so its registers
-draw no clock power while they hold their values. Of the 10,606 registers of
-release 1.2, 6,820 are behind a gate and 3,786 stay on the free clocks.
+Release 2.0 has 103 gates, each the kit's latch-based integrated clock gate
+with test enable (``sg13g2_slgcp_1``) behind the wrapper ``clock_gate``. A
+gate passes the clock only in cycles in which its enable is high, so its
+registers draw no clock power while they hold their values. Of the 8,697
+registers of release 2.0, 5,828 are behind a gate and 2,869 stay on the free
+clocks. Release 1.3 had 111 gates.
 
 Gating plan
 ~~~~~~~~~~~
 
 The table lists the gates by unit, one row for each gate or group of like
 gates. The count is the number of registers that the gates clock in the
-synthesized netlist. The last column is the fraction of core cycles in which
-the enable is high on the testbench's workload run. For the gates on
-``axi_clk`` it is a fraction of ``axi_clk`` cycles, and it depends on the
-accesses that software makes.
+synthesized netlist of release 2.0, taken from the clock pin of every
+register. The last column is the fraction of core cycles in which the enable
+is high on the testbench's workload run, measured before release 2.0 or,
+where the row says so, on release 2.0. A fraction that comes from the schedule
+alone is marked as not measured. For the gates on ``axi_clk`` it is a
+fraction of ``axi_clk`` cycles, and it depends on the accesses that software
+makes.
 
 .. list-table::
    :header-rows: 1
@@ -861,20 +1069,24 @@ accesses that software makes.
      - 480
      - 49.3%
    * - Deskew output, 1
-     - Release or pop phase (``output_enable``)
+     - The pop (``pop_now``)
      - Released samples and frame bits
      - 60
      - 49.2%
-   * - Demodulator line pairs, 2
-     - The pair's turn of a free turn count (``turn``)
-     - Early and late lines, 294 per pair
-     - 588
-     - 50%
-   * - HB2 lines, 4
-     - The lane's turn of a free turn count (``turn``)
-     - I and Q lines, 345 per lane
-     - 1,380
-     - 25%
+   * - Demodulator line branches, 2
+     - One cycle after a window start (``slot[1]``) or after another sample
+       (``odd_arrived``)
+     - Even branches of 5 and 6 samples, 154 per lane pair, and odd branches
+       of 3 samples, 84 per lane pair
+     - 476
+     - About 25% each, not measured
+   * - HB2 line branches, 8
+     - The lane's turn without or with a pending Q output (``even_load``,
+       ``odd_load``)
+     - Even branches of 5 I and 6 Q samples, 180 per lane, and odd branches
+       of 3 I and 3 Q samples, 99 per lane
+     - 1,116
+     - About 12.5% each, not measured
    * - NCO phase, 1
      - Restart or input (``phase_enable``)
      - Phase accumulator
@@ -888,42 +1100,42 @@ accesses that software makes.
      - 24.6%
    * - NCO sample, 1
      - Input (``in_valid``)
-     - I and Q of four lanes and the table angle
-     - 170
+     - I and Q of lanes 0 and 1, I of lane 3 and the table angle
+     - 110
      - 12.3%
-   * - NCO sine, 1
-     - Third lookup stage (``lookup_stage[2]``)
-     - Held sine
-     - 18
+   * - NCO lane 2, 1
+     - Second lookup stage (``lookup_stage[1]``)
+     - I and Q of lane 2
+     - 40
      - 12.3%
    * - NCO mixing, 1
      - Fourth lookup stage (``lookup_stage[3]``)
-     - Lanes 2 and 3 kept, cosine and sine in use
-     - 116
+     - I and Q of lane 3, held sine
+     - 58
      - 12.3%
    * - NCO first pass, 1
      - First pass at the adder output (``first_enable``)
-     - First result
+     - First result, which also drives the mixer's I output
      - 22
      - 49.1%
    * - NCO output, 1
      - Second pass at the adder output (``second_enable``)
-     - Output lane, I and Q
-     - 46
+     - Output lane and Q
+     - 24
      - 49.1%
-   * - Array issued write data, 8
-     - A queued write waits for the bank and no read claims it
-       (``issue_load``)
-     - 48 per bank
-     - 384
-     - 11.7% to 13.1%
+   * - Array write ports, 2
+     - The queue chooses an entry for the port (``port_load``)
+     - Bank, word and data, 57 per port
+     - 114
+     - Not measured
    * - Array channel write data, 8
-     - Write issued to the bank (``issue_write``)
+     - A valid write port names the bank (``channel_write``)
      - 48 per bank
      - 384
      - 11.7%
    * - Array read capture, 8
-     - An operand reads the bank, seen one stage ahead (``bank_capture``)
+     - An operand that is read and not masked takes the bank, seen one stage
+       ahead (``bank_capture``)
      - 48 per bank, under the DOUT pins
      - 384
      - 49.2%
@@ -932,62 +1144,66 @@ accesses that software makes.
      - Bank, word and data, 57 per entry
      - 456
      - 50.8%, 54.5%, 33.6%, 16.6%, 7.6%, 0.2%, 0 and 0 for entries 0 to 7
-   * - Array rounding constants, 3
-     - First-step flag beside each stage (``first``, ``first_1``,
-       ``first_2``)
-     - Three stages of the two bits that the filters' shifts set, first
-       unit only
-     - 6
+       before release 2.0, whose queue holds up to 6 entries at 16 taps
+   * - Array rounding constant, 1
+     - First-step flag (``first``)
+     - The two bits that the filters' shifts set, first unit only
+     - 2
      - 56.25%
    * - Canceller reference angles, 1
      - Frame start (``frame_start_in``)
-     - Three spur angles
+     - Three spur angles of the new frame
      - 30
      - 1/64
    * - Canceller sine table, 1
-     - Lookup busy (``lookup_busy``)
+     - Table read or priming (``table_advance``)
      - Both table stages
      - 36
-     - 8/64
-   * - Canceller next cosine and sine, 6
-     - Table output of that value ready (``table_ready``)
-     - 18 each
-     - 108
-     - 1/64 each
+     - 50.1/64, release 2.0
+   * - Canceller held cosine, 1
+     - Cosine at the table output (``held_load``)
+     - Held cosine
+     - 18
+     - 23.1/64, release 2.0
    * - Canceller lane buffers, 4
      - Input of the lane
      - I, Q and settling flag, 49 per lane
      - 196
      - 1/64 each
-   * - Canceller work registers, 1
+   * - Canceller slot controls, 1
      - Slot start (``slot_start``)
-     - Lane, sample and controls of the slot
-     - 55
+     - Lane, spur enables and update flag of the slot
+     - 6
      - 4/64
-   * - Canceller frame references, 1
+   * - Canceller running angles, 1
      - Slot start of lane 0
-     - Cosine and sine of three spurs
-     - 108
+     - Three spur angles of the running frame
+     - 30
      - 1/64
    * - Canceller estimate accumulators, 2
      - Estimate step of the real or imaginary part (``tag_estimate``)
-     - 55 per part
-     - 110
+     - 54 per part
+     - 108
      - 12/64 each
    * - Canceller output, 1
      - Step 9 of a running slot
      - Lane, I, Q and settling flag
      - 51
      - 4/64
-   * - Canceller step sums, 1
+   * - Canceller weight step, 1
      - Update tag (``tag_update``)
-     - Low and high step sums
-     - 36
+     - Step before the step size
+     - 34
      - Up to 24/64, 0 with the canceller frozen or off
-   * - Canceller step scale, 1
+   * - Canceller early old weight, 1
+     - Update tag in a cycle without an estimate read (``early_read``)
+     - Old weight
+     - 32
+     - Up to 24/64, 0 with the canceller frozen or off
+   * - Canceller new weight, 1
      - Update stage (``update_stage[0]``)
-     - Weight step and old weight
-     - 66
+     - New weight
+     - 32
      - Up to 24/64, 0 with the canceller frozen or off
    * - Canceller weights, 24
      - Write of that weight (``update_stage[1]`` with its part and index)
@@ -1002,7 +1218,7 @@ accesses that software makes.
    * - Framer raw stage, 1
      - Raw sample in raw mode
      - Raw word and frame bit
-     - 17
+     - 15
      - 0 in frame mode
    * - Framer port, 1
      - Sending, raw word staged or port valid
@@ -1041,71 +1257,129 @@ accesses that software makes.
      - STICKY
      - 17
      - Cycles with an event or a clear
-   * - **Total, 111 gates**
+   * - **Total, 103 gates**
      -
      -
-     - **6,820**
+     - **5,828**
      -
 
-Synthesis removes the eight low bits of the canceller's low step sum
-(``step_low[7:0]``), which no shift of the weight step reaches, so that gate
-clocks 36 of the 44 bits in the RTL. The other counts are the RTL's.
+Against release 1.3, the array loses its eight issue gates and two of its
+three rounding-constant gates and gains the two write port gates. The
+canceller has 39 gates in place of 43, because the six gates of the next
+references go and the held cosine and the early old weight get one each. HB2
+has eight branch gates in place of four line gates, and the NCO mixer trades
+its sine gate for the lane 2 gate. No register that release 1.3 gated is
+clocked in every cycle in release 2.0.
 
-The 3,786 registers on the free clocks are of three kinds:
+The 2,869 registers on the free clocks are of three kinds:
 
 * The lane write sides (252 registers) and the synchronizer flops (44),
   which are not gated. A write side loads on every lane clock edge, and its
   tree must stay short for the minimum input delay at the lane pins. A synchronizer
   must sample each edge.
 * Groups of fewer than about 16 registers, where a gate would save less than
-  it costs. These are counters, state and valid flags, the elastic buffers'
-  sample registers, and the register file's handshake state, toggles and
-  flops that reset to one.
+  it costs. These are counters, state and valid flags (among them the array's
+  two port valid flags), the elastic buffers' sample registers, and the
+  register file's handshake state, toggles and flops that reset to one.
 * Groups whose enable would be high in most cycles. These are the array's
-  multiply-accumulate pipeline, its operands, pair sums and operand and
-  control pipelines, the pair, product and result stages of the demodulator
-  and HB2, the NCO's operands, products and sums, the canceller's multipliers
-  and operands, which work in 48 of the 64 cycles of a frame, and its spur
-  phase accumulators, which advance every cycle.
+  pre-adders and accumulators, its operands and its operand and control
+  pipelines, the demodulator's four held lanes (56 registers, where release
+  1.3 held two lanes) and the pair, product and result stages of the
+  demodulator and HB2, the NCO's operands, products and
+  sums, the canceller's product unit and operands, which work in 48 of the 64
+  cycles of a frame, and its spur phase accumulators, which advance every
+  cycle.
+
+The canceller's centre phase register (32 bits) also loads in every core
+cycle, as in release 1.3, though only one value in each frame is used. The
+canceller takes the references of frame k at edge S + 138 + 64 k from the
+value that the register took at edge S + 137 + 64 k, and the
+:doc:`interface` (Spur references) fixes that edge, because there the
+register takes the NCO's phase, phase step and NCO_DRIFT shadow as they stand
+before it. The register must therefore load on the edge that ends the cycle
+before each frame start, and no signal of the canceller or of the centre
+phase module marks that cycle:
+
+* ``frame_start_in`` comes one cycle too late. Loading on the frame start's
+  own edge takes the step and the drift of a later edge, and a COMMIT can
+  load the drift shadow at H + 1 and the step at H + 2 on any edge, so a
+  COMMIT whose load falls on edge S + 137 + 64 k would change the references
+  of frame k.
+* The slot step of that cycle depends on the frame period. In the block it
+  is step 5 of lane 3's slot (step 0 is the cycle after the slot start), or
+  a cycle with no slot running before the first frame after a restart or a
+  reset, and in the canceller's unit test, whose frames are 65 cycles apart,
+  it is step 6. An enable of those steps and of the idle cycles would keep
+  the block's outputs, but a frame start after any other step at the
+  canceller's own ports would then take a stale centre phase, and the
+  canceller would be tied to the filter array's schedule.
+* A count from the last frame start knows neither another frame period nor
+  the first frame after a restart or a reset.
+
+An enable that loads the register only when its next value differs keeps
+every output, but it still loads on every change of the NCO phase and puts a
+32-bit comparison (about 60 cells) in front of the gate, on a path that is
+already at -0.67 ns in synthesis. A frame start one cycle early from the
+filter array, which holds it one stage ahead in its control pipeline, would
+let the register load only on the edge that is used, at the cost of a port
+on the array and on the canceller. It would save the clock power of 32
+registers in 63 of 64 cycles, about 0.2 to 0.3 mW on the per-register
+figures under `Power by group`_. Neither is built.
 
 Enables
 ~~~~~~~
 
 Each enable is built from the design's valid and strobe terms, such as an
-input valid, a pipeline stage flag or a register write decode. The lines of
-the demodulator and HB2 are the exception. Each line is clocked on its turn
-of a free count, which also selects the line to be read.
+input valid, a pipeline stage flag or a register write decode. The line
+branches of HB2 are the exception. They open on their lane's turn of a free
+count, the odd branch when a Q output is pending and the even branch
+otherwise, and the turn also selects the line to be read. The demodulator's
+branches open a cycle after a sample arrives, on registered copies of the
+window start and of the odd sample.
 
 An enable must be high in every cycle in which its registers load a value that
 can later reach an output. This includes the terms that restart, clear or
 start a unit. The NCO's phase gate therefore opens on ``restart`` as well as
 on an input, its frequency gate on the commit's ``nco_load`` and on the cycle
 after an input that stores the upper half of the add, and the deskew output
-gate on the release. An enable may be high more often than that, which costs
-only power. The write queue's entry enables are bounds of this kind, and the
-deskew output gate leaves out the realign term so that the sync decode stays
-off the gate's path, while the load itself still waits for the pop.
+gate on every pop, the release included. The canceller's table gate opens on
+``restart`` and in the cycle after a frame start while lane 0 is next,
+because both prime the table for the next slot.
+
+An enable may be high more often than that, which costs only power. The
+write queue's entry enables are bounds of this kind. Some groups are the
+exception, because their registers have no hold multiplexer and load on every
+edge that their gates pass, so their enables are part of the function and
+must not be widened. These are the deskew's store and output register, whose
+enables are each lane's push and the pop, and the canceller's sine table,
+estimate accumulators, held cosine, early old weight and weights. Each
+opening of the table gate moves the table's two stages. The canceller's
+accumulator and weight gates were of this kind in release 1.3 already. The
+deskew's output gate has the sync decode on its enable path, which kept
+2.41 ns of slack at the clock tree stage of a trial layout.
 
 The gated RTL is checked against the RTL of release 1.0 with
 ``make gating-lockstep``. Both run side by side on all ten runs of the
 testbench, and their output ports are compared after each edge of
 ``core_clk`` and ``axi_clk``. With the restart term taken out of the NCO phase
-gate's enable (``make gating-lockstep-bad``), the comparison fails.
+gate's enable (``make gating-lockstep-bad``), the comparison fails. The gates
+of release 2.0 are covered by ``make lockstep-1v3`` against release 1.3, as
+described at the start of this document.
 
 The gate latches its enable while its clock is low. The enable must therefore
 meet the gate's setup time at the gate's clock pin, which is reached earlier
 than the registers behind it by the delay of the gate and its subtree. The
 enable has that much less of the period than a path to those registers. Where
 an enable would come from deep logic, it is formed from registered terms
-instead. The array's issued write data, for example, opens on the queue's
-pending banks and the read claims rather than on the queue's choice of
-entries. The reset term that the wrapper adds is timed in the same way, from
+instead. The demodulator's branch gates, for example, open on registered
+copies of the window start and of the odd sample, one cycle after the sample
+arrives. The reset term that the wrapper adds is timed in the same way, from
 the reset synchronizer to the gate.
 
 Test enable
 ~~~~~~~~~~~
 
-``scan_en`` drives the test enable of all 111 gates. In scan shift it holds
+``scan_en`` drives the test enable of all 103 gates. In scan shift it holds
 them open, so all registers are clocked by ``scan_clk`` and the chains shift
 through gated and free registers alike. In capture (``test_mode`` at 1 and
 ``scan_en`` at 0) the reset synchronizers are held inactive and each gate
@@ -1124,12 +1398,12 @@ reset from time zero takes its reset value at its first clock edge. In the
 first cycle after the reset ends, each gate follows its enable. Most enables
 are valid or strobe terms that are low after a reset, so those gates stay
 closed until data arrives. Two kinds of gate open in the first cycles after
-the core reset. The line gates of the demodulator and HB2 follow turn counts
-that run from the reset, and the array's rounding-constant gates follow
-first-step flags that are high while the array waits for its first sample.
-Their registers take values that no valid output uses, because the taps
-older than the next release are masked and the rounding constants are
-loaded again beside the first step of each output.
+the core reset. The even branch gates of HB2 follow a turn count that runs
+from the reset, and the array's rounding-constant gate follows a first-step
+flag that is taken from the slot table whether or not the array runs. Their
+registers take values that no valid output uses, because the taps older than
+the next release are masked and the rounding constant is loaded again beside
+the first step of each output.
 
 .. list-table::
    :header-rows: 1
@@ -1165,8 +1439,8 @@ loaded again beside the first step of each output.
    * - Lane soft reset
      - The shadow bit is loaded through the shadow gate at the COMMIT. The
        elastic buffer holds its sample valid low, so the lane's deskew store
-       gate stays closed. The store keeps entries that its cleared pointers
-       no longer read. The deskew output gate keeps running for the other
+       gate stays closed. The store keeps entries at or above its cleared
+       fill count, which are never read. The deskew output gate keeps running for the other
        lanes and loads zeros for this one.
      - The store gate stays closed until the next realignment finds the
        lane's framed sample.
@@ -1179,26 +1453,30 @@ testbench's workload run in the ``func`` mode, over the whole run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 19 19 19 19
+   :widths: 20 16 16 16 16 16
 
    * - Group
      - Release 1.0 (mW)
      - Release 1.1 target (mW)
      - Release 1.1 measured (mW)
      - Release 1.2 measured (mW)
+     - Release 1.3 measured (mW)
    * - Sequential
      - 82.4
      - 49.5
      - 47.2
      - 44.4
+     - 44.7
    * - Clock tree
      - 33.4
      - 23.5
      - 19.6
      - 18.8
+     - 18.9
    * - SRAM
      - 19.4
      - 19.4
+     - 16.9
      - 16.9
      - 16.9
    * - Combinational
@@ -1206,16 +1484,18 @@ testbench's workload run in the ``func`` mode, over the whole run.
      - 17.6
      - 17.9
      - 17.8
+     - 17.8
    * - Total
      - 152.8
      - 110.0
      - 101.6
      - 97.9
+     - 98.2
 
 The measured figures of release 1.1 are those of run gating1, the first routed
 layout of release 1.1, recorded in the run record of the clock gating. Those of
 release 1.2 are from run eco5, the ECO's layout, which the ECO's run record
-describes. The ECO removed 667 registers that hold a constant or that no output
+describes, and those of release 1.3 from run v13rec, the layout of its ECO. The ECO removed 667 registers that hold a constant or that no output
 reads, 434 of them behind gates, with their three gates and the logic that
 only they fed, and the workload's power fell by 3.7 mW. The total target
 is the power goal in the sign-off configuration. Its split is an estimate. On release 1.0's run, a core-clock register that only holds its
@@ -1230,51 +1510,115 @@ The SRAMs came out 2.5 mW lower than in release 1.0, because the gated write
 data registers hold their value between writes, and the toggles at the macros'
 data inputs fell from 18.8 to 3.0 per nanosecond over the eight banks. What
 keeps the total from falling further is the registers that still load in most
-cycles: the filter array's multiply-accumulate pipeline, operands, control
-and pair sums (about 2,000 registers), the arithmetic stages of HB2, the
-demodulator and the NCO, the canceller's multipliers and spur phases, and the
-clock tree above the gates, which runs in every cycle.
+cycles: the filter array's pre-adders, accumulators, operands and control
+(about 1,100 registers in release 2.0), the arithmetic stages of HB2, the
+demodulator and the NCO, the canceller's product unit and spur phases, and
+the clock tree above the gates, which runs in every cycle.
+
+The power of release 2.0 has not been measured, because it needs the routed
+layout. Its changes move the power both ways. About 800 of the array's
+removed registers were clocked in every cycle, and their flop and clock
+power goes. HB2's and the demodulator's branches are clocked half as often
+as their lines were, and the canceller's estimate reads the weights in 3 of
+its 6 steps instead of 6. Against that, the demodulator clocks 28 more
+held-lane registers in every cycle, and the deskew's store now shifts every
+held entry on a push, which adds an estimated 0.4 mW, or about 1.2 mW if the
+read multiplexers' internal power triples the cost of each change. The
+array's write port data run to all four channels, where each bank had its
+own issue data, which adds an estimated 1 to 2 mW of wire power. In the
+canceller, the sine table and the held cosine take about 1,940 more clock
+edges in every 64 cycles on the workload run, and the product unit, the
+control and the removed references about 7,060 fewer, about 0.7 mW less on
+the per-register figures above. The table's logic now switches in about 50
+of 64 cycles instead of 8, which is not estimated. The increases that are
+estimated add at most about 3.2 mW to release 1.3's 98.2 mW, against the
+goal of 110 mW.
 
 SRAM enables
 ~~~~~~~~~~~~
 
-The SRAM banks need no clock gate. Each macro's ``A_MEN`` is the channel copy
-of the bank's issue enable, which is high only in a cycle that reads the bank
-or writes a queued word into it, and the wrapper holds ``A_MEN`` low in
+The SRAM banks need no clock gate. Each macro's ``A_MEN`` is the bank's
+enable register in its channel, which is high only in a cycle that reads the
+bank or writes a queued word into it, and the wrapper holds ``A_MEN`` low in
 ``test_mode``. One waste remains. The read claim of an operand looks at its
 use and not at its mask, so a read whose sample is masked after a restart
-still enables its bank, and the read capture gate opens for it as well. This
-happens only in the first frames after a restart, until the lines have
-filled.
+still enables its bank. Its read capture gate stays closed. This happens only
+in the first frames after a restart, until the lines have filled.
 
 Area
 ----
 
-The planned size of the block is 58,331 synthesized cells and 71,092 placed
-cells at ``FINAL_TAPS`` 16, the shortest accepted final filter. These are the
-figures of release 1.0, and you read the size of every later release against
-them, unit by unit with ``make unit-area``. The synthesized count includes the
-eight SRAM macros. The placed count does not, nor does the sign-off count of
-synthesized cells (58,323).
+Release 2.0 must fit a die of at most 2,700,000 um2. Under the rule of
+`Floorplan`_ (52% utilization, an aspect ratio of 1.6 and whole sites and
+rows) that die allows a core of at most 4,265 sites by 338 rows, which holds
+less than 958,490 um2 of standard cells beside the eight SRAM macros. The
+target is therefore at most about 958,000 um2 of standard cells at synthesis,
+with every flop counted as its scan twin. Synthesis reports the plain flop of
+49.0 um2, and the scan twin is 63.5 um2, so 14.5 um2 is added for each
+register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure at ``FINAL_TAPS`` 16
+     - Release 1.3
+     - Release 2.0
+     - Target
+   * - Cells
+     - 53,881
+     - 47,977
+     -
+   * - Registers
+     - 10,640
+     - 8,697
+     -
+   * - Clock gates
+     - 111
+     - 103
+     -
+   * - Standard cells, plain flops (um2)
+     - 935,169
+     - 800,647
+     -
+   * - Standard cells, flops as scan flops (um2)
+     - 1,089,449
+     - 926,753
+     - below 958,490
+   * - Share of the target
+     - 113.7%
+     - 96.7%
+     - 100%
+
+The figures come from ``make unit-area`` (see `Cells by unit`_). The standard
+cells are the synthesis area less the 403,913 um2 of the eight macros, so the
+35 cells of each SRAM wrapper count with them. The flat synthesis, which
+``make outline`` reads, comes out a little lower, 1,087,865 um2 for release
+1.3, because the synthesis by unit keeps the units' borders. Release 2.0
+meets the target with about 31,700 um2 (3.3%) to spare. Its cells and macros
+fill 50.9% of the largest core, so at 52% the rule will give a freeze netlist
+of this size a smaller outline than the provisional one.
 
 The first plan (Chubut-DDC architecture, Timing and area budgets) estimated
 about 42,600 cells at 24 taps before the clock tree and repair, and about
-32,000 placed cells. The 32,000 was an estimate of that first plan, below even
-its own sum by unit. The first synthesis counted 97,712 cells at 24 taps, and
-each step of 8 taps moves the count by one complex unit of about 5,800 cells,
-so ``FINAL_TAPS`` was set to 16, the low end of its range. Since the design
-was still off the estimate at 16 taps, the planned size is corrected to the
-measured count. Neither function nor padding was used to meet the estimate.
+32,000 placed cells. The 32,000 was an estimate of that first plan, below
+even its own sum by unit. The first synthesis counted 97,712 cells at 24 taps,
+and each step of 8 taps moves the count by one complex unit of about 5,800
+cells, so ``FINAL_TAPS`` was set to 16, the low end of its range. The planned
+size was then corrected to release 1.0's measured count, 58,331 synthesized
+cells with the eight macros and 71,092 placed cells without them. Neither
+function nor padding was used to meet the estimate or the release 2.0 target.
 
 Cells by unit
 ~~~~~~~~~~~~~
 
-The table gives cells, registers and area by unit for the RTL of release 1.0
-at ``FINAL_TAPS`` 16. It comes from ``make unit-area``, a second synthesis with
-the flow's settings that keeps each unit's border. Its total is 305 cells and
-2,206 um2 above the flat synthesis, because the kept borders add buffers, 256
-of them on the tied pins inside the SRAM wrappers. Every register matches the
-flat netlist. The area is that of synthesis, with plain flops of 49.0 um2.
+The table gives cells, registers and area by unit at ``FINAL_TAPS`` 16 for the
+sources of release 1.3, with the patches of releases 1.2 and 1.3 folded in,
+and for the sources of release 2.0. It comes from ``make unit-area``, a
+second synthesis with the flow's settings that keeps each unit's border, so
+you can read every release against the plan unit by unit. Its totals lie a
+little above the flat synthesis, because the kept borders add buffers (2,206
+um2 in release 1.0). The area is that of synthesis, with plain flops.
 
 The plan gave figures for groups of units only, so a unit inside a group shows
 none. Its figures are for 24 taps, and at 16 taps its array is one complex unit
@@ -1282,226 +1626,519 @@ of about 4,000 cells smaller, so its total is 38,600 cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 14 10 10 14 10
+   :widths: 26 10 8 8 8 8 16 16
 
    * - Unit
      - Plan (cells)
-     - Cells
-     - Registers
-     - Area (um2)
-     - Ratio to plan
+     - Cells, 1.3
+     - Cells, 2.0
+     - Registers, 1.3
+     - Registers, 2.0
+     - Area, 1.3 (um2)
+     - Area, 2.0 (um2)
    * - Lane write sides, 4
      - none
-     - 841
+     - 840
+     - 846
      - 252
-     - 17,210
-     -
+     - 252
+     - 17,208
+     - 17,253
    * - Elastic buffers, 4
      - none
-     - 630
+     - 635
+     - 626
      - 128
-     - 10,796
-     -
+     - 128
+     - 10,811
+     - 10,764
    * - Deskew
      - none
-     - 2,723
+     - 2,751
+     - 1,289
      - 614
-     - 47,653
-     -
+     - 585
+     - 48,027
+     - 35,250
    * - **Lane write sides, elastic buffers, deskew**
      - **2,600**
-     - **4,194**
+     - **4,226**
+     - **2,761**
      - **994**
-     - **75,659**
-     - **1.61**
+     - **965**
+     - **76,046**
+     - **63,267**
    * - Demodulator with HB1
      - none
-     - 2,086
+     - 2,277
+     - 2,065
      - 851
-     - 53,673
-     -
+     - 758
+     - 55,594
+     - 50,266
    * - HB2
      - none
-     - 4,139
-     - 1,920
-     - 115,476
-     -
+     - 4,592
+     - 4,251
+     - 1,789
+     - 1,507
+     - 115,297
+     - 101,049
    * - **Demodulator with HB1 and HB2, all lanes**
      - **11,000**
-     - **6,225**
-     - **2,771**
-     - **169,148**
-     - **0.57**
+     - **6,869**
+     - **6,316**
+     - **2,640**
+     - **2,265**
+     - **170,891**
+     - **151,315**
    * - **NCO mixer**
      - **4,500**
-     - **6,406**
+     - **5,350**
+     - **5,231**
      - **689**
-     - **86,714**
-     - **1.42**
+     - **571**
+     - **77,893**
+     - **71,824**
    * - Complex units of the array, 2
      - 8,000
-     - 11,685
-     - 1,286
-     - 163,405
-     - 1.46
+     - 11,227
+     - 9,703
+     - 907
+     - 367
+     - 143,970
+     - 106,769
    * - SRAM banks with their wrappers, 8
      - none
      - 280
+     - 280
      - 0
+     - 0
+     - 405,920
      - 405,916
-     -
-   * - Write queue
+   * - Write queue, with the write ports in release 2.0
      - none
-     - 1,861
+     - 1,867
+     - 3,264
      - 464
-     - 35,069
-     -
+     - 580
+     - 35,679
+     - 53,449
    * - Bank registers, crossbar and schedule
      - none
-     - 8,521
-     - 2,183
-     - 167,464
-     -
+     - 8,029
+     - 5,698
+     - 2,053
+     - 1,386
+     - 158,766
+     - 109,457
    * - Banks, queue, crossbar and schedule
      - 4,500
-     - 10,662
-     - 2,647
-     - 608,449
-     - 2.37
+     - 10,176
+     - 9,242
+     - 2,517
+     - 1,966
+     - 600,364
+     - 568,822
    * - **Filter array at 16 taps**
      - **12,500**
-     - **22,347**
-     - **3,933**
-     - **771,853**
-     - **1.79**
-   * - Multipliers, 2
+     - **21,403**
+     - **18,945**
+     - **3,424**
+     - **2,333**
+     - **744,334**
+     - **675,590**
+   * - Multipliers, 2 in release 1.3, one product unit in release 2.0
      - none
-     - 5,482
+     - 5,390
+     - 5,277
      - 266
-     - 62,650
-     -
+     - 174
+     - 62,359
+     - 56,874
    * - Sine table
      - none
-     - 662
+     - 664
+     - 700
      - 36
-     - 7,389
-     -
-   * - Weights, references, accumulators and control
+     - 36
+     - 7,329
+     - 7,697
+   * - Weights, references, accumulators, centre phase and control
      - none
-     - 10,145
-     - 1,808
-     - 164,882
-     -
+     - 7,546
+     - 6,302
+     - 1,840
+     - 1,605
+     - 147,100
+     - 124,919
    * - **LMS canceller**
      - **5,000**
-     - **16,289**
-     - **2,110**
-     - **234,920**
-     - **3.26**
+     - **13,600**
+     - **12,279**
+     - **2,142**
+     - **1,815**
+     - **216,789**
+     - **189,491**
    * - Framer
      - none
-     - 1,017
-     - 254
-     - 19,311
-     -
+     - 577
+     - 576
+     - 251
+     - 248
+     - 15,629
+     - 15,490
    * - AXI register file
      - none
-     - 2,041
-     - 499
-     - 38,159
-     -
+     - 1,499
+     - 1,531
+     - 480
+     - 480
+     - 33,566
+     - 33,809
    * - Clock muxes, synchronizers and glue at the top
      - none
-     - 117
+     - 357
+     - 338
      - 20
-     - 1,697
-     -
+     - 20
+     - 3,936
+     - 3,774
    * - **Framer, register file, clocking and test**
      - **3,000**
-     - **3,175**
-     - **773**
-     - **59,167**
-     - **1.06**
+     - **2,433**
+     - **2,445**
+     - **751**
+     - **748**
+     - **53,131**
+     - **53,073**
    * - **Total by unit**
      - **38,600**
-     - **58,636**
-     - **11,270**
-     - **1,397,462**
-     - **1.52**
-   * - Flat synthesis
-     -
-     - 58,331
-     - 11,270
-     - 1,395,256
-     -
+     - **53,881**
+     - **47,977**
+     - **10,640**
+     - **8,697**
+     - **1,339,082**
+     - **1,204,560**
 
-The demodulator with HB1 and HB2 is about half its plan, because one shared
-instance of each serves the four lanes. The NCO mixer and the complex units
-are within 1.5 times their plan. The plan's floorplan (Chubut-DDC
-architecture, Floorplan) took about 9,000 flops, and release 1.0 has 11,270.
+Release 2.0 has 1.24 times the planned cells, against 1.40 for release 1.3.
+The demodulator with HB1 and HB2 stays at about half its plan, because one
+shared instance of each serves the four lanes. The lane group, the NCO mixer
+and the complex units are within 1.25 times their plan. The array's banks,
+queue, crossbar and schedule (2.05 times) and the LMS canceller (2.46 times)
+stay far over their plan, for the reasons given below. The plan's floorplan
+(Chubut-DDC architecture, Floorplan) took about 9,000 flops, and release 2.0
+has 8,697.
 
-Units far over their plan
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Area recovery in release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three groups are more than 1.5 times their plan. The counts below are read
-from the RTL of release 1.0 and from its netlist by unit. Two facts apply to
-all three. The kit has no flop with an enable and release 1.0 has
-no clock gate, so every register bit that holds its value has an AND-OR-invert
-gate and an inverter beside its flop. Synthesis keeps every register as
-written, constant and duplicate ones included, so that the equivalence check
-can pair each register by name.
+The area that release 2.0 recovers was named from the netlists of releases
+1.0 and 1.3:
 
-The LMS canceller has 16,289 cells against 5,000 planned. It contains:
+* The kit has no flop with an enable, so every register bit that holds its
+  value has an AND-OR-invert gate and an inverter beside its flop unless a
+  clock gate clocks it. The deskew's store alone had 480 such bits.
+* Synthesis keeps every register as written, duplicates included, so that the
+  equivalence check can pair each register by name. A synthesis of release
+  1.3 without that policy finds no constant register and merges 129 bits
+  that equal another bit, mostly sign bits of products and sums, 118
+  registers net.
+* The filter array registered every bank input twice, at issue and in the
+  bank's channel, split each product into two partial products, and carried
+  its control word and operand flags through every stage.
+* The canceller formed each of its two 32 by 18 bit products from two
+  partial products with a 50-bit add (the kit has no full-adder cell), held
+  six next and six current references, copied each sample into work
+  registers, and read its 768 weight flops through two 12-to-1 selections
+  and a 24-to-1.
 
-* Two multipliers of a 32-bit weight by an 18-bit reference. Each is split
-  into two 32 by 9 bit partial products and registered in two stages for the
-  6.849 ns period (146 MHz) at the slow corner, which gives 133 registers.
-  The kit has no full-adder cell, so the 50-bit shift and add of each
-  multiplier takes 2,741 cells.
-* 24 weights of 32 bits, the real and imaginary parts for three spurs in four
-  lanes. Their 768 registers hold between updates. Two 12-to-1 selections
-  read them for the multipliers, and a 24-to-1 selection for the update.
-* Three 38-bit spur phase accumulators that advance every core cycle (114
-  registers), four lane buffers (200), the current and next references
-  (216), two estimate accumulators (110) and the multiplier operands (100).
-* A quarter-wave sine table of its own (662 cells, 36 registers).
+Release 2.0 recovers this area in the RTL and keeps the register policy, so
+duplicates are removed at their source. No function is removed, and every
+output port is the same as in release 1.3 on every cycle, as the lockstep
+described at the start of this document shows. The table gives each unit's
+area with flops counted as scan flops.
 
-The array's banks, queue, crossbar and schedule have 10,662 cells against
-4,500 planned. They contain:
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 15 15 14
 
-* The bank channel registers. Every bank's inputs (48 data bits, 6 address
-  bits, enable and write) are registered at issue and again in the bank's own
-  channel, and the 48 used bits of its read data are captured under the
-  macro. That is 8 x (56 + 56 + 48) = 1,280 registers.
-* The write queue of 8 entries of 58 bits (464 registers, 1,861 cells). Each
-  cycle it picks two entries whose banks are free and routes them to any of
-  the eight banks.
-* The operand pipeline. The five operands keep their bank, use and mask bits
-  for five stages and their address for one (155 registers), the control
-  word runs through 12 stages (208 registers), and each of the five selected
-  operands takes 48 registers and is chosen from eight banks.
-* The pair sums, four of 50 bits (200 registers). At 16 taps the second pair
-  is constant zero, and its 100 registers stay under the register policy.
-* The eight macros and 272 cells in their wrappers.
+   * - Unit
+     - Registers, 1.3
+     - Registers, 2.0
+     - Area, 1.3 (um2)
+     - Area, 2.0 (um2)
+     - Saving (um2)
+   * - Deskew
+     - 614
+     - 585
+     - 56,930.0
+     - 43,732.6
+     - 13,197.4
+   * - Demodulator with HB1
+     - 851
+     - 758
+     - 67,933.8
+     - 61,257.1
+     - 6,676.7
+   * - HB2
+     - 1,789
+     - 1,507
+     - 141,237.3
+     - 122,900.6
+     - 18,336.7
+   * - NCO mixer
+     - 689
+     - 571
+     - 87,883.1
+     - 80,103.6
+     - 7,779.5
+   * - Filter array, with its SRAM wrappers
+     - 3,424
+     - 2,333
+     - 793,981.6
+     - 709,418.8
+     - 84,562.8
+   * - LMS canceller
+     - 2,142
+     - 1,815
+     - 247,847.8
+     - 215,808.3
+     - 32,039.5
+   * - Framer
+     - 251
+     - 248
+     - 19,268.8
+     - 19,085.6
+     - 183.2
+   * - Lane write sides, elastic buffers, register file and top, unchanged
+     - 880
+     - 880
+     - 78,279.4
+     - 78,359.5
+     - -80.1
+   * - **Standard cells without the macros**
+     - **10,640**
+     - **8,697**
+     - **1,089,448.7**
+     - **926,753.0**
+     - **162,695.7**
 
-The lane write sides, elastic buffers and deskew have 4,194 cells against
-2,600 planned. They contain:
+A unit whose logic did not change moves by up to a few hundred um2 between
+two syntheses, because synthesis draws its cells anew. The lane write sides,
+the elastic buffers and the register file were left as they were. A gate per
+entry in a lane write side would lengthen the hand-built lane trees and cut
+into the hold margin at the lane pins, a shift structure there would move
+entries while the core reads them, and a gate on an elastic buffer's sample
+register would save only about 100 um2 per buffer.
 
-* The deskew's store for each lane, eight entries of 15 bits held in flops,
-  which is 480 of its 614 registers. Each lane reads its store through an
-  8-to-1 selection. The unit has 784 AND-OR-invert gates and 849 inverters,
-  most of them in the hold and read paths of the store, and its 2,723 cells
-  are about the plan of the whole group.
-* Each lane write side holds four 15-bit entries in flops (60 of its 63
-  registers), with 60 AND-OR-invert gates and 64 inverters beside them, in
-  210 cells.
+Deskew
+^^^^^^
+
+Each lane still stores up to eight samples of 15 bits, and a push into full
+storage without a pop is still an align error. The depth cannot shrink,
+because a lane whose clock runs fast fills its storage to the eighth sample,
+and a shorter store would report the overrun earlier. The eight entries of a
+lane now form a shift register behind the lane's clock gate. A push shifts
+the sample into entry 0 and moves every other entry up by one, and a pop
+reads the oldest sample, which sits in the entry one below the lane's fill
+count. The write and read pointers and the 480 hold multiplexers go. The
+output register's gate opens on the pop itself, so its 60 hold multiplexers
+go as well. The release count is taken from the low four bits of the epoch
+count, and the pop phase from the inverse of ``out_valid``, because the two
+agree in every cycle in which either is read.
+
+The pop, the released sample, the frame check, underflow and overrun see
+the samples of release 1.3 in every cycle. A sample pushed in a cycle that
+flushes the lane is shifted in, where release 1.3 dropped it, but the fill
+count is 0 after that cycle and only entries below the fill count are ever
+read. At fill 0 the read index wraps to entry 7, but a lane pops only when
+its fill is above 0, and a pop that is due at fill 0 is an underflow that
+sends zeros in both releases. The deskew's unit test runs release 1.3's
+deskew beside the new one and compares every output after every core edge
+(see :doc:`front_end`).
+
+The store's entries lost the hold multiplexer's delay. At the clock tree
+stage of a trial layout on release 1.3's outline, the worst hold slack into
+entry 0 fell from 0.237 ns to 0.108 ns at the fast corner, above the repair's
+0.1 ns margin, and the deskew's worst setup slack rose from 1.39 ns to
+1.77 ns. Should routing take entry 0 below the margin, at most 60 delay cells
+(about 1,000 um2) are needed.
+
+Demodulator and HB2
+^^^^^^^^^^^^^^^^^^^
+
+Each lane's delay line is split into an even and an odd branch. The odd taps
+of a halfband are zero except the centre tap at age 5, so the odd branch
+holds only three samples where the line held five odd ones. HB2 clocks each
+branch on its lane's turn, the odd branch on the turn that computes the Q
+output. The demodulator keeps its branches by lane pair and clocks them a
+cycle after a sample arrives, from a register that holds all four lanes. The
+product and sum registers are sized from the least and greatest values that
+they can hold, which removes the duplicated sign bits, and the demodulator's
+turn bit, which always equalled a bit of HB2's, goes.
+
+The branches count samples where the lines counted turns. That is exact
+because the deskew sends a sample set every second cycle from the release
+until a realignment stops it, and a lane that fails only reads zero, so
+every lane's inputs alternate between even and odd samples until they stop.
+A count of outputs since the restart opens a tap of age k for output m only
+when 2m >= k, in both releases, and every tap that it opens finds the sample
+that release 1.3's line held at the same age. The demodulator checks this
+schedule in simulation and stops when a sample set is missing. HB2's check
+still accepts lane 0 after a pause between sets without a restart, which the
+block cannot produce, so it does not yet guard the schedule on its own (see
+the :doc:`design_review`, B38).
+
+No stage gains logic, but two paths of the demodulator are slower when the
+unit is synthesized alone, by ideal clocks before repair. Its sum, which
+adds the three products in one stage, goes from -0.02 ns to -0.43 ns, and a
+product from -0.07 ns to -0.33 ns. Part of the cause is that each product's
+sign flop now drives the whole sign extension of its operand. Products of
+release 1.3's width, 9 registers more, bring the sum back only to -0.22 ns.
+HB2's sum alone does not move. In the synthesis of the whole block with
+these changes alone, HB2's sum was the latest path by the synthesis's
+estimate of the layout, with 0.02 ns to spare, or about -0.16 ns once the
+0.18 ns that scan flops add is counted. Placement must repair these paths,
+and if the demodulator's fail in the placed block, its sign copies are put
+back.
+
+NCO mixer and framer
+^^^^^^^^^^^^^^^^^^^^
+
+The mixer holds the sine of its fourth lookup stage behind the mixing gate
+until its last lane step, and loads the cosine straight into the cosine
+operand, so the registers of the cosine and sine in use (36) and the old sine
+gate go. It takes lane 2 two cycles and Q of lane 3 four cycles after the
+input from HB2's result register, which moves its words down by one place in
+every cycle, so the 60 registers that kept lanes 2 and 3 go. Each word is
+read while HB2's register still holds that set, so the mixer multiplies the
+same values in the same cycles. Its first-pass register now drives its I
+output, and the 22 output registers of I go. The I output then differs from
+release 1.3 outside ``out_valid``, and the filter array, its only reader,
+loads it only with ``in_valid``.
+
+The framer stores header bits 15 and 13 in one register, takes its raw word's
+bit 14 from bit 13 and its raw frame bit from the register that drives bit
+15, which saves 3 registers.
+
+Filter array
+^^^^^^^^^^^^
+
+Each bank input is registered once, in the bank's channel. The write queue
+chooses at most two entries per cycle as before, against the banks that the
+slot reads, and copies each into one of two write port registers with its
+bank, word and data. In the next cycle each channel loads its bank registers
+from the port that names its bank, or from the slot's read. Each port has a
+valid flag, reset and clocked in every cycle, so a channel writes an entry
+only in the cycle after the port took it. The issue registers of the eight
+banks and their eight gates go.
+
+Each complex unit multiplies the pre-added pair by the whole 18-bit
+coefficient and adds the product to its 45-bit accumulator in one stage,
+where release 1.3 registered two partial products and then their sum. The
+centre tap and, on a first step, the rounding constant are added in the same
+stage, and the rounding stage adds the accumulators of all units, so the
+pair sums go. The control word and the operand flags are carried only as far
+as they are read, and the rounding stage reads the slot table again for the
+filter, lane and output number of its operation.
+
+Every sum is exact in both releases, so every result is the same bit for bit.
+The pipeline from the queue's choice to the result is three stages shorter,
+so the slot table is read one cycle after the slot, where release 1.3 read it
+two cycles ahead. Every result still reaches ``out_valid`` and the write
+queue 11 cycles after its slot, and only the bank reads move three cycles
+later against the writes. The schedule check follows the new timing at every
+even length from 16 to 32 taps and passes. The write queue then holds at most
+6 of its 8 entries below 32 taps and 7 at 32 taps, where release 1.3 held 4
+to 6. After a reset or a restart the first slot read is slot 0 of frame 0,
+so every output leaves in the same cycle as in release 1.3, and the
+latencies of 100, 114, 128 and 142 cycles are unchanged. Between outputs,
+``out_lane``, ``out_settling``, ``out_i`` and ``out_q`` of the array can
+differ from release 1.3, and the canceller loads them only with
+``out_valid``. The :doc:`filter_array` document gives the pipeline.
+
+The multiply-accumulate of the first unit is the latest path of release 2.0.
+The block's worst slack in synthesis, by ideal clocks before any repair, is
+-0.91 ns (-2.99 ns in release 1.3, in the canceller), and synthesis's
+estimate of the layout meets the clock with 0.09 ns to spare on that path
+(0.15 ns in release 1.3), or about -0.09 ns once scan flops are counted. In a placement of the array's change on release
+1.3's outline, with scan flops, repair and ideal clocks, the accumulator kept
++0.59 ns at 16 taps and +0.45 ns at 32 taps, and the paths from the write
+ports across the column at least +0.69 ns. Neither has been through a clock
+tree and routing. Should the multiply-accumulate fail there, the pipeline has
+room for one more stage, with the slot table read in the slot's own cycle,
+which the schedule check passes at every length. Should the port paths fail,
+the port registers can be duplicated for each half of the column.
+
+LMS canceller
+^^^^^^^^^^^^^
+
+The canceller keeps its function, its ports, its slot schedule and the
+timing of every port. Every step adds the two products of a weight and a
+reference, so release 2.0 forms that sum in one two-stage unit in place of
+two multipliers and the adds behind them. The canceller reads the references
+from its sine table within each slot, with the three spur angles of the
+running frame copied from those of the new frame at lane 0's slot start,
+instead of holding six next and six current references (216 registers). It
+reads the lane's sample from the lane's buffer at the output step instead of
+copying it at the slot start, registers the weight step before the step size
+and the new weight before its write, and reads the weights through one
+12-to-1 selection of the real and one of the imaginary weights, which the
+estimate and the weight steps share.
+
+The table gives the entries of the angles that release 1.3 looked up, the
+running frame takes them at the same slot start, and every sum is exact, so
+the operands and results are the same. Three input sequences would give
+other outputs than release 1.3 at the canceller's own ports, and the block
+never gives any of them, because the canceller's inputs are the filter
+array's outputs, whose timing is that of release 1.3 at every length:
+
+* A lane 0 slot with no frame start since the core reset. Its references
+  were zero in release 1.3 and are the table entries of angle 0 in release
+  2.0. In the block every lane 0 input comes with a frame start, because the
+  array's frame start is its lane 0 output.
+* An input of a lane in the cycle of its slot start or in the nine cycles
+  after it, which would change the sample and settling flag read at the
+  output step. In the block a lane's slot starts 9 cycles after its input
+  and 55 cycles before its next input.
+* A lane 0 slot that starts in step 15 of the lane 0 slot before it, which
+  would change the imaginary estimate, because the odd estimate steps reuse
+  the weights that the even steps read. Only a restart allows it, and after
+  a restart the array's next output comes at least 100 cycles after its next
+  input.
+
+The write into the 24 weights, the worst path of release 1.3 at -2.99 ns by
+ideal clocks, now starts at the new weight register. The canceller's worst
+path in synthesis runs from the operands into the first product stage,
+-0.81 ns by ideal clocks before repair (-0.69 ns in release 1.3), and the
+second stage is at -0.60 ns. These figures include the 0.2 ns uncertainty
+and the 5% derate but not the 0.18 ns of scan flops, and placed timing of
+the canceller has not been run. The
+canceller stays 2.46 times its plan, mainly for the 768 weight registers, the
+product unit and the spur phase accumulators, which the function needs.
+
+Changes weighed and not made
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* A deskew store of seven entries would report an overrun about 40 core
+  cycles earlier, which changes ``ev_align_error``, STICKY and STATUS.
+* A clock gate per deskew entry would save about 0.8 mW but costs 28 more
+  gates and about 1,100 um2.
+* Summing both products of an NCO pass in the multiply stage would save
+  about 56 registers but deepens the mixer's worst path.
+* One sine table for the mixer and the canceller (about 7,200 um2 each)
+  needs their lookups never to meet, which needs a change of the canceller's
+  schedule.
+* A gate on the canceller's centre phase register needs an early frame start
+  from the array (see `Gating plan`_).
 
 Placed size
 ~~~~~~~~~~~
 
 The placed count adds the trees, the repair and the scan logic to the
 synthesized standard cells. The table takes each addition from the layout of
-release 1.0.
+release 1.0, and it shows what placement adds to a netlist of this design.
 
 .. list-table::
    :header-rows: 1
@@ -1531,16 +2168,14 @@ release 1.0.
    * - **Placed cells**
      - **71,092**
 
-The standard-cell area grows from 991,343 um2 synthesized to 1,296,679 um2
-placed, 57.7% of the core with the macros. The swap to scan flops after the
-floorplan accounts for about 163,800 um2 of it, because each of the 11,270
-flops grows from 49.0 um2 to 63.5 um2. The plan's floorplan had already taken
-64 um2 per flop.
-
-The table by unit is of the RTL of release 1.0. Release 1.1 adds 114 clock
-gates and their subtrees, and the gates take the place of the hold
-multiplexers in front of the registers that they clock, so its synthesized
-count is lower. The run record of release 1.1 gives its figures.
+In release 1.0 the standard-cell area grew from 991,343 um2 synthesized to
+1,296,679 um2 placed, 57.7% of the core with the macros. The swap to scan
+flops after the floorplan accounted for about 163,800 um2 of it, because each
+of the 11,270 flops grew from 49.0 um2 to 63.5 um2. Release 1.3 has 68,218
+placed cells. In the floorplan runs of the release 1.3 sources in the
+provisional core, which start at 57.0%, utilization was 60.0% after placement
+and 63.3% after global routing. Release 2.0 has not been placed on its own
+outline yet.
 
 The sign-off configuration plans 64,000 cells, twice the first estimate,
 because synthesis settings alone move the count by half. Its size check
@@ -1550,7 +2185,10 @@ release 1.0, and passes up to 96,000.
 RTL freeze
 ----------
 
-The RTL is frozen. The outline is fixed at a core of 2,171.52 um by
-1,357.02 um, derived under `Floorplan`_, and coverage is part of the
-continuous checks. After the freeze, a change of the RTL needs a reason from
-a report, a review or a failing test.
+Release 1.3 was frozen with a core of 2,171.52 um by 1,357.02 um. Release 2.0
+changes the RTL for area with every output unchanged, and its freeze is still
+to come. The freeze sets the outline from the freeze netlist by the rule under
+`Floorplan`_, replaces every provisional figure, and joins the outline to the
+sign-off limits. Coverage stays part of the continuous checks. After the
+freeze, a change of the RTL needs a reason from a report, a review or a
+failing test.
