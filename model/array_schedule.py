@@ -24,12 +24,13 @@ LINES = {
 ODD_BRANCH_BANK_OFFSET = 4
 NEXT_LINE = {"HB3": "HB4", "HB4": "HB5", "HB5": "FIN"}
 
-# Pipeline of the RTL, counted from the slot whose reads and writes load the issue
-# registers; the registers in each bank's channel delay reads and writes alike, and the
-# sum of the units is rounded in the same stage, so the result still enters the queue
-# 11 cycles after the slot
+# Pipeline of the RTL, counted from the slot's cycle in the frame; a result enters the
+# queue and an output leaves 11 cycles after its slot, and the slot's reads claim their
+# banks 3 cycles after it, in the cycle in which the queue chooses its writes; reads and
+# writes reach the banks two cycles after that
 RESULT_ENQUEUE = 11
 OUTPUT_DELAY = 11
+READ_DELAY = 3
 RETIRE_PER_CYCLE = 2
 FIRST_SLOT = 3
 SLACK = 8
@@ -177,35 +178,36 @@ def check(final_taps, frames, bad, verbose=True):
     if halfband_cycles > 48 or final_cycles > 16:
         fail(f"budget: {halfband_cycles} halfband and {final_cycles} final cycles")
 
-    for cycle in range(frames * FRAME):
+    delay = READ_DELAY
+    for cycle in range(frames * FRAME + delay):
         frame, time = divmod(cycle, FRAME)
         busy = set()
 
-        # Reads of this slot
-        slot = slots[time]
-        if slot is not None and frame - slot["lag"] >= 0:
-            data_frame = frame - slot["lag"]
+        # Reads of the slot that claims the banks now
+        read_frame, read_time = divmod(cycle - delay, FRAME)
+        slot = slots[read_time] if cycle >= delay else None
+        if slot is not None and read_frame - slot["lag"] >= 0:
+            data_frame = read_frame - slot["lag"]
             for index, (bank, address) in slot_reads(slot, data_frame, final_taps, bad):
                 if bank in busy:
-                    fail(f"frame {frame} slot {time}: bank {bank} read twice")
+                    fail(f"frame {read_frame} slot {read_time}: bank {bank} read twice")
                 busy.add(bank)
                 if index < 0:
                     continue
                 held = memory.get((bank, address))
                 if held != (slot["filter"], slot["lane"], index):
-                    fail(f"frame {frame} slot {time}: {slot['filter']} lane {slot['lane']} "
+                    fail(f"frame {read_frame} slot {read_time}: {slot['filter']} lane {slot['lane']} "
                          f"sample {index} not in bank {bank} word {address} (holds {held})")
             if slot["last"]:
                 name = slot["filter"]
                 index = output_index(name, data_frame, slot["sub"])
                 if name == "FIN":
-                    outputs.setdefault(slot["lane"], []).append((data_frame, cycle + OUTPUT_DELAY))
+                    outputs.setdefault(slot["lane"], []).append((data_frame, cycle - delay + OUTPUT_DELAY))
                 else:
                     line = NEXT_LINE[name]
                     write = (line, slot["lane"], index)
-                    pending.setdefault(cycle + RESULT_ENQUEUE, []).append(write)
+                    pending.setdefault(cycle - delay + RESULT_ENQUEUE, []).append(write)
 
-        # Retire the queue head in order while banks are free
         # Retire the lowest queue entries whose banks are free
         retired = 0
         for entry in range(QUEUE_DEPTH):
@@ -224,7 +226,7 @@ def check(final_taps, frames, bad, verbose=True):
         arrivals = []
         for lane in range(LANES):
             offset = time - 2 * lane
-            if offset >= 0 and offset % INPUT_SPACING == 0:
+            if frame < frames and offset >= 0 and offset % INPUT_SPACING == 0:
                 arrivals.append(("HB3", lane, INPUT_SPACING * frame + offset // INPUT_SPACING))
         arrivals += pending.pop(cycle, [])
         for write in arrivals:
@@ -351,7 +353,9 @@ def main():
 
     total = 0
     slots = None
-    for final_taps in (16, 24, 32):
+
+    # Check every even length that the array accepts
+    for final_taps in range(16, 33, 2):
         print(f"checking {final_taps} taps over {args.frames} frames")
         slots, failures, peak, latencies = check(final_taps, args.frames, args.bad)
         total += len(failures)

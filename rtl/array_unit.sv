@@ -25,9 +25,6 @@ module array_unit #(
 );
 
   localparam int SUM_W = SAMPLE_W + 1;
-  localparam int LOW_W = COEF_W / 2;
-  localparam int HIGH_W = COEF_W - LOW_W;
-  localparam int PART_W = SUM_W + LOW_W + 1;
 
   // Pre-add the tap pair
   logic signed [SUM_W-1:0]  sum_i;
@@ -66,37 +63,6 @@ module array_unit #(
     end
   end
 
-  // Multiply by the two halves of the coefficient
-  logic signed [LOW_W:0]    coefficient_low;
-  logic signed [HIGH_W-1:0] coefficient_high;
-  logic signed [PART_W-1:0] low_i;
-  logic signed [PART_W-1:0] low_q;
-  logic signed [PART_W-1:0] high_i;
-  logic signed [PART_W-1:0] high_q;
-  logic signed [SAMPLE_W-1:0] centre_i_2;
-  logic signed [SAMPLE_W-1:0] centre_q_2;
-  logic                     first_2;
-  logic signed [ACC_W-1:0]  init_2;
-
-  assign coefficient_low = $signed({1'b0, coefficient_1[LOW_W-1:0]});
-  assign coefficient_high = coefficient_1[COEF_W-1:LOW_W];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      low_i <= '0;
-      low_q <= '0;
-      high_i <= '0;
-      high_q <= '0;
-      first_2 <= 1'b0;
-    end else begin
-      low_i <= sum_i * coefficient_low;
-      low_q <= sum_q * coefficient_low;
-      high_i <= sum_i * coefficient_high;
-      high_q <= sum_q * coefficient_high;
-      first_2 <= first_1;
-    end
-  end
-
   // Delay the centre tap
   // Only the lead unit adds the centre tap and the rounding constant. The other units are
   // given zero for both, so they hold neither.
@@ -105,116 +71,63 @@ module array_unit #(
       if (!rst_n) begin
         centre_i_1 <= '0;
         centre_q_1 <= '0;
-        centre_i_2 <= '0;
-        centre_q_2 <= '0;
       end else begin
         centre_i_1 <= centre_i;
         centre_q_1 <= centre_q;
-        centre_i_2 <= centre_i_1;
-        centre_q_2 <= centre_q_1;
       end
     end
   end else begin : g_no_centre
-    assign centre_i_2 = '0;
-    assign centre_q_2 = '0;
-  end
-
-  // Combine the halves and add the centre tap as a shift
-  logic signed [ACC_W-1:0] product_i;
-  logic signed [ACC_W-1:0] product_q;
-  logic                    first_3;
-  logic signed [ACC_W-1:0] init_3;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_i <= '0;
-      product_q <= '0;
-      first_3 <= 1'b0;
-    end else begin
-      product_i <= (ACC_W'(high_i) <<< LOW_W) + ACC_W'(low_i) + (ACC_W'(centre_i_2) <<< CENTRE_SHIFT);
-      product_q <= (ACC_W'(high_q) <<< LOW_W) + ACC_W'(low_q) + (ACC_W'(centre_q_2) <<< CENTRE_SHIFT);
-      first_3 <= first_2;
-    end
+    assign centre_i_1 = '0;
+    assign centre_q_1 = '0;
   end
 
   // Gate the rounding constant
-  // The accumulator takes the constant only on a first step, so each stage loads it only when
-  // the first flag moves in beside it.
+  // The accumulator takes the constant only on a first step, so it is loaded only when the
+  // first flag moves in beside it.
   if (LEAD_UNIT) begin : g_init
-    logic init_clock_1;
-    logic init_clock_2;
-    logic init_clock_3;
+    logic init_clock;
 
-    clock_gate u_init_gate_1 (
+    clock_gate u_init_gate (
       .clk         (clk),
       .rst_n       (rst_n),
       .enable      (first),
       .test_enable (test_enable),
-      .gated_clk   (init_clock_1)
-    );
-
-    clock_gate u_init_gate_2 (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .enable      (first_1),
-      .test_enable (test_enable),
-      .gated_clk   (init_clock_2)
-    );
-
-    clock_gate u_init_gate_3 (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .enable      (first_2),
-      .test_enable (test_enable),
-      .gated_clk   (init_clock_3)
+      .gated_clk   (init_clock)
     );
 
     // Store the bits that a rounding constant can set
     // The other bits are zero in every constant that the array gives, so they are tied low.
     for (genvar index = 0; index < ACC_W; index++) begin : g_bit
       if (INIT_MASK[index]) begin : g_stored
-        always_ff @(posedge init_clock_1 or negedge rst_n) begin
+        always_ff @(posedge init_clock or negedge rst_n) begin
           if (!rst_n) begin
             init_1[index] <= 1'b0;
           end else begin
             init_1[index] <= init[index];
           end
         end
-
-        always_ff @(posedge init_clock_2 or negedge rst_n) begin
-          if (!rst_n) begin
-            init_2[index] <= 1'b0;
-          end else begin
-            init_2[index] <= init_1[index];
-          end
-        end
-
-        always_ff @(posedge init_clock_3 or negedge rst_n) begin
-          if (!rst_n) begin
-            init_3[index] <= 1'b0;
-          end else begin
-            init_3[index] <= init_2[index];
-          end
-        end
       end else begin : g_zero
-        assign init_3[index] = 1'b0;
+        assign init_1[index] = 1'b0;
       end
     end
   end else begin : g_no_init
-    assign init_3 = '0;
+    assign init_1 = '0;
   end
 
-  // Accumulate over the steps of one output
+  // Multiply, add the centre tap as a shift and accumulate over the steps of one output
+  logic signed [ACC_W-1:0] base_i;
+  logic signed [ACC_W-1:0] base_q;
+
+  assign base_i = first_1 ? init_1 : acc_i;
+  assign base_q = first_1 ? init_1 : acc_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_i <= '0;
       acc_q <= '0;
-    end else if (first_3) begin
-      acc_i <= init_3 + product_i;
-      acc_q <= init_3 + product_q;
     end else begin
-      acc_i <= acc_i + product_i;
-      acc_q <= acc_q + product_q;
+      acc_i <= base_i + sum_i * coefficient_1 + (ACC_W'(centre_i_1) <<< CENTRE_SHIFT);
+      acc_q <= base_q + sum_q * coefficient_1 + (ACC_W'(centre_q_1) <<< CENTRE_SHIFT);
     end
   end
 

@@ -27,14 +27,24 @@ module filter_array
   localparam int CENTRE = READS - 1;
   localparam int SAMPLE_W = 24;
   localparam int WORD_W = 2 * SAMPLE_W;
-  localparam int ACC_W = 48;
+  // A pre-added pair times an 18-bit coefficient, summed exactly over at most four steps
+  // and then over at most four units
+  localparam int ACC_W = SAMPLE_W + 1 + 18 + 2;
   localparam int TOTAL_W = ACC_W + 2;
   localparam int FILTER_FIN = 3;
-  localparam int LOOKAHEAD = 2;
-  localparam int RESULT_STAGE = RESULT_ENQUEUE;
-  // Issue registers, bank registers in the channel, bank access, read data capture
+  // Queue choice, bank registers in the channel, bank access, read data capture
   localparam int SELECT_STAGE = 4;
   localparam int MAC_STAGE = SELECT_STAGE + 1;
+  // Pre-add, multiply-accumulate, then the sum of the units rounded
+  localparam int RESULT_STAGE = MAC_STAGE + 3;
+  // Read the slot table so many cycles after the slot, so that a result leaves
+  // RESULT_ENQUEUE cycles after its slot
+  localparam int READ_LAG = RESULT_ENQUEUE - 2 - RESULT_STAGE;
+
+  if (READ_LAG < 0) begin : g_read_lag_check
+    $error("filter_array: the pipeline is longer than the schedule's RESULT_ENQUEUE allows");
+  end
+
   localparam int FILL_MAX = 255;
 
   typedef int filter_int_t [4];
@@ -140,9 +150,7 @@ module filter_array
   logic       start;
   logic [5:0] cycle;
   logic [4:0] frame;
-  logic [5:0] slot;
-  logic [4:0] slot_frame;
-  logic [7:0] slot_fill;
+  logic [7:0] fill;
 
   assign start = in_valid && !running && !restart;
 
@@ -151,34 +159,37 @@ module filter_array
       running <= 1'b0;
       cycle <= '0;
       frame <= '0;
-      slot <= '0;
-      slot_frame <= '0;
-      slot_fill <= '0;
+      fill <= '0;
     end else if (restart) begin
       running <= 1'b0;
     end else if (start) begin
       running <= 1'b1;
       cycle <= 6'd1;
       frame <= '0;
-      slot <= 6'(LOOKAHEAD + 1);
-      slot_frame <= '0;
-      slot_fill <= '0;
+      fill <= '0;
     end else if (running) begin
       cycle <= cycle + 6'd1;
-      slot <= slot + 6'd1;
       if (cycle == 6'd63) begin
         frame <= frame + 5'd1;
-      end
-      if (slot == 6'd63) begin
-        slot_frame <= slot_frame + 5'd1;
-        if (slot_fill != 8'(FILL_MAX)) begin
-          slot_fill <= slot_fill + 8'd1;
+        if (fill != 8'(FILL_MAX)) begin
+          fill <= fill + 8'd1;
         end
       end
     end
   end
 
-  // Look up the operation two cycles ahead of its bank access
+  // Find the slot, frame and fill count of the table read
+  logic       borrow;
+  logic [5:0] slot;
+  logic [4:0] slot_frame;
+  logic [7:0] slot_fill;
+
+  assign borrow = cycle < 6'(READ_LAG);
+  assign slot = cycle - 6'(READ_LAG);
+  assign slot_frame = frame - 5'(borrow);
+  assign slot_fill = fill - 8'(borrow && fill != 8'(FILL_MAX));
+
+  // Look up the operation of the slot
   logic       op_valid;
   logic [1:0] op_filter;
   logic [1:0] op_lane;
@@ -213,29 +224,24 @@ module filter_array
   // Compute the newest sample index of the operation
   logic [5:0]         newest;
   logic signed [11:0] newest_fill;
-  logic [5:0]         output_index;
 
   always_comb begin
     case (op_filter)
       2'd0: begin
         newest = {op_frame[2:0], op_sub, 1'b0};
         newest_fill = 12'(op_fill) * 12'sd8 + 12'({op_sub, 1'b0});
-        output_index = {op_frame[3:0], op_sub};
       end
       2'd1: begin
         newest = {op_frame[3:0], 2'b00} + {3'b000, op_sub, 1'b0};
         newest_fill = 12'(op_fill) * 12'sd4 + 12'({op_sub, 1'b0});
-        output_index = {op_frame, 1'b0} + {5'd0, op_sub[0]};
       end
       2'd2: begin
         newest = {op_frame, 1'b0};
         newest_fill = 12'(op_fill) * 12'sd2;
-        output_index = {1'b0, op_frame};
       end
       default: begin
         newest = {1'b0, op_frame};
         newest_fill = 12'(op_fill);
-        output_index = {1'b0, op_frame};
       end
     endcase
   end
@@ -259,66 +265,67 @@ module filter_array
     end
   end
 
-  // Carry the operation down the pipeline
-  typedef struct packed {
-    logic       valid;
-    logic       last;
-    logic       first;
-    logic [1:0] filter;
-    logic [1:0] step;
-    logic [1:0] lane;
-    logic       settling;
-    logic [2:0] dest_bank;
-    logic [5:0] dest_addr;
-  } control_t;
-
-  control_t control [RESULT_STAGE + 1];
-  logic [2:0] operand_bank [SELECT_STAGE + 1][READS];
-  logic [SELECT_STAGE:0][READS-1:0] operand_used;
-  logic [SELECT_STAGE:0][READS-1:0] operand_masked;
-  logic [5:0] operand_addr [READS];
-  logic [8:0] destination;
-
-  assign destination = locate(op_filter + 2'd1, op_lane, output_index);
+  // Carry the operation to the units
+  // The rounding stage reads the slot table again for the rest.
+  logic [RESULT_STAGE-1:0] finish;
+  logic [MAC_STAGE:0]      first;
+  logic [1:0]              stage_step [MAC_STAGE + 1];
+  logic [1:0]              stage_filter [MAC_STAGE + 1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 0; stage <= RESULT_STAGE; stage++) begin
-        control[stage] <= '0;
+      finish <= '0;
+      first <= '0;
+      for (int stage = 0; stage <= MAC_STAGE; stage++) begin
+        stage_step[stage] <= '0;
+        stage_filter[stage] <= '0;
       end
+    end else begin
+      finish[0] <= op_valid && op_last && !restart;
+      first[0] <= op_step == 2'd0;
+      stage_step[0] <= op_step;
+      stage_filter[0] <= op_filter;
+      for (int stage = 1; stage < RESULT_STAGE; stage++) begin
+        finish[stage] <= finish[stage - 1] && !restart;
+      end
+      for (int stage = 1; stage <= MAC_STAGE; stage++) begin
+        first[stage] <= first[stage - 1];
+        stage_step[stage] <= stage_step[stage - 1];
+        stage_filter[stage] <= stage_filter[stage - 1];
+      end
+    end
+  end
+
+  // Carry the operands to the select
+  // A read claims its bank in the first two stages even when its sample is masked. From then
+  // on only operands that are read and not masked are captured and selected.
+  logic [2:0]                       operand_bank [SELECT_STAGE + 1][READS];
+  logic [1:0][READS-1:0]            operand_used;
+  logic [SELECT_STAGE:0][READS-1:0] operand_take;
+  logic [5:0]                       operand_addr [2][READS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_used <= '0;
+      operand_take <= '0;
       for (int operand = 0; operand < READS; operand++) begin
-        operand_addr[operand] <= '0;
+        operand_addr[0][operand] <= '0;
+        operand_addr[1][operand] <= '0;
         for (int stage = 0; stage <= SELECT_STAGE; stage++) begin
           operand_bank[stage][operand] <= '0;
-          operand_used[stage][operand] <= 1'b0;
-          operand_masked[stage][operand] <= 1'b0;
         end
       end
     end else begin
-      control[0].valid <= op_valid && !restart;
-      control[0].last <= op_last;
-      control[0].first <= op_step == 2'd0;
-      control[0].filter <= op_filter;
-      control[0].step <= op_step;
-      control[0].lane <= op_lane;
-      control[0].settling <= op_fill < 9'(ddc_pkg::SETTLE_FRAMES);
-      control[0].dest_bank <= destination[8:6];
-      control[0].dest_addr <= destination[5:0];
-      for (int stage = 1; stage <= RESULT_STAGE; stage++) begin
-        control[stage] <= control[stage - 1];
-        if (restart) begin
-          control[stage].valid <= 1'b0;
-        end
-      end
       for (int operand = 0; operand < READS; operand++) begin
-        operand_addr[operand] <= read_addr[operand];
+        operand_addr[0][operand] <= read_addr[operand];
+        operand_addr[1][operand] <= operand_addr[0][operand];
         operand_bank[0][operand] <= read_bank[operand];
         operand_used[0][operand] <= read_used[operand] && !restart;
-        operand_masked[0][operand] <= read_masked[operand];
+        operand_used[1][operand] <= operand_used[0][operand];
+        operand_take[0][operand] <= read_used[operand] && !read_masked[operand] && !restart;
         for (int stage = 1; stage <= SELECT_STAGE; stage++) begin
           operand_bank[stage][operand] <= operand_bank[stage - 1][operand];
-          operand_used[stage][operand] <= operand_used[stage - 1][operand];
-          operand_masked[stage][operand] <= operand_masked[stage - 1][operand];
+          operand_take[stage][operand] <= operand_take[stage - 1][operand];
         end
       end
     end
@@ -326,16 +333,13 @@ module filter_array
 
   // Claim the banks that this slot reads
   logic [7:0] bank_read;
-  logic [5:0] bank_read_addr [8];
 
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
       bank_read[bank] = 1'b0;
-      bank_read_addr[bank] = '0;
       for (int operand = 0; operand < READS; operand++) begin
         if (operand_used[0][operand] && operand_bank[0][operand] == 3'(bank)) begin
           bank_read[bank] = 1'b1;
-          bank_read_addr[bank] = bank_read_addr[bank] | operand_addr[operand];
         end
       end
     end
@@ -347,19 +351,22 @@ module filter_array
   logic              sample_write;
   logic [WORD_W-1:0] sample_word;
   logic              result_valid;
+  logic              result_final;
   logic              result_write;
+  logic [2:0]        result_bank;
+  logic [5:0]        result_addr;
   logic [23:0]       result_i;
   logic [23:0]       result_q;
-  logic [7:0]        queue_valid;
-  logic [5:0]        queue_addr [8];
-  logic [WORD_W-1:0] queue_data [8];
-  logic [7:0]        queue_pending;
+  logic [1:0]        port_valid;
+  logic [2:0]        port_bank [2];
+  logic [5:0]        port_addr [2];
+  logic [WORD_W-1:0] port_data [2];
 
   assign sample_index = running ? {frame[2:0], cycle[5:3]} : 6'd0;
   assign sample_location = locate(2'd0, in_lane, sample_index);
   assign sample_write = in_valid && !restart && (running || start);
   assign sample_word = {{2{in_i[21]}}, in_i, {2{in_q[21]}}, in_q};
-  assign result_write = result_valid && control[RESULT_STAGE].filter != 2'(FILTER_FIN);
+  assign result_write = result_valid && !result_final;
 
   write_queue #(
     .DEPTH(8),
@@ -374,71 +381,50 @@ module filter_array
     .sample_addr(sample_location[5:0]),
     .sample_data(sample_word),
     .result_valid(result_write),
-    .result_bank(control[RESULT_STAGE].dest_bank),
-    .result_addr(control[RESULT_STAGE].dest_addr),
+    .result_bank(result_bank),
+    .result_addr(result_addr),
     .result_data({result_i, result_q}),
     .bank_busy(bank_read),
-    .write_valid(queue_valid),
-    .write_addr(queue_addr),
-    .write_data(queue_data),
-    .bank_pending(queue_pending)
+    .port_valid(port_valid),
+    .port_bank(port_bank),
+    .port_addr(port_addr),
+    .port_data(port_data)
   );
 
-  // Register every bank input at issue
-  logic [7:0]        issue_enable;
-  logic [7:0]        issue_write;
-  logic [5:0]        issue_addr [8];
-  logic [WORD_W-1:0] issue_din [8];
+  // Route the slot's reads and the write ports to the banks
+  // The reads and the ports were chosen in the cycle before against the same slot, so a
+  // port never names a bank that is read.
+  logic [7:0] channel_read;
+  logic [5:0] channel_read_addr [8];
+  logic [7:0] port_hit [2];
+  logic [7:0] channel_write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int bank = 0; bank < 8; bank++) begin
-        issue_enable[bank] <= 1'b0;
-        issue_write[bank] <= 1'b0;
-        issue_addr[bank] <= '0;
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      channel_read[bank] = 1'b0;
+      channel_read_addr[bank] = '0;
+      for (int operand = 0; operand < READS; operand++) begin
+        if (operand_used[1][operand] && operand_bank[1][operand] == 3'(bank)) begin
+          channel_read[bank] = 1'b1;
+          channel_read_addr[bank] = channel_read_addr[bank] | operand_addr[1][operand];
+        end
       end
-    end else begin
-      for (int bank = 0; bank < 8; bank++) begin
-        issue_enable[bank] <= bank_read[bank] || queue_valid[bank];
-        issue_write[bank] <= !bank_read[bank] && queue_valid[bank];
-        issue_addr[bank] <= bank_read[bank] ? bank_read_addr[bank] : queue_addr[bank];
-      end
+      port_hit[0][bank] = port_valid[0] && port_bank[0] == 3'(bank);
+      port_hit[1][bank] = port_valid[1] && port_bank[1] == 3'(bank);
+      channel_write[bank] = port_hit[0][bank] || port_hit[1][bank];
     end
   end
 
-  // Gate the issued write data
-  // The data only matters with a write issue, which needs a queue entry waiting for the bank and
-  // no read of it. Both terms come from registers, not from the queue's choice of entries.
-  logic [7:0] issue_load;
-
-  assign issue_load = queue_pending & ~bank_read;
-
-  for (genvar bank = 0; bank < 8; bank++) begin : g_issue
-    logic              issue_clock;
-    logic [WORD_W-1:0] din;
-
-    clock_gate u_issue_gate (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .enable      (issue_load[bank]),
-      .test_enable (test_enable),
-      .gated_clk   (issue_clock)
-    );
-
-    always_ff @(posedge issue_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        din <= '0;
-      end else begin
-        din <= queue_data[bank];
-      end
+  // Check that no bank is read and written in one cycle
+  // The bank address takes the read's, so a port that named a bank under read would write
+  // its data into the word being read.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((channel_read & channel_write) == 8'd0);
     end
-
-    assign issue_din[bank] = din;
   end
 
-  // Register them again under each bank's pins
-  // These registers stand in the bank's own channel, so that the issue logic reaches
-  // every channel with a whole cycle. Reads and writes are delayed alike.
+  // Register every bank input in the bank's channel
   logic [7:0]        bank_enable;
   logic [7:0]        bank_write;
   logic [5:0]        bank_addr [8];
@@ -455,9 +441,15 @@ module filter_array
       end
     end else begin
       for (int bank = 0; bank < 8; bank++) begin
-        bank_enable[bank] <= issue_enable[bank];
-        bank_write[bank] <= issue_write[bank];
-        bank_addr[bank] <= issue_addr[bank];
+        bank_enable[bank] <= channel_read[bank] || channel_write[bank];
+        bank_write[bank] <= channel_write[bank];
+        if (channel_read[bank]) begin
+          bank_addr[bank] <= channel_read_addr[bank];
+        end else if (port_hit[1][bank]) begin
+          bank_addr[bank] <= port_addr[1];
+        end else begin
+          bank_addr[bank] <= port_addr[0];
+        end
       end
     end
   end
@@ -469,7 +461,7 @@ module filter_array
     for (int bank = 0; bank < 8; bank++) begin
       bank_capture[bank] = 1'b0;
       for (int operand = 0; operand < READS; operand++) begin
-        if (operand_used[SELECT_STAGE - 1][operand] && operand_bank[SELECT_STAGE - 1][operand] == 3'(bank)) begin
+        if (operand_take[SELECT_STAGE - 1][operand] && operand_bank[SELECT_STAGE - 1][operand] == 3'(bank)) begin
           bank_capture[bank] = 1'b1;
         end
       end
@@ -486,7 +478,7 @@ module filter_array
     clock_gate u_channel_gate (
       .clk         (clk),
       .rst_n       (rst_n),
-      .enable      (issue_write[bank]),
+      .enable      (channel_write[bank]),
       .test_enable (test_enable),
       .gated_clk   (channel_clock)
     );
@@ -494,14 +486,16 @@ module filter_array
     always_ff @(posedge channel_clock or negedge rst_n) begin
       if (!rst_n) begin
         din <= '0;
+      end else if (port_hit[1][bank]) begin
+        din <= port_data[1];
       end else begin
-        din <= issue_din[bank];
+        din <= port_data[0];
       end
     end
 
     // Gate the read capture
-    // Only operand reads reach the select, and their flags one stage ahead of it mark the banks.
-    // The read data still enters the flops with no logic in front.
+    // Only operands that the select takes are captured, and their flags one stage ahead of it
+    // mark the banks. The read data still enters the flops with no logic in front.
     clock_gate u_capture_gate (
       .clk         (clk),
       .rst_n       (rst_n),
@@ -559,7 +553,7 @@ module filter_array
       end
     end else begin
       for (int operand = 0; operand < READS; operand++) begin
-        if (operand_used[SELECT_STAGE][operand] && !operand_masked[SELECT_STAGE][operand]) begin
+        if (operand_take[SELECT_STAGE][operand]) begin
           operand_i[operand] <= bank_data[operand_bank[SELECT_STAGE][operand]][47:24];
           operand_q[operand] <= bank_data[operand_bank[SELECT_STAGE][operand]][23:0];
         end else begin
@@ -575,7 +569,7 @@ module filter_array
   logic signed [ACC_W-1:0] acc_i [UNITS];
   logic signed [ACC_W-1:0] acc_q [UNITS];
 
-  assign round_init = ACC_W'(1) <<< (SHIFT[control[MAC_STAGE].filter] - 1);
+  assign round_init = ACC_W'(1) <<< (SHIFT[stage_filter[MAC_STAGE]] - 1);
 
   // Find the bits that a rounding constant can set
   function automatic logic [ACC_W-1:0] round_mask();
@@ -616,47 +610,25 @@ module filter_array
       .b_q(operand_q[2 * unit + 1]),
       .centre_i(unit == 0 ? operand_i[CENTRE] : '0),
       .centre_q(unit == 0 ? operand_q[CENTRE] : '0),
-      .coefficient(COEFFICIENT[({control[MAC_STAGE].filter, control[MAC_STAGE].step}) * UNITS + unit]),
-      .first(control[MAC_STAGE].first),
+      .coefficient(COEFFICIENT[({stage_filter[MAC_STAGE], stage_step[MAC_STAGE]}) * UNITS + unit]),
+      .first(first[MAC_STAGE]),
       .init(unit == 0 ? round_init : '0),
       .acc_i(acc_i[unit]),
       .acc_q(acc_q[unit])
     );
   end
 
-  // Sum the units in pairs, then in the rounding stage
-  logic signed [TOTAL_W-1:0] pair_i [2];
-  logic signed [TOTAL_W-1:0] pair_q [2];
+  // Sum the units in the rounding stage
   logic signed [TOTAL_W-1:0] total_i;
   logic signed [TOTAL_W-1:0] total_q;
 
-  assign total_i = pair_i[0] + pair_i[1];
-  assign total_q = pair_q[0] + pair_q[1];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pair_i[0] <= '0;
-      pair_q[0] <= '0;
-    end else begin
-      pair_i[0] <= TOTAL_W'(acc_i[0]) + TOTAL_W'(acc_i[1]);
-      pair_q[0] <= TOTAL_W'(acc_q[0]) + TOTAL_W'(acc_q[1]);
+  always_comb begin
+    total_i = '0;
+    total_q = '0;
+    for (int unit = 0; unit < UNITS; unit++) begin
+      total_i = total_i + TOTAL_W'(acc_i[unit]);
+      total_q = total_q + TOTAL_W'(acc_q[unit]);
     end
-  end
-
-  // Sum units 2 and 3 where they exist
-  if (UNITS > 2) begin : g_upper_pair
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        pair_i[1] <= '0;
-        pair_q[1] <= '0;
-      end else begin
-        pair_i[1] <= TOTAL_W'(acc_i[2]) + (UNITS > 3 ? TOTAL_W'(acc_i[UNITS > 3 ? 3 : 0]) : '0);
-        pair_q[1] <= TOTAL_W'(acc_q[2]) + (UNITS > 3 ? TOTAL_W'(acc_q[UNITS > 3 ? 3 : 0]) : '0);
-      end
-    end
-  end else begin : g_no_upper_pair
-    assign pair_i[1] = '0;
-    assign pair_q[1] = '0;
   end
 
   // Round by the filter's shift and saturate to 24 bits
@@ -680,24 +652,87 @@ module filter_array
     return shifted[23:0];
   endfunction
 
+  // Read the slot table again for the rounding stage
+  // An operation reaches the rounding stage LATE cycles after its slot, so these
+  // tables are the slot table turned by LATE slots. The frame count goes back by the lag
+  // and by the frame that has begun since, if any. A saturated fill count that does not go
+  // back still leaves the settling flag clear.
+  localparam int LATE = RESULT_ENQUEUE - 1;
+
+  typedef logic [1:0] slot_field_t [SLOTS];
+
+  function automatic slot_field_t late_field(int field);
+    slot_field_t late;
+    for (int index = 0; index < SLOTS; index++) begin
+      int source;
+      source = (index + SLOTS - LATE) % SLOTS;
+      case (field)
+        0: late[index] = SLOT_FILTER[source];
+        1: late[index] = SLOT_LANE[source];
+        2: late[index] = SLOT_SUB[source];
+        default: late[index] = 2'(int'(SLOT_LAG[source]) + ((index < LATE) ? 1 : 0));
+      endcase
+    end
+    return late;
+  endfunction
+
+  localparam slot_field_t LATE_FILTER = late_field(0);
+  localparam slot_field_t LATE_LANE = late_field(1);
+  localparam slot_field_t LATE_SUB = late_field(2);
+  localparam slot_field_t LATE_BACK = late_field(3);
+
+  // Find the sample index of an output in the next filter's line
+  function automatic logic [5:0] output_index(logic [1:0] filter, logic [4:0] data_frame, logic [1:0] sub);
+    case (filter)
+      2'd0: return {data_frame[3:0], sub};
+      2'd1: return {data_frame, 1'b0} + {5'd0, sub[0]};
+      default: return {1'b0, data_frame};
+    endcase
+  endfunction
+
+  logic [1:0]        late_filter;
+  logic [1:0]        late_lane;
+  logic [4:0]        late_frame;
+  logic signed [8:0] late_fill;
+  logic [8:0]        destination;
+
+  assign late_filter = LATE_FILTER[cycle];
+  assign late_lane = LATE_LANE[cycle];
+  assign late_frame = frame - 5'(LATE_BACK[cycle]);
+  assign late_fill = $signed({1'b0, fill}) - 9'(LATE_BACK[cycle]);
+  assign destination = locate(late_filter + 2'd1, late_lane, output_index(late_filter, late_frame, LATE_SUB[cycle]));
+
+  logic [1:0] result_lane;
+  logic       result_settling;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
+      result_final <= 1'b0;
+      result_lane <= '0;
+      result_settling <= 1'b0;
+      result_bank <= '0;
+      result_addr <= '0;
       result_i <= '0;
       result_q <= '0;
     end else begin
-      result_valid <= control[RESULT_STAGE - 1].valid && control[RESULT_STAGE - 1].last && !restart;
-      result_i <= saturate(total_i, control[RESULT_STAGE - 1].filter);
-      result_q <= saturate(total_q, control[RESULT_STAGE - 1].filter);
+      result_valid <= finish[RESULT_STAGE - 1] && !restart;
+      result_final <= late_filter == 2'(FILTER_FIN);
+      result_lane <= late_lane;
+      result_settling <= late_fill < 9'(ddc_pkg::SETTLE_FRAMES);
+      result_bank <= destination[8:6];
+      result_addr <= destination[5:0];
+      result_i <= saturate(total_i, late_filter);
+      result_q <= saturate(total_q, late_filter);
     end
   end
 
   // Drive the final filter results out
-  assign out_valid = result_valid && control[RESULT_STAGE].filter == 2'(FILTER_FIN);
-  assign out_lane = control[RESULT_STAGE].lane;
+  assign out_valid = result_valid && result_final;
+  assign out_lane = result_lane;
   assign out_i = result_i;
   assign out_q = result_q;
-  assign out_settling = control[RESULT_STAGE].settling;
-  assign frame_start = out_valid && control[RESULT_STAGE].lane == 2'd0;
+  assign out_settling = result_settling;
+  assign frame_start = out_valid && result_lane == 2'd0;
 
 endmodule

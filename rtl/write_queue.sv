@@ -16,10 +16,10 @@ module write_queue #(
   input  logic [5:0]        result_addr,
   input  logic [DATA_W-1:0] result_data,
   input  logic [7:0]        bank_busy,
-  output logic [7:0]        write_valid,
-  output logic [5:0]        write_addr [8],
-  output logic [DATA_W-1:0] write_data [8],
-  output logic [7:0]        bank_pending
+  output logic [1:0]        port_valid,
+  output logic [2:0]        port_bank [2],
+  output logic [5:0]        port_addr [2],
+  output logic [DATA_W-1:0] port_data [2]
 );
 
   logic [DEPTH-1:0]  entry_valid;
@@ -51,20 +51,81 @@ module write_queue #(
     end
   end
 
-  // Route the picked entries to their banks
+  // Find the banks that valid entries wait for
+  logic [7:0] bank_pending;
+  logic [7:0] bank_ready;
+
   always_comb begin
-    for (int bank = 0; bank < 8; bank++) begin
-      write_valid[bank] = 1'b0;
-      write_addr[bank] = entry_addr[first_index];
-      write_data[bank] = entry_data[first_index];
-      if (first_found && entry_bank[first_index] == bank[2:0]) begin
-        write_valid[bank] = 1'b1;
-      end else if (second_found && entry_bank[second_index] == bank[2:0]) begin
-        write_valid[bank] = 1'b1;
-        write_addr[bank] = entry_addr[second_index];
-        write_data[bank] = entry_data[second_index];
+    bank_pending = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (entry_valid[entry]) begin
+        bank_pending[entry_bank[entry]] = 1'b1;
       end
     end
+  end
+
+  assign bank_ready = bank_pending & ~bank_busy;
+
+  // Count the ready banks up to two
+  // Each pick takes a ready bank of its own, so a port is loaded exactly when it gets an
+  // entry. Both flags come from the entry and busy registers, not from the picks.
+  logic one_ready;
+  logic two_ready;
+
+  always_comb begin
+    one_ready = 1'b0;
+    two_ready = 1'b0;
+    for (int bank = 0; bank < 8; bank++) begin
+      two_ready = two_ready || (one_ready && bank_ready[bank]);
+      one_ready = one_ready || bank_ready[bank];
+    end
+  end
+
+  // Register the picked entries as two write ports
+  // The banks are routed from these registers in the next cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid <= '0;
+    end else begin
+      port_valid <= {two_ready, one_ready};
+    end
+  end
+
+  for (genvar port = 0; port < 2; port++) begin : g_port
+    logic                     port_clock;
+    logic                     port_load;
+    logic [$clog2(DEPTH)-1:0] index;
+    logic [2:0]               bank;
+    logic [5:0]               addr;
+    logic [DATA_W-1:0]        data;
+
+    assign port_load = (port == 0) ? one_ready : two_ready;
+    assign index = (port == 0) ? first_index : second_index;
+
+    // Gate the port clock
+    clock_gate u_port_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (port_load),
+      .test_enable (test_enable),
+      .gated_clk   (port_clock)
+    );
+
+    always_ff @(posedge port_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        bank <= '0;
+        addr <= '0;
+        data <= '0;
+      end else begin
+        bank <= entry_bank[index];
+        addr <= entry_addr[index];
+        data <= entry_data[index];
+      end
+    end
+
+    assign port_bank[port] = bank;
+    assign port_addr[port] = addr;
+    assign port_data[port] = data;
   end
 
   // Place new writes in the lowest free entries, the sample first
@@ -89,16 +150,6 @@ module write_queue #(
       end else if (free[entry] && !result_placed) begin
         result_slot[entry] = 1'b1;
         result_placed = 1'b1;
-      end
-    end
-  end
-
-  // Mark the banks that valid entries wait for
-  always_comb begin
-    bank_pending = '0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (entry_valid[entry]) begin
-        bank_pending[entry_bank[entry]] = 1'b1;
       end
     end
   end

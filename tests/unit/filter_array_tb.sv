@@ -7,6 +7,8 @@ module filter_array_tb #(
   localparam int LANES = 4;
   localparam int FIRST_RUN_FRAMES = 90;
   localparam int SECOND_RUN_FRAMES = 70;
+  localparam int RESETS = 4;
+  localparam int RESET_RUN_FRAMES = 40;
   localparam int MAX_SAMPLES = 8 * 200;
 
   typedef logic signed [17:0] coef_t [0:FINAL_TAPS-1];
@@ -239,14 +241,72 @@ module filter_array_tb #(
   end
 
   // Follow the write queue's occupancy
-  // The write queue section of the filter array document finds at most 4, 5 and 6 entries in use
-  // at 16, 24 and 32 taps.
-  localparam int QUEUE_PEAK = FINAL_TAPS <= 16 ? 4 : FINAL_TAPS <= 24 ? 5 : 6;
+  // The write queue section of the filter array document finds at most 6 entries in use below
+  // 32 taps and 7 at 32 taps.
+  localparam int QUEUE_PEAK = FINAL_TAPS < 32 ? 6 : 7;
   int queue_peak = 0;
 
   always @(posedge clk) begin
     if (rst_n && $countones(dut.u_queue.entry_valid) > queue_peak) begin
       queue_peak = $countones(dut.u_queue.entry_valid);
+    end
+  end
+
+  // Check every bank write against the entries that the queue chose two cycles before
+  // A reset drops the choices in flight, as it clears the write ports and the bank registers.
+  logic [7:0]  chosen_valid [3] = '{3{8'd0}};
+  logic [5:0]  chosen_addr [3][8];
+  logic [47:0] chosen_data [3][8];
+  int          write_errors = 0;
+  longint      writes_checked = 0;
+  longint      idle_port_reads = 0;
+
+  always @(negedge rst_n) begin
+    for (int stage = 0; stage < 3; stage++) begin
+      chosen_valid[stage] = 8'd0;
+    end
+  end
+
+  always @(negedge clk) begin
+    for (int bank = 0; bank < 8; bank++) begin
+      chosen_valid[2][bank] = chosen_valid[1][bank];
+      chosen_addr[2][bank] = chosen_addr[1][bank];
+      chosen_data[2][bank] = chosen_data[1][bank];
+      chosen_valid[1][bank] = chosen_valid[0][bank];
+      chosen_addr[1][bank] = chosen_addr[0][bank];
+      chosen_data[1][bank] = chosen_data[0][bank];
+      chosen_valid[0][bank] = 1'b0;
+    end
+    if (rst_n && dut.u_queue.first_found) begin
+      chosen_valid[0][dut.u_queue.entry_bank[dut.u_queue.first_index]] = 1'b1;
+      chosen_addr[0][dut.u_queue.entry_bank[dut.u_queue.first_index]] = dut.u_queue.entry_addr[dut.u_queue.first_index];
+      chosen_data[0][dut.u_queue.entry_bank[dut.u_queue.first_index]] = dut.u_queue.entry_data[dut.u_queue.first_index];
+    end
+    if (rst_n && dut.u_queue.second_found) begin
+      chosen_valid[0][dut.u_queue.entry_bank[dut.u_queue.second_index]] = 1'b1;
+      chosen_addr[0][dut.u_queue.entry_bank[dut.u_queue.second_index]] = dut.u_queue.entry_addr[dut.u_queue.second_index];
+      chosen_data[0][dut.u_queue.entry_bank[dut.u_queue.second_index]] = dut.u_queue.entry_data[dut.u_queue.second_index];
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      logic written;
+      written = dut.bank_enable[bank] && dut.bank_write[bank];
+      if (written != chosen_valid[2][bank]
+          || (written && (dut.bank_addr[bank] != chosen_addr[2][bank] || dut.bank_din[bank] != chosen_data[2][bank]))) begin
+        write_errors++;
+        if (write_errors < 10) begin
+          $display("FAIL bank %0d at %0t: write %0b word %0d, queue chose %0b word %0d", bank, $time, written,
+                   dut.bank_addr[bank], chosen_valid[2][bank], chosen_addr[2][bank]);
+        end
+      end else if (written) begin
+        writes_checked++;
+      end
+    end
+
+    // Count the cycles in which an idle port still names a bank that is read
+    for (int port = 0; port < 2; port++) begin
+      if (rst_n && !dut.u_queue.port_valid[port] && dut.channel_read[dut.u_queue.port_bank[port]]) begin
+        idle_port_reads++;
+      end
     end
   end
 
@@ -332,6 +392,35 @@ module filter_array_tb #(
       $display("FAIL only %0d outputs on lane 0 after the restart", out_count[0]);
     end
 
+    // Reset in mid-traffic while a write port holds an entry
+    // The old lines stay in the banks, and the latency after each reset must not change.
+    restart = 1'b1;
+    @(negedge clk);
+    restart = 1'b0;
+    for (int reset = 0; reset < RESETS; reset++) begin
+      start_run();
+      fork
+        drive(5);
+      join_none
+      repeat (150 + 53 * reset) @(negedge clk);
+      while (dut.u_queue.port_valid == 2'b00) @(negedge clk);
+      #1;
+      rst_n = 1'b0;
+      disable fork;
+      in_valid = 1'b0;
+      @(negedge clk);
+      rst_n = 1'b1;
+    end
+    start_run();
+    drive(RESET_RUN_FRAMES);
+    repeat (400) @(negedge clk);
+    $display("after %0d resets: latency per lane %0d %0d %0d %0d cycles", RESETS,
+             latency[0], latency[1], latency[2], latency[3]);
+    if (out_count[0] < RESET_RUN_FRAMES - 3) begin
+      failed++;
+      $display("FAIL only %0d outputs on lane 0 after the last reset", out_count[0]);
+    end
+
     // Sweep the restart point and check the queue's peak
     start_run();
     restart_sweep();
@@ -339,6 +428,13 @@ module filter_array_tb #(
     if (queue_peak > QUEUE_PEAK) begin
       failed++;
       $display("FAIL write queue holds %0d entries", queue_peak);
+    end else begin
+      passed++;
+    end
+    $display("bank writes: %0d checked against the queue's choice, %0d wrong", writes_checked, write_errors);
+    $display("idle write ports naming a bank that is read: %0d cycles", idle_port_reads);
+    if (write_errors != 0 || writes_checked == 0 || idle_port_reads == 0) begin
+      failed++;
     end else begin
       passed++;
     end
