@@ -32,10 +32,8 @@ module deskew (
 
   logic                 sync_capture;
   logic [EPOCH_W-1:0]   epoch_count;
-  logic [COUNT_W-1:0]   release_count;
   logic                 aligning;
   logic                 check_pending;
-  logic                 pop_phase;
   logic [3:0]           active;
 
   logic                 sync_accept;
@@ -44,12 +42,10 @@ module deskew (
   logic                 release_due;
   logic                 release_now;
   logic                 check_now;
+  logic                 pop_phase;
   logic                 pop_now;
-  logic                 output_enable;
   logic                 output_clock;
 
-  logic [2:0]           storage_wr   [4];
-  logic [2:0]           storage_rd   [4];
   logic [3:0]           storage_fill [4];
 
   logic [14:0]          head         [4];
@@ -79,7 +75,9 @@ module deskew (
   assign realign_start = sync_accept && !sync_agree;
 
   // Time the release
-  assign release_due = release_count == COUNT_W'(RELEASE_COUNT - 1);
+  // An alignment or a frame check ends RELEASE_COUNT - 1 cycles after the accepted sync that
+  // set the epoch count to 1, so the count's low bits time both while either is pending.
+  assign release_due = epoch_count[COUNT_W-1:0] == COUNT_W'(RELEASE_COUNT - 1);
   assign release_now = aligning && release_due;
   assign check_now   = check_pending && release_due;
   assign pop_now     = release_now || (running && pop_phase && !realign_start);
@@ -92,17 +90,6 @@ module deskew (
       epoch_count <= EPOCH_W'(1);
     end else begin
       epoch_count <= epoch_count + EPOCH_W'(1);
-    end
-  end
-
-  // Count cycles to the release or check
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      release_count <= '0;
-    end else if (sync_accept) begin
-      release_count <= COUNT_W'(1);
-    end else if (aligning || check_pending) begin
-      release_count <= release_count + COUNT_W'(1);
     end
   end
 
@@ -134,21 +121,16 @@ module deskew (
   end
 
   // Pop every second cycle after the release
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pop_phase <= 1'b0;
-    end else if (release_now || !running) begin
-      pop_phase <= 1'b0;
-    end else begin
-      pop_phase <= !pop_phase;
-    end
-  end
+  // The output runs only from the release on, which pops, and then pops in every second cycle,
+  // so the cycles between pops are those without a valid output.
+  assign pop_phase = !out_valid;
 
   // Decide each lane's storage traffic
+  // Bit 3 of the fill count is the full flag, because the count never passes DEPTH.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       empty[lane]      = storage_fill[lane] == 4'd0;
-      full[lane]       = storage_fill[lane] == 4'(DEPTH);
+      full[lane]       = storage_fill[lane][3];
       hunt_hit[lane]   = aligning && !active[lane] && sample_valid[lane] && sample_frame[lane];
       push[lane]       = sample_valid[lane] && (active[lane] || hunt_hit[lane]);
       pop[lane]        = pop_now && active[lane] && !empty[lane];
@@ -176,29 +158,17 @@ module deskew (
     end
   end
 
-  // Keep each lane's storage
+  // Count each lane's stored samples
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int lane = 0; lane < 4; lane++) begin
-        storage_wr[lane]   <= 3'd0;
-        storage_rd[lane]   <= 3'd0;
         storage_fill[lane] <= 4'd0;
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         if (realign_start || lane_fault[lane]) begin
-          storage_wr[lane]   <= 3'd0;
-          storage_rd[lane]   <= 3'd0;
           storage_fill[lane] <= 4'd0;
         end else begin
-          if (push[lane] && !overrun[lane]) begin
-            storage_wr[lane] <= storage_wr[lane] + 3'd1;
-          end
-
-          if (pop[lane]) begin
-            storage_rd[lane] <= storage_rd[lane] + 3'd1;
-          end
-
           if (push[lane] && !pop[lane] && !overrun[lane]) begin
             storage_fill[lane] <= storage_fill[lane] + 4'd1;
           end else if (pop[lane] && !push[lane]) begin
@@ -209,14 +179,17 @@ module deskew (
     end
   end
 
-  // Write each lane's samples
+  // Shift each lane's samples in
   // Each lane keeps its own array, so that no reader of the source has to agree on the order of
   // two unpacked dimensions under a variable index.
   for (genvar lane = 0; lane < 4; lane++) begin : g_storage
     logic [14:0] slots [DEPTH];
+    logic [2:0]  oldest;
     logic        storage_clock;
 
     // Gate the storage clock
+    // The entries have no hold and shift on every gated edge, which makes this enable their
+    // load condition.
     clock_gate u_storage_gate (
       .clk         (clk),
       .rst_n       (rst_n),
@@ -225,17 +198,25 @@ module deskew (
       .gated_clk   (storage_clock)
     );
 
+    // Shift on every push
+    // A push in a cycle that empties the storage or finds it full still shifts. The fill count
+    // is then 0, and no entry at or above the fill count is ever read.
     always_ff @(posedge storage_clock or negedge rst_n) begin
       if (!rst_n) begin
         for (int slot = 0; slot < DEPTH; slot++) begin
           slots[slot] <= 15'd0;
         end
-      end else if (!(realign_start || lane_fault[lane]) && push[lane] && !overrun[lane]) begin
-        slots[storage_wr[lane]] <= {sample_frame[lane], sample_data[lane*14 +: 14]};
+      end else begin
+        slots[0] <= {sample_frame[lane], sample_data[lane*14 +: 14]};
+        for (int slot = 1; slot < DEPTH; slot++) begin
+          slots[slot] <= slots[slot-1];
+        end
       end
     end
 
-    assign head[lane] = slots[storage_rd[lane]];
+    // Read the oldest sample
+    assign oldest     = 3'(storage_fill[lane] - 4'd1);
+    assign head[lane] = slots[oldest];
   end
 
   // Register the release strobes
@@ -250,14 +231,12 @@ module deskew (
   end
 
   // Gate the output clock
-  // The enable is the pop without its realign term, which keeps the sync decode off the gate's
-  // path. The load itself still waits for the pop.
-  assign output_enable = release_now || (running && pop_phase);
-
+  // The output register has no hold and loads on every gated edge, which makes this enable
+  // its load condition.
   clock_gate u_output_gate (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (output_enable),
+    .enable      (pop_now),
     .test_enable (test_enable),
     .gated_clk   (output_clock)
   );
@@ -267,7 +246,7 @@ module deskew (
     if (!rst_n) begin
       out_data  <= 56'd0;
       out_frame <= 4'd0;
-    end else if (pop_now) begin
+    end else begin
       for (int lane = 0; lane < 4; lane++) begin
         out_data[lane*14 +: 14] <= pop[lane] ? head[lane][13:0] : 14'd0;
         out_frame[lane]         <= pop[lane] && head[lane][14];

@@ -29,6 +29,10 @@ run_bench front_lane_tb \
   "$root/tests/unit/front_lane_tb.sv" \
   "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v"
 
+# Deskew against release 1.3, and the same bench on two broken copies
+sh "$root/tests/unit/run_deskew.sh" || status=1
+sh "$root/tests/unit/run_deskew.sh" bad || status=1
+
 # Demodulator and halfbands against the model
 echo "== model cases"
 python3 "$root/tests/unit/front_filter_cases.py" "$build" || status=1
