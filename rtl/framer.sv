@@ -30,6 +30,8 @@ module framer (
   logic [23:0] lane_i [4];
   logic [23:0] lane_q [4];
   logic [15:8] header;
+  logic        header_mark;
+  logic [2:0]  header_flags;
   logic        realign_pending;
   logic [7:0]  sequence_count;
 
@@ -41,6 +43,7 @@ module framer (
 
   logic        raw_stage_valid;
   logic        raw_stage_frame;
+  logic [13:0] raw_stage_sample;
   logic [15:0] raw_stage_data;
   logic [13:0] raw_sample;
 
@@ -65,23 +68,20 @@ module framer (
     end
   end
 
-  // Tie the fixed header bits
-  assign header[14] = 1'b0;
-  assign header[12] = 1'b0;
-  assign header[8] = 1'b0;
+  // Place the header bits
+  // Bits 15 and 13 are both set from the first frame start on, so one register holds them.
+  assign header = {header_mark, 1'b0, header_mark, 1'b0, header_flags, 1'b0};
 
   // Build the header at the frame start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      header[15] <= 1'b0;
-      header[13] <= 1'b0;
-      header[11:9] <= '0;
+      header_mark <= 1'b0;
+      header_flags <= '0;
       realign_pending <= 1'b0;
     end else begin
       if (frame_start) begin
-        header[15] <= 1'b1;
-        header[13] <= 1'b1;
-        header[11:9] <= {realign_pending || restart, in_settling, lms_active};
+        header_mark <= 1'b1;
+        header_flags <= {realign_pending || restart, in_settling, lms_active};
       end
 
       // Flag the first frame started and sent after a restart
@@ -193,12 +193,15 @@ module framer (
   always_ff @(posedge raw_clock or negedge rst_n) begin
     if (!rst_n) begin
       raw_stage_frame <= 1'b0;
-      raw_stage_data <= '0;
+      raw_stage_sample <= '0;
     end else begin
       raw_stage_frame <= raw_frame[mode_lane];
-      raw_stage_data <= {raw_frame[mode_lane], raw_sample[13], raw_sample};
+      raw_stage_sample <= raw_sample;
     end
   end
+
+  // Extend the sign and add the frame bit
+  assign raw_stage_data = {raw_stage_frame, raw_stage_sample[13], raw_stage_sample};
 
   // Gate the port registers
   // The port is already idle and zero whenever out_valid is clear, so it needs a clock only

@@ -21,15 +21,10 @@ module halfband_front #(
   localparam int IN_W      = HB1_OUT_W;
   localparam int DEPTH     = HB2_TAPS - 1;
   localparam int PAIR_W    = IN_W + 1;
-  localparam int PRODUCT_W = PAIR_W + COEF_W;
-  localparam int SUM_W     = PRODUCT_W + 2;
   localparam int OUT_W     = HB2_OUT_W;
   localparam int CENTRE    = (HB2_TAPS - 1) / 2;
   localparam int FULL      = DEPTH / 2;
-
-  localparam logic signed [SUM_W-1:0] ROUND_HALF = SUM_W'(1) <<< (HB2_SHIFT - 1);
-  localparam logic signed [SUM_W-1:0] OUT_MAX    = (SUM_W'(1) <<< (OUT_W - 1)) - SUM_W'(1);
-  localparam logic signed [SUM_W-1:0] OUT_MIN    = -(SUM_W'(1) <<< (OUT_W - 1));
+  localparam int ODD_DEPTH = (CENTRE + 1) / 2;
 
   // Find the trailing zeros of a constant
   function automatic int trailing_zeros(logic [COEF_W-1:0] value);
@@ -43,8 +38,60 @@ module halfband_front #(
     return zeros;
   endfunction
 
-  logic signed [IN_W-1:0]      line_i        [LANES][1:DEPTH];
-  logic signed [IN_W-1:0]      line_q        [LANES][1:DEPTH+1];
+  // A pair is the sum of two samples, and the centre tap is half of a sample
+  localparam longint PAIR_MIN   = -(longint'(1) <<< IN_W);
+  localparam longint PAIR_MAX   = (longint'(1) <<< IN_W) - 2;
+  localparam longint CENTRE_MIN = -(longint'(1) <<< (IN_W - 1 + COEF_W - 2));
+  localparam longint CENTRE_MAX = ((longint'(1) <<< (IN_W - 1)) - 1) <<< (COEF_W - 2);
+
+  // Find the fewest bits that hold every value from least to greatest
+  function automatic int signed_width(longint least, longint greatest);
+    int width;
+    width = 64;
+    for (int bits = 63; bits >= 1; bits--) begin
+      if (least >= -(longint'(1) <<< (bits - 1)) && greatest < (longint'(1) <<< (bits - 1))) begin
+        width = bits;
+      end
+    end
+    return width;
+  endfunction
+
+  // Find the extremes of a pair times a constant
+  function automatic longint product_least(int p);
+    longint c;
+    c = longint'(HB2_COEF[2*p]);
+    return (c < 0) ? PAIR_MAX * c : PAIR_MIN * c;
+  endfunction
+
+  function automatic longint product_greatest(int p);
+    longint c;
+    c = longint'(HB2_COEF[2*p]);
+    return (c < 0) ? PAIR_MIN * c : PAIR_MAX * c;
+  endfunction
+
+  // Size the sum from the extremes of the products, the centre tap and the rounding constant
+  function automatic int sum_width();
+    longint least;
+    longint greatest;
+    least = CENTRE_MIN;
+    greatest = CENTRE_MAX + (longint'(1) <<< (HB2_SHIFT - 1));
+    for (int p = 0; p < 3; p++) begin
+      least += product_least(p);
+      greatest += product_greatest(p);
+    end
+    return signed_width(least, greatest);
+  endfunction
+
+  localparam int SUM_W = sum_width();
+
+  localparam logic signed [SUM_W-1:0] ROUND_HALF = SUM_W'(1) <<< (HB2_SHIFT - 1);
+  localparam logic signed [SUM_W-1:0] OUT_MAX    = (SUM_W'(1) <<< (OUT_W - 1)) - SUM_W'(1);
+  localparam logic signed [SUM_W-1:0] OUT_MIN    = -(SUM_W'(1) <<< (OUT_W - 1));
+
+  logic signed [IN_W-1:0]      even_line_i   [LANES][1:FULL];
+  logic signed [IN_W-1:0]      odd_line_i    [LANES][1:ODD_DEPTH];
+  logic signed [IN_W-1:0]      even_line_q   [LANES][1:FULL+1];
+  logic signed [IN_W-1:0]      odd_line_q    [LANES][1:ODD_DEPTH];
   logic [1:0]                  turn;
 
   logic                        odd_input;
@@ -54,8 +101,10 @@ module halfband_front #(
   logic [LANES-1:0]            last_pending;
   logic                        quadrature_slot;
   logic                        last;
-  logic signed [IN_W-1:0]      tap           [0:DEPTH];
-  logic signed [IN_W-1:0]      live          [0:DEPTH];
+  logic signed [IN_W-1:0]      even_tap      [0:FULL];
+  logic signed [IN_W-1:0]      centre_tap;
+  logic signed [IN_W-1:0]      even_live     [0:FULL];
+  logic signed [IN_W-1:0]      centre_live;
 
   logic                        pair_valid;
   logic                        pair_last;
@@ -63,7 +112,7 @@ module halfband_front #(
   logic signed [IN_W-1:0]      pair_centre;
   logic                        product_valid;
   logic                        product_last;
-  logic signed [PRODUCT_W-1:0] product       [3];
+  logic signed [SUM_W-1:0]     product       [3];
   logic signed [IN_W-1:0]      product_centre;
   logic                        total_valid;
   logic                        total_last;
@@ -72,8 +121,9 @@ module halfband_front #(
   logic signed [OUT_W-1:0]     result        [2*LANES];
 
   // Count the turns
-  // The count runs free, also while no input arrives, so that the lines keep the schedule of a ring
-  // turning every cycle. Lines are not cleared, because taps older than the restart are masked.
+  // The count runs free, also while no input arrives. Lines are not cleared, because taps older
+  // than the restart are masked. From the restart until the inputs stop, every turn of a lane
+  // brings its even or its odd sample, so each unmasked tap finds its sample in its branch.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       turn <= '0;
@@ -83,48 +133,88 @@ module halfband_front #(
   end
 
   for (genvar slot = 0; slot < LANES; slot++) begin : g_line
-    logic                   line_clock;
-    logic signed [IN_W-1:0] delay_i [1:DEPTH];
-    // The low Q_ZEROS bits of Q are zero at the source, so the Q line leaves them out
-    logic signed [IN_W-1:Q_ZEROS] delay_q [1:DEPTH+1];
+    logic                         even_load;
+    logic                         odd_load;
+    logic                         even_clock;
+    logic                         odd_clock;
+    logic signed [IN_W-1:0]       even_i [1:FULL];
+    logic signed [IN_W-1:0]       odd_i  [1:ODD_DEPTH];
+    // The low Q_ZEROS bits of Q are zero at the source, so the Q branches leave them out
+    logic signed [IN_W-1:Q_ZEROS] even_q [1:FULL+1];
+    logic signed [IN_W-1:Q_ZEROS] odd_q  [1:ODD_DEPTH];
 
-    // Gate the line clock
-    // A line changes only on its turn, the one cycle in four in which it is read at the head.
-    clock_gate u_line_gate (
+    // Gate the branch clocks
+    // The odd branch takes the sample that comes with a Q output, and the even branch the sample
+    // of every other turn of the lane, which is the one that comes with an I output while inputs
+    // arrive. Odd taps other than the centre are zero, so an odd sample is read only up to the
+    // centre's age and its branch is short. Both enables come from registers.
+    assign even_load = turn == 2'(slot) && !quadrature_pending[0];
+    assign odd_load  = turn == 2'(slot) && quadrature_pending[0];
+
+    clock_gate u_even_gate (
       .clk         (clk),
       .rst_n       (rst_n),
-      .enable      (turn == 2'(slot)),
+      .enable      (even_load),
       .test_enable (test_enable),
-      .gated_clk   (line_clock)
+      .gated_clk   (even_clock)
     );
 
-    // Shift the sample in at the head
-    always_ff @(posedge line_clock or negedge rst_n) begin
+    clock_gate u_odd_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (odd_load),
+      .test_enable (test_enable),
+      .gated_clk   (odd_clock)
+    );
+
+    // Shift the even sample in at the head
+    always_ff @(posedge even_clock or negedge rst_n) begin
       if (!rst_n) begin
-        for (int k = 1; k <= DEPTH; k++) begin
-          delay_i[k] <= '0;
+        for (int k = 1; k <= FULL; k++) begin
+          even_i[k] <= '0;
         end
-        for (int k = 1; k <= DEPTH + 1; k++) begin
-          delay_q[k] <= '0;
+        for (int k = 1; k <= FULL + 1; k++) begin
+          even_q[k] <= '0;
         end
       end else begin
-        delay_i[1] <= in_i;
-        for (int k = 2; k <= DEPTH; k++) begin
-          delay_i[k] <= delay_i[k-1];
+        even_i[1] <= in_i;
+        for (int k = 2; k <= FULL; k++) begin
+          even_i[k] <= even_i[k-1];
         end
 
-        delay_q[1] <= in_q[IN_W-1:Q_ZEROS];
-        for (int k = 2; k <= DEPTH + 1; k++) begin
-          delay_q[k] <= delay_q[k-1];
+        even_q[1] <= in_q[IN_W-1:Q_ZEROS];
+        for (int k = 2; k <= FULL + 1; k++) begin
+          even_q[k] <= even_q[k-1];
         end
       end
     end
 
-    for (genvar k = 1; k <= DEPTH; k++) begin : g_tap_i
-      assign line_i[slot][k] = delay_i[k];
+    // Shift the odd sample in at the head
+    always_ff @(posedge odd_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int k = 1; k <= ODD_DEPTH; k++) begin
+          odd_i[k] <= '0;
+          odd_q[k] <= '0;
+        end
+      end else begin
+        odd_i[1] <= in_i;
+        odd_q[1] <= in_q[IN_W-1:Q_ZEROS];
+        for (int k = 2; k <= ODD_DEPTH; k++) begin
+          odd_i[k] <= odd_i[k-1];
+          odd_q[k] <= odd_q[k-1];
+        end
+      end
     end
-    for (genvar k = 1; k <= DEPTH + 1; k++) begin : g_tap_q
-      assign line_q[slot][k] = IN_W'(delay_q[k]) <<< Q_ZEROS;
+
+    for (genvar k = 1; k <= FULL; k++) begin : g_even_i
+      assign even_line_i[slot][k] = even_i[k];
+    end
+    for (genvar k = 1; k <= FULL + 1; k++) begin : g_even_q
+      assign even_line_q[slot][k] = IN_W'(even_q[k]) <<< Q_ZEROS;
+    end
+    for (genvar k = 1; k <= ODD_DEPTH; k++) begin : g_odd
+      assign odd_line_i[slot][k] = odd_i[k];
+      assign odd_line_q[slot][k] = IN_W'(odd_q[k]) <<< Q_ZEROS;
     end
   end
 
@@ -138,6 +228,14 @@ module halfband_front #(
       odd_input <= !odd_input;
     end
   end
+
+  // Check that the lanes arrive in turn
+  // From a restart until the inputs stop, each cycle brings the next lane, starting at lane 0.
+  // The branches take one sample on each turn of a lane and rely on this. The check is a
+  // property, so that it reads sampled values also where a testbench drives the inputs at the
+  // clock edge.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    in_valid && !restart |-> in_lane == (($past(in_valid) && !$past(restart)) ? $past(in_lane) + 2'd1 : 2'd0));
 
   // Filter I as an even input arrives and Q four cycles later
   //
@@ -170,19 +268,21 @@ module halfband_front #(
     end
   end
 
-  // Read the taps, Q one sample deeper
+  // Read the even taps and the centre, Q one sample deeper
   always_comb begin
-    tap[0] = quadrature_slot ? line_q[turn][1] : in_i;
-    for (int k = 1; k <= DEPTH; k++) begin
-      tap[k] = quadrature_slot ? line_q[turn][k+1] : line_i[turn][k];
+    even_tap[0] = quadrature_slot ? even_line_q[turn][1] : in_i;
+    for (int k = 1; k <= FULL; k++) begin
+      even_tap[k] = quadrature_slot ? even_line_q[turn][k+1] : even_line_i[turn][k];
     end
+    centre_tap = quadrature_slot ? odd_line_q[turn][ODD_DEPTH] : odd_line_i[turn][ODD_DEPTH];
   end
 
   // Mask taps older than the restart
   always_comb begin
-    for (int k = 0; k <= DEPTH; k++) begin
-      live[k] = (2 * int'(window) >= k) ? tap[k] : '0;
+    for (int k = 0; k <= FULL; k++) begin
+      even_live[k] = (2 * int'(window) >= 2 * k) ? even_tap[k] : '0;
     end
+    centre_live = (2 * int'(window) >= CENTRE) ? centre_tap : '0;
   end
 
   // Pre-add the tap pairs
@@ -198,9 +298,9 @@ module halfband_front #(
       pair_valid <= in_phase_slot || quadrature_slot;
       pair_last  <= last;
       for (int p = 0; p < 3; p++) begin
-        pair[p] <= PAIR_W'(live[2*p]) + PAIR_W'(live[DEPTH-2*p]);
+        pair[p] <= PAIR_W'(even_live[p]) + PAIR_W'(even_live[FULL-p]);
       end
-      pair_centre <= live[CENTRE];
+      pair_centre <= centre_live;
     end
   end
 
@@ -217,24 +317,25 @@ module halfband_front #(
     end
   end
 
-  // Store each product above the trailing zeros of its constant
+  // Store each product between the trailing zeros of its constant and its sign
+  // Each product is as wide as its extremes need, so that no stored bit copies the sign.
   for (genvar p = 0; p < 3; p++) begin : g_product
-    localparam int ZEROS = trailing_zeros(HB2_COEF[2*p]);
-    logic signed [PRODUCT_W-1:0] full_product;
+    localparam int ZEROS     = trailing_zeros(HB2_COEF[2*p]);
+    localparam int PRODUCT_W = signed_width(product_least(p), product_greatest(p));
+    logic signed [PRODUCT_W-1:0]     full_product;
+    logic signed [PRODUCT_W-1:ZEROS] stored;
 
     assign full_product = PRODUCT_W'(pair[p]) * PRODUCT_W'(HB2_COEF[2*p]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        product[p][PRODUCT_W-1:ZEROS] <= '0;
+        stored <= '0;
       end else begin
-        product[p][PRODUCT_W-1:ZEROS] <= full_product[PRODUCT_W-1:ZEROS];
+        stored <= full_product[PRODUCT_W-1:ZEROS];
       end
     end
 
-    if (ZEROS > 0) begin : g_zeros
-      assign product[p][ZEROS-1:0] = '0;
-    end
+    assign product[p] = SUM_W'(stored) <<< ZEROS;
   end
 
   // Add the products, the centre tap being half by a shift
@@ -246,8 +347,7 @@ module halfband_front #(
     end else begin
       total_valid <= product_valid && !restart;
       total_last  <= product_last;
-      total       <= SUM_W'(product[0]) + SUM_W'(product[1]) + SUM_W'(product[2])
-                   + (SUM_W'(product_centre) <<< (COEF_W - 2));
+      total       <= product[0] + product[1] + product[2] + (SUM_W'(product_centre) <<< (COEF_W - 2));
     end
   end
 

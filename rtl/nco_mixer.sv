@@ -37,23 +37,24 @@ module nco_mixer
   logic        drift_carry;
   logic        high_pending;
 
-  logic [IN_W-1:0] hold_i [4];
-  logic [IN_W-1:0] hold_q [4];
-  logic [IN_W-1:0] late_i [2];
-  logic [IN_W-1:0] late_q [2];
+  logic [IN_W-1:0] hold_i [2];
+  logic [IN_W-1:0] hold_q [2];
+  logic [IN_W-1:0] wait_i;
+  logic [IN_W-1:0] lane2_i;
+  logic [IN_W-1:0] lane2_q;
+  logic [IN_W-1:0] lane3_i;
+  logic [IN_W-1:0] lane3_q;
   logic [IN_W-1:0] lane_i;
   logic [IN_W-1:0] lane_q;
   logic [9:0]      sample_angle;
   logic            sample_clock;
+  logic            lane2_clock;
   logic            mixing_clock;
-  logic            sine_clock;
 
   logic [3:0]               lookup_stage;
   logic [9:0]               table_angle;
   logic signed [17:0]       table_value;
   logic signed [17:0]       sine_hold;
-  logic signed [17:0]       cosine_use;
-  logic signed [17:0]       sine_use;
 
   logic       lane_active;
   logic [2:0] lane_step;
@@ -150,20 +151,47 @@ module nco_mixer
     .gated_clk   (sample_clock)
   );
 
-  // Hold the four lanes
+  // Hold lanes 0 and 1, and I of lane 3
+  // The input is HB2's result register, which moves down by one word in each cycle after
+  // in_valid, so lanes 2 and 3 are taken later from lower places. I of lane 3 leaves it
+  // before lane 3 can be taken, so it waits here.
   always_ff @(posedge sample_clock or negedge rst_n) begin
     if (!rst_n) begin
-      for (int lane = 0; lane < 4; lane++) begin
+      for (int lane = 0; lane < 2; lane++) begin
         hold_i[lane] <= '0;
         hold_q[lane] <= '0;
       end
+      wait_i <= '0;
       sample_angle <= '0;
     end else begin
-      for (int lane = 0; lane < 4; lane++) begin
+      for (int lane = 0; lane < 2; lane++) begin
         hold_i[lane] <= in_i[IN_W*lane +: IN_W];
         hold_q[lane] <= in_q[IN_W*lane +: IN_W];
       end
+      wait_i <= in_i[IN_W*3 +: IN_W];
       sample_angle <= phase[31:22];
+    end
+  end
+
+  // Gate lane 2 on the second lookup stage
+  clock_gate u_lane2_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (lookup_stage[1]),
+    .test_enable (test_enable),
+    .gated_clk   (lane2_clock)
+  );
+
+  // Take lane 2 two places down
+  // Lanes 2 and 3 must outlast the next in_valid, which reloads the hold registers while they
+  // are still being mixed.
+  always_ff @(posedge lane2_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      lane2_i <= '0;
+      lane2_q <= '0;
+    end else begin
+      lane2_i <= in_i[IN_W-1:0];
+      lane2_q <= in_q[IN_W-1:0];
     end
   end
 
@@ -176,24 +204,23 @@ module nco_mixer
     .gated_clk   (mixing_clock)
   );
 
-  // Keep lanes 2 and 3 past the next sample
-  // The next input overwrites the hold registers while lanes 2 and 3 are still being mixed.
+  // Take lane 3, its Q four places down, and hold the sine
+  // The sine reaches the table output in this cycle and is held until the last lane step.
   always_ff @(posedge mixing_clock or negedge rst_n) begin
     if (!rst_n) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        late_i[lane] <= '0;
-        late_q[lane] <= '0;
-      end
+      lane3_i <= '0;
+      lane3_q <= '0;
+      sine_hold <= '0;
     end else begin
-      for (int lane = 0; lane < 2; lane++) begin
-        late_i[lane] <= hold_i[lane+2];
-        late_q[lane] <= hold_q[lane+2];
-      end
+      lane3_i <= wait_i;
+      lane3_q <= in_i[IN_W*3 +: IN_W];
+      sine_hold <= table_value;
     end
   end
 
   // Look up sine, then cosine
-  assign table_angle = lookup_stage[1] ? sample_angle + 10'd256 : sample_angle;
+  // The cosine reaches the table output in the first lane step, which loads it as an operand.
+  assign table_angle = lookup_stage[2] ? sample_angle + 10'd256 : sample_angle;
 
   sine_table u_table (
     .clk(clk),
@@ -209,35 +236,6 @@ module nco_mixer
       lookup_stage <= '0;
     end else begin
       lookup_stage <= {lookup_stage[2:0], in_valid};
-    end
-  end
-
-  // Gate the sine clock
-  clock_gate u_sine_gate (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .enable      (lookup_stage[2]),
-    .test_enable (test_enable),
-    .gated_clk   (sine_clock)
-  );
-
-  // Hold the sine
-  always_ff @(posedge sine_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      sine_hold <= '0;
-    end else begin
-      sine_hold <= table_value;
-    end
-  end
-
-  // Take both values for the mixing
-  always_ff @(posedge mixing_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      cosine_use <= '0;
-      sine_use <= '0;
-    end else begin
-      cosine_use <= table_value;
-      sine_use <= sine_hold;
     end
   end
 
@@ -260,8 +258,8 @@ module nco_mixer
 
   // Select operands
   // The first pass forms I cos + Q sin, the second Q cos - I sin.
-  assign lane_i = lane_step[2] ? late_i[lane_step[1]] : hold_i[lane_step[1]];
-  assign lane_q = lane_step[2] ? late_q[lane_step[1]] : hold_q[lane_step[1]];
+  assign lane_i = lane_step[2] ? (lane_step[1] ? lane3_i : lane2_i) : hold_i[lane_step[1]];
+  assign lane_q = lane_step[2] ? (lane_step[1] ? lane3_q : lane2_q) : hold_q[lane_step[1]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -272,8 +270,10 @@ module nco_mixer
     end else if (lane_active) begin
       operand_data0 <= lane_step[0] ? lane_q : lane_i;
       operand_data1 <= lane_step[0] ? lane_i : lane_q;
-      operand_coef0 <= cosine_use;
-      operand_coef1 <= lane_step[0] ? -sine_use : sine_use;
+      if (lane_step == 3'd0) begin
+        operand_coef0 <= table_value;
+      end
+      operand_coef1 <= lane_step[0] ? -sine_hold : sine_hold;
     end
   end
 
@@ -379,16 +379,18 @@ module nco_mixer
   end
 
   // Present the pair
+  // The array reads I only with out_valid, when the first result still holds the lane's
+  // first pass, so the port takes it straight from that register.
   always_ff @(posedge second_clock or negedge rst_n) begin
     if (!rst_n) begin
       out_lane <= '0;
-      out_i <= '0;
       out_q <= '0;
     end else begin
       out_lane <= lane_pipe[2];
-      out_i <= first_result;
       out_q <= saturated;
     end
   end
+
+  assign out_i = first_result;
 
 endmodule

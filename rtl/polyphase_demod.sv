@@ -34,11 +34,51 @@ module polyphase_demod (
   localparam int IN_W      = ADC_W;
   localparam int DEPTH     = HB1_TAPS - 1;
   localparam int PAIR_W    = IN_W + 1;
-  localparam int PRODUCT_W = PAIR_W + COEF_W - SCALE;
-  localparam int SUM_W     = PRODUCT_W + 2;
   localparam int OUT_W     = HB1_OUT_W;
   localparam int CENTRE    = (HB1_TAPS - 1) / 2;
   localparam int FULL      = DEPTH / 2;
+  localparam int ODD_DEPTH = (CENTRE + 1) / 2;
+
+  // A pair is the difference of two samples
+  localparam longint PAIR_MAX = (longint'(1) <<< IN_W) - 1;
+
+  // Find the fewest bits that hold every value from least to greatest
+  function automatic int signed_width(longint least, longint greatest);
+    int width;
+    width = 64;
+    for (int bits = 63; bits >= 1; bits--) begin
+      if (least >= -(longint'(1) <<< (bits - 1)) && greatest < (longint'(1) <<< (bits - 1))) begin
+        width = bits;
+      end
+    end
+    return width;
+  endfunction
+
+  // Find the extremes of a pair times a scaled constant
+  function automatic longint product_greatest(int p);
+    longint c;
+    c = longint'(HB1_COEF[2*p] >>> SCALE);
+    return (c < 0) ? -PAIR_MAX * c : PAIR_MAX * c;
+  endfunction
+
+  function automatic longint product_least(int p);
+    return -product_greatest(p);
+  endfunction
+
+  // Size the sum from the extremes of the products and the rounding constant
+  function automatic int sum_width();
+    longint least;
+    longint greatest;
+    least = 0;
+    greatest = longint'(1) <<< (SHIFT - 1);
+    for (int p = 0; p < 3; p++) begin
+      least += product_least(p);
+      greatest += product_greatest(p);
+    end
+    return signed_width(least, greatest);
+  endfunction
+
+  localparam int SUM_W = sum_width();
 
   // The centre tap is exactly one half, so Q is a plain shift that never rounds or saturates
   localparam int CENTRE_SHIFT = COEF_W - 2 - HB1_SHIFT;
@@ -59,13 +99,15 @@ module polyphase_demod (
 
   localparam logic signed [SUM_W-1:0] ROUND_HALF = SUM_W'(1) <<< (SHIFT - 1);
 
-  logic signed [IN_W-1:0]      early_line    [2][1:DEPTH];
-  logic signed [IN_W-1:0]      late_line     [2][1:DEPTH+1];
-  logic                        turn;
-  logic signed [IN_W-1:0]      held_lane1;
-  logic signed [IN_W-1:0]      held_lane3;
+  logic signed [IN_W-1:0]      even_early    [2][1:FULL];
+  logic signed [IN_W-1:0]      odd_early     [2][1:ODD_DEPTH];
+  logic signed [IN_W-1:0]      even_late     [2][1:FULL+1];
+  logic signed [IN_W-1:0]      odd_late      [2][1:ODD_DEPTH];
+  logic signed [IN_W-1:0]      held_lane     [4];
   logic signed [IN_W-1:0]      early_input;
-  logic signed [IN_W-1:0]      late_input;
+  logic                        odd_arrived;
+  logic                        even_clock;
+  logic                        odd_clock;
 
   logic                        next_even;
   logic                        sample_even;
@@ -83,8 +125,10 @@ module polyphase_demod (
   logic                        late;
   logic [2:0]                  window;
   logic                        odd;
-  logic signed [IN_W-1:0]      tap           [0:DEPTH];
-  logic signed [IN_W-1:0]      live          [0:DEPTH];
+  logic signed [IN_W-1:0]      even_tap      [0:FULL];
+  logic signed [IN_W-1:0]      centre_tap;
+  logic signed [IN_W-1:0]      even_live     [0:FULL];
+  logic signed [IN_W-1:0]      centre_live;
   logic signed [IN_W-1:0]      plus          [3];
   logic signed [IN_W-1:0]      minus         [3];
 
@@ -94,7 +138,7 @@ module polyphase_demod (
   logic signed [PAIR_W-1:0]    pair_centre;
   logic                        product_valid;
   logic [1:0]                  product_lane;
-  logic signed [PRODUCT_W-1:0] product       [3];
+  logic signed [SUM_W-1:0]     product       [3];
   logic signed [PAIR_W-1:0]    product_centre;
   logic                        total_valid;
   logic [1:0]                  total_lane;
@@ -103,74 +147,108 @@ module polyphase_demod (
   logic signed [SUM_W-1:0]     rounded;
   logic signed [PAIR_W-1:0]    out_centre;
 
-  // Feed lanes 0 and 2 at once and lanes 1 and 3 a cycle later
+  // Hold the four lanes of the sample
+  // Lanes 1 and 3 are filtered a cycle after they arrive, and every lane enters its line a
+  // cycle after it arrives, so that the line clocks open on registered terms.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_lane1 <= '0;
-      held_lane3 <= '0;
+      for (int l = 0; l < 4; l++) begin
+        held_lane[l] <= '0;
+      end
     end else begin
-      held_lane1 <= in_data[2*IN_W-1:IN_W];
-      held_lane3 <= in_data[4*IN_W-1:3*IN_W];
+      for (int l = 0; l < 4; l++) begin
+        held_lane[l] <= in_data[IN_W*l +: IN_W];
+      end
     end
   end
 
-  assign early_input = in_valid ? in_data[IN_W-1:0] : held_lane1;
-  assign late_input  = in_valid ? in_data[3*IN_W-1:2*IN_W] : held_lane3;
+  assign early_input = in_valid ? in_data[IN_W-1:0] : held_lane[1];
 
-  // Count the turns
-  // The turn flips every cycle, also while no input arrives, so that the lines keep the schedule
-  // of a ring turning every cycle. Lines are not cleared, because taps older than the restart are
-  // masked when they are read.
+  // Mark an odd sample
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      turn <= 1'b0;
+      odd_arrived <= 1'b0;
     end else begin
-      turn <= !turn;
+      odd_arrived <= in_valid && !sample_even;
     end
   end
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_line
-    logic                   line_clock;
-    logic signed [IN_W-1:0] delay_early [1:DEPTH];
-    logic signed [IN_W-1:0] delay_late  [1:DEPTH+1];
+  // Gate the line clocks
+  // Every line has an even branch for the samples that start a window and an odd branch for
+  // the others. Odd taps other than the centre are zero, so an odd sample is read only up to
+  // the centre's age and its branch is short. Lines are not cleared, because taps older than
+  // the restart are masked when they are read.
+  clock_gate u_even_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (slot[1]),
+    .test_enable (test_enable),
+    .gated_clk   (even_clock)
+  );
 
-    // Gate the line clock
-    // A line pair changes only on its turn, every second cycle, when it is read at the head.
-    clock_gate u_line_gate (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .enable      (turn == 1'(slot)),
-      .test_enable (test_enable),
-      .gated_clk   (line_clock)
-    );
+  clock_gate u_odd_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (odd_arrived),
+    .test_enable (test_enable),
+    .gated_clk   (odd_clock)
+  );
 
-    // Shift the samples in at the head
-    always_ff @(posedge line_clock or negedge rst_n) begin
+  // Keep lanes 0 and 2 in side 0 and lanes 1 and 3 in side 1
+  for (genvar side = 0; side < 2; side++) begin : g_line
+    logic signed [IN_W-1:0] early_even [1:FULL];
+    logic signed [IN_W-1:0] early_odd  [1:ODD_DEPTH];
+    logic signed [IN_W-1:0] late_even  [1:FULL+1];
+    logic signed [IN_W-1:0] late_odd   [1:ODD_DEPTH];
+
+    // Shift the even samples in at the head
+    always_ff @(posedge even_clock or negedge rst_n) begin
       if (!rst_n) begin
-        for (int k = 1; k <= DEPTH; k++) begin
-          delay_early[k] <= '0;
+        for (int k = 1; k <= FULL; k++) begin
+          early_even[k] <= '0;
         end
-        for (int k = 1; k <= DEPTH + 1; k++) begin
-          delay_late[k] <= '0;
+        for (int k = 1; k <= FULL + 1; k++) begin
+          late_even[k] <= '0;
         end
       end else begin
-        delay_early[1] <= early_input;
-        for (int k = 2; k <= DEPTH; k++) begin
-          delay_early[k] <= delay_early[k-1];
+        early_even[1] <= held_lane[side];
+        for (int k = 2; k <= FULL; k++) begin
+          early_even[k] <= early_even[k-1];
         end
 
-        delay_late[1] <= late_input;
-        for (int k = 2; k <= DEPTH + 1; k++) begin
-          delay_late[k] <= delay_late[k-1];
+        late_even[1] <= held_lane[side+2];
+        for (int k = 2; k <= FULL + 1; k++) begin
+          late_even[k] <= late_even[k-1];
         end
       end
     end
 
-    for (genvar k = 1; k <= DEPTH; k++) begin : g_tap_early
-      assign early_line[slot][k] = delay_early[k];
+    // Shift the odd samples in at the head
+    always_ff @(posedge odd_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int k = 1; k <= ODD_DEPTH; k++) begin
+          early_odd[k] <= '0;
+          late_odd[k] <= '0;
+        end
+      end else begin
+        early_odd[1] <= held_lane[side];
+        late_odd[1] <= held_lane[side+2];
+        for (int k = 2; k <= ODD_DEPTH; k++) begin
+          early_odd[k] <= early_odd[k-1];
+          late_odd[k] <= late_odd[k-1];
+        end
+      end
     end
-    for (genvar k = 1; k <= DEPTH + 1; k++) begin : g_tap_late
-      assign late_line[slot][k] = delay_late[k];
+
+    for (genvar k = 1; k <= FULL; k++) begin : g_early_even
+      assign even_early[side][k] = early_even[k];
+    end
+    for (genvar k = 1; k <= FULL + 1; k++) begin : g_late_even
+      assign even_late[side][k] = late_even[k];
+    end
+    for (genvar k = 1; k <= ODD_DEPTH; k++) begin : g_odd
+      assign odd_early[side][k] = early_odd[k];
+      assign odd_late[side][k] = late_odd[k];
     end
   end
 
@@ -212,6 +290,12 @@ module polyphase_demod (
     end
   end
 
+  // Check that samples come every second cycle from a restart until they stop
+  // The line branches count samples, not cycles, so a missing sample would move every later tap.
+  // The check is a property, so that it reads sampled values also where a testbench drives the
+  // inputs at the clock edge.
+  assert property (@(posedge clk) disable iff (!rst_n) in_valid && !restart |-> !$past(in_valid) && $past(in_valid, 2));
+
   // Step through the four lanes of a window
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -229,29 +313,31 @@ module polyphase_demod (
   assign window  = window_start ? start_window : held_window;
   assign odd     = window_start ? start_odd : held_odd;
 
-  // Read the taps, one sample deeper in the late ring
+  // Read the even taps and the centre of the lane's side, one sample deeper in the late lines
   always_comb begin
-    tap[0] = late ? late_line[turn][1] : early_input;
-    for (int k = 1; k <= DEPTH; k++) begin
-      tap[k] = late ? late_line[turn][k+1] : early_line[turn][k];
+    even_tap[0] = late ? even_late[lane[0]][1] : early_input;
+    for (int k = 1; k <= FULL; k++) begin
+      even_tap[k] = late ? even_late[lane[0]][k+1] : even_early[lane[0]][k];
     end
+    centre_tap = late ? odd_late[lane[0]][ODD_DEPTH] : odd_early[lane[0]][ODD_DEPTH];
   end
 
   // Mask taps older than the restart
   always_comb begin
-    for (int k = 0; k <= DEPTH; k++) begin
-      live[k] = (2 * int'(window) >= k) ? tap[k] : '0;
+    for (int k = 0; k <= FULL; k++) begin
+      even_live[k] = (2 * int'(window) >= 2 * k) ? even_tap[k] : '0;
     end
+    centre_live = (2 * int'(window) >= CENTRE) ? centre_tap : '0;
   end
 
   // Order each pair by its mixing signs, reversed on odd outputs
   always_comb begin
-    plus[0]  = odd ? live[10] : live[0];
-    minus[0] = odd ? live[0] : live[10];
-    plus[1]  = odd ? live[2] : live[8];
-    minus[1] = odd ? live[8] : live[2];
-    plus[2]  = odd ? live[6] : live[4];
-    minus[2] = odd ? live[4] : live[6];
+    plus[0]  = odd ? even_live[5] : even_live[0];
+    minus[0] = odd ? even_live[0] : even_live[5];
+    plus[1]  = odd ? even_live[1] : even_live[4];
+    minus[1] = odd ? even_live[4] : even_live[1];
+    plus[2]  = odd ? even_live[3] : even_live[2];
+    minus[2] = odd ? even_live[2] : even_live[3];
   end
 
   // Pre-add the tap pairs
@@ -269,7 +355,7 @@ module polyphase_demod (
       for (int p = 0; p < 3; p++) begin
         pair[p] <= PAIR_W'(plus[p]) - PAIR_W'(minus[p]);
       end
-      pair_centre <= odd ? PAIR_W'(live[CENTRE]) : -PAIR_W'(live[CENTRE]);
+      pair_centre <= odd ? PAIR_W'(centre_live) : -PAIR_W'(centre_live);
     end
   end
 
@@ -286,24 +372,25 @@ module polyphase_demod (
     end
   end
 
-  // Store each product above the trailing zeros of its scaled constant
+  // Store each product between the trailing zeros of its scaled constant and its sign
+  // Each product is as wide as its extremes need, so that no stored bit copies the sign.
   for (genvar p = 0; p < 3; p++) begin : g_product
-    localparam int ZEROS = trailing_zeros(HB1_COEF[2*p] >>> SCALE);
-    logic signed [PRODUCT_W-1:0] full_product;
+    localparam int ZEROS     = trailing_zeros(HB1_COEF[2*p] >>> SCALE);
+    localparam int PRODUCT_W = signed_width(product_least(p), product_greatest(p));
+    logic signed [PRODUCT_W-1:0]     full_product;
+    logic signed [PRODUCT_W-1:ZEROS] stored;
 
     assign full_product = PRODUCT_W'(pair[p]) * PRODUCT_W'(HB1_COEF[2*p] >>> SCALE);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        product[p][PRODUCT_W-1:ZEROS] <= '0;
+        stored <= '0;
       end else begin
-        product[p][PRODUCT_W-1:ZEROS] <= full_product[PRODUCT_W-1:ZEROS];
+        stored <= full_product[PRODUCT_W-1:ZEROS];
       end
     end
 
-    if (ZEROS > 0) begin : g_zeros
-      assign product[p][ZEROS-1:0] = '0;
-    end
+    assign product[p] = SUM_W'(stored) <<< ZEROS;
   end
 
   // Add the products
@@ -316,7 +403,7 @@ module polyphase_demod (
     end else begin
       total_valid  <= product_valid && !restart;
       total_lane   <= product_lane;
-      total        <= SUM_W'(product[0]) + SUM_W'(product[1]) + SUM_W'(product[2]);
+      total        <= product[0] + product[1] + product[2];
       total_centre <= product_centre;
     end
   end

@@ -84,8 +84,13 @@ module nco_tb;
     in_valid = 1'b0;
     phase = (phase + (freq_acc >>> 16)) & 64'hFFFF_FFFF;
     freq_acc = (freq_acc + drift) & 64'hFFFF_FFFF_FFFF;
-    repeat (7) @(posedge clk);
-    #1;
+
+    // Move the words down one place per cycle, as HB2's result register does
+    for (int shift = 0; shift < 7; shift++) begin
+      {in_q, in_i} = {20'($urandom), in_q, in_i[79:20]};
+      @(posedge clk);
+      #1;
+    end
   endtask
 
   // Check each output against the reference
