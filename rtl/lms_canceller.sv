@@ -33,14 +33,13 @@ module lms_canceller
   localparam int DATA_W = LMS_OUT_W;
   localparam int REF_W = LMS_REF_W;
   localparam int WEIGHT_W = LMS_W_W;
-  localparam int PRODUCT_W = WEIGHT_W + REF_W;
+  localparam int SUM_W = WEIGHT_W + REF_W + 1;
   localparam int ROUND_SHIFT = LMS_ESTIMATE_SHIFT;
-  localparam int HIGH_W = PRODUCT_W - ROUND_SHIFT + 3;
-  localparam int ERROR_PRODUCT_W = DATA_W + REF_W;
-  localparam int SPLIT = ERROR_PRODUCT_W / 2;
-  localparam int STEP_SUM_W = ERROR_PRODUCT_W + 1;
+  localparam int HIGH_W = SUM_W - ROUND_SHIFT + 2;
+  localparam int STEP_SUM_W = DATA_W + REF_W + 1;
   localparam int STEP_W = STEP_SUM_W - LMS_UPDATE_SHIFT;
   localparam int WEIGHTS = 12;
+  localparam int HOLD_CYCLES = 8;
   localparam logic signed [WEIGHT_W+1:0] WEIGHT_MAX = (WEIGHT_W+2)'(2 ** (WEIGHT_W - 1) - 1);
   localparam logic signed [WEIGHT_W+1:0] WEIGHT_MIN = -(WEIGHT_W+2)'(2 ** (WEIGHT_W - 1));
   localparam logic signed [HIGH_W+1:0] DATA_MAX = (HIGH_W+2)'(2 ** (DATA_W - 1) - 1);
@@ -50,17 +49,28 @@ module lms_canceller
   logic [37:0] spur_phase_fine [3];
   logic [31:0] spur_phase [3];
 
-  // Reference lookup
-  logic [9:0]              reference_angle [3];
-  logic                    lookup_busy;
-  logic [2:0]              lookup_step;
-  logic [7:0]              lookup_valid;
+  // Reference angles
+  logic [9:0] reference_angle [3];
+  logic [9:0] running_angle [3];
+  logic [3:0] hold_count;
+  logic       frame_hold;
+
+  // Table reads
+  logic                    prime_start;
+  logic [1:0]              prime_step;
+  logic                    priming;
+  logic                    own_priming;
+  logic                    prime_new_frame;
+  logic                    new_frame_angles;
+  logic                    error_reads;
+  logic                    stream_step;
+  logic [2:0]              table_index;
+  logic [9:0]              index_angle;
   logic [9:0]              table_angle;
+  logic                    table_advance;
   logic signed [REF_W-1:0] table_value;
-  logic signed [REF_W-1:0] next_cosine [3];
-  logic signed [REF_W-1:0] next_sine [3];
-  logic signed [REF_W-1:0] cosine [3];
-  logic signed [REF_W-1:0] sine [3];
+  logic                    held_load;
+  logic signed [REF_W-1:0] held_cosine;
 
   // Input buffer
   logic [DATA_W-1:0] buffer_i [4];
@@ -69,61 +79,60 @@ module lms_canceller
   logic [3:0]        pending;
 
   // Lane slot
-  logic              slot_start;
-  logic              slot_running;
-  logic [3:0]        slot_step;
-  logic [1:0]        slot_lane;
-  logic [1:0]        next_lane;
-  logic [DATA_W-1:0] work_i;
-  logic [DATA_W-1:0] work_q;
-  logic              work_settling;
-  logic [2:0]        work_spur_on;
-  logic              work_update;
-  logic              estimate_step;
-  logic              error_step;
-  logic [1:0]        operand_spur;
-  logic              operand_spur_on;
+  logic       slot_start;
+  logic       slot_running;
+  logic [3:0] slot_step;
+  logic [1:0] slot_lane;
+  logic [1:0] next_lane;
+  logic [2:0] work_spur_on;
+  logic       work_update;
+  logic       estimate_step;
+  logic       error_step;
+  logic [1:0] operand_spur;
+  logic       operand_spur_on;
 
-  // Weights
+  // Weights and their read ports
   logic signed [WEIGHT_W-1:0] weight_re [WEIGHTS];
   logic signed [WEIGHT_W-1:0] weight_im [WEIGHTS];
   logic [3:0]                 read_index;
+  logic                       estimate_read;
+  logic                       early_read;
+  logic                       early_done;
+  logic [3:0]                 real_index;
+  logic [3:0]                 imaginary_index;
+  logic signed [WEIGHT_W-1:0] real_port;
+  logic signed [WEIGHT_W-1:0] imaginary_port;
+  logic signed [WEIGHT_W-1:0] early_weight;
 
   // Multiplier operands and tags
-  logic signed [WEIGHT_W-1:0]  operand_a0;
-  logic signed [WEIGHT_W-1:0]  operand_a1;
-  logic signed [REF_W-1:0]     operand_b0;
-  logic signed [REF_W-1:0]     operand_b1;
-  logic signed [PRODUCT_W-1:0] product0;
-  logic signed [PRODUCT_W-1:0] product1;
+  logic signed [WEIGHT_W-1:0] operand_a0;
+  logic signed [WEIGHT_W-1:0] operand_a1;
+  logic signed [REF_W-1:0]    operand_b0;
+  logic signed [REF_W-1:0]    operand_b1;
+  logic signed [REF_W-1:0]    negated;
+  logic signed [SUM_W-1:0]    product_sum;
   logic [2:0] tag_estimate;
   logic [2:0] tag_update;
   logic [2:0] tag_imaginary;
-  logic [2:0] tag_first;
   logic [1:0] tag_spur [3];
   logic [1:0] tag_lane [3];
 
   // Estimate accumulators
-  logic                       subtract;
-  logic [PRODUCT_W-1:0]       product1_signed;
-  logic [ROUND_SHIFT+1:0]     low_total;
-  logic signed [HIGH_W-1:0]   high_total;
-  logic [ROUND_SHIFT-1:0]     accumulator_low [2];
-  logic [1:0]                 accumulator_carry [2];
-  logic signed [HIGH_W-1:0]   accumulator_high [2];
-  logic signed [HIGH_W+1:0]   difference_i;
-  logic signed [HIGH_W+1:0]   difference_q;
+  logic [ROUND_SHIFT:0]     low_total;
+  logic signed [HIGH_W-1:0] high_total;
+  logic [ROUND_SHIFT-1:0]   accumulator_low [2];
+  logic                     accumulator_carry [2];
+  logic signed [HIGH_W-1:0] accumulator_high [2];
+  logic signed [HIGH_W+1:0] difference_i;
+  logic signed [HIGH_W+1:0] difference_q;
 
   // Weight update
-  logic [ERROR_PRODUCT_W-1:0]    error_product0;
-  logic [ERROR_PRODUCT_W-1:0]    error_product1;
-  logic [SPLIT:0]                step_low;
-  logic signed [ERROR_PRODUCT_W-SPLIT:0] step_high;
-  logic signed [STEP_SUM_W-1:0]  step_sum;
-  logic signed [STEP_W-1:0]      weight_step;
-  logic signed [WEIGHT_W-1:0]    weight_old;
-  logic signed [WEIGHT_W+1:0]    weight_sum;
-  logic signed [WEIGHT_W-1:0]    weight_new;
+  logic signed [STEP_W-1:0]   step_unscaled;
+  logic signed [STEP_W-1:0]   weight_step;
+  logic signed [WEIGHT_W-1:0] weight_old;
+  logic signed [WEIGHT_W+1:0] weight_sum;
+  logic signed [WEIGHT_W-1:0] weight_next;
+  logic signed [WEIGHT_W-1:0] weight_new;
   logic [1:0] update_stage;
   logic [1:0] update_imaginary;
   logic [3:0] update_index [2];
@@ -186,117 +195,22 @@ module lms_canceller
     end
   end
 
-  // Look up cosine and sine of each spur
+  // Hold lane 0 for eight cycles after a frame start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lookup_busy <= 1'b0;
-      lookup_step <= '0;
-      lookup_valid <= '0;
+      hold_count <= '0;
     end else begin
       if (frame_start_in) begin
-        lookup_busy <= 1'b1;
-        lookup_step <= '0;
-      end else if (lookup_step == 3'd7) begin
-        lookup_busy <= 1'b0;
-        lookup_step <= '0;
-      end else if (lookup_busy) begin
-        lookup_step <= lookup_step + 3'd1;
-      end
-
-      lookup_valid <= '0;
-      if (lookup_busy && !frame_start_in && lookup_step < 3'd6) begin
-        lookup_valid[lookup_step] <= 1'b1;
+        hold_count <= 4'(HOLD_CYCLES);
+      end else if (hold_count != '0) begin
+        hold_count <= hold_count - 4'd1;
       end
     end
   end
 
-  always_comb begin
-    case (lookup_step)
-      3'd0: table_angle = reference_angle[0] + 10'd256;
-      3'd1: table_angle = reference_angle[0];
-      3'd2: table_angle = reference_angle[1] + 10'd256;
-      3'd3: table_angle = reference_angle[1];
-      3'd4: table_angle = reference_angle[2] + 10'd256;
-      default: table_angle = reference_angle[2];
-    endcase
-  end
+  assign frame_hold = hold_count != '0;
 
-  // Gate the table clock
-  // Every angle is read while busy, and busy holds for two steps after the last one,
-  // so both table stages have loaded before the table clock stops.
-  logic table_clock;
-
-  clock_gate u_table_gate (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .enable      (lookup_busy),
-    .test_enable (test_enable),
-    .gated_clk   (table_clock)
-  );
-
-  sine_table u_table (
-    .clk(table_clock),
-    .rst_n(rst_n),
-    .angle(table_angle),
-    .value(table_value)
-  );
-
-  // Collect the table outputs two cycles later
-  logic [5:0] table_ready;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      table_ready <= '0;
-    end else begin
-      table_ready <= lookup_valid[5:0];
-    end
-  end
-
-  for (genvar s = 0; s < 3; s++) begin : g_next
-    logic                    cosine_clock;
-    logic                    sine_clock;
-    logic signed [REF_W-1:0] cosine_value;
-    logic signed [REF_W-1:0] sine_value;
-
-    // Gate the next cosine
-    clock_gate u_cosine_gate (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .enable      (table_ready[2*s]),
-      .test_enable (test_enable),
-      .gated_clk   (cosine_clock)
-    );
-
-    always_ff @(posedge cosine_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        cosine_value <= '0;
-      end else begin
-        cosine_value <= table_value;
-      end
-    end
-
-    // Gate the next sine
-    clock_gate u_sine_gate (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .enable      (table_ready[2*s+1]),
-      .test_enable (test_enable),
-      .gated_clk   (sine_clock)
-    );
-
-    always_ff @(posedge sine_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        sine_value <= '0;
-      end else begin
-        sine_value <= table_value;
-      end
-    end
-
-    assign next_cosine[s] = cosine_value;
-    assign next_sine[s] = sine_value;
-  end
-
-  // Buffer each lane until its slot
+  // Buffer each lane until its output
   for (genvar lane = 0; lane < 4; lane++) begin : g_buffer
     logic              buffer_clock;
     logic [DATA_W-1:0] sample_i;
@@ -349,10 +263,10 @@ module lms_canceller
   end
 
   // Start one lane every 16 cycles at most
-  // Lane 0 waits for the references of its frame, which every lane of the frame then uses.
+  // Lane 0 waits out the hold of its frame, and every lane of the frame then uses its references.
   // The controls are taken at the start, so a lane is never half processed under a changed setting.
   assign slot_start = (!slot_running || slot_step == 4'd15) && pending[next_lane]
-                      && !(next_lane == 2'd0 && (lookup_busy || table_ready != '0));
+                      && !(next_lane == 2'd0 && frame_hold);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -375,7 +289,7 @@ module lms_canceller
     end
   end
 
-  // Gate the work registers
+  // Gate the slot controls
   logic work_clock;
 
   clock_gate u_work_gate (
@@ -389,51 +303,150 @@ module lms_canceller
   always_ff @(posedge work_clock or negedge rst_n) begin
     if (!rst_n) begin
       slot_lane <= '0;
-      work_i <= '0;
-      work_q <= '0;
-      work_settling <= 1'b0;
       work_spur_on <= '0;
       work_update <= 1'b0;
     end else begin
       slot_lane <= next_lane;
-      work_i <= buffer_i[next_lane];
-      work_q <= buffer_q[next_lane];
-      work_settling <= buffer_settling[next_lane];
       work_spur_on <= enable ? spur_enable : 3'b000;
       work_update <= enable && !update_freeze && !buffer_settling[next_lane];
     end
   end
 
-  // Gate the frame references
-  logic reference_clock;
+  // Gate the angles of the running frame
+  logic running_clock;
 
-  clock_gate u_reference_gate (
+  clock_gate u_running_gate (
     .clk         (clk),
     .rst_n       (rst_n),
     .enable      (slot_start && next_lane == 2'd0),
     .test_enable (test_enable),
-    .gated_clk   (reference_clock)
+    .gated_clk   (running_clock)
   );
 
-  always_ff @(posedge reference_clock or negedge rst_n) begin
+  always_ff @(posedge running_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 3; s++) begin
-        cosine[s] <= '0;
-        sine[s] <= '0;
+        running_angle[s] <= '0;
       end
     end else begin
-      cosine <= next_cosine;
-      sine <= next_sine;
+      running_angle <= reference_angle;
+    end
+  end
+
+  // Prime the table
+  // Three table steps leave the cosine of spur 0 in the held register, its sine at the table
+  // output and the cosine of spur 1 in the table's first stage, as steps 0 and 10 of a slot read
+  // them. A slot primes its weight steps in steps 7 to 9 and the next slot in steps 13 to 15.
+  // A restart, or the angles of a new frame while lane 0 is next, prime again unless a slot is
+  // before its step 13; the next slot cannot start within three cycles of either.
+  assign own_priming = slot_running && slot_step >= 4'd7 && slot_step <= 4'd9;
+  assign prime_start = slot_running && (slot_step == 4'd7 || slot_step == 4'd13)
+                       || (restart && !slot_start || hold_count == 4'(HOLD_CYCLES) && next_lane == 2'd0)
+                          && !(slot_running && slot_step < 4'd13);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prime_step <= '0;
+      prime_new_frame <= 1'b0;
+    end else begin
+      if (prime_start) begin
+        prime_step <= 2'd1;
+        prime_new_frame <= new_frame_angles;
+      end else if (prime_step == 2'd2) begin
+        prime_step <= 2'd0;
+      end else if (prime_step != 2'd0) begin
+        prime_step <= prime_step + 2'd1;
+      end
+    end
+  end
+
+  assign priming = prime_start || prime_step != 2'd0;
+
+  // Select the table angle
+  // Index 0 to 5 is the cosine and sine of spurs 0, 1 and 2. The next slot takes the new frame's
+  // angles when it is lane 0, which a restart makes it. The choice is kept for the whole priming.
+  // The estimate subtracts the product of each sine in its even step, so its sines are read
+  // half a turn on, which the table returns negated.
+  assign stream_step = slot_running && (slot_step <= 4'd2 || slot_step >= 4'd10 && slot_step <= 4'd12);
+  assign error_reads = own_priming || slot_running && slot_step >= 4'd10 && slot_step <= 4'd12;
+  assign new_frame_angles = prime_start ? !own_priming && (next_lane == 2'd0 || restart) : prime_new_frame;
+
+  always_comb begin
+    if (priming) begin
+      table_index = 3'(prime_start ? 2'd0 : prime_step);
+    end else if (slot_step <= 4'd2) begin
+      table_index = 3'(slot_step) + 3'd3;
+    end else begin
+      table_index = 3'(slot_step - 4'd7);
+    end
+  end
+
+  always_comb begin
+    case (table_index[2:1])
+      2'd0: index_angle = priming && new_frame_angles ? reference_angle[0] : running_angle[0];
+      2'd1: index_angle = priming && new_frame_angles ? reference_angle[1] : running_angle[1];
+      default: index_angle = priming && new_frame_angles ? reference_angle[2] : running_angle[2];
+    endcase
+  end
+
+  assign table_angle = index_angle + (table_index[0] ? (error_reads ? 10'd0 : 10'd512) : 10'd256);
+
+  // Gate the table clock
+  // The table holds its stages between reads, so a primed table waits for its slot.
+  logic table_clock;
+
+  assign table_advance = priming || stream_step || slot_running && slot_step == 4'd3;
+
+  clock_gate u_table_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (table_advance),
+    .test_enable (test_enable),
+    .gated_clk   (table_clock)
+  );
+
+  sine_table u_table (
+    .clk(table_clock),
+    .rst_n(rst_n),
+    .angle(table_angle),
+    .value(table_value)
+  );
+
+  // Hold each cosine until its sine leaves the table
+  logic held_clock;
+
+  assign held_load = prime_step == 2'd2
+                     || slot_running && (slot_step == 4'd1 || slot_step == 4'd3 || slot_step == 4'd11 || slot_step == 4'd13);
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (held_load),
+    .test_enable (test_enable),
+    .gated_clk   (held_clock)
+  );
+
+  always_ff @(posedge held_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      held_cosine <= '0;
+    end else begin
+      held_cosine <= table_value;
     end
   end
 
   // Select the multiplier operands
-  // Steps 0 to 5 form the estimate, steps 10 to 15 the weight steps, two real products per step.
+  // Steps 0 to 5 form the estimate and steps 10 to 15 the weight steps, one sum of two products per
+  // step. An odd step reuses the references of the step before it, and the estimate also its weights.
+  // The real estimate and the imaginary weight step subtract the second product, so its reference
+  // is negated. The table returns the estimate's sines negated, and an odd step negates the
+  // register. Every table value stays within 18 bits when negated.
   assign estimate_step = slot_running && slot_step < 4'd6;
   assign error_step = slot_running && slot_step >= 4'd10;
+  assign estimate_read = estimate_step && !slot_step[0];
   assign operand_spur = estimate_step ? 2'(slot_step[3:1]) : 2'((slot_step - 4'd10) >> 1);
   assign operand_spur_on = work_spur_on[operand_spur];
   assign read_index = 4'(slot_lane * 3 + operand_spur);
+  assign negated = -operand_b1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -444,28 +457,31 @@ module lms_canceller
       tag_estimate <= '0;
       tag_update <= '0;
       tag_imaginary <= '0;
-      tag_first <= '0;
       for (int stage = 0; stage < 3; stage++) begin
         tag_spur[stage] <= '0;
         tag_lane[stage] <= '0;
       end
     end else begin
-      if (estimate_step) begin
-        operand_a0 <= operand_spur_on ? weight_re[read_index] : '0;
-        operand_a1 <= operand_spur_on ? weight_im[read_index] : '0;
-        operand_b0 <= slot_step[0] ? sine[operand_spur] : cosine[operand_spur];
-        operand_b1 <= slot_step[0] ? cosine[operand_spur] : sine[operand_spur];
+      if (estimate_read) begin
+        operand_a0 <= operand_spur_on ? real_port : '0;
+        operand_a1 <= operand_spur_on ? imaginary_port : '0;
+        operand_b0 <= held_cosine;
+        operand_b1 <= table_value;
+      end else if (estimate_step) begin
+        operand_b0 <= negated;
+        operand_b1 <= operand_b0;
       end else if (error_step) begin
         operand_a0 <= WEIGHT_W'($signed(slot_step[0] ? out_q : out_i));
         operand_a1 <= WEIGHT_W'($signed(slot_step[0] ? out_i : out_q));
-        operand_b0 <= cosine[operand_spur];
-        operand_b1 <= sine[operand_spur];
+        if (!slot_step[0]) begin
+          operand_b0 <= held_cosine;
+        end
+        operand_b1 <= slot_step[0] ? negated : table_value;
       end
 
       tag_estimate <= {tag_estimate[1:0], estimate_step};
       tag_update <= {tag_update[1:0], error_step && operand_spur_on && work_update};
       tag_imaginary <= {tag_imaginary[1:0], slot_step[0]};
-      tag_first <= {tag_first[1:0], slot_step[3:1] == 3'd0};
       tag_spur[0] <= operand_spur;
       tag_lane[0] <= slot_lane;
       for (int stage = 1; stage < 3; stage++) begin
@@ -478,51 +494,36 @@ module lms_canceller
   pipelined_multiplier #(
     .A_WIDTH(WEIGHT_W),
     .B_WIDTH(REF_W)
-  ) u_multiplier0 (
+  ) u_multiplier (
     .clk(clk),
     .rst_n(rst_n),
-    .a(operand_a0),
-    .b(operand_b0),
-    .product(product0)
+    .a0(operand_a0),
+    .b0(operand_b0),
+    .a1(operand_a1),
+    .b1(operand_b1),
+    .sum(product_sum)
   );
-
-  pipelined_multiplier #(
-    .A_WIDTH(WEIGHT_W),
-    .B_WIDTH(REF_W)
-  ) u_multiplier1 (
-    .clk(clk),
-    .rst_n(rst_n),
-    .a(operand_a1),
-    .b(operand_b1),
-    .product(product1)
-  );
-
-  // Invert the second product for the differences
-  // The real estimate and the imaginary weight step subtract; the +1 enters as the low carry.
-  assign subtract = tag_estimate[2] ? !tag_imaginary[2] : tag_imaginary[2];
-  assign product1_signed = subtract ? ~product1 : product1;
 
   // Accumulate the estimate in two parts
-  // The low part starts from the rounding constant; its carries enter the high part one step later.
-  logic                      estimate_imaginary;
-  logic [ROUND_SHIFT-1:0]    base_low;
-  logic [1:0]                base_carry;
-  logic signed [HIGH_W-1:0]  base_high;
+  // The low part starts from the rounding constant; its carry enters the high part one step later.
+  logic                     estimate_imaginary;
+  logic                     estimate_first;
+  logic [ROUND_SHIFT-1:0]   base_low;
+  logic                     base_carry;
+  logic signed [HIGH_W-1:0] base_high;
 
   assign estimate_imaginary = tag_imaginary[2];
-  assign base_low = tag_first[2] ? ROUND_SHIFT'(2 ** (ROUND_SHIFT - 1)) : accumulator_low[estimate_imaginary];
-  assign base_carry = tag_first[2] ? 2'd0 : accumulator_carry[estimate_imaginary];
-  assign base_high = tag_first[2] ? '0 : accumulator_high[estimate_imaginary];
-  assign low_total = {2'b00, base_low} + {2'b00, product0[ROUND_SHIFT-1:0]}
-                     + {2'b00, product1_signed[ROUND_SHIFT-1:0]} + (ROUND_SHIFT+2)'(subtract);
-  assign high_total = base_high + HIGH_W'($signed(product0[PRODUCT_W-1:ROUND_SHIFT]))
-                      + HIGH_W'($signed(product1_signed[PRODUCT_W-1:ROUND_SHIFT]))
-                      + HIGH_W'(base_carry);
+  assign estimate_first = tag_spur[2] == 2'd0;
+  assign base_low = estimate_first ? ROUND_SHIFT'(2 ** (ROUND_SHIFT - 1)) : accumulator_low[estimate_imaginary];
+  assign base_carry = estimate_first ? 1'b0 : accumulator_carry[estimate_imaginary];
+  assign base_high = estimate_first ? '0 : accumulator_high[estimate_imaginary];
+  assign low_total = {1'b0, base_low} + {1'b0, product_sum[ROUND_SHIFT-1:0]};
+  assign high_total = base_high + HIGH_W'($signed(product_sum[SUM_W-1:ROUND_SHIFT])) + HIGH_W'(base_carry);
 
   for (genvar part = 0; part < 2; part++) begin : g_accumulator
     logic                     accumulator_clock;
     logic [ROUND_SHIFT-1:0]   sum_low;
-    logic [1:0]               sum_carry;
+    logic                     sum_carry;
     logic signed [HIGH_W-1:0] sum_high;
 
     // Gate by the estimate part
@@ -537,11 +538,11 @@ module lms_canceller
     always_ff @(posedge accumulator_clock or negedge rst_n) begin
       if (!rst_n) begin
         sum_low <= '0;
-        sum_carry <= '0;
+        sum_carry <= 1'b0;
         sum_high <= '0;
       end else begin
         sum_low <= low_total[ROUND_SHIFT-1:0];
-        sum_carry <= low_total[ROUND_SHIFT+1:ROUND_SHIFT];
+        sum_carry <= low_total[ROUND_SHIFT];
         sum_high <= high_total;
       end
     end
@@ -551,9 +552,12 @@ module lms_canceller
     assign accumulator_high[part] = sum_high;
   end
 
-  // Subtract the estimate and saturate
-  assign difference_i = (HIGH_W+2)'($signed(work_i)) - accumulator_high[0] - $signed({1'b0, accumulator_carry[0]});
-  assign difference_q = (HIGH_W+2)'($signed(work_q)) - accumulator_high[1] - $signed({1'b0, accumulator_carry[1]});
+  // Subtract the estimate from the buffered sample and saturate
+  // The lane's buffer is written again only by its next input, which comes after step 9.
+  assign difference_i = (HIGH_W+2)'($signed(buffer_i[slot_lane])) - accumulator_high[0]
+                        - $signed({1'b0, accumulator_carry[0]});
+  assign difference_q = (HIGH_W+2)'($signed(buffer_q[slot_lane])) - accumulator_high[1]
+                        - $signed({1'b0, accumulator_carry[1]});
 
   function automatic logic [DATA_W-1:0] saturate_data(input logic signed [HIGH_W+1:0] value);
     if (value > DATA_MAX) begin
@@ -567,11 +571,9 @@ module lms_canceller
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      frame_start_out <= 1'b0;
       active <= 1'b0;
     end else begin
       out_valid <= slot_running && slot_step == 4'd9;
-      frame_start_out <= slot_running && slot_step == 4'd9 && slot_lane == 2'd0;
       active <= enable && spur_enable != 3'b000;
     end
   end
@@ -597,16 +599,16 @@ module lms_canceller
       out_lane <= slot_lane;
       out_i <= saturate_data(difference_i);
       out_q <= saturate_data(difference_q);
-      out_settling <= work_settling;
+      out_settling <= buffer_settling[slot_lane];
     end
   end
 
-  // Add the step products in two parts
-  assign error_product0 = product0[ERROR_PRODUCT_W-1:0];
-  assign error_product1 = product1_signed[ERROR_PRODUCT_W-1:0];
-  assign product_index = 4'(tag_lane[2] * 3 + tag_spur[2]);
+  // Mark the frame start at the output of lane 0
+  assign frame_start_out = out_valid && out_lane == 2'd0;
 
   // Delay the update tags
+  assign product_index = 4'(tag_lane[2] * 3 + tag_spur[2]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_stage <= '0;
@@ -621,8 +623,46 @@ module lms_canceller
     end
   end
 
-  // Gate the step sums
-  // A sum is read only in the next cycle, and only when that cycle scales an update.
+  // Share two read ports between the estimate and the weight steps
+  // A weight step reads its old weight one cycle early into a register, unless the estimate reads
+  // in that cycle; it then reads in its own cycle, in which the estimate never reads. Consecutive
+  // weight steps alternate between a real and an imaginary weight, so they never need one port.
+  assign early_read = tag_update[2] && !estimate_read;
+  assign real_index = estimate_read ? read_index
+                      : tag_update[2] && !tag_imaginary[2] ? product_index : update_index[0];
+  assign imaginary_index = estimate_read ? read_index
+                           : tag_update[2] && tag_imaginary[2] ? product_index : update_index[0];
+  assign real_port = weight_re[real_index];
+  assign imaginary_port = weight_im[imaginary_index];
+
+  logic early_clock;
+
+  clock_gate u_early_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (early_read),
+    .test_enable (test_enable),
+    .gated_clk   (early_clock)
+  );
+
+  always_ff @(posedge early_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      early_weight <= '0;
+    end else begin
+      early_weight <= tag_imaginary[2] ? imaginary_port : real_port;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_done <= 1'b0;
+    end else begin
+      early_done <= early_read;
+    end
+  end
+
+  // Take the step before the step size
+  // The sum of two error products fits in STEP_SUM_W bits, so the fixed shift is a slice of it.
   logic step_clock;
 
   clock_gate u_step_gate (
@@ -635,22 +675,31 @@ module lms_canceller
 
   always_ff @(posedge step_clock or negedge rst_n) begin
     if (!rst_n) begin
-      step_low <= '0;
-      step_high <= '0;
+      step_unscaled <= '0;
     end else begin
-      step_low <= {1'b0, error_product0[SPLIT-1:0]} + {1'b0, error_product1[SPLIT-1:0]} + (SPLIT+1)'(subtract);
-      step_high <= (ERROR_PRODUCT_W-SPLIT+1)'($signed(error_product0[ERROR_PRODUCT_W-1:SPLIT]))
-                   + (ERROR_PRODUCT_W-SPLIT+1)'($signed(error_product1[ERROR_PRODUCT_W-1:SPLIT]));
+      step_unscaled <= product_sum[STEP_SUM_W-1:LMS_UPDATE_SHIFT];
     end
   end
 
-  // Scale the step and fetch the old weight
-  logic scale_clock;
+  // Step the weight and saturate
+  assign weight_step = step_unscaled >>> mu_shift;
+  assign weight_old = early_done ? early_weight : update_imaginary[0] ? imaginary_port : real_port;
+  assign weight_sum = (WEIGHT_W+2)'(weight_old) + (WEIGHT_W+2)'(weight_step);
 
-  assign step_sum = {step_high + $signed({1'b0, step_low[SPLIT]}), step_low[SPLIT-1:0]};
+  always_comb begin
+    if (weight_sum > WEIGHT_MAX) begin
+      weight_next = WEIGHT_MAX[WEIGHT_W-1:0];
+    end else if (weight_sum < WEIGHT_MIN) begin
+      weight_next = WEIGHT_MIN[WEIGHT_W-1:0];
+    end else begin
+      weight_next = weight_sum[WEIGHT_W-1:0];
+    end
+  end
 
   // Gate by the update stage
-  // Both registers are read only by the weight write one cycle later.
+  // The new weight is written one cycle later.
+  logic scale_clock;
+
   clock_gate u_scale_gate (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -661,24 +710,9 @@ module lms_canceller
 
   always_ff @(posedge scale_clock or negedge rst_n) begin
     if (!rst_n) begin
-      weight_step <= '0;
-      weight_old <= '0;
+      weight_new <= '0;
     end else begin
-      weight_step <= STEP_W'(step_sum >>> (LMS_UPDATE_SHIFT + 32'(mu_shift)));
-      weight_old <= update_imaginary[0] ? weight_im[update_index[0]] : weight_re[update_index[0]];
-    end
-  end
-
-  // Step the weight and saturate
-  assign weight_sum = (WEIGHT_W+2)'(weight_old) + (WEIGHT_W+2)'(weight_step);
-
-  always_comb begin
-    if (weight_sum > WEIGHT_MAX) begin
-      weight_new = WEIGHT_MAX[WEIGHT_W-1:0];
-    end else if (weight_sum < WEIGHT_MIN) begin
-      weight_new = WEIGHT_MIN[WEIGHT_W-1:0];
-    end else begin
-      weight_new = weight_sum[WEIGHT_W-1:0];
+      weight_new <= weight_next;
     end
   end
 
