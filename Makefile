@@ -60,6 +60,21 @@ unit-area:
 	@grep -E "^(cells|registers|area|unit_area:)" $(UNIT_AREA_DIR)/unit_area.log
 	@cat $(UNIT_AREA_DIR)/unit_area.txt
 
+# Cells that read a tie cell, by unit
+# Every one of them in the synthesized netlist is there by design (reset synchronizers, the
+# constant AXI response bits, scan outputs), so the count may not grow past them.
+TIE_READERS_MAX := 20
+.PHONY: tie-readers tie-readers-bad
+tie-readers: $(SYNTH_DIR)/stamp
+	python3 scripts/tie_readers.py $(NETLIST) --max $(TIE_READERS_MAX)
+
+# Show the count failing on a netlist that is not there
+tie-readers-bad:
+	@mkdir -p $(BUILD)/tie_readers_bad
+	@if python3 scripts/tie_readers.py $(BUILD)/tie_readers_bad/missing.v > $(BUILD)/tie_readers_bad/count.log 2>&1; then \
+		cat $(BUILD)/tie_readers_bad/count.log; echo "make: the count passed a missing netlist"; exit 1; \
+	else grep FAIL $(BUILD)/tie_readers_bad/count.log; echo "make: the count failed on a missing netlist, as it must"; fi
+
 # Layout stages
 # Each runs one script on the saved layout of the stage before it.
 define layout_stage
