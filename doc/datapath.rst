@@ -258,12 +258,12 @@ cycle, and consecutive weight steps alternate between a real and an imaginary
 part, so an early and a late read never need the same selection.
 
 The sine table gives one value per cycle, two cycles after its angle, and an
-18-bit register holds each cosine until its sine leaves the table. Each odd
-step reuses the references of the even step before it. The estimate's sines
-are read half a turn on, which the table returns negated. The operands of
-the two products of spur k (k from 0 to 2) are as follows, where the weights
-are those of the slot's lane and spur k and the errors are the slot's output
-at step 9.
+18-bit register holds each cosine until its sine is at the table output. Each
+odd step reuses the references of the even step before it. The estimate's
+sines are read half a turn on, which the table returns negated. The operands
+of the two products of spur k (k from 0 to 2) are as follows, where the
+weights are those of the slot's lane and spur k and the errors are the slot's
+output at step 9.
 
 .. list-table:: Operands of the product unit
    :header-rows: 1
@@ -315,30 +315,47 @@ starts its slot. The table is read in this order within each slot:
    13 to 15    cosine and sine of spur 0, cosine of spur 1      next slot's frame
    ==========  ===============================================  ================
 
-The three steps with spur 0 and spur 1 prime the table for steps 0 and 10.
-The table's clock gate opens only for these reads, so a primed table holds
-its state until the next slot starts. A restart, or a frame start while lane
-0 is next, changes the next slot's angles, so each primes the table again
-unless a slot is before its step 13. Step 0 of a slot is the cycle after its
-start. A restart in cycle R starts the table steps itself, in cycles R to
-R + 2. It clears the waiting inputs, and an input in R + 1 is seen in R + 2,
-so the next slot starts in R + 2 at the earliest and first reads the table
-in its step 0, in R + 3, with no spare cycle. After a frame start, lane 0
-waits eight cycles, and a counter keeps that wait, so the slot starts do not
-move.
+The three steps with the angles of spur 0 and spur 1 prime the table. They
+leave the cosine of spur 0 in the held register, its sine at the table output
+and the cosine of spur 1 in the table's first stage, which is what steps 0
+and 10 read. A slot primes its own weight steps in steps 7 to 9 and the next
+slot in steps 13 to 15, with the new frame's angles when the next lane is
+lane 0. The set of angles is chosen in the first of the three steps and kept
+for the other two. The table's clock gate opens only for these reads, so a
+primed table holds its state until the next slot starts.
 
-The sample of a lane is read from the lane's buffer at step 9, and the
-buffer is written again only by the lane's next input. An input of the lane
-in the cycle of its slot start or in the nine cycles after it would change
-the sample read, and a lane 0 slot that starts in step 15 of the lane 0 slot
-before it would change the imaginary estimate, because the odd estimate
-steps reuse the weights that the even steps read. Neither happens in the
-block, where a lane's slot starts 9 cycles after its input and 55 cycles
-before its next one, and where the filter array's next output after a
-restart comes at least 100 cycles after its next input.
+A restart, or a frame start while lane 0 is next, changes the next slot's
+angles, so each primes the table again unless a slot is before its step 13.
+Step 0 of a slot is the cycle after its start. A restart in cycle R starts
+the table steps itself, in cycles R to R + 2. It clears the waiting inputs,
+and an input in R + 1 is seen in R + 2, so the next slot starts in R + 2 at
+the earliest and first reads the table in its step 0, in R + 3. There is no
+spare cycle. Table steps that started one cycle after the restart, for
+example behind a register on ``restart``, would give that slot wrong
+references. After a frame start, lane 0 waits eight cycles, and a counter
+keeps that wait, so the slot starts do not move.
+
+The sample of a lane and its settling flag are read from the lane's buffer at
+step 9, and the buffer is written again only by the lane's next input. The
+canceller follows the equations above for every input sequence that the
+filter array gives. Three sequences at the canceller's own ports fall outside
+that schedule and give other results:
+
+* A lane 0 slot with no frame start since the core reset reads the table
+  entries of angle 0.
+* An input of a lane in the cycle of its slot start or in the nine cycles
+  after it changes the sample and settling flag read at step 9.
+* A lane 0 slot that starts in step 15 of the lane 0 slot before it changes
+  the imaginary estimate, because the odd estimate steps reuse the weights
+  that the even steps read, and the weights after it.
+
+The block never gives any of them. Every lane 0 input comes with a frame
+start, a lane's slot starts 9 cycles after its input and 55 cycles before its
+next one, and the canceller's next input comes at least 100 cycles after a
+restart. The :doc:`specification` (Area recovery in release 2.0) gives the
+filter array's timing that ensures this.
 
 Framer words
-------------Framer words
 ------------
 
 Each lane output is sent as three words: I[23:8], {I[7:0], Q[23:16]} and

@@ -810,13 +810,15 @@ its outline, routed or signed off, so no B row is yet covered by sign-off.
      - medium
      - The block cannot produce this input, because the demodulator's check
        rejects it and HB2's inputs resume only with a restart of both units.
-       The check is to be split in two, so that a run can resume only with a
+       HB2's check is split in two, so that a run resumes only with a
        restart.
-     - A pause bench of release 1.3's HB2 beside the changed one, on a review
-       copy. All 6 pause cases differ with no check firing, and all 6 stop with
-       the split check, which passes the legal cases, the compare and chain
-       benches and the front end's unit tests.
-     - Open. The split check is not in the release 2.0 sources.
+     - A pause bench of release 1.3's HB2 beside the changed one, run outside
+       the project's tests. Before the fix all 6 pause cases differ with no
+       check firing. With the split check all 6 are stopped by the check and
+       the legal runs pass. With the fixes of B40 and B42 as well, ``make
+       lockstep-1v3`` passes on all twelve runs, and the front and back end
+       unit tests and ``make four-state`` pass.
+     - Fixed.
    * - B39
      - Synthesized alone, the demodulator's sum goes from -0.02 ns to -0.43 ns
        before repair and its product from -0.07 ns to -0.33 ns. Release 1.3's
@@ -835,17 +837,21 @@ its outline, routed or signed off, so no B row is yet covered by sign-off.
        where release 1.3 held two, so 28 more registers are clocked in every
        cycle, between runs too.
      - low
-     - State them, or gate the held lanes on ``in_valid``, which keeps every
-       output and halves their clocking for one gate cell.
-     - The gated form passes the demodulator's compare bench, the chain bench
-       and the four-state check on a review copy, and a gate that opens only at
-       a window start fails.
-     - Open. The specification states the 28 registers, and the gate is not in
-       the release 2.0 sources.
+     - The four held lanes are clocked behind a new gate enabled by
+       ``in_valid``. A branch loads a held lane only in the cycle after its
+       sample arrived, so every output is kept. While samples arrive the 56
+       registers take as many clock edges as release 1.3's 28 free ones, and
+       between runs none, for one gate cell.
+     - On a review copy, the demodulator's compare bench, the chain bench and
+       the four-state check pass, and a gate that opens only at a window
+       start fails. In the sources, with B38 and B42, ``make lockstep-1v3``
+       on all twelve runs, the unit tests and ``make four-state`` pass.
+     - Fixed.
    * - B41
-     - The new property lines run to 120 and 111 characters where the files
-       keep to 100, their comments defend routine facts, and the demodulator
-       names a lane pair ``side`` and indexes its held lanes with ``l``.
+     - The property lines of the demodulator, HB2 and the mixer run to 101 to
+       126 characters where the files keep to 100, HB2's check comment
+       defends the use of a property, and the demodulator names a lane pair
+       ``side`` and indexes its held lanes with ``l``.
      - low
      - Break the lines, keep a label and the sentence on the hazard, and name
        the pair ``lane_pair`` and the index ``lane``.
@@ -859,13 +865,15 @@ its outline, routed or signed off, so no B row is yet covered by sign-off.
        the lockstep, yet the mixer then mixes wrong words for the last set
        before each stop.
      - low
-     - Two properties in the mixer beside the reads, and a comment at HB2's
-       result register.
-     - On a review copy with the properties the mixer's tests and the chain
+     - Two properties in the mixer, beside the reads, check that its input
+       moved down one word per cycle.
+     - On a review copy with the properties, the mixer's tests and the chain
        bench pass, and the holding copy of HB2 fails at the first property.
-       Without them it gives 1,696 differences in the chain bench and none in
-       the project's tests.
-     - Open. The properties are not in the release 2.0 sources.
+       Without them that copy gives 1,696 differences in the chain bench and
+       none in the project's tests. In the sources, with B38 and B40, ``make
+       lockstep-1v3`` on all twelve runs, the unit tests and ``make
+       four-state`` pass.
+     - Fixed. HB2's result register has no comment on the mixer's reads.
    * - B43
      - The branches at restarts, resets, slipping lanes and full scale, the
        product and sum widths, the mixer's schedule, frequency loads and I
@@ -882,22 +890,29 @@ its outline, routed or signed off, so no B row is yet covered by sign-off.
      - The product unit's slacks were given without saying what they include,
        and with scan flops and the derate they might reach about -1.2 ns.
      - medium
-     - None in the design. Synthesis includes the 0.2 ns uncertainty and the 5%
-       derate, with ideal clocks and plain flops. The two stages are at -0.81
-       and -0.60 ns, about -0.99 and -0.78 ns with scan flops, against -0.90 ns
-       (-1.08 ns) on the block's worst path in HB2. Registering the high
-       products in the first stage would not shorten that stage, which sets the
-       canceller's worst path.
-     - Synthesis and a timing report of every endpoint. Placed timing not run.
-     - Not a fault at synthesis. Placed slack open until the layout of release
-       2.0.
+     - None in the design. The slacks of synthesis already include the 0.2 ns
+       setup uncertainty and the 5% late cell derate of the constraints, with
+       ideal clocks and plain flops. The first product stage is at -0.81 ns
+       and the second at -0.60 ns, or -0.99 ns and -0.78 ns with the 0.18 ns
+       that scan flops add. The block's worst path in the same synthesis is
+       -0.90 ns in HB2, or -1.08 ns with scan flops, and release 1.3's
+       canceller had -2.99 ns into the weights. Registering the high products in the first stage is not
+       done, because that stage sets the canceller's worst path and would not
+       get shorter.
+     - Synthesis of release 1.3 with the canceller's change, and a timing
+       report of every endpoint with the same settings. Placed timing comes
+       from the layout of release 2.0, which has not been run.
+     - Not a fault at synthesis. Placed slack open until the layout of
+       release 2.0.
    * - B45
      - The draft's second area row removes 133 registers, where its text names
        100.
      - medium
-     - Counted by name in both netlists: 91 in the product unit (92 with the
-       split at bit 10), 36 in the weight step and 6 constant, duplicate and
-       carry registers, 133 in all.
+     - Counted by name in both netlists: 91 in the product unit of the
+       prototype (92 with the split at bit 10), 36 in the weight step and 6
+       constant, duplicate and carry registers, 133 in all. The weight step
+       counts 102 registers in release 1.3, not 110, because its synthesis
+       had already removed eight bits of the low step sum.
      - The netlists of ``make unit-area`` of both releases
      - Not a fault of the design. Text fixed.
    * - B46
@@ -910,18 +925,22 @@ its outline, routed or signed off, so no B row is yet covered by sign-off.
        errors in the odd weight step, as release 1.3 does. The :doc:`datapath`
        document gives both operands of every step.
      - An angle test at 0 and 90 degrees in a testbench of both releases'
-       cancellers, run outside the project's tests: 32 checks, no failure. A
-       copy without the negation fails 12.
+       cancellers, run outside the project's tests: 32 checks, no failure.
+       With error (1, 0) at 90 degrees the imaginary weight becomes -256, as
+       the update gives. A copy without the negation fails 12.
      - Not a fault of the design. Text fixed.
    * - B47
      - A restart at R primes the table in R + 1 to R + 3, and a lane 0 input in
        R + 1 could start a slot before the cosine of spur 0 is held.
      - low
-     - None needed. The restart starts the table steps in its own cycle, R to R
-       + 2, and the earliest slot reads the table in R + 3, with no spare cycle
-       (B53).
-     - The restart test of the same testbench, with 14 slots started two cycles
-       after a restart. A copy whose priming starts a cycle later fails.
+     - None needed. The restart starts the table steps in its own cycle, R to
+       R + 2. The input of R + 1 starts its slot in R + 2, whose step 0 reads
+       the table in R + 3, the first cycle after the priming, so there is no
+       spare cycle (B53). A lane 0 input with a frame start waits eight cycles
+       in both releases.
+     - The restart test of the same testbench: no difference, with 14 slots
+       started two cycles after a restart, and 15 to 20 more in each run of
+       unit traffic. A copy whose priming starts a cycle later fails.
      - Not a fault of the design. Text fixed.
    * - B48
      - A slot starts 9 cycles after its input, so the cycle before a frame
@@ -930,28 +949,35 @@ its outline, routed or signed off, so no B row is yet covered by sign-off.
      - low
      - None needed. Step 0 is the cycle after the slot start, so lane 3, which
        starts 57 cycles after a frame start, is in step 5 in the cycle before
-       the next one (6 with the unit test's 65-cycle frames).
-     - A monitor of the step in the block's testbench and in the unit test,
-       whose results are not recorded
-     - Not a fault. Text fixed.
+       the next one (6 with the unit test's 65-cycle frames). The text now
+       says where step 0 falls.
+     - A monitor bound into the canceller in the twelve testbench runs: step
+       5 before 5,089 frame starts and no slot running before 102. In the
+       unit test: step 6 before 408, step 7 before the one frame that follows
+       its restart (66 cycles), and no slot before the first.
+     - Not a fault. The figures stand.
    * - B49
-     - The table works in most cycles of a frame instead of 8, and the change
+     - The table works in up to 52 of 64 cycles instead of 8, and the change
        of power was not stated.
      - low
-     - Counted in clock edges on the workload run: about 1,940 more at the
-       table and held cosine and 7,060 fewer at the product unit, the control
-       and the removed references in every 64 cycles, about 0.7 mW less. The
-       table logic's switching is not estimated.
+     - Counted in register clock edges in every 64 cycles of the workload run:
+       about 1,930 more at the table and the held cosine, and about 7,050
+       fewer at the product unit, the removed control and the removed
+       reference and work registers, so about 0.7 mW less on the
+       specification's figures per register. The table logic's switching is
+       not estimated.
      - Enable fractions on the workload run. No power analysis.
      - Not a fault. Power stays an estimate until the next sign-off.
    * - B50
      - A lane 0 slot with no frame start since the core reset uses the table
        entries of angle 0, where release 1.3 used zero references.
      - low
-     - None. The block never gives it, because the array's frame start comes
-       with its lane 0 output and the core reset resets both units.
-     - Unit traffic of the testbench of both cancellers, 1,103 to 1,191 such
-       cases a run, all explained
+     - None. The block never gives it, because the array's frame start is
+       ``out_valid`` with lane 0, so every lane 0 input comes with one, and
+       the core reset resets both units.
+     - Unit traffic of the testbench of both cancellers: 1,103 to 1,191 such
+       cases in each run of 500,000 cycles, a third of them with a
+       difference. The monitor in the twelve testbench runs sees none.
      - Not a fault at the block.
    * - B51
      - An input of a lane in the cycle of its slot start or in the nine cycles
@@ -960,7 +986,8 @@ its outline, routed or signed off, so no B row is yet covered by sign-off.
      - None. In the block a lane's slot starts 9 cycles after its input and 55
        cycles before its next one. The bound is exact, because with eight
        cycles the unit traffic leaves unexplained differences.
-     - Unit traffic of the same testbench
+     - Unit traffic: 1,086 to 1,152 such cases in each run, nearly all with a
+       difference. The monitor in the twelve testbench runs sees none.
      - Not a fault at the block.
    * - B52
      - The odd estimate steps' reuse of the weights differs for a lane 0 slot
@@ -968,7 +995,10 @@ its outline, routed or signed off, so no B row is yet covered by sign-off.
      - low
      - None. Only a restart allows two lane 0 slots in a row, and the block's
        next input comes at least 100 cycles after a restart.
-     - Unit traffic, 4 to 7 such cases a run, no unexplained difference
+     - Unit traffic classified with this exact case: 11 to 17 such cases in
+       each run, 4 to 7 of them with a difference, and no difference outside
+       the three cases of B50 to B52. The monitor in the twelve testbench
+       runs sees none.
      - Not a fault at the block.
    * - B53
      - The restart's table steps end exactly when the earliest slot after it
@@ -980,9 +1010,10 @@ its outline, routed or signed off, so no B row is yet covered by sign-off.
      - A copy with the priming one cycle late fails the restart test
      - Open as a hazard for later changes.
    * - B54
-     - Only the table gate was said to have an enable that must not be widened,
-       but the accumulator, held cosine, early weight and weight gates are
-       functional in the same way.
+     - The table gate was said to be the one gate that must not open more often
+       than needed, but the accumulator, held cosine and weight gates are
+       functional enables in the same way, as the accumulator and weight gates
+       were in release 1.3.
      - low
      - The specification's Enables names them all.
      - Reading
@@ -991,7 +1022,7 @@ its outline, routed or signed off, so no B row is yet covered by sign-off.
      - Gating the centre phase register was said to save 0.05 mW, where the
        specification's per-register figures give about 0.2 to 0.3 mW.
      - low
-     - Figure corrected.
+     - Figure corrected. B61 gives why the register is not gated.
      - Reading
      - Fixed (text).
    * - B56
@@ -999,7 +1030,7 @@ its outline, routed or signed off, so no B row is yet covered by sign-off.
        through two gates instead of its own register.
      - low
      - None. It equals release 1.3's register on every cycle and feeds only the
-       framer.
+       framer inside the block.
      - The lockstep and the testbench of both cancellers
      - Not a fault.
    * - B57
@@ -1008,17 +1039,21 @@ its outline, routed or signed off, so no B row is yet covered by sign-off.
        through the angle selection into the table (-0.60 ns), and the tags into
        the accumulators (-0.46 ns).
      - low
-     - None. Each lies between the block's worst path (-0.90 ns) and the
-       product unit's. The write into the 24 weights now starts at a register.
+     - None. Each has more slack than the block's worst path in the same
+       synthesis (-0.90 ns) and than the product unit's first stage
+       (-0.81 ns). The write into the 24 weights, -2.99 ns in release 1.3,
+       now starts at a register.
      - Timing report of every endpoint at synthesis
      - Not a fault at synthesis. Placed slack open.
    * - B58
      - The module ``pipelined_multiplier`` now forms the sum of two products,
-       so its name no longer says what it does.
+       so its name no longer says what it does. The rest of the canceller's
+       code keeps the team's style.
      - low
      - None yet. A new name touches the file lists of the design and the
-       scripts.
-     - Lint of the canceller, with no unused or undriven signal
+       scripts, so it is left for a change of its own.
+     - A lint of the canceller with every warning, which shows no unused or
+       undriven signal
      - Open.
    * - B59
      - Changes of the controls at every cycle position: restarts on every slot
@@ -1028,15 +1063,22 @@ its outline, routed or signed off, so no B row is yet covered by sign-off.
      - low
      - None. Each is sampled on the same edge as in release 1.3.
      - Array-like traffic of the testbench of both cancellers: no difference in
-       1.0 million cycles with 2,800 restarts, 28 core resets and 3,900 NCO
-       changes
+       2.5 million cycles, with 8,310 restarts (at least 284 on each slot
+       step, 3,403 with no slot running, at least 69 on each cycle of the
+       frame), 359 core resets (at least 5 on each slot step), 80,713 changes
+       of ``nco_step`` or ``nco_drift``, 60,988 of ``mu_shift``, 41,185 of
+       ``spur_enable``, 46,659 weight writes (539 saturated) and 23,018
+       saturated outputs
      - Not a fault.
    * - B60
      - ``FINAL_TAPS`` from 16 to 32 could move the array's outputs and so the
        canceller's inputs.
      - low
-     - None. The array's output timing does not depend on the length, and the
-       canceller depends on it only through the centre lag, which is unchanged.
+     - None. The array's output timing does not depend on the length, because
+       the final filter's slots are fixed in the schedule. At 16, 24 and 32
+       taps the first output after a restart comes 100 cycles after the
+       array's first input, and the lanes 16 cycles apart. The canceller
+       depends on the length only through the centre lag, which is unchanged.
      - The filter array's unit test with a monitor at 16, 24 and 32 taps, and
        the testbench of both cancellers at every even length
      - Not a fault.
@@ -1044,11 +1086,18 @@ its outline, routed or signed off, so no B row is yet covered by sign-off.
      - Could the centre phase register load only in the cycle whose value is
        used?
      - low
-     - No. No signal of the canceller marks the cycle before a frame start, and
-       the enables that would load more often either add an input sequence that
-       differs at the canceller's ports or cost a 32-bit comparison on a -0.67
-       ns path. The specification's Gating plan gives the reasons.
-     - Reading
+     - No. The canceller uses the value loaded on the edge before the frame
+       start, and nothing in the canceller or the centre phase module marks
+       that cycle. ``frame_start_in`` comes a cycle late, the slot step there
+       is 5 in the block and 6 or 7 in the unit test, and a count from the
+       last frame start misses the first frame after a restart. An enable
+       that loads more often, on those slot steps and idle cycles or on a
+       change of the value, either adds a fourth input sequence that differs
+       at the canceller's ports or puts a 32-bit comparison on a -0.67 ns
+       path, to save about 0.2 to 0.3 mW. The specification's Gating plan
+       gives the reasons.
+     - Reading, and the monitor in the twelve testbench runs (step 5 before
+       every frame start that follows a running slot)
      - Not changed, reason stated.
    * - B62
      - Release 1.3's sources (1,087,865 um2 of cells) give a die of 2,946,513

@@ -1034,11 +1034,11 @@ Power
 
 Release 1.1 gates the clocks of most registers in the data path and the
 register file, and release 1.2 removes the registers that hold a constant.
-Release 2.0 has 103 gates, each the kit's latch-based integrated clock gate
+Release 2.0 has 104 gates, each the kit's latch-based integrated clock gate
 with test enable (``sg13g2_slgcp_1``) behind the wrapper ``clock_gate``. A
 gate passes the clock only in cycles in which its enable is high, so its
 registers draw no clock power while they hold their values. Of the 8,697
-registers of release 2.0, 5,828 are behind a gate and 2,869 stay on the free
+registers of release 2.0, 5,884 are behind a gate and 2,813 stay on the free
 clocks. Release 1.3 had 111 gates.
 
 Gating plan
@@ -1080,6 +1080,11 @@ makes.
        of 3 samples, 84 per lane pair
      - 476
      - About 25% each, not measured
+   * - Demodulator held lanes, 1
+     - Input (``in_valid``)
+     - The four lanes of the last sample set, 14 bits each
+     - 56
+     - About 50%, not measured
    * - HB2 line branches, 8
      - The lane's turn without or with a pending Q output (``even_load``,
        ``odd_load``)
@@ -1257,21 +1262,22 @@ makes.
      - STICKY
      - 17
      - Cycles with an event or a clear
-   * - **Total, 103 gates**
+   * - **Total, 104 gates**
      -
      -
-     - **5,828**
+     - **5,884**
      -
 
 Against release 1.3, the array loses its eight issue gates and two of its
 three rounding-constant gates and gains the two write port gates. The
 canceller has 39 gates in place of 43, because the six gates of the next
 references go and the held cosine and the early old weight get one each. HB2
-has eight branch gates in place of four line gates, and the NCO mixer trades
-its sine gate for the lane 2 gate. No register that release 1.3 gated is
-clocked in every cycle in release 2.0.
+has eight branch gates in place of four line gates, the demodulator gains one
+for its held lanes, and the NCO mixer trades its sine gate for the lane 2
+gate. No register that release 1.3 gated is clocked in every cycle in release
+2.0.
 
-The 2,869 registers on the free clocks are of three kinds:
+The 2,813 registers on the free clocks are of three kinds:
 
 * The lane write sides (252 registers) and the synchronizer flops (44),
   which are not gated. A write side loads on every lane clock edge, and its
@@ -1283,12 +1289,10 @@ The 2,869 registers on the free clocks are of three kinds:
   register file's handshake state, toggles and flops that reset to one.
 * Groups whose enable would be high in most cycles. These are the array's
   pre-adders and accumulators, its operands and its operand and control
-  pipelines, the demodulator's four held lanes (56 registers, where release
-  1.3 held two lanes) and the pair, product and result stages of the
-  demodulator and HB2, the NCO's operands, products and
-  sums, the canceller's product unit and operands, which work in 48 of the 64
-  cycles of a frame, and its spur phase accumulators, which advance every
-  cycle.
+  pipelines, the pair, product and result stages of the demodulator and HB2,
+  the NCO's operands, products and sums, the canceller's product unit and
+  operands, which work in 48 of the 64 cycles of a frame, and its spur phase
+  accumulators, which advance every cycle.
 
 The canceller's centre phase register (32 bits) also loads in every core
 cycle, as in release 1.3, though only one value in each frame is used. The
@@ -1297,8 +1301,8 @@ value that the register took at edge S + 137 + 64 k, and the
 :doc:`interface` (Spur references) fixes that edge, because there the
 register takes the NCO's phase, phase step and NCO_DRIFT shadow as they stand
 before it. The register must therefore load on the edge that ends the cycle
-before each frame start, and no signal of the canceller or of the centre
-phase module marks that cycle:
+before each frame start, and it may skip only the other edges. Nothing in the
+canceller or in the centre phase module marks that cycle:
 
 * ``frame_start_in`` comes one cycle too late. Loading on the frame start's
   own edge takes the step and the drift of a later edge, and a COMMIT can
@@ -1308,22 +1312,26 @@ phase module marks that cycle:
 * The slot step of that cycle depends on the frame period. In the block it
   is step 5 of lane 3's slot (step 0 is the cycle after the slot start), or
   a cycle with no slot running before the first frame after a restart or a
-  reset, and in the canceller's unit test, whose frames are 65 cycles apart,
-  it is step 6. An enable of those steps and of the idle cycles would keep
-  the block's outputs, but a frame start after any other step at the
-  canceller's own ports would then take a stale centre phase, and the
-  canceller would be tied to the filter array's schedule.
+  reset. In the canceller's unit test, whose frames are 65 cycles apart, it
+  is step 6, and step 7 before the frame that follows the test's restart. An
+  enable of those steps and of the idle cycles would keep the block's outputs
+  and pass the unit test, but only for these frame periods. A frame start
+  after any other slot step at the canceller's own ports would take a stale
+  centre phase, which adds a fourth input sequence to the three under
+  `LMS canceller`_, and the canceller would depend on the filter array's
+  schedule.
 * A count from the last frame start knows neither another frame period nor
   the first frame after a restart or a reset.
 
 An enable that loads the register only when its next value differs keeps
-every output, but it still loads on every change of the NCO phase and puts a
-32-bit comparison (about 60 cells) in front of the gate, on a path that is
-already at -0.67 ns in synthesis. A frame start one cycle early from the
-filter array, which holds it one stage ahead in its control pipeline, would
-let the register load only on the edge that is used, at the cost of a port
-on the array and on the canceller. It would save the clock power of 32
-registers in 63 of 64 cycles, about 0.2 to 0.3 mW on the per-register
+every output at every port, but it still loads on every change of the NCO
+phase, not only on the edge that is used, and it puts a 32-bit comparison
+(about 60 cells) in front of the gate, on a path that is already at -0.67 ns
+in synthesis. A frame start one cycle early from the filter array, which
+holds it one stage ahead in its control pipeline, would let the register
+load only on the edge that is used, at the cost of a port on the array and
+on the canceller. That would save the clock power of 32 registers in 63 of
+64 cycles, about 0.2 to 0.3 mW of release 1.3's 98.2 mW on the per-register
 figures under `Power by group`_. Neither is built.
 
 Enables
@@ -1346,17 +1354,17 @@ gate on every pop, the release included. The canceller's table gate opens on
 ``restart`` and in the cycle after a frame start while lane 0 is next,
 because both prime the table for the next slot.
 
-An enable may be high more often than that, which costs only power. The
-write queue's entry enables are bounds of this kind. Some groups are the
-exception, because their registers have no hold multiplexer and load on every
-edge that their gates pass, so their enables are part of the function and
-must not be widened. These are the deskew's store and output register, whose
-enables are each lane's push and the pop, and the canceller's sine table,
-estimate accumulators, held cosine, early old weight and weights. Each
-opening of the table gate moves the table's two stages. The canceller's
-accumulator and weight gates were of this kind in release 1.3 already. The
-deskew's output gate has the sync decode on its enable path, which kept
-2.41 ns of slack at the clock tree stage of a trial layout.
+An enable may be high more often than that, which costs only power. The write
+queue's entry enables are bounds of this kind. Some groups are the exception,
+because their registers have no hold multiplexer and load on every edge that
+their gates pass, so their enables are part of the function and must not be
+widened. These are the deskew's store and output register, whose enables are
+each lane's push and the pop, and the canceller's sine table, estimate
+accumulators, held cosine and weights. Each opening of the table gate moves
+the table's two stages. The canceller's accumulator and weight gates were of
+this kind in release 1.3 already. The deskew's output gate has the sync decode
+on its enable path, which kept 2.41 ns of slack at the clock tree stage of a
+trial layout.
 
 The gated RTL is checked against the RTL of release 1.0 with
 ``make gating-lockstep``. Both run side by side on all ten runs of the
@@ -1379,7 +1387,7 @@ the reset synchronizer to the gate.
 Test enable
 ~~~~~~~~~~~
 
-``scan_en`` drives the test enable of all 103 gates. In scan shift it holds
+``scan_en`` drives the test enable of all 104 gates. In scan shift it holds
 them open, so all registers are clocked by ``scan_clk`` and the chains shift
 through gated and free registers alike. In capture (``test_mode`` at 1 and
 ``scan_en`` at 0) the reset synchronizers are held inactive and each gate
@@ -1516,23 +1524,24 @@ demodulator and the NCO, the canceller's product unit and spur phases, and
 the clock tree above the gates, which runs in every cycle.
 
 The power of release 2.0 has not been measured, because it needs the routed
-layout. Its changes move the power both ways. About 800 of the array's
-removed registers were clocked in every cycle, and their flop and clock
-power goes. HB2's and the demodulator's branches are clocked half as often
-as their lines were, and the canceller's estimate reads the weights in 3 of
-its 6 steps instead of 6. Against that, the demodulator clocks 28 more
-held-lane registers in every cycle, and the deskew's store now shifts every
-held entry on a push, which adds an estimated 0.4 mW, or about 1.2 mW if the
-read multiplexers' internal power triples the cost of each change. The
-array's write port data run to all four channels, where each bank had its
-own issue data, which adds an estimated 1 to 2 mW of wire power. In the
-canceller, the sine table and the held cosine take about 1,940 more clock
-edges in every 64 cycles on the workload run, and the product unit, the
-control and the removed references about 7,060 fewer, about 0.7 mW less on
-the per-register figures above. The table's logic now switches in about 50
-of 64 cycles instead of 8, which is not estimated. The increases that are
-estimated add at most about 3.2 mW to release 1.3's 98.2 mW, against the
-goal of 110 mW.
+layout. Its changes move the power both ways. About 800 of the array's removed
+registers were clocked in every cycle, and their flop and clock power goes.
+HB2's and the demodulator's branches are clocked half as often as their lines
+were, and the canceller's estimate reads the weights in 3 of its 6 steps
+instead of 6. The demodulator's four held lanes load only with an input, so
+while samples arrive their 56 registers take as many clock edges as release
+1.3's two held lanes on the free clock, and between runs none. Against that,
+the deskew's store now shifts every held entry on a push, which adds an
+estimated 0.4 mW, or about 1.2 mW if the read multiplexers' internal power
+triples the cost of each change. The array's write port data run to all four
+channels, where each bank had its own issue data, which adds an estimated 1 to
+2 mW of wire power. In the canceller, the sine table and the held cosine take
+about 1,930 more clock edges in every 64 cycles on the workload run, and the
+product unit, the removed control and the removed reference and work registers
+about 7,050 fewer, about 0.7 mW less on the per-register figures above. The
+table's logic now switches in about 50 of 64 cycles instead of 8, which is not
+estimated. The increases that are estimated add at most about 3.2 mW to
+release 1.3's 98.2 mW, against the goal of 110 mW.
 
 SRAM enables
 ~~~~~~~~~~~~
@@ -1575,7 +1584,7 @@ register.
      -
    * - Clock gates
      - 111
-     - 103
+     - 104
      -
    * - Standard cells, plain flops (um2)
      - 935,169
@@ -1592,12 +1601,14 @@ register.
 
 The figures come from ``make unit-area`` (see `Cells by unit`_). The standard
 cells are the synthesis area less the 403,913 um2 of the eight macros, so the
-35 cells of each SRAM wrapper count with them. The flat synthesis, which
-``make outline`` reads, comes out a little lower, 1,087,865 um2 for release
-1.3, because the synthesis by unit keeps the units' borders. Release 2.0
-meets the target with about 31,700 um2 (3.3%) to spare. Its cells and macros
-fill 50.9% of the largest core, so at 52% the rule will give a freeze netlist
-of this size a smaller outline than the provisional one.
+35 cells of each SRAM wrapper count with them. The cells and areas of release
+2.0 were measured before the demodulator's held lanes got their clock gate,
+which adds one cell, about 58 um2 in a synthesis of the demodulator alone. The
+flat synthesis, which ``make outline`` reads, comes out a little lower,
+1,087,865 um2 for release 1.3, because the synthesis by unit keeps the units'
+borders. Release 2.0 meets the target with about 31,700 um2 (3.3%) to spare.
+Its cells and macros fill 50.9% of the largest core, so at 52% the rule will
+give a freeze netlist of this size a smaller outline than the provisional one.
 
 The first plan (Chubut-DDC architecture, Timing and area budgets) estimated
 about 42,600 cells at 24 taps before the clock tree and repair, and about
@@ -1969,14 +1980,14 @@ Demodulator and HB2
 ^^^^^^^^^^^^^^^^^^^
 
 Each lane's delay line is split into an even and an odd branch. The odd taps
-of a halfband are zero except the centre tap at age 5, so the odd branch
-holds only three samples where the line held five odd ones. HB2 clocks each
-branch on its lane's turn, the odd branch on the turn that computes the Q
-output. The demodulator keeps its branches by lane pair and clocks them a
-cycle after a sample arrives, from a register that holds all four lanes. The
-product and sum registers are sized from the least and greatest values that
-they can hold, which removes the duplicated sign bits, and the demodulator's
-turn bit, which always equalled a bit of HB2's, goes.
+of a halfband are zero except the centre tap at age 5, so the odd branch holds
+only three samples where the line held five odd ones. HB2 clocks each branch
+on its lane's turn, the odd branch on the turn that computes the Q output. The
+demodulator keeps its branches by lane pair and clocks them a cycle after a
+sample arrives, from a register that holds all four lanes and is clocked only
+with an input. The product and sum registers are sized from the least and
+greatest values that they can hold, which removes the duplicated sign bits,
+and the demodulator's turn bit, which always equalled a bit of HB2's, goes.
 
 The branches count samples where the lines counted turns. That is exact
 because the deskew sends a sample set every second cycle from the release
@@ -1984,11 +1995,10 @@ until a realignment stops it, and a lane that fails only reads zero, so
 every lane's inputs alternate between even and odd samples until they stop.
 A count of outputs since the restart opens a tap of age k for output m only
 when 2m >= k, in both releases, and every tap that it opens finds the sample
-that release 1.3's line held at the same age. The demodulator checks this
-schedule in simulation and stops when a sample set is missing. HB2's check
-still accepts lane 0 after a pause between sets without a restart, which the
-block cannot produce, so it does not yet guard the schedule on its own (see
-the :doc:`design_review`, B38).
+that release 1.3's line held at the same age. Both units check this
+schedule in simulation. The demodulator stops when a sample set is missing,
+and HB2 stops when its lanes arrive out of turn or when a run resumes after
+a cycle without an input and without a restart.
 
 No stage gains logic, but two paths of the demodulator are slower when the
 unit is synthesized alone, by ideal clocks before repair. Its sum, which
@@ -2011,12 +2021,15 @@ until its last lane step, and loads the cosine straight into the cosine
 operand, so the registers of the cosine and sine in use (36) and the old sine
 gate go. It takes lane 2 two cycles and Q of lane 3 four cycles after the
 input from HB2's result register, which moves its words down by one place in
-every cycle, so the 60 registers that kept lanes 2 and 3 go. Each word is
-read while HB2's register still holds that set, so the mixer multiplies the
-same values in the same cycles. Its first-pass register now drives its I
-output, and the 22 output registers of I go. The I output then differs from
-release 1.3 outside ``out_valid``, and the filter array, its only reader,
-loads it only with ``in_valid``.
+every cycle, so the 60 registers that kept lanes 2 and 3 go. Each word is read
+while HB2's register still holds that set, so the mixer multiplies the same
+values in the same cycles. Two properties beside the reads check in simulation
+that the words moved down one place in each cycle. An HB2 that held its
+register between results would keep its own outputs and pass the other tests,
+yet the mixer would take wrong words for the last set of a run. Its first-pass
+register now drives its I output, and the 22 output registers of I go. The I
+output then differs from release 1.3 outside ``out_valid``, and the filter
+array, its only reader, loads it only with ``in_valid``.
 
 The framer stores header bits 15 and 13 in one register, takes its raw word's
 bit 14 from bit 13 and its raw frame bit from the register that drives bit
@@ -2089,34 +2102,57 @@ estimate and the weight steps share.
 
 The table gives the entries of the angles that release 1.3 looked up, the
 running frame takes them at the same slot start, and every sum is exact, so
-the operands and results are the same. Three input sequences would give
-other outputs than release 1.3 at the canceller's own ports, and the block
-never gives any of them, because the canceller's inputs are the filter
-array's outputs, whose timing is that of release 1.3 at every length:
+the operands and results are the same. The :doc:`datapath` document gives
+the operands of every step, the order of the table reads and the cycles of a
+restart.
 
-* A lane 0 slot with no frame start since the core reset. Its references
-  were zero in release 1.3 and are the table entries of angle 0 in release
-  2.0. In the block every lane 0 input comes with a frame start, because the
-  array's frame start is its lane 0 output.
-* An input of a lane in the cycle of its slot start or in the nine cycles
-  after it, which would change the sample and settling flag read at the
-  output step. In the block a lane's slot starts 9 cycles after its input
-  and 55 cycles before its next input.
-* A lane 0 slot that starts in step 15 of the lane 0 slot before it, which
-  would change the imaginary estimate, because the odd estimate steps reuse
-  the weights that the even steps read. Only a restart allows it, and after
-  a restart the array's next output comes at least 100 cycles after its next
-  input.
+Three input sequences give other outputs than release 1.3 at the
+canceller's own ports. The block never gives any of them, because the
+canceller's inputs are the filter array's outputs, whose timing is that of
+release 1.3 at every length from 16 to 32. The array's frame start is its
+lane 0 output, the four lanes follow 16 cycles apart and each lane repeats
+every 64 cycles, a restart drops every later output of the running frame,
+and the first output after a restart comes 100 cycles after the array's
+first input, at least 125 cycles after the restart in the testbench's runs.
+The core reset resets the array and the canceller together.
 
-The write into the 24 weights, the worst path of release 1.3 at -2.99 ns by
-ideal clocks, now starts at the new weight register. The canceller's worst
-path in synthesis runs from the operands into the first product stage,
--0.81 ns by ideal clocks before repair (-0.69 ns in release 1.3), and the
-second stage is at -0.60 ns. These figures include the 0.2 ns uncertainty
-and the 5% derate but not the 0.18 ns of scan flops, and placed timing of
-the canceller has not been run. The
-canceller stays 2.46 times its plan, mainly for the 768 weight registers, the
-product unit and the spur phase accumulators, which the function needs.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Input sequence at the canceller
+     - What differs
+     - Why the block never gives it
+   * - A lane 0 slot with no frame start since the core reset
+     - The references, zero in release 1.3 and the table entries of angle 0
+       in release 2.0
+     - Every lane 0 input comes with a frame start
+   * - An input of a lane in the cycle of its slot start or in the nine
+       cycles after it
+     - The sample and the settling flag read at step 9
+     - A lane's slot starts 9 cycles after its input and 55 cycles before the
+       lane's next input
+   * - A lane 0 slot that starts in step 15 of the lane 0 slot before it
+     - The imaginary estimate, because the odd estimate steps reuse the
+       weights that the even steps read, and the weights after it
+     - Only a restart allows it, and the next input comes at least 100
+       cycles after a restart
+
+The write into the 24 weights, the worst path of release 1.3 at -2.99 ns,
+now starts at the new weight register. Synthesis times every path with ideal
+clocks before repair, and its slacks include the 0.2 ns setup uncertainty
+and the 5% late cell derate of the constraints but not the scan flops, which
+add about 0.18 ns to each path. The canceller's worst path runs from the
+operands into the first product stage, at -0.81 ns (-0.69 ns in release
+1.3), and the second stage is at -0.60 ns, so with scan flops they come to
+about -0.99 ns and -0.78 ns. In a synthesis of release 1.3 with only the
+canceller's change, the block's worst path was -0.90 ns in HB2, about
+-1.08 ns with scan flops. The centre phase path, whose logic did not change,
+reads 0.27 ns worse than in release 1.3, so these figures move by about
+0.3 ns between syntheses. Placed timing of the canceller comes from the
+layout of release 2.0, which has not been run. The canceller stays 2.46
+times its plan, mainly for the 768 weight registers, the product unit and
+the spur phase accumulators, which the function needs.
 
 Changes weighed and not made
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -2132,6 +2168,10 @@ Changes weighed and not made
   schedule.
 * A gate on the canceller's centre phase register needs an early frame start
   from the array (see `Gating plan`_).
+* Registering the two high products in the canceller's first product stage,
+  in place of the weights and the high reference bits (82 registers against
+  80), would leave only an addition in the second stage. The first stage
+  sets the canceller's worst path and would not get shorter.
 
 Placed size
 ~~~~~~~~~~~
