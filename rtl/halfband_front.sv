@@ -235,7 +235,11 @@ module halfband_front #(
   // property, so that it reads sampled values also where a testbench drives the inputs at the
   // clock edge.
   assert property (@(posedge clk) disable iff (!rst_n)
-    in_valid && !restart |-> in_lane == (($past(in_valid) && !$past(restart)) ? $past(in_lane) + 2'd1 : 2'd0));
+    in_valid && !restart && $past(in_valid) && !$past(restart) |-> in_lane == $past(in_lane) + 2'd1);
+
+  // Check that a run resumes only with a restart
+  assert property (@(posedge clk) disable iff (!rst_n)
+    in_valid && !restart && !($past(in_valid) && !$past(restart)) |-> in_lane == 2'd0 && !odd_input && window == '0);
 
   // Filter I as an even input arrives and Q four cycles later
   //

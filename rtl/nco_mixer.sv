@@ -218,6 +218,12 @@ module nco_mixer
     end
   end
 
+  // Check that the input moved down one word per cycle
+  assert property (@(posedge clk) disable iff (!rst_n)
+    lookup_stage[1] |-> in_i[IN_W-1:0] == $past(in_i[IN_W*2 +: IN_W], 2) && in_q[IN_W-1:0] == $past(in_q[IN_W*2 +: IN_W], 2));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    lookup_stage[3] |-> in_i[IN_W*3 +: IN_W] == $past(in_q[IN_W*3 +: IN_W], 4));
+
   // Look up sine, then cosine
   // The cosine reaches the table output in the first lane step, which loads it as an operand.
   assign table_angle = lookup_stage[2] ? sample_angle + 10'd256 : sample_angle;

@@ -29,9 +29,9 @@ module phase_centre
   assign centre_next = phase - correction;
 
   // Register the centre phase
-  // The register loads on every core cycle. Its inputs change at most once in eight cycles
-  // and settle at least five cycles before each frame edge, and no enable of the canceller
-  // marks the cycle ahead of that edge.
+  // Load on every core cycle. The canceller uses the value of the cycle before a frame start,
+  // which nothing here or in the canceller marks, and a COMMIT can change the step or the
+  // drift on any edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       centre <= '0;
