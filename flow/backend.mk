@@ -24,10 +24,48 @@ finish: $(BUILD)/final/stamp
 
 # GDS merge
 gds: $(BUILD)/final/$(DESIGN).gds
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/stamp flow/gds.py
+$(BUILD)/final/$(DESIGN)_unfilled.gds: $(BUILD)/final/stamp flow/gds.py
 	@echo "make: gds"
 	klayout -zz -r flow/gds.py > $(BUILD)/final/gds.log 2>&1 || (tail -20 $(BUILD)/final/gds.log; exit 1)
 	@grep "^gds:" $(BUILD)/final/gds.log
+
+# Metal and Activ fill
+# The block's abstract keeps the chip's fill out, so the final GDS carries the block's own.
+# The script checks its fill and removes nothing else; a layout that fails is deleted.
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN)_unfilled.gds flow/fill.py
+	@echo "make: fill"
+	klayout -zz -r flow/fill.py > $(BUILD)/final/fill.log 2>&1 || (rm -f $@; grep "^fill: FAIL" $(BUILD)/final/fill.log; tail -5 $(BUILD)/final/fill.log; exit 1)
+	@grep -E "^fill: .*(drawn|no faults)" $(BUILD)/final/fill.log
+
+# Show the fill check failing on damaged fill
+# A copy of the filled layout gets a Metal2 fill piece over a routed wire, an Activ fill
+# piece over a cell and a TopMetal1 fill piece wider than the rule allows.
+FILL_BAD := $(BUILD)/fill_bad
+.PHONY: fill fill_bad density-2v0
+fill: $(BUILD)/final/$(DESIGN).gds
+	@:
+fill_bad: $(BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(FILL_BAD)
+	FILL_OUTPUT=$(abspath $(FILL_BAD))/$(DESIGN).gds klayout -zz -r tests/cases/damaged_fill.py > $(FILL_BAD)/damage.log 2>&1 \
+		|| (tail -5 $(FILL_BAD)/damage.log; exit 1)
+	@grep "^damage:" $(FILL_BAD)/damage.log
+	@if FILL_CHECK=$(abspath $(FILL_BAD))/$(DESIGN).gds klayout -zz -r flow/fill.py > $(FILL_BAD)/fill.log 2>&1; then \
+		echo "make: the fill check passed damaged fill"; exit 1; \
+	elif grep "^fill: FAIL" $(FILL_BAD)/fill.log; then \
+		echo "make: the fill check failed on damaged fill, as it must"; \
+	else tail -5 $(FILL_BAD)/fill.log; echo "make: the fill check stopped without a verdict"; exit 1; fi
+
+# Density of release 2.0
+# Sign-off's DRC with the kit's density rules, on a copy of the configuration that turns
+# them on, in a folder of its own. TM2.c stays open in that run alone (signoff/pending),
+# since TopMetal2 is the chip's.
+DENSITY_DIR := $(BUILD)/density_2v0
+density-2v0: $(BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(DENSITY_DIR)
+	sed '/^\[decks\]$$/a density = true' signoff/$(DESIGN).toml > $(DENSITY_DIR)/$(DESIGN)_density.toml
+	@grep -q "^density = true$$" $(DENSITY_DIR)/$(DESIGN)_density.toml \
+		|| { echo "make: signoff/$(DESIGN).toml has no [decks] table to turn density on in"; exit 1; }
+	signoff run $(DENSITY_DIR)/$(DESIGN)_density.toml --only drc --out $(DENSITY_DIR)/signoff -j $(THREADS)
 
 # Hand-off views
 # Each timing model, one for each mode and corner, and each mode's constraints are written

@@ -68,6 +68,7 @@ if empty:
     sys.exit(1)
 
 # Write
-output = os.path.join(final_dir, design + ".gds")
+# Fill is added to a copy of this layout, which becomes the final GDS.
+output = os.path.join(final_dir, design + "_unfilled.gds")
 layout.write(output)
 print(f"gds: wrote {output}, {len(placed)} cell masters, {len(list(layout.layer_indexes()))} layers")
