@@ -21,7 +21,7 @@ export UNTIMED_OUTPUTS := s_axi_bresp[0] s_axi_rresp[0] s_axi_rresp[1]
 
 include tools/tools.mk
 
-.PHONY: all synth unit-area floorplan place cts route eco finish check check-bad equivalence early image ci-layout versions clean FORCE
+.PHONY: all synth unit-area outline outline-bad floorplan place cts route eco finish check check-bad density equivalence early image ci-layout versions clean FORCE
 all: place
 
 # Content hashes
@@ -75,6 +75,21 @@ tie-readers-bad:
 		cat $(BUILD)/tie_readers_bad/count.log; echo "make: the count passed a missing netlist"; exit 1; \
 	else grep FAIL $(BUILD)/tie_readers_bad/count.log; echo "make: the count failed on a missing netlist, as it must"; fi
 
+# Outline from the synthesized netlist
+# The rule's die must stay within the die goal of release 2.0, so the target fails on a
+# netlist whose cells need a larger outline.
+DIE_GOAL := 2700000
+outline: $(SYNTH_DIR)/stamp
+	python3 scripts/outline.py $(NETLIST) --max-die-area $(DIE_GOAL)
+
+# Show the outline failing on a missing netlist
+outline-bad:
+	@mkdir -p $(BUILD)/outline_bad
+	@if python3 scripts/outline.py $(BUILD)/outline_bad/missing.v --max-die-area $(DIE_GOAL) \
+			> $(BUILD)/outline_bad/outline.log 2>&1; then \
+		cat $(BUILD)/outline_bad/outline.log; echo "make: the outline passed a missing netlist"; exit 1; \
+	else grep FAIL $(BUILD)/outline_bad/outline.log; echo "make: the outline failed on a missing netlist, as it must"; fi
+
 # Layout stages
 # Each runs one script on the saved layout of the stage before it.
 define layout_stage
@@ -103,13 +118,25 @@ check: place
 	python3 scripts/check_floorplan.py $(BUILD)/place/placed.def
 
 # Show the check failing on a bad floorplan
-# The case turns one SRAM bank and moves a lane clock pin east in a copy of the placed layout.
+# The case turns one SRAM bank, moves a lane clock pin east, a bank register out of its
+# channel, a bank and the edges of a channel and a lane fence off the rows, takes the
+# canceller's boxes beside the framer away and stretches the framer fence west, in a copy
+# of the placed layout.
 check-bad: place
 	@mkdir -p $(BUILD)/check_bad
 	sed -f tests/cases/bad_floorplan.sed $(BUILD)/place/placed.def > $(BUILD)/check_bad/placed.def
 	@if python3 scripts/check_floorplan.py $(BUILD)/check_bad/placed.def > $(BUILD)/check_bad/check.log; then \
 		cat $(BUILD)/check_bad/check.log; echo "make: the check passed a bad floorplan"; exit 1; \
-	else grep FAIL $(BUILD)/check_bad/check.log; echo "make: the check failed on the bad floorplan, as it must"; fi
+	else grep FAIL $(BUILD)/check_bad/check.log; fi
+	@for item in "u_bank0.u_macro FIXED W" "bank origins on the site and row grid" "channel 1 fence" \
+			"u_bank0.u_macro: 277 inputs" "lane 1 fence over band" "framer fence" "canceller fence" "pin sides"; do \
+		grep -q "^FAIL.*$$item" $(BUILD)/check_bad/check.log || { echo "make: the check missed the bad $$item"; exit 1; }; \
+	done
+	@echo "make: the check failed on each fault of the bad floorplan, as it must"
+
+# Density of each fence and of the core outside the fences after global placement
+density: $(BUILD)/global_place/stamp
+	python3 scripts/check_floorplan.py --density $(BUILD)/global_place/$(DESIGN).def
 
 # Equivalence of the placed netlist
 equivalence: place
@@ -178,7 +205,7 @@ include tests/lockstep.mk
 # checks and their failing cases. The sign-off verdict is the command's last line, and
 # SIGNOFF_FLAGS=--record writes its figures to runs/signoff.csv.
 OWN_CHECKS := gray_spread gray_spread_bad clock_report clock_report_bad check_routed scan_shift scan_shift_bad \
-	unit four-state four-state-bad lms-bad views_check_bad lockstep-1v3 lockstep-1v3-bad
+	unit four-state four-state-bad lms-bad views_check_bad lockstep-1v3 lockstep-1v3-bad fill_bad tie-readers tie-readers-bad
 signoff: views
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 	$(MAKE) $(OWN_CHECKS)

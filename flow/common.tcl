@@ -184,6 +184,25 @@ proc check_supplies {} {
     puts "grid: every supply pin connected"
 }
 
+# Find a lane's band
+# The core's rows are cut into four bands of whole rows, lane 0 north. Rows that do not
+# divide by four go to the outer bands, so 338 rows give bands of 85, 84, 84 and 85.
+proc lane_band {lane} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+    set core_top [expr {[$core yMax] / double($dbu)}]
+    set rows [expr {round(([$core yMax] - [$core yMin]) / double($dbu) / $row_height)}]
+    set edges {}
+    foreach quarter [list $lane [expr {$lane + 1}]] {
+        set edge [expr {$quarter * $rows / 4.0}]
+        lappend edges [expr {$quarter < 2 ? ceil($edge) : floor($edge)}]
+    }
+    lassign $edges top_rows bottom_rows
+    return [list [expr {$core_top - $bottom_rows * $row_height}] [expr {$core_top - $top_rows * $row_height}]]
+}
+
 # Fence cells by name
 proc fence {name x1 y1 x2 y2 patterns} {
     set block [ord::get_db_block]
@@ -310,16 +329,83 @@ proc bank_cells {macro} {
     return [dict keys $members]
 }
 
+# Keep repeaters in the unit fence where they stand
+# Repair puts a new buffer into its driver's group or into none, wherever it lands, and
+# legalizing then moves it to that group's fence or out of the fence that it stands in.
+# That moved 350 buffers from inside the canceller's fence to its west edge, about 250 um
+# each, and a register file buffer 1,000 um back to its fence. Before each legalization a
+# repeater outside the channels joins the unit fence that covers it, or leaves its group
+# when none does. The channels keep their own rule below.
+proc follow_unit_fences {} {
+    set block [ord::get_db_block]
+    set regions {}
+    set channel_boxes {}
+    foreach group [$block getGroups] {
+        foreach box [[$group getRegion] getBoundaries] {
+            if {[string match channel* [$group getName]]} {
+                lappend channel_boxes $box
+            } else {
+                lappend regions [list $box $group]
+            }
+        }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        set group [$inst getGroup]
+        if {![repeater_master [$inst getMaster]] || [$inst getPlacementStatus] in {FIRM LOCKED}
+                || ($group ne "NULL" && [string match channel* [$group getName]])} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set inside 0
+        foreach box $channel_boxes {
+            if {[$box xMin] <= $x && $x < [$box xMax] && [$box yMin] <= $y && $y < [$box yMax]} {
+                set inside 1
+                break
+            }
+        }
+        if {$inside} {
+            continue
+        }
+        set target "NULL"
+        foreach entry $regions {
+            lassign $entry box region_group
+            if {[$box xMin] <= $x && $x < [$box xMax] && [$box yMin] <= $y && $y < [$box yMax]} {
+                set target $region_group
+                break
+            }
+        }
+        if {$target eq $group} {
+            continue
+        }
+        if {$group ne "NULL"} {
+            $group removeInst $inst
+        }
+        if {$target ne "NULL"} {
+            $target addInst $inst
+        }
+        incr moved
+    }
+    puts "floorplan: $moved repeaters follow the unit fences where they stand"
+}
+
 # Keep channel cells in their fences
 # Repair adds buffers and gates between the channel registers and the banks, and a cell
 # outside a fence's group is legalized out of an exclusive region, as far as the channel's
 # end. Repair also puts a new cell into the group of the region where it lands. Before
 # each legalization a channel's fence is therefore set anew: the bank cells, a cell whose
-# loads all serve the channel (a hold, reset or clock buffer of its registers), and a
-# repeater inside the channel that is driven from it. Any other cell leaves the fence and
-# is legalized out of the channel. A repeater of a bank found in another fence moves to
-# the channel's, and any other bank cell found there stops the flow.
+# loads all serve the channel, and a repeater inside the channel that is driven from it.
+# Any other cell leaves the fence and is legalized out of the channel. A repeater of a
+# bank found in another fence moves to the channel's, and any other bank cell found there
+# stops the flow.
+#
+# Cells whose loads all serve the channel are its hold, reset and clock buffers, and the
+# logic in front of its registers: the multiplexers that pick a write port for each data
+# and address bit, and the decode of the port's bank. Left outside the exclusive fence,
+# the placer spread the 384 data multiplexers round the column, so that each write port
+# bit ran to eight places on all four sides of it and global routing overflowed.
 proc join_channels {} {
+    follow_unit_fences
     set block [ord::get_db_block]
     set channels {}
     set serving [dict create]
@@ -357,7 +443,7 @@ proc join_channels {} {
             continue
         }
         if {($group ne "NULL" && [string match channel* [$group getName]])
-                || ($group eq "NULL" && [repeater_master [$inst getMaster]])} {
+                || ($group eq "NULL" && ![sequential_master [$inst getMaster]] && $output ne "NULL")} {
             lappend candidates $inst
         }
     }
@@ -401,6 +487,63 @@ proc join_channels {} {
         }
     }
     puts "floorplan: [dict size $serving] channel cells, $joined joined their fences, $dropped left them"
+
+    # Bring channel cells that stand outside into their channel
+    # Repair cannot place a new cell in an exclusive fence that the cell is not a member of,
+    # so it left the hold buffers of the bank pins beside the column, and legalizing took
+    # them to the nearest end of the channel. In every build 220 to 250 buffers in front of
+    # bank inputs stood over 50 um from their pins, most at the channel ends. A channel cell
+    # outside its fence now moves to the middle of the channel cells and bank pins that it
+    # connects, inside the fence, and legalizing goes on from there.
+    set brought 0
+    dict for {inst group} $serving {
+        if {![$inst isPlaced] || [$inst getPlacementStatus] in {FIRM LOCKED}} {
+            continue
+        }
+        set box [lindex [[$group getRegion] getBoundaries] 0]
+        lassign [$inst getLocation] x y
+        if {[$box xMin] <= $x && $x < [$box xMax] && [$box yMin] <= $y && $y < [$box yMax]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {$cell eq $inst} {
+                    continue
+                }
+                if {[[$cell getMaster] isBlock]} {
+                    set pin [$other getBBox]
+                    lappend xs [expr {([$pin xMin] + [$pin xMax]) / 2}]
+                    lappend ys [expr {([$pin yMin] + [$pin yMax]) / 2}]
+                } elseif {[dict exists $serving $cell] && [[dict get $serving $cell] getName] eq [$group getName]} {
+                    lassign [$cell getLocation] cell_x cell_y
+                    if {[$box xMin] <= $cell_x && $cell_x < [$box xMax] && [$box yMin] <= $cell_y && $cell_y < [$box yMax]} {
+                        lappend xs $cell_x
+                        lappend ys $cell_y
+                    }
+                }
+            }
+        }
+        if {[llength $xs]} {
+            set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        }
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        set x [expr {max([$box xMin], min(round($x), [$box xMax] - $width))}]
+        set y [expr {max([$box yMin], min(round($y), [$box yMax] - $height))}]
+        $inst setLocation $x $y
+        incr brought
+    }
+    if {$brought} {
+        puts "floorplan: $brought channel cells brought into their channels"
+    }
 }
 
 # Find the one channel that all loads of a cell serve
@@ -453,13 +596,18 @@ proc driver_channel {inst serving} {
 }
 
 # Find the channel that a bank faces
+# The upper bank of a pair stands on its channel and the lower one ends less than a row
+# below it.
 proc bank_channel {bank channels} {
     set box [$bank getBBox]
+    set nearest "NULL"
     foreach group $channels {
         set region [lindex [[$group getRegion] getBoundaries] 0]
-        if {abs([$box yMax] - [$region yMin]) <= 10 || abs([$box yMin] - [$region yMax]) <= 10} {
-            return $group
+        set distance [expr {max([$region yMin] - [$box yMax], [$box yMin] - [$region yMax])}]
+        if {$distance >= 0 && ($nearest eq "NULL" || $distance < $nearest_distance)} {
+            set nearest $group
+            set nearest_distance $distance
         }
     }
-    return "NULL"
+    return $nearest
 }

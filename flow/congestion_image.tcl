@@ -9,7 +9,8 @@ read_def $::env(IMAGE_LAYOUT)
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.0
 global_route -allow_congestion
 
 # Save the congestion map over the layout

@@ -134,33 +134,39 @@ for {set depth 0} {$depth < 3} {incr depth} {
 if {$reset_net eq "NULL"} {
     error "flow: no core reset net found behind the reset synchronizer"
 }
-set sinks {}
-set removed {}
-set pending [list $reset_net]
-while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
+# Collect a net's sinks behind its buffers
+# The buffers are taken out.
+proc tree_sinks {net label} {
+    set sinks {}
+    set removed {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend pending [[$inst getFirstOutput] getNet]
+                lappend removed $inst
+                continue
+            }
+            lappend sinks [list {*}[$inst getLocation] $iterm]
         }
-        set inst [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            lappend pending [[$inst getFirstOutput] getNet]
-            lappend removed $inst
-            continue
+    }
+    foreach inst $removed {
+        set output [[$inst getFirstOutput] getNet]
+        foreach iterm [$inst getITerms] {
+            $iterm disconnect
         }
-        lappend sinks [list {*}[$inst getLocation] $iterm]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
     }
+    puts "flow: [llength $sinks] $label sinks behind [$net getName], [llength $removed] buffers removed"
+    return $sinks
 }
-foreach inst $removed {
-    set net [[$inst getFirstOutput] getNet]
-    foreach iterm [$inst getITerms] {
-        $iterm disconnect
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-}
-puts "flow: [llength $sinks] core reset sinks behind [$reset_net getName], [llength $removed] buffers removed"
+set sinks [tree_sinks $reset_net "core reset"]
 
 # Build the core reset tree
 # Left to repair, this net became a chain of about 25 buffers, whose last registers had
@@ -182,7 +188,7 @@ proc split_sinks {sinks parts} {
     return [concat [split_sinks [lrange $sinks 0 [expr {$cut - 1}]] $first] \
         [split_sinks [lrange $sinks $cut end] [expr {$parts - $first}]]]
 }
-proc build_reset_tree {sinks} {
+proc build_tree {name sinks} {
     set block [ord::get_db_block]
     if {[llength $sinks] > 8} {
         set reach 8
@@ -190,7 +196,7 @@ proc build_reset_tree {sinks} {
             set reach [expr {$reach * 8}]
         }
         set sinks [lmap part [split_sinks $sinks [expr {int(ceil([llength $sinks] / double($reach)))}]] {
-            build_reset_tree $part
+            build_tree $name $part
         }]
     }
     set xs [lmap sink $sinks { lindex $sink 0 }]
@@ -200,9 +206,9 @@ proc build_reset_tree {sinks} {
     set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
         - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
     set master [expr {$spread < 100 ? "sg13g2_buf_4" : $spread < 400 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
-    set number [llength $::reset_buffers]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] core_reset_buffer_$number]
-    set net [odb::dbNet_create $block core_reset_$number]
+    set number [llength [dict get $::tree_buffers $name]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer_$number]
+    set net [odb::dbNet_create $block ${name}_$number]
     foreach sink $sinks {
         set iterm [lindex $sink 2]
         $iterm disconnect
@@ -215,7 +221,7 @@ proc build_reset_tree {sinks} {
     if {[llength $groups] == 1 && $groups ne "NULL"} {
         $groups addInst $buffer
     }
-    lappend ::reset_buffers $buffer
+    dict lappend ::tree_buffers $name $buffer
     return [list $x $y [$buffer findITerm A]]
 }
 
@@ -225,26 +231,77 @@ proc build_reset_tree {sinks} {
 # registers now get their own subtree, whose buffers join the channel's fence, and the
 # subtree roots join the other sinks. A buffer joins a fence only when all its loads
 # stand in it.
-set channel_sinks [dict create]
-set other_sinks {}
-foreach sink $sinks {
-    set group [[[lindex $sink 2] getInst] getGroup]
-    if {$group ne "NULL" && [string match channel* [$group getName]]} {
-        dict lappend channel_sinks [$group getName] $sink
-    } else {
-        lappend other_sinks $sink
+proc build_channel_tree {name sinks} {
+    dict set ::tree_buffers $name {}
+    set channel_sinks [dict create]
+    set other_sinks {}
+    foreach sink $sinks {
+        set group [[[lindex $sink 2] getInst] getGroup]
+        if {$group ne "NULL" && [string match channel* [$group getName]]} {
+            dict lappend channel_sinks [$group getName] $sink
+        } else {
+            lappend other_sinks $sink
+        }
     }
+    dict for {channel part} $channel_sinks {
+        lappend other_sinks [build_tree $name $part]
+    }
+    return [build_tree $name $other_sinks]
 }
-set reset_buffers {}
-dict for {name part} $channel_sinks {
-    lappend other_sinks [build_reset_tree $part]
-}
-set root [build_reset_tree $other_sinks]
+set tree_buffers [dict create]
+set root [build_channel_tree core_reset $sinks]
 [lindex $root 2] connect $reset_net
-foreach buffer $reset_buffers {
+foreach buffer [dict get $tree_buffers core_reset] {
     $buffer setDoNotTouch 1
 }
-puts "flow: core reset tree of [llength $reset_buffers] buffers"
+puts "flow: core reset tree of [llength [dict get $tree_buffers core_reset]] buffers"
+
+# Build the scan enable tree
+# Global placement left this net as a tree of buffers and inverters up to 22 cells deep,
+# placed without regard to the SRAM column. Over the banks only TopMetal1 runs north to
+# south, and its branches to the channel registers took 22 of the wires across the outer
+# banks, where global routing overflowed. Its buffers and inverters are taken out, and
+# every scan enable pin must lie behind an even number of them. It is built anew like the
+# reset tree, with a subtree for each channel, and left to repair for sizing.
+proc scan_enable_sinks {net} {
+    set sinks {}
+    set removed {}
+    set pending [list $net 0]
+    while {[llength $pending]} {
+        set pending [lassign $pending current inverted]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                lappend pending [[$inst getFirstOutput] getNet] [expr {$inverted ^ [string match sg13g2_inv_* $master]}]
+                lappend removed $inst
+                continue
+            }
+            if {$inverted} {
+                error "flow: [$inst getName]/[[$iterm getMTerm] getName] takes the scan enable inverted"
+            }
+            lappend sinks [list {*}[$inst getLocation] $iterm]
+        }
+    }
+    foreach inst $removed {
+        set output [[$inst getFirstOutput] getNet]
+        foreach iterm [$inst getITerms] {
+            $iterm disconnect
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    puts "flow: [llength $sinks] scan enable sinks behind [$net getName], [llength $removed] buffers and inverters removed"
+    return $sinks
+}
+set scan_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+set scan_net [[$scan_buffer findITerm X] getNet]
+set root [build_channel_tree scan_enable [scan_enable_sinks $scan_net]]
+[lindex $root 2] connect $scan_net
+puts "flow: scan enable tree of [llength [dict get $tree_buffers scan_enable]] buffers"
 
 # Repair slew, load and fanout
 # The kit's cells allow a fanout of 8.

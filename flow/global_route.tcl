@@ -6,8 +6,8 @@ read_constraints $::env(SDC_FILE)
 set block [ord::get_db_block]
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 
-# Route on 8 threads
-set_thread_count 8
+# Route on the flow's threads
+set_thread_count $::env(THREADS)
 
 # Set routing layers
 # Signals and clocks take Metal2 to TopMetal1, with Metal1 only inside the cells' pins.
@@ -16,10 +16,17 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 # Reduce layer capacity
 # Metal2 carries most pin access and crowds detailed routing, so the global router keeps
-# it two thirds free and Metal3 half free. The layers above lose 15%.
+# it two thirds free and Metal3 half free. Metal4 and Metal5 lose 15%.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# Keep TopMetal1 whole
+# Over the SRAM column TopMetal1 is the only layer that runs north to south. A 7.2 um gcell
+# there holds two of its wires, and the router rounded any reduction of that down to one,
+# so that about 110 wires could cross each bank where 200 to 280 were wanted. The supply
+# straps stay blocked without a reduction.
+set_global_routing_layer_adjustment TopMetal1 0.0
 
 # Route
 set report_dir $build_dir/global_route
@@ -36,6 +43,29 @@ repair_antennas sg13g2_antennanp -ratio_margin 30
 check_antennas -report_file $report_dir/antenna.rpt
 global_connect
 
+# Hold the core reset tree
+# Repair buffered the tree's nets that cross the SRAM column, and legalizing moved the
+# buffers that landed over the macros to the column's edges, so that one reset path
+# passed about 60 buffers. The tree of detailed placement already keeps its nets within
+# the kit's limits, so its nets are kept from repair here.
+set held {}
+set pending [list [[[$block findInst u_core_reset_sync.u_stage2] findITerm Q] getNet]]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend held $net
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|nor2)_} [[$inst getMaster] getName]]} {
+            lappend pending [[$inst getFirstOutput] getNet]
+        }
+    }
+}
+set held [lsort -unique $held]
+foreach net $held {
+    $net setDoNotTouch 1
+}
+puts "flow: [llength $held] core reset tree nets held"
+
 # Repair timing on global routes
 # Setup is repaired at the slow corner and hold at the fast one, both loaded. Hold keeps
 # the margin of the tree stage for the SRAM write pins.
@@ -45,6 +75,9 @@ repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 global_connect
+foreach net $held {
+    $net setDoNotTouch 0
+}
 
 # Legalize and route the changes
 join_channels

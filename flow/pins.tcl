@@ -51,12 +51,13 @@ proc bus {name first last} {
 }
 
 # Place lane pins west
-# Lane 0 is north. The lane clock sits in the middle of its lane's pins, which face the
-# lane's fence.
+# Lane 0 is north. The lane's 16 pins are centred on its band and face the lane's fence.
+# The lane clock is the eighth from the south, half a pitch south of the band's centre.
 set lane_pitch 4.2
 for {set lane 0} {$lane < 4} {incr lane} {
     set ports [concat lane${lane}_frame [bus lane${lane}_data 13 7] lane${lane}_clk [bus lane${lane}_data 6 0]]
-    set centre [expr {$core_top - ($lane + 0.5) * $core_height / 4}]
+    lassign [lane_band $lane] band_bottom band_top
+    set centre [expr {($band_bottom + $band_top) / 2}]
     place_row west [lreverse $ports] [expr {$centre - 7.5 * $lane_pitch}] $lane_pitch
 }
 

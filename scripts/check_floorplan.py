@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Floorplan and scan check of a placed layout"""
 
+import math
 import os
 import re
 import sys
@@ -12,6 +13,11 @@ LEFS = [f"{KIT}/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
         f"{KIT}/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef"]
 SRAM = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 ALLOWED_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"}
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
+CHANNEL_ROWS = 26
+HALO = 10.0
+GRID = 0.001
 
 failures = []
 
@@ -37,6 +43,7 @@ def read_sizes():
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO", "PIN", "GCLK"}
 REPEATER = re.compile(r"sg13g2_(buf|inv|dly)")
+SEQUENTIAL = re.compile(r"sg13g2_(s?df|dl[hl])")
 
 
 def read_sram_pins():
@@ -58,7 +65,7 @@ def read_sram_pins():
 def read_def(path):
     text = open(path).read()
     layout = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "regions": {},
-              "groups": {}, "rows": [], "special_layers": set()}
+              "groups": {}, "rows": [], "special_layers": set(), "clock_nets": set()}
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     layout["scale"] = scale
     die = [float(v) / scale for v in re.search(r"DIEAREA\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", text).groups()]
@@ -103,8 +110,14 @@ def read_def(path):
         # Take the connections only, ahead of any wiring
         connections = re.split(r"\s\+\s", entry, maxsplit=1)[0]
         layout["nets"][words[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
-    for match in re.finditer(r"^\s*- (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", section("REGIONS"), re.M):
-        layout["regions"][match.group(1)] = [float(v) / scale for v in match.groups()[1:]]
+        if re.search(r"\+ USE CLOCK", entry):
+            layout["clock_nets"].add(words[1])
+    for entry in section("REGIONS").split(";"):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        corners = [(float(x) / scale, float(y) / scale) for x, y in re.findall(r"\( (\S+) (\S+) \)", entry)]
+        layout["regions"][words[1]] = [corners[i] + corners[i + 1] for i in range(0, len(corners) - 1, 2)]
     for entry in section("GROUPS").split(";"):
         words = entry.split()
         if len(words) >= 2 and words[0] == "-":
@@ -121,12 +134,93 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+def on_grid(value, origin, pitch):
+    steps = (value - origin) / pitch
+    return abs(steps - round(steps)) < GRID
+
+
+# Cut the core's rows into the four lane bands
+# Lane 0 is north, and the outer bands take the rows that do not divide by four.
+def lane_bands(core_top, core_height):
+    rows = round(core_height / ROW_HEIGHT)
+    edges = [math.ceil(q * rows / 4) if q < 2 else math.floor(q * rows / 4) for q in range(5)]
+    return [(core_top - edges[lane + 1] * ROW_HEIGHT, core_top - edges[lane] * ROW_HEIGHT) for lane in range(4)]
+
+
+# Measure the part of a box that other boxes cover
+def covered(box, others):
+    left, bottom, right, top = box
+    clipped = [(max(left, o[0]), max(bottom, o[1]), min(right, o[2]), min(top, o[3])) for o in others]
+    clipped = [c for c in clipped if c[0] < c[2] and c[1] < c[3]]
+    xs = sorted({v for c in clipped for v in (c[0], c[2])})
+    ys = sorted({v for c in clipped for v in (c[1], c[3])})
+    area = 0.0
+    for x1, x2 in zip(xs, xs[1:]):
+        for y1, y2 in zip(ys, ys[1:]):
+            x, y = (x1 + x2) / 2, (y1 + y2) / 2
+            if any(c[0] <= x < c[2] and c[1] <= y < c[3] for c in clipped):
+                area += (x2 - x1) * (y2 - y1)
+    return area
+
+
+# Report the density of each fence and of the core outside the fences
+# A cell counts where its centre lies. The room of a fence is its boxes less macros and
+# blockages, and the room outside the fences is cut into the west strip, the margins north
+# and south of the SRAM column and the east strip.
+def report_density(layout, sizes, core, column):
+    core_left, core_bottom, core_right, core_top = core
+    column_left, column_bottom, column_right, column_top = column
+    blocked = [c for c in layout["blockages"]]
+    for c in layout["components"].values():
+        if c["master"] == SRAM and c["x"] is not None:
+            width, height = sizes[SRAM]
+            if c["orient"] in ("W", "E", "FW", "FE"):
+                width, height = height, width
+            blocked.append((c["x"], c["y"], c["x"] + width, c["y"] + height))
+    fences = {name: boxes for name, boxes in layout["regions"].items()}
+    fence_boxes = [b for boxes in fences.values() for b in boxes]
+    free = {"west strip": (core_left, core_bottom, column_left - HALO, core_top),
+            "north margin": (column_left - HALO, column_top, column_right + HALO, core_top),
+            "south margin": (column_left - HALO, core_bottom, column_right + HALO, column_bottom),
+            "east strip": (column_right + HALO, core_bottom, core_right, core_top)}
+    room = {}
+    for name, boxes in fences.items():
+        room[name] = sum((b[2] - b[0]) * (b[3] - b[1]) - covered(b, blocked) for b in boxes)
+    for name, box in free.items():
+        room[name] = (box[2] - box[0]) * (box[3] - box[1]) - covered(box, blocked + fence_boxes)
+    cells = defaultdict(float)
+    for c in layout["components"].values():
+        if c["x"] is None or c["master"] not in sizes or c["master"] == SRAM \
+                or c["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
+            continue
+        width, height = sizes[c["master"]]
+        x, y = c["x"] + width / 2, c["y"] + height / 2
+        where = next((name for name, boxes in fences.items()
+                      if any(b[0] <= x < b[2] and b[1] <= y < b[3] for b in boxes)), None)
+        if where is None:
+            where = next((name for name, b in free.items() if b[0] <= x < b[2] and b[1] <= y < b[3]), "column")
+        cells[where] += width * height
+    for name in list(fences) + list(free):
+        print(f"density: {name:14s} {cells[name]:10,.0f} um2 of cells in {room[name]:10,.0f} um2, "
+              f"{100 * cells[name] / room[name] if room[name] > 0 else 0.0:5.1f}%")
+    free_cells = sum(cells[name] for name in free)
+    free_room = sum(room[name] for name in free)
+    print(f"density: outside fences {free_cells:10,.0f} um2 of cells in {free_room:10,.0f} um2, "
+          f"{100 * free_cells / free_room:5.1f}%")
+    if cells["column"]:
+        print(f"density: {cells['column']:,.0f} um2 of cells on the column outside its channels")
+
+
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: check_floorplan.py PLACED.def")
-    print(f"check: reading {sys.argv[1]}")
+    arguments = sys.argv[1:]
+    density_only = arguments[:1] == ["--density"]
+    if density_only:
+        arguments = arguments[1:]
+    if len(arguments) != 1:
+        sys.exit("usage: check_floorplan.py [--density] PLACED.def")
+    print(f"check: reading {arguments[0]}")
     sizes = read_sizes()
-    layout = read_def(sys.argv[1])
+    layout = read_def(arguments[0])
     components = layout["components"]
     die_left, die_bottom, die_right, die_top = layout["die"]
     core_left = min(row[0] for row in layout["rows"])
@@ -135,6 +229,15 @@ def main():
     core_top = max(row[1] for row in layout["rows"]) + 3.78
     core_width = core_right - core_left
     core_height = core_top - core_bottom
+
+    # Report the density of each region
+    banks = sorted(((c["y"], n, c) for n, c in components.items() if c["master"] == SRAM), reverse=True)
+    width, height = sizes[SRAM]
+    if banks:
+        column = (min(b[2]["x"] for b in banks), banks[-1][0], min(b[2]["x"] for b in banks) + width, banks[0][0] + height)
+        report_density(layout, sizes, (core_left, core_bottom, core_right, core_top), column)
+    if density_only:
+        sys.exit(0 if banks else "check: no SRAM bank in the layout")
 
     # Check outline and utilization
     aspect = core_width / core_height
@@ -147,9 +250,7 @@ def main():
     check(not unplaced, f"{len(unplaced)} unplaced instances")
 
     # Check SRAM column
-    banks = sorted(((c["y"], n, c) for n, c in components.items() if c["master"] == SRAM), reverse=True)
     check(len(banks) == 8, f"{len(banks)} SRAM banks (8 wanted)")
-    width, height = sizes[SRAM]
     for index, (y, name, bank) in enumerate(banks):
         wanted = "N" if index % 2 == 0 else "FS"
         check(bank["orient"] == wanted and bank["status"] in ("FIXED", "FIRM", "COVER"),
@@ -167,6 +268,34 @@ def main():
                           and b[1] <= banks[2 * pair + 2][0] + height + 0.01 and b[3] >= lower - 0.01
                           for b in layout["blockages"])
             check(blocked, f"pair {pair} gap is a placement blockage")
+
+    # Check the column's grid
+    # Every bank's origin lies on the site grid and on a row line, counted from the core's
+    # south-west corner.
+    off_grid = [f"{unescape(name)} at {bank['x']:.3f} {bank['y']:.3f}" for _, name, bank in banks
+                if not on_grid(bank["x"], core_left, SITE_WIDTH) or not on_grid(bank["y"], core_bottom, ROW_HEIGHT)]
+    check(banks and not off_grid, f"{len(banks) - len(off_grid)} of {len(banks)} bank origins on the site and row grid"
+          + "".join(f"\n    {o} off the grid" for o in off_grid))
+
+    # Check that each channel fence holds whole rows
+    # The fence lies between its two banks, with both edges on row lines, and every row in
+    # it spans the fence's width. Rows stop at the keep-outs beside the column, so the row
+    # ends within a site of the fence's east edge, which is off the site grid.
+    for pair in range(len(banks) // 2):
+        boxes = layout["regions"].get(f"channel{pair}", [])
+        if len(boxes) != 1:
+            check(False, f"channel {pair} fence has {len(boxes)} boxes (1 wanted)")
+            continue
+        left, bottom, right, top = boxes[0]
+        whole = [row for row in layout["rows"] if bottom - GRID <= row[1] and row[1] + ROW_HEIGHT <= top + GRID
+                 and row[0] <= left + GRID and row[2] > right - SITE_WIDTH]
+        upper_bottom = banks[2 * pair][0]
+        lower_top = banks[2 * pair + 1][0] + height
+        check(len(whole) == CHANNEL_ROWS and on_grid(bottom, core_bottom, ROW_HEIGHT) and on_grid(top, core_bottom, ROW_HEIGHT)
+              and abs(top - bottom - CHANNEL_ROWS * ROW_HEIGHT) < GRID and lower_top <= bottom + GRID
+              and top <= upper_bottom + GRID,
+              f"channel {pair} fence {bottom:.3f} to {top:.3f} um between banks at {lower_top:.3f} and "
+              f"{upper_bottom:.3f} um: {len(whole)} whole rows ({CHANNEL_ROWS} wanted), edges on row lines")
 
     # Check SRAM channels
     # Every input pin of a bank must be driven, and every read data pin taken, by cells in
@@ -243,6 +372,7 @@ def main():
     # gates, when all its loads serve the channel (hold, reset and clock buffers and clock
     # gates of the channel registers), or when it is a repeater fed from the channel. Scan data inputs
     # do not count as loads, since the chains are stitched by place.
+    channel_serving = {}
     for pair in range(len(banks) // 2):
         top = banks[2 * pair][0]
         bottom = banks[2 * pair + 1][0] + height
@@ -270,6 +400,7 @@ def main():
                 if (loads and all(i in serving or i in pair_banks for i in loads)) or fed:
                     serving.add(name)
                     changed = True
+        channel_serving[pair] = serving | pair_banks
         strangers = [n for n in boxed if n not in serving]
         members = groups.get(f"channel{pair}", set())
         unfenced = [n for n in boxed if n not in members]
@@ -277,6 +408,68 @@ def main():
               f"channel {pair}: {len(boxed)} cells, {len(strangers)} serve no bank of the channel, "
               f"{len(unfenced)} outside its fence"
               + "".join(f"\n    {unescape(n)}" for n in (strangers + unfenced)[:10]))
+
+    # Check that the logic in front of the channel registers stands in its channel
+    # A cell that is no register and whose loads all serve one channel belongs in it: the
+    # multiplexers that pick a write port for each bank input, the decode of the port's bank,
+    # and the hold, reset and scan enable buffers. Left outside, the write port multiplexers
+    # spread round the column. Cells of the clock trees are left to the tree check.
+    in_channel = set().union(*channel_serving.values()) if channel_serving else set()
+    outside = {}
+    changed = True
+    while changed:
+        changed = False
+        for name, c in components.items():
+            if name in in_channel or name in outside or c["x"] is None or c["master"] == SRAM \
+                    or SEQUENTIAL.match(c["master"]) or c["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
+                continue
+            nets = [net for net in outputs[name]]
+            if not nets or any(net in layout["clock_nets"] for net in nets):
+                continue
+            loads = [i for net in nets for i, p in net_terms[net] if i != name and p != "SCD" and p not in OUTPUT_PINS]
+            for pair, serving in channel_serving.items():
+                if loads and all(i in serving or outside.get(i) == pair for i in loads):
+                    outside[name] = pair
+                    changed = True
+                    break
+    for pair in sorted(channel_serving):
+        stray = [n for n, p in outside.items() if p == pair]
+        check(not stray, f"channel {pair}: {len(stray)} cells outside it serve only its banks"
+              + "".join(f"\n    {unescape(n)} {components[n]['master']}" for n in stray[:10]))
+
+    # Check that the register file's fence holds its registers and their logic
+    # The logic is every cell whose loads all lie in the register file, grown back from the
+    # registers. The read multiplexer left outside gathered along the fence's east edge.
+    # Buffers follow the fence where repair put them, so only the other cells count.
+    regs_members = {n for n in components if unescape(n).startswith("u_regs.")}
+    drivers = {}
+    for net, terms in net_terms.items():
+        for inst, pin in terms:
+            if pin in OUTPUT_PINS and inst != "PIN":
+                drivers[net] = inst
+    pending = list(regs_members)
+    while pending:
+        inst = pending.pop()
+        for net in inputs[inst]:
+            driver = drivers.get(net)
+            if driver is None or driver in regs_members or driver not in components \
+                    or SEQUENTIAL.match(components[driver]["master"]) or components[driver]["master"] == SRAM \
+                    or net in layout["clock_nets"]:
+                continue
+            loads = [i for i, p in net_terms[net] if p not in OUTPUT_PINS]
+            if loads and all(i in regs_members for i in loads):
+                regs_members.add(driver)
+                pending.append(driver)
+    regs_boxes = layout["regions"].get("regs", [])
+    def in_regs(c):
+        cell_width = sizes.get(c["master"], (0.0, 0.0))[0]
+        return any(b[0] - GRID <= c["x"] and c["x"] + cell_width <= b[2] + GRID and b[1] - GRID <= c["y"] < b[3]
+                   for b in regs_boxes)
+
+    astray = [n for n in regs_members if components[n]["x"] is not None
+              and not REPEATER.match(components[n]["master"]) and not in_regs(components[n])]
+    check(regs_boxes and not astray, f"register file fence holds {len(regs_members)} cells, {len(astray)} outside it"
+          + "".join(f"\n    {unescape(n)}" for n in sorted(astray)[:10]))
 
     # Check keep-outs
     inside = []
@@ -291,15 +484,48 @@ def main():
     check(not inside, f"{len(inside)} cells inside placement blockages")
 
     # Check lane fences
+    # Each write side's fence spans its lane's band, whose edges are row lines.
+    bands = lane_bands(core_top, core_height)
     for lane in range(4):
-        region = layout["regions"].get(f"lane{lane}")
+        boxes = layout["regions"].get(f"lane{lane}", [])
+        region = boxes[0] if len(boxes) == 1 else None
         check(region is not None and region[2] - core_left <= 50.01,
               f"lane {lane} write side fenced within 50 um of the west edge")
         members = [n for n in components if unescape(n).startswith((f"u_lane{lane}.", f"u_lane{lane}_reset_sync."))]
         far = [n for n in members if components[n]["x"] + sizes[components[n]["master"]][0] - core_left > 50.01]
         check(members and not far, f"lane {lane}: {len(members)} write side cells, {len(far)} beyond 50 um")
-        ordered = region is not None and region[1] >= core_top - (lane + 1) * core_height / 4 - 1
-        check(ordered, f"lane {lane} fence in band {lane} from the north")
+        band_bottom, band_top = bands[lane]
+        check(region is not None and abs(region[1] - band_bottom) < GRID and abs(region[3] - band_top) < GRID,
+              f"lane {lane} fence over band {lane} from the north, {band_bottom:.2f} to {band_top:.2f} um, "
+              f"{round((band_top - band_bottom) / ROW_HEIGHT)} whole rows"
+              + (f", fence {region[1]:.3f} to {region[3]:.3f} um" if region else ", no single-box fence"))
+
+    # Check the east fences
+    # The framer's fence stands on the east edge over the output pins, at most 100 um deep.
+    # The canceller's fence spans the core height west of it and fills the east edge above
+    # and below it, so that no part of the east end lies outside both fences.
+    column_right = banks[0][2]["x"] + width if banks else core_right
+    out_ys = [p["y"] for n, p in layout["pins"].items() if n.startswith("out_") and p["y"] is not None]
+    framer = layout["regions"].get("framer", [])
+    framer_ok = len(framer) == 1 and bool(out_ys)
+    if framer_ok:
+        left, bottom, right, top = framer[0]
+        framer_ok = (abs(right - core_right) < GRID and right - left <= 100.0 + GRID and on_grid(left, core_left, SITE_WIDTH)
+                     and bottom <= min(out_ys) and max(out_ys) <= top)
+    check(framer_ok, "framer fence on the east edge over the output pins, at most 100 um deep, west edge on the site grid"
+          + "".join(f"\n    box {b[0]:.2f} {b[1]:.2f} {b[2]:.2f} {b[3]:.2f}" for b in framer))
+    canceller = layout["regions"].get("canceller", [])
+    if canceller:
+        west = min(b[0] for b in canceller)
+        inside = all(b[2] <= core_right + GRID and core_bottom - GRID <= b[1] and b[3] <= core_top + GRID
+                     for b in canceller)
+        east_end = (west, core_bottom, core_right, core_top)
+        unfenced = (core_right - west) * core_height - covered(east_end, canceller + framer)
+        check(inside and unfenced < 1.0 and west >= column_right + HALO - GRID and on_grid(west, core_left, SITE_WIDTH),
+              f"canceller fence from {west:.2f} um, east of the column, to the east edge over the core height "
+              f"around the framer, {unfenced:,.0f} um2 of the east end outside both fences")
+    else:
+        check(False, "no canceller fence")
 
     # Check pin sides
     pins = layout["pins"]
@@ -336,11 +562,11 @@ def main():
     for lane in range(4):
         group = sorted(pins[n]["y"] for n in pins if unescape(n).startswith(f"lane{lane}_"))
         clock = pins.get(f"lane{lane}_clk", {}).get("y")
-        band_top = core_top - lane * core_height / 4
+        band_bottom, band_top = bands[lane]
         if group and clock is not None:
             if abs(group.index(clock) - (len(group) - 1) / 2) > 1:
                 wrong.append(f"lane{lane}_clk not in the middle of its pins")
-            if not band_top - core_height / 4 <= group[0] and group[-1] <= band_top:
+            if not (band_bottom <= group[0] and group[-1] <= band_top):
                 wrong.append(f"lane {lane} pins outside band {lane}")
     check(not wrong, "pin sides" + ("".join(f"\n    {w}" for w in wrong[:20])))
 

@@ -61,10 +61,12 @@ max = -40.0
 workload = "test=workload"
 mode = "func"
 # Feed points
-# The chip's TopMetal2 supply straps are taken to cross the block at y = 230, 680 and
-# 1130 um, so each rail is fed where those cross the block's 21 TopMetal1 straps.
-sources.VDD = [["TopMetal1", 2086.52, 230.0], ["TopMetal1", 2086.52, 680.0], ["TopMetal1", 2086.52, 1130.0], ["TopMetal1", 1986.52, 230.0], ["TopMetal1", 1986.52, 680.0], ["TopMetal1", 1986.52, 1130.0], ["TopMetal1", 1886.52, 230.0], ["TopMetal1", 1886.52, 680.0], ["TopMetal1", 1886.52, 1130.0], ["TopMetal1", 1786.52, 230.0], ["TopMetal1", 1786.52, 680.0], ["TopMetal1", 1786.52, 1130.0], ["TopMetal1", 1686.52, 230.0], ["TopMetal1", 1686.52, 680.0], ["TopMetal1", 1686.52, 1130.0], ["TopMetal1", 1586.52, 230.0], ["TopMetal1", 1586.52, 680.0], ["TopMetal1", 1586.52, 1130.0], ["TopMetal1", 1486.52, 230.0], ["TopMetal1", 1486.52, 680.0], ["TopMetal1", 1486.52, 1130.0], ["TopMetal1", 1386.52, 230.0], ["TopMetal1", 1386.52, 680.0], ["TopMetal1", 1386.52, 1130.0], ["TopMetal1", 1286.52, 230.0], ["TopMetal1", 1286.52, 680.0], ["TopMetal1", 1286.52, 1130.0], ["TopMetal1", 1186.52, 230.0], ["TopMetal1", 1186.52, 680.0], ["TopMetal1", 1186.52, 1130.0], ["TopMetal1", 1086.52, 230.0], ["TopMetal1", 1086.52, 680.0], ["TopMetal1", 1086.52, 1130.0], ["TopMetal1", 986.52, 230.0], ["TopMetal1", 986.52, 680.0], ["TopMetal1", 986.52, 1130.0], ["TopMetal1", 886.52, 230.0], ["TopMetal1", 886.52, 680.0], ["TopMetal1", 886.52, 1130.0], ["TopMetal1", 786.52, 230.0], ["TopMetal1", 786.52, 680.0], ["TopMetal1", 786.52, 1130.0], ["TopMetal1", 686.52, 230.0], ["TopMetal1", 686.52, 680.0], ["TopMetal1", 686.52, 1130.0], ["TopMetal1", 586.52, 230.0], ["TopMetal1", 586.52, 680.0], ["TopMetal1", 586.52, 1130.0], ["TopMetal1", 486.52, 230.0], ["TopMetal1", 486.52, 680.0], ["TopMetal1", 486.52, 1130.0], ["TopMetal1", 386.52, 230.0], ["TopMetal1", 386.52, 680.0], ["TopMetal1", 386.52, 1130.0], ["TopMetal1", 286.52, 230.0], ["TopMetal1", 286.52, 680.0], ["TopMetal1", 286.52, 1130.0], ["TopMetal1", 186.52, 230.0], ["TopMetal1", 186.52, 680.0], ["TopMetal1", 186.52, 1130.0], ["TopMetal1", 86.52, 230.0], ["TopMetal1", 86.52, 680.0], ["TopMetal1", 86.52, 1130.0]]
-sources.VSS = [["TopMetal1", 2136.52, 230.0], ["TopMetal1", 2136.52, 680.0], ["TopMetal1", 2136.52, 1130.0], ["TopMetal1", 2036.52, 230.0], ["TopMetal1", 2036.52, 680.0], ["TopMetal1", 2036.52, 1130.0], ["TopMetal1", 1936.52, 230.0], ["TopMetal1", 1936.52, 680.0], ["TopMetal1", 1936.52, 1130.0], ["TopMetal1", 1836.52, 230.0], ["TopMetal1", 1836.52, 680.0], ["TopMetal1", 1836.52, 1130.0], ["TopMetal1", 1736.52, 230.0], ["TopMetal1", 1736.52, 680.0], ["TopMetal1", 1736.52, 1130.0], ["TopMetal1", 1636.52, 230.0], ["TopMetal1", 1636.52, 680.0], ["TopMetal1", 1636.52, 1130.0], ["TopMetal1", 1536.52, 230.0], ["TopMetal1", 1536.52, 680.0], ["TopMetal1", 1536.52, 1130.0], ["TopMetal1", 1436.52, 230.0], ["TopMetal1", 1436.52, 680.0], ["TopMetal1", 1436.52, 1130.0], ["TopMetal1", 1336.52, 230.0], ["TopMetal1", 1336.52, 680.0], ["TopMetal1", 1336.52, 1130.0], ["TopMetal1", 1236.52, 230.0], ["TopMetal1", 1236.52, 680.0], ["TopMetal1", 1236.52, 1130.0], ["TopMetal1", 1136.52, 230.0], ["TopMetal1", 1136.52, 680.0], ["TopMetal1", 1136.52, 1130.0], ["TopMetal1", 1036.52, 230.0], ["TopMetal1", 1036.52, 680.0], ["TopMetal1", 1036.52, 1130.0], ["TopMetal1", 936.52, 230.0], ["TopMetal1", 936.52, 680.0], ["TopMetal1", 936.52, 1130.0], ["TopMetal1", 836.52, 230.0], ["TopMetal1", 836.52, 680.0], ["TopMetal1", 836.52, 1130.0], ["TopMetal1", 736.52, 230.0], ["TopMetal1", 736.52, 680.0], ["TopMetal1", 736.52, 1130.0], ["TopMetal1", 636.52, 230.0], ["TopMetal1", 636.52, 680.0], ["TopMetal1", 636.52, 1130.0], ["TopMetal1", 536.52, 230.0], ["TopMetal1", 536.52, 680.0], ["TopMetal1", 536.52, 1130.0], ["TopMetal1", 436.52, 230.0], ["TopMetal1", 436.52, 680.0], ["TopMetal1", 436.52, 1130.0], ["TopMetal1", 336.52, 230.0], ["TopMetal1", 336.52, 680.0], ["TopMetal1", 336.52, 1130.0], ["TopMetal1", 236.52, 230.0], ["TopMetal1", 236.52, 680.0], ["TopMetal1", 236.52, 1130.0], ["TopMetal1", 136.52, 230.0], ["TopMetal1", 136.52, 680.0], ["TopMetal1", 136.52, 1130.0]]
+# The chip's TopMetal2 supply straps are taken to cross the block at y = 214, 643 and
+# 1071 um, the middle of each third of the die's height, so each rail is fed wherever
+# those cross its TopMetal1 straps, 20 of VDD and 20 of VSS. scripts/outline.py --grid
+# prints these lists from the layout's grid.
+sources.VDD = [["TopMetal1", 86.52, 214.0], ["TopMetal1", 86.52, 643.0], ["TopMetal1", 86.52, 1071.0], ["TopMetal1", 186.52, 214.0], ["TopMetal1", 186.52, 643.0], ["TopMetal1", 186.52, 1071.0], ["TopMetal1", 286.52, 214.0], ["TopMetal1", 286.52, 643.0], ["TopMetal1", 286.52, 1071.0], ["TopMetal1", 386.52, 214.0], ["TopMetal1", 386.52, 643.0], ["TopMetal1", 386.52, 1071.0], ["TopMetal1", 486.52, 214.0], ["TopMetal1", 486.52, 643.0], ["TopMetal1", 486.52, 1071.0], ["TopMetal1", 586.52, 214.0], ["TopMetal1", 586.52, 643.0], ["TopMetal1", 586.52, 1071.0], ["TopMetal1", 686.52, 214.0], ["TopMetal1", 686.52, 643.0], ["TopMetal1", 686.52, 1071.0], ["TopMetal1", 786.52, 214.0], ["TopMetal1", 786.52, 643.0], ["TopMetal1", 786.52, 1071.0], ["TopMetal1", 886.52, 214.0], ["TopMetal1", 886.52, 643.0], ["TopMetal1", 886.52, 1071.0], ["TopMetal1", 986.52, 214.0], ["TopMetal1", 986.52, 643.0], ["TopMetal1", 986.52, 1071.0], ["TopMetal1", 1086.52, 214.0], ["TopMetal1", 1086.52, 643.0], ["TopMetal1", 1086.52, 1071.0], ["TopMetal1", 1186.52, 214.0], ["TopMetal1", 1186.52, 643.0], ["TopMetal1", 1186.52, 1071.0], ["TopMetal1", 1286.52, 214.0], ["TopMetal1", 1286.52, 643.0], ["TopMetal1", 1286.52, 1071.0], ["TopMetal1", 1386.52, 214.0], ["TopMetal1", 1386.52, 643.0], ["TopMetal1", 1386.52, 1071.0], ["TopMetal1", 1486.52, 214.0], ["TopMetal1", 1486.52, 643.0], ["TopMetal1", 1486.52, 1071.0], ["TopMetal1", 1586.52, 214.0], ["TopMetal1", 1586.52, 643.0], ["TopMetal1", 1586.52, 1071.0], ["TopMetal1", 1686.52, 214.0], ["TopMetal1", 1686.52, 643.0], ["TopMetal1", 1686.52, 1071.0], ["TopMetal1", 1786.52, 214.0], ["TopMetal1", 1786.52, 643.0], ["TopMetal1", 1786.52, 1071.0], ["TopMetal1", 1886.52, 214.0], ["TopMetal1", 1886.52, 643.0], ["TopMetal1", 1886.52, 1071.0], ["TopMetal1", 1986.52, 214.0], ["TopMetal1", 1986.52, 643.0], ["TopMetal1", 1986.52, 1071.0]]
+sources.VSS = [["TopMetal1", 36.52, 214.0], ["TopMetal1", 36.52, 643.0], ["TopMetal1", 36.52, 1071.0], ["TopMetal1", 136.52, 214.0], ["TopMetal1", 136.52, 643.0], ["TopMetal1", 136.52, 1071.0], ["TopMetal1", 236.52, 214.0], ["TopMetal1", 236.52, 643.0], ["TopMetal1", 236.52, 1071.0], ["TopMetal1", 336.52, 214.0], ["TopMetal1", 336.52, 643.0], ["TopMetal1", 336.52, 1071.0], ["TopMetal1", 436.52, 214.0], ["TopMetal1", 436.52, 643.0], ["TopMetal1", 436.52, 1071.0], ["TopMetal1", 536.52, 214.0], ["TopMetal1", 536.52, 643.0], ["TopMetal1", 536.52, 1071.0], ["TopMetal1", 636.52, 214.0], ["TopMetal1", 636.52, 643.0], ["TopMetal1", 636.52, 1071.0], ["TopMetal1", 736.52, 214.0], ["TopMetal1", 736.52, 643.0], ["TopMetal1", 736.52, 1071.0], ["TopMetal1", 836.52, 214.0], ["TopMetal1", 836.52, 643.0], ["TopMetal1", 836.52, 1071.0], ["TopMetal1", 936.52, 214.0], ["TopMetal1", 936.52, 643.0], ["TopMetal1", 936.52, 1071.0], ["TopMetal1", 1036.52, 214.0], ["TopMetal1", 1036.52, 643.0], ["TopMetal1", 1036.52, 1071.0], ["TopMetal1", 1136.52, 214.0], ["TopMetal1", 1136.52, 643.0], ["TopMetal1", 1136.52, 1071.0], ["TopMetal1", 1236.52, 214.0], ["TopMetal1", 1236.52, 643.0], ["TopMetal1", 1236.52, 1071.0], ["TopMetal1", 1336.52, 214.0], ["TopMetal1", 1336.52, 643.0], ["TopMetal1", 1336.52, 1071.0], ["TopMetal1", 1436.52, 214.0], ["TopMetal1", 1436.52, 643.0], ["TopMetal1", 1436.52, 1071.0], ["TopMetal1", 1536.52, 214.0], ["TopMetal1", 1536.52, 643.0], ["TopMetal1", 1536.52, 1071.0], ["TopMetal1", 1636.52, 214.0], ["TopMetal1", 1636.52, 643.0], ["TopMetal1", 1636.52, 1071.0], ["TopMetal1", 1736.52, 214.0], ["TopMetal1", 1736.52, 643.0], ["TopMetal1", 1736.52, 1071.0], ["TopMetal1", 1836.52, 214.0], ["TopMetal1", 1836.52, 643.0], ["TopMetal1", 1836.52, 1071.0], ["TopMetal1", 1936.52, 214.0], ["TopMetal1", 1936.52, 643.0], ["TopMetal1", 1936.52, 1071.0]]
 
 [[allow]]
 what = "constant_output"
