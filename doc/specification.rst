@@ -35,10 +35,10 @@ value as in release 1.3 on every cycle. ``make lockstep-1v3`` checks this. It
 runs release 1.3's RTL beside the current RTL in all twelve testbench runs
 and compares the 12 output ports of the two 0.5 ns after every edge of
 ``core_clk`` and ``axi_clk``, with no mask. The release 2.0 sources are
-synthesized but not yet placed or routed on the new outline. The layout,
-timing, power and sign-off figures in this document are therefore those of
-release 1.3 unless they are given as release 2.0's, and the changes are
-described under `Area`_.
+frozen and laid out on the new outline up to detailed routing, but the routed
+layout is not closed or signed off yet. The layout, timing, power and sign-off
+figures in this document are therefore those of release 1.3 unless they are
+given as release 2.0's, and the changes are described under `Area`_.
 
 Level
 -----
@@ -512,17 +512,30 @@ rows. One more site would round to 339 rows and a die of 2,700,426 um2.
    * - Cell budget, flops counted as scan flops
      - below 958,490 um2
 
-The RTL freeze of release 2.0 is still to come. Until then the floorplan uses
-this largest outline, and every figure marked *(provisional)* below is a
-provisional figure of the 4,265-site by 338-row outline, taken with the
-release 1.3 sources. The freeze sets the outline from the freeze netlist by
-the rule above, and every provisional figure with it. Release 1.3's core was
-4,524 sites by 359 rows (2,171.52 um by 1,357.02 um). Its sources come to
-1,087,865 um2 of cells in the flat synthesis, 129,375 um2 (13.5%) over the
-budget, so the rule
-would give them a die of 2,946,513 um2, and ``make outline`` fails on them.
-The release 2.0 sources come to about 926,800 um2 by the synthesis by unit
-(see `Area`_), under the budget.
+At the RTL freeze the rule was applied to the freeze netlist (see
+`RTL freeze`_), whose standard cells are 36,025 um2 under the budget.
+``scripts/outline.py`` gives it the outline below, with an aspect ratio of
+1.600 and a utilization of 52.0%. The figures of the floorplan and the power
+grid below are those of this outline where no other is named. Release 1.3's
+sources, with 1,087,865 um2 of cells, would need a die of 2,946,513 um2, and
+``make outline`` fails on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Freeze netlist and outline
+     - Area
+   * - Standard cells, flops counted as scan flops
+     - 922,465 um2
+   * - Cells and macros
+     - 1,326,378 um2
+   * - Core area at 52%
+     - 2,550,726 um2
+   * - Core, 4,209 sites (2,020.32 um) by 334 rows (1,262.52 um)
+     - 2,550,694 um2
+   * - Die, 2,043.36 um by 1,285.20 um
+     - 2,626,126 um2
 
 .. list-table::
    :header-rows: 1
@@ -530,7 +543,7 @@ The release 2.0 sources come to about 926,800 um2 by the synthesis by unit
 
    * - Region
      - Contents
-   * - West strip, 631.20 um *(provisional)*
+   * - West strip, 632.64 um
      - The four lane groups from north (lane 0) to south (lane 3), each in a
        band of whole rows next to its pins. A lane's write side is fenced
        within 50 um of the edge over the whole band, and its core side
@@ -540,10 +553,11 @@ The release 2.0 sources come to about 926,800 um2 by the synthesis by unit
        lane groups and the SRAM column. ``axi_regs`` is fenced in the
        north-west corner under the AXI pins.
    * - SRAM column, 784.48 um
-     - Eight macros in four facing pairs stacked north to south, centred in
-       the core. The margins north and south of the column hold the write
-       queue and its write ports, which reach every channel from there.
-   * - East strip, 631.52 um *(provisional)*
+     - Eight macros in four facing pairs stacked north to south, centred
+       north to south and 14.88 um east of the middle. The margins north
+       and south of the column hold the write queue and its write ports,
+       which reach every channel from there.
+   * - East strip, 603.20 um
      - The ``filter_array`` units, crossbar and scheduler against the column,
        then the ``lms_canceller`` fence over the full core height, which
        also takes the east edge above and below the ``framer`` fence at the
@@ -587,23 +601,29 @@ blockage in the gap. Macros are never rotated.
      - 261 rows, 986.58 um
    * - Macro edges, north to south (986.58 - 3.68)
      - 982.90 um
-   * - Margin north of the column, 38 rows and 3.68 um *(provisional)*
-     - 147.32 um
-   * - Margin south of the column, 39 rows *(provisional)*
-     - 147.42 um
-   * - West edge of the column from the core's west edge, 1,315 sites
-       *(provisional)*
-     - 631.20 um
+   * - Margin north of the column, 36 rows and 3.68 um
+     - 139.76 um
+   * - Margin south of the column, 37 rows
+     - 139.86 um
+   * - West edge of the column from the core's west edge, 1,318 sites
+     - 632.64 um
 
-The column is centred on the macros' edges, which leaves 147 um above and
-below it *(provisional)*, against 202 um in release 1.3. That is still more than the 10 um
+The column is centred on the macros' edges, which leaves 140 um above and
+below it, against 202 um in release 1.3. That is still more than the 10 um
 halo and the 20 um corner keep-outs need, and one margin holds the write
-queue. The macro's width is 1,634.33 sites, so its east edge and the halo
-beyond it are the only edges of the floorplan off the site grid. The channels
-run west to east, which is the direction of the data. Each bank's Q half lies
-on the west half of its pins and its I half on the east half, so Q data
-enters and leaves the channels mostly at their west ends and I data at their
-east ends. Metal5 runs west to east over the macros for long data wires.
+queue. From west to east the column stands 31 sites (14.88 um) east of the
+middle, the nearest place at which each 10 um keep-out at its ends holds a
+TopMetal1 strap whole (the VSS straps at 636.52 um and 1,436.52 um from the
+die's west edge). The rows are cut under the keep-outs, so these two straps
+cross no rail there. A strap drops a via stack onto every rail that it
+crosses, which leaves a third of Metal2 and Metal4 in its 7.2 um gcell
+column, and the wires that pass the column run along its ends. The macro's
+width is 1,634.33 sites, so its east edge and the halo beyond it are the only
+edges of the floorplan off the site grid. The channels run west to east,
+which is the direction of the data. Each bank's Q half lies on the west half
+of its pins and its I half on the east half, so Q data enters and leaves the
+channels mostly at their west ends and I data at their east ends. Metal5
+runs west to east over the macros for long data wires.
 
 Fences
 ~~~~~~
@@ -611,39 +631,40 @@ Fences
 The placer keeps cells that a fence does not hold out of it while it spreads
 the design, so a fence is sized for what it holds and no larger. Each fence
 is computed in the floorplan script from the netlist, and the figures below
-are those of the release 1.3 sources in the provisional core.
+are those of the freeze netlist as printed by the floorplan stage of run
+main1 on the frozen outline.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 30 50
 
    * - Fence
-     - Size *(provisional)*
+     - Size
      - Holds and sizing rule
    * - ``lane0`` to ``lane3``
-     - 50 um by 85, 84, 84 and 85 rows
+     - 50 um by 84, 83, 83 and 84 rows
      - The lane's write side and its reset synchronizer, over the lane's
-       band. The 338 rows are cut into four bands of whole rows, and the
+       band. The 334 rows are cut into four bands of whole rows, and the
        outer bands take the rows that do not divide by four.
    * - ``ebuf0`` to ``ebuf3``
      - 100 um by 75.60 um
      - The elastic buffer's registers and the lane's ready synchronizer, at
        30% density in whole rows, centred on the lane's band.
    * - ``regs``
-     - 471.20 um by 219.24 um
+     - 472.64 um by 219.24 um
      - The register file's registers at 30% density in whole rows, under
        the AXI pins, with a band of 3 rows without cells below it for the
        configuration wires that leave it.
    * - ``canceller``
-     - 247.68 um by 1,277.64 um, and 99.84 um by 476.28 um and 480.06 um
+     - 272.16 um by 1,262.52 um, and 99.84 um by 438.48 um twice
      - The canceller's registers and every cell whose loads all belong to
-       the canceller (13,594 cells, 247,900 um2). One box spans the core
+       the canceller (12,219 cells, 215,271 um2). One box spans the core
        height in whole sites west of the framer, and two more take the east
-       edge above and below the framer, 411,927 um2 in all.
+       edge above and below the framer, 431,163 um2 in all.
    * - ``framer``
-     - 99.84 um by 321.30 um
-     - The framer's registers and the logic that serves it alone (577 cells,
-       19,278 um2), 208 sites deep and in whole rows, centred on the output
+     - 99.84 um by 385.56 um
+     - The framer's registers and the logic that serves it alone (574 cells,
+       19,073 um2), 208 sites deep and in whole rows, centred on the output
        pins.
    * - ``channel0`` to ``channel3``
      - 784.48 um by 98.28 um
@@ -654,61 +675,28 @@ is found by growing the unit back from its registers. A combinational cell
 joins when every load that it drives already belongs to the unit. The
 canceller and framer fences are filled to the density that the cells outside
 all fences have over the room outside the fences, macros and blockages,
-60.2% *(provisional)*, so that neither the fences nor the rest of the core is
-crowded. No part of the east edge lies outside both fences, because a cell
+so that neither the fences nor the rest of the core is crowded. For the
+freeze netlist that is 779,795 um2 of cells in 1,560,943 um2 of room, or
+50.0%. No part of the east edge lies outside both fences, because a cell
 placed there could reach the rest of the design only across the canceller.
 The strip left between the canceller fence and the column's halo is
-274.00 um wide *(provisional)* and holds the array units and the crossbar.
+221.20 um wide and holds the array units and the crossbar.
 
-After global placement of the release 1.3 sources in the provisional core,
-``make density`` reports these densities, with cells counted where their
-centres lie.
+``make density`` reports the density of each region after global placement,
+with cells counted where their centres lie. No such report of the freeze
+layout is recorded yet. On the 4,265-site by 338-row outline with release
+1.3's sources, which started at 57.0%, the core outside the fences ended
+about 4 points denser than the canceller and framer fences (64.9% against
+60.8% and 60.1%), because placement's repair adds its buffers mostly to the
+logic outside them.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Region *(provisional)*
-     - Cells (um2)
-     - Room (um2)
-     - Density
-   * - ``canceller``
-     - 250,302
-     - 411,927
-     - 60.8%
-   * - ``framer``
-     - 19,276
-     - 32,079
-     - 60.1%
-   * - West strip outside fences
-     - 392,977
-     - 590,099
-     - 66.6%
-   * - North margin
-     - 70,352
-     - 109,671
-     - 64.1%
-   * - South margin
-     - 67,430
-     - 109,752
-     - 61.4%
-   * - East strip outside fences
-     - 221,085
-     - 348,473
-     - 63.4%
-   * - All of the core outside fences
-     - 751,844
-     - 1,157,995
-     - 64.9%
-
-The core outside the fences ends about 4 points denser than the canceller
-and framer fences, because placement's repair adds its buffers mostly to the
-logic outside them. Global routing of the same layout still overflows by 41
-tracks on 38 gcell edges after its repair, where every edge still has free
-tracks, over the north edge of the top bank, round the column's north
-corners, in the north margin east of the write queue and at the east end of
-channel 1. The target of no overflow ahead of detailed routing stays open,
-as it was in release 1.3 (33 tracks there).
+In run main1, global routing of the freeze layout ended its passes 7 tracks
+over the adjusted capacity on 7 gcell edges, and its repair left 2 tracks on
+2 edges, where every edge still has free tracks. Global routing therefore
+does not reach the target of no overflow ahead of detailed routing, which
+release 1.3 missed as well (33 tracks there). Detailed routing of that
+layout ended without violations, but the routed layout is not closed yet.
+The run record of release 2.0's floorplan and closure gives its state.
 
 Pins
 ~~~~
@@ -720,10 +708,53 @@ clock is the eighth pin from the south, half a pitch (2.1 um) south of the
 band's centre. ``sync``, ``rst_n``, ``axi_clk`` and ``core_clk`` sit at the
 middle of the west edge and the 18 output pins at the middle of the east
 edge, both at 4.2 um. The 107 AXI pins are placed at 4.8 um from 20 um east
-of the core's west edge, which takes 513.6 um of the 591.20 um
-*(provisional)* between that edge and the column less 40 um. The 19 test pins
-are placed at 9.6 um on the south edge from 40 um east of the core's west
-edge. All of these pitches are far above the kit's track pitch.
+of the core's west edge, which takes 513.6 um of the 592.64 um between that
+edge and the column less 40 um. The 19 test pins are placed at 9.6 um on the
+south edge from 40 um east of the core's west edge. All of these pitches are
+far above the kit's track pitch. The pin stage placed the groups of the
+frozen outline as follows, measured along each edge from the die's
+south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 12 34
+
+   * - Pin group
+     - Edge
+     - Pins
+     - Span (um)
+   * - Lane 0
+     - West
+     - 16
+     - 1,083.6 to 1,146.6
+   * - Lane 1
+     - West
+     - 16
+     - 768.0 to 831.0
+   * - Lane 2
+     - West
+     - 16
+     - 454.2 to 517.2
+   * - Lane 3
+     - West
+     - 16
+     - 138.6 to 201.6
+   * - ``sync``, ``rst_n``, ``axi_clk`` and ``core_clk``
+     - West
+     - 4
+     - 636.3 to 648.9
+   * - AXI
+     - North
+     - 107
+     - 31.5 to 540.3
+   * - Output
+     - East
+     - 18
+     - 606.9 to 678.3
+   * - Test
+     - South
+     - 19
+     - 51.5 to 224.3
 
 Clock trees
 -----------
@@ -854,9 +885,10 @@ The core skew keeps 0.034 ns to the limit, so any change that lengthens a
 branch of the core tree must be checked against it. The latest sinks of
 release 1.3 sat behind the issue gates of the filter array, which release 2.0
 removes, and the latest sinks of release 2.0 will be found on its own layout.
-Its trees have not been built yet. In the floorplan runs of the release 1.3
-sources in the provisional core, the clock tree stage ended with a worst hold
-slack of -0.03 ns, which the repair of global routing raised to +0.03 ns.
+Its trees are built, but the routed layout is not closed, so no insertion or
+skew of release 2.0 is signed off yet. In the floorplan runs of the release
+1.3 sources in an earlier, larger core, the clock tree stage ended with a worst
+hold slack of -0.03 ns, which the repair of global routing raised to +0.03 ns.
 
 Power grid
 ----------
@@ -865,9 +897,9 @@ Metal1 follow-pins feed the standard-cell rows, and TopMetal1 straps run
 north to south over the full core height and carry the block's supply pins.
 TopMetal1 straps are 4 um wide in VDD and VSS pairs at a pitch of 100 um,
 with the VSS straps centred 25 um and the VDD straps 75 um east of the core's
-west edge and every 100 um from there. The provisional core holds 21 VSS
-straps (36.52 um to 2,036.52 um) and 20 VDD straps (86.52 um to
-1,986.52 um), each 1,278.08 um long *(provisional)*. Each SRAM has its own
+west edge and every 100 um from there. The core holds 20 VSS straps
+(36.52 um to 1,936.52 um from the die's west edge) and 20 VDD straps
+(86.52 um to 1,986.52 um), each 1,262.96 um long. Each SRAM has its own
 Metal5 straps, 2 um wide and 20 um apart, which cross its Metal4 supply pins
 (``VDD!``, ``VDDARRAY!`` and ``VSS!``, with ``VDDARRAY!`` on VDD) in either
 orientation and connect up to TopMetal1. Metal5 carries no straps over the
@@ -878,14 +910,14 @@ chip, and signals route on Metal1 to TopMetal1.
 The chip's TopMetal2 straps run west to east over the block and feed it where
 they cross its TopMetal1 straps. The block assumes three of them, one across
 the middle of each third of the die's height, rounded to whole microns. They
-lie 217 um, 650 um and 1,084 um from the south edge of the 1,300.32 um die
-*(provisional)*. The sign-off IR analysis feeds each rail only at those
-crossings, on every TopMetal1 strap of that rail, which is 60 feed points on
-VDD and 63 on VSS *(provisional)*. ``scripts/outline.py --grid`` prints the
-heights and the feed-point lists of the sign-off configuration from the
-layout's grid, and the freeze sets both again. The chip must place its straps
-at the heights that the :doc:`integration` notes give, or rerun the analysis
-with its own feed points.
+lie 214 um, 643 um and 1,071 um from the south edge of the 1,285.20 um die.
+The sign-off IR analysis feeds each rail only at those crossings, on every
+TopMetal1 strap of that rail, which is 60 feed points on each of VDD and VSS.
+``scripts/outline.py --grid`` prints the heights and the feed-point lists
+from the layout's grid, and the sign-off configuration holds those of the
+frozen outline. The chip must place its straps at the heights that the
+:doc:`integration` notes give, or rerun the analysis with its own feed
+points.
 
 The block's limit is the specification's static drop of 3% per rail, 36 mV
 at 1.2 V, measured from those feed points on the block's TopMetal1 straps,
@@ -895,8 +927,8 @@ chip's share and is not part of this figure. Release 1.3 passed the limit on
 both rails with the workload's activity (98.2 mW at the typical corner). The
 drop of release 2.0 is measured by sign-off on its routed layout with the
 workload's activity. It has not been measured yet, because the sign-off IR
-check needs the extracted wires of a routed layout and stops on a globally
-routed one.
+check needs the extracted wires of a routed layout, and release 2.0 has no
+closed routed layout yet.
 
 Scan
 ----
@@ -1607,8 +1639,9 @@ which adds one cell, about 58 um2 in a synthesis of the demodulator alone. The
 flat synthesis, which ``make outline`` reads, comes out a little lower,
 1,087,865 um2 for release 1.3, because the synthesis by unit keeps the units'
 borders. Release 2.0 meets the target with about 31,700 um2 (3.3%) to spare.
-Its cells and macros fill 50.9% of the largest core, so at 52% the rule will
-give a freeze netlist of this size a smaller outline than the provisional one.
+The flat synthesis of the freeze netlist is under the budget as well, and the
+rule gives it a core of 4,209 sites by 334 rows, smaller than the largest (see
+`Floorplan`_).
 
 The first plan (Chubut-DDC architecture, Timing and area budgets) estimated
 about 42,600 cells at 24 taps before the clock tree and repair, and about
@@ -2213,9 +2246,11 @@ In release 1.0 the standard-cell area grew from 991,343 um2 synthesized to
 flops after the floorplan accounted for about 163,800 um2 of it, because each
 of the 11,270 flops grew from 49.0 um2 to 63.5 um2. Release 1.3 has 68,218
 placed cells. In the floorplan runs of the release 1.3 sources in the
-provisional core, which start at 57.0%, utilization was 60.0% after placement
-and 63.3% after global routing. Release 2.0 has not been placed on its own
-outline yet.
+4,265-site by 338-row core, which start at 57.0%, utilization was 60.0% after
+placement and 63.3% after global routing. Release 2.0 starts at 52.0% of its
+frozen core. In run main1 its cells and macros came to 58.5% of the core at
+the legalization of the ECO stage, after that stage's hold buffers, and the
+routed layout of that run is not closed.
 
 The sign-off configuration plans 64,000 cells, twice the first estimate,
 because synthesis settings alone move the count by half. Its size check
@@ -2225,10 +2260,17 @@ release 1.0, and passes up to 96,000.
 RTL freeze
 ----------
 
-Release 1.3 was frozen with a core of 2,171.52 um by 1,357.02 um. Release 2.0
-changes the RTL for area with every output unchanged, and its freeze is still
-to come. The freeze sets the outline from the freeze netlist by the rule under
-`Floorplan`_, replaces every provisional figure, and joins the outline to the
-sign-off limits. Coverage stays part of the continuous checks. After the
-freeze, a change of the RTL needs a reason from a report, a review or a
-failing test.
+Release 1.0's RTL was frozen with a core of 2,171.52 um by 1,357.02 um
+(4,524 sites by 359 rows), the outline that release 1.3 still has.
+
+Release 2.0's RTL is frozen at commit ``180cac1``, on 2026-12-21. It changes
+the RTL of release 1.3 for area with every output unchanged, as described
+under `Area recovery in release 2.0`_. The freeze netlist is the flat
+synthesis of that commit (``make synth``), 47,414 standard cells beside the
+eight SRAM macros, with 8,697 flops that the outline counts as scan flops. The rule under
+`Floorplan`_ gives it a core of 4,209 sites by 334 rows (2,020.32 um by
+1,262.52 um) and a die of 2,043.36 um by 1,285.20 um, which keeps the die
+within the goal of 2,700,000 um2. The floorplan script holds this core as
+constants, and the feed points of the sign-off configuration follow it.
+Coverage stays part of the continuous checks. After the freeze, a change of
+the RTL needs a reason from a report, a review or a failing test.
