@@ -815,9 +815,9 @@ its outline, routed or signed off, so no B row is yet covered by sign-off.
      - A pause bench of release 1.3's HB2 beside the changed one, run outside
        the project's tests. Before the fix all 6 pause cases differ with no
        check firing. With the split check all 6 are stopped by the check and
-       the legal runs pass. With the fixes of B40 and B42 as well, ``make
-       lockstep-1v3`` passes on all twelve runs, and the front and back end
-       unit tests and ``make four-state`` pass.
+       the legal runs pass. With the fix of B42 as well, ``make lockstep-1v3``
+       passes on all twelve runs, and the front and back end unit tests and
+       ``make four-state`` pass.
      - Fixed.
    * - B39
      - Synthesized alone, the demodulator's sum goes from -0.02 ns to -0.43 ns
@@ -837,16 +837,16 @@ its outline, routed or signed off, so no B row is yet covered by sign-off.
        where release 1.3 held two, so 28 more registers are clocked in every
        cycle, between runs too.
      - low
-     - The four held lanes are clocked behind a new gate enabled by
-       ``in_valid``. A branch loads a held lane only in the cycle after its
-       sample arrived, so every output is kept. While samples arrive the 56
-       registers take as many clock edges as release 1.3's 28 free ones, and
-       between runs none, for one gate cell.
-     - On a review copy, the demodulator's compare bench, the chain bench and
-       the four-state check pass, and a gate that opens only at a window
-       start fails. In the sources, with B38 and B42, ``make lockstep-1v3``
-       on all twelve runs, the unit tests and ``make four-state`` pass.
-     - Fixed.
+     - A gate enabled by ``in_valid`` for the four held lanes kept every
+       output in the lockstep, but the front end's unit bench then failed
+       (HB1 and HB2 outputs differ from the model), because in the simulator
+       a gate enable taken straight from a module input sees it a cycle later
+       than the flops do when the bench drives inputs at the clock edge. The
+       gate was taken out again. A gate enabled from a register would avoid
+       the race.
+     - ``sh tests/unit/run_front.sh`` failed with the gate and passes
+       without it.
+     - Open. The 28 registers stay on the free clock.
    * - B41
      - The property lines of the demodulator, HB2 and the mixer run to 101 to
        126 characters where the files keep to 100, HB2's check comment
@@ -870,7 +870,7 @@ its outline, routed or signed off, so no B row is yet covered by sign-off.
      - On a review copy with the properties, the mixer's tests and the chain
        bench pass, and the holding copy of HB2 fails at the first property.
        Without them that copy gives 1,696 differences in the chain bench and
-       none in the project's tests. In the sources, with B38 and B40, ``make
+       none in the project's tests. In the sources, with B38, ``make
        lockstep-1v3`` on all twelve runs, the unit tests and ``make
        four-state`` pass.
      - Fixed. HB2's result register has no comment on the mixer's reads.

@@ -1066,11 +1066,11 @@ Power
 
 Release 1.1 gates the clocks of most registers in the data path and the
 register file, and release 1.2 removes the registers that hold a constant.
-Release 2.0 has 104 gates, each the kit's latch-based integrated clock gate
+Release 2.0 has 103 gates, each the kit's latch-based integrated clock gate
 with test enable (``sg13g2_slgcp_1``) behind the wrapper ``clock_gate``. A
 gate passes the clock only in cycles in which its enable is high, so its
 registers draw no clock power while they hold their values. Of the 8,697
-registers of release 2.0, 5,884 are behind a gate and 2,813 stay on the free
+registers of release 2.0, 5,828 are behind a gate and 2,869 stay on the free
 clocks. Release 1.3 had 111 gates.
 
 Gating plan
@@ -1112,11 +1112,6 @@ makes.
        of 3 samples, 84 per lane pair
      - 476
      - About 25% each, not measured
-   * - Demodulator held lanes, 1
-     - Input (``in_valid``)
-     - The four lanes of the last sample set, 14 bits each
-     - 56
-     - About 50%, not measured
    * - HB2 line branches, 8
      - The lane's turn without or with a pending Q output (``even_load``,
        ``odd_load``)
@@ -1294,22 +1289,21 @@ makes.
      - STICKY
      - 17
      - Cycles with an event or a clear
-   * - **Total, 104 gates**
+   * - **Total, 103 gates**
      -
      -
-     - **5,884**
+     - **5,828**
      -
 
 Against release 1.3, the array loses its eight issue gates and two of its
 three rounding-constant gates and gains the two write port gates. The
 canceller has 39 gates in place of 43, because the six gates of the next
 references go and the held cosine and the early old weight get one each. HB2
-has eight branch gates in place of four line gates, the demodulator gains one
-for its held lanes, and the NCO mixer trades its sine gate for the lane 2
+has eight branch gates in place of four line gates, and the NCO mixer trades its sine gate for the lane 2
 gate. No register that release 1.3 gated is clocked in every cycle in release
 2.0.
 
-The 2,813 registers on the free clocks are of three kinds:
+The 2,869 registers on the free clocks are of three kinds:
 
 * The lane write sides (252 registers) and the synchronizer flops (44),
   which are not gated. A write side loads on every lane clock edge, and its
@@ -1419,7 +1413,7 @@ the reset synchronizer to the gate.
 Test enable
 ~~~~~~~~~~~
 
-``scan_en`` drives the test enable of all 104 gates. In scan shift it holds
+``scan_en`` drives the test enable of all 103 gates. In scan shift it holds
 them open, so all registers are clocked by ``scan_clk`` and the chains shift
 through gated and free registers alike. In capture (``test_mode`` at 1 and
 ``scan_en`` at 0) the reset synchronizers are held inactive and each gate
@@ -1560,9 +1554,9 @@ layout. Its changes move the power both ways. About 800 of the array's removed
 registers were clocked in every cycle, and their flop and clock power goes.
 HB2's and the demodulator's branches are clocked half as often as their lines
 were, and the canceller's estimate reads the weights in 3 of its 6 steps
-instead of 6. The demodulator's four held lanes load only with an input, so
-while samples arrive their 56 registers take as many clock edges as release
-1.3's two held lanes on the free clock, and between runs none. Against that,
+instead of 6. The demodulator's four held lanes (56 registers) stay on the free clock,
+28 more registers clocked in every cycle than release 1.3's two held lanes.
+Against that,
 the deskew's store now shifts every held entry on a push, which adds an
 estimated 0.4 mW, or about 1.2 mW if the read multiplexers' internal power
 triples the cost of each change. The array's write port data run to all four
@@ -1616,7 +1610,7 @@ register.
      -
    * - Clock gates
      - 111
-     - 104
+     - 103
      -
    * - Standard cells, plain flops (um2)
      - 935,169
@@ -1633,9 +1627,7 @@ register.
 
 The figures come from ``make unit-area`` (see `Cells by unit`_). The standard
 cells are the synthesis area less the 403,913 um2 of the eight macros, so the
-35 cells of each SRAM wrapper count with them. The cells and areas of release
-2.0 were measured before the demodulator's held lanes got their clock gate,
-which adds one cell, about 58 um2 in a synthesis of the demodulator alone. The
+35 cells of each SRAM wrapper count with them. The
 flat synthesis, which ``make outline`` reads, comes out a little lower,
 1,087,865 um2 for release 1.3, because the synthesis by unit keeps the units'
 borders. Release 2.0 meets the target with about 31,700 um2 (3.3%) to spare.
