@@ -150,17 +150,7 @@ module polyphase_demod (
   // Hold the four lanes of the sample
   // Lanes 1 and 3 are filtered a cycle after they arrive, and every lane enters its line a
   // cycle after it arrives, so that the line clocks open on registered terms.
-  logic sample_clock;
-
-  clock_gate u_sample_gate (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .enable      (in_valid),
-    .test_enable (test_enable),
-    .gated_clk   (sample_clock)
-  );
-
-  always_ff @(posedge sample_clock or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int l = 0; l < 4; l++) begin
         held_lane[l] <= '0;
