@@ -255,8 +255,9 @@ def main():
         wanted = "N" if index % 2 == 0 else "FS"
         check(bank["orient"] == wanted and bank["status"] in ("FIXED", "FIRM", "COVER"),
               f"{unescape(name)} {bank['status']} {bank['orient']} ({'R0' if wanted == 'N' else 'MX'} fixed wanted)")
+        # The floorplan moves the column up to 25 um off the middle to put a strap in each end keep-out
         centre = bank["x"] + width / 2
-        check(abs(centre - (core_left + core_right) / 2) < 5.0, f"{unescape(name)} centred in the core")
+        check(abs(centre - (core_left + core_right) / 2) <= 25.0, f"{unescape(name)} within 25 um of the core's middle")
     for pair in range(len(banks) // 2):
         upper, lower = banks[2 * pair][0], banks[2 * pair + 1][0]
         channel = upper - (lower + height)
