@@ -2266,3 +2266,7 @@ within the goal of 2,700,000 um2. The floorplan script holds this core as
 constants, and the feed points of the sign-off configuration follow it.
 Coverage stays part of the continuous checks. After the freeze, a change of
 the RTL needs a reason from a report, a review or a failing test.
+
+One change followed the freeze. The clock gate of the demodulator's held lanes
+failed the front end's unit bench and was taken out (design review B40), which
+removes one cell and leaves the outline as it is.
