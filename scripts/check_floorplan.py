@@ -618,9 +618,10 @@ def main():
         net = pin_net.get(("PIN", f"scan_in[{chain}]"))
         order = []
         latches = 0
-        tail_gate = None
+        tail_gates = []
         while net is not None and len(order) < 100000:
             next_net = None
+            tail_gates = []
             pending = [net]
             visited = set()
             while pending and next_net is None:
@@ -635,7 +636,7 @@ def main():
                         latches += 1
                         next_net = pin_net.get((inst, "Q"))
                     elif master.startswith("sg13g2_and2") and pin == "B":
-                        tail_gate = inst
+                        tail_gates.append(inst)
                     elif re.match(r"sg13g2_(buf|inv|dly)", master) and pin == "A":
                         out = pin_net.get((inst, "X")) or pin_net.get((inst, "Y"))
                         if out and out not in visited:
@@ -646,15 +647,20 @@ def main():
         seen.update(order)
         lengths.append(len(order))
         # Follow the port buffer from the gate to scan_out
-        out_net = pin_net.get((tail_gate, "X")) if tail_gate else None
-        for _ in range(8):
-            if out_net is None or ("PIN", f"scan_out[{chain}]") in loads[out_net]:
-                break
-            repeaters = [inst for inst, pin in loads[out_net] if pin == "A"
-                         and components.get(inst, {}).get("master", "").startswith("sg13g2_buf_")]
-            out_net = pin_net.get((repeaters[0], "X")) if len(repeaters) == 1 else None
-        gated = out_net is not None and ("PIN", f"scan_out[{chain}]") in loads[out_net] \
-            and source(pin_net.get((tail_gate, "A"))) == "test_mode"
+        # The last flop's output can also reach AND gates of the logic, so the gate is the
+        # one whose output reaches the port.
+        gated = False
+        for tail_gate in tail_gates:
+            out_net = pin_net.get((tail_gate, "X"))
+            for _ in range(8):
+                if out_net is None or ("PIN", f"scan_out[{chain}]") in loads[out_net]:
+                    break
+                repeaters = [inst for inst, pin in loads[out_net] if pin == "A"
+                             and components.get(inst, {}).get("master", "").startswith("sg13g2_buf_")]
+                out_net = pin_net.get((repeaters[0], "X")) if len(repeaters) == 1 else None
+            if out_net is not None and ("PIN", f"scan_out[{chain}]") in loads[out_net] \
+                    and source(pin_net.get((tail_gate, "A"))) == "test_mode":
+                gated = True
         head = unescape(order[0]) if order else ""
         wanted_head = {0: "u_lane0", 1: "u_lane1", 2: "u_lane2", 3: "u_lane3", 4: "u_"}.get(chain)
         text = f"chain {chain}: {len(order)} flops, {latches} lockup latches, head {head}"
