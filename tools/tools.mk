@@ -10,3 +10,14 @@ EQUIV_RUN = tools/eqcheck.sh
 SIM_RUN = poppy sim
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version
+
+# Hold repair on routed layouts
+# laypnr's repair pads hold ends that already meet the margin once coupling is extracted.
+# The ECO stage repairs only the ends under its margin.
+export HOLD_REPAIR_OPTIONS := -hold_missed_only
+
+# Antenna repair in detailed routing
+# laypnr's router may cure an antenna violation with a diode, which it places and fences
+# where the long wire runs, and so put two into an SRAM channel. Metal bridges alone leave
+# the channels to their own cells.
+export DETAIL_ROUTE_OPTIONS := -bridge_antennas
