@@ -429,6 +429,22 @@ proc join_channels {} {
         }
     }
 
+    # Keep each channel's clock gates with their registers
+    # Once the tree is built a gate drives clock nets, which the rule below leaves to the
+    # tree stage. Its enable logic then lost the fence and was legalized out of the channel,
+    # up to 450 um from the gate, and the enable paths failed setup after routing. A gate
+    # whose registers all serve one channel now serves it too, so that its enable logic
+    # follows by its loads.
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::clock_gate_cell || [dict exists $serving $inst]} {
+            continue
+        }
+        set group [gate_channel $inst $serving]
+        if {$group ne "NULL"} {
+            dict set serving $inst $group
+        }
+    }
+
     # Follow cells at the channels' edges
     set candidates {}
     foreach inst [$block getInsts] {
@@ -572,6 +588,40 @@ proc loads_channel {inst serving channels} {
         }
     }
     return $target
+}
+
+# Find the one channel that all registers behind a clock gate serve
+# The gated clock is followed through the gate's subtree of buffers.
+proc gate_channel {gate serving} {
+    set target "NULL"
+    set registers 0
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set cell [$load getInst]
+            if {[repeater_master [$cell getMaster]]} {
+                lappend pending [[$cell getFirstOutput] getNet]
+                continue
+            }
+            if {![dict exists $serving $cell]} {
+                return "NULL"
+            }
+            set group [dict get $serving $cell]
+            if {$target ne "NULL" && [$group getName] ne [$target getName]} {
+                return "NULL"
+            }
+            set target $group
+            incr registers
+        }
+    }
+    return [expr {$registers ? $target : "NULL"}]
 }
 
 # Find the channel that drives a repeater standing inside it

@@ -10,10 +10,11 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 # Route
 # The router follows the guides kept in the database by global routing, and cures
-# antenna violations at its end.
+# antenna violations at its end. The tool settings have it cure them with metal alone,
+# because a diode of its own was placed and fenced in an SRAM channel.
 set report_dir $build_dir/detail_route
 file mkdir $report_dir
-detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1
+detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1 {*}$::env(DETAIL_ROUTE_OPTIONS)
 
 # Check wiring and antennas
 set violations [detailed_route_num_drvs]

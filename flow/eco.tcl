@@ -66,17 +66,20 @@ report_worst_slack -min
 set before [net_pins]
 
 # Repair slew, setup and hold
-# Hold keeps the tree stage's margin for the SRAM write pins.
+# Hold keeps the tree stage's margin for the SRAM write pins. On extracted wires the
+# repair also padded ends that already met the margin, about 1,100 buffers on scan and
+# data inputs with 0.1 to 0.2 ns in hand, against 114 for the ends that missed it. The
+# tool settings hold that padding off.
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.1 {*}$::env(HOLD_REPAIR_OPTIONS)
 global_connect
 
 # Repair hold in shift mode
 set_mode shift
 report_worst_slack -min
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.05 {*}$::env(HOLD_REPAIR_OPTIONS)
 report_worst_slack -min
 set_mode func
 global_connect
@@ -105,8 +108,24 @@ global_route -end_incremental
 puts "flow: $changed nets changed by repair"
 set violations 0
 if {$changed} {
-    detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1
+    detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1 {*}$::env(DETAIL_ROUTE_OPTIONS)
     set violations [detailed_route_num_drvs]
+}
+
+# Route again from the wires while violations fall
+# A call ends once its count stops falling, and a further call goes on from its wires.
+# On a layout that one call left with 391 violations, a second call closed in 48 s.
+set calls 1
+while {$violations > 0 && $calls < 3} {
+    detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1 {*}$::env(DETAIL_ROUTE_OPTIONS)
+    set left [detailed_route_num_drvs]
+    incr calls
+    puts "flow: detailed routing call $calls left $left violations"
+    if {$left >= $violations} {
+        set violations $left
+        break
+    }
+    set violations $left
 }
 puts "flow: $violations routing violations left"
 check_antennas -report_file $report_dir/antenna.rpt

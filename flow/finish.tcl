@@ -54,7 +54,7 @@ dict for {name pins} [net_pins] {
 global_route -end_incremental
 puts "flow: $changed nets changed by slew repair"
 if {$changed} {
-    detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1
+    detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1 {*}$::env(DETAIL_ROUTE_OPTIONS)
     puts "flow: [detailed_route_num_drvs] routing violations left"
 }
 global_connect
