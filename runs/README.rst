@@ -775,3 +775,55 @@ you find the reports and the fixes in the record.
      - Release 1.3, at ``aa9882b`` in 107 minutes: SIGNOFF PASS under the release bars
        with nothing open, every view read back, every own check and failing case as it
        must be, and all three layouts' final DEFs as recorded.
+   * - `rebuild_1v3.rst <rebuild_1v3.rst>`_, run rebuild13
+     - release 1.3 rebuilt from its commit c8f4e12 in a worktree, its own sign-off
+     - +0.250 (sign-off)
+     - 0
+     - +0.086 (func, fast)
+     - 29 tracks, 24 after repair
+     - 0
+     - 1,659,699
+     - ``make release-1v3``: SIGNOFF PASS chubut_ddc_1v3 and all three final DEFs hashed
+       as recorded, in 106 minutes.
+   * - `area_recovery_2v0.rst <area_recovery_2v0.rst>`_
+     - unit synthesis and lockstep of each area change
+     - -0.91 (synthesis estimate)
+     - not recorded
+     - n/a
+     - n/a
+     - n/a
+     - 926,753 cells with scan flops, without SRAMs
+     - Release 2.0's sources came to 1,943 registers and 162,696 um2 less than release
+       1.3's, under the 958,490 um2 target, with every output unchanged in all twelve
+       lockstep runs.
+   * - `layout_2v0.rst <layout_2v0.rst>`_, floorplan runs
+     - global routing, release 1.3's RTL in the provisional 338-row core
+     - +0.324 (global routing)
+     - 0
+     - +0.03
+     - 52 tracks, 41 after repair
+     - not run
+     - not recorded
+     - The new floorplan and grid fit release 1.3's cells at 57% with setup met; the
+       core reset tree needed holding from repair.
+   * - `layout_2v0.rst <layout_2v0.rst>`_, closure runs
+     - global routing, area-recovered RTL in the provisional core
+     - +0.143 (global routing)
+     - 0
+     - +0.10
+     - 508 tracks, 353 after repair, down to 3 and 0
+     - not run
+     - not recorded
+     - The write-port logic outside the channel fences and the register file's logic
+       outside its fence caused the overflow; fences, ties, repeaters, the scan enable
+       tree and TopMetal1's capacity cured it.
+   * - `layout_2v0.rst <layout_2v0.rst>`_, run main1
+     - repair on the routed layout, failed
+     - -0.924 (routed, extracted)
+     - -1.546
+     - +0.10
+     - 7 tracks, 2 after repair
+     - 391 after the repair stage's reroute
+     - not recorded
+     - The freeze layout routed clean, but setup missed at the channel gate enables and
+       the repair stage's 1,278 hold buffers left violations over bank 0.

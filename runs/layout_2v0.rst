@@ -227,3 +227,130 @@ IR drop measurement did not run on release 2.0's layout. Global routing of the f
 layout leaves 2 tracks of overflow ahead of detailed routing. No density report by region
 of the freeze layout is recorded. The closure runs stopped at global routing and never
 reached detailed routing, and the floorplan runs recorded no overflow of the first routes.
+
+Closure of the routed layout
+----------------------------
+
+The release 2.0 layout routed clean, but the repair stage on the routed layout failed.
+Setup repair could not close the clock gates' enable paths (-0.407 ns at 11 endpoints), hold
+repair added 1,278 buffers, and the reroute of the 2,986 changed nets left 391 violations
+over bank 0, so extraction stopped. Runs r1 and r2 below take the netlist of commit
+``05a8f2f`` from the floorplan on. Runs r3 and r4 take that of ``ec81149``, whose demodulator
+has lost its held-lane clock gate, from synthesis on. Every run used 8 threads.
+
+Enable logic of the channel clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every failing path ended at the ``GATE`` pin of a channel gate
+(``u_array.g_channel[*].u_channel_gate`` and ``u_capture_gate``). After placement each gate and
+its enable logic stood in the channel fence. The tree stage marks the gate's output as a
+clock net and moves the gate to the middle of its registers. The fence rule set at each
+legalization passes over cells that drive clock nets, so the gate no longer counted as a
+channel cell. Its enable logic then served no channel, left the fence and was legalized
+outside the column. For example, the last gate in front of ``g_channel[5].u_channel_gate``
+moved from the channel (y 495 um) to below the column (y 132 um)::
+
+    _044068_ sg13g2_nand2_2 at (1056.0, 132.3) um drives u_array.g_channel[5].u_channel_gate.u_gate/GATE at (978.2, 487.6) um
+    a21oi_1 0.12 pF slew 1.63 ns, nand2_2 0.19 pF, slack -0.924 ns after routing
+
+The floorplan check already failed on the routed layout (``channel 0: 56 cells outside it
+serve only its banks``, 52, 62 and 52 in the other channels). The fence rule now counts a
+clock gate whose registers all serve one channel as a cell of that channel, following the
+gated clock through the gate's subtree of buffers, so that its enable logic stays in the
+fence by its loads. The 16 enable drivers now stand in their channels, and the ``GATE``
+pins have +1.43 to +2.62 ns of slack on the final layout of r2, and +0.44 to +3.00 ns in r4.
+
+The nets from the enable logic north and south of the column had to cross the end banks
+on TopMetal1, the only layer that runs north to south over the SRAMs. They made up most
+of the reroute's violations. 105 of the 163 nets named in the violation report had a pin
+north or south of the column, and one was a hold buffer's net.
+
+Hold buffers after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global routing and the repair stage repair hold with the same margin, 0.1 ns. After
+routing, 185 SRAM data inputs lay under it (worst +0.073 ns, against +0.096 ns on global
+routes), so one buffer each would have served. Of the 1,278 buffers, however, only 186
+went to SRAM inputs. 846 went to scan data inputs and 213 to data inputs, at 1,160
+endpoints in all. Only 226 of these were under the margin. On extracted wires, which carry
+coupling capacitance, the router's hold repair also pads endpoints that already meet the
+margin, most of them with 0.1 to 0.2 ns in hand. Global routing has no coupling, so it
+pads none. The repair stage now repairs only the endpoints under its margin. The option
+stands in the tool settings. On the r1 layout that gave 114 buffers in place of 1,222, and
+every endpoint stayed at the margin.
+
+Reroute after repair
+~~~~~~~~~~~~~~~~~~~~
+
+A detailed routing call ends when its count stops falling. A further call goes on from
+the wires. On the failed layout, with 391 violations, a second call closed to 0 in 48 s.
+The repair stage now calls the router up to twice more while violations remain and fall.
+In r2 and r4 the first call closed, so the added calls did not run.
+
+Router diodes in a channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In r3 the router cured two antenna violations on ``net1935``, an issue-logic net, with
+diodes of its own. It placed them and added them to channel 1's fence, where the long wire
+runs, so the floorplan check failed on the routed layout ahead of the repair stage
+(``channel 1: 1399 cells, 2 serve no bank of the channel``). The repair stage moved them out,
+and the final layout passed. Every detailed routing call now cures antenna violations with
+metal bridges alone, an option in the tool settings. On r3's global routes that left 0
+violations, 0 antenna faults and no diode of the router's in 102 s, and r4 passes the check
+on both routed layouts.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+At ``05a8f2f`` the check failed on every placed layout, because it wanted each bank within
+5 um of the core's middle, while the floorplan moves the column +14.88 um east so that each
+end keep-out holds a whole supply strap. Commit ``57c65d6`` allows 25 um. In r4
+``make check``, ``make check-bad`` and ``make check_routed`` pass.
+
+Runs
+~~~~
+
+=============================  ===================  ===================  ===================
+Figure                         before               r2                   r4
+=============================  ===================  ===================  ===================
+RTL                            ``05a8f2f``          ``05a8f2f``          ``ec81149``
+Global route overflow (after)  2 tracks             17 tracks            2 tracks
+core_clk, global routes        +0.424 ns            +0.253 ns            +0.129 ns
+Hold buffers, global routes    252                  155                  406
+Detailed routing               0, 112 s             0, 30 s              0, 90 s
+core_clk, routed, extracted    -0.924 ns (4)        -0.119 ns (7)        -0.192 ns (10)
+Hold buffers, repair stage     1,278                114                  206
+Nets changed by repair         2,986                286                  450
+Reroute violations, time       391, 19 s            0, 9.2 s             0, 19.5 s
+core_clk, repair stage         -0.407 ns (11)       +0.043 ns            +0.014 ns
+Hold, repair stage             stopped              +0.10 / +0.10 ns     +0.10 / +0.10 ns
+Final stage                    not reached          0 faults, +0.043 ns  0 faults, +0.014 ns
+=============================  ===================  ===================  ===================
+
+Hold is given for the functional and shift modes at the fast corner. Run r1 was r2
+without the hold and reroute changes: its repair stage added 1,222 hold buffers and
+changed 2,394 nets, and its reroute closed in 3.4 s with the same slacks. Run r3 was r4
+without metal-only antenna repair, and its final stage reached +0.015 ns.
+
+In r4 the final stage changed no net and found 0 wiring, DRC and antenna faults. On
+extracted wires its slack is +0.014 ns setup (``g_unit[1].u_unit.acc_i[44]``), +0.099 ns
+hold in the functional mode (an SRAM data input) and +0.101 ns hold in shift mode, and
+every clock group meets setup. No slew or load limit is broken. The channel gates' enable
+paths have +0.44 ns or more. On routed wires ahead of the repair stage, the paths that
+failed ran through the array units' accumulator adders (-0.192 ns, about 30 levels of
+logic) and to channel 0's ``bank_addr`` registers (-0.108 ns), and the repair stage mended
+them with three resized cells. In r3 the same address paths had inverters left by repair
+driving 0.3 to 0.4 pF at slews up to 2 ns. The r4 run took 4.6 minutes from the floorplan
+to the final stage, 90 s of it in detailed routing, and synthesis took about a minute before it.
+
+What is open
+~~~~~~~~~~~~
+
+* Setup on the final layout is met by 14 ps only. Repair on global routes ends 0.3 to
+  0.4 ns above what the routed wires give on the address and accumulator paths.
+* Global routing still ends 2 tracks over the adjusted capacity (r4). Every such edge
+  still has free tracks.
+* Crosstalk on hold is not analyzed. The padding that is now off covered about 1,000
+  endpoints with 0.1 to 0.2 ns in hand.
+* Sign-off, the views and the project's other checks were not run on these layouts.
+  ``make gds`` ran on r4, and its fill check found no faults (8 minutes).
