@@ -159,9 +159,13 @@ proc drive_groups {prefix master loads} {
 
 # Cut loads into groups of at most 8
 # The loads are halved along the longer side of their spread until no part holds more
-# than 8, with the parts sized so that as few groups as possible come out.
+# than 8, with the parts sized so that as few groups as possible come out. Of the cuts
+# that keep that count, the one at the widest gap between loads is taken, so that a gate
+# whose registers stand in two places gets no leaf that spans both; a leaf across the
+# core once broke the clock slew limit.
 proc cut_loads {loads} {
-    if {[llength $loads] <= 8} {
+    set count [llength $loads]
+    if {$count <= 8} {
         return [list $loads]
     }
     set points [lmap iterm $loads { concat [[$iterm getInst] getLocation] [list $iterm] }]
@@ -170,8 +174,19 @@ proc cut_loads {loads} {
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
         >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
     set points [lsort -integer -index $axis $points]
-    set groups [expr {int(ceil([llength $loads] / 8.0))}]
-    set first [expr {int(round([llength $loads] * ($groups / 2) / double($groups)))}]
+    set groups [expr {int(ceil($count / 8.0))}]
+    set balanced [expr {int(round($count * ($groups / 2) / double($groups)))}]
+    set lowest [expr {max(1, $count - 8 * ($groups - $groups / 2))}]
+    set highest [expr {min($count - 1, 8 * ($groups / 2))}]
+    set first $balanced
+    set widest -1
+    for {set cut $lowest} {$cut <= $highest} {incr cut} {
+        set gap [expr {[lindex $points $cut $axis] - [lindex $points [expr {$cut - 1}] $axis]}]
+        if {$gap > $widest || ($gap == $widest && abs($cut - $balanced) < abs($first - $balanced))} {
+            set widest $gap
+            set first $cut
+        }
+    }
     set ordered [lmap point $points { lindex $point 2 }]
     return [concat [cut_loads [lrange $ordered 0 [expr {$first - 1}]]] [cut_loads [lrange $ordered $first end]]]
 }
