@@ -827,3 +827,34 @@ you find the reports and the fixes in the record.
      - not recorded
      - The freeze layout routed clean, but setup missed at the channel gate enables and
        the repair stage's 1,278 hold buffers left violations over bank 0.
+   * - `layout_2v0.rst <layout_2v0.rst>`_, runs r1 to r4
+     - final stage of the freeze layout in a copy of the build
+     - +0.014 (flow, routed)
+     - 0
+     - +0.099 (func, fast)
+     - 2 tracks after repair (r4)
+     - 0
+     - not recorded
+     - The channel gates' enable logic joins the channel fences, hold repair on the
+       routed layout pads only failing ends and antennas are bridged: the final stage
+       has no routing, DRC or antenna fault.
+   * - `signoff_2v0.rst <signoff_2v0.rst>`_, run sig1
+     - whole sign-off with --record on run r4's layout, failed
+     - +0.315 (sign-off)
+     - 0
+     - +0.098 (func, fast)
+     - 2 tracks after repair
+     - 0
+     - 1,068,250 cells
+     - SIGNOFF FAIL on the clock slew of three registers on a gate leaf that spanned
+       the core (161.69 ps against 150 ps at the typical corner).
+   * - `signoff_2v0.rst <signoff_2v0.rst>`_, run sig2
+     - whole sign-off with --record on the freeze layout with the widest-gap cut
+     - +0.354 (sign-off)
+     - 0
+     - +0.105 (func and shift, fast)
+     - 48 tracks after repair
+     - 0
+     - 1,071,423 cells
+     - SIGNOFF PASS chubut_ddc, 29 passed, goals 9 of 9, power 84.47 mW, figures written
+       to signoff.csv.
