@@ -792,7 +792,7 @@ you find the reports and the fixes in the record.
      - n/a
      - n/a
      - n/a
-     - 926,753 cells with scan flops, without SRAMs
+     - 926,753 (synthesis, standard cells with scan flops, no SRAMs)
      - Release 2.0's sources came to 1,943 registers and 162,696 um2 less than release
        1.3's, under the 958,490 um2 target, with every output unchanged in all twelve
        lockstep runs.
@@ -845,7 +845,7 @@ you find the reports and the fixes in the record.
      - +0.098 (func, fast)
      - 2 tracks after repair
      - 0
-     - 1,068,250 cells
+     - 1,472,163
      - SIGNOFF FAIL on the clock slew of three registers on a gate leaf that spanned
        the core (161.69 ps against 150 ps at the typical corner).
    * - `signoff_2v0.rst <signoff_2v0.rst>`_, run sig2
@@ -855,6 +855,6 @@ you find the reports and the fixes in the record.
      - +0.105 (func and shift, fast)
      - 48 tracks after repair
      - 0
-     - 1,071,423 cells
+     - 1,475,336
      - SIGNOFF PASS chubut_ddc, 29 passed, goals 9 of 9, power 84.47 mW, figures written
        to signoff.csv.
