@@ -126,3 +126,43 @@ Global routing of this layout ends 48 tracks over the adjusted capacity on edges
 keep free tracks, so the target of no overflow ahead of detailed routing is not met,
 although detailed routing leaves no violation. The kit's extra DRC rules and density rules
 were not run on this GDS, and no release run was made from a clean clone.
+
+Own checks on run sig2's layout and the sources
+-----------------------------------------------
+
+After the sign-off, run sig2's make went on to the project's own checks. Each ran on the
+signed-off layout and the frozen sources, and each failing case was run too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Result
+   * - Gray spread (``make gray_spread``)
+     - pass, at most 0.256 ns (lane 1, slow); the doctored layout fails
+   * - Clock report (``make clock_report``)
+     - pass, every sink timed; the unclocked register fails
+   * - Floorplan check on both routed layouts
+     - 0 failed on the detailed routing and final layouts
+   * - Scan shift
+     - every chain shifts (1,081 to 1,088 flops); the broken chain fails
+   * - Unit tests
+     - front end 113 and 45 (deskew lockstep bench) and 7 passed, its two broken
+       deskews fail; back end and the filter array at 16, 24 and 32 taps (833 each) pass
+   * - Four-state check
+     - pass; unknown resets fail
+   * - ``lms-bad``
+     - fails at the first alignment, as it must
+   * - Views check on damaged views
+     - the make stopped here: the damaged slow model came out unchanged, because the
+       case lowered only arc rows that start at 3 ns and release 2.0's start at
+       2.25 ns. With the case mended, all four damaged views fail (abstract, func
+       constraints, slow model, shift slow model).
+   * - Fill check on damaged fill
+     - fails on each planted fault
+   * - Cells that read a tie cell
+     - 20 logic cells and 8 macros; the missing netlist fails
+   * - Lockstep against release 1.3
+     - all twelve runs match release 1.3 (build 438 s, runs 10 s); the copy with one
+       changed output bit fails on s_axi_bvalid
