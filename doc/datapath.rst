@@ -172,15 +172,21 @@ shared by the lanes.
    its header. A frame grid that a realignment moves by any number of core
    cycles therefore still takes the spur phase at the same point of its
    output. The :doc:`interface` gives that edge and the origin of the
-   accumulator. The reference is cos + j sin from NCO_TABLE at bits [31:22]
-   of that angle.
+   accumulator. Because the demodulator restarts its mixing at every release,
+   a release that moves by m lane samples turns the spur in the output by
+   m quarter turns back, which the reference follows. It is turned back by
+   q quarter turns, with q the number of lane samples (two core cycles each)
+   from the first release after the core reset to the release that started
+   the frame grid, modulo 4. The reference is cos + j sin from NCO_TABLE at
+   bits [31:22] of that angle.
 #. The estimate is the sum over the enabled spurs of w[s] times the
    reference, rounded by LMS_ESTIMATE_SHIFT = 25. The weights are complex,
    LMS_W_W = 32 bits with LMS_W_FRACTION = 8 fraction bits.
 #. The output is e = y - estimate, saturated to 24 bits.
 #. Unless updates are held, every enabled weight takes
    w[s] += (e times the conjugate reference) >>> (LMS_UPDATE_SHIFT + mu),
-   with LMS_UPDATE_SHIFT = 9, mu from CTRL, and saturation to 32 bits.
+   with LMS_UPDATE_SHIFT = 9, mu from CTRL as it stands at the start of the
+   lane's slot, and saturation to 32 bits.
 
 The step size is then 2^-mu of the error per output sample, and a weight
 converges with a time constant of about 2^mu output samples. Updates are held

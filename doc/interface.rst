@@ -372,7 +372,9 @@ All four lanes in a frame are the same output instant.
        every release, including the first one after the core reset. A frame
        already in progress at the restart finishes without the flag. If a
        flagged frame is not sent, every later frame carries the flag until
-       one is sent.
+       one is sent. A frame that started before the latest restart and
+       carries an earlier restart's flag leaves the flag pending, so the
+       first frame started after the latest restart still carries it.
    * - [10]
      - settling
      - 1 in the first SETTLE_FRAMES frames after a restart, whose impulse
@@ -580,7 +582,8 @@ CTRL fields (0x008):
    * - [15:12]
      - lms_mu
      - 0
-     - LMS step size as a right shift.
+     - LMS step size as a right shift, taken at the start of each lane's
+       slot.
    * - [31:16]
      - reserved
      - 0
@@ -744,7 +747,18 @@ shift.
 
    correction = (L F - DS (d >>> 16)) mod 2^32
    centre     = (phase[8 k + 14] - correction) mod 2^32
-   angle[s]   = ((spur_phase[s] - centre) mod 2^32) >> 22
+   q          = floor((S - S1) / 2) mod 4
+   angle[s]   = ((spur_phase[s] - centre - q 2^30) mod 2^32) >> 22
+
+S1 is the capture edge of the sync whose release was the first after the
+core reset, so q is 0 until a realignment. The q term follows the
+demodulator, which restarts its mixing with e^{+j pi n/2} at every release
+(:doc:`datapath`, Demodulator and HB1), so that a frame grid moved by m lane
+samples turns the spur in the output by m quarter turns back. Weights that
+have converged on a spur therefore stay valid across a realignment by an
+even number of core cycles. A realignment by an odd number of core cycles
+moves the framed samples by a whole number of lane samples that the block
+cannot see, and q takes the lower one.
 
 A COMMIT that changes NCO_FREQ or NCO_DRIFT loads the shadow at edge H + 1
 and the NCO's step at edge H + 2. A frame whose centre phase is registered at
@@ -1021,6 +1035,8 @@ Requests that meet
      - The frame wins, and the raw word is not sent.
    * - A restart while a frame is being sent.
      - The frame finishes without the realigned flag, which goes to the
-       next frame started.
+       next frame started. A frame being sent that carries an earlier
+       restart's flag keeps it, and the flag still goes to the next frame
+       started.
    * - The core reset in mid frame.
      - The frame is cut and the port is idle at once.

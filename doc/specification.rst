@@ -429,8 +429,12 @@ are never restarted by a sync. Each spur phase advances by a 64th of its
 per-sample step (SPUR_FREQ) every core cycle, not by the whole step once per
 frame. A realignment can move the frame grid by any number of core cycles,
 and the reference is then still sampled at the true output instant. The
-reference is taken relative to the NCO phase, so a realignment moves the
-reference and the spur together and the converged weights stay valid.
+reference is taken relative to the NCO phase and turned by a quarter turn
+for each lane sample from the first release after the core reset to the
+latest release, modulo 4, because the demodulator restarts its quarter-rate
+mixing at every release. A realignment by an even number of core cycles
+therefore moves the reference and the spur together and the converged
+weights stay valid.
 
 Frames after a restart
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -439,8 +443,10 @@ The framer takes the frame mode at each frame start, and a frame in progress
 always finishes. Raw capture is switched at once instead, because it must
 show the first released sample, which comes long before the first frame. The
 realigned flag goes to the first frame started after a restart and stays
-pending until a flagged frame is sent, so a frame that was already running at
-the restart never carries it. The sequence number counts the frames sent
+pending until a flagged frame whose flags were taken after the latest restart
+is sent. A frame that was already running at the restart never carries that
+restart's flag, and one that carries an earlier restart's flag leaves the
+flag pending. The sequence number counts the frames sent
 since the core reset, so the receiver sees no gap when a realignment cuts a
 frame.
 
@@ -940,9 +946,8 @@ no lane or AXI segment ahead of a lockup latch, ends on the first stage of a
 synchronizer, which must feed its second stage alone. Flops are swapped after
 the floorplan, and the chains are stitched by location after the first global
 placement. Release 1.3's routed design has 1,324 to 1,353 flops per chain, so
-one load takes about 54 us at 25 MHz. Release 2.0 has 8,697 flops, about 1,087
-per chain, so a load will take about 44 us once its chains are stitched on its
-own layout. Every gate's test enable is ``scan_en``, so the gated
+one load takes about 54 us at 25 MHz. Release 2.0 has 8,724 flops, about 1,091
+per chain, so a load takes about 44 us. Every gate's test enable is ``scan_en``, so the gated
 registers are clocked in shift like the others. A project script shifts a pattern through every chain
 on the routed netlist, and every chain passes. In shift,
 ``scan_out`` is the chain tails, and in ``func`` it is held at 0 by
@@ -1069,8 +1074,8 @@ register file, and release 1.2 removes the registers that hold a constant.
 Release 2.0 has 103 gates, each the kit's latch-based integrated clock gate
 with test enable (``sg13g2_slgcp_1``) behind the wrapper ``clock_gate``. A
 gate passes the clock only in cycles in which its enable is high, so its
-registers draw no clock power while they hold their values. Of the 8,697
-registers of release 2.0, 5,828 are behind a gate and 2,869 stay on the free
+registers draw no clock power while they hold their values. Of the 8,724
+registers of release 2.0, 5,836 are behind a gate and 2,888 stay on the free
 clocks. Release 1.3 had 111 gates.
 
 Gating plan
@@ -1204,8 +1209,8 @@ makes.
      - 1/64 each
    * - Canceller slot controls, 1
      - Slot start (``slot_start``)
-     - Lane, spur enables and update flag of the slot
-     - 6
+     - Lane, spur enables, update flag and step size of the slot
+     - 10
      - 4/64
    * - Canceller running angles, 1
      - Slot start of lane 0
@@ -1224,8 +1229,8 @@ makes.
      - 4/64
    * - Canceller weight step, 1
      - Update tag (``tag_update``)
-     - Step before the step size
-     - 34
+     - Step before the step size, and the step size of its slot
+     - 38
      - Up to 24/64, 0 with the canceller frozen or off
    * - Canceller early old weight, 1
      - Update tag in a cycle without an estimate read (``early_read``)
@@ -1292,7 +1297,7 @@ makes.
    * - **Total, 103 gates**
      -
      -
-     - **5,828**
+     - **5,836**
      -
 
 Against release 1.3, the array loses its eight issue gates and two of its
@@ -1303,7 +1308,7 @@ has eight branch gates in place of four line gates, and the NCO mixer trades its
 gate. No register that release 1.3 gated is clocked in every cycle in release
 2.0.
 
-The 2,869 registers on the free clocks are of three kinds:
+The 2,888 registers on the free clocks are of three kinds:
 
 * The lane write sides (252 registers) and the synchronizer flops (44),
   which are not gated. A write side loads on every lane clock edge, and its
