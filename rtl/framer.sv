@@ -33,6 +33,7 @@ module framer (
   logic        header_mark;
   logic [2:0]  header_flags;
   logic        realign_pending;
+  logic        header_current;
   logic [7:0]  sequence_count;
 
   logic        sending;
@@ -77,6 +78,7 @@ module framer (
     if (!rst_n) begin
       header_mark <= 1'b0;
       header_flags <= '0;
+      header_current <= 1'b0;
       realign_pending <= 1'b0;
     end else begin
       if (frame_start) begin
@@ -84,12 +86,21 @@ module framer (
         header_flags <= {realign_pending || restart, in_settling, lms_active};
       end
 
+      // Mark a header whose flags were taken since the latest restart
+      if (frame_start) begin
+        header_current <= 1'b1;
+      end else if (restart) begin
+        header_current <= 1'b0;
+      end
+
       // Flag the first frame started and sent after a restart
       // A frame started before the restart finishes without the flag, and one cut by the
-      // restart is never sent, so the flag waits for a frame that carries it out.
+      // restart is never sent, so the flag waits for a frame that carries it out. A frame
+      // started before the restart may still carry an earlier restart's flag, which leaves
+      // the flag pending.
       if (restart) begin
         realign_pending <= 1'b1;
-      end else if (sending && word_index == 4'd0 && header[11]) begin
+      end else if (sending && word_index == 4'd0 && header[11] && header_current) begin
         realign_pending <= 1'b0;
       end
     end

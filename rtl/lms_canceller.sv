@@ -54,6 +54,9 @@ module lms_canceller
   logic [9:0] running_angle [3];
   logic [3:0] hold_count;
   logic       frame_hold;
+  logic       released;
+  logic [2:0] release_count;
+  logic [1:0] release_quarter;
 
   // Table reads
   logic                    prime_start;
@@ -86,6 +89,7 @@ module lms_canceller
   logic [1:0] next_lane;
   logic [2:0] work_spur_on;
   logic       work_update;
+  logic [3:0] work_mu;
   logic       estimate_step;
   logic       error_step;
   logic [1:0] operand_spur;
@@ -116,6 +120,7 @@ module lms_canceller
   logic [2:0] tag_imaginary;
   logic [1:0] tag_spur [3];
   logic [1:0] tag_lane [3];
+  logic [3:0] tag_mu [3];
 
   // Estimate accumulators
   logic [ROUND_SHIFT:0]     low_total;
@@ -128,6 +133,7 @@ module lms_canceller
 
   // Weight update
   logic signed [STEP_W-1:0]   step_unscaled;
+  logic [3:0]                 step_mu;
   logic signed [STEP_W-1:0]   weight_step;
   logic signed [WEIGHT_W-1:0] weight_old;
   logic signed [WEIGHT_W+1:0] weight_sum;
@@ -172,6 +178,27 @@ module lms_canceller
     .centre    (centre_phase)
   );
 
+  // Count the demodulator's quarter turns since the first restart
+  // The demodulator restarts its quarter-rate mixing at every release, which turns its output by
+  // a quarter turn back for each lane sample that the release moves, so the references follow.
+  // A lane sample takes two core cycles, counted from the first restart after the core reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      released <= 1'b0;
+      release_count <= '0;
+      release_quarter <= '0;
+    end else begin
+      release_count <= release_count + 3'd1;
+      if (restart) begin
+        released <= 1'b1;
+        release_quarter <= released ? release_count[2:1] : 2'd0;
+        if (!released) begin
+          release_count <= 3'd1;
+        end
+      end
+    end
+  end
+
   // Take reference angles at the frame start
   logic angle_clock;
 
@@ -190,7 +217,7 @@ module lms_canceller
       end
     end else begin
       for (int s = 0; s < 3; s++) begin
-        reference_angle[s] <= 10'((spur_phase[s] - centre_phase) >> 22);
+        reference_angle[s] <= 10'((spur_phase[s] - centre_phase) >> 22) - {release_quarter, 8'd0};
       end
     end
   end
@@ -305,10 +332,12 @@ module lms_canceller
       slot_lane <= '0;
       work_spur_on <= '0;
       work_update <= 1'b0;
+      work_mu <= '0;
     end else begin
       slot_lane <= next_lane;
       work_spur_on <= enable ? spur_enable : 3'b000;
       work_update <= enable && !update_freeze && !buffer_settling[next_lane];
+      work_mu <= mu_shift;
     end
   end
 
@@ -460,6 +489,7 @@ module lms_canceller
       for (int stage = 0; stage < 3; stage++) begin
         tag_spur[stage] <= '0;
         tag_lane[stage] <= '0;
+        tag_mu[stage] <= '0;
       end
     end else begin
       if (estimate_read) begin
@@ -484,9 +514,11 @@ module lms_canceller
       tag_imaginary <= {tag_imaginary[1:0], slot_step[0]};
       tag_spur[0] <= operand_spur;
       tag_lane[0] <= slot_lane;
+      tag_mu[0] <= work_mu;
       for (int stage = 1; stage < 3; stage++) begin
         tag_spur[stage] <= tag_spur[stage-1];
         tag_lane[stage] <= tag_lane[stage-1];
+        tag_mu[stage] <= tag_mu[stage-1];
       end
     end
   end
@@ -663,6 +695,8 @@ module lms_canceller
 
   // Take the step before the step size
   // The sum of two error products fits in STEP_SUM_W bits, so the fixed shift is a slice of it.
+  // The step size comes with the step from its slot, because a slot's last steps reach this
+  // register after the next slot has taken its controls.
   logic step_clock;
 
   clock_gate u_step_gate (
@@ -676,13 +710,15 @@ module lms_canceller
   always_ff @(posedge step_clock or negedge rst_n) begin
     if (!rst_n) begin
       step_unscaled <= '0;
+      step_mu <= '0;
     end else begin
       step_unscaled <= product_sum[STEP_SUM_W-1:LMS_UPDATE_SHIFT];
+      step_mu <= tag_mu[2];
     end
   end
 
   // Step the weight and saturate
-  assign weight_step = step_unscaled >>> mu_shift;
+  assign weight_step = step_unscaled >>> step_mu;
   assign weight_old = early_done ? early_weight : update_imaginary[0] ? imaginary_port : real_port;
   assign weight_sum = (WEIGHT_W+2)'(weight_old) + (WEIGHT_W+2)'(weight_step);
 
