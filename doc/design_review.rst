@@ -32,8 +32,10 @@ policy with the demodulator, HB2, the NCO mixer and the framer (B32 to B37
 from the review, B38 to B43 from the reading), the LMS canceller (B44 to
 B49 from the review, B50 to B61 from the reading) and the floorplan (B62 to
 B68). These reviews grade a finding high, medium, low or none, and
-each status is that of the built design. Release 2.0 has not been placed on
-its outline, routed or signed off, so no B row is yet covered by sign-off.
+each status is that of the built design. P1 to P3 are faults of the RTL that
+were found later by driving and reading only the block's ports, at 16 and at
+32 final taps, with inputs that the :doc:`interface` allows. Each has a
+testbench run that fails on the RTL before its fix.
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +106,10 @@ its outline, routed or signed off, so no B row is yet covered by sign-off.
        the epoch grid bit for bit with the model, ``resync``, the
        canceller's unit test with an NCO phase jump
      - Fixed. All three pass, and ``lms`` fails on a copy of the RTL whose
-       spur references restart at the release (``make lms-bad``).
+       spur references restart at the release (``make lms-bad``). A spur that
+       runs on across a re-sync moved by a number of lane samples that is not
+       a multiple of 4 was still added back, because ``lms`` restarts its
+       input with the sync. P1 fixes that case.
    * - R7
      - A commit during the core reset got OKAY and was lost. An AXI reset
        alone cleared unshadowed lane soft resets. An AXI reset just before a
@@ -1164,6 +1169,48 @@ its outline, routed or signed off, so no B row is yet covered by sign-off.
        clock as the eighth pin from the south.
      - ``make check`` and ``make check-bad``, which moves a lane fence's edge 5
        nm
+     - Fixed.
+   * - P1
+     - Weights converged on a spur that runs on across a realignment (2,000
+       LSB at 127.75 MHz + 150 kHz, NCO at -20 kHz, mu 3 then 7, then frozen)
+       leave it at -44 dB after a sync moved by 0, 8 or 16 core cycles, but
+       at +3 dB after 2 or 6 and +6 dB after 4. The demodulator restarts its
+       e^{+j pi n/2} mixing at the release, which turns the spur by a quarter
+       turn back for each lane sample that the release moves, and the
+       reference followed only the NCO.
+     - major
+     - The reference angle is turned back by q quarter turns, with q the lane
+       samples from the first release after the core reset to the latest
+       release, modulo 4. A move by an odd number of core cycles takes the
+       lower number of lane samples, which the block cannot tell from the
+       higher.
+     - ``lms_realign`` (moves of 0, 2, 4 and 6 core cycles with frozen
+       weights, spur measured), ``lms`` and ``lms_tracking`` bit for bit
+       against the model with q
+     - Fixed for moves by an even number of core cycles. A move by an odd
+       number that shifts the framed samples by the higher number of lane
+       samples leaves the weights a quarter turn off until they converge
+       again.
+   * - P2
+     - A COMMIT of CTRL.lms_mu that loads 11 or 12 cycles after lane 2's
+       slot starts changes the step size of that slot's weight steps, and
+       lane 2's outputs from the next frame on differ from the model.
+     - minor
+     - The step size is taken at the slot start with the enable, freeze and
+       spur enables, and carried with each weight step to the update stage.
+     - ``lms_mu_slot``, bit for bit against the model with the change of mu
+       at lane 3
+     - Fixed.
+   * - P3
+     - With a flag pending from a restart whose frames were not sent, a
+       realigning sync whose release comes 2 to 12 cycles before an old-grid
+       header sends that frame with the flag, and frame 0 of the new grid goes
+       without it (0xA401 where 0xAC01 is due). Two close realignments with
+       frames on lose the second grid's flag the same way.
+     - minor
+     - The framer marks a header whose flags were taken since the latest
+       restart, and only such a header clears the pending flag.
+     - ``realign_flag``
      - Fixed.
 
 The review also recomputed the following and found them sound: the rates
