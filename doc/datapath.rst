@@ -434,8 +434,8 @@ therefore exactly 1.
    32           0.022 dB       58.0 dB       10.12 us     47
    ===========  =============  ============  ===========  =============
 
-The tables below list the first half of every filter. The second half
-mirrors it.
+The tables below list the first half of every filter, and that of the final
+filter at every accepted length. The second half mirrors it.
 
 .. include:: datapath_coefficients.inc
 
@@ -485,8 +485,8 @@ Running the model
    ========================  ==================================================
    Script                    Purpose
    ========================  ==================================================
-   ``model/gen_pkg.py``      writes ``rtl/ddc_pkg.sv`` and the coefficient
-                             tables, with ``--final-taps N`` for another length
+   ``model/gen_pkg.py``      writes ``rtl/ddc_pkg.sv``, with ``--final-taps N``
+                             for another length, and the coefficient tables
    ``model/check_model.py``  checks coefficients, filter figures, settling,
                              the sign convention, the NCO, headroom and the
                              canceller's passthrough, and exits non-zero on a
