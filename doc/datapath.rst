@@ -238,7 +238,10 @@ Gating plan.
 
 Each lane takes a slot of 16 core cycles, with the estimate in steps 0 to 5,
 the output at step 9 and the six weight steps in steps 10 to 15, and lane 0
-waits eight cycles after each frame start. Every step adds two products of a
+waits eight cycles after each frame start. A frame start in this section is
+the edge at which the frame takes its references, 20 core cycles before the
+frame start that the :doc:`interface` gives for the framer. Every step adds
+two products of a
 32-bit weight part and an 18-bit reference, so one two-stage unit forms that
 sum. Its first stage adds the products of the low 10 bits of both references,
 and its second stage adds the products of the high 8 bits to that sum and

@@ -324,6 +324,9 @@ While the lanes run, ``CTRL.out_enable`` is 1 and ``CTRL.raw_enable`` is 0,
 the port sends one frame every 64 core cycles. A frame is 13 words in 13 consecutive cycles with
 ``out_valid`` high, and ``out_frame`` is high on the first word only. The
 other 51 cycles are idle. The frame grid is fixed relative to the release.
+A frame starts 49 core cycles before its header is launched, at the edge
+that the table under `Spur references`_ gives, and its header's flags are
+taken there.
 
 .. list-table::
    :header-rows: 1
@@ -423,12 +426,13 @@ deskewed sample. A lane that is not aligned sends zero samples.
    * - ``out_frame``
      - The sample's frame bit.
 
-Raw capture takes effect at once. The new ``CTRL.raw_enable`` and
-``CTRL.raw_lane`` apply to every sample loaded into the deskew output
-register from the core edge after the shadows load, so raw capture shows the
-first sample released after a sync. The frame mode, which is
-``CTRL.out_enable`` at 1 and ``CTRL.raw_enable`` at 0, is taken at each frame
-start of the 64-cycle grid, and a frame in progress always finishes. A raw
+Raw capture takes effect at once. For raw capture the new
+``CTRL.out_enable``, ``CTRL.raw_enable`` and ``CTRL.raw_lane`` apply to every
+sample loaded into the deskew output register from the core edge after the
+shadows load, so raw capture shows the first sample released after a sync.
+The frame mode, which is ``CTRL.out_enable`` at 1 and ``CTRL.raw_enable`` at
+0, is taken at each frame start, at the edge that the table under
+`Spur references`_ gives, and a frame in progress always finishes. A raw
 word that falls while a frame is being sent is not sent. With
 ``CTRL.out_enable`` at 0 no raw word is sent, and no frame is sent after the
 next frame start.
@@ -670,7 +674,8 @@ STATUS.reset_config. Its effects on the data path are as follows:
   accumulator is loaded with the new NCO_FREQ at the next 18.25 MS/s sample,
   and the phase continues without a step. The accumulator loads at the
   ``core_clk`` edge after the shadows load, and every sample edge after that
-  edge steps the phase with the new frequency. A sample edge that falls on
+  edge steps the phase with the new frequency. The table under
+  `Spur references`_ gives the sample edges. A sample edge that falls on
   the load edge itself still takes the old one. Drift then accumulates from
   the new frequency. A COMMIT that changes neither leaves the NCO's phase,
   frequency and accumulated drift untouched.
@@ -693,7 +698,8 @@ phase described below, and their difference is the reference angle of the
 :doc:`datapath` document. The table counts core edges from the handshake
 edge H of the COMMIT and from the capture edge S of the sync whose release
 started the frame grid. The frames are counted from 0 after that release,
-so frame 0 carries the realigned flag. The counts hold for 16 final taps.
+so frame 0 carries the realigned flag. The counts hold for every FINAL_TAPS
+from 16 to 32.
 
 .. list-table::
    :header-rows: 1
@@ -707,12 +713,17 @@ so frame 0 carries the realigned flag. The counts hold for 16 final taps.
      - H + 2
    * - The lanes are released
      - S + 12
+   * - NCO sample p steps the phase from phase[p] to phase[p+1]
+     - S + 28 + 8 p
    * - The canceller registers the centre phase of frame k
      - S + 137 + 64 k
    * - Frame k takes its references
      - S + 138 + 64 k
    * - Lane l of frame k starts its slot in the canceller
      - S + 147 + 64 k + 16 l
+   * - Frame k starts, and the framer takes the frame mode and the header's
+       flags
+     - S + 158 + 64 k
    * - The header of frame k is launched on ``out_data``
      - S + 207 + 64 k
 
