@@ -199,7 +199,8 @@ serializer. Every output is launched from a register on the rising edge of
      - out
      - 1
      - ``core_clk``
-     - First word of a frame, or the frame bit of a raw sample.
+     - First word of a frame, or the frame bit of a raw sample. It is 0
+       whenever ``out_valid`` is 0.
 
 Test
 ~~~~
@@ -409,7 +410,8 @@ With ``CTRL.raw_enable`` at 1, the port sends the deskewed samples of lane
 every 2 core cycles while the lanes run. Each word leaves the deskew output
 register and reaches the port register exactly 2 core cycles later, which is
 the stage count to subtract when you measure the latency from the pins to the
-deskewed sample. A lane that is not aligned sends zero samples.
+deskewed sample. While the lanes run, a lane that is not aligned sends a word
+of value 0, with frame bit 0, every 2 core cycles.
 
 .. list-table::
    :header-rows: 1
@@ -572,7 +574,8 @@ CTRL fields (0x008):
    * - [8]
      - lms_enable
      - 0
-     - Enables the LMS canceller. With 0 the output equals its input exactly.
+     - Enables the LMS canceller. With 0 the output equals its input exactly
+       and the weights are held.
    * - [9]
      - lms_freeze
      - 0
