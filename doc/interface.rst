@@ -279,13 +279,14 @@ latency from the pins to the output are given in the specification's section
 :ref:`spec-latency`. A ``sync`` pulse longer than one core cycle is outside
 this specification.
 
-The outcome of a sync depends on the state at its capture edge:
+The outcome of a sync depends on the state just after its capture edge, so a
+lane fault at that edge counts:
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
-   * - State at the sync capture edge
+   * - State just after the sync capture edge
      - Outcome
    * - Core in reset.
      - Nothing happens and nothing is recorded.
@@ -299,7 +300,8 @@ The outcome of a sync depends on the state at its capture edge:
      - Nothing is realigned. RELEASE_COUNT core cycles after the capture
        edge, every lane's released sample must carry its frame bit. A lane
        whose sample does not loses its aligned bit and sets its
-       STICKY.align_error bit.
+       STICKY.align_error bit. That sample is still delivered, and the lane
+       delivers zeros from its next sample on.
    * - Any other state.
      - The sync realigns all four lanes.
 
@@ -779,7 +781,10 @@ capture edge. Every lane output of the old frame grid whose slot starts at or
 before that edge is processed to the end, with its weight update, whether or
 not its frame is sent. The lane outputs whose slots would start later are
 dropped and never change the weights. The weights then carry over into the
-new frame grid.
+new frame grid. An old-grid frame whose four lane slots start at or before
+S' + 13 is sent in full when the frame mode was on at its frame start, even
+when its header comes after the restart. A frame with a dropped lane is never
+sent.
 
 Sticky bits
 ~~~~~~~~~~~
@@ -951,9 +956,10 @@ Lane soft reset (CTRL.lane_reset)
 
 A lane soft reset is a synchronous clear of one lane's core-side buffer and
 alignment storage. It takes effect when a COMMIT loads the shadow bit as 1
-and lasts until a COMMIT loads it as 0. It does not touch the lane write side,
-the other lanes, the NCO or the LMS weights, and scan shift cannot trigger
-it.
+and lasts until a COMMIT loads it as 0. A sample that the lane releases at
+the core edge after the load is still delivered, and the lane delivers zeros
+from its next sample on. It does not touch the lane write side, the other
+lanes, the NCO or the LMS weights, and scan shift cannot trigger it.
 
 .. list-table::
    :header-rows: 1
