@@ -244,7 +244,10 @@ Gating plan.
 
 Each lane takes a slot of 16 core cycles, with the estimate in steps 0 to 5,
 the output at step 9 and the six weight steps in steps 10 to 15, and lane 0
-waits eight cycles after each frame start. Every step adds two products of a
+waits eight cycles after each frame start. A frame start in this section is
+the edge at which the frame takes its references, 20 core cycles before the
+frame start that the :doc:`interface` gives for the framer. Every step adds
+two products of a
 32-bit weight part and an 18-bit reference, so one two-stage unit forms that
 sum. Its first stage adds the products of the low 10 bits of both references,
 and its second stage adds the products of the high 8 bits to that sum and
@@ -440,8 +443,8 @@ therefore exactly 1.
    32           0.022 dB       58.0 dB       10.12 us     47
    ===========  =============  ============  ===========  =============
 
-The tables below list the first half of every filter. The second half
-mirrors it.
+The tables below list the first half of every filter, and that of the final
+filter at every accepted length. The second half mirrors it.
 
 .. include:: datapath_coefficients.inc
 
@@ -491,8 +494,8 @@ Running the model
    ========================  ==================================================
    Script                    Purpose
    ========================  ==================================================
-   ``model/gen_pkg.py``      writes ``rtl/ddc_pkg.sv`` and the coefficient
-                             tables, with ``--final-taps N`` for another length
+   ``model/gen_pkg.py``      writes ``rtl/ddc_pkg.sv``, with ``--final-taps N``
+                             for another length, and the coefficient tables
    ``model/check_model.py``  checks coefficients, filter figures, settling,
                              the sign convention, the NCO, headroom and the
                              canceller's passthrough, and exits non-zero on a

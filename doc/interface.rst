@@ -199,7 +199,8 @@ serializer. Every output is launched from a register on the rising edge of
      - out
      - 1
      - ``core_clk``
-     - First word of a frame, or the frame bit of a raw sample.
+     - First word of a frame, or the frame bit of a raw sample. It is 0
+       whenever ``out_valid`` is 0.
 
 Test
 ~~~~
@@ -278,13 +279,14 @@ latency from the pins to the output are given in the specification's section
 :ref:`spec-latency`. A ``sync`` pulse longer than one core cycle is outside
 this specification.
 
-The outcome of a sync depends on the state at its capture edge:
+The outcome of a sync depends on the state just after its capture edge, so a
+lane fault at that edge counts:
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
-   * - State at the sync capture edge
+   * - State just after the sync capture edge
      - Outcome
    * - Core in reset.
      - Nothing happens and nothing is recorded.
@@ -298,7 +300,8 @@ The outcome of a sync depends on the state at its capture edge:
      - Nothing is realigned. RELEASE_COUNT core cycles after the capture
        edge, every lane's released sample must carry its frame bit. A lane
        whose sample does not loses its aligned bit and sets its
-       STICKY.align_error bit.
+       STICKY.align_error bit. That sample is still delivered, and the lane
+       delivers zeros from its next sample on.
    * - Any other state.
      - The sync realigns all four lanes.
 
@@ -324,6 +327,9 @@ While the lanes run, ``CTRL.out_enable`` is 1 and ``CTRL.raw_enable`` is 0,
 the port sends one frame every 64 core cycles. A frame is 13 words in 13 consecutive cycles with
 ``out_valid`` high, and ``out_frame`` is high on the first word only. The
 other 51 cycles are idle. The frame grid is fixed relative to the release.
+A frame starts 49 core cycles before its header is launched, at the edge
+that the table under `Spur references`_ gives, and its header's flags are
+taken there.
 
 .. list-table::
    :header-rows: 1
@@ -408,7 +414,8 @@ With ``CTRL.raw_enable`` at 1, the port sends the deskewed samples of lane
 every 2 core cycles while the lanes run. Each word leaves the deskew output
 register and reaches the port register exactly 2 core cycles later, which is
 the stage count to subtract when you measure the latency from the pins to the
-deskewed sample. A lane that is not aligned sends zero samples.
+deskewed sample. While the lanes run, a lane that is not aligned sends a word
+of value 0, with frame bit 0, every 2 core cycles.
 
 .. list-table::
    :header-rows: 1
@@ -425,12 +432,13 @@ deskewed sample. A lane that is not aligned sends zero samples.
    * - ``out_frame``
      - The sample's frame bit.
 
-Raw capture takes effect at once. The new ``CTRL.raw_enable`` and
-``CTRL.raw_lane`` apply to every sample loaded into the deskew output
-register from the core edge after the shadows load, so raw capture shows the
-first sample released after a sync. The frame mode, which is
-``CTRL.out_enable`` at 1 and ``CTRL.raw_enable`` at 0, is taken at each frame
-start of the 64-cycle grid, and a frame in progress always finishes. A raw
+Raw capture takes effect at once. For raw capture the new
+``CTRL.out_enable``, ``CTRL.raw_enable`` and ``CTRL.raw_lane`` apply to every
+sample loaded into the deskew output register from the core edge after the
+shadows load, so raw capture shows the first sample released after a sync.
+The frame mode, which is ``CTRL.out_enable`` at 1 and ``CTRL.raw_enable`` at
+0, is taken at each frame start, at the edge that the table under
+`Spur references`_ gives, and a frame in progress always finishes. A raw
 word that falls while a frame is being sent is not sent. With
 ``CTRL.out_enable`` at 0 no raw word is sent, and no frame is sent after the
 next frame start.
@@ -570,7 +578,8 @@ CTRL fields (0x008):
    * - [8]
      - lms_enable
      - 0
-     - Enables the LMS canceller. With 0 the output equals its input exactly.
+     - Enables the LMS canceller. With 0 the output equals its input exactly
+       and the weights are held.
    * - [9]
      - lms_freeze
      - 0
@@ -673,7 +682,8 @@ STATUS.reset_config. Its effects on the data path are as follows:
   accumulator is loaded with the new NCO_FREQ at the next 18.25 MS/s sample,
   and the phase continues without a step. The accumulator loads at the
   ``core_clk`` edge after the shadows load, and every sample edge after that
-  edge steps the phase with the new frequency. A sample edge that falls on
+  edge steps the phase with the new frequency. The table under
+  `Spur references`_ gives the sample edges. A sample edge that falls on
   the load edge itself still takes the old one. Drift then accumulates from
   the new frequency. A COMMIT that changes neither leaves the NCO's phase,
   frequency and accumulated drift untouched.
@@ -696,7 +706,8 @@ phase described below, and their difference is the reference angle of the
 :doc:`datapath` document. The table counts core edges from the handshake
 edge H of the COMMIT and from the capture edge S of the sync whose release
 started the frame grid. The frames are counted from 0 after that release,
-so frame 0 carries the realigned flag. The counts hold for 16 final taps.
+so frame 0 carries the realigned flag. The counts hold for every FINAL_TAPS
+from 16 to 32.
 
 .. list-table::
    :header-rows: 1
@@ -710,12 +721,17 @@ so frame 0 carries the realigned flag. The counts hold for 16 final taps.
      - H + 2
    * - The lanes are released
      - S + 12
+   * - NCO sample p steps the phase from phase[p] to phase[p+1]
+     - S + 28 + 8 p
    * - The canceller registers the centre phase of frame k
      - S + 137 + 64 k
    * - Frame k takes its references
      - S + 138 + 64 k
    * - Lane l of frame k starts its slot in the canceller
      - S + 147 + 64 k + 16 l
+   * - Frame k starts, and the framer takes the frame mode and the header's
+       flags
+     - S + 158 + 64 k
    * - The header of frame k is launched on ``out_data``
      - S + 207 + 64 k
 
@@ -779,7 +795,10 @@ capture edge. Every lane output of the old frame grid whose slot starts at or
 before that edge is processed to the end, with its weight update, whether or
 not its frame is sent. The lane outputs whose slots would start later are
 dropped and never change the weights. The weights then carry over into the
-new frame grid.
+new frame grid. An old-grid frame whose four lane slots start at or before
+S' + 13 is sent in full when the frame mode was on at its frame start, even
+when its header comes after the restart. A frame with a dropped lane is never
+sent.
 
 Sticky bits
 ~~~~~~~~~~~
@@ -951,9 +970,10 @@ Lane soft reset (CTRL.lane_reset)
 
 A lane soft reset is a synchronous clear of one lane's core-side buffer and
 alignment storage. It takes effect when a COMMIT loads the shadow bit as 1
-and lasts until a COMMIT loads it as 0. It does not touch the lane write side,
-the other lanes, the NCO or the LMS weights, and scan shift cannot trigger
-it.
+and lasts until a COMMIT loads it as 0. A sample that the lane releases at
+the core edge after the load is still delivered, and the lane delivers zeros
+from its next sample on. It does not touch the lane write side, the other
+lanes, the NCO or the LMS weights, and scan shift cannot trigger it.
 
 .. list-table::
    :header-rows: 1
