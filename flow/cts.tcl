@@ -162,7 +162,9 @@ proc drive_groups {prefix master loads} {
 # than 8, with the parts sized so that as few groups as possible come out. Of the cuts
 # that keep that count, the one at the widest gap between loads is taken, so that a gate
 # whose registers stand in two places gets no leaf that spans both; a leaf across the
-# core once broke the clock slew limit.
+# core once broke the clock slew limit. A gap of more than 200 um is cut wherever it lies,
+# at the cost of one more group, because a count-keeping cut once left a leaf of six
+# registers with two more 820 um away, which broke the limit too.
 proc cut_loads {loads} {
     set count [llength $loads]
     if {$count <= 8} {
@@ -183,6 +185,16 @@ proc cut_loads {loads} {
     for {set cut $lowest} {$cut <= $highest} {incr cut} {
         set gap [expr {[lindex $points $cut $axis] - [lindex $points [expr {$cut - 1}] $axis]}]
         if {$gap > $widest || ($gap == $widest && abs($cut - $balanced) < abs($first - $balanced))} {
+            set widest $gap
+            set first $cut
+        }
+    }
+
+    # Cut a far gap wherever it lies
+    set far_gap [expr {200 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    for {set cut 1} {$cut < $count} {incr cut} {
+        set gap [expr {[lindex $points $cut $axis] - [lindex $points [expr {$cut - 1}] $axis]}]
+        if {$gap > $far_gap && $gap > $widest} {
             set widest $gap
             set first $cut
         }
