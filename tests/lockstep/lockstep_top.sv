@@ -91,17 +91,77 @@ module chubut_ddc (
   longint edges = 0;
   longint compares = 0;
   longint mismatches = 0;
+  longint core_edges = 0;
+
+  // Named differences
+  // A difference that a change of function makes is named by its port, the words of out_data
+  // that it may touch (header, data or any), a window of core_clk rising edges counted from
+  // the start, and the bits that may differ. Each is counted apart, and must be seen.
+  localparam int NAMED_MAX = 4;
+  int          named_count = 0;
+  string       named_port [NAMED_MAX];
+  string       named_words [NAMED_MAX];
+  longint      named_from [NAMED_MAX];
+  longint      named_to [NAMED_MAX];
+  logic [31:0] named_mask [NAMED_MAX];
+  longint      named_seen [NAMED_MAX];
+  longint      named_first [NAMED_MAX];
+  longint      named_last [NAMED_MAX];
 
   initial begin
+    string value;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     $display("lockstep %s: comparing 12 output ports %0.3f ns after every edge of core_clk and axi_clk",
              test_name, SETTLE_NS);
+
+    // Read the named differences
+    for (int index = 0; index < NAMED_MAX; index++) begin
+      if ($value$plusargs($sformatf("differ%0d_port=%%s", index), value)) begin
+        named_port[index] = value;
+        named_words[index] = "any";
+        named_from[index] = 0;
+        named_to[index] = 64'h7fff_ffff_ffff_ffff;
+        named_mask[index] = '1;
+        named_seen[index] = 0;
+        named_first[index] = -1;
+        named_last[index] = -1;
+        void'($value$plusargs($sformatf("differ%0d_words=%%s", index), named_words[index]));
+        void'($value$plusargs($sformatf("differ%0d_from=%%d", index), named_from[index]));
+        void'($value$plusargs($sformatf("differ%0d_to=%%d", index), named_to[index]));
+        void'($value$plusargs($sformatf("differ%0d_mask=%%h", index), named_mask[index]));
+        $display("lockstep %s: named difference %0d on %s, %s words, core edges %0d to %0d, bits 0x%0h",
+                 test_name, index, named_port[index], named_words[index], named_from[index], named_to[index],
+                 named_mask[index]);
+        named_count = index + 1;
+      end
+    end
   end
 
+  always @(posedge core_clk) core_edges++;
+
+  // Find the named difference that covers a mismatch, or -1
+  function automatic int named_difference(string port, logic [31:0] current, logic [31:0] released);
+    for (int index = 0; index < named_count; index++) begin
+      if (named_port[index] == port && core_edges >= named_from[index] && core_edges <= named_to[index]
+          && ((current ^ released) & ~named_mask[index]) == '0
+          && (named_words[index] == "any" || named_words[index] == "header" && out_frame === 1'b1
+              || named_words[index] == "data" && out_frame === 1'b0))
+        return index;
+    end
+    return -1;
+  endfunction
+
   task automatic compare_port(string clock_edge, string port, logic [31:0] current, logic [31:0] released);
+    int named;
     compares++;
-    if (current !== released) begin
+    named = current !== released ? named_difference(port, current, released) : -1;
+    if (named >= 0) begin
+      named_seen[named]++;
+      if (named_first[named] < 0)
+        named_first[named] = core_edges;
+      named_last[named] = core_edges;
+    end else if (current !== released) begin
       mismatches++;
       if (mismatches <= REPORT_LIMIT)
         $display("LOCKSTEP MISMATCH %s: %s at %0.3f ns (%s), current 0x%0h released 0x%0h",
@@ -137,6 +197,9 @@ module chubut_ddc (
   // Report the verdict
   final begin
     $display("lockstep %s: %0d edges sampled", test_name, edges);
+    for (int index = 0; index < named_count; index++)
+      $display("LOCKSTEP DIFFER %s: %0d %s %0d compares differed, first at core edge %0d, last at %0d",
+               test_name, index, named_port[index], named_seen[index], named_first[index], named_last[index]);
     if (mismatches == 0 && compares > 0)
       $display("LOCKSTEP PASS %s: %0d compares", test_name, compares);
     else

@@ -23,7 +23,7 @@ SHARED_PREFIXES = ("sg13g2_", "RM_")
 # them. Nothing is masked.
 RELEASES = {
     "1.3": {"commit": "c8f4e12", "patches": ("eco/constant_registers.patch", "eco/canceller_axi_reset.patch"),
-            "shim": "lockstep_top.sv", "masks": ()},
+            "shim": "lockstep_top.sv", "masks": (), "differences": "differences_1v3.json"},
 }
 
 
@@ -89,6 +89,21 @@ if options.tests:
         stop(f"no such run in design.json: {', '.join(unknown)}")
 if options.design:
     say(f"design file {design_file} lists {len(design['bench']['plusargs'])} runs")
+
+# Read the named differences
+# Each names the outputs that a later change of function makes differ from the release, in one
+# run, with its reason. The shim counts them apart, and each must be seen.
+differences = {}
+if release.get("differences"):
+    differences_file = HERE / release["differences"]
+    if not differences_file.is_file():
+        stop(f"missing differences file {differences_file}")
+    differences = json.loads(differences_file.read_text())["runs"]
+    unknown = [name for name in differences if f"+test={name}" not in design["bench"]["plusargs"]]
+    if unknown:
+        stop(f"differences named for runs that design.json does not list: {', '.join(unknown)}")
+    say(f"{sum(len(entries) for entries in differences.values())} named differences in {len(differences)} runs "
+        f"from {differences_file.name}")
 
 # Find the release in the history
 RELEASE = release["commit"]
@@ -240,9 +255,16 @@ def run(name):
     log_path = work / "logs" / f"{name}.log"
     start = time.monotonic()
     # Let the run go on past the testbench's first error, so that the shim's verdict is printed.
+    named = differences.get(name, [])
+    plusargs = []
+    for index, entry in enumerate(named):
+        plusargs.append(f"+differ{index}_port={entry['port']}")
+        for key in ("words", "from", "to", "mask"):
+            if key in entry:
+                plusargs.append(f"+differ{index}_{key}={entry[key]}")
     with open(log_path, "w") as log:
         try:
-            finished = subprocess.run([str(work / "obj/bench"), f"+test={name}", "+verilator+error+limit+1000"],
+            finished = subprocess.run([str(work / "obj/bench"), f"+test={name}", "+verilator+error+limit+1000"] + plusargs,
                                       cwd=design_root, stdout=log, stderr=subprocess.STDOUT, timeout=options.timeout)
             code = finished.returncode
         except subprocess.TimeoutExpired:
@@ -267,7 +289,25 @@ def run(name):
     if unreported:
         passed = False
         verdict += f", no count of mask {', '.join(unreported)}"
+    seen = {}
+    for line in lines:
+        match = re.match(rf"^LOCKSTEP DIFFER {re.escape(name)}: (\d+) (\w+) (\d+) compares differed, "
+                         rf"first at core edge (-?\d+), last at (-?\d+)", line)
+        if match:
+            seen[int(match.group(1))] = (match.group(2), int(match.group(3)), int(match.group(4)), int(match.group(5)))
+    for index, entry in enumerate(named):
+        if index not in seen:
+            passed = False
+            verdict += f", no count of named difference {index}"
+        elif seen[index][1] == 0:
+            passed = False
+            verdict += f", named difference {index} on {entry['port']} never seen"
     say(f"{name}: {'pass' if passed else 'FAIL'} in {seconds:.1f} s, exit {code}, {bench_verdict}, {verdict}")
+    for index, entry in enumerate(named):
+        if index in seen:
+            port, count, first, last = seen[index]
+            print(f"  named difference {index} on {port} ({entry['reason']}): {count} compares differed, "
+                  f"core edges {first} to {last}", flush=True)
     for mask, (masked, differed) in masks.items():
         print(f"  mask {mask}: {masked} compares masked, {differed} of them differed", flush=True)
     if not passed:
@@ -299,4 +339,6 @@ for mask, (masked, differed, reached) in totals.items():
 if failed:
     say(f"FAIL: {len(failed)} of {len(runs)} runs: {', '.join(failed)}")
     sys.exit(1)
-say(f"PASS: all {len(runs)} runs match {label}{' outside the masks' if release['masks'] else ''}")
+named_runs = [name for name in runs if name in differences]
+say(f"PASS: all {len(runs)} runs match {label}{' outside the masks' if release['masks'] else ''}"
+    f"{f', {len(named_runs)} of them outside their named differences' if named_runs else ''}")
