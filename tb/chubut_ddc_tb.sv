@@ -1185,6 +1185,14 @@ module chubut_ddc_tb;
     return nco_sample_phase[sample] - 32'(correction);
   endfunction
 
+  // Quarter turns of the references for an alignment
+  // The demodulator restarts its mixing at every release, so a frame grid moved by m lane samples,
+  // two core cycles each, from the first release after the core reset turns the spurs m quarter
+  // turns back.
+  function automatic int release_quarter(longint sync_cycle, longint first_sync);
+    return int'(((sync_cycle - first_sync) / 2) % 4);
+  endfunction
+
   // Frame of a case as the canceller's input, with its settling flag in the header
   function automatic logic [WORDS*16-1:0] case_frame(int frame);
     logic [WORDS*16-1:0] words;
@@ -1195,8 +1203,9 @@ module chubut_ddc_tb;
 
   // Run one frame through the canceller model
   // The spur phases have run for spur_cycles core cycles, the NCO phase is that of the frame's centre
-  // sample, and only the first lanes of the frame update the weights.
-  task automatic model_frame(logic [WORDS*16-1:0] source, int frame, longint spur_cycles, int lanes,
+  // sample, the references turn back by quarter turns of the release, and only the first lanes of the
+  // frame update the weights.
+  task automatic model_frame(logic [WORDS*16-1:0] source, int frame, longint spur_cycles, int quarter, int lanes,
                              output logic [WORDS*16-1:0] words);
     logic [31:0] angle;
     logic [31:0] centre;
@@ -1216,7 +1225,7 @@ module chubut_ddc_tb;
     // Look up the references
     centre = centre_phase(frame);
     for (int spur = 0; spur < 3; spur++) begin
-      angle = 32'((spur_cycles * longint'(case_config[CASE_SPUR_FREQ0 + spur])) >>> 6) - centre;
+      angle = 32'((spur_cycles * longint'(case_config[CASE_SPUR_FREQ0 + spur])) >>> 6) - centre - {2'(quarter), 30'd0};
       cosine[spur] = table_sine(int'(angle[31:22]) + 256);
       sine[spur] = table_sine(int'(angle[31:22]));
     end
@@ -1262,7 +1271,8 @@ module chubut_ddc_tb;
   // The weights start at zero at the first release and carry over the re-sync, which keeps the first
   // cut_steps lane outputs of the first alignment. Frame k of an alignment synced at edge s takes the
   // spur phases after s + SYNC_TO_REFERENCE + 64 k - 1 - load_cycle core cycles of SPUR_FREQ, since the
-  // COMMIT load edge itself adds nothing. Every frame is compared in data, settling flag and header cycle.
+  // COMMIT load edge itself adds nothing. The second alignment turns the references back by the quarter
+  // turns of its sync against the first. Every frame is compared in data, settling flag and header cycle.
   task automatic model_compare(longint load_cycle, longint sync_cycle, longint resync_cycle, int cut_steps,
                                output int first_mismatches, output int second_mismatches);
     logic [WORDS*16-1:0] expected;
@@ -1277,7 +1287,7 @@ module chubut_ddc_tb;
 
     // Run the first alignment to the cut
     for (int frame = 0; 4 * frame < cut_steps || frame < first_cycle.size(); frame++) begin
-      model_frame(case_frame(frame), frame, sync_cycle + SYNC_TO_REFERENCE + FRAME_CYCLES * frame - 1 - load_cycle,
+      model_frame(case_frame(frame), frame, sync_cycle + SYNC_TO_REFERENCE + FRAME_CYCLES * frame - 1 - load_cycle, 0,
                   cut_steps - 4 * frame, expected);
       header_cycle = sync_cycle + SYNC_TO_HEADER + FRAME_CYCLES * frame;
       if (frame < first_cycle.size() && ((first_words[frame] & mask) !== expected || first_cycle[frame] != header_cycle)) begin
@@ -1290,8 +1300,8 @@ module chubut_ddc_tb;
 
     // Carry the weights into the second alignment
     for (int frame = 0; frame < second_cycle.size(); frame++) begin
-      model_frame(case_frame(frame), frame, resync_cycle + SYNC_TO_REFERENCE + FRAME_CYCLES * frame - 1 - load_cycle, 4,
-                  expected);
+      model_frame(case_frame(frame), frame, resync_cycle + SYNC_TO_REFERENCE + FRAME_CYCLES * frame - 1 - load_cycle,
+                  release_quarter(resync_cycle, sync_cycle), 4, expected);
       header_cycle = resync_cycle + SYNC_TO_HEADER + FRAME_CYCLES * frame;
       if ((second_words[frame] & mask) !== expected || second_cycle[frame] != header_cycle) begin
         second_mismatches++;
@@ -1383,8 +1393,8 @@ module chubut_ddc_tb;
                     first_cycle.size(), sync_cycle + SYNC_TO_REFERENCE - 1 - load_cycle, NCO_LEAD, centre_lag,
                     first_mismatches));
     check(second_mismatches == 0,
-          $sformatf("re-sync: %0d frames bit-exact against the model with the weights and spur phases carried over (%0d lane outputs taken before it, %0d differ)",
-                    second_cycle.size(), cut, second_mismatches));
+          $sformatf("re-sync: %0d frames bit-exact against the model with the weights and spur phases carried over, references turned back %0d quarter turns (%0d lane outputs taken before it, %0d differ)",
+                    second_cycle.size(), release_quarter(resync_cycle, sync_cycle), cut, second_mismatches));
   endtask
 
   // ---------------------------------------------------------------- LMS tracking
@@ -1705,7 +1715,8 @@ module chubut_ddc_tb;
         if (slot_start <= cancelled_load[FREEZE_LOAD])
           freeze_lanes++;
       end
-      model_frame(plain_words[frame], frame, spur_cycles + FRAME_CYCLES * frame, freeze_lanes, expected);
+      model_frame(plain_words[frame], frame, spur_cycles + FRAME_CYCLES * frame, release_quarter(cancelled_sync, plain_sync),
+                  freeze_lanes, expected);
       model_words.push_back(expected);
       if ((cancelled_words[frame] & {16'h0400, {(WORDS-1)*16{1'b1}}}) === expected)
         agree++;
