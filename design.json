@@ -101,7 +101,8 @@
       "+test=lanes",
       "+test=nco",
       "+test=axi_reset",
-      "+test=lms_tracking"
+      "+test=lms_tracking",
+      "+test=lms_realign"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1762,6 +1762,170 @@ module chubut_ddc_tb;
                                      frames, frames - agree));
   endtask
 
+  // ---------------------------------------------------------------- helpers of the canceller and framer runs
+
+  // Realign with no impulse on the lanes
+  task automatic align_without_impulse(longint sync_cycle, int placement);
+    int placements[4];
+    for (int lane = 0; lane < 4; lane++)
+      placements[lane] = placement;
+    $display("[%0d] sync captured at cycle %0d", core_cycle, sync_cycle);
+    place_lanes(sync_cycle, placements);
+    u_lanes.impulse_index = -1;
+    u_monitor.clear();
+    send_sync(sync_cycle);
+  endtask
+
+  // Settling frames of a final filter length
+  // The chain spans 966 ADC samples at 16 taps and 32 more for every further tap, 32 to a frame.
+  function automatic int settle_frames_of_taps(int taps);
+    return (966 + 32 * (taps - 16) + 31) / 32;
+  endfunction
+
+  // ---------------------------------------------------------------- LMS across realignments
+
+  // Settings of the realignment run
+  // The spur and the signal are continuous tones at the pins, so they run on across every
+  // realignment, as a spur of the coil's own clocks does. Offsets are from 7 fs/4 at the ADC.
+  localparam logic [31:0] REALIGN_NCO_FREQ = 32'hFFB8_2E03;
+  localparam logic [31:0] REALIGN_SPUR_FREQ = 32'h10D5_3769;
+  localparam real REALIGN_SPUR_OFFSET_HZ = 150.0e3;
+  localparam real REALIGN_SPUR_LEVEL = 2000.0;
+  localparam real REALIGN_SIGNAL_OFFSET_HZ = -300.0e3;
+  localparam real REALIGN_SIGNAL_LEVEL = 600.0;
+  localparam int REALIGN_NOISE = 20;
+  localparam int REALIGN_PLAIN_FRAMES = 100;
+  localparam int REALIGN_FAST_FRAMES = 100;
+  localparam int REALIGN_SLOW_FRAMES = 260;
+  localparam int REALIGN_WINDOW = 86;
+  localparam real REALIGN_LIMIT_DB = -40.0;
+  localparam real ADC_RATE_HZ = 73.0e6;
+
+  task automatic run_lms_realign();
+    longint first_sync;
+    longint sync_cycle;
+    longint first_offset_ps[4];
+    int settle_frames;
+    int shifts[5];
+    int worst_lane[5];
+    int same_place;
+    int last;
+    real plain[4];
+    real shift_db[5];
+    real level_db;
+    real converged_db;
+    real worst_db;
+    logic [31:0] step;
+    shifts = '{2, 4, 6, 0, 8};
+    power_up();
+    model_final_taps();
+    settle_frames = settle_frames_of_taps(final_taps);
+
+    // Spur, signal and noise on every lane
+    u_lanes.use_file = 0;
+    u_lanes.impulse_index = -1;
+    u_lanes.tone_from_origin = 0;
+    u_lanes.tone_count = 2;
+    u_lanes.tone_amplitude[0] = REALIGN_SPUR_LEVEL;
+    u_lanes.tone_cycles[0] = 1.75 + REALIGN_SPUR_OFFSET_HZ / ADC_RATE_HZ;
+    u_lanes.tone_phase[0] = 0.0;
+    u_lanes.tone_amplitude[1] = REALIGN_SIGNAL_LEVEL;
+    u_lanes.tone_cycles[1] = 1.75 + REALIGN_SIGNAL_OFFSET_HZ / ADC_RATE_HZ;
+    u_lanes.tone_phase[1] = 0.3;
+    u_lanes.noise_amplitude = REALIGN_NOISE;
+    step = REALIGN_SPUR_FREQ - 8 * REALIGN_NCO_FREQ;
+    $display("lms_realign: spur %0.0f LSB %0.0f Hz from 7 fs/4, signal %0.0f LSB %0.0f Hz from it, noise +/-%0d LSB",
+             REALIGN_SPUR_LEVEL, REALIGN_SPUR_OFFSET_HZ, REALIGN_SIGNAL_LEVEL, REALIGN_SIGNAL_OFFSET_HZ, REALIGN_NOISE);
+    $display("lms_realign: NCO_FREQ 0x%08h, SPUR_FREQ0 0x%08h, spur line at %0.1f Hz, limit %0.1f dB", REALIGN_NCO_FREQ,
+             REALIGN_SPUR_FREQ, frequency_hz(step, OUTPUT_RATE_HZ), REALIGN_LIMIT_DB);
+
+    // Measure the spur without the canceller
+    write_register(NCO_FREQ, REALIGN_NCO_FREQ);
+    write_register(SPUR_FREQ0, REALIGN_SPUR_FREQ);
+    write_register(SPUR_CTRL, 32'h1);
+    write_register(CTRL, 32'h0000_0001);
+    commit();
+    first_sync = core_cycle + 40;
+    align_without_impulse(first_sync, EARLY);
+    for (int lane = 0; lane < 4; lane++)
+      first_offset_ps[lane] = u_lanes.origin_ps[lane] - cycle_ps(first_sync);
+    capture_response(first_sync, settle_frames + REALIGN_PLAIN_FRAMES);
+    check(settling_frames() == settle_frames,
+          $sformatf("%0d frames flagged settling, %0d for %0d final taps", settling_frames(), settle_frames, final_taps));
+    if (response_words.size() < settle_frames + REALIGN_PLAIN_FRAMES)
+      return;
+    for (int lane = 0; lane < 4; lane++) begin
+      plain[lane] = line_amplitude(lane, settle_frames, REALIGN_PLAIN_FRAMES, step, 1);
+      $display("  lane %0d: spur line %0.1f LSB without the canceller", lane, plain[lane]);
+    end
+
+    // Converge with mu 3, then mu 7, and freeze
+    $display("[%0d] canceller on with mu 3 for %0d frames, then mu 7 for %0d frames", core_cycle, REALIGN_FAST_FRAMES,
+             REALIGN_SLOW_FRAMES);
+    write_register(CTRL, 32'h0000_3101);
+    commit();
+    wait_cycles(FRAME_CYCLES * REALIGN_FAST_FRAMES);
+    write_register(CTRL, 32'h0000_7101);
+    commit();
+    wait_cycles(FRAME_CYCLES * REALIGN_SLOW_FRAMES);
+    write_register(CTRL, 32'h0000_7301);
+    commit();
+    $display("[%0d] weights frozen", core_cycle);
+
+    // Measure the converged spur on the first grid
+    collect_response(first_sync);
+    last = response_words.size();
+    converged_db = -1000.0;
+    for (int lane = 0; lane < 4; lane++) begin
+      level_db = decibels((line_amplitude(lane, last - REALIGN_WINDOW, REALIGN_WINDOW, step, 1) / plain[lane]) ** 2);
+      converged_db = level_db > converged_db ? level_db : converged_db;
+    end
+    $display("  first grid, last %0d frames before the freeze: worst lane %0.1f dB", REALIGN_WINDOW, converged_db);
+
+    // Realign d cycles off the first sync's epoch grid
+    // A sync at d = 0 right after the first one would agree and realign nothing, so d = 0 comes after
+    // d = 6. EARLY places each framed sample at the same point of the window, so it moves by d / 2
+    // lane samples.
+    foreach (shifts[index]) begin
+      sync_cycle = first_sync + EPOCH_CYCLES * ((core_cycle + 200 - first_sync) / EPOCH_CYCLES + 1) + shifts[index];
+      wait_until_cycle(sync_cycle - 30);
+      $display("[%0d] realignment %0d cycles off the first epoch grid, references turned back %0d quarter turns",
+               core_cycle, shifts[index], release_quarter(sync_cycle, first_sync));
+      align_without_impulse(sync_cycle, EARLY);
+      same_place = 0;
+      for (int lane = 0; lane < 4; lane++)
+        if (u_lanes.origin_ps[lane] - cycle_ps(sync_cycle) == first_offset_ps[lane])
+          same_place++;
+      check(same_place == 4, $sformatf("framed samples %0d lane samples after the first sync's epoch grid",
+                                       shifts[index] / 2));
+      capture_response(sync_cycle, settle_frames + REALIGN_WINDOW);
+      shift_db[index] = 1000.0;
+      worst_lane[index] = -1;
+      if (response_words.size() < settle_frames + REALIGN_WINDOW)
+        continue;
+      shift_db[index] = -1000.0;
+      for (int lane = 0; lane < 4; lane++) begin
+        level_db = decibels((line_amplitude(lane, settle_frames, REALIGN_WINDOW, step, 1) / plain[lane]) ** 2);
+        $display("  lane %0d: spur %0.1f dB", lane, level_db);
+        if (level_db > shift_db[index]) begin
+          shift_db[index] = level_db;
+          worst_lane[index] = lane;
+        end
+      end
+      $display("  shift %0d cycles: worst spur %0.1f dB on lane %0d", shifts[index], shift_db[index], worst_lane[index]);
+    end
+
+    // Hold every shift to the limit
+    worst_db = -1000.0;
+    foreach (shifts[index])
+      worst_db = shift_db[index] > worst_db ? shift_db[index] : worst_db;
+    $display("FIGURE lms_realign_residual_db %0.1f", worst_db);
+    foreach (shifts[index])
+      check(shift_db[index] <= REALIGN_LIMIT_DB,
+            $sformatf("frozen weights after a realignment %0d cycles off the epoch grid: worst spur %0.1f dB, limit %0.1f dB",
+                      shifts[index], shift_db[index], REALIGN_LIMIT_DB));
+  endtask
+
   // ---------------------------------------------------------------- offset tone
 
   task automatic run_offset();
@@ -2434,6 +2598,7 @@ module chubut_ddc_tb;
       "lanes": run_lanes();
       "nco": run_nco();
       "axi_reset": run_axi_reset();
+      "lms_realign": run_lms_realign();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -34,6 +34,7 @@ module lane_sources #(
   real tone_amplitude[4];
   real tone_cycles[4];
   real tone_phase[4];
+  int noise_amplitude = 0;
 
   initial begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -64,6 +65,17 @@ module lane_sources #(
     return -((-offset + period / 2) / period);
   endfunction
 
+  // Uniform noise of a lane sample, a hash of the lane and the sample count
+  // A hash keeps the noise the same in every run and leaves the bench's random sequence alone.
+  function automatic int noise_value(int lane, longint count);
+    logic [63:0] hash;
+    hash = 64'(count) + 64'(lane) * 64'h9E37_79B9_7F4A_7C15;
+    hash = (hash ^ (hash >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    hash = (hash ^ (hash >> 27)) * 64'h94D0_49BB_1331_11EB;
+    hash = hash ^ (hash >> 31);
+    return int'(hash % 64'(2 * noise_amplitude + 1)) - noise_amplitude;
+  endfunction
+
   // Sample value from index and edge count
   // Tones count lane clock edges, so they run on across a realignment, unless tone_from_origin makes them
   // count samples from the framed one and repeat exactly after each realignment.
@@ -76,6 +88,8 @@ module lane_sources #(
     for (int tone = 0; tone < tone_count; tone++)
       sum += tone_amplitude[tone] * $cos(2.0 * 3.14159265358979 * (tone_cycles[tone] * tone_sample + tone_phase[tone]));
     value = $rtoi(sum < 0.0 ? sum - 0.5 : sum + 0.5);
+    if (noise_amplitude > 0)
+      value += noise_value(lane, tone_sample);
     if (use_file && index >= 0 && index < file_length)
       value += $signed(file_samples[lane][index]);
     if (index == impulse_index)
