@@ -102,7 +102,8 @@
       "+test=nco",
       "+test=axi_reset",
       "+test=lms_tracking",
-      "+test=lms_realign"
+      "+test=lms_realign",
+      "+test=lms_mu_slot"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1193,6 +1193,10 @@ module chubut_ddc_tb;
     return int'(((sync_cycle - first_sync) / 2) % 4);
   endfunction
 
+  // Step size change of the model, from a lane output counted from lane 0 of frame 0 on
+  int mu_change_output = -1;
+  logic [3:0] mu_change_value;
+
   // Frame of a case as the canceller's input, with its settling flag in the header
   function automatic logic [WORDS*16-1:0] case_frame(int frame);
     logic [WORDS*16-1:0] words;
@@ -1217,6 +1221,7 @@ module chubut_ddc_tb;
     longint estimate_q;
     longint step_i;
     longint step_q;
+    int shift;
     bit update;
     words = '0;
     words[(WORDS-1)*16 + 10] = header(source)[10];
@@ -1248,12 +1253,13 @@ module chubut_ddc_tb;
       words[(WORDS-4-3*lane)*16 +: 16] = error_q[15:0];
 
       // Step the weights
+      shift = 9 + case_config[CASE_CTRL][15:12];
+      if (mu_change_output >= 0 && 4 * frame + lane >= mu_change_output)
+        shift = 9 + mu_change_value;
       for (int spur = 0; spur < 3 && update && lane < lanes; spur++) begin
         if (case_config[CASE_SPUR_CTRL][spur]) begin
-          step_i = (longint'($signed(error_i)) * cosine[spur] + longint'($signed(error_q)) * sine[spur])
-                   >>> (9 + case_config[CASE_CTRL][15:12]);
-          step_q = (longint'($signed(error_q)) * cosine[spur] - longint'($signed(error_i)) * sine[spur])
-                   >>> (9 + case_config[CASE_CTRL][15:12]);
+          step_i = (longint'($signed(error_i)) * cosine[spur] + longint'($signed(error_q)) * sine[spur]) >>> shift;
+          step_q = (longint'($signed(error_q)) * cosine[spur] - longint'($signed(error_i)) * sine[spur]) >>> shift;
           model_weight[lane][spur][0] = clip(model_weight[lane][spur][0] + step_i, 32);
           model_weight[lane][spur][1] = clip(model_weight[lane][spur][1] + step_q, 32);
         end
@@ -1776,6 +1782,18 @@ module chubut_ddc_tb;
     send_sync(sync_cycle);
   endtask
 
+  // COMMIT with the shadows loading at a chosen core edge
+  // The load edge is even, one core edge after an AXI edge. A write started at edge L - 4 drives its
+  // handshake at the AXI edge L - 3 and completes it at L - 1.
+  task automatic commit_loading_at(longint load_cycle);
+    if (load_cycle % 2 != 0)
+      fail($sformatf("COMMIT load planned at odd cycle %0d", load_cycle));
+    wait_until_cycle(load_cycle - 4);
+    commit();
+    check(2 * u_axi.write_accept_cycle + 2 == load_cycle,
+          $sformatf("COMMIT loads the shadows at cycle %0d, planned %0d", 2 * u_axi.write_accept_cycle + 2, load_cycle));
+  endtask
+
   // Settling frames of a final filter length
   // The chain spans 966 ADC samples at 16 taps and 32 more for every further tap, 32 to a frame.
   function automatic int settle_frames_of_taps(int taps);
@@ -1924,6 +1942,191 @@ module chubut_ddc_tb;
       check(shift_db[index] <= REALIGN_LIMIT_DB,
             $sformatf("frozen weights after a realignment %0d cycles off the epoch grid: worst spur %0.1f dB, limit %0.1f dB",
                       shifts[index], shift_db[index], REALIGN_LIMIT_DB));
+  endtask
+
+  // ---------------------------------------------------------------- LMS step size at the slot start
+
+  // Settings of the step size run
+  // The tone counts samples from the framed one, so both passes carry the same input frame for frame.
+  localparam logic [31:0] SLOT_SPUR_FREQ [2] = '{32'h0A19_87A5, 32'h1234_5678};
+  localparam real SLOT_TONE_OFFSET_HZ = 90.0e3;
+  localparam real SLOT_TONE_LEVEL = 3000.0;
+  localparam logic [31:0] SLOT_CTRL = 32'h0000_2101;
+  localparam logic [31:0] SLOT_MU_CTRL = 32'h0000_0101;
+  localparam logic [31:0] SLOT_FREEZE_CTRL = 32'h0000_0301;
+  localparam int SLOT_LANE = 2;
+  localparam int SLOT_MU_FRAMES = 10;
+  localparam int SLOT_FREEZE_FRAMES = 12;
+  localparam int SLOT_TAIL_FRAMES = 8;
+  localparam int SLOT_RESYNC_SHIFT = 8;
+
+  // Slot start of a lane of a frame, from the sync
+  function automatic longint slot_start(int frame, int lane);
+    return SYNC_TO_REFERENCE + REFERENCE_TO_SLOT + FRAME_CYCLES * frame + SLOT_CYCLES * lane;
+  endfunction
+
+  // Run the model over the pass with the canceller off
+  // The step size changes from lane output mu_output on, and the weights freeze after freeze_lanes
+  // lanes of frame freeze_frame.
+  task automatic slot_model(int frames, longint spur_cycles, int quarter, int mu_output, int freeze_frame,
+                            int freeze_lanes);
+    logic [WORDS*16-1:0] expected;
+    int lanes;
+    for (int lane = 0; lane < 4; lane++)
+      for (int spur = 0; spur < 3; spur++)
+        model_weight[lane][spur] = '{0, 0};
+    mu_change_output = mu_output;
+    mu_change_value = SLOT_MU_CTRL[15:12];
+    model_words.delete();
+    for (int frame = 0; frame < frames; frame++) begin
+      lanes = frame < freeze_frame ? 4 : frame == freeze_frame ? freeze_lanes : 0;
+      model_frame(plain_words[frame], frame, spur_cycles + FRAME_CYCLES * frame, quarter, lanes, expected);
+      model_words.push_back(expected);
+    end
+    mu_change_output = -1;
+  endtask
+
+  // Count the frames in which the port differs from the model, or two models differ
+  function automatic int slot_differences(logic [WORDS*16-1:0] seen[$], logic [WORDS*16-1:0] expected[$],
+                                          output int first);
+    int count;
+    count = 0;
+    first = -1;
+    foreach (expected[frame])
+      if (frame >= seen.size() || (seen[frame] & {16'h0400, {(WORDS-1)*16{1'b1}}}) !== expected[frame]) begin
+        count++;
+        if (first < 0)
+          first = frame;
+      end
+    return count;
+  endfunction
+
+  task automatic run_lms_mu_slot();
+    longint plain_sync;
+    longint cancelled_sync;
+    longint plain_load;
+    longint mu_load;
+    longint freeze_load;
+    longint spur_cycles;
+    int settle_frames;
+    int mu_frame;
+    int freeze_frame;
+    int frames;
+    int quarter;
+    int same_input;
+    int mismatches;
+    int first_difference;
+    int early_mu;
+    int early_freeze;
+    logic [WORDS*16-1:0] expected_words[$];
+    power_up();
+
+    // Tone on every lane, on spur 0's line
+    u_lanes.use_file = 0;
+    u_lanes.impulse_index = -1;
+    u_lanes.tone_from_origin = 1;
+    u_lanes.tone_count = 1;
+    u_lanes.tone_amplitude[0] = SLOT_TONE_LEVEL;
+    u_lanes.tone_cycles[0] = 1.75 + SLOT_TONE_OFFSET_HZ / ADC_RATE_HZ;
+    u_lanes.tone_phase[0] = 0.2;
+
+    // Model settings
+    model_final_taps();
+    model_sine_table();
+    case_config[CASE_NCO_FREQ] = 32'h0;
+    case_config[CASE_NCO_DRIFT] = 32'h0;
+    case_config[CASE_CTRL] = SLOT_CTRL;
+    case_config[CASE_SPUR_FREQ0] = SLOT_SPUR_FREQ[0];
+    case_config[CASE_SPUR_FREQ0 + 1] = SLOT_SPUR_FREQ[1];
+    case_config[CASE_SPUR_FREQ0 + 2] = 32'h0;
+    case_config[CASE_SPUR_CTRL] = 32'h3;
+    model_nco_phases();
+    settle_frames = settle_frames_of_taps(final_taps);
+    mu_frame = settle_frames + SLOT_MU_FRAMES;
+    freeze_frame = mu_frame + SLOT_FREEZE_FRAMES;
+    frames = freeze_frame + SLOT_TAIL_FRAMES;
+    $display("lms_mu_slot: tone of %0.0f LSB %0.0f Hz from 7 fs/4, CTRL 0x%08h, SPUR_FREQ0 0x%08h, SPUR_FREQ1 0x%08h",
+             SLOT_TONE_LEVEL, SLOT_TONE_OFFSET_HZ, SLOT_CTRL, SLOT_SPUR_FREQ[0], SLOT_SPUR_FREQ[1]);
+    $display("lms_mu_slot: CTRL 0x%08h in lane %0d's slot of frame %0d, then 0x%08h in frame %0d, %0d frames",
+             SLOT_MU_CTRL, SLOT_LANE, mu_frame, SLOT_FREEZE_CTRL, freeze_frame, frames);
+
+    // Pass with the canceller off
+    write_register(SPUR_FREQ0, SLOT_SPUR_FREQ[0]);
+    write_register(SPUR_FREQ0 + 4, SLOT_SPUR_FREQ[1]);
+    write_register(SPUR_CTRL, 32'h3);
+    write_register(CTRL, SLOT_CTRL & ~32'h100);
+    commit();
+    plain_load = 2 * u_axi.write_accept_cycle + 2;
+    plain_sync = core_cycle + 40;
+    $display("[%0d] pass with the canceller disabled", core_cycle);
+    align_without_impulse(plain_sync, EARLY);
+    wait_until_cycle(plain_sync + SYNC_TO_HEADER + FRAME_CYCLES * frames + 16);
+    collect_response(plain_sync);
+    plain_words = response_words;
+
+    // Pass with the canceller on
+    // The sync lies 8 cycles off the first one's epoch grid, so it realigns and turns the references by
+    // no quarter. The canceller is enabled while the frames settle, so the weights are still 0.
+    cancelled_sync = plain_sync + EPOCH_CYCLES * ((core_cycle + 240 - plain_sync) / EPOCH_CYCLES + 1) + SLOT_RESYNC_SHIFT;
+    quarter = release_quarter(cancelled_sync, plain_sync);
+    wait_until_cycle(cancelled_sync - 30);
+    $display("[%0d] pass with the canceller enabled", core_cycle);
+    align_without_impulse(cancelled_sync, EARLY);
+    wait_until_cycle(cancelled_sync + SYNC_TO_REFERENCE + FRAME_CYCLES * 8);
+    write_register(CTRL, SLOT_CTRL);
+    commit();
+
+    // Change the step size, then freeze, each before lane 2's weight steps
+    write_register(CTRL, SLOT_MU_CTRL);
+    mu_load = cancelled_sync + slot_start(mu_frame, SLOT_LANE) + 11;
+    mu_load += mu_load % 2;
+    commit_loading_at(mu_load);
+    $display("  CTRL 0x%08h loads %0d cycles after lane %0d's slot start in frame %0d", SLOT_MU_CTRL,
+             mu_load - cancelled_sync - slot_start(mu_frame, SLOT_LANE), SLOT_LANE, mu_frame);
+    write_register(CTRL, SLOT_FREEZE_CTRL);
+    freeze_load = cancelled_sync + slot_start(freeze_frame, SLOT_LANE) + 11;
+    freeze_load += freeze_load % 2;
+    commit_loading_at(freeze_load);
+    $display("  CTRL 0x%08h loads %0d cycles after lane %0d's slot start in frame %0d", SLOT_FREEZE_CTRL,
+             freeze_load - cancelled_sync - slot_start(freeze_frame, SLOT_LANE), SLOT_LANE, freeze_frame);
+    wait_until_cycle(cancelled_sync + SYNC_TO_HEADER + FRAME_CYCLES * frames + 16);
+    collect_response(cancelled_sync);
+    cancelled_words = response_words;
+    if (plain_words.size() < frames || cancelled_words.size() < frames) begin
+      fail($sformatf("%0d and %0d frames for %0d", plain_words.size(), cancelled_words.size(), frames));
+      return;
+    end
+
+    // Check that both passes carry the same input
+    same_input = 0;
+    for (int frame = 0; frame < settle_frames; frame++)
+      if (plain_words[frame][(WORDS-1)*16-1:0] === cancelled_words[frame][(WORDS-1)*16-1:0])
+        same_input++;
+    check(same_input == settle_frames,
+          $sformatf("%0d settling frames of both passes identical (%0d differ)", settle_frames, settle_frames - same_input));
+
+    // Check that the slot start decides, with the model taking each change one lane early
+    spur_cycles = cancelled_sync + SYNC_TO_REFERENCE - 1 - plain_load;
+    slot_model(frames, spur_cycles, quarter, 4 * mu_frame + SLOT_LANE + 1, freeze_frame, SLOT_LANE + 1);
+    expected_words = model_words;
+    slot_model(frames, spur_cycles, quarter, 4 * mu_frame + SLOT_LANE, freeze_frame, SLOT_LANE + 1);
+    early_mu = slot_differences(model_words, expected_words, first_difference);
+    slot_model(frames, spur_cycles, quarter, 4 * mu_frame + SLOT_LANE + 1, freeze_frame, SLOT_LANE);
+    early_freeze = slot_differences(model_words, expected_words, first_difference);
+    check(early_mu > 0 && early_freeze > 0,
+          $sformatf("model differs in %0d frames with mu 0 from lane %0d's slot, in %0d with the freeze from it",
+                    early_mu, SLOT_LANE, early_freeze));
+
+    // Compare every frame with the model
+    mismatches = slot_differences(cancelled_words, expected_words, first_difference);
+    if (first_difference >= 0)
+      fail($sformatf("frame %0d differs from the model\n  seen     %h\n  expected %h", first_difference,
+                     cancelled_words[first_difference] & {16'h0400, {(WORDS-1)*16{1'b1}}},
+                     expected_words[first_difference]));
+    check(mismatches == 0,
+          $sformatf("%0d frames bit-exact against the model, mu %0d through lane %0d's slot of frame %0d and %0d from lane %0d's, the freeze from lane %0d's slot of frame %0d (%0d differ)",
+                    frames, SLOT_CTRL[15:12], SLOT_LANE, mu_frame, SLOT_MU_CTRL[15:12], SLOT_LANE + 1, SLOT_LANE + 1,
+                    freeze_frame, mismatches));
   endtask
 
   // ---------------------------------------------------------------- offset tone
@@ -2599,6 +2802,7 @@ module chubut_ddc_tb;
       "nco": run_nco();
       "axi_reset": run_axi_reset();
       "lms_realign": run_lms_realign();
+      "lms_mu_slot": run_lms_mu_slot();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
