@@ -103,7 +103,8 @@
       "+test=axi_reset",
       "+test=lms_tracking",
       "+test=lms_realign",
-      "+test=lms_mu_slot"
+      "+test=lms_mu_slot",
+      "+test=realign_flag"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2129,6 +2129,127 @@ module chubut_ddc_tb;
                     freeze_frame, mismatches));
   endtask
 
+  // ---------------------------------------------------------------- realigned flag
+
+  // Old-grid frame that a second realignment follows, in frames after the first realignment
+  localparam int FLAG_OLD_FRAME = 3;
+
+  // Outcomes of the flag passes, checked at the end of the run
+  string flag_what[$];
+  bit flag_passed[$];
+
+  task automatic flag_outcome(bit passed, string what);
+    flag_what.push_back(what);
+    flag_passed.push_back(passed);
+    $display("  %s: %s", what, passed ? "as specified" : "NOT as specified");
+  endtask
+
+  // One pass of the realigned flag run
+  // A first realignment at A starts a grid whose frame launches its header at edge F. A second one at
+  // B = F - 12 - gap releases gap cycles before F, after that frame has started and before it is sent.
+  // Case 0 has frames off at A, so A's flag is still pending at F, and a COMMIT that loads 57 cycles
+  // before F turns them on for F's frame alone. Case 1 keeps frames on and takes frame 0 of A's grid as
+  // F. Case 2 keeps frames on and takes a later frame, with no flag pending.
+  task automatic flag_pass(int flag_case, int gap, inout longint last_sync);
+    longint first_sync;
+    longint second_sync;
+    longint old_header;
+    longint new_header;
+    int old_index;
+    int new_index;
+    int earlier;
+    int between;
+    int old_frame;
+    int placements[4];
+    string name;
+    string flagged;
+    placements = '{EARLY, EARLY, EARLY, EARLY};
+    old_frame = flag_case == 1 ? 0 : FLAG_OLD_FRAME;
+    name = "no flag pending";
+    flagged = "without";
+    if (flag_case == 0)
+      name = "flag pending with frames off";
+    if (flag_case == 1)
+      name = "two realignments close together";
+    if (flag_case != 2)
+      flagged = "with";
+
+    // Turn frames off
+    if (flag_case == 0) begin
+      write_register(CTRL, 32'h0000_0000);
+      commit();
+      wait_cycles(2 * FRAME_CYCLES);
+    end
+
+    // First realignment on an even edge off the last grid
+    first_sync = core_cycle + 100;
+    first_sync += first_sync % 2;
+    if ((first_sync - last_sync) % EPOCH_CYCLES == 0)
+      first_sync += 2;
+    old_header = first_sync + SYNC_TO_HEADER - 1 + FRAME_CYCLES * old_frame;
+    second_sync = old_header - 12 - gap;
+    $display("[%0d] %s, release %0d cycles before the header: syncs at %0d and %0d, old-grid header at %0d",
+             core_cycle, name, gap, first_sync, second_sync, old_header);
+    align_without_impulse(first_sync, EARLY);
+
+    // Stage frames on and place the lanes for the second sync
+    if (flag_case == 0)
+      write_register(CTRL, 32'h0000_0001);
+    wait_until_cycle(first_sync + 40);
+    place_lanes(second_sync, placements);
+    if (flag_case == 0)
+      commit_loading_at(old_header - 57);
+    send_sync(second_sync);
+    last_sync = second_sync;
+    new_header = second_sync + SYNC_TO_HEADER - 1;
+    wait_until_cycle(new_header + 2 * FRAME_CYCLES);
+
+    // Find the old-grid frame and the new grid's first frames
+    old_index = -1;
+    new_index = -1;
+    earlier = 0;
+    between = 0;
+    foreach (u_monitor.frame_cycle[index]) begin
+      if (u_monitor.frame_cycle[index] == old_header + 1)
+        old_index = index;
+      else if (u_monitor.frame_cycle[index] == new_header + 1)
+        new_index = index;
+      else if (u_monitor.frame_cycle[index] < old_header + 1 && flag_case == 0)
+        earlier++;
+      else if (u_monitor.frame_cycle[index] > old_header + 1 && u_monitor.frame_cycle[index] < new_header + 1)
+        between++;
+    end
+    $display("  old-grid frame %0d header 0x%04h, new grid frame 0 header 0x%04h, frame 1 header 0x%04h", old_frame,
+             old_index >= 0 ? header(u_monitor.frame_words[old_index]) : 16'hxxxx,
+             new_index >= 0 ? header(u_monitor.frame_words[new_index]) : 16'hxxxx,
+             new_index >= 0 && new_index + 1 < u_monitor.frame_cycle.size() ?
+             header(u_monitor.frame_words[new_index + 1]) : 16'hxxxx);
+
+    // Record the outcomes
+    if (flag_case == 0)
+      flag_outcome(earlier == 0, $sformatf("%s, gap %0d: no frame sent before the old-grid frame", name, gap));
+    flag_outcome(old_index >= 0 && header(u_monitor.frame_words[old_index])[11] === (flag_case != 2),
+                 $sformatf("%s, gap %0d: old-grid frame %0d sent %s the realigned flag", name, gap, old_frame, flagged));
+    flag_outcome(between == 0 && new_index >= 0 && header(u_monitor.frame_words[new_index])[11] === 1'b1,
+                 $sformatf("%s, gap %0d: next frame sent is the new grid's frame 0, with the realigned flag", name, gap));
+    flag_outcome(new_index >= 0 && new_index + 1 < u_monitor.frame_cycle.size() &&
+                 header(u_monitor.frame_words[new_index + 1])[11] === 1'b0,
+                 $sformatf("%s, gap %0d: new grid's frame 1 without the realigned flag", name, gap));
+  endtask
+
+  task automatic run_realign_flag();
+    longint last_sync;
+    int gaps[3];
+    gaps = '{2, 7, 12};
+    power_up();
+    last_sync = 0;
+    for (int flag_case = 0; flag_case < 3; flag_case++)
+      foreach (gaps[index])
+        flag_pass(flag_case, gaps[index], last_sync);
+    foreach (flag_what[index])
+      check(flag_passed[index], flag_what[index]);
+  endtask
+
   // ---------------------------------------------------------------- offset tone
 
   task automatic run_offset();
@@ -2803,6 +2924,7 @@ module chubut_ddc_tb;
       "axi_reset": run_axi_reset();
       "lms_realign": run_lms_realign();
       "lms_mu_slot": run_lms_mu_slot();
+      "realign_flag": run_realign_flag();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
