@@ -101,7 +101,10 @@
       "+test=lanes",
       "+test=nco",
       "+test=axi_reset",
-      "+test=lms_tracking"
+      "+test=lms_tracking",
+      "+test=lms_realign",
+      "+test=lms_mu_slot",
+      "+test=realign_flag"
     ]
   },
   "spec": "doc/specification.rst",

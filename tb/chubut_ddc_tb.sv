@@ -1185,6 +1185,18 @@ module chubut_ddc_tb;
     return nco_sample_phase[sample] - 32'(correction);
   endfunction
 
+  // Quarter turns of the references for an alignment
+  // The demodulator restarts its mixing at every release, so a frame grid moved by m lane samples,
+  // two core cycles each, from the first release after the core reset turns the spurs m quarter
+  // turns back.
+  function automatic int release_quarter(longint sync_cycle, longint first_sync);
+    return int'(((sync_cycle - first_sync) / 2) % 4);
+  endfunction
+
+  // Step size change of the model, from a lane output counted from lane 0 of frame 0 on
+  int mu_change_output = -1;
+  logic [3:0] mu_change_value;
+
   // Frame of a case as the canceller's input, with its settling flag in the header
   function automatic logic [WORDS*16-1:0] case_frame(int frame);
     logic [WORDS*16-1:0] words;
@@ -1195,8 +1207,9 @@ module chubut_ddc_tb;
 
   // Run one frame through the canceller model
   // The spur phases have run for spur_cycles core cycles, the NCO phase is that of the frame's centre
-  // sample, and only the first lanes of the frame update the weights.
-  task automatic model_frame(logic [WORDS*16-1:0] source, int frame, longint spur_cycles, int lanes,
+  // sample, the references turn back by quarter turns of the release, and only the first lanes of the
+  // frame update the weights.
+  task automatic model_frame(logic [WORDS*16-1:0] source, int frame, longint spur_cycles, int quarter, int lanes,
                              output logic [WORDS*16-1:0] words);
     logic [31:0] angle;
     logic [31:0] centre;
@@ -1208,6 +1221,7 @@ module chubut_ddc_tb;
     longint estimate_q;
     longint step_i;
     longint step_q;
+    int shift;
     bit update;
     words = '0;
     words[(WORDS-1)*16 + 10] = header(source)[10];
@@ -1216,7 +1230,7 @@ module chubut_ddc_tb;
     // Look up the references
     centre = centre_phase(frame);
     for (int spur = 0; spur < 3; spur++) begin
-      angle = 32'((spur_cycles * longint'(case_config[CASE_SPUR_FREQ0 + spur])) >>> 6) - centre;
+      angle = 32'((spur_cycles * longint'(case_config[CASE_SPUR_FREQ0 + spur])) >>> 6) - centre - {2'(quarter), 30'd0};
       cosine[spur] = table_sine(int'(angle[31:22]) + 256);
       sine[spur] = table_sine(int'(angle[31:22]));
     end
@@ -1239,12 +1253,13 @@ module chubut_ddc_tb;
       words[(WORDS-4-3*lane)*16 +: 16] = error_q[15:0];
 
       // Step the weights
+      shift = 9 + case_config[CASE_CTRL][15:12];
+      if (mu_change_output >= 0 && 4 * frame + lane >= mu_change_output)
+        shift = 9 + mu_change_value;
       for (int spur = 0; spur < 3 && update && lane < lanes; spur++) begin
         if (case_config[CASE_SPUR_CTRL][spur]) begin
-          step_i = (longint'($signed(error_i)) * cosine[spur] + longint'($signed(error_q)) * sine[spur])
-                   >>> (9 + case_config[CASE_CTRL][15:12]);
-          step_q = (longint'($signed(error_q)) * cosine[spur] - longint'($signed(error_i)) * sine[spur])
-                   >>> (9 + case_config[CASE_CTRL][15:12]);
+          step_i = (longint'($signed(error_i)) * cosine[spur] + longint'($signed(error_q)) * sine[spur]) >>> shift;
+          step_q = (longint'($signed(error_q)) * cosine[spur] - longint'($signed(error_i)) * sine[spur]) >>> shift;
           model_weight[lane][spur][0] = clip(model_weight[lane][spur][0] + step_i, 32);
           model_weight[lane][spur][1] = clip(model_weight[lane][spur][1] + step_q, 32);
         end
@@ -1262,7 +1277,8 @@ module chubut_ddc_tb;
   // The weights start at zero at the first release and carry over the re-sync, which keeps the first
   // cut_steps lane outputs of the first alignment. Frame k of an alignment synced at edge s takes the
   // spur phases after s + SYNC_TO_REFERENCE + 64 k - 1 - load_cycle core cycles of SPUR_FREQ, since the
-  // COMMIT load edge itself adds nothing. Every frame is compared in data, settling flag and header cycle.
+  // COMMIT load edge itself adds nothing. The second alignment turns the references back by the quarter
+  // turns of its sync against the first. Every frame is compared in data, settling flag and header cycle.
   task automatic model_compare(longint load_cycle, longint sync_cycle, longint resync_cycle, int cut_steps,
                                output int first_mismatches, output int second_mismatches);
     logic [WORDS*16-1:0] expected;
@@ -1277,7 +1293,7 @@ module chubut_ddc_tb;
 
     // Run the first alignment to the cut
     for (int frame = 0; 4 * frame < cut_steps || frame < first_cycle.size(); frame++) begin
-      model_frame(case_frame(frame), frame, sync_cycle + SYNC_TO_REFERENCE + FRAME_CYCLES * frame - 1 - load_cycle,
+      model_frame(case_frame(frame), frame, sync_cycle + SYNC_TO_REFERENCE + FRAME_CYCLES * frame - 1 - load_cycle, 0,
                   cut_steps - 4 * frame, expected);
       header_cycle = sync_cycle + SYNC_TO_HEADER + FRAME_CYCLES * frame;
       if (frame < first_cycle.size() && ((first_words[frame] & mask) !== expected || first_cycle[frame] != header_cycle)) begin
@@ -1290,8 +1306,8 @@ module chubut_ddc_tb;
 
     // Carry the weights into the second alignment
     for (int frame = 0; frame < second_cycle.size(); frame++) begin
-      model_frame(case_frame(frame), frame, resync_cycle + SYNC_TO_REFERENCE + FRAME_CYCLES * frame - 1 - load_cycle, 4,
-                  expected);
+      model_frame(case_frame(frame), frame, resync_cycle + SYNC_TO_REFERENCE + FRAME_CYCLES * frame - 1 - load_cycle,
+                  release_quarter(resync_cycle, sync_cycle), 4, expected);
       header_cycle = resync_cycle + SYNC_TO_HEADER + FRAME_CYCLES * frame;
       if ((second_words[frame] & mask) !== expected || second_cycle[frame] != header_cycle) begin
         second_mismatches++;
@@ -1383,8 +1399,8 @@ module chubut_ddc_tb;
                     first_cycle.size(), sync_cycle + SYNC_TO_REFERENCE - 1 - load_cycle, NCO_LEAD, centre_lag,
                     first_mismatches));
     check(second_mismatches == 0,
-          $sformatf("re-sync: %0d frames bit-exact against the model with the weights and spur phases carried over (%0d lane outputs taken before it, %0d differ)",
-                    second_cycle.size(), cut, second_mismatches));
+          $sformatf("re-sync: %0d frames bit-exact against the model with the weights and spur phases carried over, references turned back %0d quarter turns (%0d lane outputs taken before it, %0d differ)",
+                    second_cycle.size(), release_quarter(resync_cycle, sync_cycle), cut, second_mismatches));
   endtask
 
   // ---------------------------------------------------------------- LMS tracking
@@ -1705,7 +1721,8 @@ module chubut_ddc_tb;
         if (slot_start <= cancelled_load[FREEZE_LOAD])
           freeze_lanes++;
       end
-      model_frame(plain_words[frame], frame, spur_cycles + FRAME_CYCLES * frame, freeze_lanes, expected);
+      model_frame(plain_words[frame], frame, spur_cycles + FRAME_CYCLES * frame, release_quarter(cancelled_sync, plain_sync),
+                  freeze_lanes, expected);
       model_words.push_back(expected);
       if ((cancelled_words[frame] & {16'h0400, {(WORDS-1)*16{1'b1}}}) === expected)
         agree++;
@@ -1749,6 +1766,488 @@ module chubut_ddc_tb;
                     TRACKING_LIMIT_DB));
     check(agree == frames, $sformatf("%0d frames bit-exact against the model through the freeze, the retune and the drift (%0d differ)",
                                      frames, frames - agree));
+  endtask
+
+  // ---------------------------------------------------------------- helpers of the canceller and framer runs
+
+  // Realign with no impulse on the lanes
+  task automatic align_without_impulse(longint sync_cycle, int placement);
+    int placements[4];
+    for (int lane = 0; lane < 4; lane++)
+      placements[lane] = placement;
+    $display("[%0d] sync captured at cycle %0d", core_cycle, sync_cycle);
+    place_lanes(sync_cycle, placements);
+    u_lanes.impulse_index = -1;
+    u_monitor.clear();
+    send_sync(sync_cycle);
+  endtask
+
+  // COMMIT with the shadows loading at a chosen core edge
+  // The load edge is even, one core edge after an AXI edge. A write started at edge L - 4 drives its
+  // handshake at the AXI edge L - 3 and completes it at L - 1.
+  task automatic commit_loading_at(longint load_cycle);
+    if (load_cycle % 2 != 0)
+      fail($sformatf("COMMIT load planned at odd cycle %0d", load_cycle));
+    wait_until_cycle(load_cycle - 4);
+    commit();
+    check(2 * u_axi.write_accept_cycle + 2 == load_cycle,
+          $sformatf("COMMIT loads the shadows at cycle %0d, planned %0d", 2 * u_axi.write_accept_cycle + 2, load_cycle));
+  endtask
+
+  // Settling frames of a final filter length
+  // The chain spans 966 ADC samples at 16 taps and 32 more for every further tap, 32 to a frame.
+  function automatic int settle_frames_of_taps(int taps);
+    return (966 + 32 * (taps - 16) + 31) / 32;
+  endfunction
+
+  // ---------------------------------------------------------------- LMS across realignments
+
+  // Settings of the realignment run
+  // The spur and the signal are continuous tones at the pins, so they run on across every
+  // realignment, as a spur of the coil's own clocks does. Offsets are from 7 fs/4 at the ADC.
+  localparam logic [31:0] REALIGN_NCO_FREQ = 32'hFFB8_2E03;
+  localparam logic [31:0] REALIGN_SPUR_FREQ = 32'h10D5_3769;
+  localparam real REALIGN_SPUR_OFFSET_HZ = 150.0e3;
+  localparam real REALIGN_SPUR_LEVEL = 2000.0;
+  localparam real REALIGN_SIGNAL_OFFSET_HZ = -300.0e3;
+  localparam real REALIGN_SIGNAL_LEVEL = 600.0;
+  localparam int REALIGN_NOISE = 20;
+  localparam int REALIGN_PLAIN_FRAMES = 100;
+  localparam int REALIGN_FAST_FRAMES = 100;
+  localparam int REALIGN_SLOW_FRAMES = 260;
+  localparam int REALIGN_WINDOW = 86;
+  localparam real REALIGN_LIMIT_DB = -40.0;
+  localparam real ADC_RATE_HZ = 73.0e6;
+
+  task automatic run_lms_realign();
+    longint first_sync;
+    longint sync_cycle;
+    longint first_offset_ps[4];
+    int settle_frames;
+    int shifts[5];
+    int worst_lane[5];
+    int same_place;
+    int last;
+    real plain[4];
+    real shift_db[5];
+    real level_db;
+    real converged_db;
+    real worst_db;
+    logic [31:0] step;
+    shifts = '{2, 4, 6, 0, 8};
+    power_up();
+    model_final_taps();
+    settle_frames = settle_frames_of_taps(final_taps);
+
+    // Spur, signal and noise on every lane
+    u_lanes.use_file = 0;
+    u_lanes.impulse_index = -1;
+    u_lanes.tone_from_origin = 0;
+    u_lanes.tone_count = 2;
+    u_lanes.tone_amplitude[0] = REALIGN_SPUR_LEVEL;
+    u_lanes.tone_cycles[0] = 1.75 + REALIGN_SPUR_OFFSET_HZ / ADC_RATE_HZ;
+    u_lanes.tone_phase[0] = 0.0;
+    u_lanes.tone_amplitude[1] = REALIGN_SIGNAL_LEVEL;
+    u_lanes.tone_cycles[1] = 1.75 + REALIGN_SIGNAL_OFFSET_HZ / ADC_RATE_HZ;
+    u_lanes.tone_phase[1] = 0.3;
+    u_lanes.noise_amplitude = REALIGN_NOISE;
+    step = REALIGN_SPUR_FREQ - 8 * REALIGN_NCO_FREQ;
+    $display("lms_realign: spur %0.0f LSB %0.0f Hz from 7 fs/4, signal %0.0f LSB %0.0f Hz from it, noise +/-%0d LSB",
+             REALIGN_SPUR_LEVEL, REALIGN_SPUR_OFFSET_HZ, REALIGN_SIGNAL_LEVEL, REALIGN_SIGNAL_OFFSET_HZ, REALIGN_NOISE);
+    $display("lms_realign: NCO_FREQ 0x%08h, SPUR_FREQ0 0x%08h, spur line at %0.1f Hz, limit %0.1f dB", REALIGN_NCO_FREQ,
+             REALIGN_SPUR_FREQ, frequency_hz(step, OUTPUT_RATE_HZ), REALIGN_LIMIT_DB);
+
+    // Measure the spur without the canceller
+    write_register(NCO_FREQ, REALIGN_NCO_FREQ);
+    write_register(SPUR_FREQ0, REALIGN_SPUR_FREQ);
+    write_register(SPUR_CTRL, 32'h1);
+    write_register(CTRL, 32'h0000_0001);
+    commit();
+    first_sync = core_cycle + 40;
+    align_without_impulse(first_sync, EARLY);
+    for (int lane = 0; lane < 4; lane++)
+      first_offset_ps[lane] = u_lanes.origin_ps[lane] - cycle_ps(first_sync);
+    capture_response(first_sync, settle_frames + REALIGN_PLAIN_FRAMES);
+    check(settling_frames() == settle_frames,
+          $sformatf("%0d frames flagged settling, %0d for %0d final taps", settling_frames(), settle_frames, final_taps));
+    if (response_words.size() < settle_frames + REALIGN_PLAIN_FRAMES)
+      return;
+    for (int lane = 0; lane < 4; lane++) begin
+      plain[lane] = line_amplitude(lane, settle_frames, REALIGN_PLAIN_FRAMES, step, 1);
+      $display("  lane %0d: spur line %0.1f LSB without the canceller", lane, plain[lane]);
+    end
+
+    // Converge with mu 3, then mu 7, and freeze
+    $display("[%0d] canceller on with mu 3 for %0d frames, then mu 7 for %0d frames", core_cycle, REALIGN_FAST_FRAMES,
+             REALIGN_SLOW_FRAMES);
+    write_register(CTRL, 32'h0000_3101);
+    commit();
+    wait_cycles(FRAME_CYCLES * REALIGN_FAST_FRAMES);
+    write_register(CTRL, 32'h0000_7101);
+    commit();
+    wait_cycles(FRAME_CYCLES * REALIGN_SLOW_FRAMES);
+    write_register(CTRL, 32'h0000_7301);
+    commit();
+    $display("[%0d] weights frozen", core_cycle);
+
+    // Measure the converged spur on the first grid
+    collect_response(first_sync);
+    last = response_words.size();
+    converged_db = -1000.0;
+    for (int lane = 0; lane < 4; lane++) begin
+      level_db = decibels((line_amplitude(lane, last - REALIGN_WINDOW, REALIGN_WINDOW, step, 1) / plain[lane]) ** 2);
+      converged_db = level_db > converged_db ? level_db : converged_db;
+    end
+    $display("  first grid, last %0d frames before the freeze: worst lane %0.1f dB", REALIGN_WINDOW, converged_db);
+
+    // Realign d cycles off the first sync's epoch grid
+    // A sync at d = 0 right after the first one would agree and realign nothing, so d = 0 comes after
+    // d = 6. EARLY places each framed sample at the same point of the window, so it moves by d / 2
+    // lane samples.
+    foreach (shifts[index]) begin
+      sync_cycle = first_sync + EPOCH_CYCLES * ((core_cycle + 200 - first_sync) / EPOCH_CYCLES + 1) + shifts[index];
+      wait_until_cycle(sync_cycle - 30);
+      $display("[%0d] realignment %0d cycles off the first epoch grid, references turned back %0d quarter turns",
+               core_cycle, shifts[index], release_quarter(sync_cycle, first_sync));
+      align_without_impulse(sync_cycle, EARLY);
+      same_place = 0;
+      for (int lane = 0; lane < 4; lane++)
+        if (u_lanes.origin_ps[lane] - cycle_ps(sync_cycle) == first_offset_ps[lane])
+          same_place++;
+      check(same_place == 4, $sformatf("framed samples %0d lane samples after the first sync's epoch grid",
+                                       shifts[index] / 2));
+      capture_response(sync_cycle, settle_frames + REALIGN_WINDOW);
+      shift_db[index] = 1000.0;
+      worst_lane[index] = -1;
+      if (response_words.size() < settle_frames + REALIGN_WINDOW)
+        continue;
+      shift_db[index] = -1000.0;
+      for (int lane = 0; lane < 4; lane++) begin
+        level_db = decibels((line_amplitude(lane, settle_frames, REALIGN_WINDOW, step, 1) / plain[lane]) ** 2);
+        $display("  lane %0d: spur %0.1f dB", lane, level_db);
+        if (level_db > shift_db[index]) begin
+          shift_db[index] = level_db;
+          worst_lane[index] = lane;
+        end
+      end
+      $display("  shift %0d cycles: worst spur %0.1f dB on lane %0d", shifts[index], shift_db[index], worst_lane[index]);
+    end
+
+    // Hold every shift to the limit
+    worst_db = -1000.0;
+    foreach (shifts[index])
+      worst_db = shift_db[index] > worst_db ? shift_db[index] : worst_db;
+    $display("FIGURE lms_realign_residual_db %0.1f", worst_db);
+    foreach (shifts[index])
+      check(shift_db[index] <= REALIGN_LIMIT_DB,
+            $sformatf("frozen weights after a realignment %0d cycles off the epoch grid: worst spur %0.1f dB, limit %0.1f dB",
+                      shifts[index], shift_db[index], REALIGN_LIMIT_DB));
+  endtask
+
+  // ---------------------------------------------------------------- LMS step size at the slot start
+
+  // Settings of the step size run
+  // The tone counts samples from the framed one, so both passes carry the same input frame for frame.
+  localparam logic [31:0] SLOT_SPUR_FREQ [2] = '{32'h0A19_87A5, 32'h1234_5678};
+  localparam real SLOT_TONE_OFFSET_HZ = 90.0e3;
+  localparam real SLOT_TONE_LEVEL = 3000.0;
+  localparam logic [31:0] SLOT_CTRL = 32'h0000_2101;
+  localparam logic [31:0] SLOT_MU_CTRL = 32'h0000_0101;
+  localparam logic [31:0] SLOT_FREEZE_CTRL = 32'h0000_0301;
+  localparam int SLOT_LANE = 2;
+  localparam int SLOT_MU_FRAMES = 10;
+  localparam int SLOT_FREEZE_FRAMES = 12;
+  localparam int SLOT_TAIL_FRAMES = 8;
+  localparam int SLOT_RESYNC_SHIFT = 8;
+
+  // Slot start of a lane of a frame, from the sync
+  function automatic longint slot_start(int frame, int lane);
+    return SYNC_TO_REFERENCE + REFERENCE_TO_SLOT + FRAME_CYCLES * frame + SLOT_CYCLES * lane;
+  endfunction
+
+  // Run the model over the pass with the canceller off
+  // The step size changes from lane output mu_output on, and the weights freeze after freeze_lanes
+  // lanes of frame freeze_frame.
+  task automatic slot_model(int frames, longint spur_cycles, int quarter, int mu_output, int freeze_frame,
+                            int freeze_lanes);
+    logic [WORDS*16-1:0] expected;
+    int lanes;
+    for (int lane = 0; lane < 4; lane++)
+      for (int spur = 0; spur < 3; spur++)
+        model_weight[lane][spur] = '{0, 0};
+    mu_change_output = mu_output;
+    mu_change_value = SLOT_MU_CTRL[15:12];
+    model_words.delete();
+    for (int frame = 0; frame < frames; frame++) begin
+      lanes = frame < freeze_frame ? 4 : frame == freeze_frame ? freeze_lanes : 0;
+      model_frame(plain_words[frame], frame, spur_cycles + FRAME_CYCLES * frame, quarter, lanes, expected);
+      model_words.push_back(expected);
+    end
+    mu_change_output = -1;
+  endtask
+
+  // Count the frames in which the port differs from the model, or two models differ
+  function automatic int slot_differences(logic [WORDS*16-1:0] seen[$], logic [WORDS*16-1:0] expected[$],
+                                          output int first);
+    int count;
+    count = 0;
+    first = -1;
+    foreach (expected[frame])
+      if (frame >= seen.size() || (seen[frame] & {16'h0400, {(WORDS-1)*16{1'b1}}}) !== expected[frame]) begin
+        count++;
+        if (first < 0)
+          first = frame;
+      end
+    return count;
+  endfunction
+
+  task automatic run_lms_mu_slot();
+    longint plain_sync;
+    longint cancelled_sync;
+    longint plain_load;
+    longint mu_load;
+    longint freeze_load;
+    longint spur_cycles;
+    int settle_frames;
+    int mu_frame;
+    int freeze_frame;
+    int frames;
+    int quarter;
+    int same_input;
+    int mismatches;
+    int first_difference;
+    int early_mu;
+    int early_freeze;
+    logic [WORDS*16-1:0] expected_words[$];
+    power_up();
+
+    // Tone on every lane, on spur 0's line
+    u_lanes.use_file = 0;
+    u_lanes.impulse_index = -1;
+    u_lanes.tone_from_origin = 1;
+    u_lanes.tone_count = 1;
+    u_lanes.tone_amplitude[0] = SLOT_TONE_LEVEL;
+    u_lanes.tone_cycles[0] = 1.75 + SLOT_TONE_OFFSET_HZ / ADC_RATE_HZ;
+    u_lanes.tone_phase[0] = 0.2;
+
+    // Model settings
+    model_final_taps();
+    model_sine_table();
+    case_config[CASE_NCO_FREQ] = 32'h0;
+    case_config[CASE_NCO_DRIFT] = 32'h0;
+    case_config[CASE_CTRL] = SLOT_CTRL;
+    case_config[CASE_SPUR_FREQ0] = SLOT_SPUR_FREQ[0];
+    case_config[CASE_SPUR_FREQ0 + 1] = SLOT_SPUR_FREQ[1];
+    case_config[CASE_SPUR_FREQ0 + 2] = 32'h0;
+    case_config[CASE_SPUR_CTRL] = 32'h3;
+    model_nco_phases();
+    settle_frames = settle_frames_of_taps(final_taps);
+    mu_frame = settle_frames + SLOT_MU_FRAMES;
+    freeze_frame = mu_frame + SLOT_FREEZE_FRAMES;
+    frames = freeze_frame + SLOT_TAIL_FRAMES;
+    $display("lms_mu_slot: tone of %0.0f LSB %0.0f Hz from 7 fs/4, CTRL 0x%08h, SPUR_FREQ0 0x%08h, SPUR_FREQ1 0x%08h",
+             SLOT_TONE_LEVEL, SLOT_TONE_OFFSET_HZ, SLOT_CTRL, SLOT_SPUR_FREQ[0], SLOT_SPUR_FREQ[1]);
+    $display("lms_mu_slot: CTRL 0x%08h in lane %0d's slot of frame %0d, then 0x%08h in frame %0d, %0d frames",
+             SLOT_MU_CTRL, SLOT_LANE, mu_frame, SLOT_FREEZE_CTRL, freeze_frame, frames);
+
+    // Pass with the canceller off
+    write_register(SPUR_FREQ0, SLOT_SPUR_FREQ[0]);
+    write_register(SPUR_FREQ0 + 4, SLOT_SPUR_FREQ[1]);
+    write_register(SPUR_CTRL, 32'h3);
+    write_register(CTRL, SLOT_CTRL & ~32'h100);
+    commit();
+    plain_load = 2 * u_axi.write_accept_cycle + 2;
+    plain_sync = core_cycle + 40;
+    $display("[%0d] pass with the canceller disabled", core_cycle);
+    align_without_impulse(plain_sync, EARLY);
+    wait_until_cycle(plain_sync + SYNC_TO_HEADER + FRAME_CYCLES * frames + 16);
+    collect_response(plain_sync);
+    plain_words = response_words;
+
+    // Pass with the canceller on
+    // The sync lies 8 cycles off the first one's epoch grid, so it realigns and turns the references by
+    // no quarter. The canceller is enabled while the frames settle, so the weights are still 0.
+    cancelled_sync = plain_sync + EPOCH_CYCLES * ((core_cycle + 240 - plain_sync) / EPOCH_CYCLES + 1) + SLOT_RESYNC_SHIFT;
+    quarter = release_quarter(cancelled_sync, plain_sync);
+    wait_until_cycle(cancelled_sync - 30);
+    $display("[%0d] pass with the canceller enabled", core_cycle);
+    align_without_impulse(cancelled_sync, EARLY);
+    wait_until_cycle(cancelled_sync + SYNC_TO_REFERENCE + FRAME_CYCLES * 8);
+    write_register(CTRL, SLOT_CTRL);
+    commit();
+
+    // Change the step size, then freeze, each before lane 2's weight steps
+    write_register(CTRL, SLOT_MU_CTRL);
+    mu_load = cancelled_sync + slot_start(mu_frame, SLOT_LANE) + 11;
+    mu_load += mu_load % 2;
+    commit_loading_at(mu_load);
+    $display("  CTRL 0x%08h loads %0d cycles after lane %0d's slot start in frame %0d", SLOT_MU_CTRL,
+             mu_load - cancelled_sync - slot_start(mu_frame, SLOT_LANE), SLOT_LANE, mu_frame);
+    write_register(CTRL, SLOT_FREEZE_CTRL);
+    freeze_load = cancelled_sync + slot_start(freeze_frame, SLOT_LANE) + 11;
+    freeze_load += freeze_load % 2;
+    commit_loading_at(freeze_load);
+    $display("  CTRL 0x%08h loads %0d cycles after lane %0d's slot start in frame %0d", SLOT_FREEZE_CTRL,
+             freeze_load - cancelled_sync - slot_start(freeze_frame, SLOT_LANE), SLOT_LANE, freeze_frame);
+    wait_until_cycle(cancelled_sync + SYNC_TO_HEADER + FRAME_CYCLES * frames + 16);
+    collect_response(cancelled_sync);
+    cancelled_words = response_words;
+    if (plain_words.size() < frames || cancelled_words.size() < frames) begin
+      fail($sformatf("%0d and %0d frames for %0d", plain_words.size(), cancelled_words.size(), frames));
+      return;
+    end
+
+    // Check that both passes carry the same input
+    same_input = 0;
+    for (int frame = 0; frame < settle_frames; frame++)
+      if (plain_words[frame][(WORDS-1)*16-1:0] === cancelled_words[frame][(WORDS-1)*16-1:0])
+        same_input++;
+    check(same_input == settle_frames,
+          $sformatf("%0d settling frames of both passes identical (%0d differ)", settle_frames, settle_frames - same_input));
+
+    // Check that the slot start decides, with the model taking each change one lane early
+    spur_cycles = cancelled_sync + SYNC_TO_REFERENCE - 1 - plain_load;
+    slot_model(frames, spur_cycles, quarter, 4 * mu_frame + SLOT_LANE + 1, freeze_frame, SLOT_LANE + 1);
+    expected_words = model_words;
+    slot_model(frames, spur_cycles, quarter, 4 * mu_frame + SLOT_LANE, freeze_frame, SLOT_LANE + 1);
+    early_mu = slot_differences(model_words, expected_words, first_difference);
+    slot_model(frames, spur_cycles, quarter, 4 * mu_frame + SLOT_LANE + 1, freeze_frame, SLOT_LANE);
+    early_freeze = slot_differences(model_words, expected_words, first_difference);
+    check(early_mu > 0 && early_freeze > 0,
+          $sformatf("model differs in %0d frames with mu 0 from lane %0d's slot, in %0d with the freeze from it",
+                    early_mu, SLOT_LANE, early_freeze));
+
+    // Compare every frame with the model
+    mismatches = slot_differences(cancelled_words, expected_words, first_difference);
+    if (first_difference >= 0)
+      fail($sformatf("frame %0d differs from the model\n  seen     %h\n  expected %h", first_difference,
+                     cancelled_words[first_difference] & {16'h0400, {(WORDS-1)*16{1'b1}}},
+                     expected_words[first_difference]));
+    check(mismatches == 0,
+          $sformatf("%0d frames bit-exact against the model, mu %0d through lane %0d's slot of frame %0d and %0d from lane %0d's, the freeze from lane %0d's slot of frame %0d (%0d differ)",
+                    frames, SLOT_CTRL[15:12], SLOT_LANE, mu_frame, SLOT_MU_CTRL[15:12], SLOT_LANE + 1, SLOT_LANE + 1,
+                    freeze_frame, mismatches));
+  endtask
+
+  // ---------------------------------------------------------------- realigned flag
+
+  // Old-grid frame that a second realignment follows, in frames after the first realignment
+  localparam int FLAG_OLD_FRAME = 3;
+
+  // Outcomes of the flag passes, checked at the end of the run
+  string flag_what[$];
+  bit flag_passed[$];
+
+  task automatic flag_outcome(bit passed, string what);
+    flag_what.push_back(what);
+    flag_passed.push_back(passed);
+    $display("  %s: %s", what, passed ? "as specified" : "NOT as specified");
+  endtask
+
+  // One pass of the realigned flag run
+  // A first realignment at A starts a grid whose frame launches its header at edge F. A second one at
+  // B = F - 12 - gap releases gap cycles before F, after that frame has started and before it is sent.
+  // Case 0 has frames off at A, so A's flag is still pending at F, and a COMMIT that loads 57 cycles
+  // before F turns them on for F's frame alone. Case 1 keeps frames on and takes frame 0 of A's grid as
+  // F. Case 2 keeps frames on and takes a later frame, with no flag pending.
+  task automatic flag_pass(int flag_case, int gap, inout longint last_sync);
+    longint first_sync;
+    longint second_sync;
+    longint old_header;
+    longint new_header;
+    int old_index;
+    int new_index;
+    int earlier;
+    int between;
+    int old_frame;
+    int placements[4];
+    string name;
+    string flagged;
+    placements = '{EARLY, EARLY, EARLY, EARLY};
+    old_frame = flag_case == 1 ? 0 : FLAG_OLD_FRAME;
+    name = "no flag pending";
+    flagged = "without";
+    if (flag_case == 0)
+      name = "flag pending with frames off";
+    if (flag_case == 1)
+      name = "two realignments close together";
+    if (flag_case != 2)
+      flagged = "with";
+
+    // Turn frames off
+    if (flag_case == 0) begin
+      write_register(CTRL, 32'h0000_0000);
+      commit();
+      wait_cycles(2 * FRAME_CYCLES);
+    end
+
+    // First realignment on an even edge off the last grid
+    first_sync = core_cycle + 100;
+    first_sync += first_sync % 2;
+    if ((first_sync - last_sync) % EPOCH_CYCLES == 0)
+      first_sync += 2;
+    old_header = first_sync + SYNC_TO_HEADER - 1 + FRAME_CYCLES * old_frame;
+    second_sync = old_header - 12 - gap;
+    $display("[%0d] %s, release %0d cycles before the header: syncs at %0d and %0d, old-grid header at %0d",
+             core_cycle, name, gap, first_sync, second_sync, old_header);
+    align_without_impulse(first_sync, EARLY);
+
+    // Stage frames on and place the lanes for the second sync
+    if (flag_case == 0)
+      write_register(CTRL, 32'h0000_0001);
+    wait_until_cycle(first_sync + 40);
+    place_lanes(second_sync, placements);
+    if (flag_case == 0)
+      commit_loading_at(old_header - 57);
+    send_sync(second_sync);
+    last_sync = second_sync;
+    new_header = second_sync + SYNC_TO_HEADER - 1;
+    wait_until_cycle(new_header + 2 * FRAME_CYCLES);
+
+    // Find the old-grid frame and the new grid's first frames
+    old_index = -1;
+    new_index = -1;
+    earlier = 0;
+    between = 0;
+    foreach (u_monitor.frame_cycle[index]) begin
+      if (u_monitor.frame_cycle[index] == old_header + 1)
+        old_index = index;
+      else if (u_monitor.frame_cycle[index] == new_header + 1)
+        new_index = index;
+      else if (u_monitor.frame_cycle[index] < old_header + 1 && flag_case == 0)
+        earlier++;
+      else if (u_monitor.frame_cycle[index] > old_header + 1 && u_monitor.frame_cycle[index] < new_header + 1)
+        between++;
+    end
+    $display("  old-grid frame %0d header 0x%04h, new grid frame 0 header 0x%04h, frame 1 header 0x%04h", old_frame,
+             old_index >= 0 ? header(u_monitor.frame_words[old_index]) : 16'hxxxx,
+             new_index >= 0 ? header(u_monitor.frame_words[new_index]) : 16'hxxxx,
+             new_index >= 0 && new_index + 1 < u_monitor.frame_cycle.size() ?
+             header(u_monitor.frame_words[new_index + 1]) : 16'hxxxx);
+
+    // Record the outcomes
+    if (flag_case == 0)
+      flag_outcome(earlier == 0, $sformatf("%s, gap %0d: no frame sent before the old-grid frame", name, gap));
+    flag_outcome(old_index >= 0 && header(u_monitor.frame_words[old_index])[11] === (flag_case != 2),
+                 $sformatf("%s, gap %0d: old-grid frame %0d sent %s the realigned flag", name, gap, old_frame, flagged));
+    flag_outcome(between == 0 && new_index >= 0 && header(u_monitor.frame_words[new_index])[11] === 1'b1,
+                 $sformatf("%s, gap %0d: next frame sent is the new grid's frame 0, with the realigned flag", name, gap));
+    flag_outcome(new_index >= 0 && new_index + 1 < u_monitor.frame_cycle.size() &&
+                 header(u_monitor.frame_words[new_index + 1])[11] === 1'b0,
+                 $sformatf("%s, gap %0d: new grid's frame 1 without the realigned flag", name, gap));
+  endtask
+
+  task automatic run_realign_flag();
+    longint last_sync;
+    int gaps[3];
+    gaps = '{2, 7, 12};
+    power_up();
+    last_sync = 0;
+    for (int flag_case = 0; flag_case < 3; flag_case++)
+      foreach (gaps[index])
+        flag_pass(flag_case, gaps[index], last_sync);
+    foreach (flag_what[index])
+      check(flag_passed[index], flag_what[index]);
   endtask
 
   // ---------------------------------------------------------------- offset tone
@@ -2423,6 +2922,9 @@ module chubut_ddc_tb;
       "lanes": run_lanes();
       "nco": run_nco();
       "axi_reset": run_axi_reset();
+      "lms_realign": run_lms_realign();
+      "lms_mu_slot": run_lms_mu_slot();
+      "realign_flag": run_realign_flag();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
