@@ -29,7 +29,10 @@ proc net_pins {} {
 # rerouted layout's parasitics are read, those nets are buffered, and only the nets that
 # changed are routed again. Repair keeps no margin here, since every net that it changes
 # can move more neighbours. Extraction would drop the router's patches, so this is done
-# on the saved layout rather than in the repair stage.
+# on the saved layout rather than in the repair stage. A slew buffer can land on a timed
+# path: three of them on the core reset tree once took a clock gate's enable to -0.056 ns
+# at sign-off, so setup is repaired on the same parasitics, with 0.05 ns in hand for the
+# difference between the flow's timer and sign-off's on the rerouted nets.
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/eco/repaired_$corner.spef
 }
@@ -37,6 +40,7 @@ report_check_types -max_slew -max_capacitance -violators
 set before [net_pins]
 global_route -start_incremental
 repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 global_connect
 join_channels
 detailed_placement
