@@ -14,14 +14,16 @@ Each was reviewed against the requirements and the specification by reviewers
 who had no part in it. V1 and V2 are faults that the mutation check found later. Every fix is part
 of the :doc:`specification` and the :doc:`interface`. The covering runs are
 the testbench runs, the reference model's checks, the unit tests and the
-sign-off checks named below. All twelve testbench runs pass, coverage passes,
+sign-off checks named below. All fifteen testbench runs pass, coverage passes,
 and every layout check passes in the full sign-off run on the routed layout.
 
 Release 2.0 moves the block to a die of at most 2,700,000 um2. A5 is the
 recovery of standard-cell area in the RTL, with a row for each unit that
 changes, and A6 is the floorplan and power grid of the smaller outline. Every
-output of release 2.0 equals release 1.3's on every cycle, and ``make
-lockstep-1v3`` passes on all twelve testbench runs with no mask. Each unit's
+output of the area-recovered RTL equalled release 1.3's on every cycle of the
+twelve testbench runs of that time, with no mask. Since P1 to P3, ``make
+lockstep-1v3`` names the outputs that their fixes change, in the runs that
+reach them, and shows every other output equal. Each unit's
 change was first written as a section of the specification and reviewed by
 reviewers who had no part in it and got only the requirements and that
 section. Each built change was then read against release 1.3 by an engineer

@@ -687,9 +687,10 @@ STATUS.reset_config. Its effects on the data path are as follows:
   the load edge itself still takes the old one. Drift then accumulates from
   the new frequency. A COMMIT that changes neither leaves the NCO's phase,
   frequency and accumulated drift untouched.
-* The LMS fields and the spur settings take effect from the next output
-  sample. The spur references keep their phase, as described under
-  `Spur references`_.
+* The LMS fields and the spur enables take effect from the next lane slot
+  that starts in the canceller, so every step of one lane's output uses one
+  setting. SPUR_FREQ takes effect at the edge after the load. The spur
+  references keep their phase, as described under `Spur references`_.
 
 Spur references
 ~~~~~~~~~~~~~~~
