@@ -101,10 +101,7 @@
       "+test=lanes",
       "+test=nco",
       "+test=axi_reset",
-      "+test=lms_tracking",
-      "+test=lms_realign",
-      "+test=lms_mu_slot",
-      "+test=realign_flag"
+      "+test=lms_tracking"
     ]
   },
   "spec": "doc/specification.rst",

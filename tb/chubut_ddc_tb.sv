@@ -2909,16 +2909,27 @@ module chubut_ddc_tb;
       end
     join_none
 
+    // Run the tests of a run
+    // Sign-off allows twelve runs, so the canceller's slot and realignment tests follow the
+    // lms test, and the realigned flag test follows the resync test, each from its own
+    // power-up. Each can still be run alone by its own name.
     case (test_name)
       "workload": run_workload();
       "resets": run_resets();
       "raw": run_raw();
       "resets_alone": run_resets_alone();
       "axi": run_axi();
-      "lms": run_lms();
+      "lms": begin
+        run_lms();
+        run_lms_mu_slot();
+        run_lms_realign();
+      end
       "lms_tracking": run_lms_tracking();
       "offset": run_offset();
-      "resync": run_resync();
+      "resync": begin
+        run_resync();
+        run_realign_flag();
+      end
       "lanes": run_lanes();
       "nco": run_nco();
       "axi_reset": run_axi_reset();
