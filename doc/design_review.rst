@@ -1186,9 +1186,9 @@ testbench run that fails on the RTL before its fix.
        release, modulo 4. A move by an odd number of core cycles takes the
        lower number of lane samples, which the block cannot tell from the
        higher.
-     - ``lms_realign`` (moves of 0, 2, 4 and 6 core cycles with frozen
-       weights, spur measured), ``lms`` and ``lms_tracking`` bit for bit
-       against the model with q
+     - ``lms_realign`` in the lms run (moves of 2, 4, 6, 0 and 8 core cycles
+       with frozen weights, spur measured), ``lms`` and ``lms_tracking`` bit
+       for bit against the model with q
      - Fixed for moves by an even number of core cycles. A move by an odd
        number that shifts the framed samples by the higher number of lane
        samples leaves the weights a quarter turn off until they converge
@@ -1200,8 +1200,8 @@ testbench run that fails on the RTL before its fix.
      - minor
      - The step size is taken at the slot start with the enable, freeze and
        spur enables, and carried with each weight step to the update stage.
-     - ``lms_mu_slot``, bit for bit against the model with the change of mu
-       at lane 3
+     - ``lms_mu_slot`` in the lms run, bit for bit against the model with the
+       change of mu at lane 3
      - Fixed.
    * - P3
      - With a flag pending from a restart whose frames were not sent, a
@@ -1212,7 +1212,7 @@ testbench run that fails on the RTL before its fix.
      - minor
      - The framer marks a header whose flags were taken since the latest
        restart, and only such a header clears the pending flag.
-     - ``realign_flag``
+     - ``realign_flag`` in the resync run
      - Fixed.
 
 The review also recomputed the following and found them sound: the rates

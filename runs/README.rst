@@ -858,3 +858,46 @@ you find the reports and the fixes in the record.
      - 1,475,336
      - SIGNOFF PASS chubut_ddc, 29 passed, goals 9 of 9, power 84.47 mW, figures written
        to signoff.csv.
+   * - `port_faults_2v0.rst <port_faults_2v0.rst>`_, run lay1
+     - flow from synthesis of the mended RTL to the views, sign-off's logic, layout,
+       timing and deck checks
+     - +0.198 (sign-off)
+     - 0
+     - +0.110 (sign-off)
+     - 12 tracks after repair
+     - 0
+     - about 1,465,300
+     - Clock slew 187.01 ps against 150 ps at the typical corner on a leaf of the NCO's
+       sample gate with two registers 820 um from the other six: the subtree cut now
+       also splits any gap of more than 200 um.
+   * - `port_faults_2v0.rst <port_faults_2v0.rst>`_, run lay2
+     - flow from the clock tree with the new cut, sign-off's slack, clock and
+       electrical checks
+     - -0.056 (sign-off)
+     - -0.056
+     - +0.105 (sign-off)
+     - 0 after repair
+     - 0
+     - not recorded
+     - The final stage's slew repair put three buffers on the core reset tree, which
+       feeds HB2's gate enable: the final stage now repairs setup after it.
+   * - `port_faults_2v0.rst <port_faults_2v0.rst>`_, run sig3
+     - whole sign-off with --record on the final layout, stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 after repair
+     - not recorded
+     - not recorded
+     - Sign-off's design check allows twelve testbench runs and the bench had fifteen:
+       the new tests moved into the lms and resync runs.
+   * - `port_faults_2v0.rst <port_faults_2v0.rst>`_, run sig4
+     - whole sign-off with --record on the layout of the mended RTL
+     - +0.087 (sign-off)
+     - 0
+     - +0.105 (shift, fast)
+     - 0 after repair
+     - 0
+     - 1,465,883
+     - SIGNOFF PASS chubut_ddc, 29 passed, goals 9 of 9, power 82.93 mW, figures written
+       to signoff.csv.
