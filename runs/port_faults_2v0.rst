@@ -77,7 +77,19 @@ Lockstep against release 1.3
 ``tests/lockstep/differences_1v3.json``: for each run, the port, the words of
 ``out_data``, the window of core edges and the bits that may differ, with the reason. The
 shim counts those compares apart, each named difference must be seen, and every other
-compare of every port must still be equal.
+compare of every port must still be equal. In run sig4 all twelve runs passed:
+
+.. code-block:: text
+
+   lockstep: resync: pass ... LOCKSTEP PASS resync: 1092132 compares
+     named difference 0 on out_data (P3 ...): 18 compares differed, core edges 23988 to 27764
+   lockstep: lms: pass ... LOCKSTEP PASS lms: 4115268 compares
+     named difference 0 on out_data (P1 ...): 4818 compares differed, core edges 8596 to 31573
+     named difference 1 on out_data (P2 ...): 180 compares differed, core edges 39757 to 40975
+     named difference 2 on out_data (P1 ...): 18282 compares differed, core edges 56187 to 114309
+   lockstep: lms_tracking: pass ... LOCKSTEP PASS lms_tracking: 5220720 compares
+     named difference 0 on out_data (P1 ...): 6099 compares differed, core edges 76335 to 145015
+   lockstep: PASS: all 12 runs match release 1.3, 3 of them outside their named differences
 
 Layout
 ------
