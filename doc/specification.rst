@@ -428,13 +428,28 @@ The spur references of the LMS canceller run free from the core reset and
 are never restarted by a sync. Each spur phase advances by a 64th of its
 per-sample step (SPUR_FREQ) every core cycle, not by the whole step once per
 frame. A realignment can move the frame grid by any number of core cycles,
-and the reference is then still sampled at the true output instant. The
-reference is taken relative to the NCO phase and turned by a quarter turn
-for each lane sample from the first release after the core reset to the
-latest release, modulo 4, because the demodulator restarts its quarter-rate
-mixing at every release. A realignment by an even number of core cycles
-therefore moves the reference and the spur together and the converged
-weights stay valid.
+and the reference is then still sampled at the same point of the new frame
+grid. The reference is taken relative to the NCO phase.
+
+The demodulator restarts its quarter-rate mixing at each lane's framed
+sample, so a lane whose framed sample moves by m lane samples turns the spur
+in its output by m quarter turns back. The lanes of one realignment can move
+by different counts, because a sync moved by an odd number of core cycles
+falls between the edges of a lane clock, and because each lane can frame its
+sample on either lane edge of the sync window (see the :doc:`interface`, Sync
+window). The reference of each lane is therefore turned by a quarter turn for
+each of that lane's samples between its framed sample at the first release
+after the core reset that aligned it and its framed sample at the latest
+release that aligned it, modulo 4. The :doc:`interface` (Spur references)
+gives this count exactly. Weights that have converged on a spur stay valid on
+every lane after any realignment that the sync window allows.
+
+Because the spur phases are sampled on the core-cycle grid of the frame, the
+reference keeps its time exactly only for a lane whose framed sample moves by
+half the core cycles of the sync's move. A lane that moves by another count
+takes its samples one to three core periods away from where the grid moved,
+and its reference is then off by the spur's phase advance over that time.
+The :doc:`datapath` document (LMS canceller) gives this error.
 
 Frames after a restart
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1187,10 +1202,15 @@ makes.
      - The two bits that the filters' shifts set, first unit only
      - 2
      - 56.25%
+   * - Canceller quarter counts, 1
+     - Restart (``restart``)
+     - Released flag, origin and quarter count of each lane, 5 per lane
+     - 20
+     - One cycle for each release
    * - Canceller reference angles, 1
      - Frame start (``frame_start_in``)
-     - Three spur angles of the new frame
-     - 30
+     - Three spur angles and four quarter counts of the new frame
+     - 38
      - 1/64
    * - Canceller sine table, 1
      - Table read or priming (``table_advance``)
@@ -1214,8 +1234,8 @@ makes.
      - 4/64
    * - Canceller running angles, 1
      - Slot start of lane 0
-     - Three spur angles of the running frame
-     - 30
+     - Three spur angles and four quarter counts of the running frame
+     - 38
      - 1/64
    * - Canceller estimate accumulators, 2
      - Estimate step of the real or imaginary part (``tag_estimate``)
@@ -1302,8 +1322,9 @@ makes.
 
 Against release 1.3, the array loses its eight issue gates and two of its
 three rounding-constant gates and gains the two write port gates. The
-canceller has 39 gates in place of 43, because the six gates of the next
-references go and the held cosine and the early old weight get one each. HB2
+canceller has 40 gates in place of 43, because the six gates of the next
+references go and the held cosine, the early old weight and the quarter
+counts get one each. HB2
 has eight branch gates in place of four line gates, and the NCO mixer trades its sine gate for the lane 2
 gate. No register that release 1.3 gated is clocked in every cycle in release
 2.0.
@@ -1316,7 +1337,8 @@ The 2,888 registers on the free clocks are of three kinds:
   must sample each edge.
 * Groups of fewer than about 16 registers, where a gate would save less than
   it costs. These are counters, state and valid flags (among them the array's
-  two port valid flags), the elastic buffers' sample registers, and the
+  two port valid flags), the elastic buffers' sample registers, the
+  deskew's frame indices (2 bits per lane), and the
   register file's handshake state, toggles and flops that reset to one.
 * Groups whose enable would be high in most cycles. These are the array's
   pre-adders and accumulators, its operands and its operand and control
