@@ -272,6 +272,19 @@ capture edge is the rising edge of ``core_clk`` that first registers
   window covers the unknown phase of each lane clock and up to one lane
   period of skew between the lanes.
 
+The window is two lane periods long, so it holds two edges of every lane
+clock, and a lane may frame the sample of either. The early lane edge lies
+less than 2 core cycles after the sync capture edge and the late one 2 to 4
+core cycles after it. Take two syncs whose capture edges are d core cycles
+apart. A lane that frames its sample on the same lane edge of the window at
+both moves its framed sample by d / 2 lane samples when d is even, and by
+(d - 1) / 2 or (d + 1) / 2 lane samples when d is odd, as the lane's phase
+falls. A lane that moves from the early to the late lane edge moves by one
+lane sample more, and one that moves from the late to the early edge by one
+fewer. Lanes can therefore move by different counts in one realignment, and
+the LMS canceller follows each lane's own count, as described under
+`Spur references`_.
+
 When ``sync`` is accepted, the lanes are released together exactly
 RELEASE_COUNT core cycles after the sync capture edge. The value of
 RELEASE_COUNT, the latency from the pins to the deskewed sample, and the
@@ -757,25 +770,46 @@ the NCO's 32-bit phase step F (the upper 32 bits of its frequency
 accumulator, which is the step from sample 8 k + 14 to 8 k + 15) and the
 NCO_DRIFT shadow d (signed 32 bits), all as they stand before that edge.
 With DS = L (L + 1) / 2 (8,646 at 16 taps), the centre phase and the
-reference angle of spur s are as follows, where d >>> 16 is an arithmetic
-shift.
+reference angle of spur s for lane l are as follows, where d >>> 16 is an
+arithmetic shift.
 
 .. code-block:: text
 
-   correction = (L F - DS (d >>> 16)) mod 2^32
-   centre     = (phase[8 k + 14] - correction) mod 2^32
-   q          = floor((S - S1) / 2) mod 4
-   angle[s]   = ((spur_phase[s] - centre - q 2^30) mod 2^32) >> 22
+   correction  = (L F - DS (d >>> 16)) mod 2^32
+   centre      = (phase[8 k + 14] - correction) mod 2^32
+   angle[s][l] = ((spur_phase[s] - centre - q[l] 2^30) mod 2^32) >> 22
 
-S1 is the capture edge of the sync whose release was the first after the
-core reset, so q is 0 until a realignment. The q term follows the
-demodulator, which restarts its mixing with e^{+j pi n/2} at every release
-(:doc:`datapath`, Demodulator and HB1), so that a frame grid moved by m lane
-samples turns the spur in the output by m quarter turns back. Weights that
-have converged on a spur therefore stay valid across a realignment by an
-even number of core cycles. A realignment by an odd number of core cycles
-moves the framed samples by a whole number of lane samples that the block
-cannot see, and q takes the lower one.
+The outputs of lane l in frame k use angle[s][l]. Its term q[l] is lane l's
+quarter count as it stands before edge S + 138 + 64 k, the edge at which
+frame k takes its references. The quarter count follows the demodulator,
+which restarts its mixing with e^{+j pi n/2} at each lane's framed sample
+(:doc:`datapath`, Demodulator and HB1), so a lane whose framed sample moves
+by m lane samples turns the spur in its output by m quarter turns back. Each
+lane keeps its own count, because the lanes of one realignment can move by
+different counts (`Sync window`_). The count is defined as follows:
+
+* The write count of a lane sample is the number of samples that the lane
+  captured before it since its write side left the core reset. The first
+  sample that the write side keeps after ``rst_n`` rises has write count 0,
+  and each later ``laneN_clk`` edge adds one, whether its sample is delivered
+  or dropped while the lane hunts, is not aligned, overflows or is in soft
+  reset. Only ``rst_n`` restarts the count.
+* Lane l is aligned at a release when it releases a framed sample there, so
+  that STATUS.aligned[l] reads 1 after the release. f[l] is the write count of
+  that framed sample.
+* f1[l] is the f[l] of the first release after the core reset at which lane l
+  is aligned.
+
+At each release at which lane l is aligned, q[l] takes the value
+(f[l] - f1[l]) mod 4 at edge S' + 13, the edge after the release, where S' is
+the capture edge of the release's sync. A release at which lane l is not
+aligned leaves q[l] as it was, and the lane delivers zeros until a later
+release aligns it. q[l] is 0 from the core reset to its first aligned release
+and at that release, so the references of every lane are unturned until a
+realignment. The four counts of one release can differ. Every frame of a
+frame grid takes the counts of the release that started the grid, and an
+old-grid frame that is processed after a realignment keeps those of its own
+grid.
 
 A COMMIT that changes NCO_FREQ or NCO_DRIFT loads the shadow at edge H + 1
 and the NCO's step at edge H + 2. A frame whose centre phase is registered at
