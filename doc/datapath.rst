@@ -56,8 +56,11 @@ II and III. Only the signs of the Q branch differ from the paper's, because
 the paper mixes with e^{-j pi n/2}.
 
 Sample index n counts the released samples of a lane from 0 at the restart,
-and every sample before the restart is zero. HB1 output m is formed when
-sample 2m arrives:
+which is the lane's framed sample, and every sample before the restart is
+zero. A realignment that moves a lane's framed sample by m lane samples
+therefore turns that lane's output by m quarter turns back against a mixing
+that had counted on, and the LMS canceller turns that lane's references to
+match. HB1 output m is formed when sample 2m arrives:
 
 .. math::
 
@@ -157,8 +160,9 @@ LMS canceller
 -------------
 
 The canceller is bit-exact transparent while it is disabled. When it is on,
-it works per output k and per lane as follows, with every spur reference
-shared by the lanes.
+it works per output k and per lane l as follows. The spur phases and the
+centre phase are shared by the lanes, and each lane's reference is turned by
+that lane's own quarter count.
 
 #. The reference angle of spur s for output k is
    spur_phase[s] - centre[k]. centre[k] stands for phase[c(k)], where
@@ -172,13 +176,16 @@ shared by the lanes.
    its header. A frame grid that a realignment moves by any number of core
    cycles therefore still takes the spur phase at the same point of its
    output. The :doc:`interface` gives that edge and the origin of the
-   accumulator. Because the demodulator restarts its mixing at every release,
-   a release that moves by m lane samples turns the spur in the output by
-   m quarter turns back, which the reference follows. It is turned back by
-   q quarter turns, with q the number of lane samples (two core cycles each)
-   from the first release after the core reset to the release that started
-   the frame grid, modulo 4. The reference is cos + j sin from NCO_TABLE at
-   bits [31:22] of that angle.
+   accumulator. Because the demodulator restarts its mixing at each lane's
+   framed sample, a lane whose framed sample moves by m lane samples turns
+   the spur in its output by m quarter turns back, which the lane's
+   reference follows. The angle of lane l is turned back by q[l] quarter
+   turns, with q[l] the number of lane l's samples from its framed sample at
+   its first aligned release after the core reset to its framed sample at
+   the latest release that aligned it, modulo 4. The lanes of one
+   realignment can move by different counts, and the :doc:`interface` gives
+   q[l] exactly. The reference is cos + j sin from NCO_TABLE at bits [31:22]
+   of that angle.
 #. The estimate is the sum over the enabled spurs of w[s] times the
    reference, rounded by LMS_ESTIMATE_SHIFT = 25. The weights are complex,
    LMS_W_W = 32 bits with LMS_W_FRACTION = 8 fraction bits.
@@ -230,6 +237,19 @@ restarts the NCO at NCO_FREQ and is a retune in this sense. The settling
 outputs whose centre sample lies before the restart take the phase that the
 NCO would have had at the restart's frequency and drift, as the
 :doc:`interface` states.
+
+A realignment also moves each lane's samples in time against the frame grid.
+The spur phases are taken at a core edge of the frame grid, which moves by
+the d core cycles of the sync's move, while a lane's framed sample moves by
+m lane samples, which is 2m core cycles. The reference of a lane with
+2m = d keeps its time exactly. Any other lane takes its reference 2m - d core
+cycles away from its samples' time. That is one cycle for a lane that keeps
+its lane edge of the sync window across an odd move, two for a lane that
+changes its lane edge across an even move, and one or three for a lane that
+changes it across an odd move. The reference is then off by 2m - d times the
+spur phase's step per core cycle, SPUR_FREQ[s] / 64, which is about 0.37
+degrees per core cycle for a spur at 150 kHz. Weights that converged before
+the realignment keep that error until they converge again.
 
 A correction was chosen over a delay line of NCO phases because it needs
 fewer cells and registers. A delay line needs 16 or more entries of the
