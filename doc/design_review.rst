@@ -1179,20 +1179,27 @@ testbench run that fails on the RTL before its fix.
        at +3 dB after 2 or 6 and +6 dB after 4. The demodulator restarts its
        e^{+j pi n/2} mixing at the release, which turns the spur by a quarter
        turn back for each lane sample that the release moves, and the
-       reference followed only the NCO.
+       reference followed only the NCO. A sync moved by an odd number of
+       core cycles, or a lane that frames its sample on the other lane edge
+       of the sync window, moves the lanes by different counts, and a lane
+       whose count differs from the others' is a quarter turn off the same
+       way.
      - major
-     - The reference angle is turned back by q quarter turns, with q the lane
-       samples from the first release after the core reset to the latest
-       release, modulo 4. A move by an odd number of core cycles takes the
-       lower number of lane samples, which the block cannot tell from the
-       higher.
+     - Each lane's reference angle is turned back by its own q, the lane's
+       samples from its framed sample at its first aligned release after the
+       core reset to its framed sample at the latest release that aligned
+       it, modulo 4. The deskew keeps the low two bits of each lane's write
+       count at its framed sample, and the canceller keeps each lane's origin
+       and count.
      - ``lms_realign`` in the lms run (moves of 2, 4, 6, 0 and 8 core cycles
-       with frozen weights, spur measured), ``lms`` and ``lms_tracking`` bit
-       for bit against the model with q
-     - Fixed for moves by an even number of core cycles. A move by an odd
-       number that shifts the framed samples by the higher number of lane
-       samples leaves the weights a quarter turn off until they converge
-       again.
+       with frozen weights, spur measured), ``lms_lane_quarter`` in the lms
+       run and alone (moves of 1, 3, 5 and 7 core cycles with lanes that
+       move by different counts, and moves of 2 and 4 with one lane on the
+       other lane edge, frozen weights, spur measured on every lane),
+       ``lms`` and ``lms_tracking`` bit for bit against the model with q
+     - Fixed. A lane whose framed sample does not move by half the sync's
+       move keeps a small reference error from the core-cycle grid, which the
+       :doc:`datapath` (LMS canceller) gives.
    * - P2
      - A COMMIT of CTRL.lms_mu that loads 11 or 12 cycles after lane 2's
        slot starts changes the step size of that slot's weight steps, and
