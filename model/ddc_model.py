@@ -43,8 +43,8 @@ class LmsSettings:
     spur_freq: tuple = (0, 0, 0)
     # Core cycles that the spur phases have run with spur_freq when frame 0 takes them
     spur_cycles: int = 0
-    # Quarter turns by which the demodulator's restart turns the references, modulo 4
-    release_quarter: int = 0
+    # Quarter turns by which the demodulator's restart turns each lane's references, modulo 4
+    lane_quarters: tuple = (0, 0, 0, 0)
     # Weights at the release as [lane][spur] = [re, im], zero if None
     weights: list = None
     # Lane outputs that reach the canceller, counted from lane 0 of frame 0, all if None
@@ -196,9 +196,9 @@ def spur_cycles(sync_edge, load_edge):
     return sync_edge + SYNC_TO_REFERENCE - 1 - load_edge
 
 
-def release_quarter(sync_edge, first_sync_edge):
-    # Count lane samples, two core cycles each, from the first release after the core reset
-    return (sync_edge - first_sync_edge) // 2 % 4
+def lane_quarter(frame_index, first_frame_index):
+    # Count the lane's samples from its framed sample at its first aligned release
+    return (frame_index - first_frame_index) % 4
 
 
 def lane_outputs_before(sync_edge, next_sync_edge):
@@ -262,11 +262,12 @@ def lms_cancel(out_i, out_q, frame_phases, settling, settings, counter):
     update_shift = chain.LMS_UPDATE_SHIFT + settings.mu_shift
     for k in range(frames):
         cycles = settings.spur_cycles + chain.FRAME_CYCLES * k
-        turn = (settings.release_quarter % 4) << (chain.NCO_PHASE_W - 2)
-        references = [table_cos_sin(spur_phase(cycles, settings.spur_freq[s]) - frame_phases[k] - turn, table)
-                      for s in range(chain.LMS_SPURS)]
+        angles = [spur_phase(cycles, settings.spur_freq[s]) - frame_phases[k] for s in range(chain.LMS_SPURS)]
         update = not settings.freeze and not settling[k]
         for lane in range(min(lanes, taken - lanes * k)):
+            turn = (settings.lane_quarters[lane] % 4) << (chain.NCO_PHASE_W - 2)
+            references = [table_cos_sin(angle - turn, table) for angle in angles]
+
             # Subtract the spur estimate
             estimate_i = 0
             estimate_q = 0

@@ -137,33 +137,34 @@ module chubut_ddc (
   logic [3:0]  buffer_valid;
   logic [55:0] buffer_data;
   logic [3:0]  buffer_frame;
+  logic [7:0]  buffer_index;
 
   elastic_buffer u_ebuf0 (
     .clk(core_clock), .rst_n(core_rst_n), .soft_reset(cfg_lane_reset[0]),
     .wr_gray_async(lane0_wr_gray), .entry_data_async(lane0_entries),
     .sample_valid(buffer_valid[0]), .sample_data(buffer_data[13:0]), .sample_frame(buffer_frame[0]),
-    .ev_overflow(ev_overflow[0]), .ev_stopped(ev_stopped[0])
+    .read_index(buffer_index[1:0]), .ev_overflow(ev_overflow[0]), .ev_stopped(ev_stopped[0])
   );
 
   elastic_buffer u_ebuf1 (
     .clk(core_clock), .rst_n(core_rst_n), .soft_reset(cfg_lane_reset[1]),
     .wr_gray_async(lane1_wr_gray), .entry_data_async(lane1_entries),
     .sample_valid(buffer_valid[1]), .sample_data(buffer_data[27:14]), .sample_frame(buffer_frame[1]),
-    .ev_overflow(ev_overflow[1]), .ev_stopped(ev_stopped[1])
+    .read_index(buffer_index[3:2]), .ev_overflow(ev_overflow[1]), .ev_stopped(ev_stopped[1])
   );
 
   elastic_buffer u_ebuf2 (
     .clk(core_clock), .rst_n(core_rst_n), .soft_reset(cfg_lane_reset[2]),
     .wr_gray_async(lane2_wr_gray), .entry_data_async(lane2_entries),
     .sample_valid(buffer_valid[2]), .sample_data(buffer_data[41:28]), .sample_frame(buffer_frame[2]),
-    .ev_overflow(ev_overflow[2]), .ev_stopped(ev_stopped[2])
+    .read_index(buffer_index[5:4]), .ev_overflow(ev_overflow[2]), .ev_stopped(ev_stopped[2])
   );
 
   elastic_buffer u_ebuf3 (
     .clk(core_clock), .rst_n(core_rst_n), .soft_reset(cfg_lane_reset[3]),
     .wr_gray_async(lane3_wr_gray), .entry_data_async(lane3_entries),
     .sample_valid(buffer_valid[3]), .sample_data(buffer_data[55:42]), .sample_frame(buffer_frame[3]),
-    .ev_overflow(ev_overflow[3]), .ev_stopped(ev_stopped[3])
+    .read_index(buffer_index[7:6]), .ev_overflow(ev_overflow[3]), .ev_stopped(ev_stopped[3])
   );
 
   // Deskew
@@ -171,13 +172,14 @@ module chubut_ddc (
   logic [55:0] deskew_data;
   logic [3:0]  deskew_frame;
   logic        restart;
+  logic [7:0]  frame_index;
 
   deskew u_deskew (
     .clk(core_clock), .rst_n(core_rst_n), .test_enable(scan_en), .sync(sync), .lane_ready(lane_ready), .soft_reset(cfg_lane_reset),
-    .sample_valid(buffer_valid), .sample_data(buffer_data), .sample_frame(buffer_frame),
+    .sample_valid(buffer_valid), .sample_data(buffer_data), .sample_frame(buffer_frame), .sample_index(buffer_index),
     .lane_overflow(ev_overflow), .lane_stopped(ev_stopped),
     .out_valid(deskew_valid), .out_data(deskew_data), .out_frame(deskew_frame),
-    .restart(restart), .running(running), .aligned(aligned),
+    .restart(restart), .running(running), .aligned(aligned), .frame_index(frame_index),
     .ev_sync_ignored(ev_sync_ignored), .ev_underflow(ev_underflow), .ev_align_error(ev_align_error)
   );
 
@@ -249,6 +251,7 @@ module chubut_ddc (
 
   lms_canceller u_lms (
     .clk(core_clock), .rst_n(core_rst_n), .test_enable(scan_en), .restart(restart),
+    .lane_aligned(aligned), .frame_index(frame_index),
     .enable(cfg_lms_enable), .update_freeze(cfg_lms_freeze), .mu_shift(cfg_lms_mu),
     .spur_enable(cfg_spur_enable), .spur_freq(cfg_spur_freq), .nco_phase(nco_phase),
     .nco_step(nco_step), .nco_drift(cfg_nco_drift),

@@ -12,12 +12,14 @@ module deskew (
   input  logic [3:0]  sample_valid,
   input  logic [55:0] sample_data,
   input  logic [3:0]  sample_frame,
+  input  logic [7:0]  sample_index,
   output logic        out_valid,
   output logic [55:0] out_data,
   output logic [3:0]  out_frame,
   output logic        restart,
   output logic        running,
   output logic [3:0]  aligned,
+  output logic [7:0]  frame_index,
   output logic        ev_sync_ignored,
   output logic [3:0]  ev_underflow,
   output logic [3:0]  ev_align_error
@@ -217,6 +219,19 @@ module deskew (
     // Read the oldest sample
     assign oldest     = 3'(storage_fill[lane] - 4'd1);
     assign head[lane] = slots[oldest];
+  end
+
+  // Keep each lane's count at its framed sample
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_index <= 8'd0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (hunt_hit[lane]) begin
+          frame_index[lane*2 +: 2] <= sample_index[lane*2 +: 2];
+        end
+      end
+    end
   end
 
   // Register the release strobes

@@ -9,6 +9,7 @@ module elastic_buffer (
   output logic        sample_valid,
   output logic [13:0] sample_data,
   output logic        sample_frame,
+  output logic [1:0]  read_index,
   output logic        ev_overflow,
   output logic        ev_stopped
 );
@@ -93,6 +94,11 @@ module elastic_buffer (
       end
     end
   end
+
+  // Count the lane's samples
+  // The read pointer follows every sample that the lane writes, also where an overflow or a soft
+  // reset moves it to the write pointer, so its low bits count the lane's samples modulo 4.
+  assign read_index = rd_ptr[1:0];
 
   // Flag overflow
   always_ff @(posedge clk or negedge rst_n) begin

@@ -7,6 +7,8 @@ module lms_canceller
   input  logic        rst_n,
   input  logic        test_enable,
   input  logic        restart,
+  input  logic [3:0]  lane_aligned,
+  input  logic [7:0]  frame_index,
   input  logic        enable,
   input  logic        update_freeze,
   input  logic [3:0]  mu_shift,
@@ -54,9 +56,11 @@ module lms_canceller
   logic [9:0] running_angle [3];
   logic [3:0] hold_count;
   logic       frame_hold;
-  logic       released;
-  logic [2:0] release_count;
-  logic [1:0] release_quarter;
+  logic [3:0] lane_released;
+  logic [1:0] lane_origin [4];
+  logic [1:0] lane_quarter [4];
+  logic [1:0] reference_quarter [4];
+  logic [1:0] running_quarter [4];
 
   // Table reads
   logic                    prime_start;
@@ -69,6 +73,8 @@ module lms_canceller
   logic                    stream_step;
   logic [2:0]              table_index;
   logic [9:0]              index_angle;
+  logic [1:0]              table_lane;
+  logic [1:0]              table_quarter;
   logic [9:0]              table_angle;
   logic                    table_advance;
   logic signed [REF_W-1:0] table_value;
@@ -178,22 +184,36 @@ module lms_canceller
     .centre    (centre_phase)
   );
 
-  // Count the demodulator's quarter turns since the first restart
-  // The demodulator restarts its quarter-rate mixing at every release, which turns its output by
-  // a quarter turn back for each lane sample that the release moves, so the references follow.
-  // A lane sample takes two core cycles, counted from the first restart after the core reset.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Count each lane's quarter turns since its first release
+  // The demodulator restarts its quarter-rate mixing at each lane's framed sample, which turns that
+  // lane's output a quarter turn back for each lane sample that the framed sample moves. A sync
+  // moved by an odd number of core cycles moves the lanes by different counts, so each lane keeps
+  // its own, from its framed sample at the first release at which it was aligned.
+  logic quarter_clock;
+
+  clock_gate u_quarter_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (restart),
+    .test_enable (test_enable),
+    .gated_clk   (quarter_clock)
+  );
+
+  always_ff @(posedge quarter_clock or negedge rst_n) begin
     if (!rst_n) begin
-      released <= 1'b0;
-      release_count <= '0;
-      release_quarter <= '0;
+      lane_released <= '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_origin[lane] <= '0;
+        lane_quarter[lane] <= '0;
+      end
     end else begin
-      release_count <= release_count + 3'd1;
-      if (restart) begin
-        released <= 1'b1;
-        release_quarter <= released ? release_count[2:1] : 2'd0;
-        if (!released) begin
-          release_count <= 3'd1;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane_aligned[lane]) begin
+          lane_released[lane] <= 1'b1;
+          if (!lane_released[lane]) begin
+            lane_origin[lane] <= frame_index[lane*2 +: 2];
+          end
+          lane_quarter[lane] <= lane_released[lane] ? frame_index[lane*2 +: 2] - lane_origin[lane] : 2'd0;
         end
       end
     end
@@ -215,10 +235,14 @@ module lms_canceller
       for (int s = 0; s < 3; s++) begin
         reference_angle[s] <= '0;
       end
+      for (int lane = 0; lane < 4; lane++) begin
+        reference_quarter[lane] <= '0;
+      end
     end else begin
       for (int s = 0; s < 3; s++) begin
-        reference_angle[s] <= 10'((spur_phase[s] - centre_phase) >> 22) - {release_quarter, 8'd0};
+        reference_angle[s] <= 10'((spur_phase[s] - centre_phase) >> 22);
       end
+      reference_quarter <= lane_quarter;
     end
   end
 
@@ -357,8 +381,12 @@ module lms_canceller
       for (int s = 0; s < 3; s++) begin
         running_angle[s] <= '0;
       end
+      for (int lane = 0; lane < 4; lane++) begin
+        running_quarter[lane] <= '0;
+      end
     end else begin
       running_angle <= reference_angle;
+      running_quarter <= reference_quarter;
     end
   end
 
@@ -418,7 +446,11 @@ module lms_canceller
     endcase
   end
 
-  assign table_angle = index_angle + (table_index[0] ? (error_reads ? 10'd0 : 10'd512) : 10'd256);
+  // Turn the angle back by the quarter count of the lane that the read serves
+  // A priming for the next slot serves the next lane, which a restart makes lane 0.
+  assign table_lane = priming && !own_priming ? (prime_start && restart ? 2'd0 : next_lane) : slot_lane;
+  assign table_quarter = priming && new_frame_angles ? reference_quarter[table_lane] : running_quarter[table_lane];
+  assign table_angle = index_angle - {table_quarter, 8'd0} + (table_index[0] ? (error_reads ? 10'd0 : 10'd512) : 10'd256);
 
   // Gate the table clock
   // The table holds its stages between reads, so a primed table waits for its slot.

@@ -27,6 +27,7 @@ module front_lane_tb;
   logic [3:0]  sample_valid;
   logic [55:0] sample_data;
   logic [3:0]  sample_frame;
+  logic [7:0]  sample_index;
   logic [3:0]  ev_overflow;
   logic [3:0]  ev_stopped;
 
@@ -137,6 +138,7 @@ module front_lane_tb;
       .sample_valid     (sample_valid[g]),
       .sample_data      (sample_data[g*14 +: 14]),
       .sample_frame     (sample_frame[g]),
+      .read_index       (sample_index[g*2 +: 2]),
       .ev_overflow      (ev_overflow[g]),
       .ev_stopped       (ev_stopped[g])
     );
@@ -161,12 +163,14 @@ module front_lane_tb;
     .sample_valid    (sample_valid),
     .sample_data     (sample_data),
     .sample_frame    (sample_frame),
+    .sample_index    (sample_index),
     .out_valid       (out_valid),
     .out_data        (out_data),
     .out_frame       (out_frame),
     .restart         (restart),
     .running         (running),
     .aligned         (aligned),
+    .frame_index     (),
     .ev_sync_ignored (ev_sync_ignored),
     .ev_underflow    (ev_underflow),
     .ev_align_error  (ev_align_error)

@@ -6,6 +6,8 @@ module lms_tb;
   logic        rst_n = 1'b0;
   logic        test_enable = 1'b0;
   logic        restart = 1'b0;
+  logic [3:0]  lane_aligned = 4'b1111;
+  logic [7:0]  frame_index = '0;
   logic        enable = 1'b0;
   logic        update_freeze = 1'b0;
   logic [3:0]  mu_shift = 4'd3;
