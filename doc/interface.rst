@@ -789,27 +789,28 @@ lane keeps its own count, because the lanes of one realignment can move by
 different counts (`Sync window`_). The count is defined as follows:
 
 * The write count of a lane sample is the number of samples that the lane
-  captured before it since its write side left the core reset. The first
-  sample that the write side keeps after ``rst_n`` rises has write count 0,
-  and each later ``laneN_clk`` edge adds one, whether its sample is delivered
-  or dropped while the lane hunts, is not aligned, overflows or is in soft
-  reset. Only ``rst_n`` restarts the count.
-* Lane l is aligned at a release when it releases a framed sample there, so
-  that STATUS.aligned[l] reads 1 after the release. f[l] is the write count of
-  that framed sample.
+  captured before it since its write side left the reset of ``rst_n``. The
+  first sample that the write side keeps after ``rst_n`` rises has write
+  count 0, and each later ``laneN_clk`` edge adds one, whether its sample is
+  delivered or dropped while the lane hunts, is not aligned, overflows or is
+  in soft reset. Only ``rst_n`` restarts the count.
+* Lane l is aligned at a release when its aligned bit, which STATUS.aligned
+  reports, is 1 in the core cycle from the release edge S' + 12 to S' + 13.
+  A lane that releases its framed sample at S' + 12 is aligned there, unless
+  a lane fault clears its aligned bit at that same edge. f[l] is the write
+  count of that framed sample.
 * f1[l] is the f[l] of the first release after the core reset at which lane l
   is aligned.
 
-At each release at which lane l is aligned, q[l] takes the value
-(f[l] - f1[l]) mod 4 at edge S' + 13, the edge after the release, where S' is
-the capture edge of the release's sync. A release at which lane l is not
-aligned leaves q[l] as it was, and the lane delivers zeros until a later
-release aligns it. q[l] is 0 from the core reset to its first aligned release
-and at that release, so the references of every lane are unturned until a
-realignment. The four counts of one release can differ. Every frame of a
-frame grid takes the counts of the release that started the grid, and an
-old-grid frame that is processed after a realignment keeps those of its own
-grid.
+Here S' is the capture edge of the release's sync. At each release at which
+lane l is aligned, q[l] takes the value (f[l] - f1[l]) mod 4 at edge S' + 13,
+the edge after the release. A release at which lane l is not aligned leaves
+q[l] as it was, and the lane delivers zeros until a later release aligns it.
+q[l] is 0 from the core reset up to and including its first aligned release.
+The four counts of one release can differ. Every frame of a frame grid takes
+the counts as they stand after the release that started the grid, and an
+old-grid frame that is processed after a realignment keeps the counts of its
+own grid.
 
 A COMMIT that changes NCO_FREQ or NCO_DRIFT loads the shadow at edge H + 1
 and the NCO's step at edge H + 2. A frame whose centre phase is registered at
