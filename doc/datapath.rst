@@ -329,9 +329,10 @@ output at step 9.
      - -sin, the b1 of step 10 + 2k negated
      - Imaginary weight step, eQ cos - eI sin
 
-The canceller keeps the three spur angles of the new frame, taken at the
-frame start, and those of the running frame, copied from them when lane 0
-starts its slot. The table is read in this order within each slot:
+The canceller keeps the three spur angles and the four lanes' quarter counts
+of the new frame, taken at the frame start, and those of the running frame,
+copied from them when lane 0 starts its slot. The table is read in this order
+within each slot:
 
 .. table:: Table reads of one slot
 
@@ -352,6 +353,23 @@ slot in steps 13 to 15, with the new frame's angles when the next lane is
 lane 0. The set of angles is chosen in the first of the three steps and kept
 for the other two. The table's clock gate opens only for these reads, so a
 primed table holds its state until the next slot starts.
+
+Each read subtracts the quarter count of the lane that it serves from the top
+two bits of its angle, taking the count from the same set as the angle. A
+slot's own reads serve its lane, and a priming for the next slot serves the
+next lane, which is lane 0 at a restart.
+
+The quarter counts come from the lane front end. Each elastic buffer's read
+pointer follows every sample that its lane writes, and the deskew keeps the
+pointer's low two bits when it takes each lane's framed sample
+(:doc:`front_end`, Deskew). At every restart the canceller loads three
+values for each lane whose aligned bit is set: a flag that the lane has been
+released, the lane's origin and its quarter count. The origin is the kept
+bits at the lane's first such restart, and the quarter count is the kept bits
+minus the origin, modulo 4, which is 0 at that first restart. These 20
+registers share one clock gate that opens on the restart. The counts change
+at the edge after the restart, long before the first frame start of the new
+grid takes them.
 
 A restart, or a frame start while lane 0 is next, changes the next slot's
 angles, so each primes the table again unless a slot is before its step 13.

@@ -39,6 +39,12 @@ read pointer follows the synchronized write pointer, ``sample_valid`` stays
 low and every sample is dropped. Reading resumes with the first entry written
 after the soft reset is released.
 
+The buffer also gives the deskew the low two bits of its read pointer
+(``read_index``). The pointer always holds the number of samples that the
+lane has written before the next one to be read, modulo 8, because it steps
+once for each sample read and moves to the write pointer at an overflow or a
+soft reset. Its low two bits therefore count the lane's samples modulo 4.
+
 Deskew
 ------
 
@@ -67,6 +73,13 @@ output register in the same cycle, ``restart`` pulses with these samples and
 ``out_valid`` is high in the cycles that carry popped samples. A lane that has
 no framed sample at the release stays not aligned and ``ev_align_error``
 pulses for it.
+
+In the cycle in which a lane takes its framed sample, the deskew keeps the
+buffer's ``read_index`` in that lane's two bits of ``frame_index``. The read
+pointer then always stands one past the framed sample, so the difference
+between two kept values is the count of the lane's samples between its
+framed samples, modulo 4. The LMS canceller takes these bits at
+each restart (:doc:`datapath`, LMS canceller).
 
 An agreeing sync changes nothing in the data path. ``RELEASE_COUNT`` core
 cycles after its capture edge, every aligned lane's popped sample must carry
