@@ -1182,8 +1182,8 @@ testbench run that fails on the RTL before its fix.
        reference followed only the NCO. A sync moved by an odd number of
        core cycles, or a lane that frames its sample on the other lane edge
        of the sync window, moves the lanes by different counts, and a lane
-       whose count differs from the others' is a quarter turn off the same
-       way.
+       that does not move by half the sync's move, rounded down, is left a
+       quarter turn off in the same way.
      - major
      - Each lane's reference angle is turned back by its own q, the lane's
        samples from its framed sample at its first aligned release after the
@@ -1193,10 +1193,11 @@ testbench run that fails on the RTL before its fix.
        and count.
      - ``lms_realign`` in the lms run (moves of 2, 4, 6, 0 and 8 core cycles
        with frozen weights, spur measured), ``lms_lane_quarter`` in the lms
-       run and alone (moves of 1, 3, 5 and 7 core cycles with lanes that
-       move by different counts, and moves of 2 and 4 with one lane on the
-       other lane edge, frozen weights, spur measured on every lane),
-       ``lms`` and ``lms_tracking`` bit for bit against the model with q
+       run and alone (``+test=lms_lane_quarter``; moves by odd numbers of
+       core cycles that move the lanes by different counts, and a move that
+       takes one lane's framed sample to the other lane edge, frozen
+       weights, spur measured on every lane), ``lms`` and ``lms_tracking``
+       bit for bit against the model with each lane's q
      - Fixed. A lane whose framed sample does not move by half the sync's
        move keeps a small reference error from the core-cycle grid, which the
        :doc:`datapath` (LMS canceller) gives.
