@@ -240,13 +240,13 @@ NCO would have had at the restart's frequency and drift, as the
 
 A realignment also moves each lane's samples in time against the frame grid.
 The spur phases are taken at a core edge of the frame grid, which moves by
-the d core cycles of the sync's move, while a lane's framed sample moves by
+the D core cycles of the sync's move, while a lane's framed sample moves by
 m lane samples, which is 2m core cycles. The reference of a lane with
-2m = d keeps its time exactly. Any other lane takes its reference 2m - d core
+2m = D keeps its time exactly. Any other lane takes its reference 2m - D core
 cycles away from its samples' time. That is one cycle for a lane that keeps
 its lane edge of the sync window across an odd move, two for a lane that
 changes its lane edge across an even move, and one or three for a lane that
-changes it across an odd move. The reference is then off by 2m - d times the
+changes it across an odd move. The reference is then off by 2m - D times the
 spur phase's step per core cycle, SPUR_FREQ[s] / 64, which is about 0.37
 degrees per core cycle for a spur at 150 kHz. Weights that converged before
 the realignment keep that error until they converge again.

@@ -275,10 +275,10 @@ capture edge is the rising edge of ``core_clk`` that first registers
 The window is two lane periods long, so it holds two edges of every lane
 clock, and a lane may frame the sample of either. The early lane edge lies
 less than 2 core cycles after the sync capture edge and the late one 2 to 4
-core cycles after it. Take two syncs whose capture edges are d core cycles
+core cycles after it. Take two syncs whose capture edges are D core cycles
 apart. A lane that frames its sample on the same lane edge of the window at
-both moves its framed sample by d / 2 lane samples when d is even, and by
-(d - 1) / 2 or (d + 1) / 2 lane samples when d is odd, as the lane's phase
+both moves its framed sample by D / 2 lane samples when D is even, and by
+(D - 1) / 2 or (D + 1) / 2 lane samples when D is odd, as the lane's phase
 falls. A lane that moves from the early to the late lane edge moves by one
 lane sample more, and one that moves from the late to the early edge by one
 fewer. Lanes can therefore move by different counts in one realignment, and
