@@ -1193,7 +1193,7 @@ testbench run that fails on the RTL before its fix.
        and count.
      - ``lms_realign`` in the lms run (moves of 2, 4, 6, 0 and 8 core cycles
        with frozen weights, spur measured), ``lms_lane_quarter`` in the lms
-       run and alone (``+test=lms_lane_quarter``; moves by odd numbers of
+       run and alone with ``+test=lms_lane_quarter`` (moves by odd numbers of
        core cycles that move the lanes by different counts, and a move that
        takes one lane's framed sample to the other lane edge, frozen
        weights, spur measured on every lane), ``lms`` and ``lms_tracking``
