@@ -45,6 +45,10 @@ class LmsSettings:
     spur_cycles: int = 0
     # Quarter turns by which the demodulator's restart turns each lane's references, modulo 4
     lane_quarters: tuple = (0, 0, 0, 0)
+    # Core cycles by which each lane's framed sample has moved against the sync, -4 to 3
+    lane_offsets: tuple = (0, 0, 0, 0)
+    # SPUR_FREQ as it stood at the release, spur_freq if None
+    release_spur_freq: tuple = None
     # Weights at the release as [lane][spur] = [re, im], zero if None
     weights: list = None
     # Lane outputs that reach the canceller, counted from lane 0 of frame 0, all if None
@@ -201,6 +205,19 @@ def lane_quarter(frame_index, first_frame_index):
     return (frame_index - first_frame_index) % 4
 
 
+def lane_offset(frame_index, first_frame_index, sync_edge, first_sync_edge):
+    # Take the lane's move in core cycles against the sync's, as a signed count modulo 8
+    offset = (2 * (frame_index - first_frame_index) - (sync_edge - first_sync_edge)) % 8
+    return offset - 8 if offset >= 4 else offset
+
+
+def lane_correction(quarter, offset, freq):
+    # Turn the spur back by the quarter turns and on by the offset, in steps of the 10-bit angle
+    step = (freq >> 20) & 0xFFF
+    step = step - 0x1000 if step & 0x800 else step
+    return ((offset * step + 128) >> 8) - 256 * (quarter % 4)
+
+
 def lane_outputs_before(sync_edge, next_sync_edge):
     # Count the lane slots that start no later than the restart of the next sync
     last_start = next_sync_edge + SYNC_TO_RESTART - (sync_edge + SYNC_TO_REFERENCE + REFERENCE_TO_SLOT)
@@ -260,13 +277,15 @@ def lms_cancel(out_i, out_q, frame_phases, settling, settings, counter):
     high = (1 << (chain.LMS_W_W - 1)) - 1
     low = -(1 << (chain.LMS_W_W - 1))
     update_shift = chain.LMS_UPDATE_SHIFT + settings.mu_shift
+    release_freq = settings.spur_freq if settings.release_spur_freq is None else settings.release_spur_freq
     for k in range(frames):
         cycles = settings.spur_cycles + chain.FRAME_CYCLES * k
         angles = [spur_phase(cycles, settings.spur_freq[s]) - frame_phases[k] for s in range(chain.LMS_SPURS)]
         update = not settings.freeze and not settling[k]
         for lane in range(min(lanes, taken - lanes * k)):
-            turn = (settings.lane_quarters[lane] % 4) << (chain.NCO_PHASE_W - 2)
-            references = [table_cos_sin(angle - turn, table) for angle in angles]
+            turns = [lane_correction(settings.lane_quarters[lane], settings.lane_offsets[lane], release_freq[s])
+                     << (chain.NCO_PHASE_W - chain.NCO_TABLE_INDEX_W) for s in range(chain.LMS_SPURS)]
+            references = [table_cos_sin(angles[s] + turns[s], table) for s in range(chain.LMS_SPURS)]
 
             # Subtract the spur estimate
             estimate_i = 0

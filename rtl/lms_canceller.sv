@@ -56,11 +56,16 @@ module lms_canceller
   logic [9:0] running_angle [3];
   logic [3:0] hold_count;
   logic       frame_hold;
-  logic [3:0] lane_released;
-  logic [1:0] lane_origin [4];
-  logic [1:0] lane_quarter [4];
-  logic [1:0] reference_quarter [4];
-  logic [1:0] running_quarter [4];
+  logic [2:0]  cycle_count;
+  logic [3:0]  lane_released;
+  logic [1:0]  lane_origin [4];
+  logic [2:0]  origin_cycle [4];
+  logic [1:0]  lane_quarter [4];
+  logic [2:0]  lane_offset [4];
+  logic [11:0] release_step [3];
+  logic        correction_due;
+  logic [9:0]  next_correction [3];
+  logic [9:0]  work_correction [3];
 
   // Table reads
   logic                    prime_start;
@@ -73,8 +78,7 @@ module lms_canceller
   logic                    stream_step;
   logic [2:0]              table_index;
   logic [9:0]              index_angle;
-  logic [1:0]              table_lane;
-  logic [1:0]              table_quarter;
+  logic [9:0]              table_correction;
   logic [9:0]              table_angle;
   logic                    table_advance;
   logic signed [REF_W-1:0] table_value;
@@ -184,27 +188,42 @@ module lms_canceller
     .centre    (centre_phase)
   );
 
-  // Count each lane's quarter turns since its first release
-  // The demodulator restarts its quarter-rate mixing at each lane's framed sample, which turns that
-  // lane's output a quarter turn back for each lane sample that the framed sample moves. A sync
-  // moved by an odd number of core cycles moves the lanes by different counts, so each lane keeps
-  // its own, from its framed sample at the first release at which it was aligned.
-  logic quarter_clock;
+  // Count core cycles modulo 8
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_count <= '0;
+    end else begin
+      cycle_count <= cycle_count + 3'd1;
+    end
+  end
 
-  clock_gate u_quarter_gate (
+  // Follow each lane's framed sample from its first release
+  // The demodulator restarts its quarter-rate mixing at each lane's framed sample, which turns that
+  // lane's output a quarter turn back for each lane sample that the framed sample moves. The
+  // framed sample can also move against the sync by up to three core cycles, as the lane's phase
+  // and its edge in the window fall, so each lane keeps that offset too. Both count from the
+  // lane's first release at which it was aligned.
+  logic restart_clock;
+
+  clock_gate u_restart_gate (
     .clk         (clk),
     .rst_n       (rst_n),
     .enable      (restart),
     .test_enable (test_enable),
-    .gated_clk   (quarter_clock)
+    .gated_clk   (restart_clock)
   );
 
-  always_ff @(posedge quarter_clock or negedge rst_n) begin
+  always_ff @(posedge restart_clock or negedge rst_n) begin
     if (!rst_n) begin
       lane_released <= '0;
       for (int lane = 0; lane < 4; lane++) begin
         lane_origin[lane] <= '0;
+        origin_cycle[lane] <= '0;
         lane_quarter[lane] <= '0;
+        lane_offset[lane] <= '0;
+      end
+      for (int s = 0; s < 3; s++) begin
+        release_step[s] <= '0;
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -212,10 +231,60 @@ module lms_canceller
           lane_released[lane] <= 1'b1;
           if (!lane_released[lane]) begin
             lane_origin[lane] <= frame_index[lane*2 +: 2];
+            origin_cycle[lane] <= cycle_count;
+            lane_quarter[lane] <= 2'd0;
+            lane_offset[lane] <= 3'd0;
+          end else begin
+            lane_quarter[lane] <= frame_index[lane*2 +: 2] - lane_origin[lane];
+            lane_offset[lane] <= {frame_index[lane*2 +: 2] - lane_origin[lane], 1'b0} - (cycle_count - origin_cycle[lane]);
           end
-          lane_quarter[lane] <= lane_released[lane] ? frame_index[lane*2 +: 2] - lane_origin[lane] : 2'd0;
         end
       end
+      for (int s = 0; s < 3; s++) begin
+        release_step[s] <= spur_freq[32*s+20 +: 12];
+      end
+    end
+  end
+
+  // Correct the next lane's angles
+  // The correction turns each spur by the lane's quarter turns back and by its offset in core
+  // cycles forward, rounded to the angle's step. It is due again one cycle after a restart or a
+  // slot start, which change the counts or the next lane.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correction_due <= 1'b0;
+    end else begin
+      correction_due <= restart || slot_start;
+    end
+  end
+
+  logic signed [14:0] offset_turn [3];
+  logic [9:0]         lane_correction [3];
+
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      offset_turn[s] = 15'($signed(lane_offset[next_lane])) * 15'($signed(release_step[s])) + 15'sd128;
+      lane_correction[s] = 10'(offset_turn[s] >>> 8) - {lane_quarter[next_lane], 8'd0};
+    end
+  end
+
+  logic correction_clock;
+
+  clock_gate u_correction_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (correction_due),
+    .test_enable (test_enable),
+    .gated_clk   (correction_clock)
+  );
+
+  always_ff @(posedge correction_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 3; s++) begin
+        next_correction[s] <= '0;
+      end
+    end else begin
+      next_correction <= lane_correction;
     end
   end
 
@@ -235,14 +304,10 @@ module lms_canceller
       for (int s = 0; s < 3; s++) begin
         reference_angle[s] <= '0;
       end
-      for (int lane = 0; lane < 4; lane++) begin
-        reference_quarter[lane] <= '0;
-      end
     end else begin
       for (int s = 0; s < 3; s++) begin
         reference_angle[s] <= 10'((spur_phase[s] - centre_phase) >> 22);
       end
-      reference_quarter <= lane_quarter;
     end
   end
 
@@ -357,11 +422,15 @@ module lms_canceller
       work_spur_on <= '0;
       work_update <= 1'b0;
       work_mu <= '0;
+      for (int s = 0; s < 3; s++) begin
+        work_correction[s] <= '0;
+      end
     end else begin
       slot_lane <= next_lane;
       work_spur_on <= enable ? spur_enable : 3'b000;
       work_update <= enable && !update_freeze && !buffer_settling[next_lane];
       work_mu <= mu_shift;
+      work_correction <= next_correction;
     end
   end
 
@@ -381,12 +450,8 @@ module lms_canceller
       for (int s = 0; s < 3; s++) begin
         running_angle[s] <= '0;
       end
-      for (int lane = 0; lane < 4; lane++) begin
-        running_quarter[lane] <= '0;
-      end
     end else begin
       running_angle <= reference_angle;
-      running_quarter <= reference_quarter;
     end
   end
 
@@ -446,11 +511,17 @@ module lms_canceller
     endcase
   end
 
-  // Turn the angle back by the quarter count of the lane that the read serves
-  // A priming for the next slot serves the next lane, which a restart makes lane 0.
-  assign table_lane = priming && !own_priming ? (prime_start && restart ? 2'd0 : next_lane) : slot_lane;
-  assign table_quarter = priming && new_frame_angles ? reference_quarter[table_lane] : running_quarter[table_lane];
-  assign table_angle = index_angle - {table_quarter, 8'd0} + (table_index[0] ? (error_reads ? 10'd0 : 10'd512) : 10'd256);
+  // Correct the angle for the lane that the read serves
+  // A priming for the next slot serves the next lane, and the slot's own reads the slot's lane.
+  always_comb begin
+    case (table_index[2:1])
+      2'd0: table_correction = priming && !own_priming ? next_correction[0] : work_correction[0];
+      2'd1: table_correction = priming && !own_priming ? next_correction[1] : work_correction[1];
+      default: table_correction = priming && !own_priming ? next_correction[2] : work_correction[2];
+    endcase
+  end
+
+  assign table_angle = index_angle + table_correction + (table_index[0] ? (error_reads ? 10'd0 : 10'd512) : 10'd256);
 
   // Gate the table clock
   // The table holds its stages between reads, so a primed table waits for its slot.
