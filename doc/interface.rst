@@ -281,9 +281,13 @@ both moves its framed sample by D / 2 lane samples when D is even, and by
 (D - 1) / 2 or (D + 1) / 2 lane samples when D is odd, as the lane's phase
 falls. A lane that moves from the early to the late lane edge moves by one
 lane sample more, and one that moves from the late to the early edge by one
-fewer. Lanes can therefore move by different counts in one realignment, and
-the LMS canceller follows each lane's own count, as described under
-`Spur references`_.
+fewer. A lane that moves by m lane samples then frames a sample that lies
+2m - D core cycles later after the sync than before. That is 0 for a lane
+that keeps its lane edge across an even move, -1 or +1 for one that keeps
+it across an odd move, and up to 3 either way for one that changes its lane
+edge. Lanes can therefore move by different counts and offsets in one
+realignment, and the LMS canceller follows each lane's own, as described
+under `Spur references`_.
 
 When ``sync`` is accepted, the lanes are released together exactly
 RELEASE_COUNT core cycles after the sync capture edge. The value of
@@ -771,22 +775,24 @@ accumulator, which is the step from sample 8 k + 14 to 8 k + 15) and the
 NCO_DRIFT shadow d (signed 32 bits), all as they stand before that edge.
 With DS = L (L + 1) / 2 (8,646 at 16 taps), the centre phase and the
 reference angle of spur s for lane l are as follows, where d >>> 16 is an
-arithmetic shift.
+arithmetic shift and >> 22 keeps the upper 10 bits of a 32-bit value.
 
 .. code-block:: text
 
    correction  = (L F - DS (d >>> 16)) mod 2^32
    centre      = (phase[8 k + 14] - correction) mod 2^32
-   angle[s][l] = ((spur_phase[s] - centre - q[l] 2^30) mod 2^32) >> 22
+   angle[s][l] = ((((spur_phase[s] - centre) mod 2^32) >> 22) + c[s][l]) mod 1024
 
-The outputs of lane l in frame k use angle[s][l]. Its term q[l] is lane l's
-quarter count as it stands before edge S + 138 + 64 k, the edge at which
-frame k takes its references. The quarter count follows the demodulator,
-which restarts its mixing with e^{+j pi n/2} at each lane's framed sample
-(:doc:`datapath`, Demodulator and HB1), so a lane whose framed sample moves
-by m lane samples turns the spur in its output by m quarter turns back. Each
-lane keeps its own count, because the lanes of one realignment can move by
-different counts (`Sync window`_). The count is defined as follows:
+The outputs of lane l in frame k use angle[s][l]. The lane term c[s][l]
+makes the reference follow lane l's framed sample, in two parts. The
+demodulator restarts its mixing with e^{+j pi n/2} at each lane's framed
+sample (:doc:`datapath`, Demodulator and HB1), so a lane whose framed sample
+moves by m lane samples turns the spur in its output by m quarter turns
+back. The quarter count q[l] follows this turn. The spur phases are taken on
+the frame grid, which moves with the sync, while a lane's framed sample can
+move against the sync by up to 3 core cycles (`Sync window`_). The offset
+e[l] follows this move. The lanes of one realignment can differ in both.
+They are defined as follows:
 
 * The write count of a lane sample is the number of samples that the lane
   captured before it since its write side left the reset of ``rst_n``. The
@@ -800,17 +806,47 @@ different counts (`Sync window`_). The count is defined as follows:
   a lane fault clears its aligned bit at that same edge. f[l] is the write
   count of that framed sample.
 * f1[l] is the f[l] of the first release after the core reset at which lane l
-  is aligned.
+  is aligned, and S1[l] is the capture edge of that release's sync.
 
 Here S' is the capture edge of the release's sync. At each release at which
-lane l is aligned, q[l] takes the value (f[l] - f1[l]) mod 4 at edge S' + 13,
-the edge after the release. A release at which lane l is not aligned leaves
-q[l] as it was, and the lane delivers zeros until a later release aligns it.
-q[l] is 0 from the core reset up to and including its first aligned release.
-The four counts of one release can differ. Every frame of a frame grid takes
-the counts as they stand after the release that started the grid, and an
-old-grid frame that is processed after a realignment keeps the counts of its
-own grid.
+lane l is aligned, edge S' + 13, the edge after the release, loads the
+following values:
+
+.. code-block:: text
+
+   q[l] = (f[l] - f1[l]) mod 4
+   e[l] = (2 (f[l] - f1[l]) - (S' - S1[l])) mod 8, as a signed number from -4 to 3
+
+e[l] is the number of core cycles by which lane l's framed sample lies later
+after its sync's capture edge than at the lane's first aligned release. A
+value of 4 to 7 modulo 8 is read as that value minus 8. The sync window
+keeps e[l] within -3 to 3, so this reading gives it exactly. q[l] and e[l]
+are 0 from the core reset up to and including lane l's first aligned
+release. A release at which lane l is not aligned leaves q[l] and e[l] as
+they were, and the lane delivers zeros until a later release aligns it.
+
+At every release, whether or not a lane is aligned, edge S' + 13 also loads
+F12[s], which is bits 31 to 20 of the SPUR_FREQ[s] shadow as it stands
+before that edge, read as a signed 12-bit number. F12[s] is the spur's phase
+step per core cycle in units of 1/256 of an angle step. The lane term is
+then as follows:
+
+.. code-block:: text
+
+   c[s][l] = (floor((e[l] F12[s] + 128) / 256) - 256 q[l]) mod 1024
+
+Every lane output of a frame grid takes c[s][l] as it stands after the
+release that started the grid. A lane output of the old grid whose slot
+starts at or before edge S' + 13 keeps the value of its own grid, as
+described below. A COMMIT that changes SPUR_FREQ between two releases
+changes the spur phases from the edge after its load, and c[s][l] keeps the
+F12[s] of the latest release.
+
+When every lane moves by exactly half of an even move of the sync, every
+e[l] is 0 and c[s][l] is -256 q[l]. The quarter turns are exact, and the
+offset term is the spur's phase advance over e[l] core cycles rounded to the
+angle's step. Weights that have converged on a spur therefore stay valid on
+every lane after any realignment that the sync window allows.
 
 A COMMIT that changes NCO_FREQ or NCO_DRIFT loads the shadow at edge H + 1
 and the NCO's step at edge H + 2. A frame whose centre phase is registered at
