@@ -433,23 +433,21 @@ grid. The reference is taken relative to the NCO phase.
 
 The demodulator restarts its quarter-rate mixing at each lane's framed
 sample, so a lane whose framed sample moves by m lane samples turns the spur
-in its output by m quarter turns back. The lanes of one realignment can move
-by different counts, because a sync moved by an odd number of core cycles
-falls between the edges of a lane clock, and because each lane can frame its
-sample on either lane edge of the sync window (see the :doc:`interface`, Sync
-window). The reference of each lane is therefore turned by a quarter turn for
-each of that lane's samples between its framed sample at the first release
-after the core reset that aligned it and its framed sample at the latest
-release that aligned it, modulo 4. The :doc:`interface` (Spur references)
-gives this count exactly. Weights that have converged on a spur stay valid on
-every lane after any realignment that the sync window allows.
-
-Because the spur phases are sampled on the core-cycle grid of the frame, the
-reference keeps its time exactly only for a lane whose framed sample moves by
-half the core cycles of the sync's move. A lane that moves by another count
-takes its samples one to three core periods away from where the grid moved,
-and its reference is then off by the spur's phase advance over that time.
-The :doc:`datapath` document (LMS canceller) gives this error.
+in its output by m quarter turns back. Because the spur phases are taken on
+the frame grid, a lane whose framed sample moves against the sync by a few
+core cycles would also take its reference that far from its samples' time.
+The lanes of one realignment can differ in both, because a sync moved by an
+odd number of core cycles falls between the edges of a lane clock, and
+because each lane can frame its sample on either lane edge of the sync
+window (see the :doc:`interface`, Sync window). The reference of each lane
+is therefore turned back a quarter turn for each of that lane's samples
+since its framed sample at the first release that aligned it, modulo 4, and
+turned on by the spur's phase advance over the core cycles that the lane has
+moved against the sync since then. The :doc:`interface` (Spur references)
+gives both terms exactly. The quarter turns are exact and the advance is
+rounded to the step of the 10-bit angle, so weights that have converged on a
+spur stay valid on every lane after any realignment that the sync window
+allows.
 
 Frames after a restart
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1086,11 +1084,11 @@ Power
 
 Release 1.1 gates the clocks of most registers in the data path and the
 register file, and release 1.2 removes the registers that hold a constant.
-Release 2.0 has 103 gates, each the kit's latch-based integrated clock gate
+Release 2.0 has 105 gates, each the kit's latch-based integrated clock gate
 with test enable (``sg13g2_slgcp_1``) behind the wrapper ``clock_gate``. A
 gate passes the clock only in cycles in which its enable is high, so its
-registers draw no clock power while they hold their values. Of the 8,724
-registers of release 2.0, 5,836 are behind a gate and 2,888 stay on the free
+registers draw no clock power while they hold their values. Of the 8,870
+registers of release 2.0, 5,976 are behind a gate and 2,894 stay on the free
 clocks. Release 1.3 had 111 gates.
 
 Gating plan
@@ -1202,15 +1200,21 @@ makes.
      - The two bits that the filters' shifts set, first unit only
      - 2
      - 56.25%
-   * - Canceller quarter counts, 1
+   * - Canceller release counts, 1
      - Restart (``restart``)
-     - Released flag, origin and quarter count of each lane, 5 per lane
-     - 20
+     - Released flag, origin index, origin cycle, quarter count and offset
+       of each lane, 12 per lane, and the three spur steps, 12 per spur
+     - 80
      - One cycle for each release
+   * - Canceller next correction, 1
+     - One cycle after a restart or a slot start (``correction_due``)
+     - Correction of the three spur angles for the next lane
+     - 30
+     - 4/64, and one cycle for each release
    * - Canceller reference angles, 1
      - Frame start (``frame_start_in``)
-     - Three spur angles and four quarter counts of the new frame
-     - 38
+     - Three spur angles of the new frame
+     - 30
      - 1/64
    * - Canceller sine table, 1
      - Table read or priming (``table_advance``)
@@ -1229,13 +1233,14 @@ makes.
      - 1/64 each
    * - Canceller slot controls, 1
      - Slot start (``slot_start``)
-     - Lane, spur enables, update flag and step size of the slot
-     - 10
+     - Lane, spur enables, update flag, step size and angle corrections of
+       the slot
+     - 40
      - 4/64
    * - Canceller running angles, 1
      - Slot start of lane 0
-     - Three spur angles and four quarter counts of the running frame
-     - 38
+     - Three spur angles of the running frame
+     - 30
      - 1/64
    * - Canceller estimate accumulators, 2
      - Estimate step of the real or imaginary part (``tag_estimate``)
@@ -1314,22 +1319,21 @@ makes.
      - STICKY
      - 17
      - Cycles with an event or a clear
-   * - **Total, 103 gates**
+   * - **Total, 105 gates**
      -
      -
-     - **5,836**
+     - **5,976**
      -
 
 Against release 1.3, the array loses its eight issue gates and two of its
 three rounding-constant gates and gains the two write port gates. The
-canceller has 40 gates in place of 43, because the six gates of the next
-references go and the held cosine, the early old weight and the quarter
-counts get one each. HB2
-has eight branch gates in place of four line gates, and the NCO mixer trades its sine gate for the lane 2
-gate. No register that release 1.3 gated is clocked in every cycle in release
+canceller has 41 gates in place of 43, because the six gates of the next
+references go and the held cosine, the early old weight, the release counts
+and the next correction get one each. HB2 has eight branch gates in place of
+four line gates, and the NCO mixer trades its sine gate for the lane 2 gate. No register that release 1.3 gated is clocked in every cycle in release
 2.0.
 
-The 2,888 registers on the free clocks are of three kinds:
+The 2,894 registers on the free clocks are of three kinds:
 
 * The lane write sides (252 registers) and the synchronizer flops (44),
   which are not gated. A write side loads on every lane clock edge, and its
@@ -1338,8 +1342,9 @@ The 2,888 registers on the free clocks are of three kinds:
 * Groups of fewer than about 16 registers, where a gate would save less than
   it costs. These are counters, state and valid flags (among them the array's
   two port valid flags), the elastic buffers' sample registers, the
-  deskew's frame indices (2 bits per lane), and the
-  register file's handshake state, toggles and flops that reset to one.
+  deskew's frame indices (2 bits per lane), the canceller's 3-bit core-cycle
+  count and its correction-due flag, and the register file's handshake
+  state, toggles and flops that reset to one.
 * Groups whose enable would be high in most cycles. These are the array's
   pre-adders and accumulators, its operands and its operand and control
   pipelines, the pair, product and result stages of the demodulator and HB2,
@@ -1440,7 +1445,7 @@ the reset synchronizer to the gate.
 Test enable
 ~~~~~~~~~~~
 
-``scan_en`` drives the test enable of all 103 gates. In scan shift it holds
+``scan_en`` drives the test enable of all 105 gates. In scan shift it holds
 them open, so all registers are clocked by ``scan_clk`` and the chains shift
 through gated and free registers alike. In capture (``test_mode`` at 1 and
 ``scan_en`` at 0) the reset synchronizers are held inactive and each gate
