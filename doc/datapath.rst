@@ -161,14 +161,15 @@ LMS canceller
 
 The canceller is bit-exact transparent while it is disabled. When it is on,
 it works per output k and per lane l as follows. The spur phases and the
-centre phase are shared by the lanes, and each lane's reference is turned by
-that lane's own quarter count.
+centre phase are shared by the lanes, and each lane's reference is corrected
+for that lane's own framed sample.
 
-#. The reference angle of spur s for output k is
-   spur_phase[s] - centre[k]. centre[k] stands for phase[c(k)], where
-   phase[p] is the NCO phase with which sample p is mixed and
-   c(k) = 8k - 57 - 4 (FINAL_TAPS - 1) is the output's centre sample. It is
-   computed from the NCO's state at sample 8k + 14 as described below.
+#. The reference angle of spur s for output k and lane l is
+   spur_phase[s] - centre[k] plus the lane correction. centre[k] stands for
+   phase[c(k)], where phase[p] is the NCO phase with which sample p is
+   mixed and c(k) = 8k - 57 - 4 (FINAL_TAPS - 1) is the output's centre
+   sample. It is computed from the NCO's state at sample 8k + 14 as
+   described below.
    spur_phase[s] is the upper 32 bits of a 38-bit accumulator that adds the
    SPUR_FREQ[s] shadow every core cycle, so it advances by SPUR_FREQ[s] every
    64 core cycles. Output k takes it at a core
@@ -178,14 +179,15 @@ that lane's own quarter count.
    output. The :doc:`interface` gives that edge and the origin of the
    accumulator. Because the demodulator restarts its mixing at each lane's
    framed sample, a lane whose framed sample moves by m lane samples turns
-   the spur in its output by m quarter turns back, which the lane's
-   reference follows. The angle of lane l is turned back by q[l] quarter
-   turns, with q[l] the number of lane l's samples from its framed sample at
-   its first aligned release after the core reset to its framed sample at
-   the latest release that aligned it, modulo 4. The lanes of one
-   realignment can move by different counts, and the :doc:`interface` gives
-   q[l] exactly. The reference is cos + j sin from NCO_TABLE at bits [31:22]
-   of that angle.
+   the spur in its output by m quarter turns back. The lane correction
+   therefore turns lane l's reference back by q[l] quarter turns, the lane's
+   samples since its framed sample at its first aligned release, modulo 4.
+   The lane's framed sample can also move by e[l] core cycles against the
+   frame grid, and the lane correction turns the reference on by the spur's
+   phase advance over those cycles, as described below. The
+   :doc:`interface` gives q[l], e[l] and the lane correction exactly. The
+   reference is cos + j sin from NCO_TABLE at the 10-bit angle, which is
+   bits [31:22] of the difference plus the lane correction.
 #. The estimate is the sum over the enabled spurs of w[s] times the
    reference, rounded by LMS_ESTIMATE_SHIFT = 25. The weights are complex,
    LMS_W_W = 32 bits with LMS_W_FRACTION = 8 fraction bits.
@@ -238,19 +240,6 @@ outputs whose centre sample lies before the restart take the phase that the
 NCO would have had at the restart's frequency and drift, as the
 :doc:`interface` states.
 
-A realignment also moves each lane's samples in time against the frame grid.
-The spur phases are taken at a core edge of the frame grid, which moves by
-the D core cycles of the sync's move, while a lane's framed sample moves by
-m lane samples, which is 2m core cycles. The reference of a lane with
-2m = D keeps its time exactly. Any other lane takes its reference 2m - D core
-cycles away from its samples' time. That is one cycle for a lane that keeps
-its lane edge of the sync window across an odd move, two for a lane that
-changes its lane edge across an even move, and one or three for a lane that
-changes it across an odd move. The reference is then off by 2m - D times the
-spur phase's step per core cycle, SPUR_FREQ[s] / 64, which is about 0.37
-degrees per core cycle for a spur at 150 kHz. Weights that converged before
-the realignment keep that error until they converge again.
-
 A correction was chosen over a delay line of NCO phases because it needs
 fewer cells and registers. A delay line needs 16 or more entries of the
 32-bit phase, one per output over the span, and its entries from before a
@@ -261,6 +250,20 @@ without a drift and within the bound above with one, so the two differ only
 in the outputs whose span holds a retune. The centre phase register loads in
 every core cycle, for the reasons that the :doc:`specification` gives under
 Gating plan.
+
+A realignment also moves each lane's samples in time against the frame grid.
+The spur phases are taken at a core edge of the frame grid, which moves by
+the D core cycles of the sync's move, while a lane's framed sample moves by
+m lane samples, which is 2m core cycles. Counted from the lane's first
+aligned release, 2m - D is the lane's offset e[l], which the sync window
+keeps within -3 to 3. The spur phase advances by SPUR_FREQ[s] / 64 each core
+cycle, which is SPUR_FREQ[s] / 2^28 steps of the 10-bit angle. The lane
+correction takes this advance from the upper 12 bits of SPUR_FREQ[s]
+(F12[s], signed) as e[l] F12[s] / 256 angle steps, rounded to the nearest
+step. The rounding leaves at most half a step, and the bits below F12 add
+less than |e[l]| / 256 of a step. For a spur at 150 kHz, whose phase
+advances by 1.05 angle steps each core cycle, the lane correction is off by
+about 0.05 of a step for each core cycle of offset.
 
 Each lane takes a slot of 16 core cycles, with the estimate in steps 0 to 5,
 the output at step 9 and the six weight steps in steps 10 to 15, and lane 0
@@ -329,10 +332,9 @@ output at step 9.
      - -sin, the b1 of step 10 + 2k negated
      - Imaginary weight step, eQ cos - eI sin
 
-The canceller keeps the three spur angles and the four lanes' quarter counts
-of the new frame, taken at the frame start, and those of the running frame,
-copied from them when lane 0 starts its slot. The table is read in this order
-within each slot:
+The canceller keeps the three spur angles of the new frame, taken at the
+frame start, and those of the running frame, copied from them when lane 0
+starts its slot. The table is read in this order within each slot:
 
 .. table:: Table reads of one slot
 
@@ -354,22 +356,34 @@ lane 0. The set of angles is chosen in the first of the three steps and kept
 for the other two. The table's clock gate opens only for these reads, so a
 primed table holds its state until the next slot starts.
 
-Each read subtracts the quarter count of the lane that it serves from the top
-two bits of its angle, taking the count from the same set as the angle. A
-slot's own reads serve its lane, and a priming for the next slot serves the
-next lane, which is lane 0 at a restart.
+Each read adds to its angle the 10-bit lane correction of its spur for the
+lane that it serves. A slot's own reads take the work correction, which the
+slot controls load at the slot start, and a priming for the next slot takes
+the next correction.
 
-The quarter counts come from the lane front end. Each elastic buffer's read
-pointer follows every sample that its lane writes, and the deskew keeps the
-pointer's low two bits when it takes each lane's framed sample
-(:doc:`front_end`, Deskew). At every restart the canceller loads three
-values for each lane whose aligned bit is set: a flag that the lane has been
-released, the lane's origin and its quarter count. The origin is the kept
-bits at the lane's first such restart, and the quarter count is the kept bits
-minus the origin, modulo 4, which is 0 at that first restart. These 20
-registers share one clock gate that opens on the restart. The counts change
-at the edge after the restart, long before the first frame start of the new
-grid takes them.
+The lane corrections come from counts that the canceller loads at each
+restart. Each elastic buffer's read pointer follows every sample that its
+lane writes, and the deskew keeps the pointer's low two bits, the lane's
+frame index, when it takes each lane's framed sample (:doc:`front_end`,
+Deskew). A 3-bit count of core cycles runs free from the core reset. At a
+restart, each lane whose aligned bit is set is marked as released. At the
+lane's first such restart the canceller keeps the lane's frame index and
+the cycle count as its origin, and sets its quarter count and offset to 0.
+At every later one it loads the quarter count, which is the frame index
+minus the origin's, modulo 4, and the offset, which is twice that
+difference less the cycles since the origin, modulo 8. A lane that is not
+aligned keeps its counts. Every restart also loads F12, the upper 12 bits
+of each spur's SPUR_FREQ shadow. These 80 registers share one clock gate
+that opens on the restart, and they change at the edge after it.
+
+The next correction is formed from the counts of the next lane. For each
+spur it is the offset times F12 plus 128, shifted right by 8 bits, less
+256 times the quarter count, modulo 1024. Its 30 registers load on their own
+gate one cycle after a restart or a slot start (``correction_due``), because
+either can change the next lane or its counts. The slot controls take it as
+the work correction at the slot start. A slot that starts at or before the
+restart's edge therefore keeps the lane correction of its own frame grid,
+and the first slot of the new grid takes the new counts.
 
 A restart, or a frame start while lane 0 is next, changes the next slot's
 angles, so each primes the table again unless a slot is before its step 13.
@@ -379,13 +393,16 @@ and an input in R + 1 is seen in R + 2, so the next slot starts in R + 2 at
 the earliest and first reads the table in its step 0, in R + 3. There is no
 spare cycle. Table steps that started one cycle after the restart, for
 example behind a register on ``restart``, would give that slot wrong
-references. After a frame start, lane 0 waits eight cycles, and a counter
-keeps that wait, so the slot starts do not move.
+references. The next correction, however, loads only at the end of R + 1,
+so the restart's reads in R and R + 1, the cosine and sine of spur 0, add
+the next correction from before the restart. After a frame start, lane 0
+waits eight cycles, and a counter keeps that wait, so the slot starts do not
+move.
 
 The sample of a lane and its settling flag are read from the lane's buffer at
 step 9, and the buffer is written again only by the lane's next input. The
 canceller follows the equations above for every input sequence that the
-filter array gives. Three sequences at the canceller's own ports fall outside
+filter array gives. Four sequences at the canceller's own ports fall outside
 that schedule and give other results:
 
 * A lane 0 slot with no frame start since the core reset reads the table
@@ -395,11 +412,14 @@ that schedule and give other results:
 * A lane 0 slot that starts in step 15 of the lane 0 slot before it changes
   the imaginary estimate, because the odd estimate steps reuse the weights
   that the even steps read, and the weights after it.
+* A lane 0 slot whose table was last primed by a restart's table steps takes
+  the cosine and sine of spur 0 with the next correction from before the
+  restart, which was formed for the lane then next and its counts then.
 
 The block never gives any of them. Every lane 0 input comes with a frame
-start, a lane's slot starts 9 cycles after its input and 55 cycles before its
-next one, and the canceller's next input comes at least 100 cycles after a
-restart. The :doc:`specification` (Area recovery in release 2.0) gives the
+start, which primes the table again before lane 0's slot. A lane's slot
+starts 9 cycles after its input and 55 cycles before its next one, and the
+canceller's next input comes at least 100 cycles after a restart. The :doc:`specification` (Area recovery in release 2.0) gives the
 filter array's timing that ensures this.
 
 Framer words
