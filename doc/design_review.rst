@@ -1188,19 +1188,21 @@ testbench run that fails on the RTL before its fix.
      - Each lane's reference angle is turned back by its own q, the lane's
        samples from its framed sample at its first aligned release after the
        core reset to its framed sample at the latest release that aligned
-       it, modulo 4. The deskew keeps the low two bits of each lane's write
-       count at its framed sample, and the canceller keeps each lane's origin
-       and count.
+       it, modulo 4, and turned on by the spur's phase advance over its
+       offset e, the core cycles by which its framed sample has moved
+       against the sync since then. The deskew keeps the low two bits of
+       each lane's write count at its framed sample. The canceller keeps
+       each lane's origin, q and e and the upper 12 bits of each SPUR_FREQ
+       at every release, and every table read adds the correction of the
+       lane that it serves.
      - ``lms_realign`` in the lms run (moves of 2, 4, 6, 0 and 8 core cycles
        with frozen weights, spur measured), ``lms_lane_quarter`` in the lms
        run and alone with ``+test=lms_lane_quarter`` (moves by odd numbers of
-       core cycles that move the lanes by different counts, and a move that
+       core cycles with lanes on both halves of the window, and a move that
        takes one lane's framed sample to the other lane edge, frozen
        weights, spur measured on every lane), ``lms`` and ``lms_tracking``
-       bit for bit against the model with each lane's q
-     - Fixed. A lane whose framed sample does not move by half the sync's
-       move keeps a small reference error from the core-cycle grid, which the
-       :doc:`datapath` (LMS canceller) gives.
+       bit for bit against the model with each lane's q and e
+     - Fixed.
    * - P2
      - A COMMIT of CTRL.lms_mu that loads 11 or 12 cycles after lane 2's
        slot starts changes the step size of that slot's weight steps, and
