@@ -67,9 +67,9 @@ LMS canceller settings
 
 Each lane and spur has a complex weight of 32 bits, 8 of them below the output LSB. The spur references
 come from the NCO's 1024-point sine table, indexed by the spur phase minus the NCO phase of the output's
-centre sample and turned back by the lane's own quarter count (:doc:`interface`, Spur references). The
-estimate is the sum of weight times reference over the enabled spurs, rounded by 25 bits. The weight step
-is the error times the conjugate reference, shifted right by 9 + CTRL.lms_mu with the result rounded
-towards minus infinity, and the weight saturates at 32 bits. The time constant is about
+centre sample and corrected by the lane's own quarter count and offset (:doc:`interface`, Spur
+references). The estimate is the sum of weight times reference over the enabled spurs, rounded by 25 bits.
+The weight step is the error times the conjugate reference, shifted right by 9 + CTRL.lms_mu with the
+result rounded towards minus infinity, and the weight saturates at 32 bits. The time constant is about
 2^lms_mu output samples. Use lms_mu of at least 1 when two or three spurs are enabled, because the sum of
 the steps must stay below 2.
