@@ -261,7 +261,7 @@ cycle, which is SPUR_FREQ[s] / 2^28 steps of the 10-bit angle. The lane
 correction takes this advance from the upper 12 bits of SPUR_FREQ[s]
 (F12[s], signed) as e[l] F12[s] / 256 angle steps, rounded to the nearest
 step. The rounding leaves at most half a step, and the bits below F12 add
-less than |e[l]| / 256 of a step. For a spur at 150 kHz, whose phase
+less than 1/256 of a step for each core cycle of offset. For a spur at 150 kHz, whose phase
 advances by 1.05 angle steps each core cycle, the lane correction is off by
 about 0.05 of a step for each core cycle of offset.
 
