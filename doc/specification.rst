@@ -1203,7 +1203,7 @@ makes.
    * - Canceller release counts, 1
      - Restart (``restart``)
      - Released flag, origin index, origin cycle, quarter count and offset
-       of each lane, 12 per lane, and the three spur steps, 12 per spur
+       of each lane, 11 per lane, and the three spur steps, 12 per spur
      - 80
      - One cycle for each release
    * - Canceller next correction, 1
