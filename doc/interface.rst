@@ -792,7 +792,7 @@ back. The quarter count q[l] follows this turn. The spur phases are taken on
 the frame grid, which moves with the sync, while a lane's framed sample can
 move against the sync by up to 3 core cycles (`Sync window`_). The offset
 e[l] follows this move. The lanes of one realignment can differ in both.
-They are defined as follows:
+Both are defined from the following terms:
 
 * The write count of a lane sample is the number of samples that the lane
   captured before it since its write side left the reset of ``rst_n``. The
@@ -827,9 +827,10 @@ they were, and the lane delivers zeros until a later release aligns it.
 
 At every release, whether or not a lane is aligned, edge S' + 13 also loads
 F12[s], which is bits 31 to 20 of the SPUR_FREQ[s] shadow as it stands
-before that edge, read as a signed 12-bit number. F12[s] is the spur's phase
-step per core cycle in units of 1/256 of an angle step. The lane term is
-then as follows:
+before that edge, read as a signed 12-bit number. It includes a COMMIT whose
+load edge H + 1 is S' + 12 or earlier. F12[s] / 256 is, to 12 bits, the
+spur's phase step per core cycle in steps of the 10-bit angle. The lane term
+is then as follows:
 
 .. code-block:: text
 
@@ -843,9 +844,10 @@ changes the spur phases from the edge after its load, and c[s][l] keeps the
 F12[s] of the latest release.
 
 When every lane moves by exactly half of an even move of the sync, every
-e[l] is 0 and c[s][l] is -256 q[l]. The quarter turns are exact, and the
-offset term is the spur's phase advance over e[l] core cycles rounded to the
-angle's step. Weights that have converged on a spur therefore stay valid on
+e[l] is 0 and c[s][l] is -256 q[l], the quarter turns alone. Otherwise the
+offset term adds the spur's phase advance over e[l] core cycles, rounded to
+the angle's step, whose accuracy the :doc:`datapath` document gives under
+LMS canceller. Weights that have converged on a spur therefore stay valid on
 every lane after any realignment that the sync window allows.
 
 A COMMIT that changes NCO_FREQ or NCO_DRIFT loads the shadow at edge H + 1
