@@ -377,8 +377,8 @@ of each spur's SPUR_FREQ shadow. These 80 registers share one clock gate
 that opens on the restart, and they change at the edge after it.
 
 The next correction is formed from the counts of the next lane. For each
-spur it is the offset times F12 plus 128, shifted right by 8 bits, less
-256 times the quarter count, modulo 1024. Its 30 registers load on their own
+spur it is the offset times F12 plus 128, shifted arithmetically right by
+8 bits, less 256 times the quarter count, modulo 1024. Its 30 registers load on their own
 gate one cycle after a restart or a slot start (``correction_due``), because
 either can change the next lane or its counts. The slot controls take it as
 the work correction at the slot start. A slot that starts at or before the
