@@ -272,6 +272,23 @@ capture edge is the rising edge of ``core_clk`` that first registers
   window covers the unknown phase of each lane clock and up to one lane
   period of skew between the lanes.
 
+The window is two lane periods long, so it holds two edges of every lane
+clock, and a lane may frame the sample of either. The early lane edge lies
+less than 2 core cycles after the sync capture edge and the late one 2 to 4
+core cycles after it. Take two syncs whose capture edges are D core cycles
+apart. A lane that frames its sample on the same lane edge of the window at
+both moves its framed sample by D / 2 lane samples when D is even, and by
+(D - 1) / 2 or (D + 1) / 2 lane samples when D is odd, as the lane's phase
+falls. A lane that moves from the early to the late lane edge moves by one
+lane sample more, and one that moves from the late to the early edge by one
+fewer. A lane that moves by m lane samples then frames a sample that lies
+2m - D core cycles later after the sync than before. That is 0 for a lane
+that keeps its lane edge across an even move, -1 or +1 for one that keeps
+it across an odd move, and up to 3 either way for one that changes its lane
+edge. Lanes can therefore move by different counts and offsets in one
+realignment, and the LMS canceller follows each lane's own, as described
+under `Spur references`_.
+
 When ``sync`` is accepted, the lanes are released together exactly
 RELEASE_COUNT core cycles after the sync capture edge. The value of
 RELEASE_COUNT, the latency from the pins to the deskewed sample, and the
@@ -757,25 +774,81 @@ the NCO's 32-bit phase step F (the upper 32 bits of its frequency
 accumulator, which is the step from sample 8 k + 14 to 8 k + 15) and the
 NCO_DRIFT shadow d (signed 32 bits), all as they stand before that edge.
 With DS = L (L + 1) / 2 (8,646 at 16 taps), the centre phase and the
-reference angle of spur s are as follows, where d >>> 16 is an arithmetic
-shift.
+reference angle of spur s for lane l are as follows, where d >>> 16 is an
+arithmetic shift and >> 22 keeps the upper 10 bits of a 32-bit value.
 
 .. code-block:: text
 
-   correction = (L F - DS (d >>> 16)) mod 2^32
-   centre     = (phase[8 k + 14] - correction) mod 2^32
-   q          = floor((S - S1) / 2) mod 4
-   angle[s]   = ((spur_phase[s] - centre - q 2^30) mod 2^32) >> 22
+   correction  = (L F - DS (d >>> 16)) mod 2^32
+   centre      = (phase[8 k + 14] - correction) mod 2^32
+   angle[s][l] = ((((spur_phase[s] - centre) mod 2^32) >> 22) + c[s][l]) mod 1024
 
-S1 is the capture edge of the sync whose release was the first after the
-core reset, so q is 0 until a realignment. The q term follows the
-demodulator, which restarts its mixing with e^{+j pi n/2} at every release
-(:doc:`datapath`, Demodulator and HB1), so that a frame grid moved by m lane
-samples turns the spur in the output by m quarter turns back. Weights that
-have converged on a spur therefore stay valid across a realignment by an
-even number of core cycles. A realignment by an odd number of core cycles
-moves the framed samples by a whole number of lane samples that the block
-cannot see, and q takes the lower one.
+The outputs of lane l in frame k use angle[s][l]. The lane term c[s][l]
+makes the reference follow lane l's framed sample, in two parts. The
+demodulator restarts its mixing with e^{+j pi n/2} at each lane's framed
+sample (:doc:`datapath`, Demodulator and HB1), so a lane whose framed sample
+moves by m lane samples turns the spur in its output by m quarter turns
+back. The quarter count q[l] follows this turn. The spur phases are taken on
+the frame grid, which moves with the sync, while a lane's framed sample can
+move against the sync by up to 3 core cycles (`Sync window`_). The offset
+e[l] follows this move. The lanes of one realignment can differ in both.
+Both are defined from the following terms:
+
+* The write count of a lane sample is the number of samples that the lane
+  captured before it since its write side left the reset of ``rst_n``. The
+  first sample that the write side keeps after ``rst_n`` rises has write
+  count 0, and each later ``laneN_clk`` edge adds one, whether its sample is
+  delivered or dropped while the lane hunts, is not aligned, overflows or is
+  in soft reset. Only ``rst_n`` restarts the count.
+* Lane l is aligned at a release when its aligned bit, which STATUS.aligned
+  reports, is 1 in the core cycle from the release edge S' + 12 to S' + 13.
+  A lane that releases its framed sample at S' + 12 is aligned there, unless
+  a lane fault clears its aligned bit at that same edge. f[l] is the write
+  count of that framed sample.
+* f1[l] is the f[l] of the first release after the core reset at which lane l
+  is aligned, and S1[l] is the capture edge of that release's sync.
+
+Here S' is the capture edge of the release's sync. At each release at which
+lane l is aligned, edge S' + 13, the edge after the release, loads the
+following values:
+
+.. code-block:: text
+
+   q[l] = (f[l] - f1[l]) mod 4
+   e[l] = (2 (f[l] - f1[l]) - (S' - S1[l])) mod 8, as a signed number from -4 to 3
+
+e[l] is the number of core cycles by which lane l's framed sample lies later
+after its sync's capture edge than at the lane's first aligned release. A
+value of 4 to 7 modulo 8 is read as that value minus 8. The sync window
+keeps e[l] within -3 to 3, so this reading gives it exactly. q[l] and e[l]
+are 0 from the core reset up to and including lane l's first aligned
+release. A release at which lane l is not aligned leaves q[l] and e[l] as
+they were, and the lane delivers zeros until a later release aligns it.
+
+At every release, whether or not a lane is aligned, edge S' + 13 also loads
+F12[s], which is bits 31 to 20 of the SPUR_FREQ[s] shadow as it stands
+before that edge, read as a signed 12-bit number. It includes a COMMIT whose
+load edge H + 1 is S' + 12 or earlier. F12[s] / 256 is, to 12 bits, the
+spur's phase step per core cycle in steps of the 10-bit angle. The lane term
+is then as follows:
+
+.. code-block:: text
+
+   c[s][l] = (floor((e[l] F12[s] + 128) / 256) - 256 q[l]) mod 1024
+
+Every lane output of a frame grid takes c[s][l] as it stands after the
+release that started the grid. A lane output of the old grid whose slot
+starts at or before edge S' + 13 keeps the value of its own grid, as
+described below. A COMMIT that changes SPUR_FREQ between two releases
+changes the spur phases from the edge after its load, and c[s][l] keeps the
+F12[s] of the latest release.
+
+When every lane moves by exactly half of an even move of the sync, every
+e[l] is 0 and c[s][l] is -256 q[l], the quarter turns alone. Otherwise the
+offset term adds the spur's phase advance over e[l] core cycles, rounded to
+the angle's step, whose accuracy the :doc:`datapath` document gives under
+LMS canceller. Weights that have converged on a spur therefore stay valid on
+every lane after any realignment that the sync window allows.
 
 A COMMIT that changes NCO_FREQ or NCO_DRIFT loads the shadow at edge H + 1
 and the NCO's step at edge H + 2. A frame whose centre phase is registered at
