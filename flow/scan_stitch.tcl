@@ -73,10 +73,14 @@ dict for {domain flops} $domains {
 
 # Keep synchronizer first stages off the end of a segment
 # A segment that ended on one would pass its metastable bit to the lockup latch or to
-# scan_out, and the first stage must feed its second stage alone.
+# scan_out, and the first stage must feed its second stage alone. The last flop that is no
+# first stage moves to the end, since the snake can put several first stages last.
 proc stage_off_end {flops} {
-    if {[llength $flops] > 1 && [string match *u_stage1 [[lindex $flops end] getName]]} {
-        set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
+    for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+        if {![string match *u_stage1 [[lindex $flops $index] getName]]} {
+            set flop [lindex $flops $index]
+            return [concat [lreplace $flops $index $index] [list $flop]]
+        }
     }
     return $flops
 }
