@@ -12,15 +12,17 @@ module lane_sources #(
   localparam int EPOCH_SAMPLES = 512;
 
   // Clock and launch settings per lane
+  // They start at their declarations, because the testbench sets them from its own initial block at
+  // time 0, and the order of two initial blocks is not defined.
   longint period_ps = 13698;
-  longint speedup_ps[4];
-  longint edge_ps[4];
-  longint origin_ps[4];
-  longint launch_delay_ps[4];
-  bit running[4];
-  bit halted[4];
-  int skipped_edges[4];
-  longint edge_count[4];
+  longint speedup_ps[4] = '{default: 0};
+  longint edge_ps[4] = '{default: 0};
+  longint origin_ps[4] = '{default: 0};
+  longint launch_delay_ps[4] = '{default: 3000};
+  bit running[4] = '{default: 0};
+  bit halted[4] = '{default: 0};
+  int skipped_edges[4] = '{default: 0};
+  longint edge_count[4] = '{default: 0};
 
   // Stimulus settings shared by the lanes
   bit epoch_frames = 1;
@@ -35,19 +37,6 @@ module lane_sources #(
   real tone_cycles[4];
   real tone_phase[4];
   int noise_amplitude = 0;
-
-  initial begin
-    for (int lane = 0; lane < 4; lane++) begin
-      speedup_ps[lane] = 0;
-      edge_ps[lane] = 0;
-      origin_ps[lane] = 0;
-      launch_delay_ps[lane] = 3000;
-      running[lane] = 0;
-      halted[lane] = 0;
-      skipped_edges[lane] = 0;
-      edge_count[lane] = 0;
-    end
-  end
 
   // Clock period of one lane
   function automatic longint lane_period(int lane);
