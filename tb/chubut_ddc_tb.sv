@@ -248,6 +248,7 @@ module chubut_ddc_tb;
     $display("[%0d] power up", core_cycle);
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
+    u_lanes.framed_seen = '{default: 0};
     for (int lane = 0; lane < 4; lane++)
       u_lanes.running[lane] = 1;
     wait_cycles(12);
@@ -266,6 +267,7 @@ module chubut_ddc_tb;
     @(posedge core_clk);
     #1.0;
     rst_n = 1'b0;
+    u_lanes.framed_seen = '{default: 0};
     wait_cycles(hold_cycles);
     #1.0;
     rst_n = 1'b1;
@@ -292,6 +294,7 @@ module chubut_ddc_tb;
   task automatic place_lanes(longint sync_cycle, int placement[4]);
     for (int lane = 0; lane < 4; lane++) begin
       u_lanes.origin_ps[lane] = place_frame(lane, sync_cycle, placement[lane]);
+      u_lanes.origin_sync[lane] = sync_cycle;
       $display("  lane %0d framed sample at sync + %0.3f ns", lane,
                (u_lanes.origin_ps[lane] - cycle_ps(sync_cycle)) / 1000.0);
     end
@@ -1185,12 +1188,28 @@ module chubut_ddc_tb;
     return nco_sample_phase[sample] - 32'(correction);
   endfunction
 
-  // Quarter turns of the references for an alignment
-  // The demodulator restarts its mixing at every release, so a frame grid moved by m lane samples,
-  // two core cycles each, from the first release after the core reset turns the spurs m quarter
-  // turns back.
-  function automatic int release_quarter(longint sync_cycle, longint first_sync);
-    return int'(((sync_cycle - first_sync) / 2) % 4);
+  // Quarter count and offset of each lane's references at the latest alignment
+  // Each lane's demodulator restarts its mixing at the lane's framed sample, so a framed sample m lane
+  // samples after the one of the lane's first release since the core reset turns that lane's spurs m
+  // quarter turns back. The spur phases are taken on the frame grid, which moves with the sync, so the
+  // offset is the core cycles by which the framed sample moved against the sync, read from -4 to 3.
+  // Lanes can differ in both in one realignment.
+  task automatic lane_counts(output int quarter[4], output int offset[4]);
+    longint moved;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!u_lanes.framed_seen[lane])
+        fail($sformatf("lane %0d has sent no framed sample since the core reset", lane));
+      quarter[lane] = int'((u_lanes.framed_count[lane] - u_lanes.first_framed_count[lane]) & 3);
+      moved = 2 * (u_lanes.framed_count[lane] - u_lanes.first_framed_count[lane]) -
+              (u_lanes.framed_sync[lane] - u_lanes.first_framed_sync[lane]);
+      offset[lane] = int'(moved & 7);
+      if (offset[lane] >= 4)
+        offset[lane] -= 8;
+    end
+  endtask
+
+  function automatic string lane_list(int values[4]);
+    return $sformatf("%0d, %0d, %0d and %0d", values[0], values[1], values[2], values[3]);
   endfunction
 
   // Step size change of the model, from a lane output counted from lane 0 of frame 0 on
@@ -1207,16 +1226,18 @@ module chubut_ddc_tb;
 
   // Run one frame through the canceller model
   // The spur phases have run for spur_cycles core cycles, the NCO phase is that of the frame's centre
-  // sample, the references turn back by quarter turns of the release, and only the first lanes of the
-  // frame update the weights.
-  task automatic model_frame(logic [WORDS*16-1:0] source, int frame, longint spur_cycles, int quarter, int lanes,
-                             output logic [WORDS*16-1:0] words);
+  // sample, each lane's references follow that lane's quarter count and offset, and only the first
+  // lanes of the frame update the weights.
+  task automatic model_frame(logic [WORDS*16-1:0] source, int frame, longint spur_cycles, int quarter[4],
+                             int offset[4], int lanes, output logic [WORDS*16-1:0] words);
     logic [31:0] angle;
     logic [31:0] centre;
+    int step;
+    int index;
     logic [23:0] error_i;
     logic [23:0] error_q;
-    longint cosine [3];
-    longint sine [3];
+    longint cosine [4][3];
+    longint sine [4][3];
     longint estimate_i;
     longint estimate_q;
     longint step_i;
@@ -1227,12 +1248,20 @@ module chubut_ddc_tb;
     words[(WORDS-1)*16 + 10] = header(source)[10];
     update = case_config[CASE_CTRL][8] && !case_config[CASE_CTRL][9] && !header(source)[10];
 
-    // Look up the references
+    // Look up the references of each lane
+    // The lane term turns the angle back 256 steps for each quarter turn and on by the offset times the
+    // spur's step per core cycle, which is the top 12 bits of SPUR_FREQ over 256. The runs that use the
+    // model set SPUR_FREQ before their first release and keep it, so the case holds the value that
+    // every release takes.
     centre = centre_phase(frame);
     for (int spur = 0; spur < 3; spur++) begin
-      angle = 32'((spur_cycles * longint'(case_config[CASE_SPUR_FREQ0 + spur])) >>> 6) - centre - {2'(quarter), 30'd0};
-      cosine[spur] = table_sine(int'(angle[31:22]) + 256);
-      sine[spur] = table_sine(int'(angle[31:22]));
+      angle = 32'((spur_cycles * longint'(case_config[CASE_SPUR_FREQ0 + spur])) >>> 6) - centre;
+      step = int'($signed(case_config[CASE_SPUR_FREQ0 + spur][31:20]));
+      for (int lane = 0; lane < 4; lane++) begin
+        index = (int'(angle[31:22]) + ((offset[lane] * step + 128) >>> 8) - 256 * quarter[lane]) & 1023;
+        cosine[lane][spur] = table_sine(index + 256);
+        sine[lane][spur] = table_sine(index);
+      end
     end
 
     for (int lane = 0; lane < 4; lane++) begin
@@ -1242,8 +1271,8 @@ module chubut_ddc_tb;
       estimate_q = 0;
       for (int spur = 0; spur < 3; spur++) begin
         if (case_config[CASE_CTRL][8] && case_config[CASE_SPUR_CTRL][spur]) begin
-          estimate_i += model_weight[lane][spur][0] * cosine[spur] - model_weight[lane][spur][1] * sine[spur];
-          estimate_q += model_weight[lane][spur][0] * sine[spur] + model_weight[lane][spur][1] * cosine[spur];
+          estimate_i += model_weight[lane][spur][0] * cosine[lane][spur] - model_weight[lane][spur][1] * sine[lane][spur];
+          estimate_q += model_weight[lane][spur][0] * sine[lane][spur] + model_weight[lane][spur][1] * cosine[lane][spur];
         end
       end
       error_i = 24'(clip(longint'(sample_i(source, lane)) - ((estimate_i + (64'sd1 <<< 24)) >>> 25), 24));
@@ -1258,8 +1287,8 @@ module chubut_ddc_tb;
         shift = 9 + mu_change_value;
       for (int spur = 0; spur < 3 && update && lane < lanes; spur++) begin
         if (case_config[CASE_SPUR_CTRL][spur]) begin
-          step_i = (longint'($signed(error_i)) * cosine[spur] + longint'($signed(error_q)) * sine[spur]) >>> shift;
-          step_q = (longint'($signed(error_q)) * cosine[spur] - longint'($signed(error_i)) * sine[spur]) >>> shift;
+          step_i = (longint'($signed(error_i)) * cosine[lane][spur] + longint'($signed(error_q)) * sine[lane][spur]) >>> shift;
+          step_q = (longint'($signed(error_q)) * cosine[lane][spur] - longint'($signed(error_i)) * sine[lane][spur]) >>> shift;
           model_weight[lane][spur][0] = clip(model_weight[lane][spur][0] + step_i, 32);
           model_weight[lane][spur][1] = clip(model_weight[lane][spur][1] + step_q, 32);
         end
@@ -1277,10 +1306,12 @@ module chubut_ddc_tb;
   // The weights start at zero at the first release and carry over the re-sync, which keeps the first
   // cut_steps lane outputs of the first alignment. Frame k of an alignment synced at edge s takes the
   // spur phases after s + SYNC_TO_REFERENCE + 64 k - 1 - load_cycle core cycles of SPUR_FREQ, since the
-  // COMMIT load edge itself adds nothing. The second alignment turns the references back by the quarter
-  // turns of its sync against the first. Every frame is compared in data, settling flag and header cycle.
+  // COMMIT load edge itself adds nothing. The first alignment is each lane's first release, with no
+  // quarter count or offset, and the second takes each lane's own. Every frame is compared in data,
+  // settling flag and header cycle.
   task automatic model_compare(longint load_cycle, longint sync_cycle, longint resync_cycle, int cut_steps,
-                               output int first_mismatches, output int second_mismatches);
+                               int quarter[4], int offset[4], output int first_mismatches,
+                               output int second_mismatches);
     logic [WORDS*16-1:0] expected;
     logic [WORDS*16-1:0] mask;
     longint header_cycle;
@@ -1293,8 +1324,8 @@ module chubut_ddc_tb;
 
     // Run the first alignment to the cut
     for (int frame = 0; 4 * frame < cut_steps || frame < first_cycle.size(); frame++) begin
-      model_frame(case_frame(frame), frame, sync_cycle + SYNC_TO_REFERENCE + FRAME_CYCLES * frame - 1 - load_cycle, 0,
-                  cut_steps - 4 * frame, expected);
+      model_frame(case_frame(frame), frame, sync_cycle + SYNC_TO_REFERENCE + FRAME_CYCLES * frame - 1 - load_cycle,
+                  '{0, 0, 0, 0}, '{0, 0, 0, 0}, cut_steps - 4 * frame, expected);
       header_cycle = sync_cycle + SYNC_TO_HEADER + FRAME_CYCLES * frame;
       if (frame < first_cycle.size() && ((first_words[frame] & mask) !== expected || first_cycle[frame] != header_cycle)) begin
         first_mismatches++;
@@ -1307,7 +1338,7 @@ module chubut_ddc_tb;
     // Carry the weights into the second alignment
     for (int frame = 0; frame < second_cycle.size(); frame++) begin
       model_frame(case_frame(frame), frame, resync_cycle + SYNC_TO_REFERENCE + FRAME_CYCLES * frame - 1 - load_cycle,
-                  release_quarter(resync_cycle, sync_cycle), 4, expected);
+                  quarter, offset, 4, expected);
       header_cycle = resync_cycle + SYNC_TO_HEADER + FRAME_CYCLES * frame;
       if ((second_words[frame] & mask) !== expected || second_cycle[frame] != header_cycle) begin
         second_mismatches++;
@@ -1341,6 +1372,8 @@ module chubut_ddc_tb;
     int first_mismatches;
     int second_mismatches;
     int cut;
+    int quarter[4];
+    int offset[4];
     real residual;
     power_up();
     load_case("spurs");
@@ -1393,14 +1426,15 @@ module chubut_ddc_tb;
     // Compare every frame of both alignments with the model
     // The re-sync keeps the lane outputs whose slots start no later than its restart edge.
     cut = int'((resync_cycle + SYNC_TO_RESTART - (sync_cycle + SYNC_TO_REFERENCE + REFERENCE_TO_SLOT)) / SLOT_CYCLES) + 1;
-    model_compare(load_cycle, sync_cycle, resync_cycle, cut, first_mismatches, second_mismatches);
+    lane_counts(quarter, offset);
+    model_compare(load_cycle, sync_cycle, resync_cycle, cut, quarter, offset, first_mismatches, second_mismatches);
     check(first_mismatches == 0,
           $sformatf("first alignment: %0d frames bit-exact against the model from frame 0, spur phases %0d core cycles after the COMMIT load at frame 0, NCO phase of sample 8 k + %0d less %0d steps (%0d differ)",
                     first_cycle.size(), sync_cycle + SYNC_TO_REFERENCE - 1 - load_cycle, NCO_LEAD, centre_lag,
                     first_mismatches));
     check(second_mismatches == 0,
-          $sformatf("re-sync: %0d frames bit-exact against the model with the weights and spur phases carried over, references turned back %0d quarter turns (%0d lane outputs taken before it, %0d differ)",
-                    second_cycle.size(), release_quarter(resync_cycle, sync_cycle), cut, second_mismatches));
+          $sformatf("re-sync: %0d frames bit-exact against the model with the weights and spur phases carried over, lane quarter counts %s, offsets %s core cycles (%0d lane outputs taken before it, %0d differ)",
+                    second_cycle.size(), lane_list(quarter), lane_list(offset), cut, second_mismatches));
   endtask
 
   // ---------------------------------------------------------------- LMS tracking
@@ -1602,6 +1636,8 @@ module chubut_ddc_tb;
     int retune_first;
     int drift_first;
     int settle_frames;
+    int quarter[4];
+    int offset[4];
     int grid_crossings;
     int agree;
     int first_difference;
@@ -1709,6 +1745,8 @@ module chubut_ddc_tb;
       for (int spur = 0; spur < 3; spur++)
         model_weight[lane][spur] = '{0, 0};
     spur_cycles = cancelled_sync + SYNC_TO_REFERENCE - 1 - (plain_sync + plain_load[SETUP_LOAD]);
+    lane_counts(quarter, offset);
+    $display("  lane quarter counts %s, offsets %s core cycles", lane_list(quarter), lane_list(offset));
     model_words.delete();
     agree = 0;
     first_difference = -1;
@@ -1721,8 +1759,8 @@ module chubut_ddc_tb;
         if (slot_start <= cancelled_load[FREEZE_LOAD])
           freeze_lanes++;
       end
-      model_frame(plain_words[frame], frame, spur_cycles + FRAME_CYCLES * frame, release_quarter(cancelled_sync, plain_sync),
-                  freeze_lanes, expected);
+      model_frame(plain_words[frame], frame, spur_cycles + FRAME_CYCLES * frame, quarter, offset, freeze_lanes,
+                  expected);
       model_words.push_back(expected);
       if ((cancelled_words[frame] & {16'h0400, {(WORDS-1)*16{1'b1}}}) === expected)
         agree++;
@@ -1828,6 +1866,8 @@ module chubut_ddc_tb;
     int worst_lane[5];
     int same_place;
     int last;
+    int quarter[4];
+    int offset[4];
     real plain[4];
     real shift_db[5];
     real level_db;
@@ -1907,8 +1947,7 @@ module chubut_ddc_tb;
     foreach (shifts[index]) begin
       sync_cycle = first_sync + EPOCH_CYCLES * ((core_cycle + 200 - first_sync) / EPOCH_CYCLES + 1) + shifts[index];
       wait_until_cycle(sync_cycle - 30);
-      $display("[%0d] realignment %0d cycles off the first epoch grid, references turned back %0d quarter turns",
-               core_cycle, shifts[index], release_quarter(sync_cycle, first_sync));
+      $display("[%0d] realignment %0d cycles off the first epoch grid", core_cycle, shifts[index]);
       align_without_impulse(sync_cycle, EARLY);
       same_place = 0;
       for (int lane = 0; lane < 4; lane++)
@@ -1917,6 +1956,8 @@ module chubut_ddc_tb;
       check(same_place == 4, $sformatf("framed samples %0d lane samples after the first sync's epoch grid",
                                        shifts[index] / 2));
       capture_response(sync_cycle, settle_frames + REALIGN_WINDOW);
+      lane_counts(quarter, offset);
+      $display("  lane quarter counts %s, offsets %s core cycles", lane_list(quarter), lane_list(offset));
       shift_db[index] = 1000.0;
       worst_lane[index] = -1;
       if (response_words.size() < settle_frames + REALIGN_WINDOW)
@@ -1968,8 +2009,8 @@ module chubut_ddc_tb;
   // Run the model over the pass with the canceller off
   // The step size changes from lane output mu_output on, and the weights freeze after freeze_lanes
   // lanes of frame freeze_frame.
-  task automatic slot_model(int frames, longint spur_cycles, int quarter, int mu_output, int freeze_frame,
-                            int freeze_lanes);
+  task automatic slot_model(int frames, longint spur_cycles, int quarter[4], int offset[4], int mu_output,
+                            int freeze_frame, int freeze_lanes);
     logic [WORDS*16-1:0] expected;
     int lanes;
     for (int lane = 0; lane < 4; lane++)
@@ -1980,7 +2021,7 @@ module chubut_ddc_tb;
     model_words.delete();
     for (int frame = 0; frame < frames; frame++) begin
       lanes = frame < freeze_frame ? 4 : frame == freeze_frame ? freeze_lanes : 0;
-      model_frame(plain_words[frame], frame, spur_cycles + FRAME_CYCLES * frame, quarter, lanes, expected);
+      model_frame(plain_words[frame], frame, spur_cycles + FRAME_CYCLES * frame, quarter, offset, lanes, expected);
       model_words.push_back(expected);
     end
     mu_change_output = -1;
@@ -2012,7 +2053,8 @@ module chubut_ddc_tb;
     int mu_frame;
     int freeze_frame;
     int frames;
-    int quarter;
+    int quarter[4];
+    int offset[4];
     int same_input;
     int mismatches;
     int first_difference;
@@ -2065,10 +2107,10 @@ module chubut_ddc_tb;
     plain_words = response_words;
 
     // Pass with the canceller on
-    // The sync lies 8 cycles off the first one's epoch grid, so it realigns and turns the references by
-    // no quarter. The canceller is enabled while the frames settle, so the weights are still 0.
+    // The sync lies 8 cycles off the first one's epoch grid, so it realigns and moves every framed sample
+    // by 512 k + 4 lane samples, which is no quarter turn and no offset. The canceller is enabled while
+    // the frames settle, so the weights are still 0.
     cancelled_sync = plain_sync + EPOCH_CYCLES * ((core_cycle + 240 - plain_sync) / EPOCH_CYCLES + 1) + SLOT_RESYNC_SHIFT;
-    quarter = release_quarter(cancelled_sync, plain_sync);
     wait_until_cycle(cancelled_sync - 30);
     $display("[%0d] pass with the canceller enabled", core_cycle);
     align_without_impulse(cancelled_sync, EARLY);
@@ -2107,11 +2149,13 @@ module chubut_ddc_tb;
 
     // Check that the slot start decides, with the model taking each change one lane early
     spur_cycles = cancelled_sync + SYNC_TO_REFERENCE - 1 - plain_load;
-    slot_model(frames, spur_cycles, quarter, 4 * mu_frame + SLOT_LANE + 1, freeze_frame, SLOT_LANE + 1);
+    lane_counts(quarter, offset);
+    $display("  lane quarter counts %s, offsets %s core cycles", lane_list(quarter), lane_list(offset));
+    slot_model(frames, spur_cycles, quarter, offset, 4 * mu_frame + SLOT_LANE + 1, freeze_frame, SLOT_LANE + 1);
     expected_words = model_words;
-    slot_model(frames, spur_cycles, quarter, 4 * mu_frame + SLOT_LANE, freeze_frame, SLOT_LANE + 1);
+    slot_model(frames, spur_cycles, quarter, offset, 4 * mu_frame + SLOT_LANE, freeze_frame, SLOT_LANE + 1);
     early_mu = slot_differences(model_words, expected_words, first_difference);
-    slot_model(frames, spur_cycles, quarter, 4 * mu_frame + SLOT_LANE + 1, freeze_frame, SLOT_LANE);
+    slot_model(frames, spur_cycles, quarter, offset, 4 * mu_frame + SLOT_LANE + 1, freeze_frame, SLOT_LANE);
     early_freeze = slot_differences(model_words, expected_words, first_difference);
     check(early_mu > 0 && early_freeze > 0,
           $sformatf("model differs in %0d frames with mu 0 from lane %0d's slot, in %0d with the freeze from it",

@@ -24,6 +24,18 @@ module lane_sources #(
   int skipped_edges[4] = '{default: 0};
   longint edge_count[4] = '{default: 0};
 
+  // Samples sent, which the lane buffer counts as written, and the count of each framed sample
+  // The testbench gives with origin_ps the capture edge of the sync that the framed sample answers.
+  // The count and sync of the framed sample are kept for the latest alignment and for the first one
+  // since framed_seen was cleared, which the testbench does at each core reset.
+  longint origin_sync[4] = '{default: 0};
+  longint sent_count[4] = '{default: 0};
+  longint framed_count[4] = '{default: 0};
+  longint framed_sync[4] = '{default: 0};
+  longint first_framed_count[4] = '{default: 0};
+  longint first_framed_sync[4] = '{default: 0};
+  bit framed_seen[4] = '{default: 0};
+
   // Stimulus settings shared by the lanes
   bit epoch_frames = 1;
   int impulse_index = -1;
@@ -135,6 +147,18 @@ module lane_sources #(
           #(high_ps / 1000.0);
           continue;
         end
+
+        // Count the sample that this edge captures
+        if (edge_time_ps == origin_ps[lane]) begin
+          framed_count[lane] = sent_count[lane];
+          framed_sync[lane] = origin_sync[lane];
+          if (!framed_seen[lane]) begin
+            first_framed_count[lane] = sent_count[lane];
+            first_framed_sync[lane] = origin_sync[lane];
+          end
+          framed_seen[lane] = 1;
+        end
+        sent_count[lane]++;
 
         // Raise the clock and launch the next sample
         lane_clk[lane] = 1'b1;
