@@ -1813,8 +1813,12 @@ module chubut_ddc_tb;
     int placements[4];
     for (int lane = 0; lane < 4; lane++)
       placements[lane] = placement;
+    align_lanes_without_impulse(sync_cycle, placements);
+  endtask
+
+  task automatic align_lanes_without_impulse(longint sync_cycle, int placement[4]);
     $display("[%0d] sync captured at cycle %0d", core_cycle, sync_cycle);
-    place_lanes(sync_cycle, placements);
+    place_lanes(sync_cycle, placement);
     u_lanes.impulse_index = -1;
     u_monitor.clear();
     send_sync(sync_cycle);
@@ -1983,6 +1987,175 @@ module chubut_ddc_tb;
       check(shift_db[index] <= REALIGN_LIMIT_DB,
             $sformatf("frozen weights after a realignment %0d cycles off the epoch grid: worst spur %0.1f dB, limit %0.1f dB",
                       shifts[index], shift_db[index], REALIGN_LIMIT_DB));
+  endtask
+
+  // ---------------------------------------------------------------- LMS quarter turns per lane
+
+  // Settings of the per-lane quarter run
+  // Lanes 0 and 1 rise 0.35 and 0.70 core periods after the even core edges, lanes 2 and 3 1.30 and
+  // 1.65 periods after them, and the first sync is on an even edge. A sync moved by an odd count then
+  // moves the framed samples of lanes 0 and 1 one lane sample further than those of lanes 2 and 3.
+  // Lane 3 takes the late lane edge of the window in the second case.
+  localparam int QUARTER_PHASE_PERCENT [4] = '{35, 70, 130, 165};
+  localparam int QUARTER_ODD_SHIFTS [4] = '{1, 3, 5, 7};
+  localparam int QUARTER_EDGE_SHIFTS [2] = '{2, 4};
+  localparam int QUARTER_EDGE_LANE = 3;
+
+  // Half of the sync window that holds a lane's framed sample, 0 for the early one
+  function automatic int window_half(int lane, longint sync_cycle);
+    return int'((u_lanes.origin_ps[lane] - cycle_ps(sync_cycle)) / (2 * core_ps));
+  endfunction
+
+  // Realign with each lane placed, check where its framed sample lands and measure the spur
+  // A lane's move is counted from the samples that the lane sends, from its framed sample at the first
+  // sync to the new one, and must be the count that the placement intends.
+  task automatic quarter_move(string what, longint first_sync, int shift, int placement[4], int first_half[4],
+                              int move_extra[4], int settle_frames, logic [31:0] step, real plain[4],
+                              inout real worst_db);
+    longint sync_cycle;
+    longint epochs;
+    longint moved;
+    longint intended;
+    int half;
+    int quarter[4];
+    int offset[4];
+    real level_db;
+    sync_cycle = first_sync + EPOCH_CYCLES * ((core_cycle + 200 - first_sync) / EPOCH_CYCLES + 1) + shift;
+    epochs = (sync_cycle - first_sync) / EPOCH_CYCLES;
+    wait_until_cycle(sync_cycle - 30);
+    $display("[%0d] %s: realignment %0d epochs and %0d cycles after the first sync", core_cycle, what, epochs, shift);
+    align_lanes_without_impulse(sync_cycle, placement);
+    capture_response(sync_cycle, settle_frames + REALIGN_WINDOW);
+    lane_counts(quarter, offset);
+
+    // Check each lane's window half and move
+    for (int lane = 0; lane < 4; lane++) begin
+      half = window_half(lane, sync_cycle);
+      moved = u_lanes.framed_count[lane] - u_lanes.first_framed_count[lane];
+      intended = 512 * epochs + (shift + move_extra[lane]) / 2;
+      check(half == (placement[lane] == LATE ? 1 - first_half[lane] : first_half[lane]) && moved == intended,
+            $sformatf("%s, lane %0d: framed sample in the %s half of the window (%s at the first sync), moved by 512 * %0d + %0d lane samples, %0d intended",
+                      what, lane, half == 0 ? "early" : "late", first_half[lane] == 0 ? "early" : "late", epochs,
+                      moved - 512 * epochs, intended - 512 * epochs));
+    end
+
+    // Measure the spur on every lane
+    if (response_words.size() < settle_frames + REALIGN_WINDOW) begin
+      worst_db = 1000.0;
+      return;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      level_db = decibels((line_amplitude(lane, settle_frames, REALIGN_WINDOW, step, 1) / plain[lane]) ** 2);
+      check(level_db <= REALIGN_LIMIT_DB,
+            $sformatf("%s, shift %0d, lane %0d, q %0d, offset %0d: frozen weights leave the spur at %0.1f dB, limit %0.1f dB",
+                      what, shift, lane, quarter[lane], offset[lane], level_db, REALIGN_LIMIT_DB));
+      worst_db = level_db > worst_db ? level_db : worst_db;
+    end
+  endtask
+
+  task automatic run_lms_lane_quarter();
+    longint first_sync;
+    int settle_frames;
+    int early[4];
+    int first_half[4];
+    int odd_extra[4];
+    int edge_placement[4];
+    int edge_extra[4];
+    int last;
+    real plain[4];
+    real worst_db;
+    logic [31:0] step;
+
+    // Place the lane clocks against the even core edges
+    for (int lane = 0; lane < 4; lane++) begin
+      set_lane_phase(lane, 0, core_ps * QUARTER_PHASE_PERCENT[lane] / 100);
+      early[lane] = EARLY;
+      odd_extra[lane] = lane < 2 ? 1 : -1;
+      edge_placement[lane] = lane == QUARTER_EDGE_LANE ? LATE : EARLY;
+      edge_extra[lane] = lane == QUARTER_EDGE_LANE ? 2 : 0;
+    end
+    power_up();
+    model_final_taps();
+    settle_frames = settle_frames_of_taps(final_taps);
+
+    // Spur, signal and noise on every lane
+    u_lanes.use_file = 0;
+    u_lanes.impulse_index = -1;
+    u_lanes.tone_from_origin = 0;
+    u_lanes.tone_count = 2;
+    u_lanes.tone_amplitude[0] = REALIGN_SPUR_LEVEL;
+    u_lanes.tone_cycles[0] = 1.75 + REALIGN_SPUR_OFFSET_HZ / ADC_RATE_HZ;
+    u_lanes.tone_phase[0] = 0.0;
+    u_lanes.tone_amplitude[1] = REALIGN_SIGNAL_LEVEL;
+    u_lanes.tone_cycles[1] = 1.75 + REALIGN_SIGNAL_OFFSET_HZ / ADC_RATE_HZ;
+    u_lanes.tone_phase[1] = 0.3;
+    u_lanes.noise_amplitude = REALIGN_NOISE;
+    step = REALIGN_SPUR_FREQ - 8 * REALIGN_NCO_FREQ;
+    $display("lms_lane_quarter: lane clocks %0d, %0d, %0d and %0d hundredths of a core period after the even core edges",
+             QUARTER_PHASE_PERCENT[0], QUARTER_PHASE_PERCENT[1], QUARTER_PHASE_PERCENT[2], QUARTER_PHASE_PERCENT[3]);
+    $display("lms_lane_quarter: spur %0.0f LSB %0.0f Hz from 7 fs/4, signal %0.0f LSB %0.0f Hz from it, noise +/-%0d LSB, limit %0.1f dB",
+             REALIGN_SPUR_LEVEL, REALIGN_SPUR_OFFSET_HZ, REALIGN_SIGNAL_LEVEL, REALIGN_SIGNAL_OFFSET_HZ, REALIGN_NOISE,
+             REALIGN_LIMIT_DB);
+
+    // Measure the spur without the canceller
+    write_register(NCO_FREQ, REALIGN_NCO_FREQ);
+    write_register(SPUR_FREQ0, REALIGN_SPUR_FREQ);
+    write_register(SPUR_CTRL, 32'h1);
+    write_register(CTRL, 32'h0000_0001);
+    commit();
+    first_sync = core_cycle + 40;
+    first_sync += first_sync % 2;
+    align_without_impulse(first_sync, EARLY);
+    for (int lane = 0; lane < 4; lane++) begin
+      first_half[lane] = window_half(lane, first_sync);
+      check(u_lanes.origin_ps[lane] - cycle_ps(first_sync) == core_ps * QUARTER_PHASE_PERCENT[lane] / 100,
+            $sformatf("lane %0d: framed sample %0d hundredths of a core period after the first sync", lane,
+                      QUARTER_PHASE_PERCENT[lane]));
+    end
+    capture_response(first_sync, settle_frames + REALIGN_PLAIN_FRAMES);
+    if (response_words.size() < settle_frames + REALIGN_PLAIN_FRAMES)
+      return;
+    for (int lane = 0; lane < 4; lane++) begin
+      plain[lane] = line_amplitude(lane, settle_frames, REALIGN_PLAIN_FRAMES, step, 1);
+      $display("  lane %0d: spur line %0.1f LSB without the canceller", lane, plain[lane]);
+    end
+
+    // Converge with mu 3, then mu 7, and freeze
+    $display("[%0d] canceller on with mu 3 for %0d frames, then mu 7 for %0d frames", core_cycle, REALIGN_FAST_FRAMES,
+             REALIGN_SLOW_FRAMES);
+    write_register(CTRL, 32'h0000_3101);
+    commit();
+    wait_cycles(FRAME_CYCLES * REALIGN_FAST_FRAMES);
+    write_register(CTRL, 32'h0000_7101);
+    commit();
+    wait_cycles(FRAME_CYCLES * REALIGN_SLOW_FRAMES);
+    write_register(CTRL, 32'h0000_7301);
+    commit();
+    $display("[%0d] weights frozen", core_cycle);
+
+    // Measure the converged spur on the first grid
+    collect_response(first_sync);
+    last = response_words.size();
+    for (int lane = 0; lane < 4; lane++)
+      $display("  lane %0d: spur %0.1f dB in the last %0d frames before the freeze", lane,
+               decibels((line_amplitude(lane, last - REALIGN_WINDOW, REALIGN_WINDOW, step, 1) / plain[lane]) ** 2),
+               REALIGN_WINDOW);
+
+    // Realign by odd counts with every framed sample in the same half of the window
+    // Lanes 0 and 1 move by (d + 1) / 2 lane samples, lanes 2 and 3 by (d - 1) / 2.
+    worst_db = -1000.0;
+    foreach (QUARTER_ODD_SHIFTS[index])
+      quarter_move("odd move", first_sync, QUARTER_ODD_SHIFTS[index], early, first_half, odd_extra, settle_frames, step,
+                   plain, worst_db);
+
+    // Realign by even counts with lane 3 on the other edge of the window
+    // This case goes on from the same frozen weights and lane phases, without a power-up of its own.
+    // Lane 3's framed sample was on the early edge at the first sync and takes the late one here, so
+    // it moves by d / 2 + 1 lane samples and the other lanes by d / 2.
+    foreach (QUARTER_EDGE_SHIFTS[index])
+      quarter_move("edge change", first_sync, QUARTER_EDGE_SHIFTS[index], edge_placement, first_half, edge_extra,
+                   settle_frames, step, plain, worst_db);
+    $display("FIGURE lms_lane_quarter_residual_db %0.1f", worst_db);
   endtask
 
   // ---------------------------------------------------------------- LMS step size at the slot start
@@ -2954,9 +3127,9 @@ module chubut_ddc_tb;
     join_none
 
     // Run the tests of a run
-    // Sign-off allows twelve runs, so the canceller's slot and realignment tests follow the
-    // lms test, and the realigned flag test follows the resync test, each from its own
-    // power-up. Each can still be run alone by its own name.
+    // Sign-off allows twelve runs, so the canceller's slot, realignment and lane quarter tests
+    // follow the lms test, and the realigned flag test follows the resync test, each from its
+    // own power-up. Each can still be run alone by its own name.
     case (test_name)
       "workload": run_workload();
       "resets": run_resets();
@@ -2967,6 +3140,7 @@ module chubut_ddc_tb;
         run_lms();
         run_lms_mu_slot();
         run_lms_realign();
+        run_lms_lane_quarter();
       end
       "lms_tracking": run_lms_tracking();
       "offset": run_offset();
@@ -2979,6 +3153,7 @@ module chubut_ddc_tb;
       "axi_reset": run_axi_reset();
       "lms_realign": run_lms_realign();
       "lms_mu_slot": run_lms_mu_slot();
+      "lms_lane_quarter": run_lms_lane_quarter();
       "realign_flag": run_realign_flag();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
