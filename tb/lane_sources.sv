@@ -12,15 +12,29 @@ module lane_sources #(
   localparam int EPOCH_SAMPLES = 512;
 
   // Clock and launch settings per lane
+  // They start at their declarations, because the testbench sets them from its own initial block at
+  // time 0, and the order of two initial blocks is not defined.
   longint period_ps = 13698;
-  longint speedup_ps[4];
-  longint edge_ps[4];
-  longint origin_ps[4];
-  longint launch_delay_ps[4];
-  bit running[4];
-  bit halted[4];
-  int skipped_edges[4];
-  longint edge_count[4];
+  longint speedup_ps[4] = '{default: 0};
+  longint edge_ps[4] = '{default: 0};
+  longint origin_ps[4] = '{default: 0};
+  longint launch_delay_ps[4] = '{default: 3000};
+  bit running[4] = '{default: 0};
+  bit halted[4] = '{default: 0};
+  int skipped_edges[4] = '{default: 0};
+  longint edge_count[4] = '{default: 0};
+
+  // Samples sent, which the lane buffer counts as written, and the count of each framed sample
+  // The testbench gives with origin_ps the capture edge of the sync that the framed sample answers.
+  // The count and sync of the framed sample are kept for the latest alignment and for the first one
+  // since framed_seen was cleared, which the testbench does at each core reset.
+  longint origin_sync[4] = '{default: 0};
+  longint sent_count[4] = '{default: 0};
+  longint framed_count[4] = '{default: 0};
+  longint framed_sync[4] = '{default: 0};
+  longint first_framed_count[4] = '{default: 0};
+  longint first_framed_sync[4] = '{default: 0};
+  bit framed_seen[4] = '{default: 0};
 
   // Stimulus settings shared by the lanes
   bit epoch_frames = 1;
@@ -35,19 +49,6 @@ module lane_sources #(
   real tone_cycles[4];
   real tone_phase[4];
   int noise_amplitude = 0;
-
-  initial begin
-    for (int lane = 0; lane < 4; lane++) begin
-      speedup_ps[lane] = 0;
-      edge_ps[lane] = 0;
-      origin_ps[lane] = 0;
-      launch_delay_ps[lane] = 3000;
-      running[lane] = 0;
-      halted[lane] = 0;
-      skipped_edges[lane] = 0;
-      edge_count[lane] = 0;
-    end
-  end
 
   // Clock period of one lane
   function automatic longint lane_period(int lane);
@@ -146,6 +147,18 @@ module lane_sources #(
           #(high_ps / 1000.0);
           continue;
         end
+
+        // Count the sample that this edge captures
+        if (edge_time_ps == origin_ps[lane]) begin
+          framed_count[lane] = sent_count[lane];
+          framed_sync[lane] = origin_sync[lane];
+          if (!framed_seen[lane]) begin
+            first_framed_count[lane] = sent_count[lane];
+            first_framed_sync[lane] = origin_sync[lane];
+          end
+          framed_seen[lane] = 1;
+        end
+        sent_count[lane]++;
 
         // Raise the clock and launch the next sample
         lane_clk[lane] = 1'b1;
