@@ -26,6 +26,7 @@ module chubut_ddc_tb;
   localparam int CAPTURE_FRAMES = 48;
   localparam int OFFSET_FRAMES = 456;
   localparam real IMAGE_RATIO = 1000.0;
+  localparam int COMMIT_SCAN_CYCLES = 40;
 
   // Placement of a framed sample in the sync window
   localparam int RANDOM = 0;
@@ -43,6 +44,11 @@ module chubut_ddc_tb;
   // Ports
   logic core_clk = 1'b0;
   logic axi_clk = 1'b0;
+  logic core_clk_pin = 1'b0;
+  logic axi_clk_pin = 1'b0;
+  logic scan_clk = 1'b0;
+  logic test_mode = 1'b0;
+  longint scan_cycle = 0;
   logic rst_n = 1'b0;
   logic sync = 1'b0;
   logic [3:0] lane_clk;
@@ -72,8 +78,8 @@ module chubut_ddc_tb;
   logic [7:0] scan_out;
 
   chubut_ddc dut (
-    .core_clk      (core_clk),
-    .axi_clk       (axi_clk),
+    .core_clk      (core_clk_pin),
+    .axi_clk       (axi_clk_pin),
     .rst_n         (rst_n),
     .sync          (sync),
     .lane0_clk     (lane_clk[0]),
@@ -109,9 +115,9 @@ module chubut_ddc_tb;
     .out_data      (out_data),
     .out_valid     (out_valid),
     .out_frame     (out_frame),
-    .scan_clk      (1'b0),
+    .scan_clk      (scan_clk),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (8'h00),
     .scan_out      (scan_out)
   );
@@ -153,7 +159,11 @@ module chubut_ddc_tb;
     .out_frame (out_frame)
   );
 
-  // Core and AXI clocks
+  // Core, AXI and scan clocks
+  // In test mode the block's core_clk and axi_clk pins are held low and scan_clk carries the
+  // waveform of axi_clk, so the AXI master, which runs on the bench's axi_clk, stays in step with
+  // the block's AXI tree. The pins are set in this process, so they switch in the same instant as
+  // the bench's own clocks.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 6.849;
@@ -163,9 +173,15 @@ module chubut_ddc_tb;
     forever begin
       core_cycle++;
       core_clk = 1'b1;
+      core_clk_pin = !test_mode;
       axi_clk = core_cycle[0];
+      axi_clk_pin = axi_clk && !test_mode;
+      scan_clk = axi_clk && test_mode;
+      if (scan_clk)
+        scan_cycle++;
       #((core_ps / 2) / 1000.0);
       core_clk = 1'b0;
+      core_clk_pin = 1'b0;
       #((core_ps - core_ps / 2) / 1000.0);
     end
   end
@@ -886,6 +902,64 @@ module chubut_ddc_tb;
     align_uniform(sync_cycle, RANDOM);
     capture_response(sync_cycle, 4);
     check(response_words.size() > 0 && header(response_words[0])[9] === 1'b1, "LMS active after the committed CTRL and SPUR_CTRL");
+  endtask
+
+  // ---------------------------------------------------------------- test mode
+
+  // Switch the clock pins between functional and test mode
+  // The switch waits for an instant at which core_clk and axi_clk are both low, so no clock pin
+  // and no clock tree sees a short pulse.
+  task automatic set_test_mode(bit enable);
+    do
+      @(negedge core_clk);
+    while (axi_clk !== 1'b0);
+    test_mode = enable;
+    $display("[%0d] test mode %0d", core_cycle, enable);
+  endtask
+
+  task automatic run_test_mode();
+    logic [31:0] data;
+    logic reset_config;
+    longint first_cycle;
+    power_up();
+
+    // Enter test mode before any COMMIT
+    set_test_mode(1);
+    expect_register(STATUS, 32'h0000_0003, 32'h0000_0003, "test mode: AXI on scan_clk, core ready, reset configuration");
+
+    // Load the shadows on scan_clk
+    commit();
+    first_cycle = scan_cycle;
+    do
+      read_register(STATUS, data);
+    while (data[1] !== 1'b0 && scan_cycle - first_cycle < COMMIT_SCAN_CYCLES);
+    check(data[1] === 1'b0,
+          $sformatf("test mode: COMMIT clears reset_config within %0d scan_clk cycles, STATUS 0x%08h after %0d",
+                    COMMIT_SCAN_CYCLES, data, scan_cycle - first_cycle));
+
+    // Hold rst_n low in test mode
+    $display("[%0d] rst_n low in test mode", core_cycle);
+    reset_config = data[1];
+    @(posedge axi_clk);
+    #2.0;
+    rst_n = 1'b0;
+    repeat (8) @(posedge axi_clk);
+    read_register(STATUS, data);
+    check(data[0] === 1'b1 && data[11:8] === 4'hf,
+          $sformatf("test mode: core_ready and lane_ready stay 1 with rst_n low, STATUS 0x%08h", data));
+    check(data[1] === reset_config,
+          $sformatf("test mode: reset_config stays %b with rst_n low, STATUS 0x%08h", reset_config, data));
+    @(posedge axi_clk);
+    #2.0;
+    rst_n = 1'b1;
+    repeat (8) @(posedge axi_clk);
+    expect_register(STATUS, 32'h0000_0f01, 32'h0000_0f01, "test mode: core and lanes ready after rst_n rises");
+
+    // Return to the functional clocks
+    set_test_mode(0);
+    wait_cycles(8);
+    expect_register(ID, 32'hffff_ffff, 32'h4348_4444, "functional mode again: ID on axi_clk");
+    expect_register(STATUS, 32'h0000_0001, 32'h0000_0001, "functional mode again: core ready");
   endtask
 
   // ---------------------------------------------------------------- AXI
@@ -3128,13 +3202,17 @@ module chubut_ddc_tb;
 
     // Run the tests of a run
     // Sign-off allows twelve runs, so the canceller's slot, realignment and lane quarter tests
-    // follow the lms test, and the realigned flag test follows the resync test, each from its
-    // own power-up. Each can still be run alone by its own name.
+    // follow the lms test, the realigned flag test follows the resync test and the test mode test
+    // follows the resets_alone test, each from its own power-up. Each can still be run alone by
+    // its own name.
     case (test_name)
       "workload": run_workload();
       "resets": run_resets();
       "raw": run_raw();
-      "resets_alone": run_resets_alone();
+      "resets_alone": begin
+        run_resets_alone();
+        run_test_mode();
+      end
       "axi": run_axi();
       "lms": begin
         run_lms();
@@ -3155,6 +3233,7 @@ module chubut_ddc_tb;
       "lms_mu_slot": run_lms_mu_slot();
       "lms_lane_quarter": run_lms_lane_quarter();
       "realign_flag": run_realign_flag();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
