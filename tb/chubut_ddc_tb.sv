@@ -27,6 +27,7 @@ module chubut_ddc_tb;
   localparam int OFFSET_FRAMES = 456;
   localparam real IMAGE_RATIO = 1000.0;
   localparam int COMMIT_SCAN_CYCLES = 40;
+  localparam longint SCAN_PS = 40000;
 
   // Placement of a framed sample in the sync window
   localparam int RANDOM = 0;
@@ -160,10 +161,10 @@ module chubut_ddc_tb;
   );
 
   // Core, AXI and scan clocks
-  // In test mode the block's core_clk and axi_clk pins are held low and scan_clk carries the
-  // waveform of axi_clk, so the AXI master, which runs on the bench's axi_clk, stays in step with
-  // the block's AXI tree. The pins are set in this process, so they switch in the same instant as
-  // the bench's own clocks.
+  // In test mode the block's core_clk and axi_clk pins are held low and scan_clk runs at its
+  // 25 MHz, and the bench's own core_clk and axi_clk follow scan_clk, so the AXI master stays in
+  // step with the block's AXI tree. The pins are set in this process, so they switch in the same
+  // instant as the bench's own clocks.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 6.849;
@@ -171,18 +172,27 @@ module chubut_ddc_tb;
     u_lanes.period_ps = 2 * core_ps;
     #(core_ps / 1000.0);
     forever begin
-      core_cycle++;
-      core_clk = 1'b1;
-      core_clk_pin = !test_mode;
-      axi_clk = core_cycle[0];
-      axi_clk_pin = axi_clk && !test_mode;
-      scan_clk = axi_clk && test_mode;
-      if (scan_clk)
+      if (test_mode) begin
         scan_cycle++;
-      #((core_ps / 2) / 1000.0);
-      core_clk = 1'b0;
-      core_clk_pin = 1'b0;
-      #((core_ps - core_ps / 2) / 1000.0);
+        core_clk = 1'b1;
+        axi_clk = 1'b1;
+        scan_clk = 1'b1;
+        #((SCAN_PS / 2) / 1000.0);
+        core_clk = 1'b0;
+        axi_clk = 1'b0;
+        scan_clk = 1'b0;
+        #((SCAN_PS - SCAN_PS / 2) / 1000.0);
+      end else begin
+        core_cycle++;
+        core_clk = 1'b1;
+        core_clk_pin = 1'b1;
+        axi_clk = core_cycle[0];
+        axi_clk_pin = axi_clk;
+        #((core_ps / 2) / 1000.0);
+        core_clk = 1'b0;
+        core_clk_pin = 1'b0;
+        #((core_ps - core_ps / 2) / 1000.0);
+      end
     end
   end
 
