@@ -901,3 +901,63 @@ you find the reports and the fixes in the record.
      - 1,465,883
      - SIGNOFF PASS chubut_ddc, 29 passed, goals 9 of 9, power 82.93 mW, figures written
        to signoff.csv.
+   * - `lane_references_2v0.rst <lane_references_2v0.rst>`_, run lay3
+     - flow from synthesis of the per-lane quarter counts, stopped at the scan stitch
+     - +0.379 (global placement)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - not recorded
+     - Chain 2 ended on a synchronizer's first stage: the stitch now moves a segment's
+       last flop that is no first stage to its end.
+   * - `lane_references_2v0.rst <lane_references_2v0.rst>`_, run lay4
+     - flow to the ECO stage, stopped
+     - -0.287 (detailed routing, flow)
+     - -9.279
+     - not recorded
+     - not recorded
+     - 523 after the ECO's routing
+     - not recorded
+     - The ECO's repair changed 436 nets, its routing did not converge and extraction
+       found 172 nets touching other nets: replaced by the offset mend's netlist.
+   * - `lane_references_2v0.rst <lane_references_2v0.rst>`_, run lay5
+     - flow from synthesis of the per-lane quarter counts and offsets to the views
+     - +0.268 (sign-off)
+     - 0
+     - +0.094 (sign-off)
+     - 45 tracks after repair
+     - 0
+     - about 1,474,300
+     - Sign-off's slack and electrical checks pass on the layout; the flow's timer reads
+       +0.054 ns at the end.
+   * - `lane_references_2v0.rst <lane_references_2v0.rst>`_, run sig5
+     - whole sign-off with --record on run lay5's layout
+     - +0.268 (sign-off)
+     - 0
+     - +0.094 (sign-off)
+     - 45 tracks after repair
+     - 0
+     - about 1,474,300
+     - SIGNOFF FAIL on mutants alone, 25 of 30 caught against 85%: a test of test mode
+       followed. The own checks then passed, each failing case as it must.
+   * - `lane_references_2v0.rst <lane_references_2v0.rst>`_, run mut1
+     - sign-off's bench, coverage and mutants with the test mode test
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Mutants passed; the bench failed because scan_clk had no period in design.json
+       and the test ran it at 13.7 ns: it now runs at 40 ns.
+   * - `lane_references_2v0.rst <lane_references_2v0.rst>`_, run sig6
+     - whole sign-off with --record on run lay5's layout
+     - +0.268 (sign-off)
+     - 0
+     - +0.094 (sign-off)
+     - 45 tracks after repair
+     - 0
+     - about 1,474,300
+     - SIGNOFF PASS chubut_ddc, 29 passed, goals 9 of 9, power 83.21 mW, figures written
+       to signoff.csv; every own check passed and each failing case failed.
