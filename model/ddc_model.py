@@ -47,8 +47,6 @@ class LmsSettings:
     lane_quarters: tuple = (0, 0, 0, 0)
     # Core cycles by which each lane's framed sample has moved against the sync, -4 to 3
     lane_offsets: tuple = (0, 0, 0, 0)
-    # SPUR_FREQ as it stood at the release, spur_freq if None
-    release_spur_freq: tuple = None
     # Weights at the release as [lane][spur] = [re, im], zero if None
     weights: list = None
     # Lane outputs that reach the canceller, counted from lane 0 of frame 0, all if None
@@ -225,8 +223,9 @@ def lane_outputs_before(sync_edge, next_sync_edge):
 
 
 def spur_phase(cycles, freq):
-    # Take the upper 32 bits of the 38-bit accumulator
-    return ((cycles * freq) >> 6) & MASK32
+    # Take the upper 32 bits of the 38-bit accumulator, which adds SPUR_FREQ as a signed step
+    step = freq - (1 << 32) if freq & 0x80000000 else freq
+    return ((cycles * step) >> 6) & MASK32
 
 
 def output_frames(sample_count):
@@ -277,13 +276,12 @@ def lms_cancel(out_i, out_q, frame_phases, settling, settings, counter):
     high = (1 << (chain.LMS_W_W - 1)) - 1
     low = -(1 << (chain.LMS_W_W - 1))
     update_shift = chain.LMS_UPDATE_SHIFT + settings.mu_shift
-    release_freq = settings.spur_freq if settings.release_spur_freq is None else settings.release_spur_freq
     for k in range(frames):
         cycles = settings.spur_cycles + chain.FRAME_CYCLES * k
         angles = [spur_phase(cycles, settings.spur_freq[s]) - frame_phases[k] for s in range(chain.LMS_SPURS)]
         update = not settings.freeze and not settling[k]
         for lane in range(min(lanes, taken - lanes * k)):
-            turns = [lane_correction(settings.lane_quarters[lane], settings.lane_offsets[lane], release_freq[s])
+            turns = [lane_correction(settings.lane_quarters[lane], settings.lane_offsets[lane], settings.spur_freq[s])
                      << (chain.NCO_PHASE_W - chain.NCO_TABLE_INDEX_W) for s in range(chain.LMS_SPURS)]
             references = [table_cos_sin(angles[s] + turns[s], table) for s in range(chain.LMS_SPURS)]
 

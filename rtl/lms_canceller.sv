@@ -62,7 +62,6 @@ module lms_canceller
   logic [2:0]  origin_cycle [4];
   logic [1:0]  lane_quarter [4];
   logic [2:0]  lane_offset [4];
-  logic [11:0] release_step [3];
   logic        correction_due;
   logic [9:0]  next_correction [3];
   logic [9:0]  work_correction [3];
@@ -157,7 +156,8 @@ module lms_canceller
   // Advance spur phases every core cycle
   // The spur phases never restart on sync, so a realignment moves the reference with the NCO phase only.
   // They advance by a 64th of the per-sample step every core cycle, so that a frame grid moved by any
-  // number of cycles still samples the spur phase at the true output instant.
+  // number of cycles still samples the spur phase at the true output instant. The step is signed, so a
+  // spur below the channel centre turns back by its own 64th and not by a 64th of a turn more.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 3; s++) begin
@@ -165,7 +165,7 @@ module lms_canceller
       end
     end else begin
       for (int s = 0; s < 3; s++) begin
-        spur_phase_fine[s] <= spur_phase_fine[s] + {6'd0, spur_freq[32*s +: 32]};
+        spur_phase_fine[s] <= spur_phase_fine[s] + {{6{spur_freq[32*s+31]}}, spur_freq[32*s +: 32]};
       end
     end
   end
@@ -222,9 +222,6 @@ module lms_canceller
         lane_quarter[lane] <= '0;
         lane_offset[lane] <= '0;
       end
-      for (int s = 0; s < 3; s++) begin
-        release_step[s] <= '0;
-      end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         if (lane_aligned[lane]) begin
@@ -240,16 +237,15 @@ module lms_canceller
           end
         end
       end
-      for (int s = 0; s < 3; s++) begin
-        release_step[s] <= spur_freq[32*s+20 +: 12];
-      end
     end
   end
 
   // Correct the next lane's angles
   // The correction turns each spur by the lane's quarter turns back and by its offset in core
-  // cycles forward, rounded to the angle's step. It is due again one cycle after a restart or a
-  // slot start, which change the counts or the next lane.
+  // cycles forward, rounded to the angle's step. The step per core cycle is the top 12 bits of the
+  // SPUR_FREQ that the spur phases add at that time, so a changed SPUR_FREQ enters with the next
+  // correction. It is due again one cycle after a restart or a slot start, which change the counts
+  // or the next lane.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       correction_due <= 1'b0;
@@ -263,7 +259,7 @@ module lms_canceller
 
   always_comb begin
     for (int s = 0; s < 3; s++) begin
-      offset_turn[s] = 15'($signed(lane_offset[next_lane])) * 15'($signed(release_step[s])) + 15'sd128;
+      offset_turn[s] = 15'($signed(lane_offset[next_lane])) * 15'($signed(spur_freq[32*s+20 +: 12])) + 15'sd128;
       lane_correction[s] = 10'(offset_turn[s] >>> 8) - {lane_quarter[next_lane], 8'd0};
     end
   end
