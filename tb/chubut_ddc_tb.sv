@@ -1333,13 +1333,14 @@ module chubut_ddc_tb;
     update = case_config[CASE_CTRL][8] && !case_config[CASE_CTRL][9] && !header(source)[10];
 
     // Look up the references of each lane
+    // The spur phases add SPUR_FREQ as a signed step, so a spur below the channel centre turns back.
     // The lane term turns the angle back 256 steps for each quarter turn and on by the offset times the
-    // spur's step per core cycle, which is the top 12 bits of SPUR_FREQ over 256. The runs that use the
-    // model set SPUR_FREQ before their first release and keep it, so the case holds the value that
-    // every release takes.
+    // spur's step per core cycle, which is the top 12 bits of SPUR_FREQ over 256, taken from the shadow
+    // as it stands when the term is formed. The runs that use the model set SPUR_FREQ before their
+    // first release and keep it, so the case holds the value that every term takes.
     centre = centre_phase(frame);
     for (int spur = 0; spur < 3; spur++) begin
-      angle = 32'((spur_cycles * longint'(case_config[CASE_SPUR_FREQ0 + spur])) >>> 6) - centre;
+      angle = 32'((spur_cycles * longint'($signed(case_config[CASE_SPUR_FREQ0 + spur]))) >>> 6) - centre;
       step = int'($signed(case_config[CASE_SPUR_FREQ0 + spur][31:20]));
       for (int lane = 0; lane < 4; lane++) begin
         index = (int'(angle[31:22]) + ((offset[lane] * step + 128) >>> 8) - 256 * quarter[lane]) & 1023;
@@ -1641,7 +1642,7 @@ module chubut_ddc_tb;
   function automatic logic [31:0] line_phase(int spur, int frame, longint spur_cycles);
     longint cycles;
     cycles = spur_cycles + FRAME_CYCLES * frame;
-    return 32'((cycles * longint'(TRACKING_SPUR_FREQ[spur])) >>> 6) - nco_sample_phase[8 * frame - nco_span(final_taps) / 2];
+    return 32'((cycles * longint'($signed(TRACKING_SPUR_FREQ[spur]))) >>> 6) - nco_sample_phase[8 * frame - nco_span(final_taps) / 2];
   endfunction
 
   function automatic logic [WORDS*16-1:0] tracking_frame(int source, int frame);

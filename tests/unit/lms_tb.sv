@@ -84,13 +84,13 @@ module lms_tb;
     return longint'($signed(value));
   endfunction
 
-  // Mirror the free-running spur phases
+  // Mirror the free-running spur phases, signed steps
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (rst_n) begin
       for (int s = 0; s < 3; s++) begin
-        spur_fine[s] <= (spur_fine[s] + longint'(spur_freq[32*s +: 32])) & 64'h3F_FFFF_FFFF;
-        spur_phase[s] <= ((spur_fine[s] + longint'(spur_freq[32*s +: 32])) & 64'h3F_FFFF_FFFF) >> 6;
+        spur_fine[s] <= (spur_fine[s] + longint'($signed(spur_freq[32*s +: 32]))) & 64'h3F_FFFF_FFFF;
+        spur_phase[s] <= ((spur_fine[s] + longint'($signed(spur_freq[32*s +: 32]))) & 64'h3F_FFFF_FFFF) >> 6;
       end
     end
   end
@@ -257,7 +257,9 @@ module lms_tb;
     repeat (4) @(posedge clk);
     #1;
     rst_n = 1'b1;
-    spur_freq = {32'h0, 32'h2345_6789, 32'h1234_5678};
+
+    // Put spur 1 below the channel centre
+    spur_freq = {32'h0, 32'hDCBA_9877, 32'h1234_5678};
     spur_enable = 3'b011;
 
     // Pass through while disabled
