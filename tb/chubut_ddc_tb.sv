@@ -1930,8 +1930,6 @@ module chubut_ddc_tb;
   // ---------------------------------------------------------------- LMS across realignments
 
   // Settings of the realignment run
-  // The spur and the signal are continuous tones at the pins, so they run on across every
-  // realignment, as a spur of the coil's own clocks does. Offsets are from 7 fs/4 at the ADC.
   localparam logic [31:0] REALIGN_NCO_FREQ = 32'hFFB8_2E03;
   localparam logic [31:0] REALIGN_SPUR_FREQ = 32'h10D5_3769;
   localparam real REALIGN_SPUR_OFFSET_HZ = 150.0e3;
@@ -1945,6 +1943,38 @@ module chubut_ddc_tb;
   localparam int REALIGN_WINDOW = 86;
   localparam real REALIGN_LIMIT_DB = -40.0;
   localparam real ADC_RATE_HZ = 73.0e6;
+
+  // Spur, signal and noise on every lane
+  // The tones count lane clock edges, so they run on across every realignment, as a spur of the
+  // coil's own clocks does. Offsets are from 7 fs/4 at the ADC.
+  task automatic spur_and_signal(real spur_offset_hz, real signal_offset_hz);
+    u_lanes.use_file = 0;
+    u_lanes.impulse_index = -1;
+    u_lanes.tone_from_origin = 0;
+    u_lanes.tone_count = 2;
+    u_lanes.tone_amplitude[0] = REALIGN_SPUR_LEVEL;
+    u_lanes.tone_cycles[0] = 1.75 + spur_offset_hz / ADC_RATE_HZ;
+    u_lanes.tone_phase[0] = 0.0;
+    u_lanes.tone_amplitude[1] = REALIGN_SIGNAL_LEVEL;
+    u_lanes.tone_cycles[1] = 1.75 + signal_offset_hz / ADC_RATE_HZ;
+    u_lanes.tone_phase[1] = 0.3;
+    u_lanes.noise_amplitude = REALIGN_NOISE;
+  endtask
+
+  // Converge with mu 3, then mu 7, and freeze
+  task automatic converge_and_freeze();
+    $display("[%0d] canceller on with mu 3 for %0d frames, then mu 7 for %0d frames", core_cycle, REALIGN_FAST_FRAMES,
+             REALIGN_SLOW_FRAMES);
+    write_register(CTRL, 32'h0000_3101);
+    commit();
+    wait_cycles(FRAME_CYCLES * REALIGN_FAST_FRAMES);
+    write_register(CTRL, 32'h0000_7101);
+    commit();
+    wait_cycles(FRAME_CYCLES * REALIGN_SLOW_FRAMES);
+    write_register(CTRL, 32'h0000_7301);
+    commit();
+    $display("[%0d] weights frozen", core_cycle);
+  endtask
 
   task automatic run_lms_realign();
     longint first_sync;
@@ -1968,18 +1998,7 @@ module chubut_ddc_tb;
     model_final_taps();
     settle_frames = settle_frames_of_taps(final_taps);
 
-    // Spur, signal and noise on every lane
-    u_lanes.use_file = 0;
-    u_lanes.impulse_index = -1;
-    u_lanes.tone_from_origin = 0;
-    u_lanes.tone_count = 2;
-    u_lanes.tone_amplitude[0] = REALIGN_SPUR_LEVEL;
-    u_lanes.tone_cycles[0] = 1.75 + REALIGN_SPUR_OFFSET_HZ / ADC_RATE_HZ;
-    u_lanes.tone_phase[0] = 0.0;
-    u_lanes.tone_amplitude[1] = REALIGN_SIGNAL_LEVEL;
-    u_lanes.tone_cycles[1] = 1.75 + REALIGN_SIGNAL_OFFSET_HZ / ADC_RATE_HZ;
-    u_lanes.tone_phase[1] = 0.3;
-    u_lanes.noise_amplitude = REALIGN_NOISE;
+    spur_and_signal(REALIGN_SPUR_OFFSET_HZ, REALIGN_SIGNAL_OFFSET_HZ);
     step = REALIGN_SPUR_FREQ - 8 * REALIGN_NCO_FREQ;
     $display("lms_realign: spur %0.0f LSB %0.0f Hz from 7 fs/4, signal %0.0f LSB %0.0f Hz from it, noise +/-%0d LSB",
              REALIGN_SPUR_LEVEL, REALIGN_SPUR_OFFSET_HZ, REALIGN_SIGNAL_LEVEL, REALIGN_SIGNAL_OFFSET_HZ, REALIGN_NOISE);
@@ -2006,18 +2025,7 @@ module chubut_ddc_tb;
       $display("  lane %0d: spur line %0.1f LSB without the canceller", lane, plain[lane]);
     end
 
-    // Converge with mu 3, then mu 7, and freeze
-    $display("[%0d] canceller on with mu 3 for %0d frames, then mu 7 for %0d frames", core_cycle, REALIGN_FAST_FRAMES,
-             REALIGN_SLOW_FRAMES);
-    write_register(CTRL, 32'h0000_3101);
-    commit();
-    wait_cycles(FRAME_CYCLES * REALIGN_FAST_FRAMES);
-    write_register(CTRL, 32'h0000_7101);
-    commit();
-    wait_cycles(FRAME_CYCLES * REALIGN_SLOW_FRAMES);
-    write_register(CTRL, 32'h0000_7301);
-    commit();
-    $display("[%0d] weights frozen", core_cycle);
+    converge_and_freeze();
 
     // Measure the converged spur on the first grid
     collect_response(first_sync);
@@ -2091,27 +2099,21 @@ module chubut_ddc_tb;
     return int'((u_lanes.origin_ps[lane] - cycle_ps(sync_cycle)) / (2 * core_ps));
   endfunction
 
-  // Realign with each lane placed, check where its framed sample lands and measure the spur
+  // Realign with each lane placed and check where its framed sample lands
   // A lane's move is counted from the samples that the lane sends, from its framed sample at the first
   // sync to the new one, and must be the count that the placement intends.
-  task automatic quarter_move(string what, longint first_sync, int shift, int placement[4], int first_half[4],
-                              int move_extra[4], int settle_frames, logic [31:0] step, real plain[4],
-                              inout real worst_db);
-    longint sync_cycle;
+  task automatic lane_move(string what, longint first_sync, int shift, int placement[4], int first_half[4],
+                           int move_extra[4], int frames, output longint sync_cycle);
     longint epochs;
     longint moved;
     longint intended;
     int half;
-    int quarter[4];
-    int offset[4];
-    real level_db;
     sync_cycle = first_sync + EPOCH_CYCLES * ((core_cycle + 200 - first_sync) / EPOCH_CYCLES + 1) + shift;
     epochs = (sync_cycle - first_sync) / EPOCH_CYCLES;
     wait_until_cycle(sync_cycle - 30);
     $display("[%0d] %s: realignment %0d epochs and %0d cycles after the first sync", core_cycle, what, epochs, shift);
     align_lanes_without_impulse(sync_cycle, placement);
-    capture_response(sync_cycle, settle_frames + REALIGN_WINDOW);
-    lane_counts(quarter, offset);
+    capture_response(sync_cycle, frames);
 
     // Check each lane's window half and move
     for (int lane = 0; lane < 4; lane++) begin
@@ -2123,8 +2125,18 @@ module chubut_ddc_tb;
                       what, lane, half == 0 ? "early" : "late", first_half[lane] == 0 ? "early" : "late", epochs,
                       moved - 512 * epochs, intended - 512 * epochs));
     end
+  endtask
 
-    // Measure the spur on every lane
+  // Realign with each lane placed and measure the spur on every lane
+  task automatic quarter_move(string what, longint first_sync, int shift, int placement[4], int first_half[4],
+                              int move_extra[4], int settle_frames, logic [31:0] step, real plain[4],
+                              inout real worst_db);
+    longint sync_cycle;
+    int quarter[4];
+    int offset[4];
+    real level_db;
+    lane_move(what, first_sync, shift, placement, first_half, move_extra, settle_frames + REALIGN_WINDOW, sync_cycle);
+    lane_counts(quarter, offset);
     if (response_words.size() < settle_frames + REALIGN_WINDOW) begin
       worst_db = 1000.0;
       return;
@@ -2163,18 +2175,7 @@ module chubut_ddc_tb;
     model_final_taps();
     settle_frames = settle_frames_of_taps(final_taps);
 
-    // Spur, signal and noise on every lane
-    u_lanes.use_file = 0;
-    u_lanes.impulse_index = -1;
-    u_lanes.tone_from_origin = 0;
-    u_lanes.tone_count = 2;
-    u_lanes.tone_amplitude[0] = REALIGN_SPUR_LEVEL;
-    u_lanes.tone_cycles[0] = 1.75 + REALIGN_SPUR_OFFSET_HZ / ADC_RATE_HZ;
-    u_lanes.tone_phase[0] = 0.0;
-    u_lanes.tone_amplitude[1] = REALIGN_SIGNAL_LEVEL;
-    u_lanes.tone_cycles[1] = 1.75 + REALIGN_SIGNAL_OFFSET_HZ / ADC_RATE_HZ;
-    u_lanes.tone_phase[1] = 0.3;
-    u_lanes.noise_amplitude = REALIGN_NOISE;
+    spur_and_signal(REALIGN_SPUR_OFFSET_HZ, REALIGN_SIGNAL_OFFSET_HZ);
     step = REALIGN_SPUR_FREQ - 8 * REALIGN_NCO_FREQ;
     $display("lms_lane_quarter: lane clocks %0d, %0d, %0d and %0d hundredths of a core period after the even core edges",
              QUARTER_PHASE_PERCENT[0], QUARTER_PHASE_PERCENT[1], QUARTER_PHASE_PERCENT[2], QUARTER_PHASE_PERCENT[3]);
@@ -2205,18 +2206,7 @@ module chubut_ddc_tb;
       $display("  lane %0d: spur line %0.1f LSB without the canceller", lane, plain[lane]);
     end
 
-    // Converge with mu 3, then mu 7, and freeze
-    $display("[%0d] canceller on with mu 3 for %0d frames, then mu 7 for %0d frames", core_cycle, REALIGN_FAST_FRAMES,
-             REALIGN_SLOW_FRAMES);
-    write_register(CTRL, 32'h0000_3101);
-    commit();
-    wait_cycles(FRAME_CYCLES * REALIGN_FAST_FRAMES);
-    write_register(CTRL, 32'h0000_7101);
-    commit();
-    wait_cycles(FRAME_CYCLES * REALIGN_SLOW_FRAMES);
-    write_register(CTRL, 32'h0000_7301);
-    commit();
-    $display("[%0d] weights frozen", core_cycle);
+    converge_and_freeze();
 
     // Measure the converged spur on the first grid
     collect_response(first_sync);
