@@ -1976,6 +1976,17 @@ module chubut_ddc_tb;
     $display("[%0d] weights frozen", core_cycle);
   endtask
 
+  // Spur of every lane in the last frames before the freeze
+  task automatic frozen_levels(longint sync_cycle, logic [31:0] step, real plain[4]);
+    int last;
+    collect_response(sync_cycle);
+    last = response_words.size();
+    for (int lane = 0; lane < 4; lane++)
+      $display("  lane %0d: spur %0.1f dB in the last %0d frames before the freeze", lane,
+               decibels((line_amplitude(lane, last - REALIGN_WINDOW, REALIGN_WINDOW, step, 1) / plain[lane]) ** 2),
+               REALIGN_WINDOW);
+  endtask
+
   task automatic run_lms_realign();
     longint first_sync;
     longint sync_cycle;
@@ -2158,7 +2169,6 @@ module chubut_ddc_tb;
     int odd_extra[4];
     int edge_placement[4];
     int edge_extra[4];
-    int last;
     real plain[4];
     real worst_db;
     logic [31:0] step;
@@ -2208,13 +2218,7 @@ module chubut_ddc_tb;
 
     converge_and_freeze();
 
-    // Measure the converged spur on the first grid
-    collect_response(first_sync);
-    last = response_words.size();
-    for (int lane = 0; lane < 4; lane++)
-      $display("  lane %0d: spur %0.1f dB in the last %0d frames before the freeze", lane,
-               decibels((line_amplitude(lane, last - REALIGN_WINDOW, REALIGN_WINDOW, step, 1) / plain[lane]) ** 2),
-               REALIGN_WINDOW);
+    frozen_levels(first_sync, step, plain);
 
     // Realign by odd counts with every framed sample in the same half of the window
     // Lanes 0 and 1 move by (d + 1) / 2 lane samples, lanes 2 and 3 by (d - 1) / 2.
@@ -2231,6 +2235,163 @@ module chubut_ddc_tb;
       quarter_move("edge change", first_sync, QUARTER_EDGE_SHIFTS[index], edge_placement, first_half, edge_extra,
                    settle_frames, step, plain, worst_db);
     $display("FIGURE lms_lane_quarter_residual_db %0.1f", worst_db);
+  endtask
+
+  // ---------------------------------------------------------------- LMS spur below the channel centre
+
+  // Settings of the run with a spur below the channel centre
+  // SPUR_FREQ0 is the negative of the realignment run's, 150 kHz below 7 fs/4. Each move shifts the
+  // frame grid against the spur's phase by a count that is no multiple of 64 core cycles. The odd move
+  // takes lanes 0 and 1 one lane sample further than lanes 2 and 3.
+  localparam logic [31:0] BELOW_SPUR_FREQ = 32'hEF2A_C897;
+  localparam real BELOW_SPUR_OFFSET_HZ = -150.0e3;
+  localparam real BELOW_SIGNAL_OFFSET_HZ = 300.0e3;
+  localparam int BELOW_SHIFTS [4] = '{2, 4, 32, 1};
+
+  task automatic run_lms_spur_below();
+    longint first_sync;
+    int settle_frames;
+    int early[4];
+    int first_half[4];
+    int move_extra[4];
+    real plain[4];
+    real worst_db;
+    logic [31:0] step;
+
+    // Place the lane clocks against the even core edges
+    for (int lane = 0; lane < 4; lane++) begin
+      set_lane_phase(lane, 0, core_ps * QUARTER_PHASE_PERCENT[lane] / 100);
+      early[lane] = EARLY;
+    end
+    power_up();
+    model_final_taps();
+    settle_frames = settle_frames_of_taps(final_taps);
+    spur_and_signal(BELOW_SPUR_OFFSET_HZ, BELOW_SIGNAL_OFFSET_HZ);
+    step = BELOW_SPUR_FREQ - 8 * REALIGN_NCO_FREQ;
+    $display("lms_spur_below: spur %0.0f LSB %0.0f Hz from 7 fs/4, signal %0.0f LSB %0.0f Hz from it, noise +/-%0d LSB",
+             REALIGN_SPUR_LEVEL, BELOW_SPUR_OFFSET_HZ, REALIGN_SIGNAL_LEVEL, BELOW_SIGNAL_OFFSET_HZ, REALIGN_NOISE);
+    $display("lms_spur_below: NCO_FREQ 0x%08h, SPUR_FREQ0 0x%08h, spur line at %0.1f Hz, limit %0.1f dB",
+             REALIGN_NCO_FREQ, BELOW_SPUR_FREQ, frequency_hz(step, OUTPUT_RATE_HZ), REALIGN_LIMIT_DB);
+
+    // Measure the spur without the canceller
+    write_register(NCO_FREQ, REALIGN_NCO_FREQ);
+    write_register(SPUR_FREQ0, BELOW_SPUR_FREQ);
+    write_register(SPUR_CTRL, 32'h1);
+    write_register(CTRL, 32'h0000_0001);
+    commit();
+    first_sync = core_cycle + 40;
+    first_sync += first_sync % 2;
+    align_without_impulse(first_sync, EARLY);
+    for (int lane = 0; lane < 4; lane++)
+      first_half[lane] = window_half(lane, first_sync);
+    capture_response(first_sync, settle_frames + REALIGN_PLAIN_FRAMES);
+    if (response_words.size() < settle_frames + REALIGN_PLAIN_FRAMES)
+      return;
+    for (int lane = 0; lane < 4; lane++) begin
+      plain[lane] = line_amplitude(lane, settle_frames, REALIGN_PLAIN_FRAMES, step, 1);
+      $display("  lane %0d: spur line %0.1f LSB without the canceller", lane, plain[lane]);
+    end
+
+    converge_and_freeze();
+    frozen_levels(first_sync, step, plain);
+
+    // Realign by each shift with every framed sample in the same half of the window
+    worst_db = -1000.0;
+    foreach (BELOW_SHIFTS[index]) begin
+      for (int lane = 0; lane < 4; lane++)
+        move_extra[lane] = BELOW_SHIFTS[index] % 2 == 0 ? 0 : lane < 2 ? 1 : -1;
+      quarter_move("spur below the centre", first_sync, BELOW_SHIFTS[index], early, first_half, move_extra,
+                   settle_frames, step, plain, worst_db);
+    end
+    $display("FIGURE lms_spur_below_residual_db %0.1f", worst_db);
+  endtask
+
+  // ---------------------------------------------------------------- LMS after a SPUR_FREQ change
+
+  // Settings of the run with SPUR_FREQ changed between two realignments
+  // Realignment A puts lane 3's framed sample on the other lane edge of the window, so its offset is
+  // 2 core cycles while SPUR_FREQ0 changes and the weights converge. Realignment B puts it back, so
+  // every offset is 0 again.
+  localparam logic [31:0] STEP_FIRST_SPUR_FREQ = 32'h059C_67CE;
+  localparam logic [31:0] STEP_SPUR_FREQ = 32'h4354_DDA2;
+  localparam real STEP_SPUR_OFFSET_HZ = 600.0e3;
+  localparam real STEP_SIGNAL_OFFSET_HZ = -300.0e3;
+  localparam int STEP_FIRST_SHIFT = 2;
+  localparam int STEP_SECOND_SHIFT = 4;
+
+  task automatic run_lms_spur_step();
+    longint first_sync;
+    longint moved_sync;
+    int settle_frames;
+    int early[4];
+    int edge_placement[4];
+    int edge_extra[4];
+    int no_extra[4];
+    int first_half[4];
+    int quarter[4];
+    int offset[4];
+    real plain[4];
+    real worst_db;
+    logic [31:0] step;
+
+    // Place the lane clocks against the even core edges
+    for (int lane = 0; lane < 4; lane++) begin
+      set_lane_phase(lane, 0, core_ps * QUARTER_PHASE_PERCENT[lane] / 100);
+      early[lane] = EARLY;
+      edge_placement[lane] = lane == QUARTER_EDGE_LANE ? LATE : EARLY;
+      edge_extra[lane] = lane == QUARTER_EDGE_LANE ? 2 : 0;
+      no_extra[lane] = 0;
+    end
+    power_up();
+    model_final_taps();
+    settle_frames = settle_frames_of_taps(final_taps);
+    spur_and_signal(STEP_SPUR_OFFSET_HZ, STEP_SIGNAL_OFFSET_HZ);
+    step = STEP_SPUR_FREQ - 8 * REALIGN_NCO_FREQ;
+    $display("lms_spur_step: spur %0.0f LSB %0.0f Hz from 7 fs/4, signal %0.0f LSB %0.0f Hz from it, noise +/-%0d LSB",
+             REALIGN_SPUR_LEVEL, STEP_SPUR_OFFSET_HZ, REALIGN_SIGNAL_LEVEL, STEP_SIGNAL_OFFSET_HZ, REALIGN_NOISE);
+    $display("lms_spur_step: NCO_FREQ 0x%08h, SPUR_FREQ0 0x%08h, then 0x%08h after realignment A, spur line at %0.1f Hz, limit %0.1f dB",
+             REALIGN_NCO_FREQ, STEP_FIRST_SPUR_FREQ, STEP_SPUR_FREQ, frequency_hz(step, OUTPUT_RATE_HZ), REALIGN_LIMIT_DB);
+
+    // Align with the first SPUR_FREQ0 and the canceller off
+    write_register(NCO_FREQ, REALIGN_NCO_FREQ);
+    write_register(SPUR_FREQ0, STEP_FIRST_SPUR_FREQ);
+    write_register(SPUR_CTRL, 32'h1);
+    write_register(CTRL, 32'h0000_0001);
+    commit();
+    first_sync = core_cycle + 40;
+    first_sync += first_sync % 2;
+    align_without_impulse(first_sync, EARLY);
+    for (int lane = 0; lane < 4; lane++)
+      first_half[lane] = window_half(lane, first_sync);
+
+    // Move lane 3 to the other lane edge of the window
+    lane_move("realignment A", first_sync, STEP_FIRST_SHIFT, edge_placement, first_half, edge_extra, 1, moved_sync);
+    lane_counts(quarter, offset);
+    check(offset[0] == 0 && offset[1] == 0 && offset[2] == 0 && (offset[3] == 2 || offset[3] == -2),
+          $sformatf("realignment A: lane offsets %s core cycles, lane 3 at 2 or -2", lane_list(offset)));
+
+    // Change SPUR_FREQ0 after the release of realignment A, between two releases, and measure the spur
+    // without the canceller
+    write_register(SPUR_FREQ0, STEP_SPUR_FREQ);
+    commit();
+    $display("[%0d] SPUR_FREQ0 0x%08h loaded %0d cycles after the sync of realignment A", core_cycle, STEP_SPUR_FREQ,
+             2 * u_axi.write_accept_cycle + 2 - moved_sync);
+    capture_response(moved_sync, settle_frames + REALIGN_PLAIN_FRAMES);
+    if (response_words.size() < settle_frames + REALIGN_PLAIN_FRAMES)
+      return;
+    for (int lane = 0; lane < 4; lane++) begin
+      plain[lane] = line_amplitude(lane, settle_frames, REALIGN_PLAIN_FRAMES, step, 1);
+      $display("  lane %0d: spur line %0.1f LSB without the canceller", lane, plain[lane]);
+    end
+
+    converge_and_freeze();
+    frozen_levels(moved_sync, step, plain);
+
+    // Put lane 3 back on its lane edge of the first sync
+    worst_db = -1000.0;
+    quarter_move("realignment B", first_sync, STEP_SECOND_SHIFT, early, first_half, no_extra, settle_frames, step,
+                 plain, worst_db);
+    $display("FIGURE lms_spur_step_residual_db %0.1f", worst_db);
   endtask
 
   // ---------------------------------------------------------------- LMS step size at the slot start
@@ -3193,19 +3354,20 @@ module chubut_ddc_tb;
     randomize_lanes();
 
     // Watchdog
+    // The lms run holds five canceller tests and takes about 1.8 ms, so the limit is 3 ms.
     fork
       begin
-        #(2_000_000.0);
-        fail("watchdog: run did not finish within 2 ms");
+        #(3_000_000.0);
+        fail("watchdog: run did not finish within 3 ms");
         $finish;
       end
     join_none
 
     // Run the tests of a run
-    // Sign-off allows twelve runs, so the canceller's slot, realignment and lane quarter tests
-    // follow the lms test, the realigned flag test follows the resync test and the test mode test
-    // follows the resets_alone test, each from its own power-up. Each can still be run alone by
-    // its own name.
+    // Sign-off allows twelve runs, so the canceller's slot, realignment, lane quarter and spur below
+    // the centre tests follow the lms test, the SPUR_FREQ change test follows the lms_tracking test,
+    // the realigned flag test follows the resync test and the test mode test follows the
+    // resets_alone test, each from its own power-up. Each can still be run alone by its own name.
     case (test_name)
       "workload": run_workload();
       "resets": run_resets();
@@ -3220,8 +3382,12 @@ module chubut_ddc_tb;
         run_lms_mu_slot();
         run_lms_realign();
         run_lms_lane_quarter();
+        run_lms_spur_below();
       end
-      "lms_tracking": run_lms_tracking();
+      "lms_tracking": begin
+        run_lms_tracking();
+        run_lms_spur_step();
+      end
       "offset": run_offset();
       "resync": begin
         run_resync();
@@ -3233,13 +3399,15 @@ module chubut_ddc_tb;
       "lms_realign": run_lms_realign();
       "lms_mu_slot": run_lms_mu_slot();
       "lms_lane_quarter": run_lms_lane_quarter();
+      "lms_spur_below": run_lms_spur_below();
+      "lms_spur_step": run_lms_spur_step();
       "realign_flag": run_realign_flag();
       "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     errors += u_axi.errors + u_monitor.errors;
-    $display("%s: %0d checks, %0d errors", test_name, checks, errors);
+    $display("%s: %0d checks, %0d errors, %0.3f ms simulated", test_name, checks, errors, $realtime / 1.0e6);
     if (errors == 0)
       $display("BENCH PASS");
     $finish;
