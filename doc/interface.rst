@@ -548,8 +548,11 @@ The behaviour of each register in the data path is described in
      - SPUR_FREQ0
      - RW, staged
      - 0x0000_0000
-     - Phase increment of spur reference 0 per 2.28125 MS/s output sample,
-       applied as a 64th of it every core cycle. 2^32 is one turn.
+     - Signed phase increment of spur reference 0 per 2.28125 MS/s output
+       sample, applied as a 64th of it every core cycle. 2^32 is one turn.
+       A spur at f at the ADC takes round((f - 127.75 MHz) / 2.28125 MHz x
+       2^32) in two's complement, so a spur below 127.75 MHz has a negative
+       value (0xEF2A_C897 at 150 kHz below).
    * - 0x034
      - SPUR_FREQ1
      - RW, staged
@@ -735,12 +738,18 @@ from 16 to 32.
      - Core edge
    * - The shadows load from the COMMIT
      - H + 1
-   * - The accumulators first add the loaded SPUR_FREQ
+   * - The accumulators first add the loaded SPUR_FREQ, and a lane term
+       formed at this edge or later takes it
      - H + 2
    * - The lanes are released
      - S + 12
+   * - The canceller forms the lane term c[s][l] of lane 0 of frame 0
+     - S + 14
    * - NCO sample p steps the phase from phase[p] to phase[p+1]
      - S + 28 + 8 p
+   * - The canceller forms the lane term c[s][l] of lane l of frame k,
+       except lane 0 of frame 0
+     - S + 132 + 64 k + 16 l
    * - The canceller registers the centre phase of frame k
      - S + 137 + 64 k
    * - Frame k takes its references
@@ -755,9 +764,10 @@ from 16 to 32.
 
 With one COMMIT since the core reset that loaded SPUR_FREQ[s], frame k
 therefore takes the spur phase floor(n SPUR_FREQ[s] / 64) mod 2^32, with
-n = S + 136 + 64 k - H. A later COMMIT that changes SPUR_FREQ[s] keeps
-the phase and adds the new value from the edge after its own load. A COMMIT
-that loads the same value changes nothing.
+n = S + 136 + 64 k - H and SPUR_FREQ[s] read as a signed 32-bit number. A
+later COMMIT that changes SPUR_FREQ[s] keeps the phase and adds the new value
+from the edge after its own load. A COMMIT that loads the same value changes
+nothing.
 
 The NCO samples are counted from the release, and sample 0 is mixed with
 phase 0. The filters after the NCO centre frame k on NCO sample
@@ -825,30 +835,31 @@ are 0 from the core reset up to and including lane l's first aligned
 release. A release at which lane l is not aligned leaves q[l] and e[l] as
 they were, and the lane delivers zeros until a later release aligns it.
 
-At every release, whether or not a lane is aligned, edge S' + 13 also loads
-F12[s], which is bits 31 to 20 of the SPUR_FREQ[s] shadow as it stands
-before that edge, read as a signed 12-bit number. It includes a COMMIT whose
-load edge H + 1 is S' + 12 or earlier. F12[s] / 256 is, to 12 bits, the
-spur's phase step per core cycle in steps of the 10-bit angle. The lane term
-is then as follows:
+The canceller forms the lane term of each lane output at the edge that the
+table above gives, from q[l], e[l] and F12[s] as they stand before that edge.
+F12[s] is bits 31 to 20 of the SPUR_FREQ[s] shadow, read as a signed 12-bit
+number, and F12[s] / 256 is, to 12 bits, the spur's phase step per core cycle
+in steps of the 10-bit angle. The lane term is as follows:
 
 .. code-block:: text
 
    c[s][l] = (floor((e[l] F12[s] + 128) / 256) - 256 q[l]) mod 1024
 
-Every lane output of a frame grid takes c[s][l] as it stands after the
-release that started the grid. A lane output of the old grid whose slot
-starts at or before edge S' + 13 keeps the value of its own grid, as
-described below. A COMMIT that changes SPUR_FREQ between two releases
-changes the spur phases from the edge after its load, and c[s][l] keeps the
-F12[s] of the latest release.
+Each term is formed at the edge after the slot start of the lane before it,
+or after the restart for lane 0 of frame 0. q[l] and e[l] change only at
+edge S' + 13 of a release, so a lane output of the old grid whose slot starts
+at or before that edge takes the counts of its own grid, and every output of
+the new grid takes the counts of its release. A COMMIT that changes
+SPUR_FREQ[s] reaches the spur phase and the lane term at the same edge.
 
 When every lane moves by exactly half of an even move of the sync, every
 e[l] is 0 and c[s][l] is -256 q[l], the quarter turns alone. Otherwise the
 offset term adds the spur's phase advance over e[l] core cycles, rounded to
 the angle's step, whose accuracy the :doc:`datapath` document gives under
 LMS canceller. Weights that have converged on a spur therefore stay valid on
-every lane after any realignment that the sync window allows.
+every lane after any realignment that the sync window allows. This holds for
+a negative SPUR_FREQ[s] as well, and when SPUR_FREQ[s] has changed since the
+last release.
 
 A COMMIT that changes NCO_FREQ or NCO_DRIFT loads the shadow at edge H + 1
 and the NCO's step at edge H + 2. A frame whose centre phase is registered at
