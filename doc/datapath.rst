@@ -171,8 +171,8 @@ for that lane's own framed sample.
    sample. It is computed from the NCO's state at sample 8k + 14 as
    described below.
    spur_phase[s] is the upper 32 bits of a 38-bit accumulator that adds the
-   SPUR_FREQ[s] shadow every core cycle, so it advances by SPUR_FREQ[s] every
-   64 core cycles. Output k takes it at a core
+   SPUR_FREQ[s] shadow, sign-extended, every core cycle, so it advances by
+   the signed SPUR_FREQ[s] every 64 core cycles. Output k takes it at a core
    edge fixed to the frame grid, 69 core cycles before the edge that launches
    its header. A frame grid that a realignment moves by any number of core
    cycles therefore still takes the spur phase at the same point of its
@@ -257,13 +257,15 @@ the D core cycles of the sync's move, while a lane's framed sample moves by
 m lane samples, which is 2m core cycles. Counted from the lane's first
 aligned release, 2m - D is the lane's offset e[l], which the sync window
 keeps within -3 to 3. The spur phase advances by SPUR_FREQ[s] / 64 each core
-cycle, which is SPUR_FREQ[s] / 2^28 steps of the 10-bit angle. The lane
-correction takes this advance from the upper 12 bits of SPUR_FREQ[s]
-(F12[s], signed) as e[l] F12[s] / 256 angle steps, rounded to the nearest
-step. The rounding leaves at most half a step, and the bits below F12 add
-less than 1/256 of a step for each core cycle of offset. For a spur at 150 kHz, whose phase
-advances by 1.05 angle steps each core cycle, the lane correction is off by
-about 0.05 of a step for each core cycle of offset.
+cycle, which is SPUR_FREQ[s] / 2^28 steps of the 10-bit angle, with
+SPUR_FREQ[s] signed. The lane correction takes this advance from the upper
+12 bits of the SPUR_FREQ[s] shadow as it stands when the correction is
+formed (F12[s], signed) as e[l] F12[s] / 256 angle steps, rounded to the
+nearest step. The rounding leaves at most half a step, and the bits below
+F12 add less than 1/256 of a step for each core cycle of offset. For a spur
+at 150 kHz, whose phase advances by 1.0521 angle steps each core cycle, F12
+gives 269/256 = 1.0508, so the lane correction is off by about 0.0013 of a
+step for each core cycle of offset before its rounding.
 
 Each lane takes a slot of 16 core cycles, with the estimate in steps 0 to 5,
 the output at step 9 and the six weight steps in steps 10 to 15, and lane 0
@@ -372,18 +374,20 @@ the cycle count as its origin, and sets its quarter count and offset to 0.
 At every later one it loads the quarter count, which is the frame index
 minus the origin's, modulo 4, and the offset, which is twice that
 difference less the cycles since the origin, modulo 8. A lane that is not
-aligned keeps its counts. Every restart also loads F12, the upper 12 bits
-of each spur's SPUR_FREQ shadow. These 80 registers share one clock gate
-that opens on the restart, and they change at the edge after it.
+aligned keeps its counts. These 44 registers share one clock gate that
+opens on the restart, and they change at the edge after it.
 
-The next correction is formed from the counts of the next lane. For each
-spur it is the offset times F12 plus 128, shifted arithmetically right by
-8 bits, less 256 times the quarter count, modulo 1024. Its 30 registers load on their own
-gate one cycle after a restart or a slot start (``correction_due``), because
-either can change the next lane or its counts. The slot controls take it as
-the work correction at the slot start. A slot that starts at or before the
-restart's edge therefore keeps the lane correction of its own frame grid,
-and the first slot of the new grid takes the new counts.
+The next correction is formed, as it loads, from the counts of the next lane
+and from F12, the upper 12 bits of each spur's SPUR_FREQ shadow. For each
+spur it is the offset times F12 plus 128, shifted arithmetically right by 8
+bits, less 256 times the quarter count, modulo 1024. Its 30 registers load
+on their own gate one cycle after a restart or a slot start
+(``correction_due``), because either can change the next lane or its counts.
+The spur phases add the same shadow, so a changed SPUR_FREQ reaches them and
+the next correction at the same edge. The slot controls take it as the work
+correction at the slot start. A slot that starts at or before the restart's
+edge therefore keeps the lane correction of its own frame grid, and the
+first slot of the new grid takes the new counts.
 
 A restart, or a frame start while lane 0 is next, changes the next slot's
 angles, so each primes the table again unless a slot is before its step 13.
