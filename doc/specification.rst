@@ -426,10 +426,10 @@ Spur references
 
 The spur references of the LMS canceller run free from the core reset and
 are never restarted by a sync. Each spur phase advances by a 64th of its
-per-sample step (SPUR_FREQ) every core cycle, not by the whole step once per
-frame. A realignment can move the frame grid by any number of core cycles,
-and the reference is then still sampled at the same point of the new frame
-grid. The reference is taken relative to the NCO phase.
+signed per-sample step (SPUR_FREQ) every core cycle, not by the whole step
+once per frame. A realignment can move the frame grid by any number of core
+cycles, and the reference is then still sampled at the same point of the new
+frame grid. The reference is taken relative to the NCO phase.
 
 The demodulator restarts its quarter-rate mixing at each lane's framed
 sample, so a lane whose framed sample moves by m lane samples turns the spur
@@ -959,7 +959,7 @@ no lane or AXI segment ahead of a lockup latch, ends on the first stage of a
 synchronizer, which must feed its second stage alone. Flops are swapped after
 the floorplan, and the chains are stitched by location after the first global
 placement. Release 1.3's routed design has 1,324 to 1,353 flops per chain, so
-one load takes about 54 us at 25 MHz. Release 2.0 has 8,870 flops, 1,107 to
+one load takes about 54 us at 25 MHz. Release 2.0 has 8,834 flops, 1,107 to
 1,109 per chain in its routed layout, so a load takes about 44 us. Every gate's test enable is ``scan_en``, so the gated
 registers are clocked in shift like the others. A project script shifts a pattern through every chain
 on the routed netlist, and every chain passes. In shift,
@@ -1087,8 +1087,8 @@ register file, and release 1.2 removes the registers that hold a constant.
 Release 2.0 has 105 gates, each the kit's latch-based integrated clock gate
 with test enable (``sg13g2_slgcp_1``) behind the wrapper ``clock_gate``. A
 gate passes the clock only in cycles in which its enable is high, so its
-registers draw no clock power while they hold their values. Of the 8,870
-registers of release 2.0, 5,976 are behind a gate and 2,894 stay on the free
+registers draw no clock power while they hold their values. Of the 8,834
+registers of release 2.0, 5,940 are behind a gate and 2,894 stay on the free
 clocks. Release 1.3 had 111 gates.
 
 Gating plan
@@ -1096,13 +1096,13 @@ Gating plan
 
 The table lists the gates by unit, one row for each gate or group of like
 gates. The count is the number of registers that the gates clock in the
-synthesized netlist of release 2.0, taken from the clock pin of every
-register. The last column is the fraction of core cycles in which the enable
-is high on the testbench's workload run, measured before release 2.0 or,
-where the row says so, on release 2.0. A fraction that comes from the schedule
-alone is marked as not measured. For the gates on ``axi_clk`` it is a
-fraction of ``axi_clk`` cycles, and it depends on the accesses that software
-makes.
+synthesized netlist of release 2.0 (commit ``354bf2b``, 48,453 cells), taken
+from the clock pin of every register. The last column is the fraction of
+core cycles in which the enable is high on the testbench's workload run,
+measured before release 2.0 or, where the row says so, on release 2.0. A
+fraction that comes from the schedule alone is marked as not measured. For
+the gates on ``axi_clk`` it is a fraction of ``axi_clk`` cycles, and it
+depends on the accesses that software makes.
 
 .. list-table::
    :header-rows: 1
@@ -1203,8 +1203,8 @@ makes.
    * - Canceller release counts, 1
      - Restart (``restart``)
      - Released flag, origin index, origin cycle, quarter count and offset
-       of each lane, 11 per lane, and the three spur steps, 12 per spur
-     - 80
+       of each lane, 11 per lane
+     - 44
      - One cycle for each release
    * - Canceller next correction, 1
      - One cycle after a restart or a slot start (``correction_due``)
@@ -1322,7 +1322,7 @@ makes.
    * - **Total, 105 gates**
      -
      -
-     - **5,976**
+     - **5,940**
      -
 
 Against release 1.3, the array loses its eight issue gates and two of its
