@@ -1192,17 +1192,23 @@ testbench run that fails on the RTL before its fix.
        offset e, the core cycles by which its framed sample has moved
        against the sync since then. The deskew keeps the low two bits of
        each lane's write count at its framed sample. The canceller keeps
-       each lane's origin, q and e and the upper 12 bits of each SPUR_FREQ
-       at every release, and every table read adds the correction of the
-       lane that it serves.
+       each lane's origin, q and e at every release, and forms each lane's
+       correction from them and from the upper 12 bits of the SPUR_FREQ
+       shadow as it stands when the correction loads, which the spur phases
+       add at the same edge. The spur phases add SPUR_FREQ as a signed step.
+       Every table read adds the correction of the lane that it serves.
      - ``lms_realign`` in the lms run (moves of 2, 4, 6, 0 and 8 core cycles
        with frozen weights, spur measured), ``lms_lane_quarter`` in the lms
        run and alone with ``+test=lms_lane_quarter`` (moves by odd numbers of
        core cycles with lanes on both halves of the window, and a move that
        takes one lane's framed sample to the other lane edge, frozen
-       weights, spur measured on every lane), ``lms`` and ``lms_tracking``
-       bit for bit against the model with each lane's q and e
-     - Fixed.
+       weights, spur measured on every lane), ``lms_spur_below`` (a spur
+       below 127.75 MHz, negative SPUR_FREQ), ``lms_spur_step`` (SPUR_FREQ
+       changed since the last release), ``lms`` and ``lms_tracking`` bit for
+       bit against the model with each lane's q and e
+     - Fixed. The references follow every lane's framed sample for any
+       signed SPUR_FREQ, also after a SPUR_FREQ change since the last
+       release.
    * - P2
      - A COMMIT of CTRL.lms_mu that loads 11 or 12 cycles after lane 2's
        slot starts changes the step size of that slot's weight steps, and
