@@ -60,6 +60,17 @@ foreach port $case_ports {
         -buffer_name ${name}_buffer -net_name ${name}_buffered
 }
 
+# Keep a buffer at rst_n
+# Synthesis leaves two buffers at rst_n, so the port buffering passes it over, and setup
+# repair can take one of them out and put the lane reset synchronizers on the port itself.
+# rst_n gets a buffer of its own that no repair may remove.
+set location [lmap coordinate [pin_place rst_n] { expr {$coordinate / double($dbu)} }]
+insert_buffer -buffer_cell sg13g2_buf_4 -net [[[$block findBTerm rst_n] getNet] getName] -location $location \
+    -buffer_name rst_n_buffer -net_name rst_n_buffered
+set reset_buffer [[lindex [[[$block findBTerm rst_n] getNet] getITerms] 0] getInst]
+$reset_buffer setDoNotTouch 1
+puts "flow: [$reset_buffer getName] kept at rst_n"
+
 # Move port cells into the fences at their pins
 set port_cells [lmap chain {0 1 2 3 4 5 6 7} { $block findInst scan_out_gate_$chain }]
 foreach bterm [$block getBTerms] {
