@@ -1183,7 +1183,12 @@ testbench run that fails on the RTL before its fix.
        core cycles, or a lane that frames its sample on the other lane edge
        of the sync window, moves the lanes by different counts, and a lane
        that does not move by half the sync's move, rounded down, is left a
-       quarter turn off in the same way.
+       quarter turn off in the same way. With the lanes' own counts, a spur
+       below 127.75 MHz (SPUR_FREQ of 2^31 or more) still advanced 1/64 turn
+       per core cycle too far, so a move of d core cycles left the reference
+       (d mod 64) / 64 turn off (-14 dB after 2, +6 dB after 32), and a
+       SPUR_FREQ changed between two releases left the offset term at the old
+       step (-27 dB on the lane with an offset of 2 cycles).
      - major
      - Each lane's reference angle is turned back by its own q, the lane's
        samples from its framed sample at its first aligned release after the
@@ -1202,9 +1207,10 @@ testbench run that fails on the RTL before its fix.
        run and alone with ``+test=lms_lane_quarter`` (moves by odd numbers of
        core cycles with lanes on both halves of the window, and a move that
        takes one lane's framed sample to the other lane edge, frozen
-       weights, spur measured on every lane), ``lms_spur_below`` (a spur
-       below 127.75 MHz, negative SPUR_FREQ), ``lms_spur_step`` (SPUR_FREQ
-       changed since the last release), ``lms`` and ``lms_tracking`` bit for
+       weights, spur measured on every lane), ``lms_spur_below`` in the lms
+       run (a spur below 127.75 MHz, moves of 2, 4, 32 and 1 core cycles),
+       ``lms_spur_step`` in the lms_tracking run (SPUR_FREQ changed between
+       two realignments), each also alone, ``lms`` and ``lms_tracking`` bit for
        bit against the model with each lane's q and e
      - Fixed. The references follow every lane's framed sample for any
        signed SPUR_FREQ, also after a SPUR_FREQ change since the last

@@ -959,8 +959,8 @@ no lane or AXI segment ahead of a lockup latch, ends on the first stage of a
 synchronizer, which must feed its second stage alone. Flops are swapped after
 the floorplan, and the chains are stitched by location after the first global
 placement. Release 1.3's routed design has 1,324 to 1,353 flops per chain, so
-one load takes about 54 us at 25 MHz. Release 2.0 has 8,834 flops, 1,107 to
-1,109 per chain in its routed layout, so a load takes about 44 us. Every gate's test enable is ``scan_en``, so the gated
+one load takes about 54 us at 25 MHz. Release 2.0 has 8,834 flops, 1,099 to
+1,105 per chain in its routed layout, so a load takes about 44 us. Every gate's test enable is ``scan_en``, so the gated
 registers are clocked in shift like the others. A project script shifts a pattern through every chain
 on the routed netlist, and every chain passes. In shift,
 ``scan_out`` is the chain tails, and in ``func`` it is held at 0 by
