@@ -14,7 +14,7 @@ Each was reviewed against the requirements and the specification by reviewers
 who had no part in it. V1 and V2 are faults that the mutation check found later. Every fix is part
 of the :doc:`specification` and the :doc:`interface`. The covering runs are
 the testbench runs, the reference model's checks, the unit tests and the
-sign-off checks named below. All fifteen testbench runs pass, coverage passes,
+sign-off checks named below. All twelve testbench runs pass, coverage passes,
 and every layout check passes in the full sign-off run on the routed layout.
 
 Release 2.0 moves the block to a die of at most 2,700,000 um2. A5 is the

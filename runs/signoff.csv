@@ -5,21 +5,23 @@ chubut_ddc,bench_latency_ns,8026.8
 chubut_ddc,bench_latency_spread_cycles,0
 chubut_ddc,bench_lms_lane_quarter_residual_db,-46.1
 chubut_ddc,bench_lms_realign_residual_db,-46.4
+chubut_ddc,bench_lms_spur_below_residual_db,-46.9
+chubut_ddc,bench_lms_spur_step_residual_db,-48.3
 chubut_ddc,bench_output_interval_cycles,64
 chubut_ddc,bench_retune_residual_db,-54.6
-chubut_ddc,cell_area_um2,1.07037e+06
+chubut_ddc,cell_area_um2,1.07228e+06
 chubut_ddc,core_area_um2,2.55069e+06
 chubut_ddc,die_area_um2,2.62613e+06
 chubut_ddc,excepted_endpoints,252
 chubut_ddc,exceptions,11
-chubut_ddc,hold_slack_ns,0.093561
+chubut_ddc,hold_slack_ns,0.103206
 chubut_ddc,max_delays_ns,6.85
 chubut_ddc,period_ns,6.849
-chubut_ddc,power_mw,83.211
-chubut_ddc,setup_slack_ns,0.267625
-chubut_ddc,synth_cells,48200
-chubut_ddc,timed_endpoints,45253
-chubut_ddc,wire_length_um,3.94035e+06
+chubut_ddc,power_mw,83.9564
+chubut_ddc,setup_slack_ns,0.372132
+chubut_ddc,synth_cells,48445
+chubut_ddc,timed_endpoints,45073
+chubut_ddc,wire_length_um,4.02299e+06
 chubut_ddc_1v3,bench_deskew_latency_cycles,11.67
 chubut_ddc_1v3,bench_drift_residual_db,-55.4
 chubut_ddc_1v3,bench_latency_ns,8026.8
