@@ -961,3 +961,35 @@ you find the reports and the fixes in the record.
      - about 1,474,300
      - SIGNOFF PASS chubut_ddc, 29 passed, goals 9 of 9, power 83.21 mW, figures written
        to signoff.csv; every own check passed and each failing case failed.
+   * - `spur_step_2v0.rst <spur_step_2v0.rst>`_, run lay6
+     - flow from synthesis of the signed spur step to the final layout
+     - +0.370 (sign-off)
+     - 0
+     - +0.110 (sign-off)
+     - 32 tracks after repair
+     - 0
+     - not recorded
+     - Sign-off's electrical check failed on rst_n, whose lane reset synchronizers setup
+       repair had put on the port: rst_n now gets a buffer that no repair may remove. A
+       first try of that marked nothing and failed the same way.
+   * - `spur_step_2v0.rst <spur_step_2v0.rst>`_, run lay7
+     - flow from placement with the rst_n buffer to the views
+     - +0.372 (sign-off)
+     - 0
+     - +0.103 (sign-off)
+     - 23 tracks after repair
+     - 0
+     - about 1,476,200
+     - Sign-off's slack and electrical checks pass; the flow's timer reads +0.065 ns at the
+       end.
+   * - `spur_step_2v0.rst <spur_step_2v0.rst>`_, run sig7
+     - whole sign-off with --record on run lay7's layout
+     - +0.372 (sign-off)
+     - 0
+     - +0.103 (sign-off)
+     - 23 tracks after repair
+     - 0
+     - about 1,476,200
+     - SIGNOFF PASS chubut_ddc, 29 passed, goals 9 of 9, power 83.96 mW, figures written
+       to signoff.csv; every own check passed and each failing case failed, the lockstep
+       and the lms run on a faulty canceller beside it.
